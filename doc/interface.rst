@@ -1,0 +1,280 @@
+Ajmer-TCR interface
+===================
+
+Ajmer-TCR has one clock (``clk``, 135 MHz) and one reset (``rst_n``). Samples
+enter on the west edge, symbols leave on the east edge, and configuration and
+status travel as packets on the south edge. Every port has a register next to
+its pin, every ready is a flop output, and no path runs from an input port to
+an output port.
+
+Ports
+-----
+
+=================  ===  =====  ====  ==============================================
+Port               Dir  Width  Edge  Function
+=================  ===  =====  ====  ==============================================
+clk                in   1      S     clock, 135 MHz in mode ``func``, 50 MHz in ``shift``
+rst_n              in   1      S     reset, active low, asserted asynchronously
+adc_valid          in   1      W     the sample pair on ``adc_*`` is valid
+adc_i0, adc_q0     in   10     W     sample 0 (earlier, even), two's complement
+adc_i1, adc_q1     in   10     W     sample 1 (later, odd), two's complement
+sym_valid          out  1      E     a symbol is offered
+sym_ready          in   1      E     the symbol is taken when both are high
+sym_i, sym_q       out  12     E     symbol, two's complement, 1 fraction bit
+sym_pilot          out  1      E     the symbol is a reference symbol (header or pilot block)
+cfg_in_valid       in   1      S     configuration beat offered
+cfg_in_ready       out  1      S     configuration beat taken when both are high
+cfg_in_data        in   16     S     beat
+cfg_in_first       in   1      S     first beat of a packet
+cfg_in_last        in   1      S     last beat of a packet
+cfg_out_valid      out  1      S     response beat offered
+cfg_out_ready      in   1      S     response beat taken when both are high
+cfg_out_data       out  16     S     beat
+cfg_out_first      out  1      S     first beat of a response
+cfg_out_last       out  1      S     last beat of a response
+scan_en            in   1      S     scan shift enable, 0 in mode ``func``
+scan_in            in   8      S     scan chain inputs
+scan_out           out  8      S     scan chain outputs (tied low in the RTL)
+=================  ===  =====  ====  ==============================================
+
+Timing at the ports, in mode ``func``: ``adc_*`` inputs are valid 3.0 ns after
+the clock, ``sym_*`` 3.3 ns each way, ``cfg_*`` 4.0 ns each way, all counted
+from the mean clock arrival at the registers.
+
+Samples
+-------
+
+A pair is taken in every cycle in which ``adc_valid`` is high. The ADC runs at
+270 Msps, so in normal operation ``adc_valid`` is high in every cycle. Gaps
+are allowed and stall the loops, which resume without loss of lock. Samples
+are written into the sample ring only while the loops run (``CONTROL.RUN``) or
+a capture is open. Pairs that arrive while the ring cannot take them are
+counted in ``SAMPLE_DROPS`` (see the status table).
+
+Symbols
+-------
+
+``sym_valid`` is a flop and stays high with ``sym_i``, ``sym_q`` and
+``sym_pilot`` unchanged until ``sym_ready`` is seen high on a rising edge.
+Symbols leave in the order in which they were received. The block never
+withdraws a symbol that it has offered. Every cycle with ``sym_valid`` high and
+``sym_ready`` low counts one in ``OUTPUT_STALLS``. At 72 Msym/s a symbol leaves
+on average every 1.875 cycles and the equalizer is expected to take them at
+that rate. Short pauses of ``sym_ready`` are absorbed by the pilot ring (see
+Pilot ring below).
+
+Configuration packets
+---------------------
+
+Beats are 16 bits wide. A packet begins with a beat that has ``cfg_in_first``
+set and ends with a beat that has ``cfg_in_last`` set (one beat may carry
+both). The first beat is the header:
+
+========  ======================================================
+Bits      Field
+========  ======================================================
+15:12     opcode: 1 write, 2 read, other values are errors
+11:0      register address (16-bit words)
+========  ======================================================
+
+Write packet
+  The header is followed by one or more data beats. Data beat k (from 0) is
+  written to address ``ADDR + k``. Each write takes effect in the cycle after
+  its beat is taken. A write packet has no response.
+
+Read packet
+  The header is followed by exactly one beat, which carries the count N
+  (1 to 256, in bits 8:0; 0 reads 256) and ``cfg_in_last``. The response is
+  one header beat (``cfg_out_first`` set, the request's header echoed),
+  followed by N data beats from ``ADDR`` upwards; the last data beat has
+  ``cfg_out_last`` set.
+
+Rules at the packet level:
+
+* After reset the decoder drops every beat until one with ``cfg_in_first``.
+* A beat with ``cfg_in_first`` that arrives inside a packet ends that packet
+  (the beats already taken keep their effect) and starts a new one.
+* A packet with an error opcode, a read packet whose second beat lacks
+  ``cfg_in_last``, or a read packet of more than two beats is dropped up to
+  its last beat and sets ``STATUS.PKT_ERROR``.
+* Only one read is outstanding: ``cfg_in_ready`` is low from the count beat
+  of a read until the last beat of its response has been taken. Writes are
+  not held up otherwise, apart from reset.
+* A response is never cut except by reset. A reset during a response loses
+  the rest of it; the next response again starts with ``cfg_out_first``.
+* Writes to read-only or unused addresses are ignored. Reads of unused
+  addresses return 0.
+
+Register map
+------------
+
+All registers are 16 bits. Fields wider than 16 bits are split into a low
+word (lower address) and a high word. Reset values are 0 unless given.
+
+=======  ===============  ====  ===========================================================
+Address  Name             Kind  Fields
+=======  ===============  ====  ===========================================================
+0x000    ID               RO    0x7C52
+0x001    CONTROL          RW    0 RUN, 1 CAPTURE, 2 TIMING_LOOP, 3 CARRIER_LOOP,
+                                4 PHASE_EN, 5 CLEAR_COUNTERS (reads 0)
+0x002    STATUS           RO    0 RUN, 1 CAPTURE_BUSY, 2 CAPTURE_DONE, 3 LOCK,
+                                4 PKT_ERROR (sticky), 5 DESC_FULL, 6 DESC_EMPTY
+0x003    LAG              RW    7:0 reader start lag in pairs (reset 8)
+0x004    STEP_LO          RW    timing step, bits 15:0 (unsigned 4.28 samples)
+0x005    STEP_HI          RW    timing step, bits 31:16 (reset 0x2000, step 2.0)
+0x006    FREQ_LO          RW    carrier frequency word, bits 15:0
+0x007    FREQ_HI          RW    carrier frequency word, bits 31:16 (signed, 2^32 is a turn per interpolant)
+0x008    TIMING_GAIN      RW    4:0 KP_SHIFT, 12:8 KI_SHIFT (reset 0x0C08)
+0x009    CARRIER_GAIN     RW    4:0 KP_SHIFT, 12:8 KI_SHIFT (reset 0x100C)
+0x00A    FREQ_TRIM        RW    signed offset subtracted from the frequency error
+0x00B    EST_MIN          RW    least reference magnitude for a valid estimate (reset 0x0100)
+0x00C    LOCK_CFG         RW    7:0 phase step limit, 13:8 history length (reset 0x0808)
+0x010    BE_COEF0..       RW    prototype coefficients p[0] .. p[(BE_TAPS-1)/2],
+ ..0x015                        12-bit signed in bits 11:0, 11 fraction bits
+0x020    DESC             WO    push a frame descriptor: 8:0 slots S (1 to 360),
+                                9 PILOTS, 15:12 frame tag
+0x021    GRID_ORIGIN      WO    a header starts this many on-time symbols after the write
+0x030    SAMPLE_DROPS     RO    32-bit counter, low word (high word at 0x031)
+0x032    RING_OVERFLOW    RO    32-bit counter of symbols lost to a full pilot ring
+0x034    HELD_RELEASES    RO    32-bit counter of symbols released with a held estimate
+0x036    RING_STALLS      RO    32-bit counter of pilot-ring reads that waited for a write
+0x038    OUTPUT_STALLS    RO    32-bit counter of cycles with sym_valid high and sym_ready low
+0x03A    SYMBOLS_OUT      RO    32-bit counter of symbols taken at the output
+0x040    STEP_NOW         RO    timing step in use, 2 words
+0x042    FREQ_NOW         RO    carrier frequency word in use, 2 words
+0x044    PHASE_EST        RO    latest reference phase, 2^16 is a turn
+0x045    FRAME_COUNT      RO    frames started since RUN rose, modulo 2^16
+0x400    CAPTURE          RO    512 captured samples, two words each:
+ ..0x7FF                        word 2k is I of sample k, word 2k+1 is Q, sign-extended
+0x800    LOCK_RAM         RO    64 loop-state records, four words each (see Lock detector)
+ ..0x8FF
+=======  ===============  ====  ===========================================================
+
+Snapshots
+  All 32-bit fields (counters, ``STEP_NOW``, ``FREQ_NOW``) are copied into
+  a snapshot when a read packet's count beat is taken. Every data beat of
+  that response is read from the snapshot, so a read never tears. An
+  increment in the cycle of the snapshot is not in it and shows in the next
+  read.
+
+Counters
+  Counters wrap at 2^32. ``CONTROL.CLEAR_COUNTERS`` clears them all in the
+  cycle after the write. Reset clears them.
+
+Register writes while in use
+  ``STEP``, ``FREQ``, the gains, ``FREQ_TRIM``, ``EST_MIN`` and ``LOCK_CFG``
+  may be written while the loops run and take effect in the next cycle. A
+  32-bit field takes effect word by word, so software that needs both words
+  at once writes them in one packet, low word first, and accepts one cycle
+  with the new low and old high word. Loop integrators are not cleared by
+  such writes. A coefficient write while the loops run takes effect at the
+  next filter output; one output may use old and new coefficients mixed.
+  ``LAG`` is read only when the reader starts.
+
+Run, capture and loops
+----------------------
+
+``CONTROL.RUN`` starts the loops. While it is 0 the NCOs, the sample-ring
+writer and reader, the filters and the pilot ring are idle, their valid bits
+are clear and the loop integrators are cleared. Setting it starts the writer
+at once; the reader starts once the writer is ``LAG`` pairs ahead. Clearing it
+stops everything in the next cycle; symbols still in the pilot ring are
+discarded.
+
+``CONTROL.TIMING_LOOP`` and ``CONTROL.CARRIER_LOOP`` close the two loops.
+With a loop open its filter output is 0, so the NCO runs at ``STEP`` or
+``FREQ`` alone. ``CONTROL.PHASE_EN`` enables the reference-phase correction at
+the output; with it clear, symbols leave with the carrier NCO's derotation
+alone and the ring releases them without waiting for estimates.
+
+Capture is allowed only while the loops are stopped. Writing ``CONTROL``
+with ``CAPTURE`` set clears ``RUN`` (capture wins when both are set), sets
+``STATUS.CAPTURE_BUSY`` and clears ``CAPTURE_DONE``. The writer then stores
+the next 256 pairs (512 samples) at ring addresses 0 to 255 and stops;
+``CAPTURE_BUSY`` falls and ``CAPTURE_DONE`` rises. Pairs that arrive after
+that, until ``RUN`` or a new capture, count in ``SAMPLE_DROPS``. Setting
+``RUN`` during a capture ends the capture at once without ``CAPTURE_DONE``.
+The captured samples are read at ``CAPTURE``; reads while a capture is
+busy return the words written so far and 0 or old data elsewhere (order free).
+
+Frame grid and descriptors
+--------------------------
+
+The grid follows DVB-S2 physical-layer framing in on-time symbols: a header of
+90 symbols, then S slots of 90 symbols, with a pilot block of 36 symbols after
+every 16 slots if the frame has pilots, except after the last slot. A frame
+descriptor gives S and the pilot flag. Descriptors wait in a four-entry queue.
+At the start of each frame the grid takes the next descriptor; with the queue
+empty it repeats the last one. A push to a full queue is dropped and sets
+``STATUS.DESC_FULL`` until the next push that fits.
+
+Each descriptor carries a frame tag, the frame number modulo 16 counted from
+the first frame after ``RUN`` (tag 0). A descriptor whose tag equals that of the
+frame in progress and that arrives before the frame's first pilot position
+(symbol 1,530 of the frame) replaces the repeated descriptor of that frame.
+The header decoder must therefore deliver each descriptor within 1,530
+symbols of its frame's start. A later one is applied to the next frame whose
+tag matches.
+
+``GRID_ORIGIN`` places the grid: the on-time symbol N symbols after the write
+starts a header. The write closes the open period at once (see Pilot ring).
+
+Pilot ring
+----------
+
+On-time symbols, derotated by the carrier NCO, are written into the pilot ring
+(2,048 symbols). A period is the span from the end of one reference block
+(header or pilot block) to the end of the next. A symbol is read out only once
+the estimate that closes its period is known, so that its phase can be
+interpolated between the reference estimates on both sides. The estimates
+wait in a four-entry queue.
+
+* A write of ``GRID_ORIGIN`` closes the open period at once; its symbols are
+  released with the latest estimate held on both sides and counted in
+  ``HELD_RELEASES``.
+* An estimate whose magnitude is below ``EST_MIN`` (a missing or corrupted
+  reference) is replaced by the previous estimate, and the period's symbols
+  count in ``HELD_RELEASES``.
+* If the ring fills before the closing estimate is known, the oldest period is
+  released with the latest estimate held and counted in ``HELD_RELEASES``.
+* If the ring is full because the output is stalled, a new symbol cannot be
+  stored. The ring and the estimate queue are then flushed, the symbol already
+  offered at ``sym_*`` stays offered, the grid keeps counting, and writing
+  restarts at the next header. Every symbol lost counts in ``RING_OVERFLOW``.
+
+The reader issues at most one ring read every two cycles, and consecutive
+reads go to different banks. Under the base arbitration rule, a read that
+meets a write on the same bank in one cycle waits one cycle and counts one in
+``RING_STALLS``; the write always proceeds. The order of a read and a write to
+different banks is free. A read never returns a word older than its last
+write.
+
+Lock detector
+-------------
+
+At the end of each reference block the lock detector writes one record into
+the loop-state RAM, at the block number modulo 64: word 0 the reference phase
+(2^16 a turn), word 1 the reference magnitude, word 2 the mean timing error and
+word 3 the mean frequency error over the period. It then walks the last
+``LOCK_CFG.HISTORY`` records written since ``RUN`` rose. ``STATUS.LOCK`` is set
+when every one of them has a magnitude of at least ``EST_MIN`` and a phase step
+from its predecessor of at most ``LOCK_CFG.PHASE_STEP`` times 2^6. Records
+from before ``RUN`` rose are never used. A read of ``LOCK_RAM`` while a record
+is written returns the old or the new record (order free).
+
+Reset
+-----
+
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer. While it is low and for two cycles after it rises, every control
+register, counter, valid bit and handshake flop is cleared: ``cfg_in_ready``,
+``cfg_out_valid`` and ``sym_valid`` are low, no configuration beat and no sample
+is taken, and ``RUN`` is 0. Registers return to their reset values. A packet
+cut by reset is lost in both directions. The first access is accepted in the
+third cycle after ``rst_n`` rises.
+
+The minimum reset length is three clock cycles with the clock running: two to
+pass the synchronizer and one for the asynchronous clear to settle every
+flop. Datapath registers without a reset and the SRAM contents are not
+cleared; no output depends on them, because every stage carries a valid bit
+that reset clears.
