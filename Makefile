@@ -1,0 +1,9 @@
+SHELL := /bin/bash
+BUILD ?= build
+
+include tools/tools.mk
+include $(sort $(wildcard mk/*.mk))
+
+.PHONY: help
+help:
+	@echo "targets: $(sort $(TARGETS))"
