@@ -212,6 +212,10 @@ module tcr_band_edge_tb #(
             errors++;
             return;
         end
+        if ($isunknown({be_upper_i, be_upper_q, be_lower_i, be_lower_q})) begin
+            $error("cycle %0d: unknown filter output", cycle);
+            errors++;
+        end
         got_upper_i = int'($signed(be_upper_i));
         got_upper_q = int'($signed(be_upper_q));
         got_lower_i = int'($signed(be_lower_i));
@@ -306,11 +310,12 @@ module tcr_band_edge_tb #(
                     rot_valid[lane] = 1'b1;
                     accept(sign12(value_i[lane]), sign12(value_q[lane]), cycle);
                 end
-                rot_i0 = value_i[0];
-                rot_q0 = value_q[0];
-                rot_i1 = value_i[1];
-                rot_q1 = value_q[1];
             end
+            // Lanes without a valid carry unknown values, which must never reach an output.
+            rot_i0 = rot_valid[0] ? value_i[0] : 'x;
+            rot_q0 = rot_valid[0] ? value_q[0] : 'x;
+            rot_i1 = rot_valid[1] ? value_i[1] : 'x;
+            rot_q1 = rot_valid[1] ? value_q[1] : 'x;
         end
 
         if (expect_cycle.size() > 4)

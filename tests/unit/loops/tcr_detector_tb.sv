@@ -120,6 +120,10 @@ module tcr_detector_tb;
             errors++;
             return;
         end
+        if ($isunknown({det_et, det_ef})) begin
+            $error("cycle %0d: unknown detector output", cycle);
+            errors++;
+        end
         ef = saturate16(saturate16(round14(expect_power[0]))
                         - longint'(trim_history[cycle-1]));
         if (ef == 32767 || ef == -32768)
@@ -192,8 +196,14 @@ module tcr_detector_tb;
             be_upper_q = draw(mode);
             be_lower_i = draw(mode);
             be_lower_q = draw(mode);
-            if (be_valid)
+            if (be_valid) begin
                 push_expected(cycle);
+            end else begin
+                be_upper_i = 'x;
+                be_upper_q = 'x;
+                be_lower_i = 'x;
+                be_lower_q = 'x;
+            end
         end
 
         if (latency != LATENCY)

@@ -85,6 +85,10 @@ module tcr_loop_filter_tb #(
                 saturated_low++;
             end
         end
+        if ($isunknown({upd, prop, integ})) begin
+            $error("cycle %0d: unknown filter output", cycle);
+            errors++;
+        end
         if (upd !== expect_upd || longint'($signed(prop)) != model_prop
                 || longint'($signed(integ)) != model_integ) begin
             $error("cycle %0d: upd %b prop %0d integ %0d, expected upd %b prop %0d integ %0d", cycle,
@@ -158,6 +162,8 @@ module tcr_loop_filter_tb #(
             else
                 err = 16'($urandom);
 
+            if (!err_valid)
+                err = 'x;
             closed_history[cycle] = run & enable;
             valid_history[cycle]  = err_valid;
             gained_history[cycle] = signed_error(err) * 65536;
