@@ -25,12 +25,12 @@ module tcr_timing_nco (
     localparam logic signed [33:0] POSITION_HALF = 34'sh0_0800_0000;
     localparam logic signed [33:0] STEP_MIN      = 34'sh0_1400_0000;
     localparam logic signed [33:0] STEP_MAX      = 34'sh0_F000_0000;
-    localparam logic signed [34:0] CORR_HALF     = 35'sh0_0800_0000;
-    localparam logic signed [33:0] CORR_MAX      = 34'sh1_FFFF_FFFF;
-    localparam logic signed [33:0] CORR_MIN      = 34'sh2_0000_0000;
+    localparam logic signed [36:0] CORR_HALF     = 37'sh0_0800_0000;
+    localparam logic signed [35:0] CORR_MAX      = 36'sh7_FFFF_FFFF;
+    localparam logic signed [35:0] CORR_MIN      = 36'sh8_0000_0000;
 
     logic signed [33:0] position;
-    logic signed [33:0] corr_acc;       // proportional corrections not yet applied
+    logic signed [35:0] corr_acc;       // proportional corrections not yet applied
     logic               ontime_next;    // the next interpolant is on-time
 
     // STEP IN USE
@@ -49,16 +49,16 @@ module tcr_timing_nco (
     end
 
     // CORRECTION FOR THIS PAIR
-    logic signed [34:0] corr_in;
-    logic signed [34:0] corr_total;
+    logic signed [36:0] corr_in;
+    logic signed [36:0] corr_total;
     logic               corr_high;
     logic               corr_low;
     logic signed [33:0] corr_clamped;
     logic signed [33:0] corr_apply;
-    logic signed [34:0] corr_left;
+    logic signed [36:0] corr_left;
 
-    assign corr_in = tim_upd ? {{3{tim_prop[31]}}, tim_prop} : 35'sd0;
-    assign corr_total = {corr_acc[33], corr_acc} + corr_in;
+    assign corr_in = tim_upd ? {{5{tim_prop[31]}}, tim_prop} : 37'sd0;
+    assign corr_total = {corr_acc[35], corr_acc} + corr_in;
     assign corr_high = corr_total > CORR_HALF;
     assign corr_low = corr_total < -CORR_HALF;
 
@@ -82,7 +82,7 @@ module tcr_timing_nco (
         else if (corr_low)
             corr_left = corr_total + CORR_HALF;
         else
-            corr_left = 35'sd0;
+            corr_left = 37'sd0;
     end
 
     // CANDIDATE POSITIONS
@@ -132,13 +132,13 @@ module tcr_timing_nco (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
-            corr_acc <= 34'sd0;
+            corr_acc <= 36'sd0;
         else if (!cfg_run)
-            corr_acc <= 34'sd0;
-        else if (corr_left[34] != corr_left[33])
-            corr_acc <= corr_left[34] ? CORR_MIN : CORR_MAX;
+            corr_acc <= 36'sd0;
+        else if (corr_left[36] != corr_left[35])
+            corr_acc <= corr_left[36] ? CORR_MIN : CORR_MAX;
         else
-            corr_acc <= corr_left[33:0];
+            corr_acc <= corr_left[35:0];
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
