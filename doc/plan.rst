@@ -55,11 +55,14 @@ Samples and window
   ``{i[9:0], q[9:0]}`` in bits 19:0; bits 31:20 are masked on write. The
   window holds six samples, ``w[0]`` (oldest) to ``w[5]`` (newest), that is
   the last three pairs taken. The NCO position is measured in samples from
-  ``w[2]``.
+  ``w[2]``. The first two pairs taken after ``RUN`` only fill the window,
+  and the NCO steps from the third, so every lane finds four written
+  samples.
 
 Timing NCO
-  The position ``P`` is signed with 6 integer and 28 fraction bits (34 bits).
-  The step is unsigned 4.28. In each cycle in which the window takes a pair:
+  The position ``P`` is signed with 6 integer and 28 fraction bits (34 bits)
+  and is held at 2.0 while ``RUN`` is low. The step is unsigned 4.28. In
+  each cycle in which the window takes a pair:
 
   1. ``P = P - 2``;
   2. lane 0 emits if ``P < 2``, with base ``m0 = floor(P)`` and
@@ -70,14 +73,15 @@ Timing NCO
   Emitted positions lie in [-0.5, 2), so ``m`` is -1, 0 or 1 and the four
   points ``w[m+1]`` to ``w[m+4]`` lie in the window. The step in use is
   ``STEP`` plus the timing loop's integral, clamped to [1.25, 15]. The
-  proportional corrections add into a correction accumulator whenever the
-  loop filter updates; each taken pair applies at most half a sample of it
-  (``c`` clamped to [-0.5, 0.5]) and leaves the rest for later pairs. So a
-  stall of the sample stream cannot push the position out of the window.
-  The update, including the clamp, closes in one cycle: the three candidate
-  positions are formed in parallel and selected by the two compares. The
-  emitted interpolants alternate between on-time and mid-symbol; the first
-  after ``RUN`` is on-time.
+  proportional outputs add into a correction accumulator ``A`` (signed
+  8.28, saturating) in the cycle in which the loop filter presents them.
+  A taken pair applies ``c = clamp(A, -0.5, 0.5)``, counting an output
+  presented in the same cycle, and leaves ``A - c`` for later pairs. A
+  stall of the sample stream therefore cannot push the position out of the
+  window. The update, including the clamp, closes in one cycle: the three
+  candidate positions are formed in parallel and selected by the two
+  compares. The emitted interpolants alternate between on-time and
+  mid-symbol; the first after ``RUN`` is on-time.
 
 Farrow interpolator
   With ``x(k) = w[m+2+k]`` for k = -1..2 and ``mu`` the 10-bit interval:
@@ -91,12 +95,15 @@ Farrow interpolator
   multiplier group; synthesis keeps the copies.
 
 Carrier NCO and sine table
-  The phase is 32 bits (2^32 a turn). The frequency in use is ``FREQ`` plus
-  the carrier loop's integral and proportional outputs. Lane 0 uses the phase,
-  lane 1 the phase plus the frequency, and the next cycle starts k
-  frequencies on, where k is the number of lanes emitted. The table index is
-  the top 9 bits of the phase; its quadrant (bits 8:7) mirrors a 128-entry
-  quarter table ``S(a) = round(2047 sin(2 pi (a + 0.5) / 512))``. Sine and
+  The phase is 32 bits (2^32 a turn) and starts at 0 when ``RUN`` rises.
+  The frequency in use is ``FREQ`` plus the carrier loop's integral and
+  proportional outputs. Lane 0 uses the phase, lane 1 the phase plus the
+  frequency, and the next cycle starts k frequencies on, where k is the
+  number of lanes emitted. The table index is the top 9 bits of the phase.
+  With ``a`` its bits 6:0 and ``S(a) = round(2047 sin(2 pi (a + 0.5) / 512))``
+  the 128-entry quarter table (``rtl/tcr_sine_rom.svh``), the quadrant in
+  bits 8:7 gives (sin, cos) as (S(a), S(127-a)), (S(127-a), -S(a)),
+  (-S(a), -S(127-a)) and (-S(127-a), S(a)) for quadrants 0 to 3. Sine and
   cosine are 12-bit signed.
 
 Derotator
@@ -106,27 +113,128 @@ Derotator
 Band-edge filters
   The prototype ``p`` has ``BE_TAPS`` taps (odd, 5 to 11, planned 7),
   symmetric, stored as ``(BE_TAPS+1)/2`` coefficients of 12 bits with 11
-  fraction bits. On the T/2 interpolants x:
+  fraction bits. With ``c = (BE_TAPS-1)/2`` and ``x[n-k]`` the interpolant
+  k places before the newest:
 
-  * upper: ``u = sum_k round(p[k] x[n-k] / 2^11) j^k``
-  * lower: ``l = sum_k round(p[k] x[n-k] / 2^11) (-j)^k``
+  * upper: ``u = sum_k round(p[k] x[n-k] / 2^11) j^(k-c)``
+  * lower: ``l = sum_k round(p[k] x[n-k] / 2^11) (-j)^(k-c)``
 
   The products are rounded per real part before the rotation, so both
-  filters share them. Both sums are 17-bit, saturated to 16 bits. The
-  filters are evaluated once per symbol, when the centre tap
-  ``x[n-(BE_TAPS-1)/2]`` holds an on-time interpolant.
+  filters share them. The rotation is counted from the centre tap, so the
+  sign of the timing error does not depend on ``BE_TAPS``. Both sums are
+  17-bit, saturated to 16 bits. The filters are evaluated for every on-time
+  interpolant ``x[m]`` with m >= c (all taps written since ``RUN``), in the
+  cycle in which ``x[m+c]`` arrives.
 
 Detector
-  ``et = saturate16(round(Im(u conj(l)) / 2^14))`` and
-  ``ef = saturate16(round((|u|^2 - |l|^2) / 2^14)) - FREQ_TRIM``.
+  ``et = saturate16(round((ui lq - uq li) / 2^10))``, the imaginary part of
+  ``conj(u) l``, and ``ef = saturate16(D - FREQ_TRIM)`` with
+  ``D = saturate16(round((|u|^2 - |l|^2) / 2^10))``. ``et`` is positive
+  when the interpolants are early and ``ef`` is positive when the derotated
+  signal lies above zero frequency, so both loops add their outputs.
 
 Loop filters
-  On each detector output e: ``g = e * 2^16`` (32 bits); proportional
-  ``prop = g >>> KP_SHIFT``; integral ``integ = saturate32(integ + (g >>> KI_SHIFT))``.
-  The timing loop's proportional output goes into the correction
-  accumulator and its integral adds to the step; the signs are those of the
-  model, chosen so that both loops are stable. The carrier loop adds both
-  outputs to the frequency.
+  On each detector output e: ``prop = (e * 2^16) >>> KP_SHIFT`` (32 bits).
+  The integrator ``I`` has 48 bits,
+  ``I = saturate48(I + ((e * 2^32) >>> KI_SHIFT))``, and its output is
+  ``I[47:16]``. The 16 bits below the output keep the floor's bias out of
+  the integral for KI_SHIFT above 16, which the carrier tracking gain
+  needs. The timing loop's proportional output goes into ``A`` and its
+  integral adds to the step, both in 2^-28 samples. The carrier loop adds
+  both outputs to the frequency, in 2^-32 turn per interpolant. With a loop
+  open its outputs are 0 and ``I`` is cleared.
+
+Reference phase
+  For the on-time symbols z of each header and pilot block:
+
+  * ``s = saturate17(round(z^2 / 2^8))`` and ``v = saturate16(round(s^2 / 2^10))``,
+    each per real and imaginary part;
+  * ``A`` is the sum of v over the block (23 bits);
+  * a vectoring CORDIC takes ``-A``, because every reference symbol has a
+    fourth power of -1. It turns by a half turn when the real part is
+    negative, then runs 14 iterations (i = 0 to 13) with arithmetic shifts
+    by i and angles ``round(2^16 atan(2^-i) / (2 pi))``. The angle ``psi``
+    has 16 bits (2^16 a turn) and the magnitude ``x14`` carries the CORDIC
+    gain of 1.6468;
+  * the raw phase is ``r = psi >> 2`` (a quarter turn in 2^-16 turn units)
+    and the magnitude is ``saturate16(x14 >> 6)`` for a header and
+    ``saturate16(x14 >> 5)`` for a pilot block;
+  * the phase is ``phi = (phi_prev + wrap14(r - phi_prev)) mod 2^16``, and the
+    first after ``RUN`` is ``wrap14(r)``. An estimate whose magnitude is
+    below ``EST_MIN`` takes ``phi_prev``.
+
+  ``PHASE_EST`` reads phi. A nominal reference gives a magnitude of about
+  2,400 (header) or 1,900 (pilot block) at the test signals' level.
+
+Phase interpolation
+  The centre of a block is ``start + (length - 1) / 2``. Between references
+  a and b, the symbols s after the end of a up to the end of b leave with
+  the phase ``theta(s) = (phi_a * 2^16 + h (2 s - 2 c_a)) mod 2^32``, where
+  ``L = c_b - c_a``, ``D = wrap16(phi_b - phi_a)`` and
+  ``h = sign(D) floor((|D| 2^16 + L) / (2 L))``. Symbols up to the end of
+  the first reference take that reference's phase. The symbols are
+  derotated by theta with the sine table (index ``theta[31:23]``) and the
+  derotator's arithmetic. A period whose first symbol lies in a frame
+  without pilots leaves with the carrier NCO's derotation alone.
+
+Prototype coefficients
+  The prototype is the lowpass image of the RRC spectrum's slope across the
+  roll-off band, ``cos(pi r d / 2) / (1 - (r d)^2)`` at ``d = k - c``
+  interpolants for roll-off r, times a Hann window
+  ``0.5 + 0.5 cos(pi d / (c + 1))``, scaled to 2047 at the centre. With so
+  few taps the window sets most of the shape. The roll-off index follows
+  the DVB-S2 RO field.
+
+  =====  ========  ========================================
+  Index  Roll-off  p[0] .. p[c] for BE_TAPS = 5, 7, 9, 11
+  =====  ========  ========================================
+  0      0.35      5: 456 1492 2047
+                   7: 229 911 1698 2047
+                   9: 120 541 1193 1799 2047
+                   11: 61 313 783 1367 1856 2047
+  1      0.25      5: 482 1513 2047
+                   7: 262 965 1722 2047
+                   9: 154 619 1263 1825 2047
+                   11: 93 402 895 1447 1882 2047
+  2      0.20      5: 493 1521 2047
+                   7: 275 986 1731 2047
+                   9: 168 650 1290 1834 2047
+                   11: 108 439 940 1479 1892 2047
+  =====  ========  ========================================
+
+Loop gains and the unwrap bound
+  The unwrap holds while the carrier turns by less than pi/4 between two
+  reference centres. These lie at most 1,530 symbols apart (a header after
+  16 slots without a pilot block), so the residual frequency averaged over
+  any such span must stay below Rs / (8 x 1,530) = Rs/12,240, which is
+  817 Hz at 10 Msym/s and 5.9 kHz at 72 Msym/s.
+
+  The frequency detector's self-noise sets how close the loop gets. The
+  model measures a low-frequency density of about 0.22 Rs per square root
+  of a symbol (roll-off 0.2, 7 taps, noise-free QPSK; 0.19 at roll-off
+  0.35). At the test signals' level (a unit symbol is 256 ADC LSBs) the
+  detector gain is about 7,400 LSBs per Rs, so the integral gain per symbol
+  is ``G = 0.225 x 2^-KI_SHIFT`` and the loop's frequency jitter is
+  ``0.22 sqrt(G/2) Rs``. Three standard deviations inside the bound need
+  ``G`` below 3e-8, that is KI_SHIFT of at least 23, a time constant of
+  3.7e7 symbols. N symbols of averaging leave about ``0.22 Rs / sqrt(N)``,
+  so the band-edge loop alone brings the residual inside the bound only
+  after about 6e7 symbols (0.9 s at 72 Msym/s). It holds a residual that
+  is inside the bound, and the acquisition gear pulls in a large offset to
+  within its own jitter.
+
+  ============================  ============  ==========================
+  Register setting              Value         Use
+  ============================  ============  ==========================
+  TIMING_GAIN                   0x0A01        KP 1, KI 10, every rate
+  CARRIER_GAIN, acquisition     0x090C        KP 12, KI 9, time constant
+                                              about 2,300 symbols
+  CARRIER_GAIN, tracking        0x1710        KP 16, KI 23
+  ============================  ============  ==========================
+
+  The timing loop settles from half a symbol and 30 ppm within about 500
+  symbols at 72 Msym/s and 1,000 at 10 Msym/s. The closed-loop figures are
+  in ``model/README.rst``.
 
 Loop delay
 ----------
@@ -149,6 +257,20 @@ loop filter and output register            2            2
 NCO update                                 1            1
 Total (limit 20)                           14           14
 =========================================  ===========  ============
+
+The delay is exact, and the model uses it cycle by cycle. Let cycle k be
+the cycle in which the NCO emits the interpolant that completes a filter
+evaluation, that is ``x[m+c]`` for the on-time ``x[m]``. Its strobe, interval
+and phase are registered at the end of cycle k, the Farrow output and the
+sine and cosine at the end of k+2, the derotated interpolant at the end of
+k+4, both filter sums at the end of k+8, ``et`` and ``ef`` at the end of
+k+10 and the loop filter outputs at the end of k+12. In cycle k+13 the
+timing NCO adds the proportional output to its correction accumulator and
+may apply it to that cycle's pair, and the step and frequency in use
+already hold the new integral and proportional values. The NCO registers
+written at the end of cycle k+13 are the first to depend on that error.
+Because two on-time interpolants are never emitted in one cycle, at most
+one loop filter update arrives per cycle.
 
 Memories
 --------
