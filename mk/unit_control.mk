@@ -1,0 +1,60 @@
+# CONTROL UNITS
+# Configuration port in its own testbench.
+
+CONTROL_BUILD    := $(BUILD)/control
+CONTROL_TESTS    := tests/unit/control
+CONTROL_CELLS    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+CONTROL_SRAM     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CONTROL_MODELS   := -v $(CONTROL_CELLS)/sg13g2_stdcell.v -v $(CONTROL_CELLS)/sg13g2_udp.v \
+                    $(CONTROL_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v $(CONTROL_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CONTROL_CFG_RTL  := rtl/tcr_cfg.sv rtl/tcr_clock_gate.sv rtl/tcr_reset_sync.sv
+CONTROL_TAPS     := 5 7 9 11
+CONTROL_SEEDS    := 1 2 3
+VERILATOR        ?= verilator
+
+TARGETS += unit-control unit-control-verilator
+
+.PHONY: unit-control unit-control-verilator lint-control
+
+# LINT
+# Warnings from the kit's models are switched off by file; every warning in our RTL stops the build.
+lint-control:
+	@for file in $(CONTROL_CELLS)/sg13g2_stdcell.v $(CONTROL_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v; do \
+	    test -f $$file || { echo "lint-control: missing $$file"; exit 1; }; \
+	done
+	@mkdir -p $(CONTROL_BUILD)
+	@printf '`verilator_config\nlint_off -file "%s/*"\nlint_off -file "%s/*"\n' "$(CONTROL_CELLS)" "$(CONTROL_SRAM)" \
+	    > $(CONTROL_BUILD)/models.vlt
+	@set -e; \
+	for taps in $(CONTROL_TAPS); do \
+	    $(VERILATOR) --lint-only --quiet -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps -GBE_TAPS=$$taps \
+	        --top-module tcr_cfg $(CONTROL_BUILD)/models.vlt $(CONTROL_CFG_RTL) $(CONTROL_MODELS); \
+	done
+	@echo "lint-control: clean"
+
+# SIMULATION
+# A run passes only when the simulator exits 0 and the testbench printed its PASS line.
+define control_run
+	$(1) > $(CONTROL_BUILD)/$(2).log 2>&1 || { tail -20 $(CONTROL_BUILD)/$(2).log; echo "$(2) failed"; exit 1; }; \
+	grep -q '^PASS$$' $(CONTROL_BUILD)/$(2).log || { tail -20 $(CONTROL_BUILD)/$(2).log; echo "$(2) failed"; exit 1; }; \
+	grep -h '^unit ' $(CONTROL_BUILD)/$(2).log
+endef
+
+unit-control: lint-control
+	@set -e; \
+	for seed in $(CONTROL_SEEDS); do \
+	    $(call control_run,$(SIM) --threads $(SIM_THREADS) --timescale 1ns/1ps --top tcr_cfg_tb \
+	        $(CONTROL_CFG_RTL) $(CONTROL_TESTS)/tcr_cfg_tb.sv $(CONTROL_MODELS) +seed=$$seed,cfg_$$seed); \
+	done
+	@echo "unit-control: all runs passed"
+
+# The same testbenches built by the open simulator, whose registers start at zero. A gated
+# register that missed its reset shows here and not in the four-state runs.
+unit-control-verilator: lint-control
+	@set -e; \
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps \
+	    --top-module tcr_cfg_tb -Mdir $(CONTROL_BUILD)/obj_cfg \
+	    $(CONTROL_CFG_RTL) $(CONTROL_TESTS)/tcr_cfg_tb.sv $(CONTROL_MODELS) > $(CONTROL_BUILD)/build_cfg.log 2>&1 \
+	    || { tail -20 $(CONTROL_BUILD)/build_cfg.log; exit 1; }; \
+	$(call control_run,$(CONTROL_BUILD)/obj_cfg/Vtcr_cfg_tb +seed=1,verilator_cfg)
+	@echo "unit-control-verilator: all runs passed"
