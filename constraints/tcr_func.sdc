@@ -1,0 +1,63 @@
+# CLOCKS
+set period 7.41
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 0.22 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# MODE
+# Scan shift is off in functional mode: the scan flops take functional data and every
+# clock gate follows its own enable, so only functional paths are timed here.
+set_case_analysis 0 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_load 0.020 [get_ports cfg_*]
+set_max_fanout 8 [current_design]
+
+# Budgets count from the mean clock arrival at the registers once the tree is built.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# SAMPLE INPUT (west)
+set adc_ports [get_ports adc_*]
+set_input_delay {*}$outside -max 3.0 $adc_ports
+set_input_delay {*}$outside -min 0.0 $adc_ports
+
+# SYMBOL OUTPUT (east)
+set sym_inputs [get_ports sym_ready]
+set sym_outputs [get_ports {sym_valid sym_i* sym_q* sym_pilot}]
+set_input_delay {*}$outside -max 3.3 $sym_inputs
+set_input_delay {*}$outside -min 0.0 $sym_inputs
+set_output_delay {*}$outside -max 3.3 $sym_outputs
+set_output_delay {*}$outside -min 0.0 $sym_outputs
+
+# CONFIGURATION PORT (south)
+set cfg_inputs [get_ports {cfg_in_valid cfg_in_data* cfg_in_first cfg_in_last cfg_out_ready}]
+set cfg_outputs [get_ports {cfg_in_ready cfg_out_valid cfg_out_data* cfg_out_first cfg_out_last}]
+set_input_delay {*}$outside -max 4.0 $cfg_inputs
+set_input_delay {*}$outside -min 0.0 $cfg_inputs
+set_output_delay {*}$outside -max 4.0 $cfg_outputs
+set_output_delay {*}$outside -min 0.0 $cfg_outputs
+
+# SCAN PORTS (south)
+set scan_budget [expr {0.4 * $period}]
+set scan_inputs [get_ports {scan_en scan_in*}]
+set scan_outputs [get_ports scan_out*]
+set_input_delay {*}$outside -max $scan_budget $scan_inputs
+set_input_delay {*}$outside -min 0.0 $scan_inputs
+set_output_delay {*}$outside -max $scan_budget $scan_outputs
+set_output_delay {*}$outside -min 0.0 $scan_outputs
+
+# RESET
+# rst_n is asserted asynchronously and reaches only the clear pins of the reset synchronizer,
+# so it has no clocked budget. The delay from the pin to those flops is bounded instead, and
+# the hold (removal) check is cut because release is resynchronized by the two stages.
+set_max_delay 3.0 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
