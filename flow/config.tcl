@@ -1,0 +1,70 @@
+# FLOORPLAN
+# 3,780 sites of 0.48 um by 320 rows of 3.78 um give a core of exactly 3:2. The margins are
+# whole rows and sites, since the rows start on the row grid, and leave the die within 0.1% of 3:2.
+set site_name    CoreSite
+set core_sites   3780
+set core_rows    320
+set core_margin  {7.56 7.56 11.52 11.52}   ;# bottom top left right
+set target_utilization 56.0
+
+# Macro places, by instance pattern: edge that the macro abuts, orientation and offset.
+set macro_halo     10.0
+set macro_channel  80.0
+set column_gap     20.0
+set east_strip     200.0
+set sample_banks   {*u_sample_ring*u_bank_even* *u_sample_ring*u_bank_odd*}
+set pilot_banks    {*u_pilot_ring*u_bank0* *u_pilot_ring*u_bank1* *u_pilot_ring*u_bank2* *u_pilot_ring*u_bank3*}
+set state_ram      {*u_lock_detect*u_state_ram*}
+set macro_orients  {R0 MX}
+
+# PINS
+set pin_hor_layer  Metal3
+set pin_ver_layer  Metal2
+set pin_sides {
+    adc_   left
+    sym_   right
+    cfg_   bottom
+    scan_  bottom
+    rst_n  bottom
+    clk    bottom
+}
+
+# POWER GRID
+set rail_width        0.44
+# Core Metal5 straps are centred over rails of their own net (VSS 10 rows above the core
+# edge, VDD 19 rows above that) and repeat every 40 rows, so the rails below them can join them.
+set core_m5_width     2.2
+set core_m5_pitch     151.2
+set core_m5_offset    37.8
+set core_m5_spacing   [expr {19 * 3.78 - $core_m5_width}]
+# The SRAM grid keeps clear of the core grid by less than the row cut, so that the last rails
+# beside a macro still have room for their vias.
+set sram_grid_halo    5.0
+set macro_m5_width    2.0
+set macro_m5_pitch    20.0
+set top_strap_width   2.2
+set top_strap_pitch   75.6
+set top_strap_offset  13.6
+
+# ROUTING
+set min_route_layer  Metal2
+set max_route_layer  Metal5
+
+# SCAN
+set scan_chains      8
+set scan_cell_map {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set scan_enable      scan_en
+set sync_first_stage {*u_reset_sync*stage1*}
+
+# PLACEMENT
+set place_density    0.60
+set spare_cells {
+    sg13g2_nand2_1 8  sg13g2_nor2_1 8  sg13g2_inv_1 6  sg13g2_buf_1 4
+    sg13g2_mux2_1 4   sg13g2_a21oi_1 4 sg13g2_o21ai_1 4 sg13g2_xor2_1 2
+}
+set spare_site       {*u_pilot_ring*arbiter*}
