@@ -164,7 +164,7 @@ Reference phase
     below ``EST_MIN`` takes ``phi_prev``.
 
   ``PHASE_EST`` reads phi. A nominal reference gives a magnitude of about
-  2,400 (header) or 1,900 (pilot block) at the test signals' level.
+  2,500 (header) or 2,000 (pilot block) at the test signals' level.
 
 Phase interpolation
   The centre of a block is ``start + (length - 1) / 2``. Between references
