@@ -29,9 +29,7 @@ lint-loops:
 	done; \
 	$(VERILATOR) --lint-only --quiet -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps \
 	    --top-module tcr_detector $(LOOPS_BUILD)/cells.vlt $(LOOPS_RTL) $(LOOPS_MODELS); \
-	for negate in 0 1; do \
-	    $(VERILATOR) --lint-only --quiet -Wall -GNEGATE_ERROR=$$negate --top-module tcr_loop_filter rtl/tcr_loop_filter.sv; \
-	done
+	$(VERILATOR) --lint-only --quiet -Wall --top-module tcr_loop_filter rtl/tcr_loop_filter.sv
 	@echo "lint-loops: clean"
 
 # SIMULATION
@@ -54,11 +52,8 @@ unit-loops: lint-loops
 	for seed in $(LOOPS_SEEDS); do \
 	    $(call loops_run,$(SIM) --threads $(SIM_THREADS) --timescale 1ns/1ps --top tcr_detector_tb \
 	        $(LOOPS_RTL) $(LOOPS_TESTS)/tcr_detector_tb.sv $(LOOPS_MODELS) +seed=$$seed,detector_$$seed); \
-	    for negate in 0 1; do \
-	        $(call loops_run,$(SIM) --threads $(SIM_THREADS) --timescale 1ns/1ps --top tcr_loop_filter_tb \
-	            -G NEGATE_ERROR=$$negate rtl/tcr_loop_filter.sv $(LOOPS_TESTS)/tcr_loop_filter_tb.sv \
-	            +seed=$$seed,loop_filter_$${negate}_$${seed}); \
-	    done; \
+	    $(call loops_run,$(SIM) --threads $(SIM_THREADS) --timescale 1ns/1ps --top tcr_loop_filter_tb \
+	        rtl/tcr_loop_filter.sv $(LOOPS_TESTS)/tcr_loop_filter_tb.sv +seed=$$seed,loop_filter_$$seed); \
 	done
 	@echo "unit-loops: all runs passed"
 
@@ -75,10 +70,8 @@ unit-loops-verilator: lint-loops
 	    --top-module tcr_detector_tb -Mdir $(LOOPS_BUILD)/obj_detector \
 	    $(LOOPS_RTL) $(LOOPS_TESTS)/tcr_detector_tb.sv $(LOOPS_MODELS) > $(LOOPS_BUILD)/build_detector.log 2>&1; \
 	$(call loops_run,$(LOOPS_BUILD)/obj_detector/Vtcr_detector_tb +seed=1,verilator_detector); \
-	for negate in 0 1; do \
-	    $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-	        --top-module tcr_loop_filter_tb -GNEGATE_ERROR=$$negate -Mdir $(LOOPS_BUILD)/obj_loop_filter_$$negate \
-	        rtl/tcr_loop_filter.sv $(LOOPS_TESTS)/tcr_loop_filter_tb.sv > $(LOOPS_BUILD)/build_loop_filter_$$negate.log 2>&1; \
-	    $(call loops_run,$(LOOPS_BUILD)/obj_loop_filter_$$negate/Vtcr_loop_filter_tb +seed=1,verilator_loop_filter_$$negate); \
-	done
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	    --top-module tcr_loop_filter_tb -Mdir $(LOOPS_BUILD)/obj_loop_filter \
+	    rtl/tcr_loop_filter.sv $(LOOPS_TESTS)/tcr_loop_filter_tb.sv > $(LOOPS_BUILD)/build_loop_filter.log 2>&1; \
+	$(call loops_run,$(LOOPS_BUILD)/obj_loop_filter/Vtcr_loop_filter_tb +seed=1,verilator_loop_filter)
 	@echo "unit-loops-verilator: all runs passed"

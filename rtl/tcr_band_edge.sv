@@ -166,8 +166,13 @@ module tcr_band_edge #(
     end
 
     // ROTATION AND FIRST ADDER LEVEL
-    // Even taps carry j^k = +1 or -1 in both filters, odd taps carry +j or -j with opposite
-    // signs in the two filters, so four partial sums serve both.
+    // The rotation of tap k is j^(k-c) in the upper filter and (-j)^(k-c) in the lower one.
+    // Taps at an even distance from the centre carry +1 or -1 in both filters, the others +j
+    // or -j with opposite signs in the two, so four partial sums serve both.
+    function automatic int quarter_turns(input int k);
+        return (k + 4 - CENTRE % 4) % 4;
+    endfunction
+
     logic signed [15:0] even_i_next;
     logic signed [15:0] even_q_next;
     logic signed [15:0] odd_i_next;
@@ -185,13 +190,13 @@ module tcr_band_edge #(
         odd_i_next  = '0;
         odd_q_next  = '0;
         for (int k = 0; k < BE_TAPS; k++) begin
-            if (k % 4 == 0) begin
+            if (quarter_turns(k) == 0) begin
                 even_i_next = even_i_next + 16'(product_i[k]);
                 even_q_next = even_q_next + 16'(product_q[k]);
-            end else if (k % 4 == 1) begin
+            end else if (quarter_turns(k) == 1) begin
                 odd_i_next = odd_i_next + 16'(product_i[k]);
                 odd_q_next = odd_q_next + 16'(product_q[k]);
-            end else if (k % 4 == 2) begin
+            end else if (quarter_turns(k) == 2) begin
                 even_i_next = even_i_next - 16'(product_i[k]);
                 even_q_next = even_q_next - 16'(product_q[k]);
             end else begin

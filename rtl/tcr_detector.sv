@@ -15,10 +15,10 @@ module tcr_detector (
     output logic [15:0] det_ef
 );
 
-    function automatic logic [15:0] saturate16(input logic signed [18:0] value);
-        if (value > 19'sd32767)
+    function automatic logic [15:0] saturate16(input logic signed [22:0] value);
+        if (value > 23'sd32767)
             return 16'h7fff;
-        else if (value < -19'sd32768)
+        else if (value < -23'sd32768)
             return 16'h8000;
         else
             return value[15:0];
@@ -45,8 +45,8 @@ module tcr_detector (
     assign square_lower_i = lower_i * lower_i;
     assign square_lower_q = lower_q * lower_q;
 
-    logic signed [31:0] cross_qi;                      // uq li
     logic signed [31:0] cross_iq;                      // ui lq
+    logic signed [31:0] cross_qi;                      // uq li
     logic        [31:0] power_upper;                   // up to 2^31, unsigned
     logic        [31:0] power_lower;
     logic               product_valid;
@@ -60,23 +60,25 @@ module tcr_detector (
     );
 
     always_ff @(posedge product_clk) begin
-        cross_qi    <= upper_q * lower_i;
         cross_iq    <= upper_i * lower_q;
+        cross_qi    <= upper_q * lower_i;
         power_upper <= square_upper_i + square_upper_q;
         power_lower <= square_lower_i + square_lower_q;
     end
 
     // ROUNDED ERRORS
+    // LOOP SIGN: the timing error is Im(conj(u) l), positive for early interpolants, and the
+    // frequency error |u|^2 - |l|^2 is positive above zero frequency, so both loops add.
     logic signed [32:0] timing_sum;
     logic signed [32:0] power_sum;
     logic        [15:0] freq_error;
-    logic signed [18:0] freq_trimmed;
+    logic signed [22:0] freq_trimmed;
     logic               error_clk;
 
-    assign timing_sum   = 33'(cross_qi) - 33'(cross_iq) + 33'sd8192;
-    assign power_sum    = $signed({1'b0, power_upper}) - $signed({1'b0, power_lower}) + 33'sd8192;
-    assign freq_error   = saturate16(19'(power_sum >>> 14));
-    assign freq_trimmed = 19'($signed(freq_error)) - 19'($signed(cfg_freq_trim));
+    assign timing_sum   = 33'(cross_iq) - 33'(cross_qi) + 33'sd512;
+    assign power_sum    = $signed({1'b0, power_upper}) - $signed({1'b0, power_lower}) + 33'sd512;
+    assign freq_error   = saturate16(23'(power_sum >>> 10));
+    assign freq_trimmed = 23'($signed(freq_error)) - 23'($signed(cfg_freq_trim));
 
     tcr_clock_gate u_error_gate (
         .clk         (clk),
@@ -86,7 +88,7 @@ module tcr_detector (
     );
 
     always_ff @(posedge error_clk) begin
-        det_et <= saturate16(19'(timing_sum >>> 14));
+        det_et <= saturate16(23'(timing_sum >>> 10));
         det_ef <= saturate16(freq_trimmed);
     end
 

@@ -95,6 +95,28 @@ module tcr_band_edge_tb #(
             return largest_so_far;
     endfunction
 
+    // Multiplies re + j im by j^turns.
+    task automatic rotate(input int re, input int im, input int turns, output int out_re, output int out_im);
+        case (((turns % 4) + 4) % 4)
+            0: begin
+                out_re = re;
+                out_im = im;
+            end
+            1: begin
+                out_re = -im;
+                out_im = re;
+            end
+            2: begin
+                out_re = -re;
+                out_im = -im;
+            end
+            default: begin
+                out_re = im;
+                out_im = -re;
+            end
+        endcase
+    endtask
+
     // Newest interpolant at index n, on-time centre at n - CENTRE.
     task automatic push_expected(input int n, input int cycle);
         int upper_i;
@@ -103,6 +125,8 @@ module tcr_band_edge_tb #(
         int lower_q;
         int ri;
         int rq;
+        int turned_i;
+        int turned_q;
         upper_i = 0;
         upper_q = 0;
         lower_i = 0;
@@ -110,32 +134,12 @@ module tcr_band_edge_tb #(
         for (int k = 0; k < BE_TAPS; k++) begin
             ri = round_product(coef[k], hist_i[n-k]);
             rq = round_product(coef[k], hist_q[n-k]);
-            case (k % 4)
-                0: begin
-                    upper_i += ri;
-                    upper_q += rq;
-                    lower_i += ri;
-                    lower_q += rq;
-                end
-                1: begin
-                    upper_i -= rq;
-                    upper_q += ri;
-                    lower_i += rq;
-                    lower_q -= ri;
-                end
-                2: begin
-                    upper_i -= ri;
-                    upper_q -= rq;
-                    lower_i -= ri;
-                    lower_q -= rq;
-                end
-                default: begin
-                    upper_i += rq;
-                    upper_q -= ri;
-                    lower_i -= rq;
-                    lower_q += ri;
-                end
-            endcase
+            rotate(ri, rq, k - CENTRE, turned_i, turned_q);
+            upper_i += turned_i;
+            upper_q += turned_q;
+            rotate(ri, rq, CENTRE - k, turned_i, turned_q);
+            lower_i += turned_i;
+            lower_q += turned_q;
         end
         expect_cycle.push_back(cycle + LATENCY);
         expect_upper_i.push_back(saturate16(upper_i));
@@ -166,8 +170,8 @@ module tcr_band_edge_tb #(
             coef[k] = coef[BE_TAPS-1-k];
     endtask
 
-    // Mode 2 repeats a four-sample pattern that, with every coefficient at -2048, drives the
-    // upper in-phase sum of every other output to its largest value.
+    // Mode 2 repeats a four-sample pattern that, with every coefficient at -2048, drives one
+    // sum of every other output to its largest magnitude.
     function automatic logic [11:0] draw_sample(input int mode, input int index, input bit quadrature);
         if (mode == 2 && index % 4 == 0 && !quadrature)
             return 12'h800;

@@ -60,23 +60,24 @@ module tcr_detector_tb;
             return value;
     endfunction
 
-    function automatic longint round14(input longint value);
-        return (value + 8192) >>> 14;
+    function automatic longint round10(input longint value);
+        return (value + 512) >>> 10;
     endfunction
 
+    // Magnitudes from a few hundred, where neither error saturates, up to full scale.
     function automatic logic [15:0] draw(input int mode);
         int pick;
         pick = $urandom_range(9);
-        if (pick < 4)
+        if (pick < 2)
             return 16'($urandom);
-        else if (mode == 0)
+        else if (pick < 5)
+            return 16'($signed(16'($urandom)) >>> 6);
+        else if (mode == 0 || pick < 7)
             return 16'($signed(16'($urandom)) >>> 3);
-        else if (pick < 6)
-            return 16'h8000;
         else if (pick < 8)
-            return 16'h7fff;
+            return 16'h8000;
         else
-            return 16'($signed(16'($urandom)) >>> 4);
+            return 16'h7fff;
     endfunction
 
     task automatic push_expected(input int cycle);
@@ -89,7 +90,7 @@ module tcr_detector_tb;
         uq = longint'($signed(be_upper_q));
         li = longint'($signed(be_lower_i));
         lq = longint'($signed(be_lower_q));
-        et = saturate16(round14(uq * li - ui * lq));
+        et = saturate16(round10(ui * lq - uq * li));
         if (et == 32767 || et == -32768)
             saturated_et++;
         expect_cycle.push_back(cycle + LATENCY);
@@ -124,7 +125,7 @@ module tcr_detector_tb;
             $error("cycle %0d: unknown detector output", cycle);
             errors++;
         end
-        ef = saturate16(saturate16(round14(expect_power[0]))
+        ef = saturate16(saturate16(round10(expect_power[0]))
                         - longint'(trim_history[cycle-1]));
         if (ef == 32767 || ef == -32768)
             saturated_ef++;

@@ -1,7 +1,5 @@
 // Loop filter unit testbench: gains, integrator saturation and the clear while the loop is open.
-module tcr_loop_filter_tb #(
-    parameter bit NEGATE_ERROR = 1'b0
-);
+module tcr_loop_filter_tb;
 
     timeunit 1ns;
     timeprecision 1ps;
@@ -21,9 +19,7 @@ module tcr_loop_filter_tb #(
     logic [31:0] integ;
     logic        upd;
 
-    tcr_loop_filter #(
-        .NEGATE_ERROR (NEGATE_ERROR)
-    ) dut (
+    tcr_loop_filter dut (
         .clk       (clk),
         .rst_n     (rst_n),
         .run       (run),
@@ -45,26 +41,18 @@ module tcr_loop_filter_tb #(
     // cycles c and c+1; an open loop in cycle c clears the outputs seen in cycle c+1.
     bit     closed_history [CYCLES];
     bit     valid_history [CYCLES];
-    longint gained_history [CYCLES];
+    longint error_history [CYCLES];
     int     kp_history [CYCLES];
     int     ki_history [CYCLES];
 
     longint model_prop;
-    longint model_integ;
+    longint model_integ;                               // 48 bits, 16 below the output
     int     errors;
     int     updates;
     int     latency;
     int     clears;
     int     saturated_high;
     int     saturated_low;
-
-    function automatic longint signed_error(input logic [15:0] value);
-        longint e;
-        e = longint'($signed(value));
-        if (NEGATE_ERROR)
-            e = (e == -32768) ? 32767 : -e;
-        return e;
-    endfunction
 
     task automatic check_outputs(input int cycle);
         bit expect_upd;
@@ -75,13 +63,13 @@ module tcr_loop_filter_tb #(
             clears++;
         end else if (cycle >= 2 && valid_history[cycle-2] && closed_history[cycle-2]) begin
             expect_upd  = 1'b1;
-            model_prop  = gained_history[cycle-2] >>> kp_history[cycle-2];
-            model_integ = model_integ + (gained_history[cycle-2] >>> ki_history[cycle-2]);
-            if (model_integ > 64'sd2147483647) begin
-                model_integ = 64'sd2147483647;
+            model_prop  = (error_history[cycle-2] * 65536) >>> kp_history[cycle-2];
+            model_integ = model_integ + ((error_history[cycle-2] * 64'sd4294967296) >>> ki_history[cycle-2]);
+            if (model_integ > 64'sh7fff_ffff_ffff) begin
+                model_integ = 64'sh7fff_ffff_ffff;
                 saturated_high++;
-            end else if (model_integ < -64'sd2147483648) begin
-                model_integ = -64'sd2147483648;
+            end else if (model_integ < -64'sh8000_0000_0000) begin
+                model_integ = -64'sh8000_0000_0000;
                 saturated_low++;
             end
         end
@@ -90,9 +78,9 @@ module tcr_loop_filter_tb #(
             errors++;
         end
         if (upd !== expect_upd || longint'($signed(prop)) != model_prop
-                || longint'($signed(integ)) != model_integ) begin
+                || longint'($signed(integ)) != (model_integ >>> 16)) begin
             $error("cycle %0d: upd %b prop %0d integ %0d, expected upd %b prop %0d integ %0d", cycle,
-                   upd, $signed(prop), $signed(integ), expect_upd, model_prop, model_integ);
+                   upd, $signed(prop), $signed(integ), expect_upd, model_prop, model_integ >>> 16);
             errors++;
         end
         if (expect_upd) begin
@@ -166,7 +154,7 @@ module tcr_loop_filter_tb #(
                 err = 'x;
             closed_history[cycle] = run & enable;
             valid_history[cycle]  = err_valid;
-            gained_history[cycle] = signed_error(err) * 65536;
+            error_history[cycle]  = longint'($signed(err));
             kp_history[cycle]     = int'(kp_shift);
             ki_history[cycle]     = int'(ki_shift);
         end
@@ -175,8 +163,8 @@ module tcr_loop_filter_tb #(
             errors++;
         if (saturated_high == 0 || saturated_low == 0 || clears < 20)
             errors++;
-        $display("tcr_loop_filter NEGATE_ERROR=%0d: %0d updates, latency %0d cycles, %0d high and %0d low saturations, %0d errors",
-                 NEGATE_ERROR, updates, latency, saturated_high, saturated_low, errors);
+        $display("tcr_loop_filter: %0d updates, latency %0d cycles, %0d high and %0d low saturations, %0d errors",
+                 updates, latency, saturated_high, saturated_low, errors);
         if (errors != 0)
             $fatal(1, "tcr_loop_filter FAIL");
         $display("PASS");
