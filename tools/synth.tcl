@@ -40,3 +40,29 @@ report_estimate -path_count 4 > $reports/estimate.txt
 report_cell_usage -flat > $reports/cell_usage.txt
 write_register_record -flat $reports/registers.tsv
 write_netlist -flat $env(SYNTH_NETLIST)
+
+# CELL COUNTS
+# logic_cells leaves out macros, buffers and tie cells, as the sign-off figure does.
+write_cell_counts -netlist $env(SYNTH_NETLIST) -top $env(SYNTH_TOP) $reports/counts.txt
+set counts {cells 0 macros 0 buffers 0 ties 0 registers 0 clock_gates 0}
+set area 0.0
+set file [open $reports/counts.txt]
+foreach line [split [read $file] \n] {
+    if {[regexp {^\s+(\d+)\s+([\d.]+)\s+(\S+)$} $line -> count cell_area cell] && $cell ne "cells"} {
+        dict incr counts cells $count
+        switch -glob $cell {
+            RM_*             { dict incr counts macros $count }
+            sg13g2_buf_*     { dict incr counts buffers $count }
+            sg13g2_tie*      { dict incr counts ties $count }
+            sg13g2_*dfrbp*   { dict incr counts registers $count }
+            sg13g2_*lgcp_*   { dict incr counts clock_gates $count }
+        }
+        if {![string match RM_* $cell]} { set area [expr {$area + $cell_area}] }
+    }
+}
+close $file
+dict set counts logic_cells [expr {[dict get $counts cells] - [dict get $counts macros] - [dict get $counts buffers] - [dict get $counts ties]}]
+dict set counts cell_area_um2 [format %.0f $area]
+set file [open $reports/synth_summary.txt w]
+dict for {name value} $counts { puts $file "$name $value" }
+close $file

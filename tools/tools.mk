@@ -7,7 +7,6 @@ SYNTH          ?= gatesyn
 SYNTH_SCRIPT   ?= tools/synth.tcl
 SYNTH_THREADS  ?= 8
 SYNTH_REF      ?= gatesyn ref
-SYNTH_COUNTS   ?= gatesyn counts
 
 # PLACE AND ROUTE
 PNR          ?= laypnr -exit -no_splash
