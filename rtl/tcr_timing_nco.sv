@@ -54,7 +54,6 @@ module tcr_timing_nco (
     logic               corr_high;
     logic               corr_low;
     logic signed [33:0] corr_clamped;
-    logic signed [33:0] corr_apply;
     logic signed [36:0] corr_left;
 
     assign corr_in = tim_upd ? {{5{tim_prop[31]}}, tim_prop} : 37'sd0;
@@ -70,8 +69,6 @@ module tcr_timing_nco (
         else
             corr_clamped = corr_total[33:0];
     end
-
-    assign corr_apply = win_valid ? corr_clamped : 34'sd0;
 
     // A taken pair leaves either nothing or the excess over half a sample.
     always_comb begin
@@ -99,9 +96,9 @@ module tcr_timing_nco (
     assign step_double = {step_use[32:0], 1'b0};
     assign lane0_position = position - POSITION_TWO;
     assign lane1_position = position + step_use - POSITION_TWO;
-    assign next_none = position + corr_apply - POSITION_TWO;
-    assign next_one = position + step_use + corr_apply - POSITION_TWO;
-    assign next_two = position + step_double + corr_apply - POSITION_TWO;
+    assign next_none = position + corr_clamped - POSITION_TWO;
+    assign next_one = position + step_use + corr_clamped - POSITION_TWO;
+    assign next_two = position + step_double + corr_clamped - POSITION_TWO;
 
     // LANE SELECTION
     assign lane_emit[0] = win_valid & cfg_run & (lane0_position < POSITION_TWO);
