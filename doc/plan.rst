@@ -226,15 +226,17 @@ Loop gains and the unwrap bound
   ============================  ============  ==========================
   Register setting              Value         Use
   ============================  ============  ==========================
-  TIMING_GAIN                   0x0A01        KP 1, KI 10, every rate
+  TIMING_GAIN                   0x0B01        KP 1, KI 11, every rate
   CARRIER_GAIN, acquisition     0x090C        KP 12, KI 9, time constant
                                               about 2,300 symbols
   CARRIER_GAIN, tracking        0x1710        KP 16, KI 23
   ============================  ============  ==========================
 
-  The timing loop settles from half a symbol and 30 ppm within about 500
-  symbols at 72 Msym/s and 1,000 at 10 Msym/s. The closed-loop figures are
-  in ``model/README.rst``.
+  The timing loop settles from 0.45 symbol and 30 ppm within about 200
+  symbols at 72 Msym/s and 1,100 at 10 Msym/s, and its step then wanders
+  by about 36 ppm (72 Msym/s) and 4 ppm (10 Msym/s) rms. The acquisition
+  gear leaves a frequency jitter of about 100 kHz rms at 72 Msym/s. The
+  closed-loop figures are in ``model/README.rst``.
 
 Loop delay
 ----------

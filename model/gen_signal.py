@@ -70,10 +70,16 @@ def pilot_symbols(rng):
 
 
 def build_stream(frames, lead, tail, rng, lead_order=4):
-    """frames: list of dicts with slots, pilots, order and optional blank (pilot block numbers)."""
+    """Symbols, kinds and data orders of a lead of data, the frames and a tail of data.
+
+    frames: dicts with slots, pilots, order and optionally blank, the pilot blocks
+    (counted from 1) that are sent with zero amplitude.
+    """
     symbols = [data_symbols(lead, lead_order, rng)]
     kinds = [np.full(lead, KIND_DATA)]
+    orders = [np.full(lead, lead_order)]
     for frame in frames:
+        start = sum(len(part) for part in symbols)
         symbols.append(header_symbols(rng))
         kinds.append(np.full(HEADER, KIND_HEADER))
         blanks = frame.get("blank", ())
@@ -89,9 +95,12 @@ def build_stream(frames, lead, tail, rng, lead_order=4):
                 else:
                     symbols.append(pilot_symbols(rng))
                     kinds.append(np.full(PILOT_BLOCK, KIND_PILOT))
-    symbols.append(data_symbols(tail, frames[-1]["order"] if frames else lead_order, rng))
+        orders.append(np.full(sum(len(part) for part in symbols) - start, frame["order"]))
+    last_order = frames[-1]["order"] if frames else lead_order
+    symbols.append(data_symbols(tail, last_order, rng))
     kinds.append(np.full(tail, KIND_DATA))
-    return np.concatenate(symbols), np.concatenate(kinds)
+    orders.append(np.full(tail, last_order))
+    return np.concatenate(symbols), np.concatenate(kinds), np.concatenate(orders)
 
 
 def modulate(symbols, pairs, symbol_rate, rolloff, timing_offset=0.0, rate_ppm=0.0,

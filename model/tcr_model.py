@@ -180,7 +180,7 @@ class CarrierNco:
 # CYCLE-LEVEL FRONT END AND LOOPS
 
 class Config:
-    def __init__(self, step, freq=0, timing_gain=(1, 10), carrier_gain=(12, 9),
+    def __init__(self, step, freq=0, timing_gain=(1, 11), carrier_gain=(12, 9),
                  coefficients=None, timing_loop=True, carrier_loop=True, freq_trim=0,
                  gear=None):
         self.step = step

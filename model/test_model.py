@@ -111,7 +111,7 @@ def test_frame_lengths():
 
 def run_open(timing_offset=0.0, freq_offset=0.0, pairs=3000, taps=7, loops=False):
     rng = np.random.default_rng(4)
-    symbols, _ = gs.build_stream([], 2000, 0, rng)
+    symbols, _, _ = gs.build_stream([], 2000, 0, rng)
     adc = gs.modulate(symbols, pairs, 72e6, 0.2, timing_offset=timing_offset,
                       freq_offset=freq_offset, rng=rng)
     config = tm.Config(tm.step_word(72e6), 0, (1, 10), (12, 9), tm.prototype(0.2, taps),
@@ -132,6 +132,35 @@ def test_detector_signs():
 def test_loop_delay():
     trace = run_open(pairs=1500, loops=True)
     assert trace.errors and all(used - strobe == tm.LOOP_DELAY - 1 for strobe, used, _, _ in trace.errors)
+
+
+def read_hex(case, name):
+    with open(os.path.join(ROOT, "tests", "cases", case, name)) as handle:
+        return [int(line, 16) for line in handle if line.strip()]
+
+
+def test_open_loop_vector_against_float_interpolation():
+    params = read_hex("open_loop", "params.hex")
+    lines = read_hex("open_loop", "adc.hex")
+    expected = read_hex("open_loop", "expect_open.hex")
+    assert params[0] == len(lines) and len(expected) > 1000
+    samples = []
+    for word in lines:
+        fields = [tm.wrap(word >> shift, 10) for shift in (30, 20, 10, 0)]
+        samples += [complex(fields[0], fields[1]), complex(fields[2], fields[3])]
+    step = params[1] / tm.ONE
+    for n, word in enumerate(expected):
+        position = 2 + 2 * n * step
+        base = math.floor(position)
+        mu = math.floor((position - base) * 1024) / 1024
+        xm1, x0, x1, x2 = samples[base - 1:base + 3]
+        curve = (x2 - x1 - x0 + xm1) / 2
+        slope = (-x2 + 3 * x1 - x0 - xm1) / 2
+        value = 2 * ((curve * mu + slope) * mu + x0)
+        index = ((2 * n * params[2]) & 0xFFFFFFFF) >> 23
+        value *= 2047 / 2048 * np.exp(-2j * math.pi * (index + 0.5) / 512)
+        got = complex(tm.wrap(word >> 12, 12), tm.wrap(word, 12))
+        assert abs(got.real - value.real) <= 2 and abs(got.imag - value.imag) <= 2, (n, got, value)
 
 
 def main():
