@@ -1,5 +1,5 @@
 # CONTROL UNITS
-# Configuration port in its own testbench.
+# Configuration port and lock detector, each in its own testbench.
 
 CONTROL_BUILD    := $(BUILD)/control
 CONTROL_TESTS    := tests/unit/control
@@ -8,6 +8,7 @@ CONTROL_SRAM     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CONTROL_MODELS   := -v $(CONTROL_CELLS)/sg13g2_stdcell.v -v $(CONTROL_CELLS)/sg13g2_udp.v \
                     $(CONTROL_SRAM)/RM_IHPSG13_1P_64x64_c2_bm_bist.v $(CONTROL_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 CONTROL_CFG_RTL  := rtl/tcr_cfg.sv rtl/tcr_clock_gate.sv rtl/tcr_reset_sync.sv
+CONTROL_LOCK_RTL := rtl/tcr_lock_detect.sv rtl/tcr_sram_1p_64x64.sv rtl/tcr_clock_gate.sv rtl/tcr_reset_sync.sv
 CONTROL_TAPS     := 5 7 9 11
 CONTROL_SEEDS    := 1 2 3
 VERILATOR        ?= verilator
@@ -29,7 +30,9 @@ lint-control:
 	for taps in $(CONTROL_TAPS); do \
 	    $(VERILATOR) --lint-only --quiet -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps -GBE_TAPS=$$taps \
 	        --top-module tcr_cfg $(CONTROL_BUILD)/models.vlt $(CONTROL_CFG_RTL) $(CONTROL_MODELS); \
-	done
+	done; \
+	$(VERILATOR) --lint-only --quiet -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps +define+FUNCTIONAL \
+	    --top-module tcr_lock_detect $(CONTROL_BUILD)/models.vlt $(CONTROL_LOCK_RTL) $(CONTROL_MODELS)
 	@echo "lint-control: clean"
 
 # SIMULATION
@@ -45,6 +48,8 @@ unit-control: lint-control
 	for seed in $(CONTROL_SEEDS); do \
 	    $(call control_run,$(SIM) --threads $(SIM_THREADS) --timescale 1ns/1ps --top tcr_cfg_tb \
 	        $(CONTROL_CFG_RTL) $(CONTROL_TESTS)/tcr_cfg_tb.sv $(CONTROL_MODELS) +seed=$$seed,cfg_$$seed); \
+	    $(call control_run,$(SIM) --threads $(SIM_THREADS) --timescale 1ns/1ps +define+FUNCTIONAL --top tcr_lock_detect_tb \
+	        $(CONTROL_LOCK_RTL) $(CONTROL_TESTS)/tcr_lock_detect_tb.sv $(CONTROL_MODELS) +seed=$$seed,lock_$$seed); \
 	done
 	@echo "unit-control: all runs passed"
 
@@ -56,5 +61,10 @@ unit-control-verilator: lint-control
 	    --top-module tcr_cfg_tb -Mdir $(CONTROL_BUILD)/obj_cfg \
 	    $(CONTROL_CFG_RTL) $(CONTROL_TESTS)/tcr_cfg_tb.sv $(CONTROL_MODELS) > $(CONTROL_BUILD)/build_cfg.log 2>&1 \
 	    || { tail -20 $(CONTROL_BUILD)/build_cfg.log; exit 1; }; \
-	$(call control_run,$(CONTROL_BUILD)/obj_cfg/Vtcr_cfg_tb +seed=1,verilator_cfg)
+	$(call control_run,$(CONTROL_BUILD)/obj_cfg/Vtcr_cfg_tb +seed=1,verilator_cfg); \
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps +define+FUNCTIONAL \
+	    --top-module tcr_lock_detect_tb -Mdir $(CONTROL_BUILD)/obj_lock \
+	    $(CONTROL_LOCK_RTL) $(CONTROL_TESTS)/tcr_lock_detect_tb.sv $(CONTROL_MODELS) > $(CONTROL_BUILD)/build_lock.log 2>&1 \
+	    || { tail -20 $(CONTROL_BUILD)/build_lock.log; exit 1; }; \
+	$(call control_run,$(CONTROL_BUILD)/obj_lock/Vtcr_lock_detect_tb +seed=1,verilator_lock)
 	@echo "unit-control-verilator: all runs passed"

@@ -138,6 +138,15 @@ module tcr_cfg_tb;
     int errors = 0;
     longint cycle = 0;
 
+    // Every process that draws numbers seeds its own generator from +seed at its first edge.
+    int seed = 1;
+
+    initial begin
+        if (!$value$plusargs("seed=%d", seed)) begin
+            seed = 1;
+        end
+    end
+
     task automatic fail(input string message);
         errors++;
         $display("ERROR at cycle %0d: %s", cycle, message);
@@ -175,6 +184,9 @@ module tcr_cfg_tb;
         logic        taken;
         logic [31:0] step_next;
         logic [31:0] freq_next;
+        if (cycle == 0) begin
+            void'($urandom(seed * 3 + 1));
+        end
         cycle <= cycle + 1;
 
         for (int i = 0; i < 6; i++) begin
@@ -263,6 +275,9 @@ module tcr_cfg_tb;
     longint    last_response_edge = -1;
 
     always @(posedge clk) begin
+        if (cycle == 0) begin
+            void'($urandom(seed * 3 + 2));
+        end
         if (cfg_out_valid && cfg_out_ready) begin
             response_t response;
             response.data  = cfg_out_data;
@@ -923,11 +938,8 @@ module tcr_cfg_tb;
 
     // SEQUENCE
     initial begin
-        int seed;
-        if (!$value$plusargs("seed=%d", seed)) begin
-            seed = 1;
-        end
-        void'($urandom(seed));
+        #(PERIOD / 4.0);
+        void'($urandom(seed * 3));
         model_reset();
         repeat (3) @(posedge clk);
         apply_reset(3, 1'b0);
