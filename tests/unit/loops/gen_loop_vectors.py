@@ -18,7 +18,7 @@ def arguments():
     parser.add_argument("--taps", type=int, required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--rolloff", type=int, default=2, help="prototype roll-off index")
-    parser.add_argument("--timing-gain", type=int, nargs=2, default=(1, 10), metavar=("KP", "KI"))
+    parser.add_argument("--timing-gain", type=int, nargs=2, default=(1, 11), metavar=("KP", "KI"))
     parser.add_argument("--carrier-gain", type=int, nargs=2, default=(12, 9), metavar=("KP", "KI"))
     parser.add_argument("--out", required=True, help="folder for stimulus.hex, expected.hex and params.txt")
     return parser.parse_args()
