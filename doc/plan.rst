@@ -246,19 +246,19 @@ NCO update that uses the error computed from the newest interpolant that it
 produced. The wait for the next symbol strobe (at most one symbol) belongs to
 the symbol-rate loop model and is not counted.
 
-=========================================  ===========  ============
-Stage                                      Timing loop  Carrier loop
-=========================================  ===========  ============
-NCO register to registered outputs         1            1
-sine and cosine lookup                     in parallel  2
-Farrow, two multiply stages                2            in parallel
-derotator, multiply and sum                2            2
-band-edge line, products, two adder stages 4            4
-detector products and sums                 2            2
-loop filter and output register            2            2
-NCO update                                 1            1
-Total (limit 20)                           14           14
-=========================================  ===========  ============
+==========================================  ===========  ============
+Stage                                       Timing loop  Carrier loop
+==========================================  ===========  ============
+NCO register to registered outputs          1            1
+sine and cosine lookup                      in parallel  2
+Farrow, two multiply stages                 2            in parallel
+derotator, multiply and sum                 2            2
+band-edge line, products, two adder stages  4            4
+detector products and sums                  2            2
+loop filter and output register             2            2
+NCO update                                  1            1
+Total (limit 20)                            14           14
+==========================================  ===========  ============
 
 The delay is exact, and the model uses it cycle by cycle. Let cycle k be
 the cycle in which the NCO emits the interpolant that completes a filter
