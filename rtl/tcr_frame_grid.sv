@@ -1,0 +1,300 @@
+// DVB-S2 frame grid over the on-time symbols, with the descriptor queue and the grid origin.
+module tcr_frame_grid (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        cfg_run,
+    input  logic        cfg_phase_en,
+    input  logic        desc_push,
+    input  logic [13:0] desc_data,          // tag, pilot flag and slots
+    input  logic        origin_write,
+    input  logic [15:0] origin_value,
+    input  logic        in_valid,
+    input  logic [11:0] in_i,
+    input  logic [11:0] in_q,
+    output logic        grid_valid,
+    output logic [11:0] grid_i,
+    output logic [11:0] grid_q,
+    output logic        grid_ref,           // the symbol lies in a header or pilot block
+    output logic        grid_ref_first,
+    output logic        grid_header,
+    output logic        grid_last,          // last symbol of a reference block, which ends the period
+    output logic        grid_cut,           // the open period closes after this beat
+    output logic [3:0]  grid_tag,
+    output logic        grid_wait,
+    output logic [3:0]  grid_open_tag,
+    output logic        desc_full,
+    output logic        desc_empty,
+    output logic [15:0] frame_count
+);
+
+    localparam logic [8:0] DEFAULT_SLOTS = 9'd360;
+
+    typedef enum logic [1:0] {
+        PRE,
+        HEADER,
+        SLOT,
+        PILOT
+    } kind_t;
+
+    // GRID STATE
+    // The state names the position of the next on-time symbol.
+    kind_t       kind;
+    logic [6:0]  position;
+    logic [8:0]  slot_index;
+    logic [3:0]  group;                     // slots since the last pilot block
+    logic [15:0] pre_count;
+    logic [8:0]  frame_slots;
+    logic        frame_pilots;
+    logic [3:0]  frame_tag;
+    logic        frame_active;              // a frame is in progress
+    logic        frame_repeated;            // it runs on the repeated descriptor
+    logic [3:0]  period_tag;
+    logic        period_open;               // the open period holds symbols
+    logic        period_wait;
+    logic        run_seen;
+
+    // DESCRIPTOR QUEUE
+    logic [13:0] desc_entry [4];
+    logic [1:0]  desc_write_ptr;
+    logic [1:0]  desc_read_ptr;
+    logic [2:0]  desc_count;
+    logic [13:0] desc_head;
+    logic        head_match;
+    logic        desc_pop;
+
+    assign desc_head = desc_entry[desc_read_ptr];
+    assign desc_empty = (desc_count == 3'd0);
+
+    // SYMBOL STEP
+    logic        frame_start;
+    logic        block_end;
+    logic        ref_symbol;
+    logic [8:0]  slots_now;
+    logic        pilots_now;
+    logic        period_first;
+    logic        outside_frame;
+    logic        wait_now;
+
+    assign frame_start = in_valid & (kind == HEADER) & (position == 7'd0);
+    assign head_match = !desc_empty & (desc_head[13:10] == frame_count[3:0]);
+    assign desc_pop = frame_start & head_match;
+    assign slots_now = desc_pop ? desc_head[8:0] : frame_slots;
+    assign pilots_now = desc_pop ? desc_head[9] : frame_pilots;
+    assign ref_symbol = (kind == HEADER) | (kind == PILOT);
+    assign block_end = (kind == PILOT) ? (position == 7'd35) : (position == 7'd89);
+    // A period that begins outside a frame, before a header that an origin write or RUN
+    // placed, always waits, so that it takes the header's estimate.
+    assign period_first = !period_open;
+    assign outside_frame = (kind == PRE) | (kind == HEADER);
+    assign wait_now = period_first ? (cfg_phase_en & (pilots_now | outside_frame)) : period_wait;
+
+    kind_t       kind_next;
+    logic [6:0]  position_next;
+    logic [8:0]  slot_next;
+    logic [3:0]  group_next;
+    logic [15:0] pre_next;
+
+    always_comb begin
+        kind_next = kind;
+        position_next = position;
+        slot_next = slot_index;
+        group_next = group;
+        pre_next = pre_count;
+        if (in_valid) begin
+            case (kind)
+                PRE: begin
+                    pre_next = pre_count - 16'd1;
+                    if (pre_count == 16'd1)
+                        kind_next = HEADER;
+                end
+                HEADER: begin
+                    position_next = position + 7'd1;
+                    if (block_end) begin
+                        kind_next = SLOT;
+                        position_next = 7'd0;
+                        slot_next = 9'd0;
+                        group_next = 4'd0;
+                    end
+                end
+                SLOT: begin
+                    position_next = position + 7'd1;
+                    if (block_end) begin
+                        position_next = 7'd0;
+                        slot_next = slot_index + 9'd1;
+                        group_next = group + 4'd1;
+                        if (slot_index + 9'd1 >= slots_now)
+                            kind_next = HEADER;
+                        else if (pilots_now && group == 4'd15)
+                            kind_next = PILOT;
+                    end
+                end
+                default: begin
+                    position_next = position + 7'd1;
+                    if (block_end) begin
+                        kind_next = SLOT;
+                        position_next = 7'd0;
+                    end
+                end
+            endcase
+        end
+        if (origin_write) begin
+            position_next = 7'd0;
+            pre_next = origin_value;
+            kind_next = (origin_value == 16'd0) ? HEADER : PRE;
+        end
+    end
+
+    // PERIODS
+    logic symbol_last;
+    logic open_after;
+    logic cut;
+
+    assign symbol_last = in_valid & ref_symbol & block_end;
+    assign open_after = in_valid ? !symbol_last : period_open;
+    assign cut = origin_write & open_after;
+
+    // DESCRIPTOR PUSH
+    // A push is judged against the grid after this cycle's symbol. It replaces the
+    // repeated descriptor of the frame in progress while both descriptors still agree on
+    // every symbol so far, that is in the header or in a slot before the 16th and before
+    // the new frame's end.
+    logic [8:0]  push_slots;
+    logic        push_pilots;
+    logic [3:0]  push_tag;
+    logic        active_next;
+    logic        repeated_next;
+    logic [3:0]  frame_tag_next;
+    logic        in_first_segment;
+    logic        replace;
+    logic        enqueue;
+    logic [2:0]  count_after_pop;
+
+    assign push_slots = (desc_data[8:0] == 9'd0) ? 9'd1 : desc_data[8:0];
+    assign push_pilots = desc_data[9];
+    assign push_tag = desc_data[13:10];
+    assign active_next = !origin_write & (frame_active | frame_start);
+    assign repeated_next = frame_start ? !head_match : frame_repeated;
+    assign frame_tag_next = frame_start ? frame_count[3:0] : frame_tag;
+    assign in_first_segment = ((kind_next == HEADER) & (position_next != 7'd0))
+                            | ((kind_next == SLOT) & (slot_next < 9'd16) & (slot_next < push_slots));
+    assign replace = desc_push & cfg_run & active_next & repeated_next & (push_tag == frame_tag_next) & in_first_segment;
+    assign count_after_pop = desc_count - 3'(desc_pop);
+    assign enqueue = desc_push & !replace & (count_after_pop != 3'd4);
+
+    always_ff @(posedge clk) begin
+        if (enqueue)
+            desc_entry[desc_write_ptr] <= {push_tag, push_pilots, push_slots};
+    end
+
+    // Descriptors pushed while RUN is clear wait for the next run; a run that ends
+    // discards its queue and its last descriptor.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            run_seen <= 1'b0;
+            desc_write_ptr <= 2'd0;
+            desc_read_ptr <= 2'd0;
+            desc_count <= 3'd0;
+            desc_full <= 1'b0;
+            frame_slots <= DEFAULT_SLOTS;
+            frame_pilots <= 1'b0;
+        end else begin
+            run_seen <= cfg_run;
+            if (run_seen & !cfg_run) begin
+                desc_write_ptr <= 2'd0;
+                desc_read_ptr <= 2'd0;
+                desc_count <= 3'd0;
+                desc_full <= 1'b0;
+                frame_slots <= DEFAULT_SLOTS;
+                frame_pilots <= 1'b0;
+            end else begin
+                if (enqueue)
+                    desc_write_ptr <= desc_write_ptr + 2'd1;
+                if (desc_pop)
+                    desc_read_ptr <= desc_read_ptr + 2'd1;
+                desc_count <= count_after_pop + 3'(enqueue);
+                if (replace | enqueue)
+                    desc_full <= 1'b0;
+                else if (desc_push)
+                    desc_full <= 1'b1;
+                if (replace) begin
+                    frame_slots <= push_slots;
+                    frame_pilots <= push_pilots;
+                end else if (desc_pop) begin
+                    frame_slots <= desc_head[8:0];
+                    frame_pilots <= desc_head[9];
+                end
+            end
+        end
+    end
+
+    // GRID REGISTERS
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            kind <= HEADER;
+            position <= 7'd0;
+            slot_index <= 9'd0;
+            group <= 4'd0;
+            pre_count <= 16'd0;
+            frame_tag <= 4'd0;
+            frame_active <= 1'b0;
+            frame_repeated <= 1'b0;
+            frame_count <= 16'd0;
+            period_tag <= 4'd0;
+            period_open <= 1'b0;
+            period_wait <= 1'b0;
+        end else if (!cfg_run) begin
+            kind <= HEADER;
+            position <= 7'd0;
+            slot_index <= 9'd0;
+            group <= 4'd0;
+            pre_count <= 16'd0;
+            frame_tag <= 4'd0;
+            frame_active <= 1'b0;
+            frame_repeated <= 1'b0;
+            frame_count <= 16'd0;
+            period_tag <= 4'd0;
+            period_open <= 1'b0;
+            period_wait <= 1'b0;
+        end else begin
+            kind <= kind_next;
+            position <= position_next;
+            slot_index <= slot_next;
+            group <= group_next;
+            pre_count <= pre_next;
+            frame_tag <= frame_tag_next;
+            frame_active <= active_next;
+            frame_repeated <= repeated_next & !replace;
+            if (frame_start)
+                frame_count <= frame_count + 16'd1;
+            if (in_valid & period_first)
+                period_wait <= wait_now;
+            if (symbol_last | cut)
+                period_tag <= period_tag + 4'd1;
+            period_open <= open_after & !cut;
+        end
+    end
+
+    // OUTPUT BEAT
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            grid_valid <= 1'b0;
+            grid_cut <= 1'b0;
+        end else begin
+            grid_valid <= in_valid & cfg_run;
+            grid_cut <= cut & cfg_run;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        grid_i <= in_i;
+        grid_q <= in_q;
+        grid_ref <= ref_symbol;
+        grid_ref_first <= ref_symbol & (position == 7'd0);
+        grid_header <= (kind == HEADER);
+        grid_last <= symbol_last;
+        grid_tag <= period_tag;
+        grid_wait <= wait_now;
+        grid_open_tag <= (symbol_last | cut) ? period_tag + 4'd1 : period_tag;
+    end
+
+endmodule
