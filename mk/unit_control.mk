@@ -13,9 +13,9 @@ CONTROL_TAPS     := 5 7 9 11
 CONTROL_SEEDS    := 1 2 3
 VERILATOR        ?= verilator
 
-TARGETS += unit-control unit-control-verilator
+TARGETS += unit-control unit-control-verilator lint-top
 
-.PHONY: unit-control unit-control-verilator lint-control
+.PHONY: unit-control unit-control-verilator lint-control lint-top
 
 # LINT
 # Warnings from the kit's models are switched off by file; every warning in our RTL stops the build.
@@ -34,6 +34,25 @@ lint-control:
 	$(VERILATOR) --lint-only --quiet -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps +define+FUNCTIONAL \
 	    --top-module tcr_lock_detect $(CONTROL_BUILD)/models.vlt $(CONTROL_LOCK_RTL) $(CONTROL_MODELS)
 	@echo "lint-control: clean"
+
+# The whole block, with three waivers: scan_in is read only by the chains that are stitched
+# after placement, the carrier NCO takes its loop outputs in every cycle and leaves the
+# update pulse unread, and the two-port wrapper leaves the write port's read data open.
+CONTROL_TOP_RTL    := $(sort $(wildcard rtl/tcr*.sv))
+CONTROL_TOP_MODELS := $(CONTROL_SRAM)/RM_IHPSG13_1P_256x48_c2_bm_bist.v $(CONTROL_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+                      $(CONTROL_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+lint-top:
+	@mkdir -p $(CONTROL_BUILD)
+	@printf '`verilator_config\nlint_off -file "%s/*"\nlint_off -file "%s/*"\n%s\n%s\n%s\n' \
+	    "$(CONTROL_CELLS)" "$(CONTROL_SRAM)" \
+	    'lint_off -rule UNUSEDSIGNAL -file "*rtl/tcr.sv" -match "*scan_in*"' \
+	    'lint_off -rule UNUSEDSIGNAL -file "*rtl/tcr.sv" -match "*car_upd*"' \
+	    'lint_off -rule PINCONNECTEMPTY -file "*rtl/tcr_sram_2p_256x32.sv" -match "*A_DOUT*"' \
+	    > $(CONTROL_BUILD)/top.vlt
+	$(VERILATOR) --lint-only --quiet -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps +define+FUNCTIONAL +incdir+rtl \
+	    --top-module tcr $(CONTROL_BUILD)/top.vlt $(CONTROL_TOP_RTL) $(CONTROL_MODELS) $(CONTROL_TOP_MODELS)
+	@echo "lint-top: clean"
 
 # SIMULATION
 # A run passes only when the simulator exits 0 and the testbench printed its PASS line.

@@ -117,58 +117,29 @@ module tcr_cfg #(
         in_last_q  <= cfg_in_last;
     end
 
-    // SKID BUFFER
-    // cfg_in_ready falls one edge after the decoder stalls, so one more beat can arrive. It waits
-    // here and is taken before the port register once the decoder runs again. The skid is empty
-    // again before the next beat can arrive, so ready follows the stall alone.
-    logic        skid_valid;
-    logic        skid_valid_next;
-    logic [15:0] skid_data;
-    logic        skid_first;
-    logic        skid_last;
-    logic        skid_load;
-    logic        busy;
+    // INPUT HANDSHAKE
+    // cfg_in_ready is a flop fed only by registered state. It must already be low in the cycle
+    // after a read's count beat is taken, so while a read header waits for its second beat it
+    // is high for one cycle at a time. A beat taken in such a cycle always finds it low next,
+    // and no beat can arrive while a read is outstanding.
     logic        busy_next;
+    logic        await_count;
 
-    logic        beat_valid;
+    logic        take;
     logic [15:0] beat_data;
     logic        beat_first;
     logic        beat_last;
-    logic        take;
 
-    assign beat_valid = skid_valid | in_valid_q;
-    assign beat_data  = skid_valid ? skid_data : in_data_q;
-    assign beat_first = skid_valid ? skid_first : in_first_q;
-    assign beat_last  = skid_valid ? skid_last : in_last_q;
-    assign take       = beat_valid & ~busy;
-
-    always_comb begin
-        skid_load       = 1'b0;
-        skid_valid_next = skid_valid;
-        if (busy) begin
-            skid_load       = in_valid_q;
-            skid_valid_next = skid_valid | in_valid_q;
-        end else if (skid_valid) begin
-            skid_load       = in_valid_q;
-            skid_valid_next = in_valid_q;
-        end
-    end
+    assign take       = in_valid_q;
+    assign beat_data  = in_data_q;
+    assign beat_first = in_first_q;
+    assign beat_last  = in_last_q;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            skid_valid   <= 1'b0;
             cfg_in_ready <= 1'b0;
         end else begin
-            skid_valid   <= skid_valid_next;
-            cfg_in_ready <= ~busy_next;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (skid_load) begin
-            skid_data  <= in_data_q;
-            skid_first <= in_first_q;
-            skid_last  <= in_last_q;
+            cfg_in_ready <= ~busy_next & ~(await_count & cfg_in_ready);
         end
     end
 
@@ -186,6 +157,7 @@ module tcr_cfg #(
     logic        read_start;
     logic        packet_error;
 
+    assign await_count    = take ? (header_read & ~beat_last) : (dec_state == DEC_COUNT);
     assign opcode         = beat_data[15:12];
     assign header_beat    = take & beat_first;
     assign header_write   = header_beat & (opcode == OP_WRITE);
@@ -514,7 +486,6 @@ module tcr_cfg #(
         end
     end
 
-    assign busy      = (gen_state != GEN_IDLE);
     assign busy_next = (gen_state_next != GEN_IDLE);
 
     always_ff @(posedge clk or negedge rst_n) begin

@@ -299,10 +299,10 @@ module tcr_cfg_tb;
         cfg_out_ready  <= ($urandom_range(99) < out_ready_percent);
     end
 
-    // One read outstanding: ready stays low from the second edge after the count beat until the
-    // edge after the last response beat.
+    // One read outstanding: ready is low in the cycle after the count beat is taken and stays low
+    // until the last response beat is taken.
     always @(posedge clk) begin
-        if (count_edge >= 0 && cycle + 1 >= count_edge + 2 && last_response_edge < count_edge
+        if (count_edge >= 0 && cycle + 1 > count_edge && last_response_edge < count_edge
             && cfg_in_ready && rst_n_sync) begin
             fail("cfg_in_ready high while a read is outstanding");
         end
@@ -818,7 +818,7 @@ module tcr_cfg_tb;
 
     task automatic test_outstanding_read();
         logic [15:0] words[$];
-        // A write behind a read waits in the skid buffer and the read shows the old value.
+        // A write sent right behind a read waits for the response, which shows the old value.
         in_gap_percent = 0;
         out_ready_percent = 30;
         send_read(12'h003, 2);
@@ -869,12 +869,16 @@ module tcr_cfg_tb;
         inc_percent = 100;
         step_moves = 1'b1;
         out_ready_percent = 25;
+        // Gaps between the header and the count beat let ready fall while the count waits, and
+        // the snapshot shows whether the count was taken only with ready high.
         for (int n = 0; n < 900; n++) begin
+            in_gap_percent = (n % 2) ? 30 : 0;
             check_read(12'h030, 20);
             if (n % 50 == 7) begin
                 check_read(12'h03A, 2);
             end
         end
+        in_gap_percent = 0;
         inc_percent = 50;
         repeat (70000) @(posedge clk);
         for (int n = 0; n < 20; n++) begin
