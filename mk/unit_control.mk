@@ -13,9 +13,9 @@ CONTROL_TAPS     := 5 7 9 11
 CONTROL_SEEDS    := 1 2 3
 VERILATOR        ?= verilator
 
-TARGETS += unit-control unit-control-verilator lint-top
+TARGETS += unit-control unit-control-verilator lint-top check-port-paths
 
-.PHONY: unit-control unit-control-verilator lint-control lint-top
+.PHONY: unit-control unit-control-verilator lint-control lint-top check-port-paths
 
 # LINT
 # Warnings from the kit's models are switched off by file; every warning in our RTL stops the build.
@@ -53,6 +53,27 @@ lint-top:
 	$(VERILATOR) --lint-only --quiet -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps +define+FUNCTIONAL +incdir+rtl \
 	    --top-module tcr $(CONTROL_BUILD)/top.vlt $(CONTROL_TOP_RTL) $(CONTROL_MODELS) $(CONTROL_TOP_MODELS)
 	@echo "lint-top: clean"
+
+# No input port may reach an output port without passing a register. The list is read from
+# the flattened design, with the kit's cells and macros as black boxes from their Liberty.
+CONTROL_MACROS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+YOSYS          ?= yosys
+
+check-port-paths:
+	@mkdir -p $(CONTROL_BUILD)
+	@rm -f $(CONTROL_BUILD)/port_paths.txt
+	@PORT_PATHS_CELLS=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	 PORT_PATHS_RAMS="$(foreach macro,$(CONTROL_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)" \
+	 PORT_PATHS_MACROS="$(CONTROL_MACROS)" PORT_PATHS_RTL="$(CONTROL_TOP_RTL)" \
+	 PORT_PATHS_OUT=$(CONTROL_BUILD)/port_paths.txt \
+	 $(YOSYS) -q -c $(CONTROL_TESTS)/port_paths.tcl > $(CONTROL_BUILD)/port_paths.log 2>&1 \
+	    || { tail -20 $(CONTROL_BUILD)/port_paths.log; exit 1; }
+	@test -f $(CONTROL_BUILD)/port_paths.txt || { echo "check-port-paths: no list written"; exit 1; }
+	@if grep -q . $(CONTROL_BUILD)/port_paths.txt; then \
+	    echo "check-port-paths: inputs with a combinational path to an output:"; \
+	    cat $(CONTROL_BUILD)/port_paths.txt; exit 1; \
+	fi
+	@echo "check-port-paths: no path from an input port to an output port"
 
 # SIMULATION
 # A run passes only when the simulator exits 0 and the testbench printed its PASS line.
