@@ -1,5 +1,6 @@
 # BACK-END UNITS
-# Frame grid, pilot phase estimator and phase interpolator, each against its rules in its own testbench.
+# Frame grid, pilot phase estimator, phase interpolator, and the pilot ring with the output
+# buffer, each against its rules in its own testbench.
 
 BACK_BUILD   := $(BUILD)/back
 BACK_TESTS   := tests/unit/back
@@ -11,9 +12,15 @@ BACK_MODELS  := $(foreach file,$(BACK_KIT),-v $(file))
 BACK_GRID    := rtl/tcr_frame_grid.sv
 BACK_PHASE   := rtl/tcr_pilot_phase.sv rtl/tcr_frame_grid.sv rtl/tcr_pilot_cordic.sv rtl/tcr_clock_gate.sv
 BACK_INTERP  := rtl/tcr_phase_interp.sv rtl/tcr_phase_step.sv
-BACK_RTL     := $(BACK_PHASE) $(BACK_INTERP)
-BACK_TOPS    := tcr_pilot_phase tcr_phase_interp
+BACK_RING    := rtl/tcr_pilot_ring.sv rtl/tcr_pilot_arbiter.sv rtl/tcr_sram_1p_256x48.sv rtl/tcr_symbol_out.sv
+BACK_RTL     := $(BACK_PHASE) $(BACK_INTERP) $(BACK_RING)
+BACK_TOPS    := tcr_pilot_phase tcr_pilot_ring tcr_phase_interp tcr_symbol_out tcr_pilot_arbiter
 BACK_SEEDS   := 1 2 3
+BACK_RUNS    := sustained backpressure collide overflow origin bypass
+BACK_BENCH   := $(BACK_RTL) $(BACK_TESTS)/tcr_back_tb.sv
+# The revised arbitration rule of the functional change, as a stand-in for the shipped arbiter.
+BACK_REVISED := $(filter-out rtl/tcr_pilot_arbiter.sv,$(BACK_RTL)) $(BACK_TESTS)/tcr_pilot_arbiter_read_first.sv \
+                $(BACK_TESTS)/tcr_back_tb.sv
 VERILATOR    ?= verilator
 
 TARGETS += unit-back unit-back-verilator lint-back-synth
@@ -66,6 +73,14 @@ unit-back: lint-back
 	        $(BACK_MODELS) +seed=$$seed,pilot_phase_$$seed); \
 	    $(call back_run,$(BACK_SIM) --top tcr_phase_interp_tb $(BACK_INTERP) $(BACK_TESTS)/tcr_phase_interp_tb.sv \
 	        +seed=$$seed,phase_interp_$$seed); \
+	done; \
+	for run in $(BACK_RUNS); do \
+	    for seed in 1 2; do \
+	        $(call back_run,$(BACK_SIM) --top tcr_back_tb $(BACK_BENCH) $(BACK_MODELS) +test=$$run +seed=$$seed,back_$${run}_$$seed); \
+	    done; \
+	done; \
+	for run in sustained collide; do \
+	    $(call back_run,$(BACK_SIM) --top tcr_back_tb $(BACK_REVISED) $(BACK_MODELS) +test=$$run +seed=1,back_revised_$$run); \
 	done
 	@echo "unit-back: all runs passed"
 
@@ -83,5 +98,10 @@ unit-back-verilator: lint-back
 	$(call back_run,$(BACK_BUILD)/obj_pilot_phase/Vtcr_pilot_phase_tb +seed=1,verilator_pilot_phase); \
 	$(BACK_VERILATE) --top-module tcr_phase_interp_tb -Mdir $(BACK_BUILD)/obj_phase_interp \
 	    $(BACK_INTERP) $(BACK_TESTS)/tcr_phase_interp_tb.sv > $(BACK_BUILD)/build_phase_interp.log 2>&1; \
-	$(call back_run,$(BACK_BUILD)/obj_phase_interp/Vtcr_phase_interp_tb +seed=1,verilator_phase_interp)
+	$(call back_run,$(BACK_BUILD)/obj_phase_interp/Vtcr_phase_interp_tb +seed=1,verilator_phase_interp); \
+	$(BACK_VERILATE) --top-module tcr_back_tb -Mdir $(BACK_BUILD)/obj_back \
+	    $(BACK_BENCH) $(BACK_MODELS) > $(BACK_BUILD)/build_back.log 2>&1; \
+	for run in $(BACK_RUNS); do \
+	    $(call back_run,$(BACK_BUILD)/obj_back/Vtcr_back_tb +test=$$run +seed=1,verilator_back_$$run); \
+	done
 	@echo "unit-back-verilator: all runs passed"

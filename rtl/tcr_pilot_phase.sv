@@ -389,7 +389,8 @@ module tcr_pilot_phase (
     assign est_phase = phase_est;
 
     // ESTIMATE QUEUE
-    // An estimate that finds the queue full is dropped and makes the ring flush.
+    // An estimate that finds the queue full is dropped and makes the ring flush. The
+    // overflow does not look at the flush, which depends on it in the ring.
     logic        queue_gclk;
     logic [20:0] queue_entry [4];
     logic [1:0]  queue_write_ptr;
@@ -402,7 +403,7 @@ module tcr_pilot_phase (
     assign queue_pop = eq_pop & eq_valid;
     assign count_after_pop = queue_count - 3'(queue_pop);
     assign queue_push = result_valid & !eq_flush & (count_after_pop != 3'd4);
-    assign eq_overflow = result_valid & !eq_flush & (count_after_pop == 3'd4);
+    assign eq_overflow = result_valid & (count_after_pop == 3'd4);
 
     tcr_clock_gate u_queue_gate (
         .clk         (clk),
