@@ -79,12 +79,14 @@ Bits      Field
 
 Write packet
   The header is followed by one or more data beats. Data beat k (from 0) is
-  written to address ``ADDR + k``. Each write takes effect in the cycle after
-  its beat is taken. A write packet has no response.
+  written to address ``ADDR + k`` (addresses wrap at 12 bits). Each write
+  takes effect in the second cycle after its beat is taken, because the beat
+  first enters the pin register. A write packet has no response.
 
 Read packet
   The header is followed by exactly one beat, which carries the count N
-  (1 to 256, in bits 8:0; 0 reads 256) and ``cfg_in_last``. The response is
+  (1 to 256, in bits 8:0; 0 reads 256, and 257 to 511 are errors) and
+  ``cfg_in_last``. The response is
   one header beat (``cfg_out_first`` set, the request's header echoed),
   followed by N data beats from ``ADDR`` upwards; the last data beat has
   ``cfg_out_last`` set.
@@ -97,9 +99,15 @@ Rules at the packet level:
 * A packet with an error opcode, a read packet whose second beat lacks
   ``cfg_in_last``, or a read packet of more than two beats is dropped up to
   its last beat and sets ``STATUS.PKT_ERROR``.
-* Only one read is outstanding: ``cfg_in_ready`` is low from the count beat
-  of a read until the last beat of its response has been taken. Writes are
-  not held up otherwise, apart from reset.
+* A read header that carries ``cfg_in_last`` is an error. A write header
+  with ``cfg_in_last`` writes nothing and is no error. Beats outside a
+  packet are dropped without an error. ``PKT_ERROR`` clears only on reset.
+* Only one read is outstanding: ``cfg_in_ready`` falls in the cycle after
+  the count beat of a read and rises in the cycle after the last beat of its
+  response has been taken. While a read header waits for its count beat,
+  ``cfg_in_ready`` is high every other cycle. Writes are not held up
+  otherwise, apart from reset.
+* Response beats are offered at most one every two cycles.
 * A response is never cut except by reset. A reset during a response loses
   the rest of it; the next response again starts with ``cfg_out_first``.
 * Writes to read-only or unused addresses are ignored. Reads of unused
@@ -124,11 +132,11 @@ Address  Name             Kind  Fields
 0x005    STEP_HI          RW    timing step, bits 31:16 (reset 0x2000, step 2.0)
 0x006    FREQ_LO          RW    carrier frequency word, bits 15:0
 0x007    FREQ_HI          RW    carrier frequency word, bits 31:16 (signed, 2^32 is a turn per interpolant)
-0x008    TIMING_GAIN      RW    4:0 KP_SHIFT, 12:8 KI_SHIFT (reset 0x0C08)
-0x009    CARRIER_GAIN     RW    4:0 KP_SHIFT, 12:8 KI_SHIFT (reset 0x100C)
+0x008    TIMING_GAIN      RW    4:0 KP_SHIFT, 12:8 KI_SHIFT (reset 0x0B01)
+0x009    CARRIER_GAIN     RW    4:0 KP_SHIFT, 12:8 KI_SHIFT (reset 0x090C)
 0x00A    FREQ_TRIM        RW    signed offset subtracted from the frequency error
 0x00B    EST_MIN          RW    least reference magnitude for a valid estimate (reset 0x0100)
-0x00C    LOCK_CFG         RW    7:0 phase step limit, 13:8 history length (reset 0x0808)
+0x00C    LOCK_CFG         RW    7:0 phase step limit, 13:8 history length (reset 0x0840)
 0x010    BE_COEF0..       RW    prototype coefficients p[0] .. p[(BE_TAPS-1)/2],
  ..0x015                        12-bit signed in bits 11:0, 11 fraction bits
 0x020    DESC             WO    push a frame descriptor: 8:0 slots S (1 to 360),
@@ -158,8 +166,10 @@ Snapshots
   read.
 
 Counters
-  Counters wrap at 2^32. ``CONTROL.CLEAR_COUNTERS`` clears them all in the
-  cycle after the write. Reset clears them.
+  Counters wrap at 2^32. ``CONTROL.CLEAR_COUNTERS`` clears them all when
+  the write takes effect; an increment in that cycle is lost. Reset clears
+  them. ``CONTROL.CAPTURE`` reads back as written, and bits 15:12 of the
+  coefficient registers read 0.
 
 Register writes while in use
   ``STEP``, ``FREQ``, the gains, ``FREQ_TRIM``, ``EST_MIN`` and ``LOCK_CFG``
@@ -258,8 +268,15 @@ the loop-state RAM, at the block number modulo 64: word 0 the reference phase
 word 3 the mean frequency error over the period. It then walks the last
 ``LOCK_CFG.HISTORY`` records written since ``RUN`` rose. ``STATUS.LOCK`` is set
 when every one of them has a magnitude of at least ``EST_MIN`` and a phase step
-from its predecessor of at most ``LOCK_CFG.PHASE_STEP`` times 2^6. Records
-from before ``RUN`` rose are never used. A read of ``LOCK_RAM`` while a record
+from its predecessor of at most ``LOCK_CFG.PHASE_STEP`` times 2^6 (the reset value allows 22.5 degrees). Records
+from before ``RUN`` rose are never used.
+
+* A period runs from one estimate to the next. The means are truncated toward
+  zero, and are 0 when the period has no detector output.
+* ``LOCK`` needs at least ``HISTORY`` records since ``RUN`` rose; the first of
+  them has no step check, and a history of 0 sets ``LOCK`` at the first record.
+* An estimate within 18 cycles of the previous one replaces that record, and a
+  later one cancels a walk in progress. A read of ``LOCK_RAM`` while a record
 is written returns the old or the new record (order free).
 
 Reset

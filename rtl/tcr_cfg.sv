@@ -222,13 +222,13 @@ module tcr_cfg #(
             cfg_lag             <= 8'd8;
             cfg_step            <= 32'h2000_0000;
             cfg_freq            <= 32'd0;
-            cfg_tim_kp          <= 5'd8;
-            cfg_tim_ki          <= 5'd12;
+            cfg_tim_kp          <= 5'd1;
+            cfg_tim_ki          <= 5'd11;
             cfg_car_kp          <= 5'd12;
-            cfg_car_ki          <= 5'd16;
+            cfg_car_ki          <= 5'd9;
             cfg_freq_trim       <= 16'd0;
             cfg_est_min         <= 16'h0100;
-            cfg_lock_phase_step <= 8'd8;
+            cfg_lock_phase_step <= 8'd64;
             cfg_lock_history    <= 6'd8;
             desc_data           <= 16'd0;
             origin_value        <= 16'd0;

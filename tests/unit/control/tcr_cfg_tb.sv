@@ -369,10 +369,10 @@ module tcr_cfg_tb;
         end
         model_reg[12'h003] = 16'h0008;
         model_reg[12'h005] = 16'h2000;
-        model_reg[12'h008] = 16'h0C08;
-        model_reg[12'h009] = 16'h100C;
+        model_reg[12'h008] = 16'h0B01;
+        model_reg[12'h009] = 16'h090C;
         model_reg[12'h00B] = 16'h0100;
-        model_reg[12'h00C] = 16'h0808;
+        model_reg[12'h00C] = 16'h0840;
         model_pkt_error = 1'b0;
     endtask
 
@@ -511,9 +511,9 @@ module tcr_cfg_tb;
 
     task automatic check_ports_at_reset();
         if (cfg_lag !== 8'd8 || cfg_step !== 32'h2000_0000 || cfg_freq !== 32'd0
-            || cfg_tim_kp !== 5'd8 || cfg_tim_ki !== 5'd12 || cfg_car_kp !== 5'd12 || cfg_car_ki !== 5'd16
+            || cfg_tim_kp !== 5'd1 || cfg_tim_ki !== 5'd11 || cfg_car_kp !== 5'd12 || cfg_car_ki !== 5'd9
             || cfg_freq_trim !== 16'd0 || cfg_est_min !== 16'h0100
-            || cfg_lock_phase_step !== 8'd8 || cfg_lock_history !== 6'd8
+            || cfg_lock_phase_step !== 8'd64 || cfg_lock_history !== 6'd8
             || cfg_be_coef !== '0 || cfg_run !== 1'b0 || cfg_timing_loop !== 1'b0
             || cfg_carrier_loop !== 1'b0 || cfg_phase_en !== 1'b0 || cfg_capture_start !== 1'b0
             || desc_push !== 1'b0 || origin_write !== 1'b0) begin
