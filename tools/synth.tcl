@@ -18,6 +18,11 @@ set includes {}
 foreach dir $env(SYNTH_INCLUDE) { lappend includes -include $dir }
 read_rtl -top $env(SYNTH_TOP) {*}$includes {*}$env(SYNTH_SOURCES)
 
+# HIERARCHY
+# Modules named by the flow keep their border, and their cells carry the instance path in the
+# flat netlist, so that placement scripts and the functional ECO can find them.
+if {[llength $env(SYNTH_KEEP_MODULES)]} { set_keep_hierarchy $env(SYNTH_KEEP_MODULES) }
+
 # REGISTERS
 # Registers keep their names and are never merged, so the replicated interval registers
 # (mu_copy_*) stay one copy per multiplier group and sign-off can pair every register with the RTL.
@@ -39,7 +44,7 @@ report_results > $reports/results.txt
 report_estimate -path_count 4 > $reports/estimate.txt
 report_cell_usage -flat > $reports/cell_usage.txt
 write_register_record -flat $reports/registers.tsv
-write_netlist -flat $env(SYNTH_NETLIST)
+write_netlist -flat -paths $env(SYNTH_NETLIST)
 
 # CELL COUNTS
 # logic_cells leaves out macros, buffers and tie cells, as the sign-off figure does.
