@@ -1,9 +1,11 @@
 # FLOORPLAN
-# 3,780 sites of 0.48 um by 320 rows of 3.78 um give a core of exactly 3:2. The margins are
-# whole rows and sites, since the rows start on the row grid, and leave the die within 0.1% of 3:2.
+# The core is sized for 56% at the routed stage: 0.90 mm2 of placed cells, about 0.04 mm2 more
+# for the clock tree and hold cells, and 0.53 mm2 of SRAM need 2.62 mm2. A core of 4,158 sites
+# of 0.48 um by 352 rows of 3.78 um (1,995.84 x 1,330.56 um) is the next exact 3:2 on the row
+# grid. The margins are whole rows and sites and leave the die within 0.1% of 3:2.
 set site_name    CoreSite
-set core_sites   3780
-set core_rows    320
+set core_sites   4158
+set core_rows    352
 set core_margin  {7.56 7.56 11.52 11.52}   ;# bottom top left right
 set target_utilization 56.0
 
@@ -59,7 +61,7 @@ set scan_cell_map {
     sg13g2_dfrbp_2  sg13g2_sdfrbp_2
 }
 set scan_enable      scan_en
-set sync_first_stage {*u_reset_sync*stage1*}
+set sync_first_stage {*reset_sync*stage1*}
 
 # PLACEMENT
 set place_density    0.60

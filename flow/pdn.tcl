@@ -16,8 +16,9 @@ add_pdn_stripe -grid core -layer Metal5 -width $core_m5_width -pitch $core_m5_pi
 add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch -offset $top_strap_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # Rails under a Metal5 strap have no room for a stack up to TopMetal1 there, so they join the
-# strap above them.
-add_pdn_connect -grid core -layers {Metal1 Metal5}
+# strap above them. The stack is split into single cuts every 4.8 um, because one long via
+# would lay bars on Metal2 to Metal4 that no vertical wire could cross.
+add_pdn_connect -grid core -layers {Metal1 Metal5} -split_cuts {Metal2 4.8 Metal3 4.8 Metal4 4.8}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM GRID

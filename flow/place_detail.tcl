@@ -10,8 +10,9 @@ set reports $::env(FLOW_REPORTS)
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap input_pins fanout} > $reports/place_setup.txt
 report_checks -path_delay min -group_path_count 5 > $reports/place_hold.txt
-report_wns > $reports/place_wns.txt
+report_worst_slack -max > $reports/place_wns.txt
 report_tns >> $reports/place_wns.txt
+report_worst_slack -min >> $reports/place_wns.txt
 report_design_area > $reports/place_area.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
 

@@ -17,4 +17,9 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 
+# TIMING REPAIR
+# A light setup repair at the slow corner mends the few long wires that the placer leaves
+# between a cone and its register, so that the clock tree starts from a placement that meets.
+repair_timing -setup -setup_margin 0.05
+
 write_db $::env(FLOW_DB_OUT)

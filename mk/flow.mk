@@ -5,6 +5,7 @@ TOP        := tcr
 FLOW_DIR   ?= $(BUILD)/flow
 RTL_FILES  ?= $(sort $(wildcard rtl/tcr*.sv))
 RTL_INCLUDE ?= rtl
+KEEP_MODULES ?= tcr_pilot_arbiter
 FUNC_SDC   := constraints/tcr_func.sdc
 SHIFT_SDC  := constraints/tcr_shift.sdc
 
@@ -48,16 +49,16 @@ TARGETS += synth floorplan place eqcheck early check-floorplan layout-picture
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_DIR)/inputs.sha: $(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) FORCE
-	$(call stamp,$(SYNTH) $(SYNTH_THREADS) $(SLOW_LIBS) $(RTL_INCLUDE))
+	$(call stamp,$(SYNTH) $(SYNTH_THREADS) $(SLOW_LIBS) $(RTL_INCLUDE) $(KEEP_MODULES))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	@mkdir -p $(SYNTH_DIR)/stages $(REPORTS) $(LOGS)
-	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_INCLUDE="$(RTL_INCLUDE)" \
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_INCLUDE="$(RTL_INCLUDE)" SYNTH_KEEP_MODULES="$(KEEP_MODULES)" \
 	SYNTH_LIBERTY="$(SLOW_LIBS)" SYNTH_LEF="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" \
 	SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_STAGES=$(SYNTH_DIR)/stages \
 	SYNTH_REPORTS=$(REPORTS) SYNTH_NETLIST=$@ \
 	$(SYNTH) $(SYNTH_SCRIPT) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
-	$(SYNTH_COUNTS) $(foreach l,$(SLOW_LIBS),--lib $(l)) --top $(TOP) -o $(REPORTS)/synth_counts.txt $@ 2>> $(LOGS)/synth.log
+	@cat $(REPORTS)/synth_summary.txt
 	@grep -E "FLOW-040|FLOW-046" $(LOGS)/synth.log
 
 # PLACE AND ROUTE STAGES
@@ -143,3 +144,12 @@ layout-picture: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" PICTURE_DEF=$(PLACED_DEF) \
 	PICTURE_WIDTH=900 PICTURE_PNG=$(LAYOUT_PICTURE) $(OPENROAD) flow/picture.tcl > $(LOGS)/picture.log 2>&1
 	@ls -l $(LAYOUT_PICTURE)
+
+# CONGESTION ESTIMATE
+.PHONY: congestion
+TARGETS += congestion
+congestion: $(PLACED_DB)
+	@mkdir -p $(REPORTS) $(LOGS)
+	$(PNR_ENV) FLOW_DB_IN=$(PLACED_DB) $(PNR) -threads $(PNR_THREADS) -log $(LOGS)/congestion.log flow/congestion.tcl > /dev/null \
+	    || { tail -30 $(LOGS)/congestion.log; exit 1; }
+	@grep -E "GRT-0096|GRT-0101|GRT-0102|GRT-0103|Total|^Metal" $(LOGS)/congestion.log | tail -14
