@@ -124,7 +124,7 @@ Address  Name             Kind  Fields
 =======  ===============  ====  ===========================================================
 0x000    ID               RO    0x7C52
 0x001    CONTROL          RW    0 RUN, 1 CAPTURE, 2 TIMING_LOOP, 3 CARRIER_LOOP,
-                                4 PHASE_EN, 5 CLEAR_COUNTERS (reads 0)
+                                4 PHASE_EN, 5 CLEAR_COUNTERS (reads 0), 6 FINE_FREQ
 0x002    STATUS           RO    0 RUN, 1 CAPTURE_BUSY, 2 CAPTURE_DONE, 3 LOCK,
                                 4 PKT_ERROR (sticky), 5 DESC_FULL, 6 DESC_EMPTY
 0x003    LAG              RW    7:0 reader start lag in pairs (reset 8)
@@ -137,6 +137,11 @@ Address  Name             Kind  Fields
 0x00A    FREQ_TRIM        RW    signed offset subtracted from the frequency error
 0x00B    EST_MIN          RW    least reference magnitude for a valid estimate (reset 0x0100)
 0x00C    LOCK_CFG         RW    7:0 phase step limit, 13:8 history length (reset 0x0840)
+0x00D    FINE_GAIN        RW    4:0 KP_SHIFT, 12:8 KI_SHIFT of the carrier loop with FINE_FREQ set
+0x018    SCRAMBLE_A_LO    RW    start state of the scrambler's x register for code n, bits 15:0 (reset 0x0001)
+0x019    SCRAMBLE_A_HI    RW    bits 17:16 of that state
+0x01A    SCRAMBLE_B_LO    RW    start state of the second x register, 131,072 steps on, bits 15:0
+0x01B    SCRAMBLE_B_HI    RW    bits 17:16 of that state (both reset to the values of code 0)
 0x010    BE_COEF0..       RW    prototype coefficients p[0] .. p[(BE_TAPS-1)/2],
  ..0x015                        12-bit signed in bits 11:0, 11 fraction bits
 0x020    DESC             WO    push a frame descriptor: 8:0 slots S (1 to 360),
@@ -192,6 +197,14 @@ stops everything in the next cycle; symbols still in the pilot ring are
 discarded.
 
 ``CONTROL.TIMING_LOOP`` and ``CONTROL.CARRIER_LOOP`` close the two loops.
+``CONTROL.FINE_FREQ`` switches the carrier loop from the band-edge power
+difference to the phase slope measured inside the reference blocks, with
+``FINE_GAIN`` in place of ``CARRIER_GAIN`` and one update per reference
+block. The band-edge detector pulls the carrier in from large offsets; its
+result is biased by any tilt of the spectrum between the band edges and too
+noisy for the unwrap of the reference phase, so software sets ``FINE_FREQ``
+once the residual lies inside the slope's range (see the plan's Fine
+frequency section). The integrator keeps its value across the switch.
 With a loop open its filter output is 0, so the NCO runs at ``STEP`` or
 ``FREQ`` alone. ``CONTROL.PHASE_EN`` enables the reference-phase correction at
 the output; with it clear, symbols leave with the carrier NCO's derotation
