@@ -83,11 +83,15 @@ module tcr_phase_interp (
     logic [6:0]         cos_index;
     logic [11:0]        sin_magnitude;
     logic [11:0]        cos_magnitude;
+    logic signed [11:0] sine;
+    logic signed [11:0] cosine;
     logic               stage2_valid;
     logic               stage2_bypass;
     logic               stage2_ref;
-    logic signed [11:0] stage2_sin;
     logic signed [11:0] stage2_cos;
+    logic signed [12:0] stage2_cos_minus_sin;
+    logic signed [12:0] stage2_cos_plus_sin;
+    logic signed [12:0] stage2_sum;
     logic signed [11:0] stage2_i;
     logic signed [11:0] stage2_q;
 
@@ -95,10 +99,15 @@ module tcr_phase_interp (
     assign cos_index = stage1_index[6:0] ^ {7{!stage1_index[7]}};
     assign sin_magnitude = sine_quarter(sin_index);
     assign cos_magnitude = sine_quarter(cos_index);
+    assign sine = stage1_index[8] ? -sin_magnitude : sin_magnitude;
+    assign cosine = (stage1_index[8] ^ stage1_index[7]) ? -cos_magnitude : cos_magnitude;
 
+    // The complex product takes three multipliers: c (i + q), q (c - s) and i (c + s).
     always_ff @(posedge clk) begin
-        stage2_sin <= stage1_index[8] ? -sin_magnitude : sin_magnitude;
-        stage2_cos <= (stage1_index[8] ^ stage1_index[7]) ? -cos_magnitude : cos_magnitude;
+        stage2_cos <= cosine;
+        stage2_cos_minus_sin <= 13'(cosine) - 13'(sine);
+        stage2_cos_plus_sin <= 13'(cosine) + 13'(sine);
+        stage2_sum <= 13'($signed(stage1_i)) + 13'($signed(stage1_q));
         stage2_bypass <= stage1_bypass;
         stage2_ref <= stage1_ref;
         stage2_i <= stage1_i;
@@ -106,10 +115,9 @@ module tcr_phase_interp (
     end
 
     // STAGE 3: PRODUCTS
-    logic signed [23:0] i_cos;
-    logic signed [23:0] q_sin;
-    logic signed [23:0] q_cos;
-    logic signed [23:0] i_sin;
+    logic signed [24:0] common;
+    logic signed [24:0] q_product;
+    logic signed [24:0] i_product;
     logic               stage3_valid;
     logic               stage3_bypass;
     logic               stage3_ref;
@@ -117,10 +125,9 @@ module tcr_phase_interp (
     logic [11:0]        stage3_q;
 
     always_ff @(posedge clk) begin
-        i_cos <= stage2_i * stage2_cos;
-        q_sin <= stage2_q * stage2_sin;
-        q_cos <= stage2_q * stage2_cos;
-        i_sin <= stage2_i * stage2_sin;
+        common <= stage2_cos * stage2_sum;
+        q_product <= stage2_q * stage2_cos_minus_sin;
+        i_product <= stage2_i * stage2_cos_plus_sin;
         stage3_bypass <= stage2_bypass;
         stage3_ref <= stage2_ref;
         stage3_i <= stage2_i;
@@ -128,13 +135,14 @@ module tcr_phase_interp (
     end
 
     // STAGE 4: SUMS, ROUNDING AND SATURATION
+    // yi = i cos + q sin and yq = q cos - i sin, rounded by 2^11.
     logic signed [13:0] wide_i;
     logic signed [13:0] wide_q;
     logic [11:0]        rotated_i;
     logic [11:0]        rotated_q;
 
-    assign wide_i = 14'((25'(i_cos) + 25'(q_sin) + 25'sd1024) >>> 11);
-    assign wide_q = 14'((25'(q_cos) - 25'(i_sin) + 25'sd1024) >>> 11);
+    assign wide_i = 14'((26'(common) - 26'(q_product) + 26'sd1024) >>> 11);
+    assign wide_q = 14'((26'(common) - 26'(i_product) + 26'sd1024) >>> 11);
 
     always_comb begin
         if (wide_i > 14'sd2047)

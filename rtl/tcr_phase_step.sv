@@ -3,7 +3,7 @@ module tcr_phase_step (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        cfg_run,
-    input  logic        cmd_valid,
+    input  logic        cmd_valid,          // the command stays unchanged until ready
     input  logic [1:0]  cmd_mode,           // 0 bypass, 1 hold the left phase, 2 interpolate
     input  logic [15:0] cmd_left,
     input  logic [15:0] cmd_right,
@@ -22,24 +22,23 @@ module tcr_phase_step (
     typedef enum logic [1:0] {
         IDLE,
         DIVIDE,
-        OFFSET,
-        FINISH
+        OFFSET
     } state_t;
 
     state_t     state;
-    logic [5:0] count;
+    logic [4:0] count;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= IDLE;
-            count <= 6'd0;
+            count <= 5'd0;
             ready <= 1'b0;
         end else if (!cfg_run) begin
             state <= IDLE;
-            count <= 6'd0;
+            count <= 5'd0;
             ready <= 1'b0;
         end else if (cmd_valid) begin
-            count <= 6'd0;
+            count <= 5'd0;
             if (cmd_mode == MODE_BYPASS || cmd_mode == MODE_HOLD || cmd_distance == 13'd0) begin
                 state <= IDLE;
                 ready <= 1'b1;
@@ -50,20 +49,16 @@ module tcr_phase_step (
         end else begin
             case (state)
                 DIVIDE: begin
-                    count <= count + 6'd1;
-                    if (count == 6'd31) begin
+                    count <= count + 5'd1;
+                    if (count == 5'd31)
                         state <= OFFSET;
-                        count <= 6'd0;
-                    end
                 end
                 OFFSET: begin
-                    count <= count + 6'd1;
-                    if (count == 6'd6)
-                        state <= FINISH;
-                end
-                FINISH: begin
-                    state <= IDLE;
-                    ready <= 1'b1;
+                    count <= count + 5'd1;
+                    if (count == 5'd6) begin
+                        state <= IDLE;
+                        ready <= 1'b1;
+                    end
                 end
                 default: state <= IDLE;
             endcase
@@ -78,68 +73,46 @@ module tcr_phase_step (
     logic        negative;
     logic [31:0] work;
     logic [12:0] remainder;
-    logic [12:0] divisor;
     logic [13:0] shifted;
     logic        fits;
 
     assign delta = cmd_right - cmd_left;
     assign magnitude = delta[15] ? 16'(-delta) : delta;
     assign shifted = {remainder, work[31]};
-    assign fits = (shifted >= {1'b0, divisor});
+    assign fits = (shifted >= {1'b0, cmd_distance});
+
+    // OFFSET TO THE FIRST SYMBOL
+    // The first symbol lies (left length + 1) half symbols after the left centre, so the
+    // half-symbol step is multiplied by 37 or 91: the quotient shifts up in work, one
+    // multiplier bit a cycle, and is added to the start phase with the sign of the step.
+    logic [6:0] multiplier;
+    logic       multiplier_bit;
+
+    assign multiplier = cmd_left_header ? 7'd91 : 7'd37;
+    assign multiplier_bit = multiplier[count[2:0]];
 
     always_ff @(posedge clk) begin
         if (cmd_valid) begin
             negative <= delta[15];
             work <= {magnitude, 16'h0000} + {20'd0, cmd_distance[12:1]};
             remainder <= 13'd0;
-            divisor <= cmd_distance;
+            bypass <= (cmd_mode == MODE_BYPASS);
+            start_phase <= {cmd_left, 16'h0000};
+            step <= 32'd0;
         end else if (state == DIVIDE) begin
             if (fits) begin
-                remainder <= 13'(shifted - {1'b0, divisor});
+                remainder <= 13'(shifted - {1'b0, cmd_distance});
                 work <= {work[30:0], 1'b1};
             end else begin
                 remainder <= shifted[12:0];
                 work <= {work[30:0], 1'b0};
             end
-        end
-    end
-
-    // OFFSET TO THE FIRST SYMBOL
-    // The first symbol lies (left length + 1) half symbols after the left centre, so the
-    // half-symbol step is multiplied by 37 or 91, one multiplier bit a cycle.
-    logic [31:0] half_step;
-    logic [31:0] multiplicand;
-    logic [6:0]  multiplier;
-    logic [31:0] offset;
-
-    assign half_step = negative ? 32'(-work) : work;
-
-    always_ff @(posedge clk) begin
-        if (cmd_valid) begin
-            multiplier <= cmd_left_header ? 7'd91 : 7'd37;
-            offset <= 32'd0;
-        end else if (state == DIVIDE && count == 6'd31) begin
-            multiplicand <= negative ? 32'(-{work[30:0], fits}) : {work[30:0], fits};
+            if (count == 5'd31)
+                step <= negative ? 32'(-{work[29:0], fits, 1'b0}) : {work[29:0], fits, 1'b0};
         end else if (state == OFFSET) begin
-            if (multiplier[0])
-                offset <= offset + multiplicand;
-            multiplicand <= {multiplicand[30:0], 1'b0};
-            multiplier <= {1'b0, multiplier[6:1]};
-        end
-    end
-
-    // RESULTS
-    logic [15:0] left;
-
-    always_ff @(posedge clk) begin
-        if (cmd_valid) begin
-            left <= cmd_left;
-            bypass <= (cmd_mode == MODE_BYPASS);
-            start_phase <= {cmd_left, 16'h0000};
-            step <= 32'd0;
-        end else if (state == FINISH) begin
-            start_phase <= {left, 16'h0000} + offset;
-            step <= half_step << 1;
+            if (multiplier_bit)
+                start_phase <= negative ? start_phase - work : start_phase + work;
+            work <= {work[30:0], 1'b0};
         end
     end
 

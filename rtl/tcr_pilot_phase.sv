@@ -45,39 +45,17 @@ module tcr_pilot_phase (
 );
 
     // ON-TIME LANE
-    // The configuration pulses are registered with the symbol, so a write acts after the
-    // symbol that the derotator offered in the same cycle.
+    // The derotator's outputs are registers, so the grid takes the on-time lane directly. A
+    // configuration write acts after the symbol that the derotator offers in the same cycle.
     logic        ontime0;
-    logic        ontime1;
     logic        take_valid;
     logic [11:0] take_i;
     logic [11:0] take_q;
-    logic        take_push;
-    logic [13:0] take_desc;
-    logic        take_origin;
-    logic [15:0] take_origin_value;
 
     assign ontime0 = rot_valid[0] & rot_ontime[0];
-    assign ontime1 = rot_valid[1] & rot_ontime[1];
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            take_valid <= 1'b0;
-            take_push <= 1'b0;
-            take_origin <= 1'b0;
-        end else begin
-            take_valid <= cfg_run & (ontime0 | ontime1);
-            take_push <= desc_push;
-            take_origin <= origin_write & cfg_run;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        take_i <= ontime0 ? rot_i0 : rot_i1;
-        take_q <= ontime0 ? rot_q0 : rot_q1;
-        take_desc <= {desc_data[15:12], desc_data[9:0]};
-        take_origin_value <= origin_value;
-    end
+    assign take_valid = ontime0 | (rot_valid[1] & rot_ontime[1]);
+    assign take_i = ontime0 ? rot_i0 : rot_i1;
+    assign take_q = ontime0 ? rot_q0 : rot_q1;
 
     // FRAME GRID
     logic grid_ref;
@@ -87,10 +65,10 @@ module tcr_pilot_phase (
         .rst_n          (rst_n),
         .cfg_run        (cfg_run),
         .cfg_phase_en   (cfg_phase_en),
-        .desc_push      (take_push),
-        .desc_data      (take_desc),
-        .origin_write   (take_origin),
-        .origin_value   (take_origin_value),
+        .desc_push      (desc_push),
+        .desc_data      ({desc_data[15:12], desc_data[9:0]}),
+        .origin_write   (origin_write),
+        .origin_value   (origin_value),
         .in_valid       (take_valid),
         .in_i           (take_i),
         .in_q           (take_q),
