@@ -300,3 +300,129 @@ registers carry no reset; every pipeline stage has a valid bit that reset and
 registers or SRAMs. In mode ``shift`` ``scan_en`` is 1, every clock gate passes
 the clock and the synchronized reset is held inactive; in mode ``func``
 ``scan_en`` is 0.
+
+Pilot ring and phase interpolation
+----------------------------------
+
+The back end takes the on-time lane of the derotated stream, places the
+frame grid on it, estimates the phase of every header and pilot block, holds
+the symbols in the pilot ring until the estimate that closes their period is
+known, and derotates them by the interpolated phase on the way out.
+
+=================  ==============================================================
+Unit               Function in the back end
+=================  ==============================================================
+tcr_pilot_phase    on-time lane, grid (``tcr_frame_grid``), fourth-power sums,
+                   serial CORDIC (``tcr_pilot_cordic``), unwrap, estimate queue
+tcr_pilot_ring     word register, four banks, period records, reader, credits,
+                   flush and lost-symbol count
+tcr_pilot_arbiter  bank arbitration between the word write and the read
+tcr_phase_interp   period parameters (``tcr_phase_step``), phase accumulator,
+                   sine table, three-multiplier derotation
+tcr_symbol_out     eight-entry output queue, skid register and port registers
+=================  ==============================================================
+
+Frame grid
+  The first on-time symbol after ``RUN`` rises starts the header of frame 0,
+  unless a ``GRID_ORIGIN`` write comes first. Until a descriptor is taken the
+  grid uses S = 360 without pilots. At a frame's first symbol the queue head
+  is taken only if its tag equals the frame number modulo 16; otherwise the
+  frame repeats the last descriptor and the queue is left as it is. A push
+  whose tag equals that of the frame in progress replaces the repeated
+  descriptor while the grid is still in the frame's header or in one of its
+  first min(16, S_new) slots, judged after the symbol of the same cycle;
+  any other push is queued. S = 0 is taken as 1. Descriptors pushed while
+  ``RUN`` is clear wait for the next run, and the queue and the last
+  descriptor are cleared when ``RUN`` falls. A ``GRID_ORIGIN`` write acts
+  after the symbol that the derotator offers in the same cycle, abandons the
+  frame in progress and counts N symbols, outside any frame, to the new
+  header. Origin writes while ``RUN`` is clear are ignored.
+
+Periods
+  A period ends after the last symbol of a header or pilot block, or at an
+  origin write if it holds symbols (a cut). Its mode is fixed at its first
+  symbol: it waits for its closing estimate when ``PHASE_EN`` is set and that
+  symbol lies in a frame with pilots or outside any frame (before a header
+  that ``RUN`` or an origin write placed); otherwise it passes and leaves
+  unchanged. A replacement descriptor does not change the mode of the open
+  period. Periods are tagged modulo 16; tags and estimates follow the grid
+  also while the ring drops symbols.
+
+Estimates
+  A block cut by an origin write gives no estimate. ``est_valid`` follows the
+  block's last symbol at the grid output by 22 cycles, with the tag of the
+  block's period. The estimate queue holds four entries of phase, tag and
+  the held flag (magnitude below ``EST_MIN``). An estimate that finds it full
+  is dropped and flushes the ring. The reader takes an estimate off when it
+  opens the period of that tag, and takes off every entry of an earlier
+  period at once; the last entry taken is the left estimate of the next
+  period.
+
+Reader
+  The reader works on the oldest period with a record (one record per
+  closed period, four at most), or on the open period. It opens a period as
+  follows:
+
+  * pass mode, or ``PHASE_EN`` clear: the symbols leave unchanged, also from
+    an open period as they are written;
+  * a cut period: the last estimate taken is held on both sides;
+  * its estimate at the queue head: interpolated between the left estimate
+    and this one, or with this estimate on both sides if it is held or if
+    the period is the first after ``RUN``, a flush or a cut;
+  * waiting, and the ring holds 2,016 symbols or more: the last estimate
+    taken is held on both sides, and the open period streams as it fills.
+
+  Held releases count the symbols of cut periods, of periods closed by a
+  held estimate and of periods released by the fill rule. The period's
+  parameters take 2 cycles for a pass or hold and 41 cycles for an
+  interpolated period, before its first symbol may leave.
+
+Overflow
+  The ring flushes when a word finds no free slot (1,024 words written and
+  not read), when a fifth record is due or when the estimate queue
+  overflows. The symbols stored and not yet sent, and the one arriving, are
+  lost, the queue is emptied, and writing restarts with the first symbol of
+  the next header; every on-time symbol in between is lost too. The
+  restart period holds its header's estimate on both sides. Symbols already
+  sent to the interpolator, and the one offered at the port, still leave.
+  Lost symbols are counted one a cycle from a pending count.
+
+Ring memory
+  A word holds symbol 2w in bits 23:0 and symbol 2w+1 in bits 47:24, each as
+  ``{i, q}``. Word w lies in bank w[1:0] at address w[9:2]. The word
+  register loads with the second symbol of a pair, the write request follows
+  one cycle later, and the word register and its address stay unchanged for
+  two cycles, because the next word needs two more symbols. The reader
+  requests a word only after its write was granted, never in the cycle after
+  a grant, and at most three words ahead of the symbol being sent, so a
+  bank's read register is never reloaded before both its symbols have left.
+  ``tcr_pilot_arbiter`` sees only the two requests and their banks and
+  returns the bank enables and both grants; the committed word count follows
+  the write grant. The revised rule (the read wins, the write waits one
+  cycle in the word register) therefore changes that module alone.
+
+Output
+  The interpolator follows the Phase interpolation rule of the number
+  formats; symbols that pass leave unchanged, not rotated by phase 0. The
+  reader sends a symbol only against a free entry of the output queue
+  (eight credits). ``sym_ready`` at the pin loads the port registers and the
+  skid register; the output counters and the queue see only registered
+  state.
+
+=======================================  ========
+Latency                                  Cycles
+=======================================  ========
+on-time symbol to the grid output        1
+block end at the grid to ``est_valid``   22
+reader output to the port, ready high    6
+passing symbol, derotator to the port    14 to 20
+=======================================  ========
+
+The unit testbenches give the following at 72 Msym/s (one symbol in 1.875
+cycles, ``sym_ready`` high, mixed frames): 535.9 symbols per 1,000 cycles
+over whole periods and 11,607 ring read stalls for 200,000 symbols under the
+base rule, none with the revised rule. Under S = 180 with output pauses the
+ring reached 2,003 symbols with two estimates and three records waiting and
+nothing lost or held. The cell counts of a first synthesis are estimates:
+about 7,900 for the estimator, 3,300 for the ring without its banks, 4,600
+for the interpolator and 1,100 for the output buffer.
