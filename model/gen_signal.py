@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 
+import functools
 import math
 
 import numpy as np
@@ -19,6 +20,9 @@ KIND_DATA = 0
 KIND_HEADER = 1
 KIND_PILOT = 2
 KIND_BLANK = 3               # pilot position sent with zero amplitude
+
+GOLD_PERIOD = (1 << 18) - 1
+GOLD_SHIFT = 131072
 
 
 def pilot_count(slots, pilots):
@@ -65,37 +69,66 @@ def header_symbols(rng):
     return np.array([(1 - 2 * b) * base * (1j if n % 2 else 1) for n, b in enumerate(bits)])
 
 
-def pilot_symbols(rng):
-    return (1 + 1j) / math.sqrt(2) * 1j ** rng.integers(0, 4, PILOT_BLOCK)
+def pilot_symbols(count=PILOT_BLOCK):
+    return np.full(count, (1 + 1j) / math.sqrt(2))
 
 
-def build_stream(frames, lead, tail, rng, lead_order=4):
+@functools.lru_cache(maxsize=1)
+def m_sequences():
+    """The x and y m-sequences of the physical-layer scrambler over one period."""
+    x = [0] * GOLD_PERIOD
+    y = [0] * GOLD_PERIOD
+    x[0] = 1
+    y[:18] = [1] * 18
+    for i in range(GOLD_PERIOD - 18):
+        x[i + 18] = x[i + 7] ^ x[i]
+        y[i + 18] = y[i + 10] ^ y[i + 7] ^ y[i + 5] ^ y[i]
+    return np.array(x, np.int64), np.array(y, np.int64)
+
+
+def scrambling_rotations(code, count):
+    """R_n(i) = 2 z_n((i + 131072) mod (2^18 - 1)) + z_n(i) for i from 0."""
+    x, y = m_sequences()
+
+    def gold(i):
+        return x[(i + code) % GOLD_PERIOD] ^ y[i]
+
+    i = np.arange(count)
+    return 2 * gold((i + GOLD_SHIFT) % GOLD_PERIOD) + gold(i)
+
+
+def build_stream(frames, lead, tail, rng, lead_order=4, code=0):
     """Symbols, kinds and data orders of a lead of data, the frames and a tail of data.
 
     frames: dicts with slots, pilots, order and optionally blank, the pilot blocks
-    (counted from 1) that are sent with zero amplitude.
+    (counted from 1) that are sent with zero amplitude. Every frame after its header
+    is scrambled with Gold code `code`.
     """
     symbols = [data_symbols(lead, lead_order, rng)]
     kinds = [np.full(lead, KIND_DATA)]
     orders = [np.full(lead, lead_order)]
     for frame in frames:
-        start = sum(len(part) for part in symbols)
         symbols.append(header_symbols(rng))
         kinds.append(np.full(HEADER, KIND_HEADER))
+        body = []
+        body_kinds = []
         blanks = frame.get("blank", ())
         block = 0
         for slot in range(1, frame["slots"] + 1):
-            symbols.append(data_symbols(SLOT, frame["order"], rng))
-            kinds.append(np.full(SLOT, KIND_DATA))
+            body.append(data_symbols(SLOT, frame["order"], rng))
+            body_kinds.append(np.full(SLOT, KIND_DATA))
             if frame["pilots"] and slot % PILOT_EVERY == 0 and slot != frame["slots"]:
                 block += 1
                 if block in blanks:
-                    symbols.append(np.zeros(PILOT_BLOCK, complex))
-                    kinds.append(np.full(PILOT_BLOCK, KIND_BLANK))
+                    body.append(np.zeros(PILOT_BLOCK, complex))
+                    body_kinds.append(np.full(PILOT_BLOCK, KIND_BLANK))
                 else:
-                    symbols.append(pilot_symbols(rng))
-                    kinds.append(np.full(PILOT_BLOCK, KIND_PILOT))
-        orders.append(np.full(sum(len(part) for part in symbols) - start, frame["order"]))
+                    body.append(pilot_symbols())
+                    body_kinds.append(np.full(PILOT_BLOCK, KIND_PILOT))
+        body = np.concatenate(body)
+        symbols.append(body * 1j ** scrambling_rotations(code, len(body)))
+        kinds += body_kinds
+        orders.append(np.full(HEADER + len(body), frame["order"]))
     last_order = frames[-1]["order"] if frames else lead_order
     symbols.append(data_symbols(tail, last_order, rng))
     kinds.append(np.full(tail, KIND_DATA))
@@ -105,7 +138,7 @@ def build_stream(frames, lead, tail, rng, lead_order=4):
 
 def modulate(symbols, pairs, symbol_rate, rolloff, timing_offset=0.0, rate_ppm=0.0,
              freq_offset=0.0, phase=0.0, esn0_db=None, rng=None, level=UNIT_LEVEL,
-             precursor=None):
+             precursor=None, tilt_db=0.0):
     """ADC pairs (pairs x 4: i0, q0, i1, q1) of the shaped, offset and quantized stream.
 
     Symbol k is centred at stream sample FIRST_POSITION + sps * (k + timing_offset), with
@@ -129,7 +162,10 @@ def modulate(symbols, pairs, symbol_rate, rolloff, timing_offset=0.0, rate_ppm=0
         valid = (index >= 0) & (index < len(padded))
         wave[valid] += padded[index[valid]] * rrc_pulse(position[valid] - k[valid], rolloff)
 
-    # Carrier, noise, ADC
+    # Tilt, carrier, noise, ADC
+    if tilt_db:
+        frequency = np.fft.fftfreq(samples) * SAMPLE_RATE / symbol_rate
+        wave = np.fft.ifft(np.fft.fft(wave) * 10 ** (tilt_db / 20 * frequency))
     wave *= np.exp(1j * (2 * math.pi * freq_offset * n / SAMPLE_RATE + phase))
     if esn0_db is not None:
         power = np.mean(np.abs(wave) ** 2)

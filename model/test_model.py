@@ -95,10 +95,15 @@ def test_reference_phase_of_rotated_pilots():
     rng = np.random.default_rng(3)
     for degrees in (-40, -10, 0, 25, 44):
         turn = np.exp(1j * math.radians(degrees))
-        block = gs.pilot_symbols(rng) * turn * 512
+        block = gs.pilot_symbols() * 1j ** gs.scrambling_rotations(int(rng.integers(0, 1000)), 36) * turn * 512
         raw, magnitude = tm.reference_estimate([(int(z.real), int(z.imag)) for z in block])
         assert abs(tm.wrap(raw, 14) / 65536 * 360 - degrees) < 0.5, degrees
         assert 1800 < magnitude < 2200
+
+
+def test_scrambling_sequence_of_code_0():
+    first = [0, 1, 1, 1, 1, 3, 1, 3, 1, 3, 1, 3, 1, 3, 3, 3, 1, 3, 1, 2, 2, 2, 2, 0]
+    assert gs.scrambling_rotations(0, 24).tolist() == first
 
 
 def test_frame_lengths():
