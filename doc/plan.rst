@@ -145,31 +145,72 @@ Loop filters
   open its outputs are 0 and ``I`` is cleared.
 
 Reference phase
-  For the on-time symbols z of each header and pilot block:
+  The phase is measured coherently on the known symbols of each reference.
+  The frame grid gives every reference symbol z a rotation code q (2 bits),
+  and the symbol is turned back to ``d = z (-j)^q``, that is (zi, zq),
+  (zq, -zi), (-zi, -zq) or (-zq, zi) for q = 0 to 3, 13 bits a part.
 
-  * ``s = saturate17(round(z^2 / 2^8))`` and ``v = saturate16(round(s^2 / 2^10))``,
-    each per real and imaginary part;
-  * ``A`` is the sum of v over the block (23 bits);
-  * a vectoring CORDIC takes ``-A``, because every reference symbol has a
-    fourth power of -1. It turns by a half turn when the real part is
-    negative, then runs 14 iterations (i = 0 to 13) with arithmetic shifts
-    by i and angles ``round(2^16 atan(2^-i) / (2 pi))``. The angle ``psi``
-    has 16 bits (2^16 a turn) and the magnitude ``x14`` carries the CORDIC
-    gain of 1.6468;
-  * the raw phase is ``r = psi >> 2`` (a quarter turn in 2^-16 turn units)
-    and the magnitude is ``saturate16(x14 >> 6)`` for a header and
-    ``saturate16(x14 >> 5)`` for a pilot block;
-  * the phase is ``phi = (phi_prev + wrap14(r - phi_prev)) mod 2^16``, and the
-    first after ``RUN`` is ``wrap14(r)``. An estimate whose magnitude is
-    below ``EST_MIN`` takes ``phi_prev``.
+  * In a pilot block q is the scrambling rotation R(i) of the symbol, with
+    i counted from 0 at the first symbol after the header.
+  * In a header only the 26 SOF symbols are used, because the PLS code is
+    not known to the block. For SOF symbol n (from 0),
+    ``q = ((n mod 2) + 2 b_n) mod 4``, where b_n is bit 25 - n of
+    0x18D2E82: pi/2-BPSK turns odd symbols by a quarter and a one bit by a
+    half.
 
-  ``PHASE_EST`` reads phi. A nominal reference gives a magnitude of about
-  2,500 (header) or 2,000 (pilot block) at the test signals' level.
+  With m = 18 for a pilot block and m = 13 for a SOF:
+
+  * ``A1`` and ``A2`` are the sums of d over the first and the last m
+    symbols (17 bits a part), and ``A = A1 + A2`` (18 bits);
+  * the vectoring CORDIC turns its input by a half turn when the real part
+    is negative, then runs 14 iterations (i = 0 to 13) with arithmetic
+    shifts by i and angles ``round(2^16 atan(2^-i) / (2 pi))``, in 25-bit
+    registers. Its angle has 16 bits (2^16 a turn), and its magnitude
+    ``x14`` carries the CORDIC gain of 1.6468;
+  * the CORDIC takes A. The phase is ``r = (psi - 8192) mod 2^16``, because
+    every turned reference symbol lies at pi/4, and the magnitude is
+    ``saturate16(x14 >> 4)`` for a pilot block and ``saturate16(x14 >> 3)``
+    for a SOF;
+  * the slope product is ``P = A2 conj(A1)``,
+    ``Pi = A2i A1i + A2q A1q`` and ``Pq = A2q A1i - A2i A1q`` (35 bits),
+    taken as ``saturate22(round(P / 2^12))`` a part;
+  * the CORDIC takes P. Its angle, read as signed (``delta = wrap16``), gives
+    ``slope_err = round(delta M / 2^12)`` with M = 1,820 for m = 18 and
+    2,521 for m = 13, that is round(2^15 / m). slope_err has 16 bits and
+    never exceeds 20,168. Its magnitude gives ``slope_mag`` with the shifts
+    of the phase's magnitude, and the slope is valid when slope_mag is at
+    least ``EST_MIN``;
+  * the estimate holds a whole turn, so the unwrap
+    ``phi = (phi_prev + wrap16(r - phi_prev)) mod 2^16`` is r itself and
+    needs no adder. The half-turn wrap acts in the interpolation's D. An
+    estimate whose magnitude is below ``EST_MIN`` takes ``phi_prev``,
+    except the first after ``RUN``, which takes r.
+
+  ``PHASE_EST`` reads phi. At the test signals' level a nominal reference
+  gives a magnitude of about 1,900 (pilot block) or 2,740 (SOF) and a
+  slope_mag of about 2,200.
+
+Scrambler
+  Four 18-bit registers follow ETSI EN 302 307-1, section 5.5.4. Bit j of a
+  register holds sequence element i + j. ``xa`` and ``ya`` give z_n(i), and
+  ``xb`` and ``yb`` give z_n(i + 131,072). Each step shifts a register
+  right and enters ``x[0] ^ x[7]`` at bit 17 of an x register and
+  ``y[0] ^ y[5] ^ y[7] ^ y[10]`` at bit 17 of a y register, and
+  ``R = 2 (xb[0] ^ yb[0]) + (xa[0] ^ ya[0])``. At the first symbol after
+  each header the registers load ``SCRAMBLE_A``, 0x3FFFF, ``SCRAMBLE_B``
+  and 0x2FAA8 (the y state 131,072 steps on), and they step once for each
+  on-time symbol of the frame, data and pilot blocks alike. Code n needs
+  the x state n steps on in ``SCRAMBLE_A`` and n + 131,072 steps on in
+  ``SCRAMBLE_B``. Code 0 gives 0x00001 and 0x01008, the reset values, and
+  its first R values are 0, 1, 1, 1, 1, 3, 1, 3, 1, 3, 1, 3, 1, 3, 3, 3.
 
 Phase interpolation
-  The centre of a block is ``start + (length - 1) / 2``. Between references
-  a and b, the symbols s after the end of a up to the end of b leave with
-  the phase ``theta(s) = (phi_a * 2^16 + h (2 s - 2 c_a)) mod 2^32``, where
+  The centre of a reference is ``c = start + (u - 1) / 2``, where u is the
+  number of symbols measured (26 for a header, 36 for a pilot block), so
+  2c and every span between centres are integers. Between references a and
+  b, the symbols s after the end of a up to the end of b (a header ends
+  with its 90th symbol) leave with the phase
+  ``theta(s) = (phi_a * 2^16 + h (2 s - 2 c_a)) mod 2^32``, where
   ``L = c_b - c_a``, ``D = wrap16(phi_b - phi_a)`` and
   ``h = sign(D) floor((|D| 2^16 + L) / (2 L))``. Symbols up to the end of
   the first reference take that reference's phase. The symbols are
@@ -273,6 +314,98 @@ already hold the new integral and proportional values. The NCO registers
 written at the end of cycle k+13 are the first to depend on that error.
 Because two on-time interpolants are never emitted in one cycle, at most
 one loop filter update arrives per cycle.
+
+Fine frequency
+--------------
+
+The band-edge detector pulls the carrier in from large offsets, but it
+cannot hold the residual inside the reference unwrap. Its self-noise leaves
+about 100 kHz rms at 72 Msym/s with the acquisition gear, and a tilt of the
+spectrum between the band edges biases it: the model finds 130 LSBs of
+frequency error per dB of tilt, so 0.1 dB moves the loop by about Rs/550
+(roll-off 0.2). With ``CONTROL.FINE_FREQ`` set, the carrier loop filter
+takes slope_err instead, once for every reference whose slope is valid,
+with the shifts of ``FINE_GAIN``. Setting or clearing the bit clears the
+proportional output and keeps the integrator. The timing loop stays on the
+band-edge detector.
+
+In normal operation software starts the loops with the acquisition gear,
+sets ``FINE_FREQ`` with ``FINE_GAIN`` 0x041F once the timing has settled and
+the band-edge loop holds the residual well inside the slope's range, and
+writes the tracking gain after two more references. At 72 Msym/s from
+300 kHz the switch can come after 1,500 symbols; from 3 MHz, or from 300 kHz
+at 10 Msym/s, the band-edge loop needs 8,000 to 9,000 symbols first.
+
+Slope range
+  The centres of A1 and A2 lie m symbols apart, so the angle of P is
+  2 pi m df plus noise, where df is the residual in turns per symbol, and
+  slope_err is 2^19 df. The angle aliases beyond a half turn, so the range
+  is ``|df| < 1/(2m)``: Rs/36 for a pilot block (2.0 MHz at 72 Msym/s, 278 kHz
+  at 10 Msym/s) and Rs/26 for a SOF. Near a whole turn per half the half
+  sums cancel and slope_mag falls below ``EST_MIN``, so such a block gives no
+  update, and neither does a missing block.
+
+Unwrap bound
+  The estimates hold a whole turn, so the interpolation between two
+  references is right while the carrier turns by less than a half turn
+  between their centres. The longest span is 1,535 symbols, from the SOF
+  centre of a header to the centre of the frame's first pilot block (1,476
+  between pilot blocks, at most 1,530 from a header to the next one). The
+  residual averaged over a span must therefore stay below
+  Rs / (2 x 1,535) = Rs/3,070, which is 171 LSBs of slope_err, 23.5 kHz at
+  72 Msym/s and 3.26 kHz at 10 Msym/s. Between pilot blocks the phase steps
+  by 1,476 x 360 / 2^19 = 1.01 degrees per LSB of residual.
+
+Gain
+  An update adds ``slope_err 2^(16 - KI_SHIFT)`` to the frequency word, in
+  2^-32 turn per interpolant, and the residual that it measured is
+  ``slope_err 2^12`` of those units. The gain per update is therefore
+  ``g = 2^(4 - KI_SHIFT)``, and KI_SHIFT 4 removes the measured residual at
+  once. The proportional output is held until the next update, which only
+  slows a frequency loop, so ``FINE_GAIN`` uses KP_SHIFT 31 (the
+  proportional output is then 0 or -1). With a slope noise of sigma_e per
+  update the residual's jitter is ``sigma_e sqrt(g / (2 - g))``. The model
+  measures sigma_e of about 70 LSBs on the noise-free test signals, from
+  the pulse's ISI because the block has no matched filter, and 980 LSBs at
+  an Es/N0 of 1 dB (1.7 times that on a SOF).
+
+  =========  =====  ========================================================
+  FINE_GAIN  g      Use and residual jitter
+  =========  =====  ========================================================
+  0x041F     1      pull-in over the first two references, 70 LSBs
+  0x061F     1/4    tracking without noise, 26 LSBs (3.6 kHz at 72 Msym/s)
+  0x0C1F     1/256  tracking at 1 dB Es/N0, 43 LSBs (a quarter of the
+                    bound), time constant 256 references
+  =========  =====  ========================================================
+
+  With 0x061F the phase steps between records by about 26 degrees rms, so
+  the lock detector needs a step limit near half the unwrap bound
+  (``LOCK_CFG`` phase step limit 0xFF, 89.6 degrees) rather than 22.5
+  degrees.
+
+Update timing
+  The slope of a reference whose last measured symbol (the 26th of a
+  header, the 36th of a pilot block) is strobed in cycle k reaches the NCOs
+  as follows.
+
+  ========================================  ============
+  Stage                                     End of cycle
+  ========================================  ============
+  derotated on-time symbol                  k+4
+  frame grid register, with q               k+5
+  turned symbol d                           k+6
+  half sums complete                        k+7
+  products of P                             k+8
+  P rounded and saturated                   k+9
+  CORDIC loaded with P                      k+10
+  last CORDIC iteration                     k+24
+  slope_err and its valid bit               k+25
+  loop filter output                        k+27
+  ========================================  ============
+
+  The NCO registers written at the end of cycle k+28 are the first to
+  depend on the slope. The phase of the same reference may take the CORDIC
+  after the slope, because its timing is outside the loop.
 
 Memories
 --------

@@ -120,7 +120,7 @@ def build(name, case, folder):
     settle = 4000 if case["carrier_gain"] == CARRIER_ACQUISITION else header
     if case["loops"]:
         run_loops.report(trace, symbols, kinds, orders, rate, case["ppm"], case["timing"],
-                         case["offset"], descriptors, settle)
+                         case["offset"], descriptors, settle, tm.scramble_sequence(*tm.scramble_starts(0)))
         print(f"{name}: at the last symbol STEP_NOW {trace.step_now[-1]:08x}, "
               f"FREQ_NOW {trace.freq_now[-1]:08x}")
     print()

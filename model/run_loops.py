@@ -8,7 +8,8 @@ import numpy as np
 import gen_signal as gs
 import tcr_model as tm
 
-RESIDUAL_WINDOW = 1530                 # longest span between reference centres
+RESIDUAL_WINDOW = 1535                 # longest span between reference centres
+DETECTOR_GAIN = 7400                   # frequency error LSBs per Rs at the test signals' level
 
 
 def transmitted_index(trace, symbol_rate, rate_ppm, timing_offset):
@@ -34,16 +35,6 @@ def decisions(points, orders):
     return np.where(orders == 4, qpsk, psk8)
 
 
-def symbol_errors(output, ideal, orders):
-    """Decision errors after the best common quarter-turn rotation."""
-    best = None
-    for quarter in range(4):
-        wrong = decisions(output * 1j ** quarter, orders) != decisions(ideal, orders)
-        if best is None or wrong.sum() < best.sum():
-            best = wrong
-    return best
-
-
 def tracked_errors(output, ideal, orders, block=200):
     """Decision errors after removing each block's mean phase error, and the phase drift."""
     wrong = 0
@@ -58,7 +49,23 @@ def tracked_errors(output, ideal, orders, block=200):
     return wrong, drift
 
 
-def report(trace, symbols, kinds, orders, rate, ppm, timing, offset, descriptors, settle):
+def lock_points(references, history=8, step_limit=0xFF):
+    """Block starts at which STATUS.LOCK would rise or fall, judged on the reference records."""
+    changes = []
+    locked = False
+    for n in range(len(references)):
+        window = list(range(max(0, n - history + 1), n + 1)) if history else [n]
+        now = (n + 1 >= history
+               and all(references[k].estimate.magnitude >= tm.EST_MIN_RESET for k in window)
+               and all(abs(tm.wrap(references[k].phase - references[k - 1].phase, 16)) <= step_limit << 6
+                       for k in window[1:]))
+        if now != locked:
+            changes.append((references[n].block.start, now))
+            locked = now
+    return changes
+
+
+def report(trace, symbols, kinds, orders, rate, ppm, timing, offset, descriptors, settle, scramble):
     """Prints the closed-loop figures of one run; returns the output decision errors."""
     count = len(trace.symbols)
     nearest, timing_error = transmitted_index(trace, rate, ppm, timing)
@@ -81,39 +88,58 @@ def report(trace, symbols, kinds, orders, rate, ppm, timing, offset, descriptors
     span = np.convolve(residual, np.ones(RESIDUAL_WINDOW) / RESIDUAL_WINDOW, mode="valid")
     tail = span[settle:] if settle < len(span) else residual[-1:]
     print(f"carrier: after symbol {settle}, largest {RESIDUAL_WINDOW}-symbol mean residual "
-          f"{np.abs(tail).max():.1f} Hz (bound Rs/12,240 = {rate / 12240:.1f} Hz)")
+          f"{np.abs(tail).max():.1f} Hz (bound Rs/3,070 = {rate / 3070:.1f} Hz), "
+          f"mean {residual[settle:].mean():+.1f} Hz")
+    late_errors = [e[3] for e in trace.errors if e[1] >= trace.interpolants[2 * min(settle, count - 1)][2]]
+    late_slopes = [s[3].slope for s in trace.slopes if s[0].start >= settle]
+    if late_errors and late_slopes:
+        print(f"detector means after symbol {settle}: frequency error {np.mean(late_errors):+.2f} LSB "
+              f"(about {np.mean(late_errors) / DETECTOR_GAIN * rate:+.0f} Hz), slope {np.mean(late_slopes):+.2f} "
+              f"LSB ({np.mean(late_slopes) / 2 ** 19 * rate:+.0f} Hz) over {len(late_slopes)} blocks")
+    if trace.fine_cycle is not None:
+        taken = [s for s in trace.slopes if s[4]]
+        late = [s[3].slope for s in taken if s[0].start >= settle]
+        print(f"fine: FINE_FREQ from cycle {trace.fine_cycle}, {len(taken)} slope updates, "
+              f"slope error after symbol {settle}: rms {np.sqrt(np.mean(np.square(late))) if late else 0:.1f} "
+              f"LSB ({rate * np.sqrt(np.mean(np.square(late))) / 2 ** 19 if late else 0:.0f} Hz)")
 
     # Reference phase and output
     origin = int(np.nonzero(kinds == gs.KIND_HEADER)[0][0]) - slip
     blocks = tm.grid(origin, descriptors, count)
-    estimates = tm.reference_phases(trace.symbols, blocks)
-    steps = [tm.wrap(b[3] - a[3], 16) / 65536 * 360 for a, b in zip(estimates, estimates[1:])]
-    late = [abs(step) for a, step in zip(estimates[1:], steps) if a[0] >= settle]
-    held = sum(1 for e in estimates if e[5])
-    print(f"reference: {len(estimates)} blocks, {held} held, largest phase step after symbol "
-          f"{settle}: {max(late) if late else 0:.1f} degrees (unwrap limit 45)")
-    phases = tm.interpolate_phases(estimates, count)
+    references = tm.reference_phases(trace.symbols, blocks, scramble)
+    steps = [tm.wrap(b.phase - a.phase, 16) / 65536 * 360 for a, b in zip(references, references[1:])]
+    late = [abs(step) for b, step in zip(references[1:], steps) if b.block.start >= settle]
+    held = sum(1 for r in references if r.held)
+    print(f"reference: {len(references)} blocks, {held} held, largest phase step after symbol "
+          f"{settle}: {max(late) if late else 0:.1f} degrees (unwrap limit 180)")
+    for step_limit in (0x40, 0xFF):
+        changes = lock_points(references, step_limit=step_limit)
+        rises = [start for start, now in changes if now]
+        falls = [start for start, now in changes if not now]
+        print(f"lock (history 8, step limit {step_limit:#04x}, {(step_limit << 6) / 65536 * 360:.1f} degrees): "
+              f"first at the block at symbol {rises[0] if rises else None}, {len(falls)} losses"
+              + (f" (blocks at {falls})" if falls else ""))
+    phases = tm.interpolate_phases(references, count)
     output = np.array([complex(*z) for z in tm.correct_output(trace.symbols, phases)]) / 512
-    first = next((e for e in estimates if e[0] >= settle), None)
-    if first is None or first[0] + first[1] >= len(output):
+    first = next((r.block for r in references if r.block.start >= settle), None)
+    if first is None or first.start + first.length >= len(output):
         print("output: no closed period after the settling time")
         return None
 
     # Periods after a reference of a frame with pilots leave phase-corrected
     corrected = np.zeros(len(output), bool)
-    for a, b in zip(estimates, estimates[1:]):
-        if a[2]:
-            corrected[a[0] + a[1]:b[0] + b[1]] = True
-    begin = first[0] + first[1]
+    for a, b in zip(references, references[1:]):
+        if a.block.pilots:
+            corrected[a.block.start + a.block.length:b.block.start + b.block.length] = True
+    begin = first.start + first.length
     index = np.arange(begin, len(output))
     sent = symbols[nearest[index]]
     data = kinds[nearest[index]] == gs.KIND_DATA
     modulation = orders[nearest[index]]
     mask = data & corrected[index]
-    wrong = symbol_errors(output[index][mask], sent[mask], modulation[mask])
+    wrong = decisions(output[index][mask], modulation[mask]) != decisions(sent[mask], modulation[mask])
     errors = int(wrong.sum())
-    best = min(range(4), key=lambda q: np.mean(np.abs(output[index][mask] * 1j ** q - sent[mask]) ** 2))
-    evm = 10 * math.log10(np.mean(np.abs(output[index][mask] * 1j ** best - sent[mask]) ** 2))
+    evm = 10 * math.log10(np.mean(np.abs(output[index][mask] - sent[mask]) ** 2))
     print(f"output: symbols {begin} to {len(output)} in closed periods, {int(mask.sum())} "
           f"phase-corrected data symbols, {errors} decision errors, error vector {evm:.1f} dB")
     rest = data & ~corrected[index]
@@ -132,16 +158,20 @@ def scenario(args):
     pairs = int(args.symbols * 135e6 / args.rate)
     slots = 240 if order == 8 else 360
     frames = [dict(slots=slots, pilots=True, order=order)] * (args.symbols // 20000 + 2)
-    symbols, kinds, orders = gs.build_stream(frames, args.lead, 0, rng, lead_order=order)
+    symbols, kinds, orders = gs.build_stream(frames, args.lead, 0, rng, lead_order=order, code=args.code)
     adc = gs.modulate(symbols, pairs, args.rate, args.rolloff, timing_offset=args.timing,
                       rate_ppm=args.ppm, freq_offset=args.offset, phase=1.0,
-                      esn0_db=args.esn0, rng=rng)
+                      esn0_db=args.esn0, rng=rng, tilt_db=args.tilt)
+    scramble = tm.scramble_starts(args.code)
     config = tm.Config(tm.step_word(args.rate), tm.freq_word(args.preset, args.rate),
                        tuple(args.timing_gain), tuple(args.carrier_gain),
-                       tm.prototype(args.rolloff, args.taps))
+                       tm.prototype(args.rolloff, args.taps), carrier_loop=not args.carrier_open,
+                       fine_gain=tuple(args.fine_gain),
+                       fine_from=args.fine, track_gain=tuple(args.track_gain), track_from=args.track, origin=args.lead, descriptors=[(slots, True)],
+                       scramble=scramble)
     trace = tm.run_front_end(adc.tolist(), config)
     report(trace, symbols, kinds, orders, args.rate, args.ppm, args.timing, args.offset,
-           [(slots, True)], args.settle)
+           [(slots, True)], args.settle, tm.scramble_sequence(*scramble))
 
 
 def main():
@@ -156,8 +186,15 @@ def main():
     parser.add_argument("--offset", type=float, default=300e3, help="carrier offset in Hz")
     parser.add_argument("--preset", type=float, default=0.0, help="FREQ register in Hz")
     parser.add_argument("--esn0", type=float, default=None)
+    parser.add_argument("--carrier-open", action="store_true", help="carrier loop open, NCO at --preset")
     parser.add_argument("--timing-gain", type=int, nargs=2, default=(1, 11), metavar=("KP", "KI"))
     parser.add_argument("--carrier-gain", type=int, nargs=2, default=(12, 9), metavar=("KP", "KI"))
+    parser.add_argument("--fine", type=int, default=None, help="on-time symbol at which FINE_FREQ is set")
+    parser.add_argument("--fine-gain", type=int, nargs=2, default=(31, 4), metavar=("KP", "KI"))
+    parser.add_argument("--track", type=int, default=None, help="on-time symbol at which FINE_GAIN changes")
+    parser.add_argument("--track-gain", type=int, nargs=2, default=(31, 6), metavar=("KP", "KI"))
+    parser.add_argument("--tilt", type=float, default=0.0, help="gain rise in dB from the lower to the upper band edge")
+    parser.add_argument("--code", type=int, default=0, help="scrambling code")
     parser.add_argument("--settle", type=int, default=4000, help="symbols allowed for acquisition")
     parser.add_argument("--lead", type=int, default=200)
     parser.add_argument("--seed", type=int, default=1)

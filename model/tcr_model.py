@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 
+import collections
+import functools
 import math
 
 from gen_sine_rom import quarter_table
@@ -13,6 +15,7 @@ STEP_MIN = 5 * ONE // 4
 STEP_MAX = 15 * ONE
 CORRECTION_LIMIT = ONE // 2
 LOOP_DELAY = 14                        # NCO register update to the update it causes
+SLOPE_DELAY = 29                       # the same for the slope of a reference block
 DETECTOR_SHIFT = 10
 EST_MIN_RESET = 0x0100
 
@@ -20,6 +23,9 @@ HEADER = 90
 SLOT = 90
 PILOT_BLOCK = 36
 PILOT_EVERY = 16
+SOF = 0x18D2E82
+SOF_LENGTH = 26
+LONGEST_FRAME = 33282
 
 
 # FIXED-POINT HELPERS
@@ -182,7 +188,8 @@ class CarrierNco:
 class Config:
     def __init__(self, step, freq=0, timing_gain=(1, 11), carrier_gain=(12, 9),
                  coefficients=None, timing_loop=True, carrier_loop=True, freq_trim=0,
-                 gear=None):
+                 gear=None, fine_gain=(31, 5), fine_from=None, track_gain=(31, 7), track_from=None,
+                 origin=None, descriptors=None, scramble=None, est_min=EST_MIN_RESET):
         self.step = step
         self.freq = freq
         self.timing_gain = timing_gain
@@ -191,7 +198,15 @@ class Config:
         self.timing_loop = timing_loop
         self.carrier_loop = carrier_loop
         self.freq_trim = freq_trim
-        self.gear = gear or []         # (cycle, timing_gain or None, carrier_gain or None)
+        self.gear = gear or []         # (cycle, timing_gain, carrier_gain), None keeps one
+        self.fine_gain = fine_gain     # FINE_GAIN written with FINE_FREQ
+        self.fine_from = fine_from     # on-time symbol at which FINE_FREQ is set, None never
+        self.track_gain = track_gain   # FINE_GAIN written later
+        self.track_from = track_from   # on-time symbol at which that is written, None never
+        self.origin = origin           # on-time symbol of the first header, None without a grid
+        self.descriptors = descriptors or [(360, True)]
+        self.scramble = scramble or scramble_starts(0)   # SCRAMBLE_A, SCRAMBLE_B
+        self.est_min = est_min
 
 
 class Trace:
@@ -199,8 +214,11 @@ class Trace:
         self.interpolants = []         # (i, q, strobe cycle, position in stream samples)
         self.symbols = []              # on-time interpolants
         self.errors = []               # (strobe cycle of the newest tap, cycle used, et, ef)
+        self.slopes = []               # (block, strobe cycle of its last symbol, cycle used, estimate, taken)
         self.step_now = []             # per symbol, step in use at its strobe
         self.freq_now = []             # per symbol, frequency word in use at its strobe
+        self.fine_cycle = None         # first cycle with FINE_FREQ set
+        self.track_cycle = None        # first cycle with the later FINE_GAIN
 
 
 def run_front_end(pairs, config):
@@ -208,7 +226,8 @@ def run_front_end(pairs, config):
 
     Cycle t takes pair t. An interpolant strobed in cycle k is in the loop filter
     output register at the end of cycle k + LOOP_DELAY - 2 and is first used by the
-    NCO update of cycle k + LOOP_DELAY - 1.
+    NCO update of cycle k + LOOP_DELAY - 1. The slope of a reference block whose last
+    symbol is strobed in cycle k is used from cycle k + SLOPE_DELAY - 1.
     """
     coefficients = config.coefficients
     centre = len(coefficients) - 1
@@ -216,28 +235,53 @@ def run_front_end(pairs, config):
     carrier = CarrierNco(config.freq)
     timing_filter = LoopFilter(*config.timing_gain, closed=config.timing_loop)
     carrier_filter = LoopFilter(*config.carrier_gain, closed=config.carrier_loop)
-    gears = sorted(config.gear)
+    carrier_gain = config.carrier_gain
+    fine_gain = config.fine_gain
+    fine = False
+    gears = sorted(config.gear, key=lambda gear: gear[0])
     trace = Trace()
-    pending = []                       # (cycle visible, strobe cycle, et, ef)
+    pending = collections.deque()      # (cycle visible, strobe cycle, et, ef)
+    slopes = collections.deque()       # (cycle visible, strobe cycle, block, estimate)
     window = []
     stream = trace.interpolants
 
+    # Reference blocks by their last measured symbol
+    block_ends = {}
+    if config.origin is not None:
+        for block in grid(config.origin, config.descriptors, len(pairs) + 1):
+            block_ends[block.start + used_length(block) - 1] = block
+    scramble = scramble_sequence(*config.scramble)
+
     for cycle, pair in enumerate(pairs):
         while gears and gears[0][0] <= cycle:
-            _, timing_gain, carrier_gain = gears.pop(0)
+            _, timing_gain, new_carrier = gears.pop(0)
             if timing_gain:
                 timing_filter.kp_shift, timing_filter.ki_shift = timing_gain
-            if carrier_gain:
-                carrier_filter.kp_shift, carrier_filter.ki_shift = carrier_gain
+            carrier_gain = new_carrier or carrier_gain
+
+        # FINE_FREQ clears the proportional output and keeps the integrator
+        if trace.fine_cycle == cycle:
+            fine = True
+            carrier_filter.prop = 0
+        if trace.track_cycle == cycle:
+            fine_gain = config.track_gain
+        carrier_filter.kp_shift, carrier_filter.ki_shift = fine_gain if fine else carrier_gain
 
         # Loop filter outputs that become visible this cycle
         prop = None
         while pending and pending[0][0] <= cycle:
-            _, strobe, et, ef = pending.pop(0)
+            _, strobe, et, ef = pending.popleft()
             timing_filter.update(et)
-            carrier_filter.update(ef)
+            if not fine:
+                carrier_filter.update(ef)
             prop = timing_filter.prop if timing_filter.closed else None
             trace.errors.append((strobe, cycle, et, ef))
+        while slopes and slopes[0][0] <= cycle:
+            _, strobe, block, estimate = slopes.popleft()
+            taken = fine and estimate.slope_magnitude >= config.est_min
+            if taken:
+                carrier_filter.update(estimate.slope)
+            trace.slopes.append((block, strobe, cycle, estimate, taken))
 
         # Window of the last three pairs, w[0] oldest
         window = (window + [(pair[0], pair[1]), (pair[2], pair[3])])[-6:]
@@ -259,9 +303,19 @@ def run_front_end(pairs, config):
             stream.append((yi, yq, cycle, position))
             index = len(stream) - 1
             if index % 2 == 0:
+                symbol = len(trace.symbols)
                 trace.symbols.append((yi, yq))
                 trace.step_now.append(step)
                 trace.freq_now.append(freq)
+                if symbol == config.fine_from:
+                    trace.fine_cycle = cycle + 1
+                if symbol == config.track_from:
+                    trace.track_cycle = cycle + 1
+                block = block_ends.get(symbol)
+                if block is not None:
+                    rotations = block_rotations(block, scramble)
+                    estimate = coherent_estimate(trace.symbols[block.start:], rotations)
+                    slopes.append((cycle + SLOPE_DELAY - 1, cycle, block, estimate))
 
             # Filter for the on-time interpolant now at the centre tap
             middle = index - centre
@@ -300,6 +354,9 @@ ROLLOFFS = (0.35, 0.25, 0.20)          # roll-off index 0, 1, 2
 
 # FRAME GRID
 
+Block = collections.namedtuple("Block", "start length pilots frame")
+
+
 def frame_blocks(slots, pilots):
     """Reference blocks of one frame as (offset, length)."""
     blocks = [(0, HEADER)]
@@ -319,7 +376,7 @@ def frame_length(slots, pilots):
 
 
 def grid(origin, descriptors, symbols):
-    """Reference blocks (start, length, pilots flag of the frame) up to symbol count."""
+    """Reference blocks that end before the symbol count, with the start of their frame."""
     blocks = []
     start = origin
     index = 0
@@ -327,23 +384,91 @@ def grid(origin, descriptors, symbols):
         slots, pilots = descriptors[min(index, len(descriptors) - 1)]
         for offset, length in frame_blocks(slots, pilots):
             if start + offset + length <= symbols:
-                blocks.append((start + offset, length, pilots))
+                blocks.append(Block(start + offset, length, pilots, start))
         start += frame_length(slots, pilots)
         index += 1
     return blocks
 
 
+def used_length(block):
+    """A header is measured on its SOF only, because the PLS code is not known here."""
+    return SOF_LENGTH if block.start == block.frame else block.length
+
+
+# PHYSICAL-LAYER SCRAMBLER
+
+SCRAMBLE_PERIOD = (1 << 18) - 1
+SCRAMBLE_SHIFT = 131072                # steps between the two Gold sequence terms of R
+X_START = 0x00001                      # bit k holds x(i + k)
+Y_START = 0x3FFFF
+
+
+def x_step(state):
+    return state >> 1 | ((state ^ state >> 7) & 1) << 17
+
+
+def y_step(state):
+    return state >> 1 | ((state ^ state >> 5 ^ state >> 7 ^ state >> 10) & 1) << 17
+
+
+def advance(state, step, count):
+    for _ in range(count % SCRAMBLE_PERIOD):
+        state = step(state)
+    return state
+
+
+Y_SHIFTED = advance(Y_START, y_step, SCRAMBLE_SHIFT)
+
+
+def scramble_starts(code):
+    """SCRAMBLE_A and SCRAMBLE_B for Gold code n."""
+    first = advance(X_START, x_step, code)
+    return first, advance(first, x_step, SCRAMBLE_SHIFT)
+
+
+class Scrambler:
+    def __init__(self, start_a, start_b):
+        self.start_a = start_a
+        self.start_b = start_b
+        self.restart()
+
+    def restart(self):
+        self.xa, self.ya = self.start_a, Y_START
+        self.xb, self.yb = self.start_b, Y_SHIFTED
+
+    def next(self):
+        rotation = ((self.xb ^ self.yb) & 1) << 1 | (self.xa ^ self.ya) & 1
+        self.xa, self.ya = x_step(self.xa), y_step(self.ya)
+        self.xb, self.yb = x_step(self.xb), y_step(self.yb)
+        return rotation
+
+
+@functools.lru_cache(maxsize=8)
+def scramble_sequence(start_a, start_b, count=LONGEST_FRAME - HEADER):
+    """R(i) from the first symbol after a header, as the restarted scrambler gives it."""
+    scrambler = Scrambler(start_a, start_b)
+    return tuple(scrambler.next() for _ in range(count))
+
+
+# Known quarter turns of the SOF: pi/2-BPSK turns odd symbols by a quarter, a one bit by a half
+SOF_ROTATIONS = tuple(((n & 1) + 2 * (SOF >> (SOF_LENGTH - 1 - n) & 1)) & 3 for n in range(SOF_LENGTH))
+
+
+def block_rotations(block, scramble):
+    if block.start == block.frame:
+        return SOF_ROTATIONS
+    index = block.start - block.frame - HEADER
+    return scramble[index:index + block.length]
+
+
 # REFERENCE PHASE
 
 ATAN = [int(math.floor(65536 * math.atan(2.0 ** -i) / (2 * math.pi) + 0.5)) for i in range(14)]
+PILOT_PHASE = 8192                     # pi/4, the phase of every descrambled reference symbol
+SLOPE_SCALE = {18: 1820, 13: 2521}     # round(2^15 / h) for half length h
 
-
-def fourth_power(zi, zq):
-    si = saturate(round_shift(zi * zi - zq * zq, 8), 17)
-    sq = saturate(round_shift(2 * zi * zq, 8), 17)
-    fi = saturate(round_shift(si * si - sq * sq, 10), 16)
-    fq = saturate(round_shift(2 * si * sq, 10), 16)
-    return fi, fq
+Estimate = collections.namedtuple("Estimate", "phase magnitude slope slope_magnitude")
+Reference = collections.namedtuple("Reference", "block estimate phase held")
 
 
 def cordic(xi, xq):
@@ -359,43 +484,41 @@ def cordic(xi, xq):
     return angle & 0xFFFF, xi
 
 
-def reference_estimate(symbols):
-    """Raw phase (2^16 a turn, modulo a quarter turn) and magnitude of one block."""
-    ai = aq = 0
-    for zi, zq in symbols:
-        fi, fq = fourth_power(zi, zq)
-        ai += fi
-        aq += fq
+def coherent_estimate(symbols, rotations):
+    """Phase (2^16 a turn), magnitude, slope error and slope magnitude of one reference."""
+    half = len(rotations) // 2
+    sums = [[0, 0], [0, 0]]
+    for n, ((zi, zq), turns) in enumerate(zip(symbols, rotations)):
+        di, dq = rotate_quarter(zi, zq, -turns)
+        sums[n >= half][0] += di
+        sums[n >= half][1] += dq
+    (fi, fq), (si, sq) = sums
+    shift = 3 if len(rotations) == SOF_LENGTH else 4
 
-    # Every header and pilot symbol has a fourth power of -1
-    angle, magnitude = cordic(-ai, -aq)
-    shift = 6 if len(symbols) == HEADER else 5
-    return angle >> 2, saturate(magnitude >> shift, 16)
+    # Phase and magnitude of the whole sum
+    angle, length = cordic(fi + si, fq + sq)
+
+    # Slope from the second half sum times the conjugate of the first
+    pi = saturate(round_shift(si * fi + sq * fq, 12), 22)
+    pq = saturate(round_shift(sq * fi - si * fq, 12), 22)
+    turn, product = cordic(pi, pq)
+    slope = saturate(round_shift(wrap(turn, 16) * SLOPE_SCALE[half], 12), 16)
+    return Estimate((angle - PILOT_PHASE) & 0xFFFF, saturate(length >> shift, 16), slope,
+                    saturate(product >> shift, 16))
 
 
-def unwrap(raw, previous):
-    step = wrap(raw - previous, 14)
-    return (previous + step) & 0xFFFF
-
-
-def reference_phases(symbols, blocks, est_min=EST_MIN_RESET):
-    """Per block: (start, length, pilots, phase, magnitude, held)."""
-    estimates = []
+def reference_phases(symbols, blocks, scramble, est_min=EST_MIN_RESET):
+    """Estimate and phase of every block. An estimate holds a whole turn, so it needs no unwrap."""
+    references = []
     previous = None
-    for start, length, pilots in blocks:
-        raw, magnitude = reference_estimate(symbols[start:start + length])
-        if previous is None:
-            phase = wrap(raw, 14) & 0xFFFF
-            held = magnitude < est_min
-        elif magnitude < est_min:
-            phase = previous
-            held = True
-        else:
-            phase = unwrap(raw, previous)
-            held = False
-        estimates.append((start, length, pilots, phase, magnitude, held))
+    for block in blocks:
+        rotations = block_rotations(block, scramble)
+        estimate = coherent_estimate(symbols[block.start:block.start + len(rotations)], rotations)
+        held = estimate.magnitude < est_min
+        phase = previous if held and previous is not None else estimate.phase
+        references.append(Reference(block, estimate, phase, held))
         previous = phase
-    return estimates
+    return references
 
 
 # PHASE INTERPOLATION AND OUTPUT DEROTATION
@@ -405,27 +528,24 @@ def half_symbol_slope(delta, span):
     return magnitude if delta >= 0 else -magnitude
 
 
-def interpolate_phases(estimates, symbols):
+def interpolate_phases(references, symbols):
     """Output phase (2^32 a turn) per symbol, None where no closing estimate exists."""
     phases = [None] * symbols
-    first_end = estimates[0][0] + estimates[0][1] if estimates else symbols
-    for s in range(min(first_end, symbols)):
-        phases[s] = estimates[0][3] << 16
-    for a, b in zip(estimates, estimates[1:]):
-        start_a, length_a, pilots_a, phase_a, _, _ = a
-        start_b, length_b, _, phase_b, _, _ = b
-        end_a = start_a + length_a
-        end_b = start_b + length_b
-        if not pilots_a:
+    first = references[0].block if references else None
+    for s in range(min(first.start + first.length if first else symbols, symbols)):
+        phases[s] = references[0].phase << 16
+    for a, b in zip(references, references[1:]):
+        end_a = a.block.start + a.block.length
+        end_b = b.block.start + b.block.length
+        if not a.block.pilots:
             for s in range(end_a, end_b):
                 phases[s] = 0
             continue
-        centre_a2 = 2 * start_a + length_a - 1
-        span = (2 * start_b + length_b - 1 - centre_a2) // 2
-        delta = wrap(phase_b - phase_a, 16)
-        slope = half_symbol_slope(delta, span)
+        centre_a2 = 2 * a.block.start + used_length(a.block) - 1
+        span = (2 * b.block.start + used_length(b.block) - 1 - centre_a2) // 2
+        slope = half_symbol_slope(wrap(b.phase - a.phase, 16), span)
         for s in range(end_a, end_b):
-            phases[s] = ((phase_a << 16) + slope * (2 * s - centre_a2)) & 0xFFFFFFFF
+            phases[s] = ((a.phase << 16) + slope * (2 * s - centre_a2)) & 0xFFFFFFFF
     return phases
 
 

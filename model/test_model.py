@@ -91,19 +91,67 @@ def test_cordic_angle():
         assert abs(magnitude / 300000 - 1.6468) < 0.001
 
 
-def test_reference_phase_of_rotated_pilots():
-    rng = np.random.default_rng(3)
-    for degrees in (-40, -10, 0, 25, 44):
-        turn = np.exp(1j * math.radians(degrees))
-        block = gs.pilot_symbols() * 1j ** gs.scrambling_rotations(int(rng.integers(0, 1000)), 36) * turn * 512
-        raw, magnitude = tm.reference_estimate([(int(z.real), int(z.imag)) for z in block])
-        assert abs(tm.wrap(raw, 14) / 65536 * 360 - degrees) < 0.5, degrees
-        assert 1800 < magnitude < 2200
-
-
-def test_scrambling_sequence_of_code_0():
+def test_scrambler_matches_the_definition():
+    assert tm.scramble_starts(0) == (0x00001, 0x01008) and tm.Y_SHIFTED == 0x2FAA8
     first = [0, 1, 1, 1, 1, 3, 1, 3, 1, 3, 1, 3, 1, 3, 3, 3, 1, 3, 1, 2, 2, 2, 2, 0]
-    assert gs.scrambling_rotations(0, 24).tolist() == first
+    assert list(tm.scramble_sequence(*tm.scramble_starts(0))[:24]) == first
+    count = tm.LONGEST_FRAME - tm.HEADER
+    for code in (0, 7, 131071, 262142):
+        registers = tm.scramble_sequence(*tm.scramble_starts(code), count)
+        assert list(registers) == gs.scrambling_rotations(code, count).tolist(), code
+
+
+def test_sof_rotations_remove_the_header_modulation():
+    header = gs.header_symbols(np.random.default_rng(5))[:tm.SOF_LENGTH]
+    removed = header * (-1j) ** np.array(tm.SOF_ROTATIONS)
+    assert np.allclose(removed, (1 + 1j) / math.sqrt(2))
+
+
+def turned_reference(block, scramble, degrees, slope):
+    """Interpolant words of a reference block turned by degrees plus slope turns per symbol."""
+    if block.start == block.frame:
+        sent = gs.header_symbols(np.random.default_rng(6))[:tm.SOF_LENGTH]
+    else:
+        sent = gs.pilot_symbols() * 1j ** np.array(tm.block_rotations(block, scramble))
+    n = np.arange(len(sent)) - (len(sent) - 1) / 2
+    turned = 512 * sent * np.exp(1j * (math.radians(degrees) + 2 * math.pi * slope * n))
+    return [(int(round(z.real)), int(round(z.imag))) for z in turned]
+
+
+def test_coherent_estimate_of_turned_references():
+    scramble = tm.scramble_sequence(*tm.scramble_starts(0))
+    pilot = tm.Block(3000, tm.PILOT_BLOCK, True, 1470)
+    header = tm.Block(1470, tm.HEADER, True, 1470)
+    for block, magnitude in ((pilot, 1897), (header, 2741)):
+        for degrees in (-170, -100, -40, 0, 25, 44, 91, 179):
+            for slope in (0.0, 1 / 3070, -1 / 200):
+                rotations = tm.block_rotations(block, scramble)
+                estimate = tm.coherent_estimate(turned_reference(block, scramble, degrees, slope), rotations)
+                assert abs(tm.wrap(estimate.phase - round(degrees / 360 * 65536), 16)) <= 12, (block, degrees)
+                assert abs(estimate.slope - slope * 2 ** 19) <= 6, (block, slope, estimate.slope)
+                if slope == 0:
+                    assert abs(estimate.magnitude - magnitude) <= 30, estimate
+                    assert 2100 < estimate.slope_magnitude < 2300, estimate
+
+
+def test_slope_range_is_half_a_turn_over_the_half_length():
+    scramble = tm.scramble_sequence(*tm.scramble_starts(0))
+    pilot = tm.Block(1620, tm.PILOT_BLOCK, True, 0)
+    for slope in (1 / 40, -1 / 40, 1 / 37):
+        estimate = tm.coherent_estimate(turned_reference(pilot, scramble, 30, slope), tm.block_rotations(pilot, scramble))
+        assert abs(estimate.slope - slope * 2 ** 19) < 0.01 * 2 ** 19 / 36, slope
+    aliased = tm.coherent_estimate(turned_reference(pilot, scramble, 30, 1 / 34), tm.block_rotations(pilot, scramble))
+    assert aliased.slope < 0
+
+
+def test_interpolation_meets_both_references():
+    blocks = tm.grid(10, [(32, True)], 6000)
+    references = [tm.Reference(block, None, phase, False) for block, phase in zip(blocks, (1000, 40000, 2000))]
+    phases = tm.interpolate_phases(references, 6000)
+    for reference in references[1:]:
+        centre = reference.block.start + (tm.used_length(reference.block) - 1) / 2
+        before, after = phases[int(centre - 0.5)] >> 16, phases[int(centre + 0.5)] >> 16
+        assert abs(tm.wrap((before + after) // 2 - reference.phase, 16)) <= 60, (reference, before, after)
 
 
 def test_frame_lengths():
@@ -137,6 +185,28 @@ def test_detector_signs():
 def test_loop_delay():
     trace = run_open(pairs=1500, loops=True)
     assert trace.errors and all(used - strobe == tm.LOOP_DELAY - 1 for strobe, used, _, _ in trace.errors)
+
+
+def test_fine_frequency_switch():
+    rng = np.random.default_rng(7)
+    symbols, _, _ = gs.build_stream([dict(slots=60, pilots=True, order=4)], 100, 0, rng)
+    adc = gs.modulate(symbols, 6000, 72e6, 0.2, freq_offset=60e3, rng=rng)
+    config = tm.Config(tm.step_word(72e6), tm.freq_word(50e3, 72e6), (1, 10), (16, 23), tm.prototype(0.2, 7),
+                       fine_from=1000, fine_gain=(31, 4), origin=100, descriptors=[(60, True)])
+    trace = tm.run_front_end(adc.tolist(), config)
+    assert trace.slopes and all(used - strobe == tm.SLOPE_DELAY - 1 for _, strobe, used, _, _ in trace.slopes)
+
+    # Band-edge updates move the frequency before the switch, slope updates after it
+    switch = trace.fine_cycle
+    first = next(s for s in trace.slopes if s[4])
+    cycles = [cycle for _, _, cycle, _ in trace.interpolants[0::2]]
+    before = trace.freq_now[max(n for n, c in enumerate(cycles) if c < switch)]
+    held = trace.freq_now[max(n for n, c in enumerate(cycles) if c < first[2])]
+    after = trace.freq_now[min(n for n, c in enumerate(cycles) if c > first[2])]
+    assert first[2] > switch and not any(s[4] for s in trace.slopes if s[2] < switch)
+    assert abs(tm.wrap(held - before, 32)) < 1 << 12, (before, held)
+    assert tm.wrap(after - held, 32) == first[3].slope << 12, (held, after, first[3].slope)
+    assert abs(tm.freq_hz(after, 72e6) - 60e3) < abs(tm.freq_hz(before, 72e6) - 60e3) / 2
 
 
 def read_hex(case, name):
