@@ -91,7 +91,8 @@ def report(trace, symbols, kinds, orders, rate, ppm, timing, offset, descriptors
           f"{np.abs(tail).max():.1f} Hz (bound Rs/3,070 = {rate / 3070:.1f} Hz), "
           f"mean {residual[settle:].mean():+.1f} Hz")
     late_errors = [e[3] for e in trace.errors if e[1] >= trace.interpolants[2 * min(settle, count - 1)][2]]
-    late_slopes = [s[3].slope for s in trace.slopes if s[0].start >= settle]
+    late_slopes = [s[3].slope for s in trace.slopes
+                   if s[0].start >= settle and s[3].slope_magnitude >= tm.EST_MIN_RESET]
     if late_errors and late_slopes:
         print(f"detector means after symbol {settle}: frequency error {np.mean(late_errors):+.2f} LSB "
               f"(about {np.mean(late_errors) / DETECTOR_GAIN * rate:+.0f} Hz), slope {np.mean(late_slopes):+.2f} "

@@ -145,13 +145,15 @@ def test_slope_range_is_half_a_turn_over_the_half_length():
 
 
 def test_interpolation_meets_both_references():
-    blocks = tm.grid(10, [(32, True)], 6000)
+    blocks = tm.grid(10, [(32, True)], 4500)
+    assert [block.start for block in blocks] == [10, 1540, 3016]
     references = [tm.Reference(block, None, phase, False) for block, phase in zip(blocks, (1000, 40000, 2000))]
-    phases = tm.interpolate_phases(references, 6000)
-    for reference in references[1:]:
-        centre = reference.block.start + (tm.used_length(reference.block) - 1) / 2
+    phases = tm.interpolate_phases(references, 4500)
+
+    # A header is measured on its SOF, so its centre lies 12.5 symbols after its start
+    for reference, centre in zip(references[1:], (1557.5, 3028.5)):
         before, after = phases[int(centre - 0.5)] >> 16, phases[int(centre + 0.5)] >> 16
-        assert abs(tm.wrap((before + after) // 2 - reference.phase, 16)) <= 60, (reference, before, after)
+        assert abs(tm.wrap(before + tm.wrap(after - before, 16) // 2 - reference.phase, 16)) <= 2, (reference, before, after)
 
 
 def test_frame_lengths():
@@ -245,7 +247,7 @@ def main():
         try:
             test()
             print(f"PASS {name}")
-        except AssertionError as error:
+        except Exception as error:
             failed += 1
             print(f"FAIL {name} {error}")
     print(f"{len(tests) - failed} of {len(tests)} passed")
