@@ -167,10 +167,10 @@ Reference phase
     shifts by i and angles ``round(2^16 atan(2^-i) / (2 pi))``, in 25-bit
     registers. Its angle has 16 bits (2^16 a turn), and its magnitude
     ``x14`` carries the CORDIC gain of 1.6468;
-  * the CORDIC takes A. The phase is ``r = (psi - 8192) mod 2^16``, because
-    every turned reference symbol lies at pi/4, and the magnitude is
-    ``saturate16(x14 >> 4)`` for a pilot block and ``saturate16(x14 >> 3)``
-    for a SOF;
+  * the CORDIC takes A and gives psi and x14. The phase is
+    ``r = (psi - 8192) mod 2^16``, because every turned reference symbol
+    lies at pi/4, and the magnitude is ``saturate16(x14 >> 4)`` for a pilot
+    block and ``saturate16(x14 >> 3)`` for a SOF;
   * the slope product is ``P = A2 conj(A1)``,
     ``Pi = A2i A1i + A2q A1q`` and ``Pq = A2q A1i - A2i A1q`` (35 bits),
     taken as ``saturate22(round(P / 2^12))`` a part;
