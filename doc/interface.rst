@@ -136,12 +136,12 @@ Address  Name             Kind  Fields
 0x009    CARRIER_GAIN     RW    4:0 KP_SHIFT, 12:8 KI_SHIFT (reset 0x090C)
 0x00A    FREQ_TRIM        RW    signed offset subtracted from the frequency error
 0x00B    EST_MIN          RW    least reference magnitude for a valid estimate (reset 0x0100)
-0x00C    LOCK_CFG         RW    7:0 phase step limit, 13:8 history length (reset 0x0840)
-0x00D    FINE_GAIN        RW    4:0 KP_SHIFT, 12:8 KI_SHIFT of the carrier loop with FINE_FREQ set
+0x00C    LOCK_CFG         RW    7:0 phase step limit, 13:8 history length (reset 0x08FF)
+0x00D    FINE_GAIN        RW    4:0 KP_SHIFT, 12:8 KI_SHIFT of the carrier loop with FINE_FREQ set (reset 0x041F)
 0x018    SCRAMBLE_A_LO    RW    start state of the scrambler's x register for code n, bits 15:0 (reset 0x0001)
 0x019    SCRAMBLE_A_HI    RW    bits 17:16 of that state
 0x01A    SCRAMBLE_B_LO    RW    start state of the second x register, 131,072 steps on, bits 15:0
-0x01B    SCRAMBLE_B_HI    RW    bits 17:16 of that state (both reset to the values of code 0)
+0x01B    SCRAMBLE_B_HI    RW    bits 17:16 of that state (SCRAMBLE_B resets to 0x01008, the value of code 0)
 0x010    BE_COEF0..       RW    prototype coefficients p[0] .. p[(BE_TAPS-1)/2],
  ..0x015                        12-bit signed in bits 11:0, 11 fraction bits
 0x020    DESC             WO    push a frame descriptor: 8:0 slots S (1 to 360),
@@ -204,7 +204,8 @@ block. The band-edge detector pulls the carrier in from large offsets; its
 result is biased by any tilt of the spectrum between the band edges and too
 noisy for the unwrap of the reference phase, so software sets ``FINE_FREQ``
 once the residual lies inside the slope's range (see the plan's Fine
-frequency section). The integrator keeps its value across the switch.
+frequency section). The integrator keeps its value across the switch, and
+the proportional output is cleared at the switch.
 With a loop open its filter output is 0, so the NCO runs at ``STEP`` or
 ``FREQ`` alone. ``CONTROL.PHASE_EN`` enables the reference-phase correction at
 the output; with it clear, symbols leave with the carrier NCO's derotation
@@ -281,7 +282,7 @@ the loop-state RAM, at the block number modulo 64: word 0 the reference phase
 word 3 the mean frequency error over the period. It then walks the last
 ``LOCK_CFG.HISTORY`` records written since ``RUN`` rose. ``STATUS.LOCK`` is set
 when every one of them has a magnitude of at least ``EST_MIN`` and a phase step
-from its predecessor of at most ``LOCK_CFG.PHASE_STEP`` times 2^6 (the reset value allows 22.5 degrees). Records
+from its predecessor of at most ``LOCK_CFG.PHASE_STEP`` times 2^6 (the reset value allows 90 degrees). Records
 from before ``RUN`` rose are never used.
 
 * A period runs from one estimate to the next. The means are truncated toward
