@@ -113,18 +113,31 @@ Derotator
 Band-edge filters
   The prototype ``p`` has ``BE_TAPS`` taps (odd, 5 to 11, planned 7),
   symmetric, stored as ``(BE_TAPS+1)/2`` coefficients of 12 bits with 11
-  fraction bits. With ``c = (BE_TAPS-1)/2`` and ``x[n-k]`` the interpolant
-  k places before the newest:
+  fraction bits. With ``c = (BE_TAPS-1)/2``, ``x[m]`` the on-time
+  interpolant at the centre tap and ``x[m-d]`` the one d places before it,
+  the two taps d places either side of the centre share one product:
 
-  * upper: ``u = sum_k round(p[k] x[n-k] / 2^11) j^(k-c)``
-  * lower: ``l = sum_k round(p[k] x[n-k] / 2^11) (-j)^(k-c)``
+  * ``s[0] = x[m]`` and ``s[d] = x[m-d] + (-1)^d x[m+d]`` for d = 1 to c,
+    13 bits a part;
+  * ``P[d] = round(p[c-d] s[d] / 2^11)``, rounded per real part, 14 bits;
+  * upper: ``u = sum_d P[d] j^d``
+  * lower: ``l = sum_d P[d] (-j)^d``
 
-  The products are rounded per real part before the rotation, so both
-  filters share them. The rotation is counted from the centre tap, so the
-  sign of the timing error does not depend on ``BE_TAPS``. Both sums are
-  17-bit, saturated to 16 bits. The filters are evaluated for every on-time
+  Before rounding this is the filter ``sum_k p[k] x[n-k] j^(k-c)`` at +Rs/2
+  and its image at -Rs/2, with ``x[n]`` the newest interpolant, because
+  ``j^-d`` is ``j^d`` for even d and ``-j^d`` for odd d. The even terms
+  therefore enter both filters alike and the odd terms with opposite
+  signs. With ``E`` the sum of the even terms and ``jO`` that of the odd
+  ones in u, ``u = E + jO`` and ``l = E - jO``, so both filters come from
+  c + 1 complex products, that is ``BE_TAPS + 1`` real multipliers. The
+  rotation is counted from the centre tap, so the sign of the timing error
+  does not depend on ``BE_TAPS``. ``E`` and ``O`` fit in 15 bits a part and
+  the sums, saturated to 16 bits, never exceed 22,528 in magnitude, so the
+  saturation never acts. The filters are evaluated for every on-time
   interpolant ``x[m]`` with m >= c (all taps written since ``RUN``), in the
-  cycle in which ``x[m+c]`` arrives.
+  cycle in which ``x[m+c]`` arrives. The four stages are the window select
+  with the pre-add, the products, the partial sums ``E`` and ``O``, and the
+  final sums.
 
 Detector
   ``et = saturate16(round((ui lq - uq li) / 2^10))``, the imaginary part of

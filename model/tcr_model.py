@@ -92,17 +92,28 @@ def band_edge(window, coefficients):
     """window[k] is x[n-k] (k = 0 newest); coefficients are p[0] .. p[centre]."""
     centre = len(coefficients) - 1
     ui = uq = li = lq = 0
-    for k, (xi, xq) in enumerate(window):
-        p = coefficients[k if k <= centre else 2 * centre - k]
-        pi = round_shift(p * xi, 11)
-        pq = round_shift(p * xq, 11)
+    for d in range(centre + 1):
+        p = coefficients[centre - d]
+        older = window[centre + d]
+        newer = window[centre - d]
+
+        # Taps d either side of the centre share one product: j^-d is j^d for even d and
+        # -j^d for odd d, so the newer tap is added or subtracted before the multiply
+        if d == 0:
+            si, sq = older
+        elif d % 2 == 0:
+            si, sq = older[0] + newer[0], older[1] + newer[1]
+        else:
+            si, sq = older[0] - newer[0], older[1] - newer[1]
+        pi = round_shift(p * si, 11)
+        pq = round_shift(p * sq, 11)
 
         # Rotation counted from the centre tap, so the sign of the timing
         # error does not change with the number of taps
-        ri, rq = rotate_quarter(pi, pq, k - centre)
+        ri, rq = rotate_quarter(pi, pq, d)
         ui += ri
         uq += rq
-        ri, rq = rotate_quarter(pi, pq, centre - k)
+        ri, rq = rotate_quarter(pi, pq, -d)
         li += ri
         lq += rq
     return (saturate(ui, 16), saturate(uq, 16)), (saturate(li, 16), saturate(lq, 16))

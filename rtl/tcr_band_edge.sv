@@ -95,7 +95,7 @@ module tcr_band_edge #(
         end
     end
 
-    // WINDOW SELECT
+    // WINDOW SELECT AND PRE-ADD
     // Two arrivals can carry the on-time interpolant to the centre of either candidate, so the
     // centre flag of each is tested before the line moves.
     logic fire_shift1;
@@ -107,8 +107,39 @@ module tcr_band_edge #(
     assign fire_shift2 = arrive_two & line_ontime[CENTRE-2] & line_valid[BE_TAPS-3];
     assign fire        = cfg_run & (fire_shift1 | fire_shift2);
 
-    logic signed [11:0] window_i [BE_TAPS];
-    logic signed [11:0] window_q [BE_TAPS];
+    // Taps d places either side of the centre share one product in both filters, because
+    // j^-d equals j^d for even d and -j^d for odd d. The newer tap is therefore added to the
+    // older one for even d and subtracted for odd d, exactly, before the multiply.
+    logic signed [11:0] tap_i [BE_TAPS];
+    logic signed [11:0] tap_q [BE_TAPS];
+    logic signed [12:0] pair_i_next [1:CENTRE];
+    logic signed [12:0] pair_q_next [1:CENTRE];
+
+    always_comb begin
+        for (int k = 0; k < BE_TAPS; k++) begin
+            if (fire_shift2) begin
+                tap_i[k] = shift2_i[k];
+                tap_q[k] = shift2_q[k];
+            end else begin
+                tap_i[k] = shift1_i[k];
+                tap_q[k] = shift1_q[k];
+            end
+        end
+        for (int d = 1; d <= CENTRE; d++) begin
+            if (d % 2 == 0) begin
+                pair_i_next[d] = 13'(tap_i[CENTRE+d]) + 13'(tap_i[CENTRE-d]);
+                pair_q_next[d] = 13'(tap_q[CENTRE+d]) + 13'(tap_q[CENTRE-d]);
+            end else begin
+                pair_i_next[d] = 13'(tap_i[CENTRE+d]) - 13'(tap_i[CENTRE-d]);
+                pair_q_next[d] = 13'(tap_q[CENTRE+d]) - 13'(tap_q[CENTRE-d]);
+            end
+        end
+    end
+
+    logic signed [11:0] centre_i;
+    logic signed [11:0] centre_q;
+    logic signed [12:0] pair_i [1:CENTRE];
+    logic signed [12:0] pair_q [1:CENTRE];
     logic               window_valid;
 
     tcr_clock_gate u_window_gate (
@@ -119,36 +150,39 @@ module tcr_band_edge #(
     );
 
     always_ff @(posedge window_clk) begin
-        for (int k = 0; k < BE_TAPS; k++) begin
-            if (fire_shift2) begin
-                window_i[k] <= shift2_i[k];
-                window_q[k] <= shift2_q[k];
-            end else begin
-                window_i[k] <= shift1_i[k];
-                window_q[k] <= shift1_q[k];
-            end
+        centre_i <= tap_i[CENTRE];
+        centre_q <= tap_q[CENTRE];
+        for (int d = 1; d <= CENTRE; d++) begin
+            pair_i[d] <= pair_i_next[d];
+            pair_q[d] <= pair_q_next[d];
         end
     end
 
     // SHARED PRODUCTS
-    logic signed [11:0] coef [BE_TAPS];
-    logic signed [23:0] full_i [BE_TAPS];
-    logic signed [23:0] full_q [BE_TAPS];
-    logic signed [12:0] product_i [BE_TAPS];
-    logic signed [12:0] product_q [BE_TAPS];
-    logic               product_valid;
-    logic               product_clk;
+    // Coefficient p[c-d] serves the pair d places from the centre.
+    logic signed [11:0] coef [CENTRE+1];
+    logic signed [23:0] centre_full_i;
+    logic signed [23:0] centre_full_q;
+    logic signed [24:0] pair_full_i [1:CENTRE];
+    logic signed [24:0] pair_full_q [1:CENTRE];
 
     always_comb begin
-        for (int k = 0; k < BE_TAPS; k++) begin
-            if (k <= CENTRE)
-                coef[k] = cfg_be_coef[12*k +: 12];
-            else
-                coef[k] = cfg_be_coef[12*(BE_TAPS-1-k) +: 12];
-            full_i[k] = coef[k] * window_i[k];
-            full_q[k] = coef[k] * window_q[k];
+        for (int k = 0; k <= CENTRE; k++)
+            coef[k] = cfg_be_coef[12*k +: 12];
+        centre_full_i = coef[CENTRE] * centre_i;
+        centre_full_q = coef[CENTRE] * centre_q;
+        for (int d = 1; d <= CENTRE; d++) begin
+            pair_full_i[d] = coef[CENTRE-d] * pair_i[d];
+            pair_full_q[d] = coef[CENTRE-d] * pair_q[d];
         end
     end
+
+    logic signed [12:0] centre_product_i;
+    logic signed [12:0] centre_product_q;
+    logic signed [13:0] pair_product_i [1:CENTRE];
+    logic signed [13:0] pair_product_q [1:CENTRE];
+    logic               product_valid;
+    logic               product_clk;
 
     tcr_clock_gate u_product_gate (
         .clk         (clk),
@@ -157,51 +191,50 @@ module tcr_band_edge #(
         .gated_clk   (product_clk)
     );
 
-    // The rounded product of two 12-bit values with 11 fraction bits lies in -2047 to 2048.
+    // Rounded, a 12-bit by 12-bit product with 11 fraction bits lies in -2047 to 2048 and a
+    // 12-bit by 13-bit one in -4095 to 4096.
     always_ff @(posedge product_clk) begin
-        for (int k = 0; k < BE_TAPS; k++) begin
-            product_i[k] <= 13'((full_i[k] + 24'sd1024) >>> 11);
-            product_q[k] <= 13'((full_q[k] + 24'sd1024) >>> 11);
+        centre_product_i <= 13'((centre_full_i + 24'sd1024) >>> 11);
+        centre_product_q <= 13'((centre_full_q + 24'sd1024) >>> 11);
+        for (int d = 1; d <= CENTRE; d++) begin
+            pair_product_i[d] <= 14'((pair_full_i[d] + 25'sd1024) >>> 11);
+            pair_product_q[d] <= 14'((pair_full_q[d] + 25'sd1024) >>> 11);
         end
     end
 
     // ROTATION AND FIRST ADDER LEVEL
-    // The rotation of tap k is j^(k-c) in the upper filter and (-j)^(k-c) in the lower one.
-    // Taps at an even distance from the centre carry +1 or -1 in both filters, the others +j
-    // or -j with opposite signs in the two, so four partial sums serve both.
-    function automatic int quarter_turns(input int k);
-        return (k + 4 - CENTRE % 4) % 4;
-    endfunction
-
-    logic signed [15:0] even_i_next;
-    logic signed [15:0] even_q_next;
-    logic signed [15:0] odd_i_next;
-    logic signed [15:0] odd_q_next;
-    logic signed [15:0] even_i;
-    logic signed [15:0] even_q;
-    logic signed [15:0] odd_i;
-    logic signed [15:0] odd_q;
+    // The upper filter turns pair d by j^d and the lower one by (-j)^d. Even pairs carry +1 or
+    // -1 in both, odd pairs +j or -j with opposite signs in the two, so two partial sums serve
+    // both filters. At most 11 taps give 2048 + 2 x 4096 and 3 x 4096, inside 15 bits.
+    logic signed [14:0] even_i_next;
+    logic signed [14:0] even_q_next;
+    logic signed [14:0] odd_i_next;
+    logic signed [14:0] odd_q_next;
+    logic signed [14:0] even_i;
+    logic signed [14:0] even_q;
+    logic signed [14:0] odd_i;
+    logic signed [14:0] odd_q;
     logic               partial_valid;
     logic               partial_clk;
 
     always_comb begin
-        even_i_next = '0;
-        even_q_next = '0;
+        even_i_next = 15'(centre_product_i);
+        even_q_next = 15'(centre_product_q);
         odd_i_next  = '0;
         odd_q_next  = '0;
-        for (int k = 0; k < BE_TAPS; k++) begin
-            if (quarter_turns(k) == 0) begin
-                even_i_next = even_i_next + 16'(product_i[k]);
-                even_q_next = even_q_next + 16'(product_q[k]);
-            end else if (quarter_turns(k) == 1) begin
-                odd_i_next = odd_i_next + 16'(product_i[k]);
-                odd_q_next = odd_q_next + 16'(product_q[k]);
-            end else if (quarter_turns(k) == 2) begin
-                even_i_next = even_i_next - 16'(product_i[k]);
-                even_q_next = even_q_next - 16'(product_q[k]);
+        for (int d = 1; d <= CENTRE; d++) begin
+            if (d % 4 == 1) begin
+                odd_i_next = odd_i_next + 15'(pair_product_i[d]);
+                odd_q_next = odd_q_next + 15'(pair_product_q[d]);
+            end else if (d % 4 == 2) begin
+                even_i_next = even_i_next - 15'(pair_product_i[d]);
+                even_q_next = even_q_next - 15'(pair_product_q[d]);
+            end else if (d % 4 == 3) begin
+                odd_i_next = odd_i_next - 15'(pair_product_i[d]);
+                odd_q_next = odd_q_next - 15'(pair_product_q[d]);
             end else begin
-                odd_i_next = odd_i_next - 16'(product_i[k]);
-                odd_q_next = odd_q_next - 16'(product_q[k]);
+                even_i_next = even_i_next + 15'(pair_product_i[d]);
+                even_q_next = even_q_next + 15'(pair_product_q[d]);
             end
         end
     end
@@ -221,8 +254,8 @@ module tcr_band_edge #(
     end
 
     // FINAL SUMS
-    // At most 11 taps of magnitude 2048 give 22,528, so the 17-bit sum never leaves the 16-bit
-    // range and its saturation is left out.
+    // The partial sums add to at most 22,528, so the 17-bit sum never leaves the 16-bit range
+    // and its saturation is left out.
     logic output_clk;
 
     tcr_clock_gate u_output_gate (
@@ -233,10 +266,10 @@ module tcr_band_edge #(
     );
 
     always_ff @(posedge output_clk) begin
-        be_upper_i <= even_i - odd_q;
-        be_upper_q <= even_q + odd_i;
-        be_lower_i <= even_i + odd_q;
-        be_lower_q <= even_q - odd_i;
+        be_upper_i <= 16'(even_i) - 16'(odd_q);
+        be_upper_q <= 16'(even_q) + 16'(odd_i);
+        be_lower_i <= 16'(even_i) + 16'(odd_q);
+        be_lower_q <= 16'(even_q) - 16'(odd_i);
     end
 
     // STAGE VALID BITS

@@ -117,12 +117,17 @@ module tcr_band_edge_tb #(
         endcase
     endtask
 
-    // Newest interpolant at index n, on-time centre at n - CENTRE.
+    // Newest interpolant at index n, on-time centre at m = n - CENTRE. Taps m - d and m + d
+    // share one rounded product of p[c-d] and x[m-d] + (-1)^d x[m+d], turned by j^d in the
+    // upper filter and by (-j)^d in the lower one.
     task automatic push_expected(input int n, input int cycle);
         int upper_i;
         int upper_q;
         int lower_i;
         int lower_q;
+        int m;
+        int si;
+        int sq;
         int ri;
         int rq;
         int turned_i;
@@ -131,13 +136,23 @@ module tcr_band_edge_tb #(
         upper_q = 0;
         lower_i = 0;
         lower_q = 0;
-        for (int k = 0; k < BE_TAPS; k++) begin
-            ri = round_product(coef[k], hist_i[n-k]);
-            rq = round_product(coef[k], hist_q[n-k]);
-            rotate(ri, rq, k - CENTRE, turned_i, turned_q);
+        m = n - CENTRE;
+        for (int d = 0; d <= CENTRE; d++) begin
+            si = hist_i[m-d];
+            sq = hist_q[m-d];
+            if (d > 0 && d % 2 == 0) begin
+                si += hist_i[m+d];
+                sq += hist_q[m+d];
+            end else if (d % 2 == 1) begin
+                si -= hist_i[m+d];
+                sq -= hist_q[m+d];
+            end
+            ri = round_product(coef[CENTRE-d], si);
+            rq = round_product(coef[CENTRE-d], sq);
+            rotate(ri, rq, d, turned_i, turned_q);
             upper_i += turned_i;
             upper_q += turned_q;
-            rotate(ri, rq, CENTRE - k, turned_i, turned_q);
+            rotate(ri, rq, -d, turned_i, turned_q);
             lower_i += turned_i;
             lower_q += turned_q;
         end
