@@ -109,6 +109,10 @@ Carrier NCO and sine table
 Derotator
   ``y = x (cos - j sin)``: ``yi = xi cos + xq sin``, ``yq = xq cos - xi sin``,
   then ``saturate12(round(sum / 2^11))``. Output format as the interpolant.
+  Each lane uses three products, ``cos (xi + xq)``, ``xq (cos - sin)`` and
+  ``xi (cos + sin)``, with 13-bit sums. ``yi`` is the first minus the second
+  and ``yq`` the first minus the third, both exact, so the result equals the
+  four-product form.
 
 Band-edge filters
   The prototype ``p`` has ``BE_TAPS`` taps (odd, 5 to 11, planned 7),

@@ -21,7 +21,9 @@ module tcr_derotator (
     output logic [11:0] rot_q1
 );
 
-    // STAGE 1: PRODUCTS
+    // STAGE 1: PRE-ADDS AND PRODUCTS
+    // Three products serve each lane: yi = cos (xi + xq) - xq (cos - sin) and
+    // yq = cos (xi + xq) - xi (cos + sin). Both are exact, so the sums equal the four-product form.
     logic signed [11:0] in_i [2];
     logic signed [11:0] in_q [2];
     logic signed [11:0] sine [2];
@@ -36,19 +38,29 @@ module tcr_derotator (
     assign sine[1] = sin1;
     assign cosine[1] = cos1;
 
-    logic signed [23:0] i_cos [2];
-    logic signed [23:0] q_sin [2];
-    logic signed [23:0] q_cos [2];
-    logic signed [23:0] i_sin [2];
+    logic signed [12:0] in_sum [2];                    // xi + xq
+    logic signed [12:0] cos_minus_sin [2];
+    logic signed [12:0] cos_plus_sin [2];
+
+    always_comb begin
+        for (int lane = 0; lane < 2; lane++) begin
+            in_sum[lane]        = 13'(in_i[lane]) + 13'(in_q[lane]);
+            cos_minus_sin[lane] = 13'(cosine[lane]) - 13'(sine[lane]);
+            cos_plus_sin[lane]  = 13'(cosine[lane]) + 13'(sine[lane]);
+        end
+    end
+
+    logic signed [24:0] common [2];                    // cos (xi + xq)
+    logic signed [24:0] q_term [2];                    // xq (cos - sin)
+    logic signed [24:0] i_term [2];                    // xi (cos + sin)
     logic [1:0]         stage1_valid;
     logic [1:0]         stage1_ontime;
 
     always_ff @(posedge clk) begin
         for (int lane = 0; lane < 2; lane++) begin
-            i_cos[lane] <= in_i[lane] * cosine[lane];
-            q_sin[lane] <= in_q[lane] * sine[lane];
-            q_cos[lane] <= in_q[lane] * cosine[lane];
-            i_sin[lane] <= in_i[lane] * sine[lane];
+            common[lane] <= cosine[lane] * in_sum[lane];
+            q_term[lane] <= in_q[lane] * cos_minus_sin[lane];
+            i_term[lane] <= in_i[lane] * cos_plus_sin[lane];
         end
         stage1_ontime <= far_ontime;
     end
@@ -72,8 +84,8 @@ module tcr_derotator (
 
     always_comb begin
         for (int lane = 0; lane < 2; lane++) begin
-            sum_i[lane] = i_cos[lane] + q_sin[lane] + 25'sd1024;
-            sum_q[lane] = q_cos[lane] - i_sin[lane] + 25'sd1024;
+            sum_i[lane] = common[lane] - q_term[lane] + 25'sd1024;
+            sum_q[lane] = common[lane] - i_term[lane] + 25'sd1024;
             wide_i[lane] = sum_i[lane][24:11];
             wide_q[lane] = sum_q[lane][24:11];
             if (wide_i[lane] > 14'sd2047)
