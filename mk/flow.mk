@@ -108,7 +108,7 @@ $(EQUIV_DIR)/inputs.sha: $(PLACED_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) $(EQUIV
 $(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha
 	SYNTH_REF="$(SYNTH_REF)" EQCHECK="$(EQCHECK)" EQ_DIR=$(EQUIV_DIR)/run EQ_TOP=$(TOP) EQ_RTL="$(RTL_FILES)" \
 	EQ_INCLUDE="$(RTL_INCLUDE)" EQ_LIBS="$(SLOW_LIBS)" \
-	EQ_NETLIST=$(PLACED_NETLIST) EQ_STAGES=$(SYNTH_DIR)/stages EQ_THREADS=$(EQCHECK_THREADS) EQ_WALL=$(EQCHECK_WALL_S) \
+	EQ_NETLIST=$(PLACED_NETLIST) EQ_SYNTH_NETLIST=$(SYNTH_NETLIST) EQ_STAGES=$(SYNTH_DIR)/stages EQ_THREADS=$(EQCHECK_THREADS) EQ_WALL=$(EQCHECK_WALL_S) \
 	$(EQUIV)
 	@touch $@
 
@@ -138,11 +138,16 @@ early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 # LAYOUT PICTURE
+# openroad draws no standard cells in a small picture, so it draws a large one, which is
+# scaled down and reduced to 32 colours.
 LAYOUT_PICTURE ?= doc/layout_placed.png
+CONVERT        ?= convert
 
 layout-picture: $(PLACED_DEF)
+	@mkdir -p $(LOGS)
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" PICTURE_DEF=$(PLACED_DEF) \
-	PICTURE_WIDTH=900 PICTURE_PNG=$(LAYOUT_PICTURE) $(OPENROAD) flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	PICTURE_WIDTH=1000 PICTURE_PNG=$(FLOW_DIR)/layout_placed_full.png $(OPENROAD) flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	$(CONVERT) $(FLOW_DIR)/layout_placed_full.png -resize 800x -colors 32 PNG8:$(LAYOUT_PICTURE)
 	@ls -l $(LAYOUT_PICTURE)
 
 # CONGESTION ESTIMATE

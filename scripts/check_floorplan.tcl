@@ -225,7 +225,8 @@ foreach inst $cells {
 verdict [expr {![llength $plain]}] scan_cells "[llength $scan_flops] scan flops, [llength $plain] plain flops [lrange $plain 0 3]"
 
 # Follows one chain from its scan_in port to its scan_out port. Repair may have put buffers
-# anywhere on the net of a flop's output, so each step searches the buffer tree behind it.
+# and inverter pairs anywhere on the net of a flop's output, so each step searches the tree of
+# buffers and inverters behind it.
 proc output_net {inst} {
     foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getNet] } }
     return NULL
@@ -233,22 +234,29 @@ proc output_net {inst} {
 proc scan_loads {net} {
     set flops {}
     set ports {}
-    set nets [list $net]
+    set inverted 0
+    set nets [list [list $net 0]]
     while {[llength $nets]} {
-        set nets [lassign $nets net]
+        set nets [lassign $nets item]
+        lassign $item net parity
         if {$net eq "NULL"} continue
-        foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "OUTPUT"} { lappend ports [$bterm getName] } }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} { lappend ports [$bterm getName]; set inverted $parity }
+        }
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
-            if {[[$iterm getMTerm] getName] eq "SCD"} { lappend flops $inst }
-            if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} { lappend nets [output_net $inst] }
+            set master [[$inst getMaster] getName]
+            if {[[$iterm getMTerm] getName] eq "SCD"} { lappend flops $inst; set inverted $parity }
+            if {[regexp {^sg13g2_(buf|dlygate)} $master]} { lappend nets [list [output_net $inst] $parity] }
+            if {[regexp {^sg13g2_inv} $master]} { lappend nets [list [output_net $inst] [expr {!$parity}]] }
         }
     }
-    list $flops $ports
+    list $flops $ports $inverted
 }
 set chained 0
 set chain_lengths {}
+set chain_inversions {}
 set chain_faults {}
 for {set chain 0} {$chain < 64} {incr chain} {
     set input [$block findBTerm "scan_in\[$chain\]"]
@@ -257,8 +265,10 @@ for {set chain 0} {$chain < 64} {incr chain} {
     set length 0
     set last ""
     set ends 0
+    set inversions 0
     while {$length <= [llength $scan_flops]} {
-        lassign [scan_loads $net] flops ports
+        lassign [scan_loads $net] flops ports inverted
+        incr inversions $inverted
         if {"scan_out\[$chain\]" in $ports} { set ends 1; break }
         if {[llength $flops] != 1} {
             lappend chain_faults "chain $chain reaches [llength $flops] scan inputs after $length flops"
@@ -273,10 +283,11 @@ for {set chain 0} {$chain < 64} {incr chain} {
         lappend chain_faults "chain $chain ends on [$last getName]"
     }
     lappend chain_lengths $length
+    lappend chain_inversions $inversions
     incr chained $length
 }
 verdict [expr {[llength $chain_lengths] == $scan_chains}] scan_chain_count "[llength $chain_lengths] chains, $scan_chains planned"
-verdict [expr {![llength $chain_faults]}] scan_chain_ends [expr {[llength $chain_faults] ? [join $chain_faults {; }] : "every chain reaches its scan_out, none ends on a synchronizer first stage"}]
+verdict [expr {![llength $chain_faults]}] scan_chain_ends [expr {[llength $chain_faults] ? [join $chain_faults {; }] : "every chain reaches its scan_out, none ends on a synchronizer first stage, inversions per chain $chain_inversions"}]
 verdict [expr {$chained == [llength $scan_flops]}] scan_coverage "$chained of [llength $scan_flops] scan flops on chains"
 if {[llength $chain_lengths]} {
     set longest [tcl::mathfunc::max {*}$chain_lengths]
