@@ -21,6 +21,11 @@ set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports cfg_*]
 set_max_fanout 8 [current_design]
 
+# The platform's Liberty of the single-port SRAMs gives A_DOUT a capacitance limit of 6.4e-14
+# in pF, which no wire meets; the datasheet's 64 fF is meant, as the two-port view and the
+# kit's own views state, so that figure is set on these pins.
+set_max_capacitance 0.064 [get_pins {u_pilot_ring.u_bank*.u_macro/A_DOUT* u_lock_detect.u_state_ram.u_macro/A_DOUT*}]
+
 # Budgets count from the mean clock arrival at the registers once the tree is built.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

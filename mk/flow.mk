@@ -10,19 +10,19 @@ FUNC_SDC   := constraints/tcr_func.sdc
 SHIFT_SDC  := constraints/tcr_shift.sdc
 
 # KIT
-# The views are the place-and-route platform's, as sign-off reads them; memories that the
-# platform lacks come from the kit.
+# Cells come from the place-and-route platform's views, as sign-off reads them. The SRAM views
+# come from the kit: the platform's single-port Liberty differs from them only in a broken
+# A_DOUT capacitance limit.
 PDK_ROOT  ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 KIT       := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM  := $(FLOW_HOME)/platforms/ihp-sg13g2
 MACROS    := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
-view       = $(firstword $(wildcard $(PLATFORM)/$(1)/$(2)) $(KIT)/sg13g2_sram/$(1)/$(2))
 TECH_LEF  := $(PLATFORM)/lef/sg13g2_tech.lef
 CELL_LEF  := $(PLATFORM)/lef/sg13g2_stdcell.lef
-MACRO_LEFS := $(foreach m,$(MACROS),$(call view,lef,$(m).lef))
+MACRO_LEFS := $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lef/$(m).lef)
 SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-             $(foreach m,$(MACROS),$(call view,lib,$(m)_slow_1p08V_125C.lib))
+             $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
 
 # RESULTS
 SYNTH_DIR      := $(FLOW_DIR)/synth
