@@ -62,7 +62,7 @@ lassign [macro_size $state] state_width state_height
 put_macro $state [expr {$core_right - $state_width}] $core_bottom MX
 
 # KEEP-OUTS
-# Rows are cut and a hard placement blockage covers each halo, so that neither the global
+# The kit's cells carry their own well ties, so no tap cells are placed. Rows are cut and a hard placement blockage covers each halo, so that neither the global
 # nor the detailed placer puts cells against a macro edge.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 set halo [expr {round($macro_halo * $dbu)}]

@@ -5,6 +5,15 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# CHECKS
+# The placed stage fails on an unconstrained endpoint, an unclocked register, a timing loop or
+# an unconnected supply.
+if {![check_setup -verbose -unconstrained_endpoints -no_clock -loops]} {
+    error "timing setup: unconstrained endpoints, unclocked registers or loops"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 # REPORTS
 set reports $::env(FLOW_REPORTS)
 estimate_parasitics -placement

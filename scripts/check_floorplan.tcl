@@ -57,6 +57,19 @@ proc macro_by {pattern} {
     return ""
 }
 foreach inst $macros {
+    set box [$inst getBBox]
+    set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
+    set on_grid [expr {[$box xMin] % 5 == 0 && [$box yMin] % 5 == 0}]
+    set overlaps {}
+    foreach other $macros {
+        if {$other eq $inst} continue
+        set obox [$other getBBox]
+        if {[$obox xMax] > [$box xMin] && [$obox xMin] < [$box xMax] && [$obox yMax] > [$box yMin] && [$obox yMin] < [$box yMax]} {
+            lappend overlaps [$other getName]
+        }
+    }
+    verdict [expr {$inside && $on_grid && ![llength $overlaps]}] legal/[$inst getName] \
+        "inside the core $inside, on the 5 nm grid $on_grid, overlaps: $overlaps"
     set orient [$inst getOrient]
     verdict [expr {$orient in $macro_orients}] orientation/[$inst getName] "$orient, allowed $macro_orients"
     verdict [expr {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER}}] fixed/[$inst getName] [$inst getPlacementStatus]
