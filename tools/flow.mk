@@ -1,0 +1,160 @@
+# IMPLEMENTATION FLOW: synthesis, floorplan, placement, equivalence and the early sign-off run.
+# Each stage restarts only when the content of its inputs changes, not their dates.
+
+TOP        := tcr
+FLOW_DIR   ?= $(BUILD)/flow
+RTL_FILES  ?= $(sort $(wildcard rtl/tcr*.sv))
+RTL_INCLUDE ?= rtl
+KEEP_MODULES ?= tcr_pilot_arbiter
+FUNC_SDC   := constraints/tcr_func.sdc
+SHIFT_SDC  := constraints/tcr_shift.sdc
+
+# KIT
+# Cells come from the place-and-route platform's views, as sign-off reads them. The SRAM views
+# come from the kit: the platform's single-port Liberty differs from them only in a broken
+# A_DOUT capacitance limit.
+PDK_ROOT  ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+KIT       := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM  := $(FLOW_HOME)/platforms/ihp-sg13g2
+MACROS    := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+TECH_LEF  := $(PLATFORM)/lef/sg13g2_tech.lef
+CELL_LEF  := $(PLATFORM)/lef/sg13g2_stdcell.lef
+MACRO_LEFS := $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lef/$(m).lef)
+SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+
+# RESULTS
+SYNTH_DIR      := $(FLOW_DIR)/synth
+SYNTH_NETLIST  := $(SYNTH_DIR)/$(TOP).v
+FLOORPLAN_DB   := $(FLOW_DIR)/1_floorplan.odb
+GLOBAL_DB      := $(FLOW_DIR)/2_place_global.odb
+PLACED_DB      := $(FLOW_DIR)/3_place_detail.odb
+PLACED_DEF     := $(FLOW_DIR)/3_place_detail.def
+PLACED_NETLIST := $(FLOW_DIR)/3_place_detail.v
+REPORTS        := $(FLOW_DIR)/reports
+LOGS           := $(FLOW_DIR)/logs
+
+# A stamp holds the sums of a stage's inputs and settings, and is rewritten only when they change.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(strip $(1))'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE synth floorplan place equiv early check-floorplan layout-picture
+TARGETS += synth floorplan place equiv early check-floorplan layout-picture
+
+# SYNTHESIS
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha: $(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) FORCE
+	$(call stamp,$(SYNTH) $(SYNTH_THREADS) $(SLOW_LIBS) $(RTL_INCLUDE) $(KEEP_MODULES))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	@mkdir -p $(SYNTH_DIR)/stages $(REPORTS) $(LOGS)
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_INCLUDE="$(RTL_INCLUDE)" SYNTH_KEEP_MODULES="$(KEEP_MODULES)" \
+	SYNTH_LIBERTY="$(SLOW_LIBS)" SYNTH_LEF="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" \
+	SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_STAGES=$(SYNTH_DIR)/stages \
+	SYNTH_REPORTS=$(REPORTS) SYNTH_NETLIST=$@ \
+	$(SYNTH) $(SYNTH_SCRIPT) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
+	@cat $(REPORTS)/synth_summary.txt
+	@grep -E "FLOW-040|FLOW-046" $(LOGS)/synth.log
+
+# PLACE AND ROUTE STAGES
+PNR_ENV = FLOW_TOP=$(TOP) FLOW_PLATFORM=$(PLATFORM) FLOW_LIBERTY="$(SLOW_LIBS)" FLOW_SDC=$(FUNC_SDC) \
+          FLOW_TECH_LEF=$(TECH_LEF) FLOW_CELL_LEF=$(CELL_LEF) FLOW_MACRO_LEFS="$(MACRO_LEFS)" FLOW_REPORTS=$(REPORTS)
+FLOW_COMMON := flow/config.tcl flow/setup.tcl $(FUNC_SDC)
+
+define run_stage
+	@mkdir -p $(REPORTS) $(LOGS)
+	$(PNR_ENV) $(2) FLOW_DB_OUT=$@ $(PNR) -threads $(PNR_THREADS) -log $(LOGS)/$(1).log flow/$(1).tcl > /dev/null \
+	    || { tail -30 $(LOGS)/$(1).log; exit 1; }
+endef
+
+floorplan: $(FLOORPLAN_DB)
+
+$(FLOW_DIR)/floorplan.sha: $(SYNTH_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/pins.tcl FORCE
+	$(call stamp,$(PNR) $(PNR_THREADS))
+
+$(FLOORPLAN_DB): $(FLOW_DIR)/floorplan.sha
+	$(call run_stage,floorplan,FLOW_NETLIST=$(SYNTH_NETLIST))
+
+$(FLOW_DIR)/place_global.sha: $(FLOORPLAN_DB) $(FLOW_COMMON) flow/place_global.tcl flow/scan.tcl flow/spares.tcl FORCE
+	$(call stamp,$(PNR) $(PNR_THREADS))
+
+$(GLOBAL_DB): $(FLOW_DIR)/place_global.sha
+	$(call run_stage,place_global,FLOW_DB_IN=$(FLOORPLAN_DB))
+
+$(FLOW_DIR)/place_detail.sha: $(GLOBAL_DB) $(FLOW_COMMON) flow/place_detail.tcl FORCE
+	$(call stamp,$(PNR) $(PNR_THREADS))
+
+$(PLACED_DB): $(FLOW_DIR)/place_detail.sha
+	$(call run_stage,place_detail,FLOW_DB_IN=$(GLOBAL_DB) FLOW_DEF_OUT=$(PLACED_DEF) FLOW_NETLIST_OUT=$(PLACED_NETLIST))
+	@cat $(REPORTS)/place_wns.txt
+
+$(PLACED_DEF) $(PLACED_NETLIST): $(PLACED_DB)
+
+place: $(PLACED_DB)
+
+# EQUIVALENCE
+EQUIV_DIR := $(FLOW_DIR)/equiv
+
+equiv: $(EQUIV_DIR)/pass
+
+$(EQUIV_DIR)/inputs.sha: $(PLACED_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) $(EQUIV) FORCE
+	$(call stamp,$(EQCHECK) $(EQCHECK_THREADS) $(EQCHECK_WALL_S))
+
+$(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha
+	SYNTH_REF="$(SYNTH_REF)" EQCHECK="$(EQCHECK)" EQ_DIR=$(EQUIV_DIR)/run EQ_TOP=$(TOP) EQ_RTL="$(RTL_FILES)" \
+	EQ_INCLUDE="$(RTL_INCLUDE)" EQ_LIBS="$(SLOW_LIBS)" \
+	EQ_NETLIST=$(PLACED_NETLIST) EQ_SYNTH_NETLIST=$(SYNTH_NETLIST) EQ_STAGES=$(SYNTH_DIR)/stages EQ_THREADS=$(EQCHECK_THREADS) EQ_WALL=$(EQCHECK_WALL_S) \
+	$(EQUIV)
+	@touch $@
+
+# FLOORPLAN AND SCAN CHECK
+OPENROAD ?= openroad -exit -no_splash
+CHECK_ENV = CHECK_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" CHECK_CONFIG=flow/config.tcl
+
+check-floorplan: $(PLACED_DEF)
+	$(CHECK_ENV) CHECK_DEF=$(PLACED_DEF) $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must fail on a placed design whose first SRAM is turned by 90 degrees.
+.PHONY: check-floorplan-fault
+TARGETS += check-floorplan-fault
+check-floorplan-fault: $(PLACED_DEF)
+	@mkdir -p $(FLOW_DIR)/fault
+	awk '/^COMPONENTS/ { on = 1 } on && / RM_IHPSG13_/ && !done { sub(/\) [NSEWF]+ ;/, ") W ;"); done = 1 } { print }' \
+	    $(PLACED_DEF) > $(FLOW_DIR)/fault/rotated_macro.def
+	! $(CHECK_ENV) CHECK_DEF=$(FLOW_DIR)/fault/rotated_macro.def $(OPENROAD) scripts/check_floorplan.tcl \
+	    > $(FLOW_DIR)/fault/check.log 2>&1 || { cat $(FLOW_DIR)/fault/check.log; echo "the check passed a rotated macro"; exit 1; }
+	@grep "FAIL orientation" $(FLOW_DIR)/fault/check.log
+
+# EARLY SIGN-OFF
+SIGNOFF        ?= signoff
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+
+early: $(PLACED_DEF)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+
+# LAYOUT PICTURE
+# openroad draws no standard cells in a small picture, so it draws a large one, which is
+# scaled down and reduced to 32 colours.
+LAYOUT_PICTURE ?= doc/layout_placed.png
+CONVERT        ?= convert
+
+layout-picture: $(PLACED_DEF)
+	@mkdir -p $(LOGS)
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" PICTURE_DEF=$(PLACED_DEF) \
+	PICTURE_WIDTH=1000 PICTURE_PNG=$(FLOW_DIR)/layout_placed_full.png $(OPENROAD) flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	$(CONVERT) $(FLOW_DIR)/layout_placed_full.png -resize 800x -colors 32 PNG8:$(LAYOUT_PICTURE)
+	@ls -l $(LAYOUT_PICTURE)
+
+# CONGESTION ESTIMATE
+.PHONY: congestion
+TARGETS += congestion
+congestion: $(PLACED_DB)
+	@mkdir -p $(REPORTS) $(LOGS)
+	$(PNR_ENV) FLOW_DB_IN=$(PLACED_DB) $(PNR) -threads $(PNR_THREADS) -log $(LOGS)/congestion.log flow/congestion.tcl > /dev/null \
+	    || { tail -30 $(LOGS)/congestion.log; exit 1; }
+	@grep -E "GRT-0096|GRT-0101|GRT-0102|GRT-0103|Total|^Metal" $(LOGS)/congestion.log | tail -14
