@@ -2,6 +2,7 @@ SHELL := /bin/bash
 BUILD ?= build
 
 include tools/tools.mk
+include tools/flow.mk
 include $(sort $(wildcard mk/*.mk))
 
 .PHONY: help

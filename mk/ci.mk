@@ -13,4 +13,4 @@ ci: ci-function ci-flow
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-function
 
-ci-flow: place check-floorplan eqcheck early
+ci-flow: place check-floorplan equiv early

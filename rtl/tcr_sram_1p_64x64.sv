@@ -9,7 +9,6 @@ module tcr_sram_1p_64x64 (
 );
 
     logic [63:0] dout;
-    logic        rd_pending;
 
     RM_IHPSG13_1P_64x64_c2_bm_bist u_macro (
         .A_CLK       (clk),
@@ -32,10 +31,10 @@ module tcr_sram_1p_64x64 (
     );
 
     // READ DATA REGISTER
+    // The macro holds DOUT between reads, so the register loads every cycle and no gate stands
+    // between DOUT and its input.
     always_ff @(posedge clk) begin
-        rd_pending <= en & ~we;
-        if (rd_pending)
-            rd_data <= dout;
+        rd_data <= dout;
     end
 
 endmodule

@@ -11,7 +11,6 @@ module tcr_sram_2p_256x32 (
 );
 
     logic [31:0] dout;
-    logic        rd_pending;
 
     RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
         .A_CLK       (clk),
@@ -51,10 +50,10 @@ module tcr_sram_2p_256x32 (
     );
 
     // READ DATA REGISTER
+    // The macro holds DOUT between reads, so the register loads every cycle and no gate stands
+    // between DOUT and its input.
     always_ff @(posedge clk) begin
-        rd_pending <= rd_en;
-        if (rd_pending)
-            rd_data <= dout;
+        rd_data <= dout;
     end
 
 endmodule
