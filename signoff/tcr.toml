@@ -48,3 +48,9 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "in shift mode scan_en holds the synchronized reset inactive, so the outside reset reaches no flop"
+
+# SRAM OUTPUT PINS
+
+[[timing.macro_pin]]
+name = ["u_pilot_ring.u_bank*.u_macro/A_DOUT*", "u_lock_detect.u_state_ram.u_macro/A_DOUT*"]
+reason = "the platform's Liberty of the single-port SRAMs gives A_DOUT a capacitance limit of 6.4e-14 pF, a unit slip that no wire meets; the kit's own views and the SDC set 64 fF on these pins"
