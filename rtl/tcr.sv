@@ -62,6 +62,12 @@ module tcr #(
     logic [4:0]          cfg_tim_ki;
     logic [4:0]          cfg_car_kp;
     logic [4:0]          cfg_car_ki;
+    logic                cfg_fine_freq;
+    logic                cfg_fine_switch;
+    logic [4:0]          cfg_fine_kp;
+    logic [4:0]          cfg_fine_ki;
+    logic [17:0]         cfg_scramble_a;
+    logic [17:0]         cfg_scramble_b;
     logic [15:0]         cfg_freq_trim;
     logic [15:0]         cfg_est_min;
     logic [7:0]          cfg_lock_phase_step;
@@ -118,6 +124,8 @@ module tcr #(
         .cfg_timing_loop     (cfg_timing_loop),
         .cfg_carrier_loop    (cfg_carrier_loop),
         .cfg_phase_en        (cfg_phase_en),
+        .cfg_fine_freq       (cfg_fine_freq),
+        .cfg_fine_switch     (cfg_fine_switch),
         .cfg_lag             (cfg_lag),
         .cfg_step            (cfg_step),
         .cfg_freq            (cfg_freq),
@@ -125,6 +133,10 @@ module tcr #(
         .cfg_tim_ki          (cfg_tim_ki),
         .cfg_car_kp          (cfg_car_kp),
         .cfg_car_ki          (cfg_car_ki),
+        .cfg_fine_kp         (cfg_fine_kp),
+        .cfg_fine_ki         (cfg_fine_ki),
+        .cfg_scramble_a      (cfg_scramble_a),
+        .cfg_scramble_b      (cfg_scramble_b),
         .cfg_freq_trim       (cfg_freq_trim),
         .cfg_est_min         (cfg_est_min),
         .cfg_lock_phase_step (cfg_lock_phase_step),
@@ -368,6 +380,7 @@ module tcr #(
         .rst_n     (rst_n_sync),
         .run       (cfg_run),
         .enable    (cfg_timing_loop),
+        .prop_clear (1'b0),
         .kp_shift  (cfg_tim_kp),
         .ki_shift  (cfg_tim_ki),
         .err_valid (det_valid),
@@ -377,6 +390,25 @@ module tcr #(
         .upd       (tim_upd)
     );
 
+    // CARRIER ERROR SOURCE
+    // The band-edge power difference pulls the carrier in; with FINE_FREQ the phase slope
+    // inside the reference blocks takes over, once per block and with its own gains.
+    logic        slope_valid;
+    logic [15:0] slope_err;
+    logic        carrier_err_valid;
+    logic [15:0] carrier_err;
+    logic [4:0]  carrier_kp;
+    logic [4:0]  carrier_ki;
+
+    // The reference estimator does not measure the slope yet.
+    assign slope_valid = 1'b0;
+    assign slope_err   = 16'd0;
+
+    assign carrier_err_valid = cfg_fine_freq ? slope_valid : det_valid;
+    assign carrier_err       = cfg_fine_freq ? slope_err : det_ef;
+    assign carrier_kp        = cfg_fine_freq ? cfg_fine_kp : cfg_car_kp;
+    assign carrier_ki        = cfg_fine_freq ? cfg_fine_ki : cfg_car_ki;
+
     // The carrier NCO adds the carrier loop's outputs in every cycle, so its update pulse is
     // not used.
     tcr_loop_filter u_carrier_loop (
@@ -384,10 +416,11 @@ module tcr #(
         .rst_n     (rst_n_sync),
         .run       (cfg_run),
         .enable    (cfg_carrier_loop),
-        .kp_shift  (cfg_car_kp),
-        .ki_shift  (cfg_car_ki),
-        .err_valid (det_valid),
-        .err       (det_ef),
+        .prop_clear (cfg_fine_switch),
+        .kp_shift  (carrier_kp),
+        .ki_shift  (carrier_ki),
+        .err_valid (carrier_err_valid),
+        .err       (carrier_err),
         .prop      (car_prop),
         .integ     (car_integ),
         .upd       (car_upd)

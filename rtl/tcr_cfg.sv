@@ -22,6 +22,8 @@ module tcr_cfg #(
     output logic                          cfg_timing_loop,
     output logic                          cfg_carrier_loop,
     output logic                          cfg_phase_en,
+    output logic                          cfg_fine_freq,
+    output logic                          cfg_fine_switch,
     output logic [7:0]                    cfg_lag,
     output logic [31:0]                   cfg_step,
     output logic [31:0]                   cfg_freq,
@@ -29,6 +31,10 @@ module tcr_cfg #(
     output logic [4:0]                    cfg_tim_ki,
     output logic [4:0]                    cfg_car_kp,
     output logic [4:0]                    cfg_car_ki,
+    output logic [4:0]                    cfg_fine_kp,
+    output logic [4:0]                    cfg_fine_ki,
+    output logic [17:0]                   cfg_scramble_a,
+    output logic [17:0]                   cfg_scramble_b,
     output logic [15:0]                   cfg_freq_trim,
     output logic [15:0]                   cfg_est_min,
     output logic [7:0]                    cfg_lock_phase_step,
@@ -83,7 +89,12 @@ module tcr_cfg #(
     localparam logic [11:0] ADDR_FREQ_TRIM    = 12'h00A;
     localparam logic [11:0] ADDR_EST_MIN      = 12'h00B;
     localparam logic [11:0] ADDR_LOCK_CFG     = 12'h00C;
+    localparam logic [11:0] ADDR_FINE_GAIN    = 12'h00D;
     localparam logic [11:0] ADDR_BE_COEF      = 12'h010;
+    localparam logic [11:0] ADDR_SCRAMBLE_A_LO = 12'h018;
+    localparam logic [11:0] ADDR_SCRAMBLE_A_HI = 12'h019;
+    localparam logic [11:0] ADDR_SCRAMBLE_B_LO = 12'h01A;
+    localparam logic [11:0] ADDR_SCRAMBLE_B_HI = 12'h01B;
     localparam logic [11:0] ADDR_DESC         = 12'h020;
     localparam logic [11:0] ADDR_GRID_ORIGIN  = 12'h021;
 
@@ -219,6 +230,7 @@ module tcr_cfg #(
             cfg_timing_loop     <= 1'b0;
             cfg_carrier_loop    <= 1'b0;
             cfg_phase_en        <= 1'b0;
+            cfg_fine_freq       <= 1'b0;
             cfg_lag             <= 8'd8;
             cfg_step            <= 32'h2000_0000;
             cfg_freq            <= 32'd0;
@@ -226,9 +238,13 @@ module tcr_cfg #(
             cfg_tim_ki          <= 5'd11;
             cfg_car_kp          <= 5'd12;
             cfg_car_ki          <= 5'd9;
+            cfg_fine_kp         <= 5'd31;
+            cfg_fine_ki         <= 5'd4;
+            cfg_scramble_a      <= 18'h00001;
+            cfg_scramble_b      <= 18'h01008;
             cfg_freq_trim       <= 16'd0;
             cfg_est_min         <= 16'h0100;
-            cfg_lock_phase_step <= 8'd64;
+            cfg_lock_phase_step <= 8'd255;
             cfg_lock_history    <= 6'd8;
             desc_data           <= 16'd0;
             origin_value        <= 16'd0;
@@ -244,6 +260,7 @@ module tcr_cfg #(
                     cfg_timing_loop  <= beat_data[2];
                     cfg_carrier_loop <= beat_data[3];
                     cfg_phase_en     <= beat_data[4];
+                    cfg_fine_freq    <= beat_data[6];
                 end
                 ADDR_LAG:          cfg_lag <= beat_data[7:0];
                 ADDR_STEP_LO:      cfg_step[15:0] <= beat_data;
@@ -258,6 +275,14 @@ module tcr_cfg #(
                     cfg_car_kp <= beat_data[4:0];
                     cfg_car_ki <= beat_data[12:8];
                 end
+                ADDR_FINE_GAIN: begin
+                    cfg_fine_kp <= beat_data[4:0];
+                    cfg_fine_ki <= beat_data[12:8];
+                end
+                ADDR_SCRAMBLE_A_LO: cfg_scramble_a[15:0] <= beat_data;
+                ADDR_SCRAMBLE_A_HI: cfg_scramble_a[17:16] <= beat_data[1:0];
+                ADDR_SCRAMBLE_B_LO: cfg_scramble_b[15:0] <= beat_data;
+                ADDR_SCRAMBLE_B_HI: cfg_scramble_b[17:16] <= beat_data[1:0];
                 ADDR_FREQ_TRIM:    cfg_freq_trim <= beat_data;
                 ADDR_EST_MIN:      cfg_est_min <= beat_data;
                 ADDR_LOCK_CFG: begin
@@ -294,11 +319,13 @@ module tcr_cfg #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cfg_capture_start <= 1'b0;
+            cfg_fine_switch   <= 1'b0;
             desc_push         <= 1'b0;
             origin_write      <= 1'b0;
             pkt_error         <= 1'b0;
         end else begin
             cfg_capture_start <= control_write & beat_data[1];
+            cfg_fine_switch   <= control_write & (beat_data[6] != cfg_fine_freq);
             desc_push         <= write_beat & (dec_addr == ADDR_DESC);
             origin_write      <= write_beat & (dec_addr == ADDR_GRID_ORIGIN);
             if (packet_error) begin
@@ -371,7 +398,7 @@ module tcr_cfg #(
         if (gen_addr[11:7] == 5'd0) begin
             case (gen_addr[6:0])
                 7'h00: reg_word = 16'h7C52;
-                7'h01: reg_word = {11'd0, cfg_phase_en, cfg_carrier_loop, cfg_timing_loop, control_capture, cfg_run};
+                7'h01: reg_word = {9'd0, cfg_fine_freq, 1'b0, cfg_phase_en, cfg_carrier_loop, cfg_timing_loop, control_capture, cfg_run};
                 7'h02: reg_word = status_word;
                 7'h03: reg_word = {8'd0, cfg_lag};
                 7'h04: reg_word = cfg_step[15:0];
@@ -383,6 +410,11 @@ module tcr_cfg #(
                 7'h0A: reg_word = cfg_freq_trim;
                 7'h0B: reg_word = cfg_est_min;
                 7'h0C: reg_word = {2'd0, cfg_lock_history, cfg_lock_phase_step};
+                7'h0D: reg_word = {3'd0, cfg_fine_ki, 3'd0, cfg_fine_kp};
+                7'h18: reg_word = cfg_scramble_a[15:0];
+                7'h19: reg_word = {14'd0, cfg_scramble_a[17:16]};
+                7'h1A: reg_word = cfg_scramble_b[15:0];
+                7'h1B: reg_word = {14'd0, cfg_scramble_b[17:16]};
                 7'h30: reg_word = snapshot[0][15:0];
                 7'h31: reg_word = snapshot[0][31:16];
                 7'h32: reg_word = snapshot[1][15:0];

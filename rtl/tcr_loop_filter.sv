@@ -4,6 +4,7 @@ module tcr_loop_filter (
     input  logic        rst_n,
     input  logic        run,
     input  logic        enable,
+    input  logic        prop_clear,
     input  logic [4:0]  kp_shift,
     input  logic [4:0]  ki_shift,
     input  logic        err_valid,
@@ -56,8 +57,13 @@ module tcr_loop_filter (
         end else begin
             term_valid <= err_valid;
             upd        <= term_valid;
-            if (term_valid) begin
+            // A change of error source drops the old source's proportional term at once.
+            if (prop_clear) begin
+                prop <= '0;
+            end else if (term_valid) begin
                 prop <= prop_term;
+            end
+            if (term_valid) begin
                 if (integ_sum[48] != integ_sum[47])
                     integ_wide <= {integ_sum[48], {47{~integ_sum[48]}}};
                 else

@@ -372,16 +372,21 @@ module tcr_cfg_tb;
         model_reg[12'h008] = 16'h0B01;
         model_reg[12'h009] = 16'h090C;
         model_reg[12'h00B] = 16'h0100;
-        model_reg[12'h00C] = 16'h0840;
+        model_reg[12'h00C] = 16'h08FF;
+        model_reg[12'h00D] = 16'h041F;
+        model_reg[12'h018] = 16'h0001;
+        model_reg[12'h01A] = 16'h1008;
         model_pkt_error = 1'b0;
     endtask
 
     function automatic logic [15:0] write_mask(input int addr);
         case (addr)
-            12'h001: return 16'h001F;
+            12'h001: return 16'h005F;
             12'h003: return 16'h00FF;
             12'h004, 12'h005, 12'h006, 12'h007, 12'h00A, 12'h00B: return 16'hFFFF;
-            12'h008, 12'h009: return 16'h1F1F;
+            12'h008, 12'h009, 12'h00D: return 16'h1F1F;
+            12'h018, 12'h01A: return 16'hFFFF;
+            12'h019, 12'h01B: return 16'h0003;
             12'h00C: return 16'h3FFF;
             default: begin
                 if (addr >= 12'h010 && addr < 12'h010 + COEFS) begin
@@ -513,7 +518,7 @@ module tcr_cfg_tb;
         if (cfg_lag !== 8'd8 || cfg_step !== 32'h2000_0000 || cfg_freq !== 32'd0
             || cfg_tim_kp !== 5'd1 || cfg_tim_ki !== 5'd11 || cfg_car_kp !== 5'd12 || cfg_car_ki !== 5'd9
             || cfg_freq_trim !== 16'd0 || cfg_est_min !== 16'h0100
-            || cfg_lock_phase_step !== 8'd64 || cfg_lock_history !== 6'd8
+            || cfg_lock_phase_step !== 8'd255 || cfg_lock_history !== 6'd8
             || cfg_be_coef !== '0 || cfg_run !== 1'b0 || cfg_timing_loop !== 1'b0
             || cfg_carrier_loop !== 1'b0 || cfg_phase_en !== 1'b0 || cfg_capture_start !== 1'b0
             || desc_push !== 1'b0 || origin_write !== 1'b0) begin
