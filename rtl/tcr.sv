@@ -400,10 +400,6 @@ module tcr #(
     logic [4:0]  carrier_kp;
     logic [4:0]  carrier_ki;
 
-    // The reference estimator does not measure the slope yet.
-    assign slope_valid = 1'b0;
-    assign slope_err   = 16'd0;
-
     assign carrier_err_valid = cfg_fine_freq ? slope_valid : det_valid;
     assign carrier_err       = cfg_fine_freq ? slope_err : det_ef;
     assign carrier_kp        = cfg_fine_freq ? cfg_fine_kp : cfg_car_kp;
@@ -455,6 +451,8 @@ module tcr #(
         .cfg_run        (cfg_run),
         .cfg_phase_en   (cfg_phase_en),
         .cfg_est_min    (cfg_est_min),
+        .cfg_scramble_a (cfg_scramble_a),
+        .cfg_scramble_b (cfg_scramble_b),
         .desc_push      (desc_push),
         .desc_data      (desc_data),
         .origin_write   (origin_write),
@@ -485,6 +483,8 @@ module tcr #(
         .est_valid      (est_valid),
         .est_phase      (est_phase),
         .est_mag        (est_mag),
+        .slope_valid    (slope_valid),
+        .slope_err      (slope_err),
         .phase_est      (phase_est),
         .frame_count    (frame_count),
         .desc_full      (desc_full),

@@ -1,9 +1,12 @@
-// DVB-S2 frame grid over the on-time symbols, with the descriptor queue and the grid origin.
+// DVB-S2 frame grid over the on-time symbols, with the descriptor queue, the grid origin, the scrambler and the reference codes.
 module tcr_frame_grid (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        cfg_run,
     input  logic        cfg_phase_en,
+    input  logic [17:0] cfg_scramble_a,
+    input  logic [17:0] cfg_scramble_b,
     input  logic        desc_push,
     input  logic [13:0] desc_data,          // tag, pilot flag and slots
     input  logic        origin_write,
@@ -14,9 +17,12 @@ module tcr_frame_grid (
     output logic        grid_valid,
     output logic [11:0] grid_i,
     output logic [11:0] grid_q,
-    output logic        grid_ref,           // the symbol lies in a header or pilot block
-    output logic        grid_ref_first,
+    output logic        grid_ref_first,     // first symbol of a header or pilot block
     output logic        grid_header,
+    output logic        grid_measure,       // a known symbol of the reference estimate
+    output logic        grid_measure_last,  // the last known symbol of its block
+    output logic        grid_half,          // the known symbol lies in the second half sum
+    output logic [1:0]  grid_rotation,      // quarter turns of the known symbol
     output logic        grid_last,          // last symbol of a reference block, which ends the period
     output logic        grid_cut,           // the open period closes after this beat
     output logic [3:0]  grid_tag,
@@ -274,6 +280,69 @@ module tcr_frame_grid (
         end
     end
 
+    // SCRAMBLER
+    // The DVB-S2 physical-layer sequence restarts at the first symbol after each header and
+    // steps once for every symbol of the frame body. Bit j of a register holds sequence
+    // element i + j, so the registers shift right and take the feedback at bit 17; xa and ya
+    // give z(i), xb and yb z(i + 131,072). They carry no reset, because a header always loads
+    // them before a pilot block reads them.
+    localparam logic [17:0] Y_START   = 18'h3FFFF;
+    localparam logic [17:0] Y_SHIFTED = 18'h2FAA8;  // y state 131,072 steps on
+
+    logic        scramble_gclk;
+    logic        scramble_load;
+    logic        scramble_advance;
+    logic [17:0] xa;
+    logic [17:0] ya;
+    logic [17:0] xb;
+    logic [17:0] yb;
+
+    assign scramble_load = in_valid & (kind == HEADER) & block_end;
+    assign scramble_advance = in_valid & ((kind == SLOT) | (kind == PILOT));
+
+    tcr_clock_gate u_scramble_gate (
+        .clk         (clk),
+        .enable      (scramble_load | scramble_advance),
+        .test_enable (scan_en),
+        .gated_clk   (scramble_gclk)
+    );
+
+    always_ff @(posedge scramble_gclk) begin
+        if (scramble_load) begin
+            xa <= cfg_scramble_a;
+            ya <= Y_START;
+            xb <= cfg_scramble_b;
+            yb <= Y_SHIFTED;
+        end else if (scramble_advance) begin
+            xa <= {xa[0] ^ xa[7], xa[17:1]};
+            ya <= {ya[0] ^ ya[5] ^ ya[7] ^ ya[10], ya[17:1]};
+            xb <= {xb[0] ^ xb[7], xb[17:1]};
+            yb <= {yb[0] ^ yb[5] ^ yb[7] ^ yb[10], yb[17:1]};
+        end
+    end
+
+    // REFERENCE CODES
+    // Only the 26 SOF symbols of a header are known. Their code has the symbol's parity in
+    // bit 0 and its SOF bit in bit 1; SOF_BITS holds SOF bit n at bit n. Pilot symbols take
+    // the scrambler's code R.
+    localparam logic [31:0] SOF_BITS = 32'h0105_D2C6;
+
+    logic       in_sof;
+    logic       sof_last;
+    logic       measure;
+    logic       measure_last;
+    logic       half;
+    logic [1:0] scramble_rotation;
+    logic [1:0] rotation;
+
+    assign in_sof = (kind == HEADER) & (position < 7'd26);
+    assign sof_last = (kind == HEADER) & (position == 7'd25);
+    assign measure = in_sof | (kind == PILOT);
+    assign measure_last = sof_last | ((kind == PILOT) & block_end);
+    assign half = (kind == PILOT) ? (position >= 7'd18) : (position >= 7'd13);
+    assign scramble_rotation = {xb[0] ^ yb[0], xa[0] ^ ya[0]};
+    assign rotation = (kind == PILOT) ? scramble_rotation : {SOF_BITS[position[4:0]], position[0]};
+
     // OUTPUT BEAT
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -288,9 +357,12 @@ module tcr_frame_grid (
     always_ff @(posedge clk) begin
         grid_i <= in_i;
         grid_q <= in_q;
-        grid_ref <= ref_symbol;
         grid_ref_first <= ref_symbol & (position == 7'd0);
         grid_header <= (kind == HEADER);
+        grid_measure <= measure;
+        grid_measure_last <= measure_last;
+        grid_half <= half;
+        grid_rotation <= rotation;
         grid_last <= symbol_last;
         grid_tag <= period_tag;
         grid_wait <= wait_now;

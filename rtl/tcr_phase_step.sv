@@ -8,7 +8,7 @@ module tcr_phase_step (
     input  logic [15:0] cmd_left,
     input  logic [15:0] cmd_right,
     input  logic [12:0] cmd_distance,       // half symbols between the two block centres
-    input  logic        cmd_left_header,    // the left block is a header (90), else a pilot block (36)
+    input  logic        cmd_left_header,    // the left reference is a header, else a pilot block
     output logic        ready,
     output logic        bypass,
     output logic [31:0] start_phase,        // phase of the first symbol, 2^32 a turn
@@ -55,7 +55,7 @@ module tcr_phase_step (
                 end
                 OFFSET: begin
                     count <= count + 5'd1;
-                    if (count == 5'd6) begin
+                    if (count == 5'd7) begin
                         state <= IDLE;
                         ready <= 1'b1;
                     end
@@ -82,13 +82,14 @@ module tcr_phase_step (
     assign fits = (shifted >= {1'b0, cmd_distance});
 
     // OFFSET TO THE FIRST SYMBOL
-    // The first symbol lies (left length + 1) half symbols after the left centre, so the
-    // half-symbol step is multiplied by 37 or 91: the quotient shifts up in work, one
-    // multiplier bit a cycle, and is added to the start phase with the sign of the step.
-    logic [6:0] multiplier;
+    // The first symbol after a reference of length n, measured over its first u symbols,
+    // lies 2n - u + 1 half symbols after its centre: 37 after a pilot block and 155 after a
+    // header, whose centre lies in its SOF. The quotient shifts up in work, one multiplier
+    // bit a cycle, and is added to the start phase with the sign of the step.
+    logic [7:0] multiplier;
     logic       multiplier_bit;
 
-    assign multiplier = cmd_left_header ? 7'd91 : 7'd37;
+    assign multiplier = cmd_left_header ? 8'd155 : 8'd37;
     assign multiplier_bit = multiplier[count[2:0]];
 
     always_ff @(posedge clk) begin

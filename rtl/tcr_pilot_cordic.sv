@@ -1,4 +1,4 @@
-// Serial vectoring CORDIC: angle and scaled magnitude of one accumulated reference vector.
+// Serial vectoring CORDIC: angle and scaled magnitude of one reference sum or slope product.
 module tcr_pilot_cordic (
     input  logic               clk,
     input  logic               rst_n,
@@ -7,6 +7,7 @@ module tcr_pilot_cordic (
     input  logic               start,
     input  logic signed [23:0] in_x,
     input  logic signed [23:0] in_y,
+    output logic               busy,        // iterating; a start now would restart it
     output logic               done,        // one cycle, with angle and magnitude
     output logic [15:0]        angle,       // 2^16 a turn
     output logic [24:0]        magnitude    // 1.6468 times the vector length
@@ -38,7 +39,6 @@ module tcr_pilot_cordic (
     endfunction
 
     // SEQUENCE
-    logic       busy;
     logic [3:0] step;
 
     always_ff @(posedge clk or negedge rst_n) begin

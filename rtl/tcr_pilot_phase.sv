@@ -1,4 +1,4 @@
-// Pilot phase estimator: frame grid, fourth-power sums over the references, CORDIC, unwrap and estimate queue.
+// Reference phase estimator: frame grid, coherent half sums of each reference, slope, shared CORDIC and estimate queue.
 module tcr_pilot_phase (
     input  logic        clk,
     input  logic        rst_n,
@@ -6,6 +6,8 @@ module tcr_pilot_phase (
     input  logic        cfg_run,
     input  logic        cfg_phase_en,
     input  logic [15:0] cfg_est_min,
+    input  logic [17:0] cfg_scramble_a,
+    input  logic [17:0] cfg_scramble_b,
     input  logic        desc_push,
     // verilator lint_off UNUSEDSIGNAL
     input  logic [15:0] desc_data,          // bits 11:10 are reserved
@@ -38,11 +40,17 @@ module tcr_pilot_phase (
     output logic        est_valid,
     output logic [15:0] est_phase,
     output logic [15:0] est_mag,
+    output logic        slope_valid,        // one cycle per reference whose slope passes EST_MIN
+    output logic [15:0] slope_err,          // held until the next valid slope
     output logic [15:0] phase_est,
     output logic [15:0] frame_count,
     output logic        desc_full,
     output logic        desc_empty
 );
+
+    localparam logic signed [12:0] SCALE_PILOT = 13'sd1820;  // round(2^15 / 18)
+    localparam logic signed [12:0] SCALE_SOF   = 13'sd2521;  // round(2^15 / 13)
+    localparam logic [15:0]        QUARTER     = 16'd8192;   // every turned reference symbol lies at pi/4
 
     // ON-TIME LANE
     // The derotator's outputs are registers, so the grid takes the on-time lane directly. A
@@ -58,289 +66,389 @@ module tcr_pilot_phase (
     assign take_q = ontime0 ? rot_q0 : rot_q1;
 
     // FRAME GRID
-    logic grid_ref;
+    logic       grid_measure;
+    logic       grid_measure_last;
+    logic       grid_half;
+    logic [1:0] grid_rotation;
 
     tcr_frame_grid u_frame_grid (
-        .clk            (clk),
-        .rst_n          (rst_n),
-        .cfg_run        (cfg_run),
-        .cfg_phase_en   (cfg_phase_en),
-        .desc_push      (desc_push),
-        .desc_data      ({desc_data[15:12], desc_data[9:0]}),
-        .origin_write   (origin_write),
-        .origin_value   (origin_value),
-        .in_valid       (take_valid),
-        .in_i           (take_i),
-        .in_q           (take_q),
-        .grid_valid     (grid_valid),
-        .grid_i         (grid_i),
-        .grid_q         (grid_q),
-        .grid_ref       (grid_ref),
-        .grid_ref_first (grid_ref_first),
-        .grid_header    (grid_header),
-        .grid_last      (grid_last),
-        .grid_cut       (grid_cut),
-        .grid_tag       (grid_tag),
-        .grid_wait      (grid_wait),
-        .grid_open_tag  (grid_open_tag),
-        .desc_full      (desc_full),
-        .desc_empty     (desc_empty),
-        .frame_count    (frame_count)
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .scan_en           (scan_en),
+        .cfg_run           (cfg_run),
+        .cfg_phase_en      (cfg_phase_en),
+        .cfg_scramble_a    (cfg_scramble_a),
+        .cfg_scramble_b    (cfg_scramble_b),
+        .desc_push         (desc_push),
+        .desc_data         ({desc_data[15:12], desc_data[9:0]}),
+        .origin_write      (origin_write),
+        .origin_value      (origin_value),
+        .in_valid          (take_valid),
+        .in_i              (take_i),
+        .in_q              (take_q),
+        .grid_valid        (grid_valid),
+        .grid_i            (grid_i),
+        .grid_q            (grid_q),
+        .grid_ref_first    (grid_ref_first),
+        .grid_header       (grid_header),
+        .grid_measure      (grid_measure),
+        .grid_measure_last (grid_measure_last),
+        .grid_half         (grid_half),
+        .grid_rotation     (grid_rotation),
+        .grid_last         (grid_last),
+        .grid_cut          (grid_cut),
+        .grid_tag          (grid_tag),
+        .grid_wait         (grid_wait),
+        .grid_open_tag     (grid_open_tag),
+        .desc_full         (desc_full),
+        .desc_empty        (desc_empty),
+        .frame_count       (frame_count)
     );
 
     // BLOCK TRACKING
-    // A cut inside a reference block voids it, so that block gives no estimate.
-    logic reference;
+    // A cut before the last known symbol voids the reference, so it gives neither an
+    // estimate nor a slope. A cut after it, in the rest of a header, does not.
+    logic measured;
+    logic measure_end;
     logic block_whole;
-    logic block_ends;
 
-    assign reference = grid_valid & grid_ref;
-    assign block_ends = reference & grid_last & (block_whole | grid_ref_first);
+    assign measured = grid_valid & grid_measure;
+    assign measure_end = measured & grid_measure_last & (block_whole | grid_ref_first);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             block_whole <= 1'b0;
         else if (!cfg_run | grid_cut)
             block_whole <= 1'b0;
-        else if (reference & grid_ref_first)
+        else if (measured & grid_ref_first)
             block_whole <= 1'b1;
     end
 
-    // STAGE 1: SUM AND DIFFERENCE
-    // The square of x is (i+q)(i-q) + j 2iq.
-    logic signed [11:0] p1_i;
-    logic signed [11:0] p1_q;
-    logic signed [12:0] p1_sum;
-    logic signed [12:0] p1_diff;
-    logic               p1_valid;
-    logic               p1_first;
-    logic               p1_last;
-    logic               p1_header;
-    logic [3:0]         p1_tag;
+    // STAGE 1: TURNED SYMBOL
+    // d = z (-j)^q takes every known symbol to pi/4 plus the carrier phase.
+    logic               turn_gclk;
+    logic signed [12:0] z_i;
+    logic signed [12:0] z_q;
+    logic signed [12:0] d_i;
+    logic signed [12:0] d_q;
+    logic signed [12:0] turned_i;
+    logic signed [12:0] turned_q;
+    logic               turned_valid;
+    logic               turned_first;
+    logic               turned_half;
+    logic               turned_end;
+    logic               turned_header;
+    logic [3:0]         turned_tag;
 
-    always_ff @(posedge clk) begin
-        if (reference) begin
-            p1_i <= grid_i;
-            p1_q <= grid_q;
-            p1_sum <= $signed({grid_i[11], grid_i}) + $signed({grid_q[11], grid_q});
-            p1_diff <= $signed({grid_i[11], grid_i}) - $signed({grid_q[11], grid_q});
-            p1_first <= grid_ref_first;
-            p1_last <= block_ends;
-            p1_header <= grid_header;
-            p1_tag <= grid_tag;
+    assign z_i = 13'($signed(grid_i));
+    assign z_q = 13'($signed(grid_q));
+
+    always_comb begin
+        case (grid_rotation)
+            2'd0: begin
+                d_i = z_i;
+                d_q = z_q;
+            end
+            2'd1: begin
+                d_i = z_q;
+                d_q = -z_i;
+            end
+            2'd2: begin
+                d_i = -z_i;
+                d_q = -z_q;
+            end
+            default: begin
+                d_i = -z_q;
+                d_q = z_i;
+            end
+        endcase
+    end
+
+    tcr_clock_gate u_turn_gate (
+        .clk         (clk),
+        .enable      (measured),
+        .test_enable (scan_en),
+        .gated_clk   (turn_gclk)
+    );
+
+    always_ff @(posedge turn_gclk) begin
+        if (measured) begin
+            turned_i <= d_i;
+            turned_q <= d_q;
+            turned_first <= grid_ref_first;
+            turned_half <= grid_half;
+            turned_end <= measure_end;
+            turned_header <= grid_header;
+            turned_tag <= grid_tag;
         end
     end
 
-    // STAGE 2: SQUARE
-    logic signed [25:0] p2_real;
-    logic signed [23:0] p2_iq;
-    logic               p2_valid;
-    logic               p2_first;
-    logic               p2_last;
-    logic               p2_header;
-    logic [3:0]         p2_tag;
+    // STAGE 2: HALF SUMS
+    // A1 sums the first m known symbols and A2 the last m, m = 13 for a SOF and 18 for a
+    // pilot block.
+    logic               sum_gclk;
+    logic signed [16:0] first_i;
+    logic signed [16:0] first_q;
+    logic signed [16:0] second_i;
+    logic signed [16:0] second_q;
+    logic               sums_done;
+    logic               sums_header;
+    logic [3:0]         sums_tag;
 
-    always_ff @(posedge clk) begin
-        p2_real <= p1_sum * p1_diff;
-        p2_iq <= p1_i * p1_q;
-        p2_first <= p1_first;
-        p2_last <= p1_last;
-        p2_header <= p1_header;
-        p2_tag <= p1_tag;
+    tcr_clock_gate u_sum_gate (
+        .clk         (clk),
+        .enable      (turned_valid),
+        .test_enable (scan_en),
+        .gated_clk   (sum_gclk)
+    );
+
+    always_ff @(posedge sum_gclk) begin
+        if (turned_valid) begin
+            if (turned_first) begin
+                first_i <= 17'(turned_i);
+                first_q <= 17'(turned_q);
+                second_i <= 17'sd0;
+                second_q <= 17'sd0;
+            end else if (turned_half) begin
+                second_i <= second_i + 17'(turned_i);
+                second_q <= second_q + 17'(turned_q);
+            end else begin
+                first_i <= first_i + 17'(turned_i);
+                first_q <= first_q + 17'(turned_q);
+            end
+            sums_header <= turned_header;
+            sums_tag <= turned_tag;
+        end
     end
 
-    // STAGE 3: ROUNDED SQUARE, SUM AND DIFFERENCE
-    // s = round(z^2 / 2^8), with 2iq rounded as iq / 2^7. Twelve-bit symbols keep both parts
-    // within 17 bits, so the saturation of the number format never acts here.
-    logic signed [16:0] square_real;
-    logic signed [16:0] square_imag;
-    logic signed [16:0] p3_real;
-    logic signed [16:0] p3_imag;
-    logic signed [17:0] p3_sum;
-    logic signed [17:0] p3_diff;
-    logic               p3_valid;
-    logic               p3_first;
-    logic               p3_last;
-    logic               p3_header;
-    logic [3:0]         p3_tag;
-
-    assign square_real = 17'((p2_real + 26'sd128) >>> 8);
-    assign square_imag = 17'((p2_iq + 24'sd64) >>> 7);
-
-    always_ff @(posedge clk) begin
-        p3_real <= square_real;
-        p3_imag <= square_imag;
-        p3_sum <= 18'(square_real) + 18'(square_imag);
-        p3_diff <= 18'(square_real) - 18'(square_imag);
-        p3_first <= p2_first;
-        p3_last <= p2_last;
-        p3_header <= p2_header;
-        p3_tag <= p2_tag;
-    end
-
-    // STAGE 4: FOURTH POWER
-    logic signed [35:0] p4_real;
-    logic signed [33:0] p4_half_imag;
-    logic               p4_valid;
-    logic               p4_first;
-    logic               p4_last;
-    logic               p4_header;
-    logic [3:0]         p4_tag;
-
-    always_ff @(posedge clk) begin
-        p4_real <= p3_sum * p3_diff;
-        p4_half_imag <= p3_real * p3_imag;
-        p4_first <= p3_first;
-        p4_last <= p3_last;
-        p4_header <= p3_header;
-        p4_tag <= p3_tag;
-    end
-
-    // STAGE 5: ROUNDED AND SATURATED FOURTH POWER
-    // v = saturate16(round(s^2 / 2^10)), with 2 s_re s_im rounded as s_re s_im / 2^9.
-    logic signed [26:0] power_real;
-    logic signed [25:0] power_imag;
-    logic signed [15:0] p5_real;
-    logic signed [15:0] p5_imag;
-    logic               p5_valid;
-    logic               p5_first;
-    logic               p5_last;
-    logic               p5_header;
-    logic [3:0]         p5_tag;
-
-    assign power_real = 27'((p4_real + 36'sd512) >>> 10);
-    assign power_imag = 26'((p4_half_imag + 34'sd256) >>> 9);
-
-    always_ff @(posedge clk) begin
-        if (power_real > 27'sd32767)
-            p5_real <= 16'sd32767;
-        else if (power_real < -27'sd32768)
-            p5_real <= -16'sd32768;
-        else
-            p5_real <= 16'(power_real);
-        if (power_imag > 26'sd32767)
-            p5_imag <= 16'sd32767;
-        else if (power_imag < -26'sd32768)
-            p5_imag <= -16'sd32768;
-        else
-            p5_imag <= 16'(power_imag);
-        p5_first <= p4_first;
-        p5_last <= p4_last;
-        p5_header <= p4_header;
-        p5_tag <= p4_tag;
-    end
-
-    // STAGE 6: BLOCK SUMS
-    logic signed [22:0] sum_real;
-    logic signed [22:0] sum_imag;
-    logic               block_done;
+    // STAGE 3: SLOPE PRODUCTS AND WHOLE SUM
+    // P = A2 conj(A1) from four products; A = A1 + A2 waits here for the phase.
+    logic               product_gclk;
+    logic signed [33:0] product_ii;
+    logic signed [33:0] product_qq;
+    logic signed [33:0] product_qi;
+    logic signed [33:0] product_iq;
+    logic signed [17:0] total_i;
+    logic signed [17:0] total_q;
+    logic               products_valid;
     logic               block_header;
     logic [3:0]         block_tag;
 
-    always_ff @(posedge clk) begin
-        if (p5_valid) begin
-            sum_real <= (p5_first ? 23'sd0 : sum_real) + 23'(p5_real);
-            sum_imag <= (p5_first ? 23'sd0 : sum_imag) + 23'(p5_imag);
-            block_header <= p5_header;
-            block_tag <= p5_tag;
+    tcr_clock_gate u_product_gate (
+        .clk         (clk),
+        .enable      (sums_done),
+        .test_enable (scan_en),
+        .gated_clk   (product_gclk)
+    );
+
+    always_ff @(posedge product_gclk) begin
+        if (sums_done) begin
+            product_ii <= second_i * first_i;
+            product_qq <= second_q * first_q;
+            product_qi <= second_q * first_i;
+            product_iq <= second_i * first_q;
+            total_i <= 18'(first_i) + 18'(second_i);
+            total_q <= 18'(first_q) + 18'(second_q);
+            block_header <= sums_header;
+            block_tag <= sums_tag;
+        end
+    end
+
+    // STAGE 4: ROUNDED AND SATURATED SLOPE PRODUCT
+    // saturate22(round(P / 2^12)) per part
+    logic               slope_in_gclk;
+    logic signed [34:0] wide_real;
+    logic signed [34:0] wide_imag;
+    logic signed [22:0] rounded_real;
+    logic signed [22:0] rounded_imag;
+    logic signed [21:0] slope_real;
+    logic signed [21:0] slope_imag;
+    logic               slope_ready;
+
+    assign wide_real = 35'(product_ii) + 35'(product_qq) + 35'sd2048;
+    assign wide_imag = 35'(product_qi) - 35'(product_iq) + 35'sd2048;
+    assign rounded_real = 23'(wide_real >>> 12);
+    assign rounded_imag = 23'(wide_imag >>> 12);
+
+    tcr_clock_gate u_slope_in_gate (
+        .clk         (clk),
+        .enable      (products_valid),
+        .test_enable (scan_en),
+        .gated_clk   (slope_in_gclk)
+    );
+
+    always_ff @(posedge slope_in_gclk) begin
+        if (products_valid) begin
+            if (rounded_real > 23'sd2097151)
+                slope_real <= 22'sh1FFFFF;
+            else if (rounded_real < -23'sd2097152)
+                slope_real <= 22'sh200000;
+            else
+                slope_real <= 22'(rounded_real);
+            if (rounded_imag > 23'sd2097151)
+                slope_imag <= 22'sh1FFFFF;
+            else if (rounded_imag < -23'sd2097152)
+                slope_imag <= 22'sh200000;
+            else
+                slope_imag <= 22'(rounded_imag);
         end
     end
 
     // PIPELINE VALID BITS
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            p1_valid <= 1'b0;
-            p2_valid <= 1'b0;
-            p3_valid <= 1'b0;
-            p4_valid <= 1'b0;
-            p5_valid <= 1'b0;
-            block_done <= 1'b0;
+            turned_valid <= 1'b0;
+            sums_done <= 1'b0;
+            products_valid <= 1'b0;
+            slope_ready <= 1'b0;
         end else if (!cfg_run) begin
-            p1_valid <= 1'b0;
-            p2_valid <= 1'b0;
-            p3_valid <= 1'b0;
-            p4_valid <= 1'b0;
-            p5_valid <= 1'b0;
-            block_done <= 1'b0;
+            turned_valid <= 1'b0;
+            sums_done <= 1'b0;
+            products_valid <= 1'b0;
+            slope_ready <= 1'b0;
         end else begin
-            p1_valid <= reference;
-            p2_valid <= p1_valid;
-            p3_valid <= p2_valid;
-            p4_valid <= p3_valid;
-            p5_valid <= p4_valid;
-            block_done <= p5_valid & p5_last;
+            turned_valid <= measured;
+            sums_done <= turned_valid & turned_end;
+            products_valid <= sums_done;
+            slope_ready <= products_valid;
         end
     end
 
-    // ANGLE AND MAGNITUDE
-    // Every reference symbol has a fourth power of -1, so the CORDIC takes the negated sum.
+    // CORDIC JOBS
+    // The slope goes first, since the carrier loop waits for it, and the phase follows as
+    // soon as the CORDIC is free. Two references whose last known symbols lie fewer than 30
+    // cycles apart, which only an origin write can cause, find the CORDIC still busy with
+    // the first one's phase; the second then gives no slope, and its phase waits its turn.
+    logic               cordic_busy;
+    logic               cordic_done;
+    logic               slope_start;
+    logic               phase_start;
+    logic               phase_pending;
+    logic               job_phase;          // the running job is a phase
+    logic               phase_header;
+    logic [3:0]         phase_tag;
     logic signed [23:0] cordic_x;
     logic signed [23:0] cordic_y;
-    logic               cordic_done;
     logic [15:0]        cordic_angle;
     logic [24:0]        cordic_magnitude;
 
-    assign cordic_x = -24'(sum_real);
-    assign cordic_y = -24'(sum_imag);
+    assign slope_start = slope_ready & !cordic_busy;
+    assign phase_start = phase_pending & !cordic_busy & !slope_start;
+    assign cordic_x = slope_start ? 24'(slope_real) : 24'(total_i);
+    assign cordic_y = slope_start ? 24'(slope_imag) : 24'(total_q);
 
     tcr_pilot_cordic u_cordic (
         .clk       (clk),
         .rst_n     (rst_n),
         .scan_en   (scan_en),
         .cfg_run   (cfg_run),
-        .start     (block_done),
+        .start     (slope_start | phase_start),
         .in_x      (cordic_x),
         .in_y      (cordic_y),
+        .busy      (cordic_busy),
         .done      (cordic_done),
         .angle     (cordic_angle),
         .magnitude (cordic_magnitude)
     );
 
-    // The block's tag and kind wait beside the CORDIC, since the next block cannot end within 36 symbols.
-    logic [3:0] cordic_tag;
-    logic       cordic_header;
-
-    always_ff @(posedge clk) begin
-        if (block_done) begin
-            cordic_tag <= block_tag;
-            cordic_header <= block_header;
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            phase_pending <= 1'b0;
+            job_phase <= 1'b0;
+        end else if (!cfg_run) begin
+            phase_pending <= 1'b0;
+            job_phase <= 1'b0;
+        end else begin
+            if (slope_ready)
+                phase_pending <= 1'b1;
+            else if (phase_start)
+                phase_pending <= 1'b0;
+            if (slope_start)
+                job_phase <= 1'b0;
+            else if (phase_start)
+                job_phase <= 1'b1;
         end
     end
 
-    // UNWRAP AND MAGNITUDE CHECK
-    // The raw phase is the angle over four, a quarter turn in units of 2^-16 turn. The
-    // first estimate after RUN takes the raw phase, held or not.
-    logic [13:0] phase_raw;
-    logic [13:0] phase_step;
-    logic [15:0] phase_new;
-    logic [24:0] magnitude_shifted;
+    // The block registers can change while the phase runs, so its kind and tag move along.
+    always_ff @(posedge clk) begin
+        if (phase_start) begin
+            phase_header <= block_header;
+            phase_tag <= block_tag;
+        end
+    end
+
+    // MAGNITUDE
+    // saturate16(x14 >> 3) for a SOF and saturate16(x14 >> 4) for a pilot block
+    logic        done_header;
+    logic [21:0] magnitude_shifted;
     logic [15:0] magnitude_scaled;
     logic        magnitude_low;
+
+    assign done_header = job_phase ? phase_header : block_header;
+    assign magnitude_shifted = done_header ? 22'(cordic_magnitude >> 3) : 22'(cordic_magnitude >> 4);
+    assign magnitude_scaled = (magnitude_shifted > 22'h007FFF) ? 16'h7FFF : 16'(magnitude_shifted);
+    assign magnitude_low = (magnitude_scaled < cfg_est_min);
+
+    // SLOPE ERROR
+    // round(delta M / 2^12) with the angle read as signed; its magnitude stays below
+    // 20,169, so no saturation is needed.
+    logic               slope_gclk;
+    logic               slope_done;
+    logic signed [12:0] slope_scale;
+    logic signed [28:0] slope_product;
+    logic signed [15:0] slope_rounded;
+
+    assign slope_done = cordic_done & !job_phase;
+    assign slope_scale = block_header ? SCALE_SOF : SCALE_PILOT;
+    assign slope_product = $signed(cordic_angle) * slope_scale;
+    assign slope_rounded = 16'((slope_product + 29'sd2048) >>> 12);
+
+    tcr_clock_gate u_slope_gate (
+        .clk         (clk),
+        .enable      (slope_done),
+        .test_enable (scan_en),
+        .gated_clk   (slope_gclk)
+    );
+
+    always_ff @(posedge slope_gclk) begin
+        if (slope_done & !magnitude_low)
+            slope_err <= slope_rounded;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            slope_valid <= 1'b0;
+        else if (!cfg_run)
+            slope_valid <= 1'b0;
+        else
+            slope_valid <= slope_done & !magnitude_low;
+    end
+
+    // PHASE AND MAGNITUDE CHECK
+    // The estimate holds a whole turn, so it needs no unwrap. An estimate below EST_MIN
+    // keeps the previous phase, except the first after RUN.
+    logic        phase_done;
     logic        first_estimate;
     logic        result_gclk;
     logic        result_held;
     logic [3:0]  result_tag;
     logic        result_valid;
 
-    assign phase_raw = 14'(cordic_angle >> 2);
-    assign phase_step = first_estimate ? phase_raw : phase_raw - phase_est[13:0];
-    assign phase_new = (first_estimate ? 16'd0 : phase_est) + {{2{phase_step[13]}}, phase_step};
-    assign magnitude_shifted = cordic_header ? (cordic_magnitude >> 6) : (cordic_magnitude >> 5);
-    assign magnitude_scaled = (magnitude_shifted > 25'h007FFF) ? 16'h7FFF : 16'(magnitude_shifted);
-    assign magnitude_low = (magnitude_scaled < cfg_est_min);
+    assign phase_done = cordic_done & job_phase;
 
     tcr_clock_gate u_result_gate (
         .clk         (clk),
-        .enable      (cordic_done),
+        .enable      (phase_done),
         .test_enable (scan_en),
         .gated_clk   (result_gclk)
     );
 
     always_ff @(posedge result_gclk) begin
-        if (cordic_done) begin
+        if (phase_done) begin
             est_mag <= magnitude_scaled;
             result_held <= magnitude_low;
-            result_tag <= cordic_tag;
+            result_tag <= phase_tag;
         end
     end
 
@@ -354,11 +462,11 @@ module tcr_pilot_phase (
             first_estimate <= 1'b1;
             result_valid <= 1'b0;
         end else begin
-            result_valid <= cordic_done;
-            if (cordic_done) begin
+            result_valid <= phase_done;
+            if (phase_done) begin
                 first_estimate <= 1'b0;
                 if (first_estimate | !magnitude_low)
-                    phase_est <= phase_new;
+                    phase_est <= cordic_angle - QUARTER;
             end
         end
     end

@@ -327,15 +327,15 @@ module tcr_pilot_ring #(
     assign eq_pop = estimate_stale | take_estimate;
     assign eq_flush = flush;
 
-    // Distance between the block centres in half symbols: twice the data length plus
-    // both block lengths.
+    // Distance between the reference centres in half symbols. A header is centred in its
+    // SOF, 12.5 symbols after its start, and a pilot block 17.5 after its start, so the
+    // distance is twice the data length plus 154 or 36 for the left reference and 26 or 36
+    // for the right one.
     logic [11:0] data_length;
-    logic [11:0] block_length;
     logic [12:0] distance;
 
     assign data_length = head_ref - emit_count;
-    assign block_length = head_end - head_ref;
-    assign distance = {data_length, 1'b0} + {1'b0, block_length} + (left_header ? 13'd90 : 13'd36);
+    assign distance = {data_length, 1'b0} + (head_header ? 13'd26 : 13'd36) + (left_header ? 13'd154 : 13'd36);
 
     always_ff @(posedge clk) begin
         if (open_now) begin

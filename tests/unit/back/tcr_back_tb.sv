@@ -12,6 +12,8 @@ module tcr_back_tb;
     logic        cfg_run;
     logic        cfg_phase_en;
     logic [15:0] cfg_est_min;
+    logic [17:0] cfg_scramble_a;
+    logic [17:0] cfg_scramble_b;
     logic        desc_push;
     logic [15:0] desc_data;
     logic        origin_write;
@@ -49,6 +51,8 @@ module tcr_back_tb;
     logic        est_valid;
     logic [15:0] est_phase;
     logic [15:0] est_mag;
+    logic        slope_valid;
+    logic [15:0] slope_err;
     logic [15:0] phase_est;
     logic [15:0] frame_count;
     logic        desc_full;
@@ -83,6 +87,8 @@ module tcr_back_tb;
         .cfg_run        (cfg_run),
         .cfg_phase_en   (cfg_phase_en),
         .cfg_est_min    (cfg_est_min),
+        .cfg_scramble_a (cfg_scramble_a),
+        .cfg_scramble_b (cfg_scramble_b),
         .desc_push      (desc_push),
         .desc_data      (desc_data),
         .origin_write   (origin_write),
@@ -113,6 +119,8 @@ module tcr_back_tb;
         .est_valid      (est_valid),
         .est_phase      (est_phase),
         .est_mag        (est_mag),
+        .slope_valid    (slope_valid),
+        .slope_err      (slope_err),
         .phase_est      (phase_est),
         .frame_count    (frame_count),
         .desc_full      (desc_full),
@@ -210,6 +218,7 @@ module tcr_back_tb;
     // overflow      an output pause longer than the ring, a flush and the restart at a header
     // origin        origin writes in mid-period, in a pilot block and past the ring, a blank pilot block
     // bypass        PHASE_EN clear and pilot-free frames: symbols leave unchanged
+    // model         the model's symbol stream, every output against the model's interpolated phases
     string test;
     int    seed;
 
@@ -228,6 +237,7 @@ module tcr_back_tb;
 
     // SOURCE STATE, PER SYMBOL
     // The applied carrier phase drifts 1.5 turns over the run, well inside the unwrap bound.
+    // Known reference symbols lie at pi/4 plus the carrier phase, turned by their code.
     logic [11:0] source_i [];
     logic [11:0] source_q [];
     bit          source_ref [];
@@ -242,8 +252,9 @@ module tcr_back_tb;
         int length;
         bit header;
         bit pilots;          // pilot flag of the frame that holds the block
+        int frame;           // first symbol of its frame
         int stop;            // one past its last symbol, earlier when an origin write cuts it
-        bit whole;           // not cut, so it gives an estimate
+        bit whole;           // its known symbols are not cut, so it gives an estimate
     } block_t;
 
     typedef enum int {
@@ -269,6 +280,11 @@ module tcr_back_tb;
     int      estimate_blocks [$];      // whole blocks in the order the design estimates them
     int      origin_at [$];            // symbol index of the first symbol after each mid-stream write
     int      origin_n [$];
+
+    // A header is measured on its 26 SOF symbols, a pilot block on all 36.
+    function automatic int used(input block_t b);
+        return b.header ? 26 : 36;
+    endfunction
 
     // The grid from the origin before the first symbol and the mid-stream writes, walked
     // symbol by symbol. The source then puts its references where this grid expects them.
@@ -321,7 +337,8 @@ module tcr_back_tb;
                 end
                 if (open_block >= 0) begin
                     blocks[open_block].stop = k;
-                    blocks[open_block].whole = 0;
+                    if (k < blocks[open_block].start + used(blocks[open_block]))
+                        blocks[open_block].whole = 0;
                     open_block = -1;
                 end
                 in_pre = (origin_n[origin_index] > 0);
@@ -360,7 +377,8 @@ module tcr_back_tb;
                     b.stop = k + b.length;
                     b.header = (kind == 1);
                     b.pilots = pilots;
-                    b.whole = (b.stop <= total_symbols);
+                    b.frame = k - pos;
+                    b.whole = (b.start + used(b) <= total_symbols);
                     blocks.push_back(b);
                     open_block = blocks.size() - 1;
                 end
@@ -466,8 +484,8 @@ module tcr_back_tb;
                 phase_a = block_phase(pr.left);
                 phase_b = block_phase(pr.right);
                 known = (phase_a >= 0 && phase_b >= 0);
-                centre_a2 = 2 * blocks[pr.left].start + blocks[pr.left].length - 1;
-                span = (2 * blocks[pr.right].start + blocks[pr.right].length - 1 - centre_a2) / 2;
+                centre_a2 = 2 * blocks[pr.left].start + used(blocks[pr.left]) - 1;
+                span = (2 * blocks[pr.right].start + used(blocks[pr.right]) - 1 - centre_a2) / 2;
                 delta = (phase_b - phase_a) & 16'hFFFF;
                 if (delta >= 32768)
                     delta -= 65536;
@@ -494,6 +512,7 @@ module tcr_back_tb;
     // CHECKER STATE
     int      errors;
     int      out_count;
+    int      model_checked;
     int      expect_index;
     int      period_index;
     int      lost_expected;
@@ -523,6 +542,39 @@ module tcr_back_tb;
     int      last_whole_count;
 
     // SOURCE
+    // scramble.hex holds SCRAMBLE_A, SCRAMBLE_B and the model's code of every symbol of the
+    // longest frame body, sof.hex the codes of the SOF. The model run reads its stream and
+    // the expected output.
+    string       folder;
+    logic [19:0] scramble [33194];
+    logic [3:0]  sof_codes [26];
+    logic [31:0] model_params [8];
+    logic [15:0] model_descriptors [64];
+    logic [24:0] model_symbols [MAX_SYMBOLS];
+    logic [24:0] model_expect [MAX_SYMBOLS];
+    int          model_expected;
+
+    task automatic load_vectors();
+        if (!$value$plusargs("vectors=%s", folder))
+            $fatal(1, "no +vectors folder");
+        $readmemh({folder, "/scramble.hex"}, scramble);
+        $readmemh({folder, "/sof.hex"}, sof_codes);
+        cfg_scramble_a = 18'(scramble[0]);
+        cfg_scramble_b = 18'(scramble[1]);
+        model_expected = 0;
+        if (test == "model") begin
+            $readmemh({folder, "/out_params.hex"}, model_params);
+            if (int'(model_params[0]) > MAX_SYMBOLS || int'(model_params[6]) > 64)
+                $fatal(1, "model vectors larger than the testbench arrays");
+            $readmemh({folder, "/out_descriptors.hex"}, model_descriptors, 0, int'(model_params[6]) - 1);
+            $readmemh({folder, "/out_symbols.hex"}, model_symbols, 0, int'(model_params[0]) - 1);
+            $readmemh({folder, "/out_expect.hex"}, model_expect, 0, int'(model_params[7]) - 1);
+            cfg_scramble_a = 18'(model_params[2]);
+            cfg_scramble_b = 18'(model_params[3]);
+            model_expected = int'(model_params[7]);
+        end
+    endtask
+
     task automatic make_source();
         int  k;
         source_i = new [total_symbols];
@@ -533,6 +585,14 @@ module tcr_back_tb;
             source_i[k] = 12'($urandom_range(0, 1800) - 900);
             source_q[k] = 12'($urandom_range(0, 1800) - 900);
         end
+        if (test == "model") begin
+            for (k = 0; k < total_symbols; k++) begin
+                source_ref[k] = model_symbols[k][24];
+                source_i[k] = model_symbols[k][23:12];
+                source_q[k] = model_symbols[k][11:0];
+            end
+            return;
+        end
         foreach (blocks[b]) begin
             real amplitude;
             amplitude = 300.0 + 300.0 * ($urandom_range(0, 1000) / 1000.0);
@@ -540,7 +600,14 @@ module tcr_back_tb;
                 amplitude = 0.0;
             for (k = blocks[b].start; k < blocks[b].stop && k < total_symbols; k++) begin
                 real phase;
-                phase = 0.2 + theta_step * k + PI / 4.0 + PI / 2.0 * $urandom_range(0, 3);
+                int  code;
+                if (!blocks[b].header)
+                    code = int'(scramble[2 + k - blocks[b].frame - 90]);
+                else if (k - blocks[b].start < 26)
+                    code = int'(sof_codes[k - blocks[b].start]);
+                else
+                    code = $urandom_range(0, 3);
+                phase = 0.2 + theta_step * k + PI / 4.0 + PI / 2.0 * code;
                 source_ref[k] = 1;
                 source_i[k] = 12'($rtoi(amplitude * 1.41421356 * $cos(phase) + 4000.5) - 4000);
                 source_q[k] = 12'($rtoi(amplitude * 1.41421356 * $sin(phase) + 4000.5) - 4000);
@@ -581,12 +648,15 @@ module tcr_back_tb;
     int   frames_pushed;
     bit   done_sending;
 
-    task automatic configure();
+    task automatic configure_test();
         if (!$value$plusargs("test=%s", test))
             test = "sustained";
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
         void'($urandom(seed));
+    endtask
+
+    task automatic configure();
         rate_num = 8;
         rate_den = 15;
         bursts = 0;
@@ -640,6 +710,13 @@ module tcr_back_tb;
                 add_frame(90, 1, -1);
                 add_frame(60, 0, -1);
                 total_symbols = 60000;
+                ready_percent = 90;
+            end
+            "model": begin
+                for (int f = 0; f < int'(model_params[6]); f++)
+                    add_frame(int'(model_descriptors[f][8:0]), model_descriptors[f][9], -1);
+                total_symbols = int'(model_params[0]);
+                lead = int'(model_params[4]);
                 ready_percent = 90;
             end
             default: begin
@@ -701,6 +778,7 @@ module tcr_back_tb;
     initial begin
         errors = 0;
         out_count = 0;
+        model_checked = 0;
         expect_index = 0;
         period_index = 0;
         lost_expected = 0;
@@ -724,13 +802,15 @@ module tcr_back_tb;
         pausing = 0;
         first_whole_count = -1;
         last_whole_count = -1;
+        configure_test();
+        load_vectors();
         configure();
         place_origins();
         build_grid();
         make_source();
         rst_n = 1'b0;
         cfg_run = 1'b0;
-        cfg_est_min = 16'h0100;
+        cfg_est_min = (test == "model") ? 16'(model_params[1]) : 16'h0100;
         desc_push = 1'b0;
         desc_data = '0;
         origin_write = 1'b0;
@@ -938,13 +1018,16 @@ module tcr_back_tb;
         int        s;
         int        c;
         int        k;
+        bit        resumed;
         // Skip what a flush lost.
+        resumed = 0;
         while (flush_resume.size() > 0 && out_count == flush_sent[0]) begin
             int resume;
             resume = flush_resume.pop_front();
             void'(flush_sent.pop_front());
             lost_expected += resume - expect_index;
             expect_index = resume;
+            resumed = 1;
         end
         k = expect_index;
         while (period_index < periods.size() && periods[period_index].stop <= k)
@@ -954,6 +1037,9 @@ module tcr_back_tb;
             $display("output %0d: no symbol expected", out_count);
             return;
         end
+        // The period that restarts at a header after a flush holds that header's estimate.
+        if (resumed && periods[period_index].kind == PERIOD_NORMAL)
+            periods[period_index].kind = PERIOD_FIRST;
         pr = periods[period_index];
         phase = expected_phase(pr, k, bypass, known);
         if (bypass) begin
@@ -972,6 +1058,17 @@ module tcr_back_tb;
                 $display("output %0d (symbol %0d, period %0d kind %0d pass %b): %0d %0d %b, expected %0d %0d %b%s",
                          out_count, k, period_index, pr.kind, pr.pass, $signed(sym_i), $signed(sym_q), sym_pilot,
                          exp_i, exp_q, source_ref[k], known ? "" : " (estimate unknown)");
+        end
+        // The model run also holds every output to the model's own interpolation.
+        if (test == "model" && k < model_expected) begin
+            model_checked++;
+            if ({sym_pilot, sym_i, sym_q} !== model_expect[k]) begin
+                errors++;
+                if (errors < 12)
+                    $display("output %0d (symbol %0d): %0d %0d %b, model %0d %0d %b", out_count, k, $signed(sym_i),
+                             $signed(sym_q), sym_pilot, $signed(model_expect[k][23:12]), $signed(model_expect[k][11:0]),
+                             model_expect[k][24]);
+            end
         end
         if (pr.kind == PERIOD_CUT || pr.kind == PERIOD_FILL)
             held_expected += (cfg_phase_en && !pr.pass) ? 1 : 0;
@@ -1044,6 +1141,11 @@ module tcr_back_tb;
             "origin": begin
                 if (held_release_count == 0)
                     error("no held release");
+            end
+            "model": begin
+                $display("tcr_back_tb %s: %0d outputs checked against the model", test, model_checked);
+                if (model_checked != model_expected || flushes != 0)
+                    error("outputs with a model phase are missing");
             end
             default: ;
         endcase

@@ -1,4 +1,4 @@
-// Frame grid testbench: DVB-S2 frames of several lengths, descriptor queue and replacement, and grid origin writes.
+// Frame grid testbench: DVB-S2 frames of several lengths, descriptor queue and replacement, grid origin writes and reference codes.
 module tcr_frame_grid_tb;
 
     timeunit 1ns;
@@ -10,6 +10,8 @@ module tcr_frame_grid_tb;
     logic        rst_n;
     logic        cfg_run;
     logic        cfg_phase_en;
+    logic [17:0] cfg_scramble_a;
+    logic [17:0] cfg_scramble_b;
     logic        desc_push;
     logic [13:0] desc_data;
     logic        origin_write;
@@ -20,9 +22,12 @@ module tcr_frame_grid_tb;
     logic        grid_valid;
     logic [11:0] grid_i;
     logic [11:0] grid_q;
-    logic        grid_ref;
     logic        grid_ref_first;
     logic        grid_header;
+    logic        grid_measure;
+    logic        grid_measure_last;
+    logic        grid_half;
+    logic [1:0]  grid_rotation;
     logic        grid_last;
     logic        grid_cut;
     logic [3:0]  grid_tag;
@@ -33,35 +38,59 @@ module tcr_frame_grid_tb;
     logic [15:0] frame_count;
 
     tcr_frame_grid dut (
-        .clk            (clk),
-        .rst_n          (rst_n),
-        .cfg_run        (cfg_run),
-        .cfg_phase_en   (cfg_phase_en),
-        .desc_push      (desc_push),
-        .desc_data      (desc_data),
-        .origin_write   (origin_write),
-        .origin_value   (origin_value),
-        .in_valid       (in_valid),
-        .in_i           (in_i),
-        .in_q           (in_q),
-        .grid_valid     (grid_valid),
-        .grid_i         (grid_i),
-        .grid_q         (grid_q),
-        .grid_ref       (grid_ref),
-        .grid_ref_first (grid_ref_first),
-        .grid_header    (grid_header),
-        .grid_last      (grid_last),
-        .grid_cut       (grid_cut),
-        .grid_tag       (grid_tag),
-        .grid_wait      (grid_wait),
-        .grid_open_tag  (grid_open_tag),
-        .desc_full      (desc_full),
-        .desc_empty     (desc_empty),
-        .frame_count    (frame_count)
+        .clk               (clk),
+        .rst_n             (rst_n),
+        .scan_en           (1'b0),
+        .cfg_run           (cfg_run),
+        .cfg_phase_en      (cfg_phase_en),
+        .cfg_scramble_a    (cfg_scramble_a),
+        .cfg_scramble_b    (cfg_scramble_b),
+        .desc_push         (desc_push),
+        .desc_data         (desc_data),
+        .origin_write      (origin_write),
+        .origin_value      (origin_value),
+        .in_valid          (in_valid),
+        .in_i              (in_i),
+        .in_q              (in_q),
+        .grid_valid        (grid_valid),
+        .grid_i            (grid_i),
+        .grid_q            (grid_q),
+        .grid_ref_first    (grid_ref_first),
+        .grid_header       (grid_header),
+        .grid_measure      (grid_measure),
+        .grid_measure_last (grid_measure_last),
+        .grid_half         (grid_half),
+        .grid_rotation     (grid_rotation),
+        .grid_last         (grid_last),
+        .grid_cut          (grid_cut),
+        .grid_tag          (grid_tag),
+        .grid_wait         (grid_wait),
+        .grid_open_tag     (grid_open_tag),
+        .desc_full         (desc_full),
+        .desc_empty        (desc_empty),
+        .frame_count       (frame_count)
     );
 
     initial clk = 1'b0;
     always #3.705 clk = ~clk;
+
+    // REFERENCE CODES
+    // scramble.hex holds SCRAMBLE_A, SCRAMBLE_B and then the model's code R(i) for every
+    // symbol of the longest frame body; sof.hex the model's codes of the 26 SOF symbols.
+    localparam int BODY_LONGEST = 33192;
+
+    string      folder;
+    logic [19:0] scramble [BODY_LONGEST + 2];
+    logic [3:0]  sof_codes [26];
+
+    initial begin
+        if (!$value$plusargs("vectors=%s", folder))
+            $fatal(1, "no +vectors folder");
+        $readmemh({folder, "/scramble.hex"}, scramble);
+        $readmemh({folder, "/sof.hex"}, sof_codes);
+        cfg_scramble_a = 18'(scramble[0]);
+        cfg_scramble_b = 18'(scramble[1]);
+    end
 
     // REFERENCE MODEL
     // Positions are counted from the frame start and classified arithmetically, unlike the
@@ -120,8 +149,11 @@ module tcr_frame_grid_tb;
     bit         exp_valid;
     logic [11:0] exp_i;
     logic [11:0] exp_q;
-    bit         exp_ref;
     bit         exp_ref_first;
+    bit         exp_measure;
+    bit         exp_measure_last;
+    bit         exp_half;
+    int         exp_rotation;
     bit         exp_header;
     bit         exp_last;
     bit         exp_cut;
@@ -143,8 +175,11 @@ module tcr_frame_grid_tb;
         exp_valid = sym;
         exp_i = si;
         exp_q = sq;
-        exp_ref = 0;
         exp_ref_first = 0;
+        exp_measure = 0;
+        exp_measure_last = 0;
+        exp_half = 0;
+        exp_rotation = 0;
         exp_header = 0;
         exp_last = 0;
         exp_cut = 0;
@@ -179,8 +214,20 @@ module tcr_frame_grid_tb;
                 end
                 classify(frame_pos, slots, pilots, kind, offset, length);
                 last = (kind != 0) && (offset == length - 1);
-                exp_ref = (kind != 0);
                 exp_ref_first = (kind != 0) && (offset == 0);
+                // Known symbols: the SOF of a header and every pilot symbol, split into halves
+                // of 13 and 18.
+                if (kind == 1 && offset < 26) begin
+                    exp_measure = 1;
+                    exp_measure_last = (offset == 25);
+                    exp_half = (offset >= 13);
+                    exp_rotation = int'(sof_codes[offset]);
+                end else if (kind == 2) begin
+                    exp_measure = 1;
+                    exp_measure_last = (offset == 35);
+                    exp_half = (offset >= 18);
+                    exp_rotation = int'(scramble[2 + frame_pos - 90]);
+                end
                 frame_pos++;
                 if (frame_pos == frame_length(slots, pilots))
                     frame_pos = 0;
@@ -240,6 +287,7 @@ module tcr_frame_grid_tb;
     int   cuts;
     int   replaced;
     int   full_pushes;
+    int   known;
     int   seed;
 
     // Frames of the normal and short DVB-S2 lengths, with and without pilots, and
@@ -271,6 +319,7 @@ module tcr_frame_grid_tb;
         cuts = 0;
         replaced = 0;
         full_pushes = 0;
+        known = 0;
         rst_n = 1'b0;
         cfg_run = 1'b0;
         cfg_phase_en = 1'b1;
@@ -380,14 +429,20 @@ module tcr_frame_grid_tb;
                 errors++;
                 if (errors < 10)
                     $display("cycle %0d: valid %b cut %b, expected %b %b", cycle, grid_valid, grid_cut, exp_valid, exp_cut);
-            end else if (exp_valid && (grid_i !== exp_i || grid_q !== exp_q || grid_ref !== exp_ref
+            end else if (exp_valid && (grid_i !== exp_i || grid_q !== exp_q || grid_measure !== exp_measure
                      || grid_ref_first !== exp_ref_first || grid_header !== exp_header || grid_last !== exp_last
                      || grid_tag !== 4'(exp_tag) || grid_wait !== exp_wait)) begin
                 errors++;
                 if (errors < 10)
-                    $display("cycle %0d: ref %b first %b header %b last %b tag %0d wait %b, expected %b %b %b %b %0d %b",
-                             cycle, grid_ref, grid_ref_first, grid_header, grid_last, grid_tag, grid_wait,
-                             exp_ref, exp_ref_first, exp_header, exp_last, exp_tag % 16, exp_wait);
+                    $display("cycle %0d: measure %b first %b header %b last %b tag %0d wait %b, expected %b %b %b %b %0d %b",
+                             cycle, grid_measure, grid_ref_first, grid_header, grid_last, grid_tag, grid_wait,
+                             exp_measure, exp_ref_first, exp_header, exp_last, exp_tag % 16, exp_wait);
+            end else if (exp_valid && exp_measure && (grid_measure_last !== exp_measure_last || grid_half !== exp_half
+                     || grid_rotation !== 2'(exp_rotation))) begin
+                errors++;
+                if (errors < 10)
+                    $display("cycle %0d: known symbol last %b half %b code %0d, expected %b %b %0d", cycle,
+                             grid_measure_last, grid_half, grid_rotation, exp_measure_last, exp_half, exp_rotation);
             end else if (grid_open_tag !== 4'(exp_open_tag) || desc_full !== model_full || frame_count !== 16'(frames)
                      || desc_empty !== (queue.size() == 0)) begin
                 errors++;
@@ -399,10 +454,12 @@ module tcr_frame_grid_tb;
             checks++;
             if (exp_valid)
                 symbols++;
+            if (exp_valid && exp_measure)
+                known++;
         end
-        $display("tcr_frame_grid_tb: %0d cycles, %0d symbols, %0d frames, %0d origin writes, %0d late descriptors, %0d pushes to a full queue",
-                 CYCLES, symbols, frames, cuts, replaced, full_pushes);
-        if (errors == 0 && frames > 10) begin
+        $display("tcr_frame_grid_tb: %0d cycles, %0d symbols (%0d known), %0d frames, %0d origin writes, %0d late descriptors, %0d pushes to a full queue",
+                 CYCLES, symbols, known, frames, cuts, replaced, full_pushes);
+        if (errors == 0 && frames > 10 && known > 1000) begin
             $display("PASS");
         end else begin
             $display("FAIL: %0d errors", errors);

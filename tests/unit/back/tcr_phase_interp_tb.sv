@@ -100,7 +100,7 @@ module tcr_phase_interp_tb;
             // h = sign(D) floor((|D| 2^16 + L) / 2L), with the distance 2L in half symbols
             quotient = ((longint'(delta < 0 ? -delta : delta) <<< 16) + distance / 2) / distance;
             half = (delta < 0) ? -quotient : quotient;
-            model_start = 32'({16'(left), 16'h0000} + half * (header ? 91 : 37));
+            model_start = 32'({16'(left), 16'h0000} + half * (header ? 155 : 37));
             model_step = 32'(2 * half);
         end
     endtask

@@ -1,17 +1,21 @@
-// Pilot phase estimator testbench: estimates bit for bit and against the applied phase, unwrap, held estimates and the estimate queue.
+// Reference phase estimator testbench: estimates and slopes bit for bit against the model, their timing, and the estimate queue.
 module tcr_pilot_phase_tb;
 
     timeunit 1ns;
     timeprecision 1ps;
 
-    localparam int    CYCLES = 600000;
-    localparam real   PI = 3.14159265358979;
+    localparam int MAX_SYMBOLS    = 262144;
+    localparam int MAX_REFERENCES = 1024;
+    localparam int TURN_LATENCY   = 5;      // sampling edge of the last known symbol to the CORDIC load
+    localparam int CORDIC_CYCLES  = 15;     // CORDIC load to its result register, and to the next load
 
     logic        clk;
     logic        rst_n;
     logic        cfg_run;
     logic        cfg_phase_en;
     logic [15:0] cfg_est_min;
+    logic [17:0] cfg_scramble_a;
+    logic [17:0] cfg_scramble_b;
     logic        desc_push;
     logic [15:0] desc_data;
     logic        origin_write;
@@ -42,6 +46,8 @@ module tcr_pilot_phase_tb;
     logic        est_valid;
     logic [15:0] est_phase;
     logic [15:0] est_mag;
+    logic        slope_valid;
+    logic [15:0] slope_err;
     logic [15:0] phase_est;
     logic [15:0] frame_count;
     logic        desc_full;
@@ -54,6 +60,8 @@ module tcr_pilot_phase_tb;
         .cfg_run        (cfg_run),
         .cfg_phase_en   (cfg_phase_en),
         .cfg_est_min    (cfg_est_min),
+        .cfg_scramble_a (cfg_scramble_a),
+        .cfg_scramble_b (cfg_scramble_b),
         .desc_push      (desc_push),
         .desc_data      (desc_data),
         .origin_write   (origin_write),
@@ -84,6 +92,8 @@ module tcr_pilot_phase_tb;
         .est_valid      (est_valid),
         .est_phase      (est_phase),
         .est_mag        (est_mag),
+        .slope_valid    (slope_valid),
+        .slope_err      (slope_err),
         .phase_est      (phase_est),
         .frame_count    (frame_count),
         .desc_full      (desc_full),
@@ -93,229 +103,112 @@ module tcr_pilot_phase_tb;
     initial clk = 1'b0;
     always #3.705 clk = ~clk;
 
-    // BIT-EXACT MODEL
-    function automatic longint round_shift(input longint value, input int shift);
-        return (value + (longint'(1) <<< (shift - 1))) >>> shift;
-    endfunction
+    // MODEL VECTORS
+    // est_params.hex: symbols, EST_MIN, SCRAMBLE_A, SCRAMBLE_B, first origin value, origin
+    // writes, descriptors, references. Each reference: last known symbol, tag, held and
+    // slope-valid flags, phase, magnitude, slope error and slope magnitude.
+    string       folder;
+    logic [31:0] params [8];
+    logic [23:0] symbols [MAX_SYMBOLS];
+    logic [35:0] origins [16];
+    logic [15:0] descriptors [256];
+    logic [91:0] references [MAX_REFERENCES];
+    int          symbol_count;
+    int          origin_count;
+    int          descriptor_count;
+    int          reference_count;
 
-    function automatic longint saturate(input longint value, input int bits);
-        longint top;
-        top = (longint'(1) <<< (bits - 1)) - 1;
-        if (value > top)
-            return top;
-        if (value < -top - 1)
-            return -top - 1;
-        return value;
-    endfunction
-
-    // s = saturate17(round(z^2 / 2^8)), v = saturate16(round(s^2 / 2^10)), per part
-    function automatic void fourth_power(input int i, input int q, output longint re, output longint im);
-        longint sr;
-        longint si;
-        sr = saturate(round_shift(longint'(i) * i - longint'(q) * q, 8), 17);
-        si = saturate(round_shift(2 * longint'(i) * q, 8), 17);
-        re = saturate(round_shift(sr * sr - si * si, 10), 16);
-        im = saturate(round_shift(2 * sr * si, 10), 16);
-    endfunction
-
-    int atan_table [14] = '{8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1};
-
-    function automatic void vector(input longint x_in, input longint y_in, output int angle, output longint magnitude);
-        longint x;
-        longint y;
-        longint xs;
-        longint ys;
-        int a;
-        x = x_in;
-        y = y_in;
-        a = 0;
-        if (x < 0) begin
-            x = -x;
-            y = -y;
-            a = 32768;
-        end
-        for (int k = 0; k < 14; k++) begin
-            xs = x >>> k;
-            ys = y >>> k;
-            if (y >= 0) begin
-                x = x + ys;
-                y = y - xs;
-                a = a + atan_table[k];
-            end else begin
-                x = x - ys;
-                y = y + xs;
-                a = a - atan_table[k];
-            end
-        end
-        angle = a & 32'hFFFF;
-        magnitude = x;
-    endfunction
-
-    typedef struct {
-        int tag;
-        int phase;
-        int mag;
-        bit held;
-    } estimate_t;
-
-    estimate_t expected [$];
-    longint    sum_re;
-    longint    sum_im;
-    bit        block_whole;
-    int        model_phase;
-    bit        model_first;
-
-    task automatic model_beat();
-        longint re;
-        longint im;
-        longint x;
-        longint y;
-        longint magnitude;
-        int angle;
-        int raw;
-        int step;
-        int mag16;
-        estimate_t e;
-        if (grid_valid && dut.grid_ref) begin
-            if (grid_ref_first) begin
-                sum_re = 0;
-                sum_im = 0;
-                block_whole = 1;
-            end
-            fourth_power($signed(grid_i), $signed(grid_q), re, im);
-            sum_re += re;
-            sum_im += im;
-            if (grid_last && block_whole) begin
-                vector(-sum_re, -sum_im, angle, magnitude);
-                raw = angle >> 2;
-                step = (raw - (model_first ? 0 : model_phase)) & 16'h3FFF;
-                if (step >= 8192)
-                    step -= 16384;
-                mag16 = int'(saturate(magnitude >>> (grid_header ? 6 : 5), 16));
-                e.tag = grid_tag;
-                e.mag = mag16;
-                e.held = (mag16 < cfg_est_min);
-                if (model_first)
-                    model_phase = step & 16'hFFFF;
-                else if (!e.held)
-                    model_phase = (model_phase + step) & 16'hFFFF;
-                model_first = 0;
-                e.phase = model_phase;
-                expected.push_back(e);
-            end
-        end
-        if (grid_cut)
-            block_whole = 0;
+    task automatic load_vectors();
+        if (!$value$plusargs("vectors=%s", folder))
+            $fatal(1, "no +vectors folder");
+        $readmemh({folder, "/est_params.hex"}, params);
+        symbol_count = int'(params[0]);
+        origin_count = int'(params[5]);
+        descriptor_count = int'(params[6]);
+        reference_count = int'(params[7]);
+        if (symbol_count > MAX_SYMBOLS || reference_count > MAX_REFERENCES || origin_count > 16 || descriptor_count > 256)
+            $fatal(1, "vectors larger than the testbench arrays");
+        $readmemh({folder, "/est_symbols.hex"}, symbols, 0, symbol_count - 1);
+        $readmemh({folder, "/est_origins.hex"}, origins, 0, origin_count - 1);
+        $readmemh({folder, "/est_descriptors.hex"}, descriptors, 0, descriptor_count - 1);
+        $readmemh({folder, "/est_expect.hex"}, references, 0, reference_count - 1);
     endtask
 
-    // SOURCE
-    // References are QPSK points of a random quadrant rotated by the applied phase; data
-    // symbols are random. Every seventh pilot block is sent at zero amplitude.
-    int    seed;
-    int    symbol_index;
-    real   theta;
-    real   theta_step;
-    real   amplitude;
-    int    frame_list [$] = '{240, 90, 60, 180, 45, 360, 36, 144};
-    int    frames_pushed;
-    int    source_pos;
-    int    source_slots;
-    int    source_frame;
-    int    pilot_blocks;
-    real   block_theta [int];
-    int    block_count;
-
-    function automatic int source_length(input int s);
-        return 90 + 90 * s + 36 * ((s - 1) / 16);
+    function automatic int ref_last(input int r);
+        return int'(references[r][91:72]);
     endfunction
 
-    function automatic int source_kind(input int pos, input int s);
-        int body;
-        int group;
-        int rest;
-        if (pos < 90)
-            return 1;
-        body = pos - 90;
-        group = body / 1476;
-        rest = body % 1476;
-        if (rest >= 1440 && (group + 1) * 16 < s)
-            return 2;
-        return 0;
-    endfunction
+    // EXPECTED RESULTS IN TIME
+    // The slope of a reference loads the CORDIC five edges after its last known symbol and
+    // the phase follows when the CORDIC is free. A slope that finds it busy is skipped.
+    typedef struct {
+        longint at;
+        int     reference;
+    } timed_t;
 
-    task automatic next_symbol(output logic [11:0] si, output logic [11:0] sq);
-        int kind;
-        real a;
-        real phase;
-        kind = source_kind(source_pos, source_slots);
-        if (source_pos == 0)
-            amplitude = 250.0 + 650.0 * ($urandom_range(0, 1000) / 1000.0);
-        if (kind == 0) begin
-            si = 12'($urandom_range(0, 1600) - 800);
-            sq = 12'($urandom_range(0, 1600) - 800);
+    timed_t expected_slopes [$];
+    timed_t expected_estimates [$];
+    longint next_load;
+    int     next_reference;
+    int     skipped;
+    int     slopes_seen;
+    int     estimates_seen;
+    int     held_seen;
+
+    task automatic schedule(input int r, input longint sampled);
+        longint slope_load;
+        longint phase_load;
+        bit     slope_ok;
+        slope_ok = (sampled + TURN_LATENCY >= next_load);
+        if (slope_ok) begin
+            slope_load = sampled + TURN_LATENCY;
+            next_load = slope_load + CORDIC_CYCLES;
+            if (references[r][64])
+                expected_slopes.push_back('{at: slope_load + CORDIC_CYCLES, reference: r});
         end else begin
-            a = amplitude;
-            if (kind == 2 && (pilot_blocks % 7) == 3)
-                a = 0.0;
-            phase = theta + PI / 4.0 + PI / 2.0 * $urandom_range(0, 3);
-            si = 12'($rtoi(a * 1.41421356 * $cos(phase) + 1000.5) - 1000);
-            sq = 12'($rtoi(a * 1.41421356 * $sin(phase) + 1000.5) - 1000);
+            skipped++;
         end
-        theta += theta_step;
-        source_pos++;
-        if (kind == 2 && source_kind(source_pos, source_slots) != 2)
-            pilot_blocks++;
-        if (source_pos == source_length(source_slots)) begin
-            source_pos = 0;
-            source_frame++;
-            source_slots = frame_list[source_frame % frame_list.size()];
-        end
+        phase_load = (next_load > sampled + TURN_LATENCY) ? next_load : sampled + TURN_LATENCY;
+        next_load = phase_load + CORDIC_CYCLES;
+        expected_estimates.push_back('{at: phase_load + CORDIC_CYCLES, reference: r});
     endtask
 
-    // QUEUE MODEL
-    typedef struct {
-        int tag;
-        int phase;
-        bit held;
-    } entry_t;
-
-    entry_t queue [$];
+    // STIMULUS
+    int     seed;
     int     errors;
-    int     estimates;
-    int     held_count;
+    longint edge_count;
+    int     next_symbol;
+    int     origin_index;
+    int     dense_until;
+    int     frames_pushed;
     int     overflows;
-    int     accuracy_checked;
-    int     worst_error;
-    int     cycle;
-    bit     pop_drive;
-    bit     flush_drive;
     bit     hold_pops;
-    entry_t pending_entry;
 
     initial begin
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
         void'($urandom(seed));
+        load_vectors();
         errors = 0;
-        estimates = 0;
-        held_count = 0;
-        overflows = 0;
-        accuracy_checked = 0;
-        worst_error = 0;
-        model_phase = 0;
-        model_first = 1;
-        block_whole = 0;
-        theta = 0.3;
-        theta_step = 2.0 * PI * 2.5 / 300000.0;
-        source_pos = 0;
-        source_frame = 0;
-        pilot_blocks = 0;
+        edge_count = 0;
+        next_symbol = 0;
+        origin_index = 0;
+        dense_until = 0;
         frames_pushed = 0;
-        source_slots = frame_list[0];
+        overflows = 0;
+        next_load = 0;
+        next_reference = 0;
+        skipped = 0;
+        slopes_seen = 0;
+        estimates_seen = 0;
+        held_seen = 0;
+        hold_pops = 0;
         rst_n = 1'b0;
         cfg_run = 1'b0;
         cfg_phase_en = 1'b1;
-        cfg_est_min = 16'h0100;
+        cfg_est_min = 16'(params[1]);
+        cfg_scramble_a = 18'(params[2]);
+        cfg_scramble_b = 18'(params[3]);
         desc_push = 1'b0;
         desc_data = '0;
         origin_write = 1'b0;
@@ -328,99 +221,165 @@ module tcr_pilot_phase_tb;
         rot_q1 = '0;
         eq_pop = 1'b0;
         eq_flush = 1'b0;
-        hold_pops = 0;
         repeat (4) @(posedge clk);
-        rst_n <= 1'b1;
-        repeat (2) @(posedge clk);
-        // Frame 0's descriptor goes into the queue before RUN.
-        desc_push <= 1'b1;
-        desc_data <= {4'd0, 2'b00, 1'b1, 9'(frame_list[0])};
-        frames_pushed = 1;
-        @(posedge clk);
-        desc_push <= 1'b0;
+        #0.1;
+        rst_n = 1'b1;
+        repeat (3) @(posedge clk);
+        #0.1;
+        cfg_run = 1'b1;
         @(posedge clk);
         #0.1;
-        cfg_run <= 1'b1;
-        for (cycle = 0; cycle < CYCLES; cycle++) begin
-            logic [11:0] si;
-            logic [11:0] sq;
-            bit          lane;
-            // One on-time symbol in 1.875 cycles on average, on either lane.
-            rot_valid <= 2'b00;
-            rot_ontime <= 2'b00;
-            if ((cycle * 8) % 15 < 8) begin
-                next_symbol(si, sq);
-                lane = $urandom_range(0, 1);
-                rot_valid <= lane ? 2'b11 : 2'b01;
-                rot_ontime <= lane ? 2'b10 : 2'b01;
-                rot_i0 <= lane ? 12'($urandom) : si;
-                rot_q0 <= lane ? 12'($urandom) : sq;
-                rot_i1 <= lane ? si : 12'($urandom);
-                rot_q1 <= lane ? sq : 12'($urandom);
+        // The first origin write places frame 0 before any symbol arrives.
+        origin_write = 1'b1;
+        origin_value = 16'(params[4]);
+        @(posedge clk);
+        #0.1;
+        origin_write = 1'b0;
+        drive();
+    end
+
+    // Symbols come at 72 Msym/s, at every cycle, at random or sparsely, changing every 3,000
+    // cycles, and at every cycle for 60 symbols after an origin write.
+    function automatic bit send_now(input longint cycle);
+        case (int'((cycle / 3000 + longint'(seed)) % 4))
+            0: return ((cycle * 8) % 15) < 8;
+            1: return 1'b1;
+            2: return $urandom_range(0, 1) == 1;
+            default: return $urandom_range(0, 5) == 0;
+        endcase
+    endfunction
+
+    task automatic drive();
+        longint cycle;
+        longint end_cycle;
+        end_cycle = -1;
+        for (cycle = 0; end_cycle < 0 || cycle < end_cycle; cycle++) begin
+            bit send;
+            bit lane;
+            bit write_now;
+            rot_valid = 2'b00;
+            rot_ontime = 2'b00;
+            desc_push = 1'b0;
+            origin_write = 1'b0;
+            write_now = 0;
+            send = (next_symbol < symbol_count) && (next_symbol < dense_until || send_now(cycle));
+            // An origin write acts after the symbol offered in its own cycle: it goes out with
+            // the last symbol before it or in a cycle of its own.
+            if (origin_index < origin_count) begin
+                if (next_symbol == int'(origins[origin_index][35:16])) begin
+                    write_now = 1;
+                    send = 0;
+                end else if (send && next_symbol + 1 == int'(origins[origin_index][35:16]) && $urandom_range(0, 1) == 1) begin
+                    write_now = 1;
+                end
             end
-            // Each frame's descriptor is pushed during the previous frame.
-            desc_push <= 1'b0;
-            if (frames_pushed <= frame_count && desc_empty) begin
-                desc_push <= 1'b1;
-                desc_data <= {4'(frames_pushed), 2'b00, 1'b1, 9'(frame_list[frames_pushed % frame_list.size()])};
+            if (send) begin
+                lane = $urandom_range(0, 1);
+                rot_valid = lane ? 2'b11 : 2'b01;
+                rot_ontime = lane ? 2'b10 : 2'b01;
+                rot_i0 = lane ? 12'($urandom) : symbols[next_symbol][23:12];
+                rot_q0 = lane ? 12'($urandom) : symbols[next_symbol][11:0];
+                rot_i1 = lane ? symbols[next_symbol][23:12] : 12'($urandom);
+                rot_q1 = lane ? symbols[next_symbol][11:0] : 12'($urandom);
+            end
+            if (write_now) begin
+                origin_write = 1'b1;
+                origin_value = origins[origin_index][15:0];
+                origin_index++;
+                dense_until = next_symbol + (send ? 1 : 0) + 60;
+            end
+            // Descriptors run up to three frames ahead of the grid.
+            if (frames_pushed < descriptor_count && frames_pushed < int'(frame_count) + 3 && !desc_full) begin
+                desc_push = 1'b1;
+                desc_data = descriptors[frames_pushed];
                 frames_pushed++;
             end
-            // Pops stop for a while, so that the queue fills and overflows.
+            // Pops stop for a while, so that the queue fills and overflows, and a flush now and then.
             if (cycle % 100000 == 40000)
                 hold_pops = 1;
             if (cycle % 100000 == 70000)
                 hold_pops = 0;
-            pop_drive = !hold_pops && ($urandom_range(0, 3) == 0);
-            flush_drive = (cycle % 150000 == 149000);
-            eq_pop <= pop_drive;
-            eq_flush <= flush_drive;
+            eq_pop = !hold_pops && ($urandom_range(0, 3) == 0);
+            eq_flush = (cycle % 150000 == 149000);
             @(posedge clk);
+            edge_count++;
+            if (send) begin
+                if (next_reference < reference_count && ref_last(next_reference) == next_symbol) begin
+                    schedule(next_reference, edge_count);
+                    next_reference++;
+                end
+                next_symbol++;
+            end
+            if (next_symbol >= symbol_count && end_cycle < 0)
+                end_cycle = cycle + 200;
             #0.1;
-            model_beat();
-            // Queue, against the model of its last cycle.
-            if (est_valid) begin
-                estimate_t e;
-                int        error;
-                if (expected.size() == 0) begin
+        end
+        finish();
+    endtask
+
+    // RESULT CHECKS
+    always @(posedge clk) begin
+        #0.05;
+        if (rst_n && cfg_run) begin
+            if (slope_valid) begin
+                int r;
+                if (expected_slopes.size() == 0 || expected_slopes[0].at != edge_count) begin
                     errors++;
-                    $display("cycle %0d: estimate without a whole block", cycle);
+                    if (errors < 10)
+                        $display("edge %0d: unexpected slope %0d", edge_count, $signed(slope_err));
                 end else begin
-                    e = expected.pop_front();
-                    estimates++;
-                    pending_entry = '{tag: e.tag, phase: e.phase, held: e.held};
-                    if (est_phase !== 16'(e.phase) || est_mag !== 16'(e.mag)) begin
+                    r = expected_slopes.pop_front().reference;
+                    slopes_seen++;
+                    if (slope_err !== references[r][31:16]) begin
                         errors++;
                         if (errors < 10)
-                            $display("cycle %0d: estimate phase %0d mag %0d, expected %0d %0d", cycle, est_phase, est_mag, e.phase, e.mag);
-                    end
-                    if (e.held) begin
-                        held_count++;
-                    end else begin
-                        error = (int'(est_phase) - $rtoi((theta - theta_step * 40.0) / (2.0 * PI) * 65536.0)) % 65536;
-                        error = (error + 65536 + 32768) % 65536 - 32768;
-                        // The estimate stands for the block centre, some 40 symbols back.
-                        if (error < 0)
-                            error = -error;
-                        if (error > worst_error)
-                            worst_error = error;
-                        accuracy_checked++;
+                            $display("reference %0d: slope %0d, expected %0d", r, $signed(slope_err),
+                                     $signed(references[r][31:16]));
                     end
                 end
             end
+            if (expected_slopes.size() > 0 && expected_slopes[0].at < edge_count) begin
+                errors++;
+                $display("edge %0d: slope of reference %0d missing", edge_count, expected_slopes.pop_front().reference);
+            end
+            if (est_valid) begin
+                int r;
+                if (expected_estimates.size() == 0 || expected_estimates[0].at != edge_count) begin
+                    errors++;
+                    if (errors < 10)
+                        $display("edge %0d: unexpected estimate", edge_count);
+                end else begin
+                    r = expected_estimates.pop_front().reference;
+                    estimates_seen++;
+                    if (dut.result_held)
+                        held_seen++;
+                    if (est_phase !== references[r][63:48] || est_mag !== references[r][47:32]
+                        || dut.result_held !== references[r][65] || dut.result_tag !== references[r][71:68]) begin
+                        errors++;
+                        if (errors < 10)
+                            $display("reference %0d: phase %h mag %0d held %b tag %0d, expected %h %0d %b %0d", r,
+                                     est_phase, est_mag, dut.result_held, dut.result_tag, references[r][63:48],
+                                     references[r][47:32], references[r][65], references[r][71:68]);
+                    end
+                end
+            end
+            if (expected_estimates.size() > 0 && expected_estimates[0].at < edge_count) begin
+                errors++;
+                $display("edge %0d: estimate of reference %0d missing", edge_count, expected_estimates.pop_front().reference);
+            end
         end
-        $display("tcr_pilot_phase_tb: %0d estimates, %0d held, %0d overflows, worst phase error %0d (2^16 a turn) over %0d",
-                 estimates, held_count, overflows, worst_error, accuracy_checked);
-        if (errors == 0 && estimates > 100 && held_count > 5 && overflows > 0 && worst_error < 200) begin
-            $display("PASS");
-        end else begin
-            $display("FAIL: %0d errors", errors);
-            $error("pilot phase estimator mismatch");
-        end
-        $finish;
     end
 
     // QUEUE CHECK
     // The design's queue is compared each cycle with a model fed by the same estimates, pops and flushes.
+    typedef struct {
+        int tag;
+        int phase;
+        bit held;
+    } entry_t;
+
+    entry_t queue [$];
+
     always @(posedge clk) begin
         if (rst_n && cfg_run) begin
             if (eq_valid !== (queue.size() > 0)
@@ -439,10 +398,24 @@ module tcr_pilot_phase_tb;
                         errors++;
                     overflows++;
                 end else begin
-                    queue.push_back(pending_entry);
+                    queue.push_back('{tag: int'(dut.result_tag), phase: int'(est_phase), held: dut.result_held});
                 end
             end
         end
     end
+
+    task automatic finish();
+        $display("tcr_pilot_phase_tb: %0d symbols, %0d estimates (%0d held), %0d slopes, %0d slopes skipped, %0d queue overflows",
+                 next_symbol, estimates_seen, held_seen, slopes_seen, skipped, overflows);
+        if (estimates_seen != reference_count || expected_slopes.size() != 0 || expected_estimates.size() != 0)
+            errors++;
+        if (errors == 0 && reference_count > 50 && held_seen > 3 && skipped > 0 && overflows > 0) begin
+            $display("PASS");
+        end else begin
+            $display("FAIL: %0d errors", errors);
+            $error("pilot phase estimator mismatch");
+        end
+        $finish;
+    endtask
 
 endmodule
