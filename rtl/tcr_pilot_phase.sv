@@ -48,8 +48,6 @@ module tcr_pilot_phase (
     output logic        desc_empty
 );
 
-    localparam logic signed [12:0] SCALE_PILOT = 13'sd1820;  // round(2^15 / 18)
-    localparam logic signed [12:0] SCALE_SOF   = 13'sd2521;  // round(2^15 / 13)
     localparam logic [15:0]        QUARTER     = 16'd8192;   // every turned reference symbol lies at pi/4
 
     // ON-TIME LANE
@@ -392,16 +390,22 @@ module tcr_pilot_phase (
 
     // SLOPE ERROR
     // round(delta M / 2^12) with the angle read as signed; its magnitude stays below
-    // 20,169, so no saturation is needed.
+    // 20,169, so no saturation is needed. M is a constant of the block kind, so the
+    // product is two sums of shifted angles: 1820 = 2^11 - 2^8 + 2^5 - 2^2 and
+    // 2521 = 2^11 + 2^9 - 2^5 - 2^3 + 1.
     logic               slope_gclk;
     logic               slope_done;
-    logic signed [12:0] slope_scale;
+    logic signed [28:0] angle_wide;
+    logic signed [28:0] pilot_scaled;
+    logic signed [28:0] sof_scaled;
     logic signed [28:0] slope_product;
     logic signed [15:0] slope_rounded;
 
     assign slope_done = cordic_done & !job_phase;
-    assign slope_scale = block_header ? SCALE_SOF : SCALE_PILOT;
-    assign slope_product = $signed(cordic_angle) * slope_scale;
+    assign angle_wide = 29'($signed(cordic_angle));
+    assign pilot_scaled = (angle_wide <<< 11) - (angle_wide <<< 8) + (angle_wide <<< 5) - (angle_wide <<< 2);
+    assign sof_scaled = (angle_wide <<< 11) + (angle_wide <<< 9) - (angle_wide <<< 5) - (angle_wide <<< 3) + angle_wide;
+    assign slope_product = block_header ? sof_scaled : pilot_scaled;
     assign slope_rounded = 16'((slope_product + 29'sd2048) >>> 12);
 
     tcr_clock_gate u_slope_gate (
