@@ -455,15 +455,18 @@ Pilot ring and phase interpolation
 ----------------------------------
 
 The back end takes the on-time lane of the derotated stream, places the
-frame grid on it, estimates the phase of every header and pilot block, holds
-the symbols in the pilot ring until the estimate that closes their period is
-known, and derotates them by the interpolated phase on the way out.
+frame grid on it, measures the phase and the phase slope of every header and
+pilot block on its known symbols, holds the symbols in the pilot ring until
+the estimate that closes their period is known, and derotates them by the
+interpolated phase on the way out. The slope goes to the top's carrier error
+select, which the carrier loop filter takes while ``FINE_FREQ`` is set.
 
 =================  ==============================================================
 Unit               Function in the back end
 =================  ==============================================================
-tcr_pilot_phase    on-time lane, grid (``tcr_frame_grid``), fourth-power sums,
-                   serial CORDIC (``tcr_pilot_cordic``), unwrap, estimate queue
+tcr_pilot_phase    on-time lane, grid and scrambler (``tcr_frame_grid``), turned
+                   symbols, half sums, slope product, shared serial CORDIC
+                   (``tcr_pilot_cordic``), slope error, estimate queue
 tcr_pilot_ring     word register, four banks, period records, reader, credits,
                    flush and lost-symbol count
 tcr_pilot_arbiter  bank arbitration between the word write and the read
@@ -498,11 +501,35 @@ Periods
   period. Periods are tagged modulo 16; tags and estimates follow the grid
   also while the ring drops symbols.
 
+Estimator
+  The grid gives every known symbol its rotation code, its half and a mark
+  on the last one. The scrambler's four registers load at the last symbol of
+  each header and step with every symbol of the frame body, in frames with
+  and without pilots. The estimator then takes one stage a cycle: the turned
+  symbol, the half sums, the four products of P together with the whole sum
+  A, and P rounded and saturated. The CORDIC takes P in the next cycle and A
+  in the cycle in which it finishes P. With the last known symbol of a
+  reference at the grid output in cycle g, ``slope_valid`` and the new
+  ``slope_err`` are registered at the end of cycle g + 19 and the estimate
+  at the end of g + 34. A symbol strobed in cycle k reaches the grid output
+  in cycle k + 6, so the slope meets the end of cycle k + 25 that the Fine
+  frequency section sets. ``slope_valid`` is a one-cycle pulse, given only
+  when the slope's magnitude is at least ``EST_MIN``, and ``slope_err`` holds
+  its value until the next one.
+
+  A reference whose known symbols are cut by an origin write gives neither
+  an estimate nor a slope. A cut in the rest of a header leaves its SOF
+  estimate standing, and that estimate carries the tag of the cut period.
+  Two references whose last known symbols reach the grid fewer than 30
+  cycles apart find the CORDIC busy with the first one's phase. This needs
+  an origin write that starts a header at once and symbols in nearly every
+  cycle. The second reference then gives no slope, and its phase follows
+  the first one's.
+
 Estimates
-  A block cut by an origin write gives no estimate. ``est_valid`` follows the
-  block's last symbol at the grid output by 22 cycles, with the tag of the
-  block's period. The estimate queue holds four entries of phase, tag and
-  the held flag (magnitude below ``EST_MIN``). An estimate that finds it full
+  ``est_valid`` carries the tag of the reference's period. The estimate
+  queue holds four entries of phase, tag and the held flag (magnitude below
+  ``EST_MIN``). An estimate that finds it full
   is dropped and flushes the ring. The reader takes an estimate off when it
   opens the period of that tag, and takes off every entry of an earlier
   period at once; the last entry taken is the left estimate of the next
@@ -523,9 +550,14 @@ Reader
     taken is held on both sides, and the open period streams as it fills.
 
   Held releases count the symbols of cut periods, of periods closed by a
-  held estimate and of periods released by the fill rule. The period's
-  parameters take 2 cycles for a pass or hold and 41 cycles for an
-  interpolated period, before its first symbol may leave.
+  held estimate and of periods released by the fill rule. For an
+  interpolated period the reader gives the interpolator the distance 2L
+  between the two centres in half symbols. It is twice the data symbols
+  between the references plus 154 for a header or 36 for a pilot block on
+  the left and 26 or 36 on the right, because a header is centred in its
+  SOF. The first symbol lies 155 or 37 half symbols after the left centre.
+  The period's parameters take 2 cycles for a pass or hold and 42 cycles for
+  an interpolated period, before its first symbol may leave.
 
 Overflow
   The ring flushes when a word finds no free slot (1,024 words written and
@@ -559,20 +591,25 @@ Output
   skid register; the output counters and the queue see only registered
   state.
 
-=======================================  ========
-Latency                                  Cycles
-=======================================  ========
-on-time symbol to the grid output        1
-block end at the grid to ``est_valid``   22
-reader output to the port, ready high    6
-passing symbol, derotator to the port    14 to 20
-=======================================  ========
+================================================  ========
+Latency                                           Cycles
+================================================  ========
+on-time symbol to the grid output                 1
+last known symbol at the grid to ``slope_valid``  20
+last known symbol at the grid to ``est_valid``    35
+reader output to the port, ready high             6
+passing symbol, derotator to the port             14 to 20
+================================================  ========
 
 The unit testbenches give the following at 72 Msym/s (one symbol in 1.875
-cycles, ``sym_ready`` high, mixed frames): 535.9 symbols per 1,000 cycles
-over whole periods and 11,607 ring read stalls for 200,000 symbols under the
+cycles, ``sym_ready`` high, mixed frames): 535.8 symbols per 1,000 cycles
+over whole periods and 11,503 ring read stalls for 200,000 symbols under the
 base rule, none with the revised rule. Under S = 180 with output pauses the
 ring reached 2,003 symbols with two estimates and three records waiting and
-nothing lost or held. The cell counts of a first synthesis are estimates:
-about 7,900 for the estimator, 3,300 for the ring without its banks, 4,600
-for the interpolator and 1,100 for the output buffer.
+nothing lost or held. The estimator's testbench compares the phase,
+magnitude, held flag, tag, slope and timing of about 100 references a run
+with the reference model, and one back-end run compares every symbol that
+has a closing estimate (75,036) with the model's interpolated output. The
+cell counts of a first synthesis of each unit are estimates: about 10,800
+for the estimator, 2,700 for the ring without its banks, 4,700 for the
+interpolator and 1,100 for the output buffer.
