@@ -369,7 +369,16 @@ module tcr_pilot_phase (
     end
 
     // The block registers can change while the phase runs, so its kind and tag move along.
-    always_ff @(posedge clk) begin
+    logic phase_gclk;
+
+    tcr_clock_gate u_phase_gate (
+        .clk         (clk),
+        .enable      (phase_start),
+        .test_enable (scan_en),
+        .gated_clk   (phase_gclk)
+    );
+
+    always_ff @(posedge phase_gclk) begin
         if (phase_start) begin
             phase_header <= block_header;
             phase_tag <= block_tag;
