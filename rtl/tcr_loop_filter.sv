@@ -57,13 +57,12 @@ module tcr_loop_filter (
         end else begin
             term_valid <= err_valid;
             upd        <= term_valid;
-            // A change of error source drops the old source's proportional term at once.
+            // A change of error source drops the old source's proportional term and the term
+            // still in flight, and keeps the integrator.
             if (prop_clear) begin
                 prop <= '0;
             end else if (term_valid) begin
                 prop <= prop_term;
-            end
-            if (term_valid) begin
                 if (integ_sum[48] != integ_sum[47])
                     integ_wide <= {integ_sum[48], {47{~integ_sum[48]}}};
                 else

@@ -24,6 +24,7 @@ module tcr_loop_filter_tb;
         .rst_n     (rst_n),
         .run       (run),
         .enable    (enable),
+        .prop_clear (1'b0),
         .kp_shift  (kp_shift),
         .ki_shift  (ki_shift),
         .err_valid (err_valid),
