@@ -31,8 +31,8 @@ tcr_band_edge          T/2 delay line, shared products, upper and lower sums
 tcr_detector           timing error from the cross product, frequency error from
                        the power difference
 tcr_loop_filter        proportional and integral filter with shift gains (two)
-tcr_pilot_phase        frame grid, descriptor queue, fourth-power accumulation,
-                       serial CORDIC, unwrap, estimate queue
+tcr_pilot_phase        frame grid, descriptor queue, scrambler, coherent reference
+                       sums, serial CORDIC, phase slope, estimate queue
 tcr_pilot_ring         symbol pair packing, word register, four single-port banks,
                        reader, stall and overflow counters
 tcr_pilot_arbiter      bank arbitration between writer and reader
@@ -260,12 +260,13 @@ Prototype coefficients
                    11: 108 439 940 1479 1892 2047
   =====  ========  ========================================
 
-Loop gains and the unwrap bound
-  The unwrap holds while the carrier turns by less than pi/4 between two
-  reference centres. These lie at most 1,530 symbols apart (a header after
-  16 slots without a pilot block), so the residual frequency averaged over
-  any such span must stay below Rs / (8 x 1,530) = Rs/12,240, which is
-  817 Hz at 10 Msym/s and 5.9 kHz at 72 Msym/s.
+Loop gains and the band-edge frequency loop
+  With the fourth-power estimate of the first plan, the unwrap held only
+  while the carrier turned by less than pi/4 between reference centres, a
+  residual below Rs/12,240. The coherent estimate of the Fine frequency
+  section widens this to a half turn (Rs/3,070). The band-edge loop alone
+  meets neither bound, for the reason below, so it only pulls the carrier
+  in and the phase slope holds it.
 
   The frequency detector's self-noise sets how close the loop gets. The
   model measures a low-frequency density of about 0.22 Rs per square root
