@@ -1,0 +1,189 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading and arithmetic on
+concrete cases, with no flow run. Each finding below shows a failing case;
+the plan was corrected for every one. A second reading of the plan and the
+requirements gave cases C1 to C6, and the closed-loop model gave M1. The
+last column names the bench run (``+test=NAME`` of the top-level bench), unit
+test or flow run that covers the case.
+
+Serious
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 36 20
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - DVB-S2 8PSK normal frames with pilots are 22,194 symbols, so a fixed
+       1,476-symbol grid drifts 54 symbols a frame and estimates on data.
+       Moving only the origin leaves 3,006 symbols between the last block
+       of one frame and the first of the next, more than the ring holds.
+     - Frame grid from queued descriptors (slots, pilot flag); the header
+       is a phase reference, so the longest open span is 1,535 symbols.
+     - ``frames_mix``; back-end unit test of the grid
+   * - R2
+     - At 72 Msym/s a held position of 0.02 and a correction of -0.05 put
+       the position outside a five-sample window, or wrap it if unsigned,
+       which skips interpolants and swaps on-time parity.
+     - Signed position, correction clamped to half a sample, step clamped
+       to 1.25 to 15, six-sample window.
+     - front-end unit test (position driven below zero); ``workload``
+   * - R3
+     - Reset clears control only: with step 0 the NCO runs before
+       configuration and outputs depend on power-up values.
+     - Run bit cleared by reset and capture, valid bit on every stage,
+       reader starts after the lag, lock detector walks only records
+       written since the start.
+     - ``reset`` (loops started after idle traffic); sign-off gate
+       simulation from random starts
+   * - R4
+     - 8PSK with pilots off: a fourth power of data blocks rotates symbols
+       by up to a whole 8PSK step.
+     - Pilot flag per descriptor; without pilots the ring is a fixed delay
+       and only the carrier NCO derotates. A full ring releases its oldest
+       period with the estimate held, counted.
+     - ``pilots_off``, ``missing_pilot``
+
+Moderate
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 36 20
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - R5
+     - An origin written 1,000 symbols into a period whose next block ends
+       1,200 later leaves 2,200 symbols open, and the tail is overwritten.
+     - An origin write closes the open period at once, released with the
+       latest estimate held.
+     - ``grid_origin``
+   * - R6
+     - With the reader 1,200 symbols into period j and sym_ready low for
+       1,570 cycles, the estimate after period j+1 arrives while period j
+       still needs both of its estimates.
+     - Estimate queue tagged by period (four entries, see C4).
+     - ``backpressure``
+   * - R7
+     - A reset after a write header makes the next data beat parse as a
+       header; a cut response has no last beat.
+     - First and last markers; after reset the decoder drops beats until a
+       first beat; a cut packet is lost both ways.
+     - ``reset``; control unit test (reset at every beat position)
+   * - R8
+     - The ECO's two flops would take a clock leaf near the arbiter from 8
+       to 9 sinks, and the frozen tree allows no new buffer.
+     - Leaves within 100 um of the pilot arbiter carry at most 6 sinks.
+     - clock-tree check after the tree is built (not run yet)
+   * - R9
+     - A pilot block flush in the north-east corner leaves no room for the
+       reader and output, and Metal5 over the banks cannot turn south.
+     - A strip of about 200 um between the pilot block and the east edge,
+       with the symbol pins beside it.
+     - placement density and congestion at the east mouth (flow record)
+   * - R10
+     - About 4,500 flops at a fan-out of 8 need 4 or 5 levels, and a gate
+       cannot drive 8 flops within the slew limit, so 1.2 ns and 150 ps
+       cannot be met.
+     - 1.5 ns of insertion and 300 ps of skew, a buffer after every gate,
+       gated branches balanced by hand.
+     - clock-tree check at every tree build (not run yet)
+   * - R11
+     - Ties, 1,368 tied SRAM inputs and about 400 hold cells add 3,500 to
+       5,000 cells and lift utilization at the planned outline.
+     - Sizing parameter matched to logic cells without buffers and ties;
+       these cells carried in the area estimate.
+     - synthesis count in the run table; outline from the first full pass
+
+Less serious, taken into the plan
+---------------------------------
+
+- The carrier loop delay is 14 cycles, because the phase lookup is aligned
+  with the Farrow output.
+- At low symbol rates the wait for the next strobe adds up to one symbol;
+  the 20-cycle figure counts the pipeline only.
+- The timing NCO advances only when the window takes a pair, so a gap in
+  adc_valid stalls it.
+- Capture is allowed only while the loops are stopped, because it takes the
+  second SRAM port from the window.
+- The SRAM access time leaves about 1.3 ns after DOUT, so the read data is
+  registered at the macro.
+- Status fields wider than 16 bits are snapshotted when their read starts.
+- The spare cells hold no flops; the ECO's two flops are new cells.
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 36 20
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - A tilt of 0.1 dB between the band edges biases the power-difference
+       detector, so the frequency loop settles far outside the unwrap
+       bound (the model gives Rs/550). Flat-spectrum tests pass.
+     - Fine frequency path: with FINE_FREQ the carrier loop takes the phase
+       slope inside each reference block, which no tilt moves.
+     - model tilt runs; ``workload``, ``slow_10``, ``frames_mix``
+   * - C2
+     - Fourth-power estimates at 1 dB Es/N0 (QPSK 1/2) slip by quarter
+       turns in about 7% of pilot periods, and each slip persists.
+     - Pilots descrambled with the physical-layer sequence and the SOF
+       with its known symbols, summed coherently, unwrapped modulo a turn.
+     - model statistics over 2,299 periods (0 slips); ``frames_mix`` with
+       scrambling code 7
+   * - C3
+     - Corrections that arrive while adc_valid is low add up and push the
+       position to -1.8, outside the window.
+     - Corrections collect in an accumulator; each taken pair applies at
+       most half a sample.
+     - front-end unit test (corrections while stalled)
+   * - C4
+     - S = 180 with pilots gives a 450-symbol span, and under back-pressure
+       four estimates are needed at once.
+     - Four-entry estimate queue.
+     - back-end unit test with S = 180
+   * - C5
+     - With sym_ready low for 20 us the ring fills and the plan's rule has
+       no outcome.
+     - Ring and estimate queue flushed, offered symbol kept, grid kept
+       counting, writing restarts at the next header, lost symbols counted.
+     - back-end unit test of the overflow restart
+   * - C6
+     - Descriptors come from the header decoder downstream, so a frame's
+       descriptor can arrive after the frame has started.
+     - Tagged descriptors replace the repeated one up to the frame's first
+       pilot position (symbol 1,530).
+     - back-end unit test of the grid
+
+Model finding
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 36 20
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - The band-edge power difference on QPSK data is noisy (about
+       0.22 Rs per root symbol), so the loop jitters about 100 kHz rms at
+       72 Msym/s, far outside the unwrap bound.
+     - The band-edge detector only pulls in; the fine frequency path (C1)
+       holds the residual.
+     - model closed-loop runs; ``workload``
