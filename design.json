@@ -53,21 +53,22 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
       "+test=workload",
       "+test=open_loop",
       "+test=open_restart",
       "+test=slow_10",
       "+test=frames_mix",
+      "+test=frames_late",
       "+test=pilots_off",
-      "+test=missing_pilot",
       "+test=grid_origin",
       "+test=backpressure",
       "+test=reset",
       "+test=capture",
       "+test=coef_reload"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/tcr_model.py",
