@@ -2,7 +2,7 @@
 # The function checks of sign-off on the sources, then the flow through placement with its own checks.
 
 SIGNOFF_CONFIG ?= signoff/tcr.toml
-CI_CHECKS      ?= lock,design,bench
+CI_CHECKS      ?= lock,design,bench,mutants
 SIGNOFF_CORES  ?= 8
 
 .PHONY: ci ci-function ci-flow
