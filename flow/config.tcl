@@ -35,7 +35,9 @@ set pin_sides {
 set rail_width        0.44
 # Core Metal5 straps are centred over rails of their own net (VSS 10 rows above the core
 # edge, VDD 19 rows above that) and repeat every 40 rows, so the rails below them can join them.
-set core_m5_width     2.2
+# They stay narrower than 1.4 um, because a wider Metal5 wire needs two cuts in every Via4 and
+# the rail below has room for one cut every 4.8 um.
+set core_m5_width     1.2
 set core_m5_pitch     151.2
 set core_m5_offset    37.8
 set core_m5_spacing   [expr {19 * 3.78 - $core_m5_width}]
@@ -70,3 +72,40 @@ set spare_cells {
     sg13g2_mux2_1 4   sg13g2_a21oi_1 4 sg13g2_o21ai_1 4 sg13g2_xor2_1 2
 }
 set spare_site       {*u_pilot_ring*arbiter*}
+
+# CLOCK TREE
+# The trunk runs from the clk pin straight up to the core centre. A buffer follows every clock
+# gate, and the tree below the trunk is built of large cells only, which keeps the insertion
+# delay inside its budget at the slow corner.
+set clock_port          clk
+set clock_gate_cell     sg13g2_slgcp_1
+set gate_buffer_cell    sg13g2_buf_8
+set trunk_cell          sg13g2_buf_16
+set tree_cells          {sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_8 sg13g2_inv_16}
+set leaf_fanout         8
+set tree_slew           0.130   ;# ns, aim inside the tree
+set arbiter_cells       {u_pilot_ring.u_pilot_arbiter.*}
+set arbiter_radius      100.0
+set arbiter_leaf_fanout 6
+set clock_insertion_max 1.5     ;# ns, slow corner
+set clock_skew_max      0.300   ;# ns, slow corner
+set clock_slew_max      0.150   ;# ns, every corner
+
+# SCAN ENABLE TREE
+set scan_tree_fanout    8
+set scan_tree_cells     {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}   ;# leaf level first
+
+# TIMING REPAIR
+set setup_margin        0.05
+set hold_margin         0.10
+set routed_hold_margin  0.05    ;# on extracted wires, after routing
+
+# ROUTING
+# Capacity held back for the detailed router, by layer. Metal2 carries most pin access and is
+# kept the freest.
+set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
+set antenna_cell      sg13g2_antennanp
+
+# FILL
+# Decap cells break the Metal1 spacing rule M1.b next to routed pins, so only plain fill is used.
+set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,131 @@
+# Buffer trees for high-fanout nets that are constant in both modes (scan_en), built by
+# location: loads are split into clusters of at most the fan-out limit, each cluster gets a
+# buffer at its centre, and the buffers are clustered again until one driver is left.
+
+proc cell_input {inst} {
+    foreach iterm [$inst getITerms] { if {[$iterm isInputSignal]} { return $iterm } }
+    return NULL
+}
+proc cell_output {inst} {
+    foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+    return NULL
+}
+proc is_repeater {inst} { regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName] }
+proc is_inverter {inst} { string match sg13g2_inv_* [[$inst getMaster] getName] }
+
+proc iterm_centre {iterm} {
+    set box [[$iterm getInst] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Loads of a net behind its buffers and inverters, as {iterm parity}, and the repeaters passed.
+proc tree_loads {net} {
+    set loads {}
+    set repeaters {}
+    set queue [list [list $net 0]]
+    while {[llength $queue]} {
+        set queue [lassign $queue item]
+        lassign $item net parity
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_repeater $inst] && ![$inst isDoNotTouch]} {
+                lappend repeaters $inst
+                lappend queue [list [[cell_output $inst] getNet] [expr {$parity ^ [is_inverter $inst]}]]
+            } else {
+                lappend loads [list $iterm $parity]
+            }
+        }
+    }
+    list $loads $repeaters
+}
+
+# Splits {x y payload} points into groups of at most size, halving along the longer span.
+proc split_points {points size} {
+    if {[llength $points] <= $size} { return [list $points] }
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$wide ? 0 : 1}] $points]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_points [lrange $sorted 0 $half-1] $size] [split_points [lrange $sorted $half end] $size]
+}
+
+proc centre_of {points} {
+    set n [llength $points]
+    list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / $n}] \
+         [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / $n}]
+}
+
+proc new_repeater {block master name x y input output} {
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    if {$input ne "NULL"} { [cell_input $inst] connect $input }
+    [cell_output $inst] connect $output
+    return $inst
+}
+
+# Rebuilds the whole tree behind a port, with one buffer at the pin that drives its root.
+proc build_fanout_tree {block port cells fanout} {
+    set db [ord::get_db]
+    set port_net [[$block findBTerm $port] getNet]
+    lassign [tree_loads $port_net] loads repeaters
+
+    # Old repeaters go; every load is reconnected below.
+    foreach inst $repeaters {
+        set net [[cell_output $inst] getNet]
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL" && $net ne $port_net && ![llength [$net getITerms]]} { odb::dbNet_destroy $net }
+    }
+    foreach load $loads { [lindex $load 0] disconnect }
+    set pin [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax])}]
+    set root [odb::dbNet_create $block ${port}_tree_root_net]
+    new_repeater $block [$db findMaster [lindex $cells end]] ${port}_port_buffer $x $y $port_net $root
+
+    # Loads that took the inverted value get one inverter at the root.
+    set upright {}
+    set inverted {}
+    foreach load $loads {
+        lassign $load iterm parity
+        lassign [iterm_centre $iterm] x y
+        if {$parity} { lappend inverted [list $x $y $iterm] } else { lappend upright [list $x $y $iterm] }
+    }
+    if {[llength $inverted]} {
+        set net [odb::dbNet_create $block ${port}_inverted_net]
+        lassign [centre_of $inverted] x y
+        new_repeater $block [$db findMaster sg13g2_inv_4] ${port}_tree_inverter $x $y $root $net
+        foreach point $inverted { [lindex $point 2] connect $net }
+        if {[llength $inverted] > $fanout} { error "$port: [llength $inverted] inverted loads" }
+    }
+
+    set level 0
+    set points $upright
+    while {[llength $points] > $fanout - [llength $inverted]} {
+        set master [$db findMaster [lindex $cells [expr {min($level, [llength $cells] - 1)}]]]
+        set next {}
+        set index 0
+        foreach group [split_points $points $fanout] {
+            lassign [centre_of $group] x y
+            set net [odb::dbNet_create $block ${port}_tree_${level}_${index}_net]
+            set inst [new_repeater $block $master ${port}_tree_${level}_$index $x $y NULL $net]
+            foreach point $group {
+                set load [lindex $point 2]
+                if {[string match *dbITerm* $load]} { $load connect $net } else { [cell_input $load] connect $net }
+            }
+            lappend next [list $x $y $inst]
+            incr index
+        }
+        set points $next
+        incr level
+    }
+    foreach point $points {
+        set load [lindex $point 2]
+        if {[string match *dbITerm* $load]} { $load connect $root } else { [cell_input $load] connect $root }
+    }
+    puts "fanout tree: $port drives [llength $loads] loads through $level levels"
+    return [lmap inst [$block getInsts] { if {[string match ${port}_* [$inst getName]]} { $inst getName } else continue }]
+}

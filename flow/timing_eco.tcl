@@ -1,0 +1,27 @@
+source [file join [file dirname [info script]] setup.tcl]
+set reports $::env(FLOW_REPORTS)
+
+# EXTRACTED TIMING
+# Routing moves the clock arrival at the SRAMs, so a few of their inputs lose the hold margin
+# of the placed repair. They are mended here on the routed database, with extracted wires.
+extract_parasitics -ext_model_file $::env(FLOW_RC_RULES)
+write_spef $::env(FLOW_SPEF_OUT)
+read_spef $::env(FLOW_SPEF_OUT)
+report_scenes $reports/eco_before.txt
+
+# REPAIR
+global_route -start_incremental
+repair_timing -hold -hold_margin $routed_hold_margin
+repair_timing -setup -setup_margin 0
+detailed_placement
+global_route -end_incremental
+
+# ROUTE
+detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer
+if {[check_antennas -report_file $reports/eco_antenna.txt]} {
+    repair_antennas $antenna_cell
+    detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer
+    check_antennas -report_file $reports/eco_antenna.txt
+}
+
+write_db $::env(FLOW_DB_OUT)

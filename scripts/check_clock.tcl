@@ -1,0 +1,243 @@
+# Holds the clock tree and the scan enable tree of a layout to the plan's budgets, in one mode
+# at one corner. Run in openroad with CHECK_DEF, CHECK_LEFS, CHECK_LIBS, CHECK_SDC, CHECK_CONFIG,
+# CHECK_SCENE (label) and CHECK_BUDGET (1 where insertion and skew are judged), and either
+# CHECK_SPEF or CHECK_RC (wire values for placement estimates). Exits 1 on any failure.
+
+foreach name {CHECK_DEF CHECK_LEFS CHECK_LIBS CHECK_SDC CHECK_CONFIG CHECK_SCENE CHECK_BUDGET} {
+    if {![info exists ::env($name)]} { puts "FAIL setup: $name is not set"; exit 1 }
+}
+source $::env(CHECK_CONFIG)
+foreach lef $::env(CHECK_LEFS) { read_lef $lef }
+foreach lib $::env(CHECK_LIBS) { read_liberty $lib }
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set scene $::env(CHECK_SCENE)
+set failures 0
+
+# Parasitics go in before the constraints: read after a propagated clock with reference pins,
+# every annotated net would time the design again.
+if {[info exists ::env(CHECK_SPEF)]} {
+    read_spef $::env(CHECK_SPEF)
+    set parasitics "extracted"
+} else {
+    source $::env(CHECK_RC)
+    set parasitics "placement estimate"
+}
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+set_propagated_clock [all_clocks]
+if {![info exists ::env(CHECK_SPEF)]} { estimate_parasitics -placement }
+
+proc verdict {ok item detail} {
+    puts "[expr {$ok ? "PASS" : "FAIL"}] $::scene $item: $detail"
+    if {!$ok} { incr ::failures }
+}
+proc ns {value} { format %.3f $value }
+
+# CLOCK NETWORK
+# Nets are followed from the clock port through buffers, inverters and clock gates. Register
+# and SRAM clock pins end the walk and are the sinks.
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+    return NULL
+}
+proc input_loads {net} { lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue } }
+# The database keeps the DEF's escapes in names; the timer does not.
+proc pin_name {iterm} { string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+
+set register_clocks [dict create]
+foreach pin [all_registers -clock_pins] { dict set register_clocks [get_full_name $pin] 1 }
+set tree_nets {}
+set tree_pins {}
+set sinks {}
+set gates {}
+set depth [dict create [[$block findBTerm $clock_port] getNet] 0]
+set behind_gate [dict create [[$block findBTerm $clock_port] getNet] ""]
+set queue [list [[$block findBTerm $clock_port] getNet]]
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    lappend tree_nets $net
+    foreach iterm [input_loads $net] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        lappend tree_pins $iterm
+        if {[$master isBlock] || ([dict exists $register_clocks [pin_name $iterm]] && [$master getName] ne $clock_gate_cell)} {
+            lappend sinks [list $iterm [dict get $depth $net] [dict get $behind_gate $net]]
+            continue
+        }
+        set output [output_iterm $inst]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        lappend tree_pins $output
+        set next [$output getNet]
+        if {[dict exists $depth $next]} continue
+        if {[$master getName] eq $clock_gate_cell} {
+            lappend gates $inst
+            dict set behind_gate $next [$inst getName]
+        } else {
+            dict set behind_gate $next [dict get $behind_gate $net]
+        }
+        dict set depth $next [expr {[dict get $depth $net] + 1}]
+        lappend queue $next
+    }
+}
+puts "clock network of $clock_port: [llength $tree_nets] nets, [llength $sinks] sinks, [llength $gates] clock gates, $parasitics"
+verdict [expr {[llength $sinks] > 0}] sinks "[llength $sinks] register and SRAM clock pins"
+
+# INSERTION DELAY AND SKEW
+# The late arrival of the rising edge at every sink, derates as the constraints set them.
+set arrivals {}
+set early ""
+set late ""
+foreach sink $sinks {
+    lassign $sink iterm level gate
+    set time [get_property [sta::find_pin [pin_name $iterm]] arrival_max_rise]
+    if {$time eq "" || ![string is double $time]} { verdict 0 arrival "[pin_name $iterm] has no arrival"; continue }
+    lappend arrivals [list $time $iterm $level $gate]
+    if {$early eq "" || $time < [lindex $early 0]} { set early [list $time [pin_name $iterm]] }
+    if {$late eq "" || $time > [lindex $late 0]} { set late [list $time [pin_name $iterm]] }
+}
+if {[llength $arrivals]} {
+    set insertion [lindex $late 0]
+    set skew [expr {[lindex $late 0] - [lindex $early 0]}]
+    set detail_insertion "[ns $insertion] ns at [lindex $late 1], limit $clock_insertion_max ns"
+    set detail_skew "[ns $skew] ns, from [ns [lindex $early 0]] at [lindex $early 1], limit $clock_skew_max ns"
+    if {$::env(CHECK_BUDGET)} {
+        verdict [expr {$insertion <= $clock_insertion_max}] insertion $detail_insertion
+        verdict [expr {$skew <= $clock_skew_max}] skew $detail_skew
+    } else {
+        puts "NOTE $scene insertion: $detail_insertion (judged at the slow corner)"
+        puts "NOTE $scene skew: $detail_skew (judged at the slow corner)"
+    }
+
+    # Gated branches against free ones, and the SRAMs against the registers.
+    set free {}
+    set by_gate {}
+    set srams {}
+    foreach item $arrivals {
+        lassign $item time iterm level gate
+        if {[[[$iterm getInst] getMaster] isBlock]} { lappend srams $time }
+        if {$gate eq ""} { lappend free $time } else { dict lappend by_gate $gate $time }
+    }
+    proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
+    set free_mean [mean $free]
+    set offsets {}
+    dict for {gate times} $by_gate { lappend offsets [format "%s %+.3f" $gate [expr {[mean $times] - $free_mean}]] }
+    puts "NOTE $scene free registers: mean arrival [ns $free_mean] ns over [llength $free] sinks"
+    puts "NOTE $scene gated branches, mean arrival against the free registers (ns): [join $offsets {, }]"
+    if {[llength $srams]} {
+        set sram_low [tcl::mathfunc::min {*}$srams]
+        set sram_high [tcl::mathfunc::max {*}$srams]
+        verdict [expr {$sram_low >= [lindex $early 0] && $sram_high <= [lindex $late 0] && abs([mean $srams] - $free_mean) <= $clock_skew_max / 2}] sram_clocks \
+            "[llength $srams] SRAM clock pins at [ns $sram_low] to [ns $sram_high] ns, registers' mean [ns $free_mean] ns"
+    }
+}
+
+# SLEW
+set worst_slew 0.0
+set worst_pin ""
+set slow_pins 0
+foreach iterm $tree_pins {
+    set slew [get_property [sta::find_pin [pin_name $iterm]] slew_max]
+    if {$slew eq "" || ![string is double $slew]} continue
+    if {$slew > $worst_slew} { set worst_slew $slew; set worst_pin [pin_name $iterm] }
+    if {$slew > $clock_slew_max} { incr slow_pins }
+}
+verdict [expr {$slow_pins == 0}] slew "[llength $tree_pins] tree pins, worst [ns $worst_slew] ns at $worst_pin, $slow_pins over $clock_slew_max ns"
+
+# STRUCTURE
+# The port drives the trunk alone (repeaters with one load each), the trunk ends at the core
+# centre, every gate drives one buffer, and no tree net drives more than the fan-out limit.
+set port_loads [input_loads [[$block findBTerm $clock_port] getNet]]
+set trunk {}
+set net [[$block findBTerm $clock_port] getNet]
+while {[llength [set loads [input_loads $net]]] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} break
+    lappend trunk $inst
+    set net [[output_iterm $inst] getNet]
+}
+set core [$block getCoreArea]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0}]
+if {[llength $trunk]} {
+    set box [[lindex $trunk end] getBBox]
+    set off [expr {hypot(([$box xMin] + [$box xMax]) / 2.0 - $centre_x, ([$box yMin] + [$box yMax]) / 2.0 - $centre_y) / $dbu}]
+    verdict [expr {$off <= 50.0}] trunk "[llength $trunk] repeaters from the pin, the last [format %.1f $off] um from the core centre"
+} else {
+    verdict 0 trunk "the clock port drives [llength $port_loads] pins and no trunk buffer"
+}
+
+set gate_faults {}
+foreach gate $gates {
+    set loads [input_loads [[output_iterm $gate] getNet]]
+    if {[llength $loads] != 1 || ![regexp {^sg13g2_buf_} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        lappend gate_faults "[$gate getName] drives [llength $loads] pins"
+    }
+}
+verdict [expr {![llength $gate_faults]}] gate_buffers "[llength $gates] clock gates, each driving one buffer: [lrange $gate_faults 0 3]"
+
+set arbiter_box {}
+foreach inst [$block getInsts] {
+    if {![string match $arbiter_cells [$inst getName]]} continue
+    set box [$inst getBBox]
+    if {![llength $arbiter_box]} { set arbiter_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+    lassign $arbiter_box x0 y0 x1 y1
+    set arbiter_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+}
+set wide {}
+set crowded {}
+set near 0
+set widest 0
+set sink_pins [dict create]
+foreach sink $sinks { dict set sink_pins [lindex $sink 0] 1 }
+foreach net $tree_nets {
+    set loads [input_loads $net]
+    set count [llength $loads]
+    set widest [expr {max($widest, $count)}]
+    if {$count > $leaf_fanout} { lappend wide "[$net getName] $count" }
+    if {![llength [lmap iterm $loads { if {[dict exists $sink_pins $iterm]} { set iterm } else continue }]]} continue
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq "" || ![llength $arbiter_box]} continue
+    lassign $arbiter_box x0 y0 x1 y1
+    set box [$driver getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance [expr {hypot(max(0, max($x0 - $x, $x - $x1)), max(0, max($y0 - $y, $y - $y1))) / $dbu}]
+    if {$distance > $arbiter_radius} continue
+    incr near
+    if {$count > $arbiter_leaf_fanout} { lappend crowded "[$net getName] $count" }
+}
+verdict [expr {![llength $wide]}] fanout "largest tree fan-out $widest, limit $leaf_fanout: [lrange $wide 0 5]"
+verdict [expr {[llength $arbiter_box] && ![llength $crowded]}] arbiter_leaves \
+    "$near leaves driven within $arbiter_radius um of $arbiter_cells, limit $arbiter_leaf_fanout: [lrange $crowded 0 5]"
+
+# SCAN ENABLE TREE
+set net [[$block findBTerm $scan_enable] getNet]
+set levels 0
+set scan_widest 0
+set scan_loads 0
+set frontier [list $net]
+while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+        set loads [input_loads $net]
+        set scan_widest [expr {max($scan_widest, [llength $loads])}]
+        foreach iterm $loads {
+            set inst [$iterm getInst]
+            if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+                lappend next [[output_iterm $inst] getNet]
+            } else {
+                incr scan_loads
+            }
+        }
+    }
+    if {[llength $next]} { incr levels }
+    set frontier $next
+}
+verdict [expr {$scan_widest <= $scan_tree_fanout && $levels <= 8}] scan_enable_tree \
+    "$scan_enable reaches $scan_loads pins through $levels levels, largest fan-out $scan_widest"
+
+puts [expr {$failures ? "CLOCK CHECK FAILED $scene: $failures items" : "CLOCK CHECK PASSED $scene"}]
+exit [expr {$failures ? 1 : 0}]
