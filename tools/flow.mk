@@ -23,6 +23,10 @@ CELL_LEF  := $(PLATFORM)/lef/sg13g2_stdcell.lef
 MACRO_LEFS := $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lef/$(m).lef)
 SLOW_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
+FAST_LIBS := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+             $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+TYP_LIBS  := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+             $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
 
 # RESULTS
 SYNTH_DIR      := $(FLOW_DIR)/synth
@@ -32,6 +36,12 @@ GLOBAL_DB      := $(FLOW_DIR)/2_place_global.odb
 PLACED_DB      := $(FLOW_DIR)/3_place_detail.odb
 PLACED_DEF     := $(FLOW_DIR)/3_place_detail.def
 PLACED_NETLIST := $(FLOW_DIR)/3_place_detail.v
+CTS_DB         := $(FLOW_DIR)/4_cts.odb
+REPAIR_DB      := $(FLOW_DIR)/5_repair.odb
+ROUTE_DB       := $(FLOW_DIR)/6_route.odb
+ECO_DB         := $(FLOW_DIR)/7_timing_eco.odb
+FILL_DB        := $(FLOW_DIR)/8_fill.odb
+FINAL_DIR      := $(FLOW_DIR)/final
 REPORTS        := $(FLOW_DIR)/reports
 LOGS           := $(FLOW_DIR)/logs
 
@@ -42,8 +52,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: FORCE synth floorplan place equiv early check-floorplan layout-picture
-TARGETS += synth floorplan place equiv early check-floorplan layout-picture
+.PHONY: FORCE synth floorplan place cts repair route final equiv early check-floorplan layout-picture
+TARGETS += synth floorplan place cts repair route final equiv early check-floorplan layout-picture
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -97,6 +107,96 @@ $(PLACED_DEF) $(PLACED_NETLIST): $(PLACED_DB)
 
 place: $(PLACED_DB)
 
+# Stages from the clock tree on time both modes at the slow and fast corners.
+PNR_SCENES = FLOW_CORNERS="slow fast" FLOW_LIBERTY_slow="$(SLOW_LIBS)" FLOW_LIBERTY_fast="$(FAST_LIBS)" \
+             FLOW_MODES="func shift" FLOW_SDC_func=$(FUNC_SDC) FLOW_SDC_shift=$(SHIFT_SDC)
+FLOW_SCENES := $(FLOW_COMMON) $(SHIFT_SDC)
+
+# CLOCK TREE
+# The tree builder spends skew on timing unless -max_skew bounds it, and copies clock gates
+# unless told not to; the plan puts one buffer behind each gate instead.
+CTS_ARGS ?= -max_skew 0.1 -no_gate_clones
+
+$(FLOW_DIR)/cts.sha: $(PLACED_DB) $(FLOW_SCENES) flow/cts.tcl flow/fanout_tree.tcl FORCE
+	$(call stamp,$(PNR) $(PNR_THREADS) $(CTS_ARGS) $(FAST_LIBS))
+
+$(CTS_DB): $(FLOW_DIR)/cts.sha
+	$(call run_stage,cts,$(PNR_SCENES) FLOW_DB_IN=$(PLACED_DB) FLOW_CTS_ARGS="$(CTS_ARGS)")
+	@cat $(REPORTS)/cts_slack.txt
+
+cts: $(CTS_DB)
+
+# TIMING REPAIR
+REPAIR_DEF := $(FLOW_DIR)/5_repair.def
+
+$(FLOW_DIR)/repair.sha: $(CTS_DB) $(FLOW_SCENES) flow/repair.tcl FORCE
+	$(call stamp,$(PNR) $(PNR_THREADS) $(FAST_LIBS))
+
+$(REPAIR_DB): $(FLOW_DIR)/repair.sha
+	$(call run_stage,repair,$(PNR_SCENES) FLOW_DB_IN=$(CTS_DB) FLOW_DEF_OUT=$(REPAIR_DEF))
+	@cat $(REPORTS)/repair_slack.txt
+
+$(REPAIR_DEF): $(REPAIR_DB)
+
+repair: $(REPAIR_DB)
+
+# ROUTING
+PNR_ROUTED = $(PNR_SCENES) FLOW_TREE_BUILT=1
+
+$(FLOW_DIR)/route.sha: $(REPAIR_DB) $(FLOW_SCENES) flow/route.tcl FORCE
+	$(call stamp,$(PNR) $(PNR_THREADS) $(FAST_LIBS))
+
+$(ROUTE_DB): $(FLOW_DIR)/route.sha
+	$(call run_stage,route,$(PNR_ROUTED) FLOW_DB_IN=$(REPAIR_DB))
+	@grep -E "GRT-0096|DRT-|ANT-" $(LOGS)/route.log | tail -6
+
+route: $(ROUTE_DB)
+
+# TIMING ECO ON THE ROUTED DATABASE
+$(FLOW_DIR)/timing_eco.sha: $(ROUTE_DB) $(FLOW_SCENES) flow/timing_eco.tcl FORCE
+	$(call stamp,$(PNR) $(PNR_THREADS) $(FAST_LIBS))
+
+$(ECO_DB): $(FLOW_DIR)/timing_eco.sha
+	$(call run_stage,timing_eco,$(PNR_ROUTED) FLOW_DB_IN=$(ROUTE_DB) FLOW_RC_RULES=$(PLATFORM)/rcx_patterns.rules FLOW_SPEF_OUT=$(FLOW_DIR)/6_route.spef)
+	@cat $(REPORTS)/eco_before.txt
+	@grep -E "hold buffers|violations are left|Number of violations" $(LOGS)/timing_eco.log | tail -3
+
+# FILL
+$(FLOW_DIR)/fill.sha: $(ECO_DB) $(FLOW_SCENES) flow/fill.tcl FORCE
+	$(call stamp,$(PNR) $(PNR_THREADS))
+
+$(FILL_DB): $(FLOW_DIR)/fill.sha
+	$(call run_stage,fill,$(PNR_ROUTED) FLOW_DB_IN=$(ECO_DB))
+
+# FINAL VIEWS AND GDS
+# The GDS is streamed from the final DEF by KLayout, with the cells' and SRAMs' layouts from the kit.
+FINAL_DEF    := $(FINAL_DIR)/$(TOP).def
+FINAL_GDS    := $(FINAL_DIR)/$(TOP).gds
+FINAL_SPEF   := $(FINAL_DIR)/$(TOP).spef
+FINAL_NETLIST := $(FINAL_DIR)/$(TOP).v
+CELL_GDS     := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/gds/$(m).gds)
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+
+$(FINAL_DIR)/final.sha: $(FILL_DB) $(FLOW_SCENES) flow/final.tcl FORCE
+	$(call stamp,$(PNR) $(PNR_THREADS))
+
+$(FINAL_DEF): $(FINAL_DIR)/final.sha
+	@mkdir -p $(FINAL_DIR)
+	$(call run_stage,final,$(PNR_ROUTED) FLOW_DB_IN=$(FILL_DB) FLOW_FINAL_DIR=$(FINAL_DIR) FLOW_RC_RULES=$(PLATFORM)/rcx_patterns.rules)
+	@cat $(REPORTS)/final_slack.txt
+
+$(FINAL_NETLIST) $(FINAL_SPEF): $(FINAL_DEF)
+
+$(FINAL_DIR)/stream.sha: $(FINAL_DEF) flow/stream.py FORCE
+	$(call stamp,$(CELL_GDS) $(PLATFORM)/sg13g2.map)
+
+$(FINAL_GDS): $(FINAL_DIR)/stream.sha
+	STREAM_DEF=$(FINAL_DEF) STREAM_GDS=$@ STREAM_MAP=$(PLATFORM)/sg13g2.map STREAM_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" \
+	STREAM_CELL_GDS="$(CELL_GDS)" $(KLAYOUT_PYTHON) flow/stream.py > $(LOGS)/stream.log 2>&1 || { tail -20 $(LOGS)/stream.log; exit 1; }
+	@tail -1 $(LOGS)/stream.log
+
+final: $(FINAL_GDS)
+
 # EQUIVALENCE
 EQUIV_DIR := $(FLOW_DIR)/equiv
 
@@ -129,6 +229,48 @@ check-floorplan-fault: $(PLACED_DEF)
 	! $(CHECK_ENV) CHECK_DEF=$(FLOW_DIR)/fault/rotated_macro.def $(OPENROAD) scripts/check_floorplan.tcl \
 	    > $(FLOW_DIR)/fault/check.log 2>&1 || { cat $(FLOW_DIR)/fault/check.log; echo "the check passed a rotated macro"; exit 1; }
 	@grep "FAIL orientation" $(FLOW_DIR)/fault/check.log
+
+# CLOCK TREE CHECK
+# The clock check runs in a session of its own for each mode and corner; insertion and skew
+# are judged at the slow corner, slew and structure at every one.
+CLOCK_CHECKS := func:slow func:typ func:fast shift:slow shift:typ shift:fast
+define check_clock
+	@mkdir -p $(2)
+	@for scene in $(CLOCK_CHECKS); do \
+	    mode=$${scene%%:*}; corner=$${scene##*:}; \
+	    case $$corner in slow) libs="$(SLOW_LIBS)";; typ) libs="$(TYP_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
+	    sdc=$(FUNC_SDC); [ $$mode = shift ] && sdc=$(SHIFT_SDC); \
+	    budget=0; [ $$corner = slow ] && budget=1; \
+	    CHECK_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" CHECK_CONFIG=flow/config.tcl CHECK_DEF=$(1) $(3) \
+	    CHECK_LIBS="$$libs" CHECK_SDC=$$sdc CHECK_SCENE=$$mode/$$corner CHECK_BUDGET=$$budget \
+	    $(OPENROAD) scripts/check_clock.tcl > $(2)/$$mode-$$corner.log 2>&1 & \
+	done; wait
+	@grep -h -E "^(PASS|FAIL|NOTE)" $(2)/*.log
+	@! grep -L "^CLOCK CHECK PASSED" $(2)/*.log | grep . || { echo "clock check failed"; exit 1; }
+	@echo "clock check passed in every mode and corner"
+endef
+
+.PHONY: check-clock check-clock-tree check-clock-fault
+TARGETS += check-clock check-clock-tree check-clock-fault
+
+check-clock-tree: $(REPAIR_DEF)
+	$(call check_clock,$(REPAIR_DEF),$(FLOW_DIR)/check_clock_tree,CHECK_RC=$(PLATFORM)/setRC.tcl)
+
+check-clock: $(FINAL_DEF)
+	$(call check_clock,$(FINAL_DEF),$(FLOW_DIR)/check_clock,CHECK_SPEF=$(FINAL_SPEF))
+
+# The clock check must fail on a routed design whose first clock leaf buffer is the smallest one.
+check-clock-fault: $(FINAL_DEF)
+	@mkdir -p $(FLOW_DIR)/fault
+	awk '/^COMPONENTS/ { on = 1 } on && /clkbuf_leaf_.* sg13g2_buf_(8|16) / && !done { sub(/sg13g2_buf_(8|16)/, "sg13g2_buf_1"); done = 1 } { print }' \
+	    $(FINAL_DEF) > $(FLOW_DIR)/fault/weak_clock_leaf.def
+	! $(MAKE) -s check-clock-run FAULT_DEF=$(FLOW_DIR)/fault/weak_clock_leaf.def > $(FLOW_DIR)/fault/clock.log 2>&1 \
+	    || { cat $(FLOW_DIR)/fault/clock.log; echo "the clock check passed a weak clock leaf"; exit 1; }
+	@grep -m 3 "^FAIL" $(FLOW_DIR)/fault/clock.log
+
+.PHONY: check-clock-run
+check-clock-run:
+	$(call check_clock,$(FAULT_DEF),$(FLOW_DIR)/fault/check_clock,CHECK_SPEF=$(FINAL_SPEF))
 
 # EARLY SIGN-OFF
 SIGNOFF        ?= signoff
