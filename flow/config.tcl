@@ -1,13 +1,15 @@
 # FLOORPLAN
-# The core is sized for 56% at the routed stage: 0.90 mm2 of placed cells, about 0.04 mm2 more
-# for the clock tree and hold cells, and 0.53 mm2 of SRAM need 2.62 mm2. A core of 4,158 sites
-# of 0.48 um by 352 rows of 3.78 um (1,995.84 x 1,330.56 um) is the next exact 3:2 on the row
-# grid. The margins are whole rows and sites and leave the die within 0.1% of 3:2.
+# The outline is measured on the routed block: 0.905 mm2 of standard cells (fill aside) and
+# 0.526 mm2 of SRAM at 56% need a core of 2.556 mm2. An exact 3:2 on the row grid comes only
+# every 16 rows (53.9% at 352 rows, 59.2% at 336), so the core takes 4,076 sites of 0.48 um
+# by 345 rows of 3.78 um (1,956.48 x 1,304.10 um), 3:2 within 0.03%. The margins are whole
+# rows and sites and leave the die within 0.1% of 3:2.
 set site_name    CoreSite
-set core_sites   4158
-set core_rows    352
+set core_sites   4076
+set core_rows    345
 set core_margin  {7.56 7.56 11.52 11.52}   ;# bottom top left right
 set target_utilization 56.0
+set utilization_tolerance 1.0   ;# points, for RTL changes after the outline is fixed
 
 # Macro places, by instance pattern: edge that the macro abuts, orientation and offset.
 set macro_halo     10.0
@@ -109,3 +111,10 @@ set antenna_cell      sg13g2_antennanp
 # FILL
 # Decap cells break the Metal1 spacing rule M1.b next to routed pins, so only plain fill is used.
 set fill_cells        {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# CHIP SUPPLY
+# The static drop is taken with the block fed where an assumed chip grid of horizontal
+# TopMetal2 straps crosses the TopMetal1 straps of the same net: VDD and VSS alternate every
+# 100 um, so each net has a strap every 200 um.
+set chip_strap_pitch  200.0
+set chip_strap_offset 50.0     ;# first VDD strap above the die's bottom edge; VSS half a pitch higher
