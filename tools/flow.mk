@@ -71,6 +71,9 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	@cat $(REPORTS)/synth_summary.txt
 	@grep -E "FLOW-040|FLOW-046" $(LOGS)/synth.log
 
+SIGNOFF        ?= signoff
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+
 # PLACE AND ROUTE STAGES
 PNR_ENV = FLOW_TOP=$(TOP) FLOW_PLATFORM=$(PLATFORM) FLOW_LIBERTY="$(SLOW_LIBS)" FLOW_SDC=$(FUNC_SDC) \
           FLOW_TECH_LEF=$(TECH_LEF) FLOW_CELL_LEF=$(CELL_LEF) FLOW_MACRO_LEFS="$(MACRO_LEFS)" FLOW_REPORTS=$(REPORTS)
@@ -272,9 +275,40 @@ check-clock-fault: $(FINAL_DEF)
 check-clock-run:
 	$(call check_clock,$(FAULT_DEF),$(FLOW_DIR)/fault/check_clock,CHECK_SPEF=$(FINAL_SPEF))
 
+# OUTLINE AND PIN CHECKS
+CHECK_FINAL = CHECK_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" CHECK_CONFIG=flow/config.tcl CHECK_DEF=$(FINAL_DEF)
+
+.PHONY: check-outline check-pins power-sources
+TARGETS += check-outline check-pins power-sources
+
+check-outline: $(FINAL_DEF)
+	@$(CHECK_FINAL) $(OPENROAD) scripts/check_outline.tcl > $(LOGS)/check_outline.log 2>&1; status=$$?; \
+	    grep -E "^(PASS|FAIL|FIGURE)|CHECK" $(LOGS)/check_outline.log; exit $$status
+
+check-pins: $(FINAL_DEF)
+	@$(CHECK_FINAL) $(OPENROAD) scripts/check_pins.tcl > $(LOGS)/check_pins.log 2>&1; status=$$?; \
+	    grep -E "^(PASS|FAIL)|CHECK" $(LOGS)/check_pins.log; exit $$status
+
+# Rewrites the [power] table of the sign-off configuration for the present outline.
+power-sources: $(FINAL_DEF)
+	python3 scripts/power_sources.py $(FINAL_DEF) flow/config.tcl $(SIGNOFF_CONFIG)
+
+# SIGN-OFF
+# Every check of the sign-off command on the routed block, then the project's own checks; each
+# runs even where an earlier one failed, and the target fails if any did.
+SIGNOFF_CORES ?= 8
+SIGNOFF_OUT   ?= $(BUILD)/signoff/$(TOP)
+
+.PHONY: signoff
+TARGETS += signoff
+
+signoff: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST)
+	@status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	for check in check-clock check-outline check-pins; do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
 # EARLY SIGN-OFF
-SIGNOFF        ?= signoff
-SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
