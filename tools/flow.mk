@@ -233,6 +233,32 @@ check-floorplan-fault: $(PLACED_DEF)
 	    > $(FLOW_DIR)/fault/check.log 2>&1 || { cat $(FLOW_DIR)/fault/check.log; echo "the check passed a rotated macro"; exit 1; }
 	@grep "FAIL orientation" $(FLOW_DIR)/fault/check.log
 
+# HAND-OFF VIEWS
+# GDS, LEF, a Liberty view for each corner, netlist, SPEF and the constraints of both modes.
+# Each Liberty view is written in a session of its own, from a copy of the functional
+# constraints without the driving cells, which would count into every arc.
+VIEWS_DIR := $(FLOW_DIR)/views
+VIEW_CORNERS := slow typ fast
+
+$(VIEWS_DIR)/$(TOP)_func_views.sdc: $(FUNC_SDC)
+	@mkdir -p $(VIEWS_DIR)
+	grep -v "set_driving_cell" $< > $@
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL_DEF) $(VIEWS_DIR)/$(TOP)_func_views.sdc flow/views.tcl
+	$(PNR_ENV) FLOW_LIBERTY="$(if $(filter slow,$*),$(SLOW_LIBS),$(if $(filter fast,$*),$(FAST_LIBS),$(TYP_LIBS)))" \
+	FLOW_SDC=$(VIEWS_DIR)/$(TOP)_func_views.sdc FLOW_TREE_BUILT=1 FLOW_DB_IN=$(FINAL_DIR)/$(TOP).odb FLOW_SPEF=$(FINAL_SPEF) \
+	FLOW_VIEWS_DIR=$(VIEWS_DIR) FLOW_VIEW_CORNER=$* $(if $(filter slow,$*),FLOW_WRITE_LEF=1) \
+	$(PNR) -threads $(PNR_THREADS) -log $(LOGS)/views_$*.log flow/views.tcl > /dev/null || { tail -20 $(LOGS)/views_$*.log; exit 1; }
+
+$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/$(TOP)_slow.lib
+
+.PHONY: views
+TARGETS += views
+views: $(foreach c,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(c).lib) $(VIEWS_DIR)/$(TOP).lef $(FINAL_GDS)
+	cp $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(VIEWS_DIR)/
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_DIR)/
+	@ls -l $(VIEWS_DIR)
+
 # CLOCK TREE CHECK
 # The clock check runs in a session of its own for each mode and corner; insertion and skew
 # are judged at the slow corner, slew and structure at every one.
@@ -275,6 +301,20 @@ check-clock-fault: $(FINAL_DEF)
 check-clock-run:
 	$(call check_clock,$(FAULT_DEF),$(FLOW_DIR)/fault/check_clock,CHECK_SPEF=$(FINAL_SPEF))
 
+# ROUTED PICTURES
+# The layout with its upper metals for the documents, and the congestion of a fresh global
+# route of the final netlist.
+.PHONY: final-pictures
+TARGETS += final-pictures
+FINAL_PICTURE ?= doc/layout.png
+
+final-pictures: $(FINAL_DEF)
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" PICTURE_DEF=$(FINAL_DEF) PICTURE_CONFIG=flow/config.tcl \
+	PICTURE_WIDTH=1000 PICTURE_PNG=$(FLOW_DIR)/layout_full.png PICTURE_CONGESTION=$(FLOW_DIR)/congestion.png \
+	$(OPENROAD) flow/picture_routed.tcl > $(LOGS)/picture_routed.log 2>&1
+	$(CONVERT) $(FLOW_DIR)/layout_full.png -resize 800x -colors 32 PNG8:$(FINAL_PICTURE)
+	@ls -l $(FINAL_PICTURE) $(FLOW_DIR)/congestion.png
+
 # OUTLINE AND PIN CHECKS
 CHECK_FINAL = CHECK_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" CHECK_CONFIG=flow/config.tcl CHECK_DEF=$(FINAL_DEF)
 
@@ -288,6 +328,24 @@ check-outline: $(FINAL_DEF)
 check-pins: $(FINAL_DEF)
 	@$(CHECK_FINAL) $(OPENROAD) scripts/check_pins.tcl > $(LOGS)/check_pins.log 2>&1; status=$$?; \
 	    grep -E "^(PASS|FAIL)|CHECK" $(LOGS)/check_pins.log; exit $$status
+
+# Both checks must fail on a bad input: a square die, and the clock pin moved along the south edge.
+.PHONY: check-outline-fault check-pins-fault
+TARGETS += check-outline-fault check-pins-fault
+
+check-outline-fault: $(FINAL_DEF)
+	@mkdir -p $(FLOW_DIR)/fault
+	awk '/^DIEAREA/ { $$8 = $$7 } { print }' $(FINAL_DEF) > $(FLOW_DIR)/fault/square_die.def
+	! $(CHECK_FINAL:$(FINAL_DEF)=$(FLOW_DIR)/fault/square_die.def) $(OPENROAD) scripts/check_outline.tcl > $(FLOW_DIR)/fault/outline.log 2>&1 \
+	    || { cat $(FLOW_DIR)/fault/outline.log; echo "the outline check passed a square die"; exit 1; }
+	@grep "^FAIL" $(FLOW_DIR)/fault/outline.log
+
+check-pins-fault: $(FINAL_DEF)
+	@mkdir -p $(FLOW_DIR)/fault
+	awk '/^ *- clk / { clock = 1 } clock && /FIXED|PLACED/ { sub(/\( [0-9]+ /, "( 100000 "); clock = 0 } { print }' $(FINAL_DEF) > $(FLOW_DIR)/fault/moved_clock.def
+	! $(CHECK_FINAL:$(FINAL_DEF)=$(FLOW_DIR)/fault/moved_clock.def) $(OPENROAD) scripts/check_pins.tcl > $(FLOW_DIR)/fault/pins.log 2>&1 \
+	    || { cat $(FLOW_DIR)/fault/pins.log; echo "the pin check passed a moved clock pin"; exit 1; }
+	@grep "^FAIL" $(FLOW_DIR)/fault/pins.log
 
 # Rewrites the [power] table of the sign-off configuration for the present outline.
 power-sources: $(FINAL_DEF)
