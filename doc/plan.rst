@@ -614,3 +614,79 @@ has a closing estimate (75,036) with the model's interpolated output. The
 cell counts of a first synthesis of each unit are estimates: about 10,800
 for the estimator, 2,700 for the ring without its banks, 4,700 for the
 interpolator and 1,100 for the output buffer.
+
+Floorplan, clock and power
+--------------------------
+
+The outline was measured on the routed block: standard cells (fill aside) and SRAMs over the
+core give 56% utilization. An exact 3:2 on the cell grid (0.48 um sites, 3.78 um rows) comes
+only every 16 rows, which gives 53.9% at 352 rows and 59.2% at 336, so we take 345 rows of
+4,076 sites, 3:2 within 0.03%. The margins are whole rows and sites.
+
+================  ================================  ============
+Item              Size                              Area (um2)
+================  ================================  ============
+die               1,979.52 x 1,319.22 um            2,611,422
+core              1,956.48 x 1,304.10 um            2,551,446
+standard cells    fill and decap left out           902,697
+SRAMs             seven macros                      526,422
+utilization       cells and SRAMs over the core     56.0%
+================  ================================  ============
+
+The macros stand where the architecture puts them, pins facing the logic: the sample ring
+against the west edge at mid height with an 80 um channel, the pilot ring as a 2x2 block on
+the north edge ending 200 um short of the east edge, and the loop-state RAM in the south-east
+corner. Each has a 10 um halo in which no cell is placed. The ``adc_`` pins enter the sample
+ring channel, the ``sym_`` pins lie beside the output strip, and the ``cfg_``, ``scan_``,
+``rst_n`` and ``clk`` pins are on the south edge west of the loop-state RAM. Signals are
+routed on Metal2 to Metal5, with the cell pins on Metal1.
+
+Power grid
+  VDD and VSS (with the SRAMs' VDDARRAY on VDD) run as follows.
+
+  ==========  ===========  ======================================================
+  Layer       Width        Use
+  ==========  ===========  ======================================================
+  Metal1      0.44 um      rails along every row
+  Metal5      1.2 um       horizontal core straps, a VSS and VDD pair every
+                           40 rows, each over a rail of its own net
+  Metal5      2.0 um       horizontal straps every 20 um over each SRAM, joined
+                           to its upright Metal4 supply pins
+  TopMetal1   2.2 um       vertical straps every 75.6 um, the block's supply pins
+  ==========  ===========  ======================================================
+
+  The core Metal5 straps stay under 1.4 um because a wider Metal5 wire needs two cuts in each
+  Via4, and the rail below has room for one cut every 4.8 um. TopMetal2 belongs to the chip.
+
+Chip supply
+  We assume a chip grid of horizontal TopMetal2 straps in which VDD and VSS alternate every
+  100 um, so each net has a strap every 200 um, the first VDD strap 50 um above the die's
+  bottom edge. The block is fed where these straps cross its TopMetal1 straps of the same
+  net: 182 points for VDD and 156 for VSS. The static drop limit is 3% per rail. At the
+  sustained workload (71.7 mW at the typical corner) the worst rail drops 1.6 mV (0.14%).
+  The chip's own drop down to its TopMetal2 comes on top of this figure.
+
+Clock
+  The clock pin is at the middle of the south edge. The tree builder's root cell stands
+  beside the pin, and a trunk runs straight up to a buffer at the core centre that roots the
+  tree. The tree uses 8- and 16-strength buffers and inverters, drives at most 8 pins from
+  any cell (the kit's fan-out limit, at the root too), and is built to 130 ps edges, which
+  leaves room under the 150 ps clock slew limit for the wires that routing adds. Each of the
+  20 clock gates drives one buffer, which drives its branch, and the gated branches are
+  balanced against the free registers by taking each gate off the tree earlier by as much as
+  its branch takes. The nine SRAM clock pins are leaves of the same tree as the registers.
+  Leaves within 100 um of ``tcr_pilot_arbiter`` drive at most 6 sinks, so that the
+  functional ECO's two flops can join them. ``scan_en`` has its own tree of five levels,
+  built by location with at most 8 loads a cell.
+
+  =====================================  ============  ==============
+  Figure, slow corner                    Budget        Routed block
+  =====================================  ============  ==============
+  insertion delay, latest sink           1.5 ns        1.30 ns
+  skew over all sinks                    300 ps        95 ps
+  slew at any tree pin, every corner     150 ps        111 ps
+  gated branches against free sinks      --            -0.02 to +0.06 ns
+  =====================================  ============  ==============
+
+  The figures are read by ``make check-clock`` with derates as the constraints set them, on
+  the flow's nominal extraction, in both modes at the slow, typical and fast corners.

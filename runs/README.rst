@@ -3,14 +3,21 @@ Runs
 
 Each row is a run that decided something, and its record lies beside this file. Slacks are
 setup (WNS, TNS) and hold at the slow corner in mode ``func``; before the clock tree they
-are taken with ideal clocks. Overflow is the total of a trial global route with 30% of every
-layer held back. Area is the standard-cell area without the SRAMs.
+are taken with ideal clocks. From the clock tree on, hold is the worse of the slow and fast
+corners, and slacks after routing are on extracted wires. Overflow is the total of a trial
+global route with 30% of every layer held back, and after placement that of the flow's own
+global route. Area is the standard-cell area without the SRAMs and fill.
 
-=====================  ================  ========  ========  =========  ========  =====  ==========  ==========================
-Run                    Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)  Record
-=====================  ================  ========  ========  =========  ========  =====  ==========  ==========================
-trial-core-1820        detail placement  -0.61     -1.81     not read   not run   --     901,715     ``trial_outline.rst``
-trial-core-1996        detail placement  +0.04     0.00      not read   13,985    --     900,414     ``trial_outline.rst``
-trial-grid-split-cuts  detail placement  +0.61     0.00      -0.66      1,004     --     878,396     ``trial_grid_vias.rst``
-trial-placement        detail placement  +0.65     0.00      -0.66      0         --     829,694     ``trial_placement.rst``
-=====================  ================  ========  ========  =========  ========  =====  ==========  ==========================
+======================  ================  ========  ========  =========  ========  =====  ==========  =======================
+Run                     Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)  Record
+======================  ================  ========  ========  =========  ========  =====  ==========  =======================
+trial-core-1820         detail placement  -0.61     -1.81     not read   not run   --     901,715     ``trial_outline.rst``
+trial-core-1996         detail placement  +0.04     0.00      not read   13,985    --     900,414     ``trial_outline.rst``
+trial-grid-split-cuts   detail placement  +0.61     0.00      -0.66      1,004     --     878,396     ``trial_grid_vias.rst``
+trial-placement         detail placement  +0.65     0.00      -0.66      0         --     829,694     ``trial_placement.rst``
+trial-clock-stock       clock tree        +0.30     0.00      -1.47      --        --     --          ``clock_tree.rst``
+trial-clock-trunk       clock tree        +0.34     0.00      -1.20      --        --     --          ``clock_tree.rst``
+trial-route-wide-strap  detail route      +0.54     0.00      +0.10      97        5,698  --          ``routing.rst``
+trial-route-hold        final             +0.36     0.00      -0.027     0         0      905,224     ``routing.rst``
+signoff-56              sign-off          +0.38     0.00      +0.086     0         0      902,697     ``signoff_first.rst``
+======================  ================  ========  ========  =========  ========  =====  ==========  =======================
