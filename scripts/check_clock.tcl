@@ -1,9 +1,9 @@
 # Holds the clock tree and the scan enable tree of a layout to the plan's budgets, in one mode
 # at one corner. Run in openroad with CHECK_DEF, CHECK_LEFS, CHECK_LIBS, CHECK_SDC, CHECK_CONFIG,
-# CHECK_SCENE (label) and CHECK_BUDGET (1 where insertion and skew are judged), and either
-# CHECK_SPEF or CHECK_RC (wire values for placement estimates). Exits 1 on any failure.
+# CHECK_SPEF, CHECK_SCENE (label) and CHECK_BUDGET (1 where insertion and skew are judged).
+# Exits 1 on any failure.
 
-foreach name {CHECK_DEF CHECK_LEFS CHECK_LIBS CHECK_SDC CHECK_CONFIG CHECK_SCENE CHECK_BUDGET} {
+foreach name {CHECK_DEF CHECK_LEFS CHECK_LIBS CHECK_SDC CHECK_SPEF CHECK_CONFIG CHECK_SCENE CHECK_BUDGET} {
     if {![info exists ::env($name)]} { puts "FAIL setup: $name is not set"; exit 1 }
 }
 source $::env(CHECK_CONFIG)
@@ -17,17 +17,10 @@ set failures 0
 
 # Parasitics go in before the constraints: read after a propagated clock with reference pins,
 # every annotated net would time the design again.
-if {[info exists ::env(CHECK_SPEF)]} {
-    read_spef $::env(CHECK_SPEF)
-    set parasitics "extracted"
-} else {
-    source $::env(CHECK_RC)
-    set parasitics "placement estimate"
-}
+read_spef $::env(CHECK_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
-if {![info exists ::env(CHECK_SPEF)]} { estimate_parasitics -placement }
 
 proc verdict {ok item detail} {
     puts "[expr {$ok ? "PASS" : "FAIL"}] $::scene $item: $detail"
@@ -81,7 +74,7 @@ while {[llength $queue]} {
         lappend queue $next
     }
 }
-puts "clock network of $clock_port: [llength $tree_nets] nets, [llength $sinks] sinks, [llength $gates] clock gates, $parasitics"
+puts "clock network of $clock_port: [llength $tree_nets] nets, [llength $sinks] sinks, [llength $gates] clock gates"
 verdict [expr {[llength $sinks] > 0}] sinks "[llength $sinks] register and SRAM clock pins"
 
 # INSERTION DELAY AND SKEW
