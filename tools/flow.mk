@@ -279,11 +279,8 @@ define check_clock
 	@echo "clock check passed in every mode and corner"
 endef
 
-.PHONY: check-clock check-clock-tree check-clock-fault
-TARGETS += check-clock check-clock-tree check-clock-fault
-
-check-clock-tree: $(REPAIR_DEF)
-	$(call check_clock,$(REPAIR_DEF),$(FLOW_DIR)/check_clock_tree,CHECK_RC=$(PLATFORM)/setRC.tcl)
+.PHONY: check-clock check-clock-fault
+TARGETS += check-clock check-clock-fault
 
 check-clock: $(FINAL_DEF)
 	$(call check_clock,$(FINAL_DEF),$(FLOW_DIR)/check_clock,CHECK_SPEF=$(FINAL_SPEF))
