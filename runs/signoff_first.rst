@@ -41,7 +41,8 @@ wire length                            2.57 m                 447,835 vias
 The global route had no overflow. ``signoff_first_congestion.png`` beside this record is the
 congestion of a fresh global route of the final netlist with the flow's layer settings
 (``make final-pictures``): the SRAMs show as full because they block Metal1 to Metal4, and the
-busiest logic lies along the Farrow and band-edge columns south of the pilot ring.
+busiest logic lies west of the core centre and under the western pilot ring banks, where
+no gcell is full.
 
 The project's checks passed: the clock tree (insertion 1.304 ns, skew 95 ps, slew 111 ps at
 the slow corner), the outline (die 3:2 within 0.05%, 56.01%) and the pin edges.
