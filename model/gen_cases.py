@@ -11,6 +11,7 @@ import tcr_model as tm
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LAG = 8
+BE_TAPS = 5
 TIMING_GAIN = (1, 11)
 CARRIER_ACQUISITION = (12, 9)
 CARRIER_TRACKING = (16, 23)
@@ -88,7 +89,7 @@ def build(name, case, folder):
     header = int(np.nonzero(kinds == gs.KIND_HEADER)[0][0])
 
     # Model run with the loops and the software steps that the case sets
-    coefficients = tm.prototype(case["rolloff"], 7)
+    coefficients = tm.prototype(case["rolloff"], BE_TAPS)
     descriptors = [(f["slots"], f["pilots"]) for f in frames]
     scramble = tm.scramble_starts(code)
     fine_from, fine_gain = case.get("fine", (None, (0, 0)))

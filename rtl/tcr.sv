@@ -1,6 +1,6 @@
 // Symbol timing and carrier recovery block for one tuner.
 module tcr #(
-    parameter int BE_TAPS = 7                          // odd, 5 to 11
+    parameter int BE_TAPS = 5                          // odd, 5 to 11
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -1,6 +1,6 @@
 // Configuration port with packet decoder, register file, counters and response generator.
 module tcr_cfg #(
-    parameter int BE_TAPS = 7                          // odd, 5 to 11
+    parameter int BE_TAPS = 5                          // odd, 5 to 11
 ) (
     input  logic                          clk,
     input  logic                          rst_n,
