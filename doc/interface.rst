@@ -299,7 +299,7 @@ Reset
 ``rst_n`` is asserted asynchronously and released through a two-flop
 synchronizer. While it is low and for two cycles after it rises, every control
 register, counter, valid bit and handshake flop is cleared: ``cfg_in_ready``,
-``cfg_out_valid`` and ``sym_valid`` are low, no configuration beat and no sample
+``cfg_out_valid``, ``sym_valid`` and ``sym_pilot`` are low, no configuration beat and no sample
 is taken, and ``RUN`` is 0. Registers return to their reset values. A packet
 cut by reset is lost in both directions. The first access is accepted in the
 third cycle after ``rst_n`` rises.

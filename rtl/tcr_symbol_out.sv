@@ -89,9 +89,19 @@ module tcr_symbol_out #(
 
     always_ff @(posedge clk) begin
         if (port_free & skid_valid)
-            {sym_pilot, sym_i, sym_q} <= skid;
+            {sym_i, sym_q} <= skid[23:0];
         else if (port_free & take)
-            {sym_pilot, sym_i, sym_q} <= head;
+            {sym_i, sym_q} <= head[23:0];
+    end
+
+    // The pilot flag is a one-bit output, so it leaves reset known.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            sym_pilot <= 1'b0;
+        else if (port_free & skid_valid)
+            sym_pilot <= skid[24];
+        else if (port_free & take)
+            sym_pilot <= head[24];
     end
 
     // COUNTER PULSES
