@@ -3,6 +3,7 @@ BUILD ?= build
 
 include tools/tools.mk
 include tools/flow.mk
+include tools/checks.mk
 include $(sort $(wildcard mk/*.mk))
 
 .PHONY: help
