@@ -1,12 +1,11 @@
 # FLOORPLAN
-# The outline is measured on the routed block: 0.905 mm2 of standard cells (fill aside) and
-# 0.526 mm2 of SRAM at 56% need a core of 2.556 mm2. An exact 3:2 on the row grid comes only
-# every 16 rows (53.9% at 352 rows, 59.2% at 336), so the core takes 4,076 sites of 0.48 um
-# by 345 rows of 3.78 um (1,956.48 x 1,304.10 um), 3:2 within 0.03%. The margins are whole
+# The outline is measured on the routed block: about 0.876 mm2 of standard cells (fill aside)
+# and 0.526 mm2 of SRAM at 56% need a core of 2.504 mm2. The core takes 4,040 sites of 0.48 um
+# by 342 rows of 3.78 um (1,939.20 x 1,292.76 um), 3:2 within 0.01%. The margins are whole
 # rows and sites and leave the die within 0.1% of 3:2.
 set site_name    CoreSite
-set core_sites   4076
-set core_rows    345
+set core_sites   4040
+set core_rows    342
 set core_margin  {7.56 7.56 11.52 11.52}   ;# bottom top left right
 set target_utilization 56.0
 set utilization_tolerance 1.0   ;# points, for RTL changes after the outline is fixed
