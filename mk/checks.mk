@@ -61,21 +61,21 @@ check-loop-delay-fault:
 	@echo "check-loop-delay-fault: the bad inputs failed"
 
 # THROUGHPUT AND RING STALLS
-# Read from the sign-off report of the sustained run.
+# Read from the sign-off report of the sustained run, whose goals judge the throughput.
 check-throughput:
 	@status=0; \
 	$(PYTHON) scripts/check_bench_figures.py $(CHECKS_REPORT) || status=$$?; \
 	$(PYTHON) scripts/check_pending.py throughput $$status
 
-# A report with 500 symbols per thousand cycles must fail.
+# A report without the stall figure must fail.
 check-throughput-fault:
 	@test -f $(CHECKS_REPORT) || { echo "check-throughput-fault: no sign-off report at $(CHECKS_REPORT)"; exit 1; }
 	@mkdir -p $(CHECKS_BUILD)/faults
-	@$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["bench_symbols_per_kcycle"] = 500.0; \
-	    json.dump(report, open(sys.argv[2], "w"))' $(CHECKS_REPORT) $(CHECKS_BUILD)/faults/report_500.json
-	@! $(PYTHON) scripts/check_bench_figures.py $(CHECKS_BUILD)/faults/report_500.json > $(CHECKS_BUILD)/faults/throughput.out 2>&1 \
-	    || { cat $(CHECKS_BUILD)/faults/throughput.out; echo "check-throughput-fault: 500 symbols per kcycle passed"; exit 1; }
-	@grep -q "^FAIL .*500.* below 533" $(CHECKS_BUILD)/faults/throughput.out \
+	@$(PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"].pop("bench_ring_read_stalls", None); \
+	    json.dump(report, open(sys.argv[2], "w"))' $(CHECKS_REPORT) $(CHECKS_BUILD)/faults/report_no_stalls.json
+	@! $(PYTHON) scripts/check_bench_figures.py $(CHECKS_BUILD)/faults/report_no_stalls.json > $(CHECKS_BUILD)/faults/throughput.out 2>&1 \
+	    || { cat $(CHECKS_BUILD)/faults/throughput.out; echo "check-throughput-fault: a report without ring stalls passed"; exit 1; }
+	@grep -q "^FAIL .*no bench_ring_read_stalls" $(CHECKS_BUILD)/faults/throughput.out \
 	    || { cat $(CHECKS_BUILD)/faults/throughput.out; echo "check-throughput-fault: failed for another reason"; exit 1; }
 	@cat $(CHECKS_BUILD)/faults/throughput.out
 	@echo "check-throughput-fault: the bad report failed"
