@@ -349,9 +349,13 @@ power-sources: $(FINAL_DEF)
 	python3 scripts/power_sources.py $(FINAL_DEF) flow/config.tcl $(SIGNOFF_CONFIG)
 
 # SIGN-OFF
-# Every check of the sign-off command on the routed block, then the project's own checks; each
-# runs even where an earlier one failed, and the target fails if any did.
+# Every check of the sign-off command on the routed block, then the project's own checks and
+# their runs on bad inputs. Each runs even where an earlier one failed, and the target fails if
+# any did. An own check that misses passes only under a row of the open-items list.
 SIGNOFF_CORES ?= 8
+OWN_CHECKS       := check-clock check-outline check-pins check-scan check-four-state check-loop-delay check-throughput
+OWN_CHECK_FAULTS := check-clock-fault check-outline-fault check-pins-fault check-scan-fault check-four-state-fault \
+                    check-loop-delay-fault check-throughput-fault
 SIGNOFF_OUT   ?= $(BUILD)/signoff/$(TOP)
 
 .PHONY: signoff
@@ -360,7 +364,7 @@ TARGETS += signoff
 signoff: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST)
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
-	for check in check-clock check-outline check-pins; do $(MAKE) --no-print-directory $$check || status=1; done; \
+	for check in $(OWN_CHECKS) $(OWN_CHECK_FAULTS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
 # EARLY SIGN-OFF
