@@ -1,8 +1,9 @@
 # CONTINUOUS INTEGRATION
-# The function checks of sign-off on the sources, then the flow through placement with its own checks.
+# The function checks of sign-off on the sources with the own checks that need only them, then the
+# flow through placement with its own checks.
 
 SIGNOFF_CONFIG ?= signoff/tcr.toml
-CI_CHECKS      ?= lock,design,bench,mutants
+CI_CHECKS      ?= lock,design,bench,coverage,mutants
 SIGNOFF_CORES  ?= 8
 
 .PHONY: ci ci-function ci-flow
@@ -12,5 +13,7 @@ ci: ci-function ci-flow
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-function
+	$(MAKE) --no-print-directory check-loop-delay check-loop-delay-fault
+	$(MAKE) --no-print-directory check-throughput check-throughput-fault CHECKS_REPORT=$(BUILD)/signoff/ci-function/report.json
 
 ci-flow: place check-floorplan equiv early
