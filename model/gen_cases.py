@@ -182,6 +182,14 @@ def pause_point(trace, references, target):
     raise ValueError("no pause point")
 
 
+def cut_output(trace, references, count):
+    """The open period that an origin write cuts after `count` symbols, held at the last estimate."""
+    closed = [r for r in references if r.block.start + r.block.length <= count]
+    start = closed[-1].block.start + closed[-1].block.length
+    phase = closed[-1].phase << 16
+    return [(0, i, q) for i, q in tm.correct_output(trace.symbols[start:count], [phase] * (count - start))]
+
+
 def reference_flags(config, count):
     """sym_pilot of every on-time symbol from the frame grid."""
     flags = [0] * count
@@ -290,6 +298,7 @@ def build(name, case, folder):
         output = expected_output(trace, config, references)
         if "pause" in case:
             pause_line, pause_symbols = pause_point(trace, done, case["pause"])
+            cut = cut_output(trace, references, pause_symbols)
 
     # Vectors
     os.makedirs(folder, exist_ok=True)
@@ -320,7 +329,10 @@ def build(name, case, folder):
         print(f"{name}: {len(output)} output symbols expected, {len(records)} loop-state records, "
               f"STEP_NOW {step_end:08x} and FREQ_NOW {freq_end:08x} at the end")
         if pause_line:
-            print(f"{name}: the stream pauses before sample line {pause_line}, after {pause_symbols} on-time symbols")
+            write_lines(os.path.join(folder, "expect_cut.hex"), [
+                f"{flag:x}{i & 0xFFF:03x}{q & 0xFFF:03x}" for flag, i, q in cut])
+            print(f"{name}: the stream pauses before sample line {pause_line}, after {pause_symbols} on-time symbols, "
+                  f"the last {len(cut)} in the open period")
 
     # Open loop: on-time interpolants from pairs that the reader surely takes
     if not case["loops"]:
