@@ -115,7 +115,7 @@ Derotator
   four-product form.
 
 Band-edge filters
-  The prototype ``p`` has ``BE_TAPS`` taps (odd, 5 to 11, planned 7),
+  The prototype ``p`` has ``BE_TAPS`` taps (odd, 5 to 11, planned 7, built with 5),
   symmetric, stored as ``(BE_TAPS+1)/2`` coefficients of 12 bits with 11
   fraction bits. With ``c = (BE_TAPS-1)/2``, ``x[m]`` the on-time
   interpolant at the centre tap and ``x[m-d]`` the one d places before it,
@@ -618,20 +618,22 @@ interpolator and 1,100 for the output buffer.
 Floorplan, clock and power
 --------------------------
 
-The outline was measured on the routed block: standard cells (fill aside) and SRAMs over the
-core give 56% utilization. An exact 3:2 on the cell grid (0.48 um sites, 3.78 um rows) comes
-only every 16 rows, which gives 53.9% at 352 rows and 59.2% at 336, so we take 345 rows of
-4,076 sites, 3:2 within 0.03%. The margins are whole rows and sites.
+The outline was measured on the routed block at five prototype taps: standard cells (fill
+aside) and SRAMs over the core give 56% utilization at a core of about 2.50 mm2. On the cell
+grid (0.48 um sites, 3.78 um rows) we take 342 rows of 4,040 sites, which is 3:2 within 0.01%.
+The margins are whole rows and sites, and leave the die 3:2 within 0.02%.
 
 ================  ================================  ============
 Item              Size                              Area (um2)
 ================  ================================  ============
-die               1,979.52 x 1,319.22 um            2,611,422
-core              1,956.48 x 1,304.10 um            2,551,446
-standard cells    fill and decap left out           902,697
+die               1,962.24 x 1,307.88 um            2,566,374
+core              1,939.20 x 1,292.76 um            2,506,920
+standard cells    fill and decap left out           881,457
 SRAMs             seven macros                      526,422
-utilization       cells and SRAMs over the core     56.0%
+utilization       cells and SRAMs over the core     56.2%
 ================  ================================  ============
+
+The block is one level, so the flat timing of the routed block is its sign-off timing.
 
 The macros stand where the architecture puts them, pins facing the logic: the sample ring
 against the west edge at mid height with an 80 um channel, the pilot ring as a 2x2 block on

@@ -97,9 +97,13 @@ set scan_tree_fanout    8
 set scan_tree_cells     {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}   ;# leaf level first
 
 # TIMING REPAIR
-set setup_margin        0.05
+# Sign-off times the slow corner with 12% more wire capacitance than the extraction rules'
+# nominal figure, which cost the longest wires up to 0.25 ns, so setup is repaired with room
+# for it before and after routing.
+set setup_margin        0.30
 set hold_margin         0.10
-set routed_hold_margin  0.05    ;# on extracted wires, after routing
+set routed_setup_margin 0.30    ;# on extracted wires, after routing
+set routed_hold_margin  0.05
 
 # ROUTING
 # Capacity held back for the detailed router, by layer. Metal2 carries most pin access and is

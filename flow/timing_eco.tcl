@@ -3,7 +3,8 @@ set reports $::env(FLOW_REPORTS)
 
 # EXTRACTED TIMING
 # Routing moves the clock arrival at the SRAMs, so a few of their inputs lose the hold margin
-# of the placed repair. They are mended here on the routed database, with extracted wires.
+# of the placed repair. They are mended here on the routed database, with extracted wires,
+# and setup paths are repaired to the routed margin.
 extract_parasitics -ext_model_file $::env(FLOW_RC_RULES)
 write_spef $::env(FLOW_SPEF_OUT)
 read_spef $::env(FLOW_SPEF_OUT)
@@ -12,7 +13,7 @@ report_scenes $reports/eco_before.txt
 # REPAIR
 global_route -start_incremental
 repair_timing -hold -hold_margin $routed_hold_margin
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $routed_setup_margin
 detailed_placement
 global_route -end_incremental
 
