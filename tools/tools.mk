@@ -7,6 +7,7 @@ SYNTH          ?= gatesyn
 SYNTH_SCRIPT   ?= tools/synth.tcl
 SYNTH_THREADS  ?= 8
 SYNTH_REF      ?= gatesyn ref
+SYNTH_LINT     ?= tools/lint.sh
 
 # PLACE AND ROUTE
 PNR          ?= laypnr -exit -no_splash
