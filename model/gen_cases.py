@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import math
 import os
 
 import numpy as np
@@ -34,7 +35,8 @@ def psk8(slots, pilots=True, **extra):
 CASES = {
     "open_loop": dict(rate=72e6, pairs=3000, rolloff=0.20, frames=[qpsk(360)], lead=100,
                       timing=0.2, ppm=0.0, offset=300e3, preset=290e3, loops=False,
-                      carrier_gain=CARRIER_ACQUISITION, seed=11),
+                      carrier_gain=CARRIER_ACQUISITION, seed=11,
+                      noise=dict(pairs=2000, step=1.3, timing_gain=(0, 11), seed=17)),
     "acq_72": dict(rate=72e6, pairs=42000, rolloff=0.20, frames=[qpsk(360)], lead=200,
                    timing=0.4, ppm=30.0, offset=300e3, preset=0.0, loops=True,
                    carrier_gain=CARRIER_ACQUISITION, seed=12,
@@ -235,6 +237,28 @@ def expected_output(trace, config, references):
     return output
 
 
+def noise_pass(noise, freq, coefficients):
+    """Full-scale noise with the timing loop closed at KP_SHIFT 0 and a step near the clamp's lower end.
+
+    The proportional corrections reach the half-sample clamp, so lane 0 falls below zero and lane 1
+    then lands at base index 0, which no step above 1.5 samples gives.
+    """
+    rng = np.random.default_rng(noise["seed"])
+    pairs = rng.integers(-511, 512, size=(noise["pairs"], 4)).tolist()
+    step = int(noise["step"] * tm.ONE)
+    config = tm.Config(step, freq, noise["timing_gain"], CARRIER_ACQUISITION, coefficients,
+                       timing_loop=True, carrier_loop=False)
+    trace = tm.run_front_end(pairs, config)
+    last = noise["pairs"] - 1 - LAG
+    expected = [(i, q) for index, (i, q, cycle, _) in enumerate(trace.interpolants)
+                if index % 2 == 0 and cycle <= last]
+    lanes = {}
+    for _, _, cycle, position in trace.interpolants:
+        lanes.setdefault(cycle, []).append(math.floor(position - 2 * cycle + 2))
+    second_at_zero = sum(1 for bases in lanes.values() if bases[1:] == [0])
+    return pairs, step, expected, second_at_zero
+
+
 def gain_word(gain):
     kp, ki = gain
     return ki << 8 | kp
@@ -300,6 +324,12 @@ def build(name, case, folder):
             pause_line, pause_symbols = pause_point(trace, done, case["pause"])
             cut = cut_output(trace, references, pause_symbols)
 
+    noise_step, noise_gain = 0, 0
+    if "noise" in case:
+        noise_pairs, noise_step, noise_expected, second_at_zero = noise_pass(
+            case["noise"], tm.freq_word(case["preset"], rate), coefficients)
+        noise_gain = gain_word(case["noise"]["timing_gain"])
+
     # Vectors
     os.makedirs(folder, exist_ok=True)
     write_lines(os.path.join(folder, "adc.hex"), [
@@ -312,7 +342,7 @@ def build(name, case, folder):
                3 if order == 8 else 2, len(symbols), header, LAG, control]
     params += [gain_word(fine_gain), fine_from or 0, scramble[0], scramble[1],
                gain_word(track_gain), track_from or 0, trace.fine_cycle or 0, trace.track_cycle or 0,
-               pause_line, pause_symbols]
+               pause_line, pause_symbols, noise_step, noise_gain]
     write_lines(os.path.join(folder, "params.hex"), [f"{p & 0xFFFFFFFF:08x}" for p in params])
     write_lines(os.path.join(folder, "symbols.hex"), [
         f"{kind << 24 | signed12(z.real) << 12 | signed12(z.imag):08x}"
@@ -343,6 +373,14 @@ def build(name, case, folder):
         write_lines(os.path.join(folder, "expect_open.hex"), [
             f"{(i & 0xFFF) << 12 | (q & 0xFFF):06x}" for i, q in expected])
         print(f"{name}: {len(expected)} expected symbols from pairs 0 to {last}")
+    if "noise" in case:
+        write_lines(os.path.join(folder, "noise.hex"), [
+            f"{(i0 & 0x3FF) << 30 | (q0 & 0x3FF) << 20 | (i1 & 0x3FF) << 10 | (q1 & 0x3FF):010x}"
+            for i0, q0, i1, q1 in noise_pairs])
+        write_lines(os.path.join(folder, "expect_noise.hex"), [
+            f"{(i & 0xFFF) << 12 | (q & 0xFFF):06x}" for i, q in noise_expected])
+        print(f"{name}: noise pass of {len(noise_pairs)} pairs, {len(noise_expected)} expected symbols, "
+              f"lane 1 at base index 0 in {second_at_zero} cycles")
 
     # Figures
     print(f"{name}: {pairs} pairs, {len(symbols)} symbols, first header {header}, "
