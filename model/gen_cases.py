@@ -36,7 +36,7 @@ CASES = {
     "open_loop": dict(rate=72e6, pairs=3000, rolloff=0.20, frames=[qpsk(360)], lead=100,
                       timing=0.2, ppm=0.0, offset=300e3, preset=290e3, loops=False,
                       carrier_gain=CARRIER_ACQUISITION, seed=11,
-                      noise=dict(pairs=2000, step=1.3, timing_gain=(0, 11), seed=17)),
+                      noise=dict(pairs=2000, step=1.3, timing_gain=(0, 11), seed=18)),
     "acq_72": dict(rate=72e6, pairs=42000, rolloff=0.20, frames=[qpsk(360)], lead=200,
                    timing=0.4, ppm=30.0, offset=300e3, preset=0.0, loops=True,
                    carrier_gain=CARRIER_ACQUISITION, seed=12,
@@ -241,10 +241,11 @@ def noise_pass(noise, freq, coefficients):
     """Full-scale noise with the timing loop closed at KP_SHIFT 0 and a step near the clamp's lower end.
 
     The proportional corrections reach the half-sample clamp, so lane 0 falls below zero and lane 1
-    then lands at base index 0, which no step above 1.5 samples gives.
+    then lands at base index 0, which no step above 1.5 samples gives. Every sample is -512 or 511,
+    so the interpolants overshoot and the derotator saturates.
     """
     rng = np.random.default_rng(noise["seed"])
-    pairs = rng.integers(-511, 512, size=(noise["pairs"], 4)).tolist()
+    pairs = (rng.integers(0, 2, size=(noise["pairs"], 4)) * 1023 - 512).tolist()
     step = int(noise["step"] * tm.ONE)
     config = tm.Config(step, freq, noise["timing_gain"], CARRIER_ACQUISITION, coefficients,
                        timing_loop=True, carrier_loop=False)
@@ -256,7 +257,8 @@ def noise_pass(noise, freq, coefficients):
     for _, _, cycle, position in trace.interpolants:
         lanes.setdefault(cycle, []).append(math.floor(position - 2 * cycle + 2))
     second_at_zero = sum(1 for bases in lanes.values() if bases[1:] == [0])
-    return pairs, step, expected, second_at_zero
+    saturated = sum(1 for i, q, _, _ in trace.interpolants for part in (i, q) if part in (-2048, 2047))
+    return pairs, step, expected, second_at_zero, saturated
 
 
 def gain_word(gain):
@@ -326,7 +328,7 @@ def build(name, case, folder):
 
     noise_step, noise_gain = 0, 0
     if "noise" in case:
-        noise_pairs, noise_step, noise_expected, second_at_zero = noise_pass(
+        noise_pairs, noise_step, noise_expected, second_at_zero, saturated = noise_pass(
             case["noise"], tm.freq_word(case["preset"], rate), coefficients)
         noise_gain = gain_word(case["noise"]["timing_gain"])
 
@@ -380,7 +382,7 @@ def build(name, case, folder):
         write_lines(os.path.join(folder, "expect_noise.hex"), [
             f"{(i & 0xFFF) << 12 | (q & 0xFFF):06x}" for i, q in noise_expected])
         print(f"{name}: noise pass of {len(noise_pairs)} pairs, {len(noise_expected)} expected symbols, "
-              f"lane 1 at base index 0 in {second_at_zero} cycles")
+              f"lane 1 at base index 0 in {second_at_zero} cycles, {saturated} saturated interpolant parts")
 
     # Figures
     print(f"{name}: {pairs} pairs, {len(symbols)} symbols, first header {header}, "
