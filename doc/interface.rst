@@ -255,7 +255,10 @@ wait in a four-entry queue.
 
 * A write of ``GRID_ORIGIN`` closes the open period at once; its symbols are
   released with the latest estimate held on both sides and counted in
-  ``HELD_RELEASES``.
+  ``HELD_RELEASES``. The ring stores symbols in pairs, so when the period was
+  cut after an odd number of symbols its last symbol waits in the word
+  register and leaves behind the next on-time symbol. With no further
+  sample traffic it is not released.
 * An estimate whose magnitude is below ``EST_MIN`` (a missing or corrupted
   reference) is replaced by the previous estimate, and the period's symbols
   count in ``HELD_RELEASES``.

@@ -57,7 +57,10 @@ Samples and window
   the last three pairs taken. The NCO position is measured in samples from
   ``w[2]``. The first two pairs taken after ``RUN`` only fill the window,
   and the NCO steps from the third, so every lane finds four written
-  samples.
+  samples. With a pair in every cycle from ``RUN`` on, the window takes
+  pair t ``LAG + 5`` cycles after the pin register takes it: the pin
+  register, the writer, the reader's start ``LAG`` pairs behind, the read
+  request, the two-cycle read and the window register.
 
 Timing NCO
   The position ``P`` is signed with 6 integer and 28 fraction bits (34 bits)
