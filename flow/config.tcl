@@ -16,6 +16,8 @@ set macro_channel  80.0
 set column_gap     20.0
 set east_strip     200.0
 set sample_banks   {*u_sample_ring*u_bank_even* *u_sample_ring*u_bank_odd*}
+# Sample pin registers, whose only loads are the banks' write data, kept between the banks
+set sample_channel_cells {u_sample_ring.port_*}
 set pilot_banks    {*u_pilot_ring*u_bank0* *u_pilot_ring*u_bank1* *u_pilot_ring*u_bank2* *u_pilot_ring*u_bank3*}
 set state_ram      {*u_lock_detect*u_state_ram*}
 set macro_orients  {R0 MX}
@@ -100,10 +102,12 @@ set scan_tree_cells     {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}   ;# leaf leve
 # Sign-off times the slow corner with 12% more wire capacitance than the extraction rules'
 # nominal figure, which cost the longest wires up to 0.25 ns, so setup is repaired with room
 # for it before and after routing.
+set setup_margin_placed 0.05    ;# light repair after global placement
 set setup_margin        0.30
 set hold_margin         0.10
 set routed_setup_margin 0.30    ;# on extracted wires, after routing
 set routed_hold_margin  0.05
+set routed_electrical_margin 15   ;# percent of slew and capacitance limits, for the same 12%
 
 # ROUTING
 # Capacity held back for the detailed router, by layer. Metal2 carries most pin access and is

@@ -12,6 +12,7 @@ report_scenes $reports/eco_before.txt
 
 # REPAIR
 global_route -start_incremental
+repair_design -slew_margin $routed_electrical_margin -cap_margin $routed_electrical_margin
 repair_timing -hold -hold_margin $routed_hold_margin
 repair_timing -setup -setup_margin $routed_setup_margin
 detailed_placement
