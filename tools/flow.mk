@@ -357,13 +357,14 @@ OWN_CHECKS       := check-clock check-outline check-pins check-scan check-four-s
 OWN_CHECK_FAULTS := check-clock-fault check-outline-fault check-pins-fault check-scan-fault check-four-state-fault \
                     check-loop-delay-fault check-throughput-fault
 SIGNOFF_OUT   ?= $(BUILD)/signoff/$(TOP)
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 TARGETS += signoff
 
 signoff: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST)
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(OWN_CHECKS) $(OWN_CHECK_FAULTS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
