@@ -6,7 +6,9 @@ setup (WNS, TNS) and hold at the slow corner in mode ``func``; before the clock 
 are taken with ideal clocks. From the clock tree on, hold is the worse of the slow and fast
 corners, and slacks after routing are on extracted wires. Overflow is the total of a trial
 global route with 30% of every layer held back, and after placement that of the flow's own
-global route. Area is the standard-cell area without the SRAMs and fill.
+global route. Area is the standard-cell area without the SRAMs and fill. Rows at the
+sign-off stage give the sign-off command's own slacks, and -- marks a figure that was not
+kept. The cell count at each prototype length is in ``prototype_taps.rst``.
 
 ======================  ================  ========  ========  =========  ========  =====  ==========  =======================
 Run                     Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)  Record
@@ -20,4 +22,8 @@ trial-clock-trunk       clock tree        +0.34     0.00      -1.20      --     
 trial-route-wide-strap  detail route      +0.54     0.00      +0.10      97        5,698  --          ``routing.rst``
 trial-route-hold        final             +0.36     0.00      -0.027     0         0      905,224     ``routing.rst``
 signoff-56              sign-off          +0.38     0.00      +0.086     0         0      902,697     ``signoff_first.rst``
+prototype-taps          synthesis         --        --        --         --        --     733,663     ``prototype_taps.rst``
+taps5-first-route       sign-off          -0.139    -0.509    +0.085     --        0      881,457     ``signoff_taps5.rst``
+taps5-margin            sign-off          +0.113    0.00      +0.075     --        0      882,105     ``signoff_taps5.rst``
+signoff-taps5           sign-off          +0.277    0.00      +0.081     7         0      883,371     ``signoff_taps5.rst``
 ======================  ================  ========  ========  =========  ========  =====  ==========  =======================
