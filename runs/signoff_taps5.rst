@@ -53,8 +53,13 @@ mutants                                28 of 30, 19 of 20
 coverage                               98.2% lines, 96.9% branches
 =====================================  =====================  ==========================
 
-The flow's global route left 7 overflowing gcell edges (5 on Metal2, 2 on Metal4), and the
-detailed router finished with no marker. ``signoff_taps5_congestion.png`` beside this record is
+The flow's global route left 7 overflowing gcell edges (5 on Metal2, 2 on Metal4), in the strip
+between the west die edge and the sample banks, and the detailed router finished with no marker.
+The channel between the banks is filled to about 90%, which is also why two hold cells of the even
+bank's inputs are still legalized north of it. A partial placement blockage of 60% over the
+channel was tried to keep room there: the placer treated it as a hard one (one cell left in the
+channel) and the global route overflowed at the channel's mouth (673 nets over 344 tracks), so it
+was left out. ``signoff_taps5_congestion.png`` beside this record is
 the congestion of a fresh global route of the final netlist (``make final-pictures``); the busiest
 logic lies east of the sample ring and under the western pilot ring banks.
 
