@@ -41,7 +41,8 @@ Serious
        reader starts after the lag, lock detector walks only records
        written since the start.
      - ``reset`` (loops started after idle traffic); sign-off gate
-       simulation from random starts
+       simulation from random starts and all ones; four-state check of the
+       RTL and the final netlist (``make check-four-state``)
    * - R4
      - 8PSK with pilots off: a fourth power of data blocks rotates symbols
        by up to a whole 8PSK step.
@@ -83,7 +84,8 @@ Moderate
      - The ECO's two flops would take a clock leaf near the arbiter from 8
        to 9 sinks, and the frozen tree allows no new buffer.
      - Leaves within 100 um of the pilot arbiter carry at most 6 sinks.
-     - clock-tree check after the tree is built (not run yet)
+     - clock-tree check on the routed block (``make check-clock``, run
+       signoff-taps5: 45 leaves near the arbiter, none over 6 sinks)
    * - R9
      - A pilot block flush in the north-east corner leaves no room for the
        reader and output, and Metal5 over the banks cannot turn south.
@@ -96,13 +98,16 @@ Moderate
        cannot be met.
      - 1.5 ns of insertion and 300 ps of skew, a buffer after every gate,
        gated branches balanced by hand.
-     - clock-tree check at every tree build (not run yet)
+     - clock-tree check on the routed block (``make check-clock``, run
+       signoff-taps5: 1.291 ns, 139 ps, worst slew 118 ps)
    * - R11
      - Ties, 1,368 tied SRAM inputs and about 400 hold cells add 3,500 to
        5,000 cells and lift utilization at the planned outline.
      - Sizing parameter matched to logic cells without buffers and ties;
        these cells carried in the area estimate.
-     - synthesis count in the run table; outline from the first full pass
+     - synthesis count by prototype length (``runs/prototype_taps.rst``);
+       outline measured on the routed block (``make check-outline``, run
+       signoff-taps5: 56.24%)
 
 Less serious, taken into the plan
 ---------------------------------

@@ -68,6 +68,10 @@ through all 8 chains (5,386 flops, 673 or 674 a chain), the four-state check of 
 final netlist, both loop delays (14 cycles), and the sustained run's figures (533.33 symbols per
 1,000 cycles, 1,427 ring read stalls). Each fault target failed its bad input, as it must.
 
+The same ``make signoff`` from a clean clone of commit bfe48a5 rebuilt every stage and
+gave SIGNOFF PASS again, with the record check passing against this run's figures (30 passed),
+and every own check passing.
+
 Run times on 8 cores: the flow from synthesis to the GDS about 80 s, the sign-off command
 12 minutes, the own checks and their fault runs 2 minutes.
 
