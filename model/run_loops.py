@@ -181,7 +181,7 @@ def main():
     parser.add_argument("--symbols", type=int, default=12000)
     parser.add_argument("--modulation", choices=("qpsk", "8psk"), default="qpsk")
     parser.add_argument("--rolloff", type=float, default=0.2)
-    parser.add_argument("--taps", type=int, default=7)
+    parser.add_argument("--taps", type=int, default=5)
     parser.add_argument("--timing", type=float, default=0.45, help="timing offset in symbols")
     parser.add_argument("--ppm", type=float, default=30.0, help="symbol rate offset")
     parser.add_argument("--offset", type=float, default=300e3, help="carrier offset in Hz")
