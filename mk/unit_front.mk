@@ -4,7 +4,7 @@
 FRONT_BUILD  := $(BUILD)/front
 FRONT_SRAM   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 FRONT_MODELS := $(FRONT_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(FRONT_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-FRONT_RTL    := rtl/tcr_sram_2p_256x32.sv rtl/tcr_sample_ring.sv rtl/tcr_timing_nco.sv rtl/tcr_carrier_nco.sv \
+FRONT_RTL    := rtl/tcr_sram_2p_256x32.sv rtl/tcr_clock_gate.sv tb/sg13g2_slgcp_1.v rtl/tcr_sample_ring.sv rtl/tcr_timing_nco.sv rtl/tcr_carrier_nco.sv \
                 rtl/tcr_sine_table.sv rtl/tcr_farrow.sv rtl/tcr_derotator.sv
 FRONT_OWN    := rtl/tcr_sample_ring.sv rtl/tcr_timing_nco.sv rtl/tcr_carrier_nco.sv rtl/tcr_sine_table.sv \
                 rtl/tcr_farrow.sv rtl/tcr_derotator.sv
@@ -29,7 +29,7 @@ lint-front:
 	@set -e; \
 	for file in $(FRONT_OWN); do \
 	    $(VERILATOR) --lint-only --quiet -Wall +define+FUNCTIONAL +incdir+rtl --top-module $$(basename $$file .sv) \
-	        $(FRONT_BUILD)/models.vlt $(FRONT_MODELS) rtl/tcr_sram_2p_256x32.sv $$file; \
+	        $(FRONT_BUILD)/models.vlt $(FRONT_MODELS) rtl/tcr_sram_2p_256x32.sv rtl/tcr_clock_gate.sv tb/sg13g2_slgcp_1.v $$file; \
 	done
 	@echo "lint-front: clean"
 

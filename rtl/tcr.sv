@@ -187,6 +187,7 @@ module tcr #(
     tcr_sample_ring u_sample_ring (
         .clk               (clk),
         .rst_n             (rst_n_sync),
+        .scan_en           (scan_en),
         .adc_valid         (adc_valid),
         .adc_i0            (adc_i0),
         .adc_q0            (adc_q0),
@@ -515,6 +516,7 @@ module tcr #(
     ) u_pilot_ring (
         .clk               (clk),
         .rst_n             (rst_n_sync),
+        .scan_en           (scan_en),
         .cfg_run           (cfg_run),
         .cfg_phase_en      (cfg_phase_en),
         .grid_valid        (grid_valid),

@@ -215,6 +215,7 @@ module tcr_lock_detect (
 
     tcr_sram_1p_64x64 u_state_ram (
         .clk     (clk),
+        .scan_en (scan_en),
         .en      (ram_en),
         .we      (ram_we),
         .addr    (ram_addr),

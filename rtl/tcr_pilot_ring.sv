@@ -4,6 +4,7 @@ module tcr_pilot_ring #(
 ) (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
     input  logic        cfg_run,
     input  logic        cfg_phase_en,
     input  logic        grid_valid,
@@ -479,6 +480,7 @@ module tcr_pilot_ring #(
 
     tcr_sram_1p_256x48 u_bank0 (
         .clk     (clk),
+        .scan_en (scan_en),
         .en      (bank_en[0]),
         .we      (bank_we[0]),
         .addr    (bank_addr[0]),
@@ -488,6 +490,7 @@ module tcr_pilot_ring #(
 
     tcr_sram_1p_256x48 u_bank1 (
         .clk     (clk),
+        .scan_en (scan_en),
         .en      (bank_en[1]),
         .we      (bank_we[1]),
         .addr    (bank_addr[1]),
@@ -497,6 +500,7 @@ module tcr_pilot_ring #(
 
     tcr_sram_1p_256x48 u_bank2 (
         .clk     (clk),
+        .scan_en (scan_en),
         .en      (bank_en[2]),
         .we      (bank_we[2]),
         .addr    (bank_addr[2]),
@@ -506,6 +510,7 @@ module tcr_pilot_ring #(
 
     tcr_sram_1p_256x48 u_bank3 (
         .clk     (clk),
+        .scan_en (scan_en),
         .en      (bank_en[3]),
         .we      (bank_we[3]),
         .addr    (bank_addr[3]),

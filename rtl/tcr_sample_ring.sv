@@ -2,6 +2,7 @@
 module tcr_sample_ring (
     input  logic            clk,
     input  logic            rst_n,
+    input  logic            scan_en,
     input  logic            adc_valid,
     input  logic [9:0]      adc_i0,
     input  logic [9:0]      adc_q0,
@@ -166,6 +167,7 @@ module tcr_sample_ring (
 
     tcr_sram_2p_256x32 u_bank_even (
         .clk     (clk),
+        .scan_en (scan_en),
         .wr_en   (write_pair),
         .wr_addr (write_ptr[7:0]),
         .wr_data ({12'd0, port_i0, port_q0}),
@@ -177,6 +179,7 @@ module tcr_sample_ring (
 
     tcr_sram_2p_256x32 u_bank_odd (
         .clk     (clk),
+        .scan_en (scan_en),
         .wr_en   (write_pair),
         .wr_addr (write_ptr[7:0]),
         .wr_data ({12'd0, port_i1, port_q1}),

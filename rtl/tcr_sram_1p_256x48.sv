@@ -1,6 +1,7 @@
 // Single-port 256x48 SRAM with registered read data.
 module tcr_sram_1p_256x48 (
     input  logic        clk,
+    input  logic        scan_en,
     input  logic        en,
     input  logic        we,
     input  logic [7:0]  addr,
@@ -31,9 +32,24 @@ module tcr_sram_1p_256x48 (
     );
 
     // READ DATA REGISTER
-    // The macro holds DOUT between reads, so the register loads every cycle and no gate stands
-    // between DOUT and its input.
+    // The datasheet states DOUT after a read, a write-through and a no-operation cycle, not after
+    // a plain write, so the register loads only in the cycle after a read of this macro. The
+    // clock gate does this without a gate between DOUT and the register.
+    logic read_issued;
+    logic read_clk;
+
     always_ff @(posedge clk) begin
+        read_issued <= en & ~we;
+    end
+
+    tcr_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_issued),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
         rd_data <= dout;
     end
 

@@ -1,6 +1,7 @@
 // Two-port 256x32 SRAM with port A for writes, port B for reads and registered read data.
 module tcr_sram_2p_256x32 (
     input  logic        clk,
+    input  logic        scan_en,
     input  logic        wr_en,
     input  logic [7:0]  wr_addr,
     input  logic [31:0] wr_data,
@@ -50,9 +51,24 @@ module tcr_sram_2p_256x32 (
     );
 
     // READ DATA REGISTER
-    // The macro holds DOUT between reads, so the register loads every cycle and no gate stands
-    // between DOUT and its input.
+    // The datasheet states B_DOUT after a read and a no-operation cycle of port B, not after a
+    // port A write to the address that port B read last, so the register loads only in the cycle
+    // after a port B read. The clock gate does this without a gate between DOUT and the register.
+    logic read_issued;
+    logic read_clk;
+
     always_ff @(posedge clk) begin
+        read_issued <= rd_en;
+    end
+
+    tcr_clock_gate u_read_gate (
+        .clk         (clk),
+        .enable      (read_issued),
+        .test_enable (scan_en),
+        .gated_clk   (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
         rd_data <= dout;
     end
 

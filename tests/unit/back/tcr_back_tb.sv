@@ -130,6 +130,7 @@ module tcr_back_tb;
     tcr_pilot_ring u_pilot_ring (
         .clk               (clk),
         .rst_n             (rst_n),
+        .scan_en           (1'b0),
         .cfg_run           (cfg_run),
         .cfg_phase_en      (cfg_phase_en),
         .grid_valid        (grid_valid),

@@ -72,6 +72,7 @@ module tcr_front_tb;
     tcr_sample_ring u_sample_ring (
         .clk               (clk),
         .rst_n             (rst_n),
+        .scan_en           (1'b0),
         .adc_valid         (adc_valid),
         .adc_i0            (adc_i0),
         .adc_q0            (adc_q0),
