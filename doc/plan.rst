@@ -12,6 +12,21 @@ The die carries two copies from one GDS, so the block is one hardened level
 with no internal partitions. The ports and registers are in the Ajmer-TCR
 interface document.
 
+Size and freeze
+---------------
+
+The first synthesis of the full RTL replaced the plan's estimate of about 31,000 cells. At
+the smallest prototype length, BE_TAPS = 5, the block synthesizes to 53,234 logic cells
+(buffers and ties aside), against 55,016 at 7 taps, 56,469 at 9 and 58,273 at 11 (prototype
+length record in runs/). The planned size is therefore about 53,000 logic cells at five taps.
+The excess lies in the exact arithmetic of the interpolator, derotators, detector and
+reference estimator, and nothing was padded or cut to move it.
+
+The RTL was frozen at commit ebeaeda, with BE_TAPS = 5, and the outline with it. A change to
+the RTL after the freeze needs a reason from a report, a review finding or a failing test,
+and its commit names that reason. One change followed so far: review finding F1, in which
+the SRAM wrappers' read registers were put behind clock gates (see Memories).
+
 Data flow
 ---------
 
@@ -444,6 +459,19 @@ Each wrapper ties ``*_DLY`` high and the BIST inputs low, and registers the
 read data in flops placed at the macro's pins. Nothing stands between DOUT
 and that register, because the access time at the slow corner (about 5.3 ns,
 5.6 ns with the 5% derate) leaves about 1.3 ns of the 7.41 ns period.
+
+The read data register loads only in the cycle after a read of its own macro
+(port B for the two-port banks). The macros' datasheet states DOUT after a
+read, a write-through and a no-operation cycle, but not after a plain write,
+nor port B's DOUT after a port A write to the address it read last. The
+pilot-ring reader takes a bank's word some cycles after its read, and the
+writer may write that bank in between, so a register that loaded every cycle
+could take whatever DOUT shows after the write. Each wrapper therefore
+registers its read request and clocks the read register through a clock gate
+(``tcr_clock_gate``, passing the clock in shift mode), which keeps every gate
+off the DOUT path. The sample ring and the lock detector use their read data
+only in the cycle after it is registered, so they did not depend on it, but
+take the same wrapper rule.
 
 Resets and modes
 ----------------
