@@ -150,7 +150,7 @@ Address  Name             Kind  Fields
 0x030    SAMPLE_DROPS     RO    32-bit counter, low word (high word at 0x031)
 0x032    RING_OVERFLOW    RO    32-bit counter of symbols lost to a full pilot ring
 0x034    HELD_RELEASES    RO    32-bit counter of symbols released with a held estimate
-0x036    RING_STALLS      RO    32-bit counter of pilot-ring reads that waited for a write
+0x036    RING_STALLS      RO    32-bit counter of pilot-ring reads that waited for a write (0 in the revised design)
 0x038    OUTPUT_STALLS    RO    32-bit counter of cycles with sym_valid high and sym_ready low
 0x03A    SYMBOLS_OUT      RO    32-bit counter of symbols taken at the output
 0x040    STEP_NOW         RO    timing step in use, 2 words
@@ -275,6 +275,59 @@ meets a write on the same bank in one cycle waits one cycle and counts one in
 ``RING_STALLS``; the write always proceeds. The order of a read and a write to
 different banks is free. A read never returns a word older than its last
 write.
+
+Bank arbitration
+~~~~~~~~~~~~~~~~
+
+The word register loads with the second symbol of a pair, and its write
+request follows in the next cycle, for that cycle only. The word and its
+address then stay in the word register for two cycles, because at most one
+symbol arrives per cycle and the next word needs two more. A read request
+stays up until it is granted and is low in the cycle after its grant. A read
+and a write meet when both are requested in one cycle for the same bank,
+which happens when the word read lies a multiple of four words behind the
+word written.
+
+The base design and the revised design (the functional ECO, sign-off level
+``tcr_eco``) resolve a meeting differently. In the tables below, cycle n is
+the cycle of the meeting and b its bank.
+
+In the base design the write wins.
+
+=====  ==============  =======  =======  ===============
+Cycle  Bank b          Write    Read     ``RING_STALLS``
+=====  ==============  =======  =======  ===============
+n      enabled, write  granted  waits    rises by one
+n+1    enabled, read   none     granted  unchanged
+=====  ==============  =======  =======  ===============
+
+In the revised design the read wins, and the write is held for one cycle in
+the word register.
+
+=====  ==============  =======  =======  ===============
+Cycle  Bank b          Write    Read     ``RING_STALLS``
+=====  ==============  =======  =======  ===============
+n      enabled, read   held     granted  unchanged
+n+1    enabled, write  granted  none     unchanged
+=====  ==============  =======  =======  ===============
+
+In the base design ``RING_STALLS`` therefore counts one for every meeting,
+which is the extra cycle of the read. In the revised design every read is
+granted in the cycle of its request and ``RING_STALLS`` stays 0. The counter
+is still read, snapshotted and cleared like the others. A held word counts
+as written one cycle later, but the reader never needs it that soon, because
+it must first read the three words in between, at most one every two cycles.
+Symbols leave in the same order and with the same values under both rules;
+only the cycle in which a symbol leaves may differ.
+
+One cycle of hold always suffices:
+
+* The word register and its address do not change in cycle n+1, so the held
+  write stores the word that was requested in cycle n.
+* A read is never requested in the cycle after its grant, so the held write
+  meets no read in cycle n+1.
+* The next write request comes in cycle n+2 at the earliest, because the next
+  word needs two more symbols, so it never meets the held write.
 
 Lock detector
 -------------
