@@ -570,6 +570,47 @@ def correct_output(symbols, phases):
     return output
 
 
+# PILOT-RING BANK ARBITRATION
+
+ARBITRATIONS = ("write_first", "read_first")   # base design, revised design
+RING_BANKS = 4
+
+Arbitration = collections.namedtuple("Arbitration", "bank_en bank_we wr_grant rd_grant stall")
+
+
+class PilotArbiter:
+    """Bank arbitration between the word write and the read, one call per cycle.
+
+    wr_req lasts one cycle and the word register holds for two; rd_req stays up until
+    granted and is low in the cycle after a grant. With write_first a read that meets the
+    write on its bank waits a cycle and counts a ring read stall. With read_first the
+    write is held one cycle instead and no read waits.
+    """
+
+    def __init__(self, arbitration="write_first"):
+        if arbitration not in ARBITRATIONS:
+            raise ValueError(f"arbitration must be one of {ARBITRATIONS}, not {arbitration!r}")
+        self.arbitration = arbitration
+        self.held = False              # a write held from the previous cycle
+        self.stalls = 0                # RING_STALLS since the start
+
+    def step(self, wr_req, wr_bank, rd_req, rd_bank):
+        meet = bool(wr_req and rd_req and wr_bank == rd_bank)
+        if self.arbitration == "write_first":
+            wr_grant = bool(wr_req)
+            rd_grant = bool(rd_req) and not meet
+            stall = meet
+            self.stalls += int(meet)
+        else:
+            wr_grant = bool(wr_req) and not meet or self.held
+            rd_grant = bool(rd_req)
+            stall = False
+            self.held = meet
+        bank_we = tuple(wr_grant and wr_bank == bank for bank in range(RING_BANKS))
+        bank_en = tuple(bank_we[bank] or rd_grant and rd_bank == bank for bank in range(RING_BANKS))
+        return Arbitration(bank_en, bank_we, wr_grant, rd_grant, stall)
+
+
 # REGISTER WORDS
 
 def step_word(symbol_rate, sample_rate=270e6):
