@@ -235,6 +235,82 @@ def output(folder, code, est_min, rng):
           f"({sum(1 for r in references if r.held)} held), {len(expect)} symbols with a closing estimate")
 
 
+# ARBITER VECTORS
+
+def ring_requests(arbitration, cycles, rng):
+    """Requests of the ring's writer and reader, cycle by cycle, with the model's grants fed back.
+
+    The writer requests a word in the cycle after its second symbol and counts it written at
+    its grant. The reader requests only written words, at most three ahead of the symbol
+    being sent, and never in the cycle after a grant. Symbols arrive in bursts, and the
+    output drains at random with pauses, so the two meet on every bank.
+    """
+    arbiter = tm.PilotArbiter(arbitration)
+    lines = []
+    meetings = [0] * tm.RING_BANKS
+    symbols = words_written = write_pending = 0
+    wr_req = False
+    wr_bank = 0
+    rd_req = False
+    rd_bank = 0
+    read_words = 0
+    landing = []                       # cycles at which granted words land
+    landed = emitted = 0
+    pause = 0
+    for cycle in range(cycles):
+        grant = arbiter.step(wr_req, wr_bank, rd_req, rd_bank)
+        meetings[wr_bank] += int(wr_req and rd_req and wr_bank == rd_bank)
+        # {wr_req, wr_bank, rd_req, rd_bank, bank_en, bank_we, wr_grant, rd_grant, stall}
+        word = int(wr_req) << 16 | wr_bank << 14 | int(rd_req) << 13 | rd_bank << 11
+        for bank in range(tm.RING_BANKS):
+            word |= int(grant.bank_en[bank]) << (7 + bank) | int(grant.bank_we[bank]) << (3 + bank)
+        word |= int(grant.wr_grant) << 2 | int(grant.rd_grant) << 1 | int(grant.stall)
+        lines.append(f"{word:05x}")
+
+        # Reader: the request is registered, as is the word count
+        issue = not rd_req and read_words != words_written and read_words - emitted // 2 < 3
+        if grant.rd_grant:
+            landing.append(cycle + 2)
+        if issue:
+            next_rd_req, rd_bank = True, read_words % tm.RING_BANKS
+        else:
+            next_rd_req = rd_req and not grant.rd_grant
+        read_words += int(grant.rd_grant)
+        while landing and landing[0] <= cycle:
+            landing.pop(0)
+            landed += 1
+        if pause:
+            pause -= 1
+        elif rng.random() < 0.01:
+            pause = int(rng.integers(1, 40))
+        elif landed > emitted // 2 and rng.random() < 0.6:
+            emitted += 1
+
+        # Writer: a word request follows its second symbol by one cycle
+        if write_pending and grant.wr_grant:
+            words_written += 1
+            write_pending = 0
+        burst = (cycle // 150) % 3 == 0
+        arrives = rng.random() < (0.9 if burst else 0.35) and symbols // 2 - emitted // 2 < 1000
+        next_wr_req = arrives and symbols % 2 == 1
+        if next_wr_req:
+            wr_bank = (symbols // 2) % tm.RING_BANKS
+            write_pending = 1
+        symbols += int(arrives)
+        wr_req, rd_req = next_wr_req, next_rd_req
+    return lines, meetings, arbiter.stalls
+
+
+def arbiter_vectors(folder, rng):
+    for arbitration in tm.ARBITRATIONS:
+        lines, meetings, stalls = ring_requests(arbitration, 40000, rng)
+        if min(meetings) < 20:
+            sys.exit(f"gen_back_vectors: {arbitration} vectors meet too seldom on some bank: {meetings}")
+        write_lines(os.path.join(folder, f"arb_{arbitration}.hex"), lines)
+        print(f"gen_back_vectors: {arbitration} arbiter vectors of {len(lines)} cycles, meetings by bank "
+              f"{meetings}, ring read stalls {stalls}")
+
+
 def main():
     args = arguments()
     rng = np.random.default_rng(args.seed)
@@ -250,6 +326,7 @@ def main():
     write_lines(os.path.join(args.out, "sof.hex"), [f"{r:x}" for r in tm.SOF_ROTATIONS])
     estimator(args.out, code, est_min, rng)
     output(args.out, code, est_min, rng)
+    arbiter_vectors(args.out, rng)
     print(f"gen_back_vectors: code {code}, SCRAMBLE_A {start_a:05x}, SCRAMBLE_B {start_b:05x}, EST_MIN {est_min:04x}")
 
 

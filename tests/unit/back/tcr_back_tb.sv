@@ -216,12 +216,14 @@ module tcr_back_tb;
     // sustained     72 Msym/s, mixed frames, sym_ready always high: throughput and stall count
     // backpressure  S = 180 frames, output pauses that fill the ring while later estimates wait
     // collide       bursts of on-time symbols and a random sym_ready, many bank collisions
+    // meet          bursts and output pauses, reads and writes meeting on every bank, each word checked at the banks
     // overflow      an output pause longer than the ring, a flush and the restart at a header
     // origin        origin writes in mid-period, in a pilot block and past the ring, a blank pilot block
     // bypass        PHASE_EN clear and pilot-free frames: symbols leave unchanged
     // model         the model's symbol stream, every output against the model's interpolated phases
     string test;
     int    seed;
+    string arbitration;      // write_first (base design) or read_first (revised design)
 
     // FRAMES OF THE SOURCE
     // Each frame: slots, pilots, index of a pilot block sent at zero amplitude (-1 for none).
@@ -654,6 +656,10 @@ module tcr_back_tb;
             test = "sustained";
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
+        if (!$value$plusargs("arbitration=%s", arbitration))
+            arbitration = "write_first";
+        if (arbitration != "write_first" && arbitration != "read_first")
+            $fatal(1, "unknown arbitration %s", arbitration);
         void'($urandom(seed));
     endtask
 
@@ -688,6 +694,14 @@ module tcr_back_tb;
                 total_symbols = 100000;
                 bursts = 1;
                 ready_percent = 85;
+            end
+            "meet": begin
+                add_frame(90, 1, -1);
+                add_frame(180, 1, -1);
+                add_frame(60, 1, -1);
+                total_symbols = 80000;
+                bursts = 1;
+                ready_percent = 90;
             end
             "overflow": begin
                 add_frame(240, 1, -1);
@@ -893,6 +907,8 @@ module tcr_back_tb;
             end
             // Output readiness
             held_back = (test == "backpressure") && backpressure_pause();
+            if (test == "meet")
+                held_back = meet_pause();
             if (pause_left > 0) begin
                 pause_left--;
             end else if (pause < pause_start.size() && next_symbol >= pause_start[pause]) begin
@@ -932,6 +948,20 @@ module tcr_back_tb;
             pausing = 1;
             return 1;
         end
+        return 0;
+    endfunction
+
+    // In the meet run the output pauses for 1 to 60 cycles about every 400 cycles, so that the
+    // reader runs out of credits and resumes while the writer goes on.
+    int meet_pause_left = 0;
+
+    function automatic bit meet_pause();
+        if (meet_pause_left > 0) begin
+            meet_pause_left--;
+            return 1;
+        end
+        if ($urandom_range(0, 399) == 0)
+            meet_pause_left = $urandom_range(1, 60);
         return 0;
     endfunction
 
@@ -1004,6 +1034,150 @@ module tcr_back_tb;
                 check_output();
         end else begin
             held_valid <= 1'b0;
+        end
+    end
+
+    // RING BANKS
+    // Every write request must land once, with its word at its address, in its own cycle or, under
+    // the read-first rule after a meeting, in the next one. Every read must be granted in its
+    // first cycle under the read-first rule, or one cycle late after a meeting under the base rule,
+    // and the bank's read register must then hold the word written for that word index.
+    typedef struct {
+        int          bank;
+        logic [47:0] data;
+        longint      due;
+        bit          held;
+        int          word_index;
+    } read_check_t;
+
+    logic [47:0] word_sent [1024];
+    bit          write_waiting = 0;
+    int          waiting_word;
+    logic [47:0] waiting_data;
+    longint      waiting_cycle;
+    bit          waiting_met;
+    bit          word_held [1024];
+    bit          read_waited = 0;
+    read_check_t read_checks [$];
+    int          meet_bank [4] = '{default: 0};
+    int          meet_ready_low [4] = '{default: 0};
+    int          meet_credits_out [4] = '{default: 0};
+    int          held_landed [4] = '{default: 0};
+    int          held_read_back [4] = '{default: 0};
+    int          words_checked = 0;
+    int          credit_out_recent = 0;
+
+    task automatic ring_error(input string what);
+        errors++;
+        if (errors < 12)
+            $display("cycle %0d: %s", cycle, what);
+    endtask
+
+    always @(posedge clk) begin
+        if (rst_n && cfg_run) begin
+            int  banks_written;
+            bit  met;
+            int  bank;
+            met = u_pilot_ring.wr_req && u_pilot_ring.rd_req
+                  && (u_pilot_ring.write_word[1:0] == u_pilot_ring.read_word[1:0]);
+            if (!u_pilot_ring.credit_ok)
+                credit_out_recent = 8;
+            else if (credit_out_recent > 0)
+                credit_out_recent--;
+            if (met) begin
+                bank = u_pilot_ring.write_word[1:0];
+                meet_bank[bank]++;
+                if (!sym_ready)
+                    meet_ready_low[bank]++;
+                if (credit_out_recent > 0)
+                    meet_credits_out[bank]++;
+            end
+
+            // A held write meets neither a read nor the next write.
+            if (write_waiting) begin
+                assert (!u_pilot_ring.rd_req && !u_pilot_ring.wr_req)
+                else ring_error($sformatf("the write held for word %0d meets a read or a write", waiting_word));
+            end
+            if (u_pilot_ring.wr_req) begin
+                if (write_waiting)
+                    ring_error($sformatf("word %0d is requested before word %0d has landed", u_pilot_ring.write_word,
+                                         waiting_word));
+                write_waiting = 1;
+                waiting_word = int'(u_pilot_ring.write_word);
+                waiting_data = u_pilot_ring.word;
+                waiting_cycle = cycle;
+                waiting_met = met;
+                word_sent[u_pilot_ring.write_word] = u_pilot_ring.word;
+                word_held[u_pilot_ring.write_word] = 0;
+            end
+
+            // Writes at the bank pins
+            banks_written = 0;
+            for (int b = 0; b < 4; b++) begin
+                if (u_pilot_ring.bank_en[b] && u_pilot_ring.bank_we[b]) begin
+                    banks_written++;
+                    if (!write_waiting) begin
+                        ring_error($sformatf("bank %0d is written without a request", b));
+                    end else begin
+                        if (b != waiting_word % 4 || u_pilot_ring.bank_addr[b] != 8'(waiting_word / 4)
+                            || u_pilot_ring.word !== waiting_data)
+                            ring_error($sformatf("word %0d lands on bank %0d at %0d with other data", waiting_word, b,
+                                                 u_pilot_ring.bank_addr[b]));
+                        if (cycle - waiting_cycle != ((waiting_met && arbitration == "read_first") ? 1 : 0))
+                            ring_error($sformatf("word %0d lands %0d cycles after its request", waiting_word,
+                                                 cycle - waiting_cycle));
+                        if (waiting_met && arbitration == "read_first") begin
+                            held_landed[b]++;
+                            word_held[waiting_word] = 1;
+                        end
+                        write_waiting = 0;
+                    end
+                end
+            end
+            if (banks_written > 1)
+                ring_error("two banks are written in one cycle");
+            if (write_waiting && cycle >= waiting_cycle + ((waiting_met && arbitration == "read_first") ? 1 : 0))
+                ring_error($sformatf("word %0d did not land", waiting_word));
+
+            // Reads and their waits
+            if (u_pilot_ring.rd_req && !u_pilot_ring.rd_grant) begin
+                if (arbitration == "read_first")
+                    ring_error($sformatf("the read of word %0d waits", u_pilot_ring.read_word));
+                else if (!met || read_waited)
+                    ring_error($sformatf("the read of word %0d waits without a meeting or twice", u_pilot_ring.read_word));
+            end
+            read_waited = u_pilot_ring.rd_req && !u_pilot_ring.rd_grant;
+            if (u_pilot_ring.rd_grant) begin
+                read_check_t rc;
+                bank = u_pilot_ring.read_word[1:0];
+                if (!u_pilot_ring.bank_en[bank] || u_pilot_ring.bank_we[bank]
+                    || u_pilot_ring.bank_addr[bank] != u_pilot_ring.read_word[9:2])
+                    ring_error($sformatf("the read of word %0d is not at its bank's pins", u_pilot_ring.read_word));
+                rc.bank = bank;
+                rc.data = word_sent[u_pilot_ring.read_word];
+                rc.due = cycle + 2;
+                rc.held = word_held[u_pilot_ring.read_word];
+                rc.word_index = int'(u_pilot_ring.read_word);
+                read_checks.push_back(rc);
+            end
+
+            // The bank's read register two cycles after the grant
+            while (read_checks.size() > 0 && read_checks[0].due <= cycle) begin
+                read_check_t rc;
+                rc = read_checks.pop_front();
+                if (rc.due == cycle) begin
+                    if (u_pilot_ring.bank_data[rc.bank] !== rc.data)
+                        ring_error($sformatf("word %0d reads %h from bank %0d, written %h", rc.word_index,
+                                             u_pilot_ring.bank_data[rc.bank], rc.bank, rc.data));
+                    words_checked++;
+                    if (rc.held)
+                        held_read_back[rc.bank]++;
+                end
+            end
+        end else begin
+            write_waiting = 0;
+            read_waited = 0;
+            read_checks.delete();
         end
     end
 
@@ -1108,12 +1282,23 @@ module tcr_back_tb;
         $display("tcr_back_tb %s: largest estimate queue %0d, largest record queue %0d, largest ring occupancy %0d",
                  test, max_queue, max_records, max_occupancy);
         $display("tcr_back_tb %s: %0.1f symbols per 1000 cycles over whole periods", test, rate);
+        $display("tcr_back_tb %s %s: meetings by bank %0d %0d %0d %0d, with sym_ready low %0d %0d %0d %0d, out of credits %0d %0d %0d %0d",
+                 test, arbitration, meet_bank[0], meet_bank[1], meet_bank[2], meet_bank[3], meet_ready_low[0],
+                 meet_ready_low[1], meet_ready_low[2], meet_ready_low[3], meet_credits_out[0], meet_credits_out[1],
+                 meet_credits_out[2], meet_credits_out[3]);
+        $display("tcr_back_tb %s %s: held writes landed %0d %0d %0d %0d, read back %0d %0d %0d %0d, words checked at the banks %0d",
+                 test, arbitration, held_landed[0], held_landed[1], held_landed[2], held_landed[3], held_read_back[0],
+                 held_read_back[1], held_read_back[2], held_read_back[3], words_checked);
         if (ring_overflow_count != lost_expected)
             error("RING_OVERFLOW pulses differ from the symbols lost");
         if (held_release_count != held_expected)
             error("HELD_RELEASES pulses differ from the symbols of held periods");
         if (ring_stall_count != waits_seen)
             error("RING_STALLS pulses differ from the reads that waited");
+        if (arbitration == "read_first" && (ring_stall_count != 0 || waits_seen != 0))
+            error("a read waited under the read-first rule");
+        if (arbitration == "write_first" && waits_seen != collisions_seen)
+            error("reads that waited differ from the meetings under the base rule");
         if (output_stall_count != stall_cycles_seen || symbol_out_count != out_count)
             error("output counters differ from the port");
         if (out_count + lost_expected < next_symbol - 3000)
@@ -1134,6 +1319,15 @@ module tcr_back_tb;
             "collide": begin
                 if (collisions_seen < 100)
                     error("too few bank collisions");
+            end
+            "meet": begin
+                for (int b = 0; b < 4; b++) begin
+                    if (meet_bank[b] < 100 || meet_ready_low[b] < 5 || meet_credits_out[b] < 5)
+                        error($sformatf("bank %0d: too few meetings, or none under back-pressure", b));
+                    if (arbitration == "read_first" && (held_landed[b] != meet_bank[b] || held_read_back[b] < 50))
+                        error($sformatf("bank %0d: held writes landed %0d of %0d, read back %0d", b, held_landed[b],
+                                        meet_bank[b], held_read_back[b]));
+                end
             end
             "overflow": begin
                 if (flushes < 1 || lost_expected == 0)
