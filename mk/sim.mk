@@ -12,11 +12,12 @@ TB_RTL    := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 TB_RUNS   := workload open_loop open_restart slow_10 frames_mix frames_late pilots_off grid_origin backpressure \
              reset capture coef_reload
 TB_PERIOD := 7.41
+TB_JOBS   ?= 8
 VERILATOR ?= verilator
 
-TARGETS += sim sim-verilator
+TARGETS += sim sim-verilator check-tilt-fault
 
-.PHONY: sim sim-verilator
+.PHONY: sim sim-verilator check-tilt-fault
 
 # A run passes when its last line of its own is BENCH PASS and no line says BENCH FAIL. Verilator's
 # closing report lines start with "- " and are left out.
@@ -53,7 +54,7 @@ sim: $(TB_BUILD)/files.f
 $(TB_BUILD)/verilator/$(TB_TOP): $(TB_BUILD)/files.f $(TB_RTL) $(wildcard tb/*.sv tb/*.svh)
 	@mkdir -p $(TB_BUILD)/verilator
 	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
-	    --top-module $(TB_TOP) -f $(TB_BUILD)/files.f -Mdir $(TB_BUILD)/verilator -o $(TB_TOP) -j 8 \
+	    --top-module $(TB_TOP) -f $(TB_BUILD)/files.f -Mdir $(TB_BUILD)/verilator -o $(TB_TOP) -j $(TB_JOBS) \
 	    > $(TB_BUILD)/verilator/build.log 2>&1 || { tail -n 20 $(TB_BUILD)/verilator/build.log; exit 1; }
 
 sim-verilator: $(TB_BUILD)/verilator/$(TB_TOP)
@@ -65,3 +66,17 @@ sim-verilator: $(TB_BUILD)/verilator/$(TB_TOP)
 	done; \
 	echo "all runs: $$(echo "$$(date +%s.%N) - $$start" | bc) s"; \
 	exit $$failed
+
+# CARRIER RESIDUAL FAULT
+# slow_10 with FREQ 1 kHz above the case's preset: the fine loop then holds about -1 kHz over the
+# first span between references, so the run must fail on the residual before any other check.
+TB_FAULT_LOG := $(TB_BUILD)/verilator/slow_10_fault.log
+
+check-tilt-fault: $(TB_BUILD)/verilator/$(TB_TOP)
+	@$(TB_BUILD)/verilator/$(TB_TOP) +test=slow_10 +fault_freq_hz=1000 +period_ns=$(TB_PERIOD) > $(TB_FAULT_LOG) 2>&1 || true
+	@grep -q 'BENCH FAIL' $(TB_FAULT_LOG) \
+	    || { tail -n 5 $(TB_FAULT_LOG); echo "check-tilt-fault: slow_10 1 kHz off gave no BENCH FAIL"; exit 1; }
+	@grep -q '^BENCH FAIL: 10 Msym/s: mean residual .* between references 0 and 1, over the bound' $(TB_FAULT_LOG) \
+	    || { grep -m 1 'BENCH FAIL' $(TB_FAULT_LOG); echo "check-tilt-fault: failed for another reason"; exit 1; }
+	@grep 'mean residual\|BENCH FAIL' $(TB_FAULT_LOG)
+	@echo "check-tilt-fault: slow_10 1 kHz off failed on the residual"
