@@ -215,12 +215,18 @@ $(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha
 	$(EQUIV)
 	@touch $@
 
+# OWN LAYOUT CHECKS
+# The checks read DEF and run in the place-and-route tool, one thread a session, since the
+# clock check starts six at once. openroad stays for the pictures, which laypnr does not draw.
+OPENROAD      ?= openroad -exit -no_splash
+CHECK_THREADS ?= 1
+CHECK_PNR     ?= $(PNR) -threads $(CHECK_THREADS)
+
 # FLOORPLAN AND SCAN CHECK
-OPENROAD ?= openroad -exit -no_splash
 CHECK_ENV = CHECK_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" CHECK_CONFIG=flow/config.tcl
 
 check-floorplan: $(PLACED_DEF)
-	$(CHECK_ENV) CHECK_DEF=$(PLACED_DEF) $(OPENROAD) scripts/check_floorplan.tcl
+	$(CHECK_ENV) CHECK_DEF=$(PLACED_DEF) $(CHECK_PNR) scripts/check_floorplan.tcl
 
 # The check must fail on a placed design whose first SRAM is turned by 90 degrees.
 .PHONY: check-floorplan-fault
@@ -229,7 +235,7 @@ check-floorplan-fault: $(PLACED_DEF)
 	@mkdir -p $(FLOW_DIR)/fault
 	awk '/^COMPONENTS/ { on = 1 } on && / RM_IHPSG13_/ && !done { sub(/\) [NSEWF]+ ;/, ") W ;"); done = 1 } { print }' \
 	    $(PLACED_DEF) > $(FLOW_DIR)/fault/rotated_macro.def
-	! $(CHECK_ENV) CHECK_DEF=$(FLOW_DIR)/fault/rotated_macro.def $(OPENROAD) scripts/check_floorplan.tcl \
+	! $(CHECK_ENV) CHECK_DEF=$(FLOW_DIR)/fault/rotated_macro.def $(CHECK_PNR) scripts/check_floorplan.tcl \
 	    > $(FLOW_DIR)/fault/check.log 2>&1 || { cat $(FLOW_DIR)/fault/check.log; echo "the check passed a rotated macro"; exit 1; }
 	@grep "FAIL orientation" $(FLOW_DIR)/fault/check.log
 
@@ -272,7 +278,7 @@ define check_clock
 	    budget=0; [ $$corner = slow ] && budget=1; \
 	    CHECK_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" CHECK_CONFIG=flow/config.tcl CHECK_DEF=$(1) $(3) \
 	    CHECK_LIBS="$$libs" CHECK_SDC=$$sdc CHECK_SCENE=$$mode/$$corner CHECK_BUDGET=$$budget \
-	    $(OPENROAD) scripts/check_clock.tcl > $(2)/$$mode-$$corner.log 2>&1 & \
+	    $(CHECK_PNR) scripts/check_clock.tcl > $(2)/$$mode-$$corner.log 2>&1 & \
 	done; wait
 	@grep -h -E "^(PASS|FAIL|NOTE)" $(2)/*.log
 	@! grep -L "^CLOCK CHECK PASSED" $(2)/*.log | grep . || { echo "clock check failed"; exit 1; }
@@ -319,11 +325,11 @@ CHECK_FINAL = CHECK_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" CHECK_CONFIG=fl
 TARGETS += check-outline check-pins power-sources
 
 check-outline: $(FINAL_DEF)
-	@$(CHECK_FINAL) $(OPENROAD) scripts/check_outline.tcl > $(LOGS)/check_outline.log 2>&1; status=$$?; \
+	@$(CHECK_FINAL) $(CHECK_PNR) scripts/check_outline.tcl > $(LOGS)/check_outline.log 2>&1; status=$$?; \
 	    grep -E "^(PASS|FAIL|FIGURE)|CHECK" $(LOGS)/check_outline.log; exit $$status
 
 check-pins: $(FINAL_DEF)
-	@$(CHECK_FINAL) $(OPENROAD) scripts/check_pins.tcl > $(LOGS)/check_pins.log 2>&1; status=$$?; \
+	@$(CHECK_FINAL) $(CHECK_PNR) scripts/check_pins.tcl > $(LOGS)/check_pins.log 2>&1; status=$$?; \
 	    grep -E "^(PASS|FAIL)|CHECK" $(LOGS)/check_pins.log; exit $$status
 
 # Both checks must fail on a bad input: a square die, and the clock pin moved along the south edge.
@@ -333,14 +339,14 @@ TARGETS += check-outline-fault check-pins-fault
 check-outline-fault: $(FINAL_DEF)
 	@mkdir -p $(FLOW_DIR)/fault
 	awk '/^DIEAREA/ { $$8 = $$7 } { print }' $(FINAL_DEF) > $(FLOW_DIR)/fault/square_die.def
-	! $(CHECK_FINAL:$(FINAL_DEF)=$(FLOW_DIR)/fault/square_die.def) $(OPENROAD) scripts/check_outline.tcl > $(FLOW_DIR)/fault/outline.log 2>&1 \
+	! $(CHECK_FINAL:$(FINAL_DEF)=$(FLOW_DIR)/fault/square_die.def) $(CHECK_PNR) scripts/check_outline.tcl > $(FLOW_DIR)/fault/outline.log 2>&1 \
 	    || { cat $(FLOW_DIR)/fault/outline.log; echo "the outline check passed a square die"; exit 1; }
 	@grep "^FAIL" $(FLOW_DIR)/fault/outline.log
 
 check-pins-fault: $(FINAL_DEF)
 	@mkdir -p $(FLOW_DIR)/fault
 	awk '/^ *- clk / { clock = 1 } clock && /FIXED|PLACED/ { sub(/\( [0-9]+ /, "( 100000 "); clock = 0 } { print }' $(FINAL_DEF) > $(FLOW_DIR)/fault/moved_clock.def
-	! $(CHECK_FINAL:$(FINAL_DEF)=$(FLOW_DIR)/fault/moved_clock.def) $(OPENROAD) scripts/check_pins.tcl > $(FLOW_DIR)/fault/pins.log 2>&1 \
+	! $(CHECK_FINAL:$(FINAL_DEF)=$(FLOW_DIR)/fault/moved_clock.def) $(CHECK_PNR) scripts/check_pins.tcl > $(FLOW_DIR)/fault/pins.log 2>&1 \
 	    || { cat $(FLOW_DIR)/fault/pins.log; echo "the pin check passed a moved clock pin"; exit 1; }
 	@grep "^FAIL" $(FLOW_DIR)/fault/pins.log
 

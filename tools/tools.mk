@@ -8,6 +8,7 @@ SYNTH_SCRIPT   ?= tools/synth.tcl
 SYNTH_THREADS  ?= 8
 SYNTH_REF      ?= gatesyn ref
 SYNTH_LINT     ?= tools/lint.sh
+SYNTH_PORT_PATHS ?= $(SYNTH) tools/port_paths.tcl
 
 # PLACE AND ROUTE
 PNR          ?= laypnr -exit -no_splash
