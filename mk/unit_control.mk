@@ -13,9 +13,9 @@ CONTROL_TAPS     := 5 7 9 11
 CONTROL_SEEDS    := 1 2 3
 VERILATOR        ?= verilator
 
-TARGETS += unit-control unit-control-verilator lint-top check-port-paths
+TARGETS += unit-control unit-control-verilator lint-top check-port-paths check-port-paths-fault
 
-.PHONY: unit-control unit-control-verilator lint-control lint-top check-port-paths
+.PHONY: unit-control unit-control-verilator lint-control lint-top check-port-paths check-port-paths-fault
 
 # LINT
 # Warnings from the kit's models are switched off by file; every warning in our RTL stops the build.
@@ -54,26 +54,45 @@ lint-top:
 	    --top-module tcr $(CONTROL_BUILD)/top.vlt $(CONTROL_TOP_RTL) $(CONTROL_MODELS) $(CONTROL_TOP_MODELS)
 	@echo "lint-top: clean"
 
-# No input port may reach an output port without passing a register. The list is read from
-# the flattened design, with the kit's cells and macros as black boxes from their Liberty.
+# PORT PATHS
+# No input port may reach an output port without passing a register. Synthesis lists them from
+# the elaborated design, with the kit's cells and macros from their Liberty: $(1) folder,
+# $(2) include folder, $(3) sources.
 CONTROL_MACROS := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
-YOSYS          ?= yosys
 
-check-port-paths:
-	@mkdir -p $(CONTROL_BUILD)
-	@rm -f $(CONTROL_BUILD)/port_paths.txt
+define port_paths
+	@mkdir -p $(1)
+	@rm -f $(1)/port_paths.txt
 	@PORT_PATHS_CELLS=$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	 PORT_PATHS_RAMS="$(foreach macro,$(CONTROL_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)" \
-	 PORT_PATHS_MACROS="$(CONTROL_MACROS)" PORT_PATHS_RTL="$(CONTROL_TOP_RTL)" \
-	 PORT_PATHS_OUT=$(CONTROL_BUILD)/port_paths.txt \
-	 $(YOSYS) -q -c $(CONTROL_TESTS)/port_paths.tcl > $(CONTROL_BUILD)/port_paths.log 2>&1 \
-	    || { tail -20 $(CONTROL_BUILD)/port_paths.log; exit 1; }
-	@test -f $(CONTROL_BUILD)/port_paths.txt || { echo "check-port-paths: no list written"; exit 1; }
+	 PORT_PATHS_INCLUDE=$(2) PORT_PATHS_RTL="$(3)" PORT_PATHS_OUT=$(1)/port_paths.txt \
+	 $(SYNTH_PORT_PATHS) > $(1)/port_paths.log 2>&1 || { tail -20 $(1)/port_paths.log; exit 1; }
+	@test -f $(1)/port_paths.txt || { echo "check-port-paths: no list written"; exit 1; }
+endef
+
+check-port-paths:
+	@test -n "$(SYNTH_PORT_PATHS)" || { echo "check-port-paths: the tools include sets no SYNTH_PORT_PATHS command"; exit 1; }
+	$(call port_paths,$(CONTROL_BUILD),rtl,$(CONTROL_TOP_RTL))
 	@if grep -q . $(CONTROL_BUILD)/port_paths.txt; then \
 	    echo "check-port-paths: inputs with a combinational path to an output:"; \
 	    cat $(CONTROL_BUILD)/port_paths.txt; exit 1; \
 	fi
 	@echo "check-port-paths: no path from an input port to an output port"
+
+# A copy of the RTL that drives scan_out[0] from cfg_in_valid and sym_ready must list both.
+PORT_PATHS_FAULT := $(CONTROL_BUILD)/port_paths_fault
+
+check-port-paths-fault:
+	@rm -rf $(PORT_PATHS_FAULT)
+	@mkdir -p $(PORT_PATHS_FAULT)
+	@cp -r rtl $(PORT_PATHS_FAULT)/rtl
+	@sed -i "s/assign scan_out = 8'd0;/assign scan_out = {7'd0, cfg_in_valid \& sym_ready};/" $(PORT_PATHS_FAULT)/rtl/tcr.sv
+	@! cmp -s rtl/tcr.sv $(PORT_PATHS_FAULT)/rtl/tcr.sv \
+	    || { echo "FAIL check-port-paths-fault: the tie of scan_out was not found"; exit 1; }
+	$(call port_paths,$(PORT_PATHS_FAULT),$(PORT_PATHS_FAULT)/rtl,$(patsubst rtl/%,$(PORT_PATHS_FAULT)/rtl/%,$(CONTROL_TOP_RTL)))
+	@grep -qx cfg_in_valid $(PORT_PATHS_FAULT)/port_paths.txt && grep -qx sym_ready $(PORT_PATHS_FAULT)/port_paths.txt \
+	    || { cat $(PORT_PATHS_FAULT)/port_paths.txt; echo "FAIL check-port-paths-fault: the check missed cfg_in_valid or sym_ready"; exit 1; }
+	@echo "PASS check-port-paths-fault: the check lists both inputs of a combinational scan_out"
 
 # SIMULATION
 # A run passes only when the simulator exits 0 and the testbench printed its PASS line.
