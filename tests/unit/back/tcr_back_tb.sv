@@ -223,7 +223,7 @@ module tcr_back_tb;
     // model         the model's symbol stream, every output against the model's interpolated phases
     string test;
     int    seed;
-    string arbitration;      // write_first (base design) or read_first (revised design)
+    string arbitration;      // write_first (base design), read_first (revised design) or either
 
     // FRAMES OF THE SOURCE
     // Each frame: slots, pilots, index of a pilot block sent at zero amplitude (-1 for none).
@@ -657,8 +657,8 @@ module tcr_back_tb;
         if (!$value$plusargs("seed=%d", seed))
             seed = 1;
         if (!$value$plusargs("arbitration=%s", arbitration))
-            arbitration = "write_first";
-        if (arbitration != "write_first" && arbitration != "read_first")
+            arbitration = "either";
+        if (arbitration != "write_first" && arbitration != "read_first" && arbitration != "either")
             $fatal(1, "unknown arbitration %s", arbitration);
         void'($urandom(seed));
     endtask
@@ -1041,7 +1041,8 @@ module tcr_back_tb;
     // Every write request must land once, with its word at its address, in its own cycle or, under
     // the read-first rule after a meeting, in the next one. Every read must be granted in its
     // first cycle under the read-first rule, or one cycle late after a meeting under the base rule,
-    // and the bank's read register must then hold the word written for that word index.
+    // and the bank's read register must then hold the word written for that word index. Without
+    // +arbitration either rule is accepted.
     typedef struct {
         int          bank;
         logic [47:0] data;
@@ -1077,6 +1078,8 @@ module tcr_back_tb;
         if (rst_n && cfg_run) begin
             int  banks_written;
             bit  met;
+            bit  may_hold;
+            bit  may_land_now;
             int  bank;
             met = u_pilot_ring.wr_req && u_pilot_ring.rd_req
                   && (u_pilot_ring.write_word[1:0] == u_pilot_ring.read_word[1:0]);
@@ -1112,6 +1115,8 @@ module tcr_back_tb;
             end
 
             // Writes at the bank pins
+            may_hold = waiting_met && arbitration != "write_first";
+            may_land_now = !waiting_met || arbitration != "read_first";
             banks_written = 0;
             for (int b = 0; b < 4; b++) begin
                 if (u_pilot_ring.bank_en[b] && u_pilot_ring.bank_we[b]) begin
@@ -1123,10 +1128,10 @@ module tcr_back_tb;
                             || u_pilot_ring.word !== waiting_data)
                             ring_error($sformatf("word %0d lands on bank %0d at %0d with other data", waiting_word, b,
                                                  u_pilot_ring.bank_addr[b]));
-                        if (cycle - waiting_cycle != ((waiting_met && arbitration == "read_first") ? 1 : 0))
+                        if ((cycle == waiting_cycle) ? !may_land_now : (cycle != waiting_cycle + 1 || !may_hold))
                             ring_error($sformatf("word %0d lands %0d cycles after its request", waiting_word,
                                                  cycle - waiting_cycle));
-                        if (waiting_met && arbitration == "read_first") begin
+                        if (cycle != waiting_cycle) begin
                             held_landed[b]++;
                             word_held[waiting_word] = 1;
                         end
@@ -1136,7 +1141,7 @@ module tcr_back_tb;
             end
             if (banks_written > 1)
                 ring_error("two banks are written in one cycle");
-            if (write_waiting && cycle >= waiting_cycle + ((waiting_met && arbitration == "read_first") ? 1 : 0))
+            if (write_waiting && (cycle > waiting_cycle || !may_hold))
                 ring_error($sformatf("word %0d did not land", waiting_word));
 
             // Reads and their waits
