@@ -85,6 +85,13 @@ define run_stage
 	    || { tail -30 $(LOGS)/$(1).log; exit 1; }
 endef
 
+# A layout script in a session of its own that writes no database: $(1) script, $(2) log,
+# $(3) settings, which win over those of PNR_ENV.
+define pnr_session
+	@mkdir -p $(dir $(2))
+	$(PNR_ENV) $(3) $(PNR) -threads $(PNR_THREADS) -log $(2) $(1) > /dev/null || { tail -20 $(2); exit 1; }
+endef
+
 floorplan: $(FLOORPLAN_DB)
 
 $(FLOW_DIR)/floorplan.sha: $(SYNTH_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/pins.tcl FORCE
@@ -238,32 +245,6 @@ check-floorplan-fault: $(PLACED_DEF)
 	! $(CHECK_ENV) CHECK_DEF=$(FLOW_DIR)/fault/rotated_macro.def $(CHECK_PNR) scripts/check_floorplan.tcl \
 	    > $(FLOW_DIR)/fault/check.log 2>&1 || { cat $(FLOW_DIR)/fault/check.log; echo "the check passed a rotated macro"; exit 1; }
 	@grep "FAIL orientation" $(FLOW_DIR)/fault/check.log
-
-# HAND-OFF VIEWS
-# GDS, LEF, a Liberty view for each corner, netlist, SPEF and the constraints of both modes.
-# Each Liberty view is written in a session of its own, from a copy of the functional
-# constraints without the driving cells, which would count into every arc.
-VIEWS_DIR := $(FLOW_DIR)/views
-VIEW_CORNERS := slow typ fast
-
-$(VIEWS_DIR)/$(TOP)_func_views.sdc: $(FUNC_SDC)
-	@mkdir -p $(VIEWS_DIR)
-	grep -v "set_driving_cell" $< > $@
-
-$(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL_DEF) $(VIEWS_DIR)/$(TOP)_func_views.sdc flow/views.tcl
-	$(PNR_ENV) FLOW_LIBERTY="$(if $(filter slow,$*),$(SLOW_LIBS),$(if $(filter fast,$*),$(FAST_LIBS),$(TYP_LIBS)))" \
-	FLOW_SDC=$(VIEWS_DIR)/$(TOP)_func_views.sdc FLOW_TREE_BUILT=1 FLOW_DB_IN=$(FINAL_DIR)/$(TOP).odb FLOW_SPEF=$(FINAL_SPEF) \
-	FLOW_VIEWS_DIR=$(VIEWS_DIR) FLOW_VIEW_CORNER=$* $(if $(filter slow,$*),FLOW_WRITE_LEF=1) \
-	$(PNR) -threads $(PNR_THREADS) -log $(LOGS)/views_$*.log flow/views.tcl > /dev/null || { tail -20 $(LOGS)/views_$*.log; exit 1; }
-
-$(VIEWS_DIR)/$(TOP).lef: $(VIEWS_DIR)/$(TOP)_slow.lib
-
-.PHONY: views
-TARGETS += views
-views: $(foreach c,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(c).lib) $(VIEWS_DIR)/$(TOP).lef $(FINAL_GDS)
-	cp $(FINAL_GDS) $(FINAL_NETLIST) $(FINAL_SPEF) $(VIEWS_DIR)/
-	cp $(FUNC_SDC) $(SHIFT_SDC) $(VIEWS_DIR)/
-	@ls -l $(VIEWS_DIR)
 
 # CLOCK TREE CHECK
 # The clock check runs in a session of its own for each mode and corner; insertion and skew
