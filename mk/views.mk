@@ -1,0 +1,144 @@
+# HAND-OFF VIEWS
+# Each revision's views come from its routed block: tcr from the flow's final stage, tcr_eco
+# from the functional ECO on that database. Both folders hold tcr.def, tcr.odb, tcr.v,
+# tcr.spef and tcr.gds. The block keeps the cell name tcr in both, so the chip can take either.
+REVISIONS          ?= tcr tcr_eco
+REVISION           ?= tcr
+VIEWS_FROM_tcr     ?= $(FINAL_DIR)
+VIEWS_FROM_tcr_eco ?= $(BUILD)/eco/final
+VIEWS_FROM         ?= $(VIEWS_FROM_$(REVISION))
+VIEWS_ROOT         ?= $(BUILD)/views
+VIEWS_OUT          ?= $(VIEWS_ROOT)/$(REVISION)
+VIEWS_WORK         := $(VIEWS_OUT)/work
+VIEWS_CORNERS      := slow typ fast
+VIEWS_LAYOUT       := $(TOP).def $(TOP).odb $(TOP).v $(TOP).spef $(TOP).gds
+VIEWS_FILES        := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_func.sdc $(TOP)_shift.sdc \
+                      $(foreach corner,$(VIEWS_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef)
+VIEWS_LIBERTY_slow := $(SLOW_LIBS)
+VIEWS_LIBERTY_typ  := $(TYP_LIBS)
+VIEWS_LIBERTY_fast := $(FAST_LIBS)
+
+.PHONY: views views-revision views-sdc-check views-fault
+TARGETS += views views-revision views-fault
+
+views:
+	@status=0; \
+	for revision in $(REVISIONS); do \
+	    $(MAKE) --no-print-directory views-revision REVISION=$$revision || { echo "FAIL views: revision $$revision"; status=1; }; \
+	done; \
+	exit $$status
+
+# LAYOUT
+# The routed block is copied first, and every view is made from the copy, so that a rebuild of
+# the source folder during the run cannot mix two layouts. A copy that differs from the sums
+# taken before it fails.
+$(VIEWS_WORK)/layout.sha: $(addprefix $(VIEWS_FROM)/,$(VIEWS_LAYOUT)) FORCE
+	@mkdir -p $(VIEWS_WORK)
+	@cd $(VIEWS_FROM) && sha256sum $(VIEWS_LAYOUT) > $(abspath $@).new
+	@if cmp -s $@.new $@; then rm $@.new; else \
+	    cp $(addprefix $(VIEWS_FROM)/,$(VIEWS_LAYOUT)) $(VIEWS_WORK)/ \
+	    && ( cd $(VIEWS_WORK) && sha256sum --check --quiet $(abspath $@).new ) && mv $@.new $@ \
+	    || { rm -f $@.new; echo "FAIL views: $(VIEWS_FROM) changed while it was copied"; exit 1; }; \
+	fi
+
+$(VIEWS_OUT)/$(TOP).gds $(VIEWS_OUT)/$(TOP).v: $(VIEWS_OUT)/%: $(VIEWS_WORK)/layout.sha
+	cp $(VIEWS_WORK)/$* $@
+
+# The extraction rules hold one model, the nominal one, so every corner's parasitics are the
+# same extraction of the routed block.
+$(VIEWS_OUT)/$(TOP)_%.spef: $(VIEWS_WORK)/layout.sha
+	cp $(VIEWS_WORK)/$(TOP).spef $@
+
+# TIMING VIEWS AND ABSTRACT
+# One corner a session, from the functional constraints without their driving cells, which would
+# count into every arc. The abstract is written in the slow corner's session.
+$(VIEWS_WORK)/$(TOP)_func_views.sdc: $(FUNC_SDC)
+	@mkdir -p $(@D)
+	grep -v "set_driving_cell" $< > $@
+
+$(VIEWS_OUT)/$(TOP)_%.lib: $(VIEWS_OUT)/$(TOP)_%.spef $(VIEWS_WORK)/$(TOP)_func_views.sdc $(VIEWS_WORK)/layout.sha \
+                           flow/views.tcl flow/setup.tcl flow/config.tcl
+	$(call pnr_session,flow/views.tcl,$(VIEWS_WORK)/views_$*.log,FLOW_LIBERTY="$(VIEWS_LIBERTY_$*)" \
+	    FLOW_SDC=$(VIEWS_WORK)/$(TOP)_func_views.sdc FLOW_TREE_BUILT=1 FLOW_DB_IN=$(VIEWS_WORK)/$(TOP).odb FLOW_SPEF=$< \
+	    FLOW_REPORTS=$(VIEWS_WORK) FLOW_VIEWS_DIR=$(VIEWS_OUT) FLOW_VIEW_CORNER=$* FLOW_VIEW_LIBRARY=$(REVISION)_$* \
+	    $(if $(filter slow,$*),FLOW_WRITE_LEF=1))
+
+$(VIEWS_OUT)/$(TOP).lef: $(VIEWS_OUT)/$(TOP)_slow.lib
+
+# CONSTRAINTS
+# Written by the timer from both modes at the slow and fast corners, with the tree built, as
+# the final stage reads them.
+VIEWS_SDC := $(VIEWS_OUT)/$(TOP)_func.sdc $(VIEWS_OUT)/$(TOP)_shift.sdc
+
+$(VIEWS_SDC) &: $(VIEWS_WORK)/layout.sha $(FUNC_SDC) $(SHIFT_SDC) flow/views_sdc.tcl flow/setup.tcl flow/config.tcl
+	$(call pnr_session,flow/views_sdc.tcl,$(VIEWS_WORK)/views_sdc.log,$(PNR_SCENES) FLOW_TREE_BUILT=1 \
+	    FLOW_DB_IN=$(VIEWS_WORK)/$(TOP).odb FLOW_REPORTS=$(VIEWS_WORK) FLOW_VIEWS_DIR=$(VIEWS_OUT))
+	@$(MAKE) --no-print-directory views-sdc-check VIEWS_SDC_CHECK="$(VIEWS_SDC)" || { rm -f $(VIEWS_SDC); exit 1; }
+
+# The chip reads the constraints on another machine, so a shipped file may source no script
+# and name no absolute path.
+VIEWS_SDC_CHECK ?= $(VIEWS_SDC)
+
+views-sdc-check:
+	@for file in $(VIEWS_SDC_CHECK); do \
+	    test -s $$file || { echo "FAIL views-sdc-check: missing $$file"; exit 1; }; \
+	    grep -n -E '^[[:space:]]*source[[:space:]]|(^|[[:space:]{"])/[[:alnum:]_.]' $$file; found=$$?; \
+	    [ $$found = 1 ] || { echo "FAIL views-sdc-check: $$file sources a script or names a path of this machine"; exit 1; }; \
+	done
+	@echo "PASS views-sdc-check: $(words $(VIEWS_SDC_CHECK)) files read without this machine"
+
+# Must fail on the functional constraints as written, which source the sign-off helper.
+views-fault:
+	@! $(MAKE) --no-print-directory views-sdc-check VIEWS_SDC_CHECK=$(FUNC_SDC) > $(BUILD)/views-fault.log 2>&1 \
+	    || { cat $(BUILD)/views-fault.log; echo "FAIL views-fault: the check passed $(FUNC_SDC)"; exit 1; }
+	@grep -h "^FAIL" $(BUILD)/views-fault.log
+	@echo "PASS views-fault: the check refuses constraints that source a script of this machine"
+
+# SUMMARY
+# Antenna figures are counted on the abstract's signal pins: a gate area on inputs, a
+# diffusion area on outputs.
+views-revision: $(addprefix $(VIEWS_OUT)/,$(VIEWS_FILES))
+	@awk '/^  PIN / { pin = $$2; supply = 0; gate = 0; diffusion = 0 } \
+	    /USE (POWER|GROUND)/ { supply = 1 } /ANTENNAGATEAREA/ { gate = 1 } /ANTENNADIFFAREA/ { diffusion = 1 } \
+	    /^  END / && pin != "" { if (!supply) { pins++; if (gate) inputs++; else if (diffusion) outputs++; else bare = bare " " pin } pin = "" } \
+	    END { printf "$(REVISION) abstract: %d signal pins, %d with a gate area, %d with a diffusion area, without either:%s\n", \
+	          pins, inputs, outputs, bare == "" ? " none" : bare }' $(VIEWS_OUT)/$(TOP).lef
+	@cd $(VIEWS_OUT) && ls -l $(VIEWS_FILES)
+
+# HAND-OFF
+# Both revisions' routed databases and views, the ECO script and its patches, with a list of
+# sizes and sums. Every input is named, so that a missing one fails the gathering.
+HANDOFF_DIR     ?= $(BUILD)/handoff
+HANDOFF_ECO     ?= flow/eco.tcl
+HANDOFF_PATCHES ?= $(or $(wildcard eco/*.patch),eco/*.patch)
+HANDOFF_FILES   = $(foreach revision,$(REVISIONS), \
+                      $(foreach file,$(TOP).odb $(TOP).def,$(revision)/$(file)=$(VIEWS_ROOT)/$(revision)/work/$(file)) \
+                      $(foreach file,$(VIEWS_FILES),$(revision)/$(file)=$(VIEWS_ROOT)/$(revision)/$(file))) \
+                  eco/$(notdir $(HANDOFF_ECO))=$(HANDOFF_ECO) $(foreach patch,$(HANDOFF_PATCHES),eco/$(notdir $(patch))=$(patch))
+
+.PHONY: handoff handoff-gather handoff-fault
+TARGETS += handoff handoff-fault
+
+handoff: views
+	@$(MAKE) --no-print-directory handoff-gather
+
+handoff-gather:
+	python3 scripts/handoff_manifest.py --out $(HANDOFF_DIR) $(HANDOFF_FILES)
+	@cd $(HANDOFF_DIR) && find . -type f -printf '%10s  %P\n' | sort -k2
+
+# Must fail on a list in which one input is missing, and leave the folder it would replace.
+HANDOFF_FAULT_DIR := $(BUILD)/handoff-fault
+
+handoff-fault:
+	@rm -rf $(HANDOFF_FAULT_DIR) $(HANDOFF_FAULT_DIR).new
+	@mkdir -p $(HANDOFF_FAULT_DIR)/out
+	@echo kept > $(HANDOFF_FAULT_DIR)/out/old
+	@! python3 scripts/handoff_manifest.py --out $(HANDOFF_FAULT_DIR)/out eco/present.patch=$(firstword $(HANDOFF_PATCHES)) \
+	    eco/absent.tcl=$(HANDOFF_FAULT_DIR)/absent.tcl > $(HANDOFF_FAULT_DIR)/run.log 2>&1 \
+	    || { cat $(HANDOFF_FAULT_DIR)/run.log; echo "FAIL handoff-fault: the gathering passed with a missing input"; exit 1; }
+	@grep -q "missing or empty $(HANDOFF_FAULT_DIR)/absent.tcl" $(HANDOFF_FAULT_DIR)/run.log \
+	    || { cat $(HANDOFF_FAULT_DIR)/run.log; echo "FAIL handoff-fault: the gathering failed, but not on the missing input"; exit 1; }
+	@test -f $(HANDOFF_FAULT_DIR)/out/old && test ! -e $(HANDOFF_FAULT_DIR)/out/manifest.tsv \
+	    || { echo "FAIL handoff-fault: the failed gathering changed its folder"; exit 1; }
+	@grep -h "^FAIL" $(HANDOFF_FAULT_DIR)/run.log
+	@echo "PASS handoff-fault: the gathering fails on a missing input and leaves the old folder"
