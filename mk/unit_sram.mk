@@ -92,7 +92,7 @@ define sram_top_runs
 	        echo "FAIL top $$run (exit $$status): $$(grep -m 1 'BENCH FAIL' $$log || grep -m 1 -i error $$log || tail -n 1 $$log)"; \
 	        failed=1; \
 	    fi; \
-	    grep '^tcr_sram_tb' $$log | grep -E '[1-9][0-9]* (unknown|more)' | sed 's/^tcr_sram_tb/   /'; \
+	    grep '^tcr_sram_tb' $$log | grep -E '[ (][1-9][0-9]* (unknown|more|cycles|offering|with) ' | sed 's/^tcr_sram_tb/   /'; \
 	done;
 endef
 

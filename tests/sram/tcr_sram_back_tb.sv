@@ -42,7 +42,7 @@ module tcr_sram_back_tb;
     end
 
     final begin
-        $display("tcr_sram_back_tb: %0d writes to a bank whose read word had symbols left, %0d unknown symbols taken from the banks, %0d unknown symbols offered, %0d unknown sym_valid",
+        $display("tcr_sram_back_tb: %0d writes to a bank whose read word had symbols left, %0d unknown symbols taken from the banks, %0d cycles offering an unknown symbol, %0d cycles with sym_valid unknown",
                  u_ring_monitor.exposed_writes, u_ring_monitor.unknown_taken, unknown_symbols, unknown_controls);
         if (u_ring_monitor.unknown_taken == 0 && unknown_symbols == 0 && unknown_controls == 0)
             $display("SRAM PASS");

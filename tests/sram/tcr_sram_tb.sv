@@ -96,7 +96,7 @@ module tcr_sram_tb;
                  window_unknown, capture_unknown, capture_unwritten);
         $display("tcr_sram_tb loop-state RAM: %0d unknown records walked, %0d unknown records read back (%0d more never written)",
                  walk_unknown, record_unknown, record_unwritten);
-        $display("tcr_sram_tb ports: %0d unknown symbols, %0d unknown response beats, %0d cycles with an unknown valid or ready",
+        $display("tcr_sram_tb ports: %0d cycles offering an unknown symbol, %0d offering an unknown response beat, %0d with an unknown valid or ready",
                  unknown_symbols, unknown_beats, unknown_controls);
         if (unknown_beats != 0 && capture_unwritten + record_unwritten == 0)
             $display("tcr_sram_tb: unknown response beats without a read-back of a word never written");
