@@ -1,0 +1,294 @@
+Ajmer-TCR integration notes
+===========================
+
+Ajmer-TCR is hardened as one block, cell ``tcr``. Its die of 1,962.24 x
+1,307.88 um was fixed at RTL freeze, with the core 7.56 um inside the bottom
+and top edges and 11.52 um inside the left and right ones. The chip
+places two instances of it, one per tuner, both from the same GDS. The block
+has one clock (``clk``), one reset (``rst_n``), two supplies (``VDD``,
+``VSS``) and no analog pins. Its ports and registers are specified in the
+Ajmer-TCR interface document. Figures below name the run that made them
+(see the run table in ``runs/``). Until the release run, they are the
+figures of run signoff-taps5, and the release run's figures will replace
+them.
+
+Placement and orientation
+-------------------------
+
+Both instances use the same GDS and the same views. We allow these
+orientations:
+
+=====  ==========  ==========================================================
+DEF    Transform   Effect on the pins
+=====  ==========  ==========================================================
+N      R0          as drawn: samples west, symbols east, control south
+FS     MX          the south pins move to the north edge, the west and east
+                   pins keep their edges in reverse order along them
+FN     MY          samples east, symbols west, the south pins keep their
+                   edge in reverse order (``clk`` stays in the middle)
+S      R180        both of the above
+=====  ==========  ==========================================================
+
+We do not allow a quarter turn. It would make the block's TopMetal1 supply
+straps horizontal, parallel to the chip's TopMetal2 straps, and the block
+would then have no crossings to be fed from. The block's own DRC and LVS ran
+on the block as drawn. The chip's DRC covers the mirrored instances.
+
+Halos and keep-outs:
+
+* The abstract blocks Metal1 to TopMetal1 over the whole outline. Over the
+  block the chip routes on TopMetal2 only.
+* The signal pins sit on the die edge at a pitch of 0.84 um (west and east)
+  and 0.96 um (south). We ask for a placement halo of 10 um round the
+  outline, as we keep round our own SRAMs, so that the chip's router can fan
+  these rows out.
+* No pin lies on the north edge as drawn. Two instances can therefore stand
+  with their drawn north edges facing, one placed N and the one above it FS,
+  with only the halo between them.
+
+Power
+-----
+
+The block has no ring. Its supply pins are the vertical TopMetal1 straps of
+its grid:
+
+=====  =====  ========  ========  ============================  ====================
+Net    Count  Width     Pitch     Centres (x, from the left)    Span (y)
+=====  =====  ========  ========  ============================  ====================
+VSS    26     2.2 um    75.6 um   25.12 um + k x 75.6 um        about 7 to 1,301 um
+VDD    25     2.2 um    75.6 um   62.92 um + k x 75.6 um        7.34 to 1,300.54 um
+=====  =====  ========  ========  ============================  ====================
+
+The nets alternate every 37.8 um, the first VSS strap 13.6 um right of the
+core's left edge. Inside, Metal1 rails join Metal5 straps (1.2 um every 40
+rows in the core, 2.0 um every 20 um over each SRAM), which join these
+straps. The SRAMs' ``VDDARRAY!`` is tied to ``VDD`` inside the block.
+
+The drop figure assumes a chip grid of horizontal TopMetal2 straps in which
+VDD and VSS alternate every 100 um, so each net has a strap every 200 um. The
+first VDD strap is centred 50 um above the block's bottom edge as drawn, and
+the first VSS strap 150 um above it. The analysis feeds the block at each
+crossing of a TopMetal2 strap with a TopMetal1 strap of the same net, 175
+points for VDD and 156 for VSS, each as an ideal source. The width and
+resistance of the TopMetal2 straps are therefore the chip's part of the drop,
+and each crossing needs its TopVia2 array.
+
+* The limit is 3% per rail from the chip's supply to the block's cells, and
+  the block's drop and the chip's add up.
+* We hold the block to 0.5% per rail. The chip may then drop up to 2.5% per
+  rail down to the crossings.
+* Run signoff-taps5 measured 0.123% on VDD (1.47 mV) and 0.111% on VSS
+  (1.33 mV) at the sustained workload, 70.3 mW a block at the typical
+  corner.
+* With other strap offsets, as in a mirrored instance whose drawn bottom edge
+  is on top, the feed rows move by up to half a pitch. We have not measured
+  the drop for that. The chip should keep the offsets in the block's own
+  coordinates where it can.
+
+Pins
+----
+
+Every signal pin is a rectangle on the die edge, 0.72 x 0.2 um on Metal3 on
+the west and east edges and 0.2 x 0.72 um on Metal2 on the south edge. The
+positions below are read from the abstract of the signoff-taps5 layout, in um
+from the block's lower-left corner as drawn. The LEF holds every shape.
+
+=================================  ======  ===========  ====  =========  =======================
+Port                               Dir     Width        Edge  Layer      Position along the edge
+=================================  ======  ===========  ====  =========  =======================
+adc_valid                          in      1            W     Metal3     y 623.70
+adc_i0, adc_q0                     in      10 each      W     Metal3     y 667.38 to 683.34
+adc_i1, adc_q1                     in      10 each      W     Metal3     y 624.54 to 662.34
+sym_i, sym_q, sym_pilot            out     12, 12, 1    E     Metal3     y 982.38 to 1,002.54
+sym_ready                          in      1            E     Metal3     y 1,003.38
+sym_valid                          out     1            E     Metal3     y 1,004.22
+clk                                in      1            S     Metal2     x 981.12
+scan_in                            in      8            S     Metal2     x 457.44 to 464.16
+scan_out                           out     8            S     Metal2     x 951.84 to 1,027.68
+cfg_in_valid, cfg_in_data,         in      1, 16, 1, 1  S     Metal2     x 1,110.24 to 1,146.72
+cfg_in_first, cfg_in_last
+cfg_out_ready, rst_n, scan_en      in      1 each       S     Metal2     x 1,123.68 to 1,126.56
+cfg_in_ready                       out     1            S     Metal2     x 1,127.52
+cfg_out_valid, cfg_out_data,       out     1, 16, 1, 1  S     Metal2     x 1,124.64 to 1,155.36
+cfg_out_first, cfg_out_last
+VDD, VSS                           inout   1 each       none  TopMetal1  vertical straps, see Power
+=================================  ======  ===========  ====  =========  =======================
+
+The adc pins enter the channel between the two sample banks, and the sym pins
+lie beside the output strip east of the pilot ring. The edges and the clock
+pin's place are held by our own pin check, so they do not move between
+builds. The order within a row can.
+
+Clock
+-----
+
+``clk`` runs at 135 MHz (7.41 ns) in mode ``func`` and 50 MHz (20.0 ns) in
+mode ``shift``. It enters at the middle of the south edge and a trunk carries
+it to a tree at the core centre, which also clocks the nine SRAM clock pins.
+The pin loads 43 fF at the slow corner. The constraints assume a
+``sg13g2_buf_4`` driving it, so the chip's driver must give an edge at least
+that fast.
+
+Our own clock check, with that driver and the constraints' derates, reads:
+
+==========  ===================  ==========  ========================
+Corner      Insertion, latest    Skew        Run
+==========  ===================  ==========  ========================
+slow        1.291 ns             139 ps      signoff-taps5
+typical     0.838 ns             87 ps       signoff-taps5 layout
+fast        0.581 ns             57 ps       signoff-taps5 layout
+==========  ===================  ==========  ========================
+
+The Liberty views carry the latency as ``min_clock_tree_path`` and
+``max_clock_tree_path`` on ``clk``, without derates, so the chip's own
+derates apply on top. At an edge of 0.097 ns on ``clk`` (signoff-taps5
+layout):
+
+==========  ==========  ==========
+Corner      Earliest    Latest
+==========  ==========  ==========
+slow        1.046 ns    1.178 ns
+typical     0.691 ns    0.774 ns
+fast        0.487 ns    0.542 ns
+==========  ==========  ==========
+
+The port budgets count from the mean clock arrival at the block's registers
+(1.20 ns at the slow corner on the signoff-taps5 layout), not from the pin.
+The chip's tree should therefore reach the block's ``clk`` pin early by about
+this latency against the chip registers that drive and sample the block's
+ports.
+
+Reset
+-----
+
+``rst_n`` is active low, asserted asynchronously and released through a
+two-flop synchronizer in the block. The minimum reset is three clock cycles
+with the clock running. While ``rst_n`` is low and for two cycles after it
+rises, every control register, counter, valid bit and handshake flop is
+cleared, so ``cfg_in_ready``, ``cfg_out_valid``, ``sym_valid`` and
+``sym_pilot`` are low and no beat or sample is taken. The first access is
+accepted in the third cycle after ``rst_n`` rises. Datapath registers and
+SRAM contents are not cleared, and no output depends on them.
+
+* The path from the ``rst_n`` pin to the synchronizer is bounded to 3.0 ns,
+  and it has no removal check, because the release is resynchronized.
+* Each instance can take a reset of its own. A reset of one does not reach
+  the other.
+* In mode ``shift``, ``scan_en`` holds the synchronized reset inactive.
+
+Scan and memory test
+--------------------
+
+Every flop is a scan flop, stitched by location into 8 chains, from
+``scan_in[k]`` to ``scan_out[k]``. Run signoff-taps5 has 5,386 flops, 673
+or 674 a chain. The chains shift at 50 MHz with ``scan_en`` at 1, which
+also makes every clock gate pass the clock. ``scan_en`` must be 0 in mode
+``func``. There is one clock, so the chains hold no lockup latch. The RTL
+ties ``scan_out`` low, so a chip simulation of the chains needs the netlist
+``tcr.v``.
+
+The seven SRAMs have no memory BIST in this block. Each wrapper ties every
+``*_BIST_*`` input low and ``*_DLY`` high, so the chip's memory test cannot
+reach them. The configuration port reads the sample ring back through
+``CAPTURE`` and the loop-state RAM through ``LOCK_RAM``. The pilot ring banks
+are reached only through the symbol path.
+
+Port budgets and constraints
+----------------------------
+
+In mode ``func`` the ports are budgeted as follows. Every port also has a
+minimum delay of 0 ns, the constraints drive every input with
+``sg13g2_buf_4``, and every output sees 10 fF (20 fF on the ``cfg_``
+outputs).
+
+==========================================================  ===========  =============
+Ports                                                       Direction    Budget
+==========================================================  ===========  =============
+adc_valid, adc_i0, adc_q0, adc_i1, adc_q1                   in           3.0 ns
+sym_ready                                                   in           3.3 ns
+sym_valid, sym_i, sym_q, sym_pilot                          out          3.3 ns
+cfg_in_valid, cfg_in_data, cfg_in_first, cfg_in_last,       in           4.0 ns
+cfg_out_ready
+cfg_in_ready, cfg_out_valid, cfg_out_data, cfg_out_first,   out          4.0 ns
+cfg_out_last
+scan_en, scan_in                                            in           2.964 ns
+scan_out                                                    out          2.964 ns
+rst_n                                                       in           3.0 ns to the
+                                                                         synchronizer
+==========================================================  ===========  =============
+
+In mode ``shift`` every clocked port has 8.0 ns each way, 40% of the shift
+period. No path runs from an input port to an output port.
+
+The chip reads the constraint files of the views, ``tcr_func.sdc`` and
+``tcr_shift.sdc``. The timer wrote them from our constraints on the routed
+block. Each budget names the register nearest the mean clock arrival as its
+``-reference_pin``, so the files need the netlist and no script, and they
+name no path of our build machine. The files in ``constraints/`` source the
+sign-off helper and are not for the chip. The Liberty views are written for
+mode ``func``, and ``scan_en`` has no arc in them. The chip times mode
+``shift`` at the block with the netlist, the SPEF and ``tcr_shift.sdc``.
+
+Revisions
+---------
+
+Two revisions ship, and the chip takes one of them. ``tcr`` is the frozen
+base. ``tcr_eco`` is the functional ECO on its routed database, with the
+revised pilot-ring arbitration. Both keep the cell name ``tcr``, the
+outline, the pins, the supply straps, the clock tree's buffers and the
+constraints.
+They differ in two places only:
+
+* The symbol output's timing. In ``tcr`` a ring read that meets a write on
+  one bank waits a cycle. In ``tcr_eco`` the read wins and the write waits in
+  its word register, so symbols leave at a steadier rate.
+* The ring read stall counter ``RING_STALLS``. It counts in ``tcr`` (1,427 in
+  the workload run of signoff-taps5) and stays at 0 in ``tcr_eco``, which the
+  ECO's own sign-off run is to measure.
+
+The Liberty libraries are named ``tcr_slow`` and so on for the base and
+``tcr_eco_slow`` and so on for the revision, so that the chip's scripts can
+tell the two apart.
+
+Views
+-----
+
+``make views`` writes each revision's views into ``build/views/tcr/`` and
+``build/views/tcr_eco/``, from a copy of that revision's routed block in
+``build/flow/final/`` or ``build/eco/final/`` (``VIEWS_FROM_tcr`` and
+``VIEWS_FROM_tcr_eco`` name other folders). ``make views-revision
+REVISION=tcr`` builds one revision. The sizes are those of the
+signoff-taps5 layout.
+
+==================  ========  ===========================================================
+File                Size      Content
+==================  ========  ===========================================================
+tcr.gds             71 MB     layout, with the cells and SRAMs merged in, top cell tcr
+tcr.lef             60 kB     abstract, with antenna figures on every signal pin
+tcr.v               11 MB     netlist of the routed block, without supply pins
+tcr_slow.lib        415 kB    timing view, 1.08 V, 125 C
+tcr_typ.lib         417 kB    timing view, 1.20 V, 25 C
+tcr_fast.lib        417 kB    timing view, 1.32 V, -40 C (SRAMs at -55 C)
+tcr_slow.spef       80 MB     parasitics, the extraction rules' nominal model
+tcr_typ.spef        80 MB     the same extraction
+tcr_fast.spef       80 MB     the same extraction
+tcr_func.sdc        79 kB     constraints of mode func
+tcr_shift.sdc       79 kB     constraints of mode shift
+==================  ========  ===========================================================
+
+* Each timing view is written in a session of its own, at one corner, from
+  our functional constraints without their driving cells, which would count
+  into every arc.
+* The extraction rules of the kit's flow hold one model, so the three SPEF
+  files are the same nominal extraction. Our sign-off times the slow corner
+  on maximum RC and the fast corner on minimum RC, each about 11% from
+  nominal. The chip should scale the block's parasitics alike if its own
+  timing does so.
+* The abstract gives every input its partial metal areas, gate area, oxide
+  model and cumulative area ratios, and every output its partial metal and
+  diffusion areas. The supply pins carry none.
+
+``make handoff`` gathers both revisions' databases (``tcr.odb``, ``tcr.def``)
+and views, the ECO script and its patch into ``build/handoff/``, with
+``manifest.tsv`` listing each file's size and SHA-256 sum. It fails if any of
+them is missing.
