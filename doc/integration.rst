@@ -38,8 +38,8 @@ Halos and keep-outs:
 
 * The abstract blocks Metal1 to TopMetal1 over the whole outline. Over the
   block the chip routes on TopMetal2 only.
-* The signal pins sit on the die edge at a pitch of 0.84 um (west and east)
-  and 0.96 um (south). We ask for a placement halo of 10 um round the
+* The signal pins sit on the die edge as close as 0.84 um apart (west and
+  east) and 0.96 um (south). We ask for a placement halo of 10 um round the
   outline, as we keep round our own SRAMs, so that the chip's router can fan
   these rows out.
 * No pin lies on the north edge as drawn. Two instances can therefore stand
@@ -90,34 +90,39 @@ Pins
 
 Every signal pin is a rectangle on the die edge, 0.72 x 0.2 um on Metal3 on
 the west and east edges and 0.2 x 0.72 um on Metal2 on the south edge. The
-positions below are read from the abstract of the signoff-taps5 layout, in um
-from the block's lower-left corner as drawn. The LEF holds every shape.
+flow places each group inside a window of its edge, given below in um from
+the block's lower-left corner as drawn. Only ``clk`` has a fixed place. The
+order and places of the other pins change between builds, and the LEF of
+each build holds them.
 
-=================================  ======  ===========  ====  =========  =======================
-Port                               Dir     Width        Edge  Layer      Position along the edge
-=================================  ======  ===========  ====  =========  =======================
-adc_valid                          in      1            W     Metal3     y 623.70
-adc_i0, adc_q0                     in      10 each      W     Metal3     y 667.38 to 683.34
-adc_i1, adc_q1                     in      10 each      W     Metal3     y 624.54 to 662.34
-sym_i, sym_q, sym_pilot            out     12, 12, 1    E     Metal3     y 982.38 to 1,002.54
-sym_ready                          in      1            E     Metal3     y 1,003.38
-sym_valid                          out     1            E     Metal3     y 1,004.22
-clk                                in      1            S     Metal2     x 981.12
-scan_in                            in      8            S     Metal2     x 457.44 to 464.16
-scan_out                           out     8            S     Metal2     x 951.84 to 1,027.68
-cfg_in_valid, cfg_in_data,         in      1, 16, 1, 1  S     Metal2     x 1,110.24 to 1,146.72
+=================================  ======  ===========  ====  =========  ============================
+Port                               Dir     Width        Edge  Layer      Window along the edge
+=================================  ======  ===========  ====  =========  ============================
+adc_valid                          in      1            W     Metal3     y 623.67 to 683.84
+adc_i0, adc_q0, adc_i1, adc_q1     in      10 each      W     Metal3     y 623.67 to 683.84
+sym_valid, sym_pilot               out     1 each       E     Metal3     y 982.38 to 1,300.32
+sym_i, sym_q                       out     12 each      E     Metal3     y 982.38 to 1,300.32
+sym_ready                          in      1            E     Metal3     y 982.38 to 1,300.32
+clk                                in      1            S     Metal2     x 981.12, the middle
+rst_n, scan_en                     in      1 each       S     Metal2     x 455.92 to 1,155.92
+scan_in                            in      8            S     Metal2     x 455.92 to 1,155.92
+scan_out                           out     8            S     Metal2     x 455.92 to 1,155.92
+cfg_in_valid, cfg_in_data,         in      1, 16, 1, 1  S     Metal2     x 455.92 to 1,155.92
 cfg_in_first, cfg_in_last
-cfg_out_ready, rst_n, scan_en      in      1 each       S     Metal2     x 1,123.68 to 1,126.56
-cfg_in_ready                       out     1            S     Metal2     x 1,127.52
-cfg_out_valid, cfg_out_data,       out     1, 16, 1, 1  S     Metal2     x 1,124.64 to 1,155.36
+cfg_out_ready                      in      1            S     Metal2     x 455.92 to 1,155.92
+cfg_in_ready                       out     1            S     Metal2     x 455.92 to 1,155.92
+cfg_out_valid, cfg_out_data,       out     1, 16, 1, 1  S     Metal2     x 455.92 to 1,155.92
 cfg_out_first, cfg_out_last
 VDD, VSS                           inout   1 each       none  TopMetal1  vertical straps, see Power
-=================================  ======  ===========  ====  =========  =======================
+=================================  ======  ===========  ====  =========  ============================
 
-The adc pins enter the channel between the two sample banks, and the sym pins
-lie beside the output strip east of the pilot ring. The edges and the clock
-pin's place are held by our own pin check, so they do not move between
-builds. The order within a row can.
+The west window is the channel between the two sample banks, less their
+10 um halos. The east window runs from the lower pilot ring banks to the core's
+top edge, beside the output strip. The south window ends 10 um west of the
+loop-state RAM and is 700 um long. Our own pin check holds each group to its
+edge, the samples between the banks, the symbols above the lower pilot ring
+banks, the south pins west of the loop-state RAM and ``clk`` to the middle of
+the south edge.
 
 Clock
 -----
