@@ -88,10 +88,13 @@ views-sdc-check:
 	@echo "PASS views-sdc-check: $(words $(VIEWS_SDC_CHECK)) files read without this machine"
 
 # Must fail on the functional constraints as written, which source the sign-off helper.
+VIEWS_FAULT_DIR := $(VIEWS_ROOT)/fault
+
 views-fault:
-	@! $(MAKE) --no-print-directory views-sdc-check VIEWS_SDC_CHECK=$(FUNC_SDC) > $(BUILD)/views-fault.log 2>&1 \
-	    || { cat $(BUILD)/views-fault.log; echo "FAIL views-fault: the check passed $(FUNC_SDC)"; exit 1; }
-	@grep -h "^FAIL" $(BUILD)/views-fault.log
+	@mkdir -p $(VIEWS_FAULT_DIR)
+	@! $(MAKE) --no-print-directory views-sdc-check VIEWS_SDC_CHECK=$(FUNC_SDC) > $(VIEWS_FAULT_DIR)/sdc.log 2>&1 \
+	    || { cat $(VIEWS_FAULT_DIR)/sdc.log; echo "FAIL views-fault: the check passed $(FUNC_SDC)"; exit 1; }
+	@grep -h "^FAIL" $(VIEWS_FAULT_DIR)/sdc.log
 	@echo "PASS views-fault: the check refuses constraints that source a script of this machine"
 
 # SUMMARY
@@ -127,7 +130,7 @@ handoff-gather:
 	@cd $(HANDOFF_DIR) && find . -type f -printf '%10s  %P\n' | sort -k2
 
 # Must fail on a list in which one input is missing, and leave the folder it would replace.
-HANDOFF_FAULT_DIR := $(BUILD)/handoff-fault
+HANDOFF_FAULT_DIR := $(VIEWS_ROOT)/fault/handoff
 
 handoff-fault:
 	@rm -rf $(HANDOFF_FAULT_DIR) $(HANDOFF_FAULT_DIR).new
