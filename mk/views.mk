@@ -20,6 +20,7 @@ VIEWS_LIBERTY_fast := $(FAST_LIBS)
 
 .PHONY: views views-revision views-sdc-check views-fault
 TARGETS += views views-revision views-fault
+OWN_CHECK_FAULTS += views-fault handoff-fault
 
 views:
 	@status=0; \
