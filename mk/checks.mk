@@ -6,7 +6,10 @@ CHECKS_BUILD   := $(BUILD)/checks-targets
 CHECKS_SRAM    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CHECKS_MACROS  := $(addprefix $(CHECKS_SRAM)/,RM_IHPSG13_2P_256x32_c2_bm_bist.v RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                   RM_IHPSG13_1P_256x48_c2_bm_bist.v RM_IHPSG13_1P_64x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
-CHECKS_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+# The patched copy of the revised design is checked with CHECKS_RTL_DIR=build/eco/src/rtl.
+CHECKS_RTL_DIR ?= rtl
+CHECKS_RTL     := $(patsubst rtl/%,$(CHECKS_RTL_DIR)/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null))
+CHECKS_JOBS    ?= 8
 CHECKS_REPORT  ?= $(or $(SIGNOFF_OUT),$(BUILD)/signoff/tcr)/report.json
 VERILATOR      ?= verilator
 PYTHON         ?= python3
@@ -25,12 +28,12 @@ TARGETS += check-loop-delay check-loop-delay-fault check-throughput check-throug
 # well under a second; most of the time is the build.
 loop-delay-runs:
 	@test -n "$(CHECKS_RTL)" || { echo "check-loop-delay: no RTL files in design.json"; exit 1; }
-	@for file in $(CHECKS_MACROS); do test -f $$file || { echo "check-loop-delay: missing $$file"; exit 1; }; done
+	@for file in $(CHECKS_MACROS) $(CHECKS_RTL); do test -f $$file || { echo "check-loop-delay: missing $$file"; exit 1; }; done
 	@mkdir -p $(CHECKS_BUILD)/loop_delay
 	@set -e; \
 	for taps in $(LOOP_DELAY_TAPS); do \
-	    $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps +define+FUNCTIONAL +incdir+rtl \
-	        --top-module tcr_loop_delay_tb -GBE_TAPS=$$taps -Mdir $(CHECKS_BUILD)/loop_delay/obj_$$taps -j 8 \
+	    $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps +define+FUNCTIONAL +incdir+$(CHECKS_RTL_DIR) \
+	        --top-module tcr_loop_delay_tb -GBE_TAPS=$$taps -Mdir $(CHECKS_BUILD)/loop_delay/obj_$$taps -j $(CHECKS_JOBS) \
 	        $(CHECKS_MACROS) tb/sg13g2_slgcp_1.v $(CHECKS_RTL) $(LOOP_DELAY_BENCH) \
 	        > $(CHECKS_BUILD)/loop_delay/build_$$taps.log 2>&1 \
 	        || { tail -n 20 $(CHECKS_BUILD)/loop_delay/build_$$taps.log; exit 1; }; \
