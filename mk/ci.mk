@@ -15,5 +15,6 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-function
 	$(MAKE) --no-print-directory check-loop-delay check-loop-delay-fault
 	$(MAKE) --no-print-directory check-throughput check-throughput-fault CHECKS_REPORT=$(BUILD)/signoff/ci-function/report.json
+	$(MAKE) --no-print-directory $(CI_OWN_CHECKS)
 
 ci-flow: place check-floorplan equiv early
