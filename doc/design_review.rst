@@ -192,3 +192,39 @@ Model finding
      - The band-edge detector only pulls in; the fine frequency path (C1)
        holds the residual.
      - model closed-loop runs; ``workload``
+
+Review of the first full pass
+-----------------------------
+
+The signed-off base was read again (records, constraints, wrappers, layout and congestion
+pictures, the macros' datasheet), with no flow run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 36 20
+
+   * - ID
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - The pilot-ring read registers loaded from A_DOUT every cycle, and
+       the reader takes a bank's word some cycles after its read, so a
+       plain write to that bank in between had to leave A_DOUT unchanged.
+       The datasheet gives DOUT after read, write-through and no-operation
+       cycles only, and the kit's model holds it, so every bench passed.
+     - Each wrapper loads its read register only in the cycle after a read
+       of its own macro, through a clock gate, so no gate enters the DOUT
+       path (all three wrappers, RTL change after freeze).
+     - ``make unit-sram`` on own macro models that give X after a plain
+       write: 20 of 27 runs failed on the old wrappers (ring back-pressure
+       7,008 symbol errors, workload 117 decision errors), 27 of 27 pass on
+       the fixed ones; ``make unit-sram-fault``
+   * - F2
+     - The fine frequency path (C1) was judged on a tilted spectrum only in
+       the model, so a slip of the RTL's residual-frequency measurement
+       would not be seen.
+     - None in the design.
+     - ``slow_10`` with a 0.1 dB tilt, bit-exact with the model, failing a
+       span whose mean residual exceeds Rs/12,240 (817 Hz); the block gives
+       -309.9 and -341.6 Hz; ``make check-tilt-fault``
