@@ -1,7 +1,8 @@
 # REVISED DESIGN FUNCTION CHECKS
 # The read-first arbitration on the patched copy that eco-sources writes. The unit runs, the
-# top-level runs in the simulator, the sign-off function checks at level tcr_eco, and the loop
-# delay and throughput checks, each on that copy. The base's own targets are left as they are.
+# top-level runs in the simulator, both again on the own SRAM models, the sign-off function checks
+# at level tcr_eco, and the loop delay and throughput checks, each on that copy. The base's own
+# targets are left as they are.
 
 ECO_FUNCTION_BUILD  := $(BUILD)/eco-function
 ECO_FUNCTION_OUT    := $(BUILD)/signoff/eco-function
@@ -20,15 +21,16 @@ ECO_BACK_RUNS  = $(BACK_RUNS) meet
 ECO_BACK_SIM   = $(SIM) --threads $(ECO_SIM_THREADS) --timescale 1ns/1ps +incdir+$(ECO_SRC)/rtl +define+FUNCTIONAL
 ECO_TB_RTL     = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/tcr_eco.json"))["files"]))' 2>/dev/null)
 
-TARGETS += eco-function eco-function-unit eco-function-sim eco-function-signoff eco-function-loop-delay \
-           eco-function-throughput eco-function-fault
+TARGETS += eco-function eco-function-unit eco-function-sim eco-function-sram eco-function-signoff \
+           eco-function-loop-delay eco-function-throughput eco-function-fault
 
-.PHONY: eco-function eco-function-unit eco-function-sim eco-function-signoff eco-function-loop-delay \
-        eco-function-throughput eco-function-fault eco-function-vectors
+.PHONY: eco-function eco-function-unit eco-function-sim eco-function-sram eco-function-signoff \
+        eco-function-loop-delay eco-function-throughput eco-function-fault eco-function-vectors
 
 eco-function: eco-sources
 	@$(MAKE) --no-print-directory eco-function-unit
 	@$(MAKE) --no-print-directory eco-function-sim
+	@$(MAKE) --no-print-directory eco-function-sram
 	@$(MAKE) --no-print-directory eco-function-signoff
 	@$(MAKE) --no-print-directory eco-function-loop-delay
 	@$(MAKE) --no-print-directory eco-function-throughput
@@ -97,6 +99,19 @@ eco-function-sim: $(ECO_FUNCTION_BUILD)/sim/files.f
 	    $(call tb_verdict,$$log,$$run); \
 	done; \
 	exit $$failed
+
+# OWN SRAM MODELS
+# Under the read-first rule every meeting is a read followed by a write on the same bank, the case
+# that the own models give X for. Their runs take a source folder with a design.json, so the
+# patched copy is laid out as one, with the base's model and design list.
+ECO_SRAM_SOURCE := $(ECO_FUNCTION_BUILD)/source
+
+eco-function-sram: eco-sources
+	@rm -rf $(ECO_SRAM_SOURCE)
+	@mkdir -p $(ECO_SRAM_SOURCE)
+	@cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/tests model design.json $(ECO_SRAM_SOURCE)/
+	@$(MAKE) --no-print-directory unit-sram-back unit-sram-top SRAM_SOURCE=$(ECO_SRAM_SOURCE) \
+	    SRAM_BUILD=$(ECO_FUNCTION_BUILD)/sram SRAM_THREADS=$(ECO_SIM_THREADS) SRAM_BACK_RUNS="$(SRAM_BACK_RUNS) meet"
 
 # SIGN-OFF AND TARGET CHECKS
 eco-function-signoff: eco-sources
