@@ -317,8 +317,8 @@ granted in the cycle of its request and ``RING_STALLS`` stays 0. The counter
 is still read, snapshotted and cleared like the others. A held word counts
 as written one cycle later, but the reader never needs it that soon, because
 it must first read the three words in between, at most one every two cycles.
-Symbols leave in the same order and with the same values under both rules;
-only the cycle in which a symbol leaves may differ.
+Symbols leave in the same order and with the same values under both rules,
+and only the cycle in which a symbol leaves may differ.
 
 One cycle of hold always suffices:
 
