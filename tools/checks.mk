@@ -26,9 +26,9 @@ define check_inputs
 endef
 
 # SCAN SHIFT
-# A shell fragment that clears status on any failure: $(1) netlist, $(2) folder. The netlist
-# is copied first, so that a rebuild during the run cannot give the chain tracer and the
-# simulator different netlists.
+# A shell fragment that clears status on any failure: $(1) netlist, $(2) folder, $(3) more
+# options of the chain tracer. The netlist is copied first, so that a rebuild during the run
+# cannot give the chain tracer and the simulator different netlists.
 SCAN_TB     = tests/scan/tcr_scan_tb.sv
 SCAN_CHAINS ?= 8
 
@@ -36,7 +36,7 @@ define scan_check
 mkdir -p $(2); rm -f $(2)/*.log $(2)/chains.*; \
 cp $(1) $(2)/tcr.v || status=1; \
 { $(CHECK_MODELS_F); printf '%s\n' $(2)/tcr.v $(SCAN_TB); } > $(2)/files.f; \
-python3 scripts/scan_chains.py $(2)/tcr.v --chains $(SCAN_CHAINS) --args-out $(2)/chains.args \
+python3 scripts/scan_chains.py $(2)/tcr.v --chains $(SCAN_CHAINS)$(if $(3), $(3)) --args-out $(2)/chains.args \
     --order-out $(2)/chains.order > $(2)/trace.log 2>&1 || status=1; \
 touch $(2)/chains.args; \
 $(CHECK_SIM) -f $(2)/files.f --top tcr_scan_tb $(CHECK_NETLIST_OPTIONS) $$(cat $(2)/chains.args) \

@@ -61,15 +61,20 @@ synth: $(SYNTH_NETLIST)
 $(SYNTH_DIR)/inputs.sha: $(RTL_FILES) $(SYNTH_SCRIPT) $(FUNC_SDC) FORCE
 	$(call stamp,$(SYNTH) $(SYNTH_THREADS) $(SLOW_LIBS) $(RTL_INCLUDE) $(KEEP_MODULES))
 
-$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
-	@mkdir -p $(SYNTH_DIR)/stages $(REPORTS) $(LOGS)
-	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(RTL_FILES)" SYNTH_INCLUDE="$(RTL_INCLUDE)" SYNTH_KEEP_MODULES="$(KEEP_MODULES)" \
+# One synthesis run: $(1) sources, $(2) include folders, $(3) netlist folder, $(4) reports, $(5) logs.
+define synthesize
+	@mkdir -p $(3)/stages $(4) $(5)
+	SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_TOP=$(TOP) SYNTH_SOURCES="$(1)" SYNTH_INCLUDE="$(2)" SYNTH_KEEP_MODULES="$(KEEP_MODULES)" \
 	SYNTH_LIBERTY="$(SLOW_LIBS)" SYNTH_LEF="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" \
-	SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_STAGES=$(SYNTH_DIR)/stages \
-	SYNTH_REPORTS=$(REPORTS) SYNTH_NETLIST=$@ \
-	$(SYNTH) $(SYNTH_SCRIPT) > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
-	@cat $(REPORTS)/synth_summary.txt
-	@grep -E "FLOW-040|FLOW-046" $(LOGS)/synth.log
+	SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_STAGES=$(3)/stages \
+	SYNTH_REPORTS=$(4) SYNTH_NETLIST=$@ \
+	$(SYNTH) $(SYNTH_SCRIPT) > $(5)/synth.log 2>&1 || { tail -20 $(5)/synth.log; exit 1; }
+	@cat $(4)/synth_summary.txt
+	@grep -E "FLOW-040|FLOW-046" $(5)/synth.log
+endef
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	$(call synthesize,$(RTL_FILES),$(RTL_INCLUDE),$(SYNTH_DIR),$(REPORTS),$(LOGS))
 
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
@@ -79,10 +84,12 @@ PNR_ENV = FLOW_TOP=$(TOP) FLOW_PLATFORM=$(PLATFORM) FLOW_LIBERTY="$(SLOW_LIBS)" 
           FLOW_TECH_LEF=$(TECH_LEF) FLOW_CELL_LEF=$(CELL_LEF) FLOW_MACRO_LEFS="$(MACRO_LEFS)" FLOW_REPORTS=$(REPORTS)
 FLOW_COMMON := flow/config.tcl flow/setup.tcl $(FUNC_SDC)
 
+# A layout stage: $(1) script in flow/, $(2) settings; $(3) and $(4) are folders for its log and
+# reports other than the flow's.
 define run_stage
-	@mkdir -p $(REPORTS) $(LOGS)
-	$(PNR_ENV) $(2) FLOW_DB_OUT=$@ $(PNR) -threads $(PNR_THREADS) -log $(LOGS)/$(1).log flow/$(1).tcl > /dev/null \
-	    || { tail -30 $(LOGS)/$(1).log; exit 1; }
+	@mkdir -p $(or $(4),$(REPORTS)) $(or $(3),$(LOGS))
+	$(PNR_ENV)$(if $(4), FLOW_REPORTS=$(4)) $(2) FLOW_DB_OUT=$@ $(PNR) -threads $(PNR_THREADS) -log $(or $(3),$(LOGS))/$(1).log flow/$(1).tcl > /dev/null \
+	    || { tail -30 $(or $(3),$(LOGS))/$(1).log; exit 1; }
 endef
 
 # A layout script in a session of its own that writes no database: $(1) script, $(2) log,
@@ -200,10 +207,15 @@ $(FINAL_NETLIST) $(FINAL_SPEF): $(FINAL_DEF)
 $(FINAL_DIR)/stream.sha: $(FINAL_DEF) flow/stream.py FORCE
 	$(call stamp,$(CELL_GDS) $(PLATFORM)/sg13g2.map)
 
+# $(1) DEF, $(2) log
+define stream_gds
+	STREAM_DEF=$(1) STREAM_GDS=$@ STREAM_MAP=$(PLATFORM)/sg13g2.map STREAM_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" \
+	STREAM_CELL_GDS="$(CELL_GDS)" $(KLAYOUT_PYTHON) flow/stream.py > $(2) 2>&1 || { tail -20 $(2); exit 1; }
+	@tail -1 $(2)
+endef
+
 $(FINAL_GDS): $(FINAL_DIR)/stream.sha
-	STREAM_DEF=$(FINAL_DEF) STREAM_GDS=$@ STREAM_MAP=$(PLATFORM)/sg13g2.map STREAM_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" \
-	STREAM_CELL_GDS="$(CELL_GDS)" $(KLAYOUT_PYTHON) flow/stream.py > $(LOGS)/stream.log 2>&1 || { tail -20 $(LOGS)/stream.log; exit 1; }
-	@tail -1 $(LOGS)/stream.log
+	$(call stream_gds,$(FINAL_DEF),$(LOGS)/stream.log)
 
 final: $(FINAL_GDS)
 
@@ -215,12 +227,17 @@ equiv: $(EQUIV_DIR)/pass
 $(EQUIV_DIR)/inputs.sha: $(PLACED_NETLIST) $(SYNTH_NETLIST) $(RTL_FILES) $(EQUIV) FORCE
 	$(call stamp,$(EQCHECK) $(EQCHECK_THREADS) $(EQCHECK_WALL_S))
 
-$(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha
-	SYNTH_REF="$(SYNTH_REF)" EQCHECK="$(EQCHECK)" EQ_DIR=$(EQUIV_DIR)/run EQ_TOP=$(TOP) EQ_RTL="$(RTL_FILES)" \
-	EQ_INCLUDE="$(RTL_INCLUDE)" EQ_LIBS="$(SLOW_LIBS)" \
-	EQ_NETLIST=$(PLACED_NETLIST) EQ_SYNTH_NETLIST=$(SYNTH_NETLIST) EQ_STAGES=$(SYNTH_DIR)/stages EQ_THREADS=$(EQCHECK_THREADS) EQ_WALL=$(EQCHECK_WALL_S) \
+# $(1) work folder, $(2) RTL, $(3) include folders, $(4) netlist, $(5) synthesized netlist, $(6) its stages
+define prove_equivalence
+	SYNTH_REF="$(SYNTH_REF)" EQCHECK="$(EQCHECK)" EQ_DIR=$(1) EQ_TOP=$(TOP) EQ_RTL="$(2)" \
+	EQ_INCLUDE="$(3)" EQ_LIBS="$(SLOW_LIBS)" \
+	EQ_NETLIST=$(4) EQ_SYNTH_NETLIST=$(5) EQ_STAGES=$(6) EQ_THREADS=$(EQCHECK_THREADS) EQ_WALL=$(EQCHECK_WALL_S) \
 	$(EQUIV)
 	@touch $@
+endef
+
+$(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha
+	$(call prove_equivalence,$(EQUIV_DIR)/run,$(RTL_FILES),$(RTL_INCLUDE),$(PLACED_NETLIST),$(SYNTH_NETLIST),$(SYNTH_DIR)/stages)
 
 # OWN LAYOUT CHECKS
 # The checks read DEF and run in the place-and-route tool, one thread a session, since the
