@@ -3,16 +3,16 @@ tcr,bench_cycles,44581
 tcr,bench_lock_cycles,25749
 tcr,bench_ring_read_stalls,1427
 tcr,bench_symbols_per_kcycle,533.33
-tcr,cell_area_um2,883371
+tcr,cell_area_um2,880788
 tcr,core_area_um2,2.50692e+06
 tcr,die_area_um2,2.56637e+06
 tcr,excepted_endpoints,8
 tcr,exceptions,6
-tcr,hold_slack_ns,0.080507
+tcr,hold_slack_ns,0.059724
 tcr,max_delays_ns,3
 tcr,period_ns,7.41
-tcr,power_mw,70.2793
-tcr,setup_slack_ns,0.276737
-tcr,synth_cells,55520
-tcr,timed_endpoints,23812
-tcr,wire_length_um,2.61412e+06
+tcr,power_mw,68.8743
+tcr,setup_slack_ns,0.415353
+tcr,synth_cells,55526
+tcr,timed_endpoints,23854
+tcr,wire_length_um,2.5369e+06
