@@ -649,8 +649,9 @@ interpolator and 1,100 for the output buffer.
 Floorplan, clock and power
 --------------------------
 
-The outline was measured on the routed block at five prototype taps: standard cells (fill
-aside) and SRAMs over the core give 56% utilization at a core of about 2.50 mm2. On the cell
+The outline was measured on the routed block at five prototype taps (run signoff-taps5, 56.24%)
+and fixed at RTL freeze: standard cells (fill aside) and SRAMs over the core give 56%
+utilization at a core of about 2.50 mm2. The figures below are from run f1-reclose. On the cell
 grid (0.48 um sites, 3.78 um rows) we take 342 rows of 4,040 sites, which is 3:2 within 0.01%.
 The margins are whole rows and sites, and leave the die 3:2 within 0.02%.
 
@@ -659,9 +660,9 @@ Item              Size                              Area (um2)
 ================  ================================  ============
 die               1,962.24 x 1,307.88 um            2,566,374
 core              1,939.20 x 1,292.76 um            2,506,920
-standard cells    fill and decap left out           881,457
+standard cells    fill and decap left out           880,788
 SRAMs             seven macros                      526,422
-utilization       cells and SRAMs over the core     56.2%
+utilization       cells and SRAMs over the core     56.1%
 ================  ================================  ============
 
 The block is one level, so the flat timing of the routed block is its sign-off timing.
@@ -695,8 +696,9 @@ Chip supply
   We assume a chip grid of horizontal TopMetal2 straps in which VDD and VSS alternate every
   100 um, so each net has a strap every 200 um, the first VDD strap 50 um above the die's
   bottom edge. The block is fed where these straps cross its TopMetal1 straps of the same
-  net: 182 points for VDD and 156 for VSS. The static drop limit is 3% per rail. At the
-  sustained workload (71.7 mW at the typical corner) the worst rail drops 1.6 mV (0.14%).
+  net: 175 points for VDD and 156 for VSS. The static drop limit is 3% per rail. At the
+  sustained workload (68.9 mW in the sign-off power check, run f1-reclose) VDD drops 1.43 mV
+  (0.119%) and VSS 1.3 mV (0.108%).
   The chip's own drop down to its TopMetal2 comes on top of this figure.
 
 Clock
@@ -705,7 +707,7 @@ Clock
   tree. The tree uses 8- and 16-strength buffers and inverters, drives at most 8 pins from
   any cell (the kit's fan-out limit, at the root too), and is built to 130 ps edges, which
   leaves room under the 150 ps clock slew limit for the wires that routing adds. Each of the
-  20 clock gates drives one buffer, which drives its branch, and the gated branches are
+  27 clock gates drives one buffer, which drives its branch, and the gated branches are
   balanced against the free registers by taking each gate off the tree earlier by as much as
   its branch takes. The nine SRAM clock pins are leaves of the same tree as the registers.
   Leaves within 100 um of ``tcr_pilot_arbiter`` drive at most 6 sinks, so that the
@@ -715,11 +717,12 @@ Clock
   =====================================  ============  ==============
   Figure, slow corner                    Budget        Routed block
   =====================================  ============  ==============
-  insertion delay, latest sink           1.5 ns        1.30 ns
-  skew over all sinks                    300 ps        95 ps
-  slew at any tree pin, every corner     150 ps        111 ps
-  gated branches against free sinks      --            -0.02 to +0.06 ns
+  insertion delay, latest sink           1.5 ns        1.376 ns
+  skew over all sinks                    300 ps        210 ps
+  slew at any tree pin, every corner     150 ps        109 ps
+  gated branches against free sinks      --            -0.031 to +0.127 ns
   =====================================  ============  ==============
 
-  The figures are read by ``make check-clock`` with derates as the constraints set them, on
-  the flow's nominal extraction, in both modes at the slow, typical and fast corners.
+  The figures are from run f1-reclose. They are read by ``make check-clock`` with derates as
+  the constraints set them, on the flow's nominal extraction, in both modes at the slow,
+  typical and fast corners.
