@@ -142,8 +142,8 @@ Address  Name             Kind  Fields
 0x019    SCRAMBLE_A_HI    RW    bits 17:16 of that state
 0x01A    SCRAMBLE_B_LO    RW    start state of the second x register, 131,072 steps on, bits 15:0
 0x01B    SCRAMBLE_B_HI    RW    bits 17:16 of that state (SCRAMBLE_B resets to 0x01008, the value of code 0)
-0x010    BE_COEF0..       RW    prototype coefficients p[0] .. p[(BE_TAPS-1)/2],
- ..0x015                        12-bit signed in bits 11:0, 11 fraction bits
+0x010    BE_COEF0..5      RW    prototype coefficients p[0] .. p[(BE_TAPS-1)/2] at
+                                0x010 to 0x015, 12-bit signed in bits 11:0, 11 fraction bits
 0x020    DESC             WO    push a frame descriptor: 8:0 slots S (1 to 360),
                                 9 PILOTS, 15:12 frame tag
 0x021    GRID_ORIGIN      WO    a header starts this many on-time symbols after the write
@@ -157,10 +157,10 @@ Address  Name             Kind  Fields
 0x042    FREQ_NOW         RO    carrier frequency word in use, 2 words
 0x044    PHASE_EST        RO    latest reference phase, 2^16 is a turn
 0x045    FRAME_COUNT      RO    frames started since RUN rose, modulo 2^16
-0x400    CAPTURE          RO    512 captured samples, two words each:
- ..0x7FF                        word 2k is I of sample k, word 2k+1 is Q, sign-extended
-0x800    LOCK_RAM         RO    64 loop-state records, four words each (see Lock detector)
- ..0x8FF
+0x400    CAPTURE          RO    512 captured samples at 0x400 to 0x7FF, two words each:
+                                word 2k is I of sample k, word 2k+1 is Q, sign-extended
+0x800    LOCK_RAM         RO    64 loop-state records at 0x800 to 0x8FF, four words each
+                                (see Lock detector)
 =======  ===============  ====  ===========================================================
 
 Snapshots
@@ -338,8 +338,8 @@ the loop-state RAM, at the block number modulo 64: word 0 the reference phase
 word 3 the mean frequency error over the period. It then walks the last
 ``LOCK_CFG.HISTORY`` records written since ``RUN`` rose. ``STATUS.LOCK`` is set
 when every one of them has a magnitude of at least ``EST_MIN`` and a phase step
-from its predecessor of at most ``LOCK_CFG.PHASE_STEP`` times 2^6 (the reset value allows 90 degrees). Records
-from before ``RUN`` rose are never used.
+from its predecessor of at most ``LOCK_CFG.PHASE_STEP`` times 2^6 (the reset
+value allows 90 degrees). Records from before ``RUN`` rose are never used.
 
 * A period runs from one estimate to the next. The means are truncated toward
   zero, and are 0 when the period has no detector output.
@@ -347,7 +347,9 @@ from before ``RUN`` rose are never used.
   them has no step check, and a history of 0 sets ``LOCK`` at the first record.
 * An estimate within 18 cycles of the previous one replaces that record, and a
   later one cancels a walk in progress. A read of ``LOCK_RAM`` while a record
-is written returns the old or the new record (order free).
+  is written returns the old or the new record (order free).
+* A read of a ``LOCK_RAM`` record that was never written since power-up
+  returns an undefined word.
 
 Reset
 -----

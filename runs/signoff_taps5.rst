@@ -34,24 +34,24 @@ the channel too, and the global route then overflowed at the channel's mouth (78
 tracks), so the flow instead moves the pin registers back into the channel after global placement.
 The routed repair also keeps 15% of every slew and capacitance limit in hand.
 
-=====================================  =====================  ==========================
-Figure                                 Value                  Where
-=====================================  =====================  ==========================
-setup, func, slow                      +0.277 ns              pilot phase first_i sum
+=====================================  =============================  ==========================
+Figure                                 Value                          Where
+=====================================  =============================  ==========================
+setup, func, slow                      +0.277 ns                      pilot phase first_i sum
 setup, func, typical / fast            +2.52 / +2.83 ns
-setup, shift, slow                     +9.56 ns               20 ns shift period
-hold, func and shift, fast             +0.081 ns              pilot ring word to bank0
-clock insertion / skew, slow           1.291 ns / 139 ps      own clock check
-clock slew, worst                      118 ps (limit 150)     own clock check
+setup, shift, slow                     +9.56 ns                       20 ns shift period
+hold, func and shift, fast             +0.081 ns                      pilot ring word to bank0
+clock insertion / skew, slow           1.291 ns / 139 ps              own clock check
+clock slew, worst                      118 ps (limit 150)             own clock check
 router markers, opens, shorts          0, 0, 0
-DRC (main rules), LVS                  0 markers, clean       SRAMs as black boxes
-static drop VDD / VSS                  0.123% / 0.111%        1.47 / 1.33 mV
-power, sustained workload              70.3 mW                typical corner
-utilization                            56.24%                 own outline check
+DRC (main rules), LVS                  0 markers, clean               SRAMs as black boxes
+static drop VDD / VSS                  0.123% / 0.111%                1.47 / 1.33 mV
+power, sustained workload              70.3 mW                        typical corner
+utilization                            56.24%                         own outline check
 wire length                            2.61 m
 mutants                                28 of 30, 19 of 20
 coverage                               98.2% lines, 96.9% branches
-=====================================  =====================  ==========================
+=====================================  =============================  ==========================
 
 The flow's global route left 7 overflowing gcell edges (5 on Metal2, 2 on Metal4), in the strip
 between the west die edge and the sample banks, and the detailed router finished with no marker.
