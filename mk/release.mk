@@ -5,3 +5,24 @@
 OWN_CHECKS       += unit-sram check-port-paths
 OWN_CHECK_FAULTS += unit-sram-fault check-tilt-fault check-port-paths-fault
 CI_OWN_CHECKS    := unit-sram unit-sram-fault check-tilt-fault check-port-paths check-port-paths-fault
+
+# DRC WITH THE KIT'S EXTRA RULES
+# The release configuration leaves the extra rules out over 10,000 cells. This run takes a copy of
+# a level's configuration with them on and runs the DRC check alone, about 25 minutes a level.
+DRC_EXTRA_DIR := $(BUILD)/drc_extra
+
+define drc_extra
+	@mkdir -p $(DRC_EXTRA_DIR)
+	@grep -q '^extra_rules = false' signoff/$(1).toml || { echo "drc-extra: signoff/$(1).toml sets no extra_rules = false"; exit 1; }
+	sed 's/^extra_rules = false/extra_rules = true/' signoff/$(1).toml > $(DRC_EXTRA_DIR)/$(1).toml
+	$(SIGNOFF) run $(DRC_EXTRA_DIR)/$(1).toml --only drc -j 4 --out $(BUILD)/signoff/drc-extra-$(1)
+endef
+
+.PHONY: drc-extra-tcr drc-extra-tcr_eco
+TARGETS += drc-extra-tcr drc-extra-tcr_eco
+
+drc-extra-tcr:
+	$(call drc_extra,tcr)
+
+drc-extra-tcr_eco:
+	$(call drc_extra,tcr_eco)
