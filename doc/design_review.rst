@@ -228,3 +228,16 @@ pictures, the macros' datasheet), with no flow run.
      - ``slow_10`` with a 0.1 dB tilt, bit-exact with the model, failing a
        span whose mean residual exceeds Rs/12,240 (817 Hz); the block gives
        -309.9 and -341.6 Hz; ``make check-tilt-fault``
+   * - F3
+     - Several figures of the plan (clock insertion and skew, cell area,
+       drop at the workload) came from the seven-tap run and named no run.
+     - Each figure names its run.
+     - plan figures from run f1-reclose; the release record
+   * - F4
+     - The kit's extra DRC rules and its density rules had not run on any
+       GDS, since the command leaves the extra rules out of a release over
+       10,000 cells.
+     - The extra rules run once on each revision's final GDS, in the
+       background; the density rules are for the filled chip.
+     - ``make drc-extra-tcr`` (run drc-extra-base: 862 rules, no marker)
+       and ``make drc-extra-tcr_eco``
