@@ -15,6 +15,14 @@ set tie_high_cell       sg13g2_tiehi
 set spare_reach         150.0   ;# um
 set eco_area_margin     60.0    ;# um
 
+# Timing repair after the ECO. The new gates are the revised synthesis's smallest cells, and
+# their nets run round the ring banks: sign-off timed one such path 0.47 ns slower than the
+# flow's extraction did (1.6 ns edges on a gate of the smallest size), against 0.2 ns on the
+# base's worst paths. The cells that the ECO touched are therefore held to tighter edges and
+# repaired to a wider setup margin; repair can change no other cell.
+set eco_slew_margin     75      ;# percent of the slew limit held back, 2.5 ns to 0.63 ns
+set eco_setup_margin    0.70    ;# ns, slow corner, on the flow's extraction
+
 # The leaves near the arbiter were kept at arbiter_leaf_fanout sinks to take the ECO's flops, so
 # the revision holds them to the tree's own fan-out limit. The own checks read this file too.
 set arbiter_leaf_fanout $leaf_fanout

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] eco_config.tcl]
 set reports $::env(FLOW_REPORTS)
 
 # EXTRACTED TIMING
@@ -41,9 +42,9 @@ foreach inst [$block getInsts] { dict set before [$inst getName] [list [[$inst g
 
 # REPAIR
 global_route -start_incremental
-repair_design -slew_margin $routed_electrical_margin -cap_margin $routed_electrical_margin
+repair_design -slew_margin $eco_slew_margin -cap_margin $routed_electrical_margin
 repair_timing -hold -hold_margin $routed_hold_margin
-repair_timing -setup -setup_margin $routed_setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 
 # LEGALIZE
 # New and resized cells find legal sites; every other cell is locked for the legalizer.

@@ -83,7 +83,7 @@ $(ECO_NETS): $(ECO_ROUTE_DB)
 # TIMING REPAIR
 eco-timing: $(ECO_TIMING_DB)
 
-$(ECO_DIR)/timing.sha: $(ECO_ROUTE_DB) $(ECO_NETS) $(FLOW_SCENES) flow/eco_timing.tcl FORCE
+$(ECO_DIR)/timing.sha: $(ECO_ROUTE_DB) $(ECO_NETS) $(ECO_SCENES) flow/eco_timing.tcl FORCE
 	$(call stamp,$(PNR) $(PNR_THREADS) $(FAST_LIBS))
 
 $(ECO_TIMING_DB): $(ECO_DIR)/timing.sha
