@@ -363,10 +363,16 @@ OWN_CHECK_FAULTS := check-clock-fault check-outline-fault check-pins-fault check
 SIGNOFF_OUT   ?= $(BUILD)/signoff/$(TOP)
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff
-TARGETS += signoff
+.PHONY: signoff signoff-tcr
+TARGETS += signoff signoff-tcr
 
-signoff: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST)
+# Both levels: the base, then the functional ECO on its routed database (SIGNOFF_LEVELS in mk/).
+signoff:
+	@status=0; \
+	for level in $(SIGNOFF_LEVELS); do $(MAKE) --no-print-directory signoff-$$level || status=1; done; \
+	exit $$status
+
+signoff-tcr: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST)
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(OWN_CHECKS) $(OWN_CHECK_FAULTS); do $(MAKE) --no-print-directory $$check || status=1; done; \
