@@ -26,3 +26,22 @@ drc-extra-tcr:
 
 drc-extra-tcr_eco:
 	$(call drc_extra,tcr_eco)
+
+# SIGN-OFF OF THE REVISED DESIGN
+# The whole sign-off command at level tcr_eco with the revision's own checks, then the revised
+# function runs that the command does not make: the unit runs on the patched arbiter, the runs on
+# the own SRAM models, both loop delays, the sustained run's figures and their fault runs.
+SIGNOFF_LEVELS := tcr tcr_eco
+ECO_LEVEL_CHECKS := eco-function-unit eco-function-sram eco-function-loop-delay eco-throughput eco-function-fault
+
+.PHONY: signoff-tcr_eco eco-throughput
+TARGETS += signoff-tcr_eco eco-throughput
+
+signoff-tcr_eco:
+	@status=0; \
+	$(MAKE) --no-print-directory eco-signoff ECO_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" ECO_SIGNOFF_CORES=$(SIGNOFF_CORES) || status=1; \
+	for check in $(ECO_LEVEL_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+eco-throughput:
+	@$(MAKE) --no-print-directory check-throughput CHECKS_REPORT=$(ECO_SIGNOFF_OUT)/report.json
