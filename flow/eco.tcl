@@ -357,8 +357,11 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
 }
 check_placement -verbose
+# Tie cells stand beside the pins that they hold, which may lie outside the area (the stall
+# counter's increment is held low in tcr_cfg).
 lassign $eco_area x0 y0 x1 y1
 foreach inst $new_cells {
+    if {[[$inst getMaster] getName] in [list $tie_low_cell $tie_high_cell]} continue
     lassign [centre_of_inst $inst] x y
     if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
         error "[$inst getName] landed at ([um $x] [um $y]), outside the ECO area"

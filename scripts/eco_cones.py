@@ -384,12 +384,148 @@ def signature(value):
     return value.tobytes()
 
 
+# FORMAL CHECKS
+# Equal patterns do not prove two nets equal: a net that differs only where a wide decode fires
+# (a register clear, say) looks the same. Every base net taken for a revised one, and every
+# endpoint that the patch changes, is therefore proved equal by z3 on the two cones, with the
+# registers, ports and macro outputs as free inputs.
+class Term(str):
+    def __invert__(self):
+        return Term(f"(not {self})")
+
+    def __and__(self, other):
+        return Term(f"(and {self} {other})")
+
+    def __or__(self, other):
+        return Term(f"(or {self} {other})")
+
+    def __xor__(self, other):
+        return Term(f"(xor {self} {other})")
+
+
+FALSE, TRUE = Term("false"), Term("true")
+variables = {}
+
+
+class Formal:
+    def __init__(self, design, prefix):
+        self.design = design
+        self.prefix = prefix
+        self.terms = {}
+        self.definitions = {}
+        self.uses = {}
+
+    def term(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.terms:
+                stack.pop()
+                continue
+            if current in ("const0", "const1"):
+                self.terms[current] = TRUE if current == "const1" else FALSE
+                stack.pop()
+                continue
+            if current in self.design.start_key:
+                key, inverted = self.design.start_key[current]
+                name = variables.setdefault(key, f"v{len(variables)}")
+                self.terms[current] = Term(f"(not {name})") if inverted else Term(name)
+                self.uses[current] = ([], {name})
+                stack.pop()
+                continue
+            if current not in self.design.driver or not self.design.is_comb(self.design.driver[current][0]):
+                self.terms[current] = FALSE
+                stack.pop()
+                continue
+            instance, pin = self.design.driver[current]
+            master_name, pins = self.design.netlist.cells[instance]
+            if master_name == "assign":
+                inputs = {"A": pins["A"]}
+                function, arguments = (lambda zeros, ones, a: a), ["A"]
+            else:
+                function, arguments = self.design.functions[master_name][pin]
+                inputs = {name: pins.get(name, "const0") for name in arguments}
+            waiting = [source for source in inputs.values() if source not in self.terms]
+            if waiting:
+                stack += waiting
+                continue
+            value = function(FALSE, TRUE, *[self.terms[inputs[name]] for name in arguments]) if arguments \
+                else function(FALSE, TRUE, FALSE)
+            name = f"{self.prefix}{len(self.definitions)}"
+            self.definitions[current] = f"(define-fun {name} () Bool {value})"
+            self.terms[current] = Term(name)
+            self.uses[current] = ([source for source in inputs.values() if source in self.uses], set())
+            stack.pop()
+        return self.terms[net]
+
+    def needed(self, nets, done, names):
+        # Definitions behind the nets that are not yet in done, in the order they were made,
+        # which puts every net after its inputs.
+        stack = list(nets)
+        found = []
+        while stack:
+            current = stack.pop()
+            if current in done or current not in self.uses:
+                continue
+            done.add(current)
+            sources, used = self.uses[current]
+            names |= used
+            if current in self.definitions:
+                found.append(current)
+            stack += sources
+        return [self.definitions[net] for net in sorted(found, key=lambda net: int(self.terms[net][len(self.prefix):]))]
+
+
+def proved_equal(pairs, timeout=60):
+    # pairs: (Formal, net, Formal, net); returns one verdict for each pair.
+    if not pairs:
+        return []
+    import subprocess
+    import tempfile
+    body, names, seen = [], set(), {}
+    checks = []
+    for first, net_a, second, net_b in pairs:
+        a, b = first.term(net_a), second.term(net_b)
+        body += first.needed([net_a], seen.setdefault(first.prefix, set()), names)
+        body += second.needed([net_b], seen.setdefault(second.prefix, set()), names)
+        names |= {word for word in re.findall(r"\bv\d+\b", a + " " + b)}
+        checks.append(f"(push 1)\n(assert (not (= {a} {b})))\n(check-sat)\n(pop 1)")
+    declarations = [f"(declare-const {name} Bool)" for name in sorted(names)]
+    with tempfile.NamedTemporaryFile("w", suffix=".smt2", delete=False) as out:
+        out.write("\n".join(declarations + body + checks) + "\n")
+        path = out.name
+    try:
+        result = subprocess.run(["z3", "-smt2", f"-T:{timeout * len(pairs)}", path], capture_output=True, text=True)
+    except OSError as error:
+        fail(f"cannot run z3: {error.strerror}")
+    if "(error" in result.stdout:
+        fail(f"z3 refused a check: {result.stdout.strip()[:300]}")
+    answers = [line.strip() for line in result.stdout.splitlines() if line.strip() in ("sat", "unsat", "unknown")]
+    if len(answers) != len(pairs) and "timeout" not in result.stdout:
+        fail(f"z3 answered {len(answers)} of {len(pairs)} checks: {result.stdout.strip()[:300]}")
+    answers += ["unknown"] * (len(pairs) - len(answers))
+    return [answer == "unsat" for answer in answers]
+
+
 base = Design(Netlist(options.base), options.ignore_outputs)
 revised = Design(Netlist(options.revised), options.ignore_outputs)
 base_values = base.simulate()
 revised_values = revised.simulate()
 print(f"eco_cones: base {len(base.netlist.cells)} cells, revised {len(revised.netlist.cells)} cells, "
       f"{WORDS * 64} patterns")
+
+
+sys.setrecursionlimit(100000)
+base_formal = Formal(base, "b")
+revised_formal = Formal(revised, "r")
+proofs = {}
+
+
+def same_function(base_net, revised_net):
+    key = (base_net, revised_net)
+    if key not in proofs:
+        proofs[key] = proved_equal([(base_formal, base_net, revised_formal, revised_net)])[0]
+    return proofs[key]
 
 
 # PLACES OF THE BASE CELLS
@@ -418,6 +554,13 @@ def is_buffer(design, instance):
     master = masters.get(master_name)
     return (master is not None and master.kind == "comb" and len(master.inputs) == 1
             and len(master.outputs) == 1 and list(master.outputs.values())[0].strip("() ") == master.inputs[0])
+
+
+def outputs_of(design, instance):
+    master_name, pins = design.netlist.cells[instance]
+    if master_name == "assign":
+        return [pins["X"]]
+    return [pins[pin] for pin in masters[master_name].outputs if pin in pins]
 
 
 def truth_table(function, arguments, columns):
@@ -460,12 +603,27 @@ def usable(value):
     return LEAST <= ones <= WORDS * 64 - LEAST
 
 
-base_index = defaultdict(list)
-for net, value in base_values.items():
-    if net in ("const0", "const1") or (net not in base.driver and net not in base.start_key):
-        continue
-    if usable(value):
-        base_index[signature(value)].append(net)
+def index_of(values):
+    index = defaultdict(list)
+    for net, value in values.items():
+        if net in ("const0", "const1") or (net not in base.driver and net not in base.start_key):
+            continue
+        if usable(value):
+            index[signature(value)].append(net)
+    return index
+
+
+def gate_levels():
+    found = {}
+    for instance in base.order:
+        level = (0 if is_buffer(base, instance) else 1) + max((found.get(net, 0) for net in base.inputs_of(instance)), default=0)
+        for net in outputs_of(base, instance):
+            found[net] = level
+    return found
+
+
+base_index = index_of(base_values)
+levels = gate_levels()
 
 
 def base_place_of_net(net):
@@ -553,21 +711,22 @@ class Patch:
         self.nets = {}           # revised net -> new net name
         self.fanout = defaultdict(int)
 
-    def pick(self, value, near):
-        # The base net with this function that has room for a load, is fewest gates from the
-        # registers (buffers aside), and is nearest; a gate counts as much as 200 um of wire.
-        candidates = base_index.get(signature(value), [])
-        best = None
-        for net in candidates:
-            loads = len(base.loads.get(net, [])) + self.fanout[net]
+    def pick(self, revised_net, near):
+        # The base net proved to carry the revised net's function that has room for a load, is
+        # fewest gates from the registers (buffers aside), and is nearest; a gate counts as
+        # much as 200 um of wire.
+        ranked = []
+        for net in base_index.get(signature(revised_values[revised_net]), []):
             place = base_place_of_net(net)
             if place is None:
                 continue
+            loads = len(base.loads.get(net, [])) + self.fanout[net]
             gap = distance(place, near) / base_dbu if near else 0
-            cost = (loads >= options.max_fanout, levels.get(net, 0) + gap / 200.0, net)
-            if best is None or cost < best[0]:
-                best = (cost, net)
-        return best[1] if best else None
+            ranked.append((loads >= options.max_fanout, levels.get(net, 0) + gap / 200.0, net))
+        for _, _, net in sorted(ranked):
+            if same_function(net, revised_net):
+                return net
+        return None
 
     def source(self, net, near):
         # A base net that carries the revised net's function, or a new net driven by a copy of its cone.
@@ -582,7 +741,7 @@ class Patch:
                 return ("new", net)
         value = revised_values.get(net, ZEROS)
         if usable(value):
-            found = self.pick(value, near)
+            found = self.pick(net, near)
             if found:
                 self.fanout[found] += 1
                 return ("base", found)
@@ -670,16 +829,98 @@ def pin_net(design, via):
     return design.netlist.cells[instance][1].get(pin)
 
 
-def outputs_of(design, instance):
-    master_name, pins = design.netlist.cells[instance]
-    if master_name == "assign":
-        return [pins["X"]]
-    return [pins[pin] for pin in masters[master_name].outputs if pin in pins]
+matches = {}
 
 
 def has_base_match(net):
-    value = revised_values.get(root(revised, net), ZEROS)
-    return usable(value) and signature(value) in base_index
+    net = root(revised, net)
+    if net not in matches:
+        value = revised_values.get(net, ZEROS)
+        candidates = sorted(base_index.get(signature(value), []), key=lambda name: levels.get(name, 0))[:4]
+        matches[net] = usable(value) and any(same_function(candidate, net) for candidate in candidates)
+    return matches[net]
+
+
+# CONSTANT INPUTS
+# A changed endpoint whose revised function is the base one with an input held constant is
+# mended by tying that input: a counter that the revision never increments keeps its gates,
+# and its next state stays that of the revised netlist (held, or cleared). A pin qualifies
+# only if every endpoint behind it then agrees with the revision; pins beside an earlier tie on
+# the same net go first.
+def fanout_cone(instance, limit):
+    cells, endpoints = set(), set()
+    stack = [instance]
+    while stack:
+        current = stack.pop()
+        for net in outputs_of(base, current):
+            if f"port:{net}" in base.endpoints:
+                endpoints.add(f"port:{net}")
+            for load, pin in base.loads.get(net, []):
+                if (load, pin) in base_endpoint_at:
+                    endpoints.add(base_endpoint_at[(load, pin)])
+                if base.is_comb(load) and load not in cells:
+                    cells.add(load)
+                    if len(cells) > limit:
+                        return None, None
+                    stack.append(load)
+    return cells, endpoints
+
+
+moved = {}          # base pin -> its net before the move
+direct = {key for key in changed if has_base_match(revised.endpoint_net(key))}
+position = {instance: index for index, instance in enumerate(base.order)}
+tie_targets = changed - direct
+fan_in = set()
+stack = [(base.endpoint_net(key), 0) for key in tie_targets]
+while stack:
+    net, depth = stack.pop()
+    if net not in base.driver or net in base.start_key:
+        continue
+    instance, _ = base.driver[net]
+    if not base.is_comb(instance) or instance in fan_in:
+        continue
+    fan_in.add(instance)
+    if depth < 16:
+        stack += [(source, depth + 1) for source in base.inputs_of(instance)]
+
+cones = {}
+while tie_targets:
+    best = None
+    tied_nets = {old for old in moved.values()}
+    for instance in sorted(fan_in):
+        master_name, pins = base.netlist.cells[instance]
+        if master_name == "assign":
+            continue
+        if instance not in cones:
+            cones[instance] = fanout_cone(instance, 3000)
+        cells, endpoints = cones[instance]
+        if cells is None or not endpoints or not endpoints <= tie_targets:
+            continue
+        order = sorted(cells | {instance}, key=position.get)
+        for pin in masters[master_name].inputs:
+            if pin not in pins or pins[pin] in ("const0", "const1"):
+                continue
+            for constant in (0, 1):
+                values = dict(base_values)
+                base.evaluate(values, order, {(instance, pin): ONES if constant else ZEROS})
+                if any(differs(key, values) for key in endpoints):
+                    continue
+                rank = (len(endpoints), pins[pin] in tied_nets)
+                if best is None or rank > best[0]:
+                    best = (rank, (instance, pin), constant, endpoints, order)
+    if best is None:
+        break
+    _, (instance, pin), constant, endpoints, order = best
+    old = base.netlist.cells[instance][1][pin]
+    moved[(instance, pin)] = old
+    base.netlist.cells[instance][1][pin] = f"const{constant}"
+    base.loads[old].remove((instance, pin))
+    base.evaluate(base_values, order, {})
+    changed -= endpoints
+    tie_targets -= endpoints
+    for cone in list(cones):
+        cones.pop(cone)
+    print(f"eco_cones: tie {instance}/{pin} to {constant}: {len(endpoints)} endpoints agree, first {sorted(endpoints)[0]}")
 
 
 # MOVED PINS
@@ -734,9 +975,8 @@ def correct_mask(values, key):
     return ~(value_at(base, values, key) ^ value_at(revised, revised_values, key))
 
 
-moved = {}          # base pin -> its net before the move
-direct = {key for key in changed if has_base_match(revised.endpoint_net(key))}
 region_depth = 12
+refused = set()
 for round_number in range(64):
     region, divisors = set(), set()
     stack = [(root(base, base.endpoint_net(key)), 0) for key in changed - direct]
@@ -817,8 +1057,8 @@ for round_number in range(64):
                 continue
             valid = np.all(((divisor_matrix & must1) == must1) & ((divisor_matrix & must0) == 0), axis=1)
             candidates = [divisor_names[index] for index in np.nonzero(valid)[0]
-                          if divisor_names[index] != net and divisor_names[index] not in
-                          {output for cell in cells for output in outputs_of(base, cell)}]
+                          if divisor_names[index] != net and (tuple(pins), divisor_names[index]) not in refused
+                          and divisor_names[index] not in {output for cell in cells for output in outputs_of(base, cell)}]
             if not candidates:
                 continue
             centre = [places[instance] for instance in load_cells if instance in places]
@@ -830,28 +1070,35 @@ for round_number in range(64):
     if best is None:
         break
     _, pins, divisor, fixed, order = best
+
+    # The patterns only say that the divisor is right where it matters; the endpoints must be
+    # proved, or the move is taken back and the divisor refused for these pins.
+    before = {pin: base.netlist.cells[pin[0]][1][pin[1]] for pin in pins}
     for instance, pin in pins:
-        old = base.netlist.cells[instance][1][pin]
-        moved.setdefault((instance, pin), old)
         base.netlist.cells[instance][1][pin] = divisor
+    trial = Formal(base, f"m{round_number}_")
+    if not all(proved_equal([(trial, base.endpoint_net(key), revised_formal, revised.endpoint_net(key)) for key in fixed])):
+        for (instance, pin), old in before.items():
+            base.netlist.cells[instance][1][pin] = old
+        refused.add((tuple(pins), divisor))
+        continue
+    for instance, pin in pins:
+        old = before[(instance, pin)]
+        moved.setdefault((instance, pin), old)
         base.loads[old].remove((instance, pin))
         base.loads[divisor].append((instance, pin))
     base.evaluate(base_values, order, {})
     changed -= set(fixed)
     print(f"eco_cones: {len(pins)} pins of {moved[pins[0]]} move to {divisor}: {len(fixed)} endpoints agree")
 
+# The base netlist has changed under the moves and ties, so its order, levels, index and proofs
+# are taken again.
 base.order = base.sort()
-levels = {}
-for instance in base.order:
-    level = (0 if is_buffer(base, instance) else 1) + max((levels.get(net, 0) for net in base.inputs_of(instance)), default=0)
-    for net in outputs_of(base, instance):
-        levels[net] = level
-base_index = defaultdict(list)
-for net, value in base_values.items():
-    if net in ("const0", "const1") or (net not in base.driver and net not in base.start_key):
-        continue
-    if usable(value):
-        base_index[signature(value)].append(net)
+levels = gate_levels()
+base_index = index_of(base_values)
+base_formal = Formal(base, "c")
+proofs.clear()
+matches.clear()
 
 
 # MATCHING CELLS
@@ -1054,8 +1301,31 @@ if wrong:
     for key in wrong[:20]:
         print(f"FAIL eco_cones: the patched base differs from the revision at {key}")
     sys.exit(1)
+
+# Every endpoint behind a moved pin or a new cell is proved equal to the revision's.
+touched_cells = {instance for instance, _ in patch.rewires} | {record["name"] for record in patch.cells.values()}
+touched_cells |= {instance for instance, _ in moved}
+behind, stack = set(), list(touched_cells)
+check_endpoint_at = endpoint_keys_of(check)
+while stack:
+    current = stack.pop()
+    if current in behind or current not in check.netlist.cells:
+        continue
+    behind.add(current)
+    if not check.is_comb(current):
+        continue
+    for net in outputs_of(check, current):
+        stack += [load for load, _ in check.loads.get(net, [])]
+proved_keys = sorted({check_endpoint_at[(instance, pin)] for instance, pin in check_endpoint_at if instance in behind})
+check_formal = Formal(check, "p")
+verdicts = proved_equal([(check_formal, check.endpoint_net(key), revised_formal, revised.endpoint_net(key)) for key in proved_keys])
+unproved = [key for key, verdict in zip(proved_keys, verdicts) if not verdict]
+for key in unproved[:20]:
+    print(f"FAIL eco_cones: the patched base is not proved equal to the revision at {key}")
+if unproved:
+    sys.exit(1)
 print(f"PASS eco_cones: the patched base agrees with the revision at all {len(revised.endpoints)} endpoints "
-      f"over {WORDS * 64} patterns")
+      f"over {WORDS * 64} patterns, and is proved equal at the {len(proved_keys)} that the patch reaches")
 
 if options.report_out:
     with open(options.report_out, "w") as out:
