@@ -65,7 +65,7 @@ $(ECO_PATCH): $(ECO_DIR)/patch.sha
 	python3 scripts/eco_cones.py --base $(ECO_BASE)/$(TOP).v --base-def $(ECO_BASE)/$(TOP).def --revised $(ECO_SYNTH) \
 	    --liberty $(SLOW_LIBS) --patch-out $@ --report-out $(ECO_REPORTS)/eco_patch.txt > $(ECO_LOGS)/eco_cones.log 2>&1 \
 	    || { tail -20 $(ECO_LOGS)/eco_cones.log; rm -f $@; exit 1; }
-	@grep -E "^(PASS|FAIL)|new cells|move to" $(ECO_LOGS)/eco_cones.log
+	@grep -E "^(PASS|FAIL)|new cells|move to| tie " $(ECO_LOGS)/eco_cones.log
 
 # ECO ON THE ROUTED BASE
 eco-route: $(ECO_ROUTE_DB)
