@@ -27,4 +27,7 @@ taps5-first-route       sign-off          -0.139    -0.509    +0.085     --     
 taps5-margin            sign-off          +0.113    0.00      +0.075     --        0      882,105     ``signoff_taps5.rst``
 signoff-taps5           sign-off          +0.277    0.00      +0.081     7         0      883,371     ``signoff_taps5.rst``
 f1-reclose              sign-off          +0.415    0.00      +0.060     --        0      880,788     ``signoff_f1.rst``
+eco-dev-frozen          ECO sign-off      --        --        --         --        --     --          ``eco_trials.rst``
+eco-dev-logic2          ECO sign-off      --        --        --         --        --     --          ``eco_trials.rst``
+eco-dev-run2b           ECO sign-off      +0.415    0.00      +0.060     --        0      881,191     ``eco_trials.rst``
 ======================  ================  ========  ========  =========  ========  =====  ==========  =======================
