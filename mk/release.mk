@@ -30,9 +30,10 @@ drc-extra-tcr_eco:
 # SIGN-OFF OF THE REVISED DESIGN
 # The whole sign-off command at level tcr_eco with the revision's own checks, then the revised
 # function runs that the command does not make: the unit runs on the patched arbiter, the runs on
-# the own SRAM models, both loop delays, the sustained run's figures and their fault runs.
+# the own SRAM models, both loop delays, the sustained run's figures and their fault runs, and the
+# proof of the revised routed netlist against the patched RTL.
 SIGNOFF_LEVELS := tcr tcr_eco
-ECO_LEVEL_CHECKS := eco-function-unit eco-function-sram eco-function-loop-delay eco-throughput eco-function-fault
+ECO_LEVEL_CHECKS := eco-equiv eco-function-unit eco-function-sram eco-function-loop-delay eco-throughput eco-function-fault
 
 .PHONY: signoff-tcr_eco eco-throughput
 TARGETS += signoff-tcr_eco eco-throughput
