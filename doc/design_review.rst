@@ -232,12 +232,14 @@ pictures, the macros' datasheet), with no flow run.
      - Several figures of the plan (clock insertion and skew, cell area,
        drop at the workload) came from the seven-tap run and named no run.
      - Each figure names its run.
-     - plan figures from run f1-reclose; the release record
+     - plan figures from runs f1-reclose and release-1.0; the release
+       record
    * - F4
      - The kit's extra DRC rules and its density rules had not run on any
        GDS, since the command leaves the extra rules out of a release over
        10,000 cells.
      - The extra rules run once on each revision's final GDS, in the
        background; the density rules are for the filled chip.
-     - ``make drc-extra-tcr`` (run drc-extra-base: 862 rules, no marker)
-       and ``make drc-extra-tcr_eco``
+     - ``make drc-extra-tcr`` and ``make drc-extra-tcr_eco`` (runs
+       drc-extra-base and drc-extra-tcr_eco: 862 rules, no marker on
+       either)

@@ -726,3 +726,45 @@ Clock
   The figures are from run f1-reclose. They are read by ``make check-clock`` with derates as
   the constraints set them, on the flow's nominal extraction, in both modes at the slow,
   typical and fast corners.
+
+Functional ECO
+--------------
+
+The revised design changes one rule of the pilot ring. When the reader and the writer want the
+same bank in one cycle, the read now proceeds and the write is held one cycle, so reads never
+wait and ``RING_STALLS`` stays 0. The interface document gives both rules cycle by cycle. The
+base RTL, scripts and tests stay as they are, and ``make`` still rebuilds the base. The change
+is a patch in ``eco/`` (``tcr_pilot_arbiter``, and a testbench line that requires zero stalls),
+which ``make eco-sources`` applies to a copy of the sources under the build folder.
+
+The patched arbiter gains one flop, ``write_held``, set by a meeting and read in the next cycle.
+The cones that the patch changes, the bank enables and addresses among them, come to 36 gates
+and two tie cells in the revised netlist. The ring's word register already holds each word for two cycles, so it
+needs no change. The stall output becomes a constant 0. Its counter in ``tcr_cfg`` stays in the
+layout with the increment tied low, which keeps it at 0 and equal to the patched RTL.
+
+``flow/eco.tcl`` applies the change to the base's routed database. The patched RTL is
+synthesized as the base is, and the fan-in cones that differ from the base netlist are copied
+into the database (``scripts/eco_cones.py`` matches them and proves each match). Cells of the
+old cones that no longer drive anything are removed. New gates go onto the spare cells in the
+pilot-ring channel where one lies within reach, and otherwise onto free sites beside the ring
+banks. The new flop joins the existing clock leaf nearest the arbiter (one of the leaves kept at
+6 sinks for it) and the scan chain between its two nearest chain neighbours, so that chain
+grows by one. Only the touched nets are routed again (incremental global route, then detailed
+route), and timing is repaired on that database with the ECO's cells held to 0.63 ns edges. The
+macros, the clock tree, the ports, pins and outline, and the placement away from the change are
+frozen, which the revised design's sign-off checks against the base's final DEF.
+
+=====================================  ==============  ==========================
+Item                                   Limit           Revised design
+=====================================  ==============  ==========================
+cells added, patch and repair          150             73
+cells moved                            300             4
+cells removed (dead cones)             --              39
+nets routed again                      --              176
+new flops                              two expected    1, on a 5-sink leaf
+gates on spares                        --              1 of 40
+ring read stalls, workload run         0               0
+=====================================  ==============  ==========================
+
+The figures are from run release-1.0.

@@ -30,4 +30,8 @@ f1-reclose              sign-off          +0.415    0.00      +0.060     --     
 eco-dev-frozen          ECO sign-off      --        --        --         --        --     --          ``eco_trials.rst``
 eco-dev-logic2          ECO sign-off      --        --        --         --        --     --          ``eco_trials.rst``
 eco-dev-run2b           ECO sign-off      +0.415    0.00      +0.060     --        0      881,191     ``eco_trials.rst``
+release-1.0 tcr         sign-off          +0.415    0.00      +0.060     --        0      880,788     ``release_1_0.rst``
+release-1.0 tcr_eco     sign-off          +0.415    0.00      +0.060     --        0      881,191     ``release_1_0.rst``
+drc-extra-base          extra DRC rules   --        --        --         --        0      --          ``drc_extra.rst``
+drc-extra-tcr_eco       extra DRC rules   --        --        --         --        0      --          ``drc_extra.rst``
 ======================  ================  ========  ========  =========  ========  =====  ==========  =======================
