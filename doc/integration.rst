@@ -8,9 +8,7 @@ places two instances of it, one per tuner, both from the same GDS. The block
 has one clock (``clk``), one reset (``rst_n``), two supplies (``VDD``,
 ``VSS``) and no analog pins. Its ports and registers are specified in the
 Ajmer-TCR interface document. Figures below name the run that made them
-(see the run table in ``runs/``). Until the release run, they are the
-figures of run signoff-taps5, and the release run's figures will replace
-them.
+(see the run table in ``runs/``), mostly run release-1.0.
 
 Placement and orientation
 -------------------------
@@ -77,9 +75,9 @@ and each crossing needs its TopVia2 array.
   the block's drop and the chip's add up.
 * We hold the block to 0.5% per rail. The chip may then drop up to 2.5% per
   rail down to the crossings.
-* Run signoff-taps5 measured 0.123% on VDD (1.47 mV) and 0.111% on VSS
-  (1.33 mV) at the sustained workload, 70.3 mW a block at the typical
-  corner.
+* Run release-1.0 measured 0.119% on VDD (1.43 mV) and 0.108% on VSS
+  (1.3 mV) at the sustained workload, 68.9 mW a block in the sign-off power
+  check (69.0 mW for ``tcr_eco``, the same drop within 0.001%).
 * With other strap offsets, as in a mirrored instance whose drawn bottom edge
   is on top, the feed rows move by up to half a pitch. We have not measured
   the drop for that. The chip should keep the offsets in the block's own
@@ -139,26 +137,26 @@ Our own clock check, with that driver and the constraints' derates, reads:
 ==========  ===================  ==========  ========================
 Corner      Insertion, latest    Skew        Run
 ==========  ===================  ==========  ========================
-slow        1.291 ns             139 ps      signoff-taps5
-typical     0.838 ns             87 ps       signoff-taps5 layout
-fast        0.581 ns             57 ps       signoff-taps5 layout
+slow        1.376 ns             210 ps      release-1.0
+typical     0.894 ns             138 ps      release-1.0 layout
+fast        0.619 ns             92 ps       release-1.0 layout
 ==========  ===================  ==========  ========================
 
 The Liberty views carry the latency as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` on ``clk``, without derates, so the chip's own
-derates apply on top. At an edge of 0.097 ns on ``clk`` (signoff-taps5
-layout):
+derates apply on top. At an edge of 0.097 ns on ``clk`` (base views of run
+release-1.0):
 
 ==========  ==========  ==========
 Corner      Earliest    Latest
 ==========  ==========  ==========
-slow        1.046 ns    1.178 ns
-typical     0.691 ns    0.774 ns
-fast        0.487 ns    0.542 ns
+slow        1.057 ns    1.257 ns
+typical     0.695 ns    0.826 ns
+fast        0.490 ns    0.578 ns
 ==========  ==========  ==========
 
 The port budgets count from the mean clock arrival at the block's registers
-(1.20 ns at the slow corner on the signoff-taps5 layout), not from the pin.
+(1.27 ns at the slow corner in run release-1.0), not from the pin.
 The chip's tree should therefore reach the block's ``clk`` pin early by about
 this latency against the chip registers that drive and sample the block's
 ports.
@@ -185,8 +183,8 @@ Scan and memory test
 --------------------
 
 Every flop is a scan flop, stitched by location into 8 chains, from
-``scan_in[k]`` to ``scan_out[k]``. Run signoff-taps5 has 5,386 flops, 673
-or 674 a chain. The chains shift at 50 MHz with ``scan_en`` at 1, which
+``scan_in[k]`` to ``scan_out[k]``. In run release-1.0 the base has 5,393
+flops, 674 or 675 a chain, and the revision one flop more on chain 4. The chains shift at 50 MHz with ``scan_en`` at 1, which
 also makes every clock gate pass the clock. ``scan_en`` must be 0 in mode
 ``func``. There is one clock, so the chains hold no lockup latch. The RTL
 ties ``scan_out`` low, so a chip simulation of the chains needs the netlist
@@ -248,8 +246,8 @@ They differ in two places only:
   one bank waits a cycle. In ``tcr_eco`` the read wins and the write waits in
   its word register, so symbols leave at a steadier rate.
 * The ring read stall counter ``RING_STALLS``. It counts in ``tcr`` (1,427 in
-  the workload run of signoff-taps5) and stays at 0 in ``tcr_eco``, which the
-  ECO's own sign-off run is to measure.
+  the sustained workload run of release-1.0) and stays at 0 in ``tcr_eco``
+  (0 in the same run).
 
 The Liberty libraries are named ``tcr_slow`` and so on for the base and
 ``tcr_eco_slow`` and so on for the revision, so that the chip's scripts can
@@ -262,21 +260,21 @@ Views
 ``build/views/tcr_eco/``, from a copy of that revision's routed block in
 ``build/flow/final/`` or ``build/eco/final/`` (``VIEWS_FROM_tcr`` and
 ``VIEWS_FROM_tcr_eco`` name other folders). ``make views-revision
-REVISION=tcr`` builds one revision. The sizes are those of the
-signoff-taps5 layout.
+REVISION=tcr`` builds one revision. The sizes are those of the base in run
+release-1.0.
 
 ==================  ========  ===========================================================
 File                Size      Content
 ==================  ========  ===========================================================
 tcr.gds             71 MB     layout, with the cells and SRAMs merged in, top cell tcr
-tcr.lef             60 kB     abstract, with antenna figures on every signal pin
+tcr.lef             58 kB     abstract, with antenna figures on every signal pin
 tcr.v               11 MB     netlist of the routed block, without supply pins
 tcr_slow.lib        415 kB    timing view, 1.08 V, 125 C
-tcr_typ.lib         417 kB    timing view, 1.20 V, 25 C
-tcr_fast.lib        417 kB    timing view, 1.32 V, -40 C (SRAMs at -55 C)
-tcr_slow.spef       80 MB     parasitics, the extraction rules' nominal model
-tcr_typ.spef        80 MB     the same extraction
-tcr_fast.spef       80 MB     the same extraction
+tcr_typ.lib         413 kB    timing view, 1.20 V, 25 C
+tcr_fast.lib        414 kB    timing view, 1.32 V, -40 C (SRAMs at -55 C)
+tcr_slow.spef       79 MB     parasitics, the extraction rules' nominal model
+tcr_typ.spef        79 MB     the same extraction
+tcr_fast.spef       79 MB     the same extraction
 tcr_func.sdc        79 kB     constraints of mode func
 tcr_shift.sdc       79 kB     constraints of mode shift
 ==================  ========  ===========================================================
