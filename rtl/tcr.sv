@@ -221,6 +221,7 @@ module tcr #(
 
     tcr_timing_nco u_timing_nco (
         .clk        (clk),
+        .scan_en    (scan_en),
         .rst_n      (rst_n_sync),
         .cfg_run    (cfg_run),
         .cfg_step   (cfg_step),
@@ -249,6 +250,7 @@ module tcr #(
 
     tcr_farrow u_farrow (
         .clk        (clk),
+        .scan_en    (scan_en),
         .rst_n      (rst_n_sync),
         .cfg_run    (cfg_run),
         .win_i      (win_i),
@@ -279,6 +281,7 @@ module tcr #(
 
     tcr_carrier_nco u_carrier_nco (
         .clk          (clk),
+        .scan_en      (scan_en),
         .rst_n        (rst_n_sync),
         .cfg_run      (cfg_run),
         .cfg_freq     (cfg_freq),
@@ -292,6 +295,7 @@ module tcr #(
 
     tcr_sine_table u_sine_table (
         .clk          (clk),
+        .scan_en      (scan_en),
         .phase_index0 (phase_index0),
         .phase_index1 (phase_index1),
         .sin0         (sin0),
@@ -309,6 +313,7 @@ module tcr #(
 
     tcr_derotator u_derotator (
         .clk        (clk),
+        .scan_en    (scan_en),
         .rst_n      (rst_n_sync),
         .cfg_run    (cfg_run),
         .far_valid  (far_valid),
@@ -378,6 +383,7 @@ module tcr #(
 
     tcr_loop_filter u_timing_loop (
         .clk       (clk),
+        .scan_en   (scan_en),
         .rst_n     (rst_n_sync),
         .run       (cfg_run),
         .enable    (cfg_timing_loop),
@@ -410,6 +416,7 @@ module tcr #(
     // not used.
     tcr_loop_filter u_carrier_loop (
         .clk       (clk),
+        .scan_en   (scan_en),
         .rst_n     (rst_n_sync),
         .run       (cfg_run),
         .enable    (cfg_carrier_loop),
@@ -556,6 +563,7 @@ module tcr #(
 
     tcr_phase_interp u_phase_interp (
         .clk             (clk),
+        .scan_en         (scan_en),
         .rst_n           (rst_n_sync),
         .cfg_run         (cfg_run),
         .cfg_phase_en    (cfg_phase_en),
@@ -581,6 +589,7 @@ module tcr #(
         .DEPTH (CREDITS)
     ) u_symbol_out (
         .clk              (clk),
+        .scan_en          (scan_en),
         .rst_n            (rst_n_sync),
         .cfg_run          (cfg_run),
         .in_valid         (interp_valid),

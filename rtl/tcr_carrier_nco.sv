@@ -1,6 +1,7 @@
 // Carrier NCO that advances its phase once for every interpolant emitted.
 module tcr_carrier_nco (
     input  logic        clk,
+    input  logic        scan_en,
     input  logic        rst_n,
     input  logic        cfg_run,
     input  logic [31:0] cfg_freq,

@@ -1,6 +1,7 @@
 // Complex derotation of both interpolator lanes by the carrier NCO phase.
 module tcr_derotator (
     input  logic        clk,
+    input  logic        scan_en,
     input  logic        rst_n,
     input  logic        cfg_run,
     input  logic [1:0]  far_valid,

@@ -1,6 +1,7 @@
 // Two-lane quadratic Farrow interpolator for I and Q in Horner form.
 module tcr_farrow (
     input  logic             clk,
+    input  logic             scan_en,
     input  logic             rst_n,
     input  logic             cfg_run,
     input  logic [5:0][9:0]  win_i,     // window, w[0] oldest

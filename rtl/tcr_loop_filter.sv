@@ -1,6 +1,7 @@
 // Proportional and integral loop filter with shift gains, cleared while its loop is open.
 module tcr_loop_filter (
     input  logic        clk,
+    input  logic        scan_en,
     input  logic        rst_n,
     input  logic        run,
     input  logic        enable,

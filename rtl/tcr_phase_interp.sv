@@ -1,6 +1,7 @@
 // Reference-phase interpolation across each period and output derotation of the ring's symbols.
 module tcr_phase_interp (
     input  logic        clk,
+    input  logic        scan_en,
     input  logic        rst_n,
     input  logic        cfg_run,
     input  logic        cfg_phase_en,
@@ -31,6 +32,7 @@ module tcr_phase_interp (
 
     tcr_phase_step u_phase_step (
         .clk             (clk),
+        .scan_en         (scan_en),
         .rst_n           (rst_n),
         .cfg_run         (cfg_run),
         .cmd_valid       (cmd_valid),

@@ -1,6 +1,7 @@
 // Serial computation of a period's start phase and per-symbol phase step.
 module tcr_phase_step (
     input  logic        clk,
+    input  logic        scan_en,
     input  logic        rst_n,
     input  logic        cfg_run,
     input  logic        cmd_valid,          // the command stays unchanged until ready

@@ -1,6 +1,7 @@
 // Quarter-wave sine and cosine lookup for both interpolator lanes.
 module tcr_sine_table (
     input  logic        clk,
+    input  logic        scan_en,
     input  logic [8:0]  phase_index0,
     input  logic [8:0]  phase_index1,
     output logic [11:0] sin0,

@@ -3,6 +3,7 @@ module tcr_symbol_out #(
     parameter int DEPTH = 8                 // entries, equal to the reader's credits
 ) (
     input  logic        clk,
+    input  logic        scan_en,
     input  logic        rst_n,
     input  logic        cfg_run,
     input  logic        in_valid,

@@ -1,6 +1,7 @@
 // Timing NCO that turns the loop step into interpolant strobes, base indices and fractional intervals.
 module tcr_timing_nco (
     input  logic        clk,
+    input  logic        scan_en,
     input  logic        rst_n,
     input  logic        cfg_run,
     input  logic [31:0] cfg_step,

@@ -170,6 +170,7 @@ module tcr_back_tb;
 
     tcr_phase_interp u_phase_interp (
         .clk             (clk),
+        .scan_en         (1'b0),
         .rst_n           (rst_n),
         .cfg_run         (cfg_run),
         .cfg_phase_en    (cfg_phase_en),
@@ -193,6 +194,7 @@ module tcr_back_tb;
 
     tcr_symbol_out u_symbol_out (
         .clk              (clk),
+        .scan_en          (1'b0),
         .rst_n            (rst_n),
         .cfg_run          (cfg_run),
         .in_valid         (corrected_valid),

@@ -31,6 +31,7 @@ module tcr_phase_interp_tb;
 
     tcr_phase_interp dut (
         .clk             (clk),
+        .scan_en         (1'b0),
         .rst_n           (rst_n),
         .cfg_run         (cfg_run),
         .cfg_phase_en    (cfg_phase_en),

@@ -95,6 +95,7 @@ module tcr_front_tb;
 
     tcr_timing_nco u_timing_nco (
         .clk        (clk),
+        .scan_en    (1'b0),
         .rst_n      (rst_n),
         .cfg_run    (cfg_run),
         .cfg_step   (cfg_step),
@@ -116,6 +117,7 @@ module tcr_front_tb;
 
     tcr_carrier_nco u_carrier_nco (
         .clk          (clk),
+        .scan_en      (1'b0),
         .rst_n        (rst_n),
         .cfg_run      (cfg_run),
         .cfg_freq     (cfg_freq),
@@ -129,6 +131,7 @@ module tcr_front_tb;
 
     tcr_sine_table u_sine_table (
         .clk          (clk),
+        .scan_en      (1'b0),
         .phase_index0 (phase_index0),
         .phase_index1 (phase_index1),
         .sin0         (sin0),
@@ -139,6 +142,7 @@ module tcr_front_tb;
 
     tcr_farrow u_farrow (
         .clk        (clk),
+        .scan_en    (1'b0),
         .rst_n      (rst_n),
         .cfg_run    (cfg_run),
         .win_i      (win_i),
@@ -161,6 +165,7 @@ module tcr_front_tb;
 
     tcr_derotator u_derotator (
         .clk        (clk),
+        .scan_en    (1'b0),
         .rst_n      (rst_n),
         .cfg_run    (cfg_run),
         .far_valid  (far_valid),

@@ -21,6 +21,7 @@ module tcr_loop_filter_tb;
 
     tcr_loop_filter dut (
         .clk       (clk),
+        .scan_en   (1'b0),
         .rst_n     (rst_n),
         .run       (run),
         .enable    (enable),

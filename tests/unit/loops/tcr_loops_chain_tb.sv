@@ -80,6 +80,7 @@ module tcr_loops_chain_tb #(
 
     tcr_loop_filter u_timing_filter (
         .clk       (clk),
+        .scan_en   (1'b0),
         .rst_n     (rst_n),
         .run       (cfg_run),
         .enable    (1'b1),
@@ -95,6 +96,7 @@ module tcr_loops_chain_tb #(
 
     tcr_loop_filter u_carrier_filter (
         .clk       (clk),
+        .scan_en   (1'b0),
         .rst_n     (rst_n),
         .run       (cfg_run),
         .enable    (1'b1),
