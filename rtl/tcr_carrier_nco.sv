@@ -1,7 +1,10 @@
 // Carrier NCO that advances its phase once for every interpolant emitted.
 module tcr_carrier_nco (
     input  logic        clk,
+    // The phase loads on the same-cycle strobe and the rest every cycle, so no clock gate takes the scan enable.
+    // verilator lint_off UNUSEDSIGNAL
     input  logic        scan_en,
+    // verilator lint_on UNUSEDSIGNAL
     input  logic        rst_n,
     input  logic        cfg_run,
     input  logic [31:0] cfg_freq,

@@ -1,7 +1,10 @@
 // Complex derotation of both interpolator lanes by the carrier NCO phase.
 module tcr_derotator (
     input  logic        clk,
+    // Every register here loads in each cycle, so no clock gate takes the scan enable.
+    // verilator lint_off UNUSEDSIGNAL
     input  logic        scan_en,
+    // verilator lint_on UNUSEDSIGNAL
     input  logic        rst_n,
     input  logic        cfg_run,
     input  logic [1:0]  far_valid,

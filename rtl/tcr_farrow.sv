@@ -1,7 +1,10 @@
 // Two-lane quadratic Farrow interpolator for I and Q in Horner form.
 module tcr_farrow (
     input  logic             clk,
+    // Every register here loads in each cycle, so no clock gate takes the scan enable.
+    // verilator lint_off UNUSEDSIGNAL
     input  logic             scan_en,
+    // verilator lint_on UNUSEDSIGNAL
     input  logic             rst_n,
     input  logic             cfg_run,
     input  logic [5:0][9:0]  win_i,     // window, w[0] oldest

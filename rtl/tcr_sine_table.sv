@@ -1,7 +1,10 @@
 // Quarter-wave sine and cosine lookup for both interpolator lanes.
 module tcr_sine_table (
     input  logic        clk,
+    // Every register here loads in each cycle, so no clock gate takes the scan enable.
+    // verilator lint_off UNUSEDSIGNAL
     input  logic        scan_en,
+    // verilator lint_on UNUSEDSIGNAL
     input  logic [8:0]  phase_index0,
     input  logic [8:0]  phase_index1,
     output logic [11:0] sin0,

@@ -1,7 +1,10 @@
 // Timing NCO that turns the loop step into interpolant strobes, base indices and fractional intervals.
 module tcr_timing_nco (
     input  logic        clk,
+    // The position keeps its multiplexer for the one-cycle update and nothing else of 8 bits holds, so no clock gate takes the scan enable.
+    // verilator lint_off UNUSEDSIGNAL
     input  logic        scan_en,
+    // verilator lint_on UNUSEDSIGNAL
     input  logic        rst_n,
     input  logic        cfg_run,
     input  logic [31:0] cfg_step,
