@@ -13,6 +13,7 @@ BACK_MODELS  := $(foreach file,$(BACK_KIT),-v $(file))
 BACK_GRID    := rtl/tcr_frame_grid.sv rtl/tcr_clock_gate.sv
 BACK_PHASE   := rtl/tcr_pilot_phase.sv rtl/tcr_frame_grid.sv rtl/tcr_pilot_cordic.sv rtl/tcr_clock_gate.sv
 BACK_INTERP  := rtl/tcr_phase_interp.sv rtl/tcr_phase_step.sv
+BACK_GATE    := rtl/tcr_clock_gate.sv
 BACK_RING    := rtl/tcr_pilot_ring.sv rtl/tcr_pilot_arbiter.sv rtl/tcr_sram_1p_256x48.sv rtl/tcr_symbol_out.sv
 BACK_RTL     := $(BACK_PHASE) $(BACK_INTERP) $(BACK_RING)
 BACK_TOPS    := tcr_pilot_phase tcr_pilot_ring tcr_phase_interp tcr_symbol_out tcr_pilot_arbiter
@@ -82,8 +83,8 @@ unit-back: lint-back back-vectors
 	        $(BACK_MODELS) +seed=$$seed +vectors=$(BACK_VECTORS)_$$seed,frame_grid_$$seed); \
 	    $(call back_run,$(BACK_SIM) --top tcr_pilot_phase_tb $(BACK_PHASE) $(BACK_TESTS)/tcr_pilot_phase_tb.sv \
 	        $(BACK_MODELS) +seed=$$seed +vectors=$(BACK_VECTORS)_$$seed,pilot_phase_$$seed); \
-	    $(call back_run,$(BACK_SIM) --top tcr_phase_interp_tb $(BACK_INTERP) $(BACK_TESTS)/tcr_phase_interp_tb.sv \
-	        +seed=$$seed,phase_interp_$$seed); \
+	    $(call back_run,$(BACK_SIM) --top tcr_phase_interp_tb $(BACK_INTERP) $(BACK_GATE) $(BACK_TESTS)/tcr_phase_interp_tb.sv \
+	        $(BACK_MODELS) +seed=$$seed,phase_interp_$$seed); \
 	done; \
 	for run in $(BACK_RUNS); do \
 	    for seed in 1 2; do \
@@ -110,7 +111,7 @@ unit-back-verilator: lint-back back-vectors
 	    $(BACK_PHASE) $(BACK_TESTS)/tcr_pilot_phase_tb.sv $(BACK_MODELS) > $(BACK_BUILD)/build_pilot_phase.log 2>&1; \
 	$(call back_run,$(BACK_BUILD)/obj_pilot_phase/Vtcr_pilot_phase_tb +seed=1 +vectors=$(BACK_VECTORS)_1,verilator_pilot_phase); \
 	$(BACK_VERILATE) --top-module tcr_phase_interp_tb -Mdir $(BACK_BUILD)/obj_phase_interp \
-	    $(BACK_INTERP) $(BACK_TESTS)/tcr_phase_interp_tb.sv > $(BACK_BUILD)/build_phase_interp.log 2>&1; \
+	    $(BACK_INTERP) $(BACK_GATE) $(BACK_TESTS)/tcr_phase_interp_tb.sv $(BACK_MODELS) > $(BACK_BUILD)/build_phase_interp.log 2>&1; \
 	$(call back_run,$(BACK_BUILD)/obj_phase_interp/Vtcr_phase_interp_tb +seed=1,verilator_phase_interp); \
 	$(BACK_VERILATE) --top-module tcr_back_tb -Mdir $(BACK_BUILD)/obj_back \
 	    $(BACK_BENCH) $(BACK_MODELS) > $(BACK_BUILD)/build_back.log 2>&1; \

@@ -37,7 +37,8 @@ lint-loops:
 	done; \
 	$(VERILATOR) --lint-only --quiet -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps \
 	    --top-module tcr_detector $(LOOPS_BUILD)/cells.vlt $(LOOPS_RTL) $(LOOPS_MODELS); \
-	$(VERILATOR) --lint-only --quiet -Wall --top-module tcr_loop_filter rtl/tcr_loop_filter.sv
+	$(VERILATOR) --lint-only --quiet -Wall -Wno-SPECIFYIGN --timescale 1ns/1ps \
+	    --top-module tcr_loop_filter $(LOOPS_BUILD)/cells.vlt rtl/tcr_loop_filter.sv rtl/tcr_clock_gate.sv $(LOOPS_MODELS)
 	@echo "lint-loops: clean"
 
 # SIMULATION
@@ -68,7 +69,8 @@ unit-loops: lint-loops
 	    $(call loops_run,$(SIM) --threads $(SIM_THREADS) --timescale 1ns/1ps --top tcr_detector_tb \
 	        $(LOOPS_RTL) $(LOOPS_TESTS)/tcr_detector_tb.sv $(LOOPS_MODELS) +seed=$$seed,detector_$$seed); \
 	    $(call loops_run,$(SIM) --threads $(SIM_THREADS) --timescale 1ns/1ps --top tcr_loop_filter_tb \
-	        rtl/tcr_loop_filter.sv $(LOOPS_TESTS)/tcr_loop_filter_tb.sv +seed=$$seed,loop_filter_$$seed); \
+	        rtl/tcr_loop_filter.sv rtl/tcr_clock_gate.sv $(LOOPS_TESTS)/tcr_loop_filter_tb.sv $(LOOPS_MODELS) \
+	        +seed=$$seed,loop_filter_$$seed); \
 	done
 	@echo "unit-loops: all runs passed"
 
@@ -91,8 +93,9 @@ unit-loops-verilator: lint-loops
 	    --top-module tcr_detector_tb -Mdir $(LOOPS_BUILD)/obj_detector \
 	    $(LOOPS_RTL) $(LOOPS_TESTS)/tcr_detector_tb.sv $(LOOPS_MODELS) > $(LOOPS_BUILD)/build_detector.log 2>&1; \
 	$(call loops_run,$(LOOPS_BUILD)/obj_detector/Vtcr_detector_tb +seed=1,verilator_detector); \
-	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1ps \
 	    --top-module tcr_loop_filter_tb -Mdir $(LOOPS_BUILD)/obj_loop_filter \
-	    rtl/tcr_loop_filter.sv $(LOOPS_TESTS)/tcr_loop_filter_tb.sv > $(LOOPS_BUILD)/build_loop_filter.log 2>&1; \
+	    rtl/tcr_loop_filter.sv rtl/tcr_clock_gate.sv $(LOOPS_TESTS)/tcr_loop_filter_tb.sv $(LOOPS_MODELS) \
+	    > $(LOOPS_BUILD)/build_loop_filter.log 2>&1; \
 	$(call loops_run,$(LOOPS_BUILD)/obj_loop_filter/Vtcr_loop_filter_tb +seed=1,verilator_loop_filter)
 	@echo "unit-loops-verilator: all runs passed"

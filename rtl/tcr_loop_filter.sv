@@ -36,39 +36,72 @@ module tcr_loop_filter (
         integ_term <= integ_gained >>> ki_shift;
     end
 
-    // INTEGRATOR AND OUTPUTS
+    // PROPORTIONAL OUTPUT
+    // A change of error source drops the old source's proportional term and the term still in
+    // flight, and keeps the integrator.
+    logic prop_load;
+    logic prop_clk;
+
+    assign prop_load = !closed | prop_clear | term_valid;
+
+    tcr_clock_gate u_prop_gate (
+        .clk         (clk),
+        .enable      (prop_load),
+        .test_enable (scan_en),
+        .gated_clk   (prop_clk)
+    );
+
+    always_ff @(posedge prop_clk or negedge rst_n) begin
+        if (!rst_n)
+            prop <= '0;
+        else if (!closed)
+            prop <= '0;
+        else if (prop_clear)
+            prop <= '0;
+        else
+            prop <= prop_term;
+    end
+
+    // INTEGRATOR
     // The integrator keeps 16 bits below its output, so a gain shift above 16 still adds up.
     logic signed [47:0] integ_wide;
     logic signed [48:0] integ_sum;
+    logic               integ_load;
+    logic               integ_clk;
 
     assign integ_sum = 49'(integ_wide) + 49'(integ_term);
     assign integ     = integ_wide[47:16];
+    assign integ_load = !closed | (!prop_clear & term_valid);
 
+    tcr_clock_gate u_integ_gate (
+        .clk         (clk),
+        .enable      (integ_load),
+        .test_enable (scan_en),
+        .gated_clk   (integ_clk)
+    );
+
+    always_ff @(posedge integ_clk or negedge rst_n) begin
+        if (!rst_n)
+            integ_wide <= '0;
+        else if (!closed)
+            integ_wide <= '0;
+        else if (integ_sum[48] != integ_sum[47])
+            integ_wide <= {integ_sum[48], {47{~integ_sum[48]}}};
+        else
+            integ_wide <= integ_sum[47:0];
+    end
+
+    // VALID BITS
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             term_valid <= 1'b0;
-            prop       <= '0;
-            integ_wide <= '0;
             upd        <= 1'b0;
         end else if (!closed) begin
             term_valid <= 1'b0;
-            prop       <= '0;
-            integ_wide <= '0;
             upd        <= 1'b0;
         end else begin
             term_valid <= err_valid;
             upd        <= term_valid;
-            // A change of error source drops the old source's proportional term and the term
-            // still in flight, and keeps the integrator.
-            if (prop_clear) begin
-                prop <= '0;
-            end else if (term_valid) begin
-                prop <= prop_term;
-                if (integ_sum[48] != integ_sum[47])
-                    integ_wide <= {integ_sum[48], {47{~integ_sum[48]}}};
-                else
-                    integ_wide <= integ_sum[47:0];
-            end
         end
     end
 

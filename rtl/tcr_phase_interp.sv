@@ -58,24 +58,42 @@ module tcr_phase_interp (
     logic [8:0]  stage1_index;
     logic [11:0] stage1_i;
     logic [11:0] stage1_q;
+    logic        slope_load;
+    logic        slope_clk;
+    logic        stage1_clk;
 
     assign phase_index = in_first ? next_start[31:23] : accumulator[31:23];
+    assign slope_load = in_valid & in_first;
 
-    always_ff @(posedge clk) begin
-        if (in_valid) begin
-            if (in_first) begin
-                active_bypass <= next_bypass;
-                active_step <= next_step;
-                accumulator <= next_start + next_step;
-            end else begin
-                accumulator <= accumulator + active_step;
-            end
-            stage1_bypass <= (in_first ? next_bypass : active_bypass) | !cfg_phase_en;
-            stage1_index <= phase_index;
-            stage1_ref <= in_ref;
-            stage1_i <= in_i;
-            stage1_q <= in_q;
-        end
+    tcr_clock_gate u_slope_gate (
+        .clk         (clk),
+        .enable      (slope_load),
+        .test_enable (scan_en),
+        .gated_clk   (slope_clk)
+    );
+
+    tcr_clock_gate u_stage1_gate (
+        .clk         (clk),
+        .enable      (in_valid),
+        .test_enable (scan_en),
+        .gated_clk   (stage1_clk)
+    );
+
+    always_ff @(posedge slope_clk) begin
+        active_bypass <= next_bypass;
+        active_step <= next_step;
+    end
+
+    always_ff @(posedge stage1_clk) begin
+        if (in_first)
+            accumulator <= next_start + next_step;
+        else
+            accumulator <= accumulator + active_step;
+        stage1_bypass <= (in_first ? next_bypass : active_bypass) | !cfg_phase_en;
+        stage1_index <= phase_index;
+        stage1_ref <= in_ref;
+        stage1_i <= in_i;
+        stage1_q <= in_q;
     end
 
     // STAGE 2: SINE AND COSINE

@@ -93,29 +93,96 @@ module tcr_phase_step (
     assign multiplier = cmd_left_header ? 8'd155 : 8'd37;
     assign multiplier_bit = multiplier[count[2:0]];
 
+    // COMMAND FIELDS
     always_ff @(posedge clk) begin
         if (cmd_valid) begin
             negative <= delta[15];
-            work <= {magnitude, 16'h0000} + {20'd0, cmd_distance[12:1]};
-            remainder <= 13'd0;
             bypass <= (cmd_mode == MODE_BYPASS);
-            start_phase <= {cmd_left, 16'h0000};
-            step <= 32'd0;
-        end else if (state == DIVIDE) begin
-            if (fits) begin
-                remainder <= 13'(shifted - {1'b0, cmd_distance});
-                work <= {work[30:0], 1'b1};
-            end else begin
-                remainder <= shifted[12:0];
-                work <= {work[30:0], 1'b0};
-            end
-            if (count == 5'd31)
-                step <= negative ? 32'(-{work[29:0], fits, 1'b0}) : {work[29:0], fits, 1'b0};
-        end else if (state == OFFSET) begin
-            if (multiplier_bit)
-                start_phase <= negative ? start_phase - work : start_phase + work;
-            work <= {work[30:0], 1'b0};
         end
+    end
+
+    // DIVIDEND AND QUOTIENT
+    logic work_load;
+    logic work_clk;
+
+    assign work_load = cmd_valid | (state == DIVIDE) | (state == OFFSET);
+
+    tcr_clock_gate u_work_gate (
+        .clk         (clk),
+        .enable      (work_load),
+        .test_enable (scan_en),
+        .gated_clk   (work_clk)
+    );
+
+    always_ff @(posedge work_clk) begin
+        if (cmd_valid)
+            work <= {magnitude, 16'h0000} + {20'd0, cmd_distance[12:1]};
+        else if (state == DIVIDE)
+            work <= {work[30:0], fits};
+        else
+            work <= {work[30:0], 1'b0};
+    end
+
+    // REMAINDER
+    logic remainder_load;
+    logic remainder_clk;
+
+    assign remainder_load = cmd_valid | (state == DIVIDE);
+
+    tcr_clock_gate u_remainder_gate (
+        .clk         (clk),
+        .enable      (remainder_load),
+        .test_enable (scan_en),
+        .gated_clk   (remainder_clk)
+    );
+
+    always_ff @(posedge remainder_clk) begin
+        if (cmd_valid)
+            remainder <= 13'd0;
+        else if (fits)
+            remainder <= 13'(shifted - {1'b0, cmd_distance});
+        else
+            remainder <= shifted[12:0];
+    end
+
+    // STEP
+    logic step_load;
+    logic step_clk;
+
+    assign step_load = cmd_valid | ((state == DIVIDE) & (count == 5'd31));
+
+    tcr_clock_gate u_step_gate (
+        .clk         (clk),
+        .enable      (step_load),
+        .test_enable (scan_en),
+        .gated_clk   (step_clk)
+    );
+
+    always_ff @(posedge step_clk) begin
+        if (cmd_valid)
+            step <= 32'd0;
+        else
+            step <= negative ? 32'(-{work[29:0], fits, 1'b0}) : {work[29:0], fits, 1'b0};
+    end
+
+    // START PHASE
+    logic start_load;
+    logic start_clk;
+
+    assign start_load = cmd_valid | ((state == OFFSET) & multiplier_bit);
+
+    tcr_clock_gate u_start_gate (
+        .clk         (clk),
+        .enable      (start_load),
+        .test_enable (scan_en),
+        .gated_clk   (start_clk)
+    );
+
+    always_ff @(posedge start_clk) begin
+        if (cmd_valid)
+            start_phase <= {cmd_left, 16'h0000};
+        else
+            start_phase <= negative ? start_phase - work : start_phase + work;
     end
 
 endmodule

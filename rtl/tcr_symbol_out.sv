@@ -24,7 +24,11 @@ module tcr_symbol_out #(
 
     // QUEUE
     // The reader sends a symbol only against a free entry, so a write never finds the queue full.
+    // Each entry is written behind its own clock gate, which Verilator reports as several
+    // clocks driving one array.
+    // verilator lint_off MULTIDRIVEN
     logic [24:0]         entry [DEPTH];
+    // verilator lint_on MULTIDRIVEN
     logic [PTR_BITS-1:0] write_ptr;
     logic [PTR_BITS-1:0] read_ptr;
     logic [PTR_BITS:0]   count;
@@ -34,9 +38,23 @@ module tcr_symbol_out #(
     assign take = (count != '0) & !skid_valid;
     assign credit_return = take;
 
-    always_ff @(posedge clk) begin
-        if (in_valid)
-            entry[write_ptr] <= {in_pilot, in_i, in_q};
+    // ENTRY GATES
+    for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+        logic entry_load;
+        logic entry_clk;
+
+        assign entry_load = in_valid & (write_ptr == PTR_BITS'(k));
+
+        tcr_clock_gate u_entry_gate (
+            .clk         (clk),
+            .enable      (entry_load),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            entry[k] <= {in_pilot, in_i, in_q};
+        end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin

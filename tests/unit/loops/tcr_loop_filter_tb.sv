@@ -1,4 +1,4 @@
-// Loop filter unit testbench: gains, integrator saturation and the clear while the loop is open.
+// Loop filter unit testbench: gains, integrator saturation, the proportional clear and the clear while the loop is open.
 module tcr_loop_filter_tb;
 
     timeunit 1ns;
@@ -11,6 +11,7 @@ module tcr_loop_filter_tb;
     logic        rst_n;
     logic        run;
     logic        enable;
+    logic        prop_clear;
     logic [4:0]  kp_shift;
     logic [4:0]  ki_shift;
     logic        err_valid;
@@ -25,7 +26,7 @@ module tcr_loop_filter_tb;
         .rst_n     (rst_n),
         .run       (run),
         .enable    (enable),
-        .prop_clear (1'b0),
+        .prop_clear (prop_clear),
         .kp_shift  (kp_shift),
         .ki_shift  (ki_shift),
         .err_valid (err_valid),
@@ -40,9 +41,12 @@ module tcr_loop_filter_tb;
 
     // REFERENCE MODEL
     // An error taken in cycle c updates the outputs seen in cycle c+2 if the loop is closed in
-    // cycles c and c+1; an open loop in cycle c clears the outputs seen in cycle c+1.
+    // cycles c and c+1; an open loop in cycle c clears the outputs seen in cycle c+1. A proportional
+    // clear in cycle c+1 zeroes the proportional output instead and leaves that error out of the
+    // integrator.
     bit     closed_history [CYCLES];
     bit     valid_history [CYCLES];
+    bit     clear_history [CYCLES];
     longint error_history [CYCLES];
     int     kp_history [CYCLES];
     int     ki_history [CYCLES];
@@ -53,6 +57,7 @@ module tcr_loop_filter_tb;
     int     updates;
     int     latency;
     int     clears;
+    int     dropped_terms;
     int     saturated_high;
     int     saturated_low;
 
@@ -63,6 +68,10 @@ module tcr_loop_filter_tb;
             model_prop  = 0;
             model_integ = 0;
             clears++;
+        end else if (cycle >= 2 && valid_history[cycle-2] && closed_history[cycle-2] && clear_history[cycle-1]) begin
+            expect_upd  = 1'b1;
+            model_prop  = 0;
+            dropped_terms++;
         end else if (cycle >= 2 && valid_history[cycle-2] && closed_history[cycle-2]) begin
             expect_upd  = 1'b1;
             model_prop  = (error_history[cycle-2] * 65536) >>> kp_history[cycle-2];
@@ -74,6 +83,8 @@ module tcr_loop_filter_tb;
                 model_integ = -64'sh8000_0000_0000;
                 saturated_low++;
             end
+        end else if (cycle >= 1 && clear_history[cycle-1]) begin
+            model_prop = 0;
         end
         if ($isunknown({upd, prop, integ})) begin
             $error("cycle %0d: unknown filter output", cycle);
@@ -104,6 +115,7 @@ module tcr_loop_filter_tb;
         updates        = 0;
         latency        = -1;
         clears         = 0;
+        dropped_terms  = 0;
         saturated_high = 0;
         saturated_low  = 0;
         model_prop     = 0;
@@ -111,6 +123,7 @@ module tcr_loop_filter_tb;
         rst_n          = 1'b0;
         run            = 1'b0;
         enable         = 1'b0;
+        prop_clear     = 1'b0;
         kp_shift       = 5'd12;
         ki_shift       = 5'd8;
         err_valid      = 1'b0;
@@ -143,6 +156,7 @@ module tcr_loop_filter_tb;
             end
 
             err_valid = ($urandom_range(3) == 0) || (cycle % 2000 == 6);
+            prop_clear = (phase != 3) && (phase != 4) && ($urandom_range(15) == 0);
             if (phase == 3)
                 err = 16'h7fff;
             else if (phase == 4)
@@ -156,6 +170,7 @@ module tcr_loop_filter_tb;
                 err = 'x;
             closed_history[cycle] = run & enable;
             valid_history[cycle]  = err_valid;
+            clear_history[cycle]  = prop_clear;
             error_history[cycle]  = longint'($signed(err));
             kp_history[cycle]     = int'(kp_shift);
             ki_history[cycle]     = int'(ki_shift);
@@ -163,10 +178,10 @@ module tcr_loop_filter_tb;
 
         if (latency != LATENCY)
             errors++;
-        if (saturated_high == 0 || saturated_low == 0 || clears < 20)
+        if (saturated_high == 0 || saturated_low == 0 || clears < 20 || dropped_terms < 20)
             errors++;
-        $display("tcr_loop_filter: %0d updates, latency %0d cycles, %0d high and %0d low saturations, %0d errors",
-                 updates, latency, saturated_high, saturated_low, errors);
+        $display("tcr_loop_filter: %0d updates, latency %0d cycles, %0d high and %0d low saturations, %0d terms dropped, %0d errors",
+                 updates, latency, saturated_high, saturated_low, dropped_terms, errors);
         if (errors != 0)
             $fatal(1, "tcr_loop_filter FAIL");
         $display("PASS");
