@@ -187,10 +187,8 @@ module tcr_cfg #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             dec_state <= DEC_IDLE;
-            dec_addr  <= 12'd0;
         end else if (take) begin
             if (beat_first) begin
-                dec_addr <= beat_data[11:0];
                 if (header_write & ~beat_last) begin
                     dec_state <= DEC_WRITE;
                 end else if (header_read & ~beat_last) begin
@@ -199,13 +197,35 @@ module tcr_cfg #(
                     dec_state <= DEC_IDLE;
                 end
             end else if (dec_state == DEC_WRITE) begin
-                dec_addr <= dec_addr + 12'd1;
                 if (beat_last) begin
                     dec_state <= DEC_IDLE;
                 end
             end else begin
                 dec_state <= DEC_IDLE;
             end
+        end
+    end
+
+    // DECODER ADDRESS
+    logic addr_load;
+    logic addr_clk;
+
+    assign addr_load = take & (beat_first | (dec_state == DEC_WRITE));
+
+    tcr_clock_gate u_addr_gate (
+        .clk         (clk),
+        .enable      (addr_load),
+        .test_enable (scan_en),
+        .gated_clk   (addr_clk)
+    );
+
+    always_ff @(posedge addr_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dec_addr <= 12'd0;
+        end else if (beat_first) begin
+            dec_addr <= beat_data[11:0];
+        end else begin
+            dec_addr <= dec_addr + 12'd1;
         end
     end
 
@@ -335,24 +355,35 @@ module tcr_cfg #(
     end
 
     // COUNTERS
+    // Each counter has its own clock gate, which Verilator reports as several clocks driving
+    // one array.
     logic [COUNTERS-1:0] increment;
+    logic [COUNTERS-1:0] counter_load;
+    // verilator lint_off MULTIDRIVEN
     logic [31:0]         counter [COUNTERS];
+    // verilator lint_on MULTIDRIVEN
 
     assign increment = {inc_symbol_out, inc_output_stall, inc_ring_stall,
                         inc_held_release, inc_ring_overflow, inc_sample_drop};
+    assign counter_load = {COUNTERS{clear_counters}} | increment;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int i = 0; i < COUNTERS; i++) begin
+    for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+        logic counter_clk;
+
+        tcr_clock_gate u_counter_gate (
+            .clk         (clk),
+            .enable      (counter_load[i]),
+            .test_enable (scan_en),
+            .gated_clk   (counter_clk)
+        );
+
+        always_ff @(posedge counter_clk or negedge rst_n) begin
+            if (!rst_n) begin
                 counter[i] <= 32'd0;
-            end
-        end else begin
-            for (int i = 0; i < COUNTERS; i++) begin
-                if (clear_counters) begin
-                    counter[i] <= 32'd0;
-                end else if (increment[i]) begin
-                    counter[i] <= counter[i] + 32'd1;
-                end
+            end else if (clear_counters) begin
+                counter[i] <= 32'd0;
+            end else begin
+                counter[i] <= counter[i] + 32'd1;
             end
         end
     end
@@ -523,51 +554,96 @@ module tcr_cfg #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             gen_state <= GEN_IDLE;
-            gen_addr  <= 12'd0;
-            gen_left  <= 9'd0;
         end else begin
             gen_state <= gen_state_next;
-            if (read_start) begin
-                gen_addr <= dec_addr;
-                gen_left <= (count_field == 9'd0) ? 9'd256 : count_field;
-            end else if (advance) begin
-                gen_addr <= gen_addr + 12'd1;
-                gen_left <= gen_left - 9'd1;
-            end
+        end
+    end
+
+    // RESPONSE ADDRESS AND LENGTH
+    logic gen_load;
+    logic gen_clk;
+
+    assign gen_load = read_start | advance;
+
+    tcr_clock_gate u_gen_gate (
+        .clk         (clk),
+        .enable      (gen_load),
+        .test_enable (scan_en),
+        .gated_clk   (gen_clk)
+    );
+
+    always_ff @(posedge gen_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            gen_addr <= 12'd0;
+            gen_left <= 9'd0;
+        end else if (read_start) begin
+            gen_addr <= dec_addr;
+            gen_left <= (count_field == 9'd0) ? 9'd256 : count_field;
+        end else begin
+            gen_addr <= gen_addr + 12'd1;
+            gen_left <= gen_left - 9'd1;
         end
     end
 
     // RAM READ REQUESTS
+    logic ram_address_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            cap_rd_req   <= 1'b0;
-            cap_rd_addr  <= 9'd0;
-            lock_rd_req  <= 1'b0;
-            lock_rd_addr <= 6'd0;
+            cap_rd_req  <= 1'b0;
+            lock_rd_req <= 1'b0;
         end else begin
             cap_rd_req  <= ram_request & gen_capture;
             lock_rd_req <= ram_request & gen_lock;
-            if (ram_request) begin
-                cap_rd_addr  <= gen_addr[9:1];
-                lock_rd_addr <= gen_addr[7:2];
-            end
+        end
+    end
+
+    tcr_clock_gate u_ram_address_gate (
+        .clk         (clk),
+        .enable      (ram_request),
+        .test_enable (scan_en),
+        .gated_clk   (ram_address_clk)
+    );
+
+    always_ff @(posedge ram_address_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cap_rd_addr  <= 9'd0;
+            lock_rd_addr <= 6'd0;
+        end else begin
+            cap_rd_addr  <= gen_addr[9:1];
+            lock_rd_addr <= gen_addr[7:2];
         end
     end
 
     // OUTPUT PORT REGISTERS
+    logic out_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cfg_out_valid <= 1'b0;
+        end else if (out_load) begin
+            cfg_out_valid <= 1'b1;
+        end else if (cfg_out_ready) begin
+            cfg_out_valid <= 1'b0;
+        end
+    end
+
+    tcr_clock_gate u_out_gate (
+        .clk         (clk),
+        .enable      (out_load),
+        .test_enable (scan_en),
+        .gated_clk   (out_clk)
+    );
+
+    always_ff @(posedge out_clk or negedge rst_n) begin
+        if (!rst_n) begin
             cfg_out_data  <= 16'd0;
             cfg_out_first <= 1'b0;
             cfg_out_last  <= 1'b0;
-        end else if (out_load) begin
-            cfg_out_valid <= 1'b1;
+        end else begin
             cfg_out_data  <= out_data;
             cfg_out_first <= out_first;
             cfg_out_last  <= advance & (gen_left == 9'd1);
-        end else if (cfg_out_ready) begin
-            cfg_out_valid <= 1'b0;
         end
     end
 

@@ -236,47 +236,125 @@ module tcr_frame_grid (
     // GRID REGISTERS
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            kind <= HEADER;
-            position <= 7'd0;
-            slot_index <= 9'd0;
-            group <= 4'd0;
-            pre_count <= 16'd0;
-            frame_tag <= 4'd0;
             frame_active <= 1'b0;
             frame_repeated <= 1'b0;
-            frame_count <= 16'd0;
             period_tag <= 4'd0;
             period_open <= 1'b0;
             period_wait <= 1'b0;
         end else if (!cfg_run) begin
-            kind <= HEADER;
-            position <= 7'd0;
-            slot_index <= 9'd0;
-            group <= 4'd0;
-            pre_count <= 16'd0;
-            frame_tag <= 4'd0;
             frame_active <= 1'b0;
             frame_repeated <= 1'b0;
-            frame_count <= 16'd0;
             period_tag <= 4'd0;
             period_open <= 1'b0;
             period_wait <= 1'b0;
         end else begin
-            kind <= kind_next;
-            position <= position_next;
-            slot_index <= slot_next;
-            group <= group_next;
-            pre_count <= pre_next;
-            frame_tag <= frame_tag_next;
             frame_active <= active_next;
             frame_repeated <= repeated_next & !replace;
-            if (frame_start)
-                frame_count <= frame_count + 16'd1;
             if (in_valid & period_first)
                 period_wait <= wait_now;
             if (symbol_last | cut)
                 period_tag <= period_tag + 4'd1;
             period_open <= open_after & !cut;
+        end
+    end
+
+    // GRID POSITION
+    logic position_load;
+    logic position_clk;
+
+    assign position_load = !cfg_run | in_valid | origin_write;
+
+    tcr_clock_gate u_position_gate (
+        .clk         (clk),
+        .enable      (position_load),
+        .test_enable (scan_en),
+        .gated_clk   (position_clk)
+    );
+
+    always_ff @(posedge position_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            kind <= HEADER;
+            position <= 7'd0;
+        end else if (!cfg_run) begin
+            kind <= HEADER;
+            position <= 7'd0;
+        end else begin
+            kind <= kind_next;
+            position <= position_next;
+        end
+    end
+
+    // SLOT COUNTERS
+    logic slot_load;
+    logic slot_clk;
+
+    assign slot_load = !cfg_run | (in_valid & block_end & ((kind == HEADER) | (kind == SLOT)));
+
+    tcr_clock_gate u_slot_gate (
+        .clk         (clk),
+        .enable      (slot_load),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_index <= 9'd0;
+            group <= 4'd0;
+        end else if (!cfg_run) begin
+            slot_index <= 9'd0;
+            group <= 4'd0;
+        end else begin
+            slot_index <= slot_next;
+            group <= group_next;
+        end
+    end
+
+    // ORIGIN COUNTDOWN
+    logic pre_load;
+    logic pre_clk;
+
+    assign pre_load = !cfg_run | origin_write | (in_valid & (kind == PRE));
+
+    tcr_clock_gate u_pre_gate (
+        .clk         (clk),
+        .enable      (pre_load),
+        .test_enable (scan_en),
+        .gated_clk   (pre_clk)
+    );
+
+    always_ff @(posedge pre_clk or negedge rst_n) begin
+        if (!rst_n)
+            pre_count <= 16'd0;
+        else if (!cfg_run)
+            pre_count <= 16'd0;
+        else
+            pre_count <= pre_next;
+    end
+
+    // FRAME COUNTER
+    logic frame_load;
+    logic frame_clk;
+
+    assign frame_load = !cfg_run | frame_start;
+
+    tcr_clock_gate u_frame_gate (
+        .clk         (clk),
+        .enable      (frame_load),
+        .test_enable (scan_en),
+        .gated_clk   (frame_clk)
+    );
+
+    always_ff @(posedge frame_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_tag <= 4'd0;
+            frame_count <= 16'd0;
+        end else if (!cfg_run) begin
+            frame_tag <= 4'd0;
+            frame_count <= 16'd0;
+        end else begin
+            frame_tag <= frame_tag_next;
+            frame_count <= frame_count + 16'd1;
         end
     end
 

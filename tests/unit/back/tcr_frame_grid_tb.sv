@@ -344,7 +344,10 @@ module tcr_frame_grid_tb;
         model_step(0, 0, 0, 1, {4'd1, plan_pilots[1], 9'(plan_slots[1])}, 0, 0, 1);
         desc_push <= 1'b0;
         exp_valid = 0;
+        // RUN rises just after an edge like every other input, because the open simulator
+        // would otherwise clock the gated grid registers with the new value.
         @(posedge clk);
+        #0.1;
         cfg_run <= 1'b1;
         @(posedge clk);
     end
