@@ -31,7 +31,6 @@ module tcr_lock_detect (
     localparam logic [2:0] ST_WALK   = 3'd4;
 
     logic        lock_clk;
-    logic        lock_open;
     logic        run_q;
     logic [2:0]  state;
     logic        busy;
@@ -39,12 +38,11 @@ module tcr_lock_detect (
 
     assign busy       = (state != ST_IDLE);
     assign run_change = (cfg_run != run_q);
-    assign lock_open  = det_valid | est_valid | busy | run_change | ~rst_n;
 
     // Open in reset as well, so the clear of every flop behind the gate meets a clock edge.
     tcr_clock_gate u_gate (
         .clk         (clk),
-        .enable      (lock_open),
+        .enable      (det_valid | est_valid | busy | run_change | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (lock_clk)
     );
@@ -54,10 +52,6 @@ module tcr_lock_detect (
     // loads them instead of adding.
     logic               new_estimate;
     logic               accumulate;
-    logic               sum_load;
-    logic               sum_clk;
-    logic               count_load;
-    logic               count_clk;
     logic [15:0]        acc_count;
     logic signed [31:0] acc_et;
     logic signed [31:0] acc_ef;
@@ -72,42 +66,25 @@ module tcr_lock_detect (
     assign acc_ef_base  = (acc_count == 16'd0) ? 32'sd0 : acc_ef;
     assign det_et_wide  = 32'(signed'(det_et));
     assign det_ef_wide  = 32'(signed'(det_ef));
-    assign sum_load     = new_estimate | accumulate;
-    assign count_load   = (lock_open & !cfg_run) | new_estimate | accumulate;
 
-    tcr_clock_gate u_sum_gate (
-        .clk         (clk),
-        .enable      (sum_load),
-        .test_enable (scan_en),
-        .gated_clk   (sum_clk)
-    );
-
-    always_ff @(posedge sum_clk) begin
+    always_ff @(posedge lock_clk) begin
         if (new_estimate) begin
             acc_et <= det_et_wide;
             acc_ef <= det_ef_wide;
-        end else begin
+        end else if (accumulate) begin
             acc_et <= acc_et_base + det_et_wide;
             acc_ef <= acc_ef_base + det_ef_wide;
         end
     end
 
-    // The count clears only on edges of the detector's own gate, so its enable keeps that term.
-    tcr_clock_gate u_count_gate (
-        .clk         (clk),
-        .enable      (count_load),
-        .test_enable (scan_en),
-        .gated_clk   (count_clk)
-    );
-
-    always_ff @(posedge count_clk or negedge rst_n) begin
+    always_ff @(posedge lock_clk or negedge rst_n) begin
         if (!rst_n) begin
             acc_count <= 16'd0;
         end else if (!cfg_run) begin
             acc_count <= 16'd0;
         end else if (new_estimate) begin
             acc_count <= {15'd0, det_valid};
-        end else begin
+        end else if (accumulate) begin
             acc_count <= acc_count + 16'd1;
         end
     end
@@ -131,9 +108,6 @@ module tcr_lock_detect (
     logic [16:0] diff_ef;
     logic        fits_et;
     logic        fits_ef;
-    logic        estimate_clk;
-    logic        divide_load;
-    logic        divide_clk;
 
     assign magnitude_et = acc_et[31] ? 32'd0 - acc_et : acc_et;
     assign magnitude_ef = acc_ef[31] ? 32'd0 - acc_ef : acc_ef;
@@ -144,35 +118,16 @@ module tcr_lock_detect (
     assign fits_et      = ~diff_et[16];
     assign fits_ef      = ~diff_ef[16];
 
-    assign divide_load = new_estimate | (state == ST_DIVIDE);
-
-    tcr_clock_gate u_estimate_gate (
-        .clk         (clk),
-        .enable      (new_estimate),
-        .test_enable (scan_en),
-        .gated_clk   (estimate_clk)
-    );
-
-    tcr_clock_gate u_divide_gate (
-        .clk         (clk),
-        .enable      (divide_load),
-        .test_enable (scan_en),
-        .gated_clk   (divide_clk)
-    );
-
-    always_ff @(posedge estimate_clk) begin
-        div_count <= acc_count;
-        sign_et   <= acc_et[31];
-        sign_ef   <= acc_ef[31];
-    end
-
-    always_ff @(posedge divide_clk) begin
+    always_ff @(posedge lock_clk) begin
         if (new_estimate) begin
-            rem_et <= magnitude_et[31:16];
-            rem_ef <= magnitude_ef[31:16];
-            quo_et <= magnitude_et[15:0];
-            quo_ef <= magnitude_ef[15:0];
-        end else begin
+            div_count <= acc_count;
+            sign_et   <= acc_et[31];
+            sign_ef   <= acc_ef[31];
+            rem_et    <= magnitude_et[31:16];
+            rem_ef    <= magnitude_ef[31:16];
+            quo_et    <= magnitude_et[15:0];
+            quo_ef    <= magnitude_ef[15:0];
+        end else if (state == ST_DIVIDE) begin
             rem_et <= fits_et ? diff_et[15:0] : trial_et[15:0];
             rem_ef <= fits_ef ? diff_ef[15:0] : trial_ef[15:0];
             quo_et <= {quo_et[14:0], fits_et};
@@ -185,30 +140,20 @@ module tcr_lock_detect (
     logic [15:0] rec_mag;
     logic [15:0] rec_et;
     logic [15:0] rec_ef;
-    logic        finish_load;
-    logic        finish_clk;
 
-    assign finish_load = (state == ST_FINISH);
-
-    tcr_clock_gate u_finish_gate (
-        .clk         (clk),
-        .enable      (finish_load),
-        .test_enable (scan_en),
-        .gated_clk   (finish_clk)
-    );
-
-    always_ff @(posedge estimate_clk) begin
-        rec_phase <= est_phase;
-        rec_mag   <= est_mag;
-    end
-
-    always_ff @(posedge finish_clk) begin
-        if (div_count == 16'd0) begin
-            rec_et <= 16'd0;
-            rec_ef <= 16'd0;
-        end else begin
-            rec_et <= sign_et ? 16'd0 - quo_et : quo_et;
-            rec_ef <= sign_ef ? 16'd0 - quo_ef : quo_ef;
+    always_ff @(posedge lock_clk) begin
+        if (new_estimate) begin
+            rec_phase <= est_phase;
+            rec_mag   <= est_mag;
+        end
+        if (state == ST_FINISH) begin
+            if (div_count == 16'd0) begin
+                rec_et <= 16'd0;
+                rec_ef <= 16'd0;
+            end else begin
+                rec_et <= sign_et ? 16'd0 - quo_et : quo_et;
+                rec_ef <= sign_ef ? 16'd0 - quo_ef : quo_ef;
+            end
         end
     end
 
@@ -314,24 +259,28 @@ module tcr_lock_detect (
     assign walk_done     = walk_return & (walk_returned == walk_total - 7'd1);
 
     // CONTROL
-    logic write_step;
-    logic walk_step;
-
-    assign write_step = cfg_run & !new_estimate & (state == ST_WRITE);
-    assign walk_step  = cfg_run & !new_estimate & walk_return;
-
     always_ff @(posedge lock_clk or negedge rst_n) begin
         if (!rst_n) begin
-            run_q       <= 1'b0;
-            state       <= ST_IDLE;
-            div_step    <= 4'd0;
-            walk_issued <= 7'd0;
-            lock        <= 1'b0;
+            run_q         <= 1'b0;
+            state         <= ST_IDLE;
+            div_step      <= 4'd0;
+            block         <= 6'd0;
+            written       <= 7'd0;
+            walk_base     <= 6'd0;
+            walk_total    <= 7'd0;
+            walk_history  <= 6'd0;
+            walk_issued   <= 7'd0;
+            walk_returned <= 7'd0;
+            walk_ok       <= 1'b0;
+            prev_phase    <= 16'd0;
+            lock          <= 1'b0;
         end else begin
             run_q <= cfg_run;
             if (!cfg_run) begin
-                state <= ST_IDLE;
-                lock  <= 1'b0;
+                state   <= ST_IDLE;
+                block   <= 6'd0;
+                written <= 7'd0;
+                lock    <= 1'b0;
             end else if (new_estimate) begin
                 // A new estimate before the last record is written or walked replaces it.
                 state    <= ST_DIVIDE;
@@ -348,7 +297,14 @@ module tcr_lock_detect (
                         state <= ST_WRITE;
                     end
                     ST_WRITE: begin
-                        walk_issued <= 7'd0;
+                        block         <= block + 6'd1;
+                        written       <= written_after;
+                        walk_base     <= block;
+                        walk_history  <= cfg_lock_history;
+                        walk_total    <= {1'b0, cfg_lock_history} + ((written_after > {1'b0, cfg_lock_history}) ? 7'd1 : 7'd0);
+                        walk_issued   <= 7'd0;
+                        walk_returned <= 7'd0;
+                        walk_ok       <= 1'b1;
                         if (cfg_lock_history == 6'd0) begin
                             lock  <= 1'b1;
                             state <= ST_IDLE;
@@ -363,6 +319,11 @@ module tcr_lock_detect (
                         if (walk_issue) begin
                             walk_issued <= walk_issued + 7'd1;
                         end
+                        if (walk_return) begin
+                            walk_returned <= walk_returned + 7'd1;
+                            walk_ok       <= record_ok;
+                            prev_phase    <= ret_phase;
+                        end
                         if (walk_done) begin
                             lock  <= record_ok;
                             state <= ST_IDLE;
@@ -374,95 +335,6 @@ module tcr_lock_detect (
                 endcase
             end
         end
-    end
-
-    // BLOCK POINTER
-    logic block_load;
-    logic block_clk;
-
-    assign block_load = (lock_open & !cfg_run) | write_step;
-
-    tcr_clock_gate u_block_gate (
-        .clk         (clk),
-        .enable      (block_load),
-        .test_enable (scan_en),
-        .gated_clk   (block_clk)
-    );
-
-    always_ff @(posedge block_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            block   <= 6'd0;
-            written <= 7'd0;
-        end else if (!cfg_run) begin
-            block   <= 6'd0;
-            written <= 7'd0;
-        end else begin
-            block   <= block + 6'd1;
-            written <= written_after;
-        end
-    end
-
-    // WALK SETUP
-    logic setup_clk;
-
-    tcr_clock_gate u_setup_gate (
-        .clk         (clk),
-        .enable      (write_step),
-        .test_enable (scan_en),
-        .gated_clk   (setup_clk)
-    );
-
-    always_ff @(posedge setup_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            walk_base    <= 6'd0;
-            walk_history <= 6'd0;
-            walk_total   <= 7'd0;
-        end else begin
-            walk_base    <= block;
-            walk_history <= cfg_lock_history;
-            walk_total   <= {1'b0, cfg_lock_history} + ((written_after > {1'b0, cfg_lock_history}) ? 7'd1 : 7'd0);
-        end
-    end
-
-    // WALK RETURNS
-    logic return_load;
-    logic return_clk;
-    logic prev_clk;
-
-    assign return_load = write_step | walk_step;
-
-    tcr_clock_gate u_return_gate (
-        .clk         (clk),
-        .enable      (return_load),
-        .test_enable (scan_en),
-        .gated_clk   (return_clk)
-    );
-
-    always_ff @(posedge return_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            walk_returned <= 7'd0;
-            walk_ok       <= 1'b0;
-        end else if (write_step) begin
-            walk_returned <= 7'd0;
-            walk_ok       <= 1'b1;
-        end else begin
-            walk_returned <= walk_returned + 7'd1;
-            walk_ok       <= record_ok;
-        end
-    end
-
-    tcr_clock_gate u_prev_gate (
-        .clk         (clk),
-        .enable      (walk_step),
-        .test_enable (scan_en),
-        .gated_clk   (prev_clk)
-    );
-
-    always_ff @(posedge prev_clk or negedge rst_n) begin
-        if (!rst_n)
-            prev_phase <= 16'd0;
-        else
-            prev_phase <= ret_phase;
     end
 
 endmodule
