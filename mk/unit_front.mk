@@ -9,7 +9,7 @@ FRONT_RTL    := rtl/tcr_sram_2p_256x32.sv rtl/tcr_clock_gate.sv tb/sg13g2_slgcp_
 FRONT_OWN    := rtl/tcr_sample_ring.sv rtl/tcr_timing_nco.sv rtl/tcr_carrier_nco.sv rtl/tcr_sine_table.sv \
                 rtl/tcr_farrow.sv rtl/tcr_derotator.sv
 FRONT_BENCH  := tests/unit/front/tcr_front_tb.sv
-FRONT_TESTS  := window capture loop_delay reset
+FRONT_TESTS  := window capture loop_delay reset lane1_idle
 FRONT_SEEDS  := 1 2
 VERILATOR    ?= verilator
 

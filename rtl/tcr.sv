@@ -296,6 +296,7 @@ module tcr #(
     tcr_sine_table u_sine_table (
         .clk          (clk),
         .scan_en      (scan_en),
+        .lane1_valid  (nco_valid[1]),
         .phase_index0 (phase_index0),
         .phase_index1 (phase_index1),
         .sin0         (sin0),

@@ -1,10 +1,7 @@
 // Complex derotation of both interpolator lanes by the carrier NCO phase.
 module tcr_derotator (
     input  logic        clk,
-    // Every register here loads in each cycle, so no clock gate takes the scan enable.
-    // verilator lint_off UNUSEDSIGNAL
     input  logic        scan_en,
-    // verilator lint_on UNUSEDSIGNAL
     input  logic        rst_n,
     input  logic        cfg_run,
     input  logic [1:0]  far_valid,
@@ -54,19 +51,37 @@ module tcr_derotator (
         end
     end
 
-    logic signed [24:0] common [2];                    // cos (xi + xq)
-    logic signed [24:0] q_term [2];                    // xq (cos - sin)
-    logic signed [24:0] i_term [2];                    // xi (cos + sin)
+    logic signed [24:0] common0;                       // cos (xi + xq)
+    logic signed [24:0] q_term0;                       // xq (cos - sin)
+    logic signed [24:0] i_term0;                       // xi (cos + sin)
+    logic signed [24:0] common1;
+    logic signed [24:0] q_term1;
+    logic signed [24:0] i_term1;
     logic [1:0]         stage1_valid;
     logic [1:0]         stage1_ontime;
+    logic               lane1_product_clk;
 
     always_ff @(posedge clk) begin
-        for (int lane = 0; lane < 2; lane++) begin
-            common[lane] <= cosine[lane] * in_sum[lane];
-            q_term[lane] <= in_q[lane] * cos_minus_sin[lane];
-            i_term[lane] <= in_i[lane] * cos_plus_sin[lane];
-        end
+        common0 <= cosine[0] * in_sum[0];
+        q_term0 <= in_q[0] * cos_minus_sin[0];
+        i_term0 <= in_i[0] * cos_plus_sin[0];
         stage1_ontime <= far_ontime;
+    end
+
+    // LANE 1 PRODUCTS
+    // The Farrow output and the sine table hold their lane 1 values while the lane is idle,
+    // which keeps these multipliers still.
+    tcr_clock_gate u_lane1_product_gate (
+        .clk         (clk),
+        .enable      (far_valid[1]),
+        .test_enable (scan_en),
+        .gated_clk   (lane1_product_clk)
+    );
+
+    always_ff @(posedge lane1_product_clk) begin
+        common1 <= cosine[1] * in_sum[1];
+        q_term1 <= in_q[1] * cos_minus_sin[1];
+        i_term1 <= in_i[1] * cos_plus_sin[1];
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -87,9 +102,11 @@ module tcr_derotator (
     logic signed [11:0] out_q [2];
 
     always_comb begin
+        sum_i[0] = common0 - q_term0 + 25'sd1024;
+        sum_q[0] = common0 - i_term0 + 25'sd1024;
+        sum_i[1] = common1 - q_term1 + 25'sd1024;
+        sum_q[1] = common1 - i_term1 + 25'sd1024;
         for (int lane = 0; lane < 2; lane++) begin
-            sum_i[lane] = common[lane] - q_term[lane] + 25'sd1024;
-            sum_q[lane] = common[lane] - i_term[lane] + 25'sd1024;
             wide_i[lane] = sum_i[lane][24:11];
             wide_q[lane] = sum_q[lane][24:11];
             if (wide_i[lane] > 14'sd2047)
@@ -110,9 +127,22 @@ module tcr_derotator (
     always_ff @(posedge clk) begin
         rot_i0 <= out_i[0];
         rot_q0 <= out_q[0];
+        rot_ontime <= stage1_ontime;
+    end
+
+    // LANE 1 OUTPUT REGISTERS
+    logic lane1_output_clk;
+
+    tcr_clock_gate u_lane1_output_gate (
+        .clk         (clk),
+        .enable      (stage1_valid[1]),
+        .test_enable (scan_en),
+        .gated_clk   (lane1_output_clk)
+    );
+
+    always_ff @(posedge lane1_output_clk) begin
         rot_i1 <= out_i[1];
         rot_q1 <= out_q[1];
-        rot_ontime <= stage1_ontime;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin

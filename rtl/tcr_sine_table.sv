@@ -1,10 +1,8 @@
 // Quarter-wave sine and cosine lookup for both interpolator lanes.
 module tcr_sine_table (
     input  logic        clk,
-    // Every register here loads in each cycle, so no clock gate takes the scan enable.
-    // verilator lint_off UNUSEDSIGNAL
     input  logic        scan_en,
-    // verilator lint_on UNUSEDSIGNAL
+    input  logic        lane1_valid,    // phase_index1 belongs to a lane 1 interpolant
     input  logic [8:0]  phase_index0,
     input  logic [8:0]  phase_index1,
     output logic [11:0] sin0,
@@ -30,10 +28,25 @@ module tcr_sine_table (
     always_ff @(posedge clk) begin
         sin0_index <= phase_index0[6:0] ^ {7{phase_index0[7]}};
         cos0_index <= phase_index0[6:0] ^ {7{!phase_index0[7]}};
-        sin1_index <= phase_index1[6:0] ^ {7{phase_index1[7]}};
-        cos1_index <= phase_index1[6:0] ^ {7{!phase_index1[7]}};
         sin0_negative <= phase_index0[8];
         cos0_negative <= phase_index0[8] ^ phase_index0[7];
+    end
+
+    // LANE 1 FOLDING
+    // The lane 1 index loads only with a lane 1 interpolant, so the lookup and the derotator
+    // behind it stay still while the lane is idle.
+    logic lane1_index_clk;
+
+    tcr_clock_gate u_lane1_index_gate (
+        .clk         (clk),
+        .enable      (lane1_valid),
+        .test_enable (scan_en),
+        .gated_clk   (lane1_index_clk)
+    );
+
+    always_ff @(posedge lane1_index_clk) begin
+        sin1_index <= phase_index1[6:0] ^ {7{phase_index1[7]}};
+        cos1_index <= phase_index1[6:0] ^ {7{!phase_index1[7]}};
         sin1_negative <= phase_index1[8];
         cos1_negative <= phase_index1[8] ^ phase_index1[7];
     end
@@ -49,6 +62,7 @@ module tcr_sine_table (
     assign sin1_magnitude = sine_quarter(sin1_index);
     assign cos1_magnitude = sine_quarter(cos1_index);
 
+    // sin1 and cos1 reload an unchanged value while the lane 1 index is held, so they keep the free clock.
     always_ff @(posedge clk) begin
         sin0 <= sin0_negative ? -sin0_magnitude : sin0_magnitude;
         cos0 <= cos0_negative ? -cos0_magnitude : cos0_magnitude;

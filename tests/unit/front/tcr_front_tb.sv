@@ -132,6 +132,7 @@ module tcr_front_tb;
     tcr_sine_table u_sine_table (
         .clk          (clk),
         .scan_en      (1'b0),
+        .lane1_valid  (nco_valid[1]),
         .phase_index0 (phase_index0),
         .phase_index1 (phase_index1),
         .sin0         (sin0),
@@ -991,6 +992,180 @@ module tcr_front_tb;
             fail("carrier loop delay differs from the budget");
     endtask
 
+    // LANE 1 ACTIVITY
+    // Each group holds operands of lane 1 multipliers, or what they feed, sampled at the end of
+    // every cycle with the valid bit of its own stage. A bit that changes between two cycles in
+    // which its stage carries no lane 1 interpolant is a toggle of the idle lane. The change in
+    // the first idle cycle, when an operand returns to its idle value, is counted apart and allowed.
+    localparam int GROUPS = 5;
+
+    bit           activity_on = 1'b0;
+    logic [159:0] activity_value [GROUPS];
+    logic [159:0] activity_last [GROUPS];
+    bit           activity_valid [GROUPS];
+    bit           activity_valid_last [GROUPS];
+    int           idle_cycles [GROUPS];
+    int           idle_toggles [GROUPS];
+    int           leave_toggles [GROUPS];
+    int           run_cycles = 0;
+    int           lane1_cycles = 0;
+    int           lane1_base [2];
+
+    function automatic string group_name(int group);
+        case (group)
+            0: return "Farrow stage 1 operands";
+            1: return "Farrow stage 2 operands";
+            2: return "derotator product operands";
+            3: return "derotator sums";
+            default: return "derotated output";
+        endcase
+    endfunction
+
+    function automatic int bits_changed(logic [159:0] current, logic [159:0] previous);
+        int count;
+        count = 0;
+        for (int k = 0; k < 160; k++) begin
+            if (current[k] !== previous[k])
+                count++;
+        end
+        return count;
+    endfunction
+
+    always @(posedge clk) begin
+        int changed;
+
+        activity_value[0] = 160'({u_farrow.a_path[2], u_farrow.a_path[3], u_farrow.b_path[2], u_farrow.b_path[3],
+                                  u_farrow.x0_path[2], u_farrow.x0_path[3], u_farrow.mu_signed[2],
+                                  u_farrow.mu_signed[3]});
+        activity_valid[0] = nco_valid[1];
+        activity_value[1] = 160'({u_farrow.mu_stage2_signed[2], u_farrow.mu_stage2_signed[3], u_farrow.product2[2],
+                                  u_farrow.product2[3], u_farrow.sum2[2], u_farrow.sum2[3]});
+        activity_valid[1] = u_farrow.stage1_valid[1];
+        activity_value[2] = 160'({u_derotator.in_i[1], u_derotator.in_q[1], u_derotator.sine[1],
+                                  u_derotator.cosine[1], u_derotator.in_sum[1], u_derotator.cos_minus_sin[1],
+                                  u_derotator.cos_plus_sin[1]});
+        activity_valid[2] = far_valid[1];
+        activity_value[3] = 160'({u_derotator.sum_i[1], u_derotator.sum_q[1]});
+        activity_valid[3] = u_derotator.stage1_valid[1];
+        activity_value[4] = 160'({rot_i1, rot_q1});
+        activity_valid[4] = rot_valid[1];
+
+        if (activity_on) begin
+            run_cycles++;
+            if (nco_valid[1]) begin
+                lane1_cycles++;
+                lane1_base[nco_base1]++;
+            end
+            for (int group = 0; group < GROUPS; group++) begin
+                changed = bits_changed(activity_value[group], activity_last[group]);
+                if (!activity_valid[group] && !activity_valid_last[group]) begin
+                    idle_cycles[group]++;
+                    idle_toggles[group] += changed;
+                end else if (!activity_valid[group]) begin
+                    leave_toggles[group] += changed;
+                end
+            end
+        end
+
+        activity_last = activity_value;
+        activity_valid_last = activity_valid;
+    end
+
+    // LANE 1 CLOCK GATES
+    // A lane 1 gate must pass exactly the edges that end a cycle with its valid bit set. A wider
+    // enable loads held operands again and changes no value, so only its edges show it.
+    localparam int GATES = 5;
+
+    int gate_edges [GATES];
+    int gate_loads [GATES];
+
+    function automatic string gate_name(int gate);
+        case (gate)
+            0: return "Farrow stage 1 gate";
+            1: return "Farrow output gate";
+            2: return "sine index gate";
+            3: return "derotator product gate";
+            default: return "derotator output gate";
+        endcase
+    endfunction
+
+    always @(posedge u_farrow.lane1_stage1_clk)
+        if (activity_on)
+            gate_edges[0]++;
+
+    always @(posedge u_farrow.lane1_output_clk)
+        if (activity_on)
+            gate_edges[1]++;
+
+    always @(posedge u_sine_table.lane1_index_clk)
+        if (activity_on)
+            gate_edges[2]++;
+
+    always @(posedge u_derotator.lane1_product_clk)
+        if (activity_on)
+            gate_edges[3]++;
+
+    always @(posedge u_derotator.lane1_output_clk)
+        if (activity_on)
+            gate_edges[4]++;
+
+    always @(posedge clk) begin
+        if (activity_on) begin
+            gate_loads[0] += int'(nco_valid[1]);
+            gate_loads[1] += int'(u_farrow.stage1_valid[1]);
+            gate_loads[2] += int'(nco_valid[1]);
+            gate_loads[3] += int'(far_valid[1]);
+            gate_loads[4] += int'(u_derotator.stage1_valid[1]);
+        end
+    end
+
+    task automatic test_lane1_idle();
+        int sustained_cycles;
+        int sustained_lane1;
+
+        // Sustained 72 Msym/s workload with small timing corrections.
+        cfg_step = 32'h1E00_0000;       // 1.875
+        cfg_freq = 32'h0123_4567;
+        car_integ = 32'h0004_5678;
+        start();
+        update_percent = 5;
+        update_range = int'(ONE / 10);
+        activity_on = 1'b1;
+        ticks(4000);
+        sustained_cycles = run_cycles;
+        sustained_lane1 = lane1_cycles;
+
+        // The lowest step and late corrections put lane 1 on its first base as well.
+        cfg_step = 32'h1400_0000;       // 1.25
+        update_percent = 0;
+        for (int round = 0; round < 300; round++) begin
+            correct(-0.45);
+            ticks(draw_range(0, 3));
+        end
+        finish_stream();
+        activity_on = 1'b0;
+
+        $display("lane 1 valid in %0d of %0d cycles (%0.2f%%) at step 1.875", sustained_lane1, sustained_cycles,
+                 100.0 * real'(sustained_lane1) / real'(sustained_cycles));
+        $display("lane 1 interpolants on base 1: %0d, on base 2: %0d", lane1_base[0], lane1_base[1]);
+        for (int group = 0; group < GROUPS; group++) begin
+            $display("%s: %0d bit changes in %0d idle cycles, %0d on leaving a lane 1 interpolant",
+                     group_name(group), idle_toggles[group], idle_cycles[group], leave_toggles[group]);
+            if (idle_toggles[group] != 0)
+                fail($sformatf("%s toggled %0d bits while lane 1 was idle", group_name(group), idle_toggles[group]));
+            if (idle_cycles[group] == 0)
+                fail($sformatf("%s never idle", group_name(group)));
+        end
+        for (int gate = 0; gate < GATES; gate++) begin
+            $display("%s: %0d edges for %0d lane 1 cycles", gate_name(gate), gate_edges[gate], gate_loads[gate]);
+            if (gate_edges[gate] != gate_loads[gate])
+                fail($sformatf("%s passed %0d edges for %0d lane 1 cycles", gate_name(gate), gate_edges[gate],
+                               gate_loads[gate]));
+        end
+        if (lane1_base[0] == 0 || lane1_base[1] == 0)
+            fail("lane 1 did not use both of its bases");
+    endtask
+
     // The reset is asserted between edges, as the asynchronous input does, and
     // released on a falling edge, as the synchronizer does.
     task automatic pulse_reset();
@@ -1060,6 +1235,7 @@ module tcr_front_tb;
             "capture": test_capture();
             "loop_delay": test_loop_delay();
             "reset": test_reset();
+            "lane1_idle": test_lane1_idle();
             default: fail($sformatf("unknown test %s", test));
         endcase
         if (errors == 0) begin
