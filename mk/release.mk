@@ -1,10 +1,12 @@
 # CHECKS ADDED TO SIGN-OFF AND CI
-# The runs on the own SRAM models, the port-path check and the tilted-spectrum fault join the
-# own checks of make signoff, and of CI, which needs no layout for them.
+# The runs on the own SRAM models, the port-path check, the tilted-spectrum fault and the proof of
+# the gating-only RTL against release 1.0 join the own checks of make signoff, and of CI, which
+# needs no layout for them.
 
-OWN_CHECKS       += unit-sram check-port-paths
-OWN_CHECK_FAULTS += unit-sram-fault check-tilt-fault check-port-paths-fault
-CI_OWN_CHECKS    := unit-sram unit-sram-fault check-tilt-fault check-port-paths check-port-paths-fault
+OWN_CHECKS       += unit-sram check-port-paths equiv-release
+OWN_CHECK_FAULTS += unit-sram-fault check-tilt-fault check-port-paths-fault equiv-release-fault
+CI_OWN_CHECKS    := unit-sram unit-sram-fault check-tilt-fault check-port-paths check-port-paths-fault \
+                    equiv-release equiv-release-fault
 
 # DRC WITH THE KIT'S EXTRA RULES
 # The release configuration leaves the extra rules out over 10,000 cells. This run takes a copy of
