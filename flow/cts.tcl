@@ -15,8 +15,11 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
     set output [[cell_output $inst] getNet]
     lassign [$inst getLocation] x y
+    # A gate inside a generate loop has an escaped index in its name, which the extracted
+    # parasitics would carry into a net name that the timer cannot match.
+    set base [string map {\\ {} [ _ ] _} [$inst getName]]
     set buffer [insert_buffer -buffer_cell $gate_buffer_cell -net [$output getName] -location [list [um $x] [um $y]] \
-        -buffer_name [$inst getName]_gclk_buffer -net_name [$inst getName]_gclk_net]
+        -buffer_name ${base}_gclk_buffer -net_name ${base}_gclk_net]
     lappend gated_nets [$output getName]
 }
 puts "clock gates: [llength $gated_nets] buffered"
@@ -52,7 +55,10 @@ clock_tree_synthesis -sink_clustering_size $leaf_fanout {*}$::env(FLOW_CTS_ARGS)
 # LEAVES BESIDE THE ARBITER
 # The functional ECO adds two flops to leaves near the pilot ring arbiter, so those leaves keep
 # room for them. A full leaf is split by a copy of its driver on the same parent net, and a
-# parent that is then over the limit is split the same way.
+# parent that is then over the limit is split the same way. Legalizing and timing repair still
+# move tree cells and arbiter cells by some microns, so leaves are split out to a guard band
+# beyond the radius, and only leaves inside it by the same band count as room for the ECO.
+set arbiter_guard 20.0   ;# um
 set arbiter_box {}
 foreach inst [$block getInsts] {
     if {![string match $arbiter_cells [$inst getName]]} continue
@@ -93,15 +99,56 @@ proc clock_tree_nets {block port} {
     return $nets
 }
 
-proc split_driver {block inst} {
+# The point nearest to x y that lies within reach of the box.
+proc pull_into_reach {x y box reach} {
+    lassign $box x0 y0 x1 y1
+    set near_x [expr {min(max($x, $x0), $x1)}]
+    set near_y [expr {min(max($y, $y0), $y1)}]
+    set gap [expr {hypot($x - $near_x, $y - $near_y)}]
+    if {$gap <= $reach} { return [list $x $y] }
+    set scale [expr {$reach / $gap}]
+    list [expr {round($near_x + ($x - $near_x) * $scale)}] [expr {round($near_y + ($y - $near_y) * $scale)}]
+}
+
+# A spot within reach of the box that no SRAM or its halo covers, tried from the full reach inwards.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set halo [expr {round($macro_halo * $dbu)}]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+proc free_spot {x y box reach} {
+    foreach share {1.0 0.75 0.5 0.25 0.0} {
+        lassign [pull_into_reach $x $y $box [expr {round($reach * $share)}]] spot_x spot_y
+        set covered 0
+        foreach macro $::macro_boxes {
+            lassign $macro x0 y0 x1 y1
+            if {$spot_x >= $x0 && $spot_x <= $x1 && $spot_y >= $y0 && $spot_y <= $y1} { set covered 1; break }
+        }
+        if {!$covered} break
+    }
+    list $spot_x $spot_y
+}
+
+# Moves half the loads of a leaf to a copy of its driver on the same parent net. Given a box
+# and a reach, the half nearest the box moves, and the copy is placed within reach of the box.
+proc split_driver {block inst {box {}} {reach 0}} {
     set input [[cell_input $inst] getNet]
     set output [[cell_output $inst] getNet]
-    set loads [lsort -integer -index 1 [lmap iterm [net_loads $output] { list $iterm {*}[iterm_centre $iterm] }]]
+    if {[llength $box]} {
+        set loads [lsort -real -decreasing -index 3 [lmap iterm [net_loads $output] {
+            list $iterm {*}[iterm_centre $iterm] [distance_to_box [$iterm getInst] $box]
+        }]]
+    } else {
+        set loads [lsort -integer -index 1 [lmap iterm [net_loads $output] { list $iterm {*}[iterm_centre $iterm] }]]
+    }
     set moved [lrange $loads [expr {[llength $loads] / 2}] end]
     set name [$inst getName]_split[incr ::split_count]
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     lassign [centre_of [lmap load $moved { lrange $load 1 2 }]] x y
+    if {[llength $box]} { lassign [free_spot $x $y $box [expr {$reach * $::dbu}]] x y }
     new_repeater $block [$inst getMaster] $name $x $y $input $net
     foreach load $moved { [lindex $load 0] disconnect; [lindex $load 0] connect $net }
     puts "clock leaf: [$inst getName] split, [llength $loads] loads into [expr {[llength $loads] - [llength $moved]}] and [llength $moved]"
@@ -119,17 +166,96 @@ set split 0
 foreach net [clock_tree_nets $block $clock_port] {
     set driver [net_driver $net]
     if {$driver eq "NULL" || ![is_repeater $driver]} continue
-    if {[distance_to_box $driver $arbiter_box] > $arbiter_radius} continue
+    if {[distance_to_box $driver $arbiter_box] > $arbiter_radius + $arbiter_guard} continue
     if {[llength [net_loads $net]] <= $arbiter_leaf_fanout} continue
     split_driver $block $driver
     incr split
 }
 puts "clock leaves beside the arbiter: $split split"
 
+# UNGATED LEAVES BESIDE THE ARBITER
+# A flop that the ECO adds must take every clock edge, so it can only join a leaf with no clock
+# gate between it and the port. At least two such leaves near the arbiter keep room for the
+# ECO's flops. Where fewer are found, the nearest ungated leaf is split, its half nearest the
+# arbiter moving to a copy placed inside the guarded radius; a leaf farther out than twice the
+# radius is not taken, because its sinks would hang on a long wire.
+set ungated_leaves_wanted 2
+set ungated_leaf_reach [expr {2 * $arbiter_radius}]
+
+# Leaves reached from the port through repeaters alone, as {net driver distance sinks}, nearest first.
+proc ungated_leaves {block port box} {
+    set leaves {}
+    set queue [list [[$block findBTerm $port] getNet]]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        set sinks 0
+        foreach iterm [net_loads $net] {
+            set inst [$iterm getInst]
+            if {[is_repeater $inst]} {
+                set output [[cell_output $inst] getNet]
+                if {$output ne "NULL"} { lappend queue $output }
+            } elseif {[[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne $::clock_gate_cell} {
+                incr sinks
+            }
+        }
+        set driver [net_driver $net]
+        if {$sinks && $driver ne "NULL" && [is_repeater $driver]} {
+            lappend leaves [list $net $driver [distance_to_box $driver $box] $sinks]
+        }
+    }
+    lsort -real -index 2 $leaves
+}
+proc free_ungated_leaves {block port box} {
+    lmap leaf [ungated_leaves $block $port $box] {
+        lassign $leaf net driver distance sinks
+        if {$distance <= $::arbiter_radius - $::arbiter_guard && $sinks <= $::arbiter_leaf_fanout} { set leaf } else continue
+    }
+}
+
+set free [free_ungated_leaves $block $clock_port $arbiter_box]
+set made 0
+while {[llength $free] < $ungated_leaves_wanted} {
+    set candidate {}
+    foreach leaf [ungated_leaves $block $clock_port $arbiter_box] {
+        lassign $leaf net driver distance sinks
+        if {$sinks >= 2 && ![$driver isDoNotTouch]} { set candidate $leaf; break }
+    }
+    if {![llength $candidate] || [lindex $candidate 2] > $ungated_leaf_reach} {
+        error "[llength $free] ungated clock leaves within [expr {$arbiter_radius - $arbiter_guard}] um of the arbiter, $ungated_leaves_wanted wanted,\
+               and no ungated leaf within $ungated_leaf_reach um to split"
+    }
+    if {[incr made] > 4 * $ungated_leaves_wanted} { error "ungated clock leaves beside the arbiter: $made splits gave [llength $free]" }
+    split_driver $block [lindex $candidate 1] $arbiter_box [expr {$arbiter_radius - $arbiter_guard}]
+    set free [free_ungated_leaves $block $clock_port $arbiter_box]
+}
+puts "ungated clock leaves beside the arbiter: [llength $free] with room, $made made by splitting"
+
 # LEGALIZE
 global_connect
 detailed_placement
 check_placement -verbose
+
+# The legalizer may have moved a leaf driver across either limit.
+set crowded {}
+foreach net [clock_tree_nets $block $clock_port] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![is_repeater $driver]} continue
+    set loads [net_loads $net]
+    set sinks [lmap iterm $loads { if {[is_repeater [$iterm getInst]] || [[[$iterm getInst] getMaster] getName] eq $clock_gate_cell} continue else { set iterm } }]
+    if {[llength $sinks] && [llength $loads] > $arbiter_leaf_fanout && [distance_to_box $driver $arbiter_box] <= $arbiter_radius} {
+        lappend crowded [$net getName]
+    }
+}
+if {[llength $crowded]} { error "after legalizing, clock leaves within $arbiter_radius um of the arbiter over $arbiter_leaf_fanout sinks: $crowded" }
+set free [free_ungated_leaves $block $clock_port $arbiter_box]
+if {[llength $free] < $ungated_leaves_wanted} {
+    error "after legalizing, [llength $free] ungated clock leaves within [expr {$arbiter_radius - $arbiter_guard}] um of the arbiter,\
+           $ungated_leaves_wanted wanted"
+}
+foreach leaf [lrange $free 0 [expr {$ungated_leaves_wanted - 1}]] {
+    lassign $leaf net driver distance sinks
+    puts [format "ungated leaf %s: %d sinks, driver %s %.1f um from the arbiter" [$net getName] $sinks [$driver getName] $distance]
+}
 
 # KEEP THE TREES
 # Later timing repair would resize and regroup the tree's cells and undo the leaf limits

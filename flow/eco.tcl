@@ -30,6 +30,33 @@ proc find_inst {name} {
     return $inst
 }
 
+# Clock leaves, as {net gate}: nets that drive registers, with the clock gate between them and
+# the port, or an empty gate where the path passes only buffers and inverters.
+proc clock_leaves {port} {
+    set leaves {}
+    set queue [list [list [[$::block findBTerm $port] getNet] ""]]
+    while {[llength $queue]} {
+        set queue [lassign $queue item]
+        lassign $item net gate
+        set registers 0
+        foreach iterm [net_loads $net] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master getName] eq $::clock_gate_cell} {
+                set output [cell_output $inst]
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend queue [list [$output getNet] [$inst getName]] }
+            } elseif {[is_repeater $inst]} {
+                set output [cell_output $inst]
+                if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend queue [list [$output getNet] $gate] }
+            } elseif {[$master isSequential] && ![$master isBlock]} {
+                incr registers
+            }
+        }
+        if {$registers} { lappend leaves [list $net $gate] }
+    }
+    return $leaves
+}
+
 # Nets of a tree from a port, through every cell that is neither a register nor a macro.
 proc tree_nets {port} {
     set nets {}
@@ -235,10 +262,28 @@ foreach inst $new_cells {
 place_new $new_cells 4
 puts "eco: $on_spares gates on spares, [llength $new_cells] cells at free sites"
 
+# A gate whose nets reach far out of the channel (the reader at its east mouth) would be pulled
+# out of the ECO area, so it is held at the area's nearest edge, a few sites inside.
+set inset [expr {round(5.0 * $dbu)}]
+lassign $eco_area x0 y0 x1 y1
+set held 0
+foreach inst $new_cells {
+    if {[[$inst getMaster] getName] in [list $tie_low_cell $tie_high_cell] || ![$inst isPlaced]} continue
+    lassign [$inst getLocation] x y
+    set inside_x [expr {min(max($x, $x0 + $inset), $x1 - $inset - [[$inst getMaster] getWidth])}]
+    set inside_y [expr {min(max($y, $y0 + $inset), $y1 - $inset - [[$inst getMaster] getHeight])}]
+    if {$inside_x != $x || $inside_y != $y} {
+        $inst setLocation $inside_x $inside_y
+        incr held
+    }
+}
+puts "eco: $held cells held inside the ECO area"
+
 # NEW REGISTERS
-# Each goes on the nearest clock leaf within reach of the arbiter that has room for it, and on
-# the scan enable leaf nearest to it. It joins the scan chain between the two neighbouring
-# flops that it lengthens least.
+# Each goes on the nearest ungated clock leaf within reach of the arbiter that has room for it,
+# and on the scan enable leaf nearest to it. It joins the scan chain between the two neighbouring
+# flops that it lengthens least. A leaf behind a clock gate is never taken: the flop would miss
+# every edge while that gate is closed, and the stall counter's gate never opens in the revision.
 proc centre_of_inst {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -254,21 +299,26 @@ foreach name $eco_registers {
     set here [centre_of_inst $flop]
 
     set best {}
-    foreach net [tree_nets $clock_port] {
+    set gated_skipped 0
+    foreach item [clock_leaves $clock_port] {
+        lassign $item net gate
         set driver [net_driver $net]
         if {$driver eq "NULL" || ![is_repeater $driver]} continue
         set sinks [llength [net_loads $net]]
         if {$sinks >= $leaf_fanout} continue
-        if {![llength [lmap iterm [net_loads $net] { if {[[[$iterm getInst] getMaster] isSequential]} { set iterm } else continue }]]} continue
         if {[um [distance_to_box [centre_of_inst $driver] $arbiter_box]] > $arbiter_radius} continue
+        if {$gate ne ""} { incr gated_skipped; continue }
         set gap [distance [centre_of_inst $driver] $here]
         if {![llength $best] || $gap < [lindex $best 0]} { set best [list $gap $net $sinks] }
     }
-    if {![llength $best]} { error "no clock leaf within $arbiter_radius um of the arbiter has room for $name" }
+    if {![llength $best]} {
+        error "no ungated clock leaf within $arbiter_radius um of the arbiter has room for $name ($gated_skipped gated leaves with room)"
+    }
     lassign $best gap leaf sinks
     [$flop findITerm CLK] connect $leaf
     dict set touched [plain [$leaf getName]] 1
-    puts "eco: $name on clock leaf [$leaf getName] driven by [[net_driver $leaf] getName], now [expr {$sinks + 1}] sinks"
+    puts "eco: $name on ungated clock leaf [$leaf getName] driven by [[net_driver $leaf] getName], now [expr {$sinks + 1}] sinks,\
+          [format %.1f [um $gap]] um away; $gated_skipped gated leaves with room passed over"
 
     set best {}
     foreach net [tree_nets $scan_enable] {

@@ -34,8 +34,8 @@ ECO_SIGNOFF_OUT    ?= $(BUILD)/signoff/tcr_eco
 ECO_SIGNOFF_FLAGS  ?=
 ECO_SIGNOFF_CORES  ?= 4
 
-ECO_OWN_CHECKS := eco-check-scan eco-check-four-state eco-check-clock eco-check-outline eco-check-pins
-ECO_FAULTS     := eco-check-scan-fault eco-equiv-fault
+ECO_OWN_CHECKS := eco-check-scan eco-check-four-state eco-check-clock eco-check-flop-clocks eco-check-outline eco-check-pins
+ECO_FAULTS     := eco-check-scan-fault eco-check-flop-clocks-fault eco-equiv-fault
 
 .PHONY: eco-synth eco-patch eco-route eco-timing eco-final eco-equiv eco-checks eco-signoff \
         $(ECO_OWN_CHECKS) $(ECO_FAULTS)
@@ -195,10 +195,42 @@ eco-check-four-state:
 eco-check-clock: $(ECO_FINAL_DEF)
 	$(call check_clock,$(ECO_FINAL_DEF),$(ECO_CHECKS)/clock,CHECK_SPEF=$(ECO_FINAL_SPEF) CHECK_CONFIG=$(ECO_CONFIG))
 
+# NEW FLOPS ON THE FREE CLOCK
+# Each flop that the ECO added must trace back to the clock port through buffers and inverters
+# alone, since a flop behind a clock gate misses every edge while the gate is closed.
+ECO_FLOP_CLOCKS = $(CHECK_PNR) scripts/check_eco_clock.tcl
+
+eco-check-flop-clocks: $(ECO_FINAL_DEF) $(ECO_PATCH)
+	@mkdir -p $(ECO_CHECKS)
+	@$(ECO_CHECK_LAYOUT) CHECK_PATCH=$(ECO_PATCH) $(ECO_FLOP_CLOCKS) > $(ECO_CHECKS)/flop_clocks.log 2>&1; status=$$?; \
+	    grep -E "^(PASS|FAIL)|CHECK" $(ECO_CHECKS)/flop_clocks.log; exit $$status
+
+# A copy of the revised layout whose first new flop is clocked from a clock gate's output must fail.
+eco-check-flop-clocks-fault: $(ECO_FINAL_DEF) $(ECO_PATCH)
+	@mkdir -p $(ECO_CHECKS)/flop_clocks_fault
+	@flop=$$(echo 'source $(ECO_PATCH); puts [string map {[ \\[ ] \\]} [lindex $$eco_registers 0]]' | tclsh) || exit 1; \
+	FLOP="$$flop" GATE_CELL=$$(sed -n 's/^set clock_gate_cell *//p' flow/config.tcl) awk ' \
+	    /^COMPONENTS/ { parts = 1 } /^END COMPONENTS/ { parts = 0 } \
+	    parts && $$3 == ENVIRON["GATE_CELL"] { gates["( " $$2 " GCLK )"] = 1 } \
+	    /^NETS/ { nets = 1 } /^END NETS/ { nets = 0 } \
+	    nets { pin = "( " ENVIRON["FLOP"] " CLK )"; at = index($$0, pin); \
+	           if (at) { $$0 = substr($$0, 1, at - 1) substr($$0, at + length(pin) + 1); moved = 1 } \
+	           if (!placed) for (gate in gates) if ((at = index($$0, gate))) { \
+	               $$0 = substr($$0, 1, at + length(gate)) pin " " substr($$0, at + length(gate) + 1); placed = 1; break } } \
+	    { print } END { if (!moved || !placed) exit 1 }' \
+	    $(ECO_FINAL_DEF) > $(ECO_CHECKS)/flop_clocks_fault/gated_flop.def \
+	    || { echo "FAIL eco-check-flop-clocks-fault: the new flop's clock pin or a clock gate output was not found"; exit 1; }
+	@! $(ECO_CHECK_LAYOUT:$(ECO_FINAL_DEF)=$(ECO_CHECKS)/flop_clocks_fault/gated_flop.def) CHECK_PATCH=$(ECO_PATCH) $(ECO_FLOP_CLOCKS) \
+	    > $(ECO_CHECKS)/flop_clocks_fault/check.log 2>&1 \
+	    || { cat $(ECO_CHECKS)/flop_clocks_fault/check.log; echo "FAIL eco-check-flop-clocks-fault: a flop behind a clock gate passed"; exit 1; }
+	@grep "^FAIL .*passes clock gate" $(ECO_CHECKS)/flop_clocks_fault/check.log \
+	    || { cat $(ECO_CHECKS)/flop_clocks_fault/check.log; echo "FAIL eco-check-flop-clocks-fault: the check failed for another reason"; exit 1; }
+	@echo "PASS eco-check-flop-clocks-fault: the check fails on a new flop clocked from a clock gate"
+
 eco-check-outline: $(ECO_FINAL_DEF)
 	@mkdir -p $(ECO_CHECKS)
 	@$(ECO_CHECK_LAYOUT) $(CHECK_PNR) scripts/check_outline.tcl > $(ECO_CHECKS)/outline.log 2>&1; status=$$?; \
-	    grep -E "^(PASS|FAIL|FIGURE)|CHECK" $(ECO_CHECKS)/outline.log; exit $$status
+	    grep -E "^(PASS|FAIL|NOTE|FIGURE)|CHECK" $(ECO_CHECKS)/outline.log; exit $$status
 
 eco-check-pins: $(ECO_FINAL_DEF)
 	@mkdir -p $(ECO_CHECKS)

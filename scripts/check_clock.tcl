@@ -27,6 +27,8 @@ proc verdict {ok item detail} {
     if {!$ok} { incr ::failures }
 }
 proc ns {value} { format %.3f $value }
+proc shown {value} { if {$value eq ""} { return - }; return $value }
+proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
 
 # CLOCK NETWORK
 # Nets are followed from the clock port through buffers, inverters and clock gates. Register
@@ -110,20 +112,82 @@ if {[llength $arrivals]} {
     foreach item $arrivals {
         lassign $item time iterm level gate
         if {[[[$iterm getInst] getMaster] isBlock]} { lappend srams $time }
-        if {$gate eq ""} { lappend free $time } else { dict lappend by_gate $gate $time }
+        if {$gate eq ""} { lappend free $time } else { dict lappend by_gate $gate [list $time $iterm] }
     }
-    proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
     set free_mean [mean $free]
-    set offsets {}
-    dict for {gate times} $by_gate { lappend offsets [format "%s %+.3f" $gate [expr {[mean $times] - $free_mean}]] }
     puts "NOTE $scene free registers: mean arrival [ns $free_mean] ns over [llength $free] sinks"
-    puts "NOTE $scene gated branches, mean arrival against the free registers (ns): [join $offsets {, }]"
     if {[llength $srams]} {
         set sram_low [tcl::mathfunc::min {*}$srams]
         set sram_high [tcl::mathfunc::max {*}$srams]
         verdict [expr {$sram_low >= [lindex $early 0] && $sram_high <= [lindex $late 0] && abs([mean $srams] - $free_mean) <= $clock_skew_max / 2}] sram_clocks \
             "[llength $srams] SRAM clock pins at [ns $sram_low] to [ns $sram_high] ns, registers' mean [ns $free_mean] ns"
     }
+}
+
+# CLOCK GATES
+# One GATE line a gate: its branch's sinks, their latest arrival and their mean against the free
+# registers, the gate's distance from the centre of its sinks, and the setup and hold slack of its
+# enable, which is checked against the clock at the gate and so earlier than at its registers.
+# A gate below another gate counts only the sinks below itself.
+set gate_enable_pin GATE
+if {![info exists by_gate]} { set by_gate {}; set free_mean 0.0 }
+set latest_branch {}
+set worst_setup {}
+set worst_hold {}
+set negative {}
+set untimed 0
+set offsets {}
+set farthest {}
+foreach gate $gates {
+    set name [string map {\\ ""} [$gate getName]]
+    set branch [expr {[dict exists $by_gate [$gate getName]] ? [dict get $by_gate [$gate getName]] : {}}]
+    set times [lmap item $branch { lindex $item 0 }]
+    set insertion [expr {[llength $times] ? [tcl::mathfunc::max {*}$times] : ""}]
+    set offset [expr {[llength $times] ? [mean $times] - $free_mean : ""}]
+    if {$offset ne ""} { lappend offsets $offset }
+    if {$insertion ne "" && (![llength $latest_branch] || $insertion > [lindex $latest_branch 0])} { set latest_branch [list $insertion $name] }
+
+    set distance ""
+    if {[llength $branch]} {
+        set xs [lmap item $branch { set box [[[lindex $item 1] getInst] getBBox]; expr {([$box xMin] + [$box xMax]) / 2.0} }]
+        set ys [lmap item $branch { set box [[[lindex $item 1] getInst] getBBox]; expr {([$box yMin] + [$box yMax]) / 2.0} }]
+        set box [$gate getBBox]
+        set distance [format %.1f [expr {hypot(([$box xMin] + [$box xMax]) / 2.0 - [mean $xs], ([$box yMin] + [$box yMax]) / 2.0 - [mean $ys]) / $dbu}]]
+        if {![llength $farthest] || $distance > [lindex $farthest 0]} { set farthest [list $distance $name] }
+    }
+
+    set enable [sta::find_pin [pin_name [$gate findITerm $gate_enable_pin]]]
+    set setup [get_property $enable slack_max]
+    set hold [get_property $enable slack_min]
+    foreach {kind slack} [list setup $setup hold $hold] {
+        if {![string is double -strict $slack] || abs($slack) > 1e6} { incr untimed; set $kind untimed; continue }
+        set worst [set worst_$kind]
+        if {![llength $worst] || $slack < [lindex $worst 0]} { set worst_$kind [list $slack $name] }
+        if {$slack < 0} { lappend negative "$name $kind [ns $slack]" }
+    }
+    if {$insertion ne ""} { set insertion [ns $insertion]; set offset [format %+.3f $offset] }
+    foreach kind {setup hold} { if {[set $kind] ne "untimed"} { set $kind [ns [set $kind]] } }
+    puts "GATE $scene $name sinks [llength $branch] insertion [shown $insertion] offset [shown $offset]\
+          distance_um [shown $distance] setup $setup hold $hold"
+}
+if {[llength $gates]} {
+    if {[llength $offsets]} {
+        puts "NOTE $scene gated branches: [llength $offsets] of [llength $gates] gates have sinks below them, mean arrival\
+              [format %+.3f [tcl::mathfunc::min {*}$offsets]] to [format %+.3f [tcl::mathfunc::max {*}$offsets]] ns against the free registers"
+    }
+    if {[llength $farthest]} {
+        puts "NOTE $scene gate places: farthest from the centre of its sinks [lindex $farthest 1], [lindex $farthest 0] um"
+    }
+    set detail_branch [expr {[llength $latest_branch] ? "latest gated sink at [ns [lindex $latest_branch 0]] ns, below [lindex $latest_branch 1], limit $clock_insertion_max ns" : "no sinks below any gate"}]
+    if {$::env(CHECK_BUDGET)} {
+        verdict [expr {[llength $latest_branch] && [lindex $latest_branch 0] <= $clock_insertion_max}] gated_insertion $detail_branch
+    } else {
+        puts "NOTE $scene gated_insertion: $detail_branch (judged at the slow corner)"
+    }
+    set detail_setup [expr {[llength $worst_setup] ? "worst setup [ns [lindex $worst_setup 0]] ns at [lindex $worst_setup 1]" : "no setup check"}]
+    set detail_hold [expr {[llength $worst_hold] ? "worst hold [ns [lindex $worst_hold 0]] ns at [lindex $worst_hold 1]" : "no hold check"}]
+    verdict [expr {![llength $negative] && [llength $worst_setup] && [llength $worst_hold]}] gate_enables \
+        "[llength $gates] enables, $detail_setup, $detail_hold, $untimed checks untimed, [llength $negative] negative: [lrange $negative 0 3]"
 }
 
 # SLEW
@@ -153,10 +217,18 @@ while {[llength [set loads [input_loads $net]]] == 1} {
 set core [$block getCoreArea]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0}]
+# The tree builder may put its own root after the trunk, so the trunk ends at the repeater of
+# the chain nearest the centre.
 if {[llength $trunk]} {
-    set box [[lindex $trunk end] getBBox]
-    set off [expr {hypot(([$box xMin] + [$box xMax]) / 2.0 - $centre_x, ([$box yMin] + [$box yMax]) / 2.0 - $centre_y) / $dbu}]
-    verdict [expr {$off <= 50.0}] trunk "[llength $trunk] repeaters from the pin, the last [format %.1f $off] um from the core centre"
+    set off ""
+    set index 0
+    foreach inst $trunk {
+        incr index
+        set box [$inst getBBox]
+        set gap [expr {hypot(([$box xMin] + [$box xMax]) / 2.0 - $centre_x, ([$box yMin] + [$box yMax]) / 2.0 - $centre_y) / $dbu}]
+        if {$off eq "" || $gap < $off} { set off $gap; set nearest $index }
+    }
+    verdict [expr {$off <= 50.0}] trunk "[llength $trunk] repeaters from the pin, repeater $nearest [format %.1f $off] um from the core centre"
 } else {
     verdict 0 trunk "the clock port drives [llength $port_loads] pins and no trunk buffer"
 }
@@ -181,6 +253,7 @@ foreach inst [$block getInsts] {
 set wide {}
 set crowded {}
 set near 0
+set ungated_free 0
 set widest 0
 set sink_pins [dict create]
 foreach sink $sinks { dict set sink_pins [lindex $sink 0] 1 }
@@ -201,10 +274,16 @@ foreach net $tree_nets {
     if {$distance > $arbiter_radius} continue
     incr near
     if {$count > $arbiter_leaf_fanout} { lappend crowded "[$net getName] $count" }
+    if {[dict get $behind_gate $net] eq "" && $count <= $arbiter_leaf_fanout} { incr ungated_free }
 }
 verdict [expr {![llength $wide]}] fanout "largest tree fan-out $widest, limit $leaf_fanout: [lrange $wide 0 5]"
 verdict [expr {[llength $arbiter_box] && ![llength $crowded]}] arbiter_leaves \
     "$near leaves driven within $arbiter_radius um of $arbiter_cells, limit $arbiter_leaf_fanout: [lrange $crowded 0 5]"
+
+# The ECO's flops join only leaves that no clock gate feeds.
+set ungated_leaves_wanted 2
+verdict [expr {$ungated_free >= $ungated_leaves_wanted}] arbiter_ungated_leaves \
+    "$ungated_free ungated leaves within $arbiter_radius um of the arbiter with at most $arbiter_leaf_fanout sinks, $ungated_leaves_wanted wanted"
 
 # SCAN ENABLE TREE
 set net [[$block findBTerm $scan_enable] getNet]

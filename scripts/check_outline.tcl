@@ -1,5 +1,5 @@
-# Holds a routed DEF to the outline target of the plan: a 3:2 die and core, wider than tall,
-# at the target utilization (standard cells without fill and decap, plus SRAMs, over the core).
+# Holds a routed DEF to the outline fixed at RTL freeze, and reports its utilization (standard
+# cells without fill and decap, plus SRAMs, over the core) against the figure at freeze.
 # Run in openroad with CHECK_DEF, CHECK_LEFS and CHECK_CONFIG set; exits 1 on any failure.
 
 foreach name {CHECK_DEF CHECK_LEFS CHECK_CONFIG} {
@@ -18,13 +18,24 @@ proc verdict {ok item detail} {
 }
 proc um {value} { expr {$value / double($::dbu)} }
 
-# ASPECT RATIO
+# OUTLINE AT RTL FREEZE
+# Die and core corners in um. The outline no longer follows the cell area, so an RTL change
+# moves the utilization and never the outline.
+set frozen_outline {
+    die  {0.00 0.00 1962.24 1307.88}
+    core {11.52 7.56 1950.72 1300.32}
+}
+set frozen_utilization 56.2   ;# percent, routed block at freeze
+
 set die [$block getDieArea]
 set core [$block getCoreArea]
 foreach {name box} [list die $die core $core] {
+    set corners [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { format %.2f [um $value] }]
+    set wanted [lmap value [dict get $frozen_outline $name] { format %.2f $value }]
     set ratio [expr {double([$box dx]) / [$box dy]}]
-    verdict [expr {abs($ratio - 1.5) <= 0.0075}] $name \
-        "[format %.2f [um [$box dx]]] x [format %.2f [um [$box dy]]] um, ratio [format %.4f $ratio], 1.5 wanted"
+    verdict [expr {$corners eq $wanted}] $name \
+        "[format %.2f [um [$box dx]]] x [format %.2f [um [$box dy]]] um (ratio [format %.4f $ratio]) at ([join $corners {, }]),\
+         fixed at ([join $wanted {, }])"
 }
 
 # UTILIZATION
@@ -44,10 +55,11 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-verdict [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] utilization \
-    "[format %.2f $utilization]% (cells [format %.0f $cell_area] um2, SRAMs [format %.0f $macro_area] um2, core [format %.0f $core_area] um2, fill [format %.0f $fill_area] um2), $target_utilization +- $utilization_tolerance% wanted"
+puts "NOTE utilization: [format %.2f $utilization]%, [format %+.2f [expr {$utilization - $frozen_utilization}]] points against\
+      $frozen_utilization% at RTL freeze (cells [format %.0f $cell_area] um2, SRAMs [format %.0f $macro_area] um2,\
+      core [format %.0f $core_area] um2, fill [format %.0f $fill_area] um2)"
 puts "FIGURE die_area_um2 [format %.0f [expr {[um [$die dx]] * [um [$die dy]]}]]"
-puts "FIGURE core_for_target_um2 [format %.0f [expr {100.0 * ($cell_area + $macro_area) / $target_utilization}]]"
+puts "FIGURE utilization_pct [format %.2f $utilization]"
 
 puts [expr {$failures ? "OUTLINE CHECK FAILED: $failures items" : "OUTLINE CHECK PASSED"}]
 exit [expr {$failures ? 1 : 0}]
