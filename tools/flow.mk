@@ -279,6 +279,8 @@ define check_clock
 	    $(CHECK_PNR) scripts/check_clock.tcl > $(2)/$$mode-$$corner.log 2>&1 & \
 	done; wait
 	@grep -h -E "^(PASS|FAIL|NOTE)" $(2)/*.log
+	@grep -h "^GATE" $(2)/*.log > $(2)/gates.txt || true
+	@echo "clock gates by mode and corner: $$(wc -l < $(2)/gates.txt) lines in $(2)/gates.txt"
 	@! grep -L "^CLOCK CHECK PASSED" $(2)/*.log | grep . || { echo "clock check failed"; exit 1; }
 	@echo "clock check passed in every mode and corner"
 endef
@@ -289,7 +291,8 @@ TARGETS += check-clock check-clock-fault
 check-clock: $(FINAL_DEF)
 	$(call check_clock,$(FINAL_DEF),$(FLOW_DIR)/check_clock,CHECK_SPEF=$(FINAL_SPEF))
 
-# The clock check must fail on a routed design whose first clock leaf buffer is the smallest one.
+# The clock check must fail on a routed design whose first clock leaf buffer is the smallest one,
+# and on the design as it stands under a hold uncertainty of 2 ns, which no clock gate's enable meets.
 check-clock-fault: $(FINAL_DEF)
 	@mkdir -p $(FLOW_DIR)/fault
 	awk '/^COMPONENTS/ { on = 1 } on && /clkbuf_leaf_.* sg13g2_buf_(8|16) / && !done { sub(/sg13g2_buf_(8|16)/, "sg13g2_buf_1"); done = 1 } { print }' \
@@ -297,6 +300,12 @@ check-clock-fault: $(FINAL_DEF)
 	! $(MAKE) -s check-clock-run FAULT_DEF=$(FLOW_DIR)/fault/weak_clock_leaf.def > $(FLOW_DIR)/fault/clock.log 2>&1 \
 	    || { cat $(FLOW_DIR)/fault/clock.log; echo "the clock check passed a weak clock leaf"; exit 1; }
 	@grep -m 3 "^FAIL" $(FLOW_DIR)/fault/clock.log
+	{ cat $(FUNC_SDC); echo 'set_clock_uncertainty -hold 2.0 [get_clocks clk]'; } > $(FLOW_DIR)/fault/late_hold.sdc
+	! $(MAKE) -s check-clock-run FAULT_DEF=$(FINAL_DEF) CLOCK_CHECKS=func:fast FUNC_SDC=$(FLOW_DIR)/fault/late_hold.sdc \
+	    > $(FLOW_DIR)/fault/clock_gates.log 2>&1 \
+	    || { cat $(FLOW_DIR)/fault/clock_gates.log; echo "the clock check passed clock gate enables that miss hold"; exit 1; }
+	@grep "^FAIL func/fast gate_enables" $(FLOW_DIR)/fault/clock_gates.log \
+	    || { cat $(FLOW_DIR)/fault/clock_gates.log; echo "the clock check failed, but not on the gate enables"; exit 1; }
 
 .PHONY: check-clock-run
 check-clock-run:
@@ -324,7 +333,7 @@ TARGETS += check-outline check-pins power-sources
 
 check-outline: $(FINAL_DEF)
 	@$(CHECK_FINAL) $(CHECK_PNR) scripts/check_outline.tcl > $(LOGS)/check_outline.log 2>&1; status=$$?; \
-	    grep -E "^(PASS|FAIL|FIGURE)|CHECK" $(LOGS)/check_outline.log; exit $$status
+	    grep -E "^(PASS|FAIL|NOTE|FIGURE)|CHECK" $(LOGS)/check_outline.log; exit $$status
 
 check-pins: $(FINAL_DEF)
 	@$(CHECK_FINAL) $(CHECK_PNR) scripts/check_pins.tcl > $(LOGS)/check_pins.log 2>&1; status=$$?; \
@@ -339,7 +348,7 @@ check-outline-fault: $(FINAL_DEF)
 	awk '/^DIEAREA/ { $$8 = $$7 } { print }' $(FINAL_DEF) > $(FLOW_DIR)/fault/square_die.def
 	! $(CHECK_FINAL:$(FINAL_DEF)=$(FLOW_DIR)/fault/square_die.def) $(CHECK_PNR) scripts/check_outline.tcl > $(FLOW_DIR)/fault/outline.log 2>&1 \
 	    || { cat $(FLOW_DIR)/fault/outline.log; echo "the outline check passed a square die"; exit 1; }
-	@grep "^FAIL" $(FLOW_DIR)/fault/outline.log
+	@grep "^FAIL die" $(FLOW_DIR)/fault/outline.log || { cat $(FLOW_DIR)/fault/outline.log; echo "the outline check failed, but not on the die"; exit 1; }
 
 check-pins-fault: $(FINAL_DEF)
 	@mkdir -p $(FLOW_DIR)/fault
