@@ -24,3 +24,4 @@ ci-eco: eco-sources
 	signoff run signoff/tcr_eco.toml --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci-eco
 	$(MAKE) --no-print-directory eco-synth
 	signoff run signoff/tcr_eco.toml --early $(ECO_SYNTH)
+	$(MAKE) --no-print-directory unit-survivors-eco

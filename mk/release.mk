@@ -1,12 +1,12 @@
 # CHECKS ADDED TO SIGN-OFF AND CI
-# The runs on the own SRAM models, the port-path check, the tilted-spectrum fault and the proof of
-# the gating-only RTL against release 1.0 join the own checks of make signoff, and of CI, which
-# needs no layout for them.
+# The runs on the own SRAM models, the port-path check, the tilted-spectrum fault, the proof of the
+# gating-only RTL against release 1.0 and the unit runs that show the surviving mutants join the
+# own checks of make signoff, and of CI, which needs no layout for them.
 
-OWN_CHECKS       += unit-sram check-port-paths equiv-release
+OWN_CHECKS       += unit-sram check-port-paths equiv-release unit-survivors
 OWN_CHECK_FAULTS += unit-sram-fault check-tilt-fault check-port-paths-fault equiv-release-fault
 CI_OWN_CHECKS    := unit-sram unit-sram-fault check-tilt-fault check-port-paths check-port-paths-fault \
-                    equiv-release equiv-release-fault
+                    equiv-release equiv-release-fault unit-survivors
 
 # DRC WITH THE KIT'S EXTRA RULES
 # The release configuration leaves the extra rules out over 10,000 cells. This run takes a copy of
@@ -35,7 +35,7 @@ drc-extra-tcr_eco:
 # the own SRAM models, both loop delays, the sustained run's figures and their fault runs, and the
 # proof of the revised routed netlist against the patched RTL.
 SIGNOFF_LEVELS := tcr tcr_eco
-ECO_LEVEL_CHECKS := eco-equiv eco-function-unit eco-function-sram eco-function-loop-delay eco-throughput eco-function-fault
+ECO_LEVEL_CHECKS := eco-equiv unit-survivors-eco eco-function-unit eco-function-sram eco-function-loop-delay eco-throughput eco-function-fault
 
 .PHONY: signoff-tcr_eco eco-throughput
 TARGETS += signoff-tcr_eco eco-throughput
