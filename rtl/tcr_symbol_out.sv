@@ -24,10 +24,10 @@ module tcr_symbol_out #(
 
     // QUEUE
     // The reader sends a symbol only against a free entry, so a write never finds the queue full.
-    // Each entry is written behind its own clock gate, which Verilator reports as several
-    // clocks driving one array.
+    // Each entry is written behind its own clock gate. The entries form a packed array, because
+    // an unpacked one written from several clocks is read as a memory.
     // verilator lint_off MULTIDRIVEN
-    logic [24:0]         entry [DEPTH];
+    logic [DEPTH-1:0][24:0] entry;
     // verilator lint_on MULTIDRIVEN
     logic [PTR_BITS-1:0] write_ptr;
     logic [PTR_BITS-1:0] read_ptr;
