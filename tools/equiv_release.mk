@@ -14,9 +14,12 @@
 
 # The candidate is a folder, or a commit whose rtl/ is taken.
 EQ_RELEASE_BASE     ?= 7c76292
-# The last commit of release 1.1 before the idle lane's operands were held, which changes values
-# in idle cycles and is left to the testbench.
-EQ_RELEASE_REV      ?= 8bce45a
+# The candidate is the working tree's RTL with the files of the idle-lane change taken from the
+# commit before it (8bce45a), since holding the idle lane changes values in idle cycles and is left
+# to the testbench. The rest of the tree, every gate of the gating-only change included, is proved.
+EQ_RELEASE_REV      ?= rtl
+EQ_RELEASE_KEEP     ?= 8bce45a
+EQ_RELEASE_KEEP_FILES ?= rtl/tcr.sv rtl/tcr_farrow.sv rtl/tcr_sine_table.sv rtl/tcr_derotator.sv
 EQ_RELEASE_DIR      ?= $(BUILD)/equiv_release
 EQ_RELEASE_THREADS  ?= 4
 EQ_RELEASE_WALL_S   ?= $(EQCHECK_WALL_S)
@@ -34,7 +37,8 @@ TARGETS += equiv-release equiv-release-fault
 # $(1) work folder, $(2) fault patch or nothing
 define equiv_release
 	SYNTH_REF="$(SYNTH_REF)" EQCHECK="$(EQCHECK)" EQ_YOSYS="$(EQ_RELEASE_YOSYS)" EQ_DIR=$(1) EQ_TOP=$(TOP) \
-	EQ_BASE=$(EQ_RELEASE_BASE) EQ_REV=$(EQ_RELEASE_REV) EQ_FAULT=$(2) EQ_LIBS="$(SLOW_LIBS)" \
+	EQ_BASE=$(EQ_RELEASE_BASE) EQ_REV=$(EQ_RELEASE_REV) EQ_KEEP_COMMIT=$(EQ_RELEASE_KEEP) \
+	EQ_KEEP_FILES="$(EQ_RELEASE_KEEP_FILES)" EQ_FAULT=$(2) EQ_LIBS="$(SLOW_LIBS)" \
 	EQ_THREADS=$(EQ_RELEASE_THREADS) EQ_WALL=$(EQ_RELEASE_WALL_S) $(EQ_RELEASE_SCRIPT)
 endef
 

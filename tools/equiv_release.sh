@@ -18,6 +18,10 @@ if [ -d "$EQ_REV" ]; then
 else
     git archive "$EQ_REV" rtl | tar -x -C "$dir/candidate" || fail "$EQ_REV is neither a folder nor a commit"
 fi
+for file in $EQ_KEEP_FILES; do
+    git show "$EQ_KEEP_COMMIT:$file" > "$dir/candidate/$file" || fail "no $file at $EQ_KEEP_COMMIT"
+    echo "equiv-release: $file taken from $EQ_KEEP_COMMIT"
+done
 if [ -n "$EQ_FAULT" ]; then
     patch -p1 -d "$dir/candidate" --forward --no-backup-if-mismatch -s < "$EQ_FAULT" \
         || fail "$EQ_FAULT does not apply to the candidate at $EQ_REV"
