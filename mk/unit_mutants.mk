@@ -63,6 +63,13 @@ mutant_args_lock        := +seed=1
 mutant_bench_lock       := ^tcr_lock_ram_tb:
 mutant_watch_lock       := ^WATCH PASS$$
 
+mutant_top_cfg_address   := tcr_cfg_address_tb
+mutant_files_cfg_address  = $(addprefix $(1)/,tcr_cfg.sv tcr_clock_gate.sv tcr_reset_sync.sv) tb/sg13g2_slgcp_1.v \
+                            $(MUTANT_TESTS)/tcr_cfg_address_tb.sv
+mutant_args_cfg_address  := +seed=1
+mutant_bench_cfg_address := ^tcr_cfg_address_tb:
+mutant_watch_cfg_address := ^PASS$$
+
 # One run: $(1) run, $(2) RTL folder, $(3) log. Leaves passed=1 only when the simulator exits 0
 # and the log holds both pass lines.
 define mutant_run
@@ -70,7 +77,7 @@ $(MUTANT_SIM) +incdir+$(2) --top $(mutant_top_$(1)) $(call mutant_files_$(1),$(2
     && grep -q '$(mutant_bench_$(1))' $(3) && grep -q '$(mutant_watch_$(1))' $(3) && passed=1 || passed=0;
 endef
 
-MUTANT_RUNS := phase_step ring ring_sram sample lock
+MUTANT_RUNS := phase_step ring ring_sram sample lock cfg_address
 
 # SURVIVORS
 # A survivor is shown when every one of its runs fails on the patched copy with its message, and
@@ -150,6 +157,9 @@ unit-survivors: mutant-inputs
 	$(call survivor_copy,28,tcr_pilot_ring_interpolate_mode_three) \
 	$(call survivor_run,28,tcr_pilot_ring_interpolate_mode_three,ring,^MODE FAIL: [0-9]+ period commands with mode 3) \
 	$(call survivor_shown,28,tcr_pilot_ring_interpolate_mode_three) \
+	$(call survivor_copy,30,tcr_cfg_address_increment_bit5_low) \
+	$(call survivor_run,30,tcr_cfg_address_increment_bit5_low,cfg_address,^ADDRESS FAIL: write packet at 01e: 0 DESC pushes) \
+	$(call survivor_shown,30,tcr_cfg_address_increment_bit5_low) \
 	$(call survivor_copy,96,tcr_lock_detect_read_pending_no_reset) \
 	$(call survivor_run,96,tcr_lock_detect_read_pending_no_reset,lock,^RESET FAIL: [0-9]+ cycles with an unknown RAM enable) \
 	$(call survivor_shown,96,tcr_lock_detect_read_pending_no_reset) \
