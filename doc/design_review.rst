@@ -243,3 +243,89 @@ pictures, the macros' datasheet), with no flow run.
      - ``make drc-extra-tcr`` and ``make drc-extra-tcr_eco`` (runs
        drc-extra-base and drc-extra-tcr_eco: 862 rules, no marker on
        either)
+
+Review of release 1.0
+---------------------
+
+A clean checkout of release 1.0 was signed off again, and the power check's instance table
+was read by unit and by kind.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F5
+     - Clock gating throughout is a requirement, but 27 gates served 5,393
+       registers, 2,808 registers held through a multiplexer and took
+       every edge, and eleven units had no gate. The second interpolator
+       lane works in about 7% of cycles at 72 Msym/s and toggled in all of
+       them. The block drew 68.9 mW.
+     - serious
+     - Release 1.1: every holding group of 8 bits or more behind a gate on
+       its load condition, with the exceptions listed in the plan (Clock
+       gating and power); the idle lane's operands held still; no loop
+       stage added. Goal power_mw at most 62.0 at both levels.
+     - runs r1.0-power, gating-trial, lane-trial and release-1.1;
+       ``make equiv-release``; the locked testbench; front unit run
+       ``lane1_idle``
+
+Review of the release 1.1 plan
+------------------------------
+
+The plan with its clock-gating section was read against the requirements, with no flow run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Run again on the gated base, the ECO could put the revised arbiter's
+       new flop on the nearest leaf with a free slot, which may sit below
+       the stall counter's gate. That gate never opens in the revised
+       design, so the held write would never issue and two symbols would
+       be lost at every meeting, while timing and scan shift pass.
+     - serious
+     - At least two ungated leaves near the arbiter keep at most 6 sinks;
+       the ECO takes an ungated leaf with a free slot, found by query, and
+       stops if there is none.
+     - the ECO's own clock check (``make eco-check-flop-clocks`` and its
+       fault run); ``make eco-equiv``; the revised sustained run with zero
+       stalls
+   * - P2
+     - A mutant that ties a gate's enable high or widens it loads idle
+       cycles whose data nobody takes, so no port differs and it survives
+       the locked testbench. The same fault made by design costs exactly
+       the power sought.
+     - moderate
+     - Gating-only changes proved equal to release 1.0 register by
+       register with the gates taken as enables. A surviving enable
+       mutant gets a unit test that shows it.
+     - ``make equiv-release`` and ``equiv-release-fault``; the mutant
+       check; unit runs ``lane1_idle`` and the loop filter's clear runs
+   * - P3
+     - The savings were overstated: the band-edge line and the first lane
+       work in every cycle, and the idle lane's multipliers still toggle
+       if only their output registers are gated, because the window and
+       the interval change every cycle.
+     - moderate
+     - Break release 1.0 down by group first, leave always-enabled groups
+       ungated, hold the idle lane's operands, target 62 mW.
+     - run r1.0-power; the release run's power check by unit
+   * - P4
+     - Removing up to 2,808 multiplexers frees about 1.7 points of
+       utilization, so a 55 to 57% band in the outline check could fail
+       with the outline unchanged.
+     - less serious
+     - The outline check holds die and core to the freeze and reports
+       utilization against the freeze figure.
+     - ``make check-outline`` on the release 1.1 layout, and its fault run

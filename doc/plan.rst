@@ -707,25 +707,133 @@ Clock
   tree. The tree uses 8- and 16-strength buffers and inverters, drives at most 8 pins from
   any cell (the kit's fan-out limit, at the root too), and is built to 130 ps edges, which
   leaves room under the 150 ps clock slew limit for the wires that routing adds. Each of the
-  27 clock gates drives one buffer, which drives its branch, and the gated branches are
+  64 clock gates drives one buffer, which drives its branch, and the gated branches are
   balanced against the free registers by taking each gate off the tree earlier by as much as
-  its branch takes. The nine SRAM clock pins are leaves of the same tree as the registers.
-  Leaves within 100 um of ``tcr_pilot_arbiter`` drive at most 6 sinks, so that the
-  functional ECO's two flops can join them. ``scan_en`` has its own tree of five levels,
+  its branch takes. The tree builder's skew bound is 0.16 ns: with 0.1 ns it padded every
+  branch toward the latest gated one and the latest sink came to 1.63 ns
+  (``runs/clock_gating.rst``). The nine SRAM clock pins are leaves of the same tree as the
+  registers. Leaves within 100 um of ``tcr_pilot_arbiter`` drive at most 6 sinks, so that the
+  functional ECO's two flops can join them, and at least two of them are ungated leaves,
+  because a flop below a gate that stays closed would miss every edge. ``scan_en`` has its own tree of five levels,
   built by location with at most 8 loads a cell.
 
   =====================================  ============  ==============
   Figure, slow corner                    Budget        Routed block
   =====================================  ============  ==============
-  insertion delay, latest sink           1.5 ns        1.376 ns
-  skew over all sinks                    300 ps        210 ps
-  slew at any tree pin, every corner     150 ps        109 ps
-  gated branches against free sinks      --            -0.031 to +0.127 ns
+  insertion delay, latest sink           1.5 ns        1.452 ns
+  skew over all sinks                    300 ps        244 ps
+  slew at any tree pin, every corner     150 ps        132 ps
+  gated branches against free sinks      --            -0.050 to +0.079 ns
+  worst gate enable, setup and hold      met           +2.598 and +0.246 ns
   =====================================  ============  ==============
 
-  The figures are from run f1-reclose. They are read by ``make check-clock`` with derates as
+  The figures are from run release-1.1. They are read by ``make check-clock`` with derates as
   the constraints set them, on the flow's nominal extraction, in both modes at the slow,
   typical and fast corners.
+
+Clock gating and power
+----------------------
+
+Release 1.0 draws 68.9 mW at the sustained 72 Msym/s workload (sign-off power check, mode
+``func``, typical corner). We rebuilt it from its commit and broke that figure down with the
+check's own instance table and activity (run r1.0-power, ``scripts/power_groups.py``).
+
+===============  =======  ==========================================================
+Kind             mW       Where it goes
+===============  =======  ==========================================================
+registers        26.8     5,393 flops; 2,808 are enable flops that take every edge
+clock network    12.7     tree buffers and the 27 gates
+SRAMs            15.3     the two sample banks 14.5, written and read in every cycle
+other logic      14.1     datapath, including the hold multiplexers
+===============  =======  ==========================================================
+
+Of the registers, 2,236 sat behind the 27 gates and drew little. The enable flops on the free
+clock were the target: 1,540 of them in groups of 8 bits or more, 9.1 mW of flop power and
+3.6 mW of leaf buffer power shared over them. By unit these were the pilot ring (358 bits,
+1.9 mW), ``tcr_cfg`` (250, 1.4 mW), the output queue (249, 1.3 mW), the sample ring (138,
+1.3 mW), the phase interpolator (206, 1.1 mW), the frame grid (113, 0.6 mW), the two loop
+filters (160, 0.9 mW) and the two NCOs (66, 0.5 mW). A register behind a closed gate draws
+about 0.02 uW, an idle one on a free clock about 1.5 uW.
+
+How often each group loads was read at the enable pins of its new gate in the gating trial
+(run gating-trial), since a gating-only gate's enable is exactly the old load condition.
+
+Gating rule
+  Every register group of 8 bits or more that holds its value sits behind a
+  ``tcr_clock_gate`` whose enable is its load condition, so that the change is a pure enable
+  and is proved equal to release 1.0 register by register (``make equiv-release``, with each
+  new gate taken as its registers' enable). Enables come from registers or a few gates after
+  them. A group keeps its hold multiplexer when it is narrower than 8 bits, when it loads in
+  nearly every cycle at the workload, or when its load condition comes late.
+
+Gates added in release 1.1
+  ===========================  =====  =====  =============================================
+  Unit                         Gates  Bits   Groups and measured load duty
+  ===========================  =====  =====  =============================================
+  ``tcr_cfg``                  10     258    six status counters (0 to 0.47), decoder
+                                             address, read-back generator, RAM read
+                                             addresses, response register (under 0.02)
+  ``tcr_frame_grid``           4      58     position (0.53), slot, countdown, frame count
+  loop filters (two)           4      160    integrator and proportional term (0.50 timing,
+                                             0.04 carrier)
+  ``tcr_phase_interp``         6      209    input stage (0.47), period step, divider
+                                             registers (under 0.02)
+  ``tcr_symbol_out``           8      200    one gate per queue entry (0.06 each)
+  second interpolator lane     5      211    Farrow stage 1 and output, sine index,
+                                             derotator products and output (0.07)
+  ===========================  =====  =====  =============================================
+
+Groups that keep their multiplexer
+  ========================================  =====  ===========================================
+  Group                                     Bits   Reason
+  ========================================  =====  ===========================================
+  timing NCO position                       34     one-cycle NCO update, loads in every taken
+                                                   pair
+  carrier NCO phase                         32     advances on the NCO's strobe of the same
+                                                   cycle
+  sample window                             120    loads with every pair (adc_valid 0.94)
+  sample ring write and read pointers       18     load with every pair (0.94)
+  band-edge line valid and on-time bits     8      part of the delay line, every arrival
+  pilot ring words, records, commands,      363    load conditions end in 11- and 12-bit
+  counters and output registers                    subtract-and-compare terms (flush, emit,
+                                                   record push), 1.05 to 2.6 ns of slack at
+                                                   release 1.0
+  frame descriptors and slots               66     enqueue and replace come through a 9-bit
+                                                   increment and compares, late in the cycle
+  reference phase estimate                  16     loads after a 16-bit magnitude compare
+  output skid and port registers            50     enable comes from the ``sym_ready`` pin
+  ========================================  =====  ===========================================
+
+  The lock detector's registers stay on its one existing gate (open in half the cycles).
+  Finer gates there saved about 0.1 mW in the gating trial and left the register-by-register
+  proof without an answer, because a register moved from one gate to another.
+
+Idle interpolator lane
+  The second lane carries an interpolant in 6.7% of cycles at 72 Msym/s. Its stage-1 operands
+  are selected by the registered valid and base bits of the lane and are zero while it is
+  idle, and its later registers load behind gates on their own stage's valid bit. Its
+  multipliers and the derotator's second lane then stand still. No stage is added, so the
+  loop delays stay 14 and 14, and every value that is used with its valid bit is unchanged.
+  The front unit run ``lane1_idle`` counts bit changes on the lane's multiplier inputs in
+  idle cycles (none allowed) and edges of each lane gate against its valid cycles.
+
+Expected and measured recovery
+  =============================  ==========  =============================================
+  Change                         Power (mW)  Run
+  =============================  ==========  =============================================
+  release 1.0                    68.9        r1.0-power
+  gating only, as proved         62.7        gating-trial (lock detector split included)
+  and the idle lane held         56.6        lane-trial
+  release 1.1                    57.8        release-1.1 (57.9 for tcr_eco)
+  =============================  ==========  =============================================
+
+  The target is at most 62.0 mW at both levels, a goal in each sign-off configuration.
+
+Outline and utilization
+  The outline stays as fixed at RTL freeze. The multiplexers that the gates replace free
+  cell area, so utilization falls below the freeze figure of 56.2% (55.72% in
+  release 1.1). The outline check therefore holds the die and core to the freeze and reports
+  utilization against the freeze figure rather than a band.
 
 Functional ECO
 --------------
