@@ -34,4 +34,16 @@ release-1.0 tcr         sign-off          +0.415    0.00      +0.060     --     
 release-1.0 tcr_eco     sign-off          +0.415    0.00      +0.060     --        0      881,191     ``release_1_0.rst``
 drc-extra-base          extra DRC rules   --        --        --         --        0      --          ``drc_extra.rst``
 drc-extra-tcr_eco       extra DRC rules   --        --        --         --        0      --          ``drc_extra.rst``
+r1.0-power              power check       --        --        --         --        --     --          ``clock_gating.rst``
+gating-trial            power check       --        --        --         --        --     --          ``clock_gating.rst``
+lane-trial              power check       --        --        --         --        --     --          ``clock_gating.rst``
+cts-skew-0.10           final             --        --        --         --        --     --          ``clock_gating.rst``
+cts-skew-0.14           final             +0.574    0.00      +0.097     --        --     --          ``clock_gating.rst``
+cts-skew-0.16           final             +0.665    0.00      +0.090     --        --     --          ``clock_gating.rst``
+cts-skew-0.20           final             +0.355    0.00      +0.092     --        --     --          ``clock_gating.rst``
+rehearsal-1.1 tcr       sign-off          +0.590    0.00      +0.058     --        0      872,730     ``release_1_1.rst``
+rehearsal-1.1 tcr_eco   sign-off          +0.591    0.00      +0.058     --        0      872,962     ``release_1_1.rst``
+first-1.1 both levels   sign-off          --        --        --         --        --     --          ``release_1_1.rst``
+release-1.1 tcr         sign-off          +0.079    0.00      +0.077     2         0      870,555     ``release_1_1.rst``
+release-1.1 tcr_eco     sign-off          +0.111    0.00      +0.077     --        0      870,763     ``release_1_1.rst``
 ======================  ================  ========  ========  =========  ========  =====  ==========  =======================
