@@ -8,7 +8,7 @@ places two instances of it, one per tuner, both from the same GDS. The block
 has one clock (``clk``), one reset (``rst_n``), two supplies (``VDD``,
 ``VSS``) and no analog pins. Its ports and registers are specified in the
 Ajmer-TCR interface document. Figures below name the run that made them
-(see the run table in ``runs/``), mostly run release-1.0.
+(see the run table in ``runs/``), mostly run release-1.1.
 
 Placement and orientation
 -------------------------
@@ -75,9 +75,12 @@ and each crossing needs its TopVia2 array.
   the block's drop and the chip's add up.
 * We hold the block to 0.5% per rail. The chip may then drop up to 2.5% per
   rail down to the crossings.
-* Run release-1.0 measured 0.119% on VDD (1.43 mV) and 0.108% on VSS
-  (1.3 mV) at the sustained workload, 68.9 mW a block in the sign-off power
-  check (69.0 mW for ``tcr_eco``, the same drop within 0.001%).
+* Run release-1.1 measured 0.150% on VDD (1.8 mV) and 0.118% on VSS
+  (1.42 mV) at the sustained workload, 57.8 mW a block in the sign-off power
+  check (57.9 mW for ``tcr_eco``). Release 1.0 drew 68.9 mW and
+  dropped 0.119% on VDD. The drop rose a little although the power fell;
+  its worst point is now a hold buffer at (112.8, 631.6) um, beside the
+  sample ring. We have not analysed the cause.
 * With other strap offsets, as in a mirrored instance whose drawn bottom edge
   is on top, the feed rows move by up to half a pitch. We have not measured
   the drop for that. The chip should keep the offsets in the block's own
@@ -137,15 +140,16 @@ Our own clock check, with that driver and the constraints' derates, reads:
 ==========  ===================  ==========  ========================
 Corner      Insertion, latest    Skew        Run
 ==========  ===================  ==========  ========================
-slow        1.376 ns             210 ps      release-1.0
-typical     0.894 ns             138 ps      release-1.0 layout
-fast        0.619 ns             92 ps       release-1.0 layout
+slow        1.450 ns             267 ps      release-1.1
+typical     0.943 ns             175 ps      release-1.1 layout
+fast        0.664 ns             130 ps      release-1.1 layout
 ==========  ===================  ==========  ========================
 
 The Liberty views carry the latency as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` on ``clk``, without derates, so the chip's own
 derates apply on top. At an edge of 0.097 ns on ``clk`` (base views of run
-release-1.0):
+release-1.0; the tree of release 1.1 is about 70 ps later at the slow corner, and its views'
+figures were not read into this table):
 
 ==========  ==========  ==========
 Corner      Earliest    Latest
@@ -156,7 +160,7 @@ fast        0.490 ns    0.578 ns
 ==========  ==========  ==========
 
 The port budgets count from the mean clock arrival at the block's registers
-(1.27 ns at the slow corner in run release-1.0), not from the pin.
+(1.34 ns at the slow corner in run release-1.1), not from the pin.
 The chip's tree should therefore reach the block's ``clk`` pin early by about
 this latency against the chip registers that drive and sample the block's
 ports.
@@ -183,8 +187,8 @@ Scan and memory test
 --------------------
 
 Every flop is a scan flop, stitched by location into 8 chains, from
-``scan_in[k]`` to ``scan_out[k]``. In run release-1.0 the base has 5,393
-flops, 674 or 675 a chain, and the revision one flop more on chain 4. The chains shift at 50 MHz with ``scan_en`` at 1, which
+``scan_in[k]`` to ``scan_out[k]``. In run release-1.1 the base has 5,393
+flops, 674 or 675 a chain, and the revision one flop more on one chain. The chains shift at 50 MHz with ``scan_en`` at 1, which
 also makes every clock gate pass the clock. ``scan_en`` must be 0 in mode
 ``func``. There is one clock, so the chains hold no lockup latch. The RTL
 ties ``scan_out`` low, so a chip simulation of the chains needs the netlist
