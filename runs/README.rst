@@ -46,4 +46,5 @@ rehearsal-1.1 tcr_eco   sign-off          +0.591    0.00      +0.058     --     
 first-1.1 both levels   sign-off          --        --        --         --        --     --          ``release_1_1.rst``
 release-1.1 tcr         sign-off          +0.079    0.00      +0.077     2         0      870,555     ``release_1_1.rst``
 release-1.1 tcr_eco     sign-off          +0.111    0.00      +0.077     --        0      870,763     ``release_1_1.rst``
+drc-extra-1.1           extra DRC rules   --        --        --         --        0      --          ``release_1_1.rst``
 ======================  ================  ========  ========  =========  ========  =====  ==========  =======================

@@ -133,8 +133,11 @@ Extra DRC rules
 ---------------
 
 ``make drc-extra-tcr`` and ``make drc-extra-tcr_eco`` run the kit's extra rules on each
-revision's final GDS, about 25 minutes each. Both runs had not finished when this record was
-written. Release 1.0's GDS had no marker with them (``drc_extra.rst``).
+revision's final GDS (run drc-extra-1.1, 1,422 and 1,405 s on 4 threads each)::
+
+    PASS  drc          3 of 3 items passed, 1422 s     (tcr: ran 862 KLayout rules, no marker)
+    PASS  drc          3 of 3 items passed, 1405 s     (tcr_eco: ran 862 KLayout rules, no marker)
+            note: density was not checked
 
 Hand-off
 --------
