@@ -175,10 +175,19 @@ def standard_cell_instance(layout, top):
     raise CheckError("no standard-cell instance in the top cell")
 
 
-def free_metal2_spot(layout, top, names):
-    """A 1 um square inside the outline with no Metal2 under it."""
-    metal2 = next(key for key, name in names.items() if name == "Metal2.drawing")
-    index = layout.find_layer(*metal2)
+def layer_key(text, names):
+    match = re.fullmatch(r"(\d+)/(\d+)", text)
+    if match:
+        return int(match.group(1)), int(match.group(2))
+    for key, name in names.items():
+        if name == text:
+            return key
+    raise CheckError(f"no layer {text} in the layer table")
+
+
+def free_spot(layout, top, key):
+    """A 1 um square inside the outline with no shape of the layer under it."""
+    index = layout.find_layer(*key)
     outline = top.bbox()
     step = int(round(1.0 / layout.dbu))
     for fraction_x in (0.5, 0.25, 0.75, 0.1, 0.9):
@@ -188,8 +197,8 @@ def free_metal2_spot(layout, top, names):
             for offset in range(0, 200 * step, step):
                 box = db.Box(x + offset, y, x + offset + step, y + step)
                 if index is None or db.Region(top.begin_shapes_rec_touching(index, box)).is_empty():
-                    return metal2, box
-    raise CheckError("no free spot for a Metal2 shape")
+                    return box
+    raise CheckError(f"no free spot for a shape on {key[0]}/{key[1]}")
 
 
 def make_fault(arguments):
@@ -201,11 +210,14 @@ def make_fault(arguments):
         instance.transform(db.Trans(shift, 0))
         print(f"fault: {cell} at ({origin.x * layout.dbu:.3f}, {origin.y * layout.dbu:.3f}) moved by {arguments.move_cell} um in x")
     else:
-        names = read_layer_names(arguments.layers)
-        (layer, datatype), box = free_metal2_spot(layout, top, names)
-        top.shapes(layout.layer(layer, datatype)).insert(box)
-        print(f"fault: Metal2 square added at {box.transformed(db.CplxTrans(layout.dbu))}")
-    layout.write(arguments.output)
+        key = layer_key(arguments.add_shape, read_layer_names(arguments.layers))
+        box = free_spot(layout, top, key)
+        top.shapes(layout.layer(*key)).insert(box)
+        print(f"fault: 1 um square on {key[0]}/{key[1]} at {box.transformed(db.CplxTrans(layout.dbu))}")
+    try:
+        layout.write(arguments.output)
+    except Exception as error:
+        raise CheckError(f"cannot write {arguments.output}: {error}")
 
 
 def main():
@@ -223,7 +235,7 @@ def main():
     fault.add_argument("output")
     kind = fault.add_mutually_exclusive_group(required=True)
     kind.add_argument("--move-cell", type=float, metavar="UM", help="move the first standard-cell instance in x")
-    kind.add_argument("--add-metal2", action="store_true", help="add one Metal2 square in a free spot")
+    kind.add_argument("--add-shape", metavar="LAYER", help="add a 1 um square on this layer (name or layer/datatype) in a free spot")
     fault.add_argument("--layers", default=DEFAULT_LAYER_TABLE)
     arguments = parser.parse_args()
 
