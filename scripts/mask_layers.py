@@ -155,14 +155,18 @@ def report(arguments, layer_count, rows, seconds):
     if not rows:
         lines.append("(no layer differs)")
     lines.append("")
-    masks = sorted({name.split(".")[0] for name, _, layer_class, *_ in rows if layer_class == "metal"})
+    # Pin, label and noqrc shapes are markers, so only drawing and fill name a mask.
+    masks = sorted({name.split(".")[0] for name, _, layer_class, *_ in rows
+                    if layer_class == "metal" and name.split(".")[1] in ("drawing", "filler")})
     lines.append("metal masks of the revision: " + (" ".join(masks) if masks else "none"))
     not_metal = [row for row in rows if row[2] != "metal"]
     if not_metal:
         listed = " ".join(f"{row[0]} ({row[1]}, {row[2]})" for row in not_metal)
-        lines.append(f"FAIL masks: {len(not_metal)} layers outside the metal stack differ: {listed} ({seconds:.0f} s)")
+        count = "1 layer outside the metal stack differs" if len(not_metal) == 1 else f"{len(not_metal)} layers outside the metal stack differ"
+        lines.append(f"FAIL masks: {count}: {listed} ({seconds:.0f} s)")
     else:
-        lines.append(f"PASS masks: {len(rows)} layers differ, all of them metal or via ({seconds:.0f} s)")
+        count = f"{len(rows)} layer differs" if len(rows) == 1 else f"{len(rows)} layers differ"
+        lines.append(f"PASS masks: {count}, all of them metal or via ({seconds:.0f} s)")
     return "\n".join(lines) + "\n", bool(not_metal)
 
 
