@@ -166,7 +166,7 @@ def report(arguments, layer_count, rows, seconds):
         lines.append(f"FAIL masks: {count}: {listed} ({seconds:.0f} s)")
     else:
         count = f"{len(rows)} layer differs" if len(rows) == 1 else f"{len(rows)} layers differ"
-        lines.append(f"PASS masks: {count}, all of them metal or via ({seconds:.0f} s)")
+        lines.append(f"PASS masks: {count}, none outside the metal stack ({seconds:.0f} s)")
     return "\n".join(lines) + "\n", bool(not_metal)
 
 
