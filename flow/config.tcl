@@ -98,6 +98,11 @@ set clock_slew_max      0.150   ;# ns, every corner
 set scan_tree_fanout    8
 set scan_tree_cells     {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}   ;# leaf level first
 
+# RESET TREE
+set reset_sync_output   {*reset_sync*stage2*}   ;# the synchronizer's last flop, kept as it is
+set reset_tree_fanout   8
+set reset_tree_cells    {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}   ;# leaf level first
+
 # TIMING REPAIR
 # Sign-off times the slow corner with 12% more wire capacitance than the extraction rules'
 # nominal figure, which cost the longest wires up to 0.25 ns, so setup is repaired with room

@@ -7,7 +7,16 @@ proc um {value} { expr {$value / double($::dbu)} }
 # scan_en is constant in both modes, so the timing repairs never balance it, and fan-out repair
 # alone left a chain of some twenty buffers. It gets a tree of its own by location, which is
 # kept from later repairs: they would shrink its untimed buffers and chain them again.
-set scan_tree [build_fanout_tree $block $scan_enable $scan_tree_cells $scan_tree_fanout]
+set scan_tree [build_fanout_tree $block [[$block findBTerm $scan_enable] getNet] $scan_enable $scan_tree_cells $scan_tree_fanout]
+
+# RESET TREE
+# The synchronized reset is released at a clock edge and timed for recovery and removal, yet
+# fan-out repair chained it like scan_en. It gets a tree by location too, rooted after the
+# synchronizer's last flop, which keeps its cell. Its delay spends recovery slack at the slow
+# corner and adds removal slack at the fast one.
+set reset_source [reset_tree_source $block $reset_sync_output]
+if {$reset_source eq "NULL"} { error "no loads on the synchronized reset after $reset_sync_output" }
+set reset_tree [build_fanout_tree $block $reset_source rst_n_sync $reset_tree_cells $reset_tree_fanout]
 
 # CLOCK GATE BUFFERS
 set gated_nets {}
@@ -259,14 +268,22 @@ foreach leaf [lrange $free 0 [expr {$ungated_leaves_wanted - 1}]] {
 
 # KEEP THE TREES
 # Later timing repair would resize and regroup the tree's cells and undo the leaf limits
-# beside the arbiter, so both trees are kept as built.
+# beside the arbiter, so all three trees are kept as built.
 set tree_cells_built {}
 foreach net [clock_tree_nets $block $clock_port] {
     set driver [net_driver $net]
     if {$driver ne "NULL" && [is_repeater $driver]} { lappend tree_cells_built [$driver getName] }
 }
-set_dont_touch [concat $tree_cells_built $scan_tree]
-puts "kept: [llength $tree_cells_built] clock tree cells, [llength $scan_tree] scan enable tree cells"
+set_dont_touch [concat $tree_cells_built $scan_tree $reset_tree]
+
+# Repair counts the nets ahead of reset pins as open to noise from switching neighbours, and
+# buffers the long upper nets of the reset tree again until it is a chain of ten levels. Its
+# nets are kept as well, from the gate after the synchronizer on.
+set reset_nets [list [$reset_source getName]]
+foreach name $reset_tree { lappend reset_nets [[[cell_output [$block findInst $name]] getNet] getName] }
+set_dont_touch [get_nets $reset_nets]
+puts "kept: [llength $tree_cells_built] clock tree cells, [llength $scan_tree] scan enable tree cells,\
+      [llength $reset_tree] reset tree cells and [llength $reset_nets] nets"
 
 # REPORTS
 set reports $::env(FLOW_REPORTS)

@@ -1,6 +1,6 @@
-# Buffer trees for high-fanout nets that are constant in both modes (scan_en), built by
-# location: loads are split into clusters of at most the fan-out limit, each cluster gets a
-# buffer at its centre, and the buffers are clustered again until one driver is left.
+# Buffer trees for high-fanout nets (scan_en, the synchronized reset), built by location:
+# loads are split into clusters of at most the fan-out limit, each cluster gets a buffer at its
+# centre, and the buffers are clustered again until one driver is left.
 
 proc cell_input {inst} {
     foreach iterm [$inst getITerms] { if {[$iterm isInputSignal]} { return $iterm } }
@@ -66,25 +66,60 @@ proc new_repeater {block master name x y input output} {
     return $inst
 }
 
-# Rebuilds the whole tree behind a port, with one buffer at the pin that drives its root.
-proc build_fanout_tree {block port cells fanout} {
+# Where the root buffer goes: at the pin of a port, or else beside the net's driver.
+proc source_location {block net} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+        set box [[lindex [[lindex $bterms 0] getBPins] 0] getBBox]
+        set core [$block getCoreArea]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+        return [list $x $y]
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [iterm_centre $iterm] }
+    }
+    error "net [$net getName] has no driver"
+}
+
+# The synchronized reset: of the nets at the synchronizer's last flop and one gate after it
+# (the scan mode hold), the one with the most loads behind its repeaters.
+proc reset_tree_source {block flop_pattern} {
+    set flops [lmap inst [$block getInsts] { if {[string match $flop_pattern [$inst getName]]} { set inst } else continue }]
+    if {[llength $flops] != 1} { error "reset synchronizer pattern $flop_pattern matches [llength $flops] instances" }
+    set output [[cell_output [lindex $flops 0]] getNet]
+    set candidates [list $output]
+    foreach iterm [$output getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$inst getMaster] isSequential] || [is_repeater $inst]} continue
+        set next [cell_output $inst]
+        if {$next ne "NULL" && [$next getNet] ne "NULL"} { lappend candidates [$next getNet] }
+    }
+    set best NULL
+    set most 0
+    foreach net $candidates {
+        set count [llength [lindex [tree_loads $net] 0]]
+        if {$count > $most} { set best $net; set most $count }
+    }
+    return $best
+}
+
+# Rebuilds the whole tree behind a source net, with one buffer beside its pin or driver that
+# drives the root. New cells and nets are named after the tree; their names are returned.
+proc build_fanout_tree {block source name cells fanout} {
     set db [ord::get_db]
-    set port_net [[$block findBTerm $port] getNet]
-    lassign [tree_loads $port_net] loads repeaters
+    lassign [tree_loads $source] loads repeaters
 
     # Old repeaters go; every load is reconnected below.
     foreach inst $repeaters {
         set net [[cell_output $inst] getNet]
         odb::dbInst_destroy $inst
-        if {$net ne "NULL" && $net ne $port_net && ![llength [$net getITerms]]} { odb::dbNet_destroy $net }
+        if {$net ne "NULL" && $net ne $source && ![llength [$net getITerms]]} { odb::dbNet_destroy $net }
     }
     foreach load $loads { [lindex $load 0] disconnect }
-    set pin [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-    set core [$block getCoreArea]
-    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax])}]
-    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax])}]
-    set root [odb::dbNet_create $block ${port}_tree_root_net]
-    new_repeater $block [$db findMaster [lindex $cells end]] ${port}_port_buffer $x $y $port_net $root
+    lassign [source_location $block $source] x y
+    set root [odb::dbNet_create $block ${name}_tree_root_net]
+    set built [list [new_repeater $block [$db findMaster [lindex $cells end]] ${name}_root_buffer $x $y $source $root]]
 
     # Loads that took the inverted value get one inverter at the root.
     set upright {}
@@ -95,11 +130,11 @@ proc build_fanout_tree {block port cells fanout} {
         if {$parity} { lappend inverted [list $x $y $iterm] } else { lappend upright [list $x $y $iterm] }
     }
     if {[llength $inverted]} {
-        set net [odb::dbNet_create $block ${port}_inverted_net]
+        set net [odb::dbNet_create $block ${name}_inverted_net]
         lassign [centre_of $inverted] x y
-        new_repeater $block [$db findMaster sg13g2_inv_4] ${port}_tree_inverter $x $y $root $net
+        lappend built [new_repeater $block [$db findMaster sg13g2_inv_4] ${name}_tree_inverter $x $y $root $net]
         foreach point $inverted { [lindex $point 2] connect $net }
-        if {[llength $inverted] > $fanout} { error "$port: [llength $inverted] inverted loads" }
+        if {[llength $inverted] > $fanout} { error "$name: [llength $inverted] inverted loads" }
     }
 
     set level 0
@@ -110,8 +145,9 @@ proc build_fanout_tree {block port cells fanout} {
         set index 0
         foreach group [split_points $points $fanout] {
             lassign [centre_of $group] x y
-            set net [odb::dbNet_create $block ${port}_tree_${level}_${index}_net]
-            set inst [new_repeater $block $master ${port}_tree_${level}_$index $x $y NULL $net]
+            set net [odb::dbNet_create $block ${name}_tree_${level}_${index}_net]
+            set inst [new_repeater $block $master ${name}_tree_${level}_$index $x $y NULL $net]
+            lappend built $inst
             foreach point $group {
                 set load [lindex $point 2]
                 if {[string match *dbITerm* $load]} { $load connect $net } else { [cell_input $load] connect $net }
@@ -126,6 +162,6 @@ proc build_fanout_tree {block port cells fanout} {
         set load [lindex $point 2]
         if {[string match *dbITerm* $load]} { $load connect $root } else { [cell_input $load] connect $root }
     }
-    puts "fanout tree: $port drives [llength $loads] loads through $level levels"
-    return [lmap inst [$block getInsts] { if {[string match ${port}_* [$inst getName]]} { $inst getName } else continue }]
+    puts "fanout tree: $name drives [llength $loads] loads through $level levels below its root buffer"
+    return [lmap inst $built { $inst getName }]
 }

@@ -1,4 +1,4 @@
-# Holds the clock tree and the scan enable tree of a layout to the plan's budgets, in one mode
+# Holds the clock tree and the scan enable and reset trees of a layout to the plan's budgets, in one mode
 # at one corner. Run in openroad with CHECK_DEF, CHECK_LEFS, CHECK_LIBS, CHECK_SDC, CHECK_CONFIG,
 # CHECK_SPEF, CHECK_SCENE (label) and CHECK_BUDGET (1 where insertion and skew are judged).
 # Exits 1 on any failure.
@@ -285,31 +285,101 @@ set ungated_leaves_wanted 2
 verdict [expr {$ungated_free >= $ungated_leaves_wanted}] arbiter_ungated_leaves \
     "$ungated_free ungated leaves within $arbiter_radius um of the arbiter with at most $arbiter_leaf_fanout sinks, $ungated_leaves_wanted wanted"
 
-# SCAN ENABLE TREE
-set net [[$block findBTerm $scan_enable] getNet]
-set levels 0
-set scan_widest 0
-set scan_loads 0
-set frontier [list $net]
-while {[llength $frontier]} {
-    set next {}
-    foreach net $frontier {
-        set loads [input_loads $net]
-        set scan_widest [expr {max($scan_widest, [llength $loads])}]
-        foreach iterm $loads {
-            set inst [$iterm getInst]
-            if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
-                lappend next [[output_iterm $inst] getNet]
-            } else {
-                incr scan_loads
+# BUFFER TREES
+# scan_en and the synchronized reset reach their loads through buffer trees built by location.
+# A tree of N loads at fan-out f needs ceil(log_f N) levels, its root buffer included, and the
+# builder's clusters reach exactly that, so a deeper tree is a chain left by repair or a hand edit.
+proc is_repeater {inst} { regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] }
+
+# Loads behind the repeaters of a net, repeater levels, and the largest fan-out at each level
+# from the source net on.
+proc tree_shape {net} {
+    set loads {}
+    set fanouts {}
+    set frontier [list $net]
+    while {[llength $frontier]} {
+        set next {}
+        set widest 0
+        foreach net $frontier {
+            set pins [input_loads $net]
+            set widest [expr {max($widest, [llength $pins])}]
+            foreach iterm $pins {
+                set inst [$iterm getInst]
+                set output [output_iterm $inst]
+                if {[is_repeater $inst] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+                    lappend next [$output getNet]
+                } else {
+                    lappend loads $iterm
+                }
             }
         }
+        lappend fanouts $widest
+        set frontier $next
     }
-    if {[llength $next]} { incr levels }
-    set frontier $next
+    list $loads [expr {[llength $fanouts] - 1}] $fanouts
 }
-verdict [expr {$scan_widest <= $scan_tree_fanout && $levels <= 8}] scan_enable_tree \
-    "$scan_enable reaches $scan_loads pins through $levels levels, largest fan-out $scan_widest"
+proc planned_levels {loads fanout} {
+    set levels 1
+    for {set reach $fanout} {$reach < $loads} {set reach [expr {$reach * $fanout}]} { incr levels }
+    return $levels
+}
+
+# The synchronized reset is the net, at the synchronizer's last flop or one gate after it (the
+# scan mode hold), with the most loads.
+proc reset_source {block pattern} {
+    set flops [lmap inst [$block getInsts] { if {[string match $pattern [$inst getName]]} { set inst } else continue }]
+    if {[llength $flops] != 1} { return NULL }
+    set output [[output_iterm [lindex $flops 0]] getNet]
+    if {$output eq "NULL"} { return NULL }
+    set candidates [list $output]
+    foreach iterm [input_loads $output] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential] || [is_repeater $inst]} continue
+        set next [output_iterm $inst]
+        if {$next ne "NULL" && [$next getNet] ne "NULL"} { lappend candidates [$next getNet] }
+    }
+    set best NULL
+    set most 0
+    foreach net $candidates {
+        set count [llength [lindex [tree_shape $net] 0]]
+        if {$count > $most} { set best $net; set most $count }
+    }
+    return $best
+}
+
+set trees [list scan_enable [[$block findBTerm $scan_enable] getNet] $scan_tree_fanout \
+                reset [reset_source $block $reset_sync_output] $reset_tree_fanout]
+puts [format "TREE %-12s %-16s %6s %7s %6s  %s" tree source loads levels bound "largest fan-out by level"]
+foreach {tree net fanout} $trees {
+    if {$net eq "NULL"} {
+        verdict 0 ${tree}_tree "no source net found"
+        continue
+    }
+    lassign [tree_shape $net] loads levels fanouts
+    set bound [planned_levels [llength $loads] $fanout]
+    set widest [tcl::mathfunc::max {*}$fanouts]
+    puts [format "TREE %-12s %-16s %6d %7d %6d  %s" $tree [$net getName] [llength $loads] $levels $bound $fanouts]
+    verdict [expr {[llength $loads] && $widest <= $fanout && $levels <= $bound}] ${tree}_tree \
+        "[$net getName] reaches [llength $loads] pins through $levels levels, at most $bound planned, largest fan-out $widest, limit $fanout"
+    if {$tree ne "reset"} continue
+
+    # Release of the reset, against the clock at each register.
+    set recovery {}
+    set removal {}
+    foreach iterm $loads {
+        if {[[$iterm getMTerm] getName] ne "RESET_B"} continue
+        set pin [sta::find_pin [pin_name $iterm]]
+        foreach {kind property} {recovery slack_max removal slack_min} {
+            set slack [get_property $pin $property]
+            if {![string is double -strict $slack] || abs($slack) > 1e6} continue
+            if {![llength [set $kind]] || $slack < [lindex [set $kind] 0]} { set $kind [list $slack [pin_name $iterm]] }
+        }
+    }
+    foreach kind {recovery removal} {
+        set worst [set $kind]
+        puts "NOTE $scene reset_$kind: [expr {[llength $worst] ? "worst [ns [lindex $worst 0]] ns at [lindex $worst 1]" : "untimed"}]"
+    }
+}
 
 puts [expr {$failures ? "CLOCK CHECK FAILED $scene: $failures items" : "CLOCK CHECK PASSED $scene"}]
 exit [expr {$failures ? 1 : 0}]
