@@ -281,6 +281,7 @@ define check_clock
 	    $(CHECK_PNR) scripts/check_clock.tcl > $(2)/$$mode-$$corner.log 2>&1 & \
 	done; wait
 	@grep -h -E "^(PASS|FAIL|NOTE)" $(2)/*.log
+	@awk '/^TREE/ && !seen[$$0]++' $(2)/*.log
 	@grep -h "^GATE" $(2)/*.log > $(2)/gates.txt || true
 	@echo "clock gates by mode and corner: $$(wc -l < $(2)/gates.txt) lines in $(2)/gates.txt"
 	@! grep -L "^CLOCK CHECK PASSED" $(2)/*.log | grep . || { echo "clock check failed"; exit 1; }
@@ -294,7 +295,8 @@ check-clock: $(FINAL_DEF)
 	$(call check_clock,$(FINAL_DEF),$(FLOW_DIR)/check_clock,CHECK_SPEF=$(FINAL_SPEF))
 
 # The clock check must fail on a routed design whose first clock leaf buffer is the smallest one,
-# and on the design as it stands under a hold uncertainty of 2 ns, which no clock gate's enable meets.
+# on the design as it stands under a hold uncertainty of 2 ns, which no clock gate's enable meets,
+# and on a reset tree whose first leaf buffer also takes the loads of the second.
 check-clock-fault: $(FINAL_DEF)
 	@mkdir -p $(FLOW_DIR)/fault
 	awk '/^COMPONENTS/ { on = 1 } on && /clkbuf_leaf_.* sg13g2_buf_(8|16) / && !done { sub(/sg13g2_buf_(8|16)/, "sg13g2_buf_1"); done = 1 } { print }' \
@@ -308,6 +310,17 @@ check-clock-fault: $(FINAL_DEF)
 	    || { cat $(FLOW_DIR)/fault/clock_gates.log; echo "the clock check passed clock gate enables that miss hold"; exit 1; }
 	@grep "^FAIL func/fast gate_enables" $(FLOW_DIR)/fault/clock_gates.log \
 	    || { cat $(FLOW_DIR)/fault/clock_gates.log; echo "the clock check failed, but not on the gate enables"; exit 1; }
+	awk 'NR == FNR { if ($$1 == "-" && $$2 == "rst_n_sync_tree_0_1_net") { rest = $$0; \
+	        while (match(rest, /\( [^)]* \)/)) { pin = substr(rest, RSTART, RLENGTH); rest = substr(rest, RSTART + RLENGTH); \
+	            if (pin !~ /^\( rst_n_sync_tree_0_1 /) moved = moved " " pin } } next } \
+	    $$1 == "-" && $$2 == "rst_n_sync_tree_0_0_net" { at = index($$0, " + USE"); $$0 = substr($$0, 1, at - 1) moved substr($$0, at) } \
+	    $$1 == "-" && $$2 == "rst_n_sync_tree_0_1_net" { $$0 = "    - rst_n_sync_tree_0_1_net ( rst_n_sync_tree_0_1 X ) + USE SIGNAL" } \
+	    { print }' $(FINAL_DEF) $(FINAL_DEF) > $(FLOW_DIR)/fault/wide_reset_leaf.def
+	rm -rf $(FLOW_DIR)/fault/check_clock
+	! $(MAKE) -s check-clock-run FAULT_DEF=$(FLOW_DIR)/fault/wide_reset_leaf.def CLOCK_CHECKS=func:slow > $(FLOW_DIR)/fault/reset_tree.log 2>&1 \
+	    || { cat $(FLOW_DIR)/fault/reset_tree.log; echo "the clock check passed a reset tree buffer with more than 8 loads"; exit 1; }
+	@grep -E "^(FAIL func/slow reset_tree|TREE)" $(FLOW_DIR)/fault/reset_tree.log \
+	    || { cat $(FLOW_DIR)/fault/reset_tree.log; echo "the clock check failed, but not on the reset tree"; exit 1; }
 
 .PHONY: check-clock-run
 check-clock-run:
