@@ -296,7 +296,8 @@ check-clock: $(FINAL_DEF)
 
 # The clock check must fail on a routed design whose first clock leaf buffer is the smallest one,
 # on the design as it stands under a hold uncertainty of 2 ns, which no clock gate's enable meets,
-# and on a reset tree whose first leaf buffer also takes the loads of the second.
+# on a reset tree whose first leaf buffer also takes the loads of the second, and on one whose
+# first leaf buffer hangs below the second, a level deeper than the load count needs.
 check-clock-fault: $(FINAL_DEF)
 	@mkdir -p $(FLOW_DIR)/fault
 	awk '/^COMPONENTS/ { on = 1 } on && /clkbuf_leaf_.* sg13g2_buf_(8|16) / && !done { sub(/sg13g2_buf_(8|16)/, "sg13g2_buf_1"); done = 1 } { print }' \
@@ -310,17 +311,35 @@ check-clock-fault: $(FINAL_DEF)
 	    || { cat $(FLOW_DIR)/fault/clock_gates.log; echo "the clock check passed clock gate enables that miss hold"; exit 1; }
 	@grep "^FAIL func/fast gate_enables" $(FLOW_DIR)/fault/clock_gates.log \
 	    || { cat $(FLOW_DIR)/fault/clock_gates.log; echo "the clock check failed, but not on the gate enables"; exit 1; }
-	awk 'NR == FNR { if ($$1 == "-" && $$2 == "rst_n_sync_tree_0_1_net") { rest = $$0; \
-	        while (match(rest, /\( [^)]* \)/)) { pin = substr(rest, RSTART, RLENGTH); rest = substr(rest, RSTART + RLENGTH); \
-	            if (pin !~ /^\( rst_n_sync_tree_0_1 /) moved = moved " " pin } } next } \
-	    $$1 == "-" && $$2 == "rst_n_sync_tree_0_0_net" { at = index($$0, " + USE"); $$0 = substr($$0, 1, at - 1) moved substr($$0, at) } \
-	    $$1 == "-" && $$2 == "rst_n_sync_tree_0_1_net" { $$0 = "    - rst_n_sync_tree_0_1_net ( rst_n_sync_tree_0_1 X ) + USE SIGNAL" } \
-	    { print }' $(FINAL_DEF) $(FINAL_DEF) > $(FLOW_DIR)/fault/wide_reset_leaf.def
-	rm -rf $(FLOW_DIR)/fault/check_clock
-	! $(MAKE) -s check-clock-run FAULT_DEF=$(FLOW_DIR)/fault/wide_reset_leaf.def CLOCK_CHECKS=func:slow > $(FLOW_DIR)/fault/reset_tree.log 2>&1 \
-	    || { cat $(FLOW_DIR)/fault/reset_tree.log; echo "the clock check passed a reset tree buffer with more than 8 loads"; exit 1; }
-	@grep -E "^(FAIL func/slow reset_tree|TREE)" $(FLOW_DIR)/fault/reset_tree.log \
-	    || { cat $(FLOW_DIR)/fault/reset_tree.log; echo "the clock check failed, but not on the reset tree"; exit 1; }
+	awk 'NR == FNR { \
+	        if ($$1 == "-") inside = ($$2 == "rst_n_sync_tree_0_1_net"); \
+	        if (inside) { head = index($$0, " + ") ? substr($$0, 1, index($$0, " + ")) : $$0; \
+	            while (match(head, /\( [^)]* \)/)) { pin = substr(head, RSTART, RLENGTH); head = substr(head, RSTART + RLENGTH); \
+	                if (pin !~ /^\( rst_n_sync_tree_0_1 /) moved = moved " " pin } \
+	            if (index($$0, " + ") || index($$0, ";")) inside = 0 } \
+	        next } \
+	    $$1 == "-" { entry = $$2; first = 1 } \
+	    entry == "rst_n_sync_tree_0_0_net" && first { at = index($$0, " + "); $$0 = at ? substr($$0, 1, at - 1) moved substr($$0, at) : $$0 moved } \
+	    entry == "rst_n_sync_tree_0_1_net" { at = index($$0, " + "); head = at ? substr($$0, 1, at - 1) : $$0; tail = at ? substr($$0, at) : ""; kept = ""; \
+	        while (match(head, /\( [^)]* \)/)) { pin = substr(head, RSTART, RLENGTH); \
+	            kept = kept substr(head, 1, RSTART - 1) (pin ~ /^\( rst_n_sync_tree_0_1 / ? pin : ""); head = substr(head, RSTART + RLENGTH) } \
+	        $$0 = kept head tail } \
+	    { first = 0; if (index($$0, " + ") || index($$0, ";")) entry = ""; print }' \
+	    $(FINAL_DEF) $(FINAL_DEF) > $(FLOW_DIR)/fault/wide_reset_leaf.def
+	awk '$$1 == "-" { entry = $$2; first = 1 } \
+	    { at = index($$0, " ( rst_n_sync_tree_0_0 A )"); if (at) $$0 = substr($$0, 1, at - 1) substr($$0, at + 26) } \
+	    entry == "rst_n_sync_tree_0_1_net" && first { at = index($$0, " + "); \
+	        $$0 = at ? substr($$0, 1, at - 1) " ( rst_n_sync_tree_0_0 A )" substr($$0, at) : $$0 " ( rst_n_sync_tree_0_0 A )" } \
+	    { first = 0; if (index($$0, " + ") || index($$0, ";")) entry = ""; print }' \
+	    $(FINAL_DEF) > $(FLOW_DIR)/fault/chained_reset_leaf.def
+	@for fault in wide chained; do \
+	    rm -rf $(FLOW_DIR)/fault/check_clock; \
+	    ! $(MAKE) -s check-clock-run FAULT_DEF=$(FLOW_DIR)/fault/$${fault}_reset_leaf.def CLOCK_CHECKS=func:slow \
+	        > $(FLOW_DIR)/fault/reset_tree_$$fault.log 2>&1 \
+	        || { cat $(FLOW_DIR)/fault/reset_tree_$$fault.log; echo "the clock check passed a $$fault reset tree leaf"; exit 1; }; \
+	    grep -E "^(FAIL func/slow reset_tree|TREE reset)" $(FLOW_DIR)/fault/reset_tree_$$fault.log \
+	        || { cat $(FLOW_DIR)/fault/reset_tree_$$fault.log; echo "the clock check failed, but not on the reset tree"; exit 1; }; \
+	done
 
 .PHONY: check-clock-run
 check-clock-run:
