@@ -70,11 +70,41 @@ set sync_first_stage {*reset_sync*stage1*}
 
 # PLACEMENT
 set place_density    0.60
-set spare_cells {
-    sg13g2_nand2_1 8  sg13g2_nor2_1 8  sg13g2_inv_1 6  sg13g2_buf_1 4
-    sg13g2_mux2_1 4   sg13g2_a21oi_1 4 sg13g2_o21ai_1 4 sg13g2_xor2_1 2
+
+# SPARE CELLS
+# Groups on a grid over the standard-cell area and one in each macro channel and mouth; a
+# register still farther than the reach from every group gets a group of its own.
+set spare_pitch      200.0   ;# um
+set spare_reach      150.0   ;# um, register to the nearest group
+set spare_group {
+    sg13g2_nand2_1 2  sg13g2_nor2_1 2   sg13g2_inv_1 2    sg13g2_buf_1 1
+    sg13g2_mux2_1 1   sg13g2_a21oi_1 1  sg13g2_o21ai_1 1  sg13g2_xor2_1 1
 }
-set spare_site       {*u_pilot_ring*arbiter*}
+set spare_flop_cell  sg13g2_sdfrbpq_1
+set spare_tie_cell   sg13g2_tielo
+set spare_tie_loads  8
+
+# The arbiter pool holds at least twice what the release 1.1 revision took: its patch
+# (a21o_1, a21oi_1, 2 a22oi_1, 2 and2_1, 10 inv_1, nand2_1, nand2b_1, nand3b_1, 3 nor2_1,
+# 2 nor2b_1, o21ai_1 and one flop), its repair (9 buf_4 and 4 resized cells, taken as buf_2)
+# and the hold cells on SRAM inputs.
+set spare_site       {u_pilot_ring.u_pilot_arbiter.*}
+set spare_pool {
+    sg13g2_a21o_1 2   sg13g2_a21oi_1 2  sg13g2_a22oi_1 4  sg13g2_and2_1 4
+    sg13g2_inv_1 20   sg13g2_nand2_1 2  sg13g2_nand2b_1 2 sg13g2_nand3b_1 2
+    sg13g2_nor2_1 6   sg13g2_nor2b_1 4  sg13g2_o21ai_1 2
+    sg13g2_buf_4 18   sg13g2_buf_2 4
+    sg13g2_dlygate4sd3_1 4  sg13g2_dlygate4sd2_1 2  sg13g2_dlygate4sd1_1 2
+}
+set spare_pool_flops  4
+set spare_pool_radius 100.0   ;# um, pool flops to the arbiter's cells
+
+# Base nets that the revised arbitration reads keep room for its taps under the fan-out limit of 8.
+set eco_tapped_nets {
+    u_pilot_ring.rd_req u_pilot_ring.wr_req u_pilot_ring.write_word* u_pilot_ring.read_word*
+    u_pilot_ring.commit_words* u_pilot_ring.u_pilot_arbiter.*
+}
+set eco_tapped_loads 6
 
 # CLOCK TREE
 # The trunk runs from the clk pin straight up to the core centre. A buffer follows every clock
