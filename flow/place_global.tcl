@@ -54,56 +54,63 @@ repair_design
 # The revised arbitration adds loads to these nets, so each keeps at most eco_tapped_loads; the
 # loads farthest from the driver move behind buffers of up to that many loads each. The buffers
 # are kept from later repairs, which would otherwise remove them and merge the loads again.
-set tap_buffers {}
-foreach net [$block getNets] {
-    set name [$net getName]
-    set tapped 0
-    foreach pattern $eco_tapped_nets { if {[string match $pattern $name]} { set tapped 1; break } }
-    if {!$tapped || [$net getSigType] in {POWER GROUND CLOCK}} continue
-    set driver ""
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver $iterm }
-        if {[$iterm isInputSignal]} { lappend loads $iterm }
-    }
-    if {[llength $loads] <= $eco_tapped_loads} continue
-    if {$driver eq "" || [lsearch -exact {CLK RESET_B SCE} [[[lindex $loads 0] getMTerm] getName]] >= 0} continue
-    lassign [$driver getAvgXY] ok dx dy
-    set keyed {}
-    foreach iterm $loads {
-        lassign [$iterm getAvgXY] ok x y
-        lappend keyed [list [expr {hypot($x - $dx, $y - $dy)}] $iterm]
-    }
-    set loads [lmap item [lsort -real -index 0 $keyed] { lindex $item 1 }]
-    for {set buffers 1} {$eco_tapped_loads - $buffers + $buffers * $eco_tapped_loads < [llength $loads]} {incr buffers} {}
-    set keep [expr {$eco_tapped_loads - $buffers}]
-    if {$keep < 0} { error "tapped net $name has [llength $loads] loads, too many to split once" }
-    set base [string map {\\ {} [ _ ] _ . _} $name]
-    for {set index 0} {$index < $buffers} {incr index} {
-        set first [expr {$keep + $index * $eco_tapped_loads}]
-        set far [lrange $loads $first [expr {$first + $eco_tapped_loads - 1}]]
-        if {![llength $far]} break
-        set sum_x 0
-        set sum_y 0
-        foreach iterm $far {
-            lassign [$iterm getAvgXY] ok x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
+# Setup repair clones gates and so adds loads, and the split is run again after it.
+proc split_tapped_nets {stage} {
+    set block $::block
+    set dbu [$block getDbUnitsPerMicron]
+    set tap_buffers {}
+    foreach net [$block getNets] {
+        set name [$net getName]
+        set tapped 0
+        foreach pattern $::eco_tapped_nets { if {[string match $pattern $name]} { set tapped 1; break } }
+        if {!$tapped || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+            if {[$iterm isInputSignal]} { lappend loads $iterm }
         }
-        set pins [lmap iterm $far { get_pins -quiet [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]] }]
-        set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins \
-            -location [list [expr {$sum_x / [llength $far] / double($dbu)}] [expr {$sum_y / [llength $far] / double($dbu)}]] \
-            -buffer_name ${base}_tap_$index -net_name ${base}_tap_net_$index]
-        lappend tap_buffers [get_full_name $buffer]
+        if {[llength $loads] <= $::eco_tapped_loads} continue
+        if {$driver eq "" || [[[lindex $loads 0] getMTerm] getName] in {CLK RESET_B SCE}} continue
+        lassign [$driver getAvgXY] ok dx dy
+        set keyed {}
+        foreach iterm $loads {
+            lassign [$iterm getAvgXY] ok x y
+            lappend keyed [list [expr {hypot($x - $dx, $y - $dy)}] $iterm]
+        }
+        set loads [lmap item [lsort -real -index 0 $keyed] { lindex $item 1 }]
+        set limit $::eco_tapped_loads
+        for {set buffers 1} {$limit - $buffers + $buffers * $limit < [llength $loads]} {incr buffers} {}
+        set keep [expr {$limit - $buffers}]
+        if {$keep < 0} { error "tapped net $name has [llength $loads] loads, too many to split once" }
+        set base [string map {\\ {} [ _ ] _ . _} $name]_$stage
+        for {set index 0} {$index < $buffers} {incr index} {
+            set first [expr {$keep + $index * $limit}]
+            set far [lrange $loads $first [expr {$first + $limit - 1}]]
+            set sum_x 0
+            set sum_y 0
+            foreach iterm $far {
+                lassign [$iterm getAvgXY] ok x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            set pins [lmap iterm $far { get_pins [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]] }]
+            set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins \
+                -location [list [expr {$sum_x / [llength $far] / double($dbu)}] [expr {$sum_y / [llength $far] / double($dbu)}]] \
+                -buffer_name ${base}_tap_$index -net_name ${base}_tap_net_$index]
+            lappend tap_buffers [get_full_name $buffer]
+        }
+        puts "tapped net $name: [llength $loads] loads, $buffers buffers, $keep loads kept on the driver"
     }
-    puts "tapped net $name: [llength $loads] loads, $buffers buffers, $keep loads kept on the driver"
+    if {[llength $tap_buffers]} { set_dont_touch $tap_buffers }
+    puts "tapped nets after $stage: [llength $tap_buffers] buffers inserted"
 }
-if {[llength $tap_buffers]} { set_dont_touch $tap_buffers }
-puts "tapped nets: [llength $tap_buffers] buffers inserted"
+split_tapped_nets design
 
 # TIMING REPAIR
 # A light setup repair at the slow corner mends the few long wires that the placer leaves
 # between a cone and its register, so that the clock tree starts from a placement that meets.
 repair_timing -setup -setup_margin $setup_margin_placed
+split_tapped_nets timing
 
 write_db $::env(FLOW_DB_OUT)

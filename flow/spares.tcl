@@ -20,13 +20,14 @@ proc in_keepout {x y} {
 
 # FLOP NETS
 # The clock is the port's net, ahead of every gate. The synchronized reset is the net whose
-# buffers reach the most RESET_B pins.
+# buffers reach the most RESET_B pins, tie cells of flops without reset aside.
 set clock_net [[$block findBTerm $clock_port] getNet]
 set enable_net [[$block findBTerm $scan_enable] getNet]
 proc buffer_root {net} {
     while {1} {
         set driver ""
         foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver ne "" && [string match sg13g2_tie* [[$driver getMaster] getName]]} { return NULL }
         if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} { return $net }
         foreach iterm [$driver getITerms] { if {[$iterm isInputSignal]} { set net [$iterm getNet] } }
     }
@@ -35,7 +36,8 @@ set reset_loads {}
 foreach inst [$block getInsts] {
     set iterm [$inst findITerm RESET_B]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    dict incr reset_loads [[buffer_root [$iterm getNet]] getName]
+    set root [buffer_root [$iterm getNet]]
+    if {$root ne "NULL"} { dict incr reset_loads [$root getName] }
 }
 set reset_name ""
 dict for {name loads} $reset_loads {
@@ -50,8 +52,8 @@ puts "spares: reset net $reset_name reaches [dict get $reset_loads $reset_name] 
 proc place_near {inst x y index} {
     set step [expr {round(4.8 * $::dbu)}]
     set row [expr {round(3.78 * $::dbu)}]
-    set cx [expr {$x + (($index % 8) - 4) * $step}]
-    set cy [expr {$y + (($index / 8) % 6 - 3) * $row}]
+    set cx [expr {$x + (($index % 8) - 4) * $step + $step / 2}]
+    set cy [expr {$y + [lindex {-1 0 -2 1 -3 2} [expr {($index / 8) % 6}]] * $row}]
     set cx [expr {min(max($cx, [$::core xMin]), [$::core xMax] - [[$inst getMaster] getWidth])}]
     set cy [expr {min(max($cy, [$::core yMin]), [$::core yMax] - [[$inst getMaster] getHeight])}]
     $inst setLocation $cx $cy
@@ -105,9 +107,8 @@ proc add_group {name x y} {
 }
 
 # GRID GROUPS
-# The pitch is at most spare_pitch both ways, so that half the diagonal stays inside the reach.
-set columns [expr {int(ceil([$core dx] / ($spare_pitch * $dbu)))}]
-set rows [expr {int(ceil([$core dy] / ($spare_pitch * $dbu)))}]
+set columns [expr {max(1, round([$core dx] / ($spare_pitch * $dbu)))}]
+set rows [expr {max(1, round([$core dy] / ($spare_pitch * $dbu)))}]
 set grid 0
 for {set row 0} {$row < $rows} {incr row} {
     for {set column 0} {$column < $columns} {incr column} {
@@ -158,14 +159,16 @@ set pool [make_spares pool $spare_pool $spare_pool_flops $pool_x $pool_y]
 
 # COVERAGE
 # Registers farther from every group than the reach, less a margin for legalization, are
-# binned by place; a group goes where it covers the most of them, until none is left.
-set limit [expr {($spare_reach - 15.0) * $dbu}]
+# binned by place. A group goes to the free point of a 20 um lattice that covers the most of
+# them, until none is left.
+set limit [expr {round(($spare_reach - 5.0) * $dbu)}]
 set registers {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [$master isBlock] || [$master getName] eq $clock_gate_cell} continue
     if {[string match spare_* [$inst getName]]} continue
-    lappend registers [$inst getLocation]
+    set box [$inst getBBox]
+    lappend registers [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 proc nearest_group {x y} {
     set best Inf
@@ -177,29 +180,35 @@ proc nearest_group {x y} {
 }
 set gaps [lmap register $registers { nearest_group {*}$register }]
 set farthest [expr {[tcl::mathfunc::max {*}$gaps] / $dbu}]
-set bin [expr {20 * $dbu}]
+set step [expr {20 * $dbu}]
 set added 0
 while {1} {
     set bins {}
     foreach register $registers gap $gaps {
         if {$gap <= $limit} continue
         lassign $register x y
-        set key [expr {$x / $bin}],[expr {$y / $bin}]
+        set key [expr {$x / $step}],[expr {$y / $step}]
         if {[dict exists $bins $key]} { lassign [dict get $bins $key] n sx sy } else { lassign {0 0 0} n sx sy }
         dict set bins $key [list [incr n] [expr {$sx + $x}] [expr {$sy + $y}]]
     }
     if {![dict size $bins]} break
     if {[incr added] > 40} { error "spares: more than 40 groups added for coverage" }
     set centres [lmap {key value} $bins { lassign $value n sx sy; list [expr {$sx / $n}] [expr {$sy / $n}] $n }]
+    set x0 [tcl::mathfunc::max [$core xMin] [expr {[tcl::mathfunc::min {*}[lmap c $centres { lindex $c 0 }]] - $limit}]]
+    set x1 [tcl::mathfunc::min [$core xMax] [expr {[tcl::mathfunc::max {*}[lmap c $centres { lindex $c 0 }]] + $limit}]]
+    set y0 [tcl::mathfunc::max [$core yMin] [expr {[tcl::mathfunc::min {*}[lmap c $centres { lindex $c 1 }]] - $limit}]]
+    set y1 [tcl::mathfunc::min [$core yMax] [expr {[tcl::mathfunc::max {*}[lmap c $centres { lindex $c 1 }]] + $limit}]]
     set best {}
-    foreach candidate $centres {
-        lassign $candidate cx cy
-        set covered 0
-        foreach other $centres {
-            lassign $other ox oy n
-            if {hypot($ox - $cx, $oy - $cy) <= $limit} { incr covered $n }
+    for {set cx [expr {$x0 + $step / 2}]} {$cx < $x1} {incr cx $step} {
+        for {set cy [expr {$y0 + $step / 2}]} {$cy < $y1} {incr cy $step} {
+            if {[in_keepout $cx $cy]} continue
+            set covered 0
+            foreach centre $centres {
+                lassign $centre ox oy n
+                if {hypot($ox - $cx, $oy - $cy) <= $limit} { incr covered $n }
+            }
+            if {$covered && (![llength $best] || $covered > [lindex $best 2])} { set best [list $cx $cy $covered] }
         }
-        if {![llength $best] || $covered > [lindex $best 2]} { set best [list $cx $cy $covered] }
     }
     lassign $best x y
     add_group [format g%02d $grid] $x $y

@@ -308,5 +308,233 @@ if {[llength $chain_lengths]} {
     verdict [expr {$longest - $shortest <= 1}] scan_balance "chain lengths $chain_lengths"
 }
 
+# SPARE CELLS
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
+    return ""
+}
+proc is_repeater {inst} { regexp {^sg13g2_(buf|inv|clkbuf|clkinv|dlygate)} [[$inst getMaster] getName] }
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] { if {[$iterm isInputSignal]} { return [$iterm getNet] } }
+    return NULL
+}
+# Walks from a net back through buffers and inverters, as {net driver}, the driver empty at a port.
+proc source_of {net} {
+    while {$net ne "NULL"} {
+        set driver [net_driver $net]
+        if {$driver eq "" || ![is_repeater $driver]} { return [list $net $driver] }
+        set net [input_net $driver]
+    }
+    list NULL ""
+}
+proc tie_driven {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return 0 }
+    set driver [net_driver $net]
+    expr {$driver ne "" && [[$driver getMaster] getName] eq $::spare_tie_cell}
+}
+
+set spares {}
+set spare_count 0
+set spare_area 0.0
+foreach inst $cells {
+    set name [$inst getName]
+    if {![string match spare_* $name]} continue
+    incr spare_count
+    set spare_area [expr {$spare_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+    if {[regexp {^spare_((?:g|c)\d+|pool)_} $name -> group] || [regexp {^spare_tie_((?:g|c)\d+|pool)_} $name -> group]} {
+        dict lappend spares $group $inst
+    }
+}
+puts "NOTE spare_cells: $spare_count cells, [format %.0f $spare_area] um2 in [expr {[dict size $spares] - [dict exists $spares pool]}] groups and the pool"
+
+# Each group holds its kinds, one flop, and tie cells of at most spare_tie_loads loads on every
+# input; gate outputs drive nothing.
+set group_centres {}
+set incomplete {}
+set loose {}
+dict for {group members} $spares {
+    set kinds {}
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+        set master [[$inst getMaster] getName]
+        lassign [centre_of $inst] x y
+        incr sum_x $x
+        incr sum_y $y
+        if {$master eq $spare_tie_cell} {
+            set net [[$inst findITerm L_LO] getNet]
+            if {$net eq "NULL" || [$net getITermCount] - 1 > $spare_tie_loads} { lappend loose "[$inst getName] drives [expr {$net eq "NULL" ? 0 : [$net getITermCount] - 1}] pins" }
+            continue
+        }
+        dict incr kinds $master
+        if {$master eq $spare_flop_cell} {
+            if {![tie_driven [$inst findITerm D]]} { lappend loose "[$inst getName] D not tied" }
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && ![tie_driven $iterm]} { lappend loose "[$inst getName]/[[$iterm getMTerm] getName] not tied" }
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getITermCount] > 1} { lappend loose "[$inst getName] output loaded" }
+        }
+    }
+    if {$group eq "pool"} continue
+    set wanted [dict create $spare_flop_cell 1]
+    foreach {cell count} $spare_group { dict incr wanted $cell $count }
+    foreach {cell count} $wanted {
+        set have [expr {[dict exists $kinds $cell] ? [dict get $kinds $cell] : 0}]
+        if {$have < $count} { lappend incomplete "$group has $have $cell of $count" }
+    }
+    set n [llength $members]
+    dict set group_centres $group [list [expr {$sum_x / $n}] [expr {$sum_y / $n}]]
+}
+verdict [expr {![llength $incomplete]}] spare_groups "[dict size $group_centres] groups, incomplete: [lrange $incomplete 0 4]"
+verdict [expr {![llength $loose]}] spare_ties "gate inputs and flop D on tie cells of at most $spare_tie_loads loads, gate outputs free: [lrange $loose 0 4]"
+
+# Every point of the spare grid outside the macro halos, and the middle of each macro channel and
+# mouth, has a group within a quarter pitch.
+set columns [expr {max(1, round([$core dx] / ($spare_pitch * $dbu)))}]
+set rows [expr {max(1, round([$core dy] / ($spare_pitch * $dbu)))}]
+set points {}
+for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+        set x [expr {[$core xMin] + round(($column + 0.5) * [$core dx] / $columns)}]
+        set y [expr {[$core yMin] + round(($row + 0.5) * [$core dy] / $rows)}]
+        set free 1
+        foreach inst $macros {
+            set box [$inst getBBox]
+            if {$x >= [$box xMin] - $halo && $x <= [$box xMax] + $halo && $y >= [$box yMin] - $halo && $y <= [$box yMax] + $halo} { set free 0 }
+        }
+        if {$free} { lappend points grid $x $y }
+    }
+}
+if {$even ne "" && $odd ne "" && "" ni [list $bank0 $bank1 $bank2]} {
+    set mouth [expr {$halo + round($macro_channel / 2 * $dbu)}]
+    set pilot_y [expr {([[$bank2 getBBox] yMax] + [[$bank0 getBBox] yMin]) / 2}]
+    lappend points sample_channel [expr {([[$even getBBox] xMin] + [[$even getBBox] xMax]) / 2}] [expr {([[$odd getBBox] yMax] + [[$even getBBox] yMin]) / 2}]
+    lappend points pilot_channel [expr {([[$bank0 getBBox] xMin] + [[$bank1 getBBox] xMax]) / 2}] $pilot_y
+    lappend points west_mouth [expr {[[$bank0 getBBox] xMin] - $mouth}] $pilot_y
+    lappend points east_mouth [expr {[[$bank1 getBBox] xMax] + $mouth}] $pilot_y
+}
+set tolerance [expr {$spare_pitch / 4 * $dbu}]
+set empty {}
+foreach {kind x y} $points {
+    set found 0
+    dict for {group centre} $group_centres {
+        if {hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y) <= $tolerance} { set found 1; break }
+    }
+    if {!$found} { lappend empty "$kind ([format %.0f [um $x]], [format %.0f [um $y]])" }
+}
+verdict [expr {[llength $points] && ![llength $empty]}] spare_grid \
+    "[expr {[llength $points] / 3}] grid and channel points at $spare_pitch um pitch, without a group within [expr {$spare_pitch / 4}] um: [lrange $empty 0 4]"
+
+# Register to the nearest group
+set farthest 0
+set farthest_name ""
+foreach inst $cells {
+    set master [$inst getMaster]
+    if {[$master getName] ni $scan_masters || [string match spare_* [$inst getName]]} continue
+    lassign [centre_of $inst] x y
+    set nearest Inf
+    dict for {group centre} $group_centres { set nearest [expr {min($nearest, hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y))}] }
+    if {$nearest > $farthest} { set farthest $nearest; set farthest_name [$inst getName] }
+}
+verdict [expr {[dict size $group_centres] && $farthest <= $spare_reach * $dbu}] spare_reach \
+    "farthest register [format %.1f [um $farthest]] um from a group ($farthest_name), limit $spare_reach um"
+
+# Spare flops take the clock ahead of every gate, the synchronized reset, scan enable, and a
+# place in a chain.
+set reset_roots {}
+foreach inst $cells {
+    set iterm [$inst findITerm RESET_B]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    lassign [source_of [$iterm getNet]] root driver
+    if {$root eq "NULL" || ($driver ne "" && [string match sg13g2_tie* [[$driver getMaster] getName]])} continue
+    dict incr reset_roots [$root getName]
+}
+set reset_root ""
+dict for {name count} $reset_roots { if {$reset_root eq "" || $count > [dict get $reset_roots $reset_root]} { set reset_root $name } }
+set clock_faults {}
+set flop_faults {}
+set spare_flops 0
+foreach inst $cells {
+    if {![string match spare_*_flop_* [$inst getName]]} continue
+    incr spare_flops
+    set name [$inst getName]
+    set net [[$inst findITerm CLK] getNet]
+    set path ungated
+    while {1} {
+        if {$net eq "NULL"} { set path unconnected; break }
+        set port [$block findBTerm $clock_port]
+        if {[$port getNet] eq $net} break
+        set driver [net_driver $net]
+        if {$driver eq ""} { set path "undriven net [$net getName]"; break }
+        if {[[$driver getMaster] getName] eq $clock_gate_cell} { set path "behind clock gate [$driver getName]"; break }
+        if {![is_repeater $driver]} { set path "driven by [$driver getName]"; break }
+        set net [input_net $driver]
+    }
+    if {$path ne "ungated"} { lappend clock_faults "$name $path" }
+    set reset [$inst findITerm RESET_B]
+    if {[$reset getNet] eq "NULL" || [[lindex [source_of [$reset getNet]] 0] getName] ne $reset_root} { lappend flop_faults "$name RESET_B off $reset_root" }
+    set enable [$inst findITerm SCE]
+    if {[$enable getNet] eq "NULL" || [lindex [source_of [$enable getNet]] 0] ne [[$block findBTerm $scan_enable] getNet]} { lappend flop_faults "$name SCE off $scan_enable" }
+    lassign [source_of [[$inst findITerm SCD] getNet]] net driver
+    set from_chain [expr {$net ne "NULL" && (($driver eq "" && [llength [$net getBTerms]] && [string match scan_in* [[lindex [$net getBTerms] 0] getName]])
+        || ($driver ne "" && [[$driver getMaster] getName] in $scan_masters))}]
+    lassign [scan_loads [[$inst findITerm Q] getNet]] flops ports
+    set into_chain [expr {[llength $flops] == 1 || [lsearch -glob $ports scan_out*] >= 0}]
+    if {!$from_chain || !$into_chain} { lappend flop_faults "$name SCD from a chain $from_chain, Q into a chain $into_chain" }
+}
+verdict [expr {$spare_flops && ![llength $clock_faults]}] spare_flop_clock "$spare_flops spare flops on the ungated clock from $clock_port: [lrange $clock_faults 0 4]"
+verdict [expr {$spare_flops && ![llength $flop_faults]}] spare_flop_chain "reset on $reset_root, scan enable and chain: [lrange $flop_faults 0 4]"
+
+# Arbiter pool, counted within the radius of the arbiter's cells
+set arbiter_box {}
+foreach inst $cells {
+    if {![string match $spare_site [$inst getName]]} continue
+    set box [$inst getBBox]
+    if {![llength $arbiter_box]} { set arbiter_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+    lassign $arbiter_box x0 y0 x1 y1
+    set arbiter_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+}
+set pool_kinds {}
+set pool_far {}
+if {[llength $arbiter_box] && [dict exists $spares pool]} {
+    lassign $arbiter_box x0 y0 x1 y1
+    foreach inst [dict get $spares pool] {
+        set master [[$inst getMaster] getName]
+        if {$master eq $spare_tie_cell} continue
+        lassign [centre_of $inst] x y
+        set gap [expr {hypot(max($x0 - $x, 0, $x - $x1), max($y0 - $y, 0, $y - $y1))}]
+        if {$gap <= $spare_pool_radius * $dbu} { dict incr pool_kinds $master } else { lappend pool_far [$inst getName] }
+    }
+}
+set short {}
+foreach {cell count} [concat $spare_pool [list $spare_flop_cell $spare_pool_flops]] {
+    set have [expr {[dict exists $pool_kinds $cell] ? [dict get $pool_kinds $cell] : 0}]
+    if {$have < $count} { lappend short "$cell $have of $count" }
+}
+verdict [expr {[llength $arbiter_box] && ![llength $short]}] spare_pool \
+    "[tcl::mathop::+ 0 {*}[dict values $pool_kinds]] pool cells within $spare_pool_radius um of the arbiter, short: [lrange $short 0 4], farther: [lrange $pool_far 0 4]"
+
+# Nets that the revised arbitration taps
+set tapped 0
+set crowded {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    set match 0
+    foreach pattern $eco_tapped_nets { if {[string match $pattern $name]} { set match 1; break } }
+    if {!$match || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    if {![llength $loads] || [[[lindex $loads 0] getMTerm] getName] in {CLK RESET_B SCE}} continue
+    incr tapped
+    set count [expr {[llength $loads] + [llength [$net getBTerms]]}]
+    if {$count > $eco_tapped_loads} { lappend crowded "$name $count" }
+}
+verdict [expr {$tapped && ![llength $crowded]}] tapped_nets "$tapped nets at most $eco_tapped_loads loads, over: [lrange $crowded 0 4]"
+
 puts [expr {$failures ? "FLOORPLAN CHECK FAILED: $failures items" : "FLOORPLAN CHECK PASSED"}]
 exit [expr {$failures ? 1 : 0}]

@@ -42,9 +42,15 @@ foreach {name box} [list die $die core $core] {
 set cell_area 0.0
 set macro_area 0.0
 set fill_area 0.0
+set spare_count 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_count
+        set spare_area [expr {$spare_area + $area}]
+    }
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
     } elseif {[$master isFiller] || [string match *fill* [$master getName]] || [string match *decap* [$master getName]]} {
@@ -58,6 +64,24 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts "NOTE utilization: [format %.2f $utilization]%, [format %+.2f [expr {$utilization - $frozen_utilization}]] points against\
       $frozen_utilization% at RTL freeze (cells [format %.0f $cell_area] um2, SRAMs [format %.0f $macro_area] um2,\
       core [format %.0f $core_area] um2, fill [format %.0f $fill_area] um2)"
+puts "NOTE spare cells: $spare_count cells, [format %.0f $spare_area] um2,\
+      [format %.2f [expr {100.0 * $spare_area / $core_area}]] points of the utilization"
+# Tapped nets after the later repairs
+set crowded {}
+set tapped 0
+foreach net [$block getNets] {
+    set match 0
+    foreach pattern $eco_tapped_nets { if {[string match $pattern [$net getName]]} { set match 1; break } }
+    if {!$match || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    if {![llength $loads] || [[[lindex $loads 0] getMTerm] getName] in {CLK RESET_B SCE}} continue
+    incr tapped
+    set count [expr {[llength $loads] + [llength [$net getBTerms]]}]
+    if {$count > $eco_tapped_loads} { lappend crowded "[$net getName] $count" }
+}
+puts "NOTE tapped nets: $tapped, over $eco_tapped_loads loads: [expr {[llength $crowded] ? [lrange $crowded 0 4] : "none"}]"
+puts "FIGURE spare_cells [format %d $spare_count]"
+puts "FIGURE spare_area_um2 [format %.0f $spare_area]"
 puts "FIGURE die_area_um2 [format %.0f [expr {[um [$die dx]] * [um [$die dy]]}]]"
 puts "FIGURE utilization_pct [format %.2f $utilization]"
 
