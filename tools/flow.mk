@@ -254,7 +254,8 @@ CHECK_ENV = CHECK_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" CHECK_CONFIG=flow
 check-floorplan: $(PLACED_DEF)
 	$(CHECK_ENV) CHECK_DEF=$(PLACED_DEF) $(CHECK_PNR) scripts/check_floorplan.tcl
 
-# The check must fail on a placed design whose first SRAM is turned by 90 degrees.
+# The check must fail on a placed design whose first SRAM is turned by 90 degrees, on one
+# without the spare group g05, and on one whose spare flop g03 is clocked behind a clock gate.
 .PHONY: check-floorplan-fault
 TARGETS += check-floorplan-fault
 check-floorplan-fault: $(PLACED_DEF)
@@ -264,6 +265,18 @@ check-floorplan-fault: $(PLACED_DEF)
 	! $(CHECK_ENV) CHECK_DEF=$(FLOW_DIR)/fault/rotated_macro.def $(CHECK_PNR) scripts/check_floorplan.tcl \
 	    > $(FLOW_DIR)/fault/check.log 2>&1 || { cat $(FLOW_DIR)/fault/check.log; echo "the check passed a rotated macro"; exit 1; }
 	@grep "FAIL orientation" $(FLOW_DIR)/fault/check.log
+	awk '/^ *- spare_(tie_)?g05_/ { next } /^NETS/ { nets = 1 } nets { gsub(/ \( spare_(tie_)?g05_[^ ]+ [^ ]+ \)/, "") } { print }' \
+	    $(PLACED_DEF) > $(FLOW_DIR)/fault/missing_spares.def
+	! $(CHECK_ENV) CHECK_DEF=$(FLOW_DIR)/fault/missing_spares.def $(CHECK_PNR) scripts/check_floorplan.tcl \
+	    > $(FLOW_DIR)/fault/spares.log 2>&1 || { cat $(FLOW_DIR)/fault/spares.log; echo "the check passed a missing spare group"; exit 1; }
+	@grep "FAIL spare_grid" $(FLOW_DIR)/fault/spares.log
+	awk -v flop="( spare_g03_flop_0 CLK )" 'FNR == NR { if (/ sg13g2_slgcp_1 / && gate == "") gate = "( " $$2 " GCLK )"; next } \
+	    /^NETS/ { nets = 1 } nets && (at = index($$0, " " flop)) { $$0 = substr($$0, 1, at - 1) substr($$0, at + length(flop) + 1) } \
+	    nets && (at = index($$0, gate)) { $$0 = substr($$0, 1, at + length(gate) - 1) " " flop substr($$0, at + length(gate)) } { print }' \
+	    $(PLACED_DEF) $(PLACED_DEF) > $(FLOW_DIR)/fault/gated_spare.def
+	! $(CHECK_ENV) CHECK_DEF=$(FLOW_DIR)/fault/gated_spare.def $(CHECK_PNR) scripts/check_floorplan.tcl \
+	    > $(FLOW_DIR)/fault/gated_spare.log 2>&1 || { cat $(FLOW_DIR)/fault/gated_spare.log; echo "the check passed a gated spare flop"; exit 1; }
+	@grep "FAIL spare_flop_clock" $(FLOW_DIR)/fault/gated_spare.log
 
 # CLOCK TREE CHECK
 # The clock check runs in a session of its own for each mode and corner; insertion and skew
