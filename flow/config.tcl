@@ -87,13 +87,14 @@ set spare_tie_loads  8
 # The arbiter pool holds at least twice what the release 1.1 revision took: its patch
 # (a21o_1, a21oi_1, 2 a22oi_1, 2 and2_1, 10 inv_1, nand2_1, nand2b_1, nand3b_1, 3 nor2_1,
 # 2 nor2b_1, o21ai_1 and one flop), its repair (9 buf_4 and 4 resized cells, taken as buf_2)
-# and the hold cells on SRAM inputs.
+# and the hold cells on SRAM inputs. With a buf_1, mux2_1 and xor2_1 more it holds every kind
+# of a group and counts as one.
 set spare_site       {u_pilot_ring.u_pilot_arbiter.*}
 set spare_pool {
     sg13g2_a21o_1 2   sg13g2_a21oi_1 2  sg13g2_a22oi_1 4  sg13g2_and2_1 4
     sg13g2_inv_1 20   sg13g2_nand2_1 2  sg13g2_nand2b_1 2 sg13g2_nand3b_1 2
     sg13g2_nor2_1 6   sg13g2_nor2b_1 4  sg13g2_o21ai_1 2
-    sg13g2_buf_4 18   sg13g2_buf_2 4
+    sg13g2_buf_4 18   sg13g2_buf_2 4    sg13g2_buf_1 1    sg13g2_mux2_1 1   sg13g2_xor2_1 1
     sg13g2_dlygate4sd3_1 4  sg13g2_dlygate4sd2_1 2  sg13g2_dlygate4sd1_1 2
 }
 set spare_pool_flops  4

@@ -156,6 +156,7 @@ set pool_x [expr {$sum_x / [llength $arbiter]}]
 set pool_margin [expr {$halo + 4 * round(3.78 * $dbu)}]
 set pool_y [expr {min(max($sum_y / [llength $arbiter], [$bank2_box yMax] + $pool_margin), [$bank0_box yMin] - $pool_margin)}]
 set pool [make_spares pool $spare_pool $spare_pool_flops $pool_x $pool_y]
+lappend groups [list pool $pool_x $pool_y]
 
 # COVERAGE
 # Registers farther from every group than the reach, less a margin for legalization, are

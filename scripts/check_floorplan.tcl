@@ -381,17 +381,23 @@ dict for {group members} $spares {
             if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getITermCount] > 1} { lappend loose "[$inst getName] output loaded" }
         }
     }
-    if {$group eq "pool"} continue
     set wanted [dict create $spare_flop_cell 1]
     foreach {cell count} $spare_group { dict incr wanted $cell $count }
+    set missing {}
     foreach {cell count} $wanted {
         set have [expr {[dict exists $kinds $cell] ? [dict get $kinds $cell] : 0}]
-        if {$have < $count} { lappend incomplete "$group has $have $cell of $count" }
+        if {$have < $count} { lappend missing "$group has $have $cell of $count" }
+    }
+    # The pool counts as a group only where it holds every kind of one.
+    if {$group eq "pool"} {
+        if {[llength $missing]} continue
+    } else {
+        lappend incomplete {*}$missing
     }
     set n [llength $members]
     dict set group_centres $group [list [expr {$sum_x / $n}] [expr {$sum_y / $n}]]
 }
-verdict [expr {![llength $incomplete]}] spare_groups "[dict size $group_centres] groups, incomplete: [lrange $incomplete 0 4]"
+verdict [expr {![llength $incomplete]}] spare_groups "[dict size $group_centres] groups with the pool, incomplete: [lrange $incomplete 0 4]"
 verdict [expr {![llength $loose]}] spare_ties "gate inputs and flop D on tie cells of at most $spare_tie_loads loads, gate outputs free: [lrange $loose 0 4]"
 
 # Every point of the spare grid outside the macro halos, and the middle of each macro channel and
