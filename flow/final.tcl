@@ -3,16 +3,13 @@ set final $::env(FLOW_FINAL_DIR)
 set reports $::env(FLOW_REPORTS)
 
 # LAYOUT VIEWS
-# The database and DEF are written before extraction, which drops the router's patches.
 write_db $final/$::env(FLOW_TOP).odb
 write_def $final/$::env(FLOW_TOP).def
 write_verilog $final/$::env(FLOW_TOP).v
 write_verilog -include_pwr_gnd -remove_cells $fill_cells $final/$::env(FLOW_TOP)_power.v
 
 # PARASITICS
-extract_parasitics -ext_model_file $::env(FLOW_RC_RULES)
-write_spef $final/$::env(FLOW_TOP).spef
-read_spef $final/$::env(FLOW_TOP).spef
+extract_scene_parasitics $::env(FLOW_RC_RULES) $final/$::env(FLOW_TOP).spef
 
 # REPORTS
 report_scenes $reports/final_slack.txt
@@ -21,6 +18,35 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > 
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
 report_clock_latency > $reports/final_latency.txt
 report_design_area > $reports/final_area.txt
+
+# WORST ENDPOINTS
+# The worst endpoints of each mode, setup at the slow corner and hold at the fast one, one row
+# each, for the comparison with sign-off.
+proc report_worst_endpoints {file} {
+    set count 20
+    set out [open $file w]
+    puts $out [join {mode corner check role slack_ns endpoint startpoint} \t]
+    foreach mode $::env(FLOW_MODES) {
+        foreach {side check corner} {max setup slow min hold fast} {
+            set rows {}
+            foreach end [find_timing_paths -path_delay $side -scenes ${mode}_$corner -group_path_count $count -endpoint_path_count 1] {
+                lappend rows [list [get_property $end slack] [get_full_name [get_property $end endpoint]] \
+                    [get_full_name [get_property $end startpoint]] [string map {" " _} [$end check_role]]]
+            }
+            foreach row [lrange [lsort -real -index 0 $rows] 0 $count-1] {
+                lassign $row slack endpoint startpoint role
+                puts $out [join [list $mode $corner $check $role [format %.4f $slack] $endpoint $startpoint] \t]
+            }
+        }
+    }
+    close $out
+}
+report_worst_endpoints $reports/final_paths.txt
+
+# The same endpoints on the nominal extraction in every scene, as the flow timed them before the
+# corner scales
+read_spef $final/$::env(FLOW_TOP).spef
+report_worst_endpoints $reports/final_paths_nominal.txt
 
 # CONSTRAINTS
 foreach mode $::env(FLOW_MODES) { write_sdc -mode $mode $final/$::env(FLOW_TOP)_$mode.sdc }
