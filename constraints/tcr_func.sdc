@@ -21,6 +21,11 @@ set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports cfg_*]
 set_max_fanout 8 [current_design]
 
+# Data transitions are held to 0.5 ns at every corner, because beyond that the slow corner's
+# tables make each receiving gate and flop setup grow fast with the transition, and the SRAM
+# inputs are characterized only up to 0.595 ns. The clock tree keeps its own 150 ps budget.
+set_max_transition 0.5 [current_design]
+
 # The platform's Liberty of the single-port SRAMs gives A_DOUT a capacitance limit of 6.4e-14
 # in pF, which no wire meets; the datasheet's 64 fF is meant, as the two-port view and the
 # kit's own views state, so that figure is set on these pins.

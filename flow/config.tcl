@@ -99,15 +99,19 @@ set scan_tree_fanout    8
 set scan_tree_cells     {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}   ;# leaf level first
 
 # TIMING REPAIR
-# Sign-off times the slow corner with 12% more wire capacitance than the extraction rules'
-# nominal figure, which cost the longest wires up to 0.25 ns, so setup is repaired with room
-# for it before and after routing.
+# Each scene's wires carry its corner's capacitance scale, estimated or extracted, as sign-off
+# times them, so the margins cover only what the repair's picture still lacks. Before routing
+# that is the routes themselves: on the release 1.1 base the worst 20 endpoints moved between
+# -0.68 and +0.19 ns from the placed estimate to the routed extraction, the pilot ring's output
+# paths losing most on their wires around the banks. After routing only the nets rerouted behind
+# the repair are estimated, and the flow may differ from sign-off by 30 ps.
 set setup_margin_placed 0.05    ;# light repair after global placement
 set setup_margin        0.30
 set hold_margin         0.10
-set routed_setup_margin 0.30    ;# on extracted wires, after routing
+set placed_slew_margin  10      ;# percent of the slew limit, on placed estimates
+set routed_setup_margin 0.10    ;# on extracted wires, after routing
 set routed_hold_margin  0.05
-set routed_electrical_margin 15   ;# percent of slew and capacitance limits, for the same 12%
+set routed_electrical_margin 5    ;# percent of slew and capacitance limits, after routing
 
 # ROUTING
 # Capacity held back for the detailed router, by layer. Metal2 carries most pin access and is

@@ -10,7 +10,7 @@ estimate_parasitics -placement
 report_scenes $reports/repair_before.txt
 
 # DESIGN REPAIR
-repair_design
+repair_design -slew_margin $placed_slew_margin
 
 # TIMING REPAIR
 # Setup at the slow corner and hold at both corners, in both modes. The SRAM inputs need hold
