@@ -4,6 +4,12 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.22 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
+# Data transitions are held to 0.5 ns at every corner, because beyond that the slow corner's
+# tables make each receiving gate and flop setup grow fast with the transition, and the SRAM
+# inputs are characterized only up to 0.595 ns. The clock tree keeps its own 150 ps budget, and
+# tie nets, which never switch, keep the Liberty's limit.
+set_max_transition -data_path 0.5 [get_clocks clk]
+
 # MODE
 # Scan shift is off in functional mode: the scan flops take functional data and every
 # clock gate follows its own enable, so only functional paths are timed here.
@@ -20,11 +26,6 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_load 0.020 [get_ports cfg_*]
 set_max_fanout 8 [current_design]
-
-# Data transitions are held to 0.5 ns at every corner, because beyond that the slow corner's
-# tables make each receiving gate and flop setup grow fast with the transition, and the SRAM
-# inputs are characterized only up to 0.595 ns. The clock tree keeps its own 150 ps budget.
-set_max_transition 0.5 [current_design]
 
 # The platform's Liberty of the single-port SRAMs gives A_DOUT a capacitance limit of 6.4e-14
 # in pF, which no wire meets; the datasheet's 64 fF is meant, as the two-port view and the
