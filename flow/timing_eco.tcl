@@ -30,8 +30,8 @@ if {[check_antennas -report_file $reports/eco_antenna.txt]} {
 # round a macro came out at 0.93 ns of transition, so the block is extracted again and any net
 # still over a limit is repaired and routed once more.
 extract_scene_parasitics $::env(FLOW_RC_RULES) $::env(FLOW_SPEF_OUT)
+report_check_types -max_slew -max_capacitance -violators > $reports/eco_second_pass.txt
 if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
-    report_check_types -max_slew -max_capacitance -violators > $reports/eco_second_pass.txt
     global_route -start_incremental
     repair_design -slew_margin $routed_electrical_margin -cap_margin $routed_electrical_margin
     detailed_placement
