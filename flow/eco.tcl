@@ -5,7 +5,7 @@ source $::env(FLOW_ECO_PATCH)
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set reports $::env(FLOW_REPORTS)
-proc um {value} { expr {$value / double($::dbu)} }
+proc um {value} { format %.1f [expr {$value / double($::dbu)}] }
 
 # The database keeps the brackets of bus bits escaped; the patch and the patterns do not.
 proc plain {name} { string map {\\ {}} $name }
@@ -19,6 +19,10 @@ proc net_driver {net} {
 }
 proc is_antenna {inst} { expr {[[$inst getMaster] getName] eq $::antenna_cell} }
 proc distance {a b} { expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])} }
+proc centre_of_inst {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
 proc find_net {name} {
     set net [$::block findNet $name]
     if {$net eq "NULL"} { error "no net $name" }
@@ -29,435 +33,463 @@ proc find_inst {name} {
     if {$inst eq "NULL"} { error "no instance $name" }
     return $inst
 }
+proc signal_iterms {inst} {
+    lmap iterm [$inst getITerms] { if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue else { set iterm } }
+}
+proc touch {net} { dict set ::touched [plain [$net getName]] 1 }
 
-# Clock leaves, as {net gate}: nets that drive registers, with the clock gate between them and
-# the port, or an empty gate where the path passes only buffers and inverters.
-proc clock_leaves {port} {
-    set leaves {}
-    set queue [list [list [[$::block findBTerm $port] getNet] ""]]
-    while {[llength $queue]} {
-        set queue [lassign $queue item]
-        lassign $item net gate
-        set registers 0
-        foreach iterm [net_loads $net] {
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            if {[$master getName] eq $::clock_gate_cell} {
-                set output [cell_output $inst]
-                if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend queue [list [$output getNet] [$inst getName]] }
-            } elseif {[is_repeater $inst]} {
-                set output [cell_output $inst]
-                if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend queue [list [$output getNet] $gate] }
-            } elseif {[$master isSequential] && ![$master isBlock]} {
-                incr registers
-            }
-        }
-        if {$registers} { lappend leaves [list $net $gate] }
+# Spares, tie cells and their nets are dont_touch in the base. The flags are cleared while the
+# ECO connects them and set again at the end, by name, since a net may be renamed or go.
+set released [dict create]
+proc release {object} {
+    if {[$object isDoNotTouch]} {
+        $object setDoNotTouch 0
+        set kind [expr {[string match *dbInst* $object] ? "inst" : "net"}]
+        dict set ::released [list $kind [$object getName]] 1
     }
-    return $leaves
+}
+proc connect {iterm net} {
+    release [$iterm getInst]
+    release $net
+    $iterm connect $net
+    touch $net
+}
+proc disconnect {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} return
+    release [$iterm getInst]
+    release $net
+    $iterm disconnect
+    touch $net
 }
 
-# Nets of a tree from a port, through every cell that is neither a register nor a macro.
-proc tree_nets {port} {
-    set nets {}
-    set queue [list [[$::block findBTerm $port] getNet]]
-    while {[llength $queue]} {
-        set queue [lassign $queue net]
-        lappend nets $net
-        foreach iterm [net_loads $net] {
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            if {[$master isBlock] || [$master isSequential] || ![is_repeater $inst]} continue
-            set output [cell_output $inst]
-            if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+# Where a net comes from, through buffers and inverters: a port, or the output pin of the first
+# other cell, with the number of inversions on the way. A clock gate is such a cell.
+proc source_of {net} {
+    set parity 0
+    for {set step 0} {$step < 64} {incr step} {
+        set ports [$net getBTerms]
+        if {[llength $ports]} { return [list [[lindex $ports 0] getName] $parity] }
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} { return [list "undriven [plain [$net getName]]" $parity] }
+        if {![is_repeater $driver]} {
+            return [list "[plain [$driver getName]]/[[[cell_output $driver] getMTerm] getName]" $parity]
         }
+        set parity [expr {$parity ^ [is_inverter $driver]}]
+        set net [[cell_input $driver] getNet]
+        if {$net eq "NULL"} { return [list "[plain [$driver getName]] without input" $parity] }
     }
-    return $nets
+    return [list "no source within 64 repeaters" $parity]
 }
 
 # BASE
-# Fill is taken out first, so that the new cells find free sites. Every other cell's place is
-# kept, to count what the ECO moved.
-remove_fillers
+# Every cell is recorded, so that the ECO can show it added, removed, moved or resized none.
 set base_cells [dict create]
 foreach inst [$block getInsts] {
-    dict set base_cells [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+    dict set base_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
+set touched [dict create]
 global_route -start_incremental
 
-# CELLS OF THE CHANGE
-proc cells_matching {patterns} {
-    set found {}
-    foreach inst [$::block getInsts] {
-        foreach pattern $patterns {
-            if {[string match $pattern [plain [$inst getName]]]} { lappend found $inst; break }
-        }
-    }
-    return $found
-}
-proc box_of {insts} {
-    set xs {}
-    set ys {}
-    foreach inst $insts {
-        set box [$inst getBBox]
-        lappend xs [$box xMin] [$box xMax]
-        lappend ys [$box yMin] [$box yMax]
-    }
-    list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
-}
-set arbiter [cells_matching [list $arbiter_cells]]
-set word_register [cells_matching $word_register_cells]
-set spares {}
-foreach inst [cells_matching $spare_gate_cells] {
-    if {[string match $spare_tie_cells [$inst getName]]} continue
+# SPARES
+# A spare is free while its output drives nothing. Gates come from every spare group, flops
+# only from the arbiter pool, whose flops sit on ungated leaves near the arbiter.
+set free_gates [dict create]
+set free_flops {}
+foreach inst [$block getInsts] {
+    set name [plain [$inst getName]]
+    if {![string match $spare_cells_pattern $name] || [string match $spare_tie_pattern $name]} continue
     set output [cell_output $inst]
-    if {$output ne "NULL" && [$output getNet] ne "NULL"} { error "spare [$inst getName] drives a net already" }
-    lappend spares $inst
+    if {$output eq "NULL"} continue
+    set net [$output getNet]
+    if {$net ne "NULL" && ([llength [net_loads $net]] || [llength [$net getBTerms]])} continue
+    if {[string match $spare_flop_pattern $name]} {
+        if {[string match $spare_pool_flop_pattern $name]} { lappend free_flops $inst }
+    } else {
+        dict lappend free_gates [[$inst getMaster] getName] $inst
+    }
 }
-foreach {name list} [list arbiter $arbiter "word register" $word_register spares $spares] {
-    if {![llength $list]} { error "no cells of the $name" }
-}
-set arbiter_box [box_of $arbiter]
-lassign [box_of [concat $arbiter $word_register $spares]] x0 y0 x1 y1
-set margin [expr {round($eco_area_margin * $dbu)}]
-set eco_area [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
-puts "eco: [llength $arbiter] arbiter cells, [llength $word_register] word register cells, [llength $spares] spares,\
-      area ([um [lindex $eco_area 0]] [um [lindex $eco_area 1]]) to ([um [lindex $eco_area 2]] [um [lindex $eco_area 3]])"
+# A fault run hides one kind, as a base whose pool lacks it.
+if {[info exists ::env(FLOW_ECO_HIDE_KIND)]} { dict unset free_gates $::env(FLOW_ECO_HIDE_KIND) }
+set pool_size [dict map {master list} $free_gates { llength $list }]
+set pool_flops [llength $free_flops]
+set pool_report [lmap master [lsort [dict keys $free_gates]] { format "%s %d" $master [llength [dict get $free_gates $master]] }]
+puts "eco: free spares [join $pool_report {, }], [llength $free_flops] pool flops"
 
-# NEW CELLS
-# Nets and cells of the revised cones, as the patch gives them; registers become scan flops.
-set touched [dict create]
-foreach name $eco_nets { odb::dbNet_create $block $name }
-set new_cells {}
+# PATCH CELLS
+# Pins of each new cell, and the places that pull each net: the base pins that the patch moves
+# onto it, and the drivers of the base nets that the new cells read.
+set registers [lmap name $eco_registers { plain $name }]
+set cell_master [dict create]
 foreach item $eco_cells {
-    lassign $item name master_name
-    if {$name in $eco_registers} { set master_name [dict get $scan_cell_map $master_name] }
-    set master [$db findMaster $master_name]
-    if {$master eq "NULL"} { error "no cell $master_name" }
-    lappend new_cells [odb::dbInst_create $block $master $name]
+    lassign $item name master
+    dict set cell_master $name $master
 }
-set tie_count 0
-proc tie_net {value} {
-    set cell [expr {$value ? $::tie_high_cell : $::tie_low_cell}]
-    set tie [odb::dbInst_create $::block [$::db findMaster $cell] eco_tie_[incr ::tie_count]]
-    set net [odb::dbNet_create $::block eco_tie_${::tie_count}_net]
-    [cell_output $tie] connect $net
-    lappend ::new_cells $tie
-    return $net
-}
-proc net_or_tie {name} {
-    if {$name in {const0 const1}} { return [tie_net [string index $name end]] }
-    find_net $name
-}
+set cell_pins [dict create]
+set net_cells [dict create]
 foreach item $eco_pins {
     lassign $item name pin net_name
-    set net [net_or_tie $net_name]
-    [[find_inst $name] findITerm $pin] connect $net
-    dict set touched [plain [$net getName]] 1
+    dict lappend cell_pins $name [list $pin $net_name]
+    dict lappend net_cells $net_name $name
+}
+set net_points [dict create]
+foreach item $eco_moves {
+    lassign $item name pin from to
+    dict lappend net_points $to [centre_of_inst [find_inst $name]]
+}
+proc base_point {net_name} {
+    if {$net_name in {const0 const1} || $net_name in $::eco_nets} { return {} }
+    set net [find_net $net_name]
+    set driver [net_driver $net]
+    if {$driver ne "NULL"} { return [list [centre_of_inst $driver]] }
+    set ports [$net getBTerms]
+    if {![llength $ports]} { return {} }
+    set box [[lindex $ports 0] getBBox]
+    list [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# MAPPING
+# The new cell with the most known neighbours goes first, onto the free spare of its own cell
+# nearest to the median of those neighbours; its spare's place is then known to the cells that
+# share its nets. Nothing is edited until every cell has a spare, so a pool that runs out of a
+# kind stops the ECO on an untouched database.
+set mapped [dict create]
+set place_of [dict create]
+set pending [dict keys $cell_master]
+set arbiter_points [lmap inst $free_flops { centre_of_inst $inst }]
+while {[llength $pending]} {
+    set best {}
+    foreach name $pending {
+        set points {}
+        foreach item [dict get $cell_pins $name] {
+            set net_name [lindex $item 1]
+            lappend points {*}[base_point $net_name]
+            if {[dict exists $net_points $net_name]} { lappend points {*}[dict get $net_points $net_name] }
+            foreach other [dict get $net_cells $net_name] {
+                if {$other ne $name && [dict exists $place_of $other]} { lappend points [dict get $place_of $other] }
+            }
+        }
+        if {![llength $best] || [llength $points] > [llength [lindex $best 1]]} { set best [list $name $points] }
+    }
+    lassign $best name points
+    if {![llength $points]} { set points $arbiter_points }
+    set half [expr {[llength $points] / 2}]
+    set target [list [lindex [lsort -integer [lmap point $points { lindex $point 0 }]] $half] \
+                     [lindex [lsort -integer [lmap point $points { lindex $point 1 }]] $half]]
+
+    set master [dict get $cell_master $name]
+    if {$name in $registers} {
+        if {![dict exists $scan_cell_map $master]} { error "eco: register $name is a $master, which has no scan form" }
+        set master [dict get $scan_cell_map $master]
+        set candidates [lmap inst $free_flops { if {[[$inst getMaster] getName] eq $master} { set inst } else continue }]
+        set kind "$master pool flop"
+    } else {
+        set candidates [expr {[dict exists $free_gates $master] ? [dict get $free_gates $master] : {}}]
+        set kind "$master spare"
+    }
+    if {![llength $candidates]} {
+        set held [expr {$name in $registers ? $pool_flops : ([dict exists $pool_size $master] ? [dict get $pool_size $master] : 0)}]
+        error "eco: no free $kind left for $name (the base held $held, all taken); the ECO would have to add a cell"
+    }
+    set spare [lindex [lsort -integer -index 0 [lmap inst $candidates { list [distance [centre_of_inst $inst] $target] $inst }]] 0 1]
+    if {$name in $registers} {
+        set free_flops [lsearch -all -inline -not -exact $free_flops $spare]
+    } else {
+        dict set free_gates $master [lsearch -all -inline -not -exact [dict get $free_gates $master] $spare]
+    }
+    dict set mapped $name $spare
+    dict set place_of $name [centre_of_inst $spare]
+    set pending [lsearch -all -inline -not -exact $pending $name]
+    puts "eco: $name ($master) on [plain [$spare getName]], [um [distance [centre_of_inst $spare] $target]] um from its pull"
+}
+
+# REGISTERS ON POOL FLOPS
+# A pool flop keeps its clock, reset, scan enable and scan input. The revised register's clock
+# and reset must come from the same source as the flop's, or the ECO stops.
+foreach name $registers {
+    set flop [dict get $mapped $name]
+    foreach item [dict get $cell_pins $name] {
+        lassign $item pin net_name
+        if {$pin ni {CLK RESET_B}} continue
+        set need [source_of [find_net $net_name]]
+        set have [source_of [[$flop findITerm $pin] getNet]]
+        if {$need ne $have} {
+            error "eco: $name needs $pin from [lindex $need 0] (inversions [lindex $need 1]),\
+                   pool flop [plain [$flop getName]] has it from [lindex $have 0] (inversions [lindex $have 1])"
+        }
+    }
+}
+
+# NETS
+# The register's output takes over the pool flop's output net, which already feeds the next
+# flop of its scan chain, under the revised name; the other new nets are created.
+foreach name $registers {
+    set flop [dict get $mapped $name]
+    foreach item [dict get $cell_pins $name] {
+        lassign $item pin net_name
+        if {$pin ne "Q"} continue
+        if {[$block findNet $net_name] ne "NULL"} { error "eco: net $net_name exists in the base" }
+        set net [[$flop findITerm Q] getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block $net_name]
+            connect [$flop findITerm Q] $net
+        } else {
+            release $net
+            $net rename $net_name
+        }
+        touch $net
+    }
+}
+foreach name $eco_nets {
+    if {[$block findNet $name] eq "NULL"} { touch [odb::dbNet_create $block $name] }
+}
+
+# TIE NETS
+# Constants of the patch and the inputs of dead gates go to the nearest existing tie net with
+# room, so the spare ties freed by the taken spares come first.
+set tie_nets {}
+foreach net [$block getNets] {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} continue
+    set master [[$driver getMaster] getName]
+    if {$master eq $tie_low_cell} { lappend tie_nets [list $net 0] }
+    if {$master eq $tie_high_cell} { lappend tie_nets [list $net 1] }
+}
+proc tie_net {value point} {
+    set best {}
+    foreach item $::tie_nets {
+        lassign $item net tie_value
+        if {$tie_value != $value || [llength [net_loads $net]] >= $::tie_loads} continue
+        set gap [distance [centre_of_inst [net_driver $net]] $point]
+        if {![llength $best] || $gap < [lindex $best 0]} { set best [list $gap $net] }
+    }
+    if {![llength $best]} { error "eco: no tie-$value net with fewer than $::tie_loads loads is left" }
+    lindex $best 1
+}
+proc net_for {name point} {
+    if {$name in {const0 const1}} { return [tie_net [string index $name end] $point] }
+    find_net $name
+}
+
+# Loads that the ECO adds to each base net, for the fan-out check.
+set added_loads [dict create]
+proc connect_load {iterm net} {
+    connect $iterm $net
+    if {[plain [$net getName]] ni $::eco_nets && [$iterm isInputSignal]} { dict lappend ::added_loads $net $iterm }
+}
+
+# GATES ON SPARES
+# The spare's inputs leave its tie net and take the patch's nets.
+foreach name [dict keys $mapped] {
+    if {$name in $registers} continue
+    set spare [dict get $mapped $name]
+    set pins [dict create {*}[concat {*}[dict get $cell_pins $name]]]
+    foreach iterm [signal_iterms $spare] {
+        set pin [[$iterm getMTerm] getName]
+        if {![dict exists $pins $pin]} { error "eco: the patch gives no net for $name/$pin" }
+        disconnect $iterm
+        connect_load $iterm [net_for [dict get $pins $pin] [centre_of_inst $spare]]
+    }
+}
+
+# REGISTERS
+foreach name $registers {
+    set flop [dict get $mapped $name]
+    foreach item [dict get $cell_pins $name] {
+        lassign $item pin net_name
+        switch -- $pin {
+            CLK - RESET_B - Q {}
+            D {
+                set iterm [$flop findITerm D]
+                disconnect $iterm
+                connect_load $iterm [net_for $net_name [centre_of_inst $flop]]
+            }
+            default { error "eco: register $name has pin $pin, which a pool flop does not take" }
+        }
+    }
+    puts "eco: $name on pool flop [plain [$flop getName]], clock [lindex [source_of [[$flop findITerm CLK] getNet]] 0],\
+          leaf [plain [[[$flop findITerm CLK] getNet] getName]]"
 }
 
 # MOVED PINS
 # Each pin is checked to sit on the net that the patch was worked out from.
-set from_nets {}
 foreach item $eco_moves {
     lassign $item name pin from to
-    set iterm [[find_inst $name] findITerm $pin]
+    set inst [find_inst $name]
+    set iterm [$inst findITerm $pin]
     set net [$iterm getNet]
-    if {$net eq "NULL" || [plain [$net getName]] ne $from} { error "$name/$pin is not on $from" }
-    $iterm disconnect
-    set target [net_or_tie $to]
-    $iterm connect $target
-    lappend from_nets $from
-    dict set touched $from 1
-    dict set touched [plain [$target getName]] 1
+    if {$net eq "NULL" || [plain [$net getName]] ne $from} { error "eco: $name/$pin is not on $from" }
+    disconnect $iterm
+    connect_load $iterm [net_for $to [centre_of_inst $inst]]
 }
-puts "eco: [llength $eco_cells] cells and [llength $eco_nets] nets added, [llength $eco_moves] pins moved"
+puts "eco: [dict size $mapped] cells on spares, [llength $eco_moves] pins moved"
 
-# PLACES
-# A new cell starts at the median of the pins that its nets join, which is shortest for the
-# wires as a star, in a few rounds, since the new cells join one another.
-proc pull_of {inst placed} {
-    set points {}
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-        foreach other [$net getITerms] {
-            set neighbour [$other getInst]
-            if {$neighbour eq $inst || ![dict exists $placed [$neighbour getName]]} continue
-            lappend points [iterm_centre $other]
-        }
-    }
-    if {![llength $points]} { return {} }
-    set half [expr {[llength $points] / 2}]
-    list [lindex [lsort -integer [lmap point $points { lindex $point 0 }]] $half] \
-         [lindex [lsort -integer [lmap point $points { lindex $point 1 }]] $half]
-}
-proc place_new {cells rounds} {
-    set placed [dict create]
-    foreach inst [$::block getInsts] {
-        if {[$inst isPlaced]} { dict set placed [$inst getName] 1 }
-    }
-    for {set round 0} {$round < $rounds} {incr round} {
-        foreach inst $cells {
-            set pull [pull_of $inst $placed]
-            if {![llength $pull]} continue
-            lassign $pull x y
-            $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
-            $inst setPlacementStatus PLACED
-            dict set placed [$inst getName] 1
+# DEAD GATES
+# A gate left without a load stays where it is: its output is left open, as a spare's is, and
+# its inputs go to tie nets, which frees the base nets of those loads. Antenna diodes on its
+# output are left open too. The dead set must match the patch's.
+set dead [lmap name $eco_dead { plain $name }]
+foreach name $dead {
+    set inst [find_inst $name]
+    if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} { error "eco: dead cell $name is not a gate" }
+    set output [cell_output $inst]
+    set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+    if {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} { error "eco: dead cell $name drives a port" }
+        foreach iterm [net_loads $net] {
+            set load [$iterm getInst]
+            if {[plain [$load getName]] ni $dead && ![is_antenna $load]} {
+                error "eco: dead cell $name still drives [plain [$load getName]]/[[$iterm getMTerm] getName]"
+            }
         }
     }
 }
-place_new $new_cells 4
-
-# SPARES
-# A new gate with a free spare of its own cell nearby takes the spare's place in the netlist;
-# the spare's tie cell then drives nothing and goes.
-set on_spares 0
-set spare_ties 0
-set reach [expr {round($spare_reach * $dbu)}]
-foreach inst $new_cells {
-    set master [$inst getMaster]
-    set here [iterm_centre [cell_output $inst]]
-    set best {}
-    foreach spare $spares {
-        if {[$spare getMaster] ne $master} continue
-        set gap [distance [iterm_centre [cell_output $spare]] $here]
-        if {$gap <= $reach && (![llength $best] || $gap < [lindex $best 0])} { set best [list $gap $spare] }
-    }
-    if {![llength $best]} continue
-    set spare [lindex $best 1]
-    set spares [lsearch -all -inline -not -exact $spares $spare]
-    set tie_nets {}
-    $spare setDoNotTouch 0
-    foreach iterm [$spare getITerms] {
-        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$iterm isInputSignal]} {
-            lappend tie_nets $net
-            $net setDoNotTouch 0
-            set tie [net_driver $net]
-            if {$tie ne "NULL"} { $tie setDoNotTouch 0 }
+set diodes 0
+foreach name $dead {
+    set inst [find_inst $name]
+    set output [cell_output $inst]
+    set net [$output getNet]
+    if {$net ne "NULL"} {
+        foreach iterm [net_loads $net] {
+            if {[is_antenna [$iterm getInst]]} { disconnect $iterm; incr diodes }
         }
-        $iterm disconnect
+        disconnect $output
     }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-        set pin [[$iterm getMTerm] getName]
-        $iterm disconnect
-        [$spare findITerm $pin] connect $net
-    }
-    puts "eco: [$inst getName] ([$master getName]) on [$spare getName]"
-    set new_cells [lsearch -all -inline -not -exact $new_cells $inst]
-    odb::dbInst_destroy $inst
-    foreach net [lsort -unique $tie_nets] {
-        if {[llength [net_loads $net]]} continue
-        set tie [net_driver $net]
-        odb::dbNet_destroy $net
-        if {$tie ne "NULL"} { odb::dbInst_destroy $tie; incr spare_ties }
-    }
-    incr on_spares
-}
-place_new $new_cells 4
-puts "eco: $on_spares gates on spares, [llength $new_cells] cells at free sites"
-
-# A gate whose nets reach far out of the channel (the reader at its east mouth) would be pulled
-# out of the ECO area, so it is held at the area's nearest edge, a few sites inside.
-set inset [expr {round(5.0 * $dbu)}]
-lassign $eco_area x0 y0 x1 y1
-set held 0
-foreach inst $new_cells {
-    if {[[$inst getMaster] getName] in [list $tie_low_cell $tie_high_cell] || ![$inst isPlaced]} continue
-    lassign [$inst getLocation] x y
-    set inside_x [expr {min(max($x, $x0 + $inset), $x1 - $inset - [[$inst getMaster] getWidth])}]
-    set inside_y [expr {min(max($y, $y0 + $inset), $y1 - $inset - [[$inst getMaster] getHeight])}]
-    if {$inside_x != $x || $inside_y != $y} {
-        $inst setLocation $inside_x $inside_y
-        incr held
+    foreach iterm [signal_iterms $inst] {
+        if {![$iterm isInputSignal]} continue
+        disconnect $iterm
+        connect $iterm [tie_net 0 [centre_of_inst $inst]]
     }
 }
-puts "eco: $held cells held inside the ECO area"
-
-# NEW REGISTERS
-# Each goes on the nearest ungated clock leaf within reach of the arbiter that has room for it,
-# and on the scan enable leaf nearest to it. It joins the scan chain between the two neighbouring
-# flops that it lengthens least. A leaf behind a clock gate is never taken: the flop would miss
-# every edge while that gate is closed, and the stall counter's gate never opens in the revision.
-proc centre_of_inst {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-proc distance_to_box {point box} {
-    lassign $box x0 y0 x1 y1
-    lassign $point x y
-    expr {hypot(max(0, max($x0 - $x, $x - $x1)), max(0, max($y0 - $y, $y - $y1)))}
-}
-set scan_masters [dict values $scan_cell_map]
-foreach name $eco_registers {
-    set flop [find_inst $name]
-    set here [centre_of_inst $flop]
-
-    set best {}
-    set gated_skipped 0
-    foreach item [clock_leaves $clock_port] {
-        lassign $item net gate
-        set driver [net_driver $net]
-        if {$driver eq "NULL" || ![is_repeater $driver]} continue
-        set sinks [llength [net_loads $net]]
-        if {$sinks >= $leaf_fanout} continue
-        if {[um [distance_to_box [centre_of_inst $driver] $arbiter_box]] > $arbiter_radius} continue
-        if {$gate ne ""} { incr gated_skipped; continue }
-        set gap [distance [centre_of_inst $driver] $here]
-        if {![llength $best] || $gap < [lindex $best 0]} { set best [list $gap $net $sinks] }
-    }
-    if {![llength $best]} {
-        error "no ungated clock leaf within $arbiter_radius um of the arbiter has room for $name ($gated_skipped gated leaves with room)"
-    }
-    lassign $best gap leaf sinks
-    [$flop findITerm CLK] connect $leaf
-    dict set touched [plain [$leaf getName]] 1
-    puts "eco: $name on ungated clock leaf [$leaf getName] driven by [[net_driver $leaf] getName], now [expr {$sinks + 1}] sinks,\
-          [format %.1f [um $gap]] um away; $gated_skipped gated leaves with room passed over"
-
-    set best {}
-    foreach net [tree_nets $scan_enable] {
-        set loads [net_loads $net]
-        if {[llength $loads] >= $scan_tree_fanout} continue
-        if {![llength [lmap iterm $loads { if {[[[$iterm getInst] getMaster] getName] in $scan_masters} { set iterm } else continue }]]} continue
-        set gap [distance [centre_of_inst [net_driver $net]] $here]
-        if {![llength $best] || $gap < [lindex $best 0]} { set best [list $gap $net] }
-    }
-    if {![llength $best]} { error "no scan enable leaf has room for $name" }
-    set enable [lindex $best 1]
-    [$flop findITerm SCE] connect $enable
-    dict set touched [plain [$enable getName]] 1
-
-    set best {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ni $scan_masters || $inst eq $flop} continue
-        set data [[$inst findITerm SCD] getNet]
-        if {$data eq "NULL"} continue
-        set before [net_driver $data]
-        if {$before eq "NULL" || [[$before getMaster] getName] ni $scan_masters} continue
-        set a [centre_of_inst $before]
-        set b [centre_of_inst $inst]
-        set cost [expr {[distance $a $here] + [distance $here $b] - [distance $a $b]}]
-        if {![llength $best] || $cost < [lindex $best 0]} { set best [list $cost $before $inst $data] }
-    }
-    if {![llength $best]} { error "no scan chain for $name" }
-    lassign $best cost before after data
-    set output [[$flop findITerm Q] getNet]
-    [$flop findITerm SCD] connect $data
-    [$after findITerm SCD] disconnect
-    [$after findITerm SCD] connect $output
-    dict set touched [plain [$data getName]] 1
-    dict set touched [plain [$output getName]] 1
-    puts "eco: $name on the scan chain between [$before getName] and [$after getName]"
-}
-
-# DEAD CELLS
-# Cells behind the moved pins that drive nothing any more go, with the antenna diodes of their
-# nets. The count must match the patch's.
-set swept {}
-set queue $from_nets
-while {[llength $queue]} {
-    set queue [lassign $queue name]
+foreach name [dict keys $touched] {
     set net [$block findNet $name]
-    if {$net eq "NULL" || [llength [$net getBTerms]]} continue
-    set loads [net_loads $net]
-    if {[llength [lmap iterm $loads { if {[is_antenna [$iterm getInst]]} continue else { set iterm } }]]} continue
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || [[$driver getMaster] isSequential] || [[$driver getMaster] isBlock] || [$driver isDoNotTouch]} continue
-    set inputs {}
-    foreach iterm [$driver getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [plain [[$iterm getNet] getName]] }
+    if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        odb::dbNet_destroy $net
+        dict unset touched $name
     }
-    foreach iterm $loads {
-        lappend swept [plain [[$iterm getInst] getName]]
-        odb::dbInst_destroy [$iterm getInst]
-    }
-    lappend swept [plain [$driver getName]]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    dict unset touched $name
-    foreach input $inputs { dict set touched $input 1 }
-    lappend queue {*}$inputs
 }
-set expected [lsort $eco_dead]
-set missing [lmap name $expected { if {$name in $swept} continue else { set name } }]
-set extra [lmap name $swept { if {$name in $expected} continue else { set name } }]
-if {[llength $missing] || [llength $extra]} {
-    error "dead cells differ from the patch: not swept [lrange $missing 0 4], swept besides [lrange $extra 0 4]"
-}
-puts "eco: [llength $swept] dead cells removed"
+puts "eco: [llength $dead] dead gates tied off in place, $diodes antenna diodes left open"
 
-# LEGALIZE
-# Only the new cells move: every other cell is locked for the legalizer, then set back.
-global_connect
-set new_names [lmap inst $new_cells { $inst getName }]
-foreach inst $new_cells {
-    if {![$inst isPlaced]} { error "[$inst getName] has no connected neighbour to be placed by" }
-}
-foreach inst [$block getInsts] {
-    if {[$inst getName] ni $new_names && [$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
-}
-check_placement -verbose
-# Tie cells stand beside the pins that they hold, which may lie outside the area (the stall
-# counter's increment is held low in tcr_cfg).
-lassign $eco_area x0 y0 x1 y1
-foreach inst $new_cells {
-    if {[[$inst getMaster] getName] in [list $tie_low_cell $tie_high_cell]} continue
-    lassign [centre_of_inst $inst] x y
-    if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
-        error "[$inst getName] landed at ([um $x] [um $y]), outside the ECO area"
+# FAN-OUT
+# A base net that the ECO's taps take past the limit gives those taps a spare buffer of their
+# own, near them.
+proc take_spare {kinds point} {
+    set best {}
+    foreach master $kinds {
+        if {![dict exists $::free_gates $master]} continue
+        foreach inst [dict get $::free_gates $master] {
+            set gap [distance [centre_of_inst $inst] $point]
+            if {![llength $best] || $gap < [lindex $best 0]} { set best [list $gap $inst $master] }
+        }
     }
+    if {![llength $best]} { return NULL }
+    lassign $best gap inst master
+    dict set ::free_gates $master [lsearch -all -inline -not -exact [dict get $::free_gates $master] $inst]
+    return $inst
+}
+proc buffer_loads {net iterms kinds name} {
+    set points [lmap iterm $iterms { centre_of_inst [$iterm getInst] }]
+    set buffer [take_spare $kinds [centre_of $points]]
+    if {$buffer eq "NULL"} { return NULL }
+    set output [odb::dbNet_create $::block $name]
+    disconnect [cell_input $buffer]
+    connect [cell_input $buffer] $net
+    connect [cell_output $buffer] $output
+    foreach iterm $iterms {
+        disconnect $iterm
+        connect $iterm $output
+    }
+    lappend ::eco_nets $name
+    return $buffer
+}
+set buffered 0
+dict for {net iterms} $added_loads {
+    set loads [llength [net_loads $net]]
+    if {$loads <= $fanout_limit} continue
+    if {$loads - [llength $iterms] + 1 > $fanout_limit} {
+        error "eco: [plain [$net getName]] has $loads loads, and a buffer for the ECO's [llength $iterms] taps leaves it over $fanout_limit"
+    }
+    set buffer [buffer_loads $net $iterms $eco_buffer_cells eco_fanout_[incr buffered]]
+    if {$buffer eq "NULL"} { error "eco: [plain [$net getName]] has $loads loads and no spare buffer is free" }
+    puts "eco: [plain [$net getName]] had $loads loads; the ECO's [llength $iterms] taps moved behind spare [plain [$buffer getName]]"
+}
+
+# FLAGS
+foreach item [dict keys $released] {
+    lassign $item kind name
+    set object [expr {$kind eq "inst" ? [$block findInst $name] : [$block findNet $name]}]
+    if {$object ne "NULL"} { $object setDoNotTouch 1 }
 }
 
 # COUNTS
-set moved 0
+# The ECO is metal-only: every cell of the base keeps its cell, place and orientation.
 set added 0
+set removed 0
+set moved 0
+set resized 0
 dict for {name record} $base_cells {
     set inst [$block findInst $name]
-    if {$inst eq "NULL"} continue
-    lassign $record x y orient
+    if {$inst eq "NULL"} { incr removed; continue }
+    lassign $record master x y orient
     lassign [$inst getLocation] now_x now_y
     if {$now_x != $x || $now_y != $y || [$inst getOrient] ne $orient} { incr moved }
+    if {[[$inst getMaster] getName] ne $master} { incr resized }
 }
 foreach inst [$block getInsts] {
     if {![dict exists $base_cells [$inst getName]]} { incr added }
 }
-set removed [expr {[llength $swept] + $spare_ties}]
-puts "eco: $added cells added, $removed removed ($spare_ties spare ties among them), $moved moved"
+puts "eco: $added cells added, $removed removed, $moved moved, $resized resized"
+if {$added || $removed || $moved || $resized} { error "eco: the change is not metal-only" }
+set taken [dict create]
+dict for {name spare} $mapped { dict incr taken [[$spare getMaster] getName] }
+set taken_report [lmap master [lsort [dict keys $taken]] { format "%s %d" $master [dict get $taken $master] }]
 
 # ROUTE
-# The wires of every net whose pins changed go, and only those nets are routed again.
-set rerouted 0
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    incr rerouted
+# Only the nets whose pins changed lose their wires and are routed again, on the base's layers.
+proc unroute {names} {
+    set count 0
+    foreach name $names {
+        set net [$::block findNet $name]
+        if {$net eq "NULL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        incr count
+    }
+    return $count
 }
-puts "eco: $rerouted nets to route again"
-global_route -end_incremental
-detailed_route -output_drc $reports/eco_route_drc.rpt -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer
-if {[check_antennas -report_file $reports/eco_route_antenna.txt]} {
-    repair_antennas $antenna_cell
-    detailed_route -output_drc $reports/eco_route_drc.rpt -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer
-    check_antennas -report_file $reports/eco_route_antenna.txt
+proc reroute {names} {
+    set count [unroute $names]
+    global_route -end_incremental
+    detailed_route -output_drc $::reports/eco_route_drc.rpt -bottom_routing_layer $::min_route_layer \
+        -top_routing_layer $::max_route_layer
+    return $count
 }
+set rerouted [reroute [dict keys $touched]]
+puts "eco: $rerouted nets routed again"
+
+# ANTENNAS
+# Diodes would be new cells, so a net that breaks an antenna rule is only routed again; those
+# still left are reported.
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+    set antenna_nets [lmap name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [check_antennas -net $name]} { set name } else continue
+    }]
+    if {![llength $antenna_nets]} break
+    puts "eco: antenna round $round, [llength $antenna_nets] nets: [lrange $antenna_nets 0 9]"
+    global_route -start_incremental
+    reroute $antenna_nets
+}
+check_antennas -report_file $reports/eco_route_antenna.txt
 
 set out [open $reports/eco_route.txt w]
-puts $out "cells_added $added\ncells_removed $removed\ncells_moved $moved\nnets_rerouted $rerouted\ngates_on_spares $on_spares"
+puts $out "cells_added $added\ncells_removed $removed\ncells_moved $moved\ncells_resized $resized"
+puts $out "nets_rerouted $rerouted\nspares_taken [dict size $mapped]\ndead_gates_tied [llength $dead]"
+foreach line $taken_report { puts $out "taken $line" }
+foreach name $registers { puts $out "register $name [plain [[dict get $mapped $name] getName]]" }
 close $out
 
-# The nets that the ECO touched, for its timing repair.
+# The nets that the ECO touched, for its timing.
 set out [open $::env(FLOW_ECO_NETS_OUT) w]
 foreach name [lsort [dict keys $touched]] {
     if {[$block findNet $name] ne "NULL"} { puts $out $name }

@@ -778,6 +778,8 @@ class Patch:
         for pin, net in pins.items():
             if pin in masters[master_name].inputs and pin != "CLK":
                 record["pins"][pin] = self.source(net, near)
+        if "CLK" in pins:
+            record["pins"]["CLK"] = ("base", root(revised, pins["CLK"]))
 
 
 def support_place(net):
