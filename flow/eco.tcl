@@ -92,22 +92,31 @@ set touched [dict create]
 global_route -start_incremental
 
 # SPARES
-# A spare is free while its output drives nothing. Gates come from every spare group, flops
-# only from the arbiter pool, whose flops sit on ungated leaves near the arbiter.
+# A spare gate is free while its output drives nothing, a spare flop while its D is tied (its
+# output feeds the scan chain). Gates come from every spare group, flops only from the arbiter
+# pool, whose flops sit on ungated leaves near the arbiter.
+proc is_tie_net {net} {
+    if {$net eq "NULL"} { return 0 }
+    set driver [net_driver $net]
+    expr {$driver ne "NULL" && [[$driver getMaster] getName] in [list $::tie_low_cell $::tie_high_cell]}
+}
 set free_gates [dict create]
 set free_flops {}
 foreach inst [$block getInsts] {
     set name [plain [$inst getName]]
     if {![string match $spare_cells_pattern $name] || [string match $spare_tie_pattern $name]} continue
+    if {[string match $spare_flop_pattern $name]} {
+        set data [$inst findITerm D]
+        if {[string match $spare_pool_flop_pattern $name] && $data ne "NULL" && [is_tie_net [$data getNet]]} {
+            lappend free_flops $inst
+        }
+        continue
+    }
     set output [cell_output $inst]
     if {$output eq "NULL"} continue
     set net [$output getNet]
     if {$net ne "NULL" && ([llength [net_loads $net]] || [llength [$net getBTerms]])} continue
-    if {[string match $spare_flop_pattern $name]} {
-        if {[string match $spare_pool_flop_pattern $name]} { lappend free_flops $inst }
-    } else {
-        dict lappend free_gates [[$inst getMaster] getName] $inst
-    }
+    dict lappend free_gates [[$inst getMaster] getName] $inst
 }
 # A fault run hides one kind, as a base whose pool lacks it.
 if {[info exists ::env(FLOW_ECO_HIDE_KIND)]} { dict unset free_gates $::env(FLOW_ECO_HIDE_KIND) }
@@ -148,6 +157,55 @@ proc base_point {net_name} {
     list [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# EQUIVALENTS
+proc nearest_gap {insts point} {
+    tcl::mathfunc::min {*}[lmap inst $insts { distance [centre_of_inst $inst] $point }]
+}
+proc parts_within {parts point reach} {
+    set need [dict create]
+    foreach part $parts { dict incr need [lindex $part 0] }
+    dict for {master count} $need {
+        if {![dict exists $::free_gates $master]} { return 0 }
+        set near [lmap inst [dict get $::free_gates $master] { if {[distance [centre_of_inst $inst] $point] <= $reach} { set inst } else continue }]
+        if {[llength $near] < $count} { return 0 }
+    }
+    return 1
+}
+# The parts take the cell's nets by pin name; a name of the form @N is a net inside the cell.
+proc split_cell {name master} {
+    set pins [dict create {*}[concat {*}[dict get $::cell_pins $name]]]
+    set inside [dict create]
+    set parts {}
+    set index 0
+    foreach part [dict get $::spare_equivalents $master] {
+        lassign $part part_master connections
+        set part_name ${name}_part[incr index]
+        dict set ::cell_master $part_name $part_master
+        foreach {pin from} $connections {
+            if {[string match @* $from]} {
+                if {![dict exists $inside $from]} {
+                    dict set inside $from ${name}_net[string range $from 1 end]
+                    lappend ::eco_nets [dict get $inside $from]
+                }
+                set net_name [dict get $inside $from]
+            } else {
+                set net_name [dict get $pins $from]
+            }
+            dict lappend ::cell_pins $part_name [list $pin $net_name]
+            dict lappend ::net_cells $net_name $part_name
+        }
+        lappend parts $part_name
+    }
+    foreach item [dict get $::cell_pins $name] {
+        set net_name [lindex $item 1]
+        dict set ::net_cells $net_name [lsearch -all -inline -not -exact [dict get $::net_cells $net_name] $name]
+    }
+    dict unset ::cell_master $name
+    dict unset ::cell_pins $name
+    return $parts
+}
+set reach [expr {round($eco_spare_reach * $dbu)}]
+
 # MAPPING
 # The new cell with the most known neighbours goes first, onto the free spare of its own cell
 # nearest to the median of those neighbours; its spare's place is then known to the cells that
@@ -186,6 +244,19 @@ while {[llength $pending]} {
     } else {
         set candidates [expr {[dict exists $free_gates $master] ? [dict get $free_gates $master] : {}}]
         set kind "$master spare"
+    }
+
+    # A gate whose kind has run out, or whose nearest spare is beyond the reach while its
+    # equivalent's kinds lie within it, is split into that equivalent.
+    if {$name ni $registers && [dict exists $spare_equivalents $master]} {
+        set gap [expr {[llength $candidates] ? [nearest_gap $candidates $target] : "none"}]
+        if {$gap eq "none" || ($gap > $reach && [parts_within [dict get $spare_equivalents $master] $target $reach])} {
+            set pending [lsearch -all -inline -not -exact $pending $name]
+            lappend pending {*}[split_cell $name $master]
+            puts "eco: $name ($master) split into [join [lmap part [dict get $spare_equivalents $master] { lindex $part 0 }] { and }],\
+                  nearest $master [expr {$gap eq "none" ? "none free" : "[um $gap] um away"}]"
+            continue
+        }
     }
     if {![llength $candidates]} {
         set held [expr {$name in $registers ? $pool_flops : ([dict exists $pool_size $master] ? [dict get $pool_size $master] : 0)}]

@@ -13,6 +13,19 @@ set tie_loads               8       ;# loads on one tie cell, as the base keeps 
 set fanout_limit            8       ;# the specification's fan-out limit
 set antenna_rounds          3       ;# reroutes of nets that break an antenna rule
 
+# A new gate takes the nearest free spare of its own cell. Where that is farther than the reach,
+# or none is left, and the spare groups nearby hold the kinds of an equivalent, the gate is
+# split into that equivalent. Pins name the gate's own nets; @N is a net between the parts.
+set eco_spare_reach         150.0   ;# um
+set spare_equivalents {
+    sg13g2_and2_1   {{sg13g2_nand2_1 {A A B B Y @1}} {sg13g2_inv_1 {A @1 Y X}}}
+    sg13g2_or2_1    {{sg13g2_nor2_1 {A A B B Y @1}} {sg13g2_inv_1 {A @1 Y X}}}
+    sg13g2_xnor2_1  {{sg13g2_xor2_1 {A A B B X @1}} {sg13g2_inv_1 {A @1 Y Y}}}
+    sg13g2_a21o_1   {{sg13g2_a21oi_1 {A1 A1 A2 A2 B1 B1 Y @1}} {sg13g2_inv_1 {A @1 Y X}}}
+    sg13g2_nand2b_1 {{sg13g2_inv_1 {A A_N Y @1}} {sg13g2_nand2_1 {A @1 B B Y Y}}}
+    sg13g2_nor2b_1  {{sg13g2_inv_1 {A B_N Y @1}} {sg13g2_nor2_1 {A A B @1 Y Y}}}
+}
+
 # TIMING OF THE REVISION
 # Judged on the sign-off corners' parasitics. Repair may only route again, take a spare buffer
 # into a net (setup) or a spare delay cell ahead of a pin (hold), never add or resize a cell.

@@ -20,6 +20,7 @@ parser.add_argument("--ignore-outputs", nargs="*", default=["scan_out*"],
                     help="output ports that the base drives from its scan chains")
 parser.add_argument("--max-fanout", type=int, default=8)
 parser.add_argument("--words", type=int, default=256, help="64-bit pattern words simulated")
+parser.add_argument("--spare-pattern", default="spare_*", help="names of the base's spare cells")
 parser.add_argument("--cell-prefix", default="eco_", help="start of the names of new cells and nets")
 options = parser.parse_args()
 
@@ -696,8 +697,10 @@ changed = {key for key in revised.endpoints if key in base.endpoints and differs
 new_endpoints = sorted(key for key in revised.endpoints if key not in base.endpoints)
 print(f"eco_cones: {len(changed)} base endpoints differ; {len(new_endpoints)} endpoints are new")
 
+# Spare flops of the base are in no netlist of the RTL.
+spare_key = re.compile("reg:" + re.escape(options.spare_pattern).replace(r"\*", ".*") + "/")
 missing = sorted(key for key in base.endpoints if key.startswith("reg:") and key not in revised.endpoints
-                 and not key.endswith("/SET_B"))
+                 and not key.endswith("/SET_B") and not spare_key.match(key))
 if missing:
     fail(f"{len(missing)} base registers are not in the revised netlist, first {missing[0]}")
 
