@@ -260,7 +260,8 @@ while {[llength $pending]} {
     }
     if {![llength $candidates]} {
         set held [expr {$name in $registers ? $pool_flops : ([dict exists $pool_size $master] ? [dict get $pool_size $master] : 0)}]
-        error "eco: no free $kind left for $name (the base held $held, all taken); the ECO would have to add a cell"
+        set stock [expr {$held ? "all $held of the base taken" : "the base holds none"}]
+        error "eco: no free $kind left for $name ($stock); the ECO would have to add a cell"
     }
     set spare [lindex [lsort -integer -index 0 [lmap inst $candidates { list [distance [centre_of_inst $inst] $target] $inst }]] 0 1]
     if {$name in $registers} {

@@ -1,9 +1,10 @@
 # FUNCTIONAL ECO LAYOUT
-# The revised design is the base's routed block edited by flow/eco.tcl. The patched copy of the
-# RTL is synthesized as the base is, the changed cones of that netlist are copied into the base's
-# final database, only the touched nets are routed again, and timing is repaired on that
-# database. Each stage restarts only when the content of its inputs changes. ECO_BASE,
-# ECO_SOURCE and ECO_DIR may point elsewhere, for a trial on a copy of the base.
+# The revised design is a metal-only edit of the base's routed block by flow/eco.tcl. The patched
+# copy of the RTL is synthesized as the base is, the changed cones of that netlist are mapped
+# onto the base's free spares, only the touched nets are routed again, and timing is judged on
+# the sign-off corners' parasitics. The base's fill stays, so there is no fill stage. Each stage
+# restarts only when the content of its inputs changes. ECO_BASE, ECO_SOURCE and ECO_DIR may
+# point elsewhere, for a trial on a copy of the base.
 
 ECO_DIR          ?= $(BUILD)/eco
 ECO_BASE         ?= $(FINAL_DIR)
@@ -19,7 +20,6 @@ ECO_PATCH         := $(ECO_DIR)/patch.tcl
 ECO_ROUTE_DB      := $(ECO_DIR)/1_eco_route.odb
 ECO_NETS          := $(ECO_DIR)/1_eco_nets.txt
 ECO_TIMING_DB     := $(ECO_DIR)/2_eco_timing.odb
-ECO_FILL_DB       := $(ECO_DIR)/3_fill.odb
 ECO_FINAL_DIR     := $(ECO_DIR)/final
 ECO_FINAL_DEF     := $(ECO_FINAL_DIR)/$(TOP).def
 ECO_FINAL_GDS     := $(ECO_FINAL_DIR)/$(TOP).gds
@@ -35,7 +35,7 @@ ECO_SIGNOFF_FLAGS  ?=
 ECO_SIGNOFF_CORES  ?= 4
 
 ECO_OWN_CHECKS := eco-check-scan eco-check-four-state eco-check-clock eco-check-flop-clocks eco-check-outline eco-check-pins
-ECO_FAULTS     := eco-check-scan-fault eco-check-flop-clocks-fault eco-equiv-fault
+ECO_FAULTS     := eco-check-scan-fault eco-check-flop-clocks-fault eco-equiv-fault eco-spare-pool-fault
 
 .PHONY: eco-synth eco-patch eco-route eco-timing eco-final eco-equiv eco-checks eco-signoff \
         $(ECO_OWN_CHECKS) $(ECO_FAULTS)
@@ -80,31 +80,25 @@ $(ECO_ROUTE_DB): $(ECO_DIR)/route.sha
 
 $(ECO_NETS): $(ECO_ROUTE_DB)
 
-# TIMING REPAIR
+# TIMING
 eco-timing: $(ECO_TIMING_DB)
 
-$(ECO_DIR)/timing.sha: $(ECO_ROUTE_DB) $(ECO_NETS) $(ECO_SCENES) flow/eco_timing.tcl FORCE
+$(ECO_DIR)/timing.sha: $(ECO_ROUTE_DB) $(ECO_NETS) $(ECO_SCENES) flow/eco_timing.tcl flow/fanout_tree.tcl FORCE
 	$(call stamp,$(PNR) $(PNR_THREADS) $(FAST_LIBS))
 
 $(ECO_TIMING_DB): $(ECO_DIR)/timing.sha
 	$(call run_stage,eco_timing,$(PNR_ROUTED) FLOW_DB_IN=$(ECO_ROUTE_DB) FLOW_ECO_NETS=$(ECO_NETS) \
 	    FLOW_RC_RULES=$(PLATFORM)/rcx_patterns.rules FLOW_SPEF_OUT=$(ECO_DIR)/1_eco_route.spef,$(ECO_LOGS),$(ECO_REPORTS))
-	@cat $(ECO_REPORTS)/eco_timing_before.txt $(ECO_REPORTS)/eco_timing.txt
+	@cat $(ECO_REPORTS)/eco_timing.txt
 
-# FILL, FINAL VIEWS AND GDS
+# FINAL VIEWS AND GDS
 # The base's own scripts, on the revised database and into the revised folder.
-$(ECO_DIR)/fill.sha: $(ECO_TIMING_DB) $(FLOW_SCENES) flow/fill.tcl FORCE
-	$(call stamp,$(PNR) $(PNR_THREADS))
-
-$(ECO_FILL_DB): $(ECO_DIR)/fill.sha
-	$(call run_stage,fill,$(PNR_ROUTED) FLOW_DB_IN=$(ECO_TIMING_DB),$(ECO_LOGS),$(ECO_REPORTS))
-
-$(ECO_FINAL_DIR)/final.sha: $(ECO_FILL_DB) $(FLOW_SCENES) flow/final.tcl FORCE
+$(ECO_FINAL_DIR)/final.sha: $(ECO_TIMING_DB) $(FLOW_SCENES) flow/final.tcl FORCE
 	$(call stamp,$(PNR) $(PNR_THREADS))
 
 $(ECO_FINAL_DEF): $(ECO_FINAL_DIR)/final.sha
 	@mkdir -p $(ECO_FINAL_DIR)
-	$(call run_stage,final,$(PNR_ROUTED) FLOW_DB_IN=$(ECO_FILL_DB) FLOW_FINAL_DIR=$(ECO_FINAL_DIR) \
+	$(call run_stage,final,$(PNR_ROUTED) FLOW_DB_IN=$(ECO_TIMING_DB) FLOW_FINAL_DIR=$(ECO_FINAL_DIR) \
 	    FLOW_RC_RULES=$(PLATFORM)/rcx_patterns.rules,$(ECO_LOGS),$(ECO_REPORTS))
 	@cat $(ECO_REPORTS)/final_slack.txt
 
@@ -196,8 +190,9 @@ eco-check-clock: $(ECO_FINAL_DEF)
 	$(call check_clock,$(ECO_FINAL_DEF),$(ECO_CHECKS)/clock,CHECK_SPEF=$(ECO_FINAL_SPEF) CHECK_CONFIG=$(ECO_CONFIG))
 
 # NEW FLOPS ON THE FREE CLOCK
-# Each flop that the ECO added must trace back to the clock port through buffers and inverters
-# alone, since a flop behind a clock gate misses every edge while the gate is closed.
+# Each register of the revision must sit on a pool flop whose clock traces back to the clock
+# port through buffers and inverters alone, since a flop behind a clock gate misses every edge
+# while the gate is closed.
 ECO_FLOP_CLOCKS = $(CHECK_PNR) scripts/check_eco_clock.tcl
 
 eco-check-flop-clocks: $(ECO_FINAL_DEF) $(ECO_PATCH)
@@ -205,10 +200,12 @@ eco-check-flop-clocks: $(ECO_FINAL_DEF) $(ECO_PATCH)
 	@$(ECO_CHECK_LAYOUT) CHECK_PATCH=$(ECO_PATCH) $(ECO_FLOP_CLOCKS) > $(ECO_CHECKS)/flop_clocks.log 2>&1; status=$$?; \
 	    grep -E "^(PASS|FAIL)|CHECK" $(ECO_CHECKS)/flop_clocks.log; exit $$status
 
-# A copy of the revised layout whose first new flop is clocked from a clock gate's output must fail.
+# A copy of the revised layout whose pool flop taken by the ECO is clocked from a clock gate's
+# output must fail.
 eco-check-flop-clocks-fault: $(ECO_FINAL_DEF) $(ECO_PATCH)
 	@mkdir -p $(ECO_CHECKS)/flop_clocks_fault
-	@flop=$$(echo 'source $(ECO_PATCH); puts [string map {[ \\[ ] \\]} [lindex $$eco_registers 0]]' | tclsh) || exit 1; \
+	@flop=$$(sed -n 's/^register [^ ]* //p' $(ECO_REPORTS)/eco_route.txt | head -1); \
+	[ -n "$$flop" ] || { echo "FAIL eco-check-flop-clocks-fault: $(ECO_REPORTS)/eco_route.txt names no pool flop"; exit 1; }; \
 	FLOP="$$flop" GATE_CELL=$$(sed -n 's/^set clock_gate_cell *//p' flow/config.tcl) awk ' \
 	    /^COMPONENTS/ { parts = 1 } /^END COMPONENTS/ { parts = 0 } \
 	    parts && $$3 == ENVIRON["GATE_CELL"] { gates["( " $$2 " GCLK )"] = 1 } \
@@ -219,13 +216,35 @@ eco-check-flop-clocks-fault: $(ECO_FINAL_DEF) $(ECO_PATCH)
 	               $$0 = substr($$0, 1, at + length(gate)) pin " " substr($$0, at + length(gate) + 1); placed = 1; break } } \
 	    { print } END { if (!moved || !placed) exit 1 }' \
 	    $(ECO_FINAL_DEF) > $(ECO_CHECKS)/flop_clocks_fault/gated_flop.def \
-	    || { echo "FAIL eco-check-flop-clocks-fault: the new flop's clock pin or a clock gate output was not found"; exit 1; }
+	    || { echo "FAIL eco-check-flop-clocks-fault: the pool flop's clock pin or a clock gate output was not found"; exit 1; }
 	@! $(ECO_CHECK_LAYOUT:$(ECO_FINAL_DEF)=$(ECO_CHECKS)/flop_clocks_fault/gated_flop.def) CHECK_PATCH=$(ECO_PATCH) $(ECO_FLOP_CLOCKS) \
 	    > $(ECO_CHECKS)/flop_clocks_fault/check.log 2>&1 \
 	    || { cat $(ECO_CHECKS)/flop_clocks_fault/check.log; echo "FAIL eco-check-flop-clocks-fault: a flop behind a clock gate passed"; exit 1; }
 	@grep "^FAIL .*passes clock gate" $(ECO_CHECKS)/flop_clocks_fault/check.log \
 	    || { cat $(ECO_CHECKS)/flop_clocks_fault/check.log; echo "FAIL eco-check-flop-clocks-fault: the check failed for another reason"; exit 1; }
-	@echo "PASS eco-check-flop-clocks-fault: the check fails on a new flop clocked from a clock gate"
+	@echo "PASS eco-check-flop-clocks-fault: the check fails on a pool flop clocked from a clock gate"
+
+# SPARE POOL
+# The ECO script must stop, before it edits anything, when the base has no free spare of a kind
+# that the patch needs and that no equivalent in spare kinds can stand in for. The first such
+# kind of the patch is hidden from the script.
+ECO_POOL_FAULT := $(ECO_DIR)/fault/spare_pool
+
+eco-spare-pool-fault: $(ECO_PATCH) $(ECO_BASE)/$(TOP).odb
+	@mkdir -p $(ECO_POOL_FAULT)
+	@kind=$$(printf 'source flow/eco_config.tcl\nsource $(ECO_PATCH)\nforeach item $$eco_cells {\n lassign $$item name master\n if {$$name ni $$eco_registers && ![dict exists $$spare_equivalents $$master]} { puts $$master; break }\n}\n' \
+	    | FLOW_PLATFORM=$(PLATFORM) tclsh); \
+	[ -n "$$kind" ] || { echo "FAIL eco-spare-pool-fault: every kind of the patch has an equivalent"; exit 1; }; \
+	echo "$$kind" > $(ECO_POOL_FAULT)/kind; \
+	! $(MAKE) --no-print-directory $(ECO_POOL_FAULT)/1_eco_route.odb ECO_POOL_KIND=$$kind > $(ECO_POOL_FAULT)/run.log 2>&1 \
+	    || { echo "FAIL eco-spare-pool-fault: the ECO ran with no free $$kind"; exit 1; }; \
+	grep -q "no free $$kind spare left for .*the ECO would have to add a cell" $(ECO_POOL_FAULT)/eco.log \
+	    || { tail -20 $(ECO_POOL_FAULT)/run.log; echo "FAIL eco-spare-pool-fault: the ECO stopped for another reason"; exit 1; }; \
+	echo "PASS eco-spare-pool-fault: $$(grep -o "eco: no free $$kind spare left.*" $(ECO_POOL_FAULT)/eco.log)"
+
+$(ECO_POOL_FAULT)/1_eco_route.odb: FORCE
+	$(call run_stage,eco,$(PNR_ROUTED) FLOW_DB_IN=$(ECO_BASE)/$(TOP).odb FLOW_ECO_PATCH=$(ECO_PATCH) \
+	    FLOW_ECO_NETS_OUT=$(ECO_POOL_FAULT)/nets.txt FLOW_ECO_HIDE_KIND=$(ECO_POOL_KIND),$(ECO_POOL_FAULT),$(ECO_POOL_FAULT))
 
 eco-check-outline: $(ECO_FINAL_DEF)
 	@mkdir -p $(ECO_CHECKS)

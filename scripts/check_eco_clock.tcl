@@ -27,16 +27,29 @@ proc on_port {net port} {
 }
 
 # NEW FLOPS
+# Each register of the patch must sit on a pool flop: the driver of its output net.
 set instances [dict create]
 foreach inst [$block getInsts] { dict set instances [plain [$inst getName]] $inst }
-verdict [expr {[llength $eco_registers] > 0}] new_flops "[llength $eco_registers] flops added by the ECO"
+verdict [expr {[llength $eco_registers] > 0}] new_flops "[llength $eco_registers] registers added by the revision"
+set flops [dict create]
+foreach item $eco_pins {
+    lassign $item name pin net_name
+    if {$name ni $eco_registers || $pin ne "Q"} continue
+    set net [$block findNet $net_name]
+    set driver [expr {$net eq "NULL" ? "NULL" : [driver_of $net]}]
+    if {$driver eq "NULL"} { verdict 0 $name "output net $net_name is not in the layout or has no driver"; continue }
+    set flop [plain [[$driver getInst] getName]]
+    set on_pool [string match $spare_pool_flop_pattern $flop]
+    verdict $on_pool $name "output $net_name driven by $flop[expr {$on_pool ? ", a pool flop" : ", not a pool flop"}]"
+    dict set flops $name $flop
+}
 
 # CLOCK TRACE
 # From each new flop's clock pin back to the port: buffers and inverters are passed, and a clock
 # gate or any other cell on the way fails the flop.
 foreach name $eco_registers {
-    if {![dict exists $instances $name]} { verdict 0 $name "not in the layout"; continue }
-    set flop [dict get $instances $name]
+    if {![dict exists $flops $name]} continue
+    set flop [dict get $instances [dict get $flops $name]]
     set pin [$flop findITerm CLK]
     set net [expr {$pin eq "NULL" ? "NULL" : [$pin getNet]}]
     if {$net eq "NULL"} { verdict 0 $name "clock pin unconnected"; continue }
