@@ -443,8 +443,7 @@ foreach name [dict keys $touched] {
 puts "eco: [llength $dead] dead gates tied off in place, $diodes antenna diodes left open"
 
 # FAN-OUT
-# A base net that the ECO's taps take past the limit gives those taps a spare buffer of their
-# own, near them.
+set extra_taken {}
 proc take_spare {kinds point} {
     set best {}
     foreach master $kinds {
@@ -457,6 +456,7 @@ proc take_spare {kinds point} {
     if {![llength $best]} { return NULL }
     lassign $best gap inst master
     dict set ::free_gates $master [lsearch -all -inline -not -exact [dict get $::free_gates $master] $inst]
+    lappend ::extra_taken $inst
     return $inst
 }
 proc buffer_loads {net iterms kinds name} {
@@ -474,7 +474,50 @@ proc buffer_loads {net iterms kinds name} {
     lappend ::eco_nets $name
     return $buffer
 }
+# A gate of the patch whose own net is over the limit is cloned: free spares of its cell near
+# each group of loads take that group, on the same inputs.
+proc clone_loads {driver net} {
+    set loads [net_loads $net]
+    set size [expr {$::fanout_limit - 1}]
+    set groups [split_points [lmap load $loads { list {*}[centre_of_inst [$load getInst]] $load }] $size]
+    set master [[$driver getMaster] getName]
+    set clones {}
+    foreach group [lrange [lsort -command {apply {{a b} {
+            expr {[distance [centre_of $b] $::clone_from] - [distance [centre_of $a] $::clone_from]}
+        }}} $groups] 0 end-1] {
+        set spare [take_spare [list $master] [centre_of $group]]
+        if {$spare eq "NULL"} { error "eco: [plain [$net getName]] has [llength $loads] loads and no free $master is left to clone [plain [$driver getName]]" }
+        set output [odb::dbNet_create $::block [plain [$net getName]]_clone[llength $clones]]
+        foreach iterm [signal_iterms $spare] {
+            if {![$iterm isInputSignal]} continue
+            disconnect $iterm
+            connect $iterm [[$driver findITerm [[$iterm getMTerm] getName]] getNet]
+        }
+        connect [cell_output $spare] $output
+        foreach point $group {
+            set iterm [lindex $point 2]
+            disconnect $iterm
+            connect $iterm $output
+        }
+        lappend ::eco_nets [$output getName]
+        lappend clones $spare
+    }
+    return $clones
+}
 set buffered 0
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [net_loads $net]] <= $fanout_limit} continue
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || $driver ni [dict values $mapped] || [[$driver getMaster] isSequential]} continue
+    set loads [llength [net_loads $net]]
+    set clone_from [centre_of_inst $driver]
+    set clones [clone_loads $driver $net]
+    puts "eco: $name had $loads loads; [join [lmap clone $clones { plain [$clone getName] }] {, }] cloned [plain [$driver getName]]"
+}
+
+# A base net that the ECO's taps take past the limit gives those taps a spare buffer of their
+# own, near them.
 dict for {net iterms} $added_loads {
     set loads [llength [net_loads $net]]
     if {$loads <= $fanout_limit} continue
@@ -484,6 +527,14 @@ dict for {net iterms} $added_loads {
     set buffer [buffer_loads $net $iterms $eco_buffer_cells eco_fanout_[incr buffered]]
     if {$buffer eq "NULL"} { error "eco: [plain [$net getName]] has $loads loads and no spare buffer is free" }
     puts "eco: [plain [$net getName]] had $loads loads; the ECO's [llength $iterms] taps moved behind spare [plain [$buffer getName]]"
+}
+
+# Every net that the ECO touched keeps to the limit.
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [net_loads $net]] > $fanout_limit} {
+        error "eco: $name has [llength [net_loads $net]] loads, over the limit of $fanout_limit"
+    }
 }
 
 # FLAGS
@@ -513,7 +564,7 @@ foreach inst [$block getInsts] {
 puts "eco: $added cells added, $removed removed, $moved moved, $resized resized"
 if {$added || $removed || $moved || $resized} { error "eco: the change is not metal-only" }
 set taken [dict create]
-dict for {name spare} $mapped { dict incr taken [[$spare getMaster] getName] }
+foreach spare [concat [dict values $mapped] $extra_taken] { dict incr taken [[$spare getMaster] getName] }
 set taken_report [lmap master [lsort [dict keys $taken]] { format "%s %d" $master [dict get $taken $master] }]
 
 # ROUTE
@@ -556,7 +607,7 @@ check_antennas -report_file $reports/eco_route_antenna.txt
 
 set out [open $reports/eco_route.txt w]
 puts $out "cells_added $added\ncells_removed $removed\ncells_moved $moved\ncells_resized $resized"
-puts $out "nets_rerouted $rerouted\nspares_taken [dict size $mapped]\ndead_gates_tied [llength $dead]"
+puts $out "nets_rerouted $rerouted\nspares_taken [expr {[dict size $mapped] + [llength $extra_taken]}]\ndead_gates_tied [llength $dead]"
 foreach line $taken_report { puts $out "taken $line" }
 foreach name $registers { puts $out "register $name [plain [[dict get $mapped $name] getName]]" }
 close $out

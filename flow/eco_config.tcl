@@ -29,10 +29,12 @@ set spare_equivalents {
 # TIMING OF THE REVISION
 # Judged on the sign-off corners' parasitics. Repair may only route again, take a spare buffer
 # into a net (setup) or a spare delay cell ahead of a pin (hold), never add or resize a cell.
-set eco_buffer_cells        {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+set eco_buffer_cells        {sg13g2_buf_4 sg13g2_buf_2}
+set eco_buffer_reach        120.0   ;# um, spare buffer to the driver whose loads it takes
 set eco_delay_cells         {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-set eco_repair_rounds       3
+set eco_repair_rounds       5
 set eco_repair_paths        20
+set eco_load_weight         20.0    ;# um of reach that one more load pin counts as
 
 # The leaves near the arbiter were kept at arbiter_leaf_fanout sinks, so the revision holds
 # them to the tree's own fan-out limit. The own checks read this file too.

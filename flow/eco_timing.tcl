@@ -47,24 +47,78 @@ proc nearest {insts point} {
 }
 
 # A spare buffer or delay cell goes between a net and some of its loads. Its input leaves its
-# tie net, and its output drives a new net.
+# tie net, and its output drives a new net. Spares, ties and their nets are dont_touch in the
+# base, so the flags are lifted for the edit and set again.
 set inserted 0
+proc with_flags_lifted {objects script} {
+    set held [lmap object $objects { if {[$object isDoNotTouch]} { $object setDoNotTouch 0; set object } else continue }]
+    uplevel 1 $script
+    foreach object $held { $object setDoNotTouch 1 }
+}
 proc insert_spare {spare net iterms} {
     set name eco_repair_[incr ::inserted]
     set output [odb::dbNet_create $::block $name]
-    $spare setDoNotTouch 0
     set input [cell_input $spare]
     set tie [$input getNet]
-    if {$tie ne "NULL"} { $tie setDoNotTouch 0; $input disconnect; $tie setDoNotTouch 1 }
-    $input connect $net
-    [cell_output $spare] connect $output
-    foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $output
+    set objects [concat [list $spare $net] [lmap iterm $iterms { $iterm getInst }] [expr {$tie eq "NULL" ? {} : [list $tie]}]]
+    with_flags_lifted [lsort -unique $objects] {
+        if {$tie ne "NULL"} { $input disconnect }
+        $input connect $net
+        [cell_output $spare] connect $output
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $output
+        }
     }
-    $spare setDoNotTouch 1
     foreach changed [list $net $output] { dict set ::touched [plain [$changed getName]] 1 }
     if {$tie ne "NULL"} { dict set ::touched [plain [$tie getName]] 1 }
+    return $output
+}
+# Cloning: the loads are split in two by place, and the half farther from the driver goes to
+# the nearest free spare of the same cell, whose inputs join the driver's input nets.
+proc clone_for {driver loads} {
+    set master [[$driver getMaster] getName]
+    if {![string match $::spare_cells_pattern [plain [$driver getName]]] || [[$driver getMaster] isSequential]} { return "" }
+    set points [lmap load $loads { list {*}[centre_of_inst [$load getInst]] $load }]
+    set groups [split_points $points [expr {([llength $points] + 1) / 2}]]
+    if {[llength $groups] < 2} { return "" }
+    set from [centre_of_inst $driver]
+    set far {}
+    foreach group $groups {
+        set centre [centre_of $group]
+        if {![llength $far] || [distance $centre $from] > [lindex $far 0]} { set far [list [distance $centre $from] $centre $group] }
+    }
+    lassign $far gap centre group
+    set spare [nearest [free_spares [list $master]] $centre]
+    if {$spare eq "NULL" || [distance [centre_of_inst $spare] $centre] > $::buffer_reach} { return "" }
+    list $spare [lmap point $group { lindex $point 2 }]
+}
+proc clone_gate {spare driver net iterms} {
+    set name eco_repair_[incr ::inserted]
+    set output [odb::dbNet_create $::block $name]
+    set ties {}
+    foreach iterm [$spare getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend ties [$iterm getNet] }
+    }
+    set objects [concat [list $spare $net] $ties [lmap iterm $iterms { $iterm getInst }]]
+    with_flags_lifted [lsort -unique $objects] {
+        foreach iterm [$spare getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [[$iterm getMTerm] getName]
+            set source [[$driver findITerm $pin] getNet]
+            if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+            if {$source ne "NULL"} {
+                with_flags_lifted [list $source] { $iterm connect $source }
+                dict set ::touched [plain [$source getName]] 1
+            }
+        }
+        [cell_output $spare] connect $output
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $output
+        }
+    }
+    foreach changed [concat [list $net $output] $ties] { dict set ::touched [plain [$changed getName]] 1 }
     return $output
 }
 proc iterm_of_pin {pin} {
@@ -94,9 +148,13 @@ proc route_nets {names} {
 
 # REPAIR
 # Only on the ECO's own nets. Hold: a spare delay cell ahead of the failing pin, nearest to it.
-# Setup: on the path's longest ECO net, a spare buffer nearest the driver takes the loads of
-# the far half. Each round routes the changed nets again and extracts anew.
+# Setup: on each failing path, the ECO net with the most load (pins and reach) gets a spare
+# buffer, nearest its driver, that takes over all its loads. Each round routes the changed nets
+# again and extracts anew.
 set repairs {}
+set repaired [dict create]
+set buffer_reach [expr {round($eco_buffer_reach * $dbu)}]
+set worst [sta::worst_slack -max]
 for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
     set changed {}
     foreach end [failing_ends min [scenes_of fast]] {
@@ -108,33 +166,56 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
         if {$spare eq "NULL"} { puts "eco timing: no free spare delay cell"; break }
         insert_spare $spare $net [list $iterm]
         lappend changed $net
-        lappend repairs "hold [format %.3f [$end slack]] at [get_full_name [[$end vertex] pin]]: [plain [$spare getName]]"
+        lappend repairs "hold [format %.3f [expr {[$end slack] * 1e9}]] at [get_full_name [[$end vertex] pin]]: [plain [$spare getName]]"
     }
     foreach end [failing_ends max [scenes_of slow]] {
-        set longest {}
+        set heaviest {}
         foreach pin [[$end path] pins] {
             set iterm [iterm_of_pin $pin]
             if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
             set net [$iterm getNet]
-            if {$net eq "NULL" || ![dict exists $touched [plain [$net getName]]] || $net in $changed} continue
-            set from [centre_of_inst [$iterm getInst]]
+            if {$net eq "NULL" || ![dict exists $touched [plain [$net getName]]] || [dict exists $repaired [plain [$net getName]]]} continue
+            set driver [$iterm getInst]
+            set from [centre_of_inst $driver]
+            set loads [net_loads $net]
             set reach 0
-            foreach load [net_loads $net] { set reach [expr {max($reach, [distance $from [centre_of_inst [$load getInst]]])}] }
-            if {![llength $longest] || $reach > [lindex $longest 0]} { set longest [list $reach $net $from] }
+            foreach load $loads { set reach [expr {max($reach, [distance $from [centre_of_inst [$load getInst]]])}] }
+            if {[llength $loads] < 3 && $reach < $buffer_reach * 2} continue
+            set weight [expr {$reach / double($dbu) + $eco_load_weight * [llength $loads]}]
+            if {![llength $heaviest] || $weight > [lindex $heaviest 0]} { set heaviest [list $weight $net $driver $loads] }
         }
-        if {![llength $longest]} continue
-        lassign $longest reach net from
-        set far [lmap load [net_loads $net] { if {[distance $from [centre_of_inst [$load getInst]]] * 2 >= $reach} { set load } else continue }]
+        if {![llength $heaviest]} continue
+        lassign $heaviest weight net driver loads
+        dict set repaired [plain [$net getName]] 1
+
+        # Without a spare buffer beside the driver, a free spare of the driver's own cell near
+        # the farther half of the loads takes that half, as a clone on the same inputs.
+        set from [centre_of_inst $driver]
         set spare [nearest [free_spares $eco_buffer_cells] $from]
-        if {$spare eq "NULL"} { puts "eco timing: no free spare buffer"; break }
-        insert_spare $spare $net $far
+        if {$spare eq "NULL" || [distance [centre_of_inst $spare] $from] > $buffer_reach} {
+            set clone [clone_for $driver $loads]
+            if {$clone eq ""} continue
+            lassign $clone spare half
+            set output [clone_gate $spare $driver $net $half]
+            dict set repaired [plain [$output getName]] 1
+            lappend changed $net
+            lappend repairs "setup [format %.3f [expr {[$end slack] * 1e9}]] at [get_full_name [[$end vertex] pin]]: [plain [$spare getName]] clones [plain [$driver getName]] for [llength $half] of its [llength $loads] loads"
+            continue
+        }
+        set output [insert_spare $spare $net $loads]
+        dict set repaired [plain [$output getName]] 1
         lappend changed $net
-        lappend repairs "setup [format %.3f [$end slack]] at [get_full_name [[$end vertex] pin]]: [plain [$spare getName]] on [plain [$net getName]]"
+        lappend repairs "setup [format %.3f [expr {[$end slack] * 1e9}]] at [get_full_name [[$end vertex] pin]]: [plain [$spare getName]] drives the [llength $loads] loads of [plain [$net getName]]"
     }
     if {![llength $changed]} break
     puts "eco timing: round $round, [llength $changed] nets repaired"
     route_nets [dict keys $touched]
     extract_scene_parasitics $::env(FLOW_RC_RULES) $::env(FLOW_SPEF_OUT)
+    report_scenes $reports/eco_timing_round$round.txt
+    set now [sta::worst_slack -max]
+    puts "eco timing: round $round, worst setup [format %.3f $now] ns"
+    if {$now <= $worst} break
+    set worst $now
 }
 
 # RESULT
@@ -154,7 +235,10 @@ foreach line $repairs { puts $out "repair $line" }
 close $out
 set worst_setup [tcl::mathfunc::min {*}[lmap scene [sta::scenes] { sta::worst_slack -max -scene [$scene name] }]]
 set worst_hold [tcl::mathfunc::min {*}[lmap scene [sta::scenes] { sta::worst_slack -min -scene [$scene name] }]]
+set verdict "the revision misses timing (setup [format %.3f $worst_setup], hold [format %.3f $worst_hold] ns); paths in $reports/eco_timing_setup.txt and eco_timing_hold.txt"
 if {$worst_setup < 0 || $worst_hold < 0} {
-    error "eco timing: the revision misses timing (setup $worst_setup, hold $worst_hold ns); paths in $reports/eco_timing_setup.txt and eco_timing_hold.txt"
+    # A trial may go on to the other checks with a database that misses timing.
+    if {![info exists ::env(FLOW_ECO_ALLOW_MISS)]} { error "eco timing: $verdict" }
+    puts "eco timing: TRIAL ONLY, $verdict"
 }
 write_db $::env(FLOW_DB_OUT)

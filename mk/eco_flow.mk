@@ -84,10 +84,14 @@ $(ECO_NETS): $(ECO_ROUTE_DB)
 eco-timing: $(ECO_TIMING_DB)
 
 $(ECO_DIR)/timing.sha: $(ECO_ROUTE_DB) $(ECO_NETS) $(ECO_SCENES) flow/eco_timing.tcl flow/fanout_tree.tcl FORCE
-	$(call stamp,$(PNR) $(PNR_THREADS) $(FAST_LIBS))
+	$(call stamp,$(PNR) $(PNR_THREADS) $(FAST_LIBS) $(ECO_ALLOW_MISS))
+
+# A revision that misses timing stops here. ECO_ALLOW_MISS=1 lets a trial go on to the other
+# checks with that database.
+ECO_ALLOW_MISS ?=
 
 $(ECO_TIMING_DB): $(ECO_DIR)/timing.sha
-	$(call run_stage,eco_timing,$(PNR_ROUTED) FLOW_DB_IN=$(ECO_ROUTE_DB) FLOW_ECO_NETS=$(ECO_NETS) \
+	$(call run_stage,eco_timing,$(PNR_ROUTED) FLOW_DB_IN=$(ECO_ROUTE_DB) FLOW_ECO_NETS=$(ECO_NETS) $(if $(ECO_ALLOW_MISS),FLOW_ECO_ALLOW_MISS=1) \
 	    FLOW_RC_RULES=$(PLATFORM)/rcx_patterns.rules FLOW_SPEF_OUT=$(ECO_DIR)/1_eco_route.spef,$(ECO_LOGS),$(ECO_REPORTS))
 	@cat $(ECO_REPORTS)/eco_timing.txt
 
