@@ -247,7 +247,15 @@ while {[llength $pending]} {
     }
 
     # A gate whose kind has run out, or whose nearest spare is beyond the reach while its
-    # equivalent's kinds lie within it, is split into that equivalent.
+    # equivalent's kinds lie within it, is split into that equivalent. A stronger size of a
+    # kind has its smallest size as equivalent, on the same pins.
+    if {$name ni $registers && ![dict exists $spare_equivalents $master]
+        && [regexp {^(.*)_([0-9]+)$} $master -> stem strength] && $strength ne "1" && [$db findMaster ${stem}_1] ne "NULL"} {
+        set pins [lmap mterm [[$db findMaster $master] getMTerms] {
+            if {[$mterm getSigType] in {POWER GROUND}} continue else { list [$mterm getName] [$mterm getName] }
+        }]
+        dict set spare_equivalents $master [list [list ${stem}_1 [concat {*}$pins]]]
+    }
     if {$name ni $registers && [dict exists $spare_equivalents $master]} {
         set gap [expr {[llength $candidates] ? [nearest_gap $candidates $target] : "none"}]
         if {$gap eq "none" || ($gap > $reach && [parts_within [dict get $spare_equivalents $master] $target $reach])} {

@@ -24,6 +24,10 @@ set spare_equivalents {
     sg13g2_a21o_1   {{sg13g2_a21oi_1 {A1 A1 A2 A2 B1 B1 Y @1}} {sg13g2_inv_1 {A @1 Y X}}}
     sg13g2_nand2b_1 {{sg13g2_inv_1 {A A_N Y @1}} {sg13g2_nand2_1 {A @1 B B Y Y}}}
     sg13g2_nor2b_1  {{sg13g2_inv_1 {A B_N Y @1}} {sg13g2_nor2_1 {A A B @1 Y Y}}}
+    sg13g2_nand3_1  {{sg13g2_nand2_1 {A A B B Y @1}} {sg13g2_inv_1 {A @1 Y @2}} {sg13g2_nand2_1 {A @2 B C Y Y}}}
+    sg13g2_nor3_1   {{sg13g2_nor2_1 {A A B B Y @1}} {sg13g2_inv_1 {A @1 Y @2}} {sg13g2_nor2_1 {A @2 B C Y Y}}}
+    sg13g2_and3_1   {{sg13g2_nand3_1 {A A B B C C Y @1}} {sg13g2_inv_1 {A @1 Y X}}}
+    sg13g2_or3_1    {{sg13g2_nor3_1 {A A B B C C Y @1}} {sg13g2_inv_1 {A @1 Y X}}}
 }
 
 # TIMING OF THE REVISION

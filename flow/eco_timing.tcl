@@ -153,15 +153,17 @@ proc route_nets {names} {
 # again and extracts anew.
 set repairs {}
 set repaired [dict create]
+set delayed {}
 set buffer_reach [expr {round($eco_buffer_reach * $dbu)}]
 set worst [sta::worst_slack -max]
 for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
     set changed {}
     foreach end [failing_ends min [scenes_of fast]] {
         set iterm [iterm_of_pin [[$end vertex] pin]]
-        if {$iterm eq "NULL"} continue
+        if {$iterm eq "NULL" || $iterm in $delayed} continue
         set net [$iterm getNet]
         if {$net eq "NULL" || ![dict exists $touched [plain [$net getName]]] || $net in $changed} continue
+        lappend delayed $iterm
         set spare [nearest [free_spares $eco_delay_cells] [centre_of_inst [$iterm getInst]]]
         if {$spare eq "NULL"} { puts "eco timing: no free spare delay cell"; break }
         insert_spare $spare $net [list $iterm]
