@@ -72,7 +72,30 @@ proc insert_spare {spare net iterms} {
     }
     foreach changed [list $net $output] { dict set ::touched [plain [$changed getName]] 1 }
     if {$tie ne "NULL"} { dict set ::touched [plain [$tie getName]] 1 }
+    lappend ::edits [list $spare $net $output $iterms [list [list $input $tie]]]
     return $output
+}
+
+# A round that makes the worst setup slack worse is taken back: the loads return to their net,
+# and the spare's inputs to their tie nets.
+proc undo_edits {edits} {
+    foreach edit [lreverse $edits] {
+        lassign $edit spare net output iterms inputs
+        set objects [concat [list $spare $net] [lmap iterm $iterms { $iterm getInst }] [lmap item $inputs { lindex $item 1 }]]
+        with_flags_lifted [lsort -unique [lmap object $objects { if {$object eq "NULL"} continue else { set object } }]] {
+            foreach iterm $iterms {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            foreach item $inputs {
+                lassign $item iterm tie
+                $iterm disconnect
+                if {$tie ne "NULL"} { $iterm connect $tie }
+            }
+            [cell_output $spare] disconnect
+        }
+        odb::dbNet_destroy $output
+    }
 }
 # Cloning: the loads are split in two by place, and the half farther from the driver goes to
 # the nearest free spare of the same cell, whose inputs join the driver's input nets.
@@ -97,8 +120,11 @@ proc clone_gate {spare driver net iterms} {
     set name eco_repair_[incr ::inserted]
     set output [odb::dbNet_create $::block $name]
     set ties {}
+    set inputs {}
     foreach iterm [$spare getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend ties [$iterm getNet] }
+        if {![$iterm isInputSignal]} continue
+        lappend inputs [list $iterm [$iterm getNet]]
+        if {[$iterm getNet] ne "NULL"} { lappend ties [$iterm getNet] }
     }
     set objects [concat [list $spare $net] $ties [lmap iterm $iterms { $iterm getInst }]]
     with_flags_lifted [lsort -unique $objects] {
@@ -119,6 +145,7 @@ proc clone_gate {spare driver net iterms} {
         }
     }
     foreach changed [concat [list $net $output] $ties] { dict set ::touched [plain [$changed getName]] 1 }
+    lappend ::edits [list $spare $net $output $iterms $inputs]
     return $output
 }
 proc iterm_of_pin {pin} {
@@ -158,6 +185,8 @@ set buffer_reach [expr {round($eco_buffer_reach * $dbu)}]
 set worst [sta::worst_slack -max]
 for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
     set changed {}
+    set edits {}
+    set repairs_before $repairs
     foreach end [failing_ends min [scenes_of fast]] {
         set iterm [iterm_of_pin [[$end vertex] pin]]
         if {$iterm eq "NULL" || $iterm in $delayed} continue
@@ -216,7 +245,14 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
     report_scenes $reports/eco_timing_round$round.txt
     set now [sta::worst_slack -max]
     puts "eco timing: round $round, worst setup [format %.3f $now] ns"
-    if {$now <= $worst} break
+    if {$now <= $worst} {
+        puts "eco timing: round $round taken back"
+        undo_edits $edits
+        set repairs $repairs_before
+        route_nets [dict keys $touched]
+        extract_scene_parasitics $::env(FLOW_RC_RULES) $::env(FLOW_SPEF_OUT)
+        break
+    }
     set worst $now
 }
 
@@ -235,10 +271,16 @@ foreach scene [sta::scenes] {
 puts $out "spares_inserted $inserted"
 foreach line $repairs { puts $out "repair $line" }
 close $out
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_timing_electrical.txt
+set file [open $reports/eco_timing_electrical.txt]
+set electrical [regexp -all -line {\(VIOLATED\)$} [read $file]]
+close $file
 set worst_setup [tcl::mathfunc::min {*}[lmap scene [sta::scenes] { sta::worst_slack -max -scene [$scene name] }]]
 set worst_hold [tcl::mathfunc::min {*}[lmap scene [sta::scenes] { sta::worst_slack -min -scene [$scene name] }]]
-set verdict "the revision misses timing (setup [format %.3f $worst_setup], hold [format %.3f $worst_hold] ns); paths in $reports/eco_timing_setup.txt and eco_timing_hold.txt"
-if {$worst_setup < 0 || $worst_hold < 0} {
+set verdict "the revision misses timing (setup [format %.3f $worst_setup], hold [format %.3f $worst_hold] ns,\
+    $electrical slew, capacitance or fan-out violations); paths in $reports/eco_timing_setup.txt, eco_timing_hold.txt\
+    and eco_timing_electrical.txt"
+if {$worst_setup < 0 || $worst_hold < 0 || $electrical} {
     # A trial may go on to the other checks with a database that misses timing.
     if {![info exists ::env(FLOW_ECO_ALLOW_MISS)]} { error "eco timing: $verdict" }
     puts "eco timing: TRIAL ONLY, $verdict"
