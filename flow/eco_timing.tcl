@@ -17,6 +17,7 @@ proc net_loads {net} {
 # One extraction, timed with the corner scales of sign-off.
 extract_scene_parasitics $::env(FLOW_RC_RULES) $::env(FLOW_SPEF_OUT)
 report_scenes $reports/eco_timing_before.txt
+file delete {*}[glob -nocomplain $reports/eco_timing_round*.txt]
 
 # NETS OF THE ECO
 set touched [dict create]
