@@ -174,6 +174,22 @@ proc route_nets {names} {
         -top_routing_layer $::max_route_layer
 }
 
+# Hold: a spare delay cell ahead of each failing pin, nearest to it, once a pin.
+proc repair_hold {} {
+    foreach end [failing_ends min [scenes_of fast]] {
+        set iterm [iterm_of_pin [[$end vertex] pin]]
+        if {$iterm eq "NULL" || $iterm in $::delayed} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![dict exists $::touched [plain [$net getName]]] || $net in $::changed} continue
+        lappend ::delayed $iterm
+        set spare [nearest [free_spares $::eco_delay_cells] [centre_of_inst [$iterm getInst]]]
+        if {$spare eq "NULL"} { puts "eco timing: no free spare delay cell"; break }
+        insert_spare $spare $net [list $iterm]
+        lappend ::changed $net
+        lappend ::repairs "hold [format %.3f [expr {[$end slack] * 1e9}]] at [get_full_name [[$end vertex] pin]]: [plain [$spare getName]]"
+    }
+}
+
 # REPAIR
 # Only on the ECO's own nets. Hold: a spare delay cell ahead of the failing pin, nearest to it.
 # Setup: on each failing path, the ECO net with the most load (pins and reach) gets a spare
@@ -188,18 +204,7 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
     set changed {}
     set edits {}
     set repairs_before $repairs
-    foreach end [failing_ends min [scenes_of fast]] {
-        set iterm [iterm_of_pin [[$end vertex] pin]]
-        if {$iterm eq "NULL" || $iterm in $delayed} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL" || ![dict exists $touched [plain [$net getName]]] || $net in $changed} continue
-        lappend delayed $iterm
-        set spare [nearest [free_spares $eco_delay_cells] [centre_of_inst [$iterm getInst]]]
-        if {$spare eq "NULL"} { puts "eco timing: no free spare delay cell"; break }
-        insert_spare $spare $net [list $iterm]
-        lappend changed $net
-        lappend repairs "hold [format %.3f [expr {[$end slack] * 1e9}]] at [get_full_name [[$end vertex] pin]]: [plain [$spare getName]]"
-    }
+    repair_hold
     foreach end [failing_ends max [scenes_of slow]] {
         set heaviest {}
         foreach pin [[$end path] pins] {
@@ -255,6 +260,18 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
         break
     }
     set worst $now
+}
+
+# A last pass for hold, since the rounds stop on setup. A pin delayed before may be again, as
+# a setup buffer may since have taken its delay cell's net.
+set changed {}
+set edits {}
+set delayed {}
+repair_hold
+if {[llength $changed]} {
+    puts "eco timing: hold pass, [llength $changed] pins delayed"
+    route_nets [dict keys $touched]
+    extract_scene_parasitics $::env(FLOW_RC_RULES) $::env(FLOW_SPEF_OUT)
 }
 
 # RESULT
