@@ -40,14 +40,16 @@ proc tree_loads {net} {
     list $loads $repeaters
 }
 
-# Splits {x y payload} points into groups of at most size, halving along the longer span.
+# Splits {x y payload} points into groups of at most size, cutting along the longer span.
 proc split_points {points size} {
     if {[llength $points] <= $size} { return [list $points] }
     set xs [lmap point $points { lindex $point 0 }]
     set ys [lmap point $points { lindex $point 1 }]
     set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set sorted [lsort -integer -index [expr {$wide ? 0 : 1}] $points]
-    set half [expr {[llength $sorted] / 2}]
+    # Only the last group may be short, so that each level needs as few drivers as the fan-out allows.
+    set groups [expr {([llength $sorted] + $size - 1) / $size}]
+    set half [expr {($groups / 2) * $size}]
     concat [split_points [lrange $sorted 0 $half-1] $size] [split_points [lrange $sorted $half end] $size]
 }
 
