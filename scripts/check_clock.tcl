@@ -16,8 +16,15 @@ set scene $::env(CHECK_SCENE)
 set failures 0
 
 # Parasitics go in before the constraints: read after a propagated clock with reference pins,
-# every annotated net would time the design again.
-read_spef $::env(CHECK_SPEF)
+# every annotated net would time the design again. The slow and fast corners read the copies
+# with their corner's capacitance scale, which the final stage writes beside the nominal file.
+set spef $::env(CHECK_SPEF)
+set corner [lindex [split $scene /] 1]
+if {$corner in {slow fast}} {
+    set spef [file rootname $spef]_$corner.spef
+    if {![file exists $spef]} { error "no $corner corner parasitics $spef" }
+}
+read_spef $spef
 set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
@@ -242,48 +249,29 @@ foreach gate $gates {
 }
 verdict [expr {![llength $gate_faults]}] gate_buffers "[llength $gates] clock gates, each driving one buffer: [lrange $gate_faults 0 3]"
 
-set arbiter_box {}
-foreach inst [$block getInsts] {
-    if {![string match $arbiter_cells [$inst getName]]} continue
-    set box [$inst getBBox]
-    if {![llength $arbiter_box]} { set arbiter_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
-    lassign $arbiter_box x0 y0 x1 y1
-    set arbiter_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
-}
 set wide {}
-set crowded {}
-set near 0
-set ungated_free 0
 set widest 0
-set sink_pins [dict create]
-foreach sink $sinks { dict set sink_pins [lindex $sink 0] 1 }
 foreach net $tree_nets {
-    set loads [input_loads $net]
-    set count [llength $loads]
+    set count [llength [input_loads $net]]
     set widest [expr {max($widest, $count)}]
     if {$count > $leaf_fanout} { lappend wide "[$net getName] $count" }
-    if {![llength [lmap iterm $loads { if {[dict exists $sink_pins $iterm]} { set iterm } else continue }]]} continue
-    set driver ""
-    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
-    if {$driver eq "" || ![llength $arbiter_box]} continue
-    lassign $arbiter_box x0 y0 x1 y1
-    set box [$driver getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set distance [expr {hypot(max(0, max($x0 - $x, $x - $x1)), max(0, max($y0 - $y, $y - $y1))) / $dbu}]
-    if {$distance > $arbiter_radius} continue
-    incr near
-    if {$count > $arbiter_leaf_fanout} { lappend crowded "[$net getName] $count" }
-    if {[dict get $behind_gate $net] eq "" && $count <= $arbiter_leaf_fanout} { incr ungated_free }
 }
 verdict [expr {![llength $wide]}] fanout "largest tree fan-out $widest, limit $leaf_fanout: [lrange $wide 0 5]"
-verdict [expr {[llength $arbiter_box] && ![llength $crowded]}] arbiter_leaves \
-    "$near leaves driven within $arbiter_radius um of $arbiter_cells, limit $arbiter_leaf_fanout: [lrange $crowded 0 5]"
 
-# The ECO's flops join only leaves that no clock gate feeds.
-set ungated_leaves_wanted 2
-verdict [expr {$ungated_free >= $ungated_leaves_wanted}] arbiter_ungated_leaves \
-    "$ungated_free ungated leaves within $arbiter_radius um of the arbiter with at most $arbiter_leaf_fanout sinks, $ungated_leaves_wanted wanted"
+# A spare flop that a revision takes must see every clock edge, so no clock gate may stand
+# between it and the port.
+set spare_flops 0
+set gated_spares {}
+foreach inst [$block getInsts] {
+    if {![string match spare_*_flop* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    incr spare_flops
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || ![dict exists $behind_gate $net] || [dict get $behind_gate $net] ne ""} {
+        lappend gated_spares [$inst getName]
+    }
+}
+verdict [expr {$spare_flops && ![llength $gated_spares]}] spare_flop_leaves \
+    "$spare_flops spare flops, [llength $gated_spares] not on an ungated leaf: [lrange $gated_spares 0 5]"
 
 # BUFFER TREES
 # scan_en and the synchronized reset reach their loads through buffer trees built by location.
