@@ -93,11 +93,25 @@ set spare_site       {u_pilot_ring.u_pilot_arbiter.*}
 set spare_pool {
     sg13g2_a21o_1 2   sg13g2_a21oi_1 2  sg13g2_a22oi_1 4  sg13g2_and2_1 4
     sg13g2_inv_1 20   sg13g2_nand2_1 2  sg13g2_nand2b_1 2 sg13g2_nand3b_1 2
-    sg13g2_nor2_1 6   sg13g2_nor2b_1 4  sg13g2_o21ai_1 2
+    sg13g2_nor2_1 6   sg13g2_nor2b_1 4  sg13g2_o21ai_1 2  sg13g2_nand3_1 2
     sg13g2_buf_4 18   sg13g2_buf_2 4    sg13g2_buf_1 1    sg13g2_mux2_1 1   sg13g2_xor2_1 1
     sg13g2_dlygate4sd3_1 4  sg13g2_dlygate4sd2_1 2  sg13g2_dlygate4sd1_1 2
 }
 set spare_pool_flops  4
+
+# A share of the pool at each other site of the revised arbitration, by the cells (or an SRAM's
+# pins, after the slash) that mark it.
+# Mapped onto this base, the revision's patch needs 15 inv_1, 4 a22oi_1 and a nand3_1, and its
+# paths run between the arbiter, the word register and bank 0's address pins.
+set spare_pool_sites {
+    word {u_pilot_ring.commit_words* u_pilot_ring.write_word*}
+    bank {u_pilot_ring.u_bank0.u_macro/A_ADDR*}
+}
+set spare_site_pool {
+    sg13g2_buf_4 6    sg13g2_buf_2 2    sg13g2_inv_1 8    sg13g2_nand2_1 4  sg13g2_nor2_1 4
+    sg13g2_a22oi_1 4  sg13g2_a21oi_1 2  sg13g2_o21ai_1 2  sg13g2_and2_1 2   sg13g2_nand3_1 2
+    sg13g2_nand2b_1 2 sg13g2_nor2b_1 2  sg13g2_a21o_1 2   sg13g2_dlygate4sd3_1 2
+}
 set spare_pool_radius 100.0   ;# um, pool flops to the arbiter's cells
 
 # Base nets that the revised arbitration reads keep room for its taps under the fan-out limit of 8.
@@ -120,7 +134,6 @@ set leaf_fanout         8
 set tree_slew           0.130   ;# ns, aim inside the tree
 set arbiter_cells       {u_pilot_ring.u_pilot_arbiter.*}
 set arbiter_radius      100.0
-set arbiter_leaf_fanout 6
 set clock_insertion_max 1.5     ;# ns, slow corner
 set clock_skew_max      0.300   ;# ns, slow corner
 set clock_slew_max      0.150   ;# ns, every corner

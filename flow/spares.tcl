@@ -158,6 +158,43 @@ set pool_y [expr {min(max($sum_y / [llength $arbiter], [$bank2_box yMax] + $pool
 set pool [make_spares pool $spare_pool $spare_pool_flops $pool_x $pool_y]
 lappend groups [list pool $pool_x $pool_y]
 
+# POOL AT THE OTHER SITES
+# The revised arbitration also reaches the word and commit registers below the bank rows and
+# the first bank's address pins, some 300 and 500 um from the arbiter. A share of the pool
+# stands at the mean place of each, so that no mapped net has to cross to the arbiter and back.
+foreach {site patterns} $spare_pool_sites {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach inst [$block getInsts] {
+        foreach pattern $patterns {
+            lassign [split $pattern /] cells pins
+            if {![string match $cells [$inst getName]]} continue
+            if {[[$inst getMaster] isBlock]} {
+                # An SRAM marks the site by the pins named after the slash.
+                foreach iterm [$inst getITerms] {
+                    if {$pins eq "" || ![string match $pins [[$iterm getMTerm] getName]]} continue
+                    set box [$iterm getBBox]
+                    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+                    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+                    incr count
+                }
+            } elseif {$pins eq ""} {
+                lassign [$inst getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+                incr count
+            }
+            break
+        }
+    }
+    if {!$count} { error "no cells match the pool site $site: $patterns" }
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    lappend pool {*}[make_spares pool_$site $spare_site_pool 0 $x $y]
+    puts [format "spares: pool share at %s (%.1f, %.1f)" $site [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
 # COVERAGE
 # Registers farther from every group than the reach, less a margin for legalization, are
 # binned by place. A group goes to the free point of a 20 um lattice that covers the most of
