@@ -1,10 +1,12 @@
 # CHECKS ADDED TO SIGN-OFF AND CI
 # The runs on the own SRAM models, the port-path check, the tilted-spectrum fault, the proof of the
-# gating-only RTL against release 1.0 and the unit runs that show the surviving mutants join the
-# own checks of make signoff, and of CI, which needs no layout for them.
+# gating-only RTL against release 1.0, the unit runs that show the surviving mutants and the
+# correlation of the flow's timing with sign-off's join the own checks of make signoff. CI, which
+# builds no layout, runs those that need none.
 
-OWN_CHECKS       += unit-sram check-port-paths equiv-release unit-survivors
-OWN_CHECK_FAULTS += unit-sram-fault check-tilt-fault check-port-paths-fault equiv-release-fault
+OWN_CHECKS       += unit-sram check-port-paths equiv-release unit-survivors check-timing-correlation
+OWN_CHECK_FAULTS += unit-sram-fault check-tilt-fault check-port-paths-fault equiv-release-fault \
+                    check-timing-correlation-fault
 CI_OWN_CHECKS    := unit-sram unit-sram-fault check-tilt-fault check-port-paths check-port-paths-fault \
                     equiv-release equiv-release-fault unit-survivors
 
@@ -32,10 +34,12 @@ drc-extra-tcr_eco:
 # SIGN-OFF OF THE REVISED DESIGN
 # The whole sign-off command at level tcr_eco with the revision's own checks, then the revised
 # function runs that the command does not make: the unit runs on the patched arbiter, the runs on
-# the own SRAM models, both loop delays, the sustained run's figures and their fault runs, and the
-# proof of the revised routed netlist against the patched RTL.
+# the own SRAM models, both loop delays, the sustained run's figures and their fault runs, the
+# proof of the revised routed netlist against the patched RTL, and the layer-by-layer comparison
+# of the two GDS files that lists the revision's masks.
 SIGNOFF_LEVELS := tcr tcr_eco
-ECO_LEVEL_CHECKS := eco-equiv unit-survivors-eco eco-function-unit eco-function-sram eco-function-loop-delay eco-throughput eco-function-fault
+ECO_LEVEL_CHECKS := eco-equiv unit-survivors-eco eco-function-unit eco-function-sram eco-function-loop-delay eco-throughput eco-function-fault \
+                    check-masks check-masks-fault
 
 .PHONY: signoff-tcr_eco eco-throughput
 TARGETS += signoff-tcr_eco eco-throughput
