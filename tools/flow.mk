@@ -297,8 +297,9 @@ define check_clock
 	@awk '/^TREE/ && !seen[$$0]++' $(2)/*.log
 	@grep -h "^GATE" $(2)/*.log > $(2)/gates.txt || true
 	@echo "clock gates by mode and corner: $$(wc -l < $(2)/gates.txt) lines in $(2)/gates.txt"
-	@! grep -L "^CLOCK CHECK PASSED" $(2)/*.log | grep . || { echo "clock check failed"; exit 1; }
-	@echo "clock check passed in every mode and corner"
+	@if grep -L "^CLOCK CHECK PASSED" $(2)/*.log | grep -q .; then status=1; echo "clock check failed"; \
+	 else status=0; echo "clock check passed in every mode and corner"; fi; \
+	 $(PYTHON) scripts/check_pending.py clock $$status $(CLOCK_PENDING)
 endef
 
 .PHONY: check-clock check-clock-fault
@@ -354,7 +355,9 @@ check-clock-fault: $(FINAL_DEF)
 	        || { cat $(FLOW_DIR)/fault/reset_tree_$$fault.log; echo "the clock check failed, but not on the reset tree"; exit 1; }; \
 	done
 
+# Fault runs judge the check alone, without the open-items list.
 .PHONY: check-clock-run
+check-clock-run: CLOCK_PENDING = /dev/null
 check-clock-run:
 	$(call check_clock,$(FAULT_DEF),$(FLOW_DIR)/fault/check_clock,CHECK_SPEF=$(FINAL_SPEF))
 
