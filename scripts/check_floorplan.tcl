@@ -346,11 +346,11 @@ foreach inst $cells {
     if {![string match spare_* $name]} continue
     incr spare_count
     set spare_area [expr {$spare_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
-    if {[regexp {^spare_((?:g|c)\d+|pool)_} $name -> group] || [regexp {^spare_tie_((?:g|c)\d+|pool)_} $name -> group]} {
+    if {[regexp {^spare_((?:g|c)\d+|pool(?:_word|_bank)?)_} $name -> group] || [regexp {^spare_tie_((?:g|c)\d+|pool(?:_word|_bank)?)_} $name -> group]} {
         dict lappend spares $group $inst
     }
 }
-puts "NOTE spare_cells: $spare_count cells, [format %.0f $spare_area] um2 in [expr {[dict size $spares] - [dict exists $spares pool]}] groups and the pool"
+puts "NOTE spare_cells: $spare_count cells, [format %.0f $spare_area] um2 in [llength [lsearch -all -inline -not [dict keys $spares] pool*]] groups and the pool"
 
 # Each group holds its kinds, one flop, and tie cells of at most spare_tie_loads loads on every
 # input; gate outputs drive nothing.
@@ -371,6 +371,8 @@ dict for {group members} $spares {
             if {$net eq "NULL" || [$net getITermCount] - 1 > $spare_tie_loads} { lappend loose "[$inst getName] drives [expr {$net eq "NULL" ? 0 : [$net getITermCount] - 1}] pins" }
             continue
         }
+        # Repair may size a spare flop up, which keeps it the group's flop.
+        if {[string match [regsub {_\d+$} $spare_flop_cell {}]_* $master]} { set master $spare_flop_cell }
         dict incr kinds $master
         if {$master eq $spare_flop_cell} {
             if {![tie_driven [$inst findITerm D]]} { lappend loose "[$inst getName] D not tied" }
@@ -388,8 +390,9 @@ dict for {group members} $spares {
         set have [expr {[dict exists $kinds $cell] ? [dict get $kinds $cell] : 0}]
         if {$have < $count} { lappend missing "$group has $have $cell of $count" }
     }
-    # The pool counts as a group only where it holds every kind of one.
-    if {$group eq "pool"} {
+    # The pool and its shares at the other sites count as groups only where they hold every
+    # kind of one.
+    if {[string match pool* $group]} {
         if {[llength $missing]} continue
     } else {
         lappend incomplete {*}$missing
@@ -513,6 +516,7 @@ if {[llength $arbiter_box] && [dict exists $spares pool]} {
     foreach inst [dict get $spares pool] {
         set master [[$inst getMaster] getName]
         if {$master eq $spare_tie_cell} continue
+        if {[string match [regsub {_\d+$} $spare_flop_cell {}]_* $master]} { set master $spare_flop_cell }
         lassign [centre_of $inst] x y
         set gap [expr {hypot(max($x0 - $x, 0, $x - $x1), max($y0 - $y, 0, $y - $y1))}]
         if {$gap <= $spare_pool_radius * $dbu} { dict incr pool_kinds $master } else { lappend pool_far [$inst getName] }
