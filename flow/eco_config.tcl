@@ -35,6 +35,7 @@ set spare_equivalents {
 # into a net (setup) or a spare delay cell ahead of a pin (hold), never add or resize a cell.
 set eco_buffer_cells        {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 set eco_buffer_reach        60.0    ;# um, spare buffer to the driver whose loads it takes
+set eco_electrical_reach    120.0   ;# um, the same for a net over the slew or capacitance limit
 set eco_delay_cells         {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set eco_repair_rounds       5
 set eco_repair_paths        20

@@ -262,6 +262,55 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
     set worst $now
 }
 
+# ELECTRICAL
+# A net of the ECO whose edges or load pass a limit hands all its loads to the nearest free spare
+# buffer beside its driver, the strongest kind first. Mapped gates are of the smallest size and
+# some of their nets cross the pilot ring channel.
+proc violating_nets {} {
+    set file [file join $::reports eco_timing_violators.txt]
+    report_check_types -max_slew -max_capacitance -violators > $file
+    set in [open $file]
+    set nets [dict create]
+    foreach line [split [read $in] \n] {
+        if {![regexp {^(\S+)/(\S+)\s+.*\(VIOLATED\)$} $line -> name pin]} continue
+        set inst [$::block findInst $name]
+        if {$inst eq "NULL"} { set inst [$::block findInst [string map {[ \\[ ] \\]} $name]] }
+        if {$inst eq "NULL"} { error "eco timing: no instance $name in a violation" }
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[dict exists $::touched [plain [$net getName]]]} { dict set nets [plain [$net getName]] $net }
+    }
+    close $in
+    dict values $nets
+}
+for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
+    set changed {}
+    set edits {}
+    foreach net [violating_nets] {
+        set driver NULL
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq "NULL"} continue
+        set from [centre_of_inst $driver]
+        set spare NULL
+        foreach cell $eco_buffer_cells {
+            set candidate [nearest [free_spares [list $cell]] $from]
+            if {$candidate ne "NULL" && [distance [centre_of_inst $candidate] $from] <= $eco_electrical_reach * $dbu} {
+                set spare $candidate
+                break
+            }
+        }
+        if {$spare eq "NULL"} continue
+        set output [insert_spare $spare $net [net_loads $net]]
+        lappend changed $net
+        lappend repairs "electrical on [plain [$net getName]]: [plain [$spare getName]] drives its [llength [net_loads $output]] loads"
+    }
+    if {![llength $changed]} break
+    puts "eco timing: electrical round $round, [llength $changed] nets buffered"
+    route_nets [dict keys $touched]
+    extract_scene_parasitics $::env(FLOW_RC_RULES) $::env(FLOW_SPEF_OUT)
+}
+
 # A last pass for hold, since the rounds stop on setup. A pin delayed before may be again, as
 # a setup buffer may since have taken its delay cell's net.
 set changed {}
