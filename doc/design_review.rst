@@ -329,3 +329,129 @@ The plan with its clock-gating section was read against the requirements, with n
      - The outline check holds die and core to the freeze and reports
        utilization against the freeze figure.
      - ``make check-outline`` on the release 1.1 layout, and its fault run
+
+Review of release 1.1
+---------------------
+
+A clean checkout of release 1.1 was signed off again, and its run record, the plan's clock
+gating section, the clock tree and ECO scripts and the worst setup paths of the flow's final
+report and of the sign-off report were read side by side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F6
+     - On the routed base the flow's final report read +0.577 ns of setup
+       slack and the sign-off command +0.079 ns on the same path (pilot
+       ring ``emit_count`` to ``out_q``), every cell 5 to 8% slower and
+       the clock 0.1 ns later at both ends. Repair after routing, the
+       ECO and every trial judged a picture 0.5 ns too kind.
+     - serious
+     - Cause: the flow timed every scene on one nominal extraction, while
+       sign-off times the slow corner with 12% more wire capacitance and
+       the fast corner with 12% less. The flow now times each scene on its
+       own corner's parasitics, after routing and in the ECO, and repair
+       acts on that picture.
+     - run timing-correlation; ``make check-timing-correlation`` and its
+       fault run in the release run
+   * - F7
+     - A placement change alone (the output queue's packed array) moved
+       the base's setup slack from +0.590 to +0.079 ns between rehearsal
+       and release, and no stage of the flow saw it.
+     - serious
+     - The release 1.2 base's worst paths are read on the correlated
+       picture and closed at their cause in the layout.
+     - run release-1.2 (worst paths, cause, figures)
+   * - F8
+     - On that path an ``a22oi_1`` drove 117 fF with a 1.53 ns edge and a
+       ``nand4_1`` 83 fF with 1.58 ns, 3.2 ns of the 7.41 ns period in two
+       weak cells on long wires. No transition limit was set for data
+       nets, so only the Liberty limit applied.
+     - moderate
+     - A data transition limit, derived in the plan (Floorplan, clock and
+       power), in the constraints of both modes, met by repair at every
+       corner.
+     - the sign-off command's electrical check; run release-1.2
+   * - F9
+     - The synchronized reset reached the pilot ring through a serial
+       chain of about 20 repair buffers (4.3 ns, recovery slack
+       +2.2 ns), where ``scan_en`` has a planned tree of five levels. The
+       spare flops of release 1.2 add loads to it.
+     - moderate
+     - The synchronized reset gets a planned buffer tree by location like
+       ``scan_en``, kept from later repairs.
+     - ``make check-clock`` (levels and fan-out of both trees) and its
+       fault run; recovery and removal slack in run release-1.2
+
+Review of the release 1.2 plan
+------------------------------
+
+The plan with its section on spare cells and a metal-only revision was read against the
+requirements and the kit's libraries and LEFs, with no flow run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Release 1.1's ECO needed 9 repair cells, 4 resized cells and 4
+       moves with a free choice of kind and site. Mapped onto the smallest
+       spare kinds at fixed sites, an ``a22oi_1`` (0.38 ns) becomes three
+       gates (about 0.85 ns), a 600 um net from the pool takes 0.7 to
+       1.0 ns from a ``nand2_1`` against 0.37 ns from a ``buf_4``, and hold
+       on an SRAM input needs five ``buf_1`` per delay cell.
+     - serious
+     - The arbiter pool is sized from the whole release 1.1 ECO, patch and
+       repair, in its kinds and strengths, at least twice each, beside its
+       sites; the base is laid out again until a metal-only trial passes
+       the revision's sign-off.
+     - the metal-only trial and the revision's sign-off with
+       ``base_layers`` frozen, run release-1.2
+   * - S2
+     - The revised logic reads base nets such as the registered read
+       request. A net repaired to 8 loads that gains two spare inputs has
+       10 and breaks the fan-out limit of 8, and a spare flop whose reset
+       the ECO must join becomes a ninth load on a full reset leaf.
+     - serious
+     - Spare flops have their reset on the synchronized reset in the
+       base; gates left without a load move their inputs to tie cells;
+       the base nets that the release 1.1 ECO read keep at most 6 loads.
+     - the revision's sign-off (fan-out); ``make check-floorplan`` on the
+       tapped nets' loads
+   * - S3
+     - A group of 11 gates, two flops and 4 tie cells is 17 cells and
+       254 um2, so 50 groups and the pool come to 56.24% utilization,
+       where the plan said 0.45% of the core.
+     - moderate
+     - One spare flop in each grid group and more in the pool; the
+       recount in the plan; the outline check reports utilization against
+       the freeze.
+     - ``make check-outline`` on the release 1.2 base
+   * - S4
+     - With grid rows at 100 + 200k um, the rows near the sample ring's
+       80 um channel (y 606 to 686 um) fall on the banks, and the adc
+       input registers near (10, 646) are 269 um from the nearest group.
+     - moderate
+     - A group in each macro channel by rule, besides the grid.
+     - ``make check-floorplan``: largest register-to-group distance, and
+       its fault run with a group removed
+   * - S5
+     - The floorplan section still said that the ECO's two flops are new
+       cells counted in its 150, and a script written from it would add
+       cells and fail the frozen ``base_layers`` check.
+     - less serious
+     - The ECO adds no cell and takes pool flops; its script stops before
+       it would add a cell.
+     - the revision's sign-off with ``base_layers`` frozen; the ECO
+       script's fault run on a pool that lacks a kind

@@ -712,10 +712,11 @@ Clock
   its branch takes. The tree builder's skew bound is 0.16 ns: with 0.1 ns it padded every
   branch toward the latest gated one and the latest sink came to 1.63 ns
   (``runs/clock_gating.rst``). The nine SRAM clock pins are leaves of the same tree as the
-  registers. Leaves within 100 um of ``tcr_pilot_arbiter`` drive at most 6 sinks, so that the
-  functional ECO's two flops can join them, and at least two of them are ungated leaves,
-  because a flop below a gate that stays closed would miss every edge. ``scan_en`` has its own tree of five levels,
-  built by location with at most 8 loads a cell.
+  registers. The spare flops are sinks of the ungated tree like any register, so no clock gate
+  stands between a flop that a revision takes and the port. ``scan_en`` and the synchronized
+  reset each have a buffer tree of their own, built by location with at most 8 loads a cell
+  and as few levels as that allows (five for ``scan_en``, four for the reset), and kept from
+  later repairs. Fan-out repair alone had chained the reset through about 20 buffers.
 
   =====================================  ============  ==============
   Figure, slow corner                    Budget        Routed block
@@ -730,6 +731,26 @@ Clock
   The figures are from run release-1.1. They are read by ``make check-clock`` with derates as
   the constraints set them, on the flow's nominal extraction, in both modes at the slow,
   typical and fast corners.
+
+Timing picture
+  Sign-off extracts the routed block once and times the slow corner with 12% more wire
+  capacitance than the extraction's nominal figure and the fast corner with 12% less. The flow
+  does the same from the routed stage on (``extract_scene_parasitics`` in ``flow/setup.tcl``):
+  it extracts with the same rules and via resistance, and reads each scene's own scaled copy.
+  Before routing, the slow corner's wire estimate carries the same 12%. The worst 20 endpoints
+  of each mode then agree with sign-off to within a few picoseconds
+  (``runs/timing_correlation.rst``).
+
+Data transitions
+  Data nets are held to 0.5 ns edges in both modes at every corner. The kit's Liberty allows
+  2.5 ns at the slow corner, its last table point, which bounds nothing at a 7.41 ns period.
+  A slow edge costs the receiver: a ``nand2_1`` at 23 fF falls in 0.24 ns after a 0.10 ns
+  input, in 0.47 ns after 0.64 ns and in 0.63 ns after 1.26 ns, and the setup time of
+  ``sdfrbpq_1`` grows from 0.32 ns to 0.49 ns at a 0.52 ns edge and 0.61 ns at 1.26 ns. The
+  SRAM inputs are characterized only up to 0.595 ns. At 0.5 ns each stage stays within about
+  0.18 ns of its sharp-edge delay and a flop's setup within 0.17 ns, and an ``a22oi_1`` may
+  drive about 37 fF before repair must size it up or buffer its net. The limit is set on the
+  clock's data paths, so tie nets, which never switch, keep the Liberty's limit.
 
 Clock gating and power
 ----------------------
@@ -834,6 +855,107 @@ Outline and utilization
   cell area, so utilization falls below the freeze figure of 56.2% (55.72% in
   release 1.1). The outline check therefore holds the die and core to the freeze and reports
   utilization against the freeze figure rather than a band.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Both revisions ship from one set of base layers, so that a change that comes after the base
+masks have gone out is made in metal alone. The base therefore carries spare cells across the
+core and a larger pool beside the pilot ring arbiter, and release 1.2 makes the revised
+arbitration rule a metal-only change of the base.
+
+Spare groups
+  A group holds the kinds that a small fix maps to, one scan flop and the tie cells for all
+  their inputs (at most 8 loads a tie cell).
+
+  ========================  =====  ===========================================
+  Cell                      Count  Use
+  ========================  =====  ===========================================
+  ``nand2_1``, ``nor2_1``   2, 2   any function, with the inverters
+  ``inv_1``                 2      polarity, and two-stage buffers
+  ``buf_1``                 1      a weak repeater
+  ``mux2_1``                1      a select or a hold path
+  ``a21oi_1``, ``o21ai_1``  1, 1   and-or and or-and terms
+  ``xor2_1``                1      compares and counters
+  ``sdfrbpq_1``             1      one register
+  ``tielo``                 3      inputs of the group
+  ========================  =====  ===========================================
+
+  Groups stand on a grid of 200 um pitch over the standard-cell area, skipping the macros and
+  their halos, and one more stands in each macro channel: between the sample banks, in the
+  pilot ring channel and at its west and east mouths. Where a register is still farther than
+  150 um from every group, the registers so left are clustered and a group is centred on each
+  cluster. Groups are placed by query after global placement and legalized with the rest.
+
+Arbiter pool
+  The pool stands in the pilot ring channel beside ``tcr_pilot_arbiter``, where the
+  release 1.1 revision placed its cells. It holds at least twice what that revision took,
+  patch and repair together, in the kinds and strengths that it used, and one group's
+  ``buf_1``, ``mux2_1`` and ``xor2_1``, so that it also counts as the channel's group.
+
+  ==============================================  ===================  =====
+  Kind                                            Release 1.1 ECO      Pool
+  ==============================================  ===================  =====
+  ``inv_1``                                       10                   20
+  ``nor2_1``                                      3                    6
+  ``a22oi_1``, ``and2_1``, ``nor2b_1``            2 each               4 each
+  ``a21o_1``, ``a21oi_1``, ``nand2_1``,           1 each               2 each
+  ``nand2b_1``, ``nand3b_1``, ``o21ai_1``
+  ``buf_4``                                       9 (repair)           18
+  ``buf_2``                                       4 resized cells      4
+  ``dlygate4sd3_1``, ``sd2_1``, ``sd1_1``         hold on SRAM inputs  4, 2, 2
+  ``sdfrbpq_1``, within 100 um of the arbiter     1                    4
+  ==============================================  ===================  =====
+
+Spare flops
+  Each spare flop is on the ungated clock, so the tree builder takes it as a sink and no gate
+  can stop its clock. Its D is tied low and its reset pin is on the synchronized reset, so it
+  clears to 0 and holds 0, and ``shift`` mode holds it out of reset as it does every flop. It
+  is stitched into the scan chains before they are balanced. A flop that a revision takes is
+  therefore already a tree sink, a reset load and a chain member, and only its D and Q are
+  wired.
+
+Spare gates
+  Spare gates are made with their inputs tied and are kept from repair. The base nets that the
+  revised arbitration reads (the pilot ring's request, word and commit registers and the
+  arbiter's own nets) keep at most 6 loads, so that the revision's taps stay within the
+  fan-out limit of 8.
+
+Size
+  ==========================================  ======  ==========  ================
+  Item                                        Cells   Area (um2)  Core share
+  ==========================================  ======  ==========  ================
+  one group                                   15      183         --
+  grid, channel and reach groups              915     11,218      0.45%
+  arbiter pool (counts as a group)            104     1,187       0.05%
+  all spare cells                             1,019   12,405      0.49%
+  ==========================================  ======  ==========  ================
+
+  Of the 61 groups, 40 stand on the grid (10 by 6 points, 194 by 215 um), 4 in the macro
+  channels and mouths, and 17 where registers along the macro edges were still beyond 150 um
+  of a group; every register is then within 144 um of one. The figures are from the spare
+  cells' first full build; the release record gives those of the released base. Release 1.1
+  used 55.72% of the core, so the spares alone would bring it to about 56.2%, the freeze
+  figure, and the outline check reports the routed figure against it.
+
+Metal-only revision
+  From release 1.2 the revision adds, removes, moves and resizes no cell, and its sign-off
+  holds the base layers frozen with the ports, tree, pins, pin order and outline.
+  ``scripts/eco_cones.py`` works out the patch as before (the changed cones, the pins that
+  move, the cells left dead), and ``flow/eco.tcl`` then assigns every new gate to a free
+  spare of its own cell, gate by gate from the one with the most placed neighbours, taking
+  the spare nearest the median of those neighbours. Where no spare of the kind lies within
+  150 um, the gate is built from spare kinds (``xnor2`` as ``xor2`` and ``inv``, ``nand3`` as
+  two ``nand2`` and an ``inv``, a stronger size as its ``_1``). The new register takes the
+  nearest free pool flop, whose clock and reset must come from the same sources as the
+  revised register's, and only its D is wired. Constants go to tie nets with room, and dead
+  gates stay in place with their inputs on tie nets. The script stops before any edit when
+  it would need a cell that the base lacks. Only the touched nets are routed again.
+
+  The ECO's timing is read on the sign-off corners' parasitics and repaired only with spares:
+  a spare buffer or clone takes part of a net's loads, and a spare delay cell pads a hold
+  pin. A revision that still misses stops, so that no missing revision reaches sign-off as
+  a finished one.
 
 Functional ECO
 --------------
