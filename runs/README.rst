@@ -47,4 +47,9 @@ first-1.1 both levels   sign-off          --        --        --         --     
 release-1.1 tcr         sign-off          +0.079    0.00      +0.077     2         0      870,555     ``release_1_1.rst``
 release-1.1 tcr_eco     sign-off          +0.111    0.00      +0.077     --        0      870,763     ``release_1_1.rst``
 drc-extra-1.1           extra DRC rules   --        --        --         --        0      --          ``release_1_1.rst``
+timing-correlation      sign-off          +0.751    0.00      +0.093     --        0      906,819     ``timing_correlation.rst``
+clock-trials-1.2        final             --        --        --         --        --     --          ``release_1_2.rst``
+eco-metal-trials        ECO sign-off      +0.686    0.00      +0.083     --        --     --          ``release_1_2.rst``
+release-1.2 tcr         sign-off          +0.686    0.00      +0.083     1         0      912,424     ``release_1_2.rst``
+release-1.2 tcr_eco     sign-off          +0.686    0.00      +0.083     --        0      912,424     ``release_1_2.rst``
 ======================  ================  ========  ========  =========  ========  =====  ==========  =======================
