@@ -187,8 +187,10 @@ Scan and memory test
 --------------------
 
 Every flop is a scan flop, stitched by location into 8 chains, from
-``scan_in[k]`` to ``scan_out[k]``. In run release-1.1 the base has 5,393
-flops, 674 or 675 a chain, and the revision one flop more on one chain. The chains shift at 50 MHz with ``scan_en`` at 1, which
+``scan_in[k]`` to ``scan_out[k]``. In run release-1.2 the base has 5,456
+flops, 682 a chain, of which 63 are spare flops that hold 0. The revision
+takes one spare flop for its new register, so both revisions have the same
+chains. The chains shift at 50 MHz with ``scan_en`` at 1, which
 also makes every clock gate pass the clock. ``scan_en`` must be 0 in mode
 ``func``. There is one clock, so the chains hold no lockup latch. The RTL
 ties ``scan_out`` low, so a chip simulation of the chains needs the netlist
@@ -252,6 +254,13 @@ They differ in two places only:
 * The ring read stall counter ``RING_STALLS``. It counts in ``tcr`` (1,427 in
   the sustained workload run of release-1.0) and stays at 0 in ``tcr_eco``
   (0 in the same run).
+
+From release 1.2 the revision is a metal-only change of the base. Its logic
+takes spare cells that the base already holds, and it adds, removes, moves
+and resizes no cell. The two GDS files differ only in Metal2 to Metal5 and
+Via1 to Via4 (``make check-masks``, run release-1.2), so both revisions share
+every base layer up to Metal1, and the choice between them is a set of eight
+metal masks.
 
 The Liberty libraries are named ``tcr_slow`` and so on for the base and
 ``tcr_eco_slow`` and so on for the revision, so that the chip's scripts can

@@ -721,16 +721,18 @@ Clock
   =====================================  ============  ==============
   Figure, slow corner                    Budget        Routed block
   =====================================  ============  ==============
-  insertion delay, latest sink           1.5 ns        1.452 ns
-  skew over all sinks                    300 ps        244 ps
-  slew at any tree pin, every corner     150 ps        132 ps
-  gated branches against free sinks      --            -0.050 to +0.079 ns
-  worst gate enable, setup and hold      met           +2.598 and +0.246 ns
+  insertion delay, latest sink           1.5 ns        1.520 ns (open)
+  skew over all sinks                    300 ps        162 ps
+  slew at any tree pin, every corner     150 ps        115 ps
+  worst gate enable, setup and hold      met           +1.881 and +0.235 ns
   =====================================  ============  ==============
 
-  The figures are from run release-1.1. They are read by ``make check-clock`` with derates as
-  the constraints set them, on the flow's nominal extraction, in both modes at the slow,
-  typical and fast corners.
+  The figures are from run release-1.2. They are read by ``make check-clock`` with derates as
+  the constraints set them, on each corner's parasitics as sign-off scales them, in both modes
+  at the slow, typical and fast corners. Each clock gate stands at the centre of its
+  registers, since the placer left some up to 580 um away from them, on the side of their
+  enable logic. With the spare flops in the tree the latest sink comes 20 ps after the
+  budget; the trials are in ``runs/release_1_2.rst``.
 
 Timing picture
   Sign-off extracts the routed block once and times the slow corner with 12% more wire
@@ -997,4 +999,7 @@ gates on spares                        --              1 of 40
 ring read stalls, workload run         0               0
 =====================================  ==============  ==========================
 
-The figures are from run release-1.0.
+The figures are from run release-1.0, whose ECO placed new cells. From release 1.2 the ECO
+maps the same patch onto spare cells instead (section Spare cells and metal-only changes): in
+run release-1.2 it took 40 spare gates and a pool flop, added, removed and moved no cell, tied 38
+dead gates off in place, and changed the wiring of 147 nets in Metal2 to Metal5 alone.
