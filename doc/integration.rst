@@ -8,7 +8,7 @@ places two instances of it, one per tuner, both from the same GDS. The block
 has one clock (``clk``), one reset (``rst_n``), two supplies (``VDD``,
 ``VSS``) and no analog pins. Its ports and registers are specified in the
 Ajmer-TCR interface document. Figures below name the run that made them
-(see the run table in ``runs/``), mostly run release-1.1.
+(see the run table in ``runs/``), mostly run release-1.2.
 
 Placement and orientation
 -------------------------
@@ -75,12 +75,12 @@ and each crossing needs its TopVia2 array.
   the block's drop and the chip's add up.
 * We hold the block to 0.5% per rail. The chip may then drop up to 2.5% per
   rail down to the crossings.
-* Run release-1.1 measured 0.150% on VDD (1.8 mV) and 0.118% on VSS
-  (1.42 mV) at the sustained workload, 57.8 mW a block in the sign-off power
-  check (57.9 mW for ``tcr_eco``). Release 1.0 drew 68.9 mW and
-  dropped 0.119% on VDD. The drop rose a little although the power fell;
-  its worst point is now a hold buffer at (112.8, 631.6) um, beside the
-  sample ring. We have not analysed the cause.
+* Run release-1.2 measured 0.113% on VDD (1.35 mV) and 0.107% on VSS
+  (1.28 mV) at the sustained workload, 58.5 mW a block in the sign-off power
+  check (58.6 mW for ``tcr_eco``, 0.113% and 0.107%). The worst point is a
+  port buffer at (13.5, 631.6) um, at the sample input on the west edge.
+  Release 1.1 dropped 0.150% at 57.8 mW; the cause of that rise and of this
+  fall was not analysed.
 * With other strap offsets, as in a mirrored instance whose drawn bottom edge
   is on top, the feed rows move by up to half a pitch. We have not measured
   the drop for that. The chip should keep the offsets in the block's own
@@ -140,27 +140,26 @@ Our own clock check, with that driver and the constraints' derates, reads:
 ==========  ===================  ==========  ========================
 Corner      Insertion, latest    Skew        Run
 ==========  ===================  ==========  ========================
-slow        1.450 ns             267 ps      release-1.1
-typical     0.943 ns             175 ps      release-1.1 layout
-fast        0.664 ns             130 ps      release-1.1 layout
+slow        1.520 ns             162 ps      release-1.2
+typical     0.981 ns             108 ps      release-1.2
+fast        0.683 ns             79 ps       release-1.2
 ==========  ===================  ==========  ========================
 
 The Liberty views carry the latency as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` on ``clk``, without derates, so the chip's own
 derates apply on top. At an edge of 0.097 ns on ``clk`` (base views of run
-release-1.0; the tree of release 1.1 is about 70 ps later at the slow corner, and its views'
-figures were not read into this table):
+release-1.2):
 
 ==========  ==========  ==========
 Corner      Earliest    Latest
 ==========  ==========  ==========
-slow        1.057 ns    1.257 ns
-typical     0.695 ns    0.826 ns
-fast        0.490 ns    0.578 ns
+slow        1.212 ns    1.365 ns
+typical     0.808 ns    0.911 ns
+fast        0.579 ns    0.654 ns
 ==========  ==========  ==========
 
 The port budgets count from the mean clock arrival at the block's registers
-(1.34 ns at the slow corner in run release-1.1), not from the pin.
+(1.37 ns at the slow corner in run release-1.2), not from the pin.
 The chip's tree should therefore reach the block's ``clk`` pin early by about
 this latency against the chip registers that drive and sample the block's
 ports.
