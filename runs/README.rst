@@ -52,4 +52,5 @@ clock-trials-1.2        final             --        --        --         --     
 eco-metal-trials        ECO sign-off      +0.686    0.00      +0.083     --        --     --          ``release_1_2.rst``
 release-1.2 tcr         sign-off          +0.686    0.00      +0.083     1         0      912,424     ``release_1_2.rst``
 release-1.2 tcr_eco     sign-off          +0.686    0.00      +0.083     --        0      912,424     ``release_1_2.rst``
+drc-extra-1.2           extra DRC rules   --        --        --         --        0      --          ``release_1_2.rst``
 ======================  ================  ========  ========  =========  ========  =====  ==========  =======================

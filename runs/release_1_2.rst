@@ -268,7 +268,8 @@ What failed or went unchecked
 
 - The clock tree's insertion delay, 1.520 ns against 1.5 ns (open item ``clock``).
 - Utilization 57.39% against the freeze's 56.2%, with the outline unchanged.
-- The kit's density rules were not run. The extra rules: DRC_EXTRA.
+- The kit's density rules were not run. The 862 extra rules ran on both GDS files with no
+  marker (run drc-extra-1.2, ``make drc-extra-tcr`` and ``drc-extra-tcr_eco``, 24 minutes each).
 - The flow's buffering against coupling noise does not reach the kept reset and scan enable
   nets, and sign-off does not judge noise.
 - The revision was checked on this patch only; no other metal-only change was tried on the grid
