@@ -1,7 +1,8 @@
 # HAND-OFF VIEWS
 # Each revision's views come from its routed block: tcr from the flow's final stage, tcr_eco
-# from the functional ECO on that database. Both folders hold tcr.def, tcr.odb, tcr.v,
-# tcr.spef and tcr.gds. The block keeps the cell name tcr in both, so the chip can take either.
+# from the functional ECO on that database. Both folders hold tcr.def, tcr.odb, tcr.v, tcr.gds,
+# the nominal extraction tcr.spef and its corner-scaled copies tcr_slow.spef and tcr_fast.spef.
+# The block keeps the cell name tcr in both, so the chip can take either.
 REVISIONS          ?= tcr tcr_eco
 REVISION           ?= tcr
 VIEWS_FROM_tcr     ?= $(FINAL_DIR)
@@ -11,7 +12,7 @@ VIEWS_ROOT         ?= $(BUILD)/views
 VIEWS_OUT          ?= $(VIEWS_ROOT)/$(REVISION)
 VIEWS_WORK         := $(VIEWS_OUT)/work
 VIEWS_CORNERS      := slow typ fast
-VIEWS_LAYOUT       := $(TOP).def $(TOP).odb $(TOP).v $(TOP).spef $(TOP).gds
+VIEWS_LAYOUT       := $(TOP).def $(TOP).odb $(TOP).v $(TOP).spef $(TOP)_slow.spef $(TOP)_fast.spef $(TOP).gds
 VIEWS_FILES        := $(TOP).gds $(TOP).lef $(TOP).v $(TOP)_func.sdc $(TOP)_shift.sdc \
                       $(foreach corner,$(VIEWS_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef)
 VIEWS_LIBERTY_slow := $(SLOW_LIBS)
@@ -45,14 +46,38 @@ $(VIEWS_WORK)/layout.sha: $(addprefix $(VIEWS_FROM)/,$(VIEWS_LAYOUT)) FORCE
 $(VIEWS_OUT)/$(TOP).gds $(VIEWS_OUT)/$(TOP).v: $(VIEWS_OUT)/%: $(VIEWS_WORK)/layout.sha
 	cp $(VIEWS_WORK)/$* $@
 
-# The extraction rules hold one model, the nominal one, so every corner's parasitics are the
-# same extraction of the routed block.
+# The corner-scaled copies are written with the nominal extraction.
+$(VIEWS_FROM)/$(TOP)_slow.spef $(VIEWS_FROM)/$(TOP)_fast.spef: $(VIEWS_FROM)/$(TOP).spef
+
+# PARASITICS
+# The extraction rules hold one model, the nominal one. Sign-off times each corner on it with
+# every capacitance scaled, and the final stage writes the slow and fast copies that way, with
+# the scale in *C_UNIT. Each corner ships its own copy, the typical corner the nominal file,
+# after a check of its scale against the nominal unit and with a header line that tells the
+# chip not to scale it again.
+VIEWS_SPEF_FROM_slow := $(TOP)_slow.spef
+VIEWS_SPEF_FROM_typ  := $(TOP).spef
+VIEWS_SPEF_FROM_fast := $(TOP)_fast.spef
+VIEWS_CAP_SCALE_slow := 1.12
+VIEWS_CAP_SCALE_typ  := 1.00
+VIEWS_CAP_SCALE_fast := 0.88
+
 $(VIEWS_OUT)/$(TOP)_%.spef: $(VIEWS_WORK)/layout.sha
-	cp $(VIEWS_WORK)/$(TOP).spef $@
+	@mkdir -p $(@D)
+	@awk -v corner=$* -v scale=$(VIEWS_CAP_SCALE_$*) -v nominal="$$(grep -m 1 '^\*C_UNIT' $(VIEWS_WORK)/$(TOP).spef)" ' \
+	    FNR == 1 { print; printf "// Scaled for the %s corner as sign-off times it: every capacitance is %s times the nominal ", \
+	        corner == "typ" ? "typical" : corner, scale; print "extraction (in *C_UNIT). Must not be scaled again."; next } \
+	    /^\*C_UNIT / && !seen++ { split(nominal, base, " "); \
+	        if (base[1] != "*C_UNIT" || base[3] != $$3 || $$2 / base[2] < scale - 1e-6 || $$2 / base[2] > scale + 1e-6) { \
+	            printf "FAIL views: %s says %s %s, nominal %s, scale %s expected\n", FILENAME, $$2, $$3, nominal, scale > "/dev/stderr"; exit 1 } } \
+	    { print } END { if (!seen) { print "FAIL views: no *C_UNIT line in " FILENAME > "/dev/stderr"; exit 1 } }' \
+	    $(VIEWS_WORK)/$(VIEWS_SPEF_FROM_$*) > $@.new && mv $@.new $@ || { rm -f $@.new; exit 1; }
+	@echo "$(REVISION) $*: $$(grep -m 1 '^\*C_UNIT' $@), $(VIEWS_CAP_SCALE_$*) of nominal"
 
 # TIMING VIEWS AND ABSTRACT
-# One corner a session, from the functional constraints without their driving cells, which would
-# count into every arc. The abstract is written in the slow corner's session.
+# One corner a session, on that corner's SPEF and from the functional constraints without their
+# driving cells, which would count into every arc. The abstract is written in the slow corner's
+# session.
 $(VIEWS_WORK)/$(TOP)_func_views.sdc: $(FUNC_SDC)
 	@mkdir -p $(@D)
 	grep -v "set_driving_cell" $< > $@
