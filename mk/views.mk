@@ -134,6 +134,92 @@ views-revision: $(addprefix $(VIEWS_OUT)/,$(VIEWS_FILES))
 	          pins, inputs, outputs, bare == "" ? " none" : bare }' $(VIEWS_OUT)/$(TOP).lef
 	@cd $(VIEWS_OUT) && ls -l $(VIEWS_FILES)
 
+# VIEWS CHECK
+# Each corner's timing view stands in for the block in a top of one instance and is timed
+# against the flat routed block on that corner's SPEF, under the constraints that the view was
+# written from: setup and hold at every input, clock-to-output at every output and the clock
+# insertion. One corner a session, each model in a session of its own. The reset is bounded by
+# set_max_delay -ignore_clock_latency only, which a Liberty check cannot hold, so both models
+# time its recovery against the clock port instead.
+VIEWS_CHECK_ROOT      := $(VIEWS_ROOT)/check
+VIEWS_CHECK_DIR       ?= $(VIEWS_CHECK_ROOT)/$(REVISION)
+VIEWS_CHECK_CORNER    ?= slow
+VIEWS_CHECK_VIEW      ?= $(VIEWS_CHECK_CORNER)
+VIEWS_CHECK_LIB       ?= $(VIEWS_OUT)/$(TOP)_$(VIEWS_CHECK_VIEW).lib
+VIEWS_CHECK_TIMEOUT_S ?= 600
+VIEWS_BOUNDED_INPUTS  := rst_n
+VIEWS_CHECK_NAME       = $(VIEWS_CHECK_CORNER)$(if $(filter-out $(VIEWS_CHECK_CORNER),$(VIEWS_CHECK_VIEW)),_$(VIEWS_CHECK_VIEW)_view)
+VIEWS_CHECK_ENV        = CHECK_LABEL="$(REVISION) $(VIEWS_CHECK_CORNER)$(if $(filter-out $(VIEWS_CHECK_CORNER),$(VIEWS_CHECK_VIEW)), with the $(VIEWS_CHECK_VIEW) view)" \
+                         CHECK_SDC=$(VIEWS_WORK)/$(TOP)_func_views.sdc CHECK_BOUNDED_INPUTS="$(VIEWS_BOUNDED_INPUTS)"
+CHECK_VIEWS_LEVELS    := $(addprefix check-views-,$(REVISIONS))
+
+.PHONY: check-views $(CHECK_VIEWS_LEVELS) check-views-revision check-views-corner check-views-fault
+TARGETS += check-views $(CHECK_VIEWS_LEVELS) check-views-fault
+OWN_CHECKS       += check-views-tcr
+OWN_CHECK_FAULTS += check-views-fault
+ECO_LEVEL_CHECKS += check-views-tcr_eco
+
+check-views:
+	@status=0; \
+	for revision in $(REVISIONS); do $(MAKE) --no-print-directory check-views-$$revision || status=1; done; \
+	exit $$status
+
+$(CHECK_VIEWS_LEVELS): check-views-%:
+	@$(MAKE) --no-print-directory check-views-revision REVISION=$*
+
+check-views-revision:
+	@status=0; \
+	for corner in $(VIEWS_CORNERS); do $(MAKE) --no-print-directory check-views-corner VIEWS_CHECK_CORNER=$$corner || status=1; done; \
+	[ $$status = 0 ] && echo "PASS check-views $(REVISION): every corner's view agrees with the flat block" \
+	    || echo "FAIL check-views $(REVISION): see the tables in $(VIEWS_CHECK_DIR)"; \
+	exit $$status
+
+# The flat block's report is removed first, so that a session that fails cannot leave an old one.
+check-views-corner: $(VIEWS_WORK)/layout.sha $(VIEWS_OUT)/$(TOP).v $(VIEWS_WORK)/$(TOP)_func_views.sdc \
+                    $(VIEWS_OUT)/$(TOP)_$(VIEWS_CHECK_CORNER).spef $(VIEWS_CHECK_LIB) scripts/check_views.tcl
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@rm -f $(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME)_flat.tsv $(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME)_view.tsv
+	@$(VIEWS_CHECK_ENV) CHECK_ROLE=flat CHECK_LIBS="$(VIEWS_LIBERTY_$(VIEWS_CHECK_CORNER))" CHECK_DB=$(VIEWS_WORK)/$(TOP).odb \
+	    CHECK_SPEF=$(VIEWS_OUT)/$(TOP)_$(VIEWS_CHECK_CORNER).spef CHECK_REPORT=$(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME)_flat.tsv \
+	    timeout $(VIEWS_CHECK_TIMEOUT_S) $(CHECK_PNR) scripts/check_views.tcl > $(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME)_flat.log 2>&1 \
+	    || { tail -5 $(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME)_flat.log; echo "FAIL views $(REVISION) $(VIEWS_CHECK_CORNER): the flat block was not timed"; exit 1; }
+	@$(VIEWS_CHECK_ENV) CHECK_ROLE=view CHECK_LIBS=$(VIEWS_CHECK_LIB) CHECK_NETLIST=$(VIEWS_OUT)/$(TOP).v \
+	    CHECK_CELL=$(TOP) CHECK_WORK=$(VIEWS_CHECK_DIR) CHECK_REPORT=$(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME)_view.tsv \
+	    CHECK_AGAINST=$(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME)_flat.tsv \
+	    timeout $(VIEWS_CHECK_TIMEOUT_S) $(CHECK_PNR) scripts/check_views.tcl > $(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME).log 2>&1; status=$$?; \
+	    grep -E "^(WORST|PASS|FAIL)" $(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME).log; \
+	    if [ $$status != 0 ] || ! grep -q "^PASS views" $(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME).log; then \
+	        grep -q "^FAIL views" $(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME).log || tail -5 $(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME).log; \
+	        echo "FAIL views $(REVISION) $(VIEWS_CHECK_CORNER): table in $(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME).log"; exit 1; \
+	    fi
+
+# Must fail on the base's fast view in place of the slow one, and on a slow view written from
+# the nominal parasitics as release 1.2 shipped it, each on the compared ports of every kind
+# rather than on a session that did not run.
+VIEWS_CHECK_FAULT_DIR := $(VIEWS_ROOT)/fault/check
+
+define check_views_fault
+	@! $(MAKE) --no-print-directory check-views-corner VIEWS_CHECK_CORNER=slow VIEWS_CHECK_VIEW=$(1) $(2) \
+	    VIEWS_CHECK_DIR=$(VIEWS_CHECK_FAULT_DIR) > $(VIEWS_CHECK_FAULT_DIR)/$(1).log 2>&1 \
+	    || { cat $(VIEWS_CHECK_FAULT_DIR)/$(1).log; echo "FAIL check-views-fault: the $(1) view passed against the slow flat block"; exit 1; }
+	@for kind in setup hold late early insertion; do \
+	    grep -m 1 "^FAIL views $(REVISION) slow with the $(1) view: $$kind " $(VIEWS_CHECK_FAULT_DIR)/$(1).log \
+	        || { tail -20 $(VIEWS_CHECK_FAULT_DIR)/$(1).log; echo "FAIL check-views-fault: no $$kind row of the $(1) view failed"; exit 1; }; \
+	done
+	@grep "^FAIL views $(REVISION) slow with the $(1) view: [0-9]* failures" $(VIEWS_CHECK_FAULT_DIR)/$(1).log
+endef
+
+check-views-fault: $(VIEWS_WORK)/layout.sha $(VIEWS_OUT)/$(TOP)_typ.spef $(VIEWS_WORK)/$(TOP)_func_views.sdc flow/views.tcl
+	@rm -rf $(VIEWS_CHECK_FAULT_DIR)
+	@mkdir -p $(VIEWS_CHECK_FAULT_DIR)
+	$(call check_views_fault,fast)
+	$(call pnr_session,flow/views.tcl,$(VIEWS_CHECK_FAULT_DIR)/nominal_view.log,FLOW_LIBERTY="$(VIEWS_LIBERTY_slow)" \
+	    FLOW_SDC=$(VIEWS_WORK)/$(TOP)_func_views.sdc FLOW_TREE_BUILT=1 FLOW_DB_IN=$(VIEWS_WORK)/$(TOP).odb \
+	    FLOW_SPEF=$(VIEWS_OUT)/$(TOP)_typ.spef FLOW_REPORTS=$(VIEWS_CHECK_FAULT_DIR) FLOW_VIEWS_DIR=$(VIEWS_CHECK_FAULT_DIR) \
+	    FLOW_VIEW_CORNER=nominal FLOW_VIEW_LIBRARY=tcr_nominal)
+	$(call check_views_fault,nominal,VIEWS_CHECK_LIB=$(VIEWS_CHECK_FAULT_DIR)/$(TOP)_nominal.lib)
+	@echo "PASS check-views-fault: the check refuses the fast view and a view of the nominal parasitics at the slow corner"
+
 # HAND-OFF
 # Both revisions' routed databases and views, the ECO script and its patches, with a list of
 # sizes and sums. Every input is named, so that a missing one fails the gathering.
