@@ -241,7 +241,8 @@ handoff-gather:
 	python3 scripts/handoff_manifest.py --out $(HANDOFF_DIR) $(HANDOFF_FILES)
 	@cd $(HANDOFF_DIR) && find . -type f -printf '%10s  %P\n' | sort -k2
 
-# Must fail on a list in which one input is missing, and leave the folder it would replace.
+# Must fail on a list in which one input is missing, and on one with a SPEF whose header states
+# no capacitance scale, and leave the folder it would replace.
 HANDOFF_FAULT_DIR := $(VIEWS_ROOT)/fault/handoff
 
 handoff-fault:
@@ -253,7 +254,13 @@ handoff-fault:
 	    || { cat $(HANDOFF_FAULT_DIR)/run.log; echo "FAIL handoff-fault: the gathering passed with a missing input"; exit 1; }
 	@grep -q "missing or empty $(HANDOFF_FAULT_DIR)/absent.tcl" $(HANDOFF_FAULT_DIR)/run.log \
 	    || { cat $(HANDOFF_FAULT_DIR)/run.log; echo "FAIL handoff-fault: the gathering failed, but not on the missing input"; exit 1; }
+	@printf '*SPEF "ieee 1481-1999"\n*DESIGN "tcr"\n*C_UNIT 1.12 PF\n' > $(HANDOFF_FAULT_DIR)/unmarked.spef
+	@! python3 scripts/handoff_manifest.py --out $(HANDOFF_FAULT_DIR)/out eco/present.patch=$(firstword $(HANDOFF_PATCHES)) \
+	    tcr/tcr_slow.spef=$(HANDOFF_FAULT_DIR)/unmarked.spef > $(HANDOFF_FAULT_DIR)/spef.log 2>&1 \
+	    || { cat $(HANDOFF_FAULT_DIR)/spef.log; echo "FAIL handoff-fault: the gathering passed a SPEF without its scale"; exit 1; }
+	@grep -q "unmarked.spef (for tcr/tcr_slow.spef) states no capacitance scale" $(HANDOFF_FAULT_DIR)/spef.log \
+	    || { cat $(HANDOFF_FAULT_DIR)/spef.log; echo "FAIL handoff-fault: the gathering failed, but not on the SPEF"; exit 1; }
 	@test -f $(HANDOFF_FAULT_DIR)/out/old && test ! -e $(HANDOFF_FAULT_DIR)/out/manifest.tsv \
 	    || { echo "FAIL handoff-fault: the failed gathering changed its folder"; exit 1; }
-	@grep -h "^FAIL" $(HANDOFF_FAULT_DIR)/run.log
-	@echo "PASS handoff-fault: the gathering fails on a missing input and leaves the old folder"
+	@grep -h "^FAIL" $(HANDOFF_FAULT_DIR)/run.log $(HANDOFF_FAULT_DIR)/spef.log
+	@echo "PASS handoff-fault: the gathering fails on a missing input and on an unmarked SPEF, and leaves the old folder"
