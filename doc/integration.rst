@@ -147,16 +147,21 @@ fast        0.683 ns             79 ps       release-1.2
 
 The Liberty views carry the latency as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` on ``clk``, without derates, so the chip's own
-derates apply on top. At an edge of 0.097 ns on ``clk`` (base views of run
-release-1.2):
+derates apply on top. At an edge of 0.097 ns on ``clk``, in the base views
+of the release 1.2 layout written on each corner's scaled parasitics (see
+Views):
 
 ==========  ==========  ==========
 Corner      Earliest    Latest
 ==========  ==========  ==========
-slow        1.212 ns    1.365 ns
+slow        1.243 ns    1.397 ns
 typical     0.808 ns    0.911 ns
-fast        0.579 ns    0.654 ns
+fast        0.565 ns    0.640 ns
 ==========  ==========  ==========
+
+The views that run release-1.2 shipped were written on the nominal
+parasitics and gave 1.212 and 1.365 ns at the slow corner, 0.579 and
+0.654 ns at the fast one.
 
 The port budgets count from the mean clock arrival at the block's registers
 (1.37 ns at the slow corner in run release-1.2), not from the pin.
@@ -284,26 +289,82 @@ tcr.v               11 MB     netlist of the routed block, without supply pins
 tcr_slow.lib        415 kB    timing view, 1.08 V, 125 C
 tcr_typ.lib         413 kB    timing view, 1.20 V, 25 C
 tcr_fast.lib        414 kB    timing view, 1.32 V, -40 C (SRAMs at -55 C)
-tcr_slow.spef       79 MB     parasitics, the extraction rules' nominal model
-tcr_typ.spef        79 MB     the same extraction
-tcr_fast.spef       79 MB     the same extraction
+tcr_slow.spef       79 MB     parasitics of the slow corner, capacitance 1.12 of nominal
+tcr_typ.spef        79 MB     parasitics of the typical corner, the nominal extraction
+tcr_fast.spef       79 MB     parasitics of the fast corner, capacitance 0.88 of nominal
 tcr_func.sdc        79 kB     constraints of mode func
 tcr_shift.sdc       79 kB     constraints of mode shift
 ==================  ========  ===========================================================
 
-* Each timing view is written in a session of its own, at one corner, from
-  our functional constraints without their driving cells, which would count
-  into every arc.
-* The extraction rules of the kit's flow hold one model, so the three SPEF
-  files are the same nominal extraction. Our sign-off times the slow corner
-  on maximum RC and the fast corner on minimum RC, each about 11% from
-  nominal. The chip should scale the block's parasitics alike if its own
-  timing does so.
+* Each timing view is written in a session of its own, at one corner, on
+  that corner's SPEF and from our functional constraints without their
+  driving cells, which would count into every arc.
 * The abstract gives every input its partial metal areas, gate area, oxide
   model and cumulative area ratios, and every output its partial metal and
   diffusion areas. The supply pins carry none.
 
+Parasitics
+~~~~~~~~~~
+
+The extraction rules of the kit's flow hold one model, the nominal one. Our
+sign-off times each corner on that extraction with every wire capacitance
+scaled: 1.12 at the slow corner, 1.00 at the typical and 0.88 at the fast
+one. Each corner's SPEF ships at its scale, which ``*C_UNIT`` carries
+(``1.12 PF`` in ``tcr_slow.spef``), and a comment on the file's second line
+states it.
+
+The SPEF files are scaled already and must not be scaled again. A chip flow
+that applies its own corner scale to them times the block at 1.254 of
+nominal at the slow corner and 0.774 at the fast one, and its flat timing on
+the SPEF then disagrees with the Liberty views. The hand-off manifest lists
+each file's scale with the same note.
+
+Up to release 1.2 the three files were one nominal extraction, and each view
+was written from it. The slow view then saw 1/1.12 of the wire capacitance
+that sign-off times at the slow corner (10.7% less), and the fast view
+1/0.88 of it (13.6% more). Against the flat block on the slow corner's
+parasitics, that slow view of the release 1.2 base was up to 95 ps early in
+clock-to-output and 37 ps early in clock insertion.
+
+View check
+~~~~~~~~~~
+
+``make check-views``, which ``make signoff`` runs at both levels, reads each
+corner's view in place of the block, as one instance in a top of the
+block's ports, and times it against the flat routed block on the same SPEF
+and the constraints that the view was written from. Both models count the
+port delays from the clock edge at ``clk``, because the view has no
+register to refer them to. Every port is compared: setup and hold at each
+input, the latest and earliest clock-to-output arrival at each output, and
+the earliest and latest clock insertion that the view states. Each value
+must agree within 5 ps, and the table of every port is kept in
+``build/views/check/``. The largest differences on the release 1.2 layouts
+(the same at both revisions within 0.01 ps) were:
+
+==========  ===============  ===========  ============  ==========
+Corner      Input setup and  Output,      Output,       Clock
+            hold             latest       earliest      insertion
+==========  ===============  ===========  ============  ==========
+slow        0.01 ps          1.5 ps       1.8 ps        0.00 ps
+typical     0.01 ps          0.8 ps       0.7 ps        0.00 ps
+fast        0.01 ps          0.5 ps       0.2 ps        0.00 ps
+==========  ===============  ===========  ============  ==========
+
+* The views' setup and hold checks hold our constraints' derates (5% early
+  and late), while their clock-to-output and clock tree tables hold none.
+  The check reads both models with those derates, and compares the
+  insertion without them, as the view states it. A chip that times the
+  views with other derates moves the outputs and the insertion, not the
+  input checks.
+* ``rst_n`` is bounded only by a ``set_max_delay -ignore_clock_latency`` to
+  the synchronizer, which a Liberty check cannot carry. The view gives it a
+  recovery check against ``clk`` like a data input, and the check compares
+  that recovery with the flat block's, at an input delay of 0.
+* The check fails on the fast view in place of the slow one and on a slow
+  view written from the nominal parasitics (``make check-views-fault``).
+
 ``make handoff`` gathers both revisions' databases (``tcr.odb``, ``tcr.def``)
 and views, the ECO script and its patch into ``build/handoff/``, with
-``manifest.tsv`` listing each file's size and SHA-256 sum. It fails if any of
-them is missing.
+``manifest.tsv`` listing each file's size and SHA-256 sum, and each SPEF's
+corner and scale. It fails if any of them is missing, or if a SPEF states no
+scale in its header.
