@@ -1,11 +1,12 @@
-# Holds a routed DEF to the outline fixed at RTL freeze, and reports its utilization (standard
-# cells without fill and decap, plus SRAMs, over the core) against the figure at freeze.
-# Run in openroad with CHECK_DEF, CHECK_LEFS and CHECK_CONFIG set; exits 1 on any failure.
+# Holds a routed DEF to the outline fixed at RTL freeze and to the utilization target (standard
+# cells without fill and decap, plus SRAMs, over the core).
+# Run with CHECK_DEF, CHECK_LEFS and CHECK_CONFIG set; exits 1 on any failure.
 
 foreach name {CHECK_DEF CHECK_LEFS CHECK_CONFIG} {
     if {![info exists ::env($name)]} { puts "FAIL setup: $name is not set"; exit 1 }
 }
 source $::env(CHECK_CONFIG)
+if {![info exists target_utilization]} { puts "FAIL setup: $::env(CHECK_CONFIG) sets no target_utilization"; exit 1 }
 foreach lef $::env(CHECK_LEFS) { read_lef $lef }
 read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
@@ -25,7 +26,6 @@ set frozen_outline {
     die  {0.00 0.00 1962.24 1307.88}
     core {11.52 7.56 1950.72 1300.32}
 }
-set frozen_utilization 56.2   ;# percent, routed block at freeze
 
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -61,9 +61,11 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-puts "NOTE utilization: [format %.2f $utilization]%, [format %+.2f [expr {$utilization - $frozen_utilization}]] points against\
-      $frozen_utilization% at RTL freeze (cells [format %.0f $cell_area] um2, SRAMs [format %.0f $macro_area] um2,\
-      core [format %.0f $core_area] um2, fill [format %.0f $fill_area] um2)"
+set cell_limit [expr {$target_utilization / 100.0 * $core_area - $macro_area}]
+verdict [expr {$utilization <= $target_utilization}] utilization \
+    "[format %.2f $utilization]% against at most $target_utilization% (cells [format %.0f $cell_area] um2 of\
+     [format %.0f $cell_limit] um2 allowed, SRAMs [format %.0f $macro_area] um2, core [format %.0f $core_area] um2,\
+     fill [format %.0f $fill_area] um2)"
 puts "NOTE spare cells: $spare_count cells, [format %.0f $spare_area] um2,\
       [format %.2f [expr {100.0 * $spare_area / $core_area}]] points of the utilization"
 # Tapped nets after the later repairs
