@@ -389,7 +389,10 @@ check-pins: $(FINAL_DEF)
 	@$(CHECK_FINAL) $(CHECK_PNR) scripts/check_pins.tcl > $(LOGS)/check_pins.log 2>&1; status=$$?; \
 	    grep -E "^(PASS|FAIL)|CHECK" $(LOGS)/check_pins.log; exit $$status
 
-# Both checks must fail on a bad input: a square die, and the clock pin moved along the south edge.
+# Both checks must fail on a bad input. The outline check must fail on a square die, and on
+# utilization where fill_8 cells have become buf_4 cells of the same width, just enough of them
+# to take the cells past the area allowed; the pin check where the clock pin has moved along the
+# south edge.
 .PHONY: check-outline-fault check-pins-fault
 TARGETS += check-outline-fault check-pins-fault
 
@@ -399,6 +402,17 @@ check-outline-fault: $(FINAL_DEF)
 	! $(CHECK_FINAL:$(FINAL_DEF)=$(FLOW_DIR)/fault/square_die.def) $(CHECK_PNR) scripts/check_outline.tcl > $(FLOW_DIR)/fault/outline.log 2>&1 \
 	    || { cat $(FLOW_DIR)/fault/outline.log; echo "the outline check passed a square die"; exit 1; }
 	@grep "^FAIL die" $(FLOW_DIR)/fault/outline.log || { cat $(FLOW_DIR)/fault/outline.log; echo "the outline check failed, but not on the die"; exit 1; }
+	@$(CHECK_FINAL) $(CHECK_PNR) scripts/check_outline.tcl > $(FLOW_DIR)/fault/present.log 2>&1; \
+	swaps=$$(awk '/^(PASS|FAIL) utilization:/ { room = $$12 - $$9; print (room > 0 ? int(room / 14.5152) + 2 : 1) }' \
+	    $(FLOW_DIR)/fault/present.log); \
+	test -n "$$swaps" || { cat $(FLOW_DIR)/fault/present.log; echo "the outline check gave no utilization"; exit 1; }; \
+	echo "fill_8 cells turned to buf_4: $$swaps"; \
+	awk -v swaps=$$swaps '/^COMPONENTS/ { on = 1 } /^END COMPONENTS/ { on = 0 } \
+	    on && swaps > 0 && sub(/ sg13g2_fill_8 /, " sg13g2_buf_4 ") { swaps-- } { print }' $(FINAL_DEF) > $(FLOW_DIR)/fault/fill_as_logic.def
+	! $(CHECK_FINAL:$(FINAL_DEF)=$(FLOW_DIR)/fault/fill_as_logic.def) $(CHECK_PNR) scripts/check_outline.tcl > $(FLOW_DIR)/fault/utilization.log 2>&1 \
+	    || { cat $(FLOW_DIR)/fault/utilization.log; echo "the outline check passed fill cells turned to logic"; exit 1; }
+	@grep "^FAIL utilization" $(FLOW_DIR)/fault/utilization.log \
+	    || { cat $(FLOW_DIR)/fault/utilization.log; echo "the outline check failed, but not on utilization"; exit 1; }
 
 check-pins-fault: $(FINAL_DEF)
 	@mkdir -p $(FLOW_DIR)/fault
