@@ -248,6 +248,10 @@ OPENROAD      ?= openroad -exit -no_splash
 CHECK_THREADS ?= 1
 CHECK_PNR     ?= $(PNR) -threads $(CHECK_THREADS)
 
+# The placer's line with the area of its own repair, which the area breakdown reads from the
+# global placement log. Its fault run removes the line.
+PLACER_AREA_LINE ?= GPL-1013
+
 # FLOORPLAN AND SCAN CHECK
 CHECK_ENV = CHECK_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" CHECK_CONFIG=flow/config.tcl
 
