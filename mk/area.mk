@@ -48,5 +48,5 @@ area-breakdown-fault:
 	rm $(AREA_FAULT)/no_cts/flow/4_cts.odb
 	$(call area_fault,no_cts,^FAIL database: .*4_cts.odb is missing)
 	rm $(AREA_FAULT)/no_area_line/flow/logs/place_global.log
-	grep -v "GPL-1013" $(AREA_FROM)/flow/logs/place_global.log > $(AREA_FAULT)/no_area_line/flow/logs/place_global.log
+	grep -v "$(PLACER_AREA_LINE)" $(AREA_FROM)/flow/logs/place_global.log > $(AREA_FAULT)/no_area_line/flow/logs/place_global.log
 	$(call area_fault,no_area_line,^FAIL place_global.log: no line for the placer's repair area)

@@ -6,6 +6,9 @@ import re
 import sys
 from collections import defaultdict
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "tools"))
+import pnr_log
+
 STAGES = ["1_floorplan", "2_place_global", "3_place_detail", "4_cts", "5_repair", "6_route", "7_timing_eco", "8_fill"]
 SCAN_FLOPS = {"sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2", "sg13g2_sdfrbp_1", "sg13g2_sdfrbp_2"}
 DESIGN_NAME = r"(load_slew|fanout|wire|max_cap)\d+"
@@ -231,57 +234,6 @@ class Library:
     def worst(self, master, pin, load, slew, kind):
         values = [table.lookup(slew, load) for name, table in self.arcs[master][pin] if kind in name]
         return max(values) if values else None
-
-
-# LOGS
-def read_log(path):
-    if not os.path.exists(path):
-        raise Failure(f"log {path} is missing")
-    return open(path).read().splitlines()
-
-
-def log_lines(lines, pattern, what, path):
-    found = [(line, match) for line in lines for match in [re.search(pattern, line)] if match]
-    if not found:
-        raise Failure(f"{os.path.basename(path)}: no line for {what}")
-    for line, match in found:
-        print(f"LOG {os.path.basename(path)}: {line.strip()}")
-    return [match for line, match in found]
-
-
-def log_line(lines, pattern, what, path):
-    return log_lines(lines, pattern, what, path)[0]
-
-
-# Final rows of the repair tables: repair_design (area, resized, buffers, nets, remaining),
-# repair_timing for setup (removed, resized, inserted, cloned, pin swaps, area) and for hold
-# (resized, buffers, cloned, area).
-DESIGN_ROW = r"^\s*final \|\s*[+-]?[\d.]+%\s*\|\s*\d+\s*\|\s*(\d+)\s*\|\s*\d+\s*\|\s*\d+\s*$"
-SETUP_ROW = r"^\s*final \|\s*(\d+)\s*\|\s*\d+\s*\|\s*(\d+)\s*\|\s*\d+\s*\|\s*\d+\s*\|\s*[+-]?[\d.]+%"
-HOLD_ROW = r"^\s*final \|\s*\d+\s*\|\s*(\d+)\s*\|\s*\d+\s*\|\s*[+-]?[\d.]+%"
-RESIZED = r"RSZ-0051\] Resized \d+ instances: (\d+) up, \d+ up match, (\d+) down"
-
-
-def repair_figures(path, setup=True):
-    lines = read_log(path)
-    figures = {"design_buffers": int(log_line(lines, DESIGN_ROW, "repair_design's final row", path).group(1)),
-               "hold": sum(int(match.group(1)) for match in log_lines(lines, HOLD_ROW, "hold repair's final rows", path))}
-    if setup:
-        row = log_line(lines, SETUP_ROW, "setup repair's final row", path)
-        figures["removed"], figures["inserted"] = int(row.group(1)), int(row.group(2))
-        sized = log_line(lines, RESIZED, "setup repair's sizing", path)
-        figures["up"], figures["down"] = int(sized.group(1)), int(sized.group(2))
-    return figures, lines
-
-
-def placement_figures(path):
-    figures, lines = repair_figures(path)
-    figures["movable"] = float(log_line(lines, r"GPL-0018\] Movable instances area:\s+([\d.]+)", "the placer's movable area", path).group(1))
-    figures["placer"] = float(log_line(lines, r"GPL-1013\] Total timing-driven delta area:\s+(-?[\d.]+)", "the placer's repair area", path).group(1))
-    figures["ports"] = sum(int(log_line(lines, rf"{code}\] Inserted (\d+) \S+ {kind} buffers", f"{kind} port buffers", path).group(1))
-                           for code, kind in (("RSZ-0027", "input"), ("RSZ-0028", "output")))
-    figures["ties"] = int(log_line(lines, r"RSZ-9912\] Tie cells .*added (\d+)", "tie cells", path).group(1))
-    return figures
 
 
 # SYNTHESIZED NETLIST
@@ -727,9 +679,9 @@ def main():
 
     designs = {stage: Design(os.path.join(args.dumps, f"{stage}.tsv")) for stage in STAGES}
     logs = os.path.join(args.flow, "logs")
-    placement = placement_figures(os.path.join(logs, "place_global.log"))
-    repair = repair_figures(os.path.join(logs, "repair.log"))[0]
-    post_route = repair_figures(os.path.join(logs, "timing_eco.log"), setup=False)[0]
+    placement = pnr_log.placement_figures(os.path.join(logs, "place_global.log"))
+    repair = pnr_log.repair_figures(os.path.join(logs, "repair.log"))[0]
+    post_route = pnr_log.repair_figures(os.path.join(logs, "timing_eco.log"), setup=False)[0]
     library = Library(args.liberty.split())
     fast = Library(args.fast_liberty.split())
 
@@ -805,6 +757,6 @@ def main():
 if __name__ == "__main__":
     try:
         sys.exit(main())
-    except Failure as failure:
+    except (Failure, pnr_log.LogError) as failure:
         print(f"FAIL {failure}")
         sys.exit(1)
