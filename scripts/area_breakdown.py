@@ -120,6 +120,11 @@ def is_tie(master):
     return master in ("sg13g2_tiehi", "sg13g2_tielo")
 
 
+def is_rebuilt_tie(design, name):
+    match = re.fullmatch(r"constant_([01])_tie_\d+", name)
+    return match is not None and design.master(name) == ("sg13g2_tielo", "sg13g2_tiehi")[int(match.group(1))]
+
+
 def is_hold(name):
     return re.fullmatch(r"hold\d+", name) is not None
 
@@ -285,6 +290,29 @@ def stage_changes(before, after):
     return new, gone, changed
 
 
+# CONSTANT NETS
+# The flow's rebuild of the constant nets takes out the repeaters behind the tie cells and gives
+# every group of loads a tie cell of its own. Its cells go to the tie cells' rows, and the rest
+# of the stage is split as before. Within global placement the synthesis repeaters behind the
+# ties stay with the placer, which takes every synthesis buffer out first, and the buffers of
+# its own repair on those nets never reach the stage's database.
+def constant_rebuild(ledger, stage, before, after, new, gone, repeaters=True):
+    ties = [n for n in new if is_rebuilt_tie(after, n)]
+    if not ties:
+        return new, gone
+    old_ties = {n for n in before.cells() if is_tie(before.master(n)) and not n.startswith("spare_")}
+    behind = set()
+    for tie in old_ties if repeaters else []:
+        behind |= tree_members(before, before.output_net(tie)[1])
+    replaced = [n for n in gone if n in old_ties]
+    unbuffered = [n for n in gone if n in behind]
+    ledger.added(stage, "tie cells", "ties of the constant-net rebuild", after, ties)
+    ledger.removed(stage, "tie cells", "ties replaced by the rebuild", before, replaced)
+    ledger.removed(stage, "tie cells", "buffers behind ties removed by the rebuild", before, unbuffered)
+    taken = set(ties + replaced + unbuffered)
+    return [n for n in new if n not in taken], [n for n in gone if n not in taken]
+
+
 def fail_if_more(what, found, logged):
     if found > logged:
         raise Failure(f"{what}: the database holds {found}, its log inserted only {logged}")
@@ -355,6 +383,7 @@ def limit_of(before, after, library, root, inserted):
 def placement_stage(ledger, before, after, library, figures):
     stage = "global placement"
     new, gone, changed = stage_changes(before, after)
+    new, gone = constant_rebuild(ledger, stage, before, after, new, gone, repeaters=False)
     spares = [n for n in new if n.startswith("spare_")]
     ties = [n for n in new if n not in spares and is_tie(after.master(n))]
     taps = [n for n in new if n not in spares and "_tap_" in n]
@@ -364,10 +393,11 @@ def placement_stage(ledger, before, after, library, figures):
     fail_if_more("port buffers", len(ports), figures["ports"])
     fail_if_more("tie cells", len(ties), figures["ties"])
 
-    # Steps by name counter: the placer's buffers come before the port buffers, and
-    # repair_design's tie cells and buffers before those of repair_timing.
+    # Steps by name counter: the placer's buffers come before the port buffers, then come
+    # repair_design's tie cells (as many as its log counts, kept or not) and buffers, and then
+    # those of repair_timing.
     first_port = min(counter(n) for n in ports)
-    last_design = max(counter(n) for n in ports + ties) + figures["design_buffers"]
+    last_design = max(counter(n) for n in ports) + figures["ties"] + figures["design_buffers"]
     placer, design, timing, hold, other = [], [], [], [], []
     for name in new:
         number = counter(name)
@@ -467,6 +497,7 @@ def is_clock_tree(name):
 def clock_tree_stage(ledger, before, after):
     stage = "clock tree"
     new, gone, changed = stage_changes(before, after)
+    new, gone = constant_rebuild(ledger, stage, before, after, new, gone)
     clock = [n for n in new if is_clock_tree(n)]
     scan = [n for n in new if n.startswith("scan_en_")]
     reset = [n for n in new if n.startswith("rst_n_sync_")]
@@ -488,6 +519,7 @@ def clock_tree_stage(ledger, before, after):
 
 def repair_stage(ledger, before, after, figures, stage, post_route=False):
     new, gone, changed = stage_changes(before, after)
+    new, gone = constant_rebuild(ledger, stage, before, after, new, gone)
     hold = [n for n in new if is_hold(n)]
     fail_if_more(f"hold buffers of {stage}", len(hold), figures["hold"])
 
@@ -514,6 +546,7 @@ def repair_stage(ledger, before, after, figures, stage, post_route=False):
 
 def unchanged_stage(ledger, before, after, stage):
     new, gone, changed = stage_changes(before, after)
+    new, gone = constant_rebuild(ledger, stage, before, after, new, gone)
     ledger.added(stage, "other", "cells added", after, new)
     ledger.removed(stage, "other", "cells removed", before, gone)
     ledger.resized(stage, "other", before, after, changed)
