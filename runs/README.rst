@@ -53,4 +53,6 @@ eco-metal-trials        ECO sign-off      +0.686    0.00      +0.083     --     
 release-1.2 tcr         sign-off          +0.686    0.00      +0.083     1         0      912,424     ``release_1_2.rst``
 release-1.2 tcr_eco     sign-off          +0.686    0.00      +0.083     --        0      912,424     ``release_1_2.rst``
 drc-extra-1.2           extra DRC rules   --        --        --         --        0      --          ``release_1_2.rst``
+area-breakdown-1.1      area breakdown    --        --        --         --        --     870,555     ``area_recovery.rst``
+area-breakdown-1.2      area breakdown    --        --        --         --        --     912,424     ``area_recovery.rst``
 ======================  ================  ========  ========  =========  ========  =====  ==========  =======================
