@@ -49,4 +49,5 @@ read_spef $final/$::env(FLOW_TOP).spef
 report_worst_endpoints $reports/final_paths_nominal.txt
 
 # CONSTRAINTS
-foreach mode $::env(FLOW_MODES) { write_sdc -mode $mode $final/$::env(FLOW_TOP)_$mode.sdc }
+# As the flow timed them, one file a mode and corner
+dict for {scene mode} $scene_modes { write_sdc -mode $scene $final/$::env(FLOW_TOP)_$scene.sdc }
