@@ -21,15 +21,17 @@ report_design_area > $reports/final_area.txt
 
 # WORST ENDPOINTS
 # The worst endpoints of each mode, setup at the slow corner and hold at the fast one, one row
-# each, for the comparison with sign-off.
-proc report_worst_endpoints {file} {
-    set count 20
+# each, for the comparison with sign-off. With ends given, every one of them.
+proc report_worst_endpoints {file {ends {}}} {
+    set count [expr {[llength $ends] ? [llength $ends] : 20}]
     set out [open $file w]
     puts $out [join {mode corner check role slack_ns endpoint startpoint} \t]
     foreach mode $::env(FLOW_MODES) {
         foreach {side check corner} {max setup slow min hold fast} {
+            set options [list -path_delay $side -scenes ${mode}_$corner -group_path_count $count -endpoint_path_count 1]
+            if {[llength $ends]} { lappend options -to $ends }
             set rows {}
-            foreach end [find_timing_paths -path_delay $side -scenes ${mode}_$corner -group_path_count $count -endpoint_path_count 1] {
+            foreach end [find_timing_paths {*}$options] {
                 lappend rows [list [get_property $end slack] [get_full_name [get_property $end endpoint]] \
                     [get_full_name [get_property $end startpoint]] [string map {" " _} [$end check_role]]]
             }
@@ -42,6 +44,9 @@ proc report_worst_endpoints {file} {
     close $out
 }
 report_worst_endpoints $reports/final_paths.txt
+
+# The output ports, whose budgets the flow times apart from sign-off's timer
+report_worst_endpoints $reports/final_ports.txt [all_outputs]
 
 # The same endpoints on the nominal extraction in every scene, as the flow timed them before the
 # corner scales

@@ -2,7 +2,8 @@
 """Compare the flow's worst endpoints with sign-off's slack on the same routed block.
 
 The flow's final stage writes the worst endpoints of each mode (setup at the slow corner, hold
-at the fast corner) as tab-separated rows. Sign-off keeps the slack of every endpoint in the
+at the fast corner) as tab-separated rows, and in the same form every output port, whose budget
+the flow times apart from sign-off's timer. Sign-off keeps the slack of every endpoint in the
 sta.tsv of each mode and corner, and the worst paths in setup.rpt and hold.rpt, which must agree
 with it. The check fails where the two differ by more than the limit, where sign-off's own worst
 endpoints are missing from the flow's list although they would belong there, where the sign-off
@@ -156,9 +157,28 @@ def rst_table(rows):
     return "\n".join(lines)
 
 
+def compare(label, rows, signoff, limit, failures):
+    """The rows' table beside sign-off's slack, and their largest difference."""
+    table = [["#", "Endpoint", "Flow (ns)", "Sign-off (ns)", "Difference (ns)"]]
+    worst = 0.0
+    for rank, (pin, flow, _, _) in enumerate(rows, start=1):
+        if pin not in signoff:
+            failures.append(f"{label}: {pin} has no sign-off slack")
+            table.append([rank, pin, f"{flow:+.3f}", "--", "--"])
+            continue
+        difference = flow - signoff[pin]
+        if abs(difference) > abs(worst):
+            worst = difference
+        if abs(difference) > limit:
+            failures.append(f"{label}: {pin} flow {flow:+.4f} sign-off {signoff[pin]:+.4f} ns, {difference:+.4f} ns apart")
+        table.append([rank, pin, f"{flow:+.3f}", f"{signoff[pin]:+.3f}", f"{difference:+.3f}"])
+    return table, worst
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--flow", required=True, help="worst endpoints written by the final stage")
+    parser.add_argument("--ports", help="every output port's slack, written by the final stage in the same form")
     parser.add_argument("--signoff", required=True, help="output folder of a sign-off run with the slack check")
     parser.add_argument("--layout", help="routed DEF that the sign-off run must have timed")
     parser.add_argument("--limit", type=float, default=0.030, help="largest difference allowed, in ns")
@@ -172,6 +192,7 @@ def main():
         if arguments.layout:
             check_layout(arguments.signoff, arguments.layout)
         sections = read_flow(arguments.flow)
+        ports = read_flow(arguments.ports) if arguments.ports else None
         for mode in sorted({mode for mode, _ in sections}):
             for check, (side, corner, report) in SIDES.items():
                 rows = sections.get((mode, check))
@@ -186,20 +207,7 @@ def main():
                         raise Unreadable(f"{folder}/{report}: {pin} at {slack} disagrees with sta.tsv ({signoff.get(pin)})")
 
                 label = f"{mode} {check} {corner}"
-                table = [["#", "Endpoint", "Flow (ns)", "Sign-off (ns)", "Difference (ns)"]]
-                worst = 0.0
-                for rank, (pin, flow, _, _) in enumerate(rows, start=1):
-                    if pin not in signoff:
-                        failures.append(f"{label}: {pin} has no sign-off slack")
-                        table.append([rank, pin, f"{flow:+.3f}", "--", "--"])
-                        continue
-                    difference = flow - signoff[pin]
-                    if abs(difference) > abs(worst):
-                        worst = difference
-                    if abs(difference) > arguments.limit:
-                        failures.append(f"{label}: {pin} flow {flow:+.4f} sign-off {signoff[pin]:+.4f} ns, {difference:+.4f} ns apart")
-                    table.append([rank, pin, f"{flow:+.3f}", f"{signoff[pin]:+.3f}", f"{difference:+.3f}"])
-
+                table, worst = compare(label, rows, signoff, arguments.limit, failures)
                 # An endpoint that sign-off ranks among its worst but the flow leaves out has a flow
                 # slack no better than the flow's last row, so it is too far apart if sign-off's is
                 # below that row by more than the limit.
@@ -213,6 +221,15 @@ def main():
                 print(f"{label}: flow worst {flow_worst:+.4f} ns, sign-off worst {min(signoff.values()):+.4f} ns, "
                       f"largest difference {worst:+.4f} ns over {len(rows)} endpoints")
                 tables.append(f"{label}\n\n{rst_table(table)}\n")
+
+                if ports is not None:
+                    rows = ports.get((mode, check))
+                    if not rows:
+                        raise Unreadable(f"{arguments.ports}: no {check} rows for mode {mode}")
+                    rows = sorted(rows, key=lambda row: row[1])
+                    table, worst = compare(f"{label} output", rows, signoff, arguments.limit, failures)
+                    print(f"{label}: largest difference {worst:+.4f} ns over {len(rows)} output ports")
+                    tables.append(f"{label}, output ports\n\n{rst_table(table)}\n")
     except Unreadable as error:
         print(f"FAIL timing correlation: {error}")
         return 1
