@@ -68,6 +68,86 @@ each corner (``u_farrow.cand_x0[1][1][2]`` at the fast one), while the flow time
 in one session and picks the register nearest the mean over all of them
 (``u_carrier_loop.prop[23]``). The flow is the pessimistic side, and the check fails on this row.
 
+Output budgets at each corner
+-----------------------------
+
+The diagnosis above (finding G3) was incomplete. On the release 1.2 layout the register that
+the flow picked over both corners (``u_band_edge.be_upper_q[4]``) lies within 0.3 ps of the mean
+arrival at each corner, so the choice itself is worth under 1 ps. The gap on the ``sym_``
+outputs comes from the way the two timers use the reference register of an output budget. We
+timed ``sym_i[4]`` in both, with the register that sign-off had picked at each corner:
+
+======================================  ===========  ============
+Check of ``sym_i[4]``, reference        Router (ns)  OpenSTA (ns)
+======================================  ===========  ============
+hold, fast, ``centre_product_q[1]``     +0.08        +0.13
+hold, slow, ``q_term0[17]``             +0.28        +0.39
+setup, slow, ``q_term0[17]``            +3.29        +3.40
+======================================  ===========  ============
+
+The router's timer takes the register as a capturing clock: its late arrival for hold and its
+early one for setup, with credit for the clock path that it shares with the launching register.
+OpenSTA takes the early arrival for hold and the late one for setup, without that credit. Input
+budgets are timed alike by both. The gap is a tenth of the clock latency less that credit, so
+it moves with the register picked, and it reached 106 ps on the setup of ``scan_out[0]``, which
+the 20 worst endpoints never showed.
+
+We changed the flow as follows:
+
+- From the clock tree on, each mode is read once for every corner, into a mode of its own with
+  one scene of the same name (``func_slow`` and so on).
+- After the tree and on every extraction, each mode and corner is read in a short session of
+  its own on a copy of the layout, so that its reference register is picked at that corner
+  alone, as sign-off picks it. The four sessions run side by side.
+- In the budgets that each session writes, an output's reference register is replaced by its
+  arrival at that corner, early for hold and late for setup, so the router times the output as
+  OpenSTA does. Input budgets keep their register.
+- The final stage lists every output port, and ``make check-timing-correlation`` holds them to
+  the same 30 ps. Its fault run adds a copy of the list with one output hold 40 ps worse.
+- The hand-off constraints keep one register for both corners, since the chip times one file at
+  every corner, but now pick it on the extracted wires. The release 1.2 views had picked it on a
+  layout without wires, 19.5 ps from the slow corner's mean.
+
+Largest difference, flow minus sign-off, in ns. The release 1.2 column is its release build
+against its release sign-off run, with the output ports timed by the release 1.2 scripts on that
+layout. The release 1.3 column is ``make final`` at commit 8778912 (``PNR_THREADS=4``) against
+``signoff run signoff/tcr.toml --only slack --out build/signoff/corr13`` on the same build.
+
+============================  ===========  ===========
+Section                       Release 1.2  Release 1.3
+============================  ===========  ===========
+func setup slow, 20 worst     -0.001       -0.001
+func hold fast, 20 worst      -0.029       +0.000
+shift setup slow, 20 worst    +0.001       -0.001
+shift hold fast, 20 worst     -0.029       +0.000
+func setup slow, 54 outputs   -0.106       -0.001
+func hold fast, 54 outputs    -0.047       +0.000
+shift setup slow, 54 outputs  -0.106       -0.001
+shift hold fast, 54 outputs   -0.047       +0.000
+============================  ===========  ===========
+
+The flow reads +0.631 ns of setup and +0.091 ns of hold, as does sign-off. The new scripts on
+the release 1.2 layout itself also bring every output port within 0.5 ps. The sessions pick
+other registers than sign-off (``u_derotator.rot_i0[10]`` against
+``u_pilot_phase.u_frame_grid.xa[4]`` at the slow corner), because the constraints' helper
+measures arrivals in the router with commands of its own and several registers lie within
+0.1 ps of the mean. Each reading of the budgets takes about 1.3 s on the placed block and 3 s on
+the routed one, against 2.5 s and 4.3 s for the reading over all corners that it replaces, and
+reading four modes at the start of each routed stage adds 1.6 s. The flow to the final stage
+took 4 min 40 s.
+
+Left open:
+
+- The tree stage's report and the routing stage's global-route report keep their old picture.
+  Neither repairs anything.
+- The revision's timing ECO ran on release 1.2's revised database with the same repairs and
+  slacks, except the worst setup at the fast corner, 0.026 ns higher. Its final stage and
+  sign-off were not run again.
+- Away from the ports, endpoints beyond the 20 worst differ by up to 102 ps of hold on the
+  detector's products (flow pessimistic), because the router's timer takes the inputs of a gate
+  as switching together. Timed one by one, every endpoint agrees within 3 ps of hold. SRAM read
+  data registers read up to 15 ps less setup slack than in sign-off, which we have not traced.
+
 Transition limit and worst paths
 --------------------------------
 
