@@ -141,10 +141,6 @@ proc read_constraints {{stem ""}} {
         read_sdc $::env(FLOW_SDC)
         return
     }
-    if {![info exists ::clock_tree_built]} {
-        dict for {scene mode} $::scene_modes { read_sdc -mode $scene $::env(FLOW_SDC_$mode) }
-        return
-    }
     set work [file rootname $::env(FLOW_DB_OUT)]_budgets
     file mkdir $work
     write_db $work/layout.odb
