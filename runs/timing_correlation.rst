@@ -110,7 +110,7 @@ We changed the flow as follows:
 
 Largest difference, flow minus sign-off, in ns. The release 1.2 column is its release build
 against its release sign-off run, with the output ports timed by the release 1.2 scripts on that
-layout. The release 1.3 column is ``make final`` at commit 8778912 (``PNR_THREADS=4``) against
+layout. The release 1.3 column is ``make final`` at commit 3fc3263 (``PNR_THREADS=4``) against
 ``signoff run signoff/tcr.toml --only slack --out build/signoff/corr13`` on the same build.
 
 ============================  ===========  ===========
@@ -133,8 +133,8 @@ other registers than sign-off (``u_derotator.rot_i0[10]`` against
 measures arrivals in the router with commands of its own and several registers lie within
 0.1 ps of the mean. Each reading of the budgets takes about 1.3 s on the placed block and 3 s on
 the routed one, against 2.5 s and 4.3 s for the reading over all corners that it replaces, and
-reading four modes at the start of each routed stage adds 1.6 s. The flow to the final stage
-took 4 min 40 s.
+reading four modes at the start of each routed stage adds 1.6 s. The flow from the floorplan
+to the final stage took 4 min 4 s at four threads, and the slack check 144 s.
 
 Left open:
 
