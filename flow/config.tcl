@@ -70,6 +70,7 @@ set sync_first_stage {*reset_sync*stage1*}
 
 # PLACEMENT
 set place_density    0.60
+set tie_fanout       8     ;# loads a shared tie cell, the fan-out limit
 
 # SPARE CELLS
 # Groups on a grid over the standard-cell area and one in each macro channel and mouth; a
@@ -138,14 +139,21 @@ set clock_insertion_max 1.5     ;# ns, slow corner
 set clock_skew_max      0.300   ;# ns, slow corner
 set clock_slew_max      0.150   ;# ns, every corner
 
-# SCAN ENABLE TREE
+# SCAN ENABLE AND RESET TREES
+# Each buffer of these trees is the smallest whose transition at the slow corner stays under
+# 0.4 ns at its estimated load, which leaves 0.1 ns of the 0.5 ns data transition limit for the
+# routes, because repair never resizes them. The limits are the loads in pF at which each cell's
+# rise transition reaches 0.4 ns from a 0.33 ns input in the slow Liberty. Wires are estimated at
+# twice the half-perimeter of a buffer and its loads, at the platform's signal capacitance with the
+# slow corner's 12%: at 1.5 times, nets between two levels of the tree reached 0.526 ns once routed.
+set fanout_tree_cells {
+    sg13g2_buf_1 0.061  sg13g2_buf_2 0.123  sg13g2_buf_4 0.244  sg13g2_buf_8 0.493  sg13g2_buf_16 0.982
+}
+set fanout_tree_wire_factor 2.0
+set fanout_tree_wire_cap    [expr {1.73072e-4 * 1.12}]   ;# pF per um
 set scan_tree_fanout    8
-set scan_tree_cells     {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}   ;# leaf level first
-
-# RESET TREE
 set reset_sync_output   {*reset_sync*stage2*}   ;# the synchronizer's last flop, kept as it is
 set reset_tree_fanout   8
-set reset_tree_cells    {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}   ;# leaf level first
 
 # TIMING REPAIR
 # Each scene's wires carry its corner's capacitance scale, estimated or extracted, as sign-off

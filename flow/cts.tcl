@@ -3,26 +3,12 @@ source [file join [file dirname [info script]] fanout_tree.tcl]
 set dbu [$block getDbUnitsPerMicron]
 proc um {value} { expr {$value / double($::dbu)} }
 
-# SCAN ENABLE TREE
-# scan_en is constant in both modes, so the timing repairs never balance it, and fan-out repair
-# alone left a chain of some twenty buffers. It gets a tree of its own by location, which is
-# kept from later repairs: they would shrink its untimed buffers and chain them again.
-set scan_tree [build_fanout_tree $block [[$block findBTerm $scan_enable] getNet] $scan_enable $scan_tree_cells $scan_tree_fanout]
-
-# RESET TREE
-# The synchronized reset is released at a clock edge and timed for recovery and removal, yet
-# fan-out repair chained it like scan_en. It gets a tree by location too, rooted after the
-# synchronizer's last flop, which keeps its cell. Its delay spends recovery slack at the slow
-# corner and adds removal slack at the fast one.
-set reset_source [reset_tree_source $block $reset_sync_output]
-if {$reset_source eq "NULL"} { error "no loads on the synchronized reset after $reset_sync_output" }
-set reset_tree [build_fanout_tree $block $reset_source rst_n_sync $reset_tree_cells $reset_tree_fanout]
-
 # CLOCK GATE BUFFERS
 # The placer leaves a gate near its enable logic, up to 580 um from the registers that it
 # clocks, and that wire made the gated branches the latest sinks of the tree. Each gate moves
 # to the centre of its registers, since its enable has over 2 ns of slack, and its buffer
-# stands beside it.
+# stands beside it. The gates move before the scan enable tree is built, whose leaves are sized
+# for the wire to their loads where they stand.
 set gated_nets {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
@@ -42,6 +28,21 @@ foreach inst [$block getInsts] {
     lappend gated_nets [$output getName]
 }
 puts "clock gates: [llength $gated_nets] buffered"
+
+# SCAN ENABLE TREE
+# scan_en is constant in both modes, so the timing repairs never balance it, and fan-out repair
+# alone left a chain of some twenty buffers. It gets a tree of its own by location, which is
+# kept from later repairs: they would shrink its untimed buffers and chain them again.
+set scan_tree [build_fanout_tree $block [[$block findBTerm $scan_enable] getNet] $scan_enable $fanout_tree_cells $scan_tree_fanout]
+
+# RESET TREE
+# The synchronized reset is released at a clock edge and timed for recovery and removal, yet
+# fan-out repair chained it like scan_en. It gets a tree by location too, rooted after the
+# synchronizer's last flop, which keeps its cell. Its delay spends recovery slack at the slow
+# corner and adds removal slack at the fast one.
+set reset_source [reset_tree_source $block $reset_sync_output]
+if {$reset_source eq "NULL"} { error "no loads on the synchronized reset after $reset_sync_output" }
+set reset_tree [build_fanout_tree $block $reset_source rst_n_sync $fanout_tree_cells $reset_tree_fanout]
 
 # TRUNK
 # One buffer at the core centre drives the root of the tree, and the tree builder puts its own

@@ -1,6 +1,7 @@
 # Buffer trees for high-fanout nets (scan_en, the synchronized reset), built by location:
 # loads are split into clusters of at most the fan-out limit, each cluster gets a buffer at its
-# centre, and the buffers are clustered again until one driver is left.
+# centre, and the buffers are clustered again until one driver is left. Each buffer is the
+# smallest of the tree's cells whose load limit covers its pins and estimated wire.
 
 proc cell_input {inst} {
     foreach iterm [$inst getITerms] { if {[$iterm isInputSignal]} { return $iterm } }
@@ -57,6 +58,74 @@ proc centre_of {points} {
     set n [llength $points]
     list [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / $n}] \
          [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / $n}]
+}
+
+# Input capacitance of a pin, in pF, the largest over the libraries read
+proc pin_capacitance {master_name pin_name} {
+    set found 0.0
+    foreach lib_pin [get_lib_pins -quiet $master_name/$pin_name] {
+        set found [expr {max($found, [get_property $lib_pin capacitance])}]
+    }
+    if {$found == 0.0} { error "no capacitance for $master_name/$pin_name in the libraries read" }
+    return $found
+}
+
+# Wire that a net must add to pass round the SRAMs: where its pins lie on both sides of a macro,
+# across it, the route turns round the nearer end, there and back.
+proc macro_detour {xs ys} {
+    set block [ord::get_db_block]
+    set detour 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+        set sides {}
+        foreach x $xs y $ys {
+            if {$x > $x0 && $x < $x1} {
+                if {$y <= $y0} { dict set sides below 1 }
+                if {$y >= $y1} { dict set sides above 1 }
+            }
+            if {$y > $y0 && $y < $y1} {
+                if {$x <= $x0} { dict set sides left 1 }
+                if {$x >= $x1} { dict set sides right 1 }
+            }
+        }
+        set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+        if {[dict exists $sides below] && [dict exists $sides above]} {
+            set detour [expr {$detour + 2 * min(max($x - $x0, 0), max($x1 - $x, 0))}]
+        }
+        if {[dict exists $sides left] && [dict exists $sides right]} {
+            set detour [expr {$detour + 2 * min(max($y - $y0, 0), max($y1 - $y, 0))}]
+        }
+    }
+    return $detour
+}
+
+# The smallest cell of {master limit ...} whose load limit covers the pins' capacitance and the
+# wire from the driver at (x, y) to the points, estimated from their half-perimeter and the way
+# round any macro between them. A leaf whose loads lie on both sides of an SRAM took four times
+# its estimate without the second term, and broke the 0.5 ns limit.
+proc tree_master {cells x y points pins_pf} {
+    set xs [concat $x [lmap point $points { lindex $point 0 }]]
+    set ys [concat $y [lmap point $points { lindex $point 1 }]]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    set span [expr {$span * $::fanout_tree_wire_factor + [macro_detour $xs $ys] / double($dbu)}]
+    set load [expr {$pins_pf + $span * $::fanout_tree_wire_cap}]
+    foreach {master limit} $cells {
+        if {$load <= $limit} { return $master }
+    }
+    error "fanout tree: a load of [format %.3f $load] pF exceeds every cell of $cells"
+}
+
+proc point_capacitance {point} {
+    set load [lindex $point 2]
+    if {[string match *dbITerm* $load]} {
+        return [pin_capacitance [[[$load getInst] getMaster] getName] [[$load getMTerm] getName]]
+    }
+    set iterm [cell_input $load]
+    pin_capacitance [[$load getMaster] getName] [[$iterm getMTerm] getName]
 }
 
 proc new_repeater {block master name x y input output} {
@@ -119,9 +188,9 @@ proc build_fanout_tree {block source name cells fanout} {
         if {$net ne "NULL" && $net ne $source && ![llength [$net getITerms]]} { odb::dbNet_destroy $net }
     }
     foreach load $loads { [lindex $load 0] disconnect }
-    lassign [source_location $block $source] x y
+    lassign [source_location $block $source] source_x source_y
     set root [odb::dbNet_create $block ${name}_tree_root_net]
-    set built [list [new_repeater $block [$db findMaster [lindex $cells end]] ${name}_root_buffer $x $y $source $root]]
+    set built {}
 
     # Loads that took the inverted value get one inverter at the root.
     set upright {}
@@ -134,7 +203,8 @@ proc build_fanout_tree {block source name cells fanout} {
     if {[llength $inverted]} {
         set net [odb::dbNet_create $block ${name}_inverted_net]
         lassign [centre_of $inverted] x y
-        lappend built [new_repeater $block [$db findMaster sg13g2_inv_4] ${name}_tree_inverter $x $y $root $net]
+        set inverter [new_repeater $block [$db findMaster sg13g2_inv_4] ${name}_tree_inverter $x $y NULL $net]
+        lappend built $inverter
         foreach point $inverted { [lindex $point 2] connect $net }
         if {[llength $inverted] > $fanout} { error "$name: [llength $inverted] inverted loads" }
     }
@@ -142,11 +212,12 @@ proc build_fanout_tree {block source name cells fanout} {
     set level 0
     set points $upright
     while {[llength $points] > $fanout - [llength $inverted]} {
-        set master [$db findMaster [lindex $cells [expr {min($level, [llength $cells] - 1)}]]]
         set next {}
         set index 0
         foreach group [split_points $points $fanout] {
             lassign [centre_of $group] x y
+            set pins_pf [tcl::mathop::+ 0.0 {*}[lmap point $group { point_capacitance $point }]]
+            set master [$db findMaster [tree_master $::fanout_tree_cells $x $y $group $pins_pf]]
             set net [odb::dbNet_create $block ${name}_tree_${level}_${index}_net]
             set inst [new_repeater $block $master ${name}_tree_${level}_$index $x $y NULL $net]
             lappend built $inst
@@ -164,6 +235,20 @@ proc build_fanout_tree {block source name cells fanout} {
         set load [lindex $point 2]
         if {[string match *dbITerm* $load]} { $load connect $root } else { [cell_input $load] connect $root }
     }
-    puts "fanout tree: $name drives [llength $loads] loads through $level levels below its root buffer"
+
+    # The root buffer drives the top level and the inverter.
+    set top $points
+    set pins_pf [tcl::mathop::+ 0.0 {*}[lmap point $points { point_capacitance $point }]]
+    if {[llength $inverted]} {
+        lappend top [concat [centre_of $inverted] [list $inverter]]
+        set pins_pf [expr {$pins_pf + [pin_capacitance sg13g2_inv_4 A]}]
+    }
+    set master [$db findMaster [tree_master $::fanout_tree_cells $source_x $source_y $top $pins_pf]]
+    lappend built [new_repeater $block $master ${name}_root_buffer $source_x $source_y $source $root]
+    if {[llength $inverted]} { [cell_input $inverter] connect $root }
+
+    set sizes {}
+    foreach inst $built { dict incr sizes [[$inst getMaster] getName] }
+    puts "fanout tree: $name drives [llength $loads] loads through $level levels below its root buffer ([join [lmap {master count} $sizes { string cat "$count $master" }] {, }])"
     return [lmap inst $built { $inst getName }]
 }

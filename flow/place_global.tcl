@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] fanout_tree.tcl]
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
@@ -49,6 +50,87 @@ stitch_scan_chains $block $scan_cell_map $scan_chains $sync_first_stage
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
+
+# CONSTANT NETS
+# Repair gives every tied SRAM input a tie cell of its own, some 1,370 cells, and the placer
+# buffered the one tie cell that holds the reset pins of some 4,000 flops without a reset through
+# a tree of over 700 buffers. Each constant is rebuilt instead: its repeaters go, and its loads
+# are grouped by place, up to the fan-out limit, each group on one tie cell at its centre. The tie
+# cells and their nets are kept from later repairs, which would split them again. Spare ties are
+# kept already and stay as they are.
+proc rebuild_constant_nets {block fanout} {
+    set db [ord::get_db]
+    set masters {0 sg13g2_tielo 1 sg13g2_tiehi}
+    set points {0 {} 1 {}}
+    set ties {0 {} 1 {}}
+    set repeaters_removed 0
+    set tie_cells [lmap inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni [dict values $masters] || [$inst isDoNotTouch]} continue
+        set inst
+    }]
+    foreach inst $tie_cells {
+        set master [[$inst getMaster] getName]
+        set net [[cell_output $inst] getNet]
+        if {$net eq "NULL" || [$net isDoNotTouch]} continue
+        lassign [tree_loads $net] loads repeaters
+        set nets [concat $net [lmap repeater $repeaters { [cell_output $repeater] getNet }]]
+        if {[llength [concat {*}[lmap each $nets { $each getBTerms }]]]} continue
+        set value [expr {$master eq "sg13g2_tiehi"}]
+        dict lappend ties $value $inst
+        foreach load $loads {
+            lassign $load iterm parity
+            $iterm disconnect
+            dict lappend points [expr {$value ^ $parity}] [concat [iterm_centre $iterm] [list $iterm]]
+        }
+        foreach repeater $repeaters {
+            odb::dbInst_destroy $repeater
+            incr repeaters_removed
+        }
+        foreach each [lrange $nets 1 end] { odb::dbNet_destroy $each }
+    }
+
+    set kept {}
+    set added 0
+    dict for {value master} $masters {
+        set free [dict get $ties $value]
+        set index 0
+        foreach group [split_points [dict get $points $value] $fanout] {
+            lassign [centre_of $group] x y
+            set best ""
+            set nearest 0
+            foreach inst $free {
+                lassign [$inst getLocation] tie_x tie_y
+                set distance [expr {abs($tie_x - $x) + abs($tie_y - $y)}]
+                if {$best eq "" || $distance < $nearest} { set best $inst; set nearest $distance }
+            }
+            if {$best eq ""} {
+                set best [odb::dbInst_create $block [$db findMaster $master] constant_${value}_tie_$index]
+                $best setLocation $x $y
+                $best setPlacementStatus PLACED
+                [cell_output $best] connect [odb::dbNet_create $block constant_${value}_net_$index]
+                incr added
+            } else {
+                set free [lsearch -all -inline -not -exact $free $best]
+            }
+            set net [[cell_output $best] getNet]
+            foreach point $group { [lindex $point 2] connect $net }
+            lappend kept $best
+            incr index
+        }
+        foreach inst $free {
+            set net [[cell_output $inst] getNet]
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL" && ![llength [$net getITerms]]} { odb::dbNet_destroy $net }
+        }
+        puts "constant $value: [llength [dict get $points $value]] pins on [llength [dict get $ties $value]] tie cells now on\
+              [expr {$index}] ($added new)"
+    }
+    puts "constant nets: $repeaters_removed repeaters removed"
+    global_connect
+    set_dont_touch [lmap inst $kept { $inst getName }]
+    set_dont_touch [get_nets [lmap inst $kept { [[cell_output $inst] getNet] getName }]]
+}
+rebuild_constant_nets $block $tie_fanout
 
 # TAPPED NETS
 # The revised arbitration adds loads to these nets, so each keeps at most eco_tapped_loads; the
