@@ -369,5 +369,43 @@ foreach {tree net fanout} $trees {
     }
 }
 
+# TREE EDGES
+# Repair leaves both trees alone, so their edges are measured here against the 0.5 ns data
+# transition limit, at every pin of their nets. scan_en is constant in both modes, and the timer
+# computes no edges behind a constant, so its case value is lifted for this last measurement.
+set data_slew_max 0.5
+unset_case_analysis [get_ports $scan_enable]
+foreach {tree net fanout} $trees {
+    if {$net eq "NULL"} continue
+    set pins 0
+    set worst 0.0
+    set worst_pin -
+    set over 0
+    set frontier [list $net]
+    while {[llength $frontier]} {
+        set next {}
+        foreach tree_net $frontier {
+            foreach iterm [$tree_net getITerms] {
+                set slew [get_property [sta::find_pin [pin_name $iterm]] slew_max]
+                if {![string is double -strict $slew]} {
+                    verdict 0 ${tree}_tree_slew "no transition at [pin_name $iterm]"
+                    continue
+                }
+                incr pins
+                if {$slew > $worst} { set worst $slew; set worst_pin [pin_name $iterm] }
+                if {$slew > $data_slew_max} { incr over }
+                set inst [$iterm getInst]
+                set output [output_iterm $inst]
+                if {[$iterm isInputSignal] && [is_repeater $inst] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+                    lappend next [$output getNet]
+                }
+            }
+        }
+        set frontier $next
+    }
+    verdict [expr {$pins > 0 && $over == 0}] ${tree}_tree_slew \
+        "$pins pins, worst [ns $worst] ns at $worst_pin, $over over $data_slew_max ns"
+}
+
 puts [expr {$failures ? "CLOCK CHECK FAILED $scene: $failures items" : "CLOCK CHECK PASSED $scene"}]
 exit [expr {$failures ? 1 : 0}]
