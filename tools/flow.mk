@@ -107,7 +107,7 @@ $(FLOW_DIR)/floorplan.sha: $(SYNTH_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl fl
 $(FLOORPLAN_DB): $(FLOW_DIR)/floorplan.sha
 	$(call run_stage,floorplan,FLOW_NETLIST=$(SYNTH_NETLIST))
 
-$(FLOW_DIR)/place_global.sha: $(FLOORPLAN_DB) $(FLOW_COMMON) flow/place_global.tcl flow/scan.tcl flow/spares.tcl FORCE
+$(FLOW_DIR)/place_global.sha: $(FLOORPLAN_DB) $(FLOW_COMMON) flow/place_global.tcl flow/scan.tcl flow/spares.tcl flow/fanout_tree.tcl FORCE
 	$(call stamp,$(PNR) $(PNR_THREADS))
 
 $(GLOBAL_DB): $(FLOW_DIR)/place_global.sha
@@ -310,8 +310,9 @@ check-clock: $(FINAL_DEF)
 
 # The clock check must fail on a routed design whose first clock leaf buffer is the smallest one,
 # on the design as it stands under a hold uncertainty of 2 ns, which no clock gate's enable meets,
-# on a reset tree whose first leaf buffer also takes the loads of the second, and on one whose
-# first leaf buffer hangs below the second, a level deeper than the load count needs.
+# on a reset tree whose first leaf buffer also takes the loads of the second, on one whose
+# first leaf buffer hangs below the second, a level deeper than the load count needs, and on a
+# scan enable tree whose root buffer is the smallest one, whose edges then break the 0.5 ns limit.
 check-clock-fault: $(FINAL_DEF)
 	@mkdir -p $(FLOW_DIR)/fault
 	awk '/^COMPONENTS/ { on = 1 } on && /clkbuf_leaf_.* sg13g2_buf_(8|16) / && !done { sub(/sg13g2_buf_(8|16)/, "sg13g2_buf_1"); done = 1 } { print }' \
@@ -354,6 +355,14 @@ check-clock-fault: $(FINAL_DEF)
 	    grep -E "^(FAIL func/slow reset_tree|TREE reset)" $(FLOW_DIR)/fault/reset_tree_$$fault.log \
 	        || { cat $(FLOW_DIR)/fault/reset_tree_$$fault.log; echo "the clock check failed, but not on the reset tree"; exit 1; }; \
 	done
+	awk '/^COMPONENTS/ { on = 1 } /^END COMPONENTS/ { on = 0 } on && $$2 == "scan_en_root_buffer" { sub(/sg13g2_buf_[0-9]+/, "sg13g2_buf_1") } { print }' \
+	    $(FINAL_DEF) > $(FLOW_DIR)/fault/weak_scan_root.def
+	@rm -rf $(FLOW_DIR)/fault/check_clock
+	! $(MAKE) -s check-clock-run FAULT_DEF=$(FLOW_DIR)/fault/weak_scan_root.def CLOCK_CHECKS=func:slow \
+	    > $(FLOW_DIR)/fault/scan_tree_slew.log 2>&1 \
+	    || { cat $(FLOW_DIR)/fault/scan_tree_slew.log; echo "the clock check passed a weak scan enable root"; exit 1; }
+	@grep "^FAIL func/slow scan_enable_tree_slew" $(FLOW_DIR)/fault/scan_tree_slew.log \
+	    || { cat $(FLOW_DIR)/fault/scan_tree_slew.log; echo "the clock check failed, but not on the scan enable tree's edges"; exit 1; }
 
 # Fault runs judge the check alone, without the open-items list.
 .PHONY: check-clock-run
