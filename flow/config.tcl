@@ -69,7 +69,7 @@ set scan_enable      scan_en
 set sync_first_stage {*reset_sync*stage1*}
 
 # PLACEMENT
-set place_density    0.60
+set place_density    0.75
 set tie_fanout       8     ;# loads a shared tie cell, the fan-out limit
 
 # SPARE CELLS
@@ -169,6 +169,8 @@ set placed_slew_margin  10      ;# percent of the slew limit, on placed estimate
 set routed_setup_margin 0.10    ;# on extracted wires, after routing
 set routed_hold_margin  0.05
 set routed_electrical_margin 5    ;# percent of slew and capacitance limits, after routing
+set area_recovery_paths 100       ;# percent of the paths with slack that give it for area
+set revision_cells {u_pilot_ring.*}
 
 # ROUTING
 # Capacity held back for the detailed router, by layer. Metal2 carries most pin access and is

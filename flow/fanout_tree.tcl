@@ -70,15 +70,53 @@ proc pin_capacitance {master_name pin_name} {
     return $found
 }
 
+# Splits a group whose points lie on both sides of a macro, across it, at that macro, so that
+# no net of the tree has to run round an SRAM.
+proc macro_boxes {} {
+    if {![info exists ::fanout_tree_macros]} {
+        set ::fanout_tree_macros {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![[$inst getMaster] isBlock]} continue
+            set box [$inst getBBox]
+            lappend ::fanout_tree_macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $::fanout_tree_macros
+}
+
+proc split_at_macros {points} {
+    foreach box [macro_boxes] {
+        lassign $box x0 y0 x1 y1
+        set sides {}
+        foreach point $points {
+            lassign $point x y
+            if {$x > $x0 && $x < $x1 && $y <= $y0} { dict set sides below 1 }
+            if {$x > $x0 && $x < $x1 && $y >= $y1} { dict set sides above 1 }
+            if {$y > $y0 && $y < $y1 && $x <= $x0} { dict set sides left 1 }
+            if {$y > $y0 && $y < $y1 && $x >= $x1} { dict set sides right 1 }
+        }
+        if {[dict exists $sides below] && [dict exists $sides above]} {
+            set middle [expr {($y0 + $y1) / 2}]
+            set near [lmap point $points { if {[lindex $point 1] < $middle} { set point } else continue }]
+            set far [lmap point $points { if {[lindex $point 1] >= $middle} { set point } else continue }]
+            return [concat [split_at_macros $near] [split_at_macros $far]]
+        }
+        if {[dict exists $sides left] && [dict exists $sides right]} {
+            set middle [expr {($x0 + $x1) / 2}]
+            set near [lmap point $points { if {[lindex $point 0] < $middle} { set point } else continue }]
+            set far [lmap point $points { if {[lindex $point 0] >= $middle} { set point } else continue }]
+            return [concat [split_at_macros $near] [split_at_macros $far]]
+        }
+    }
+    return [list $points]
+}
+
 # Wire that a net must add to pass round the SRAMs: where its pins lie on both sides of a macro,
 # across it, the route turns round the nearer end, there and back.
 proc macro_detour {xs ys} {
-    set block [ord::get_db_block]
     set detour 0
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    foreach box [macro_boxes] {
+        lassign $box x0 y0 x1 y1
         set sides {}
         foreach x $xs y $ys {
             if {$x > $x0 && $x < $x1} {
@@ -214,7 +252,7 @@ proc build_fanout_tree {block source name cells fanout} {
     while {[llength $points] > $fanout - [llength $inverted]} {
         set next {}
         set index 0
-        foreach group [split_points $points $fanout] {
+        foreach group [concat {*}[lmap cluster [split_points $points $fanout] { split_at_macros $cluster }]] {
             lassign [centre_of $group] x y
             set pins_pf [tcl::mathop::+ 0.0 {*}[lmap point $group { point_capacitance $point }]]
             set master [$db findMaster [tree_master $::fanout_tree_cells $x $y $group $pins_pf]]

@@ -9,6 +9,26 @@ set reports $::env(FLOW_REPORTS)
 extract_scene_parasitics $::env(FLOW_RC_RULES) $::env(FLOW_SPEF_OUT)
 report_scenes $reports/eco_before.txt
 
+# AREA RECOVERY
+# Placement and repair size cells up on paths that met before routing, and the extracted wires
+# show the slack that they leave, so cells are sized back down for area at every path that keeps
+# the routed margin, and setup is repaired to that margin below. The pilot ring keeps its sizes,
+# because the metal-only revision adds logic on its paths and needs their slack.
+proc held_for_revision {block} {
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+        foreach pattern $::revision_cells {
+            if {[string match $pattern [$inst getName]]} { lappend held [$inst getName]; break }
+        }
+    }
+    return $held
+}
+set held [held_for_revision $block]
+if {[llength $held]} { set_dont_touch $held }
+repair_timing -recover_power $area_recovery_paths
+if {[llength $held]} { unset_dont_touch $held }
+
 # REPAIR
 global_route -start_incremental
 repair_design -slew_margin $routed_electrical_margin -cap_margin $routed_electrical_margin
