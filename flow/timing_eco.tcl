@@ -24,13 +24,12 @@ proc held_for_revision {block} {
     }
     return $held
 }
+# REPAIR
+global_route -start_incremental
 set held [held_for_revision $block]
 if {[llength $held]} { set_dont_touch $held }
 repair_timing -recover_power $area_recovery_paths
 if {[llength $held]} { unset_dont_touch $held }
-
-# REPAIR
-global_route -start_incremental
 repair_design -slew_margin $routed_electrical_margin -cap_margin $routed_electrical_margin
 repair_timing -hold -hold_margin $routed_hold_margin
 repair_timing -setup -setup_margin $routed_setup_margin
