@@ -80,9 +80,9 @@ SIGNOFF        ?= signoff
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 
 # PLACE AND ROUTE STAGES
-PNR_ENV = FLOW_TOP=$(TOP) FLOW_TOOL_SETTINGS=tools/pnr_settings.tcl FLOW_PLATFORM=$(PLATFORM) FLOW_LIBERTY="$(SLOW_LIBS)" FLOW_SDC=$(FUNC_SDC) \
+PNR_ENV = FLOW_TOP=$(TOP) FLOW_PLATFORM=$(PLATFORM) FLOW_LIBERTY="$(SLOW_LIBS)" FLOW_SDC=$(FUNC_SDC) \
           FLOW_TECH_LEF=$(TECH_LEF) FLOW_CELL_LEF=$(CELL_LEF) FLOW_MACRO_LEFS="$(MACRO_LEFS)" FLOW_REPORTS=$(REPORTS)
-FLOW_COMMON := flow/config.tcl flow/setup.tcl tools/pnr_settings.tcl $(FUNC_SDC)
+FLOW_COMMON := flow/config.tcl flow/setup.tcl $(FUNC_SDC)
 
 # A layout stage: $(1) script in flow/, $(2) settings; $(3) and $(4) are folders for its log and
 # reports other than the flow's.
