@@ -22,10 +22,6 @@ if {[info exists ::env(FLOW_DB_IN)]} {
     link_design $::env(FLOW_TOP)
 }
 
-# TOOL SETTINGS
-# Settings that only the place-and-route tool has stand in a file of the tools' own.
-if {[info exists ::env(FLOW_TOOL_SETTINGS)]} { source $::env(FLOW_TOOL_SETTINGS) }
-
 # CONSTRAINTS
 # From the clock tree on, each mode is read once for every corner, into a mode of its own with
 # one scene of the same name (func_slow, func_fast and so on), so that each corner can have
