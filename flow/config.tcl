@@ -140,15 +140,17 @@ set clock_skew_max      0.300   ;# ns, slow corner
 set clock_slew_max      0.150   ;# ns, every corner
 
 # SCAN ENABLE AND RESET TREES
-# Each buffer of these trees is the smallest whose transition at the slow corner stays under
+# Each leaf buffer of these trees is the smallest whose transition at the slow corner stays under
 # 0.4 ns at its estimated load, which leaves 0.1 ns of the 0.5 ns data transition limit for the
 # routes, because repair never resizes them. The limits are the loads in pF at which each cell's
 # rise transition reaches 0.4 ns from a 0.33 ns input in the slow Liberty. Wires are estimated at
 # twice the half-perimeter of a buffer and its loads, at the platform's signal capacitance with the
-# slow corner's 12%: at 1.5 times, nets between two levels of the tree reached 0.526 ns once routed.
+# slow corner's 12%. Leaves estimated at 1.5 times, or spanning an SRAM, reached 0.52 to 0.79 ns
+# once routed.
 set fanout_tree_cells {
     sg13g2_buf_1 0.061  sg13g2_buf_2 0.123  sg13g2_buf_4 0.244  sg13g2_buf_8 0.493  sg13g2_buf_16 0.982
 }
+set fanout_tree_upper_cells {sg13g2_buf_8 sg13g2_buf_16}   ;# first level above the leaves, then the rest
 set fanout_tree_wire_factor 2.0
 set fanout_tree_wire_cap    [expr {1.73072e-4 * 1.12}]   ;# pF per um
 set scan_tree_fanout    8

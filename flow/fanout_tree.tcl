@@ -1,6 +1,6 @@
 # Buffer trees for high-fanout nets (scan_en, the synchronized reset), built by location:
 # loads are split into clusters of at most the fan-out limit, each cluster gets a buffer at its
-# centre, and the buffers are clustered again until one driver is left. Each buffer is the
+# centre, and the buffers are clustered again until one driver is left. Each leaf buffer is the
 # smallest of the tree's cells whose load limit covers its pins and estimated wire.
 
 proc cell_input {inst} {
@@ -252,10 +252,18 @@ proc build_fanout_tree {block source name cells fanout} {
     while {[llength $points] > $fanout - [llength $inverted]} {
         set next {}
         set index 0
-        foreach group [concat {*}[lmap cluster [split_points $points $fanout] { split_at_macros $cluster }]] {
+        # Leaves are sized for their loads and never span an SRAM. The levels above keep strong
+        # cells, since their nets cross the core and their far ends slow with the wire alone.
+        set groups [split_points $points $fanout]
+        if {$level == 0} { set groups [concat {*}[lmap cluster $groups { split_at_macros $cluster }]] }
+        foreach group $groups {
             lassign [centre_of $group] x y
-            set pins_pf [tcl::mathop::+ 0.0 {*}[lmap point $group { point_capacitance $point }]]
-            set master [$db findMaster [tree_master $::fanout_tree_cells $x $y $group $pins_pf]]
+            if {$level == 0} {
+                set pins_pf [tcl::mathop::+ 0.0 {*}[lmap point $group { point_capacitance $point }]]
+                set master [$db findMaster [tree_master $::fanout_tree_cells $x $y $group $pins_pf]]
+            } else {
+                set master [$db findMaster [lindex $::fanout_tree_upper_cells [expr {min($level, [llength $::fanout_tree_upper_cells]) - 1}]]]
+            }
             set net [odb::dbNet_create $block ${name}_tree_${level}_${index}_net]
             set inst [new_repeater $block $master ${name}_tree_${level}_$index $x $y NULL $net]
             lappend built $inst
@@ -275,13 +283,7 @@ proc build_fanout_tree {block source name cells fanout} {
     }
 
     # The root buffer drives the top level and the inverter.
-    set top $points
-    set pins_pf [tcl::mathop::+ 0.0 {*}[lmap point $points { point_capacitance $point }]]
-    if {[llength $inverted]} {
-        lappend top [concat [centre_of $inverted] [list $inverter]]
-        set pins_pf [expr {$pins_pf + [pin_capacitance sg13g2_inv_4 A]}]
-    }
-    set master [$db findMaster [tree_master $::fanout_tree_cells $source_x $source_y $top $pins_pf]]
+    set master [$db findMaster [lindex $::fanout_tree_upper_cells end]]
     lappend built [new_repeater $block $master ${name}_root_buffer $source_x $source_y $source $root]
     if {[llength $inverted]} { [cell_input $inverter] connect $root }
 
