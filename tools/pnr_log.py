@@ -11,8 +11,9 @@ class LogError(Exception):
 # repair_timing for setup (removed, resized, inserted, cloned, pin swaps, area) and for hold
 # (resized, buffers, cloned, area).
 DESIGN_ROW = r"^\s*final \|\s*[+-]?[\d.]+%\s*\|\s*\d+\s*\|\s*(\d+)\s*\|\s*\d+\s*\|\s*\d+\s*$"
-SETUP_ROW = r"^\s*final \|\s*(\d+)\s*\|\s*\d+\s*\|\s*(\d+)\s*\|\s*\d+\s*\|\s*\d+\s*\|\s*[+-]?[\d.]+%"
-HOLD_ROW = r"^\s*final \|\s*\d+\s*\|\s*(\d+)\s*\|\s*\d+\s*\|\s*[+-]?[\d.]+%"
+SETUP_ROW = (r"^\s*final \|\s*(?P<removed>\d+)\s*\|\s*(?P<resized>\d+)\s*\|\s*(?P<inserted>\d+)\s*\|\s*\d+\s*\|\s*\d+\s*\|"
+             r"\s*[+-]?[\d.]+%")
+HOLD_ROW = r"^\s*final \|\s*(?P<resized>\d+)\s*\|\s*(?P<buffers>\d+)\s*\|\s*\d+\s*\|\s*[+-]?[\d.]+%"
 
 # MESSAGES
 RESIZED = r"RSZ-0051\] Resized \d+ instances: (\d+) up, \d+ up match, (\d+) down"
@@ -20,6 +21,8 @@ MOVABLE_AREA = r"GPL-0018\] Movable instances area:\s+([\d.]+)"
 PLACER_AREA = r"GPL-1013\] Total timing-driven delta area:\s+(-?[\d.]+)"
 PORT_BUFFERS = {"input": r"RSZ-0027\] Inserted (\d+) \S+ input buffers", "output": r"RSZ-0028\] Inserted (\d+) \S+ output buffers"}
 TIES = r"RSZ-9912\] Tie cells .*added (\d+)"
+CONES = r"RSZ-9903\] Rebuilt (\d+) cones of logic"
+NO_SETUP = r"RSZ-0098\] No setup violations found"
 
 
 def read_log(path):
@@ -42,16 +45,48 @@ def log_line(lines, pattern, what, path):
     return log_lines(lines, pattern, what, path)[0]
 
 
+def optional_lines(lines, pattern, path):
+    found = [(line, match) for line in lines for match in [re.search(pattern, line)] if match]
+    for line, match in found:
+        print(f"LOG {os.path.basename(path)}: {line.strip()}")
+    return [match for line, match in found]
+
+
+# One setup-type table in lines: its removed and inserted buffers and the sizing and cones that
+# follow it, or zeros where the repair found no violation. More than one table is an error,
+# because the counts could not be told apart.
+def setup_figures(lines, what, path):
+    rows = optional_lines(lines, SETUP_ROW, path)
+    if len(rows) > 1:
+        raise LogError(f"{os.path.basename(path)}: {len(rows)} final rows for {what}, one expected")
+    if not rows:
+        log_line(lines, NO_SETUP, f"{what}'s final row or its report of no violation", path)
+        return {"removed": 0, "resized": 0, "inserted": 0, "up": 0, "down": 0, "cones": 0}
+    row = rows[0]
+    figures = {key: int(row.group(key)) for key in ("removed", "resized", "inserted")}
+    sized = optional_lines(lines, RESIZED, path)
+    if len(sized) > 1 or (figures["resized"] and not sized):
+        raise LogError(f"{os.path.basename(path)}: no single line for {what}'s sizing")
+    figures["up"], figures["down"] = (int(sized[0].group(1)), int(sized[0].group(2))) if sized else (0, 0)
+    if figures["up"] + figures["down"] > figures["resized"]:
+        raise LogError(f"{os.path.basename(path)}: {what} sized {figures['up']} up and {figures['down']} down of {figures['resized']}")
+    figures["cones"] = sum(int(match.group(1)) for match in optional_lines(lines, CONES, path))
+    return figures
+
+
 # FIGURES
 def repair_figures(path, setup=True):
     lines = read_log(path)
-    figures = {"design_buffers": int(log_line(lines, DESIGN_ROW, "repair_design's final row", path).group(1)),
-               "hold": sum(int(match.group(1)) for match in log_lines(lines, HOLD_ROW, "hold repair's final rows", path))}
+    figures = {"design_buffers": int(log_line(lines, DESIGN_ROW, "repair_design's final row", path).group(1))}
+    holds = log_lines(lines, HOLD_ROW, "hold repair's final rows", path)
+    figures["hold"] = sum(int(match.group("buffers")) for match in holds)
+    figures["hold_resized"] = sum(int(match.group("resized")) for match in holds)
     if setup:
         row = log_line(lines, SETUP_ROW, "setup repair's final row", path)
-        figures["removed"], figures["inserted"] = int(row.group(1)), int(row.group(2))
+        figures["removed"], figures["inserted"] = int(row.group("removed")), int(row.group("inserted"))
         sized = log_line(lines, RESIZED, "setup repair's sizing", path)
         figures["up"], figures["down"] = int(sized.group(1)), int(sized.group(2))
+        figures["cones"] = sum(int(match.group(1)) for match in optional_lines(lines, CONES, path))
     return figures, lines
 
 
@@ -62,3 +97,29 @@ def placement_figures(path):
     figures["ports"] = sum(int(log_line(lines, pattern, f"{kind} port buffers", path).group(1)) for kind, pattern in PORT_BUFFERS.items())
     figures["ties"] = int(log_line(lines, TIES, "tie cells", path).group(1))
     return figures
+
+
+# The routed repair may start with area recovery, a setup-type table ahead of repair_design's.
+# Setup repair follows hold repair, and a second repair_design may follow it.
+def routed_figures(path):
+    figures, lines = repair_figures(path, setup=False)
+    designs = [index for index, line in enumerate(lines) if re.search(DESIGN_ROW, line)]
+    last_hold = max(index for index, line in enumerate(lines) if re.search(HOLD_ROW, line))
+    recovery = lines[:designs[0]]
+    figures["recovery"] = setup_figures(recovery, "area recovery", path) if any(re.search(SETUP_ROW, line) for line in recovery) else None
+    figures["setup"] = setup_figures(lines[last_hold + 1:], "setup repair", path)
+    figures["second_design_buffers"] = sum(int(re.search(DESIGN_ROW, lines[index]).group(1)) for index in designs[1:])
+    return figures
+
+
+# A log without its first line of the kind named, for the breakdown's fault runs
+if __name__ == "__main__":
+    import sys
+    pattern = globals()[sys.argv[1]]
+    dropped = False
+    for line in read_log(sys.argv[2]):
+        if not dropped and re.search(pattern, line):
+            dropped = True
+            continue
+        print(line)
+    sys.exit(0 if dropped else 1)
