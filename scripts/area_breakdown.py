@@ -313,9 +313,36 @@ def constant_rebuild(ledger, stage, before, after, new, gone, repeaters=True):
     return [n for n in new if n not in taken], [n for n in gone if n not in taken]
 
 
-def fail_if_more(what, found, logged):
+# The flow's rebuild within global placement prints its pins and ties for each constant and the
+# repeaters that it removed. Those repeaters came and went within the stage and no database
+# holds them, so the log gives their count alone.
+REBUILD_TIES = r"^constant ([01]): (\d+) pins on (\d+) tie cells now on (\d+) \((\d+) new\)"
+REBUILD_REPEATERS = r"^constant nets: (\d+) repeaters removed"
+
+
+def rebuild_note(path, design):
+    lines = pnr_log.read_log(path)
+    ties = [match for line in lines for match in [re.match(REBUILD_TIES, line)] if match]
+    repeaters = [match for line in lines for match in [re.match(REBUILD_REPEATERS, line)] if match]
+    created = {value: [n for n in design.cells() if re.fullmatch(rf"constant_{value}_tie_\d+", n)] for value in "01"}
+    if not ties and not repeaters:
+        if created["0"] or created["1"]:
+            raise Failure(f"{os.path.basename(path)}: no lines of the constant-net rebuild, whose ties the database holds")
+        return []
+    if sorted(match.group(1) for match in ties) != ["0", "1"] or len(repeaters) != 1:
+        raise Failure(f"{os.path.basename(path)}: the constant-net rebuild's lines are incomplete")
+    for match in ties:
+        if len(created[match.group(1)]) != int(match.group(5)):
+            raise Failure(f"constant {match.group(1)}: the database holds {len(created[match.group(1)])} new ties, the rebuild"
+                          f" created {match.group(5)}")
+    parts = [f"{match.group(2)} pins of constant {match.group(1)} on {match.group(4)} ties ({match.group(5)} new)" for match in ties]
+    return [f"The constant-net rebuild of global placement put {' and '.join(parts)}, and removed {repeaters[0].group(1)}"
+            f" repeaters that came and went within the stage, so their area is in no row."]
+
+
+def fail_if_more(what, found, logged, verb="inserted"):
     if found > logged:
-        raise Failure(f"{what}: the database holds {found}, its log inserted only {logged}")
+        raise Failure(f"{what}: the database holds {found}, its log {verb} only {logged}")
 
 
 def sizing_note(before, after, names, figures):
@@ -514,7 +541,15 @@ def clock_tree_stage(ledger, before, after):
     ledger.removed(stage, "other", "cells removed by no known step", before,
                    [n for n in gone if n not in replaced_scan and n not in replaced_reset])
     ledger.resized(stage, "other", before, after, changed)
-    return {}, []
+    notes = []
+    for label, names in (("scan_en", scan), ("reset", reset)):
+        sizes = defaultdict(int)
+        for name in names:
+            sizes[after.master(name)] += 1
+        listed = ", ".join(f"{count} {master}" for master, count in sorted(sizes.items(), key=lambda item: after.masters[item[0]][0]))
+        if names:
+            notes.append(f"The {label} tree holds {len(names)} cells of {sum(after.area(n) for n in names):.0f} um2 ({listed}).")
+    return {}, [" ".join(notes)] if notes else []
 
 
 def repair_stage(ledger, before, after, figures, stage, post_route=False):
@@ -522,25 +557,107 @@ def repair_stage(ledger, before, after, figures, stage, post_route=False):
     new, gone = constant_rebuild(ledger, stage, before, after, new, gone)
     hold = [n for n in new if is_hold(n)]
     fail_if_more(f"hold buffers of {stage}", len(hold), figures["hold"])
+    recovery = figures.get("recovery")
+    if recovery is not None:
+        return routed_repair_stage(ledger, before, after, figures, stage, new, gone, changed, hold)
 
     # repair_design runs first, so its buffers hold the lowest name counters of the stage.
     numbered = sorted((n for n in new if not is_hold(n) and counter(n) is not None), key=counter)
     first = counter(numbered[0]) if numbered else 0
     design = [n for n in numbered if counter(n) < first + figures["design_buffers"] and re.fullmatch(DESIGN_NAME, n)]
+    design += second_design(numbered, figures)
     rest = [n for n in new if not is_hold(n) and n not in design]
+    rebuilt = [n for n in rest if n.startswith("remap")]
+    rest = [n for n in rest if n not in rebuilt]
     resized_hold = [n for n in changed if "dlygate" in before.master(n) + after.master(n) or is_hold(n)]
     resized = [n for n in changed if n not in resized_hold]
     ledger.added(stage, "electrical repair", "repair_design buffers", after, design)
     cause = "post-route repair" if post_route else "setup repair"
-    if not post_route:
-        fail_if_more("setup repair buffers", len(rest), figures["inserted"])
-        fail_if_more("buffers removed by setup repair", len(gone), figures["removed"])
+    logged = figures["setup"] if post_route else figures
+    cones = logged.get("cones", 0)
+    if rebuilt and not cones:
+        raise Failure(f"{stage}: the database holds {len(rebuilt)} cells of rebuilt cones, its log rebuilt none")
+    fail_if_more("setup repair buffers", len(rest), logged["inserted"])
+    if not cones:
+        fail_if_more("buffers removed by setup repair", len(gone), logged["removed"])
+    if post_route:
+        fail_if_more(f"cells resized in {stage}", len(changed), logged["resized"] + figures["hold_resized"], "resized")
     ledger.added(stage, cause, "buffers", after, rest)
-    ledger.removed(stage, cause, "buffers removed", before, gone)
+    if cones:
+        # A rebuilt cone takes its old gates and repeaters out, so the cells removed are not bound
+        # by the buffer count of the repair's log.
+        ledger.added(stage, cause, f"cones rebuilt ({cones}), new gates", after, rebuilt)
+        ledger.removed(stage, cause, "cones rebuilt, cells removed" + (" and buffers removed" if logged["removed"] else ""), before, gone)
+    else:
+        ledger.removed(stage, cause, "buffers removed", before, gone)
     ledger.resized(stage, cause if post_route else "setup sizing", before, after, resized)
     ledger.added(stage, "hold", "hold buffers and delay cells", after, hold)
     ledger.resized(stage, "hold", before, after, resized_hold)
     notes = [] if post_route else [f"Sizing in the repair stage: {sizing_note(before, after, resized, figures)}."]
+    return {"electrical": set(design), "setup buffers": set(rest)}, notes
+
+
+# A second repair_design after routing numbers its buffers last.
+def second_design(numbered, figures):
+    count = figures.get("second_design_buffers", 0)
+    return [n for n in numbered[len(numbered) - count:] if re.fullmatch(DESIGN_NAME, n)] if count else []
+
+
+# ROUTED AREA RECOVERY
+# After routing, area recovery runs first, then repair_design, hold repair and setup repair.
+# Buffers that the recovery inserts hold the lowest name counters of the stage, repair_design's
+# the next. No database stands between the steps, so a resized cell shows once at its net
+# change: sized down or up, it counts with the recovery, and the logs must hold at least as
+# many resizings in that direction. Cells removed must belong to exactly one step that removes.
+def routed_repair_stage(ledger, before, after, figures, stage, new, gone, changed, hold):
+    recovery, setup = figures["recovery"], figures["setup"]
+    numbered = sorted((n for n in new if not is_hold(n) and counter(n) is not None), key=counter)
+    recovered = numbered[:recovery["inserted"]]
+    numbered = numbered[recovery["inserted"]:]
+    first = counter(numbered[0]) if numbered else 0
+    design = [n for n in numbered if counter(n) < first + figures["design_buffers"] and re.fullmatch(DESIGN_NAME, n)]
+    design += second_design(numbered, figures)
+    rest = [n for n in new if not is_hold(n) and n not in design and n not in recovered]
+    rebuilt = [n for n in rest if n.startswith("remap")]
+    rest = [n for n in rest if n not in rebuilt]
+    fail_if_more("setup repair buffers after routing", len(rest), setup["inserted"])
+
+    steps = [(cause, step) for cause, step in (("routed area recovery", recovery), ("post-route repair", setup)) if step["cones"]]
+    if rebuilt and len(steps) != 1:
+        raise Failure(f"{stage}: {len(rebuilt)} cells of rebuilt cones, and {len(steps)} logged steps rebuilt cones")
+    removing = [(cause, step) for cause, step in (("routed area recovery", recovery), ("post-route repair", setup))
+                if step["removed"] or step["cones"]]
+    if gone and len(removing) != 1:
+        raise Failure(f"{stage}: {len(gone)} cells removed, and {len(removing)} logged steps removed cells")
+    if gone:
+        cause, step = removing[0]
+        if not step["cones"]:
+            fail_if_more(f"buffers removed by {cause}", len(gone), step["removed"], "removed")
+
+    resized_hold = [n for n in changed if "dlygate" in before.master(n) + after.master(n) or is_hold(n)]
+    resized = [n for n in changed if n not in resized_hold]
+    up = [n for n in resized if after.area(n) > before.area(n)]
+    down = [n for n in resized if after.area(n) < before.area(n)]
+    fail_if_more("cells sized up after routing", len(up), recovery["up"] + setup["up"] + figures["hold_resized"], "sized")
+    fail_if_more("cells sized down after routing", len(down), recovery["down"] + setup["down"] + figures["hold_resized"], "sized")
+
+    ledger.add(stage, "routed area recovery", "cells sized down", f"{len(down)}", sum(after.area(n) - before.area(n) for n in down))
+    ledger.add(stage, "routed area recovery", "cells sized up", f"{len(up)}", sum(after.area(n) - before.area(n) for n in up))
+    same = [n for n in resized if n not in up and n not in down]
+    ledger.add(stage, "routed area recovery", "cells swapped at equal area", f"{len(same)}", 0.0)
+    ledger.added(stage, "routed area recovery", "buffers", after, recovered)
+    ledger.added(stage, "electrical repair", "repair_design buffers", after, design)
+    ledger.added(stage, "post-route repair", "setup repair buffers", after, rest)
+    if rebuilt:
+        ledger.added(stage, steps[0][0], "cones rebuilt, new gates", after, rebuilt)
+    if gone:
+        ledger.removed(stage, removing[0][0], "cells removed" if removing[0][1]["cones"] else "buffers removed", before, gone)
+    ledger.added(stage, "hold", "hold buffers and delay cells", after, hold)
+    ledger.resized(stage, "hold", before, after, resized_hold)
+    notes = [f"Sizing after routing: {len(up)} up and {len(down)} down in the databases, where the area recovery logged"
+             f" {recovery['up']} up and {recovery['down']} down, the setup repair after it {setup['up']} up and {setup['down']} down,"
+             f" and hold repair resized {figures['hold_resized']}. A cell that more than one step resized counts once, at its net"
+             f" change, with the recovery."]
     return {"electrical": set(design), "setup buffers": set(rest)}, notes
 
 
@@ -714,7 +831,7 @@ def main():
     logs = os.path.join(args.flow, "logs")
     placement = pnr_log.placement_figures(os.path.join(logs, "place_global.log"))
     repair = pnr_log.repair_figures(os.path.join(logs, "repair.log"))[0]
-    post_route = pnr_log.repair_figures(os.path.join(logs, "timing_eco.log"), setup=False)[0]
+    post_route = pnr_log.routed_figures(os.path.join(logs, "timing_eco.log"))
     library = Library(args.liberty.split())
     fast = Library(args.fast_liberty.split())
 
@@ -749,6 +866,7 @@ def main():
         for key, names in stage_groups.items():
             groups[key] |= names
         notes += stage_notes
+    notes += rebuild_note(os.path.join(logs, "place_global.log"), designs["2_place_global"])
 
     final = designs["8_fill"]
     total = ledger.total()
