@@ -24,8 +24,10 @@ endef
 area-breakdown:
 	$(call area_breakdown,$(AREA_FROM)/flow,$(AREA_DUMPS),$(AREA_REPORT))
 
-# The breakdown must fail on a build folder without its clock tree database, and on one whose
-# global placement log has lost the placer's area line. Both are links to the folder read.
+# The breakdown must fail on a build folder without its clock tree database, on one whose global
+# placement log has lost the placer's area line, and on one whose routed repair log has lost the
+# area recovery's sizing line or its final row, which leaves its resized cells to no step. All are
+# links to the folder read, which must be built with the routed area recovery.
 AREA_FAULT := $(FLOW_DIR)/fault/area
 
 # $(1) fault name, $(2) line that the failure must print
@@ -39,7 +41,7 @@ endef
 
 area-breakdown-fault:
 	@rm -rf $(AREA_FAULT)
-	@for fault in no_cts no_area_line; do \
+	@for fault in no_cts no_area_line no_recovery_sizing no_recovery_row; do \
 	    mkdir -p $(AREA_FAULT)/$$fault/flow/logs; \
 	    for item in $(AREA_FROM)/flow/*.odb $(AREA_FROM)/flow/synth $(AREA_FROM)/flow/logs/*.log; do \
 	        ln -s $$(realpath $$item) $(AREA_FAULT)/$$fault/flow/$${item#$(AREA_FROM)/flow/}; \
@@ -50,3 +52,9 @@ area-breakdown-fault:
 	rm $(AREA_FAULT)/no_area_line/flow/logs/place_global.log
 	grep -v "$(PLACER_AREA_LINE)" $(AREA_FROM)/flow/logs/place_global.log > $(AREA_FAULT)/no_area_line/flow/logs/place_global.log
 	$(call area_fault,no_area_line,^FAIL place_global.log: no line for the placer's repair area)
+	rm $(AREA_FAULT)/no_recovery_sizing/flow/logs/timing_eco.log
+	$(PYTHON) tools/pnr_log.py RESIZED $(AREA_FROM)/flow/logs/timing_eco.log > $(AREA_FAULT)/no_recovery_sizing/flow/logs/timing_eco.log
+	$(call area_fault,no_recovery_sizing,^FAIL timing_eco.log: no single line for area recovery's sizing)
+	rm $(AREA_FAULT)/no_recovery_row/flow/logs/timing_eco.log
+	$(PYTHON) tools/pnr_log.py SETUP_ROW $(AREA_FROM)/flow/logs/timing_eco.log > $(AREA_FAULT)/no_recovery_row/flow/logs/timing_eco.log
+	$(call area_fault,no_recovery_row,^FAIL cells resized in post-route repair: the database holds)
