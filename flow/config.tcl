@@ -69,7 +69,7 @@ set scan_enable      scan_en
 set sync_first_stage {*reset_sync*stage1*}
 
 # PLACEMENT
-set place_density    0.75
+set place_density    0.85
 set tie_fanout       8     ;# loads a shared tie cell, the fan-out limit
 
 # SPARE CELLS
@@ -132,7 +132,10 @@ set gate_buffer_cell    sg13g2_buf_8
 set trunk_cell          sg13g2_buf_16
 set tree_cells          {sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_8 sg13g2_inv_16}
 set leaf_fanout         8
-set tree_slew           0.130   ;# ns, aim inside the tree
+# On one placement the builder's latest sink came at 1.686 ns with edges aimed at 130 ps,
+# 1.540 ns at 135 ps (worst tree pin 120 ps once routed) and 1.512 ns at 140 ps, where one
+# routed tree pin reached 180 ps.
+set tree_slew           0.135   ;# ns, aim inside the tree
 set arbiter_cells       {u_pilot_ring.u_pilot_arbiter.*}
 set arbiter_radius      100.0
 set clock_insertion_max 1.5     ;# ns, slow corner
@@ -144,14 +147,17 @@ set clock_slew_max      0.150   ;# ns, every corner
 # 0.4 ns at its estimated load, which leaves 0.1 ns of the 0.5 ns data transition limit for the
 # routes, because repair never resizes them. The limits are the loads in pF at which each cell's
 # rise transition reaches 0.4 ns from a 0.33 ns input in the slow Liberty. Wires are estimated at
-# twice the half-perimeter of a buffer and its loads, at the platform's signal capacitance with the
-# slow corner's 12%. Leaves estimated at 1.5 times, or spanning an SRAM, reached 0.52 to 0.79 ns
-# once routed.
+# twice the half-perimeter of a buffer and its loads, at the platform's signal capacitance with
+# the slow corner's 12%: at 1.5 times a leaf with a clock gate among its loads reached 0.65 ns
+# once routed. Leaves whose loads lay on both sides of an SRAM reached 0.52 to 0.79 ns, and are
+# split there. Nets above the leaves that span the core keep strong cells: sized for their load,
+# the roots' far ends reached 0.88 and 0.99 ns.
 set fanout_tree_cells {
     sg13g2_buf_1 0.061  sg13g2_buf_2 0.123  sg13g2_buf_4 0.244  sg13g2_buf_8 0.493  sg13g2_buf_16 0.982
 }
 set fanout_tree_upper_cells {sg13g2_buf_8 sg13g2_buf_16}   ;# first level above the leaves, then the rest
 set fanout_tree_wire_factor 2.0
+set fanout_tree_local_span  500.0   ;# um, half-perimeter up to which a net above the leaves is sized
 set fanout_tree_wire_cap    [expr {1.73072e-4 * 1.12}]   ;# pF per um
 set scan_tree_fanout    8
 set reset_sync_output   {*reset_sync*stage2*}   ;# the synchronizer's last flop, kept as it is

@@ -111,6 +111,14 @@ proc split_at_macros {points} {
     return [list $points]
 }
 
+# Half-perimeter in um of a driver at (x, y) and its points
+proc point_span {x y points} {
+    set xs [concat $x [lmap point $points { lindex $point 0 }]]
+    set ys [concat $y [lmap point $points { lindex $point 1 }]]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}
+}
+
 # Wire that a net must add to pass round the SRAMs: where its pins lie on both sides of a macro,
 # across it, the route turns round the nearer end, there and back.
 proc macro_detour {xs ys} {
@@ -252,13 +260,14 @@ proc build_fanout_tree {block source name cells fanout} {
     while {[llength $points] > $fanout - [llength $inverted]} {
         set next {}
         set index 0
-        # Leaves are sized for their loads and never span an SRAM. The levels above keep strong
-        # cells, since their nets cross the core and their far ends slow with the wire alone.
+        # Leaves are sized for their loads and never span an SRAM. Above them a net is sized for
+        # its load while it stays local; one that spans more of the core keeps a strong cell,
+        # since its far ends slow with the wire alone.
         set groups [split_points $points $fanout]
         if {$level == 0} { set groups [concat {*}[lmap cluster $groups { split_at_macros $cluster }]] }
         foreach group $groups {
             lassign [centre_of $group] x y
-            if {$level == 0} {
+            if {$level == 0 || [point_span $x $y $group] < $::fanout_tree_local_span} {
                 set pins_pf [tcl::mathop::+ 0.0 {*}[lmap point $group { point_capacitance $point }]]
                 set master [$db findMaster [tree_master $::fanout_tree_cells $x $y $group $pins_pf]]
             } else {
