@@ -71,6 +71,7 @@ set sync_first_stage {*reset_sync*stage1*}
 # PLACEMENT
 set place_density    0.85
 set tie_fanout       8     ;# loads a shared tie cell, the fan-out limit
+set tie_span         60.0  ;# um, half-perimeter of a tie net on SRAM pins, which allow 0.38 ns edges
 
 # SPARE CELLS
 # Groups on a grid over the standard-cell area and one in each macro channel and mouth; a
@@ -104,9 +105,12 @@ set spare_pool_flops  4
 # pins, after the slash) that mark it.
 # Mapped onto this base, the revision's patch needs 15 inv_1, 4 a22oi_1 and a nand3_1, and its
 # paths run between the arbiter, the word register and bank 0's address pins.
+# On a denser placement the revision's write enable of bank 1 was mapped beside that bank, 230 um
+# from the pool, with no spare buffer within reach, so a third share stands at that pin.
 set spare_pool_sites {
-    word {u_pilot_ring.commit_words* u_pilot_ring.write_word*}
-    bank {u_pilot_ring.u_bank0.u_macro/A_ADDR*}
+    word  {u_pilot_ring.commit_words* u_pilot_ring.write_word*}
+    bank  {u_pilot_ring.u_bank0.u_macro/A_ADDR*}
+    write {u_pilot_ring.u_bank1.u_macro/A_WEN}
 }
 set spare_site_pool {
     sg13g2_buf_4 6    sg13g2_buf_2 2    sg13g2_inv_1 8    sg13g2_nand2_1 4  sg13g2_nor2_1 4

@@ -61,7 +61,7 @@ repair_design
 proc rebuild_constant_nets {block fanout} {
     set db [ord::get_db]
     set masters {0 sg13g2_tielo 1 sg13g2_tiehi}
-    set points {0 {} 1 {}}
+    set points {}
     set ties {0 {} 1 {}}
     set repeaters_removed 0
     set tie_cells [lmap inst [$block getInsts] {
@@ -80,7 +80,9 @@ proc rebuild_constant_nets {block fanout} {
         foreach load $loads {
             lassign $load iterm parity
             $iterm disconnect
-            dict lappend points [expr {$value ^ $parity}] [concat [iterm_centre $iterm] [list $iterm]]
+            set inst [$iterm getInst]
+            set owner [expr {[[$inst getMaster] isBlock] ? [$inst getName] : ""}]
+            dict lappend points [list [expr {$value ^ $parity}] $owner] [concat [iterm_centre $iterm] [list $iterm]]
         }
         foreach repeater $repeaters {
             odb::dbInst_destroy $repeater
@@ -89,12 +91,36 @@ proc rebuild_constant_nets {block fanout} {
         foreach each [lrange $nets 1 end] { odb::dbNet_destroy $each }
     }
 
+    # Groups keep to one SRAM's pins or to the cells. An SRAM's groups also keep to a short span,
+    # since its inputs allow 0.38 ns edges and a tie net of 8 byte-mask pins spread along a bank
+    # reached 0.43 ns.
+    proc short_groups {points fanout span} {
+        set groups {}
+        foreach group [split_points $points $fanout] {
+            set xs [lmap point $group { lindex $point 0 }]
+            set ys [lmap point $group { lindex $point 1 }]
+            set wide [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+            if {$wide > $span && [llength $group] > 1} {
+                lappend groups {*}[short_groups $group [expr {([llength $group] + 1) / 2}] $span]
+            } else {
+                lappend groups $group
+            }
+        }
+        return $groups
+    }
     set kept {}
     set added 0
     dict for {value master} $masters {
         set free [dict get $ties $value]
         set index 0
-        foreach group [split_points [dict get $points $value] $fanout] {
+        set all {}
+        set groups {}
+        dict for {key members} $points {
+            if {[lindex $key 0] != $value} continue
+            lappend all {*}$members
+            lappend groups {*}[short_groups $members $fanout [expr {[lindex $key 1] eq "" ? Inf : $::tie_span}]]
+        }
+        foreach group $groups {
             lassign [centre_of $group] x y
             set best ""
             set nearest 0
@@ -122,8 +148,7 @@ proc rebuild_constant_nets {block fanout} {
             odb::dbInst_destroy $inst
             if {$net ne "NULL" && ![llength [$net getITerms]]} { odb::dbNet_destroy $net }
         }
-        puts "constant $value: [llength [dict get $points $value]] pins on [llength [dict get $ties $value]] tie cells now on\
-              [expr {$index}] ($added new)"
+        puts "constant $value: [llength $all] pins on [llength [dict get $ties $value]] tie cells now on $index ($added new)"
     }
     puts "constant nets: $repeaters_removed repeaters removed"
     global_connect
