@@ -263,8 +263,8 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
 }
 
 # ELECTRICAL
-# A net of the ECO whose edges or load pass a limit hands all its loads to the nearest free spare
-# buffer beside its driver, the strongest kind first. Mapped gates are of the smallest size and
+# A net of the ECO whose edges or load pass a limit hands its far loads, or else all its loads,
+# to the nearest free spare buffer beside its driver, the strongest kind first. Mapped gates are of the smallest size and
 # some of their nets cross the pilot ring channel.
 proc violating_nets {} {
     set file [file join $::reports eco_timing_violators.txt]
@@ -292,6 +292,42 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
         foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
         if {$driver eq "NULL"} continue
         set from [centre_of_inst $driver]
+
+        # Loads beyond the reach of the driver go to a spare buffer beside the driver, which then
+        # drives the long wire alone; the near loads stay on the driver. A net of 8 loads across
+        # 210 um of the channel kept 0.52 ns edges with all its loads behind the one spare buffer
+        # beside its driver, a buf_1.
+        set far [lmap load [net_loads $net] {
+            if {[distance $from [centre_of_inst [$load getInst]]] > $eco_electrical_reach * $dbu / 2} { set load } else continue
+        }]
+        if {[llength $far] && [llength $far] < [llength [net_loads $net]]} {
+            set spare NULL
+            foreach cell $eco_buffer_cells {
+                set candidate [nearest [free_spares [list $cell]] $from]
+                if {$candidate ne "NULL" && [distance [centre_of_inst $candidate] $from] <= $eco_electrical_reach * $dbu} {
+                    set spare $candidate
+                    break
+                }
+            }
+            if {$spare ne "NULL"} {
+                insert_spare $spare $net $far
+                lappend changed $net
+                lappend repairs "electrical on [plain [$net getName]]: [plain [$spare getName]] drives its [llength $far] far loads"
+                continue
+            }
+
+            # Without a free spare buffer there, a free spare of the driver's own cell beside the
+            # farther loads takes them as a clone on the same inputs, as setup repair does.
+            set clone [clone_for $driver [net_loads $net]]
+            if {$clone ne ""} {
+                lassign $clone spare half
+                clone_gate $spare $driver $net $half
+                lappend changed $net
+                lappend repairs "electrical on [plain [$net getName]]: [plain [$spare getName]] clones [plain [$driver getName]] for [llength $half] far loads"
+                continue
+            }
+        }
+
         set spare NULL
         foreach cell $eco_buffer_cells {
             set candidate [nearest [free_spares [list $cell]] $from]
