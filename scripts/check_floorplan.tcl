@@ -346,7 +346,7 @@ foreach inst $cells {
     if {![string match spare_* $name]} continue
     incr spare_count
     set spare_area [expr {$spare_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
-    if {[regexp {^spare_((?:g|c)\d+|pool(?:_word|_bank)?)_} $name -> group] || [regexp {^spare_tie_((?:g|c)\d+|pool(?:_word|_bank)?)_} $name -> group]} {
+    if {[regexp "^spare_(?:tie_)?((?:g|c)\\d+|pool(?:_(?:[join [dict keys $spare_pool_sites] |]))?)_" $name -> group]} {
         dict lappend spares $group $inst
     }
 }
