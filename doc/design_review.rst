@@ -455,3 +455,113 @@ requirements and the kit's libraries and LEFs, with no flow run.
        it would add a cell.
      - the revision's sign-off with ``base_layers`` frozen; the ECO
        script's fault run on a pool that lacks a kind
+
+Review of release 1.2
+---------------------
+
+A clean checkout of the release 1.2 records commit was rebuilt and signed off again, and its
+release record, the clock, timing picture and data transition sections of the plan, the views
+make include, the integration notes, the outline check, the repair script and the rebuilt
+routed database were read, with the base's cell area broken down by master and instance name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The routed base fills 57.39% of the outline fixed at RTL freeze
+       for 56% (cells 912,424 um2, SRAMs 526,422 um2, core 2,506,920 um2),
+       where 56.0% allows 877,453 um2 of cells. Placement's electrical
+       repair added 63,344 um2, 1,368 tie cells were added one per pin,
+       the ``scan_en`` tree takes 12,672 um2, and placement and repair
+       sized some 4,900 cells up on paths that met, with +0.686 ns of
+       sign-off slack. The outline check only printed utilization.
+     - serious
+     - The area is broken down by stage and cause on both releases and
+       recovered at each cause with every limit and spare kept (section
+       Area recovery of the plan); the outline check holds 56.0% as a
+       verdict at both levels.
+     - ``make area-breakdown`` on the release 1.1, 1.2 and 1.3 bases
+       (``runs/area_recovery.rst``); ``make check-outline`` at both levels
+       and its fault run, which also fails on the release 1.2 base; run
+       release-1.3
+   * - G2
+     - The hand-off's slow, typical and fast SPEF files were copies of one
+       nominal extraction, and each corner's Liberty view was written from
+       it, so a chip timing the block's ports with the slow view saw
+       1/1.12 of the wire capacitance of the block's own sign-off. No run
+       had compared a view with the flat block.
+     - serious
+     - Each corner's SPEF and Liberty view come from that corner's scaled
+       parasitics; a check times each view in place of the block against
+       the flat block on the same parasitics and constraints.
+     - ``make check-views`` at three corners and both levels, and its fault
+       runs on the fast view and on a view of the nominal parasitics; run
+       release-1.3
+   * - G3
+     - The flow-to-sign-off correlation check passed the hold of three
+       ``sym_`` outputs by 1 ps (29 ps against 30 ps). The cause found was
+       mostly not the shared reference register but the router's timer,
+       which takes an output budget's reference register as a capturing
+       clock (late arrival for hold, with credit for the shared clock
+       path), where OpenSTA takes its early arrival without credit.
+     - moderate
+     - Each mode and corner is a mode of its own in the flow, its
+       reference register picked in a one-corner session, and output
+       budgets are written against the clock edge with that register's
+       arrival taken as OpenSTA takes it.
+     - ``make check-timing-correlation``, now also over every output port,
+       and its fault runs (``runs/timing_correlation.rst``); run
+       release-1.3
+
+Review of the release 1.3 plan
+------------------------------
+
+The plan with its section on area recovery and hand-off views was read against the kit's
+libraries and the release 1.2 files, with no flow run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - With the spares, the 0.5 ns limit and the corner-scaled picture
+       kept, the causes that the plan named give about 21,000 um2 at most
+       of the 34,971 um2 needed. Placement's 63,344 um2 is electrical
+       repair, which the kept limits need.
+     - serious
+     - Each cause is budgeted with the most it can give, and the rest is
+       sought where the slack is, measured before it is counted on.
+       Synthesis spending slack gave nothing after layout; the routed
+       block's own slack, spent by sizing down on extracted wires, did.
+     - the breakdown before and after, and the trials in
+       ``runs/release_1_3.rst``
+   * - T2
+     - The tree is built of 8- and 16-strength cells, and a leaf of
+       ``buf_4`` in place of ``buf_8`` adds about 14 ps, so downsizing the
+       tree moves the latest sink past 1.520 ns.
+     - moderate
+     - The tree keeps its cells; insertion no worse than 1.520 ns and the
+       300 ps skew are kept, and only the ``scan_en`` and reset trees,
+       which carry no clock, are sized down, with their edges measured.
+     - ``make check-clock`` in run release-1.3
+   * - T3
+     - The integration notes told the chip to scale the block's parasitics
+       as its own timing does, which with pre-scaled SPEF scales them twice
+       (slow 1.254, fast 0.774 of nominal).
+     - moderate
+     - The SPEF header, the hand-off manifest and the integration notes say
+       that each file is scaled for its corner and must not be scaled
+       again.
+     - ``make handoff`` and its fault run on an unmarked SPEF; the views
+       check

@@ -959,6 +959,47 @@ Metal-only revision
   pin. A revision that still misses stops, so that no missing revision reaches sign-off as
   a finished one.
 
+Area recovery
+-------------
+
+Release 1.2 filled 57.39% of the outline that was fixed at RTL freeze for 56%. At 56.0% the
+standard cells may take 877,453 um2 (core 2,506,920 um2, SRAMs 526,422 um2), so release 1.3
+takes at least 34,971 um2 out of the base with the RTL, the function, the outline, every limit
+and the spare-cell rules unchanged. ``make area-breakdown`` reads the stage databases of a
+build and gives the cell area by stage and cause, and ``runs/area_recovery.rst`` holds it for
+releases 1.1, 1.2 and 1.3. The recovery is made at the causes it found.
+
+Constant nets
+  Flops without a reset have their reset pin tied high, and the SRAMs have 1,368 tied inputs.
+  Placement's repair gave every tied SRAM pin a tie cell of its own and buffered the one tie
+  cell on some 4,000 reset pins through a tree of over 700 buffers. After that repair the flow
+  removes the repeaters behind every tie cell and groups the tied pins by place, at most 8 to a
+  tie cell (the fan-out limit), and keeps those nets from later repairs.
+
+Scan enable and reset trees
+  Each leaf buffer is the smallest that keeps its edge under 0.4 ns at the slow corner at its
+  load: the pins' capacitance and twice the half-perimeter of its net at the slow corner's wire
+  capacitance. A leaf whose loads lie on both sides of an SRAM is split there. Nets above the
+  leaves are sized the same way while they span less than 500 um; the longer ones keep 8- and
+  16-strength cells, since their far ends slow with the wire alone. The clock check measures
+  every pin of both trees against the 0.5 ns data transition limit at each corner.
+
+Placement density
+  Global placement aims at a local density of 0.85 instead of 0.60. The shorter wires need less
+  electrical repair, and the global route still has no overflow.
+
+Routed area recovery
+  On the routed block the extracted wires show the slack that placement and repair left on
+  paths that had met. Cells on those paths are sized down for area until the slack is spent,
+  hold and setup are then repaired to the routed margins (0.05 ns and 0.10 ns), and the
+  touched nets are routed again. The pilot ring keeps its sizes, because the metal-only
+  revision adds logic on its paths.
+
+What was measured and not kept: synthesis at higher effort or with the data transition limit
+(smaller netlists that placement's repair then buffered more), cheaper timing in placement,
+placement without the placer's own repair, and repairs without 2-strength flops. None of them
+lowered the routed area (``runs/release_1_3.rst``).
+
 Functional ECO
 --------------
 
