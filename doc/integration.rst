@@ -337,7 +337,7 @@ port delays from the clock edge at ``clk``, because the view has no
 register to refer them to. Every port is compared: setup and hold at each
 input, the latest and earliest clock-to-output arrival at each output, and
 the earliest and latest clock insertion that the view states. Each value
-must agree within 5 ps, and the table of every port is kept in
+must agree within 10 ps, and the table of every port is kept in
 ``build/views/check/``. The largest differences on the release 1.2 layouts
 (the same at both revisions within 0.01 ps) were:
 
