@@ -8,7 +8,7 @@ places two instances of it, one per tuner, both from the same GDS. The block
 has one clock (``clk``), one reset (``rst_n``), two supplies (``VDD``,
 ``VSS``) and no analog pins. Its ports and registers are specified in the
 Ajmer-TCR interface document. Figures below name the run that made them
-(see the run table in ``runs/``), mostly run release-1.2.
+(see the run table in ``runs/``), mostly run release-1.3.
 
 Placement and orientation
 -------------------------
@@ -75,12 +75,12 @@ and each crossing needs its TopVia2 array.
   the block's drop and the chip's add up.
 * We hold the block to 0.5% per rail. The chip may then drop up to 2.5% per
   rail down to the crossings.
-* Run release-1.2 measured 0.113% on VDD (1.35 mV) and 0.107% on VSS
-  (1.28 mV) at the sustained workload, 58.5 mW a block in the sign-off power
-  check (58.6 mW for ``tcr_eco``, 0.113% and 0.107%). The worst point is a
-  port buffer at (13.5, 631.6) um, at the sample input on the west edge.
-  Release 1.1 dropped 0.150% at 57.8 mW; the cause of that rise and of this
-  fall was not analysed.
+* Run release-1.3 measured 0.113% on VDD (1.36 mV) and 0.183% on VSS
+  (2.19 mV) at the sustained workload, 57.5 mW a block in the sign-off power
+  check (57.6 mW for ``tcr_eco``, 0.113% and 0.183%). The worst VSS point is
+  a clock buffer at (733.7, 620.3) um in the densely placed centre; release
+  1.2, placed at a lower density, dropped 0.107% on VSS. The worst VDD point
+  is a cell at (1944.9, 994.5) um by the east edge.
 * With other strap offsets, as in a mirrored instance whose drawn bottom edge
   is on top, the feed rows move by up to half a pitch. We have not measured
   the drop for that. The chip should keep the offsets in the block's own
@@ -140,31 +140,31 @@ Our own clock check, with that driver and the constraints' derates, reads:
 ==========  ===================  ==========  ========================
 Corner      Insertion, latest    Skew        Run
 ==========  ===================  ==========  ========================
-slow        1.520 ns             162 ps      release-1.2
-typical     0.981 ns             108 ps      release-1.2
-fast        0.683 ns             79 ps       release-1.2
+slow        1.464 ns             193 ps      release-1.3
+typical     0.940 ns             129 ps      release-1.3
+fast        0.650 ns             90 ps       release-1.3
 ==========  ===================  ==========  ========================
 
 The Liberty views carry the latency as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` on ``clk``, without derates, so the chip's own
 derates apply on top. At an edge of 0.097 ns on ``clk``, in the base views
-of the release 1.2 layout written on each corner's scaled parasitics (see
-Views):
+of run release-1.3, written on each corner's scaled parasitics (see Views):
 
 ==========  ==========  ==========
 Corner      Earliest    Latest
 ==========  ==========  ==========
-slow        1.243 ns    1.397 ns
-typical     0.808 ns    0.911 ns
-fast        0.565 ns    0.640 ns
+slow        1.123 ns    1.308 ns
+typical     0.723 ns    0.847 ns
+fast        0.504 ns    0.590 ns
 ==========  ==========  ==========
 
 The views that run release-1.2 shipped were written on the nominal
-parasitics and gave 1.212 and 1.365 ns at the slow corner, 0.579 and
-0.654 ns at the fast one.
+parasitics of that layout and gave 1.212 and 1.365 ns at the slow corner,
+0.579 and 0.654 ns at the fast one, where its scaled parasitics give 1.243
+and 1.397 ns, 0.565 and 0.640 ns.
 
 The port budgets count from the mean clock arrival at the block's registers
-(1.37 ns at the slow corner in run release-1.2), not from the pin.
+(1.32 ns at the slow corner in run release-1.3), not from the pin.
 The chip's tree should therefore reach the block's ``clk`` pin early by about
 this latency against the chip registers that drive and sample the block's
 ports.
@@ -191,8 +191,8 @@ Scan and memory test
 --------------------
 
 Every flop is a scan flop, stitched by location into 8 chains, from
-``scan_in[k]`` to ``scan_out[k]``. In run release-1.2 the base has 5,456
-flops, 682 a chain, of which 63 are spare flops that hold 0. The revision
+``scan_in[k]`` to ``scan_out[k]``. In run release-1.3 the base has 5,452
+flops, 681 or 682 a chain, of which 59 are spare flops that hold 0. The revision
 takes one spare flop for its new register, so both revisions have the same
 chains. The chains shift at 50 MHz with ``scan_en`` at 1, which
 also makes every clock gate pass the clock. ``scan_en`` must be 0 in mode
@@ -262,7 +262,7 @@ They differ in two places only:
 From release 1.2 the revision is a metal-only change of the base. Its logic
 takes spare cells that the base already holds, and it adds, removes, moves
 and resizes no cell. The two GDS files differ only in Metal2 to Metal5 and
-Via1 to Via4 (``make check-masks``, run release-1.2), so both revisions share
+Via1 to Via4 (``make check-masks``, run release-1.3), so both revisions share
 every base layer up to Metal1, and the choice between them is a set of eight
 metal masks.
 
@@ -338,16 +338,16 @@ register to refer them to. Every port is compared: setup and hold at each
 input, the latest and earliest clock-to-output arrival at each output, and
 the earliest and latest clock insertion that the view states. Each value
 must agree within 10 ps, and the table of every port is kept in
-``build/views/check/``. The largest differences on the release 1.2 layouts
-(the same at both revisions within 0.01 ps) were:
+``build/views/check/``. The largest differences in run release-1.3 (the
+same at both revisions within 0.01 ps) were:
 
 ==========  ===============  ===========  ============  ==========
 Corner      Input setup and  Output,      Output,       Clock
             hold             latest       earliest      insertion
 ==========  ===============  ===========  ============  ==========
-slow        0.01 ps          1.5 ps       1.8 ps        0.00 ps
-typical     0.01 ps          0.8 ps       0.7 ps        0.00 ps
-fast        0.01 ps          0.5 ps       0.2 ps        0.00 ps
+slow        0.01 ps          6.3 ps       3.2 ps        0.00 ps
+typical     0.01 ps          2.2 ps       1.2 ps        0.00 ps
+fast        0.01 ps          1.4 ps       1.1 ps        0.00 ps
 ==========  ===============  ===========  ============  ==========
 
 * The views' setup and hold checks hold our constraints' derates (5% early

@@ -651,7 +651,8 @@ Floorplan, clock and power
 
 The outline was measured on the routed block at five prototype taps (run signoff-taps5, 56.24%)
 and fixed at RTL freeze: standard cells (fill aside) and SRAMs over the core give 56%
-utilization at a core of about 2.50 mm2. The figures below are from run f1-reclose. On the cell
+utilization at a core of about 2.50 mm2, and the outline check holds it at 56.0% or below. The
+figures below are from run release-1.3 (section Area recovery). On the cell
 grid (0.48 um sites, 3.78 um rows) we take 342 rows of 4,040 sites, which is 3:2 within 0.01%.
 The margins are whole rows and sites, and leave the die 3:2 within 0.02%.
 
@@ -660,9 +661,9 @@ Item              Size                              Area (um2)
 ================  ================================  ============
 die               1,962.24 x 1,307.88 um            2,566,374
 core              1,939.20 x 1,292.76 um            2,506,920
-standard cells    fill and decap left out           880,788
+standard cells    fill and decap left out           875,412
 SRAMs             seven macros                      526,422
-utilization       cells and SRAMs over the core     56.1%
+utilization       cells and SRAMs over the core     55.92%
 ================  ================================  ============
 
 The block is one level, so the flat timing of the routed block is its sign-off timing.
@@ -705,7 +706,7 @@ Clock
   The clock pin is at the middle of the south edge. The tree builder's root cell stands
   beside the pin, and a trunk runs straight up to a buffer at the core centre that roots the
   tree. The tree uses 8- and 16-strength buffers and inverters, drives at most 8 pins from
-  any cell (the kit's fan-out limit, at the root too), and is built to 130 ps edges, which
+  any cell (the kit's fan-out limit, at the root too), and is built to 135 ps edges, which
   leaves room under the 150 ps clock slew limit for the wires that routing adds. Each of the
   64 clock gates drives one buffer, which drives its branch, and the gated branches are
   balanced against the free registers by taking each gate off the tree earlier by as much as
@@ -721,27 +722,30 @@ Clock
   =====================================  ============  ==============
   Figure, slow corner                    Budget        Routed block
   =====================================  ============  ==============
-  insertion delay, latest sink           1.5 ns        1.520 ns (open)
-  skew over all sinks                    300 ps        162 ps
-  slew at any tree pin, every corner     150 ps        115 ps
-  worst gate enable, setup and hold      met           +1.881 and +0.235 ns
+  insertion delay, latest sink           1.5 ns        1.464 ns
+  skew over all sinks                    300 ps        193 ps
+  slew at any tree pin, every corner     150 ps        124 ps
+  worst gate enable, setup and hold      met           +2.459 and +0.297 ns
   =====================================  ============  ==============
 
-  The figures are from run release-1.2. They are read by ``make check-clock`` with derates as
+  The figures are from run release-1.3. They are read by ``make check-clock`` with derates as
   the constraints set them, on each corner's parasitics as sign-off scales them, in both modes
   at the slow, typical and fast corners. Each clock gate stands at the centre of its
   registers, since the placer left some up to 580 um away from them, on the side of their
-  enable logic. With the spare flops in the tree the latest sink comes 20 ps after the
-  budget; the trials are in ``runs/release_1_2.rst``.
+  enable logic. The latest sink is below a clock gate, and other placements of the same
+  netlist put it up to 230 ps later (``runs/release_1_3.rst``).
 
 Timing picture
   Sign-off extracts the routed block once and times the slow corner with 12% more wire
   capacitance than the extraction's nominal figure and the fast corner with 12% less. The flow
   does the same from the routed stage on (``extract_scene_parasitics`` in ``flow/setup.tcl``):
   it extracts with the same rules and via resistance, and reads each scene's own scaled copy.
-  Before routing, the slow corner's wire estimate carries the same 12%. The worst 20 endpoints
-  of each mode then agree with sign-off to within a few picoseconds
-  (``runs/timing_correlation.rst``).
+  Before routing, the slow corner's wire estimate carries the same 12%. From the tree on, each
+  mode and corner is a mode of its own whose port budgets count from the register picked at that
+  corner alone, as sign-off picks it, and output budgets are written against the clock edge
+  with that register's arrival, because the router's timer takes a reference register as a
+  capturing clock. The worst 20 endpoints of each mode and every output port then agree with
+  sign-off within 30 ps, most within 1 ps (``runs/timing_correlation.rst``).
 
 Data transitions
   Data nets are held to 0.5 ns edges in both modes at every corner. The kit's Liberty allows
