@@ -151,64 +151,57 @@ Not checked
 * The limit of a repair buffer is judged on half-perimeter wires. No placer buffer came out
   on the load limit.
 
-Release 1.3 trial
------------------
+Release 1.3
+-----------
 
-The flow of release 1.3 rebuilds the constant nets after placement's repair, sizes each
-scan_en and reset tree buffer for its load, places at a density of 0.75 and recovers area after
-routing, ahead of the routed repair. The breakdown counts that recovery as a cause of its own.
-No database stands between the recovery and the repair after it, so a cell that both resized
-counts once, at its net change, with the recovery, and the target fails where the databases
-hold more resizing, buffers or removed cells than the logs. The repeaters that the rebuild
-removes come and go within global placement and no database holds them, so the tie cells row
-holds the ties that remain, and the report gives the count of those repeaters.
+The flow of release 1.3 rebuilds the constant nets after placement's repair, sizes the scan_en
+and reset tree leaves (and the local nets above them) for their load, places at a density of
+0.85 and recovers area after routing, ahead of the routed repair. The breakdown counts that
+recovery as a cause of its own. No database stands between the recovery and the repair after
+it, so a cell that both resized counts once, at its net change, with the recovery, and the
+target fails where the databases hold more resizing, buffers or removed cells than the logs.
+The repeaters that the rebuild removes come and go within global placement and no database
+holds them, so the tie cells row holds the ties that remain, and the report gives the count of
+those repeaters.
 
-We read trial-1.3a, a trial build of the release 1.2 netlist and floorplan with the flow at
-commit 809f12a. Its tree builder takes buf_8 for a net whose estimate exceeds every cell, where
-the committed one stops. This is a trial, and the release run will replace its column.
+``make area-breakdown`` on the build of run release-1.3 (a clean checkout of commit 6d8837e),
+against the release 1.2 base:
 
-====================  =========  ===========  ============
-Cause                 1.2 (um2)  trial (um2)  change (um2)
-====================  =========  ===========  ============
-synthesis             722,245.5  722,245.5    0.0
-scan                  78,280.5   78,280.5     0.0
-electrical repair     38,205.8   29,787.0     -8,418.8
-clock tree            25,272.8   24,487.1     -785.7
-tie cells             15,050.4   4,913.4      -10,137.0
-spares                13,067.3   12,889.5     -177.8
-hold                  7,958.0    9,287.9      +1,329.9
-setup sizing          6,254.2    3,770.3      -2,483.9
-scan_en tree          6,248.8    1,297.3      -4,951.5
-setup repair          -176.0     4,987.8      +5,163.8
-reset tree            -14.5      -1,330.0     -1,315.5
-post-route repair     -5.4       0.0          +5.4
-other                 36.3       41.7         +5.4
-routed area recovery  0.0        -8,437.0     -8,437.0
-total                 912,423.7  882,221.2    -30,202.5
-====================  =========  ===========  ============
+====================  =========  =============  ============
+Cause                 1.2 (um2)  1.3 (um2)      change (um2)
+====================  =========  =============  ============
+synthesis             722,245.5  722,245.5      0.0
+scan                  78,280.5   78,280.5       0.0
+electrical repair     38,205.8   26,401.3       -11,804.5
+clock tree            25,272.8   24,902.6       -370.2
+tie cells             15,050.4   4,964.2        -10,086.2
+spares                13,067.3   12,846.0       -221.3
+hold                  7,958.0    9,184.5        +1,226.5
+setup sizing          6,254.2    5,123.9        -1,130.3
+scan_en tree          6,248.8    1,357.2        -4,891.6
+setup repair          -176.0     506.2          +682.2
+reset tree            -14.5      -1,232.0       -1,217.5
+post-route repair     -5.4       0.0            +5.4
+other                 36.3       54.4           +18.1
+routed area recovery  0.0        -9,222.6       -9,222.6
+total                 912,423.7  875,411.7      -37,012.0
+====================  =========  =============  ============
 
-The trial holds 30,203 um2 less than the 1.2 base. Most of it comes from four causes:
+The base holds 37,012 um2 less than release 1.2, 875,412 um2 or 55.92% of the core, 2,042 um2
+under the 877,453 um2 that 56.0% allows. Most of it comes from four causes:
 
-* The constant-net rebuild gave 10,137 um2. The 5,419 tied pins share 679 ties (239 of them
-  new), and 750 repeaters behind the ties were removed in placement.
-* Electrical repair gave 8,419 um2 at the higher density. The placer's buffers fell by
-  6,396 um2 and repair_design's buffers in placement by 2,522 um2.
-* The routed area recovery gave 8,437 um2. It sized 2,613 cells down (496 of them 2-strength
-  flops) and 61 up.
-* The scan_en tree gave 4,952 um2 and the reset tree 1,316 um2. The scan_en tree now holds
-  822 cells of 7,738 um2, mostly buf_2, where release 1.2 had 792 cells of 12,717 um2 of buf_4
-  and larger.
+* Electrical repair gave 11,805 um2 at the higher density, mostly the placer's own buffers.
+* The constant-net rebuild gave 10,086 um2. The 5,419 tied pins share 686 ties (243 of them
+  new), and 742 repeaters behind the ties were removed in placement. Each SRAM's tied pins keep
+  to ties of their own within 60 um.
+* The routed area recovery gave 9,223 um2. It sized 2,789 cells down and 38 up.
+* The scan_en tree gave 4,892 um2 and the reset tree 1,218 um2. The scan_en tree holds 802
+  cells of 7,749 um2, 675 of them buf_2, where release 1.2 had 791 cells of 12,672 um2 of
+  buf_4 and larger.
 
-Setup sizing gave 2,484 um2, but setup repair took 5,164 um2 more, because placement's setup
-repair now inserts 586 buffers (4,988 um2) where release 1.2 rebuilt cones and its repair stage
-removed more buffers than it added. Hold took 1,330 um2 more, most of it after routing, where
-159 hold buffers and delay cells (2,303 um2) went in against 53 (397 um2) in release 1.2. We
-have not traced that yet.
-
-The trial holds 882,221 um2 (56.19%), and the outline check fails it at 4,768 um2 over the
-877,453 um2 allowed. The most the causes can still give on it is 7,493 um2 by the estimates
-above. One spare group (g54, 15 cells, 178 um2) is missing from the trial, and it must come
-back, since every spare stays. The split of the routed sizing between the recovery and the
-setup repair after it (20 cells up in its log) was not checked, and the area of the 750
-repeaters that the rebuild removed is not known. On an earlier trial of nearly the same flow
-the rows also add up exactly (877,228 um2), and the release 1.1 and 1.2 rows are unchanged.
+Hold took 1,227 um2 more, most of it after routing (195 hold buffers and delay cells,
+2,587 um2): the routed repair pads every endpoint within its 0.05 ns margin, and the recovery
+and the per-corner port budgets leave more of them there. The spares hold 221 um2 less: the
+coverage groups follow the registers (11 here, 15 in release 1.2), and the pool gained a share
+at bank 1's write enable. The most the causes can still give on this base is 7,216 um2 by the
+estimates of the report, most of it upper bounds whose setup is unchecked.

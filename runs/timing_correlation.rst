@@ -306,3 +306,27 @@ Only the slack and electrical checks of sign-off ran on this build (``build/sign
 ``build/signoff/f8``), not the whole command. The functional ECO's timing (``eco_timing.tcl``)
 still reads the nominal extraction in every scene, and the clock check and the hand-off views
 read the nominal SPEF at every corner. The typical corner is not among the flow's scenes.
+
+Release 1.3
+-----------
+
+On the base of run release-1.3, ``make check-timing-correlation`` compared the flow's final
+report with the sign-off command's slack check of the same run:
+
+==============================  =========  ==================  ==========================================
+Table                           Endpoints  Largest difference  Where
+==============================  =========  ==================  ==========================================
+func setup, slow                20         -0.028 ns           ``u_detector.power_upper[31]`` (flow worse)
+func setup, slow, output ports  54         -0.001 ns           ``sym_valid``
+func hold, fast                 20         0.000 ns            --
+func hold, fast, output ports   54         0.000 ns            --
+shift setup, slow               20         -0.001 ns           ``cfg_out_data[12]``
+shift hold, fast                20         0.000 ns            --
+==============================  =========  ==================  ==========================================
+
+The hold of the ``sym_`` outputs now agrees to the picosecond. The detector's power products
+read up to 28 ps worse in the flow, because the router times the inputs of a gate that carry
+one signal as switching together, where sign-off takes them one by one. The router's setting
+that times them as sign-off does brought these endpoints within 3 ps on a trial build, but cost
+2,200 um2 in placement, and was not kept (``runs/release_1_3.rst``). The difference is on the
+safe side and inside the check's 30 ps.
