@@ -278,20 +278,20 @@ Views
 ``build/flow/final/`` or ``build/eco/final/`` (``VIEWS_FROM_tcr`` and
 ``VIEWS_FROM_tcr_eco`` name other folders). ``make views-revision
 REVISION=tcr`` builds one revision. The sizes are those of the base in run
-release-1.0.
+release-1.3 (29 files and 897 MB with both revisions' databases and the ECO script).
 
 ==================  ========  ===========================================================
 File                Size      Content
 ==================  ========  ===========================================================
 tcr.gds             71 MB     layout, with the cells and SRAMs merged in, top cell tcr
-tcr.lef             58 kB     abstract, with antenna figures on every signal pin
-tcr.v               11 MB     netlist of the routed block, without supply pins
-tcr_slow.lib        415 kB    timing view, 1.08 V, 125 C
-tcr_typ.lib         413 kB    timing view, 1.20 V, 25 C
-tcr_fast.lib        414 kB    timing view, 1.32 V, -40 C (SRAMs at -55 C)
-tcr_slow.spef       79 MB     parasitics of the slow corner, capacitance 1.12 of nominal
-tcr_typ.spef        79 MB     parasitics of the typical corner, the nominal extraction
-tcr_fast.spef       79 MB     parasitics of the fast corner, capacitance 0.88 of nominal
+tcr.lef             67 kB     abstract, with antenna figures on every signal pin
+tcr.v               10 MB     netlist of the routed block, without supply pins
+tcr_slow.lib        426 kB    timing view, 1.08 V, 125 C
+tcr_typ.lib         431 kB    timing view, 1.20 V, 25 C
+tcr_fast.lib        437 kB    timing view, 1.32 V, -40 C (SRAMs at -55 C)
+tcr_slow.spef       62 MB     parasitics of the slow corner, capacitance 1.12 of nominal
+tcr_typ.spef        62 MB     parasitics of the typical corner, the nominal extraction
+tcr_fast.spef       62 MB     parasitics of the fast corner, capacitance 0.88 of nominal
 tcr_func.sdc        79 kB     constraints of mode func
 tcr_shift.sdc       79 kB     constraints of mode shift
 ==================  ========  ===========================================================
