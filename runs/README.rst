@@ -59,4 +59,5 @@ area-trials-1.3         final             +0.087    0.00      --         0      
 release-1.3 tcr         sign-off          +0.108    0.00      +0.088     0         0      875,412     ``release_1_3.rst``
 release-1.3 tcr_eco     sign-off          +0.108    0.00      +0.088     --        0      875,412     ``release_1_3.rst``
 area-breakdown-1.3      area breakdown    --        --        --         --        --     875,412     ``area_recovery.rst``
+drc-extra-1.3           extra DRC rules   --        --        --         --        0      --          ``release_1_3.rst``
 ======================  ================  ========  ========  =========  ========  =====  ==========  =======================

@@ -142,7 +142,14 @@ endpoints are SRAM inputs at +0.088 ns. The views check passed at three corners 
 levels, the worst difference being the late clock-to-output of the slow view (6.3 ps, at
 ``sym_q[0]``).
 
-Not run or not checked: the kit's extra DRC rules on the release GDS files (run drc-extra-1.3
-below, where it ran), the density rules, equivalence with ``scan_en`` high, and any chip-level
-read of the views. The 661 of 18,009 compare points of the rtl check that rest on random
+Run drc-extra-1.3 ran the kit's DRC deck with its extra rules (``make drc-extra-tcr`` and
+``drc-extra-tcr_eco``) on the GDS files of the first release run, whose final DEFs equal those
+of run release-1.3 at both levels (same sums)::
+
+    PASS  drc          3 of 3 items passed, 1252 s
+            deck: ran 862 KLayout rules
+    PASS  drc          3 of 3 items passed, 1248 s   (tcr_eco)
+
+No marker at either level. Not run or not checked: the density rules, equivalence with
+``scan_en`` high, and any chip-level read of the views. The 661 of 18,009 compare points of the rtl check that rest on random
 simulation are as in release 1.2.
