@@ -78,6 +78,9 @@ set tie_span         60.0  ;# um, half-perimeter of a tie net on SRAM pins, whic
 # register still farther than the reach from every group gets a group of its own.
 set spare_pitch      200.0   ;# um
 set spare_reach      150.0   ;# um, register to the nearest group
+# Legalization moves registers and groups after the groups are placed: at a density of 0.85 a
+# pilot ring register ended 152 um from its group with 5 um kept in hand.
+set spare_reach_margin 10.0   ;# um
 set spare_group {
     sg13g2_nand2_1 2  sg13g2_nor2_1 2   sg13g2_inv_1 2    sg13g2_buf_1 1
     sg13g2_mux2_1 1   sg13g2_a21oi_1 1  sg13g2_o21ai_1 1  sg13g2_xor2_1 1

@@ -199,7 +199,7 @@ foreach {site patterns} $spare_pool_sites {
 # Registers farther from every group than the reach, less a margin for legalization, are
 # binned by place. A group goes to the free point of a 20 um lattice that covers the most of
 # them, until none is left.
-set limit [expr {round(($spare_reach - 5.0) * $dbu)}]
+set limit [expr {round(($spare_reach - $spare_reach_margin) * $dbu)}]
 set registers {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
