@@ -84,8 +84,11 @@ def repair_figures(path, setup=True):
     if setup:
         row = log_line(lines, SETUP_ROW, "setup repair's final row", path)
         figures["removed"], figures["inserted"] = int(row.group("removed")), int(row.group("inserted"))
-        sized = log_line(lines, RESIZED, "setup repair's sizing", path)
-        figures["up"], figures["down"] = int(sized.group(1)), int(sized.group(2))
+        # A repair that resized nothing prints no sizing line.
+        sized = optional_lines(lines, RESIZED, path)
+        if len(sized) > 1 or (int(row.group("resized")) and not sized):
+            raise LogError(f"{os.path.basename(path)}: no single line for setup repair's sizing")
+        figures["up"], figures["down"] = (int(sized[0].group(1)), int(sized[0].group(2))) if sized else (0, 0)
         figures["cones"] = sum(int(match.group(1)) for match in optional_lines(lines, CONES, path))
     return figures, lines
 
