@@ -131,7 +131,7 @@ if {$role eq "flat"} { exit 0 }
 # from the flat block only by the Liberty's rounding (0.01 ps). Clock-to-output is tabulated
 # against the load, and the tables' linear interpolation between load points misses the curve
 # of a driver behind its wire: the late views read up to 1.8 ps above the flat block at the
-# slow corner on the release 1.2 base and up to 6.3 ps on the release 1.3 base, both on the
+# slow corner on the release 1.2 base and up to 6.4 ps on the release 1.3 base, both on the
 # pessimistic side. The tolerance is set by what the chip can absorb, a fifth of the 50 ps hold
 # uncertainty. A view of another corner, or one written from the nominal parasitics, is off by
 # 30 ps and more.
