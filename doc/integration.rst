@@ -75,12 +75,12 @@ and each crossing needs its TopVia2 array.
   the block's drop and the chip's add up.
 * We hold the block to 0.5% per rail. The chip may then drop up to 2.5% per
   rail down to the crossings.
-* Run release-1.3 measured 0.113% on VDD (1.36 mV) and 0.183% on VSS
-  (2.19 mV) at the sustained workload, 57.5 mW a block in the sign-off power
-  check (57.6 mW for ``tcr_eco``, 0.113% and 0.183%). The worst VSS point is
-  a clock buffer at (733.7, 620.3) um in the densely placed centre; release
-  1.2, placed at a lower density, dropped 0.107% on VSS. The worst VDD point
-  is a cell at (1944.9, 994.5) um by the east edge.
+* Run release-1.3 measured 0.105% on VDD (1.26 mV) and 0.136% on VSS
+  (1.63 mV) at the sustained workload, 57.4 mW a block in the sign-off power
+  check (57.5 mW for ``tcr_eco``, 0.105% and 0.136%). The worst VSS point is a clock leaf buffer
+  at (728.1, 620.2) um in the densely placed centre; release 1.2, placed at a
+  lower density, dropped 0.107% on VSS. The worst VDD point is a port buffer
+  at (12.5, 676.5) um, at the sample input on the west edge.
 * With other strap offsets, as in a mirrored instance whose drawn bottom edge
   is on top, the feed rows move by up to half a pitch. We have not measured
   the drop for that. The chip should keep the offsets in the block's own
@@ -140,9 +140,9 @@ Our own clock check, with that driver and the constraints' derates, reads:
 ==========  ===================  ==========  ========================
 Corner      Insertion, latest    Skew        Run
 ==========  ===================  ==========  ========================
-slow        1.464 ns             193 ps      release-1.3
-typical     0.940 ns             129 ps      release-1.3
-fast        0.650 ns             90 ps       release-1.3
+slow        1.553 ns             166 ps      release-1.3
+typical     1.004 ns             122 ps      release-1.3
+fast        0.698 ns             88 ps       release-1.3
 ==========  ===================  ==========  ========================
 
 The Liberty views carry the latency as ``min_clock_tree_path`` and
@@ -153,9 +153,9 @@ of run release-1.3, written on each corner's scaled parasitics (see Views):
 ==========  ==========  ==========
 Corner      Earliest    Latest
 ==========  ==========  ==========
-slow        1.123 ns    1.308 ns
-typical     0.723 ns    0.847 ns
-fast        0.504 ns    0.590 ns
+slow        1.235 ns    1.396 ns
+typical     0.792 ns    0.908 ns
+fast        0.552 ns    0.636 ns
 ==========  ==========  ==========
 
 The views that run release-1.2 shipped were written on the nominal
@@ -164,7 +164,7 @@ parasitics of that layout and gave 1.212 and 1.365 ns at the slow corner,
 and 1.397 ns, 0.565 and 0.640 ns.
 
 The port budgets count from the mean clock arrival at the block's registers
-(1.32 ns at the slow corner in run release-1.3), not from the pin.
+(1.39 ns at the slow corner in run release-1.3), not from the pin.
 The chip's tree should therefore reach the block's ``clk`` pin early by about
 this latency against the chip registers that drive and sample the block's
 ports.
@@ -191,8 +191,8 @@ Scan and memory test
 --------------------
 
 Every flop is a scan flop, stitched by location into 8 chains, from
-``scan_in[k]`` to ``scan_out[k]``. In run release-1.3 the base has 5,452
-flops, 681 or 682 a chain, of which 59 are spare flops that hold 0. The revision
+``scan_in[k]`` to ``scan_out[k]``. In run release-1.3 the base has 5,457
+flops, 682 or 683 a chain, of which 64 are spare flops that hold 0. The revision
 takes one spare flop for its new register, so both revisions have the same
 chains. The chains shift at 50 MHz with ``scan_en`` at 1, which
 also makes every clock gate pass the clock. ``scan_en`` must be 0 in mode
@@ -278,7 +278,7 @@ Views
 ``build/flow/final/`` or ``build/eco/final/`` (``VIEWS_FROM_tcr`` and
 ``VIEWS_FROM_tcr_eco`` name other folders). ``make views-revision
 REVISION=tcr`` builds one revision. The sizes are those of the base in run
-release-1.3 (29 files and 897 MB with both revisions' databases and the ECO script).
+release-1.3 (29 files and 829 MB with both revisions' databases and the ECO script).
 
 ==================  ========  ===========================================================
 File                Size      Content
@@ -286,14 +286,14 @@ File                Size      Content
 tcr.gds             71 MB     layout, with the cells and SRAMs merged in, top cell tcr
 tcr.lef             67 kB     abstract, with antenna figures on every signal pin
 tcr.v               10 MB     netlist of the routed block, without supply pins
-tcr_slow.lib        426 kB    timing view, 1.08 V, 125 C
+tcr_slow.lib        424 kB    timing view, 1.08 V, 125 C
 tcr_typ.lib         431 kB    timing view, 1.20 V, 25 C
-tcr_fast.lib        437 kB    timing view, 1.32 V, -40 C (SRAMs at -55 C)
+tcr_fast.lib        433 kB    timing view, 1.32 V, -40 C (SRAMs at -55 C)
 tcr_slow.spef       62 MB     parasitics of the slow corner, capacitance 1.12 of nominal
 tcr_typ.spef        62 MB     parasitics of the typical corner, the nominal extraction
 tcr_fast.spef       62 MB     parasitics of the fast corner, capacitance 0.88 of nominal
-tcr_func.sdc        79 kB     constraints of mode func
-tcr_shift.sdc       79 kB     constraints of mode shift
+tcr_func.sdc        74 kB     constraints of mode func
+tcr_shift.sdc       74 kB     constraints of mode shift
 ==================  ========  ===========================================================
 
 * Each timing view is written in a session of its own, at one corner, on
@@ -345,9 +345,9 @@ same at both revisions within 0.01 ps) were:
 Corner      Input setup and  Output,      Output,       Clock
             hold             latest       earliest      insertion
 ==========  ===============  ===========  ============  ==========
-slow        0.01 ps          6.3 ps       3.2 ps        0.00 ps
-typical     0.01 ps          2.2 ps       1.2 ps        0.00 ps
-fast        0.01 ps          1.4 ps       1.1 ps        0.00 ps
+slow        0.01 ps          6.4 ps       1.9 ps        0.00 ps
+typical     0.01 ps          2.2 ps       1.1 ps        0.00 ps
+fast        0.01 ps          1.7 ps       1.0 ps        0.00 ps
 ==========  ===============  ===========  ============  ==========
 
 * The views' setup and hold checks hold our constraints' derates (5% early

@@ -661,9 +661,9 @@ Item              Size                              Area (um2)
 ================  ================================  ============
 die               1,962.24 x 1,307.88 um            2,566,374
 core              1,939.20 x 1,292.76 um            2,506,920
-standard cells    fill and decap left out           875,412
+standard cells    fill and decap left out           875,112
 SRAMs             seven macros                      526,422
-utilization       cells and SRAMs over the core     55.92%
+utilization       cells and SRAMs over the core     55.91%
 ================  ================================  ============
 
 The block is one level, so the flat timing of the routed block is its sign-off timing.
@@ -722,18 +722,18 @@ Clock
   =====================================  ============  ==============
   Figure, slow corner                    Budget        Routed block
   =====================================  ============  ==============
-  insertion delay, latest sink           1.5 ns        1.464 ns
-  skew over all sinks                    300 ps        193 ps
+  insertion delay, latest sink           1.5 ns        1.553 ns (open)
+  skew over all sinks                    300 ps        166 ps
   slew at any tree pin, every corner     150 ps        124 ps
-  worst gate enable, setup and hold      met           +2.459 and +0.297 ns
+  worst gate enable, setup and hold      met           +2.553 and +0.284 ns
   =====================================  ============  ==============
 
   The figures are from run release-1.3. They are read by ``make check-clock`` with derates as
   the constraints set them, on each corner's parasitics as sign-off scales them, in both modes
   at the slow, typical and fast corners. Each clock gate stands at the centre of its
   registers, since the placer left some up to 580 um away from them, on the side of their
-  enable logic. The latest sink is below a clock gate, and other placements of the same
-  netlist put it up to 230 ps later (``runs/release_1_3.rst``).
+  enable logic. The latest sink is below a clock gate, 53 ps after the budget, and layouts
+  of the same netlist put it between 1.46 and 1.69 ns (``runs/release_1_3.rst``).
 
 Timing picture
   Sign-off extracts the routed block once and times the slow corner with 12% more wire

@@ -56,8 +56,8 @@ drc-extra-1.2           extra DRC rules   --        --        --         --     
 area-breakdown-1.1      area breakdown    --        --        --         --        --     870,555     ``area_recovery.rst``
 area-breakdown-1.2      area breakdown    --        --        --         --        --     912,424     ``area_recovery.rst``
 area-trials-1.3         final             +0.087    0.00      --         0         --     876,310     ``release_1_3.rst``
-release-1.3 tcr         sign-off          +0.108    0.00      +0.088     0         0      875,412     ``release_1_3.rst``
-release-1.3 tcr_eco     sign-off          +0.108    0.00      +0.088     --        0      875,412     ``release_1_3.rst``
-area-breakdown-1.3      area breakdown    --        --        --         --        --     875,412     ``area_recovery.rst``
+release-1.3 tcr         sign-off          +0.104    0.00      +0.090     0         0      875,112     ``release_1_3.rst``
+release-1.3 tcr_eco     sign-off          +0.104    0.00      +0.090     --        0      875,112     ``release_1_3.rst``
+area-breakdown-1.3      area breakdown    --        --        --         --        --     875,112     ``area_recovery.rst``
 drc-extra-1.3           extra DRC rules   --        --        --         --        0      --          ``release_1_3.rst``
 ======================  ================  ========  ========  =========  ========  =====  ==========  =======================

@@ -164,7 +164,7 @@ The repeaters that the rebuild removes come and go within global placement and n
 holds them, so the tie cells row holds the ties that remain, and the report gives the count of
 those repeaters.
 
-``make area-breakdown`` on the build of run release-1.3 (a clean checkout of commit 6d8837e),
+``make area-breakdown`` on the build of run release-1.3 (a clean checkout of commit c70329d),
 against the release 1.2 base:
 
 ====================  =========  =============  ============
@@ -172,36 +172,38 @@ Cause                 1.2 (um2)  1.3 (um2)      change (um2)
 ====================  =========  =============  ============
 synthesis             722,245.5  722,245.5      0.0
 scan                  78,280.5   78,280.5       0.0
-electrical repair     38,205.8   26,401.3       -11,804.5
-clock tree            25,272.8   24,902.6       -370.2
+electrical repair     38,205.8   26,316.1       -11,889.7
+clock tree            25,272.8   24,022.7       -1,250.1
 tie cells             15,050.4   4,964.2        -10,086.2
-spares                13,067.3   12,846.0       -221.3
-hold                  7,958.0    9,184.5        +1,226.5
-setup sizing          6,254.2    5,123.9        -1,130.3
-scan_en tree          6,248.8    1,357.2        -4,891.6
-setup repair          -176.0     506.2          +682.2
-reset tree            -14.5      -1,232.0       -1,217.5
+spares                13,067.3   13,760.4       +693.1
+hold                  7,958.0    9,028.5        +1,070.5
+setup sizing          6,254.2    4,028.0        -2,226.2
+scan_en tree          6,248.8    1,378.9        -4,869.9
+setup repair          -176.0     -431.8         -255.8
+reset tree            -14.5      -1,061.4       -1,046.9
 post-route repair     -5.4       0.0            +5.4
 other                 36.3       54.4           +18.1
-routed area recovery  0.0        -9,222.6       -9,222.6
-total                 912,423.7  875,411.7      -37,012.0
+routed area recovery  0.0        -7,473.5       -7,473.5
+total                 912,423.7  875,112.3      -37,311.4
 ====================  =========  =============  ============
 
-The base holds 37,012 um2 less than release 1.2, 875,412 um2 or 55.92% of the core, 2,042 um2
+The base holds 37,311 um2 less than release 1.2, 875,112 um2 or 55.91% of the core, 2,341 um2
 under the 877,453 um2 that 56.0% allows. Most of it comes from four causes:
 
-* Electrical repair gave 11,805 um2 at the higher density, mostly the placer's own buffers.
+* Electrical repair gave 11,890 um2 at the higher density, mostly the placer's own buffers.
 * The constant-net rebuild gave 10,086 um2. The 5,419 tied pins share 686 ties (243 of them
   new), and 742 repeaters behind the ties were removed in placement. Each SRAM's tied pins keep
   to ties of their own within 60 um.
-* The routed area recovery gave 9,223 um2. It sized 2,789 cells down and 38 up.
-* The scan_en tree gave 4,892 um2 and the reset tree 1,218 um2. The scan_en tree holds 802
-  cells of 7,749 um2, 675 of them buf_2, where release 1.2 had 791 cells of 12,672 um2 of
+* The routed area recovery gave 7,474 um2. It sized 2,361 cells down and 77 up.
+* The scan_en tree gave 4,870 um2 and the reset tree 1,047 um2. The scan_en tree holds 806
+  cells of 7,771 um2, 674 of them buf_2, where release 1.2 had 791 cells of 12,672 um2 of
   buf_4 and larger.
 
-Hold took 1,227 um2 more, most of it after routing (195 hold buffers and delay cells,
-2,587 um2): the routed repair pads every endpoint within its 0.05 ns margin, and the recovery
-and the per-corner port budgets leave more of them there. The spares hold 221 um2 less: the
-coverage groups follow the registers (11 here, 15 in release 1.2), and the pool gained a share
-at bank 1's write enable. The most the causes can still give on this base is 7,216 um2 by the
-estimates of the report, most of it upper bounds whose setup is unchecked.
+Hold took 1,071 um2 more, most of it after routing (191 hold buffers and delay cells,
+2,522 um2): the routed repair pads every endpoint within its 0.05 ns margin, and the recovery
+and the per-corner port budgets leave more of them there. The spares hold 693 um2 more: the
+coverage groups follow the registers (16 here, 15 in release 1.2), and the pool gained a share
+at bank 1's write enable. The most the causes can still give on this base is 7,265 um2 by the
+estimates of the report, most of it upper bounds whose setup is unchecked. An earlier layout of
+this release, at commit 6d8837e with 5 um of legalization margin for the spare reach, held
+875,412 um2 (55.92%).

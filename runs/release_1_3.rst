@@ -44,10 +44,15 @@ and the clock gates fed by a tree of their own            878,895     56.06%   +
 density 0.85, nets above the tree leaves sized when       876,965     55.98%   +0.081    1.686 ns
 local
 and clock tree edges aimed at 135 ps                      876,310     55.95%   +0.087    1.540 ns
+and SRAM ties within 60 um, a pool share at bank 1 (8),   875,412     55.92%   +0.108    1.464 ns
+commit 6d8837e
+and 15 um of legalization margin for the spare reach      +2,200 **   --       --        --
+and 10 um of it, the release base (8)                     875,112     55.91%   +0.104    1.553 ns
 ========================================================  ==========  =======  ========  ==========
 
 A star marks the figure after the repair stage, before routing. Two stars mark the change at
-the placed stage against the same flow with the release 1.2 synthesis.
+the placed stage against the row above (for the synthesis rows, against the same flow with the
+release 1.2 synthesis).
 
 The cell area that the release 1.2 base added over synthesis is mostly electrical repair under
 the 0.5 ns data transition limit and the fan-out limit of 8, which stay. The trials read it
@@ -85,7 +90,10 @@ later than a free one. Feeding the 64 gates from a tree of their own behind the 
 a tree four levels deep across the core, and the latest sink came later. Aiming the tree's
 edges at 135 ps instead of 130 ps gave the builder fewer levels: on one placement the latest
 sink moved from 1.686 to 1.540 ns, and at 140 ps to 1.512 ns with one routed tree pin at
-180 ps, over the 150 ps limit. The 135 ps aim is kept.
+180 ps, over the 150 ps limit. The 135 ps aim is kept. With it the layout of commit 6d8837e put
+the latest sink at 1.464 ns, inside the budget, and the release base, laid out again for the
+spare reach, at 1.553 ns, below the pilot phase's product gate as in release 1.2. The insertion
+delay stays open with that figure.
 
 Metal-only revision
 -------------------
@@ -101,20 +109,29 @@ Release run
 -----------
 
 Run release-1.3 is ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit
-6d8837e. A first run from commit c3edb68 gave SIGNOFF PASS at both levels, but two own checks
-failed: the clock check passed while its open item still stood, so the item was removed, and
-the views check read the late clock-to-output of the slow views up to 6.3 ps above the flat
-block against its 5 ps. That tolerance had been measured on the release 1.2 layout (1.8 ps) and
-was set anew from what the chip can absorb, 10 ps (integration notes, Views).
+c70329d. Two runs came before it.
+
+- From commit c3edb68, SIGNOFF PASS at both levels, but two own checks failed: the clock check
+  passed (1.464 ns) while its open item still stood, and the views check read the late
+  clock-to-output of the slow views up to 6.3 ps above the flat block against its 5 ps. That
+  tolerance had been measured on the release 1.2 layout (1.8 ps) and was set anew from what
+  the chip can absorb, 10 ps (integration notes, Views), and the open item was removed.
+- From commit 6d8837e, ``make signoff`` passed whole, but CI's floorplan check, which
+  ``make signoff`` does not run, failed the spare reach: a pilot ring register stood 152 um
+  from its group after legalization, which the coverage step had kept only 5 um clear of. With
+  10 um in hand the base was laid out again: 16 coverage groups, every register within
+  141 um. The tree builder then put the latest sink at 1.553 ns, and the clock tree's open
+  item came back with that figure.
 
 ::
 
     SIGNOFF PASS tcr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
     SIGNOFF PASS tcr_eco: 30 passed; not applicable: rebuilt, levels, faults, record
-    PASS utilization: 55.92% against at most 56.0% (cells 875412 um2 of 877453 um2 allowed, ...)
-    PASS func/slow insertion: 1.464 ns at u_cfg.cfg_freq[23]$_DFFE_PP0P_/CLK, limit 1.5 ns
-    PASS func/slow skew: 0.193 ns, from 1.270 at u_sample_ring.u_bank_odd.u_macro/A_CLK, ...
+    PASS utilization: 55.91% against at most 56.0% (cells 875112 um2 of 877453 um2 allowed, ...)
+    OPEN clock  insertion 1.553 ns at the slow corner against 1.5 ns (latest sink below
+         u_pilot_phase.u_product_gate, skew 166 ps); ...
     PASS timing correlation: every endpoint within 0.030 ns of sign-off
+    PASS spare_reach: farthest register 140.3 um from a group (...), limit 150.0 um   (CI)
     eco: 0 cells added, 0 removed, 0 moved, 0 resized
     PASS masks: 8 layers differ, none outside the metal stack
 
@@ -122,34 +139,35 @@ was set anew from what the chip can absorb, 10 ps (integration notes, Views).
 Figure                                      Release 1.2       Release 1.3 tcr   Release 1.3
                                                                                 tcr_eco
 ==========================================  ================  ================  ================
-cells (um2), utilization                    912,424, 57.39%   875,412, 55.92%   875,412, 55.92%
-setup, slow corner                          +0.686 ns         +0.108 ns         +0.108 ns
-hold, fast corner                           +0.083 ns         +0.088 ns         +0.088 ns
-shift setup, slow corner                    +2.610 ns         +2.599 ns         +2.599 ns
-power, sustained workload                   58.52 mW          57.45 mW          57.56 mW
-static drop, VDD and VSS                    0.113%, 0.107%    0.113%, 0.183%    0.113%, 0.183%
-clock insertion, skew, slew                 1.520 ns, 162 ps, 1.464 ns, 193 ps,  same
+cells (um2), utilization                    912,424, 57.39%   875,112, 55.91%   875,112, 55.91%
+setup, slow corner                          +0.686 ns         +0.104 ns         +0.104 ns
+hold, fast corner                           +0.083 ns         +0.090 ns         +0.090 ns
+shift setup, slow corner                    +2.610 ns         +2.602 ns         +2.602 ns
+power, sustained workload                   58.52 mW          57.36 mW          57.46 mW
+static drop, VDD and VSS                    0.113%, 0.107%    0.105%, 0.136%    0.105%, 0.136%
+clock insertion, skew, slew                 1.520 ns, 162 ps, 1.553 ns, 166 ps,  same
                                             115 ps            124 ps
-worst data transition, slow corner          0.473 ns          0.439 ns          --
-spare cells                                 1,102             1,097             32 taken
+worst data transition, slow corner          0.473 ns          0.435 ns          --
+spare cells                                 1,102             1,172             32 taken
 ring read stalls                            1,427 / 0         1,427             0
 ==========================================  ================  ================  ================
 
 The worst setup endpoints are the phase interpolator's accumulator, the CORDIC and the timing
-NCO position (+0.108 to +0.116 ns), all on paths that the recovery sized down to the routed
-margin; the one-cycle NCO update stays among them as in every release. The worst hold
-endpoints are SRAM inputs at +0.088 ns. The views check passed at three corners and both
-levels, the worst difference being the late clock-to-output of the slow view (6.3 ps, at
-``sym_q[0]``).
+NCO position, all on paths that the recovery sized down to the routed margin; the one-cycle NCO
+update stays among them as in every release. The worst hold endpoints are SRAM inputs. The
+views check passed at three corners and both levels, the worst difference being the late
+clock-to-output of the slow view (6.4 ps, at ``sym_valid``). The flow's worst endpoints agree
+with sign-off's within 11 ps, every output port within 1 ps (``runs/timing_correlation.rst``).
+CI (``.ci/run``) on a clean checkout of commit c70329d passed in 14.9 minutes.
 
 Run drc-extra-1.3 ran the kit's DRC deck with its extra rules (``make drc-extra-tcr`` and
-``drc-extra-tcr_eco``) on the GDS files of the first release run, whose final DEFs equal those
-of run release-1.3 at both levels (same sums)::
+``drc-extra-tcr_eco``) on the GDS files of a trial build whose final DEFs equal those of run
+release-1.3 at both levels (same sums)::
 
-    PASS  drc          3 of 3 items passed, 1252 s
+    PASS  drc          3 of 3 items passed, 1425 s
             deck: ran 862 KLayout rules
-    PASS  drc          3 of 3 items passed, 1248 s   (tcr_eco)
+    PASS  drc          3 of 3 items passed, 1402 s   (tcr_eco)
 
 No marker at either level. Not run or not checked: the density rules, equivalence with
-``scan_en`` high, and any chip-level read of the views. The 661 of 18,009 compare points of the rtl check that rest on random
-simulation are as in release 1.2.
+``scan_en`` high, and any chip-level read of the views. 663 of 18,009 compare points of the rtl
+check rest on random simulation.

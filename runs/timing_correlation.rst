@@ -316,8 +316,8 @@ report with the sign-off command's slack check of the same run:
 ==============================  =========  ==================  ==========================================
 Table                           Endpoints  Largest difference  Where
 ==============================  =========  ==================  ==========================================
-func setup, slow                20         -0.028 ns           ``u_detector.power_upper[31]`` (flow worse)
-func setup, slow, output ports  54         -0.001 ns           ``sym_valid``
+func setup, slow                20         -0.011 ns           ``u_detector.power_lower[31]`` (flow worse)
+func setup, slow, output ports  54         -0.001 ns           ``cfg_out_last``
 func hold, fast                 20         0.000 ns            --
 func hold, fast, output ports   54         0.000 ns            --
 shift setup, slow               20         -0.001 ns           ``cfg_out_data[12]``
@@ -325,7 +325,8 @@ shift hold, fast                20         0.000 ns            --
 ==============================  =========  ==================  ==========================================
 
 The hold of the ``sym_`` outputs now agrees to the picosecond. The detector's power products
-read up to 28 ps worse in the flow, because the router times the inputs of a gate that carry
+read up to 11 ps worse in the flow (28 ps on the first layout of release 1.3, at commit
+c3edb68), because the router times the inputs of a gate that carry
 one signal as switching together, where sign-off takes them one by one. The router's setting
 that times them as sign-off does brought these endpoints within 3 ps on a trial build, but cost
 2,200 um2 in placement, and was not kept (``runs/release_1_3.rst``). The difference is on the
