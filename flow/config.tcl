@@ -23,8 +23,9 @@ set state_ram      {*u_lock_detect*u_state_ram*}
 set macro_orients  {R0 MX}
 
 # PINS
-set pin_hor_layer  Metal3
-set pin_ver_layer  Metal2
+# Every signal pin has a fixed place in the pin table, the interface that the front end and the
+# chip build against.
+set pin_table      [file join [file dirname [info script]] pin_table.tsv]
 set pin_sides {
     adc_   left
     sym_   right

@@ -1,33 +1,15 @@
-# CLOCK PIN
-# The clock enters at the middle of the south edge, below the trunk to the core centre.
-set die [$block getDieArea]
-set die_middle [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
-place_pin -pin_name clk -layer $pin_ver_layer -location [list $die_middle 0] -force_to_die_boundary
+# PIN TABLE
+# Each pin is drawn at its centre in the table, on its layer's track, and fixed there.
+source [file join [file dirname [info script]] pins_table.tcl]
 
-# SIDES
-proc ports_with_prefix {block prefix} {
-    set names {}
-    foreach bterm [$block getBTerms] {
-        if {[string match "${prefix}*" [$bterm getName]] && [$bterm getSigType] ne "POWER" && [$bterm getSigType] ne "GROUND"} {
-            lappend names [$bterm getName]
-        }
-    }
-    return $names
+dict for {name row} $pin_rows {
+    lassign $row direction edge layer track x y
+    lassign [pin_shape $edge $layer $x $y] layer x0 y0 x1 y1
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
 }
 
-# Samples enter the sample ring's channel from the west.
-set channel_low [expr {[[$odd getBBox] yMax] / double($dbu) + $macro_halo}]
-set channel_high [expr {[[$even getBBox] yMin] / double($dbu) - $macro_halo}]
-set_io_pin_constraint -pin_names [ports_with_prefix $block adc_] -region left:$channel_low-$channel_high
-
-# Symbols leave on the east edge beside the output strip.
-set strip_low [expr {[[$bank2 getBBox] yMin] / double($dbu)}]
-set_io_pin_constraint -pin_names [ports_with_prefix $block sym_] -region right:$strip_low-$core_top
-
-# Configuration, scan and reset on the south edge, west of the loop-state RAM.
-set south_end [expr {[[$state getBBox] xMin] / double($dbu) - $macro_halo}]
-set south_start [expr {$south_end - 700.0}]
-set south_ports [concat [ports_with_prefix $block cfg_] [ports_with_prefix $block scan_] [ports_with_prefix $block rst_n]]
-set_io_pin_constraint -pin_names $south_ports -region bottom:$south_start-$south_end
-
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer
+# Every signal port of the netlist must be in the table.
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![dict exists $pin_rows [$bterm getName]]} { error "pin table: no place for port [$bterm getName]" }
+}
