@@ -179,6 +179,28 @@ foreach bterm [$block getBTerms] {
     if {$state ne "" && $want eq "bottom" && $px > $sx0} { lappend misplaced "$name at x $px, beside the loop-state RAM" }
 }
 verdict [expr {![llength $misplaced]}] pin_sides "$checked signal pins, misplaced: [lrange $misplaced 0 5]"
+
+# Every signal pin exactly where the frozen pin table puts it, on its layer, and fixed.
+source [file join [file dirname $::env(CHECK_CONFIG)] pins_table.tcl]
+set off_table {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    if {![dict exists $pin_rows $name]} { lappend off_table "$name not in the table"; continue }
+    lassign [dict get $pin_rows $name] direction edge layer track x y
+    set want [pin_shape $edge $layer $x $y]
+    set drawn {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend drawn [list [[$box getTechLayer] getName] [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+        }
+        if {[$bpin getPlacementStatus] ni {FIRM FIXED}} { lappend off_table "$name [$bpin getPlacementStatus]" }
+    }
+    set exact [expr {[llength $drawn] == 1}]
+    foreach a [lrange [lindex $drawn 0] 1 end] b [lrange $want 1 end] { if {$b eq "" || abs($a - $b) > 0.0005} { set exact 0 } }
+    if {!$exact || [lindex $drawn 0 0] ne $layer} { lappend off_table "$name at $drawn, table $want" }
+}
+verdict [expr {![llength $off_table]}] pin_table "[dict size $pin_rows] pins in $pin_table, off the table: [lrange $off_table 0 4]"
 set clock [$block findBTerm clk]
 if {$clock ne "NULL"} {
     lassign [pin_centre $clock] cx cy
