@@ -452,6 +452,7 @@ puts "eco: [llength $dead] dead gates tied off in place, $diodes antenna diodes 
 
 # FAN-OUT
 set extra_taken {}
+set taken_for [dict create]
 proc take_spare {kinds point} {
     set best {}
     foreach master $kinds {
@@ -495,6 +496,7 @@ proc clone_loads {driver net} {
         }}} $groups] 0 end-1] {
         set spare [take_spare [list $master] [centre_of $group]]
         if {$spare eq "NULL"} { error "eco: [plain [$net getName]] has [llength $loads] loads and no free $master is left to clone [plain [$driver getName]]" }
+        dict set ::taken_for $spare "a clone of [plain [$driver getName]] on [plain [$net getName]]"
         set output [odb::dbNet_create $::block [plain [$net getName]]_clone[llength $clones]]
         foreach iterm [signal_iterms $spare] {
             if {![$iterm isInputSignal]} continue
@@ -534,6 +536,7 @@ dict for {net iterms} $added_loads {
     }
     set buffer [buffer_loads $net $iterms $eco_buffer_cells eco_fanout_[incr buffered]]
     if {$buffer eq "NULL"} { error "eco: [plain [$net getName]] has $loads loads and no spare buffer is free" }
+    dict set taken_for $buffer "the taps of [plain [$net getName]]"
     puts "eco: [plain [$net getName]] had $loads loads; the ECO's [llength $iterms] taps moved behind spare [plain [$buffer getName]]"
 }
 
@@ -618,6 +621,8 @@ puts $out "cells_added $added\ncells_removed $removed\ncells_moved $moved\ncells
 puts $out "nets_rerouted $rerouted\nspares_taken [expr {[dict size $mapped] + [llength $extra_taken]}]\ndead_gates_tied [llength $dead]"
 foreach line $taken_report { puts $out "taken $line" }
 foreach name $registers { puts $out "register $name [plain [[dict get $mapped $name] getName]]" }
+dict for {name spare} $mapped { puts $out "taken_spare [plain [$spare getName]] [[$spare getMaster] getName] for $name" }
+foreach spare $extra_taken { puts $out "taken_spare [plain [$spare getName]] [[$spare getMaster] getName] for [dict get $taken_for $spare]" }
 close $out
 
 # The nets that the ECO touched, for its timing.

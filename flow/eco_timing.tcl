@@ -187,6 +187,7 @@ proc repair_hold {} {
         insert_spare $spare $net [list $iterm]
         lappend ::changed $net
         lappend ::repairs "hold [format %.3f [expr {[$end slack] * 1e9}]] at [get_full_name [[$end vertex] pin]]: [plain [$spare getName]]"
+        lappend ::taken [list $spare "hold at [get_full_name [[$end vertex] pin]]"]
     }
 }
 
@@ -196,6 +197,7 @@ proc repair_hold {} {
 # buffer, nearest its driver, that takes over all its loads. Each round routes the changed nets
 # again and extracts anew.
 set repairs {}
+set taken {}
 set repaired [dict create]
 set delayed {}
 set buffer_reach [expr {round($eco_buffer_reach * $dbu)}]
@@ -204,6 +206,7 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
     set changed {}
     set edits {}
     set repairs_before $repairs
+    set taken_before $taken
     repair_hold
     foreach end [failing_ends max [scenes_of slow]] {
         set heaviest {}
@@ -237,12 +240,14 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
             dict set repaired [plain [$output getName]] 1
             lappend changed $net
             lappend repairs "setup [format %.3f [expr {[$end slack] * 1e9}]] at [get_full_name [[$end vertex] pin]]: [plain [$spare getName]] clones [plain [$driver getName]] for [llength $half] of its [llength $loads] loads"
+            lappend taken [list $spare "setup on [plain [$net getName]], a clone of [plain [$driver getName]]"]
             continue
         }
         set output [insert_spare $spare $net $loads]
         dict set repaired [plain [$output getName]] 1
         lappend changed $net
         lappend repairs "setup [format %.3f [expr {[$end slack] * 1e9}]] at [get_full_name [[$end vertex] pin]]: [plain [$spare getName]] drives the [llength $loads] loads of [plain [$net getName]]"
+        lappend taken [list $spare "setup on [plain [$net getName]]"]
     }
     if {![llength $changed]} break
     puts "eco timing: round $round, [llength $changed] nets repaired"
@@ -255,6 +260,7 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
         puts "eco timing: round $round taken back"
         undo_edits $edits
         set repairs $repairs_before
+        set taken $taken_before
         route_nets [dict keys $touched]
         extract_scene_parasitics $::env(FLOW_RC_RULES) $::env(FLOW_SPEF_OUT)
         break
@@ -313,6 +319,7 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
                 insert_spare $spare $net $far
                 lappend changed $net
                 lappend repairs "electrical on [plain [$net getName]]: [plain [$spare getName]] drives its [llength $far] far loads"
+                lappend taken [list $spare "electrical on [plain [$net getName]]"]
                 continue
             }
 
@@ -324,6 +331,7 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
                 clone_gate $spare $driver $net $half
                 lappend changed $net
                 lappend repairs "electrical on [plain [$net getName]]: [plain [$spare getName]] clones [plain [$driver getName]] for [llength $half] far loads"
+                lappend taken [list $spare "electrical on [plain [$net getName]], a clone of [plain [$driver getName]]"]
                 continue
             }
         }
@@ -340,6 +348,7 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
         set output [insert_spare $spare $net [net_loads $net]]
         lappend changed $net
         lappend repairs "electrical on [plain [$net getName]]: [plain [$spare getName]] drives its [llength [net_loads $output]] loads"
+        lappend taken [list $spare "electrical on [plain [$net getName]]"]
     }
     if {![llength $changed]} break
     puts "eco timing: electrical round $round, [llength $changed] nets buffered"
@@ -373,6 +382,11 @@ foreach scene [sta::scenes] {
 }
 puts $out "spares_inserted $inserted"
 foreach line $repairs { puts $out "repair $line" }
+puts $out "spares_taken [llength $taken]"
+foreach item $taken {
+    lassign $item spare what
+    puts $out "taken_spare [plain [$spare getName]] [[$spare getMaster] getName] for $what"
+}
 close $out
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_timing_electrical.txt
 set file [open $reports/eco_timing_electrical.txt]
