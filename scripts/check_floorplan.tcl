@@ -1,5 +1,7 @@
-# Holds a placed DEF and the flow's settings to the floorplan and scan targets of the plan.
-# Run in openroad with CHECK_DEF, CHECK_LEFS and CHECK_CONFIG set; exits 1 on any failure.
+# Holds a placed or routed DEF and the flow's settings to the floorplan and scan targets of the plan.
+# Run in openroad with CHECK_DEF, CHECK_LEFS and CHECK_CONFIG set; exits 1 on any failure. On the
+# revision CHECK_TAKEN names the ECO's reports, and the spares that they list as taken are held to
+# that list instead of to the spare state.
 
 foreach name {CHECK_DEF CHECK_LEFS CHECK_CONFIG} {
     if {![info exists ::env($name)]} { puts "FAIL setup: $name is not set"; exit 1 }
@@ -21,6 +23,34 @@ proc verdict {ok item detail} {
 }
 proc um {value} { expr {$value / double($::dbu)} }
 proc near {a b {tolerance 0.5}} { expr {abs($a - $b) <= $tolerance} }
+proc is_fill {master} { expr {[$master isFiller] || [string match *decap* [$master getName]]} }
+
+# SPARES TAKEN BY THE ECO
+# Every report must give its count of taken spares and one line for each, so that a report
+# written before the list existed stops the check instead of reading as an ECO that took none.
+set revision [info exists ::env(CHECK_TAKEN)]
+set taken [dict create]
+set taken_faults {}
+if {$revision} {
+    if {![llength $::env(CHECK_TAKEN)]} { puts "FAIL setup: CHECK_TAKEN names no report"; exit 1 }
+    if {![info exists fanout_limit]} { puts "FAIL setup: $::env(CHECK_CONFIG) sets no fanout_limit"; exit 1 }
+    foreach report $::env(CHECK_TAKEN) {
+        if {![file readable $report]} { puts "FAIL setup: no ECO report $report"; exit 1 }
+        set file [open $report]
+        set lines [split [read $file] \n]
+        close $file
+        set count ""
+        set listed 0
+        foreach line $lines {
+            if {[regexp {^spares_taken (\d+)$} $line -> count] || ![string match taken_spare* $line]} continue
+            if {![regexp {^taken_spare (\S+) (\S+) for .+$} $line -> name kind]} { puts "FAIL setup: $report: unparsed line: $line"; exit 1 }
+            incr listed
+            if {[dict exists $taken $name]} { lappend taken_faults "$name listed twice" }
+            dict set taken $name $kind
+        }
+        if {$count ne $listed} { puts "FAIL setup: $report lists $listed taken spares, its count says [expr {$count eq "" ? "nothing" : $count}]"; exit 1 }
+    }
+}
 
 # OUTLINE AND UTILIZATION
 set die [$block getDieArea]
@@ -34,13 +64,16 @@ set cell_area 0.0
 set macro_area 0.0
 set macros {}
 set cells {}
+set fill {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         lappend macros $inst
-    } elseif {![$master isFiller] && ![string match *decap* [$master getName]]} {
+    } elseif {[is_fill $master]} {
+        lappend fill $inst
+    } else {
         set cell_area [expr {$cell_area + $area}]
         lappend cells $inst
     }
@@ -119,19 +152,23 @@ if {$state ne ""} {
 }
 
 # KEEP-OUTS
-# No standard cell lies within the halo of a macro, and every halo is a placement blockage.
+# No standard cell lies within the halo of a macro, and every halo is a placement blockage. On a
+# routed DEF fill cells are held to the halos as well, since the fill stage must keep to the
+# blockages as placement does.
 set halo [expr {round($macro_halo * $dbu)}]
 set intruders {}
+set fill_intruders 0
 foreach inst $macros {
     set box [$inst getBBox]
     set x0 [expr {[$box xMin] - $halo}]
     set y0 [expr {[$box yMin] - $halo}]
     set x1 [expr {[$box xMax] + $halo}]
     set y1 [expr {[$box yMax] + $halo}]
-    foreach cell $cells {
+    foreach cell [concat $cells $fill] {
         set cbox [$cell getBBox]
         if {[$cbox xMax] > $x0 && [$cbox xMin] < $x1 && [$cbox yMax] > $y0 && [$cbox yMin] < $y1} {
             lappend intruders "[$cell getName] at [$inst getName]"
+            if {[is_fill [$cell getMaster]]} { incr fill_intruders }
         }
     }
     set covered 0
@@ -141,7 +178,8 @@ foreach inst $macros {
     }
     verdict $covered halo/[$inst getName] "placement blockage over the $macro_halo um halo"
 }
-verdict [expr {![llength $intruders]}] keep_out "[llength $intruders] cells inside halos [lrange $intruders 0 4]"
+verdict [expr {![llength $intruders]}] keep_out \
+    "[llength $intruders] cells inside halos ($fill_intruders of them fill) among [llength $cells] cells and [llength $fill] fill cells: [lrange $intruders 0 4]"
 
 # PINS
 set die_left [$die xMin]
@@ -353,12 +391,18 @@ foreach inst $cells {
 puts "NOTE spare_cells: $spare_count cells, [format %.0f $spare_area] um2 in [llength [lsearch -all -inline -not [dict keys $spares] pool*]] groups and the pool"
 
 # Each group holds its kinds, one flop, and tie cells of at most spare_tie_loads loads on every
-# input; gate outputs drive nothing.
+# input; gate outputs drive nothing. On the revision a spare that the ECO lists as taken must have
+# left that state, and every other spare must still be in it. Groups and reach are judged on every
+# spare as the base layers place it, taken or not, since the revision keeps those layers; what is
+# still free is reported beside them.
 set group_centres {}
+set free_centres {}
 set incomplete {}
 set loose {}
+set listed {}
 dict for {group members} $spares {
     set kinds {}
+    set free_kinds {}
     set sum_x 0
     set sum_y 0
     foreach inst $members {
@@ -374,21 +418,35 @@ dict for {group members} $spares {
         # Repair may size a spare flop up, which keeps it the group's flop.
         if {[string match [regsub {_\d+$} $spare_flop_cell {}]_* $master]} { set master $spare_flop_cell }
         dict incr kinds $master
+        set name [$inst getName]
+        set used {}
         if {$master eq $spare_flop_cell} {
-            if {![tie_driven [$inst findITerm D]]} { lappend loose "[$inst getName] D not tied" }
+            if {![tie_driven [$inst findITerm D]]} { lappend used "$name D not tied" }
+        } else {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && ![tie_driven $iterm]} { lappend used "$name/[[$iterm getMTerm] getName] not tied" }
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getITermCount] > 1} { lappend used "$name output loaded" }
+            }
+        }
+        if {![dict exists $taken $name]} {
+            dict incr free_kinds $master
+            lappend loose {*}$used
             continue
         }
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] && ![tie_driven $iterm]} { lappend loose "[$inst getName]/[[$iterm getMTerm] getName] not tied" }
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getITermCount] > 1} { lappend loose "[$inst getName] output loaded" }
+        lappend listed $name
+        if {![llength $used]} { lappend taken_faults "$name listed as taken, still a free spare" }
+        if {[dict get $taken $name] ne [[$inst getMaster] getName]} {
+            lappend taken_faults "$name listed as [dict get $taken $name], is [[$inst getMaster] getName]"
         }
     }
     set wanted [dict create $spare_flop_cell 1]
     foreach {cell count} $spare_group { dict incr wanted $cell $count }
     set missing {}
+    set free_short 0
     foreach {cell count} $wanted {
         set have [expr {[dict exists $kinds $cell] ? [dict get $kinds $cell] : 0}]
         if {$have < $count} { lappend missing "$group has $have $cell of $count" }
+        if {![dict exists $free_kinds $cell] || [dict get $free_kinds $cell] < $count} { set free_short 1 }
     }
     # The pool and its shares at the other sites count as groups only where they hold every
     # kind of one.
@@ -399,9 +457,18 @@ dict for {group members} $spares {
     }
     set n [llength $members]
     dict set group_centres $group [list [expr {$sum_x / $n}] [expr {$sum_y / $n}]]
+    if {!$free_short} { dict set free_centres $group [dict get $group_centres $group] }
 }
 verdict [expr {![llength $incomplete]}] spare_groups "[dict size $group_centres] groups with the pool, incomplete: [lrange $incomplete 0 4]"
-verdict [expr {![llength $loose]}] spare_ties "gate inputs and flop D on tie cells of at most $spare_tie_loads loads, gate outputs free: [lrange $loose 0 4]"
+verdict [expr {![llength $loose]}] spare_ties \
+    "[expr {$revision ? "spares not listed as taken: " : ""}]gate inputs and flop D on tie cells of at most $spare_tie_loads loads, gate outputs free: [lrange $loose 0 4]"
+if {$revision} {
+    foreach name [dict keys $taken] {
+        if {$name ni $listed} { lappend taken_faults "$name is no spare gate or flop of a group" }
+    }
+    verdict [expr {![llength $taken_faults]}] spare_taken \
+        "[dict size $taken] spares listed as taken by the ECO's reports, each in use: [lrange $taken_faults 0 4]"
+}
 
 # Every point of the spare grid outside the macro halos, and the middle of each macro channel and
 # mouth, has a group within a quarter pitch.
@@ -441,18 +508,27 @@ verdict [expr {[llength $points] && ![llength $empty]}] spare_grid \
     "[expr {[llength $points] / 3}] grid and channel points at $spare_pitch um pitch, without a group within [expr {$spare_pitch / 4}] um: [lrange $empty 0 4]"
 
 # Register to the nearest group
-set farthest 0
-set farthest_name ""
-foreach inst $cells {
-    set master [$inst getMaster]
-    if {[$master getName] ni $scan_masters || [string match spare_* [$inst getName]]} continue
-    lassign [centre_of $inst] x y
-    set nearest Inf
-    dict for {group centre} $group_centres { set nearest [expr {min($nearest, hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y))}] }
-    if {$nearest > $farthest} { set farthest $nearest; set farthest_name [$inst getName] }
+proc farthest_register {centres} {
+    set farthest 0
+    set farthest_name ""
+    foreach inst $::cells {
+        set master [$inst getMaster]
+        if {[$master getName] ni $::scan_masters || [string match spare_* [$inst getName]]} continue
+        lassign [centre_of $inst] x y
+        set nearest Inf
+        dict for {group centre} $centres { set nearest [expr {min($nearest, hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y))}] }
+        if {$nearest > $farthest} { set farthest $nearest; set farthest_name [$inst getName] }
+    }
+    list $farthest $farthest_name
 }
+lassign [farthest_register $group_centres] farthest farthest_name
 verdict [expr {[dict size $group_centres] && $farthest <= $spare_reach * $dbu}] spare_reach \
     "farthest register [format %.1f [um $farthest]] um from a group ($farthest_name), limit $spare_reach um"
+if {$revision} {
+    lassign [farthest_register $free_centres] farthest farthest_name
+    puts "NOTE spare_reach_free: [dict size $free_centres] of [dict size $group_centres] groups still hold every kind free,\
+          farthest register [format %.1f [um $farthest]] um from one ($farthest_name)"
+}
 
 # Spare flops take the clock ahead of every gate, the synchronized reset, scan enable, and a
 # place in a chain.
@@ -530,7 +606,9 @@ foreach {cell count} [concat $spare_pool [list $spare_flop_cell $spare_pool_flop
 verdict [expr {[llength $arbiter_box] && ![llength $short]}] spare_pool \
     "[tcl::mathop::+ 0 {*}[dict values $pool_kinds]] pool cells within $spare_pool_radius um of the arbiter, short: [lrange $short 0 4], farther: [lrange $pool_far 0 4]"
 
-# Nets that the revised arbitration taps
+# Nets that the revised arbitration taps keep room for its taps in the base. The revision holds
+# them to the fan-out limit itself, which the room was kept for.
+set tapped_limit [expr {$revision ? $fanout_limit : $eco_tapped_loads}]
 set tapped 0
 set crowded {}
 foreach net [$block getNets] {
@@ -542,9 +620,9 @@ foreach net [$block getNets] {
     if {![llength $loads] || [[[lindex $loads 0] getMTerm] getName] in {CLK RESET_B SCE}} continue
     incr tapped
     set count [expr {[llength $loads] + [llength [$net getBTerms]]}]
-    if {$count > $eco_tapped_loads} { lappend crowded "$name $count" }
+    if {$count > $tapped_limit} { lappend crowded "$name $count" }
 }
-verdict [expr {$tapped && ![llength $crowded]}] tapped_nets "$tapped nets at most $eco_tapped_loads loads, over: [lrange $crowded 0 4]"
+verdict [expr {$tapped && ![llength $crowded]}] tapped_nets "$tapped nets at most $tapped_limit loads, over: [lrange $crowded 0 4]"
 
 puts [expr {$failures ? "FLOORPLAN CHECK FAILED: $failures items" : "FLOORPLAN CHECK PASSED"}]
 exit [expr {$failures ? 1 : 0}]
