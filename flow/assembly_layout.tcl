@@ -256,10 +256,14 @@ close $out
 
 # SIGNAL ROUTES
 set start [clock seconds]
-global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+if {[catch {global_route -congestion_report_file $reports/route_congestion.rpt -verbose} message]} {
+    fail "global route: $message"
+}
 puts "TIME global_route [expr {[clock seconds] - $start}] s"
 set start [clock seconds]
-detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+if {[catch {detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1} message]} {
+    fail "detailed route: $message"
+}
 puts "TIME detailed_route [expr {[clock seconds] - $start}] s"
 check_antennas -report_file $reports/route_antenna.txt
 

@@ -127,20 +127,32 @@ check-assembly-supply-fault: $(ASSEMBLY_DEF)
 	@echo "PASS check-assembly-supply-fault: the check refuses vias of the wrong net and an unfed strap"
 
 # Must fail on an arrangement whose gap between the instances is 1 um narrower, 20.00 um for
-# 21.00, which puts every west and east pin of the upper instance off the tracks.
+# 21.00, which puts every west and east pin of the upper instance off the tracks, and on an
+# abstract whose first west pin lies 20 um inside the block's edge, under the obstructions,
+# where the router cannot reach it.
+define assembly_layout_fault
+	@! $(PNR_ENV) $(ASSEMBLY_LAYOUT_ENV) ASSEMBLY_ARRANGEMENT=$(2) ASSEMBLY_BLOCK_LEF=$(3) ASSEMBLY_REPORTS=$(ASSEMBLY_FAULT_DIR)/$(1) \
+	    ASSEMBLY_ODB=$(ASSEMBLY_FAULT_DIR)/$(1).odb ASSEMBLY_DEF=$(ASSEMBLY_FAULT_DIR)/$(1).def \
+	    $(PNR) -threads 1 -log $(ASSEMBLY_FAULT_DIR)/$(1).log flow/assembly_layout.tcl > /dev/null 2>&1 \
+	    || { tail -5 $(ASSEMBLY_FAULT_DIR)/$(1).log; echo "FAIL check-assembly-layout-fault: the layout passed the $(1) case"; exit 1; }
+	@grep -m 1 -E "^FAIL assembly layout: ($(4))" $(ASSEMBLY_FAULT_DIR)/$(1).log \
+	    || { tail -5 $(ASSEMBLY_FAULT_DIR)/$(1).log; echo "FAIL check-assembly-layout-fault: the $(1) case failed for another reason"; exit 1; }
+	@test ! -e $(ASSEMBLY_FAULT_DIR)/$(1).def || { echo "FAIL check-assembly-layout-fault: the $(1) case left a DEF"; exit 1; }
+endef
+
 check-assembly-layout-fault: $(ASSEMBLY_NETLIST)
+	@rm -rf $(ASSEMBLY_FAULT_DIR)/narrow_gap* $(ASSEMBLY_FAULT_DIR)/buried_pin*
 	@mkdir -p $(ASSEMBLY_FAULT_DIR)
 	@awk '$$1 == "set" && $$2 == "instance_gap" { $$3 = sprintf("%.2f", $$3 - 1) } \
 	    $$1 == "set" && $$2 == "u_tuner1_origin" { sub(/[0-9.]+\}$$/, sprintf("%.2f}", $$4 - 1)) } { print }' \
 	    $(ASSEMBLY_ARRANGEMENT) > $(ASSEMBLY_FAULT_DIR)/narrow_gap.tcl
 	@grep -E "^set (instance_gap|u_tuner1_origin) " $(ASSEMBLY_FAULT_DIR)/narrow_gap.tcl
-	@! $(PNR_ENV) $(ASSEMBLY_LAYOUT_ENV) ASSEMBLY_ARRANGEMENT=$(ASSEMBLY_FAULT_DIR)/narrow_gap.tcl ASSEMBLY_REPORTS=$(ASSEMBLY_FAULT_DIR)/layout \
-	    ASSEMBLY_ODB=$(ASSEMBLY_FAULT_DIR)/narrow_gap.odb ASSEMBLY_DEF=$(ASSEMBLY_FAULT_DIR)/narrow_gap.def \
-	    $(PNR) -threads 1 -log $(ASSEMBLY_FAULT_DIR)/narrow_gap.log flow/assembly_layout.tcl > /dev/null 2>&1 \
-	    || { tail -5 $(ASSEMBLY_FAULT_DIR)/narrow_gap.log; echo "FAIL check-assembly-layout-fault: the layout passed a gap of 20 um"; exit 1; }
-	@grep -m 1 "^FAIL assembly layout: u_tuner1/.* is on no Metal3 track" $(ASSEMBLY_FAULT_DIR)/narrow_gap.log \
-	    || { tail -5 $(ASSEMBLY_FAULT_DIR)/narrow_gap.log; echo "FAIL check-assembly-layout-fault: the layout failed, but not on the tracks"; exit 1; }
-	@echo "PASS check-assembly-layout-fault: the layout refuses pins of the upper instance off the tracks"
+	$(call assembly_layout_fault,narrow_gap,$(ASSEMBLY_FAULT_DIR)/narrow_gap.tcl,$(ASSEMBLY_BLOCK).lef,u_tuner1/.* is on no Metal3 track)
+	@awk '$$1 == "PIN" { pin = $$2 } $$1 == "RECT" && $$2 == 0 && pin != "" && !moved { \
+	        $$2 += 20; $$4 += 20; $$0 = "        " $$0; moved = 1; print "moved " pin " 20 um into the block" > "/dev/stderr" } { print }' \
+	    $(ASSEMBLY_BLOCK).lef > $(ASSEMBLY_FAULT_DIR)/buried_pin.lef
+	$(call assembly_layout_fault,buried_pin,$(ASSEMBLY_ARRANGEMENT),$(ASSEMBLY_FAULT_DIR)/buried_pin.lef,(global|detailed) route|the router left|[0-9]+ nets not routed)
+	@echo "PASS check-assembly-layout-fault: the layout refuses pins of the upper instance off the tracks and a pin that the router cannot reach"
 
 # WHOLE TRIAL
 # Each revision in turn: the build, the supply check and every check in ASSEMBLY_CHECKS, each
