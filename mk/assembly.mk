@@ -26,9 +26,9 @@ ASSEMBLY_SCALE_slow := 1.12
 ASSEMBLY_SCALE_typ  := 1.00
 ASSEMBLY_SCALE_fast := 0.88
 
-.PHONY: assembly-build check-assembly check-assembly-revision check-assembly-supply check-assembly-supply-fault \
+.PHONY: assembly-build assembly-picture check-assembly check-assembly-revision check-assembly-supply check-assembly-supply-fault \
         check-assembly-layout-fault
-TARGETS          += assembly-build check-assembly check-assembly-supply check-assembly-supply-fault check-assembly-layout-fault
+TARGETS          += assembly-build assembly-picture check-assembly check-assembly-supply check-assembly-supply-fault check-assembly-layout-fault
 OWN_CHECKS       += check-assembly
 OWN_CHECK_FAULTS += check-assembly-supply-fault check-assembly-layout-fault
 
@@ -96,6 +96,11 @@ $(ASSEMBLY_GDS): $(ASSEMBLY_DEF) $(ASSEMBLY_WORK)/inputs.sha flow/stream.py scri
 assembly-build: $(ASSEMBLY_NETLIST) $(ASSEMBLY_DEF) $(ASSEMBLY_ODB) $(ASSEMBLY_SPEFS) $(ASSEMBLY_GDS)
 	@cat $(ASSEMBLY_REPORTS)/time_*.tsv > $(ASSEMBLY_REPORTS)/times.tsv
 	@echo "assembly $(REVISION): $$(cat $(ASSEMBLY_REPORTS)/route_summary.txt); stage times (s): $$(tr '\t\n' '= ' < $(ASSEMBLY_REPORTS)/times.tsv)"
+
+# PICTURE
+assembly-picture: $(ASSEMBLY_GDS) scripts/assembly_picture.py
+	$(call assembly_stage,picture,QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) scripts/assembly_picture.py $(ASSEMBLY_GDS) $(TOP) \
+	    $(PLATFORM)/sg13g2.lyp $(ASSEMBLY_REPORTS)/$(ASSEMBLY_TOP).png 600)
 
 # SUPPLY CONNECTION CHECK
 # Read from the routed DEF, with each instance's TopMetal1 straps from the hand-off abstract.
