@@ -161,13 +161,21 @@ check-assembly-layout-fault: $(ASSEMBLY_NETLIST)
 
 # WHOLE TRIAL
 # Each revision in turn: the build, the supply check and every check in ASSEMBLY_CHECKS, each
-# made with REVISION set and timed.
+# made with REVISION set and timed. A revision whose views are not built yet fails.
+CHECK_ASSEMBLY_LEVELS := check-assembly-tcr check-assembly-tcr_eco
+
+.PHONY: $(CHECK_ASSEMBLY_LEVELS)
+TARGETS += $(CHECK_ASSEMBLY_LEVELS)
+
 check-assembly:
 	@status=0; \
 	for revision in $(REVISIONS); do \
 	    $(MAKE) --no-print-directory check-assembly-revision REVISION=$$revision || status=1; \
 	done; \
 	exit $$status
+
+$(CHECK_ASSEMBLY_LEVELS): check-assembly-%:
+	@$(MAKE) --no-print-directory check-assembly-revision REVISION=$*
 
 check-assembly-revision:
 	@status=0; \
