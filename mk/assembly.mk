@@ -1,8 +1,6 @@
 # CHIP ASSEMBLY TRIAL
-# Two instances of one revision's hand-off in a chip, as the arrangement file places them: the
-# chip netlist, the routed layout with its grid, the chip's parasitics and the merged GDS, then
-# the supply check and the checks that other make files add to ASSEMBLY_CHECKS. Every stage
-# writes its wall time to reports/time_STAGE.tsv.
+# Two instances of one revision's hand-off in a chip, placed as the arrangement file says. Other
+# make files add their checks of the result to ASSEMBLY_CHECKS.
 REVISION             ?= tcr
 ASSEMBLY_ARRANGEMENT ?= tests/cases/assembly/arrangement.tcl
 ASSEMBLY_TOP         := tcr_assembly
@@ -178,6 +176,7 @@ $(CHECK_ASSEMBLY_LEVELS): check-assembly-%:
 	@$(MAKE) --no-print-directory check-assembly-revision REVISION=$*
 
 check-assembly-revision:
+	@mkdir -p $(ASSEMBLY_REPORTS)
 	@status=0; \
 	for target in assembly-build check-assembly-supply $(ASSEMBLY_CHECKS); do \
 	    start=$$EPOCHREALTIME; \
