@@ -25,10 +25,11 @@ ASSEMBLY_SCALE_typ  := 1.00
 ASSEMBLY_SCALE_fast := 0.88
 
 .PHONY: assembly-build assembly-picture check-assembly check-assembly-revision check-assembly-supply check-assembly-supply-fault \
-        check-assembly-layout-fault
-TARGETS          += assembly-build assembly-picture check-assembly check-assembly-supply check-assembly-supply-fault check-assembly-layout-fault
+        check-assembly-layout-fault check-assembly-netlist-fault check-assembly-gds-fault
+TARGETS          += assembly-build assembly-picture check-assembly check-assembly-supply check-assembly-supply-fault \
+                    check-assembly-layout-fault check-assembly-netlist-fault check-assembly-gds-fault
 OWN_CHECKS       += check-assembly
-OWN_CHECK_FAULTS += check-assembly-supply-fault check-assembly-layout-fault
+OWN_CHECK_FAULTS += check-assembly-supply-fault check-assembly-layout-fault check-assembly-netlist-fault check-assembly-gds-fault
 
 # A stage: $(1) name, $(2) command. Its wall time goes to the reports whether it passes or not.
 define assembly_stage
@@ -100,6 +101,38 @@ assembly-picture: $(ASSEMBLY_GDS) scripts/assembly_picture.py
 	$(call assembly_stage,picture,QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) scripts/assembly_picture.py $(ASSEMBLY_GDS) $(TOP) \
 	    $(PLATFORM)/sg13g2.lyp $(ASSEMBLY_REPORTS)/$(ASSEMBLY_TOP).png 600)
 
+# Must fail on an abstract without its first signal pin, and on a GDS whose mirrored instance
+# is turned back to R0 or whose block cell has lost a shape.
+ASSEMBLY_FAULT_DIR := $(ASSEMBLY_DIR)/fault
+
+check-assembly-netlist-fault: $(ASSEMBLY_WORK)/inputs.sha
+	@mkdir -p $(ASSEMBLY_FAULT_DIR)
+	@awk '$$1 == "PIN" && !done && $$2 != "VDD" && $$2 != "VSS" { skip = $$2; done = 1 } skip == "" { print } \
+	    skip != "" && $$1 == "END" && $$2 == skip { print "dropped " skip > "/dev/stderr"; skip = "" }' \
+	    $(ASSEMBLY_BLOCK).lef > $(ASSEMBLY_FAULT_DIR)/missing_pin.lef
+	@! python3 scripts/assembly_netlist.py $(ASSEMBLY_ARRANGEMENT) $(ASSEMBLY_BLOCK).v $(ASSEMBLY_FAULT_DIR)/missing_pin.lef \
+	    $(ASSEMBLY_FAULT_DIR)/missing_pin.v > $(ASSEMBLY_FAULT_DIR)/missing_pin.log 2>&1 \
+	    || { cat $(ASSEMBLY_FAULT_DIR)/missing_pin.log; echo "FAIL check-assembly-netlist-fault: the generator passed an abstract without a pin"; exit 1; }
+	@grep "^FAIL assembly netlist: netlist and abstract differ" $(ASSEMBLY_FAULT_DIR)/missing_pin.log \
+	    || { cat $(ASSEMBLY_FAULT_DIR)/missing_pin.log; echo "FAIL check-assembly-netlist-fault: the generator failed for another reason"; exit 1; }
+	@echo "PASS check-assembly-netlist-fault: the generator refuses an abstract that lacks a port of the netlist"
+
+check-assembly-gds-fault: $(ASSEMBLY_GDS)
+	@mkdir -p $(ASSEMBLY_FAULT_DIR)
+	@for fault in unmirrored edited; do \
+	    $(KLAYOUT_PYTHON) scripts/assembly_gds_fault.py $(ASSEMBLY_GDS) $(TOP) $$fault $(ASSEMBLY_FAULT_DIR)/$$fault.gds \
+	        > $(ASSEMBLY_FAULT_DIR)/gds_$$fault.log 2>&1 || { cat $(ASSEMBLY_FAULT_DIR)/gds_$$fault.log; exit 1; }; \
+	    ! $(KLAYOUT_PYTHON) scripts/assembly_gds.py $(ASSEMBLY_ARRANGEMENT) $(ASSEMBLY_FAULT_DIR)/$$fault.gds $(ASSEMBLY_BLOCK).gds \
+	        >> $(ASSEMBLY_FAULT_DIR)/gds_$$fault.log 2>&1 \
+	        || { cat $(ASSEMBLY_FAULT_DIR)/gds_$$fault.log; echo "FAIL check-assembly-gds-fault: the check passed the $$fault copy"; exit 1; }; \
+	    rm -f $(ASSEMBLY_FAULT_DIR)/$$fault.gds; \
+	done
+	@grep -h "^FAIL assembly gds: no reference of $(TOP) for .* (FS)" $(ASSEMBLY_FAULT_DIR)/gds_unmirrored.log \
+	    || { cat $(ASSEMBLY_FAULT_DIR)/gds_unmirrored.log; echo "FAIL check-assembly-gds-fault: the unmirrored copy failed for another reason"; exit 1; }
+	@grep -h "^FAIL assembly gds: cell $(TOP) differs" $(ASSEMBLY_FAULT_DIR)/gds_edited.log \
+	    || { cat $(ASSEMBLY_FAULT_DIR)/gds_edited.log; echo "FAIL check-assembly-gds-fault: the edited copy failed for another reason"; exit 1; }
+	@echo "PASS check-assembly-gds-fault: the check refuses an unmirrored upper instance and a block cell unlike the hand-off"
+
 # SUPPLY CONNECTION CHECK
 # Read from the routed DEF, with each instance's TopMetal1 straps from the hand-off abstract.
 ASSEMBLY_SUPPLY_DEF ?= $(ASSEMBLY_DEF)
@@ -113,8 +146,6 @@ check-assembly-supply: $(ASSEMBLY_SUPPLY_DEF)
 
 # Must fail on a copy whose vias on one TopMetal1 strap of the upper instance are on the other
 # net, and on one whose strap has lost its vias, each at that strap.
-ASSEMBLY_FAULT_DIR := $(ASSEMBLY_DIR)/fault
-
 check-assembly-supply-fault: $(ASSEMBLY_DEF)
 	@mkdir -p $(ASSEMBLY_FAULT_DIR)
 	@for fault in wrong-net unfed; do \
