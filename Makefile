@@ -1,4 +1,7 @@
 SHELL := /bin/bash
+
+# A recipe that fails leaves no half-written target behind, such as a view copied onto a full disk.
+.DELETE_ON_ERROR:
 BUILD ?= build
 
 include tools/tools.mk

@@ -28,7 +28,8 @@ ASSEMBLY_SCALE_fast := 0.88
         check-assembly-layout-fault check-assembly-netlist-fault check-assembly-gds-fault
 TARGETS          += assembly-build assembly-picture check-assembly check-assembly-supply check-assembly-supply-fault \
                     check-assembly-layout-fault check-assembly-netlist-fault check-assembly-gds-fault
-OWN_CHECKS       += check-assembly
+OWN_CHECKS       += check-assembly-tcr
+ECO_LEVEL_CHECKS += check-assembly-tcr_eco
 OWN_CHECK_FAULTS += check-assembly-supply-fault check-assembly-layout-fault check-assembly-netlist-fault check-assembly-gds-fault
 
 # A stage: $(1) name, $(2) command. Its wall time goes to the reports whether it passes or not.
@@ -190,7 +191,7 @@ check-assembly-layout-fault: $(ASSEMBLY_NETLIST)
 
 # WHOLE TRIAL
 # Each revision in turn: the build, the supply check and every check in ASSEMBLY_CHECKS, each
-# made with REVISION set and timed. A revision whose views are not built yet fails.
+# made with REVISION set and timed.
 CHECK_ASSEMBLY_LEVELS := check-assembly-tcr check-assembly-tcr_eco
 
 .PHONY: $(CHECK_ASSEMBLY_LEVELS)
@@ -206,7 +207,9 @@ check-assembly:
 $(CHECK_ASSEMBLY_LEVELS): check-assembly-%:
 	@$(MAKE) --no-print-directory check-assembly-revision REVISION=$*
 
+# The revision's views are made first, since the trial reads nothing else of the build.
 check-assembly-revision:
+	@$(MAKE) --no-print-directory views-revision REVISION=$(REVISION) > /dev/null
 	@mkdir -p $(ASSEMBLY_REPORTS)
 	@status=0; \
 	for target in assembly-build check-assembly-supply $(ASSEMBLY_CHECKS); do \

@@ -7,7 +7,7 @@
 OWN_CHECKS       += unit-sram check-port-paths equiv-release unit-survivors check-timing-correlation
 OWN_CHECK_FAULTS += unit-sram-fault check-tilt-fault check-port-paths-fault equiv-release-fault \
                     check-timing-correlation-fault
-CI_OWN_CHECKS    := unit-sram unit-sram-fault check-tilt-fault check-port-paths check-port-paths-fault \
+CI_OWN_CHECKS    += unit-sram unit-sram-fault check-tilt-fault check-port-paths check-port-paths-fault \
                     equiv-release equiv-release-fault unit-survivors
 
 # DRC WITH THE KIT'S EXTRA RULES
@@ -38,7 +38,7 @@ drc-extra-tcr_eco:
 # proof of the revised routed netlist against the patched RTL, and the layer-by-layer comparison
 # of the two GDS files that lists the revision's masks.
 SIGNOFF_LEVELS := tcr tcr_eco
-ECO_LEVEL_CHECKS := eco-equiv unit-survivors-eco eco-function-unit eco-function-sram eco-function-loop-delay eco-throughput eco-function-fault \
+ECO_LEVEL_CHECKS += eco-equiv unit-survivors-eco eco-function-unit eco-function-sram eco-function-loop-delay eco-throughput eco-function-fault \
                     check-masks check-masks-fault
 
 .PHONY: signoff-tcr_eco eco-throughput
