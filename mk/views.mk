@@ -77,17 +77,26 @@ $(VIEWS_OUT)/$(TOP)_%.spef: $(VIEWS_WORK)/layout.sha
 # TIMING VIEWS AND ABSTRACT
 # One corner a session, on that corner's SPEF and from the functional constraints without their
 # driving cells, which would count into every arc. The abstract is written in the slow corner's
-# session.
+# session. The writer's clock-to-output tables are then rebuilt on a finer load and clock
+# transition index from the flat block's sweep in the same session, so that no chord between two
+# index points is more than VIEWS_INDEX_TOLERANCE_PS off the flat block.
+VIEWS_INDEX_TOLERANCE_PS ?= 0.3
+
 $(VIEWS_WORK)/$(TOP)_func_views.sdc: $(FUNC_SDC)
 	@mkdir -p $(@D)
 	grep -v "set_driving_cell" $< > $@
 
 $(VIEWS_OUT)/$(TOP)_%.lib: $(VIEWS_OUT)/$(TOP)_%.spef $(VIEWS_WORK)/$(TOP)_func_views.sdc $(VIEWS_WORK)/layout.sha \
-                           flow/views.tcl flow/setup.tcl flow/config.tcl
+                           flow/views.tcl flow/setup.tcl flow/config.tcl scripts/views_load_index.py
 	$(call pnr_session,flow/views.tcl,$(VIEWS_WORK)/views_$*.log,FLOW_LIBERTY="$(VIEWS_LIBERTY_$*)" \
 	    FLOW_SDC=$(VIEWS_WORK)/$(TOP)_func_views.sdc FLOW_TREE_BUILT=1 FLOW_DB_IN=$(VIEWS_WORK)/$(TOP).odb FLOW_SPEF=$< \
 	    FLOW_REPORTS=$(VIEWS_WORK) FLOW_VIEWS_DIR=$(VIEWS_OUT) FLOW_VIEW_CORNER=$* FLOW_VIEW_LIBRARY=$(REVISION)_$* \
+	    FLOW_VIEW_MODEL=$(VIEWS_WORK)/$(TOP)_$*_writer.lib FLOW_VIEW_SWEEP=$(VIEWS_WORK)/$(TOP)_$*_outputs.tsv \
 	    $(if $(filter slow,$*),FLOW_WRITE_LEF=1))
+	@python3 scripts/views_load_index.py --model $(VIEWS_WORK)/$(TOP)_$*_writer.lib --sweep $(VIEWS_WORK)/$(TOP)_$*_outputs.tsv \
+	    --tolerance-ps $(VIEWS_INDEX_TOLERANCE_PS) --out $@.new > $(VIEWS_WORK)/views_$*_index.log \
+	    && mv $@.new $@ || { cat $(VIEWS_WORK)/views_$*_index.log; rm -f $@.new; exit 1; }
+	@sed 's/^/$(REVISION) $*: /' $(VIEWS_WORK)/views_$*_index.log
 
 $(VIEWS_OUT)/$(TOP).lef: $(VIEWS_OUT)/$(TOP)_slow.lib
 
