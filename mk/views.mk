@@ -147,7 +147,10 @@ views-revision: $(addprefix $(VIEWS_OUT)/,$(VIEWS_FILES))
 # Each corner's timing view stands in for the block in a top of one instance and is timed
 # against the flat routed block on that corner's SPEF, under the constraints that the view was
 # written from: setup and hold at every input, clock-to-output at every output and the clock
-# insertion. One corner a session, each model in a session of its own. The reset is bounded by
+# insertion, at the constraints' loads and at loads up to the largest that the tables index, and
+# at clock and data transitions other than ideal. Each quantity has its pessimistic side held to
+# 10 ps and its optimistic side to the tables' error (scripts/check_views.tcl). One corner a
+# session, each model in a session of its own. The reset is bounded by
 # set_max_delay -ignore_clock_latency only, which a Liberty check cannot hold, so both models
 # time its recovery against the clock port instead.
 VIEWS_CHECK_ROOT      := $(VIEWS_ROOT)/check
@@ -159,7 +162,8 @@ VIEWS_CHECK_TIMEOUT_S ?= 600
 VIEWS_BOUNDED_INPUTS  := rst_n
 VIEWS_CHECK_NAME       = $(VIEWS_CHECK_CORNER)$(if $(filter-out $(VIEWS_CHECK_CORNER),$(VIEWS_CHECK_VIEW)),_$(VIEWS_CHECK_VIEW)_view)
 VIEWS_CHECK_ENV        = CHECK_LABEL="$(REVISION) $(VIEWS_CHECK_CORNER)$(if $(filter-out $(VIEWS_CHECK_CORNER),$(VIEWS_CHECK_VIEW)), with the $(VIEWS_CHECK_VIEW) view)" \
-                         CHECK_SDC=$(VIEWS_WORK)/$(TOP)_func_views.sdc CHECK_BOUNDED_INPUTS="$(VIEWS_BOUNDED_INPUTS)"
+                         CHECK_SDC=$(VIEWS_WORK)/$(TOP)_func_views.sdc CHECK_BOUNDED_INPUTS="$(VIEWS_BOUNDED_INPUTS)" \
+                         CHECK_VIEW_LIB=$(VIEWS_CHECK_LIB)
 CHECK_VIEWS_LEVELS    := $(addprefix check-views-,$(REVISIONS))
 
 .PHONY: check-views $(CHECK_VIEWS_LEVELS) check-views-revision check-views-corner check-views-fault
@@ -194,7 +198,7 @@ check-views-corner: $(VIEWS_WORK)/layout.sha $(VIEWS_OUT)/$(TOP).v $(VIEWS_WORK)
 	    || { tail -5 $(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME)_flat.log; echo "FAIL views $(REVISION) $(VIEWS_CHECK_CORNER): the flat block was not timed"; exit 1; }
 	@$(VIEWS_CHECK_ENV) CHECK_ROLE=view CHECK_LIBS=$(VIEWS_CHECK_LIB) CHECK_NETLIST=$(VIEWS_OUT)/$(TOP).v \
 	    CHECK_CELL=$(TOP) CHECK_WORK=$(VIEWS_CHECK_DIR) CHECK_REPORT=$(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME)_view.tsv \
-	    CHECK_AGAINST=$(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME)_flat.tsv \
+	    CHECK_AGAINST=$(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME)_flat.tsv CHECK_TABLE=$(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME)_table.tsv \
 	    timeout $(VIEWS_CHECK_TIMEOUT_S) $(CHECK_PNR) scripts/check_views.tcl > $(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME).log 2>&1; status=$$?; \
 	    grep -E "^(WORST|PASS|FAIL)" $(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME).log; \
 	    if [ $$status != 0 ] || ! grep -q "^PASS views" $(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME).log; then \

@@ -38,28 +38,66 @@ read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 if {$role eq "flat"} { read_spef $::env(CHECK_SPEF) }
 
-# PORT TIMING
-# Worst setup and hold slack at each input, latest and earliest clock-to-output arrival at
-# each output; a port without a path is recorded as untimed.
-proc worst {side args} {
-    set ends [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1 {*}$args]
-    if {![llength $ends]} { return {untimed untimed} }
-    set end [lindex $ends 0]
-    return [list [get_property $end slack] [get_property $end arrival]]
-}
+# VIEW TABLES
+# Both roles read the view's output capacitance and its largest indexed load, so that each
+# output is loaded up to the end of its own tables and never beyond, and the view role also
+# reads its clock tree path tables, which the timer does not report as latency.
+set in [open $::env(CHECK_VIEW_LIB)]
+set liberty [split [read $in] \n]
+close $in
+set templates {}
+set template ""
+set own_capacitance {}
+set largest_load {}
+set insertion_tables {}
 set clock_ports {}
 foreach clock [all_clocks] { lappend clock_ports {*}[get_full_name [get_property -object_type clock $clock sources]] }
-set measured {}
-foreach port [all_inputs] {
-    set name [get_full_name $port]
-    if {$name in $clock_ports} continue
-    dict set measured [list setup $name] [lindex [worst max -from $port] 0]
-    dict set measured [list hold $name] [lindex [worst min -from $port] 0]
+set clock [lindex $clock_ports 0]
+set pin ""
+foreach line $liberty {
+    if {[regexp {lu_table_template\((\w+)\)} $line -> template]} continue
+    if {$template ne "" && [regexp {index_1\("([^"]*)"\)} $line -> index]} {
+        dict set templates $template [split $index ,]
+        set template ""
+    }
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} { unset -nocomplain side edge }
+    if {[regexp {^\s*rise_capacitance\s*:\s*([-\d.eE]+)} $line -> value]} { dict set own_capacitance $pin $value }
+    if {[regexp {^\s*max_capacitance\s*:\s*([-\d.eE]+)} $line -> value]} { dict set largest_load $pin $value }
+    if {$pin ne $clock} continue
+    if {[string match {*timing()*} $line]} { unset -nocomplain side }
+    regexp {timing_type\s*:\s*(min|max)_clock_tree_path} $line -> side
+    if {[info exists side] && [regexp {cell_(rise|fall)\((\w+)\)} $line -> edge table]} continue
+    if {[info exists side] && [info exists edge] && [regexp {values\("([^"]*)"} $line -> values]} {
+        dict set insertion_tables "$side $edge" [list [dict get $templates $table] [split $values ,]]
+        unset edge
+    }
 }
-foreach port [all_outputs] {
-    set name [get_full_name $port]
-    dict set measured [list late $name] [lindex [worst max -to $port] 1]
-    dict set measured [list early $name] [lindex [worst min -to $port] 1]
+if {[dict size $insertion_tables] != 4} { error "the view holds [dict size $insertion_tables] clock tree path tables on $clock, not 4" }
+
+proc interpolate {index values x} {
+    set last [expr {[llength $index] - 2}]
+    for {set i 0} {$i < $last && $x > [lindex $index [expr {$i + 1}]]} {incr i} {}
+    lassign [lrange $index $i [expr {$i + 1}]] x0 x1
+    lassign [lrange $values $i [expr {$i + 1}]] y0 y1
+    return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
+}
+
+# CONDITIONS
+# Each condition sets the transition at the clock port and at every data input and the load on
+# every output. Loads are external loads in pF, and "sdc" keeps the constraints' 10 fF (20 fF
+# on the cfg outputs), so those conditions come before any other load is set. The loads fall between the views' index points and reach the largest
+# indexed load; the transitions stay inside the tables' first two or three index points, where
+# the chip's clock (150 ps limit) and data (0.5 ns limit) lie. Inputs are compared where the
+# load is the constraints', outputs where the data inputs are ideal.
+set loads {sdc 0.005 0.015 0.03 0.045 0.07 0.1 0.14 0.2 0.25 largest}
+set data_slews {0 0.05 0.2 0.5}
+set clock_slews {0 0.05 0.15}
+set conditions {}
+foreach clock_slew $clock_slews {
+    foreach data_slew $data_slews { lappend conditions [list $clock_slew $data_slew sdc] }
+}
+foreach clock_slew $clock_slews {
+    foreach load [lrange $loads 1 end] { lappend conditions [list $clock_slew 0 $load] }
 }
 
 # An input bounded only by set_max_delay -ignore_clock_latency (the reset) has no budget that a
@@ -68,53 +106,72 @@ foreach port [all_outputs] {
 set clock_name [get_property -object_type clock [lindex [all_clocks] 0] name]
 foreach name $::env(CHECK_BOUNDED_INPUTS) {
     set port [get_ports $name]
-    dict unset measured [list setup $name]
     unset_path_exceptions -setup -from $port
     set_input_delay 0 -max -clock $clock_name $port
-    dict set measured [list recovery $name] [lindex [worst max -from $port] 0]
+}
+set data_inputs [lsearch -all -inline -not -exact [lmap port [all_inputs] { get_full_name $port }] $clock]
+set outputs [lmap port [all_outputs] { get_full_name $port }]
+
+# PORT TIMING
+# Worst setup and hold slack at each input, latest and earliest arrival of each edge at each
+# output; a port without a path is recorded as untimed.
+proc value {text} { expr {$text eq "" || ![string is double -strict $text] || abs($text) > 1e29 ? "untimed" : $text} }
+set measured {}
+foreach condition $conditions {
+    lassign $condition clock_slew data_slew load
+    set tag "clock $clock_slew data $data_slew load $load"
+    set_input_transition $clock_slew [get_ports $clock]
+    set_input_transition $data_slew [get_ports $data_inputs]
+    if {$load ne "sdc"} {
+        foreach name $outputs {
+            set most [expr {[dict get $largest_load $name] - [dict get $own_capacitance $name]}]
+            set_load -pin_load [expr {$load eq "largest" ? $most : min($load, $most)}] [get_ports $name]
+        }
+    }
+    if {$load eq "sdc"} {
+        foreach name $data_inputs {
+            set port [get_ports $name]
+            if {$name in $::env(CHECK_BOUNDED_INPUTS)} {
+                dict set measured [list $tag recovery $name] [value [get_property $port slack_max]]
+                continue
+            }
+            dict set measured [list $tag setup $name] [value [get_property $port slack_max]]
+            dict set measured [list $tag hold $name] [value [get_property $port slack_min]]
+        }
+    }
+    if {$data_slew == 0} {
+        foreach name $outputs {
+            set port [get_ports $name]
+            foreach edge {rise fall} {
+                dict set measured [list $tag late "$name $edge"] [value [get_property $port arrival_max_$edge]]
+                dict set measured [list $tag early "$name $edge"] [value [get_property $port arrival_min_$edge]]
+            }
+        }
+    }
 }
 
 # CLOCK INSERTION
 # The view states the earliest and latest clock arrival at the registers without the
-# constraints' derates, on an ideal edge at the clock port. The flat block is read the same
-# way, with the derates taken off once the ports are timed.
-set clock [lindex $clock_ports 0]
-if {$role eq "flat"} {
-    unset_timing_derate
-    with_output_to_variable text { report_clock_latency -digits 5 }
-    foreach edge {rise fall} {
-        set at [string first "$edge -> $edge" $text]
-        if {$at < 0 || ![regexp {\n\s*([-\d.]+)\s+([-\d.]+)\s+latency\n} [string range $text $at end] -> early late]} {
-            error "no $edge latency in report_clock_latency"
+# constraints' derates, against the transition at the clock port. The flat block is read the
+# same way, with the derates taken off once the ports are timed.
+unset_timing_derate
+foreach clock_slew $clock_slews {
+    set tag "clock $clock_slew data 0 load sdc"
+    if {$role eq "flat"} {
+        set_input_transition $clock_slew [get_ports $clock]
+        with_output_to_variable text { report_clock_latency -digits 5 }
+        foreach edge {rise fall} {
+            set at [string first "$edge -> $edge" $text]
+            if {$at < 0 || ![regexp {\n\s*([-\d.]+)\s+([-\d.]+)\s+latency\n} [string range $text $at end] -> early late]} {
+                error "no $edge latency in report_clock_latency"
+            }
+            dict set measured [list $tag insertion "$clock min $edge"] $early
+            dict set measured [list $tag insertion "$clock max $edge"] $late
         }
-        dict set measured [list insertion "$clock min $edge"] $early
-        dict set measured [list insertion "$clock max $edge"] $late
-    }
-} else {
-    set in [open [lindex $::env(CHECK_LIBS) 0]]
-    set liberty [split [read $in] \n]
-    close $in
-    set templates {}
-    set template ""
-    set inside 0
-    foreach line $liberty {
-        if {[regexp {lu_table_template\((\w+)\)} $line -> template]} continue
-        if {$template ne "" && [regexp {index_1\("([^"]*)"\)} $line -> index]} {
-            dict set templates $template [split $index ,]
-            set template ""
+    } else {
+        dict for {key table} $insertion_tables {
+            dict set measured [list $tag insertion "$clock $key"] [format %.6f [interpolate {*}$table $clock_slew]]
         }
-        if {[regexp "^\\s*pin\\(\"?$clock\"?\\)" $line]} { set inside 1; set depth 0 }
-        if {!$inside} continue
-        incr depth [expr {[regexp -all "\{" $line] - [regexp -all "\}" $line]}]
-        if {[string match {*timing()*} $line]} { unset -nocomplain side }
-        regexp {timing_type\s*:\s*(min|max)_clock_tree_path} $line -> side
-        if {[regexp {cell_(rise|fall)\((\w+)\)} $line -> edge table]} continue
-        if {[info exists side] && [info exists edge] && [regexp {values\("([^"]*)"} $line -> values]} {
-            if {[lindex [dict get $templates $table] 0] != 0} { error "the $side clock tree path of $clock does not start at an ideal edge" }
-            dict set measured [list insertion "$clock $side $edge"] [lindex [split $values ,] 0]
-            unset edge
-        }
-        if {$depth <= 0 && [string first "\}" $line] >= 0} break
     }
 }
 
@@ -122,20 +179,26 @@ if {$role eq "flat"} {
 set out [open $::env(CHECK_REPORT) w]
 dict for {key value} $measured { puts $out [join [concat $key [list $value]] \t] }
 close $out
-puts "measured [dict size $measured] values for $label ($role)"
+puts "measured [dict size $measured] values in [llength $conditions] conditions for $label ($role)"
 if {$role eq "flat"} { exit 0 }
 
 # TOLERANCE
-# The input checks and the clock tree path are tabulated against the transition at the port,
-# which is ideal here (no driving cell), so they are read at the tables' first index and differ
-# from the flat block only by the Liberty's rounding (0.01 ps). Clock-to-output is tabulated
-# against the load, and the tables' linear interpolation between load points misses the curve
-# of a driver behind its wire: the late views read up to 1.8 ps above the flat block at the
-# slow corner on the release 1.2 base and up to 6.4 ps on the release 1.3 base, both on the
-# pessimistic side. The tolerance is set by what the chip can absorb, a fifth of the 50 ps hold
-# uncertainty. A view of another corner, or one written from the nominal parasitics, is off by
-# 30 ps and more.
-set tolerance 0.010
+# Each quantity is compared with its pessimistic sign: a later late arrival, an earlier early
+# arrival, a smaller setup, hold or recovery slack (a larger setup or hold time at the port), a
+# later latest and an earlier earliest insertion. The pessimistic side is held to 10 ps, a fifth
+# of the 50 ps hold uncertainty.
+#
+# The optimistic side is held to the error of the views' tables. Clock-to-output is tabulated
+# against the clock transition and the load, and the timer reads linearly between index points
+# while the flat block's delay bends. Swept in 1 fF and 25 ps steps at the slow corner of release
+# 1.3, the writer's own index (loads up to 156 fF apart) read 7.2 ps early to 0.6 ps late between
+# its points, and its late group 0.6 to 7.2 ps late at them. The rebuilt index keeps every chord
+# within 0.3 ps of the flat block along each axis, so a table reads within 0.6 ps, or 0.63 ps
+# with the 5% derates. The input checks and the clock tree paths keep the writer's index and read
+# within 0.3 ps at the compared transitions. 1 ps bounds both with the Liberty's 0.01 ps rounding,
+# and stays below the 2.85 ps that an early arc 3 ps late shows through the early derate.
+set pessimistic_bound 0.010
+set optimistic_bound 0.001
 
 # COMPARISON
 set failures 0
@@ -146,42 +209,60 @@ proc fail {message} {
 set flat {}
 set in [open $::env(CHECK_AGAINST)]
 while {[gets $in line] >= 0} {
-    lassign [split $line \t] kind port value
-    if {[llength [split $line \t]] != 3 || !([string is double -strict $value] || $value eq "untimed")} {
+    set fields [split $line \t]
+    lassign $fields condition kind port value
+    if {[llength $fields] != 4 || !([string is double -strict $value] || $value eq "untimed")} {
         fail "unparsed line in the flat report: $line"
         continue
     }
-    dict set flat [list $kind $port] $value
+    dict set flat [list $condition $kind $port] $value
 }
 close $in
 if {![dict size $flat]} { fail "the flat report is empty" }
 
-puts [format "%-9s %-26s %10s %10s %9s" kind port flat view "diff ps"]
+set pessimistic_sign {late 1 early -1 setup -1 hold -1 recovery -1}
+set table [open $::env(CHECK_TABLE) w]
+puts $table [join {condition kind port flat view "view - flat ps" "pessimism ps"} \t]
 set worst {}
 foreach key [lsort -unique [concat [dict keys $flat] [dict keys $measured]]] {
-    lassign $key kind port
+    lassign $key condition kind port
     set from_flat [expr {[dict exists $flat $key] ? [dict get $flat $key] : "missing"}]
     set from_view [expr {[dict exists $measured $key] ? [dict get $measured $key] : "missing"}]
+    set where "$kind $port at $condition"
     if {[string is double -strict $from_flat] && [string is double -strict $from_view]} {
-        set diff [expr {$from_view - $from_flat}]
-        set shown [format %.2f [expr {1000 * $diff}]]
-        if {![dict exists $worst $kind] || abs($diff) > abs([lindex [dict get $worst $kind] 0])} { dict set worst $kind [list $diff $port] }
-        if {abs($diff) > $tolerance} { fail "$kind $port: view $from_view, flat $from_flat, off by $shown ps" }
+        set diff [expr {1000 * ($from_view - $from_flat)}]
+        set sign [expr {$kind eq "insertion" ? ([string match "* max *" $port] ? 1 : -1) : [dict get $pessimistic_sign $kind]}]
+        set pessimism [expr {$sign * $diff}]
+        puts $table [join [list $condition $kind $port $from_flat $from_view [format %.2f $diff] [format %.2f $pessimism]] \t]
+        foreach {side better} {pessimistic > optimistic <} {
+            if {![dict exists $worst "$kind $side"] || [expr "$pessimism $better [lindex [dict get $worst "$kind $side"] 0]"]} {
+                dict set worst "$kind $side" [list $pessimism $where]
+            }
+        }
+        if {$pessimism > 1000 * $pessimistic_bound} {
+            fail "$kind pessimistic $where: view $from_view, flat $from_flat, [format %.2f $pessimism] ps over"
+        } elseif {-$pessimism > 1000 * $optimistic_bound} {
+            fail "$kind optimistic $where: view $from_view, flat $from_flat, [format %.2f [expr {-$pessimism}]] ps under"
+        }
     } elseif {$from_flat eq "untimed" && $from_view eq "untimed"} {
-        set shown untimed
+        puts $table [join [list $condition $kind $port untimed untimed - -] \t]
     } else {
-        set shown -
-        fail "$kind $port: view $from_view, flat $from_flat"
+        puts $table [join [list $condition $kind $port $from_flat $from_view - -] \t]
+        fail "$kind $where: view $from_view, flat $from_flat"
     }
-    puts [format "%-9s %-26s %10s %10s %9s" $kind $port $from_flat $from_view $shown]
 }
-dict for {kind entry} $worst {
-    lassign $entry diff port
-    puts [format "WORST %s %-9s %7.2f ps at %s" $label $kind [expr {1000 * $diff}] $port]
+close $table
+
+# A positive figure is pessimistic, a negative one optimistic.
+dict for {entry figure} $worst {
+    lassign $entry kind side
+    lassign $figure pessimism where
+    puts [format "WORST %s %-9s %-11s %7.2f ps at %s" $label $kind $side $pessimism [lrange $where 1 end]]
 }
+set bounds "pessimistic [expr {1000 * $pessimistic_bound}] ps, optimistic [expr {1000 * $optimistic_bound}] ps"
 if {$failures} {
-    puts "FAIL views $label: $failures failures in [dict size $flat] values, tolerance [expr {1000 * $tolerance}] ps"
+    puts "FAIL views $label: $failures failures in [dict size $flat] values, $bounds"
 } else {
-    puts "PASS views $label: [dict size $flat] values within [expr {1000 * $tolerance}] ps of the flat block"
+    puts "PASS views $label: [dict size $flat] values in [llength $conditions] conditions within $bounds of the flat block"
 }
 exit [expr {$failures ? 1 : 0}]
