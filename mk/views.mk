@@ -206,32 +206,52 @@ check-views-corner: $(VIEWS_WORK)/layout.sha $(VIEWS_OUT)/$(TOP).v $(VIEWS_WORK)
 	        echo "FAIL views $(REVISION) $(VIEWS_CHECK_CORNER): table in $(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME).log"; exit 1; \
 	    fi
 
-# Must fail on the base's fast view in place of the slow one, and on a slow view written from
-# the nominal parasitics as release 1.2 shipped it, each on the compared ports of every kind
-# rather than on a session that did not run.
+# Must fail on the base's fast view in place of the slow one and on a slow view written from the
+# nominal parasitics, as release 1.2 shipped it, each on the compared ports of every kind rather
+# than on a session that did not run. A copy of the slow view whose early clock-to-output reads
+# 3 ps late must fail on every early row, on the optimistic side, and on no other row. The timer
+# takes the earlier of an output's two groups as its early arrival, so both are raised, and the
+# late rows then read 3 ps pessimistic, inside the 10 ps.
 VIEWS_CHECK_FAULT_DIR := $(VIEWS_ROOT)/fault/check
+VIEWS_FAULT_SHIFT_PS  := 3
 
 define check_views_fault
 	@! $(MAKE) --no-print-directory check-views-corner VIEWS_CHECK_CORNER=slow VIEWS_CHECK_VIEW=$(1) $(2) \
 	    VIEWS_CHECK_DIR=$(VIEWS_CHECK_FAULT_DIR) > $(VIEWS_CHECK_FAULT_DIR)/$(1).log 2>&1 \
 	    || { cat $(VIEWS_CHECK_FAULT_DIR)/$(1).log; echo "FAIL check-views-fault: the $(1) view passed against the slow flat block"; exit 1; }
-	@for kind in setup hold late early insertion; do \
-	    grep -m 1 "^FAIL views $(REVISION) slow with the $(1) view: $$kind " $(VIEWS_CHECK_FAULT_DIR)/$(1).log \
-	        || { tail -20 $(VIEWS_CHECK_FAULT_DIR)/$(1).log; echo "FAIL check-views-fault: no $$kind row of the $(1) view failed"; exit 1; }; \
-	done
-	@grep "^FAIL views $(REVISION) slow with the $(1) view: [0-9]* failures" $(VIEWS_CHECK_FAULT_DIR)/$(1).log
+	@grep "^FAIL views $(REVISION) slow with the $(1) view: [0-9]* failures" $(VIEWS_CHECK_FAULT_DIR)/$(1).log \
+	    || { tail -20 $(VIEWS_CHECK_FAULT_DIR)/$(1).log; echo "FAIL check-views-fault: the $(1) view failed, but not on its comparison"; exit 1; }
 endef
 
-check-views-fault: $(VIEWS_WORK)/layout.sha $(VIEWS_OUT)/$(TOP)_typ.spef $(VIEWS_WORK)/$(TOP)_func_views.sdc flow/views.tcl
+define check_views_fault_kinds
+	@for kind in $(2); do \
+	    grep -m 1 "^FAIL views $(REVISION) slow with the $(1) view: $$kind " $(VIEWS_CHECK_FAULT_DIR)/$(1).log \
+	        || { echo "FAIL check-views-fault: no $$kind row of the $(1) view failed"; exit 1; }; \
+	done
+endef
+
+check-views-fault: $(VIEWS_WORK)/layout.sha $(VIEWS_OUT)/$(TOP)_typ.spef $(VIEWS_OUT)/$(TOP)_slow.lib $(VIEWS_WORK)/$(TOP)_func_views.sdc \
+                   flow/views.tcl scripts/views_shift_outputs.py
 	@rm -rf $(VIEWS_CHECK_FAULT_DIR)
 	@mkdir -p $(VIEWS_CHECK_FAULT_DIR)
 	$(call check_views_fault,fast)
+	$(call check_views_fault_kinds,fast,setup hold insertion recovery "late optimistic" "early pessimistic")
 	$(call pnr_session,flow/views.tcl,$(VIEWS_CHECK_FAULT_DIR)/nominal_view.log,FLOW_LIBERTY="$(VIEWS_LIBERTY_slow)" \
 	    FLOW_SDC=$(VIEWS_WORK)/$(TOP)_func_views.sdc FLOW_TREE_BUILT=1 FLOW_DB_IN=$(VIEWS_WORK)/$(TOP).odb \
 	    FLOW_SPEF=$(VIEWS_OUT)/$(TOP)_typ.spef FLOW_REPORTS=$(VIEWS_CHECK_FAULT_DIR) FLOW_VIEWS_DIR=$(VIEWS_CHECK_FAULT_DIR) \
 	    FLOW_VIEW_CORNER=nominal FLOW_VIEW_LIBRARY=tcr_nominal)
 	$(call check_views_fault,nominal,VIEWS_CHECK_LIB=$(VIEWS_CHECK_FAULT_DIR)/$(TOP)_nominal.lib)
-	@echo "PASS check-views-fault: the check refuses the fast view and a view of the nominal parasitics at the slow corner"
+	$(call check_views_fault_kinds,nominal,setup hold late early insertion)
+	python3 scripts/views_shift_outputs.py --shift-ps $(VIEWS_FAULT_SHIFT_PS) $(VIEWS_OUT)/$(TOP)_slow.lib $(VIEWS_CHECK_FAULT_DIR)/$(TOP)_early_late.lib
+	$(call check_views_fault,early_late,VIEWS_CHECK_LIB=$(VIEWS_CHECK_FAULT_DIR)/$(TOP)_early_late.lib)
+	@log=$(VIEWS_CHECK_FAULT_DIR)/early_late.log; table=$(VIEWS_CHECK_FAULT_DIR)/slow_early_late_view_table.tsv; \
+	    rows=$$(awk -F'\t' '$$2 == "early"' $$table | wc -l); \
+	    failed=$$(grep -c "^FAIL views $(REVISION) slow with the early_late view: early optimistic " $$log); \
+	    other=$$(grep "^FAIL views $(REVISION) slow with the early_late view: " $$log | grep -v -c -E ": (early optimistic |[0-9]+ failures)"); \
+	    echo "early_late view: $$failed of $$rows early rows failed on the optimistic side, $$other other rows failed"; \
+	    [ $$rows -gt 0 ] && [ $$failed = $$rows ] && [ $$other = 0 ] \
+	    || { echo "FAIL check-views-fault: the early shift of $(VIEWS_FAULT_SHIFT_PS) ps did not fail exactly the early rows"; exit 1; }
+	@echo "PASS check-views-fault: the check refuses the fast view, a view of the nominal parasitics and early arcs $(VIEWS_FAULT_SHIFT_PS) ps late at the slow corner"
 
 # HAND-OFF
 # Both revisions' routed databases and views, the ECO script and its patches, with a list of
