@@ -148,11 +148,24 @@ views-revision: $(addprefix $(VIEWS_OUT)/,$(VIEWS_FILES))
 # against the flat routed block on that corner's SPEF, under the constraints that the view was
 # written from: setup and hold at every input, clock-to-output at every output and the clock
 # insertion, at the constraints' loads and at loads up to the largest that the tables index, and
-# at clock and data transitions other than ideal. Each quantity has its pessimistic side held to
-# 10 ps and its optimistic side to the tables' error (scripts/check_views.tcl). One corner a
-# session, each model in a session of its own. The reset is bounded by
-# set_max_delay -ignore_clock_latency only, which a Liberty check cannot hold, so both models
-# time its recovery against the clock port instead.
+# at clock and data transitions other than ideal. One corner a session, each model in a session
+# of its own. The reset is bounded by set_max_delay -ignore_clock_latency only, which a Liberty
+# check cannot hold, so both models time its recovery against the clock port instead.
+#
+# The pessimistic side of every quantity is held to 10 ps, a fifth of the 50 ps hold uncertainty.
+# The optimistic side is held to the error of the views' tables. Clock-to-output is tabulated
+# against the clock transition and the load, and the timer reads linearly between index points
+# while the flat block's delay bends. Swept in 1 fF and 25 ps steps at the slow corner of release
+# 1.3, the writer's own index (loads up to 156 fF apart) read 7.2 ps early to 0.6 ps late between
+# its points, and its late group 0.6 to 7.2 ps late at them. The rebuilt index keeps every chord
+# within 0.3 ps of the flat block along each axis, so a table reads within 0.6 ps, or 0.63 ps
+# with the 5% derates. The input checks and the clock tree paths keep the writer's index and read
+# within 0.3 ps at the compared transitions. 1 ps bounds both with the Liberty's 0.01 ps rounding,
+# and stays below the 2.85 ps that an early arc 3 ps late shows through the early derate. The
+# chip's timing comparison holds its ports to the same bounds.
+VIEWS_PESSIMISTIC_PS := 10
+VIEWS_OPTIMISTIC_PS  := 1
+
 VIEWS_CHECK_ROOT      := $(VIEWS_ROOT)/check
 VIEWS_CHECK_DIR       ?= $(VIEWS_CHECK_ROOT)/$(REVISION)
 VIEWS_CHECK_CORNER    ?= slow
@@ -163,7 +176,8 @@ VIEWS_BOUNDED_INPUTS  := rst_n
 VIEWS_CHECK_NAME       = $(VIEWS_CHECK_CORNER)$(if $(filter-out $(VIEWS_CHECK_CORNER),$(VIEWS_CHECK_VIEW)),_$(VIEWS_CHECK_VIEW)_view)
 VIEWS_CHECK_ENV        = CHECK_LABEL="$(REVISION) $(VIEWS_CHECK_CORNER)$(if $(filter-out $(VIEWS_CHECK_CORNER),$(VIEWS_CHECK_VIEW)), with the $(VIEWS_CHECK_VIEW) view)" \
                          CHECK_SDC=$(VIEWS_WORK)/$(TOP)_func_views.sdc CHECK_BOUNDED_INPUTS="$(VIEWS_BOUNDED_INPUTS)" \
-                         CHECK_VIEW_LIB=$(VIEWS_CHECK_LIB)
+                         CHECK_VIEW_LIB=$(VIEWS_CHECK_LIB) CHECK_PESSIMISTIC_PS=$(VIEWS_PESSIMISTIC_PS) \
+                         CHECK_OPTIMISTIC_PS=$(VIEWS_OPTIMISTIC_PS)
 CHECK_VIEWS_LEVELS    := $(addprefix check-views-,$(REVISIONS))
 
 .PHONY: check-views $(CHECK_VIEWS_LEVELS) check-views-revision check-views-corner check-views-fault

@@ -185,20 +185,10 @@ if {$role eq "flat"} { exit 0 }
 # TOLERANCE
 # Each quantity is compared with its pessimistic sign: a later late arrival, an earlier early
 # arrival, a smaller setup, hold or recovery slack (a larger setup or hold time at the port), a
-# later latest and an earlier earliest insertion. The pessimistic side is held to 10 ps, a fifth
-# of the 50 ps hold uncertainty.
-#
-# The optimistic side is held to the error of the views' tables. Clock-to-output is tabulated
-# against the clock transition and the load, and the timer reads linearly between index points
-# while the flat block's delay bends. Swept in 1 fF and 25 ps steps at the slow corner of release
-# 1.3, the writer's own index (loads up to 156 fF apart) read 7.2 ps early to 0.6 ps late between
-# its points, and its late group 0.6 to 7.2 ps late at them. The rebuilt index keeps every chord
-# within 0.3 ps of the flat block along each axis, so a table reads within 0.6 ps, or 0.63 ps
-# with the 5% derates. The input checks and the clock tree paths keep the writer's index and read
-# within 0.3 ps at the compared transitions. 1 ps bounds both with the Liberty's 0.01 ps rounding,
-# and stays below the 2.85 ps that an early arc 3 ps late shows through the early derate.
-set pessimistic_bound 0.010
-set optimistic_bound 0.001
+# later latest and an earlier earliest insertion. The bounds on either side are derived with
+# their values in mk/views.mk.
+set pessimistic_bound [expr {$::env(CHECK_PESSIMISTIC_PS) / 1000.0}]
+set optimistic_bound [expr {$::env(CHECK_OPTIMISTIC_PS) / 1000.0}]
 
 # COMPARISON
 set failures 0
