@@ -85,10 +85,11 @@ proc interpolate {index values x} {
 # CONDITIONS
 # Each condition sets the transition at the clock port and at every data input and the load on
 # every output. Loads are external loads in pF, and "sdc" keeps the constraints' 10 fF (20 fF
-# on the cfg outputs), so those conditions come before any other load is set. The loads fall between the views' index points and reach the largest
-# indexed load; the transitions stay inside the tables' first two or three index points, where
-# the chip's clock (150 ps limit) and data (0.5 ns limit) lie. Inputs are compared where the
-# load is the constraints', outputs where the data inputs are ideal.
+# on the cfg outputs), so those conditions come before any other load is set. The loads fall
+# between the views' index points and reach the largest indexed load. The transitions stay
+# inside the tables' first three index points, where the chip's clock (150 ps limit) and data
+# (0.5 ns limit) lie. Inputs are compared at the constraints' loads, outputs with ideal data
+# inputs.
 set loads {sdc 0.005 0.015 0.03 0.045 0.07 0.1 0.14 0.2 0.25 largest}
 set data_slews {0 0.05 0.2 0.5}
 set clock_slews {0 0.05 0.15}
