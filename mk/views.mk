@@ -77,17 +77,26 @@ $(VIEWS_OUT)/$(TOP)_%.spef: $(VIEWS_WORK)/layout.sha
 # TIMING VIEWS AND ABSTRACT
 # One corner a session, on that corner's SPEF and from the functional constraints without their
 # driving cells, which would count into every arc. The abstract is written in the slow corner's
-# session.
+# session. The writer's clock-to-output tables are then rebuilt on a finer load and clock
+# transition index from the flat block's sweep in the same session, so that no chord between two
+# index points is more than VIEWS_INDEX_TOLERANCE_PS off the flat block.
+VIEWS_INDEX_TOLERANCE_PS ?= 0.3
+
 $(VIEWS_WORK)/$(TOP)_func_views.sdc: $(FUNC_SDC)
 	@mkdir -p $(@D)
 	grep -v "set_driving_cell" $< > $@
 
 $(VIEWS_OUT)/$(TOP)_%.lib: $(VIEWS_OUT)/$(TOP)_%.spef $(VIEWS_WORK)/$(TOP)_func_views.sdc $(VIEWS_WORK)/layout.sha \
-                           flow/views.tcl flow/setup.tcl flow/config.tcl
+                           flow/views.tcl flow/setup.tcl flow/config.tcl scripts/views_load_index.py
 	$(call pnr_session,flow/views.tcl,$(VIEWS_WORK)/views_$*.log,FLOW_LIBERTY="$(VIEWS_LIBERTY_$*)" \
 	    FLOW_SDC=$(VIEWS_WORK)/$(TOP)_func_views.sdc FLOW_TREE_BUILT=1 FLOW_DB_IN=$(VIEWS_WORK)/$(TOP).odb FLOW_SPEF=$< \
 	    FLOW_REPORTS=$(VIEWS_WORK) FLOW_VIEWS_DIR=$(VIEWS_OUT) FLOW_VIEW_CORNER=$* FLOW_VIEW_LIBRARY=$(REVISION)_$* \
+	    FLOW_VIEW_MODEL=$(VIEWS_WORK)/$(TOP)_$*_writer.lib FLOW_VIEW_SWEEP=$(VIEWS_WORK)/$(TOP)_$*_outputs.tsv \
 	    $(if $(filter slow,$*),FLOW_WRITE_LEF=1))
+	@python3 scripts/views_load_index.py --model $(VIEWS_WORK)/$(TOP)_$*_writer.lib --sweep $(VIEWS_WORK)/$(TOP)_$*_outputs.tsv \
+	    --tolerance-ps $(VIEWS_INDEX_TOLERANCE_PS) --out $@.new > $(VIEWS_WORK)/views_$*_index.log \
+	    && mv $@.new $@ || { cat $(VIEWS_WORK)/views_$*_index.log; rm -f $@.new; exit 1; }
+	@sed 's/^/$(REVISION) $*: /' $(VIEWS_WORK)/views_$*_index.log
 
 $(VIEWS_OUT)/$(TOP).lef: $(VIEWS_OUT)/$(TOP)_slow.lib
 
@@ -138,9 +147,25 @@ views-revision: $(addprefix $(VIEWS_OUT)/,$(VIEWS_FILES))
 # Each corner's timing view stands in for the block in a top of one instance and is timed
 # against the flat routed block on that corner's SPEF, under the constraints that the view was
 # written from: setup and hold at every input, clock-to-output at every output and the clock
-# insertion. One corner a session, each model in a session of its own. The reset is bounded by
-# set_max_delay -ignore_clock_latency only, which a Liberty check cannot hold, so both models
-# time its recovery against the clock port instead.
+# insertion, at the constraints' loads and at loads up to the largest that the tables index, and
+# at clock and data transitions other than ideal. One corner a session, each model in a session
+# of its own. The reset is bounded by set_max_delay -ignore_clock_latency only, which a Liberty
+# check cannot hold, so both models time its recovery against the clock port instead.
+#
+# The pessimistic side of every quantity is held to 10 ps, a fifth of the 50 ps hold uncertainty.
+# The optimistic side is held to the error of the views' tables. Clock-to-output is tabulated
+# against the clock transition and the load, and the timer reads linearly between index points
+# while the flat block's delay bends. Swept in 1 fF and 25 ps steps at the slow corner of release
+# 1.3, the writer's own index (loads up to 156 fF apart) read 7.2 ps early to 0.6 ps late between
+# its points, and its late group 0.6 to 7.2 ps late at them. The rebuilt index keeps every chord
+# within 0.3 ps of the flat block along each axis, so a table reads within 0.6 ps, or 0.63 ps
+# with the 5% derates. The input checks and the clock tree paths keep the writer's index and read
+# within 0.3 ps at the compared transitions. 1 ps bounds both with the Liberty's 0.01 ps rounding,
+# and stays below the 2.85 ps that an early arc 3 ps late shows through the early derate. The
+# chip's timing comparison holds its ports to the same bounds.
+VIEWS_PESSIMISTIC_PS := 10
+VIEWS_OPTIMISTIC_PS  := 1
+
 VIEWS_CHECK_ROOT      := $(VIEWS_ROOT)/check
 VIEWS_CHECK_DIR       ?= $(VIEWS_CHECK_ROOT)/$(REVISION)
 VIEWS_CHECK_CORNER    ?= slow
@@ -150,7 +175,9 @@ VIEWS_CHECK_TIMEOUT_S ?= 600
 VIEWS_BOUNDED_INPUTS  := rst_n
 VIEWS_CHECK_NAME       = $(VIEWS_CHECK_CORNER)$(if $(filter-out $(VIEWS_CHECK_CORNER),$(VIEWS_CHECK_VIEW)),_$(VIEWS_CHECK_VIEW)_view)
 VIEWS_CHECK_ENV        = CHECK_LABEL="$(REVISION) $(VIEWS_CHECK_CORNER)$(if $(filter-out $(VIEWS_CHECK_CORNER),$(VIEWS_CHECK_VIEW)), with the $(VIEWS_CHECK_VIEW) view)" \
-                         CHECK_SDC=$(VIEWS_WORK)/$(TOP)_func_views.sdc CHECK_BOUNDED_INPUTS="$(VIEWS_BOUNDED_INPUTS)"
+                         CHECK_SDC=$(VIEWS_WORK)/$(TOP)_func_views.sdc CHECK_BOUNDED_INPUTS="$(VIEWS_BOUNDED_INPUTS)" \
+                         CHECK_VIEW_LIB=$(VIEWS_CHECK_LIB) CHECK_PESSIMISTIC_PS=$(VIEWS_PESSIMISTIC_PS) \
+                         CHECK_OPTIMISTIC_PS=$(VIEWS_OPTIMISTIC_PS)
 CHECK_VIEWS_LEVELS    := $(addprefix check-views-,$(REVISIONS))
 
 .PHONY: check-views $(CHECK_VIEWS_LEVELS) check-views-revision check-views-corner check-views-fault
@@ -185,7 +212,7 @@ check-views-corner: $(VIEWS_WORK)/layout.sha $(VIEWS_OUT)/$(TOP).v $(VIEWS_WORK)
 	    || { tail -5 $(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME)_flat.log; echo "FAIL views $(REVISION) $(VIEWS_CHECK_CORNER): the flat block was not timed"; exit 1; }
 	@$(VIEWS_CHECK_ENV) CHECK_ROLE=view CHECK_LIBS=$(VIEWS_CHECK_LIB) CHECK_NETLIST=$(VIEWS_OUT)/$(TOP).v \
 	    CHECK_CELL=$(TOP) CHECK_WORK=$(VIEWS_CHECK_DIR) CHECK_REPORT=$(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME)_view.tsv \
-	    CHECK_AGAINST=$(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME)_flat.tsv \
+	    CHECK_AGAINST=$(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME)_flat.tsv CHECK_TABLE=$(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME)_table.tsv \
 	    timeout $(VIEWS_CHECK_TIMEOUT_S) $(CHECK_PNR) scripts/check_views.tcl > $(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME).log 2>&1; status=$$?; \
 	    grep -E "^(WORST|PASS|FAIL)" $(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME).log; \
 	    if [ $$status != 0 ] || ! grep -q "^PASS views" $(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME).log; then \
@@ -193,32 +220,52 @@ check-views-corner: $(VIEWS_WORK)/layout.sha $(VIEWS_OUT)/$(TOP).v $(VIEWS_WORK)
 	        echo "FAIL views $(REVISION) $(VIEWS_CHECK_CORNER): table in $(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME).log"; exit 1; \
 	    fi
 
-# Must fail on the base's fast view in place of the slow one, and on a slow view written from
-# the nominal parasitics as release 1.2 shipped it, each on the compared ports of every kind
-# rather than on a session that did not run.
+# Must fail on the base's fast view in place of the slow one and on a slow view written from the
+# nominal parasitics, as release 1.2 shipped it, each on the compared ports of every kind rather
+# than on a session that did not run. A copy of the slow view whose early clock-to-output reads
+# 3 ps late must fail on every early row, on the optimistic side, and on no other row. The timer
+# takes the earlier of an output's two groups as its early arrival, so both are raised, and the
+# late rows then read 3 ps pessimistic, inside the 10 ps.
 VIEWS_CHECK_FAULT_DIR := $(VIEWS_ROOT)/fault/check
+VIEWS_FAULT_SHIFT_PS  := 3
 
 define check_views_fault
 	@! $(MAKE) --no-print-directory check-views-corner VIEWS_CHECK_CORNER=slow VIEWS_CHECK_VIEW=$(1) $(2) \
 	    VIEWS_CHECK_DIR=$(VIEWS_CHECK_FAULT_DIR) > $(VIEWS_CHECK_FAULT_DIR)/$(1).log 2>&1 \
 	    || { cat $(VIEWS_CHECK_FAULT_DIR)/$(1).log; echo "FAIL check-views-fault: the $(1) view passed against the slow flat block"; exit 1; }
-	@for kind in setup hold late early insertion; do \
-	    grep -m 1 "^FAIL views $(REVISION) slow with the $(1) view: $$kind " $(VIEWS_CHECK_FAULT_DIR)/$(1).log \
-	        || { tail -20 $(VIEWS_CHECK_FAULT_DIR)/$(1).log; echo "FAIL check-views-fault: no $$kind row of the $(1) view failed"; exit 1; }; \
-	done
-	@grep "^FAIL views $(REVISION) slow with the $(1) view: [0-9]* failures" $(VIEWS_CHECK_FAULT_DIR)/$(1).log
+	@grep "^FAIL views $(REVISION) slow with the $(1) view: [0-9]* failures" $(VIEWS_CHECK_FAULT_DIR)/$(1).log \
+	    || { tail -20 $(VIEWS_CHECK_FAULT_DIR)/$(1).log; echo "FAIL check-views-fault: the $(1) view failed, but not on its comparison"; exit 1; }
 endef
 
-check-views-fault: $(VIEWS_WORK)/layout.sha $(VIEWS_OUT)/$(TOP)_typ.spef $(VIEWS_WORK)/$(TOP)_func_views.sdc flow/views.tcl
+define check_views_fault_kinds
+	@for kind in $(2); do \
+	    grep -m 1 "^FAIL views $(REVISION) slow with the $(1) view: $$kind " $(VIEWS_CHECK_FAULT_DIR)/$(1).log \
+	        || { echo "FAIL check-views-fault: no $$kind row of the $(1) view failed"; exit 1; }; \
+	done
+endef
+
+check-views-fault: $(VIEWS_WORK)/layout.sha $(VIEWS_OUT)/$(TOP)_typ.spef $(VIEWS_OUT)/$(TOP)_slow.lib $(VIEWS_WORK)/$(TOP)_func_views.sdc \
+                   flow/views.tcl scripts/views_shift_outputs.py
 	@rm -rf $(VIEWS_CHECK_FAULT_DIR)
 	@mkdir -p $(VIEWS_CHECK_FAULT_DIR)
 	$(call check_views_fault,fast)
+	$(call check_views_fault_kinds,fast,setup hold insertion recovery "late optimistic" "early pessimistic")
 	$(call pnr_session,flow/views.tcl,$(VIEWS_CHECK_FAULT_DIR)/nominal_view.log,FLOW_LIBERTY="$(VIEWS_LIBERTY_slow)" \
 	    FLOW_SDC=$(VIEWS_WORK)/$(TOP)_func_views.sdc FLOW_TREE_BUILT=1 FLOW_DB_IN=$(VIEWS_WORK)/$(TOP).odb \
 	    FLOW_SPEF=$(VIEWS_OUT)/$(TOP)_typ.spef FLOW_REPORTS=$(VIEWS_CHECK_FAULT_DIR) FLOW_VIEWS_DIR=$(VIEWS_CHECK_FAULT_DIR) \
 	    FLOW_VIEW_CORNER=nominal FLOW_VIEW_LIBRARY=tcr_nominal)
 	$(call check_views_fault,nominal,VIEWS_CHECK_LIB=$(VIEWS_CHECK_FAULT_DIR)/$(TOP)_nominal.lib)
-	@echo "PASS check-views-fault: the check refuses the fast view and a view of the nominal parasitics at the slow corner"
+	$(call check_views_fault_kinds,nominal,setup hold late early insertion)
+	python3 scripts/views_shift_outputs.py --shift-ps $(VIEWS_FAULT_SHIFT_PS) $(VIEWS_OUT)/$(TOP)_slow.lib $(VIEWS_CHECK_FAULT_DIR)/$(TOP)_early_late.lib
+	$(call check_views_fault,early_late,VIEWS_CHECK_LIB=$(VIEWS_CHECK_FAULT_DIR)/$(TOP)_early_late.lib)
+	@log=$(VIEWS_CHECK_FAULT_DIR)/early_late.log; table=$(VIEWS_CHECK_FAULT_DIR)/slow_early_late_view_table.tsv; \
+	    rows=$$(awk -F'\t' '$$2 == "early"' $$table | wc -l); \
+	    failed=$$(grep -c "^FAIL views $(REVISION) slow with the early_late view: early optimistic " $$log); \
+	    other=$$(grep "^FAIL views $(REVISION) slow with the early_late view: " $$log | grep -v -c -E ": (early optimistic |[0-9]+ failures)"); \
+	    echo "early_late view: $$failed of $$rows early rows failed on the optimistic side, $$other other rows failed"; \
+	    [ $$rows -gt 0 ] && [ $$failed = $$rows ] && [ $$other = 0 ] \
+	    || { echo "FAIL check-views-fault: the early shift of $(VIEWS_FAULT_SHIFT_PS) ps did not fail exactly the early rows"; exit 1; }
+	@echo "PASS check-views-fault: the check refuses the fast view, a view of the nominal parasitics and early arcs $(VIEWS_FAULT_SHIFT_PS) ps late at the slow corner"
 
 # HAND-OFF
 # Both revisions' routed databases and views, the ECO script and its patches, with a list of
