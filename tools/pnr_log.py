@@ -23,6 +23,8 @@ PORT_BUFFERS = {"input": r"RSZ-0027\] Inserted (\d+) \S+ input buffers", "output
 TIES = r"RSZ-9912\] Tie cells .*added (\d+)"
 CONES = r"RSZ-9903\] Rebuilt (\d+) cones of logic"
 NO_SETUP = r"RSZ-0098\] No setup violations found"
+# The flow's own line ahead of its second routed repair
+SECOND_PASS = r"timing eco: second pass, .*setup repair (yes|no)$"
 
 
 def read_log(path):
@@ -110,7 +112,23 @@ def routed_figures(path):
     last_hold = max(index for index, line in enumerate(lines) if re.search(HOLD_ROW, line))
     recovery = lines[:designs[0]]
     figures["recovery"] = setup_figures(recovery, "area recovery", path) if any(re.search(SETUP_ROW, line) for line in recovery) else None
-    figures["setup"] = setup_figures(lines[last_hold + 1:], "setup repair", path)
+    # The flow's second pass, where it states that setup repair runs, adds one more setup table,
+    # which counts with the first.
+    after_hold = lines[last_hold + 1:]
+    passes = [index for index, line in enumerate(after_hold) if re.search(SECOND_PASS, line)]
+    if len(passes) > 1:
+        raise LogError(f"{os.path.basename(path)}: {len(passes)} lines of the flow's second pass, at most one expected")
+    first = after_hold[:passes[0]] if passes else after_hold
+    figures["setup"] = setup_figures(first, "setup repair", path)
+    if passes:
+        line = after_hold[passes[0]]
+        print(f"LOG {os.path.basename(path)}: {line.strip()}")
+        if re.search(SECOND_PASS, line).group(1) == "yes":
+            second = setup_figures(after_hold[passes[0] + 1:], "the second pass's setup repair", path)
+            for key in second:
+                figures["setup"][key] += second[key]
+        elif any(re.search(SETUP_ROW, other) for other in after_hold[passes[0] + 1:]):
+            raise LogError(f"{os.path.basename(path)}: a setup table after a second pass that runs no setup repair")
     figures["second_design_buffers"] = sum(int(re.search(DESIGN_ROW, lines[index]).group(1)) for index in designs[1:])
     return figures
 
