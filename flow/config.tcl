@@ -70,7 +70,7 @@ set scan_enable      scan_en
 set sync_first_stage {*reset_sync*stage1*}
 
 # PLACEMENT
-set place_density    0.85
+set place_density    0.90
 set tie_fanout       8     ;# loads a shared tie cell, the fan-out limit
 set tie_span         60.0  ;# um, half-perimeter of a tie net on SRAM pins, which allow 0.38 ns edges
 
@@ -179,7 +179,7 @@ set reset_tree_fanout   8
 # paths losing most on their wires around the banks. After routing only the nets rerouted behind
 # the repair are estimated, and the flow may differ from sign-off by 30 ps.
 set setup_margin_placed 0.05    ;# light repair after global placement
-set setup_margin        0.30
+set setup_margin        0.10    ;# after the tree, on placed estimates: routed slack has read at or above them
 set hold_margin         0.10
 set placed_slew_margin  10      ;# percent of the slew limit, on placed estimates
 set routed_setup_margin 0.10    ;# on extracted wires, after routing

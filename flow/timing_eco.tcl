@@ -45,14 +45,21 @@ if {[check_antennas -report_file $reports/eco_antenna.txt]} {
 }
 
 # SECOND PASS
-# A net that the repair buffered is timed on its estimate until it is routed, and one that runs
-# round a macro came out at 0.93 ns of transition, so the block is extracted again and any net
-# still over a limit is repaired and routed once more.
+# A net that the repair buffered or resized is timed on its estimate until it is routed. One that
+# runs round a macro came out at 0.93 ns of transition, and a pilot phase path that the setup
+# repair left at the routed margin came back 70 ps under it once routed. So the block is
+# extracted again, and any net still over a limit, or any path under the routed margin, is
+# repaired and routed once more.
 extract_scene_parasitics $::env(FLOW_RC_RULES) $::env(FLOW_SPEF_OUT)
 report_check_types -max_slew -max_capacitance -violators > $reports/eco_second_pass.txt
-if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
+set late [expr {[sta::worst_slack -max] < $routed_setup_margin}]
+puts "timing eco: second pass, worst setup slack [format %.3f [sta::worst_slack -max]] ns,\
+    electrical repair [expr {$electrical ? "yes" : "no"}], setup repair [expr {$late ? "yes" : "no"}]"
+if {$electrical || $late} {
     global_route -start_incremental
-    repair_design -slew_margin $routed_electrical_margin -cap_margin $routed_electrical_margin
+    if {$electrical} { repair_design -slew_margin $routed_electrical_margin -cap_margin $routed_electrical_margin }
+    if {$late} { repair_timing -setup -setup_margin $routed_setup_margin }
     detailed_placement
     global_route -end_incremental
     detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer
