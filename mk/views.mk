@@ -43,8 +43,10 @@ $(VIEWS_WORK)/layout.sha: $(addprefix $(VIEWS_FROM)/,$(VIEWS_LAYOUT)) FORCE
 	    || { rm -f $@.new; echo "FAIL views: $(VIEWS_FROM) changed while it was copied"; exit 1; }; \
 	fi
 
+# Each copy is compared with its source before it takes the view's name: release 1.3's
+# revision GDS was cut short on a full disk and stood as the view.
 $(VIEWS_OUT)/$(TOP).gds $(VIEWS_OUT)/$(TOP).v: $(VIEWS_OUT)/%: $(VIEWS_WORK)/layout.sha
-	cp $(VIEWS_WORK)/$* $@
+	cp $(VIEWS_WORK)/$* $@.new && cmp $(VIEWS_WORK)/$* $@.new && mv $@.new $@ || { rm -f $@.new; echo "FAIL views: $@ not copied whole"; exit 1; }
 
 # The corner-scaled copies are written with the nominal extraction.
 $(VIEWS_FROM)/$(TOP)_slow.spef $(VIEWS_FROM)/$(TOP)_fast.spef: $(VIEWS_FROM)/$(TOP).spef
