@@ -75,7 +75,7 @@ check-pins-table-fault: $(FINAL_DEF)
 	@! $(PIN_CHECK_LEFS) CHECK_DEF=$(PINS_BUILD)/fault/moved_pin.def $(CHECK_PNR) scripts/check_pins.tcl \
 	    > $(PINS_BUILD)/fault/def_pin.log 2>&1 || { cat $(PINS_BUILD)/fault/def_pin.log; echo "FAIL check-pins-table-fault: a DEF with a moved pin passed"; exit 1; }
 	@grep "^FAIL pin_table" $(PINS_BUILD)/fault/def_pin.log | cut -c1-160
-	@awk -v pin='PIN $(PIN_FAULT_PIN)' '$$0 ~ "^ *" pin "$$" { found = 1 } found && /RECT/ { $$3 += 0.42; $$5 += 0.42; found = 0 } { print }' \
+	@awk -v pin='$(PIN_FAULT_PIN)' '$$1 == "PIN" && $$2 == pin { found = 1 } found && $$1 == "RECT" { $$3 += 0.42; $$5 += 0.42; found = 0 } { print }' \
 	    $(VIEWS_OUT)/$(TOP).lef > $(PINS_BUILD)/fault/moved_pin.lef
 	@! CHECK_LEFS="$(TECH_LEF)" CHECK_CONFIG=flow/config.tcl CHECK_ABSTRACT=$(PINS_BUILD)/fault/moved_pin.lef $(CHECK_PNR) scripts/check_pins.tcl \
 	    > $(PINS_BUILD)/fault/lef_pin.log 2>&1 || { cat $(PINS_BUILD)/fault/lef_pin.log; echo "FAIL check-pins-table-fault: an abstract with a moved pin passed"; exit 1; }
