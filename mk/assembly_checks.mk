@@ -3,17 +3,17 @@
 # lines in its own folder. The trial's check-assembly runs every target of ASSEMBLY_CHECKS once
 # a revision.
 ASSEMBLY_ROOT        ?= $(BUILD)/assembly
-ASSEMBLY_OUT         ?= $(ASSEMBLY_ROOT)/$(REVISION)
+ASSEMBLY_DIR         ?= $(ASSEMBLY_ROOT)/$(REVISION)
 ASSEMBLY_TOP         ?= tcr_assembly
-ASSEMBLY_GDS         ?= $(ASSEMBLY_OUT)/$(ASSEMBLY_TOP).gds
+ASSEMBLY_GDS         ?= $(ASSEMBLY_DIR)/$(ASSEMBLY_TOP).gds
 ASSEMBLY_ARRANGEMENT ?= tests/cases/assembly/arrangement.tcl
 ASSEMBLY_CHECKS_DIR  ?= $(BUILD)/assembly_checks/$(REVISION)
 
-ASSEMBLY_CHECKS  += check-abstract
-OWN_CHECK_FAULTS += check-abstract-fault
+ASSEMBLY_CHECKS  += check-assembly-drc check-abstract
+OWN_CHECK_FAULTS += check-assembly-drc-fault check-abstract-fault
 
-.PHONY: check-abstract check-abstract-fault
-TARGETS += check-abstract check-abstract-fault
+.PHONY: check-assembly-drc check-assembly-drc-fault check-abstract check-abstract-fault
+TARGETS += check-assembly-drc check-assembly-drc-fault check-abstract check-abstract-fault
 
 # Stops with a FAIL line when an input is missing: $(1) name of the check, $(2) files.
 define assembly_inputs
@@ -21,6 +21,60 @@ define assembly_inputs
 	    test -s $$file || { echo "FAIL $(1) $(REVISION): missing $$file"; exit 1; }; \
 	done
 endef
+
+# DRC
+# The kit's deck, main rules only: the density rules are the chip's (the block's TopMetal1 is
+# only its supply straps, far below TM1.c's 25%), and the extra rules are left out as the
+# block's release run leaves them out. The kit's runner has no black boxes, so it reads a copy
+# of the GDS in which the SRAMs keep only their Metal2 to Metal4 shapes, which the block and
+# the chip route beside and onto.
+ASSEMBLY_DRC_RUNNER    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+ASSEMBLY_DRC_PARTS     ?= 4
+ASSEMBLY_DRC_TIMEOUT_S ?= 7200
+ASSEMBLY_DRC_OPTIONS   ?= --no_density --disable_extra_rules
+# The runner hands its density thread count to every part of the main deck too, and takes
+# every core by default, so each part is held to one thread.
+ASSEMBLY_DRC_THREADS   ?= 1
+ASSEMBLY_DRC_DIR        = $(ASSEMBLY_CHECKS_DIR)/drc
+
+# A fault run: a Metal2 wire of half the 0.20 um minimum width in the chip's routing area,
+# in the west margin of tuner 0, where no chip route runs.
+ASSEMBLY_DRC_FAULT_DIR   = $(ASSEMBLY_CHECKS_DIR)/drc_fault
+ASSEMBLY_DRC_FAULT_LAYER ?= 10/0
+ASSEMBLY_DRC_FAULT_BOX   ?= 10.00 300.00 10.10 305.00
+ASSEMBLY_DRC_FAULT_RULE  ?= M2.a
+
+# $(1) GDS, $(2) folder, $(3) label
+define assembly_drc
+	@rm -rf $(2)/run && mkdir -p $(2)
+	@$(KLAYOUT_PYTHON) scripts/assembly_drc.py blackbox $(1) $(2)/blackbox.gds --macros "$(MACROS)" \
+	    || { echo "FAIL $(3): no black-box copy of $(1)"; exit 1; }
+	@start=$$(date +%s); \
+	timeout $(ASSEMBLY_DRC_TIMEOUT_S) $(KLAYOUT_PYTHON) $(ASSEMBLY_DRC_RUNNER) --path=$(abspath $(2))/blackbox.gds \
+	    --topcell=$(ASSEMBLY_TOP) --run_dir=$(abspath $(2))/run --mp=$(ASSEMBLY_DRC_PARTS) --density_thr=$(ASSEMBLY_DRC_THREADS) $(ASSEMBLY_DRC_OPTIONS) \
+	    > $(2)/runner.log 2>&1; code=$$?; seconds=$$(( $$(date +%s) - start )); \
+	if [ $$code -gt 1 ] || grep -q -E "exception|Traceback" $(2)/runner.log; then \
+	    tail -5 $(2)/runner.log; echo "FAIL $(3): the deck did not finish (exit $$code after $$seconds s)"; exit 1; \
+	fi; \
+	$(KLAYOUT_PYTHON) scripts/assembly_drc.py verdict $(2)/run --label "$(3)" --seconds $$seconds --report $(2)/report.txt
+endef
+
+check-assembly-drc:
+	$(call assembly_inputs,check-assembly-drc,$(ASSEMBLY_GDS) $(ASSEMBLY_DRC_RUNNER))
+	$(call assembly_drc,$(ASSEMBLY_GDS),$(ASSEMBLY_DRC_DIR),assembly-drc $(REVISION) $(notdir $(ASSEMBLY_GDS)))
+
+check-assembly-drc-fault:
+	$(call assembly_inputs,check-assembly-drc-fault,$(ASSEMBLY_GDS) $(ASSEMBLY_DRC_RUNNER))
+	@mkdir -p $(ASSEMBLY_DRC_FAULT_DIR)
+	@$(KLAYOUT_PYTHON) scripts/assembly_drc.py inject $(ASSEMBLY_GDS) $(ASSEMBLY_DRC_FAULT_DIR)/narrow_metal2.gds \
+	    --layer $(ASSEMBLY_DRC_FAULT_LAYER) --box $(ASSEMBLY_DRC_FAULT_BOX)
+	@! $(MAKE) --no-print-directory check-assembly-drc ASSEMBLY_GDS=$(ASSEMBLY_DRC_FAULT_DIR)/narrow_metal2.gds \
+	    ASSEMBLY_DRC_DIR=$(ASSEMBLY_DRC_FAULT_DIR)/check > $(ASSEMBLY_DRC_FAULT_DIR)/check.log 2>&1 \
+	    || { cat $(ASSEMBLY_DRC_FAULT_DIR)/check.log; echo "FAIL check-assembly-drc-fault: the check passed a Metal2 wire of half the width"; exit 1; }
+	@grep -E "^FAIL assembly-drc $(REVISION) narrow_metal2.gds: [0-9]+ markers: (.*, )?$(subst .,\.,$(ASSEMBLY_DRC_FAULT_RULE)) [0-9]+" \
+	    $(ASSEMBLY_DRC_FAULT_DIR)/check.log \
+	    || { cat $(ASSEMBLY_DRC_FAULT_DIR)/check.log; echo "FAIL check-assembly-drc-fault: the check failed, but not on $(ASSEMBLY_DRC_FAULT_RULE)"; exit 1; }
+	@echo "PASS check-assembly-drc-fault: the check refuses a Metal2 wire of half the width with $(ASSEMBLY_DRC_FAULT_RULE)"
 
 # ABSTRACT AGAINST LAYOUT
 # The sign-off command's lef check belongs to the cell library kind and asks for a schematic of
