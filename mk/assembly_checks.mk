@@ -9,11 +9,13 @@ ASSEMBLY_GDS         ?= $(ASSEMBLY_DIR)/$(ASSEMBLY_TOP).gds
 ASSEMBLY_ARRANGEMENT ?= tests/cases/assembly/arrangement.tcl
 ASSEMBLY_CHECKS_DIR  ?= $(BUILD)/assembly_checks/$(REVISION)
 
-ASSEMBLY_CHECKS  += check-assembly-drc check-abstract
-OWN_CHECK_FAULTS += check-assembly-drc-fault check-abstract-fault
+ASSEMBLY_CHECKS  += check-assembly-drc check-abstract check-assembly-ir
+OWN_CHECK_FAULTS += check-assembly-drc-fault check-abstract-fault check-assembly-ir-fault
 
-.PHONY: check-assembly-drc check-assembly-drc-fault check-abstract check-abstract-fault
-TARGETS += check-assembly-drc check-assembly-drc-fault check-abstract check-abstract-fault
+.PHONY: check-assembly-drc check-assembly-drc-fault check-abstract check-abstract-fault \
+        check-assembly-ir check-assembly-ir-fault
+TARGETS += check-assembly-drc check-assembly-drc-fault check-abstract check-abstract-fault \
+           check-assembly-ir check-assembly-ir-fault
 
 # Stops with a FAIL line when an input is missing: $(1) name of the check, $(2) files.
 define assembly_inputs
@@ -118,3 +120,64 @@ check-abstract-fault:
 	    || { cat $(ABSTRACT_FAULT_DIR)/check.log; echo "FAIL check-abstract-fault: the check failed, but not on $(ABSTRACT_FAULT_PIN)"; exit 1; }
 	@grep "^FAIL" $(ABSTRACT_FAULT_DIR)/check.log | grep -v "^FAIL abstract $(REVISION) pins:" | sed "s/^/  /"
 	@echo "PASS check-abstract-fault: the check refuses $(ABSTRACT_FAULT_PIN) moved by $(ABSTRACT_FAULT_STEP) um"
+
+# STATIC DROP AT THE CHIP'S STRAP OFFSETS
+# Each instance meets the chip's TopMetal2 straps at its own block heights (tuner 1 is
+# mirrored). A copy of the revision's sign-off configuration for each instance feeds both rails
+# at those crossings, and the sign-off command's own IR check runs on it. Its figure for each
+# rail is then held to the block's share of the chip's 3% per rail: the chip's straps, bumps
+# and package take the rest, since the drops add.
+ASSEMBLY_IR_CONFIG    ?= signoff/$(REVISION).toml
+ASSEMBLY_IR_LEF       ?= $(VIEWS_OUT)/$(TOP).lef
+ASSEMBLY_IR_ONLY      ?= ir
+ASSEMBLY_IR_CORES     ?= 4
+ASSEMBLY_IR_SHARE_PCT ?= 0.5
+ASSEMBLY_IR_TIMEOUT_S ?= 5400
+ASSEMBLY_IR_DIR        = $(ASSEMBLY_CHECKS_DIR)/ir
+ASSEMBLY_IR_FAULT_DIR  = $(ASSEMBLY_CHECKS_DIR)/ir_fault
+ASSEMBLY_IR_FAULT_INSTANCE ?= u_tuner1
+
+# $(1) folder with one configuration an instance, $(2) instances, $(3) label
+define assembly_ir
+	@status=0; \
+	for instance in $(2); do \
+	    start=$$(date +%s); \
+	    timeout $(ASSEMBLY_IR_TIMEOUT_S) $(SIGNOFF) run $(1)/$$instance.toml --only $(ASSEMBLY_IR_ONLY) -j $(ASSEMBLY_IR_CORES) \
+	        --out $(abspath $(1))/$$instance > $(1)/$$instance.log 2>&1; \
+	    echo "$(3) $$instance: signoff --only $(ASSEMBLY_IR_ONLY) took $$(( $$(date +%s) - start )) s"; \
+	    python3 scripts/assembly_ir.py verdict $$instance $(1)/$$instance/report.json --limit $(ASSEMBLY_IR_SHARE_PCT) \
+	        --label "$(3)" --report $(1)/$$instance.verdict || status=1; \
+	done; \
+	cat $(1)/sources.txt $(1)/*.verdict > $(1)/report.txt 2>/dev/null; \
+	[ $$status = 0 ] && echo "PASS $(3): every rail of every instance within $(ASSEMBLY_IR_SHARE_PCT) %" \
+	    || echo "FAIL $(3): report in $(1)/report.txt"; \
+	exit $$status
+endef
+
+# The revision's sign-off configuration reads the patched sources.
+ASSEMBLY_IR_SOURCES = $(if $(filter tcr_eco,$(REVISION)),eco-sources)
+
+check-assembly-ir: $(ASSEMBLY_IR_SOURCES)
+	$(call assembly_inputs,check-assembly-ir,$(ASSEMBLY_ARRANGEMENT) $(ASSEMBLY_IR_LEF) $(ASSEMBLY_IR_CONFIG))
+	@rm -rf $(ASSEMBLY_IR_DIR) && mkdir -p $(ASSEMBLY_IR_DIR)
+	@python3 scripts/assembly_ir.py sources $(ASSEMBLY_ARRANGEMENT) $(ASSEMBLY_IR_LEF) $(ASSEMBLY_IR_CONFIG) $(ASSEMBLY_IR_DIR) \
+	    > $(ASSEMBLY_IR_DIR)/sources.txt; status=$$?; cat $(ASSEMBLY_IR_DIR)/sources.txt; exit $$status
+	$(call assembly_ir,$(ASSEMBLY_IR_DIR),$$(basename -a -s .toml $(ASSEMBLY_IR_DIR)/*.toml),assembly-ir $(REVISION))
+
+# A fault run: each rail of one instance fed at a single point in the block's lower-left
+# corner must give a drop over the share.
+check-assembly-ir-fault: $(ASSEMBLY_IR_SOURCES)
+	$(call assembly_inputs,check-assembly-ir-fault,$(ASSEMBLY_ARRANGEMENT) $(ASSEMBLY_IR_LEF) $(ASSEMBLY_IR_CONFIG))
+	@rm -rf $(ASSEMBLY_IR_FAULT_DIR) && mkdir -p $(ASSEMBLY_IR_FAULT_DIR)
+	@python3 scripts/assembly_ir.py sources $(ASSEMBLY_ARRANGEMENT) $(ASSEMBLY_IR_LEF) $(ASSEMBLY_IR_CONFIG) $(ASSEMBLY_IR_FAULT_DIR) --corner \
+	    > $(ASSEMBLY_IR_FAULT_DIR)/sources.txt; status=$$?; cat $(ASSEMBLY_IR_FAULT_DIR)/sources.txt; exit $$status
+	@! $(MAKE) --no-print-directory assembly-ir-run ASSEMBLY_IR_RUN_DIR=$(ASSEMBLY_IR_FAULT_DIR) \
+	    ASSEMBLY_IR_RUN_INSTANCES=$(ASSEMBLY_IR_FAULT_INSTANCE) > $(ASSEMBLY_IR_FAULT_DIR)/check.log 2>&1 \
+	    || { cat $(ASSEMBLY_IR_FAULT_DIR)/check.log; echo "FAIL check-assembly-ir-fault: the check passed a corner feed"; exit 1; }
+	@grep -E "^FAIL assembly-ir-fault $(REVISION) $(ASSEMBLY_IR_FAULT_INSTANCE) (VDD|VSS): [0-9.]+ %" $(ASSEMBLY_IR_FAULT_DIR)/check.log \
+	    || { cat $(ASSEMBLY_IR_FAULT_DIR)/check.log; echo "FAIL check-assembly-ir-fault: the check failed, but not on a rail's drop"; exit 1; }
+	@echo "PASS check-assembly-ir-fault: a corner feed of $(ASSEMBLY_IR_FAULT_INSTANCE) fails the $(ASSEMBLY_IR_SHARE_PCT) % share"
+
+.PHONY: assembly-ir-run
+assembly-ir-run:
+	$(call assembly_ir,$(ASSEMBLY_IR_RUN_DIR),$(ASSEMBLY_IR_RUN_INSTANCES),assembly-ir-fault $(REVISION))
