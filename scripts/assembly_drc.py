@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""DRC of the chip assembly with the kit's KLayout deck: the GDS copy with the SRAMs as black
-boxes, a copy with one injected fault, and the verdict read from the deck's marker database.
-
-    assembly_drc.py blackbox IN.gds OUT.gds --macros "NAME ..."
-    assembly_drc.py inject IN.gds OUT.gds --layer 10/0 --box X0 Y0 X1 Y1 [--clear UM]
-    assembly_drc.py verdict RUN_DIR --label TEXT --seconds S [--report FILE]
-"""
 import argparse
 import glob
 import os

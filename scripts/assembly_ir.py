@@ -1,13 +1,4 @@
 #!/usr/bin/env python3
-"""Static drop of each block instance of the chip assembly at its own TopMetal2 offsets.
-
-    assembly_ir.py sources ARRANGEMENT.tcl BLOCK.lef SIGNOFF.toml OUT_DIR [--corner]
-    assembly_ir.py verdict INSTANCE REPORT.json --limit PCT --label TEXT [--report FILE]
-
-The sources step writes OUT_DIR/INSTANCE.toml for every instance: a copy of the sign-off
-configuration whose [power] table feeds each rail at the crossings of the instance's TopMetal1
-straps with the chip straps of the same net, in block coordinates.
-"""
 import argparse
 import json
 import os

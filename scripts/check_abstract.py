@@ -1,9 +1,4 @@
 #!/usr/bin/env python3
-"""Holds a block's LEF abstract to its GDS: outline, every pin's layer, shape and label, and
-obstructions over every other shape on the routing layers.
-
-    check_abstract.py BLOCK.lef BLOCK.gds LAYER.map --cell NAME --label TEXT [--report FILE]
-"""
 import argparse
 import re
 import sys
