@@ -31,7 +31,7 @@ endef
 # of the GDS in which the SRAMs keep only their Metal2 to Metal4 shapes, which the block and
 # the chip route beside and onto.
 ASSEMBLY_DRC_RUNNER    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
-ASSEMBLY_DRC_PARTS     ?= 4
+ASSEMBLY_DRC_PARTS     ?= 8
 ASSEMBLY_DRC_TIMEOUT_S ?= 7200
 ASSEMBLY_DRC_OPTIONS   ?= --no_density --disable_extra_rules
 # The runner hands its density thread count to every part of the main deck too, and takes
@@ -40,16 +40,18 @@ ASSEMBLY_DRC_THREADS   ?= 1
 ASSEMBLY_DRC_DIR        = $(ASSEMBLY_CHECKS_DIR)/drc
 
 # A fault run: a Metal2 wire of half the 0.20 um minimum width in the chip's routing area,
-# in the west margin of tuner 0, where no chip route runs.
+# in the west margin of tuner 0, where no chip route runs. The deck reads only a window of the
+# margin round the wire.
 ASSEMBLY_DRC_FAULT_DIR   = $(ASSEMBLY_CHECKS_DIR)/drc_fault
 ASSEMBLY_DRC_FAULT_LAYER ?= 10/0
 ASSEMBLY_DRC_FAULT_BOX   ?= 10.00 300.00 10.10 305.00
 ASSEMBLY_DRC_FAULT_RULE  ?= M2.a
+ASSEMBLY_DRC_FAULT_CLIP  ?= 0.00 280.00 38.00 330.00
 
 # $(1) GDS, $(2) folder, $(3) label
 define assembly_drc
 	@rm -rf $(2)/run && mkdir -p $(2)
-	@$(KLAYOUT_PYTHON) scripts/assembly_drc.py blackbox $(1) $(2)/blackbox.gds --macros "$(MACROS)" \
+	@$(KLAYOUT_PYTHON) scripts/assembly_drc.py blackbox $(1) $(2)/blackbox.gds --macros "$(MACROS)" $(ASSEMBLY_DRC_WINDOW) \
 	    || { echo "FAIL $(3): no black-box copy of $(1)"; exit 1; }
 	@start=$$(date +%s); \
 	timeout $(ASSEMBLY_DRC_TIMEOUT_S) $(KLAYOUT_PYTHON) $(ASSEMBLY_DRC_RUNNER) --path=$(abspath $(2))/blackbox.gds \
@@ -69,9 +71,9 @@ check-assembly-drc-fault:
 	$(call assembly_inputs,check-assembly-drc-fault,$(ASSEMBLY_GDS) $(ASSEMBLY_DRC_RUNNER))
 	@mkdir -p $(ASSEMBLY_DRC_FAULT_DIR)
 	@$(KLAYOUT_PYTHON) scripts/assembly_drc.py inject $(ASSEMBLY_GDS) $(ASSEMBLY_DRC_FAULT_DIR)/narrow_metal2.gds \
-	    --layer $(ASSEMBLY_DRC_FAULT_LAYER) --box $(ASSEMBLY_DRC_FAULT_BOX)
+	    --layer $(ASSEMBLY_DRC_FAULT_LAYER) --box $(ASSEMBLY_DRC_FAULT_BOX) --clip $(ASSEMBLY_DRC_FAULT_CLIP)
 	@! $(MAKE) --no-print-directory check-assembly-drc ASSEMBLY_GDS=$(ASSEMBLY_DRC_FAULT_DIR)/narrow_metal2.gds \
-	    ASSEMBLY_DRC_DIR=$(ASSEMBLY_DRC_FAULT_DIR)/check > $(ASSEMBLY_DRC_FAULT_DIR)/check.log 2>&1 \
+	    ASSEMBLY_DRC_DIR=$(ASSEMBLY_DRC_FAULT_DIR)/check ASSEMBLY_DRC_WINDOW=--window > $(ASSEMBLY_DRC_FAULT_DIR)/check.log 2>&1 \
 	    || { cat $(ASSEMBLY_DRC_FAULT_DIR)/check.log; echo "FAIL check-assembly-drc-fault: the check passed a Metal2 wire of half the width"; exit 1; }
 	@grep -E "^FAIL assembly-drc $(REVISION) narrow_metal2.gds: [0-9]+ markers: (.*, )?$(subst .,\.,$(ASSEMBLY_DRC_FAULT_RULE)) [0-9]+" \
 	    $(ASSEMBLY_DRC_FAULT_DIR)/check.log \

@@ -35,7 +35,7 @@ def blackbox(args):
             continue
         for index in [macro.cell_index()] + list(macro.called_cells()):
             emptied.add(index)
-    if not emptied:
+    if not emptied and not args.window:
         sys.exit(f"FAIL assembly_drc: none of {' '.join(names)} is in {args.input}")
     for index in emptied:
         cell = layout.cell(index)
@@ -57,8 +57,22 @@ def inject(args):
     if not near.is_empty():
         sys.exit(f"FAIL assembly_drc: {args.layer} already has shapes within {args.clear} um of {box}")
     top.shapes(layer).insert(box)
-    layout.write(args.output)
-    print(f"inject: {args.layer} box {box} ({box.width():g} x {box.height():g} um) in {top.name}")
+    if args.clip:
+        # Only a window of the assembly around the wire goes to the deck, so that the fault run
+        # takes seconds and not the full run's quarter hour.
+        window = db.DBox(*args.clip)
+        if not (window.contains(box.p1) and window.contains(box.p2)):
+            sys.exit(f"FAIL assembly_drc: the window {window} does not hold {box}")
+        name = top.name
+        clipped = layout.clip(top.cell_index(), window.to_itype(layout.dbu))
+        top.name = name + "_whole"
+        top = layout.cell(clipped)
+        top.name = name
+    options = db.SaveLayoutOptions()
+    options.add_cell(top.cell_index())
+    layout.write(args.output, options)
+    print(f"inject: {args.layer} box {box} ({box.width():g} x {box.height():g} um) in {top.name}"
+          + (f", window {db.DBox(*args.clip)} alone" if args.clip else ""))
 
 
 # VERDICT
@@ -121,12 +135,14 @@ step = commands.add_parser("blackbox")
 step.add_argument("input")
 step.add_argument("output")
 step.add_argument("--macros", required=True)
+step.add_argument("--window", action="store_true", help="a window of the assembly, which may hold no SRAM")
 step = commands.add_parser("inject")
 step.add_argument("input")
 step.add_argument("output")
 step.add_argument("--layer", required=True)
 step.add_argument("--box", type=float, nargs=4, required=True)
 step.add_argument("--clear", type=float, default=1.0)
+step.add_argument("--clip", type=float, nargs=4)
 step = commands.add_parser("verdict")
 step.add_argument("run_dir")
 step.add_argument("--label", required=True)
