@@ -565,3 +565,136 @@ libraries and the release 1.2 files, with no flow run.
        again.
      - ``make handoff`` and its fault run on an unmarked SPEF; the views
        check
+
+Review of release 1.3
+---------------------
+
+A clean checkout of the release 1.3 records ran ``make signoff``, and its release record,
+integration notes, pin, clock tree and views scripts, the floorplan check's place in the make
+files, the layout picture and the final DEF's pin places were read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The pin placer put each group anywhere inside its window, so order
+       and places changed between builds. The release 1.3 base read
+       ``adc_valid``, ``adc_q1[8]``, ``adc_q1[3]``, ``adc_q1[7]`` from the
+       bottom of the west edge, and the ``cfg_`` buses lay scattered along
+       the south edge, under the abutting front end and the chip's routes.
+     - serious
+     - A generated pin table (edge, layer, track, centre) with every bus
+       in bit order at one pitch per edge and the groups by data flow;
+       the floorplan places the pins from it, and the integration notes
+       carry a copy generated from it.
+     - the pin check on the DEF and abstract of both levels and its fault
+       runs, the floorplan check, and the chip trial's routes to every pin;
+       run release-1.4
+   * - P2
+     - The floorplan check ran in CI only, and a release run passed with a
+       register 152 um from its spare group (limit 150 um).
+     - serious
+     - ``make signoff`` runs the floorplan check on the final DEF of both
+       levels with its fault runs.
+     - ``check-floorplan-final`` and ``eco-check-floorplan`` in run
+       release-1.4
+   * - P3
+     - The views check held every port to 10 ps either way and compared
+       only the constraints' loads with ideal input edges, so a view
+       optimistic by 9 ps would pass.
+     - moderate
+     - A signed bound for each quantity (10 ps pessimistic, 1 ps
+       optimistic, from the tables' interpolation error), clock-to-output
+       tables rebuilt on a finer load index, and loads up to the largest
+       that the tables index, with clock and data edges up to 0.15 and
+       0.5 ns.
+     - ``make check-views`` and its fault runs, and the chip trial's timing;
+       run release-1.4
+   * - P4
+     - The notes allowed N, FS, FN and S, left the mirrored instances to the
+       chip's DRC and had not measured the drop at a mirrored instance's
+       strap offsets. No run had read the abstract against the GDS or the
+       views in a chip.
+     - moderate
+     - ``make check-assembly``: two instances, N and FS, on a TopMetal2
+       grid, routes to every pin, the kit's DRC, the supply connection,
+       the abstract against the GDS, chip timing with views and with
+       netlists, and the drop at each instance's offsets. The notes now
+       allow only N and FS.
+     - ``make check-assembly`` at both levels in run release-1.4
+   * - P5
+     - The latest clock sink is always below a clock gate, because the tree
+       builder hangs the gates at the depth of the free leaves.
+     - moderate
+     - None in this release. It stays the open item with its figure.
+     - the clock check's open row
+
+Review of the release 1.4 plan
+------------------------------
+
+The plan with its section on the pin freeze and the chip assembly was read against the release
+1.3 files and the kit's rule decks and technology LEF, with no flow run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The kit's DRC runner runs the density rules unless told not to, and
+       TM1.c (25% global) cannot pass on a block whose TopMetal1 is its
+       supply straps. The assembly also merges the SRAMs, whose interiors
+       the block's sign-off takes as black boxes.
+     - moderate
+     - The assembly DRC runs the main rules without the density and extra
+       rules, on a copy in which the SRAMs keep only Metal2 to Metal4;
+       density and the SRAM interiors are listed as not checked.
+     - ``check-assembly-drc`` and its fault run; run release-1.4
+   * - A2
+     - With a 20 um gap, tuner 1 (FS) puts its west and east pins 0.16 um
+       off tuner 0's tracks, since 1,307.88 um is 3,114 tracks of 0.42 um.
+     - moderate
+     - A gap of 21.00 um, 50 tracks, and the pin table states each layer's
+       track pitch and offset.
+     - the trial's layout step, which fails on a chip pin off its track,
+       and its fault run with a 20.00 um gap
+   * - A3
+     - "Pessimistic" has opposite signs on the setup and hold sides of a
+       view. A one-sided bound that takes "above" as pessimistic passes
+       hold optimism.
+     - moderate
+     - The check states the sign of each quantity and holds each side to
+       its bound. Measured, release 1.3's early clock-to-output read 1.0
+       to 1.9 ps early, the pessimistic side for hold, not late as the
+       case said; its late clock-to-output read up to 6.4 ps late, an
+       offset of the writer's late tables, which the rebuilt tables remove.
+     - ``make check-views`` and its fault run with the early tables 3 ps
+       late; run release-1.4
+   * - A4
+     - Builds of one netlist moved the latest sink from 1.464 to 1.686 ns
+       and the area by up to 2,000 um2, so a layout on 126 moved pins
+       cannot promise every release 1.3 figure.
+     - moderate
+     - The re-layout is judged by the release 1.3 targets, the insertion
+       delay stays open, and each trial is recorded.
+     - the trials in ``runs/release_1_4.rst`` and run release-1.4
+   * - A5
+     - The floorplan check requires every spare's inputs on ties, so on
+       tcr_eco every spare that the ECO takes fails it.
+     - moderate
+     - The ECO's reports list every taken spare by name (43 in release
+       1.3, 32 from the mapping and 11 buffers of its timing repair); on
+       the revision the spare verdicts apply to the others, and each
+       listed spare must be in use.
+     - ``eco-check-floorplan`` and its fault runs on a list without a
+       taken spare and a list with a free one; run release-1.4

@@ -89,41 +89,25 @@ and each crossing needs its TopVia2 array.
 Pins
 ----
 
-Every signal pin is a rectangle on the die edge, 0.72 x 0.2 um on Metal3 on
-the west and east edges and 0.2 x 0.72 um on Metal2 on the south edge. The
-flow places each group inside a window of its edge, given below in um from
-the block's lower-left corner as drawn. Only ``clk`` has a fixed place. The
-order and places of the other pins change between builds, and the LEF of
-each build holds them.
+Every signal pin has a fixed place from release 1.4, the same in both
+revisions and in every build: the pin table below, which ``make pin-table``
+generates from the block's own table ``flow/pin_table.tsv``. Each pin is a
+rectangle on the die edge, 0.72 x 0.2 um on Metal3 on the west and east
+edges and 0.2 x 0.72 um on Metal2 on the south edge, centred on a track of
+its layer. Every bus keeps its bits together in order, bit 0 at the lower
+coordinate, and the pins of an edge stand two tracks apart (0.84 um west and
+east, 0.96 um south). The order follows the data flow: the odd sample next to
+the odd bank, the even sample next to the even bank, the symbols at the foot
+of the output strip, and the scan, reset and configuration pins at the east
+end of the south window, beside the configuration logic. The plan's
+floorplan section gives the reasons.
 
-=================================  ======  ===========  ====  =========  ============================
-Port                               Dir     Width        Edge  Layer      Window along the edge
-=================================  ======  ===========  ====  =========  ============================
-adc_valid                          in      1            W     Metal3     y 623.67 to 683.84
-adc_i0, adc_q0, adc_i1, adc_q1     in      10 each      W     Metal3     y 623.67 to 683.84
-sym_valid, sym_pilot               out     1 each       E     Metal3     y 982.38 to 1,300.32
-sym_i, sym_q                       out     12 each      E     Metal3     y 982.38 to 1,300.32
-sym_ready                          in      1            E     Metal3     y 982.38 to 1,300.32
-clk                                in      1            S     Metal2     x 981.12, the middle
-rst_n, scan_en                     in      1 each       S     Metal2     x 455.92 to 1,155.92
-scan_in                            in      8            S     Metal2     x 455.92 to 1,155.92
-scan_out                           out     8            S     Metal2     x 455.92 to 1,155.92
-cfg_in_valid, cfg_in_data,         in      1, 16, 1, 1  S     Metal2     x 455.92 to 1,155.92
-cfg_in_first, cfg_in_last
-cfg_out_ready                      in      1            S     Metal2     x 455.92 to 1,155.92
-cfg_in_ready                       out     1            S     Metal2     x 455.92 to 1,155.92
-cfg_out_valid, cfg_out_data,       out     1, 16, 1, 1  S     Metal2     x 455.92 to 1,155.92
-cfg_out_first, cfg_out_last
-VDD, VSS                           inout   1 each       none  TopMetal1  vertical straps, see Power
-=================================  ======  ===========  ====  =========  ============================
+Our own pin check holds the final DEF and the abstract of both revisions to
+the table exactly (layer, shape, track and fixed status), and fails on a
+table, a DEF or an abstract with one pin moved by a track. The supply pins
+``VDD`` and ``VSS`` are the TopMetal1 straps (see Power).
 
-The west window is the channel between the two sample banks, less their
-10 um halos. The east window runs from the lower pilot ring banks to the core's
-top edge, beside the output strip. The south window ends 10 um west of the
-loop-state RAM and is 700 um long. Our own pin check holds each group to its
-edge, the samples between the banks, the symbols above the lower pilot ring
-banks, the south pins west of the loop-state RAM and ``clk`` to the middle of
-the south edge.
+.. include:: pin_table.rst
 
 Clock
 -----

@@ -676,6 +676,38 @@ ring channel, the ``sym_`` pins lie beside the output strip, and the ``cfg_``, `
 ``rst_n`` and ``clk`` pins are on the south edge west of the loop-state RAM. Signals are
 routed on Metal2 to Metal5, with the cell pins on Metal1.
 
+Pins
+  From release 1.4 every signal pin has a fixed place in the pin table ``flow/pin_table.tsv``,
+  which ``scripts/pin_table.py`` writes from the edge orders below, and the floorplan places
+  each pin from it. The table is the interface that the front end and the chip build against,
+  and the integration notes carry a copy. Each pin is a 0.2 um wide rectangle reaching 0.72 um
+  into the block, centred on a track of its layer (Metal3 every 0.42 um on the west and east
+  edges, Metal2 every 0.48 um on the south edge, both tracks starting at the die's corner).
+  Every bus keeps its bits together in order, bit 0 at the lower coordinate, and the pins of
+  an edge stand two tracks apart.
+
+  ==========  =================================================================  =====================
+  Edge        Order from the lower coordinate                                    Places (um)
+  ==========  =================================================================  =====================
+  west        ``adc_i1``, ``adc_q1``, ``adc_valid``, ``adc_i0``, ``adc_q0``      y 636.72 to 670.32
+  east        ``sym_ready``, ``sym_valid``, ``sym_pilot``, ``sym_i``, ``sym_q``  y 984.06 to 1,005.90
+  south       ``scan_in``, ``scan_en``, ``scan_out``, ``rst_n``, the ``cfg_in``  x 1,100.16 to
+              group (valid, first, last, data, ready), the ``cfg_out`` group     1,154.88
+              (ready, valid, first, last, data)
+  south       ``clk``                                                            x 981.12
+  ==========  =================================================================  =====================
+
+  The odd sample enters next to the odd bank below the sample ring channel and the even sample
+  next to the even bank above it, with ``adc_valid``, which both writers take, between them.
+  The symbol pins stand at the foot of the output strip, where the output buffer sits. The
+  south group lies at the east end of its window, beside the configuration logic and the
+  loop-state RAM, where the pin placer of earlier releases had put the ``cfg_`` pins. Each group
+  stays inside its window of release 1.3: west between the sample banks' halos (y 623.67 to
+  683.84 um), east beside the output strip (from y 982.38 um to the core's top), south west of
+  the loop-state RAM's halo (x 455.92 to 1,155.92 um). The pin check holds the final DEF and the
+  abstract of both revisions to the table exactly, and the floorplan check the placed and the
+  final DEF.
+
 Power grid
   VDD and VSS (with the SRAMs' VDDARRAY on VDD) run as follows.
 
