@@ -8,12 +8,12 @@ places two instances of it, one per tuner, both from the same GDS. The block
 has one clock (``clk``), one reset (``rst_n``), two supplies (``VDD``,
 ``VSS``) and no analog pins. Its ports and registers are specified in the
 Ajmer-TCR interface document. Figures below name the run that made them
-(see the run table in ``runs/``), mostly run release-1.3.
+(see the run table in ``runs/``), mostly run release-1.4.
 
 Placement and orientation
 -------------------------
 
-Both instances use the same GDS and the same views. We allow these
+Both instances use the same GDS and the same views. We allow two
 orientations:
 
 =====  ==========  ==========================================================
@@ -22,27 +22,30 @@ DEF    Transform   Effect on the pins
 N      R0          as drawn: samples west, symbols east, control south
 FS     MX          the south pins move to the north edge, the west and east
                    pins keep their edges in reverse order along them
-FN     MY          samples east, symbols west, the south pins keep their
-                   edge in reverse order (``clk`` stays in the middle)
-S      R180        both of the above
 =====  ==========  ==========================================================
 
-We do not allow a quarter turn. It would make the block's TopMetal1 supply
-straps horizontal, parallel to the chip's TopMetal2 straps, and the block
-would then have no crossings to be fed from. The block's own DRC and LVS ran
-on the block as drawn. The chip's DRC covers the mirrored instances.
+Each tuner's front end abuts the west edge, so we do not allow FN or S,
+which would put the sample inputs on the east edge, nor a quarter turn,
+which would make the block's TopMetal1 supply straps horizontal, parallel to
+the chip's TopMetal2 straps, with no crossings to be fed from.
+
+The arrangement that we tried (see Chip assembly trial) is the one we
+recommend: tuner 0 placed N, tuner 1 above it placed FS, their drawn north
+edges facing each other 21.00 um apart. No pin lies on the north edge, and
+21.00 um is 50 Metal3 tracks of 0.42 um, so tuner 1's west and east pins
+land on the tracks of tuner 0's. A gap of 20 um would put all of them
+0.16 um off those tracks, since the die height is 3,114 tracks. Both lower
+left corners should stay on the 0.48 um by 0.42 um track grid.
 
 Halos and keep-outs:
 
 * The abstract blocks Metal1 to TopMetal1 over the whole outline. Over the
   block the chip routes on TopMetal2 only.
-* The signal pins sit on the die edge as close as 0.84 um apart (west and
-  east) and 0.96 um (south). We ask for a placement halo of 10 um round the
-  outline, as we keep round our own SRAMs, so that the chip's router can fan
-  these rows out.
-* No pin lies on the north edge as drawn. Two instances can therefore stand
-  with their drawn north edges facing, one placed N and the one above it FS,
-  with only the halo between them.
+* The signal pins sit on the die edge 0.84 um apart (west and east) and
+  0.96 um (south). We ask for a placement halo of 10 um round the outline,
+  as we keep round our own SRAMs, so that the chip's router can fan these
+  rows out. The trial routed every pin straight out through that halo on
+  the pin's own layer.
 
 Power
 -----
@@ -75,16 +78,21 @@ and each crossing needs its TopVia2 array.
   the block's drop and the chip's add up.
 * We hold the block to 0.5% per rail. The chip may then drop up to 2.5% per
   rail down to the crossings.
-* Run release-1.3 measured 0.105% on VDD (1.26 mV) and 0.136% on VSS
-  (1.63 mV) at the sustained workload, 57.4 mW a block in the sign-off power
-  check (57.5 mW for ``tcr_eco``, 0.105% and 0.136%). The worst VSS point is a clock leaf buffer
-  at (728.1, 620.2) um in the densely placed centre; release 1.2, placed at a
-  lower density, dropped 0.107% on VSS. The worst VDD point is a port buffer
-  at (12.5, 676.5) um, at the sample input on the west edge.
-* With other strap offsets, as in a mirrored instance whose drawn bottom edge
-  is on top, the feed rows move by up to half a pitch. We have not measured
-  the drop for that. The chip should keep the offsets in the block's own
-  coordinates where it can.
+* Run release-1.4 measured 0.105% on VDD (1.26 mV) and 0.110% on VSS
+  (1.32 mV) at the sustained workload, 57.5 mW a block in the sign-off power
+  check (57.6 mW for ``tcr_eco``, 0.105% and 0.110%). The worst VDD point is
+  a cell at (1,104.5, 616.6) um and the worst VSS point one at (734.5,
+  619.7) um, both in the densely placed centre. Release 1.3 dropped 0.136%
+  on VSS.
+* In the chip assembly trial (below) tuner 0, placed N, meets the chip's
+  straps at the block's own offsets, and tuner 1, placed FS 21.00 um above
+  it, at others: VDD at block y 186.76 um + k x 200 um (150 points) and VSS
+  at 86.76 um + k x 200 um (182 points). Measured by the sign-off command's
+  own IR check with each instance's feed points, run release-1.4 gave
+  tuner 0 0.105% on VDD and 0.110% on VSS, and tuner 1 0.105% and 0.113%
+  (0.114% at ``tcr_eco``).
+  Both stay under our 0.5% share. Another arrangement should be measured
+  the same way (``make check-assembly-ir``).
 
 Pins
 ----
@@ -124,22 +132,22 @@ Our own clock check, with that driver and the constraints' derates, reads:
 ==========  ===================  ==========  ========================
 Corner      Insertion, latest    Skew        Run
 ==========  ===================  ==========  ========================
-slow        1.553 ns             166 ps      release-1.3
-typical     1.004 ns             122 ps      release-1.3
-fast        0.698 ns             88 ps       release-1.3
+slow        1.567 ns             179 ps      release-1.4
+typical     0.998 ns             115 ps      release-1.4
+fast        0.682 ns             74 ps       release-1.4
 ==========  ===================  ==========  ========================
 
 The Liberty views carry the latency as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` on ``clk``, without derates, so the chip's own
 derates apply on top. At an edge of 0.097 ns on ``clk``, in the base views
-of run release-1.3, written on each corner's scaled parasitics (see Views):
+of run release-1.4, written on each corner's scaled parasitics (see Views):
 
 ==========  ==========  ==========
 Corner      Earliest    Latest
 ==========  ==========  ==========
-slow        1.235 ns    1.396 ns
-typical     0.792 ns    0.908 ns
-fast        0.552 ns    0.636 ns
+slow        1.266 ns    1.436 ns
+typical     0.815 ns    0.925 ns
+fast        0.567 ns    0.638 ns
 ==========  ==========  ==========
 
 The views that run release-1.2 shipped were written on the nominal
@@ -148,7 +156,7 @@ parasitics of that layout and gave 1.212 and 1.365 ns at the slow corner,
 and 1.397 ns, 0.565 and 0.640 ns.
 
 The port budgets count from the mean clock arrival at the block's registers
-(1.39 ns at the slow corner in run release-1.3), not from the pin.
+(1.418 ns at the slow corner in run release-1.4), not from the pin.
 The chip's tree should therefore reach the block's ``clk`` pin early by about
 this latency against the chip registers that drive and sample the block's
 ports.
@@ -175,8 +183,8 @@ Scan and memory test
 --------------------
 
 Every flop is a scan flop, stitched by location into 8 chains, from
-``scan_in[k]`` to ``scan_out[k]``. In run release-1.3 the base has 5,457
-flops, 682 or 683 a chain, of which 64 are spare flops that hold 0. The revision
+``scan_in[k]`` to ``scan_out[k]``. In run release-1.4 the base has 5,456
+flops, 682 a chain, of which 63 are spare flops that hold 0. The revision
 takes one spare flop for its new register, so both revisions have the same
 chains. The chains shift at 50 MHz with ``scan_en`` at 1, which
 also makes every clock gate pass the clock. ``scan_en`` must be 0 in mode
@@ -246,7 +254,7 @@ They differ in two places only:
 From release 1.2 the revision is a metal-only change of the base. Its logic
 takes spare cells that the base already holds, and it adds, removes, moves
 and resizes no cell. The two GDS files differ only in Metal2 to Metal5 and
-Via1 to Via4 (``make check-masks``, run release-1.3), so both revisions share
+Via1 to Via4 (``make check-masks``, run release-1.4), so both revisions share
 every base layer up to Metal1, and the choice between them is a set of eight
 metal masks.
 
@@ -262,22 +270,23 @@ Views
 ``build/flow/final/`` or ``build/eco/final/`` (``VIEWS_FROM_tcr`` and
 ``VIEWS_FROM_tcr_eco`` name other folders). ``make views-revision
 REVISION=tcr`` builds one revision. The sizes are those of the base in run
-release-1.3 (29 files and 829 MB with both revisions' databases and the ECO script).
+release-1.4 (``make handoff``: 29 files and a manifest, 895 MB with both
+revisions' databases and the ECO script).
 
 ==================  ========  ===========================================================
 File                Size      Content
 ==================  ========  ===========================================================
 tcr.gds             71 MB     layout, with the cells and SRAMs merged in, top cell tcr
-tcr.lef             67 kB     abstract, with antenna figures on every signal pin
+tcr.lef             63 kB     abstract, with antenna figures on every signal pin
 tcr.v               10 MB     netlist of the routed block, without supply pins
-tcr_slow.lib        424 kB    timing view, 1.08 V, 125 C
-tcr_typ.lib         431 kB    timing view, 1.20 V, 25 C
-tcr_fast.lib        433 kB    timing view, 1.32 V, -40 C (SRAMs at -55 C)
+tcr_slow.lib        504 kB    timing view, 1.08 V, 125 C
+tcr_typ.lib         486 kB    timing view, 1.20 V, 25 C
+tcr_fast.lib        463 kB    timing view, 1.32 V, -40 C (SRAMs at -55 C)
 tcr_slow.spef       62 MB     parasitics of the slow corner, capacitance 1.12 of nominal
 tcr_typ.spef        62 MB     parasitics of the typical corner, the nominal extraction
 tcr_fast.spef       62 MB     parasitics of the fast corner, capacitance 0.88 of nominal
-tcr_func.sdc        74 kB     constraints of mode func
-tcr_shift.sdc       74 kB     constraints of mode shift
+tcr_func.sdc        80 kB     constraints of mode func
+tcr_shift.sdc       80 kB     constraints of mode shift
 ==================  ========  ===========================================================
 
 * Each timing view is written in a session of its own, at one corner, on
@@ -320,19 +329,35 @@ and the constraints that the view was written from. Both models count the
 port delays from the clock edge at ``clk``, because the view has no
 register to refer them to. Every port is compared: setup and hold at each
 input, the latest and earliest clock-to-output arrival at each output, and
-the earliest and latest clock insertion that the view states. Each value
-must agree within 10 ps, and the table of every port is kept in
-``build/views/check/``. The largest differences in run release-1.3 (the
-same at both revisions within 0.01 ps) were:
+the earliest and latest clock insertion that the view states. It runs 42
+conditions a corner (8,856 values): clock edges of 0, 50 and 150 ps, data
+edges of 0 to 0.5 ns, and at each output the constraints' load and ten loads
+from 5 fF up to the largest that its tables index.
 
-==========  ===============  ===========  ============  ==========
-Corner      Input setup and  Output,      Output,       Clock
-            hold             latest       earliest      insertion
-==========  ===============  ===========  ============  ==========
-slow        0.01 ps          6.4 ps       1.9 ps        0.00 ps
-typical     0.01 ps          2.2 ps       1.1 ps        0.00 ps
-fast        0.01 ps          1.7 ps       1.0 ps        0.00 ps
-==========  ===============  ===========  ============  ==========
+Each quantity has a pessimistic side: later for the late clock-to-output
+and the latest insertion, earlier for the early clock-to-output and the
+earliest insertion, less slack for setup, hold and recovery. A view may be
+up to 10 ps pessimistic and 1 ps optimistic against the flat block. The view
+writer takes the driving cell's load index and keeps few points of it (at
+the slow corner 7.4, 23.4, 180 and 300 fF on one output), and its tables read
+up to 7.2 ps early between those points and, in the late group, up to 7.2 ps
+late at them. So each corner's session also times the flat block at loads in
+1 fF steps and clock edges in 25 ps steps, and ``scripts/views_load_index.py``
+rebuilds each output's clock-to-output tables on the fewest points that stay
+within 0.3 ps of it (4 to 13 loads an output). The 1 ps bound covers that
+error with the derates and the Liberty's rounding. The largest differences
+in run release-1.4, the same at both revisions within 0.01 ps:
+
+==========  ===================  ===================  ===================
+Corner      Outputs, early and   Inputs, setup and    Clock insertion
+            late                 hold                 
+==========  ===================  ===================  ===================
+slow        0.30 / 0.33 ps       0.34 / 0.37 ps       0.36 / 0.35 ps
+typical     0.42 / 0.38 ps       0.33 / 0.38 ps       0.35 / 0.35 ps
+fast        0.56 / 0.62 ps       0.29 / 0.32 ps       0.30 / 0.30 ps
+==========  ===================  ===================  ===================
+
+Each cell gives the worst pessimistic and the worst optimistic difference.
 
 * The views' setup and hold checks hold our constraints' derates (5% early
   and late), while their clock-to-output and clock tree tables hold none.
@@ -344,11 +369,75 @@ fast        0.01 ps          1.7 ps       1.0 ps        0.00 ps
   the synchronizer, which a Liberty check cannot carry. The view gives it a
   recovery check against ``clk`` like a data input, and the check compares
   that recovery with the flat block's, at an input delay of 0.
-* The check fails on the fast view in place of the slow one and on a slow
-  view written from the nominal parasitics (``make check-views-fault``).
+* The views are written for mode ``func`` and transitions up to 0.5 ns.
+  Mode ``shift`` and slower edges were not compared.
+* The check fails on the fast view in place of the slow one, on a slow view
+  written from the nominal parasitics and on a view whose early
+  clock-to-output is 3 ps late (``make check-views-fault``).
 
 ``make handoff`` gathers both revisions' databases (``tcr.odb``, ``tcr.def``)
 and views, the ECO script and its patch into ``build/handoff/``, with
 ``manifest.tsv`` listing each file's size and SHA-256 sum, and each SPEF's
 corner and scale. It fails if any of them is missing, or if a SPEF states no
 scale in its header.
+
+Chip assembly trial
+-------------------
+
+``make check-assembly``, which ``make signoff`` runs for each revision,
+builds a two-instance chip from the hand-off files of that build alone and
+checks it. It is a check of the hand-off, not a design of the chip, and its
+settings are in ``tests/cases/assembly/arrangement.tcl``.
+
+* Arrangement: cell ``tcr_assembly``, die 2,042.88 x 2,717.40 um, tuner 0
+  (``u_tuner0``) placed N at (40.32, 40.32) um and tuner 1 (``u_tuner1``)
+  placed FS at (40.32, 1,369.20) um, 21.00 um above it. Each signal pin of
+  each instance has a chip port of its own (``t0_`` and ``t1_`` before the
+  block's port name) on the nearest chip edge, straight across from it.
+* Routing: the chip's router reads each instance as its LEF abstract and
+  routes all 254 nets, each a straight wire of about 40 um on the pin's own
+  layer through the halo, with no violation and no antenna fault.
+* Grid: 26 horizontal TopMetal2 straps, 28 um wide, across both instances,
+  VDD and VSS alternating every 100 um, the first VDD strap centred 50 um
+  above tuner 0's bottom edge. The width stays under the 30 um from which
+  TopMetal2 needs slits (Slt.c) and covers 25.7% of the die, over the kit's
+  25% (TM2.c). Each crossing with a TopMetal1 strap of the same net holds a
+  TopVia2 array of 14 cuts, 663 arrays in all. Every TopMetal1 strap of both
+  instances is fed only from its own net, by 6 or 7 arrays.
+* Layout: the assembly's GDS holds the block's GDS once, referenced twice.
+  The kit's DRC deck, main rules without the density and extra rules, on a
+  copy in which the SRAMs keep only Metal2 to Metal4 (their pins and supply
+  stripes), as the block's own sign-off leaves their interiors out: no
+  marker from 590 rules in 981 s (run release-1.4, base).
+* Abstract: the LEF agrees with the GDS in outline, in every pin's layer,
+  shape and label, and its obstructions cover every other shape on Metal1 to
+  TopMetal1. The obstructions cover the whole outline on each of those
+  layers, the pins included; the trial's router reached every pin through
+  them.
+* Timing: the chip netlist with one chip clock on ``t0_clk`` and
+  ``t1_clk``, and the block's port budgets at the chip ports counted from
+  that clock, is timed at three corners, once with each instance as its
+  Liberty view and once as its netlist with its SPEF read for its instance
+  path, with the chip's routes extracted in both. Every chip port agreed
+  within the views check's bounds; the largest difference was 0.28 ps (run
+  release-1.4). The chip clock ports have ideal edges in this comparison.
+  With the constraints' ``sg13g2_buf_4`` driving them, the views read every
+  port 1.0 to 2.2 ps later than the netlists, up to 2.0 ps on the optimistic
+  side for hold, because a Liberty pin is one lumped capacitance where the
+  netlist sees the clock wire's resistance. The chip should allow that much
+  at the block's ports, or time them with the netlist and SPEF.
+* Static drop: see Power.
+
+What the chip must still do, and what the trial did not check:
+
+* Density is the chip's. The block carries no fill, its TopMetal1 is only
+  its supply straps (about 6% of the die against the kit's 25% global
+  minimum), and TopMetal2 belongs to the chip. The trial ran no density
+  rule.
+* The SRAMs' interiors were not checked, as in the block's own DRC.
+* The trial holds only N and FS, the two orientations that we allow, and
+  its ports stand straight across from the pins. Chip routes that turn
+  inside the halo, or run closer than the trial's, were not tried.
+* Mode ``shift``, transitions over 0.5 ns and the chip's own clock tree
+  were not timed.
+

@@ -652,7 +652,7 @@ Floorplan, clock and power
 The outline was measured on the routed block at five prototype taps (run signoff-taps5, 56.24%)
 and fixed at RTL freeze: standard cells (fill aside) and SRAMs over the core give 56%
 utilization at a core of about 2.50 mm2, and the outline check holds it at 56.0% or below. The
-figures below are from run release-1.3 (section Area recovery). On the cell
+figures below are from run release-1.4 (runs/release_1_4.rst). On the cell
 grid (0.48 um sites, 3.78 um rows) we take 342 rows of 4,040 sites, which is 3:2 within 0.01%.
 The margins are whole rows and sites, and leave the die 3:2 within 0.02%.
 
@@ -661,9 +661,9 @@ Item              Size                              Area (um2)
 ================  ================================  ============
 die               1,962.24 x 1,307.88 um            2,566,374
 core              1,939.20 x 1,292.76 um            2,506,920
-standard cells    fill and decap left out           875,112
+standard cells    fill and decap left out           874,795
 SRAMs             seven macros                      526,422
-utilization       cells and SRAMs over the core     55.91%
+utilization       cells and SRAMs over the core     55.89%
 ================  ================================  ============
 
 The block is one level, so the flat timing of the routed block is its sign-off timing.
@@ -754,17 +754,17 @@ Clock
   =====================================  ============  ==============
   Figure, slow corner                    Budget        Routed block
   =====================================  ============  ==============
-  insertion delay, latest sink           1.5 ns        1.553 ns (open)
-  skew over all sinks                    300 ps        166 ps
+  insertion delay, latest sink           1.5 ns        1.567 ns (open)
+  skew over all sinks                    300 ps        179 ps
   slew at any tree pin, every corner     150 ps        124 ps
-  worst gate enable, setup and hold      met           +2.553 and +0.284 ns
+  worst gate enable, setup and hold      met           +2.744 and +0.277 ns
   =====================================  ============  ==============
 
-  The figures are from run release-1.3. They are read by ``make check-clock`` with derates as
+  The figures are from run release-1.4. They are read by ``make check-clock`` with derates as
   the constraints set them, on each corner's parasitics as sign-off scales them, in both modes
   at the slow, typical and fast corners. Each clock gate stands at the centre of its
   registers, since the placer left some up to 580 um away from them, on the side of their
-  enable logic. The latest sink is below a clock gate, 53 ps after the budget, and layouts
+  enable logic. The latest sink is below a clock gate, 67 ps after the budget, and layouts
   of the same netlist put it between 1.46 and 1.69 ns (``runs/release_1_3.rst``).
 
 Timing picture
@@ -1021,15 +1021,25 @@ Scan enable and reset trees
   every pin of both trees against the 0.5 ns data transition limit at each corner.
 
 Placement density
-  Global placement aims at a local density of 0.85 instead of 0.60. The shorter wires need less
-  electrical repair, and the global route still has no overflow.
+  Global placement aims at a local density of 0.90 (0.60 in release 1.2, 0.85 in release 1.3).
+  The shorter wires need less electrical repair. At 0.90 the global route leaves 4 gcell edges
+  of Metal2 one track over their adjusted capacity, with free tracks, and detailed routing
+  ends clean.
+
+Setup margin after the tree
+  From release 1.4 the repair after the clock tree aims at 0.10 ns of setup slack on placed
+  estimates (0.30 ns before). The routed extraction has read the worst slack at or above the
+  placed estimate on every layout measured, and the routed recovery spends all slack over its
+  own 0.10 ns margin, so a larger margin only buys sizing that the recovery cannot take back.
 
 Routed area recovery
   On the routed block the extracted wires show the slack that placement and repair left on
   paths that had met. Cells on those paths are sized down for area until the slack is spent,
   hold and setup are then repaired to the routed margins (0.05 ns and 0.10 ns), and the
-  touched nets are routed again. The pilot ring keeps its sizes, because the metal-only
-  revision adds logic on its paths.
+  touched nets are routed again. The block is then extracted once more, and a net over a slew
+  or load limit, or a path under the routed setup margin, is repaired and routed a second
+  time. The pilot ring keeps its sizes, because the metal-only revision adds logic on its
+  paths.
 
 What was measured and not kept: synthesis at higher effort or with the data transition limit
 (smaller netlists that placement's repair then buffered more), cheaper timing in placement,

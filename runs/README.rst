@@ -60,4 +60,9 @@ release-1.3 tcr         sign-off          +0.104    0.00      +0.090     0      
 release-1.3 tcr_eco     sign-off          +0.104    0.00      +0.090     --        0      875,112     ``release_1_3.rst``
 area-breakdown-1.3      area breakdown    --        --        --         --        --     875,112     ``area_recovery.rst``
 drc-extra-1.3           extra DRC rules   --        --        --         --        0      --          ``release_1_3.rst``
+pin-trials-1.4          final             +0.095    0.00      --         --        0      881,826     ``release_1_4.rst``
+layout-trials-1.4       final             +0.106    0.00      +0.098     4         0      874,795     ``release_1_4.rst``
+release-1.4 tcr         sign-off          +0.108    0.00      +0.098     4         0      874,795     ``release_1_4.rst``
+release-1.4 tcr_eco     sign-off          +0.108    0.00      +0.098     --        0      874,795     ``release_1_4.rst``
+drc-extra-1.4           extra DRC rules   --        --        --         --        0      --          ``release_1_4.rst``
 ======================  ================  ========  ========  =========  ========  =====  ==========  =======================
