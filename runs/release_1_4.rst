@@ -203,6 +203,15 @@ strap fed only from its own net by 6 or 7 TopVia2 arrays (663 in all), no DRC ma
 main rules, the abstract equal to the GDS, every chip port of the views within 0.28 ps of the
 netlists, and each instance's drop at its own strap offsets within the 0.5% share:
 
+The trial's steps took, in seconds of the release run:
+
+==========  =====  ========  =====  ======  ======  ======
+Level       Build  Abstract  DRC    Drop    Supply  Timing
+==========  =====  ========  =====  ======  ======  ======
+tcr         8      67        1,101  677     1       22
+tcr_eco     10     77        1,281  788     1       25
+==========  =====  ========  =====  ======  ======  ======
+
 ==========  ==========  ===================  ===================
 Level       Instance    VDD                  VSS
 ==========  ==========  ===================  ===================
