@@ -1,0 +1,630 @@
+foreach name {ANALYSIS_DEF ANALYSIS_SPEF ANALYSIS_LEFS ANALYSIS_LIBS ANALYSIS_SDC ANALYSIS_CONFIG ANALYSIS_REPORT ANALYSIS_LAYOUT} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} { puts "FAIL setup: $name is not set"; exit 1 }
+}
+foreach name {ANALYSIS_DEF ANALYSIS_SPEF ANALYSIS_SDC ANALYSIS_CONFIG} {
+    if {![file readable $::env($name)]} { puts "FAIL setup: $::env($name) cannot be read"; exit 1 }
+}
+set started [clock seconds]
+set failures 0
+proc fail {item detail} {
+    puts "FAIL $item: $detail"
+    incr ::failures
+}
+
+# LAYOUT AND TIMING
+# Loaded as the clock check loads a final layout, at the slow corner in the functional mode.
+source $::env(ANALYSIS_CONFIG)
+foreach lef $::env(ANALYSIS_LEFS) { read_lef $lef }
+foreach lib $::env(ANALYSIS_LIBS) { read_liberty $lib }
+read_def $::env(ANALYSIS_DEF)
+read_spef $::env(ANALYSIS_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(ANALYSIS_SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} { expr {$value / double($::dbu)} }
+proc ps {value} { format %.0f [expr {$value * 1000.0}] }
+proc ns {value} { format %.3f $value }
+proc plain {name} { string map {\\ ""} $name }
+proc lit {name} { return "``$name``" }
+proc pin_name {iterm} { plain "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+proc distance {a b} {
+    lassign [centre $a] ax ay
+    lassign [centre $b] bx by
+    um [expr {hypot($ax - $bx, $ay - $by)}]
+}
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+    return NULL
+}
+proc input_loads {net} { lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue } }
+
+# CLOCK NETWORK
+# The nets are walked from the clock port through every cell that is not a register; register
+# and SRAM clock pins are the sinks. Each net keeps its level (cells from the port up to its
+# driver) and the cell driving it, and each cell the pin by which the clock enters it.
+set register_clocks [dict create]
+foreach pin [all_registers -clock_pins] { dict set register_clocks [get_full_name $pin] 1 }
+set port_net [[$block findBTerm $clock_port] getNet]
+set level [dict create $port_net 0]
+set driver [dict create $port_net ""]
+set entry [dict create]
+set behind_gate [dict create $port_net ""]
+set tree_nets {}
+set tree_cells {}
+set gates {}
+set sinks {}
+set sink_net [dict create]
+set queue [list $port_net]
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    lappend tree_nets $net
+    foreach iterm [input_loads $net] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || ([dict exists $register_clocks [pin_name $iterm]] && [$master getName] ne $clock_gate_cell)} {
+            lappend sinks $iterm
+            dict set sink_net $iterm $net
+            continue
+        }
+        set output [output_iterm $inst]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            fail network "[pin_name $iterm] takes the clock and drives nothing"
+            continue
+        }
+        set next [$output getNet]
+        if {[dict exists $level $next]} {
+            fail network "[plain [$next getName]] is reached twice"
+            continue
+        }
+        lappend tree_cells $inst
+        dict set entry $inst $iterm
+        dict set driver $next $inst
+        dict set level $next [expr {[dict get $level $net] + 1}]
+        if {[$master getName] eq $clock_gate_cell} {
+            lappend gates $inst
+            dict set behind_gate $next $inst
+        } else {
+            dict set behind_gate $next [dict get $behind_gate $net]
+        }
+        lappend queue $next
+    }
+}
+puts "clock network of $clock_port: [llength $tree_nets] nets, [llength $tree_cells] cells, [llength $sinks] sinks, [llength $gates] clock gates"
+if {![llength $sinks]} { fail network "no register or SRAM clock pin below $clock_port" }
+if {![llength $gates]} { fail network "no $clock_gate_cell below $clock_port" }
+
+# PARASITICS
+# A clock net without parasitics would be timed with no wire delay at all, so the driver of
+# every tree net must be annotated.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set unannotated [dict create]
+foreach line [split [sta::redirect_string_end] \n] {
+    if {[string trim $line] eq "" || [regexp {^Found [0-9]+ (partially )?unannotated drivers\.$} $line]} continue
+    dict set unannotated [string trim $line] 1
+}
+set bare {}
+foreach net $tree_nets {
+    set source [dict get $driver $net]
+    set label [expr {$source eq "" ? $clock_port : [pin_name [output_iterm $source]]}]
+    if {[dict exists $unannotated $label]} { lappend bare [plain [$net getName]] }
+}
+if {[llength $bare]} { fail parasitics "[llength $bare] clock nets have no parasitics: [lrange $bare 0 4]" }
+
+proc net_of {inst} { [output_iterm $inst] getNet }
+proc input_net {inst} { [dict get $::entry $inst] getNet }
+proc is_inverter {inst} { inverts $inst }
+proc is_sink {iterm} { expr {[dict exists $::sink_net $iterm]} }
+proc fanout {net} { llength [input_loads $net] }
+
+# Polarity of each cell from its timing arc, so that every pin is read at the edge that the
+# rising edge at the port causes there.
+set arc_sense [dict create]
+proc inverts {inst} {
+    set key "[[$inst getMaster] getName]/[[[dict get $::entry $inst] getMTerm] getName]"
+    if {![dict exists $::arc_sense $key]} {
+        set from [sta::find_pin [pin_name [dict get $::entry $inst]]]
+        set to [sta::find_pin [pin_name [output_iterm $inst]]]
+        set senses [lsort -unique [lmap edge [get_timing_edges -from $from -to $to] { get_property $edge sense }]]
+        if {$senses eq "positive_unate"} {
+            dict set ::arc_sense $key 0
+        } elseif {$senses eq "negative_unate"} {
+            dict set ::arc_sense $key 1
+        } else {
+            fail polarity "$key has arcs '$senses'"
+            dict set ::arc_sense $key 0
+        }
+    }
+    dict get $::arc_sense $key
+}
+
+# Arrival and slew of the transition at a pin, late, with the constraints' derates.
+proc timing {pin_label falling} {
+    if {$pin_label eq $::clock_port} {
+        set object [get_ports $::clock_port]
+    } else {
+        set object [sta::find_pin $pin_label]
+    }
+    set edge [expr {$falling ? "fall" : "rise"}]
+    set arrival [get_property $object arrival_max_$edge]
+    set slew [get_property $object slew_max_$edge]
+    if {![string is double -strict $arrival] || ![string is double -strict $slew] || abs($arrival) > 1e6} {
+        fail timing "$pin_label has no $edge arrival or slew"
+        return {0.0 0.0}
+    }
+    list $arrival $slew
+}
+
+# ROUTED WIRES
+# Centreline length by layer from the routed wire of each net, as the DEF holds it.
+set wire_cache [dict create]
+proc wire_layers {net} {
+    if {[dict exists $::wire_cache $net]} { return [dict get $::wire_cache $net] }
+    set lengths [dict create]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        fail wire "[plain [$net getName]] has no routed wire"
+        dict set ::wire_cache $net $lengths
+        return $lengths
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set last ""
+    while {1} {
+        set opcode [$decoder next]
+        if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+        if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+            set last ""
+        } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {$last ne ""} {
+                set step [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+                dict incr lengths [[$decoder getLayer] getName] $step
+            }
+            set last $point
+        }
+    }
+    odb::delete_dbWireDecoder $decoder
+    set total [tcl::mathop::+ 0 {*}[dict values $lengths]]
+    if {$total == 0} { fail wire "[plain [$net getName]] has a wire of no length" }
+    dict set ::wire_cache $net $lengths
+    return $lengths
+}
+proc wire_length {net} { um [tcl::mathop::+ 0 {*}[dict values [wire_layers $net]]] }
+proc layer_text {net} {
+    set parts {}
+    foreach layer [lsort [dict keys [wire_layers $net]]] {
+        set short [string map {TopMetal TM Metal M} $layer]
+        lappend parts "$short [format %.0f [um [dict get [wire_layers $net] $layer]]]"
+    }
+    join $parts ", "
+}
+
+# STAGE CLASSES
+# A net root inverter is the one load of a net driven by the port, a buffer or a clock gate, so
+# every path through it needs a second inversion further down.
+set roots {}
+set root_inverters [dict create]
+foreach net $tree_nets {
+    set loads [input_loads $net]
+    if {[llength $loads] != 1 || [is_sink [lindex $loads 0]]} continue
+    set inverter [[lindex $loads 0] getInst]
+    if {![is_inverter $inverter]} continue
+    set source [dict get $driver $net]
+    if {$source ne "" && [inverts $source]} continue
+    lappend roots [list $source $inverter]
+    dict set root_inverters $inverter 1
+}
+
+# A cell is named for what it does on its path. An inverter pair is an inverter whose one load
+# is another inverter within pair_radius; the second inverter keeps the class of what it drives.
+set pair_radius 20.0   ;# um
+set long_wire   100.0  ;# um, a single load farther than this makes its driver a repeater
+proc pair_start {inst} {
+    if {![is_inverter $inst]} { return 0 }
+    set loads [input_loads [net_of $inst]]
+    if {[llength $loads] != 1 || [is_sink [lindex $loads 0]]} { return 0 }
+    set load [[lindex $loads 0] getInst]
+    expr {[is_inverter $load] && [distance $inst $load] <= $::pair_radius}
+}
+proc classify {inst} {
+    set net [net_of $inst]
+    set loads [input_loads $net]
+    set pair [pair_start $inst]
+    set name [plain [$inst getName]]
+    set upstream [dict get $::driver [input_net $inst]]
+    if {[input_net $inst] eq $::port_net} {
+        set kind "root at pin"
+    } elseif {[string match clk_trunk_* $name]} {
+        set kind trunk
+    } elseif {[string match clk_tap_* $name]} {
+        set kind tap
+    } elseif {[[$inst getMaster] getName] eq $::clock_gate_cell} {
+        return "clock gate"
+    } elseif {$upstream ne "" && [[$upstream getMaster] getName] eq $::clock_gate_cell} {
+        set kind "gate buffer"
+    } elseif {$pair} {
+        return "inverter pair"
+    } elseif {[llength [lmap iterm $loads { if {[is_sink $iterm]} { set iterm } else continue }]]} {
+        return "leaf driver"
+    } elseif {[llength $loads] == 1} {
+        return [expr {[wire_length $net] > $::long_wire ? "repeater" : "padding"}]
+    } else {
+        return branch
+    }
+    expr {$pair ? "$kind, inverter pair" : $kind}
+}
+set class [dict create]
+foreach inst $tree_cells {
+    set kind [classify $inst]
+    if {[dict exists $root_inverters $inst]} { append kind ", net root" }
+    dict set class $inst $kind
+}
+
+# SINK TIMES
+# Every sink's cells from the port, its polarity, arrival and depth.
+proc chain {iterm} {
+    set cells {}
+    set net [dict get $::sink_net $iterm]
+    while {$net ne $::port_net} {
+        set inst [dict get $::driver $net]
+        set cells [linsert $cells 0 $inst]
+        set net [input_net $inst]
+    }
+    return $cells
+}
+set sink_times [dict create]
+foreach iterm $sinks {
+    set cells [chain $iterm]
+    set falling 0
+    foreach inst $cells { set falling [expr {$falling ^ [inverts $inst]}] }
+    lassign [timing [pin_name $iterm] $falling] arrival slew
+    dict set sink_times $iterm [list $arrival [llength $cells] $cells]
+}
+proc sink_arrival {iterm} { lindex [dict get $::sink_times $iterm] 0 }
+proc sink_depth {iterm} { lindex [dict get $::sink_times $iterm] 1 }
+set by_arrival [lsort -real -index 1 [lmap iterm $sinks { list $iterm [sink_arrival $iterm] }]]
+set earliest [lindex $by_arrival 0 0]
+set latest [lindex $by_arrival end 0]
+
+# REPORT
+set report {}
+proc para {text} { lappend ::report $text "" }
+proc heading {text mark} { lappend ::report $text [string repeat $mark [string length $text]] "" }
+# Simple reStructuredText table. An empty cell is written as a dash, because a blank first
+# column would join the row to the one above.
+proc table {header rows} {
+    set widths [lmap cell $header { string length $cell }]
+    set rows [lmap row $rows { lmap cell $row { if {$cell eq ""} { set cell - } else { set cell } } }]
+    foreach row $rows {
+        if {[llength $row] != [llength $header]} { fail report "table row '$row' against header '$header'" }
+        set widths [lmap width $widths cell $row { expr {max($width, [string length $cell])} }]
+    }
+    set rule [join [lmap width $widths { string repeat = $width }] "  "]
+    set line {}
+    lappend line $rule [string trimright [join [lmap width $widths cell $header { format %-*s $width $cell }] "  "]] $rule
+    foreach row $rows { lappend line [string trimright [join [lmap width $widths cell $row { format %-*s $width $cell }] "  "]] }
+    lappend line $rule ""
+    lappend ::report {*}$line
+}
+
+# One row for the port, one for each cell and one for the sink.
+proc stage_rows {iterm} {
+    set cells [dict get $::sink_times $iterm]
+    set cells [lindex $cells 2]
+    set rows {}
+    set falling 0
+    set pins [concat [list $::clock_port] [lmap inst $cells { pin_name [dict get $::entry $inst] }] [list [pin_name $iterm]]]
+    lassign [timing $::clock_port 0] arrival slew
+    lassign [timing [lindex $pins 1] 0] next_arrival next_slew
+    set net $::port_net
+    lappend rows [list 0 [lit $::clock_port] port [ps $arrival] [ps $slew] "" [ps [expr {$next_arrival - $arrival}]] \
+        [format %.0f [wire_length $net]] [layer_text $net] [fanout $net] "clock port"]
+    set index 0
+    foreach inst $cells {
+        incr index
+        lassign [timing [lindex $pins $index] $falling] arrival slew
+        set falling [expr {$falling ^ [inverts $inst]}]
+        lassign [timing [pin_name [output_iterm $inst]] $falling] out_arrival out_slew
+        lassign [timing [lindex $pins [expr {$index + 1}]] $falling] next_arrival next_slew
+        set net [net_of $inst]
+        lappend rows [list $index [lit [plain [$inst getName]]] [[$inst getMaster] getName] [ps $arrival] [ps $slew] \
+            [ps [expr {$out_arrival - $arrival}]] [ps [expr {$next_arrival - $out_arrival}]] \
+            [format %.0f [wire_length $net]] [layer_text $net] [fanout $net] [dict get $::class $inst]]
+    }
+    lassign [timing [lindex $pins end] $falling] arrival slew
+    lappend rows [list [incr index] [lit [lindex $pins end]] [[[$iterm getInst] getMaster] getName] [ps $arrival] [ps $slew] "" "" "" "" "" sink]
+    return $rows
+}
+set stage_header {Stage Cell Master {Arrival (ps)} {Slew (ps)} {Cell (ps)} {Wire (ps)} {Net (um)} {Layers (um)} Fanout Class}
+proc stage_table {title iterm} {
+    heading $title -
+    para "[lit [pin_name $iterm]] at [ns [sink_arrival $iterm]] ns, [sink_depth $iterm] cells from the port."
+    table $::stage_header [stage_rows $iterm]
+}
+
+heading "Clock tree analysis of [plain [$block getName]]" =
+para "Layout: $::env(ANALYSIS_LAYOUT) ([file normalize $::env(ANALYSIS_DEF)]), parasitics\
+      [file normalize $::env(ANALYSIS_SPEF)], constraints [file tail $::env(ANALYSIS_SDC)] with the clock propagated.\
+      Every figure is at the slow corner in the functional mode, late, with the constraints' derates,\
+      which is how the clock check measures insertion. The fast and typical corners and the shift\
+      mode were not analysed."
+para "The clock network is walked from the port $::clock_port through every cell that is not a\
+      register. A register or SRAM clock pin ends the walk and is a sink. Depth is the number of\
+      cells between the port and a sink, clock gates included. Arrival and slew are read at each\
+      pin for the transition that the rising edge at the port causes there, so an inverter's\
+      output is read falling. The first row's wire delay includes the driving cell that the\
+      constraints put on the port. Net length is the routed centreline of the net, and the layers\
+      give it by layer."
+
+# SUMMARY
+heading Summary -
+set skew [expr {[sink_arrival $latest] - [sink_arrival $earliest]}]
+set gated 0
+set srams 0
+foreach iterm $sinks {
+    if {[dict get $behind_gate [dict get $sink_net $iterm]] ne ""} { incr gated }
+    if {[[[$iterm getInst] getMaster] isBlock]} { incr srams }
+}
+para "The tree has [llength $tree_cells] cells on [llength $tree_nets] nets and reaches [llength $sinks] sinks\
+      ([expr {[llength $sinks] - $srams}] register and $srams SRAM clock pins), $gated of them below\
+      [llength $gates] clock gates. Latency runs from [ns [sink_arrival $earliest]] ns at [lit [pin_name $earliest]]\
+      to [ns [sink_arrival $latest]] ns at [lit [pin_name $latest]], a skew of [ns $skew] ns."
+
+set depths [dict create]
+foreach iterm $sinks {
+    set depth [sink_depth $iterm]
+    set free [expr {[dict get $behind_gate [dict get $sink_net $iterm]] eq "" ? 1 : 0}]
+    set time [sink_arrival $iterm]
+    if {![dict exists $depths $depth]} { dict set depths $depth [list 0 0 $time $time] }
+    lassign [dict get $depths $depth] count free_count low high
+    dict set depths $depth [list [incr count] [expr {$free_count + $free}] [expr {min($low, $time)}] [expr {max($high, $time)}]]
+}
+set rows {}
+foreach depth [lsort -integer [dict keys $depths]] {
+    lassign [dict get $depths $depth] count free_count low high
+    lappend rows [list $depth $count $free_count [expr {$count - $free_count}] [ns $low] [ns $high]]
+}
+para "Sinks by depth:"
+table {Depth Sinks Free Gated {Earliest (ns)} {Latest (ns)}} $rows
+
+set classes [dict create]
+foreach inst $tree_cells { dict incr classes [dict get $class $inst] }
+set rows [lmap kind [lsort [dict keys $classes]] { list $kind [dict get $classes $kind] }]
+para "Tree cells by class. A repeater drives one load over more than $long_wire um of wire, padding\
+      drives one load over less, and a branch drives several cells and no sink. An inverter pair\
+      is an inverter whose one load is another inverter within $pair_radius um. A net root is an\
+      inverter that is the one load of a net driven by the port, a buffer or a clock gate."
+table {Class Cells} $rows
+
+set masters [dict create]
+set total_area 0.0
+foreach inst $tree_cells {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set total_area [expr {$total_area + $area}]
+    if {![dict exists $masters [$master getName]]} { dict set masters [$master getName] {0 0.0} }
+    lassign [dict get $masters [$master getName]] count sum
+    dict set masters [$master getName] [list [incr count] [expr {$sum + $area}]]
+}
+set rows [lmap name [lsort [dict keys $masters]] { lassign [dict get $masters $name] count sum; list $name $count [format %.1f $sum] }]
+lappend rows [list total [llength $tree_cells] [format %.1f $total_area]]
+para "Tree cells by master, clock gates included:"
+table {Master Cells {Area (um2)}} $rows
+
+set layers [dict create]
+foreach net $tree_nets { foreach {layer length} [wire_layers $net] { dict incr layers $layer $length } }
+set wire_total [tcl::mathop::+ 0 {*}[dict values $layers]]
+set rows [lmap layer [lsort [dict keys $layers]] { list $layer [format %.0f [um [dict get $layers $layer]]] [format %.1f [expr {100.0 * [dict get $layers $layer] / max($wire_total, 1)}]] }]
+lappend rows [list total [format %.0f [um $wire_total]] 100.0]
+para "Routed clock wire by layer, over every net of the tree:"
+table {Layer {Length (um)} {Share (%)}} $rows
+
+# LATEST AND EARLIEST SINKS
+stage_table "Latest sink" $latest
+stage_table "Earliest sink" $earliest
+
+# CLOCK GATES
+# Each sink belongs to the nearest gate above it.
+set gate_sinks [dict create]
+foreach gate $gates { dict set gate_sinks $gate {} }
+foreach iterm $sinks {
+    set gate [dict get $behind_gate [dict get $sink_net $iterm]]
+    if {$gate ne ""} { dict lappend gate_sinks $gate $iterm }
+}
+set gate_rows {}
+foreach gate $gates {
+    set below [dict get $gate_sinks $gate]
+    if {![llength $below]} {
+        fail gates "[plain [$gate getName]] has no sink below it"
+        continue
+    }
+    set xs [lmap iterm $below { lindex [centre [$iterm getInst]] 0 }]
+    set ys [lmap iterm $below { lindex [centre [$iterm getInst]] 1 }]
+    set span [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    set centre_x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+    set centre_y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+    set reach [um [tcl::mathfunc::max {*}[lmap x $xs y $ys { expr {hypot($x - $centre_x, $y - $centre_y)} }]]]
+    set above [dict get $level [input_net $gate]]
+    set depths [lmap iterm $below { expr {[sink_depth $iterm] - $above} }]
+    set falling 0
+    foreach inst [lrange [lindex [dict get $sink_times [lindex $below 0]] 2] 0 [expr {$above - 1}]] { set falling [expr {$falling ^ [inverts $inst]}] }
+    set gate_arrival [lindex [timing [pin_name [dict get $entry $gate]] $falling] 0]
+    set times [lsort -real -index 1 [lmap iterm $below { list $iterm [sink_arrival $iterm] }]]
+    set registers [llength [lmap iterm $below { if {[[[$iterm getInst] getMaster] isBlock]} continue; set iterm }]]
+    lappend gate_rows [list $gate [llength $below] $registers $span $reach $above [tcl::mathfunc::min {*}$depths] \
+        [tcl::mathfunc::max {*}$depths] $gate_arrival [lindex $times 0 1] [lindex $times end 1] [lindex $times end 0]]
+}
+set gate_rows [lsort -real -decreasing -index 10 $gate_rows]
+heading "Clock gates" -
+para "One row for each $clock_gate_cell, latest register first. Spread is the width plus height of the box\
+      round the sinks' cells, and reach the farthest of them from their centre. Depth to the gate counts\
+      the cells ahead of its clock pin, and depth below counts the cells from the gate to a sink, the gate\
+      included. Times are arrivals in ns."
+set rows {}
+foreach row $gate_rows {
+    lassign $row gate count registers span reach above low high gate_arrival early late
+    set sinks_text [expr {$registers == $count ? $count : "$count ($registers registers)"}]
+    lappend rows [list [lit [plain [$gate getName]]] $sinks_text [format %.0f $span] [format %.0f $reach] $above "$low / $high" \
+        [ns $gate_arrival] [ns $early] [ns $late]]
+}
+table {Gate Sinks {Spread (um)} {Reach (um)} {Depth to gate} {Depth below} {At gate} Earliest Latest} $rows
+
+set first [lindex $gate_rows 0]
+set last [lindex $gate_rows end]
+set largest [lindex [lsort -integer -decreasing -index 1 $gate_rows] 0]
+set widest [lindex [lsort -real -decreasing -index 3 $gate_rows] 0]
+para "The latest gated sink is [ns [lindex $first 10]] ns below [lit [plain [[lindex $first 0] getName]]], and the\
+      earliest of the gates' latest sinks [ns [lindex $last 10]] ns below [lit [plain [[lindex $last 0] getName]]].\
+      The largest gate is [lit [plain [[lindex $largest 0] getName]]] with [lindex $largest 1] sinks, and the widest\
+      spread [format %.0f [lindex $widest 3]] um below [lit [plain [[lindex $widest 0] getName]]]."
+
+# INVERTER PAIRS AT NET ROOTS
+heading "Inverter pairs at net roots" -
+para "A net root pair is a net driven by the clock port, a buffer or a clock gate whose one load\
+      is an inverter. Every path through that inverter needs a second inversion further down, so\
+      the pair spends a stage where a buffer would serve. [llength $roots] nets have one."
+set rows {}
+set by_kind [dict create]
+foreach root $roots {
+    lassign $root source inverter
+    set out [net_of $inverter]
+    set inverting [llength [lmap iterm [input_loads $out] { if {![is_sink $iterm] && [is_inverter [$iterm getInst]]} { set iterm } else continue }]]
+    if {$source eq ""} {
+        set kind "clock port"
+        set source_text [lit $clock_port]
+        set source_master port
+        set gap [format %.0f [expr {[wire_length $port_net]}]]
+    } else {
+        set kind [dict get $class $source]
+        set source_text [lit [plain [$source getName]]]
+        set source_master [[$source getMaster] getName]
+        set gap [format %.0f [distance $source $inverter]]
+    }
+    dict incr by_kind $kind
+    lappend rows [list $source_text $source_master $kind [lit [plain [$inverter getName]]] [[$inverter getMaster] getName] \
+        $gap [fanout $out] $inverting]
+}
+table {Driver Master Class Inverter {Inverter master} {Distance (um)} {Its fanout} {Inverter loads}} $rows
+para "By the class of the driver: [join [lmap kind [lsort [dict keys $by_kind]] { format "%s %d" $kind [dict get $by_kind $kind] }] ", "].\
+      The distance is between the two cells' centres, or the length of the port net."
+
+# NON-DEFAULT RULES
+heading "Clock nets with a non-default rule" -
+set rows {}
+foreach net $tree_nets {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL"} continue
+    set source [dict get $driver $net]
+    lappend rows [list [lit [plain [$net getName]]] [$rule getName] [dict get $level $net] \
+        [expr {$source eq "" ? [lit $clock_port] : [lit [plain [$source getName]]]}] [fanout $net] \
+        [format %.0f [wire_length $net]] [layer_text $net]]
+}
+if {[llength $rows]} {
+    para "[llength $rows] of the [llength $tree_nets] clock nets carry a rule. Level counts the cells from\
+          the port up to the net's driver."
+    table {Net Rule Level Driver Fanout {Length (um)} {Layers (um)}} $rows
+} else {
+    para "No clock net carries a non-default rule."
+}
+
+# TAPS
+# A tap's sinks are all sinks below it, through clock gates. Its place and its input net's wire
+# are held against every macro grown by its halo.
+heading Taps -
+set taps [lmap inst $tree_cells { if {[string match clk_tap_* [plain [$inst getName]]]} { set inst } else continue }]
+if {![llength $taps]} {
+    para "The layout has no cell named clk_tap_*."
+    if {[info exists ::env(ANALYSIS_TAPS)] && $::env(ANALYSIS_TAPS)} { fail taps "no cell named clk_tap_* in the clock network" }
+} else {
+    set halo [expr {round($macro_halo * $dbu)}]
+    set keepouts {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend keepouts [list [lit [plain [$inst getName]]] [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+    proc over_keepout {xmin ymin xmax ymax} {
+        foreach keepout $::keepouts {
+            lassign $keepout name x0 y0 x1 y1
+            if {$xmin < $x1 && $xmax > $x0 && $ymin < $y1 && $ymax > $y0} { return $name }
+        }
+        return ""
+    }
+    set below_tap [dict create]
+    foreach tap $taps { dict set below_tap $tap {} }
+    foreach iterm $sinks {
+        foreach inst [lindex [dict get $sink_times $iterm] 2] {
+            if {[dict exists $below_tap $inst]} { dict lappend below_tap $inst $iterm }
+        }
+    }
+    set rows {}
+    foreach tap $taps {
+        set below [dict get $below_tap $tap]
+        if {![llength $below]} { fail taps "[plain [$tap getName]] has no sink below it"; continue }
+        set box [$tap getBBox]
+        set over [over_keepout [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set wire [[input_net $tap] getWire]
+        if {$wire eq "NULL"} {
+            fail taps "the input net of [plain [$tap getName]] has no routed wire"
+        } else {
+            set shapes [odb::dbWireShapeItr]
+            set shape [odb::dbShape]
+            $shapes begin $wire
+            while {$over eq "" && [$shapes next $shape]} {
+                set over [over_keepout [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+        set srams [llength [lmap iterm $below { if {[[[$iterm getInst] getMaster] isBlock]} { set iterm } else continue }]]
+        set depths [lmap iterm $below { sink_depth $iterm }]
+        set times [lmap iterm $below { sink_arrival $iterm }]
+        lassign [centre $tap] x y
+        lappend rows [list [lit [plain [$tap getName]]] [[$tap getMaster] getName] [format "%.1f, %.1f" [um $x] [um $y]] \
+            [expr {[llength $below] - $srams}] $srams "[tcl::mathfunc::min {*}$depths] / [tcl::mathfunc::max {*}$depths]" \
+            [ns [tcl::mathfunc::min {*}$times]] [ns [tcl::mathfunc::max {*}$times]] [expr {$over eq "" ? "no" : $over}]]
+    }
+    para "[llength $taps] taps. Over a macro names the macro whose box, grown by its $macro_halo um halo,\
+          the tap or a wire of its input net overlaps."
+    table {Tap Master {Centre (um)} Registers {SRAM pins} {Depth (cells)} {Earliest (ns)} {Latest (ns)} {Over a macro}} $rows
+}
+
+# PATHS BELOW THE GATES
+heading "Latest sink below each gate" -
+para "In the order of the gate table."
+foreach row $gate_rows {
+    lassign $row gate
+    stage_table "Below [lit [plain [$gate getName]]]" [lindex $row 11]
+}
+
+# REQUESTED SINKS
+if {[info exists ::env(ANALYSIS_SINKS)] && [llength $::env(ANALYSIS_SINKS)]} {
+    heading "Requested sinks" -
+    foreach label $::env(ANALYSIS_SINKS) {
+        set found ""
+        foreach iterm $sinks { if {[pin_name $iterm] eq $label} { set found $iterm; break } }
+        if {$found eq ""} { fail sinks "$label is not a clock sink of this layout"; continue }
+        stage_table [lit $label] $found
+    }
+}
+
+# VERDICT
+if {$failures} {
+    puts "CLOCK ANALYSIS FAILED: $failures items, no report written"
+    file delete -force $::env(ANALYSIS_REPORT)
+    exit 1
+}
+para "Written in [expr {[clock seconds] - $started}] s."
+file mkdir [file dirname $::env(ANALYSIS_REPORT)]
+set file [open $::env(ANALYSIS_REPORT) w]
+puts $file [join $report \n]
+close $file
+puts "clock analysis written to $::env(ANALYSIS_REPORT)"
+exit 0
