@@ -11,8 +11,8 @@ CLOCK_ANALYSIS_DIR    ?= $(BUILD)/clock_analysis
 CLOCK_ANALYSIS_LAYOUT ?= $(CLOCK_ANALYSIS_DEF)
 CLOCK_ANALYSIS_SINKS  ?=
 
-.PHONY: clock-analysis clock-analysis-taps
-TARGETS += clock-analysis clock-analysis-taps
+.PHONY: clock-analysis clock-analysis-taps clock-analysis-fault
+TARGETS += clock-analysis clock-analysis-taps clock-analysis-fault
 
 # $(1) DEF, $(2) slow corner SPEF, $(3) output folder, $(4) layout label, $(5) further settings
 define clock_analysis
@@ -51,3 +51,25 @@ clock-analysis-taps:
 	@test $$(grep -c '^``clk_tap_' $(CLOCK_TAP_TRIAL)/clock_analysis.rst) -eq $$(wc -l < $(CLOCK_TAP_TRIAL)/names.txt) \
 	    || { echo "the tap table does not list every renamed cell"; exit 1; }
 	@sed -n '/^Taps$$/,/^Latest sink below each gate$$/p' $(CLOCK_TAP_TRIAL)/clock_analysis.rst | grep -v '^Latest sink below'
+
+# FAULT RUNS
+# The analysis must fail on a sink name that the layout does not hold, and on a layout whose
+# trunk net has lost its routing.
+CLOCK_ANALYSIS_FAULT := $(CLOCK_ANALYSIS_DIR)/fault
+
+clock-analysis-fault:
+	@rm -rf $(CLOCK_ANALYSIS_FAULT)
+	@mkdir -p $(CLOCK_ANALYSIS_FAULT)
+	! $(MAKE) --no-print-directory clock-analysis CLOCK_ANALYSIS_DIR=$(CLOCK_ANALYSIS_FAULT)/sink CLOCK_ANALYSIS_SINKS=u_no_such_unit.flop/CLK \
+	    > $(CLOCK_ANALYSIS_FAULT)/sink.log 2>&1 || { cat $(CLOCK_ANALYSIS_FAULT)/sink.log; echo "the analysis passed a sink that does not exist"; exit 1; }
+	@grep "^FAIL sinks: u_no_such_unit.flop/CLK" $(CLOCK_ANALYSIS_FAULT)/sink.log \
+	    || { cat $(CLOCK_ANALYSIS_FAULT)/sink.log; echo "the analysis failed, but not on the missing sink"; exit 1; }
+	awk '$$1 == "-" && $$2 ~ /^clk_trunk_net_/ && !done { cut = 1; done = 1; print; next } \
+	    cut { if (/;[ ]*$$/) { print "      ;"; cut = 0 } next } { print }' \
+	    $(CLOCK_ANALYSIS_DEF) > $(CLOCK_ANALYSIS_FAULT)/unrouted_trunk.def
+	! $(MAKE) --no-print-directory clock-analysis CLOCK_ANALYSIS_DIR=$(CLOCK_ANALYSIS_FAULT)/unrouted CLOCK_ANALYSIS_DEF=$(CLOCK_ANALYSIS_FAULT)/unrouted_trunk.def \
+	    > $(CLOCK_ANALYSIS_FAULT)/unrouted.log 2>&1 || { cat $(CLOCK_ANALYSIS_FAULT)/unrouted.log; echo "the analysis passed an unrouted trunk"; exit 1; }
+	@grep "^FAIL wire: clk_trunk_net_.* has no routed wire" $(CLOCK_ANALYSIS_FAULT)/unrouted.log \
+	    || { cat $(CLOCK_ANALYSIS_FAULT)/unrouted.log; echo "the analysis failed, but not on the unrouted trunk"; exit 1; }
+	@test ! -e $(CLOCK_ANALYSIS_FAULT)/unrouted/clock_analysis.rst || { echo "a failed analysis left its report"; exit 1; }
+	@rm $(CLOCK_ANALYSIS_FAULT)/unrouted_trunk.def
