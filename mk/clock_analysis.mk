@@ -1,0 +1,75 @@
+# CLOCK TREE ANALYSIS
+# Stage-by-stage breakdown of a routed layout's clock tree at the slow corner. It reads the
+# layout where it stands and rebuilds nothing, so another build's final folder can be read in
+# place (CLOCK_ANALYSIS_FROM=/path/to/flow/final), or a DEF and SPEF named one by one.
+# CLOCK_ANALYSIS_SINKS adds the path of each named sink pin, and a dollar sign in a name is
+# doubled on the make command line.
+CLOCK_ANALYSIS_FROM   ?= $(FINAL_DIR)
+CLOCK_ANALYSIS_DEF    ?= $(CLOCK_ANALYSIS_FROM)/$(TOP).def
+CLOCK_ANALYSIS_SPEF   ?= $(CLOCK_ANALYSIS_FROM)/$(TOP)_slow.spef
+CLOCK_ANALYSIS_DIR    ?= $(BUILD)/clock_analysis
+CLOCK_ANALYSIS_LAYOUT ?= $(CLOCK_ANALYSIS_DEF)
+CLOCK_ANALYSIS_SINKS  ?=
+
+.PHONY: clock-analysis clock-analysis-taps clock-analysis-fault
+TARGETS += clock-analysis clock-analysis-taps clock-analysis-fault
+
+# $(1) DEF, $(2) slow corner SPEF, $(3) output folder, $(4) layout label, $(5) further settings
+define clock_analysis
+	@mkdir -p $(3)
+	@ANALYSIS_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" ANALYSIS_LIBS="$(SLOW_LIBS)" ANALYSIS_SDC=$(FUNC_SDC) \
+	ANALYSIS_CONFIG=flow/config.tcl ANALYSIS_DEF=$(1) ANALYSIS_SPEF=$(2) ANALYSIS_REPORT=$(3)/clock_analysis.rst \
+	ANALYSIS_LAYOUT="$(4)" $(5) \
+	$(CHECK_PNR) scripts/clock_analysis.tcl > $(3)/clock_analysis.log 2>&1 \
+	    || { grep -h "^FAIL" $(3)/clock_analysis.log || tail -5 $(3)/clock_analysis.log; echo "clock analysis failed, log $(3)/clock_analysis.log"; exit 1; }
+	@grep "^clock" $(3)/clock_analysis.log
+endef
+
+clock-analysis:
+	$(call clock_analysis,$(CLOCK_ANALYSIS_DEF),$(CLOCK_ANALYSIS_SPEF),$(CLOCK_ANALYSIS_DIR),$(CLOCK_ANALYSIS_LAYOUT),ANALYSIS_SINKS='$(CLOCK_ANALYSIS_SINKS)')
+
+# TAP TABLE TRIAL
+# Until the tree has taps of its own, the tap table is tried on a scratch copy of the layout in
+# which one level of the tree builder's cells under the trunk is renamed clk_tap_N, in the DEF
+# and in the SPEF's name map alike. The analysis must then find taps and list each one. On the
+# release 1.4 base the fourth level holds six cells, and one of them is fed through the gap
+# between two pilot ring banks, so the trial shows both verdicts of the macro column.
+CLOCK_TAP_TRIAL       := $(CLOCK_ANALYSIS_DIR)/tap_trial
+CLOCK_TAP_TRIAL_LEVEL ?= 4
+
+clock-analysis-taps:
+	@mkdir -p $(CLOCK_TAP_TRIAL)
+	awk '$$1 == "COMPONENTS" { on = 1 } $$1 == "END" && $$2 == "COMPONENTS" { on = 0 } \
+	    on && $$1 == "-" && $$2 ~ /^clkbuf_$(CLOCK_TAP_TRIAL_LEVEL)_[0-9]+_.*clk_trunk_net/ { print $$2, "clk_tap_" count++ }' \
+	    $(CLOCK_ANALYSIS_DEF) > $(CLOCK_TAP_TRIAL)/names.txt
+	@test -s $(CLOCK_TAP_TRIAL)/names.txt || { echo "no tree cell of level $(CLOCK_TAP_TRIAL_LEVEL) under the trunk to rename"; exit 1; }
+	@for file in $(CLOCK_ANALYSIS_DEF):$(TOP).def $(CLOCK_ANALYSIS_SPEF):$(TOP)_slow.spef; do \
+	    awk 'NR == FNR { name[$$1] = $$2; next } index($$0, "clkbuf_$(CLOCK_TAP_TRIAL_LEVEL)_") { for (i = 1; i <= NF; i++) if ($$i in name) $$i = name[$$i] } { print }' \
+	        $(CLOCK_TAP_TRIAL)/names.txt $${file%%:*} > $(CLOCK_TAP_TRIAL)/$${file##*:} || exit 1; \
+	done
+	$(call clock_analysis,$(CLOCK_TAP_TRIAL)/$(TOP).def,$(CLOCK_TAP_TRIAL)/$(TOP)_slow.spef,$(CLOCK_TAP_TRIAL),tap trial on $(CLOCK_ANALYSIS_LAYOUT),ANALYSIS_TAPS=1)
+	@test $$(grep -c '^``clk_tap_' $(CLOCK_TAP_TRIAL)/clock_analysis.rst) -eq $$(wc -l < $(CLOCK_TAP_TRIAL)/names.txt) \
+	    || { echo "the tap table does not list every renamed cell"; exit 1; }
+	@sed -n '/^Taps$$/,/^Latest sink below each gate$$/p' $(CLOCK_TAP_TRIAL)/clock_analysis.rst | grep -v '^Latest sink below'
+
+# FAULT RUNS
+# The analysis must fail on a sink name that the layout does not hold, and on a layout whose
+# trunk net has lost its routing.
+CLOCK_ANALYSIS_FAULT := $(CLOCK_ANALYSIS_DIR)/fault
+
+clock-analysis-fault:
+	@rm -rf $(CLOCK_ANALYSIS_FAULT)
+	@mkdir -p $(CLOCK_ANALYSIS_FAULT)
+	! $(MAKE) --no-print-directory clock-analysis CLOCK_ANALYSIS_DIR=$(CLOCK_ANALYSIS_FAULT)/sink CLOCK_ANALYSIS_SINKS=u_no_such_unit.flop/CLK \
+	    > $(CLOCK_ANALYSIS_FAULT)/sink.log 2>&1 || { cat $(CLOCK_ANALYSIS_FAULT)/sink.log; echo "the analysis passed a sink that does not exist"; exit 1; }
+	@grep "^FAIL sinks: u_no_such_unit.flop/CLK" $(CLOCK_ANALYSIS_FAULT)/sink.log \
+	    || { cat $(CLOCK_ANALYSIS_FAULT)/sink.log; echo "the analysis failed, but not on the missing sink"; exit 1; }
+	awk '$$1 == "-" && $$2 ~ /^clk_trunk_net_/ && !done { cut = 1; done = 1; print; next } \
+	    cut { if (/;[ ]*$$/) { print "      ;"; cut = 0 } next } { print }' \
+	    $(CLOCK_ANALYSIS_DEF) > $(CLOCK_ANALYSIS_FAULT)/unrouted_trunk.def
+	! $(MAKE) --no-print-directory clock-analysis CLOCK_ANALYSIS_DIR=$(CLOCK_ANALYSIS_FAULT)/unrouted CLOCK_ANALYSIS_DEF=$(CLOCK_ANALYSIS_FAULT)/unrouted_trunk.def \
+	    > $(CLOCK_ANALYSIS_FAULT)/unrouted.log 2>&1 || { cat $(CLOCK_ANALYSIS_FAULT)/unrouted.log; echo "the analysis passed an unrouted trunk"; exit 1; }
+	@grep "^FAIL wire: clk_trunk_net_.* has no routed wire" $(CLOCK_ANALYSIS_FAULT)/unrouted.log \
+	    || { cat $(CLOCK_ANALYSIS_FAULT)/unrouted.log; echo "the analysis failed, but not on the unrouted trunk"; exit 1; }
+	@test ! -e $(CLOCK_ANALYSIS_FAULT)/unrouted/clock_analysis.rst || { echo "a failed analysis left its report"; exit 1; }
+	@rm $(CLOCK_ANALYSIS_FAULT)/unrouted_trunk.def
