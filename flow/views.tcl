@@ -5,7 +5,17 @@ set model [expr {[info exists ::env(FLOW_VIEW_MODEL)] ? $::env(FLOW_VIEW_MODEL) 
 
 # TIMING VIEW
 # One corner a session: with several loaded, the fast view takes the slow corner's
-# clock-to-output and hides hold misses at the chip level.
+# clock-to-output and hides hold misses at the chip level. A cell found in two libraries means
+# a second corner, so the session stops before it writes anything.
+set owners {}
+foreach library [get_libs *] {
+    foreach cell [get_lib_cells -quiet [get_name $library]/*] { dict lappend owners [get_name $cell] [get_name $library] }
+}
+set shared [dict filter $owners script {cell libraries} { expr {[llength $libraries] > 1} }]
+if {[dict size $shared]} {
+    set cell [lindex [dict keys $shared] 0]
+    error "the $corner view's session holds [dict size $shared] cells in more than one library, $cell in [join [dict get $shared $cell] { and }]"
+}
 read_spef $::env(FLOW_SPEF)
 write_timing_model -library_name $::env(FLOW_VIEW_LIBRARY) -cell_name $::env(FLOW_TOP) $model
 

@@ -124,15 +124,26 @@ views-sdc-check:
 	done
 	@echo "PASS views-sdc-check: $(words $(VIEWS_SDC_CHECK)) files read without this machine"
 
-# Must fail on the functional constraints as written, which source the sign-off helper.
+# Must fail on the functional constraints as written, which source the sign-off helper, and
+# stop a view's session that has the fast corner's libraries loaded beside the slow ones
+# before it writes the view.
 VIEWS_FAULT_DIR := $(VIEWS_ROOT)/fault
 
-views-fault:
+views-fault: $(VIEWS_WORK)/layout.sha $(VIEWS_WORK)/$(TOP)_func_views.sdc flow/views.tcl
 	@mkdir -p $(VIEWS_FAULT_DIR)
 	@! $(MAKE) --no-print-directory views-sdc-check VIEWS_SDC_CHECK=$(FUNC_SDC) > $(VIEWS_FAULT_DIR)/sdc.log 2>&1 \
 	    || { cat $(VIEWS_FAULT_DIR)/sdc.log; echo "FAIL views-fault: the check passed $(FUNC_SDC)"; exit 1; }
 	@grep -h "^FAIL" $(VIEWS_FAULT_DIR)/sdc.log
-	@echo "PASS views-fault: the check refuses constraints that source a script of this machine"
+	@rm -f $(VIEWS_FAULT_DIR)/two_corners.lib
+	@! $(PNR_ENV) FLOW_LIBERTY="$(VIEWS_LIBERTY_slow) $(VIEWS_LIBERTY_fast)" FLOW_SDC=$(VIEWS_WORK)/$(TOP)_func_views.sdc \
+	    FLOW_TREE_BUILT=1 FLOW_DB_IN=$(VIEWS_WORK)/$(TOP).odb FLOW_SPEF=$(VIEWS_WORK)/$(TOP)_slow.spef FLOW_REPORTS=$(VIEWS_FAULT_DIR) \
+	    FLOW_VIEWS_DIR=$(VIEWS_FAULT_DIR) FLOW_VIEW_CORNER=slow FLOW_VIEW_LIBRARY=two_corners FLOW_VIEW_MODEL=$(VIEWS_FAULT_DIR)/two_corners.lib \
+	    $(PNR) -threads $(PNR_THREADS) -log $(VIEWS_FAULT_DIR)/two_corners.log flow/views.tcl > /dev/null 2>&1 \
+	    || { tail -5 $(VIEWS_FAULT_DIR)/two_corners.log; echo "FAIL views-fault: a view was written with two corners loaded"; exit 1; }
+	@grep -o "the slow view's session holds [0-9]* cells in more than one library.*" $(VIEWS_FAULT_DIR)/two_corners.log \
+	    && test ! -e $(VIEWS_FAULT_DIR)/two_corners.lib \
+	    || { tail -5 $(VIEWS_FAULT_DIR)/two_corners.log; echo "FAIL views-fault: the two-corner session failed, but not on its libraries"; exit 1; }
+	@echo "PASS views-fault: the check refuses constraints that source a script of this machine, and a view's session stops with two corners loaded"
 
 # SUMMARY
 # Antenna figures are counted on the abstract's signal pins: a gate area on inputs, a
