@@ -161,9 +161,13 @@ views-revision: $(addprefix $(VIEWS_OUT)/,$(VIEWS_FILES))
 # against the flat routed block on that corner's SPEF, under the constraints that the view was
 # written from: setup and hold at every input, clock-to-output at every output and the clock
 # insertion, at the constraints' loads and at loads up to the largest that the tables index, and
-# at clock and data transitions other than ideal. One corner a session, each model in a session
-# of its own. The reset is bounded by set_max_delay -ignore_clock_latency only, which a Liberty
-# check cannot hold, so both models time its recovery against the clock port instead.
+# at clock and data transitions other than ideal. The ports are timed once more with the
+# functional constraints' input driver on the clock port, as the chip will drive it: the view
+# lumps the clock pin's capacitance where the flat block's driver sees the clock wire's
+# resistance, and these driven conditions are held to the same bounds. One corner a session,
+# each model in a session of its own. The reset is bounded by set_max_delay
+# -ignore_clock_latency only, which a Liberty check cannot hold, so both models time its
+# recovery against the clock port instead.
 #
 # The pessimistic side of every quantity is held to 10 ps, a fifth of the 50 ps hold uncertainty.
 # The optimistic side is held to the error of the views' tables. Clock-to-output is tabulated
@@ -190,7 +194,7 @@ VIEWS_CHECK_NAME       = $(VIEWS_CHECK_CORNER)$(if $(filter-out $(VIEWS_CHECK_CO
 VIEWS_CHECK_ENV        = CHECK_LABEL="$(REVISION) $(VIEWS_CHECK_CORNER)$(if $(filter-out $(VIEWS_CHECK_CORNER),$(VIEWS_CHECK_VIEW)), with the $(VIEWS_CHECK_VIEW) view)" \
                          CHECK_SDC=$(VIEWS_WORK)/$(TOP)_func_views.sdc CHECK_BOUNDED_INPUTS="$(VIEWS_BOUNDED_INPUTS)" \
                          CHECK_VIEW_LIB=$(VIEWS_CHECK_LIB) CHECK_PESSIMISTIC_PS=$(VIEWS_PESSIMISTIC_PS) \
-                         CHECK_OPTIMISTIC_PS=$(VIEWS_OPTIMISTIC_PS)
+                         CHECK_OPTIMISTIC_PS=$(VIEWS_OPTIMISTIC_PS) CHECK_DRIVER_SDC=$(FUNC_SDC)
 CHECK_VIEWS_LEVELS    := $(addprefix check-views-,$(REVISIONS))
 
 .PHONY: check-views $(CHECK_VIEWS_LEVELS) check-views-revision check-views-corner check-views-fault
@@ -215,7 +219,7 @@ check-views-revision:
 	exit $$status
 
 # The flat block's report is removed first, so that a session that fails cannot leave an old one.
-check-views-corner: $(VIEWS_WORK)/layout.sha $(VIEWS_OUT)/$(TOP).v $(VIEWS_WORK)/$(TOP)_func_views.sdc \
+check-views-corner: $(VIEWS_WORK)/layout.sha $(VIEWS_OUT)/$(TOP).v $(VIEWS_WORK)/$(TOP)_func_views.sdc $(FUNC_SDC) \
                     $(VIEWS_OUT)/$(TOP)_$(VIEWS_CHECK_CORNER).spef $(VIEWS_CHECK_LIB) scripts/check_views.tcl
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	@rm -f $(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME)_flat.tsv $(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME)_view.tsv
@@ -223,11 +227,11 @@ check-views-corner: $(VIEWS_WORK)/layout.sha $(VIEWS_OUT)/$(TOP).v $(VIEWS_WORK)
 	    CHECK_SPEF=$(VIEWS_OUT)/$(TOP)_$(VIEWS_CHECK_CORNER).spef CHECK_REPORT=$(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME)_flat.tsv \
 	    timeout $(VIEWS_CHECK_TIMEOUT_S) $(CHECK_PNR) scripts/check_views.tcl > $(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME)_flat.log 2>&1 \
 	    || { tail -5 $(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME)_flat.log; echo "FAIL views $(REVISION) $(VIEWS_CHECK_CORNER): the flat block was not timed"; exit 1; }
-	@$(VIEWS_CHECK_ENV) CHECK_ROLE=view CHECK_LIBS=$(VIEWS_CHECK_LIB) CHECK_NETLIST=$(VIEWS_OUT)/$(TOP).v \
+	@$(VIEWS_CHECK_ENV) CHECK_ROLE=view CHECK_LIBS="$(VIEWS_LIBERTY_$(VIEWS_CHECK_CORNER)) $(VIEWS_CHECK_LIB)" CHECK_NETLIST=$(VIEWS_OUT)/$(TOP).v \
 	    CHECK_CELL=$(TOP) CHECK_WORK=$(VIEWS_CHECK_DIR) CHECK_REPORT=$(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME)_view.tsv \
 	    CHECK_AGAINST=$(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME)_flat.tsv CHECK_TABLE=$(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME)_table.tsv \
 	    timeout $(VIEWS_CHECK_TIMEOUT_S) $(CHECK_PNR) scripts/check_views.tcl > $(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME).log 2>&1; status=$$?; \
-	    grep -E "^(WORST|PASS|FAIL)" $(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME).log; \
+	    grep -E "^(CLOCK|WORST|PASS|FAIL)" $(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME).log; \
 	    if [ $$status != 0 ] || ! grep -q "^PASS views" $(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME).log; then \
 	        grep -q "^FAIL views" $(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME).log || tail -5 $(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME).log; \
 	        echo "FAIL views $(REVISION) $(VIEWS_CHECK_CORNER): table in $(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME).log"; exit 1; \
@@ -236,9 +240,11 @@ check-views-corner: $(VIEWS_WORK)/layout.sha $(VIEWS_OUT)/$(TOP).v $(VIEWS_WORK)
 # Must fail on the base's fast view in place of the slow one and on a slow view written from the
 # nominal parasitics, as release 1.2 shipped it, each on the compared ports of every kind rather
 # than on a session that did not run. A copy of the slow view whose early clock-to-output reads
-# 3 ps late must fail on every early row, on the optimistic side, and on no other row. The timer
-# takes the earlier of an output's two groups as its early arrival, so both are raised, and the
-# late rows then read 3 ps pessimistic, inside the 10 ps.
+# 3 ps late must fail on every early row, on the optimistic side, and on no other row that the
+# slow view itself passes, which is compared first: a layout whose clock pin fails the driven
+# conditions fails them with both views. The timer takes the earlier of an output's two groups
+# as its early arrival, so both are raised, and the late rows then read 3 ps pessimistic, inside
+# the 10 ps.
 VIEWS_CHECK_FAULT_DIR := $(VIEWS_ROOT)/fault/check
 VIEWS_FAULT_SHIFT_PS  := 3
 
@@ -269,13 +275,22 @@ check-views-fault: $(VIEWS_WORK)/layout.sha $(VIEWS_OUT)/$(TOP)_typ.spef $(VIEWS
 	    FLOW_VIEW_CORNER=nominal FLOW_VIEW_LIBRARY=tcr_nominal)
 	$(call check_views_fault,nominal,VIEWS_CHECK_LIB=$(VIEWS_CHECK_FAULT_DIR)/$(TOP)_nominal.lib)
 	$(call check_views_fault_kinds,nominal,setup hold late early insertion)
+	@$(MAKE) --no-print-directory check-views-corner VIEWS_CHECK_CORNER=slow VIEWS_CHECK_DIR=$(VIEWS_CHECK_FAULT_DIR) \
+	    > $(VIEWS_CHECK_FAULT_DIR)/reference.log 2>&1; \
+	grep -E "^(PASS views $(REVISION) slow:|FAIL views $(REVISION) slow: [0-9]+ failures)" $(VIEWS_CHECK_FAULT_DIR)/reference.log \
+	    || { tail -20 $(VIEWS_CHECK_FAULT_DIR)/reference.log; echo "FAIL check-views-fault: the slow view itself was not compared"; exit 1; }
 	python3 scripts/views_shift_outputs.py --shift-ps $(VIEWS_FAULT_SHIFT_PS) $(VIEWS_OUT)/$(TOP)_slow.lib $(VIEWS_CHECK_FAULT_DIR)/$(TOP)_early_late.lib
 	$(call check_views_fault,early_late,VIEWS_CHECK_LIB=$(VIEWS_CHECK_FAULT_DIR)/$(TOP)_early_late.lib)
 	@log=$(VIEWS_CHECK_FAULT_DIR)/early_late.log; table=$(VIEWS_CHECK_FAULT_DIR)/slow_early_late_view_table.tsv; \
+	    reference=$(VIEWS_CHECK_FAULT_DIR)/reference_failures.txt; \
+	    grep "^FAIL views $(REVISION) slow: " $(VIEWS_CHECK_FAULT_DIR)/reference.log | sed 's/^[^:]*: //' > $$reference; \
 	    rows=$$(awk -F'\t' '$$2 == "early"' $$table | wc -l); \
 	    failed=$$(grep -c "^FAIL views $(REVISION) slow with the early_late view: early optimistic " $$log); \
-	    other=$$(grep "^FAIL views $(REVISION) slow with the early_late view: " $$log | grep -v -c -E ": (early optimistic |[0-9]+ failures)"); \
-	    echo "early_late view: $$failed of $$rows early rows failed on the optimistic side, $$other other rows failed"; \
+	    others=$$(grep "^FAIL views $(REVISION) slow with the early_late view: " $$log | sed 's/^[^:]*: //' \
+	        | grep -v -E "^(early optimistic |[0-9]+ failures)"); \
+	    shared=$$(printf '%s' "$$others" | grep -c -x -F -f $$reference); \
+	    other=$$(printf '%s' "$$others" | grep -c -v -x -F -f $$reference); \
+	    echo "early_late view: $$failed of $$rows early rows failed on the optimistic side, $$other other rows failed that the slow view passes, $$shared that it fails too"; \
 	    [ $$rows -gt 0 ] && [ $$failed = $$rows ] && [ $$other = 0 ] \
 	    || { echo "FAIL check-views-fault: the early shift of $(VIEWS_FAULT_SHIFT_PS) ps did not fail exactly the early rows"; exit 1; }
 	@echo "PASS check-views-fault: the check refuses the fast view, a view of the nominal parasitics and early arcs $(VIEWS_FAULT_SHIFT_PS) ps late at the slow corner"

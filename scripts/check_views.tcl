@@ -48,6 +48,7 @@ close $in
 set templates {}
 set template ""
 set own_capacitance {}
+set clock_capacitance {}
 set largest_load {}
 set insertion_tables {}
 set clock_ports {}
@@ -64,6 +65,7 @@ foreach line $liberty {
     if {[regexp {^\s*rise_capacitance\s*:\s*([-\d.eE]+)} $line -> value]} { dict set own_capacitance $pin $value }
     if {[regexp {^\s*max_capacitance\s*:\s*([-\d.eE]+)} $line -> value]} { dict set largest_load $pin $value }
     if {$pin ne $clock} continue
+    if {[regexp {^\s*(rise|fall)_capacitance\s*:\s*([-\d.eE]+)} $line -> edge value]} { dict set clock_capacitance $edge $value }
     if {[string match {*timing()*} $line]} { unset -nocomplain side }
     regexp {timing_type\s*:\s*(min|max)_clock_tree_path} $line -> side
     if {[info exists side] && [regexp {cell_(rise|fall)\((\w+)\)} $line -> edge table]} continue
@@ -73,6 +75,7 @@ foreach line $liberty {
     }
 }
 if {[dict size $insertion_tables] != 4} { error "the view holds [dict size $insertion_tables] clock tree path tables on $clock, not 4" }
+if {[dict size $clock_capacitance] != 2} { error "the view gives $clock no rise and fall capacitance" }
 
 proc interpolate {index values x} {
     set last [expr {[llength $index] - 2}]
@@ -80,6 +83,22 @@ proc interpolate {index values x} {
     lassign [lrange $index $i [expr {$i + 1}]] x0 x1
     lassign [lrange $values $i [expr {$i + 1}]] y0 y1
     return [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]
+}
+
+# CLOCK PORT DRIVER
+# The views are written without the constraints' driving cells, and the conditions below give
+# the clock port an ideal edge. The driver that the constraints give every input is also put on
+# the clock port, in conditions of its own.
+set in [open $::env(CHECK_DRIVER_SDC)]
+set driver {}
+foreach line [split [read $in] \n] { regexp {^\s*set_driving_cell\s+(.*\S)\s+\[all_inputs\]\s*$} $line -> driver }
+close $in
+if {[lsearch -exact $driver -lib_cell] < 0} { error "$::env(CHECK_DRIVER_SDC) drives no input with a -lib_cell" }
+set driver_cell [lindex $driver [lsearch -exact $driver -lib_cell]+1]
+if {![llength [get_lib_cells -quiet */$driver_cell]]} { error "no library of this session holds $driver_cell" }
+if {$role eq "view"} {
+    puts [format "CLOCK %s: the view gives %s %.2f fF rising and %.2f fF falling, driven by %s in the driven conditions" \
+        $label $clock [expr {1000 * [dict get $clock_capacitance rise]}] [expr {1000 * [dict get $clock_capacitance fall]}] $driver_cell]
 }
 
 # CONDITIONS
@@ -118,10 +137,8 @@ set outputs [lmap port [all_outputs] { get_full_name $port }]
 # output; a port without a path is recorded as untimed.
 proc value {text} { expr {$text eq "" || ![string is double -strict $text] || abs($text) > 1e29 ? "untimed" : $text} }
 set measured {}
-foreach condition $conditions {
-    lassign $condition clock_slew data_slew load
-    set tag "clock $clock_slew data $data_slew load $load"
-    set_input_transition $clock_slew [get_ports $clock]
+proc measure_ports {tag data_slew load} {
+    global measured data_inputs outputs largest_load own_capacitance
     set_input_transition $data_slew [get_ports $data_inputs]
     if {$load ne "sdc"} {
         foreach name $outputs {
@@ -150,6 +167,11 @@ foreach condition $conditions {
         }
     }
 }
+foreach condition $conditions {
+    lassign $condition clock_slew data_slew load
+    set_input_transition $clock_slew [get_ports $clock]
+    measure_ports "clock $clock_slew data $data_slew load $load" $data_slew $load
+}
 
 # CLOCK INSERTION
 # The view states the earliest and latest clock arrival at the registers without the
@@ -175,6 +197,28 @@ foreach clock_slew $clock_slews {
         }
     }
 }
+
+# DRIVEN CLOCK PORT
+# The same data transitions and loads with the constraints' driver on the clock port. They come
+# last because the timer cannot take a driving cell off a port again, and the constraints' own
+# derates and loads are set once more first. A Liberty pin is one lumped capacitance, while the
+# flat block's driver sees the clock wire's resistance, so a large pin load reads later in the
+# view than in the flat block at every port. The insertion is compared at ideal edges only,
+# since the view states it from the pin's transition.
+set_driving_cell {*}$driver [get_ports $clock]
+set in [open $::env(CHECK_SDC)]
+foreach line [split [read $in] \n] {
+    if {[regexp {^\s*set_(load|timing_derate)\s} $line]} { eval $line }
+}
+close $in
+set driven_conditions {}
+foreach data_slew $data_slews { lappend driven_conditions [list $driver_cell $data_slew sdc] }
+foreach load [lrange $loads 1 end] { lappend driven_conditions [list $driver_cell 0 $load] }
+foreach condition $driven_conditions {
+    lassign $condition cell data_slew load
+    measure_ports "clock $cell data $data_slew load $load" $data_slew $load
+}
+lappend conditions {*}$driven_conditions
 
 # REPORT
 set out [open $::env(CHECK_REPORT) w]
@@ -220,14 +264,16 @@ foreach key [lsort -unique [concat [dict keys $flat] [dict keys $measured]]] {
     set from_flat [expr {[dict exists $flat $key] ? [dict get $flat $key] : "missing"}]
     set from_view [expr {[dict exists $measured $key] ? [dict get $measured $key] : "missing"}]
     set where "$kind $port at $condition"
+    set clock_edge [expr {[string is double -strict [lindex $condition 1]] ? "ideal" : "driven"}]
     if {[string is double -strict $from_flat] && [string is double -strict $from_view]} {
         set diff [expr {1000 * ($from_view - $from_flat)}]
         set sign [expr {$kind eq "insertion" ? ([string match "* max *" $port] ? 1 : -1) : [dict get $pessimistic_sign $kind]}]
         set pessimism [expr {$sign * $diff}]
         puts $table [join [list $condition $kind $port $from_flat $from_view [format %.2f $diff] [format %.2f $pessimism]] \t]
         foreach {side better} {pessimistic > optimistic <} {
-            if {![dict exists $worst "$kind $side"] || [expr "$pessimism $better [lindex [dict get $worst "$kind $side"] 0]"]} {
-                dict set worst "$kind $side" [list $pessimism $where]
+            set entry [list $clock_edge $kind $side]
+            if {![dict exists $worst $entry] || [expr "$pessimism $better [lindex [dict get $worst $entry] 0]"]} {
+                dict set worst $entry [list $pessimism $where]
             }
         }
         if {$pessimism > 1000 * $pessimistic_bound} {
@@ -244,11 +290,11 @@ foreach key [lsort -unique [concat [dict keys $flat] [dict keys $measured]]] {
 }
 close $table
 
-# A positive figure is pessimistic, a negative one optimistic.
-dict for {entry figure} $worst {
-    lassign $entry kind side
-    lassign $figure pessimism where
-    puts [format "WORST %s %-9s %-11s %7.2f ps at %s" $label $kind $side $pessimism [lrange $where 1 end]]
+# A positive figure is pessimistic, a negative one optimistic, at ideal and driven clock edges.
+foreach entry [lsort [dict keys $worst]] {
+    lassign $entry clock_edge kind side
+    lassign [dict get $worst $entry] pessimism where
+    puts [format "WORST %s %-6s %-9s %-11s %7.2f ps at %s" $label $clock_edge $kind $side $pessimism [lrange $where 1 end]]
 }
 set bounds "pessimistic [expr {1000 * $pessimistic_bound}] ps, optimistic [expr {1000 * $optimistic_bound}] ps"
 if {$failures} {
