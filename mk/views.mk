@@ -244,9 +244,12 @@ check-views-corner: $(VIEWS_WORK)/layout.sha $(VIEWS_OUT)/$(TOP).v $(VIEWS_WORK)
 # slow view itself passes, which is compared first: a layout whose clock pin fails the driven
 # conditions fails them with both views. The timer takes the earlier of an output's two groups
 # as its early arrival, so both are raised, and the late rows then read 3 ps pessimistic, inside
-# the 10 ps.
+# the 10 ps. A copy of the slow view whose clock pin is 40 fF heavier, about one more inv_16
+# input, must fail every row of the driven conditions and no ideal-edge row that the slow view
+# passes, since an ideal edge does not see the pin's load.
 VIEWS_CHECK_FAULT_DIR := $(VIEWS_ROOT)/fault/check
 VIEWS_FAULT_SHIFT_PS  := 3
+VIEWS_FAULT_CLOCK_FF  := 40
 
 define check_views_fault
 	@! $(MAKE) --no-print-directory check-views-corner VIEWS_CHECK_CORNER=slow VIEWS_CHECK_VIEW=$(1) $(2) \
@@ -264,7 +267,7 @@ define check_views_fault_kinds
 endef
 
 check-views-fault: $(VIEWS_WORK)/layout.sha $(VIEWS_OUT)/$(TOP)_typ.spef $(VIEWS_OUT)/$(TOP)_slow.lib $(VIEWS_WORK)/$(TOP)_func_views.sdc \
-                   flow/views.tcl scripts/views_shift_outputs.py
+                   flow/views.tcl scripts/views_shift_outputs.py scripts/views_clock_load.py
 	@rm -rf $(VIEWS_CHECK_FAULT_DIR)
 	@mkdir -p $(VIEWS_CHECK_FAULT_DIR)
 	$(call check_views_fault,fast)
@@ -293,7 +296,19 @@ check-views-fault: $(VIEWS_WORK)/layout.sha $(VIEWS_OUT)/$(TOP)_typ.spef $(VIEWS
 	    echo "early_late view: $$failed of $$rows early rows failed on the optimistic side, $$other other rows failed that the slow view passes, $$shared that it fails too"; \
 	    [ $$rows -gt 0 ] && [ $$failed = $$rows ] && [ $$other = 0 ] \
 	    || { echo "FAIL check-views-fault: the early shift of $(VIEWS_FAULT_SHIFT_PS) ps did not fail exactly the early rows"; exit 1; }
-	@echo "PASS check-views-fault: the check refuses the fast view, a view of the nominal parasitics and early arcs $(VIEWS_FAULT_SHIFT_PS) ps late at the slow corner"
+	python3 scripts/views_clock_load.py --extra-ff $(VIEWS_FAULT_CLOCK_FF) $(VIEWS_OUT)/$(TOP)_slow.lib $(VIEWS_CHECK_FAULT_DIR)/$(TOP)_clock_load.lib
+	$(call check_views_fault,clock_load,VIEWS_CHECK_LIB=$(VIEWS_CHECK_FAULT_DIR)/$(TOP)_clock_load.lib)
+	@log=$(VIEWS_CHECK_FAULT_DIR)/clock_load.log; table=$(VIEWS_CHECK_FAULT_DIR)/slow_clock_load_view_table.tsv; \
+	    reference=$(VIEWS_CHECK_FAULT_DIR)/reference_failures.txt; \
+	    grep -m 1 "^CLOCK " $$log; \
+	    rows=$$(awk -F'\t' 'NR > 1 && $$1 !~ /^clock [0-9.]+ / && $$7 != "-"' $$table | wc -l); \
+	    failures=$$(grep "^FAIL views $(REVISION) slow with the clock_load view: " $$log | sed 's/^[^:]*: //' | grep -v -E "^[0-9]+ failures"); \
+	    failed=$$(printf '%s' "$$failures" | grep -c -E "^[a-z]+ (optimistic|pessimistic) .* at clock [^0-9]"); \
+	    other=$$(printf '%s' "$$failures" | grep -v -E " at clock [^0-9]" | grep -c -v -x -F -f $$reference); \
+	    echo "clock_load view: $$failed of $$rows driven rows failed, $$other ideal-edge rows failed that the slow view passes"; \
+	    [ $$rows -gt 0 ] && [ $$failed = $$rows ] && [ $$other = 0 ] \
+	    || { echo "FAIL check-views-fault: a clock pin $(VIEWS_FAULT_CLOCK_FF) fF heavier did not fail exactly the driven rows"; exit 1; }
+	@echo "PASS check-views-fault: the check refuses the fast view, a view of the nominal parasitics, early arcs $(VIEWS_FAULT_SHIFT_PS) ps late and a clock pin $(VIEWS_FAULT_CLOCK_FF) fF heavier at the slow corner"
 
 # HAND-OFF
 # Both revisions' routed databases and views, the ECO script and its patches, with a list of
