@@ -2,8 +2,10 @@
 # The trial's chip, one clock on both instances' clock ports and the block's port budgets at
 # the chip's ports, is timed at each corner twice: once with every instance as the corner's
 # timing view, once as the block's netlist with the corner's SPEF read for each instance path.
-# The chip's own wires are read in both. Every chip port must agree within the views check's
-# bounds. The trial's build (netlist, routes and SPEF) comes first in check-assembly.
+# The chip's own wires are read in both. The chip clock ports are timed with ideal edges and
+# again with the block's clock port driver on each, as the views check does. Every chip port
+# must agree within the views check's bounds in both conditions. The trial's build (netlist,
+# routes and SPEF) comes first in check-assembly.
 REVISION             ?= tcr
 ASSEMBLY_ARRANGEMENT ?= tests/cases/assembly/arrangement.tcl
 ASSEMBLY_TOP         ?= tcr_assembly
@@ -18,11 +20,13 @@ ASSEMBLY_TIMING_VIEW      ?= $(ASSEMBLY_TIMING_CORNER)
 ASSEMBLY_TIMING_MISSING   ?=
 ASSEMBLY_TIMING_TIMEOUT_S ?= 600
 ASSEMBLY_TIMING_SDC       := $(ASSEMBLY_TIMING_DIR)/$(ASSEMBLY_TOP)_func.sdc
+ASSEMBLY_TIMING_CLOCK_SDC := $(ASSEMBLY_TIMING_DIR)/$(ASSEMBLY_TOP)_clock_driver.sdc
 ASSEMBLY_TIMING_NAME       = $(ASSEMBLY_TIMING_CORNER)$(if $(filter-out $(ASSEMBLY_TIMING_CORNER),$(ASSEMBLY_TIMING_VIEW)),_$(ASSEMBLY_TIMING_VIEW)_view)
 ASSEMBLY_TIMING_INPUTS     = $(ASSEMBLY_DIR)/$(ASSEMBLY_TOP).v $(ASSEMBLY_DIR)/$(ASSEMBLY_TOP)_$(ASSEMBLY_TIMING_CORNER).spef \
                              $(ASSEMBLY_VIEWS)/$(TOP).v $(ASSEMBLY_VIEWS)/$(TOP)_$(ASSEMBLY_TIMING_CORNER).spef \
                              $(ASSEMBLY_VIEWS)/$(TOP)_$(ASSEMBLY_TIMING_VIEW).lib
 ASSEMBLY_TIMING_ENV        = ASSEMBLY_ARRANGEMENT=$(ASSEMBLY_ARRANGEMENT) ASSEMBLY_SDC=$(ASSEMBLY_TIMING_SDC) \
+                             ASSEMBLY_CLOCK_DRIVER_SDC=$(ASSEMBLY_TIMING_CLOCK_SDC) \
                              ASSEMBLY_LABEL="$(REVISION) $(ASSEMBLY_TIMING_CORNER)$(if $(filter-out $(ASSEMBLY_TIMING_CORNER),$(ASSEMBLY_TIMING_VIEW)), with the $(ASSEMBLY_TIMING_VIEW) view)" \
                              ASSEMBLY_LIBS="$(VIEWS_LIBERTY_$(ASSEMBLY_TIMING_CORNER))" ASSEMBLY_NETLIST=$(ASSEMBLY_DIR)/$(ASSEMBLY_TOP).v \
                              ASSEMBLY_CHIP_SPEF=$(ASSEMBLY_DIR)/$(ASSEMBLY_TOP)_$(ASSEMBLY_TIMING_CORNER).spef \
@@ -36,9 +40,12 @@ OWN_CHECK_FAULTS += check-assembly-timing-fault
 
 # CHIP CONSTRAINTS
 # Derived from the hand-off's functional constraints, each port command once for each instance.
-$(ASSEMBLY_TIMING_SDC): $(ASSEMBLY_VIEWS)/$(TOP)_func.sdc $(ASSEMBLY_ARRANGEMENT) scripts/assembly_timing_sdc.tcl
+# The driver of the block's clock port goes to a file of its own for the driven condition.
+$(ASSEMBLY_TIMING_SDC) $(ASSEMBLY_TIMING_CLOCK_SDC) &: $(ASSEMBLY_VIEWS)/$(TOP)_func.sdc $(ASSEMBLY_ARRANGEMENT) scripts/assembly_timing_sdc.tcl
 	@mkdir -p $(@D)
-	@tclsh scripts/assembly_timing_sdc.tcl $(ASSEMBLY_ARRANGEMENT) $< $@.new && mv $@.new $@ || { rm -f $@.new; exit 1; }
+	@tclsh scripts/assembly_timing_sdc.tcl $(ASSEMBLY_ARRANGEMENT) $< $(ASSEMBLY_TIMING_SDC).new $(ASSEMBLY_TIMING_CLOCK_SDC).new \
+	    && mv $(ASSEMBLY_TIMING_SDC).new $(ASSEMBLY_TIMING_SDC) && mv $(ASSEMBLY_TIMING_CLOCK_SDC).new $(ASSEMBLY_TIMING_CLOCK_SDC) \
+	    || { rm -f $(ASSEMBLY_TIMING_SDC).new $(ASSEMBLY_TIMING_CLOCK_SDC).new; exit 1; }
 
 check-assembly-timing:
 	@status=0; \
@@ -51,7 +58,7 @@ check-assembly-timing:
 
 # One corner: the netlists first, then the views against them. The netlist report is removed
 # first, so that a session that fails cannot leave an old one.
-check-assembly-timing-corner: $(ASSEMBLY_TIMING_SDC) scripts/assembly_timing.tcl
+check-assembly-timing-corner: $(ASSEMBLY_TIMING_SDC) $(ASSEMBLY_TIMING_CLOCK_SDC) scripts/assembly_timing.tcl
 	@for file in $(ASSEMBLY_TIMING_INPUTS); do \
 	    test -s $$file || { echo "FAIL assembly-timing $(REVISION) $(ASSEMBLY_TIMING_CORNER): missing $$file"; exit 1; }; \
 	done
@@ -74,7 +81,7 @@ check-assembly-timing-corner: $(ASSEMBLY_TIMING_SDC) scripts/assembly_timing.tcl
 	awk -v start=$$start -v middle=$$middle -v end=$$EPOCHREALTIME \
 	    'BEGIN { printf "netlists\t%.1f\nviews\t%.1f\n", middle - start, end - middle }' \
 	    > $(ASSEMBLY_TIMING_DIR)/$(ASSEMBLY_TIMING_NAME)_times.tsv; \
-	grep -E "^(WORST|PASS|FAIL)" $(ASSEMBLY_TIMING_DIR)/$(ASSEMBLY_TIMING_NAME).log; \
+	grep -E "^(CLOCK|WORST|PASS|FAIL)" $(ASSEMBLY_TIMING_DIR)/$(ASSEMBLY_TIMING_NAME).log; \
 	if [ $$status != 0 ] || ! grep -q "^PASS assembly-timing" $(ASSEMBLY_TIMING_DIR)/$(ASSEMBLY_TIMING_NAME).log; then \
 	    grep -q "^FAIL assembly-timing" $(ASSEMBLY_TIMING_DIR)/$(ASSEMBLY_TIMING_NAME).log || tail -5 $(ASSEMBLY_TIMING_DIR)/$(ASSEMBLY_TIMING_NAME).log; \
 	    echo "FAIL assembly-timing $(REVISION) $(ASSEMBLY_TIMING_CORNER): table in $(ASSEMBLY_TIMING_DIR)/$(ASSEMBLY_TIMING_NAME)_table.tsv"; exit 1; \
@@ -84,11 +91,11 @@ check-assembly-timing-corner: $(ASSEMBLY_TIMING_SDC) scripts/assembly_timing.tcl
 # and on netlists of which the second instance has no SPEF, on its unannotated drivers.
 ASSEMBLY_TIMING_FAULT_DIR := $(ASSEMBLY_TIMING_DIR)/fault
 
-check-assembly-timing-fault: $(ASSEMBLY_TIMING_SDC) scripts/assembly_timing.tcl
+check-assembly-timing-fault: $(ASSEMBLY_TIMING_SDC) $(ASSEMBLY_TIMING_CLOCK_SDC) scripts/assembly_timing.tcl
 	@rm -rf $(ASSEMBLY_TIMING_FAULT_DIR)
 	@mkdir -p $(ASSEMBLY_TIMING_FAULT_DIR)
 	@! $(MAKE) --no-print-directory check-assembly-timing-corner ASSEMBLY_TIMING_CORNER=slow ASSEMBLY_TIMING_VIEW=fast \
-	    ASSEMBLY_TIMING_DIR=$(ASSEMBLY_TIMING_FAULT_DIR) ASSEMBLY_TIMING_SDC=$(ASSEMBLY_TIMING_SDC) \
+	    ASSEMBLY_TIMING_DIR=$(ASSEMBLY_TIMING_FAULT_DIR) ASSEMBLY_TIMING_SDC=$(ASSEMBLY_TIMING_SDC) ASSEMBLY_TIMING_CLOCK_SDC=$(ASSEMBLY_TIMING_CLOCK_SDC) \
 	    > $(ASSEMBLY_TIMING_FAULT_DIR)/fast_view.log 2>&1 \
 	    || { cat $(ASSEMBLY_TIMING_FAULT_DIR)/fast_view.log; echo "FAIL check-assembly-timing-fault: the fast views passed against the slow netlists"; exit 1; }
 	@grep -m 1 "^FAIL assembly-timing $(REVISION) slow with the fast view: late optimistic " $(ASSEMBLY_TIMING_FAULT_DIR)/fast_view.log \
@@ -96,7 +103,7 @@ check-assembly-timing-fault: $(ASSEMBLY_TIMING_SDC) scripts/assembly_timing.tcl
 	    || { tail -20 $(ASSEMBLY_TIMING_FAULT_DIR)/fast_view.log; echo "FAIL check-assembly-timing-fault: the fast views failed, but not on their late arrivals"; exit 1; }
 	@instance=$$(sed -n 's/^set instances *{\(.*\)}/\1/p' $(ASSEMBLY_ARRANGEMENT) | awk '{ print $$NF }'); \
 	! $(MAKE) --no-print-directory check-assembly-timing-corner ASSEMBLY_TIMING_CORNER=slow ASSEMBLY_TIMING_MISSING=$$instance \
-	    ASSEMBLY_TIMING_DIR=$(ASSEMBLY_TIMING_FAULT_DIR) ASSEMBLY_TIMING_SDC=$(ASSEMBLY_TIMING_SDC) \
+	    ASSEMBLY_TIMING_DIR=$(ASSEMBLY_TIMING_FAULT_DIR) ASSEMBLY_TIMING_SDC=$(ASSEMBLY_TIMING_SDC) ASSEMBLY_TIMING_CLOCK_SDC=$(ASSEMBLY_TIMING_CLOCK_SDC) \
 	    > $(ASSEMBLY_TIMING_FAULT_DIR)/missing_spef.log 2>&1 \
 	    || { cat $(ASSEMBLY_TIMING_FAULT_DIR)/missing_spef.log; echo "FAIL check-assembly-timing-fault: the netlists passed without $$instance's SPEF"; exit 1; }; \
 	grep -m 1 "^FAIL assembly-timing $(REVISION) slow: [0-9]* drivers with loads have no wires, $$instance/" $(ASSEMBLY_TIMING_FAULT_DIR)/missing_spef.log \

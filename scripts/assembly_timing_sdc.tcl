@@ -1,4 +1,4 @@
-lassign $argv arrangement block_sdc chip_sdc
+lassign $argv arrangement block_sdc chip_sdc clock_driver_sdc
 source $arrangement
 set prefixes [lmap instance $instances { set ${instance}_prefix }]
 
@@ -27,6 +27,7 @@ if {![regexp -line {^create_clock .*\[get_ports \{(\S+)\}\]$} $text -> block_clo
 
 set out {}
 lappend out "current_design $top_module" ""
+set clock_drivers {}
 set counts {}
 foreach line [split $text \n] {
     set line [regsub -all {\s+} [string trim $line] " "]
@@ -54,15 +55,14 @@ foreach line [split $text \n] {
             lappend out {*}[each_instance $line]
         }
         set_driving_cell {
-            # The chip's tree drives the clock pins, and the views are written for an ideal edge
-            # there. A Liberty pin is a lumped capacitance, so a port driver in front of the clock
-            # pin sees all 48 fF of the block's clock input at once in the view and the wire's
-            # resistance in the netlist: with the buf_4 of the block's file every chip port reads
-            # 1.0 to 2.2 ps later through the view, optimistic for early outputs and setup. The
-            # data drivers are named without their library, so that each corner's session takes
-            # its own.
-            if {[regexp {\[get_ports \{(\S+)\}\]$} $line -> port] && $port eq $block_clock_port} continue
+            # The drivers are named without their library, so that each corner's session takes
+            # its own. The clock ports' driver goes to a file of its own, since the views are
+            # written for an ideal edge there and the chip is timed both ways.
             if {![regsub { -library \S+} $line {} line]} { fail "no library on the driver: $line" }
+            if {[regexp {\[get_ports \{(\S+)\}\]$} $line -> port] && $port eq $block_clock_port} {
+                lappend clock_drivers {*}[each_instance $line]
+                continue
+            }
             lappend out {*}[each_instance $line]
         }
         set_load - set_case_analysis - set_max_delay - set_false_path {
@@ -81,8 +81,13 @@ foreach line [split $text \n] {
 foreach command {create_clock set_input_delay set_output_delay set_load set_driving_cell} {
     if {![dict exists $counts $command]} { fail "$block_sdc holds no $command" }
 }
+if {[llength $clock_drivers] != [llength $instances]} { fail "$block_sdc gives its clock port $block_clock_port no driver" }
 
 set file [open $chip_sdc w]
 puts $file [join $out \n]
 close $file
+set file [open $clock_driver_sdc w]
+puts $file [join [concat [list "current_design $top_module"] $clock_drivers] \n]
+close $file
 puts "$chip_sdc: [llength $out] lines for [llength $instances] instances from $block_sdc"
+puts "$clock_driver_sdc: the driver of [join $chip_clock_ports { and }]"
