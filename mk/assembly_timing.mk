@@ -21,10 +21,11 @@ ASSEMBLY_TIMING_MISSING   ?=
 ASSEMBLY_TIMING_TIMEOUT_S ?= 600
 ASSEMBLY_TIMING_SDC       := $(ASSEMBLY_TIMING_DIR)/$(ASSEMBLY_TOP)_func.sdc
 ASSEMBLY_TIMING_CLOCK_SDC := $(ASSEMBLY_TIMING_DIR)/$(ASSEMBLY_TOP)_clock_driver.sdc
+ASSEMBLY_TIMING_VIEW_LIB  ?= $(ASSEMBLY_VIEWS)/$(TOP)_$(ASSEMBLY_TIMING_VIEW).lib
 ASSEMBLY_TIMING_NAME       = $(ASSEMBLY_TIMING_CORNER)$(if $(filter-out $(ASSEMBLY_TIMING_CORNER),$(ASSEMBLY_TIMING_VIEW)),_$(ASSEMBLY_TIMING_VIEW)_view)
 ASSEMBLY_TIMING_INPUTS     = $(ASSEMBLY_DIR)/$(ASSEMBLY_TOP).v $(ASSEMBLY_DIR)/$(ASSEMBLY_TOP)_$(ASSEMBLY_TIMING_CORNER).spef \
                              $(ASSEMBLY_VIEWS)/$(TOP).v $(ASSEMBLY_VIEWS)/$(TOP)_$(ASSEMBLY_TIMING_CORNER).spef \
-                             $(ASSEMBLY_VIEWS)/$(TOP)_$(ASSEMBLY_TIMING_VIEW).lib
+                             $(ASSEMBLY_TIMING_VIEW_LIB)
 ASSEMBLY_TIMING_ENV        = ASSEMBLY_ARRANGEMENT=$(ASSEMBLY_ARRANGEMENT) ASSEMBLY_SDC=$(ASSEMBLY_TIMING_SDC) \
                              ASSEMBLY_CLOCK_DRIVER_SDC=$(ASSEMBLY_TIMING_CLOCK_SDC) \
                              ASSEMBLY_LABEL="$(REVISION) $(ASSEMBLY_TIMING_CORNER)$(if $(filter-out $(ASSEMBLY_TIMING_CORNER),$(ASSEMBLY_TIMING_VIEW)), with the $(ASSEMBLY_TIMING_VIEW) view)" \
@@ -72,7 +73,7 @@ check-assembly-timing-corner: $(ASSEMBLY_TIMING_SDC) $(ASSEMBLY_TIMING_CLOCK_SDC
 	    || { grep "^FAIL" $(ASSEMBLY_TIMING_DIR)/$(ASSEMBLY_TIMING_NAME)_netlist.log || tail -5 $(ASSEMBLY_TIMING_DIR)/$(ASSEMBLY_TIMING_NAME)_netlist.log; \
 	         echo "FAIL assembly-timing $(REVISION) $(ASSEMBLY_TIMING_CORNER): the netlists were not timed"; exit 1; }; \
 	middle=$$EPOCHREALTIME; \
-	$(ASSEMBLY_TIMING_ENV) ASSEMBLY_ROLE=view ASSEMBLY_VIEW_LIB=$(ASSEMBLY_VIEWS)/$(TOP)_$(ASSEMBLY_TIMING_VIEW).lib \
+	$(ASSEMBLY_TIMING_ENV) ASSEMBLY_ROLE=view ASSEMBLY_VIEW_LIB=$(ASSEMBLY_TIMING_VIEW_LIB) \
 	    ASSEMBLY_REPORT=$(ASSEMBLY_TIMING_DIR)/$(ASSEMBLY_TIMING_NAME)_view.tsv \
 	    ASSEMBLY_AGAINST=$(ASSEMBLY_TIMING_DIR)/$(ASSEMBLY_TIMING_NAME)_netlist.tsv \
 	    ASSEMBLY_TABLE=$(ASSEMBLY_TIMING_DIR)/$(ASSEMBLY_TIMING_NAME)_table.tsv \
@@ -88,10 +89,12 @@ check-assembly-timing-corner: $(ASSEMBLY_TIMING_SDC) $(ASSEMBLY_TIMING_CLOCK_SDC
 	fi
 
 # Must fail on the fast views against the slow netlists, on the late arrivals' optimistic side,
-# and on netlists of which the second instance has no SPEF, on its unannotated drivers.
+# and on netlists of which the second instance has no SPEF, on its unannotated drivers. Views
+# whose clock pin is 40 fF heavier, as in the views check's fault run, must fail every driven
+# row and no ideal-edge row that the slow views pass, which are compared first.
 ASSEMBLY_TIMING_FAULT_DIR := $(ASSEMBLY_TIMING_DIR)/fault
 
-check-assembly-timing-fault: $(ASSEMBLY_TIMING_SDC) $(ASSEMBLY_TIMING_CLOCK_SDC) scripts/assembly_timing.tcl
+check-assembly-timing-fault: $(ASSEMBLY_TIMING_SDC) $(ASSEMBLY_TIMING_CLOCK_SDC) scripts/assembly_timing.tcl scripts/views_clock_load.py
 	@rm -rf $(ASSEMBLY_TIMING_FAULT_DIR)
 	@mkdir -p $(ASSEMBLY_TIMING_FAULT_DIR)
 	@! $(MAKE) --no-print-directory check-assembly-timing-corner ASSEMBLY_TIMING_CORNER=slow ASSEMBLY_TIMING_VIEW=fast \
@@ -101,6 +104,28 @@ check-assembly-timing-fault: $(ASSEMBLY_TIMING_SDC) $(ASSEMBLY_TIMING_CLOCK_SDC)
 	@grep -m 1 "^FAIL assembly-timing $(REVISION) slow with the fast view: late optimistic " $(ASSEMBLY_TIMING_FAULT_DIR)/fast_view.log \
 	    && grep "^FAIL assembly-timing $(REVISION) slow with the fast view: [0-9]* failures" $(ASSEMBLY_TIMING_FAULT_DIR)/fast_view.log \
 	    || { tail -20 $(ASSEMBLY_TIMING_FAULT_DIR)/fast_view.log; echo "FAIL check-assembly-timing-fault: the fast views failed, but not on their late arrivals"; exit 1; }
+	@$(MAKE) --no-print-directory check-assembly-timing-corner ASSEMBLY_TIMING_CORNER=slow \
+	    ASSEMBLY_TIMING_DIR=$(ASSEMBLY_TIMING_FAULT_DIR) ASSEMBLY_TIMING_SDC=$(ASSEMBLY_TIMING_SDC) ASSEMBLY_TIMING_CLOCK_SDC=$(ASSEMBLY_TIMING_CLOCK_SDC) \
+	    > $(ASSEMBLY_TIMING_FAULT_DIR)/reference.log 2>&1; \
+	grep -E "^(PASS assembly-timing $(REVISION) slow:|FAIL assembly-timing $(REVISION) slow: [0-9]+ failures)" $(ASSEMBLY_TIMING_FAULT_DIR)/reference.log \
+	    || { tail -20 $(ASSEMBLY_TIMING_FAULT_DIR)/reference.log; echo "FAIL check-assembly-timing-fault: the slow views themselves were not compared"; exit 1; }
+	@grep "^FAIL assembly-timing $(REVISION) slow: " $(ASSEMBLY_TIMING_FAULT_DIR)/reference.log | sed 's/^[^:]*: //' \
+	    > $(ASSEMBLY_TIMING_FAULT_DIR)/reference_failures.txt
+	python3 scripts/views_clock_load.py --extra-ff 40 $(ASSEMBLY_VIEWS)/$(TOP)_slow.lib $(ASSEMBLY_TIMING_FAULT_DIR)/$(TOP)_clock_load.lib
+	@! $(MAKE) --no-print-directory check-assembly-timing-corner ASSEMBLY_TIMING_CORNER=slow ASSEMBLY_TIMING_VIEW=clock_load \
+	    ASSEMBLY_TIMING_VIEW_LIB=$(ASSEMBLY_TIMING_FAULT_DIR)/$(TOP)_clock_load.lib \
+	    ASSEMBLY_TIMING_DIR=$(ASSEMBLY_TIMING_FAULT_DIR) ASSEMBLY_TIMING_SDC=$(ASSEMBLY_TIMING_SDC) ASSEMBLY_TIMING_CLOCK_SDC=$(ASSEMBLY_TIMING_CLOCK_SDC) \
+	    > $(ASSEMBLY_TIMING_FAULT_DIR)/clock_load.log 2>&1 \
+	    || { cat $(ASSEMBLY_TIMING_FAULT_DIR)/clock_load.log; echo "FAIL check-assembly-timing-fault: the views with a heavier clock pin passed"; exit 1; }
+	@log=$(ASSEMBLY_TIMING_FAULT_DIR)/clock_load.log; table=$(ASSEMBLY_TIMING_FAULT_DIR)/slow_clock_load_view_table.tsv; \
+	    grep -m 1 "^CLOCK " $$log; \
+	    rows=$$(awk -F'\t' 'NR > 1 && $$1 != "clock ideal" && $$7 != "-"' $$table | wc -l); \
+	    failures=$$(grep "^FAIL assembly-timing $(REVISION) slow with the clock_load view: " $$log | sed 's/^[^:]*: //' | grep -v -E "^[0-9]+ failures"); \
+	    failed=$$(printf '%s' "$$failures" | grep -c -E "^[a-z]+ (optimistic|pessimistic) .* at clock [^i]"); \
+	    other=$$(printf '%s' "$$failures" | grep -v -E " at clock [^i]" | grep -c -v -x -F -f $(ASSEMBLY_TIMING_FAULT_DIR)/reference_failures.txt); \
+	    echo "clock_load views: $$failed of $$rows driven rows failed, $$other ideal-edge rows failed that the slow views pass"; \
+	    [ $$rows -gt 0 ] && [ $$failed = $$rows ] && [ $$other = 0 ] \
+	    || { echo "FAIL check-assembly-timing-fault: a clock pin 40 fF heavier did not fail exactly the driven rows"; exit 1; }
 	@instance=$$(sed -n 's/^set instances *{\(.*\)}/\1/p' $(ASSEMBLY_ARRANGEMENT) | awk '{ print $$NF }'); \
 	! $(MAKE) --no-print-directory check-assembly-timing-corner ASSEMBLY_TIMING_CORNER=slow ASSEMBLY_TIMING_MISSING=$$instance \
 	    ASSEMBLY_TIMING_DIR=$(ASSEMBLY_TIMING_FAULT_DIR) ASSEMBLY_TIMING_SDC=$(ASSEMBLY_TIMING_SDC) ASSEMBLY_TIMING_CLOCK_SDC=$(ASSEMBLY_TIMING_CLOCK_SDC) \
@@ -108,4 +133,4 @@ check-assembly-timing-fault: $(ASSEMBLY_TIMING_SDC) $(ASSEMBLY_TIMING_CLOCK_SDC)
 	    || { cat $(ASSEMBLY_TIMING_FAULT_DIR)/missing_spef.log; echo "FAIL check-assembly-timing-fault: the netlists passed without $$instance's SPEF"; exit 1; }; \
 	grep -m 1 "^FAIL assembly-timing $(REVISION) slow: [0-9]* drivers with loads have no wires, $$instance/" $(ASSEMBLY_TIMING_FAULT_DIR)/missing_spef.log \
 	    || { tail -20 $(ASSEMBLY_TIMING_FAULT_DIR)/missing_spef.log; echo "FAIL check-assembly-timing-fault: the netlists failed, but not on $$instance's wires"; exit 1; }
-	@echo "PASS check-assembly-timing-fault: the comparison refuses the fast views at the slow corner and an instance without its SPEF"
+	@echo "PASS check-assembly-timing-fault: the comparison refuses the fast views at the slow corner, views with a clock pin 40 fF heavier and an instance without its SPEF"
