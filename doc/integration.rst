@@ -330,9 +330,13 @@ port delays from the clock edge at ``clk``, because the view has no
 register to refer them to. Every port is compared: setup and hold at each
 input, the latest and earliest clock-to-output arrival at each output, and
 the earliest and latest clock insertion that the view states. It runs 42
-conditions a corner (8,856 values): clock edges of 0, 50 and 150 ps, data
-edges of 0 to 0.5 ns, and at each output the constraints' load and ten loads
-from 5 fF up to the largest that its tables index.
+conditions a corner with an ideal edge at ``clk`` (8,856 values): clock
+edges of 0, 50 and 150 ps, data edges of 0 to 0.5 ns, and at each output the
+constraints' load and ten loads from 5 fF up to the largest that its tables
+index. The same data edges and loads are then timed with the constraints'
+``sg13g2_buf_4`` driving ``clk`` (14 driven conditions, 2,948 values more),
+as the chip will drive it. The clock insertion is compared at ideal edges
+only. The check prints the capacitance that each view gives ``clk``.
 
 Each quantity has a pessimistic side: later for the late clock-to-output
 and the latest insertion, earlier for the early clock-to-output and the
@@ -371,9 +375,21 @@ Each cell gives the worst pessimistic and the worst optimistic difference.
   that recovery with the flat block's, at an input delay of 0.
 * The views are written for mode ``func`` and transitions up to 0.5 ns.
   Mode ``shift`` and slower edges were not compared.
+* A view lumps the capacitance of ``clk`` in one figure, where the flat
+  block's driver sees the clock wire's resistance, so a large first cell at
+  the pin reads later through the view at every port once the pin is
+  driven. On the release 1.4 layouts, whose pin is an ``sg13g2_inv_16``
+  (47.00 fF rising at the slow corner, 48.80 fF typical, 50.83 fF fast), the
+  driven conditions read 3.4 to 4.8 ps later through the views at every
+  port, corner and revision, and the early outputs, setup and recovery fail
+  the 1 ps optimistic bound. The ideal-edge figures above are unchanged.
 * The check fails on the fast view in place of the slow one, on a slow view
-  written from the nominal parasitics and on a view whose early
-  clock-to-output is 3 ps late (``make check-views-fault``).
+  written from the nominal parasitics, on a view whose early
+  clock-to-output is 3 ps late and on a view whose ``clk`` reads 40 fF more
+  (``make check-views-fault``).
+* Each view is written in a session that holds one corner's libraries, and
+  the session stops if a cell stands in two libraries (``make views-fault``
+  loads the fast libraries beside the slow ones).
 
 ``make handoff`` gathers both revisions' databases (``tcr.odb``, ``tcr.def``)
 and views, the ECO script and its patch into ``build/handoff/``, with
@@ -420,12 +436,15 @@ settings are in ``tests/cases/assembly/arrangement.tcl``.
   Liberty view and once as its netlist with its SPEF read for its instance
   path, with the chip's routes extracted in both. Every chip port agreed
   within the views check's bounds; the largest difference was 0.28 ps (run
-  release-1.4). The chip clock ports have ideal edges in this comparison.
-  With the constraints' ``sg13g2_buf_4`` driving them, the views read every
-  port 1.0 to 2.2 ps later than the netlists, up to 2.0 ps on the optimistic
-  side for hold, because a Liberty pin is one lumped capacitance where the
-  netlist sees the clock wire's resistance. The chip should allow that much
-  at the block's ports, or time them with the netlist and SPEF.
+  release-1.4) with ideal edges at the chip clock ports. The ports are then
+  timed again with the constraints' ``sg13g2_buf_4`` on ``t0_clk`` and
+  ``t1_clk``, under the same bounds. On the release 1.4 assembly the views
+  read every chip port 2.8 to 4.1 ps later than the netlists there, because
+  a Liberty pin is one lumped capacitance where the netlist sees the clock
+  wire's resistance, and the early outputs, setup and recovery fail the 1 ps
+  optimistic bound. Until the pin carries a small first cell, the chip
+  should allow that much at the block's ports, or time them with the
+  netlist and SPEF.
 * Static drop: see Power.
 
 What the chip must still do, and what the trial did not check:
