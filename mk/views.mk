@@ -124,15 +124,26 @@ views-sdc-check:
 	done
 	@echo "PASS views-sdc-check: $(words $(VIEWS_SDC_CHECK)) files read without this machine"
 
-# Must fail on the functional constraints as written, which source the sign-off helper.
+# Must fail on the functional constraints as written, which source the sign-off helper, and
+# stop a view's session that has the fast corner's libraries loaded beside the slow ones
+# before it writes the view.
 VIEWS_FAULT_DIR := $(VIEWS_ROOT)/fault
 
-views-fault:
+views-fault: $(VIEWS_WORK)/layout.sha $(VIEWS_WORK)/$(TOP)_func_views.sdc flow/views.tcl
 	@mkdir -p $(VIEWS_FAULT_DIR)
 	@! $(MAKE) --no-print-directory views-sdc-check VIEWS_SDC_CHECK=$(FUNC_SDC) > $(VIEWS_FAULT_DIR)/sdc.log 2>&1 \
 	    || { cat $(VIEWS_FAULT_DIR)/sdc.log; echo "FAIL views-fault: the check passed $(FUNC_SDC)"; exit 1; }
 	@grep -h "^FAIL" $(VIEWS_FAULT_DIR)/sdc.log
-	@echo "PASS views-fault: the check refuses constraints that source a script of this machine"
+	@rm -f $(VIEWS_FAULT_DIR)/two_corners.lib
+	@! $(PNR_ENV) FLOW_LIBERTY="$(VIEWS_LIBERTY_slow) $(VIEWS_LIBERTY_fast)" FLOW_SDC=$(VIEWS_WORK)/$(TOP)_func_views.sdc \
+	    FLOW_TREE_BUILT=1 FLOW_DB_IN=$(VIEWS_WORK)/$(TOP).odb FLOW_SPEF=$(VIEWS_WORK)/$(TOP)_slow.spef FLOW_REPORTS=$(VIEWS_FAULT_DIR) \
+	    FLOW_VIEWS_DIR=$(VIEWS_FAULT_DIR) FLOW_VIEW_CORNER=slow FLOW_VIEW_LIBRARY=two_corners FLOW_VIEW_MODEL=$(VIEWS_FAULT_DIR)/two_corners.lib \
+	    $(PNR) -threads $(PNR_THREADS) -log $(VIEWS_FAULT_DIR)/two_corners.log flow/views.tcl > /dev/null 2>&1 \
+	    || { tail -5 $(VIEWS_FAULT_DIR)/two_corners.log; echo "FAIL views-fault: a view was written with two corners loaded"; exit 1; }
+	@grep -o "the slow view's session holds [0-9]* cells in more than one library.*" $(VIEWS_FAULT_DIR)/two_corners.log \
+	    && test ! -e $(VIEWS_FAULT_DIR)/two_corners.lib \
+	    || { tail -5 $(VIEWS_FAULT_DIR)/two_corners.log; echo "FAIL views-fault: the two-corner session failed, but not on its libraries"; exit 1; }
+	@echo "PASS views-fault: the check refuses constraints that source a script of this machine, and a view's session stops with two corners loaded"
 
 # SUMMARY
 # Antenna figures are counted on the abstract's signal pins: a gate area on inputs, a
@@ -150,9 +161,13 @@ views-revision: $(addprefix $(VIEWS_OUT)/,$(VIEWS_FILES))
 # against the flat routed block on that corner's SPEF, under the constraints that the view was
 # written from: setup and hold at every input, clock-to-output at every output and the clock
 # insertion, at the constraints' loads and at loads up to the largest that the tables index, and
-# at clock and data transitions other than ideal. One corner a session, each model in a session
-# of its own. The reset is bounded by set_max_delay -ignore_clock_latency only, which a Liberty
-# check cannot hold, so both models time its recovery against the clock port instead.
+# at clock and data transitions other than ideal. The ports are timed once more with the
+# functional constraints' input driver on the clock port, as the chip will drive it: the view
+# lumps the clock pin's capacitance where the flat block's driver sees the clock wire's
+# resistance, and these driven conditions are held to the same bounds. One corner a session,
+# each model in a session of its own. The reset is bounded by set_max_delay
+# -ignore_clock_latency only, which a Liberty check cannot hold, so both models time its
+# recovery against the clock port instead.
 #
 # The pessimistic side of every quantity is held to 10 ps, a fifth of the 50 ps hold uncertainty.
 # The optimistic side is held to the error of the views' tables. Clock-to-output is tabulated
@@ -179,7 +194,7 @@ VIEWS_CHECK_NAME       = $(VIEWS_CHECK_CORNER)$(if $(filter-out $(VIEWS_CHECK_CO
 VIEWS_CHECK_ENV        = CHECK_LABEL="$(REVISION) $(VIEWS_CHECK_CORNER)$(if $(filter-out $(VIEWS_CHECK_CORNER),$(VIEWS_CHECK_VIEW)), with the $(VIEWS_CHECK_VIEW) view)" \
                          CHECK_SDC=$(VIEWS_WORK)/$(TOP)_func_views.sdc CHECK_BOUNDED_INPUTS="$(VIEWS_BOUNDED_INPUTS)" \
                          CHECK_VIEW_LIB=$(VIEWS_CHECK_LIB) CHECK_PESSIMISTIC_PS=$(VIEWS_PESSIMISTIC_PS) \
-                         CHECK_OPTIMISTIC_PS=$(VIEWS_OPTIMISTIC_PS)
+                         CHECK_OPTIMISTIC_PS=$(VIEWS_OPTIMISTIC_PS) CHECK_DRIVER_SDC=$(FUNC_SDC)
 CHECK_VIEWS_LEVELS    := $(addprefix check-views-,$(REVISIONS))
 
 .PHONY: check-views $(CHECK_VIEWS_LEVELS) check-views-revision check-views-corner check-views-fault
@@ -204,7 +219,7 @@ check-views-revision:
 	exit $$status
 
 # The flat block's report is removed first, so that a session that fails cannot leave an old one.
-check-views-corner: $(VIEWS_WORK)/layout.sha $(VIEWS_OUT)/$(TOP).v $(VIEWS_WORK)/$(TOP)_func_views.sdc \
+check-views-corner: $(VIEWS_WORK)/layout.sha $(VIEWS_OUT)/$(TOP).v $(VIEWS_WORK)/$(TOP)_func_views.sdc $(FUNC_SDC) \
                     $(VIEWS_OUT)/$(TOP)_$(VIEWS_CHECK_CORNER).spef $(VIEWS_CHECK_LIB) scripts/check_views.tcl
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	@rm -f $(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME)_flat.tsv $(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME)_view.tsv
@@ -212,11 +227,11 @@ check-views-corner: $(VIEWS_WORK)/layout.sha $(VIEWS_OUT)/$(TOP).v $(VIEWS_WORK)
 	    CHECK_SPEF=$(VIEWS_OUT)/$(TOP)_$(VIEWS_CHECK_CORNER).spef CHECK_REPORT=$(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME)_flat.tsv \
 	    timeout $(VIEWS_CHECK_TIMEOUT_S) $(CHECK_PNR) scripts/check_views.tcl > $(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME)_flat.log 2>&1 \
 	    || { tail -5 $(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME)_flat.log; echo "FAIL views $(REVISION) $(VIEWS_CHECK_CORNER): the flat block was not timed"; exit 1; }
-	@$(VIEWS_CHECK_ENV) CHECK_ROLE=view CHECK_LIBS=$(VIEWS_CHECK_LIB) CHECK_NETLIST=$(VIEWS_OUT)/$(TOP).v \
+	@$(VIEWS_CHECK_ENV) CHECK_ROLE=view CHECK_LIBS="$(VIEWS_LIBERTY_$(VIEWS_CHECK_CORNER)) $(VIEWS_CHECK_LIB)" CHECK_NETLIST=$(VIEWS_OUT)/$(TOP).v \
 	    CHECK_CELL=$(TOP) CHECK_WORK=$(VIEWS_CHECK_DIR) CHECK_REPORT=$(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME)_view.tsv \
 	    CHECK_AGAINST=$(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME)_flat.tsv CHECK_TABLE=$(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME)_table.tsv \
 	    timeout $(VIEWS_CHECK_TIMEOUT_S) $(CHECK_PNR) scripts/check_views.tcl > $(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME).log 2>&1; status=$$?; \
-	    grep -E "^(WORST|PASS|FAIL)" $(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME).log; \
+	    grep -E "^(CLOCK|WORST|PASS|FAIL)" $(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME).log; \
 	    if [ $$status != 0 ] || ! grep -q "^PASS views" $(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME).log; then \
 	        grep -q "^FAIL views" $(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME).log || tail -5 $(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME).log; \
 	        echo "FAIL views $(REVISION) $(VIEWS_CHECK_CORNER): table in $(VIEWS_CHECK_DIR)/$(VIEWS_CHECK_NAME).log"; exit 1; \
@@ -225,11 +240,16 @@ check-views-corner: $(VIEWS_WORK)/layout.sha $(VIEWS_OUT)/$(TOP).v $(VIEWS_WORK)
 # Must fail on the base's fast view in place of the slow one and on a slow view written from the
 # nominal parasitics, as release 1.2 shipped it, each on the compared ports of every kind rather
 # than on a session that did not run. A copy of the slow view whose early clock-to-output reads
-# 3 ps late must fail on every early row, on the optimistic side, and on no other row. The timer
-# takes the earlier of an output's two groups as its early arrival, so both are raised, and the
-# late rows then read 3 ps pessimistic, inside the 10 ps.
+# 3 ps late must fail on every early row, on the optimistic side, and on no other row that the
+# slow view itself passes, which is compared first: a layout whose clock pin fails the driven
+# conditions fails them with both views. The timer takes the earlier of an output's two groups
+# as its early arrival, so both are raised, and the late rows then read 3 ps pessimistic, inside
+# the 10 ps. A copy of the slow view whose clock pin is 40 fF heavier, about one more inv_16
+# input, must fail every row of the driven conditions and no ideal-edge row that the slow view
+# passes, since an ideal edge does not see the pin's load.
 VIEWS_CHECK_FAULT_DIR := $(VIEWS_ROOT)/fault/check
 VIEWS_FAULT_SHIFT_PS  := 3
+VIEWS_FAULT_CLOCK_FF  := 40
 
 define check_views_fault
 	@! $(MAKE) --no-print-directory check-views-corner VIEWS_CHECK_CORNER=slow VIEWS_CHECK_VIEW=$(1) $(2) \
@@ -247,7 +267,7 @@ define check_views_fault_kinds
 endef
 
 check-views-fault: $(VIEWS_WORK)/layout.sha $(VIEWS_OUT)/$(TOP)_typ.spef $(VIEWS_OUT)/$(TOP)_slow.lib $(VIEWS_WORK)/$(TOP)_func_views.sdc \
-                   flow/views.tcl scripts/views_shift_outputs.py
+                   flow/views.tcl scripts/views_shift_outputs.py scripts/views_clock_load.py
 	@rm -rf $(VIEWS_CHECK_FAULT_DIR)
 	@mkdir -p $(VIEWS_CHECK_FAULT_DIR)
 	$(call check_views_fault,fast)
@@ -258,16 +278,37 @@ check-views-fault: $(VIEWS_WORK)/layout.sha $(VIEWS_OUT)/$(TOP)_typ.spef $(VIEWS
 	    FLOW_VIEW_CORNER=nominal FLOW_VIEW_LIBRARY=tcr_nominal)
 	$(call check_views_fault,nominal,VIEWS_CHECK_LIB=$(VIEWS_CHECK_FAULT_DIR)/$(TOP)_nominal.lib)
 	$(call check_views_fault_kinds,nominal,setup hold late early insertion)
+	@$(MAKE) --no-print-directory check-views-corner VIEWS_CHECK_CORNER=slow VIEWS_CHECK_DIR=$(VIEWS_CHECK_FAULT_DIR) \
+	    > $(VIEWS_CHECK_FAULT_DIR)/reference.log 2>&1; \
+	grep -E "^(PASS views $(REVISION) slow:|FAIL views $(REVISION) slow: [0-9]+ failures)" $(VIEWS_CHECK_FAULT_DIR)/reference.log \
+	    || { tail -20 $(VIEWS_CHECK_FAULT_DIR)/reference.log; echo "FAIL check-views-fault: the slow view itself was not compared"; exit 1; }
 	python3 scripts/views_shift_outputs.py --shift-ps $(VIEWS_FAULT_SHIFT_PS) $(VIEWS_OUT)/$(TOP)_slow.lib $(VIEWS_CHECK_FAULT_DIR)/$(TOP)_early_late.lib
 	$(call check_views_fault,early_late,VIEWS_CHECK_LIB=$(VIEWS_CHECK_FAULT_DIR)/$(TOP)_early_late.lib)
 	@log=$(VIEWS_CHECK_FAULT_DIR)/early_late.log; table=$(VIEWS_CHECK_FAULT_DIR)/slow_early_late_view_table.tsv; \
+	    reference=$(VIEWS_CHECK_FAULT_DIR)/reference_failures.txt; \
+	    grep "^FAIL views $(REVISION) slow: " $(VIEWS_CHECK_FAULT_DIR)/reference.log | sed 's/^[^:]*: //' > $$reference; \
 	    rows=$$(awk -F'\t' '$$2 == "early"' $$table | wc -l); \
 	    failed=$$(grep -c "^FAIL views $(REVISION) slow with the early_late view: early optimistic " $$log); \
-	    other=$$(grep "^FAIL views $(REVISION) slow with the early_late view: " $$log | grep -v -c -E ": (early optimistic |[0-9]+ failures)"); \
-	    echo "early_late view: $$failed of $$rows early rows failed on the optimistic side, $$other other rows failed"; \
+	    others=$$(grep "^FAIL views $(REVISION) slow with the early_late view: " $$log | sed 's/^[^:]*: //' \
+	        | grep -v -E "^(early optimistic |[0-9]+ failures)"); \
+	    shared=$$(printf '%s' "$$others" | grep -c -x -F -f $$reference); \
+	    other=$$(printf '%s' "$$others" | grep -c -v -x -F -f $$reference); \
+	    echo "early_late view: $$failed of $$rows early rows failed on the optimistic side, $$other other rows failed that the slow view passes, $$shared that it fails too"; \
 	    [ $$rows -gt 0 ] && [ $$failed = $$rows ] && [ $$other = 0 ] \
 	    || { echo "FAIL check-views-fault: the early shift of $(VIEWS_FAULT_SHIFT_PS) ps did not fail exactly the early rows"; exit 1; }
-	@echo "PASS check-views-fault: the check refuses the fast view, a view of the nominal parasitics and early arcs $(VIEWS_FAULT_SHIFT_PS) ps late at the slow corner"
+	python3 scripts/views_clock_load.py --extra-ff $(VIEWS_FAULT_CLOCK_FF) $(VIEWS_OUT)/$(TOP)_slow.lib $(VIEWS_CHECK_FAULT_DIR)/$(TOP)_clock_load.lib
+	$(call check_views_fault,clock_load,VIEWS_CHECK_LIB=$(VIEWS_CHECK_FAULT_DIR)/$(TOP)_clock_load.lib)
+	@log=$(VIEWS_CHECK_FAULT_DIR)/clock_load.log; table=$(VIEWS_CHECK_FAULT_DIR)/slow_clock_load_view_table.tsv; \
+	    reference=$(VIEWS_CHECK_FAULT_DIR)/reference_failures.txt; \
+	    grep -m 1 "^CLOCK " $$log; \
+	    rows=$$(awk -F'\t' 'NR > 1 && $$1 !~ /^clock [0-9.]+ / && $$7 != "-"' $$table | wc -l); \
+	    failures=$$(grep "^FAIL views $(REVISION) slow with the clock_load view: " $$log | sed 's/^[^:]*: //' | grep -v -E "^[0-9]+ failures"); \
+	    failed=$$(printf '%s' "$$failures" | grep -c -E "^[a-z]+ (optimistic|pessimistic) .* at clock [^0-9]"); \
+	    other=$$(printf '%s' "$$failures" | grep -v -E " at clock [^0-9]" | grep -c -v -x -F -f $$reference); \
+	    echo "clock_load view: $$failed of $$rows driven rows failed, $$other ideal-edge rows failed that the slow view passes"; \
+	    [ $$rows -gt 0 ] && [ $$failed = $$rows ] && [ $$other = 0 ] \
+	    || { echo "FAIL check-views-fault: a clock pin $(VIEWS_FAULT_CLOCK_FF) fF heavier did not fail exactly the driven rows"; exit 1; }
+	@echo "PASS check-views-fault: the check refuses the fast view, a view of the nominal parasitics, early arcs $(VIEWS_FAULT_SHIFT_PS) ps late and a clock pin $(VIEWS_FAULT_CLOCK_FF) fF heavier at the slow corner"
 
 # HAND-OFF
 # Both revisions' routed databases and views, the ECO script and its patches, with a list of
