@@ -131,19 +131,37 @@ set eco_tapped_nets {
 set eco_tapped_loads 6
 
 # CLOCK TREE
-# The trunk runs from the clk pin straight up to the core centre. A buffer follows every clock
-# gate, and the tree below the trunk is built of large cells only, which keeps the insertion
-# delay inside its budget at the slow corner.
+# A small root buffer at the clk pin drives the trunk straight up to the trunk buffers at the
+# core centre. Below them, branches and nodes stand over regions of equal load, and taps over
+# the free registers, which the tree builder builds below. Every gate drives a tree of its own
+# under a root buffer. Only buffers are used, so no inverter pair stands where a buffer serves.
 set clock_port          clk
 set clock_gate_cell     sg13g2_slgcp_1
-set gate_buffer_cell    sg13g2_buf_8
+set root_cell           sg13g2_buf_8
 set trunk_cell          sg13g2_buf_16
-set tree_cells          {sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_8 sg13g2_inv_16}
+set node_cell           sg13g2_buf_16
+set tap_cell            sg13g2_buf_16
+set branch_cell         sg13g2_buf_16
+set branch_regions      8       ;# first cut of the load, one branch buffer each
+set node_regions        2       ;# second cut of each, one node buffer each
+set tap_size            160     ;# free registers below a tap, at most
+set node_span           1400.0  ;# um of star wire from a node, at most
+set branch_span         1400.0  ;# um of star wire from a branch, at most
+set trunk_count         3       ;# trunk buffers side by side at the core centre
+set trunk_spacing       12.0    ;# um between them
+set trunk_reach         650.0   ;# um from the trunk to a branch, at most
+set tap_margin          5.0     ;# um beyond a macro's halo
+set skew_aim            0.12    ;# ns, earliest sink of a branch below the latest sink that gets a pad
+set pad_rounds          4       ;# each adds at most one pad to a branch
+# Pad cells with their delay at the slow corner ahead of a tap, slowest first
+set pad_cells           {sg13g2_buf_4 0.17  sg13g2_buf_8 0.13  sg13g2_buf_16 0.10}
+set tree_cells          {sg13g2_buf_8 sg13g2_buf_16}
+# Below each gate, cells by load in pF, for edges near 0.11 ns at the slow corner
+set gate_tree_cells       {sg13g2_buf_8 0.100  sg13g2_buf_16 0.300}
+set gate_tree_upper_cells {sg13g2_buf_16 sg13g2_buf_8}
+set large_gate_tree_upper_cells {sg13g2_buf_16 sg13g2_buf_16}
 set leaf_fanout         8
-# On one placement the builder's latest sink came at 1.686 ns with edges aimed at 130 ps,
-# 1.540 ns at 135 ps (worst tree pin 120 ps once routed) and 1.512 ns at 140 ps, where one
-# routed tree pin reached 180 ps.
-set tree_slew           0.135   ;# ns, aim inside the tree
+set tree_slew           0.135   ;# ns, aim inside the builder's trees
 set arbiter_cells       {u_pilot_ring.u_pilot_arbiter.*}
 set arbiter_radius      100.0
 set clock_insertion_max 1.5     ;# ns, slow corner
@@ -165,6 +183,10 @@ set fanout_tree_cells {
 }
 set fanout_tree_upper_cells {sg13g2_buf_8 sg13g2_buf_16}   ;# first level above the leaves, then the rest
 set fanout_tree_wire_factor 2.0
+# A net above the leaves of the scan enable tree in the pilot ring channel was routed at 1,424 um
+# for an estimate of about 500 and reached 0.58 ns, so nets above the leaves are sized for
+# three times their half-perimeter.
+set fanout_tree_upper_wire_factor 3.0
 set fanout_tree_local_span  500.0   ;# um, half-perimeter up to which a net above the leaves is sized
 set fanout_tree_wire_cap    [expr {1.73072e-4 * 1.12}]   ;# pF per um
 set scan_tree_fanout    8

@@ -152,12 +152,13 @@ proc macro_detour {xs ys} {
 # wire from the driver at (x, y) to the points, estimated from their half-perimeter and the way
 # round any macro between them. A leaf whose loads lie on both sides of an SRAM took four times
 # its estimate without the second term, and broke the 0.5 ns limit.
-proc tree_master {cells x y points pins_pf} {
+proc tree_master {cells x y points pins_pf {wire_factor ""}} {
+    if {$wire_factor eq ""} { set wire_factor $::fanout_tree_wire_factor }
     set xs [concat $x [lmap point $points { lindex $point 0 }]]
     set ys [concat $y [lmap point $points { lindex $point 1 }]]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-    set span [expr {$span * $::fanout_tree_wire_factor + [macro_detour $xs $ys] / double($dbu)}]
+    set span [expr {$span * $wire_factor + [macro_detour $xs $ys] / double($dbu)}]
     set load [expr {$pins_pf + $span * $::fanout_tree_wire_cap}]
     foreach {master limit} $cells {
         if {$load <= $limit} { return $master }
@@ -269,7 +270,8 @@ proc build_fanout_tree {block source name cells fanout} {
             lassign [centre_of $group] x y
             if {$level == 0 || [point_span $x $y $group] < $::fanout_tree_local_span} {
                 set pins_pf [tcl::mathop::+ 0.0 {*}[lmap point $group { point_capacitance $point }]]
-                set master [$db findMaster [tree_master $::fanout_tree_cells $x $y $group $pins_pf]]
+                set factor [expr {$level == 0 ? $::fanout_tree_wire_factor : $::fanout_tree_upper_wire_factor}]
+                set master [$db findMaster [tree_master $::fanout_tree_cells $x $y $group $pins_pf $factor]]
             } else {
                 set master [$db findMaster [lindex $::fanout_tree_upper_cells [expr {min($level, [llength $::fanout_tree_upper_cells]) - 1}]]]
             }
