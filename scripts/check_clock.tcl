@@ -211,7 +211,8 @@ verdict [expr {$slow_pins == 0}] slew "[llength $tree_pins] tree pins, worst [ns
 
 # STRUCTURE
 # The port drives the trunk alone (repeaters with one load each), the trunk ends at the core
-# centre, every gate drives one buffer, and no tree net drives more than the fan-out limit.
+# centre, where it may end in several buffers side by side, every gate drives one buffer, and
+# no tree net drives more than the fan-out limit.
 set port_loads [input_loads [[$block findBTerm $clock_port] getNet]]
 set trunk {}
 set net [[$block findBTerm $clock_port] getNet]
@@ -225,15 +226,24 @@ set core [$block getCoreArea]
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0}]
 set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0}]
 # The tree builder may put its own root after the trunk, so the trunk ends at the repeater of
-# the chain nearest the centre.
+# the chain nearest the centre. Repeaters that together take the chain's last net count as one
+# more stage, at the distance of the farthest of them.
+proc centre_gap {inst} {
+    set box [$inst getBBox]
+    expr {hypot(([$box xMin] + [$box xMax]) / 2.0 - $::centre_x, ([$box yMin] + [$box yMax]) / 2.0 - $::centre_y) / $::dbu}
+}
 if {[llength $trunk]} {
     set off ""
     set index 0
     foreach inst $trunk {
         incr index
-        set box [$inst getBBox]
-        set gap [expr {hypot(([$box xMin] + [$box xMax]) / 2.0 - $centre_x, ([$box yMin] + [$box yMax]) / 2.0 - $centre_y) / $dbu}]
+        set gap [centre_gap $inst]
         if {$off eq "" || $gap < $off} { set off $gap; set nearest $index }
+    }
+    set ends [lmap iterm [input_loads [[output_iterm [lindex $trunk end]] getNet]] { $iterm getInst }]
+    if {[llength $ends] > 1 && [llength [lsearch -all -regexp [lmap inst $ends { [$inst getMaster] getName }] {^sg13g2_(buf|inv)_}]] == [llength $ends]} {
+        set gap [tcl::mathfunc::max {*}[lmap inst $ends { centre_gap $inst }]]
+        if {$gap < $off} { set off $gap; set nearest "[expr {[llength $trunk] + 1}] ([llength $ends] side by side)" }
     }
     verdict [expr {$off <= 50.0}] trunk "[llength $trunk] repeaters from the pin, repeater $nearest [format %.1f $off] um from the core centre"
 } else {
