@@ -70,7 +70,8 @@ set scan_enable      scan_en
 set sync_first_stage {*reset_sync*stage1*}
 
 # PLACEMENT
-set place_density    0.90
+# The clock variants change the density alone, to show the tree on other placements.
+set place_density    [expr {[info exists ::env(FLOW_PLACE_DENSITY)] ? $::env(FLOW_PLACE_DENSITY) : 0.90}]
 set tie_fanout       8     ;# loads a shared tie cell, the fan-out limit
 set tie_span         60.0  ;# um, half-perimeter of a tie net on SRAM pins, which allow 0.38 ns edges
 

@@ -1,0 +1,24 @@
+# CLOCK TREE ON OTHER PLACEMENTS
+# The clock tree's insertion delay must hold on more than the release layout, so the netlist is
+# laid out again at two other placement densities, each in a flow folder of its own, and the
+# clock check runs on each. The release layout is the one at the configured density.
+
+CLOCK_VARIANT_DENSITIES ?= 0.89 0.91
+CLOCK_VARIANTS_DIR      := $(BUILD)/clock_variants
+
+.PHONY: clock-variants
+TARGETS += clock-variants
+
+clock-variants:
+	@mkdir -p $(CLOCK_VARIANTS_DIR)
+	@status=0; \
+	for density in $(CLOCK_VARIANT_DENSITIES); do \
+	    FLOW_PLACE_DENSITY=$$density $(MAKE) --no-print-directory check-clock FLOW_DIR=$(CLOCK_VARIANTS_DIR)/density_$$density \
+	        > $(CLOCK_VARIANTS_DIR)/density_$$density.log 2>&1 || status=1; \
+	done; \
+	for density in $(CLOCK_VARIANT_DENSITIES); do \
+	    log=$(CLOCK_VARIANTS_DIR)/density_$$density/check_clock/func-slow.log; \
+	    test -f $$log || { echo "clock-variants: no clock check at density $$density"; tail -5 $(CLOCK_VARIANTS_DIR)/density_$$density.log; status=1; continue; }; \
+	    grep -h -E "^(PASS|FAIL) func/slow (insertion|skew|slew):" $$log | sed "s/^/density $$density: /"; \
+	done; \
+	exit $$status
