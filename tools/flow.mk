@@ -130,13 +130,12 @@ PNR_SCENES = FLOW_CORNERS="slow fast" FLOW_LIBERTY_slow="$(SLOW_LIBS)" FLOW_LIBE
 FLOW_SCENES := $(FLOW_COMMON) $(SHIFT_SDC)
 
 # CLOCK TREE
-# The tree builder spends skew on timing unless -max_skew bounds it, and copies clock gates
-# unless told not to; the plan puts one buffer behind each gate instead. With 64 gates a bound of
-# 0.1 ns, most of which the builder keeps for routing, pushed the latest sink to 1.63 ns; 0.16 ns
-# leaves 1.45 ns of insertion and 0.24 ns of skew on the routed block.
+# The tree builder builds only below the taps of the designed top. It spends skew on timing
+# unless -max_skew bounds it, and copies clock gates unless told not to, where the plan gives
+# every gate a tree of its own.
 CTS_ARGS ?= -max_skew 0.16 -no_gate_clones
 
-$(FLOW_DIR)/cts.sha: $(PLACED_DB) $(FLOW_SCENES) flow/cts.tcl flow/fanout_tree.tcl FORCE
+$(FLOW_DIR)/cts.sha: $(PLACED_DB) $(FLOW_SCENES) flow/cts.tcl flow/clock_top.tcl flow/fanout_tree.tcl FORCE
 	$(call stamp,$(PNR) $(PNR_THREADS) $(CTS_ARGS) $(FAST_LIBS))
 
 $(CTS_DB): $(FLOW_DIR)/cts.sha
