@@ -141,7 +141,7 @@ set clock_gate_cell     sg13g2_slgcp_1
 set root_cell           sg13g2_buf_8
 set trunk_cell          sg13g2_buf_16
 set node_cell           sg13g2_buf_16
-set tap_cell            sg13g2_buf_16
+set tap_cell            sg13g2_buf_8
 set branch_cell         sg13g2_buf_16
 set branch_regions      8       ;# first cut of the load, one branch buffer each
 set node_regions        2       ;# second cut of each, one node buffer each
@@ -157,8 +157,9 @@ set pad_rounds          4       ;# each adds at most one pad to a branch
 # Pad cells with their delay at the slow corner ahead of a tap, slowest first
 set pad_cells           {sg13g2_buf_4 0.17  sg13g2_buf_8 0.13  sg13g2_buf_16 0.10}
 set tree_cells          {sg13g2_buf_8 sg13g2_buf_16}
+set tree_root_cell      sg13g2_buf_8    ;# root of every net that the builder builds
 # Below each gate, cells by load in pF, for edges near 0.11 ns at the slow corner
-set gate_tree_cells       {sg13g2_buf_8 0.100  sg13g2_buf_16 0.300}
+set gate_tree_cells       {sg13g2_buf_4 0.050  sg13g2_buf_8 0.100  sg13g2_buf_16 0.300}
 set gate_tree_upper_cells {sg13g2_buf_16 sg13g2_buf_8}
 set large_gate_tree_upper_cells {sg13g2_buf_16 sg13g2_buf_16}
 set leaf_fanout         8

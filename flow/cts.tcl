@@ -163,7 +163,7 @@ puts "clock top: [llength $taps] taps, [llength $nodes] nodes, [llength $branche
 # The edges inside the tree are held below the 150 ps clock slew limit with room for the wires
 # that routing adds.
 set_max_transition $tree_slew -clock_path [all_clocks]
-set_cts_config -buf_list $tree_cells -root_buf [lindex $tree_cells 0]
+set_cts_config -buf_list $tree_cells -root_buf $tree_root_cell
 clock_tree_synthesis -sink_clustering_size $leaf_fanout {*}$::env(FLOW_CTS_ARGS)
 
 # CLOCK NETS
