@@ -240,12 +240,22 @@ proc classify {inst} {
     set pair [pair_start $inst]
     set name [plain [$inst getName]]
     set upstream [dict get $::driver [input_net $inst]]
-    if {[input_net $inst] eq $::port_net} {
+    if {[string match *_pad_* $name]} {
+        set kind pad
+    } elseif {[input_net $inst] eq $::port_net} {
         set kind "root at pin"
     } elseif {[string match clk_trunk_* $name]} {
         set kind trunk
+    } elseif {[string match clk_branch_* $name]} {
+        set kind "branch buffer"
+    } elseif {[string match clk_node_* $name]} {
+        set kind node
     } elseif {[string match clk_tap_* $name]} {
         set kind tap
+    } elseif {[string match *_gclk_root_buffer $name]} {
+        set kind "gate tree root"
+    } elseif {[regexp {_gclk_tree_([0-9]+)_[0-9]+$} $name -> tree_level]} {
+        set kind "gate tree level $tree_level"
     } elseif {[[$inst getMaster] getName] eq $::clock_gate_cell} {
         return "clock gate"
     } elseif {$upstream ne "" && [[$upstream getMaster] getName] eq $::clock_gate_cell} {
@@ -266,6 +276,18 @@ foreach inst $tree_cells {
     set kind [classify $inst]
     if {[dict exists $root_inverters $inst]} { append kind ", net root" }
     dict set class $inst $kind
+}
+proc base_class {inst} { lindex [split [dict get $::class $inst] ,] 0 }
+
+# Pads ahead of a cell, from the top down
+proc pads_ahead {inst} {
+    set pads {}
+    set source [dict get $::driver [input_net $inst]]
+    while {$source ne "" && [base_class $source] eq "pad"} {
+        set pads [linsert $pads 0 $source]
+        set source [dict get $::driver [input_net $source]]
+    }
+    return $pads
 }
 
 # SINK TIMES
@@ -539,7 +561,8 @@ if {[llength $rows]} {
 # A tap's sinks are all sinks below it, through clock gates. Its place and its input net's wire
 # are held against every macro grown by its halo.
 heading Taps -
-set taps [lmap inst $tree_cells { if {[string match clk_tap_* [plain [$inst getName]]]} { set inst } else continue }]
+proc by_name {cells} { lmap pair [lsort -dictionary -index 0 [lmap inst $cells { list [plain [$inst getName]] $inst }]] { lindex $pair 1 } }
+set taps [by_name [lmap inst $tree_cells { if {[base_class $inst] eq "tap"} { set inst } else continue }]]
 if {![llength $taps]} {
     para "The layout has no cell named clk_tap_*."
     if {[info exists ::env(ANALYSIS_TAPS)] && $::env(ANALYSIS_TAPS)} { fail taps "no cell named clk_tap_* in the clock network" }
@@ -587,13 +610,16 @@ if {![llength $taps]} {
         set depths [lmap iterm $below { sink_depth $iterm }]
         set times [lmap iterm $below { sink_arrival $iterm }]
         lassign [centre $tap] x y
-        lappend rows [list [lit [plain [$tap getName]]] [[$tap getMaster] getName] [format "%.1f, %.1f" [um $x] [um $y]] \
+        set pads [pads_ahead $tap]
+        set pads_text [expr {[llength $pads] ? "[llength $pads]: [join [lmap pad $pads { [$pad getMaster] getName }] {, }]" : "none"}]
+        lappend rows [list [lit [plain [$tap getName]]] [[$tap getMaster] getName] [format "%.1f, %.1f" [um $x] [um $y]] $pads_text \
             [expr {[llength $below] - $srams}] $srams "[tcl::mathfunc::min {*}$depths] / [tcl::mathfunc::max {*}$depths]" \
             [ns [tcl::mathfunc::min {*}$times]] [ns [tcl::mathfunc::max {*}$times]] [expr {$over eq "" ? "no" : $over}]]
     }
-    para "[llength $taps] taps. Over a macro names the macro whose box, grown by its $macro_halo um halo,\
-          the tap or a wire of its input net overlaps."
-    table {Tap Master {Centre (um)} Registers {SRAM pins} {Depth (cells)} {Earliest (ns)} {Latest (ns)} {Over a macro}} $rows
+    para "[llength $taps] taps. Pads ahead counts the pad buffers between the tap and the net that feeds it,\
+          with their masters from the top down. Over a macro names the macro whose box, grown by its\
+          $macro_halo um halo, the tap or a wire of its input net overlaps."
+    table {Tap Master {Centre (um)} {Pads ahead} Registers {SRAM pins} {Depth (cells)} {Earliest (ns)} {Latest (ns)} {Over a macro}} $rows
 }
 
 # PATHS BELOW THE GATES
