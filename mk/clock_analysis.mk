@@ -48,9 +48,9 @@ clock-analysis-taps:
 	        $(CLOCK_TAP_TRIAL)/names.txt $${file%%:*} > $(CLOCK_TAP_TRIAL)/$${file##*:} || exit 1; \
 	done
 	$(call clock_analysis,$(CLOCK_TAP_TRIAL)/$(TOP).def,$(CLOCK_TAP_TRIAL)/$(TOP)_slow.spef,$(CLOCK_TAP_TRIAL),tap trial on $(CLOCK_ANALYSIS_LAYOUT),ANALYSIS_TAPS=1)
-	@test $$(grep -c '^``clk_tap_' $(CLOCK_TAP_TRIAL)/clock_analysis.rst) -eq $$(wc -l < $(CLOCK_TAP_TRIAL)/names.txt) \
+	@test $$(sed -n '/^Taps$$/,/^Pads$$/p' $(CLOCK_TAP_TRIAL)/clock_analysis.rst | grep -c '^``clk_tap_') -eq $$(wc -l < $(CLOCK_TAP_TRIAL)/names.txt) \
 	    || { echo "the tap table does not list every renamed cell"; exit 1; }
-	@sed -n '/^Taps$$/,/^Latest sink below each gate$$/p' $(CLOCK_TAP_TRIAL)/clock_analysis.rst | grep -v '^Latest sink below'
+	@sed -n '/^Taps$$/,/^Pads$$/p' $(CLOCK_TAP_TRIAL)/clock_analysis.rst | grep -v '^Pads$$'
 
 # FAULT RUNS
 # The analysis must fail on a sink name that the layout does not hold, and on a layout whose

@@ -207,6 +207,138 @@ proc layer_text {net} {
     join $parts ", "
 }
 
+# WIRE SHAPES
+# Each routed shape of a net as {layer xmin ymin xmax ymax}, a via under the layer name "via".
+set shape_cache [dict create]
+proc net_shapes {net} {
+    if {[dict exists $::shape_cache $net]} { return [dict get $::shape_cache $net] }
+    set shapes {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        fail wire "[plain [$net getName]] has no routed wire"
+    } else {
+        set iterator [odb::dbWireShapeItr]
+        set shape [odb::dbShape]
+        $iterator begin $wire
+        while {[$iterator next $shape]} {
+            set layer [expr {[$shape isVia] ? "via" : [[$shape getTechLayer] getName]}]
+            lappend shapes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    dict set ::shape_cache $net $shapes
+    return $shapes
+}
+
+# Length by layer of a net's wire inside a box, measured on each shape's centreline, so that
+# a wire running along the box's edge does not count. A via inside counts with no length.
+# Wire inside any of the boxes in except is left out.
+proc length_inside {net box {except {}}} {
+    lassign $box x0 y0 x1 y1
+    set inside [dict create]
+    foreach shape [net_shapes $net] {
+        lassign $shape layer xmin ymin xmax ymax
+        if {$layer eq "via"} {
+            set x [expr {($xmin + $xmax) / 2}]
+            set y [expr {($ymin + $ymax) / 2}]
+            set excepted 0
+            foreach cut $except {
+                lassign $cut cx0 cy0 cx1 cy1
+                if {$x > $cx0 && $x < $cx1 && $y > $cy0 && $y < $cy1} { set excepted 1 }
+            }
+            if {!$excepted && $x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { dict incr inside via 0 }
+            continue
+        }
+        # Along the shape's length: axis 0 runs in x, axis 1 in y.
+        set axis [expr {$xmax - $xmin >= $ymax - $ymin ? 0 : 1}]
+        set middle [expr {$axis ? ($xmin + $xmax) / 2 : ($ymin + $ymax) / 2}]
+        set limits [expr {$axis ? [list $y0 $y1 $x0 $x1] : [list $x0 $x1 $y0 $y1]}]
+        if {$middle <= [lindex $limits 2] || $middle >= [lindex $limits 3]} continue
+        set low [expr {max($axis ? $ymin : $xmin, [lindex $limits 0])}]
+        set high [expr {min($axis ? $ymax : $xmax, [lindex $limits 1])}]
+        if {$high <= $low} continue
+        set pieces [list [list $low $high]]
+        foreach cut $except {
+            lassign $cut cx0 cy0 cx1 cy1
+            lassign [expr {$axis ? [list $cy0 $cy1 $cx0 $cx1] : [list $cx0 $cx1 $cy0 $cy1]}] cut_low cut_high side_low side_high
+            if {$middle <= $side_low || $middle >= $side_high} continue
+            set kept {}
+            foreach piece $pieces {
+                lassign $piece a b
+                if {$cut_low > $a} { lappend kept [list $a [expr {min($b, $cut_low)}]] }
+                if {$cut_high < $b} { lappend kept [list [expr {max($a, $cut_high)}] $b] }
+            }
+            set pieces [lmap piece $kept { if {[lindex $piece 1] > [lindex $piece 0]} { set piece } else continue }]
+        }
+        foreach piece $pieces { dict incr inside $layer [expr {[lindex $piece 1] - [lindex $piece 0]}] }
+    }
+    return $inside
+}
+proc inside_text {inside} {
+    set parts {}
+    foreach layer [lsort [dict keys $inside]] {
+        if {$layer eq "via"} continue
+        lappend parts "[string map {TopMetal TM Metal M} $layer] [format %.0f [um [dict get $inside $layer]]]"
+    }
+    if {[dict exists $inside via]} { lappend parts vias }
+    join $parts ", "
+}
+
+# MACROS
+# Every macro's box and the box grown by its halo. A wire over a macro is named as over it, and
+# one only inside the halo as in its halo, with its length by layer in um. A net that ends on a
+# pin of the macro crosses its halo to reach it, so for that macro only the wire over it beyond
+# the pin and 1 um round it counts.
+set halo [expr {round($macro_halo * $dbu)}]
+set pin_margin [expr {round(1.0 * $dbu)}]
+set macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macros [list $inst [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+        [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]]
+}
+if {![llength $macros]} { fail macros "the layout holds no macro" }
+proc macro_verdict {net} {
+    set over {}
+    set near {}
+    foreach macro $::macros {
+        lassign $macro inst box grown
+        set name [lit [plain [$inst getName]]]
+        set pins {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] ne $inst} continue
+            set pin [$iterm getBBox]
+            lappend pins [list [expr {[$pin xMin] - $::pin_margin}] [expr {[$pin yMin] - $::pin_margin}] \
+                [expr {[$pin xMax] + $::pin_margin}] [expr {[$pin yMax] + $::pin_margin}]]
+        }
+        set inside [length_inside $net $box $pins]
+        if {[dict size $inside]} {
+            lappend over "over $name ([inside_text $inside])"
+            continue
+        }
+        if {[llength $pins]} continue
+        set inside [length_inside $net $grown]
+        if {[dict size $inside]} { lappend near "in the halo of $name ([inside_text $inside])" }
+    }
+    join [concat $over $near] "; "
+}
+# Verdicts joined, or "no"
+proc verdicts {args} {
+    set found [lsearch -all -inline -not -exact $args ""]
+    expr {[llength $found] ? [join $found "; "] : "no"}
+}
+proc cell_verdict {inst} {
+    set box [$inst getBBox]
+    foreach macro $::macros {
+        lassign $macro inst outline grown
+        foreach {label limits} [list over $outline "in the halo of" $grown] {
+            lassign $limits x0 y0 x1 y1
+            if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} { return "cell $label [lit [plain [$inst getName]]]" }
+        }
+    }
+    return ""
+}
+
 # STAGE CLASSES
 # A net root inverter is the one load of a net driven by the port, a buffer or a clock gate, so
 # every path through it needs a second inversion further down.
@@ -557,9 +689,70 @@ if {[llength $rows]} {
     para "No clock net carries a non-default rule."
 }
 
+# TOP OF THE TREE
+# The nets driven by the root at the pin, the trunk, branch and node buffers, with the slew at
+# each net's loads read for the edge that reaches them.
+proc net_falling {net} {
+    set falling 0
+    while {$net ne $::port_net} {
+        set inst [dict get $::driver $net]
+        set falling [expr {$falling ^ [inverts $inst]}]
+        set net [input_net $inst]
+    }
+    return $falling
+}
+proc load_text {net} {
+    set kinds [dict create]
+    foreach iterm [input_loads $net] { dict incr kinds [expr {[is_sink $iterm] ? "sink" : [base_class [$iterm getInst]]}] }
+    set parts [lmap kind [lsort [dict keys $kinds]] { format "%s %d" $kind [dict get $kinds $kind] }]
+    return "[fanout $net] ([join $parts {, }])"
+}
+heading "Top of the tree" -
+set top_nets {}
+foreach net $tree_nets {
+    set source [dict get $driver $net]
+    if {$source ne "" && [base_class $source] in {"root at pin" trunk "branch buffer" node}} { lappend top_nets $net }
+}
+set top_nets [lmap pair [lsort -integer -index 0 [lsort -dictionary -index 1 \
+    [lmap net $top_nets { list [dict get $level $net] [plain [$net getName]] $net }]]] { lindex $pair 2 }]
+set rows {}
+set top_length 0.0
+set top_ruled 0
+set top_near {}
+set worst_slew {0.0 ""}
+foreach net $top_nets {
+    set source [dict get $driver $net]
+    set falling [net_falling $net]
+    set slew 0.0
+    foreach iterm [input_loads $net] {
+        set load_slew [lindex [timing [pin_name $iterm] $falling] 1]
+        set slew [expr {max($slew, $load_slew)}]
+        if {$load_slew > [lindex $worst_slew 0]} { set worst_slew [list $load_slew [pin_name $iterm]] }
+    }
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} { incr top_ruled }
+    set over [verdicts [macro_verdict $net]]
+    if {$over ne "no"} { lappend top_near [plain [$net getName]] }
+    set top_length [expr {$top_length + [wire_length $net]}]
+    lappend rows [list [lit [plain [$net getName]]] [lit [plain [$source getName]]] [[$source getMaster] getName] [load_text $net] \
+        [format %.0f [wire_length $net]] [layer_text $net] [expr {$rule eq "NULL" ? "none" : [$rule getName]}] [ps $slew] \
+        $over]
+}
+if {[llength $top_nets]} {
+    para "[llength $top_nets] nets are driven by the root at the pin and the trunk, branch and node buffers. They\
+          carry [format %.0f $top_length] um of wire, and $top_ruled of them a non-default rule. The worst slew\
+          at a load is [ps [lindex $worst_slew 0]] ps, at [lit [lindex $worst_slew 1]]. Loads are counted by\
+          their class. Over a macro names each macro that the net's wire lies over or within its $macro_halo um\
+          halo of, with the length by layer in um, judged on the wire's centreline; [llength $top_near] nets have one."
+    table {Net Driver Master Loads {Length (um)} {Layers (um)} Rule {Worst slew (ps)} {Over a macro}} $rows
+} else {
+    para "The layout has no root, trunk, branch or node buffer of a designed top."
+}
+puts "clock top: [llength $top_nets] nets, [llength $top_near] with wire over a macro or in its halo[expr {[llength $top_near] ? ": [join $top_near {, }]" : ""}]"
+
 # TAPS
-# A tap's sinks are all sinks below it, through clock gates. Its place and its input net's wire
-# are held against every macro grown by its halo.
+# A tap's sinks are all sinks below it, through clock gates. Its cell and its input net's wire
+# are held against every macro and its halo.
 heading Taps -
 proc by_name {cells} { lmap pair [lsort -dictionary -index 0 [lmap inst $cells { list [plain [$inst getName]] $inst }]] { lindex $pair 1 } }
 set taps [by_name [lmap inst $tree_cells { if {[base_class $inst] eq "tap"} { set inst } else continue }]]
@@ -567,21 +760,6 @@ if {![llength $taps]} {
     para "The layout has no cell named clk_tap_*."
     if {[info exists ::env(ANALYSIS_TAPS)] && $::env(ANALYSIS_TAPS)} { fail taps "no cell named clk_tap_* in the clock network" }
 } else {
-    set halo [expr {round($macro_halo * $dbu)}]
-    set keepouts {}
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        lappend keepouts [list [lit [plain [$inst getName]]] [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-    }
-    proc over_keepout {xmin ymin xmax ymax} {
-        foreach keepout $::keepouts {
-            lassign $keepout name x0 y0 x1 y1
-            if {$xmin < $x1 && $xmax > $x0 && $ymin < $y1 && $ymax > $y0} { return $name }
-        }
-        return ""
-    }
     set below_tap [dict create]
     foreach tap $taps { dict set below_tap $tap {} }
     foreach iterm $sinks {
@@ -590,22 +768,12 @@ if {![llength $taps]} {
         }
     }
     set rows {}
+    set taps_near 0
     foreach tap $taps {
         set below [dict get $below_tap $tap]
         if {![llength $below]} { fail taps "[plain [$tap getName]] has no sink below it"; continue }
-        set box [$tap getBBox]
-        set over [over_keepout [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        set wire [[input_net $tap] getWire]
-        if {$wire eq "NULL"} {
-            fail taps "the input net of [plain [$tap getName]] has no routed wire"
-        } else {
-            set shapes [odb::dbWireShapeItr]
-            set shape [odb::dbShape]
-            $shapes begin $wire
-            while {$over eq "" && [$shapes next $shape]} {
-                set over [over_keepout [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-            }
-        }
+        set over [verdicts [cell_verdict $tap] [macro_verdict [input_net $tap]]]
+        if {$over ne "no"} { incr taps_near }
         set srams [llength [lmap iterm $below { if {[[[$iterm getInst] getMaster] isBlock]} { set iterm } else continue }]]
         set depths [lmap iterm $below { sink_depth $iterm }]
         set times [lmap iterm $below { sink_arrival $iterm }]
@@ -614,13 +782,52 @@ if {![llength $taps]} {
         set pads_text [expr {[llength $pads] ? "[llength $pads]: [join [lmap pad $pads { [$pad getMaster] getName }] {, }]" : "none"}]
         lappend rows [list [lit [plain [$tap getName]]] [[$tap getMaster] getName] [format "%.1f, %.1f" [um $x] [um $y]] $pads_text \
             [expr {[llength $below] - $srams}] $srams "[tcl::mathfunc::min {*}$depths] / [tcl::mathfunc::max {*}$depths]" \
-            [ns [tcl::mathfunc::min {*}$times]] [ns [tcl::mathfunc::max {*}$times]] [expr {$over eq "" ? "no" : $over}]]
+            [ns [tcl::mathfunc::min {*}$times]] [ns [tcl::mathfunc::max {*}$times]] $over]
     }
     para "[llength $taps] taps. Pads ahead counts the pad buffers between the tap and the net that feeds it,\
-          with their masters from the top down. Over a macro names the macro whose box, grown by its\
-          $macro_halo um halo, the tap or a wire of its input net overlaps."
+          with their masters from the top down. Over a macro names each macro that the tap's cell or\
+          the wire of its input net lies over or within its $macro_halo um halo of, with the length by layer\
+          in um, judged on the wire's centreline. $taps_near of the taps have one."
+    puts "clock taps: [llength $taps] taps, $taps_near with the cell or input net over a macro or in its halo"
     table {Tap Master {Centre (um)} {Pads ahead} Registers {SRAM pins} {Depth (cells)} {Earliest (ns)} {Latest (ns)} {Over a macro}} $rows
 }
+
+# PADS
+# Each pad with what it stands ahead of, through any further pads, and both of its nets held
+# against the macros.
+heading Pads -
+set pads [by_name [lmap inst $tree_cells { if {[base_class $inst] eq "pad"} { set inst } else continue }]]
+set rows {}
+set pads_near 0
+foreach pad $pads {
+    set next $pad
+    while 1 {
+        set loads [input_loads [net_of $next]]
+        if {[llength $loads] != 1} { set head "[llength $loads] loads"; break }
+        set load [lindex $loads 0]
+        if {[is_sink $load]} { set head [pin_name $load]; break }
+        set next [$load getInst]
+        if {[base_class $next] ne "pad"} { set head [plain [$next getName]]; break }
+    }
+    set source [dict get $driver [input_net $pad]]
+    set input_over [verdicts [macro_verdict [input_net $pad]]]
+    set output_over [verdicts [cell_verdict $pad] [macro_verdict [net_of $pad]]]
+    if {$input_over ne "no" || $output_over ne "no"} { incr pads_near }
+    lappend rows [list [lit [plain [$pad getName]]] [[$pad getMaster] getName] [lit $head] \
+        [expr {$source eq "" ? [lit $clock_port] : [lit [plain [$source getName]]]}] \
+        $input_over $output_over]
+}
+if {[llength $pads]} {
+    para "[llength $pads] pad buffers. Ahead of names the tap, gate or SRAM clock pin that a pad delays, and fed\
+          from the driver of its input net. The two last columns name each macro that the pad's input net, or\
+          the pad's cell and its output net, lies over or within the halo of, as for the taps. A net that ends\
+          on an SRAM clock pin is judged against that SRAM by its wire over the SRAM more than 1 um from\
+          the pin. $pads_near pads have one."
+    table {Pad Master {Ahead of} {Fed from} {Input over a macro} {Output over a macro}} $rows
+} else {
+    para "The layout has no pad buffer."
+}
+puts "clock pads: [llength $pads] pads, $pads_near with a net over a macro or in its halo"
 
 # PATHS BELOW THE GATES
 heading "Latest sink below each gate" -
