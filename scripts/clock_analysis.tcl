@@ -298,19 +298,23 @@ foreach inst [$block getInsts] {
         [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]]
 }
 if {![llength $macros]} { fail macros "the layout holds no macro" }
+proc pin_boxes {net inst} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $inst} continue
+        set pin [$iterm getBBox]
+        lappend pins [list [expr {[$pin xMin] - $::pin_margin}] [expr {[$pin yMin] - $::pin_margin}] \
+            [expr {[$pin xMax] + $::pin_margin}] [expr {[$pin yMax] + $::pin_margin}]]
+    }
+    return $pins
+}
 proc macro_verdict {net} {
     set over {}
     set near {}
     foreach macro $::macros {
         lassign $macro inst box grown
         set name [lit [plain [$inst getName]]]
-        set pins {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm getInst] ne $inst} continue
-            set pin [$iterm getBBox]
-            lappend pins [list [expr {[$pin xMin] - $::pin_margin}] [expr {[$pin yMin] - $::pin_margin}] \
-                [expr {[$pin xMax] + $::pin_margin}] [expr {[$pin yMax] + $::pin_margin}]]
-        }
+        set pins [pin_boxes $net $inst]
         set inside [length_inside $net $box $pins]
         if {[dict size $inside]} {
             lappend over "over $name ([inside_text $inside])"
@@ -828,6 +832,73 @@ if {[llength $pads]} {
     para "The layout has no pad buffer."
 }
 puts "clock pads: [llength $pads] pads, $pads_near with a net over a macro or in its halo"
+
+# WEST STRIP
+# Release 1.4's only routing overflow lay in the strip between the die's west edge and the
+# sample banks, where a clock net ran round a bank. The strip spans both banks' height, and a
+# net that has wire in the channel between the banks and wire beside a bank on the west or over
+# it has gone round that bank instead of leaving by the channel's east mouth.
+heading "West strip and sample banks" -
+set banks {}
+foreach pattern $sample_banks {
+    set found [lmap macro $macros { if {[string match $pattern [plain [[lindex $macro 0] getName]]]} { set macro } else continue }]
+    if {[llength $found] == 1} { lappend banks [lindex $found 0] } else { fail banks "$pattern matches [llength $found] macros" }
+}
+set strip_rows {}
+set round_rows {}
+set strip_total 0
+set round_west 0
+if {[llength $banks] == 2} {
+    set die [$block getDieArea]
+    lassign [lsort -integer -index {1 1} $banks] lower upper
+    lassign [lindex $lower 1] lower_x0 lower_y0 lower_x1 lower_y1
+    lassign [lindex $upper 1] upper_x0 upper_y0 upper_x1 upper_y1
+    set strip [list [$die xMin] $lower_y0 [expr {min($lower_x0, $upper_x0)}] $upper_y1]
+    set channel [list [$die xMin] $lower_y1 [expr {max($lower_x1, $upper_x1)}] $upper_y0]
+    if {$upper_y0 <= $lower_y1} { fail banks "the sample banks overlap in height and leave no channel between them" }
+    foreach net $tree_nets {
+        set source [dict get $driver $net]
+        set source_text [expr {$source eq "" ? [lit $clock_port] : [lit [plain [$source getName]]]}]
+        set inside [length_inside $net $strip]
+        if {[dict size $inside]} {
+            set length [tcl::mathop::+ 0 {*}[dict values $inside]]
+            set strip_total [expr {$strip_total + $length}]
+            lappend strip_rows [list [lit [plain [$net getName]]] $source_text [format %.1f [um $length]] [inside_text $inside]]
+        }
+        if {![dict size [length_inside $net $channel]]} continue
+        foreach bank [list $lower $upper] {
+            lassign $bank inst box
+            lassign $box x0 y0 x1 y1
+            set beside [length_inside $net [list [$die xMin] $y0 $x0 $y1]]
+            set over [length_inside $net $box [pin_boxes $net $inst]]
+            if {![dict size $beside] && ![dict size $over]} continue
+            if {[dict size $beside]} { incr round_west }
+            lappend round_rows [list [lit [plain [$net getName]]] $source_text [lit [plain [$inst getName]]] \
+                [expr {[dict size $beside] ? [inside_text $beside] : "none"}] [expr {[dict size $over] ? [inside_text $over] : "none"}]]
+        }
+    }
+    para [format "The strip runs from the die's west edge at x = %.2f um to the sample banks' west edge at %.2f um,\
+          from y = %.2f to %.2f um over both banks, and the channel between the banks from y = %.2f to %.2f um\
+          as far east as the banks reach (x = %.2f um). Lengths are taken on the wires' centrelines." \
+          [um [lindex $strip 0]] [um [lindex $strip 2]] [um [lindex $strip 1]] [um [lindex $strip 3]] \
+          [um [lindex $channel 1]] [um [lindex $channel 3]] [um [lindex $channel 2]]]
+    if {[llength $strip_rows]} {
+        para "[llength $strip_rows] clock nets carry [format %.1f [um $strip_total]] um of wire in the strip:"
+        table {Net Driver {Length (um)} {Layers (um)}} [lsort -real -decreasing -index 2 $strip_rows]
+    } else {
+        para "No clock net has wire in the strip."
+    }
+    if {[llength $round_rows]} {
+        para "$round_west clock nets run from the channel round a sample bank on the west. [llength $round_rows] nets\
+              with wire in the channel also have wire beside a bank on the west or over it, other than\
+              within 1 um of a pin of that bank:"
+        table {Net Driver Bank {Beside it on the west (um)} {Over it (um)}} $round_rows
+    } else {
+        para "No clock net runs from the channel round a sample bank on the west or over one."
+    }
+}
+puts "clock west strip: [format %.1f [um $strip_total]] um on [llength $strip_rows] nets;\
+      $round_west nets from the channel round a sample bank on the west, [expr {[llength $round_rows] - $round_west}] more over one"
 
 # PATHS BELOW THE GATES
 heading "Latest sink below each gate" -
