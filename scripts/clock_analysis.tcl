@@ -534,7 +534,8 @@ foreach iterm $sinks {
 para "The tree has [llength $tree_cells] cells on [llength $tree_nets] nets and reaches [llength $sinks] sinks\
       ([expr {[llength $sinks] - $srams}] register and $srams SRAM clock pins), $gated of them below\
       [llength $gates] clock gates. Latency runs from [ns [sink_arrival $earliest]] ns at [lit [pin_name $earliest]]\
-      to [ns [sink_arrival $latest]] ns at [lit [pin_name $latest]], a skew of [ns $skew] ns."
+      to [ns [sink_arrival $latest]] ns at [lit [pin_name $latest]], a skew of [ns $skew] ns.\
+      [llength $roots] nets have an inverter pair at their root."
 
 set depths [dict create]
 foreach iterm $sinks {
@@ -561,6 +562,38 @@ para "Tree cells by class. A repeater drives one load over more than $long_wire 
       is an inverter whose one load is another inverter within $pair_radius um. A net root is an\
       inverter that is the one load of a net driven by the port, a buffer or a clock gate."
 table {Class Cells} $rows
+
+proc class_group {kind} {
+    switch -glob -- $kind {
+        "root at pin" - trunk - "branch buffer" - node - tap { return top }
+        pad { return pads }
+        "gate tree*" - "gate buffer" { return "gate trees" }
+        "clock gate" { return gates }
+        default { return "builder trees" }
+    }
+}
+set groups [dict create]
+foreach name {top pads "builder trees" "gate trees" gates} { dict set groups $name [list 0 0.0 {}] }
+foreach inst $tree_cells {
+    set kind [base_class $inst]
+    set master [$inst getMaster]
+    lassign [dict get $groups [class_group $kind]] count area kinds
+    if {$kind ni $kinds} { lappend kinds $kind }
+    dict set groups [class_group $kind] [list [incr count] [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}] $kinds]
+}
+set group_area [tcl::mathop::+ 0.0 {*}[lmap value [dict values $groups] { lindex $value 1 }]]
+set rows {}
+dict for {name value} $groups {
+    lassign $value count area kinds
+    lappend rows [list $name [join [lsort $kinds] ", "] $count [format %.1f $area] [format %.1f [expr {100.0 * $area / max($group_area, 1e-9)}]]]
+}
+lappend rows [list total "" [llength $tree_cells] [format %.1f $group_area] 100.0]
+para "Tree cells and area by group. The top is the designed part from the pin to the taps, the\
+      builder trees are the tree builder's cells below the taps, and each clock gate's own tree is\
+      counted apart from the gate."
+table {Group Classes Cells {Area (um2)} {Share (%)}} $rows
+puts "clock cells: [join [lmap {name value} $groups { format "%s %d (%.0f um2)" $name {*}[lrange $value 0 1] }] {, }];\
+      [llength $roots] inverter pairs at net roots"
 
 set masters [dict create]
 set total_area 0.0
