@@ -64,12 +64,12 @@ clock-analysis-fault:
 	    > $(CLOCK_ANALYSIS_FAULT)/sink.log 2>&1 || { cat $(CLOCK_ANALYSIS_FAULT)/sink.log; echo "the analysis passed a sink that does not exist"; exit 1; }
 	@grep "^FAIL sinks: u_no_such_unit.flop/CLK" $(CLOCK_ANALYSIS_FAULT)/sink.log \
 	    || { cat $(CLOCK_ANALYSIS_FAULT)/sink.log; echo "the analysis failed, but not on the missing sink"; exit 1; }
-	awk '$$1 == "-" && $$2 ~ /^clk_trunk_net_/ && !done { cut = 1; done = 1; print; next } \
+	awk '$$1 == "-" && $$2 ~ /^clk_trunk_.*net/ && !done { cut = 1; done = 1; print; next } \
 	    cut { if (/;[ ]*$$/) { print "      ;"; cut = 0 } next } { print }' \
 	    $(CLOCK_ANALYSIS_DEF) > $(CLOCK_ANALYSIS_FAULT)/unrouted_trunk.def
 	! $(MAKE) --no-print-directory clock-analysis CLOCK_ANALYSIS_DIR=$(CLOCK_ANALYSIS_FAULT)/unrouted CLOCK_ANALYSIS_DEF=$(CLOCK_ANALYSIS_FAULT)/unrouted_trunk.def \
 	    > $(CLOCK_ANALYSIS_FAULT)/unrouted.log 2>&1 || { cat $(CLOCK_ANALYSIS_FAULT)/unrouted.log; echo "the analysis passed an unrouted trunk"; exit 1; }
-	@grep "^FAIL wire: clk_trunk_net_.* has no routed wire" $(CLOCK_ANALYSIS_FAULT)/unrouted.log \
+	@grep "^FAIL wire: clk_trunk_.* has no routed wire" $(CLOCK_ANALYSIS_FAULT)/unrouted.log \
 	    || { cat $(CLOCK_ANALYSIS_FAULT)/unrouted.log; echo "the analysis failed, but not on the unrouted trunk"; exit 1; }
 	@test ! -e $(CLOCK_ANALYSIS_FAULT)/unrouted/clock_analysis.rst || { echo "a failed analysis left its report"; exit 1; }
 	@rm $(CLOCK_ANALYSIS_FAULT)/unrouted_trunk.def
