@@ -54,8 +54,14 @@ clock-analysis-taps:
 
 # FAULT RUNS
 # The analysis must fail on a sink name that the layout does not hold, and on a layout whose
-# trunk net has lost its routing.
+# trunk net has lost its routing. A copy of the layout whose first trunk net is given two more
+# wires must show them: a Metal5 wire 20 um inside the first SRAM in the DEF, which the top
+# table must name as over it, and a Metal4 wire 5 um from the die's west edge from the channel
+# up beside the upper sample bank, which must appear in the strip and as a net round that bank.
+# The untouched layout must read clear of both first, so that the edit is what they show.
 CLOCK_ANALYSIS_FAULT := $(CLOCK_ANALYSIS_DIR)/fault
+CLOCK_FAULT_NET      := clk_trunk_0_net
+CLOCK_FAULT_BANK     := u_sample_ring.u_bank_even.u_macro
 
 clock-analysis-fault:
 	@rm -rf $(CLOCK_ANALYSIS_FAULT)
@@ -73,3 +79,31 @@ clock-analysis-fault:
 	    || { cat $(CLOCK_ANALYSIS_FAULT)/unrouted.log; echo "the analysis failed, but not on the unrouted trunk"; exit 1; }
 	@test ! -e $(CLOCK_ANALYSIS_FAULT)/unrouted/clock_analysis.rst || { echo "a failed analysis left its report"; exit 1; }
 	@rm $(CLOCK_ANALYSIS_FAULT)/unrouted_trunk.def
+	$(call clock_analysis,$(CLOCK_ANALYSIS_DEF),$(CLOCK_ANALYSIS_SPEF),$(CLOCK_ANALYSIS_FAULT)/clean,$(CLOCK_ANALYSIS_LAYOUT),)
+	awk -v net=$(CLOCK_FAULT_NET) -v bank=$(CLOCK_FAULT_BANK) -v masters="$(MACROS)" -v names=$(CLOCK_ANALYSIS_FAULT)/added.txt ' \
+	    BEGIN { split(masters, list, " "); for (i in list) macro[list[i]] = 1 } \
+	    $$1 == "UNITS" && $$2 == "DISTANCE" { unit = $$4 } \
+	    $$1 == "-" && (($$3 in macro) || $$2 == bank) { for (i = 4; i < NF; i++) if ($$i == "FIXED" || $$i == "PLACED") { x = $$(i + 2); y = $$(i + 3) } } \
+	    $$1 == "-" && ($$3 in macro) && sram == "" { sram = $$2; sram_x = x; sram_y = y } \
+	    $$1 == "-" && $$2 == bank { bank_y = y } \
+	    $$1 == "-" && $$2 == net { cut = 1 } \
+	    cut && /;[ ]*$$/ { sub(/;[ ]*$$/, ""); print; \
+	        printf "      NEW Metal5 ( %d %d ) ( %d * )\n", sram_x + 20 * unit, sram_y + 20 * unit, sram_x + 50 * unit; \
+	        printf "      NEW Metal4 ( %d %d ) ( * %d ) ;\n", 5 * unit, bank_y - 2 * unit, bank_y + 20 * unit; \
+	        cut = 0; done = 1; next } \
+	    { print } \
+	    END { if (!done || sram == "" || bank_y == "" || !unit) { print "no " net ", SRAM or " bank " to edit" > "/dev/stderr"; exit 1 } print sram > names }' \
+	    $(CLOCK_ANALYSIS_DEF) > $(CLOCK_ANALYSIS_FAULT)/added_wire.def
+	$(call clock_analysis,$(CLOCK_ANALYSIS_FAULT)/added_wire.def,$(CLOCK_ANALYSIS_SPEF),$(CLOCK_ANALYSIS_FAULT)/added_wire,added wires on $(CLOCK_ANALYSIS_LAYOUT),)
+	@sram=$$(cat $(CLOCK_ANALYSIS_FAULT)/added.txt); \
+	for run in clean added_wire; do \
+	    report=$(CLOCK_ANALYSIS_FAULT)/$$run/clock_analysis.rst; \
+	    sed -n '/^Top of the tree$$/,/^Taps$$/p' $$report | grep -q "^\`\`$(CLOCK_FAULT_NET)\`\`.* over \`\`$$sram\`\`" && over=1 || over=0; \
+	    sed -n '/^West strip and sample banks$$/,/^Latest sink below each gate$$/p' $$report > $(CLOCK_ANALYSIS_FAULT)/$$run/strip.txt; \
+	    grep -q "^\`\`$(CLOCK_FAULT_NET)\`\`  *\`\`[^ ]*\`\`  *[0-9.]*  *M4" $(CLOCK_ANALYSIS_FAULT)/$$run/strip.txt && strip=1 || strip=0; \
+	    grep -q "^\`\`$(CLOCK_FAULT_NET)\`\`.*\`\`$(CLOCK_FAULT_BANK)\`\`  *M4" $(CLOCK_ANALYSIS_FAULT)/$$run/strip.txt && round=1 || round=0; \
+	    echo "$$run: over $$sram $$over, in the west strip $$strip, round $(CLOCK_FAULT_BANK) $$round"; \
+	    expected=$$(test $$run = clean && echo 000 || echo 111); \
+	    test "$$over$$strip$$round" = $$expected || { echo "the $$run layout should read $$expected for $(CLOCK_FAULT_NET)"; exit 1; }; \
+	done
+	@rm $(CLOCK_ANALYSIS_FAULT)/added_wire.def
