@@ -334,10 +334,10 @@ proc verdicts {args} {
 proc cell_verdict {inst} {
     set box [$inst getBBox]
     foreach macro $::macros {
-        lassign $macro inst outline grown
+        lassign $macro macro_inst outline grown
         foreach {label limits} [list over $outline "in the halo of" $grown] {
             lassign $limits x0 y0 x1 y1
-            if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} { return "cell $label [lit [plain [$inst getName]]]" }
+            if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} { return "cell $label [lit [plain [$macro_inst getName]]]" }
         }
     }
     return ""
@@ -557,7 +557,8 @@ table {Depth Sinks Free Gated {Earliest (ns)} {Latest (ns)}} $rows
 set classes [dict create]
 foreach inst $tree_cells { dict incr classes [dict get $class $inst] }
 set rows [lmap kind [lsort [dict keys $classes]] { list $kind [dict get $classes $kind] }]
-para "Tree cells by class. A repeater drives one load over more than $long_wire um of wire, padding\
+para "Tree cells by class. The cells of the designed top, the pads and the cells of each gate's own\
+      tree are classed by their names, the tree builder's cells by what they drive. A repeater drives one load over more than $long_wire um of wire, padding\
       drives one load over less, and a branch drives several cells and no sink. An inverter pair\
       is an inverter whose one load is another inverter within $pair_radius um. A net root is an\
       inverter that is the one load of a net driven by the port, a buffer or a clock gate."
