@@ -207,6 +207,142 @@ proc layer_text {net} {
     join $parts ", "
 }
 
+# WIRE SHAPES
+# Each routed shape of a net as {layer xmin ymin xmax ymax}, a via under the layer name "via".
+set shape_cache [dict create]
+proc net_shapes {net} {
+    if {[dict exists $::shape_cache $net]} { return [dict get $::shape_cache $net] }
+    set shapes {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        fail wire "[plain [$net getName]] has no routed wire"
+    } else {
+        set iterator [odb::dbWireShapeItr]
+        set shape [odb::dbShape]
+        $iterator begin $wire
+        while {[$iterator next $shape]} {
+            set layer [expr {[$shape isVia] ? "via" : [[$shape getTechLayer] getName]}]
+            lappend shapes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+    }
+    dict set ::shape_cache $net $shapes
+    return $shapes
+}
+
+# Length by layer of a net's wire inside a box, measured on each shape's centreline, so that
+# a wire running along the box's edge does not count. A via inside counts with no length.
+# Wire inside any of the boxes in except is left out.
+proc length_inside {net box {except {}}} {
+    lassign $box x0 y0 x1 y1
+    set inside [dict create]
+    foreach shape [net_shapes $net] {
+        lassign $shape layer xmin ymin xmax ymax
+        if {$layer eq "via"} {
+            set x [expr {($xmin + $xmax) / 2}]
+            set y [expr {($ymin + $ymax) / 2}]
+            set excepted 0
+            foreach cut $except {
+                lassign $cut cx0 cy0 cx1 cy1
+                if {$x > $cx0 && $x < $cx1 && $y > $cy0 && $y < $cy1} { set excepted 1 }
+            }
+            if {!$excepted && $x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { dict incr inside via 0 }
+            continue
+        }
+        # Along the shape's length: axis 0 runs in x, axis 1 in y.
+        set axis [expr {$xmax - $xmin >= $ymax - $ymin ? 0 : 1}]
+        set middle [expr {$axis ? ($xmin + $xmax) / 2 : ($ymin + $ymax) / 2}]
+        set limits [expr {$axis ? [list $y0 $y1 $x0 $x1] : [list $x0 $x1 $y0 $y1]}]
+        if {$middle <= [lindex $limits 2] || $middle >= [lindex $limits 3]} continue
+        set low [expr {max($axis ? $ymin : $xmin, [lindex $limits 0])}]
+        set high [expr {min($axis ? $ymax : $xmax, [lindex $limits 1])}]
+        if {$high <= $low} continue
+        set pieces [list [list $low $high]]
+        foreach cut $except {
+            lassign $cut cx0 cy0 cx1 cy1
+            lassign [expr {$axis ? [list $cy0 $cy1 $cx0 $cx1] : [list $cx0 $cx1 $cy0 $cy1]}] cut_low cut_high side_low side_high
+            if {$middle <= $side_low || $middle >= $side_high} continue
+            set kept {}
+            foreach piece $pieces {
+                lassign $piece a b
+                if {$cut_low > $a} { lappend kept [list $a [expr {min($b, $cut_low)}]] }
+                if {$cut_high < $b} { lappend kept [list [expr {max($a, $cut_high)}] $b] }
+            }
+            set pieces [lmap piece $kept { if {[lindex $piece 1] > [lindex $piece 0]} { set piece } else continue }]
+        }
+        foreach piece $pieces { dict incr inside $layer [expr {[lindex $piece 1] - [lindex $piece 0]}] }
+    }
+    return $inside
+}
+proc inside_text {inside} {
+    set parts {}
+    foreach layer [lsort [dict keys $inside]] {
+        if {$layer eq "via"} continue
+        lappend parts "[string map {TopMetal TM Metal M} $layer] [format %.0f [um [dict get $inside $layer]]]"
+    }
+    if {[dict exists $inside via]} { lappend parts vias }
+    join $parts ", "
+}
+
+# MACROS
+# Every macro's box and the box grown by its halo. A wire over a macro is named as over it, and
+# one only inside the halo as in its halo, with its length by layer in um. A net that ends on a
+# pin of the macro crosses its halo to reach it, so for that macro only the wire over it beyond
+# the pin and 1 um round it counts.
+set halo [expr {round($macro_halo * $dbu)}]
+set pin_margin [expr {round(1.0 * $dbu)}]
+set macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macros [list $inst [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+        [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]]
+}
+if {![llength $macros]} { fail macros "the layout holds no macro" }
+proc pin_boxes {net inst} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $inst} continue
+        set pin [$iterm getBBox]
+        lappend pins [list [expr {[$pin xMin] - $::pin_margin}] [expr {[$pin yMin] - $::pin_margin}] \
+            [expr {[$pin xMax] + $::pin_margin}] [expr {[$pin yMax] + $::pin_margin}]]
+    }
+    return $pins
+}
+proc macro_verdict {net} {
+    set over {}
+    set near {}
+    foreach macro $::macros {
+        lassign $macro inst box grown
+        set name [lit [plain [$inst getName]]]
+        set pins [pin_boxes $net $inst]
+        set inside [length_inside $net $box $pins]
+        if {[dict size $inside]} {
+            lappend over "over $name ([inside_text $inside])"
+            continue
+        }
+        if {[llength $pins]} continue
+        set inside [length_inside $net $grown]
+        if {[dict size $inside]} { lappend near "in the halo of $name ([inside_text $inside])" }
+    }
+    join [concat $over $near] "; "
+}
+# Verdicts joined, or "no"
+proc verdicts {args} {
+    set found [lsearch -all -inline -not -exact $args ""]
+    expr {[llength $found] ? [join $found "; "] : "no"}
+}
+proc cell_verdict {inst} {
+    set box [$inst getBBox]
+    foreach macro $::macros {
+        lassign $macro macro_inst outline grown
+        foreach {label limits} [list over $outline "in the halo of" $grown] {
+            lassign $limits x0 y0 x1 y1
+            if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} { return "cell $label [lit [plain [$macro_inst getName]]]" }
+        }
+    }
+    return ""
+}
+
 # STAGE CLASSES
 # A net root inverter is the one load of a net driven by the port, a buffer or a clock gate, so
 # every path through it needs a second inversion further down.
@@ -240,12 +376,22 @@ proc classify {inst} {
     set pair [pair_start $inst]
     set name [plain [$inst getName]]
     set upstream [dict get $::driver [input_net $inst]]
-    if {[input_net $inst] eq $::port_net} {
+    if {[string match *_pad_* $name]} {
+        set kind pad
+    } elseif {[input_net $inst] eq $::port_net} {
         set kind "root at pin"
     } elseif {[string match clk_trunk_* $name]} {
         set kind trunk
+    } elseif {[string match clk_branch_* $name]} {
+        set kind "branch buffer"
+    } elseif {[string match clk_node_* $name]} {
+        set kind node
     } elseif {[string match clk_tap_* $name]} {
         set kind tap
+    } elseif {[string match *_gclk_root_buffer $name]} {
+        set kind "gate tree root"
+    } elseif {[regexp {_gclk_tree_([0-9]+)_[0-9]+$} $name -> tree_level]} {
+        set kind "gate tree level $tree_level"
     } elseif {[[$inst getMaster] getName] eq $::clock_gate_cell} {
         return "clock gate"
     } elseif {$upstream ne "" && [[$upstream getMaster] getName] eq $::clock_gate_cell} {
@@ -266,6 +412,18 @@ foreach inst $tree_cells {
     set kind [classify $inst]
     if {[dict exists $root_inverters $inst]} { append kind ", net root" }
     dict set class $inst $kind
+}
+proc base_class {inst} { lindex [split [dict get $::class $inst] ,] 0 }
+
+# Pads ahead of a cell, from the top down
+proc pads_ahead {inst} {
+    set pads {}
+    set source [dict get $::driver [input_net $inst]]
+    while {$source ne "" && [base_class $source] eq "pad"} {
+        set pads [linsert $pads 0 $source]
+        set source [dict get $::driver [input_net $source]]
+    }
+    return $pads
 }
 
 # SINK TIMES
@@ -376,7 +534,8 @@ foreach iterm $sinks {
 para "The tree has [llength $tree_cells] cells on [llength $tree_nets] nets and reaches [llength $sinks] sinks\
       ([expr {[llength $sinks] - $srams}] register and $srams SRAM clock pins), $gated of them below\
       [llength $gates] clock gates. Latency runs from [ns [sink_arrival $earliest]] ns at [lit [pin_name $earliest]]\
-      to [ns [sink_arrival $latest]] ns at [lit [pin_name $latest]], a skew of [ns $skew] ns."
+      to [ns [sink_arrival $latest]] ns at [lit [pin_name $latest]], a skew of [ns $skew] ns.\
+      [llength $roots] nets have an inverter pair at their root."
 
 set depths [dict create]
 foreach iterm $sinks {
@@ -398,11 +557,44 @@ table {Depth Sinks Free Gated {Earliest (ns)} {Latest (ns)}} $rows
 set classes [dict create]
 foreach inst $tree_cells { dict incr classes [dict get $class $inst] }
 set rows [lmap kind [lsort [dict keys $classes]] { list $kind [dict get $classes $kind] }]
-para "Tree cells by class. A repeater drives one load over more than $long_wire um of wire, padding\
+para "Tree cells by class. The cells of the designed top, the pads and the cells of each gate's own\
+      tree are classed by their names, the tree builder's cells by what they drive. A repeater drives one load over more than $long_wire um of wire, padding\
       drives one load over less, and a branch drives several cells and no sink. An inverter pair\
       is an inverter whose one load is another inverter within $pair_radius um. A net root is an\
       inverter that is the one load of a net driven by the port, a buffer or a clock gate."
 table {Class Cells} $rows
+
+proc class_group {kind} {
+    switch -glob -- $kind {
+        "root at pin" - trunk - "branch buffer" - node - tap { return top }
+        pad { return pads }
+        "gate tree*" - "gate buffer" { return "gate trees" }
+        "clock gate" { return gates }
+        default { return "builder trees" }
+    }
+}
+set groups [dict create]
+foreach name {top pads "builder trees" "gate trees" gates} { dict set groups $name [list 0 0.0 {}] }
+foreach inst $tree_cells {
+    set kind [base_class $inst]
+    set master [$inst getMaster]
+    lassign [dict get $groups [class_group $kind]] count area kinds
+    if {$kind ni $kinds} { lappend kinds $kind }
+    dict set groups [class_group $kind] [list [incr count] [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}] $kinds]
+}
+set group_area [tcl::mathop::+ 0.0 {*}[lmap value [dict values $groups] { lindex $value 1 }]]
+set rows {}
+dict for {name value} $groups {
+    lassign $value count area kinds
+    lappend rows [list $name [join [lsort $kinds] ", "] $count [format %.1f $area] [format %.1f [expr {100.0 * $area / max($group_area, 1e-9)}]]]
+}
+lappend rows [list total "" [llength $tree_cells] [format %.1f $group_area] 100.0]
+para "Tree cells and area by group. The top is the designed part from the pin to the taps, the\
+      builder trees are the tree builder's cells below the taps, and each clock gate's own tree is\
+      counted apart from the gate."
+table {Group Classes Cells {Area (um2)} {Share (%)}} $rows
+puts "clock cells: [join [lmap {name value} $groups { format "%s %d (%.0f um2)" $name {*}[lrange $value 0 1] }] {, }];\
+      [llength $roots] inverter pairs at net roots"
 
 set masters [dict create]
 set total_area 0.0
@@ -535,30 +727,77 @@ if {[llength $rows]} {
     para "No clock net carries a non-default rule."
 }
 
+# TOP OF THE TREE
+# The nets driven by the root at the pin, the trunk, branch and node buffers, with the slew at
+# each net's loads read for the edge that reaches them.
+proc net_falling {net} {
+    set falling 0
+    while {$net ne $::port_net} {
+        set inst [dict get $::driver $net]
+        set falling [expr {$falling ^ [inverts $inst]}]
+        set net [input_net $inst]
+    }
+    return $falling
+}
+proc load_text {net} {
+    set kinds [dict create]
+    foreach iterm [input_loads $net] { dict incr kinds [expr {[is_sink $iterm] ? "sink" : [base_class [$iterm getInst]]}] }
+    set parts [lmap kind [lsort [dict keys $kinds]] { format "%s %d" $kind [dict get $kinds $kind] }]
+    return "[fanout $net] ([join $parts {, }])"
+}
+heading "Top of the tree" -
+set top_nets {}
+foreach net $tree_nets {
+    set source [dict get $driver $net]
+    if {$source ne "" && [base_class $source] in {"root at pin" trunk "branch buffer" node}} { lappend top_nets $net }
+}
+set top_nets [lmap pair [lsort -integer -index 0 [lsort -dictionary -index 1 \
+    [lmap net $top_nets { list [dict get $level $net] [plain [$net getName]] $net }]]] { lindex $pair 2 }]
+set rows {}
+set top_length 0.0
+set top_ruled 0
+set top_near {}
+set worst_slew {0.0 ""}
+foreach net $top_nets {
+    set source [dict get $driver $net]
+    set falling [net_falling $net]
+    set slew 0.0
+    foreach iterm [input_loads $net] {
+        set load_slew [lindex [timing [pin_name $iterm] $falling] 1]
+        set slew [expr {max($slew, $load_slew)}]
+        if {$load_slew > [lindex $worst_slew 0]} { set worst_slew [list $load_slew [pin_name $iterm]] }
+    }
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} { incr top_ruled }
+    set over [verdicts [macro_verdict $net]]
+    if {$over ne "no"} { lappend top_near [plain [$net getName]] }
+    set top_length [expr {$top_length + [wire_length $net]}]
+    lappend rows [list [lit [plain [$net getName]]] [lit [plain [$source getName]]] [[$source getMaster] getName] [load_text $net] \
+        [format %.0f [wire_length $net]] [layer_text $net] [expr {$rule eq "NULL" ? "none" : [$rule getName]}] [ps $slew] \
+        $over]
+}
+if {[llength $top_nets]} {
+    para "[llength $top_nets] nets are driven by the root at the pin and the trunk, branch and node buffers. They\
+          carry [format %.0f $top_length] um of wire, and $top_ruled of them a non-default rule. The worst slew\
+          at a load is [ps [lindex $worst_slew 0]] ps, at [lit [lindex $worst_slew 1]]. Loads are counted by\
+          their class. Over a macro names each macro that the net's wire lies over or within its $macro_halo um\
+          halo of, with the length by layer in um, judged on the wire's centreline; [llength $top_near] nets have one."
+    table {Net Driver Master Loads {Length (um)} {Layers (um)} Rule {Worst slew (ps)} {Over a macro}} $rows
+} else {
+    para "The layout has no root, trunk, branch or node buffer of a designed top."
+}
+puts "clock top: [llength $top_nets] nets, [llength $top_near] with wire over a macro or in its halo[expr {[llength $top_near] ? ": [join $top_near {, }]" : ""}]"
+
 # TAPS
-# A tap's sinks are all sinks below it, through clock gates. Its place and its input net's wire
-# are held against every macro grown by its halo.
+# A tap's sinks are all sinks below it, through clock gates. Its cell and its input net's wire
+# are held against every macro and its halo.
 heading Taps -
-set taps [lmap inst $tree_cells { if {[string match clk_tap_* [plain [$inst getName]]]} { set inst } else continue }]
+proc by_name {cells} { lmap pair [lsort -dictionary -index 0 [lmap inst $cells { list [plain [$inst getName]] $inst }]] { lindex $pair 1 } }
+set taps [by_name [lmap inst $tree_cells { if {[base_class $inst] eq "tap"} { set inst } else continue }]]
 if {![llength $taps]} {
     para "The layout has no cell named clk_tap_*."
     if {[info exists ::env(ANALYSIS_TAPS)] && $::env(ANALYSIS_TAPS)} { fail taps "no cell named clk_tap_* in the clock network" }
 } else {
-    set halo [expr {round($macro_halo * $dbu)}]
-    set keepouts {}
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} continue
-        set box [$inst getBBox]
-        lappend keepouts [list [lit [plain [$inst getName]]] [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-    }
-    proc over_keepout {xmin ymin xmax ymax} {
-        foreach keepout $::keepouts {
-            lassign $keepout name x0 y0 x1 y1
-            if {$xmin < $x1 && $xmax > $x0 && $ymin < $y1 && $ymax > $y0} { return $name }
-        }
-        return ""
-    }
     set below_tap [dict create]
     foreach tap $taps { dict set below_tap $tap {} }
     foreach iterm $sinks {
@@ -567,34 +806,133 @@ if {![llength $taps]} {
         }
     }
     set rows {}
+    set taps_near 0
     foreach tap $taps {
         set below [dict get $below_tap $tap]
         if {![llength $below]} { fail taps "[plain [$tap getName]] has no sink below it"; continue }
-        set box [$tap getBBox]
-        set over [over_keepout [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        set wire [[input_net $tap] getWire]
-        if {$wire eq "NULL"} {
-            fail taps "the input net of [plain [$tap getName]] has no routed wire"
-        } else {
-            set shapes [odb::dbWireShapeItr]
-            set shape [odb::dbShape]
-            $shapes begin $wire
-            while {$over eq "" && [$shapes next $shape]} {
-                set over [over_keepout [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-            }
-        }
+        set over [verdicts [cell_verdict $tap] [macro_verdict [input_net $tap]]]
+        if {$over ne "no"} { incr taps_near }
         set srams [llength [lmap iterm $below { if {[[[$iterm getInst] getMaster] isBlock]} { set iterm } else continue }]]
         set depths [lmap iterm $below { sink_depth $iterm }]
         set times [lmap iterm $below { sink_arrival $iterm }]
         lassign [centre $tap] x y
-        lappend rows [list [lit [plain [$tap getName]]] [[$tap getMaster] getName] [format "%.1f, %.1f" [um $x] [um $y]] \
+        set pads [pads_ahead $tap]
+        set pads_text [expr {[llength $pads] ? "[llength $pads]: [join [lmap pad $pads { [$pad getMaster] getName }] {, }]" : "none"}]
+        lappend rows [list [lit [plain [$tap getName]]] [[$tap getMaster] getName] [format "%.1f, %.1f" [um $x] [um $y]] $pads_text \
             [expr {[llength $below] - $srams}] $srams "[tcl::mathfunc::min {*}$depths] / [tcl::mathfunc::max {*}$depths]" \
-            [ns [tcl::mathfunc::min {*}$times]] [ns [tcl::mathfunc::max {*}$times]] [expr {$over eq "" ? "no" : $over}]]
+            [ns [tcl::mathfunc::min {*}$times]] [ns [tcl::mathfunc::max {*}$times]] $over]
     }
-    para "[llength $taps] taps. Over a macro names the macro whose box, grown by its $macro_halo um halo,\
-          the tap or a wire of its input net overlaps."
-    table {Tap Master {Centre (um)} Registers {SRAM pins} {Depth (cells)} {Earliest (ns)} {Latest (ns)} {Over a macro}} $rows
+    para "[llength $taps] taps. Pads ahead counts the pad buffers between the tap and the net that feeds it,\
+          with their masters from the top down. Over a macro names each macro that the tap's cell or\
+          the wire of its input net lies over or within its $macro_halo um halo of, with the length by layer\
+          in um, judged on the wire's centreline. $taps_near of the taps have one."
+    puts "clock taps: [llength $taps] taps, $taps_near with the cell or input net over a macro or in its halo"
+    table {Tap Master {Centre (um)} {Pads ahead} Registers {SRAM pins} {Depth (cells)} {Earliest (ns)} {Latest (ns)} {Over a macro}} $rows
 }
+
+# PADS
+# Each pad with what it stands ahead of, through any further pads, and both of its nets held
+# against the macros.
+heading Pads -
+set pads [by_name [lmap inst $tree_cells { if {[base_class $inst] eq "pad"} { set inst } else continue }]]
+set rows {}
+set pads_near 0
+foreach pad $pads {
+    set next $pad
+    while 1 {
+        set loads [input_loads [net_of $next]]
+        if {[llength $loads] != 1} { set head "[llength $loads] loads"; break }
+        set load [lindex $loads 0]
+        if {[is_sink $load]} { set head [pin_name $load]; break }
+        set next [$load getInst]
+        if {[base_class $next] ne "pad"} { set head [plain [$next getName]]; break }
+    }
+    set source [dict get $driver [input_net $pad]]
+    set input_over [verdicts [macro_verdict [input_net $pad]]]
+    set output_over [verdicts [cell_verdict $pad] [macro_verdict [net_of $pad]]]
+    if {$input_over ne "no" || $output_over ne "no"} { incr pads_near }
+    lappend rows [list [lit [plain [$pad getName]]] [[$pad getMaster] getName] [lit $head] \
+        [expr {$source eq "" ? [lit $clock_port] : [lit [plain [$source getName]]]}] \
+        $input_over $output_over]
+}
+if {[llength $pads]} {
+    para "[llength $pads] pad buffers. Ahead of names the tap, gate or SRAM clock pin that a pad delays, and fed\
+          from the driver of its input net. The two last columns name each macro that the pad's input net, or\
+          the pad's cell and its output net, lies over or within the halo of, as for the taps. A net that ends\
+          on an SRAM clock pin is judged against that SRAM by its wire over the SRAM more than 1 um from\
+          the pin. $pads_near pads have one."
+    table {Pad Master {Ahead of} {Fed from} {Input over a macro} {Output over a macro}} $rows
+} else {
+    para "The layout has no pad buffer."
+}
+puts "clock pads: [llength $pads] pads, $pads_near with a net over a macro or in its halo"
+
+# WEST STRIP
+# Release 1.4's only routing overflow lay in the strip between the die's west edge and the
+# sample banks, where a clock net ran round a bank. The strip spans both banks' height, and a
+# net that has wire in the channel between the banks and wire beside a bank on the west or over
+# it has gone round that bank instead of leaving by the channel's east mouth.
+heading "West strip and sample banks" -
+set banks {}
+foreach pattern $sample_banks {
+    set found [lmap macro $macros { if {[string match $pattern [plain [[lindex $macro 0] getName]]]} { set macro } else continue }]
+    if {[llength $found] == 1} { lappend banks [lindex $found 0] } else { fail banks "$pattern matches [llength $found] macros" }
+}
+set strip_rows {}
+set round_rows {}
+set strip_total 0
+set round_west 0
+if {[llength $banks] == 2} {
+    set die [$block getDieArea]
+    lassign [lsort -integer -index {1 1} $banks] lower upper
+    lassign [lindex $lower 1] lower_x0 lower_y0 lower_x1 lower_y1
+    lassign [lindex $upper 1] upper_x0 upper_y0 upper_x1 upper_y1
+    set strip [list [$die xMin] $lower_y0 [expr {min($lower_x0, $upper_x0)}] $upper_y1]
+    set channel [list [$die xMin] $lower_y1 [expr {max($lower_x1, $upper_x1)}] $upper_y0]
+    if {$upper_y0 <= $lower_y1} { fail banks "the sample banks overlap in height and leave no channel between them" }
+    foreach net $tree_nets {
+        set source [dict get $driver $net]
+        set source_text [expr {$source eq "" ? [lit $clock_port] : [lit [plain [$source getName]]]}]
+        set inside [length_inside $net $strip]
+        if {[dict size $inside]} {
+            set length [tcl::mathop::+ 0 {*}[dict values $inside]]
+            set strip_total [expr {$strip_total + $length}]
+            lappend strip_rows [list [lit [plain [$net getName]]] $source_text [format %.1f [um $length]] [inside_text $inside]]
+        }
+        if {![dict size [length_inside $net $channel]]} continue
+        foreach bank [list $lower $upper] {
+            lassign $bank inst box
+            lassign $box x0 y0 x1 y1
+            set beside [length_inside $net [list [$die xMin] $y0 $x0 $y1]]
+            set over [length_inside $net $box [pin_boxes $net $inst]]
+            if {![dict size $beside] && ![dict size $over]} continue
+            if {[dict size $beside]} { incr round_west }
+            lappend round_rows [list [lit [plain [$net getName]]] $source_text [lit [plain [$inst getName]]] \
+                [expr {[dict size $beside] ? [inside_text $beside] : "none"}] [expr {[dict size $over] ? [inside_text $over] : "none"}]]
+        }
+    }
+    para [format "The strip runs from the die's west edge at x = %.2f um to the sample banks' west edge at %.2f um,\
+          from y = %.2f to %.2f um over both banks, and the channel between the banks from y = %.2f to %.2f um\
+          as far east as the banks reach (x = %.2f um). Lengths are taken on the wires' centrelines." \
+          [um [lindex $strip 0]] [um [lindex $strip 2]] [um [lindex $strip 1]] [um [lindex $strip 3]] \
+          [um [lindex $channel 1]] [um [lindex $channel 3]] [um [lindex $channel 2]]]
+    if {[llength $strip_rows]} {
+        para "[llength $strip_rows] clock nets carry [format %.1f [um $strip_total]] um of wire in the strip:"
+        table {Net Driver {Length (um)} {Layers (um)}} [lsort -real -decreasing -index 2 $strip_rows]
+    } else {
+        para "No clock net has wire in the strip."
+    }
+    if {[llength $round_rows]} {
+        para "$round_west clock nets run from the channel round a sample bank on the west. [llength $round_rows] nets\
+              with wire in the channel also have wire beside a bank on the west or over it, other than\
+              within 1 um of a pin of that bank:"
+        table {Net Driver Bank {Beside it on the west (um)} {Over it (um)}} $round_rows
+    } else {
+        para "No clock net runs from the channel round a sample bank on the west or over one."
+    }
+}
+puts "clock west strip: [format %.1f [um $strip_total]] um on [llength $strip_rows] nets;\
+      $round_west nets from the channel round a sample bank on the west, [expr {[llength $round_rows] - $round_west}] more over one"
 
 # PATHS BELOW THE GATES
 heading "Latest sink below each gate" -
