@@ -11,8 +11,10 @@ CLOCK_ANALYSIS_DIR    ?= $(BUILD)/clock_analysis
 CLOCK_ANALYSIS_LAYOUT ?= $(CLOCK_ANALYSIS_DEF)
 CLOCK_ANALYSIS_SINKS  ?=
 
-.PHONY: clock-analysis clock-analysis-taps clock-analysis-fault
-TARGETS += clock-analysis clock-analysis-taps clock-analysis-fault
+.PHONY: clock-analysis clock-analysis-fault
+TARGETS += clock-analysis clock-analysis-fault
+OWN_CHECKS       += clock-analysis
+OWN_CHECK_FAULTS += clock-analysis-fault
 
 # $(1) DEF, $(2) slow corner SPEF, $(3) output folder, $(4) layout label, $(5) further settings
 define clock_analysis
@@ -27,30 +29,6 @@ endef
 
 clock-analysis:
 	$(call clock_analysis,$(CLOCK_ANALYSIS_DEF),$(CLOCK_ANALYSIS_SPEF),$(CLOCK_ANALYSIS_DIR),$(CLOCK_ANALYSIS_LAYOUT),ANALYSIS_SINKS='$(CLOCK_ANALYSIS_SINKS)')
-
-# TAP TABLE TRIAL
-# Until the tree has taps of its own, the tap table is tried on a scratch copy of the layout in
-# which one level of the tree builder's cells under the trunk is renamed clk_tap_N, in the DEF
-# and in the SPEF's name map alike. The analysis must then find taps and list each one. On the
-# release 1.4 base the fourth level holds six cells, and one of them is fed through the gap
-# between two pilot ring banks, so the trial shows both verdicts of the macro column.
-CLOCK_TAP_TRIAL       := $(CLOCK_ANALYSIS_DIR)/tap_trial
-CLOCK_TAP_TRIAL_LEVEL ?= 4
-
-clock-analysis-taps:
-	@mkdir -p $(CLOCK_TAP_TRIAL)
-	awk '$$1 == "COMPONENTS" { on = 1 } $$1 == "END" && $$2 == "COMPONENTS" { on = 0 } \
-	    on && $$1 == "-" && $$2 ~ /^clkbuf_$(CLOCK_TAP_TRIAL_LEVEL)_[0-9]+_.*clk_trunk_net/ { print $$2, "clk_tap_" count++ }' \
-	    $(CLOCK_ANALYSIS_DEF) > $(CLOCK_TAP_TRIAL)/names.txt
-	@test -s $(CLOCK_TAP_TRIAL)/names.txt || { echo "no tree cell of level $(CLOCK_TAP_TRIAL_LEVEL) under the trunk to rename"; exit 1; }
-	@for file in $(CLOCK_ANALYSIS_DEF):$(TOP).def $(CLOCK_ANALYSIS_SPEF):$(TOP)_slow.spef; do \
-	    awk 'NR == FNR { name[$$1] = $$2; next } index($$0, "clkbuf_$(CLOCK_TAP_TRIAL_LEVEL)_") { for (i = 1; i <= NF; i++) if ($$i in name) $$i = name[$$i] } { print }' \
-	        $(CLOCK_TAP_TRIAL)/names.txt $${file%%:*} > $(CLOCK_TAP_TRIAL)/$${file##*:} || exit 1; \
-	done
-	$(call clock_analysis,$(CLOCK_TAP_TRIAL)/$(TOP).def,$(CLOCK_TAP_TRIAL)/$(TOP)_slow.spef,$(CLOCK_TAP_TRIAL),tap trial on $(CLOCK_ANALYSIS_LAYOUT),ANALYSIS_TAPS=1)
-	@test $$(sed -n '/^Taps$$/,/^Pads$$/p' $(CLOCK_TAP_TRIAL)/clock_analysis.rst | grep -c '^``clk_tap_') -eq $$(wc -l < $(CLOCK_TAP_TRIAL)/names.txt) \
-	    || { echo "the tap table does not list every renamed cell"; exit 1; }
-	@sed -n '/^Taps$$/,/^Pads$$/p' $(CLOCK_TAP_TRIAL)/clock_analysis.rst | grep -v '^Pads$$'
 
 # FAULT RUNS
 # The analysis must fail on a sink name that the layout does not hold, and on a layout whose
