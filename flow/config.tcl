@@ -154,6 +154,7 @@ set trunk_reach         650.0   ;# um from the trunk to a branch, at most
 set tap_margin          5.0     ;# um beyond a macro's halo
 set skew_aim            0.12    ;# ns, earliest sink of a branch below the latest sink that gets a pad
 set pad_rounds          4       ;# each adds at most one pad to a branch
+set pad_margin          0.0     ;# ns, kept between a padded branch and the latest sink
 # Pad cells with their delay at the slow corner ahead of a tap, slowest first
 set pad_cells           {sg13g2_buf_4 0.17  sg13g2_buf_8 0.13  sg13g2_buf_16 0.10}
 set tree_cells          {sg13g2_buf_8 sg13g2_buf_16}
