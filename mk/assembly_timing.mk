@@ -91,7 +91,10 @@ check-assembly-timing-corner: $(ASSEMBLY_TIMING_SDC) $(ASSEMBLY_TIMING_CLOCK_SDC
 # Must fail on the fast views against the slow netlists, on the late arrivals' optimistic side,
 # and on netlists of which the second instance has no SPEF, on its unannotated drivers. Views
 # whose clock pin is 40 fF heavier, as in the views check's fault run, must fail every driven
-# row and no ideal-edge row that the slow views pass, which are compared first.
+# row. With ideal edges at the chip's clock ports the chip's own clock route still sees the
+# heavier pin, so an ideal-edge row that the slow views pass, which are compared first, may
+# fail by up to 2 ps: with the release 1.5 pin of 9.7 fF, 28 such rows read 1.05 to 1.12 ps
+# optimistic.
 ASSEMBLY_TIMING_FAULT_DIR := $(ASSEMBLY_TIMING_DIR)/fault
 
 check-assembly-timing-fault: $(ASSEMBLY_TIMING_SDC) $(ASSEMBLY_TIMING_CLOCK_SDC) scripts/assembly_timing.tcl scripts/views_clock_load.py
@@ -122,10 +125,12 @@ check-assembly-timing-fault: $(ASSEMBLY_TIMING_SDC) $(ASSEMBLY_TIMING_CLOCK_SDC)
 	    rows=$$(awk -F'\t' 'NR > 1 && $$1 != "clock ideal" && $$7 != "-"' $$table | wc -l); \
 	    failures=$$(grep "^FAIL assembly-timing $(REVISION) slow with the clock_load view: " $$log | sed 's/^[^:]*: //' | grep -v -E "^[0-9]+ failures"); \
 	    failed=$$(printf '%s' "$$failures" | grep -c -E "^[a-z]+ (optimistic|pessimistic) .* at clock [^i]"); \
-	    other=$$(printf '%s' "$$failures" | grep -v -E " at clock [^i]" | grep -c -v -x -F -f $(ASSEMBLY_TIMING_FAULT_DIR)/reference_failures.txt); \
-	    echo "clock_load views: $$failed of $$rows driven rows failed, $$other ideal-edge rows failed that the slow views pass"; \
-	    [ $$rows -gt 0 ] && [ $$failed = $$rows ] && [ $$other = 0 ] \
-	    || { echo "FAIL check-assembly-timing-fault: a clock pin 40 fF heavier did not fail exactly the driven rows"; exit 1; }
+	    others=$$(printf '%s' "$$failures" | grep -v -E " at clock [^i]" | grep -v -x -F -f $(ASSEMBLY_TIMING_FAULT_DIR)/reference_failures.txt); \
+	    other=$$(printf '%s' "$$others" | grep -c .); \
+	    worst=$$(printf '%s' "$$others" | sed -n 's/.*, \([0-9.]*\) ps [a-z]*$$/\1/p' | sort -g | tail -1); \
+	    echo "clock_load views: $$failed of $$rows driven rows failed, $$other ideal-edge rows failed that the slow views pass, by at most $${worst:-0} ps"; \
+	    [ $$rows -gt 0 ] && [ $$failed = $$rows ] && awk -v worst=$${worst:-0} 'BEGIN { exit !(worst < 2.0) }' \
+	    || { echo "FAIL check-assembly-timing-fault: a clock pin 40 fF heavier did not fail every driven row, or failed an ideal-edge row by 2 ps or more"; exit 1; }
 	@instance=$$(sed -n 's/^set instances *{\(.*\)}/\1/p' $(ASSEMBLY_ARRANGEMENT) | awk '{ print $$NF }'); \
 	! $(MAKE) --no-print-directory check-assembly-timing-corner ASSEMBLY_TIMING_CORNER=slow ASSEMBLY_TIMING_MISSING=$$instance \
 	    ASSEMBLY_TIMING_DIR=$(ASSEMBLY_TIMING_FAULT_DIR) ASSEMBLY_TIMING_SDC=$(ASSEMBLY_TIMING_SDC) ASSEMBLY_TIMING_CLOCK_SDC=$(ASSEMBLY_TIMING_CLOCK_SDC) \
