@@ -698,3 +698,112 @@ The plan with its section on the pin freeze and the chip assembly was read again
        listed spare must be in use.
      - ``eco-check-floorplan`` and its fault runs on a list without a
        taken spare and a list with a free one; run release-1.4
+
+Review of release 1.4
+---------------------
+
+Release 1.4 (commit 684073c) was read with the tree builder's log and reports of a clean
+rebuild of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The latest sink is at 1.567 ns against 1.5 ns, open for three
+       releases, and layouts of one netlist give 1.46 to 1.69 ns. The
+       builder's paths are 11 to 13 cells deep where the fan-out limit
+       needs 6 for a free register and 7 or 8 for a gated one.
+     - serious
+     - A designed top (root, trunk, branches, nodes, taps), every gate
+       driven from the level that matches its branch with a tree of its
+       own, buffers only, the top nets at double width and spacing, and
+       pads ahead of early branches by delay (plan, Floorplan, clock and
+       power, Clock).
+     - ``make check-clock`` at both levels, ``make clock-variants`` and
+       ``make clock-analysis``; runs release-1.5 and clock-variants-1.5
+   * - H2
+     - With the constraints' ``sg13g2_buf_4`` on the clock port the views
+       read every port later than the netlist with its parasitics, over
+       the 1 ps optimistic bound. The pin carried 43 fF, nearly all of it
+       the builder's ``inv_16`` root cell.
+     - moderate
+     - A ``buf_8`` root at the pin (about 10 fF at the pin with its wire),
+       and the views check and the assembly trial's timing time every port
+       again with the driver on the clock port under the same bounds.
+     - ``make check-views`` and ``check-assembly-timing`` with their fault
+       runs on a clock pin 40 fF heavier; run release-1.5
+   * - H3
+     - No run had shown that the block meets the kit's maximum density
+       rules, which the chip's fill cannot repair inside a hard block.
+     - moderate
+     - ``make density`` runs the kit's density deck on both revisions' GDS
+       as a record; maximum-rule markers are the block's to fix, and the
+       minimum rules and TopMetal1 and TopMetal2 are the chip's.
+     - run density-1.5 and its fault run
+
+Review of the release 1.5 plan
+------------------------------
+
+The plan with its section on the clock tree's structure was read against the release 1.4
+project, the builder's log and the release build's DEF and SPEF, with no flow run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A uniform grid of taps puts taps on the sample banks and in the pilot
+       ring channel, its regions differ by three levels of load, and taps
+       built as separate trees are not balanced.
+     - serious
+     - Regions of equal load cut from the sinks (free registers one each,
+       gates weighted by their registers), every buffer at its loads'
+       centre moved clear of the macros and halos, the builder run once
+       from the port below all taps, and pads by delay.
+     - the top and tap tables of ``make clock-analysis`` (no top or tap
+       wire over a macro) and the clock check; run release-1.5
+   * - C2
+     - A gate copy placed with its registers breaks the fan-out and
+       transition limits on the kept ``scan_en`` leaf nets.
+     - serious
+     - No gate is copied: every gate keeps its one instance, moved to its
+       registers' centre, and drives a tree of its own. The ``scan_en`` and
+       reset trees are built after the clock cells are legal.
+     - the clock check's scan enable and reset tree items, sign-off's
+       fan-out and slew checks and the scan shift simulation; run
+       release-1.5
+   * - C3
+     - 15 gates have more than 64 registers, and the flow's ``inv_16``
+       root cell roots the pin and most gate subtrees with an inverter pair.
+     - moderate
+     - Large gates are driven from the branch level, a level above the
+       others; the builder's root cell is a ``buf_8`` and the tree holds no
+       inverter; the pin's first cell is a ``buf_8`` placed by the script.
+     - the analysis's class and inverter-pair counts; the clock check
+   * - C4
+     - Release 1.4's only global-route overflow lies in the 11.5 um strip
+       west of the odd sample bank, where a clock net ran round the bank.
+     - moderate
+     - The channel's registers are fed from its east mouth and every tap
+       region is cut at the macros, so no tree net runs round a bank.
+     - the analysis's west strip section: no clock wire (run release-1.5).
+       Global route still leaves the same 4 Metal2 edges one track over
+       there, now from the ``adc_`` inputs and a ``scan_en`` tree net.
+   * - C5
+     - The revision's frozen tree read 1 ps later than the base's, so a
+       base at exactly 1.500 ns would fail at the revision.
+     - minor
+     - The base aims at 1.49 ns or less.
+     - the clock check at both levels: 1.435 ns at both (run
+       release-1.5)

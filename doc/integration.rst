@@ -8,7 +8,7 @@ places two instances of it, one per tuner, both from the same GDS. The block
 has one clock (``clk``), one reset (``rst_n``), two supplies (``VDD``,
 ``VSS``) and no analog pins. Its ports and registers are specified in the
 Ajmer-TCR interface document. Figures below name the run that made them
-(see the run table in ``runs/``), mostly run release-1.4.
+(see the run table in ``runs/``), mostly run release-1.5.
 
 Placement and orientation
 -------------------------
@@ -78,19 +78,19 @@ and each crossing needs its TopVia2 array.
   the block's drop and the chip's add up.
 * We hold the block to 0.5% per rail. The chip may then drop up to 2.5% per
   rail down to the crossings.
-* Run release-1.4 measured 0.105% on VDD (1.26 mV) and 0.110% on VSS
-  (1.32 mV) at the sustained workload, 57.5 mW a block in the sign-off power
-  check (57.6 mW for ``tcr_eco``, 0.105% and 0.110%). The worst VDD point is
-  a cell at (1,104.5, 616.6) um and the worst VSS point one at (734.5,
-  619.7) um, both in the densely placed centre. Release 1.3 dropped 0.136%
-  on VSS.
+* Run release-1.5 measured 0.139% on VDD (1.66 mV) and 0.108% on VSS
+  (1.30 mV) at the sustained workload, 58.1 mW a block in the sign-off power
+  check (58.2 mW for ``tcr_eco``, 0.138% and 0.108%). The worst VDD point is
+  a cell at (1,946.3, 1,002.0) um, beside the east edge, and the worst VSS
+  point one at (735.9, 688.3) um, at the sample ring channel's mouth.
+  Release 1.4 dropped 0.105% and 0.110%.
 * In the chip assembly trial (below) tuner 0, placed N, meets the chip's
   straps at the block's own offsets, and tuner 1, placed FS 21.00 um above
   it, at others: VDD at block y 186.76 um + k x 200 um (150 points) and VSS
   at 86.76 um + k x 200 um (182 points). Measured by the sign-off command's
-  own IR check with each instance's feed points, run release-1.4 gave
-  tuner 0 0.105% on VDD and 0.110% on VSS, and tuner 1 0.105% and 0.113%
-  (0.114% at ``tcr_eco``).
+  own IR check with each instance's feed points, run release-1.5 gave
+  tuner 0 0.139% on VDD and 0.108% on VSS, and tuner 1 0.129% and 0.103%
+  (0.129% and 0.103% at ``tcr_eco``).
   Both stay under our 0.5% share. Another arrangement should be measured
   the same way (``make check-assembly-ir``).
 
@@ -121,9 +121,10 @@ Clock
 -----
 
 ``clk`` runs at 135 MHz (7.41 ns) in mode ``func`` and 50 MHz (20.0 ns) in
-mode ``shift``. It enters at the middle of the south edge and a trunk carries
-it to a tree at the core centre, which also clocks the nine SRAM clock pins.
-The pin loads 43 fF at the slow corner. The constraints assume a
+mode ``shift``. It enters at the middle of the south edge, where a ``buf_8``
+drives a trunk to the core centre and the tree below it, which also clocks
+the nine SRAM clock pins. The pin loads 9.7 fF at the slow corner as the
+view gives it (10.1 fF typical, 10.5 fF fast). The constraints assume a
 ``sg13g2_buf_4`` driving it, so the chip's driver must give an edge at least
 that fast.
 
@@ -132,22 +133,22 @@ Our own clock check, with that driver and the constraints' derates, reads:
 ==========  ===================  ==========  ========================
 Corner      Insertion, latest    Skew        Run
 ==========  ===================  ==========  ========================
-slow        1.567 ns             179 ps      release-1.4
-typical     0.998 ns             115 ps      release-1.4
-fast        0.682 ns             74 ps       release-1.4
+slow        1.435 ns             178 ps      release-1.5
+typical     0.916 ns             115 ps      release-1.5
+fast        0.632 ns             93 ps       release-1.5
 ==========  ===================  ==========  ========================
 
 The Liberty views carry the latency as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` on ``clk``, without derates, so the chip's own
 derates apply on top. At an edge of 0.097 ns on ``clk``, in the base views
-of run release-1.4, written on each corner's scaled parasitics (see Views):
+of run release-1.5, written on each corner's scaled parasitics (see Views):
 
 ==========  ==========  ==========
 Corner      Earliest    Latest
 ==========  ==========  ==========
-slow        1.266 ns    1.436 ns
-typical     0.815 ns    0.925 ns
-fast        0.567 ns    0.638 ns
+slow        1.217 ns    1.387 ns
+typical     0.790 ns    0.900 ns
+fast        0.540 ns    0.628 ns
 ==========  ==========  ==========
 
 The views that run release-1.2 shipped were written on the nominal
@@ -156,7 +157,7 @@ parasitics of that layout and gave 1.212 and 1.365 ns at the slow corner,
 and 1.397 ns, 0.565 and 0.640 ns.
 
 The port budgets count from the mean clock arrival at the block's registers
-(1.418 ns at the slow corner in run release-1.4), not from the pin.
+(1.345 ns at the slow corner in run release-1.5), not from the pin.
 The chip's tree should therefore reach the block's ``clk`` pin early by about
 this latency against the chip registers that drive and sample the block's
 ports.
@@ -183,7 +184,7 @@ Scan and memory test
 --------------------
 
 Every flop is a scan flop, stitched by location into 8 chains, from
-``scan_in[k]`` to ``scan_out[k]``. In run release-1.4 the base has 5,456
+``scan_in[k]`` to ``scan_out[k]``. In run release-1.5 the base has 5,456
 flops, 682 a chain, of which 63 are spare flops that hold 0. The revision
 takes one spare flop for its new register, so both revisions have the same
 chains. The chains shift at 50 MHz with ``scan_en`` at 1, which
@@ -254,7 +255,7 @@ They differ in two places only:
 From release 1.2 the revision is a metal-only change of the base. Its logic
 takes spare cells that the base already holds, and it adds, removes, moves
 and resizes no cell. The two GDS files differ only in Metal2 to Metal5 and
-Via1 to Via4 (``make check-masks``, run release-1.4), so both revisions share
+Via1 to Via4 (``make check-masks``, run release-1.5), so both revisions share
 every base layer up to Metal1, and the choice between them is a set of eight
 metal masks.
 
@@ -378,11 +379,12 @@ Each cell gives the worst pessimistic and the worst optimistic difference.
 * A view lumps the capacitance of ``clk`` in one figure, where the flat
   block's driver sees the clock wire's resistance, so a large first cell at
   the pin reads later through the view at every port once the pin is
-  driven. On the release 1.4 layouts, whose pin is an ``sg13g2_inv_16``
-  (47.00 fF rising at the slow corner, 48.80 fF typical, 50.83 fF fast), the
-  driven conditions read 3.4 to 4.8 ps later through the views at every
-  port, corner and revision, and the early outputs, setup and recovery fail
-  the 1 ps optimistic bound. The ideal-edge figures above are unchanged.
+  driven. On the release 1.4 layouts, whose pin was an ``sg13g2_inv_16``
+  (47.00 fF rising at the slow corner), the driven conditions read 3.4 to
+  4.8 ps later through the views and failed the 1 ps optimistic bound. With
+  the ``buf_8`` at the pin the driven conditions read within 0.73 ps either
+  way at every port and corner (run release-1.5), and the chip can time
+  the views with its real clock driver.
 * The check fails on the fast view in place of the slow one, on a slow view
   written from the nominal parasitics, on a view whose early
   clock-to-output is 3 ps late and on a view whose ``clk`` reads 40 fF more
@@ -424,7 +426,8 @@ settings are in ``tests/cases/assembly/arrangement.tcl``.
   The kit's DRC deck, main rules without the density and extra rules, on a
   copy in which the SRAMs keep only Metal2 to Metal4 (their pins and supply
   stripes), as the block's own sign-off leaves their interiors out: no
-  marker from 590 rules in 981 s (run release-1.4, base).
+  marker from 590 rules in 935 s (run release-1.5, base; 854 s for the
+  revision).
 * Abstract: the LEF agrees with the GDS in outline, in every pin's layer,
   shape and label, and its obstructions cover every other shape on Metal1 to
   TopMetal1. The obstructions cover the whole outline on each of those
@@ -435,24 +438,29 @@ settings are in ``tests/cases/assembly/arrangement.tcl``.
   that clock, is timed at three corners, once with each instance as its
   Liberty view and once as its netlist with its SPEF read for its instance
   path, with the chip's routes extracted in both. Every chip port agreed
-  within the views check's bounds; the largest difference was 0.28 ps (run
-  release-1.4) with ideal edges at the chip clock ports. The ports are then
-  timed again with the constraints' ``sg13g2_buf_4`` on ``t0_clk`` and
-  ``t1_clk``, under the same bounds. On the release 1.4 assembly the views
+  within the views check's bounds; the largest difference was 0.32 ps (run
+  release-1.5), with ideal edges at the chip clock ports and with the
+  driver on them. The driven condition puts the constraints'
+  ``sg13g2_buf_4`` on ``t0_clk`` and ``t1_clk``, under the same bounds. On
+  the release 1.4 assembly the views
   read every chip port 2.8 to 4.1 ps later than the netlists there, because
   a Liberty pin is one lumped capacitance where the netlist sees the clock
-  wire's resistance, and the early outputs, setup and recovery fail the 1 ps
-  optimistic bound. Until the pin carries a small first cell, the chip
-  should allow that much at the block's ports, or time them with the
-  netlist and SPEF.
+  wire's resistance, and failed the 1 ps optimistic bound. With the small
+  first cell of release 1.5 they meet it (run release-1.5).
 * Static drop: see Power.
 
 What the chip must still do, and what the trial did not check:
 
-* Density is the chip's. The block carries no fill, its TopMetal1 is only
-  its supply straps (about 6% of the die against the kit's 25% global
-  minimum), and TopMetal2 belongs to the chip. The trial ran no density
-  rule.
+* Density is the chip's fill to complete. The block carries no fill, and
+  ``make density`` records the kit's density deck on both revisions (run
+  density-1.5, SRAMs black-boxed as in the block's DRC). No maximum rule
+  has a marker: Activ covers 33.9% of the die with the SRAMs' interiors
+  (at most 55%) and 38.3% of its densest 800 um window (at most 65%), and
+  Metal1 32.8% of its densest window (at most 75%). The minimum rules are
+  the chip's: Activ 33.9% globally against 35%, Metal1 to Metal5 26.6%,
+  12.7%, 16.3%, 13.5% and 9.8% against 35%, windows of Metal2 to Metal5 down
+  to 7.0% against 25%, TopMetal1 5.65% (the block's supply straps) and
+  TopMetal2 0% against 25%.
 * The SRAMs' interiors were not checked, as in the block's own DRC.
 * The trial holds only N and FS, the two orientations that we allow, and
   its ports stand straight across from the pins. Chip routes that turn

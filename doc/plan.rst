@@ -652,7 +652,7 @@ Floorplan, clock and power
 The outline was measured on the routed block at five prototype taps (run signoff-taps5, 56.24%)
 and fixed at RTL freeze: standard cells (fill aside) and SRAMs over the core give 56%
 utilization at a core of about 2.50 mm2, and the outline check holds it at 56.0% or below. The
-figures below are from run release-1.4 (runs/release_1_4.rst). On the cell
+figures below are from run release-1.5 (runs/release_1_5.rst). On the cell
 grid (0.48 um sites, 3.78 um rows) we take 342 rows of 4,040 sites, which is 3:2 within 0.01%.
 The margins are whole rows and sites, and leave the die 3:2 within 0.02%.
 
@@ -661,7 +661,7 @@ Item              Size                              Area (um2)
 ================  ================================  ============
 die               1,962.24 x 1,307.88 um            2,566,374
 core              1,939.20 x 1,292.76 um            2,506,920
-standard cells    fill and decap left out           874,795
+standard cells    fill and decap left out           874,695
 SRAMs             seven macros                      526,422
 utilization       cells and SRAMs over the core     55.89%
 ================  ================================  ============
@@ -735,37 +735,53 @@ Chip supply
   The chip's own drop down to its TopMetal2 comes on top of this figure.
 
 Clock
-  The clock pin is at the middle of the south edge. The tree builder's root cell stands
-  beside the pin, and a trunk runs straight up to a buffer at the core centre that roots the
-  tree. The tree uses 8- and 16-strength buffers and inverters, drives at most 8 pins from
-  any cell (the kit's fan-out limit, at the root too), and is built to 135 ps edges, which
-  leaves room under the 150 ps clock slew limit for the wires that routing adds. Each of the
-  64 clock gates drives one buffer, which drives its branch, and the gated branches are
-  balanced against the free registers by taking each gate off the tree earlier by as much as
-  its branch takes. The tree builder's skew bound is 0.16 ns: with 0.1 ns it padded every
-  branch toward the latest gated one and the latest sink came to 1.63 ns
-  (``runs/clock_gating.rst``). The nine SRAM clock pins are leaves of the same tree as the
-  registers. The spare flops are sinks of the ungated tree like any register, so no clock gate
-  stands between a flop that a revision takes and the port. ``scan_en`` and the synchronized
-  reset each have a buffer tree of their own, built by location with at most 8 loads a cell
-  and as few levels as that allows (five for ``scan_en``, four for the reset), and kept from
-  later repairs. Fan-out repair alone had chained the reset through about 20 buffers.
+  The clock pin is at the middle of the south edge. A ``buf_8`` root at the pin, which shows a
+  chip's clock driver about 10 fF, drives the 646 um trunk straight up to three ``buf_16``
+  trunk buffers side by side at the core centre. Below them the tree has a designed top, which
+  ``flow/cts.tcl`` builds from the placed sinks. A free register counts one and a gate counts
+  its registers. The load is cut into eight regions of equal weight, each with a branch buffer,
+  and each region into two with a node buffer. In a node's region the free registers are cut
+  into taps of at most 160, cut again where a tap would span an SRAM, and the tree builder
+  builds below every tap in one run from the port, with buffers only. The sample ring
+  channel's registers get one tap at the channel's east mouth, so no tree net runs round a
+  sample bank beside the sample inputs. Every buffer of the top stands at its loads' centre,
+  moved clear of the macros and their halos, a branch stands at most 650 um from the trunk,
+  and the top's nets are routed at double width and spacing.
+
+  The fan-out limit of 8 sets the depth. 5,465 sinks take 684 leaves and three levels of
+  drivers above them. A node drives its taps and its region's clock gates, and each gate drives
+  a tree of its own built by location, a root buffer beside the gate and leaves of at most
+  eight registers, so a gated register is seven cells from the port (root, trunk, branch, node,
+  gate, root buffer, leaf). The 15 gates with more than 64 registers need a level of buffers
+  above their leaves and are driven from their branch instead, a level higher. A free register
+  sits eight cells from the port, since the builder roots each tap's net with a buffer of its
+  own. The tree holds no inverter. The builder balances its trees among themselves but not
+  against the gates' own trees, so the script then pads every tap, gate and SRAM clock pin
+  whose earliest sink arrives more than 0.12 ns before the latest sink, with a buffer sized for
+  the difference, in four rounds on placed estimates, and takes out a pad that would make its
+  branch the latest. The nine SRAM clock pins are leaves of the taps' trees and are padded
+  after them. The spare flops are sinks of the taps' trees like any free register, so no clock
+  gate stands between a flop that a revision takes and the port. ``scan_en`` and the
+  synchronized reset each have a buffer tree of their own, built by location once the clock
+  cells are legal, with at most 8 loads a cell and as few levels as that allows (five for
+  ``scan_en``, four for the reset), and kept from later repairs.
 
   =====================================  ============  ==============
   Figure, slow corner                    Budget        Routed block
   =====================================  ============  ==============
-  insertion delay, latest sink           1.5 ns        1.567 ns (open)
-  skew over all sinks                    300 ps        179 ps
-  slew at any tree pin, every corner     150 ps        124 ps
-  worst gate enable, setup and hold      met           +2.744 and +0.277 ns
+  insertion delay, latest sink           1.5 ns        1.435 ns
+  skew over all sinks                    300 ps        178 ps
+  slew at any tree pin, every corner     150 ps        146 ps
+  worst gate enable, setup and hold      met           +2.524 and +0.280 ns
   =====================================  ============  ==============
 
-  The figures are from run release-1.4. They are read by ``make check-clock`` with derates as
+  The figures are from run release-1.5. They are read by ``make check-clock`` with derates as
   the constraints set them, on each corner's parasitics as sign-off scales them, in both modes
-  at the slow, typical and fast corners. Each clock gate stands at the centre of its
-  registers, since the placer left some up to 580 um away from them, on the side of their
-  enable logic. The latest sink is below a clock gate, 67 ps after the budget, and layouts
-  of the same netlist put it between 1.46 and 1.69 ns (``runs/release_1_3.rst``).
+  at the slow, typical and fast corners. Each clock gate stands at the centre of its registers.
+  The base aims at 1.49 ns, since a revision's frozen tree may read a little later, and laid
+  out again at placement densities 0.89 and 0.88 the same netlist keeps its latest sink under
+  1.5 ns (``make clock-variants``, ``runs/release_1_5.rst``). ``make clock-analysis`` gives the
+  tree stage by stage, its top, taps and pads against the macros, and the gate table.
 
 Timing picture
   Sign-off extracts the routed block once and times the slow corner with 12% more wire

@@ -65,4 +65,10 @@ layout-trials-1.4       final             +0.106    0.00      +0.098     4      
 release-1.4 tcr         sign-off          +0.108    0.00      +0.098     4         0      874,795     ``release_1_4.rst``
 release-1.4 tcr_eco     sign-off          +0.108    0.00      +0.098     --        0      874,795     ``release_1_4.rst``
 drc-extra-1.4           extra DRC rules   --        --        --         --        0      --          ``release_1_4.rst``
+clock-trials-1.5        final             +0.115    0.00      +0.098     4         0      874,695     ``release_1_5.rst``
+clock-variants-1.5      final             --        --        --         --        --     --          ``release_1_5.rst``
+release-1.5 tcr         sign-off          +0.115    0.00      +0.104     4         0      874,695     ``release_1_5.rst``
+release-1.5 tcr_eco     sign-off          +0.115    0.00      +0.104     --        0      874,695     ``release_1_5.rst``
+density-1.5             density rules     --        --        --         --        --     --          ``release_1_5.rst``
+drc-extra-1.5           extra DRC rules   --        --        --         --        0      --          ``release_1_5.rst``
 ======================  ================  ========  ========  =========  ========  =====  ==========  =======================
