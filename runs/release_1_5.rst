@@ -163,11 +163,11 @@ a cell stands in two libraries, so no view gets another corner's delays.
 Density record
 --------------
 
-``make density`` ran the kit's density deck on both revisions' final GDS (run density-1.5,
-348 and 352 s for the deck at 3 threads), with the SRAMs black-boxed as in the block's DRC and
-their interiors measured beside them. No maximum rule has a marker at either level. Each level
-has 71 markers, all on 14 minimum rules. The revision differs from the base only in Metal3 to
-Metal5 by 0.01 to 0.02 points.
+``make density`` ran the kit's density deck on both revisions' final GDS (run density-1.5, 329
+and 326 s for the deck at 3 threads, in the release build), with the SRAMs black-boxed as in
+the block's DRC and their interiors measured beside them. No maximum rule has a marker at
+either level. Each level has 71 markers, all on 14 minimum rules. The revision differs from the
+base only in Metal3 to Metal5 by 0.01 to 0.02 points.
 
 ==================  ===========================  ==========================  ===================  ===========
 Rule                Asks                         Base, SRAMs black-boxed     With SRAM interiors  Verdict
