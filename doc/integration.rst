@@ -351,18 +351,18 @@ late at them. So each corner's session also times the flat block at loads in
 rebuilds each output's clock-to-output tables on the fewest points that stay
 within 0.3 ps of it (4 to 13 loads an output). The 1 ps bound covers that
 error with the derates and the Liberty's rounding. The largest differences
-in run release-1.4, the same at both revisions within 0.01 ps:
+in run release-1.5, the same at both revisions within 0.01 ps:
 
-==========  ===================  ===================  ===================
-Corner      Outputs, early and   Inputs, setup and    Clock insertion
-            late                 hold                 
-==========  ===================  ===================  ===================
-slow        0.30 / 0.33 ps       0.34 / 0.37 ps       0.36 / 0.35 ps
-typical     0.42 / 0.38 ps       0.33 / 0.38 ps       0.35 / 0.35 ps
-fast        0.56 / 0.62 ps       0.29 / 0.32 ps       0.30 / 0.30 ps
-==========  ===================  ===================  ===================
+==========  ====================  ==========================
+Corner      Ideal clock edges     ``sg13g2_buf_4`` on ``clk``
+==========  ====================  ==========================
+slow        0.40 ps               0.73 ps
+typical     0.45 ps               0.73 ps
+fast        0.40 ps               0.42 ps
+==========  ====================  ==========================
 
-Each cell gives the worst pessimistic and the worst optimistic difference.
+Each cell gives the largest difference either way over every port, load,
+edge and quantity.
 
 * The views' setup and hold checks hold our constraints' derates (5% early
   and late), while their clock-to-output and clock tree tables hold none.
