@@ -196,7 +196,9 @@ timing, given views whose clock pin reads 40 fF more, failed all 714 driven rows
 but also 28 ideal-edge rows by 1.05 to 1.12 ps, where the run asked for none. With ideal edges
 at the chip's clock ports the chip's own route to the block's pin still sees the heavier pin,
 which the release 1.4 pin of 47 fF had hidden, so the fault run now allows an ideal-edge row
-under 2 ps (commit 0a7acd2), and it passed on that build. ``make drc-extra-tcr`` and
+under 2 ps (commit 0a7acd2), and it passed on that build. ``make signoff`` from a clean
+checkout of 0a7acd2 (92 min) then gave SIGNOFF PASS at both levels with every own check and
+fault run passing, and the figures below again. ``make drc-extra-tcr`` and
 ``drc-extra-tcr_eco`` found no marker with the kit's extra rules (1,079 and 1,061 s, run
 drc-extra-1.5).
 
