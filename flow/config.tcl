@@ -165,11 +165,11 @@ set gate_tree_upper_cells {sg13g2_buf_16 sg13g2_buf_8}
 set large_gate_tree_upper_cells {sg13g2_buf_16 sg13g2_buf_16}
 set leaf_fanout         8
 set tree_slew           0.135   ;# ns, aim inside the builder's trees
-set arbiter_cells       {u_pilot_ring.u_pilot_arbiter.*}
-set arbiter_radius      100.0
 set clock_insertion_max 1.5     ;# ns, slow corner
 set clock_skew_max      0.300   ;# ns, slow corner
 set clock_slew_max      0.150   ;# ns, every corner
+set clock_trunk_slew_max 0.140  ;# ns, at the trunk buffers' inputs, every corner
+set clock_skew_release_max 0.178 ;# ns, slow corner, release layout only: release 1.5's skew
 
 # SCAN ENABLE AND RESET TREES
 # Each leaf buffer of these trees is the smallest whose transition at the slow corner stays under
