@@ -283,17 +283,22 @@ check-floorplan-fault: $(PLACED_DEF)
 
 # CLOCK TREE CHECK
 # The clock check runs in a session of its own for each mode and corner; insertion and skew
-# are judged at the slow corner, slew and structure at every one.
+# are judged at the slow corner, slew and structure at every one. The release layout and its
+# revision are also held to release 1.5's skew (CLOCK_CHECK_RELEASE=1), other placements not.
+# The func/slow session lists the sink pins in sinks.txt, which a revision's sinks must equal.
 CLOCK_CHECKS := func:slow func:typ func:fast shift:slow shift:typ shift:fast
+CLOCK_CHECK_RELEASE ?= 1
 define check_clock
 	@mkdir -p $(2)
+	@rm -f $(2)/sinks.txt
 	@for scene in $(CLOCK_CHECKS); do \
 	    mode=$${scene%%:*}; corner=$${scene##*:}; \
 	    case $$corner in slow) libs="$(SLOW_LIBS)";; typ) libs="$(TYP_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
 	    sdc=$(FUNC_SDC); [ $$mode = shift ] && sdc=$(SHIFT_SDC); \
 	    budget=0; [ $$corner = slow ] && budget=1; \
+	    sinks=/dev/null; [ $$scene = func:slow ] && sinks=$(2)/sinks.txt; \
 	    CHECK_LEFS="$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)" CHECK_CONFIG=flow/config.tcl CHECK_DEF=$(1) $(3) \
-	    CHECK_LIBS="$$libs" CHECK_SDC=$$sdc CHECK_SCENE=$$mode/$$corner CHECK_BUDGET=$$budget \
+	    CHECK_LIBS="$$libs" CHECK_SDC=$$sdc CHECK_SCENE=$$mode/$$corner CHECK_BUDGET=$$budget CHECK_SINKS_OUT=$$sinks \
 	    $(CHECK_PNR) scripts/check_clock.tcl > $(2)/$$mode-$$corner.log 2>&1 & \
 	done; wait
 	@grep -h -E "^(PASS|FAIL|NOTE)" $(2)/*.log
@@ -309,7 +314,7 @@ endef
 TARGETS += check-clock check-clock-fault
 
 check-clock: $(FINAL_DEF)
-	$(call check_clock,$(FINAL_DEF),$(FLOW_DIR)/check_clock,CHECK_SPEF=$(FINAL_SPEF))
+	$(call check_clock,$(FINAL_DEF),$(FLOW_DIR)/check_clock,CHECK_SPEF=$(FINAL_SPEF) CHECK_RELEASE=$(CLOCK_CHECK_RELEASE))
 
 # The clock check must fail on a routed design whose first clock leaf buffer is the smallest one,
 # on the design as it stands under a hold uncertainty of 2 ns, which no clock gate's enable meets,
@@ -371,7 +376,7 @@ check-clock-fault: $(FINAL_DEF)
 .PHONY: check-clock-run
 check-clock-run: CLOCK_PENDING = /dev/null
 check-clock-run:
-	$(call check_clock,$(FAULT_DEF),$(FLOW_DIR)/fault/check_clock,CHECK_SPEF=$(FINAL_SPEF))
+	$(call check_clock,$(FAULT_DEF),$(FLOW_DIR)/fault/check_clock,CHECK_SPEF=$(FINAL_SPEF) CHECK_RELEASE=$(CLOCK_CHECK_RELEASE))
 
 # ROUTED PICTURES
 # The layout with its upper metals for the documents, and the congestion of a fresh global
