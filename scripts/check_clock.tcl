@@ -1,9 +1,11 @@
 # Holds the clock tree and the scan enable and reset trees of a layout to the plan's budgets, in one mode
 # at one corner. Run in openroad with CHECK_DEF, CHECK_LEFS, CHECK_LIBS, CHECK_SDC, CHECK_CONFIG,
-# CHECK_SPEF, CHECK_SCENE (label) and CHECK_BUDGET (1 where insertion and skew are judged).
-# Exits 1 on any failure.
+# CHECK_SPEF, CHECK_SCENE (label), CHECK_BUDGET (1 where insertion and skew are judged) and
+# CHECK_RELEASE (1 on the release layout and its revision, where skew also meets release 1.5's).
+# CHECK_SINKS_OUT names a file for the sink pins, and CHECK_BASE_SINKS the base's list, which a
+# revision's sinks must equal. Exits 1 on any failure.
 
-foreach name {CHECK_DEF CHECK_LEFS CHECK_LIBS CHECK_SDC CHECK_SPEF CHECK_CONFIG CHECK_SCENE CHECK_BUDGET} {
+foreach name {CHECK_DEF CHECK_LEFS CHECK_LIBS CHECK_SDC CHECK_SPEF CHECK_CONFIG CHECK_SCENE CHECK_BUDGET CHECK_RELEASE} {
     if {![info exists ::env($name)]} { puts "FAIL setup: $name is not set"; exit 1 }
 }
 source $::env(CHECK_CONFIG)
@@ -44,6 +46,7 @@ proc output_iterm {inst} {
     foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
     return NULL
 }
+proc is_repeater {inst} { regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] }
 proc input_loads {net} { lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue } }
 # The database keeps the DEF's escapes in names; the timer does not.
 proc pin_name {iterm} { string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
@@ -51,6 +54,7 @@ proc pin_name {iterm} { string map {\\ ""} "[[$iterm getInst] getName]/[[$iterm 
 set register_clocks [dict create]
 foreach pin [all_registers -clock_pins] { dict set register_clocks [get_full_name $pin] 1 }
 set tree_nets {}
+set leaf_sinks [dict create]
 set tree_pins {}
 set sinks {}
 set gates {}
@@ -66,6 +70,7 @@ while {[llength $queue]} {
         lappend tree_pins $iterm
         if {[$master isBlock] || ([dict exists $register_clocks [pin_name $iterm]] && [$master getName] ne $clock_gate_cell)} {
             lappend sinks [list $iterm [dict get $depth $net] [dict get $behind_gate $net]]
+            dict incr leaf_sinks [$net getName]
             continue
         }
         set output [output_iterm $inst]
@@ -86,6 +91,30 @@ while {[llength $queue]} {
 puts "clock network of $clock_port: [llength $tree_nets] nets, [llength $sinks] sinks, [llength $gates] clock gates"
 verdict [expr {[llength $sinks] > 0}] sinks "[llength $sinks] register and SRAM clock pins"
 
+# SINKS AGAINST THE BASE
+# A revision may only take flops that are sinks already, so its sink pins must be the base's.
+set sink_names [lsort -unique [lmap sink $sinks { pin_name [lindex $sink 0] }]]
+if {[info exists ::env(CHECK_SINKS_OUT)]} {
+    set out [open $::env(CHECK_SINKS_OUT) w]
+    puts $out [join $sink_names \n]
+    close $out
+}
+if {[info exists ::env(CHECK_BASE_SINKS)]} {
+    set base_list $::env(CHECK_BASE_SINKS)
+    if {$base_list eq "" || ![file readable $base_list]} {
+        verdict 0 base_sinks "no base sink list '$base_list'"
+    } else {
+        set in [open $base_list]
+        set base_names [lsort -unique [lsearch -all -inline -not [split [read $in] \n] {}]]
+        close $in
+        set added [lmap name $sink_names { if {[lsearch -sorted $base_names $name] < 0} { set name } else continue }]
+        set removed [lmap name $base_names { if {[lsearch -sorted $sink_names $name] < 0} { set name } else continue }]
+        verdict [expr {[llength $base_names] && ![llength $added] && ![llength $removed]}] base_sinks \
+            "[llength $sink_names] sink pins against the base's [llength $base_names] in $base_list,\
+             [llength $added] added [join [lrange $added 0 3] " "], [llength $removed] removed [join [lrange $removed 0 3] " "]"
+    }
+}
+
 # INSERTION DELAY AND SKEW
 # The late arrival of the rising edge at every sink, derates as the constraints set them.
 set arrivals {}
@@ -97,7 +126,7 @@ foreach sink $sinks {
     if {$time eq "" || ![string is double $time]} { verdict 0 arrival "[pin_name $iterm] has no arrival"; continue }
     lappend arrivals [list $time $iterm $level $gate]
     if {$early eq "" || $time < [lindex $early 0]} { set early [list $time [pin_name $iterm]] }
-    if {$late eq "" || $time > [lindex $late 0]} { set late [list $time [pin_name $iterm]] }
+    if {$late eq "" || $time > [lindex $late 0]} { set late [list $time [pin_name $iterm] $iterm] }
 }
 if {[llength $arrivals]} {
     set insertion [lindex $late 0]
@@ -110,6 +139,19 @@ if {[llength $arrivals]} {
     } else {
         puts "NOTE $scene insertion: $detail_insertion (judged at the slow corner)"
         puts "NOTE $scene skew: $detail_skew (judged at the slow corner)"
+    }
+
+    # Leaf of the latest sink
+    foreach iterm [[[lindex $late 2] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { puts "NOTE $scene latest_leaf: [[$iterm getInst] getName] ([[[$iterm getInst] getMaster] getName]) drives [lindex $late 1]" }
+    }
+
+    # The release limit is release 1.5's printed skew, so it is judged to the picosecond.
+    set detail_release "[ns $skew] ns, limit $clock_skew_release_max ns on the release layout and its revision"
+    if {$::env(CHECK_BUDGET) && $::env(CHECK_RELEASE)} {
+        verdict [expr {round($skew * 1000) <= round($clock_skew_release_max * 1000)}] skew_release $detail_release
+    } else {
+        puts "NOTE $scene skew_release: $detail_release (judged there at the slow corner)"
     }
 
     # Gated branches against free ones, and the SRAMs against the registers.
@@ -250,6 +292,28 @@ if {[llength $trunk]} {
     verdict 0 trunk "the clock port drives [llength $port_loads] pins and no trunk buffer"
 }
 
+# TRUNK BUFFER INPUTS
+# The trunk buffers take the chain's last net. Its driver alone sets their edge.
+if {[llength $trunk]} {
+    set driver [lindex $trunk end]
+    set trunk_net [[output_iterm $driver] getNet]
+    set trunk_inputs [input_loads $trunk_net]
+    set worst_input 0.0
+    set worst_input_pin -
+    set faults {}
+    foreach iterm $trunk_inputs {
+        set slew [get_property [sta::find_pin [pin_name $iterm]] slew_max]
+        if {![is_repeater [$iterm getInst]]} { lappend faults "[pin_name $iterm] is no buffer"; continue }
+        if {![string is double -strict $slew]} { lappend faults "no transition at [pin_name $iterm]"; continue }
+        if {$slew >= $worst_input} { set worst_input $slew; set worst_input_pin [pin_name $iterm] }
+    }
+    verdict [expr {[llength $trunk_inputs] && ![llength $faults] && $worst_input <= $clock_trunk_slew_max}] trunk_inputs \
+        "[llength $trunk_inputs] trunk buffers on [$trunk_net getName], driven by [$driver getName] ([[$driver getMaster] getName]),\
+         worst [ns $worst_input] ns at $worst_input_pin, limit $clock_trunk_slew_max ns[expr {[llength $faults] ? ": [join [lrange $faults 0 3] ", "]" : ""}]"
+} else {
+    verdict 0 trunk_inputs "no trunk from the clock port"
+}
+
 set gate_faults {}
 foreach gate $gates {
     set loads [input_loads [[output_iterm $gate] getNet]]
@@ -259,6 +323,7 @@ foreach gate $gates {
 }
 verdict [expr {![llength $gate_faults]}] gate_buffers "[llength $gates] clock gates, each driving one buffer: [lrange $gate_faults 0 3]"
 
+# Every leaf stays within the limit too, which the revision relies on.
 set wide {}
 set widest 0
 foreach net $tree_nets {
@@ -266,7 +331,10 @@ foreach net $tree_nets {
     set widest [expr {max($widest, $count)}]
     if {$count > $leaf_fanout} { lappend wide "[$net getName] $count" }
 }
-verdict [expr {![llength $wide]}] fanout "largest tree fan-out $widest, limit $leaf_fanout: [lrange $wide 0 5]"
+set most_sinks [expr {[dict size $leaf_sinks] ? [tcl::mathfunc::max {*}[dict values $leaf_sinks]] : 0}]
+verdict [expr {![llength $wide] && $most_sinks <= $leaf_fanout}] fanout \
+    "largest tree fan-out $widest, limit $leaf_fanout, every leaf at $leaf_fanout sinks or fewer\
+     ([dict size $leaf_sinks] leaves, at most $most_sinks sinks): [lrange $wide 0 5]"
 
 # A spare flop that a revision takes must see every clock edge, so no clock gate may stand
 # between it and the port.
@@ -287,7 +355,6 @@ verdict [expr {$spare_flops && ![llength $gated_spares]}] spare_flop_leaves \
 # scan_en and the synchronized reset reach their loads through buffer trees built by location.
 # A tree of N loads at fan-out f needs ceil(log_f N) levels, its root buffer included, and the
 # builder's clusters reach exactly that, so a deeper tree is a chain left by repair or a hand edit.
-proc is_repeater {inst} { regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName] }
 
 # Loads behind the repeaters of a net, repeater levels, and the largest fan-out at each level
 # from the source net on.
