@@ -319,8 +319,11 @@ check-clock: $(FINAL_DEF)
 # The clock check must fail on a routed design whose first clock leaf buffer is the smallest one,
 # on the design as it stands under a hold uncertainty of 2 ns, which no clock gate's enable meets,
 # on a reset tree whose first leaf buffer also takes the loads of the second, on one whose
-# first leaf buffer hangs below the second, a level deeper than the load count needs, and on a
-# scan enable tree whose root buffer is the smallest one, whose edges then break the 0.5 ns limit.
+# first leaf buffer hangs below the second, a level deeper than the load count needs, on a
+# scan enable tree whose root buffer is the smallest one, whose edges then break the 0.5 ns limit,
+# on the trunk buffers' inputs where the trunk driver (the last repeater from the pin) is a buf_2,
+# and on release 1.5's skew where the leaf of the latest sink is one drive step weaker at a time,
+# until that verdict fails while the 300 ps skew limit still holds.
 check-clock-fault: $(FINAL_DEF)
 	@mkdir -p $(FLOW_DIR)/fault
 	awk '/^COMPONENTS/ { on = 1 } on && /clkbuf_leaf_.* sg13g2_buf_(8|16) / && !done { sub(/sg13g2_buf_(8|16)/, "sg13g2_buf_1"); done = 1 } { print }' \
@@ -371,6 +374,39 @@ check-clock-fault: $(FINAL_DEF)
 	    || { cat $(FLOW_DIR)/fault/scan_tree_slew.log; echo "the clock check passed a weak scan enable root"; exit 1; }
 	@grep "^FAIL func/slow scan_enable_tree_slew" $(FLOW_DIR)/fault/scan_tree_slew.log \
 	    || { cat $(FLOW_DIR)/fault/scan_tree_slew.log; echo "the clock check failed, but not on the scan enable tree's edges"; exit 1; }
+	@rm -rf $(FLOW_DIR)/fault/check_clock
+	@$(MAKE) -s check-clock-run FAULT_DEF=$(FINAL_DEF) CLOCK_CHECKS=func:slow > $(FLOW_DIR)/fault/clock_reference.log 2>&1 || true
+	@cp $(FLOW_DIR)/fault/check_clock/func-slow.log $(FLOW_DIR)/fault/reference_func-slow.log
+	@driver=$$(sed -n 's/^[A-Z]* func\/slow trunk_inputs: .* driven by \([^ ]*\) (.*$$/\1/p' $(FLOW_DIR)/fault/reference_func-slow.log); \
+	test -n "$$driver" || { cat $(FLOW_DIR)/fault/reference_func-slow.log; echo "the clock check named no trunk driver"; exit 1; }; \
+	awk -v name="$$driver" '/^COMPONENTS/ { on = 1 } /^END COMPONENTS/ { on = 0 } \
+	    on && $$2 == name && sub(/ sg13g2_[a-z0-9_]+ /, " sg13g2_buf_2 ") { done = 1 } { print } END { exit !done }' \
+	    $(FINAL_DEF) > $(FLOW_DIR)/fault/weak_trunk_driver.def || { echo "no component $$driver in $(FINAL_DEF)"; exit 1; }; \
+	echo "trunk driver $$driver made sg13g2_buf_2"; \
+	rm -rf $(FLOW_DIR)/fault/check_clock; \
+	! $(MAKE) -s check-clock-run FAULT_DEF=$(FLOW_DIR)/fault/weak_trunk_driver.def CLOCK_CHECKS=func:slow \
+	    > $(FLOW_DIR)/fault/trunk_inputs.log 2>&1 \
+	    || { cat $(FLOW_DIR)/fault/trunk_inputs.log; echo "the clock check passed a weak trunk driver"; exit 1; }; \
+	grep "^FAIL func/slow trunk_inputs" $(FLOW_DIR)/fault/trunk_inputs.log \
+	    || { cat $(FLOW_DIR)/fault/trunk_inputs.log; echo "the clock check failed, but not on the trunk buffers' inputs"; exit 1; }
+	@rm $(FLOW_DIR)/fault/weak_trunk_driver.def
+	@set -- $$(sed -n 's/^NOTE func\/slow latest_leaf: \([^ ]*\) (\(sg13g2_buf_[0-9]*\)) .*$$/\1 \2/p' $(FLOW_DIR)/fault/reference_func-slow.log); \
+	test $$# = 2 || { cat $(FLOW_DIR)/fault/reference_func-slow.log; echo "the clock check named no buffer as the latest sink's leaf"; exit 1; }; \
+	leaf=$$1; size=$${2#sg13g2_buf_}; failed=0; \
+	for weaker in 8 4 2 1; do \
+	    [ $$weaker -lt $$size ] || continue; \
+	    awk -v name="$$leaf" -v cell=sg13g2_buf_$$weaker '/^COMPONENTS/ { on = 1 } /^END COMPONENTS/ { on = 0 } \
+	        on && $$2 == name { sub(/ sg13g2_[a-z0-9_]+ /, " " cell " ") } { print }' $(FINAL_DEF) > $(FLOW_DIR)/fault/slow_leaf.def; \
+	    rm -rf $(FLOW_DIR)/fault/check_clock; \
+	    $(MAKE) -s check-clock-run FAULT_DEF=$(FLOW_DIR)/fault/slow_leaf.def CLOCK_CHECKS=func:slow > $(FLOW_DIR)/fault/skew_release.log 2>&1; \
+	    echo "latest sink's leaf $$leaf made sg13g2_buf_$$weaker"; \
+	    if grep -q "^FAIL func/slow skew_release" $(FLOW_DIR)/fault/skew_release.log; then failed=1; break; fi; \
+	done; \
+	rm -f $(FLOW_DIR)/fault/slow_leaf.def; \
+	grep -E "^(PASS|FAIL) func/slow skew(_release)?:" $(FLOW_DIR)/fault/skew_release.log; \
+	[ $$failed = 1 ] || { echo "the clock check passed release 1.5's skew with the latest sink's leaf at every smaller size"; exit 1; }; \
+	grep -q "^PASS func/slow skew:" $(FLOW_DIR)/fault/skew_release.log \
+	    || { echo "the slower leaf broke the 300 ps skew limit too, so the run does not tell the two limits apart"; exit 1; }
 
 # Fault runs judge the check alone, without the open-items list.
 .PHONY: check-clock-run
