@@ -489,6 +489,10 @@ OWN_CHECK_FAULTS := check-clock-fault check-outline-fault check-pins-fault check
 SIGNOFF_OUT   ?= $(BUILD)/signoff/$(TOP)
 SIGNOFF_FLAGS ?=
 
+# The router's line that opens the final congestion table in the route log, which the route
+# overflow check reads beside the congestion report.
+ROUTE_CONGESTION_LINE ?= GRT-0096
+
 .PHONY: signoff signoff-tcr
 TARGETS += signoff signoff-tcr
 
