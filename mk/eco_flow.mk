@@ -190,8 +190,39 @@ eco-check-four-state:
 	    echo "PASS eco-check-four-state: no unknown control output after reset in the revised RTL and netlist ($$(( $$(date +%s) - start )) s)"; \
 	else echo "FAIL eco-check-four-state: logs in $(ECO_CHECKS)/four_state"; exit 1; fi
 
+# The revision's clock check also holds its sink pins to those that the base's check listed, since
+# the ECO takes pool flops that are sinks already and may add none, and every leaf to 8 sinks.
+ECO_BASE_SINKS ?= $(FLOW_DIR)/check_clock/sinks.txt
+ECO_CLOCK_SETTINGS = CHECK_SPEF=$(ECO_FINAL_SPEF) CHECK_CONFIG=$(ECO_CONFIG) CHECK_RELEASE=$(CLOCK_CHECK_RELEASE)
+
 eco-check-clock: $(ECO_FINAL_DEF)
-	$(call check_clock,$(ECO_FINAL_DEF),$(ECO_CHECKS)/clock,CHECK_SPEF=$(ECO_FINAL_SPEF) CHECK_CONFIG=$(ECO_CONFIG))
+	$(call check_clock,$(ECO_FINAL_DEF),$(ECO_CHECKS)/clock,$(ECO_CLOCK_SETTINGS) CHECK_BASE_SINKS=$(ECO_BASE_SINKS))
+
+# The revision must fail against a base list without one of its sink pins, with one pin more,
+# and with no list.
+.PHONY: eco-check-clock-fault eco-check-clock-run
+ECO_FAULTS += eco-check-clock-fault
+TARGETS    += eco-check-clock-fault
+ECO_CLOCK_FAULT := $(ECO_CHECKS)/clock_fault
+
+eco-check-clock-fault: $(ECO_FINAL_DEF)
+	@rm -rf $(ECO_CLOCK_FAULT)
+	@mkdir -p $(ECO_CLOCK_FAULT)
+	@test -s $(ECO_BASE_SINKS) || { echo "FAIL eco-check-clock-fault: no base sink list $(ECO_BASE_SINKS)"; exit 1; }
+	@sed 100d $(ECO_BASE_SINKS) > $(ECO_CLOCK_FAULT)/short.txt
+	@{ cat $(ECO_BASE_SINKS); echo u_no_such_unit.flop/CLK; } > $(ECO_CLOCK_FAULT)/long.txt
+	@for list in short long missing; do \
+	    ! $(MAKE) -s eco-check-clock-run CLOCK_CHECKS=func:slow ECO_FAULT_SINKS=$(ECO_CLOCK_FAULT)/$$list.txt \
+	        > $(ECO_CLOCK_FAULT)/$$list.log 2>&1 \
+	        || { cat $(ECO_CLOCK_FAULT)/$$list.log; echo "FAIL eco-check-clock-fault: the revision passed against the $$list base list"; exit 1; }; \
+	    grep "^FAIL func/slow base_sinks" $(ECO_CLOCK_FAULT)/$$list.log \
+	        || { cat $(ECO_CLOCK_FAULT)/$$list.log; echo "FAIL eco-check-clock-fault: the $$list list failed, but not on the base's sinks"; exit 1; }; \
+	done
+	@echo "PASS eco-check-clock-fault: the revision's clock check fails on a base sink list with a pin less, a pin more or no list"
+
+eco-check-clock-run: CLOCK_PENDING = /dev/null
+eco-check-clock-run:
+	$(call check_clock,$(ECO_FINAL_DEF),$(ECO_CLOCK_FAULT)/check_clock,$(ECO_CLOCK_SETTINGS) CHECK_BASE_SINKS=$(ECO_FAULT_SINKS))
 
 # NEW FLOPS ON THE FREE CLOCK
 # Each register of the revision must sit on a pool flop whose clock traces back to the clock

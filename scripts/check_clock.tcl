@@ -109,9 +109,12 @@ if {[info exists ::env(CHECK_BASE_SINKS)]} {
         close $in
         set added [lmap name $sink_names { if {[lsearch -sorted $base_names $name] < 0} { set name } else continue }]
         set removed [lmap name $base_names { if {[lsearch -sorted $sink_names $name] < 0} { set name } else continue }]
+        foreach kind {added removed} {
+            set names [set $kind]
+            set shown_$kind "[llength $names] $kind[expr {[llength $names] ? " ([join [lrange $names 0 3] " "])" : ""}]"
+        }
         verdict [expr {[llength $base_names] && ![llength $added] && ![llength $removed]}] base_sinks \
-            "[llength $sink_names] sink pins against the base's [llength $base_names] in $base_list,\
-             [llength $added] added [join [lrange $added 0 3] " "], [llength $removed] removed [join [lrange $removed 0 3] " "]"
+            "[llength $sink_names] sink pins against the base's [llength $base_names] in $base_list, $shown_added, $shown_removed"
     }
 }
 
