@@ -393,14 +393,15 @@ proc planned_levels {loads fanout} {
 }
 
 # The synchronized reset is the net, at the synchronizer's last flop or one gate after it (the
-# scan mode hold), with the most loads.
+# scan mode hold), with the most loads. On some placements a root buffer stands ahead of that
+# gate, so the gate is looked for behind the flop's repeaters.
 proc reset_source {block pattern} {
     set flops [lmap inst [$block getInsts] { if {[string match $pattern [$inst getName]]} { set inst } else continue }]
     if {[llength $flops] != 1} { return NULL }
     set output [[output_iterm [lindex $flops 0]] getNet]
     if {$output eq "NULL"} { return NULL }
     set candidates [list $output]
-    foreach iterm [input_loads $output] {
+    foreach iterm [lindex [tree_shape $output] 0] {
         set inst [$iterm getInst]
         if {[[$inst getMaster] isSequential] || [is_repeater $inst]} continue
         set next [output_iterm $inst]
