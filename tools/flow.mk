@@ -497,9 +497,18 @@ ROUTE_CONGESTION_LINE ?= GRT-0096
 TARGETS += signoff signoff-tcr
 
 # Both levels: the base, then the functional ECO on its routed database (SIGNOFF_LEVELS in mk/).
+# The clock variants' layouts and verdicts run beside them, in folders of their own, and their
+# lines are printed once both levels are done. A failed variant fails the run.
+CLOCK_VARIANTS_LOG ?= $(BUILD)/clock_variants.log
+
 signoff:
-	@status=0; \
+	@mkdir -p $(BUILD)
+	@$(MAKE) --no-print-directory clock-variants > $(CLOCK_VARIANTS_LOG) 2>&1 & variants=$$!; \
+	status=0; \
 	for level in $(SIGNOFF_LEVELS); do $(MAKE) --no-print-directory signoff-$$level || status=1; done; \
+	wait $$variants && result=passed || { result=failed; status=1; }; \
+	grep "^clock variant " $(CLOCK_VARIANTS_LOG) || tail -20 $(CLOCK_VARIANTS_LOG); \
+	echo "clock variants $$result, log $(CLOCK_VARIANTS_LOG)"; \
 	exit $$status
 
 signoff-tcr: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST)
