@@ -133,7 +133,7 @@ foreach edge $edges {
     }
 }
 verdict [expr {![llength $outside]}] area \
-    "[llength $outside] edges outside x $area_x0 to $area_x1 um, y $area_y0 to $area_y1 um [join [lrange $outside 0 3] ", "]"
+    "[llength $outside] edges outside x $area_x0 to $area_x1 um, y $area_y0 to $area_y1 um[expr {[llength $outside] ? ": [join [lrange $outside 0 3] ", "]" : ""}]"
 
 puts [expr {$failures ? "ROUTE OVERFLOW CHECK FAILED: $failures items" : "ROUTE OVERFLOW CHECK PASSED"}]
 exit [expr {$failures ? 1 : 0}]
