@@ -380,6 +380,8 @@ proc classify {inst} {
         set kind pad
     } elseif {[input_net $inst] eq $::port_net} {
         set kind "root at pin"
+    } elseif {$name eq "clk_root"} {
+        set kind root
     } elseif {[string match clk_trunk_* $name]} {
         set kind trunk
     } elseif {[string match clk_branch_* $name]} {
@@ -566,7 +568,7 @@ table {Class Cells} $rows
 
 proc class_group {kind} {
     switch -glob -- $kind {
-        "root at pin" - trunk - "branch buffer" - node - tap { return top }
+        "root at pin" - root - trunk - "branch buffer" - node - tap { return top }
         pad { return pads }
         "gate tree*" - "gate buffer" { return "gate trees" }
         "clock gate" { return gates }
@@ -728,8 +730,8 @@ if {[llength $rows]} {
 }
 
 # TOP OF THE TREE
-# The nets driven by the root at the pin, the trunk, branch and node buffers, with the slew at
-# each net's loads read for the edge that reaches them.
+# The nets driven by the cell at the pin, the root beside it where there is one, and the trunk,
+# branch and node buffers, with the slew at each net's loads read for the edge that reaches them.
 proc net_falling {net} {
     set falling 0
     while {$net ne $::port_net} {
@@ -746,10 +748,11 @@ proc load_text {net} {
     return "[fanout $net] ([join $parts {, }])"
 }
 heading "Top of the tree" -
+set top_classes {"root at pin" root trunk "branch buffer" node}
 set top_nets {}
 foreach net $tree_nets {
     set source [dict get $driver $net]
-    if {$source ne "" && [base_class $source] in {"root at pin" trunk "branch buffer" node}} { lappend top_nets $net }
+    if {$source ne "" && [base_class $source] in $top_classes} { lappend top_nets $net }
 }
 set top_nets [lmap pair [lsort -integer -index 0 [lsort -dictionary -index 1 \
     [lmap net $top_nets { list [dict get $level $net] [plain [$net getName]] $net }]]] { lindex $pair 2 }]
@@ -777,7 +780,7 @@ foreach net $top_nets {
         $over]
 }
 if {[llength $top_nets]} {
-    para "[llength $top_nets] nets are driven by the root at the pin and the trunk, branch and node buffers. They\
+    para "[llength $top_nets] nets are driven by the cell at the pin, the root and the trunk, branch and node buffers. They\
           carry [format %.0f $top_length] um of wire, and $top_ruled of them a non-default rule. The worst slew\
           at a load is [ps [lindex $worst_slew 0]] ps, at [lit [lindex $worst_slew 1]]. Loads are counted by\
           their class. Over a macro names each macro that the net's wire lies over or within its $macro_halo um\
