@@ -32,14 +32,31 @@ clock-analysis:
 
 # FAULT RUNS
 # The analysis must fail on a sink name that the layout does not hold, and on a layout whose
-# trunk net has lost its routing. A copy of the layout whose first trunk net is given two more
-# wires must show them: a Metal5 wire 20 um inside the first SRAM in the DEF, which the top
-# table must name as over it, and a Metal4 wire 5 um from the die's west edge from the channel
-# up beside the upper sample bank, which must appear in the strip and as a net round that bank.
-# The untouched layout must read clear of both first, so that the edit is what they show.
+# trunk net has lost its routing. The untouched layout must then pass, so that each edit below
+# is what fails. A copy whose first trunk net is given a 20 um Metal2 wire 10 um above its
+# buffer must fail the layer verdict on that net alone. A copy of the layout whose first trunk
+# net is given two more wires must show them: a Metal5 wire 20 um inside the first SRAM in the
+# DEF, which the top table must name as over it, and a Metal4 wire 5 um from the die's west
+# edge from the channel up beside the upper sample bank, which must appear in the strip and as
+# a net round that bank. The untouched layout must read clear of both first.
 CLOCK_ANALYSIS_FAULT := $(CLOCK_ANALYSIS_DIR)/fault
 CLOCK_FAULT_NET      := clk_trunk_0_net
+CLOCK_FAULT_CELL     := clk_trunk_0
 CLOCK_FAULT_BANK     := u_sample_ring.u_bank_even.u_macro
+
+# $(1) run, $(2) verdict that alone must fail, $(3) pattern that its FAIL line must hold
+define clock_analysis_fails
+	! $(MAKE) --no-print-directory clock-analysis CLOCK_ANALYSIS_DIR=$(CLOCK_ANALYSIS_FAULT)/$(1) CLOCK_ANALYSIS_DEF=$(CLOCK_ANALYSIS_FAULT)/$(1).def \
+	    CLOCK_ANALYSIS_LAYOUT="$(1) fault on $(CLOCK_ANALYSIS_LAYOUT)" > $(CLOCK_ANALYSIS_FAULT)/$(1).log 2>&1 \
+	    || { cat $(CLOCK_ANALYSIS_FAULT)/$(1).log; echo "the analysis passed the $(1) fault"; exit 1; }
+	@grep -E "^FAIL $(2): $(3)" $(CLOCK_ANALYSIS_FAULT)/$(1)/clock_analysis.log \
+	    || { grep "^FAIL" $(CLOCK_ANALYSIS_FAULT)/$(1)/clock_analysis.log; echo "the $(1) fault did not fail the $(2) verdict on $(CLOCK_FAULT_NET)"; exit 1; }
+	@! grep "^FAIL" $(CLOCK_ANALYSIS_FAULT)/$(1)/clock_analysis.log | grep -v "^FAIL $(2): " \
+	    || { echo "the $(1) fault failed more than the $(2) verdict"; exit 1; }
+	@test -e $(CLOCK_ANALYSIS_FAULT)/$(1)/clock_analysis_failed.rst && test ! -e $(CLOCK_ANALYSIS_FAULT)/$(1)/clock_analysis.rst \
+	    || { echo "the $(1) fault left no failed report, or a passing one"; exit 1; }
+	@rm $(CLOCK_ANALYSIS_FAULT)/$(1).def
+endef
 
 clock-analysis-fault:
 	@rm -rf $(CLOCK_ANALYSIS_FAULT)
@@ -55,9 +72,20 @@ clock-analysis-fault:
 	    > $(CLOCK_ANALYSIS_FAULT)/unrouted.log 2>&1 || { cat $(CLOCK_ANALYSIS_FAULT)/unrouted.log; echo "the analysis passed an unrouted trunk"; exit 1; }
 	@grep "^FAIL wire: clk_trunk_.* has no routed wire" $(CLOCK_ANALYSIS_FAULT)/unrouted.log \
 	    || { cat $(CLOCK_ANALYSIS_FAULT)/unrouted.log; echo "the analysis failed, but not on the unrouted trunk"; exit 1; }
-	@test ! -e $(CLOCK_ANALYSIS_FAULT)/unrouted/clock_analysis.rst || { echo "a failed analysis left its report"; exit 1; }
+	@test ! -e $(CLOCK_ANALYSIS_FAULT)/unrouted/clock_analysis.rst || { echo "a failed analysis left a passing report"; exit 1; }
 	@rm $(CLOCK_ANALYSIS_FAULT)/unrouted_trunk.def
 	$(call clock_analysis,$(CLOCK_ANALYSIS_DEF),$(CLOCK_ANALYSIS_SPEF),$(CLOCK_ANALYSIS_FAULT)/clean,$(CLOCK_ANALYSIS_LAYOUT),)
+	awk -v net=$(CLOCK_FAULT_NET) -v cell=$(CLOCK_FAULT_CELL) ' \
+	    $$1 == "UNITS" && $$2 == "DISTANCE" { unit = $$4 } \
+	    $$1 == "-" && $$2 == cell { for (i = 4; i < NF; i++) if ($$i == "FIXED" || $$i == "PLACED") { x = $$(i + 2); y = $$(i + 3) } } \
+	    $$1 == "-" && $$2 == net { cut = 1 } \
+	    cut && /;[ ]*$$/ { sub(/;[ ]*$$/, ""); print; \
+	        printf "      NEW Metal2 ( %d %d ) ( %d * ) ;\n", x, y + 10 * unit, x + 20 * unit; \
+	        cut = 0; done = 1; next } \
+	    { print } \
+	    END { if (!done || x == "" || !unit) { print "no " net " or " cell " to edit" > "/dev/stderr"; exit 1 } }' \
+	    $(CLOCK_ANALYSIS_DEF) > $(CLOCK_ANALYSIS_FAULT)/metal2.def
+	$(call clock_analysis_fails,metal2,layers,Metal2 beyond .* on 1 clock nets above the leaves .*: $(CLOCK_FAULT_NET) [0-9.]+ um)
 	awk -v net=$(CLOCK_FAULT_NET) -v bank=$(CLOCK_FAULT_BANK) -v masters="$(MACROS)" -v names=$(CLOCK_ANALYSIS_FAULT)/added.txt ' \
 	    BEGIN { split(masters, list, " "); for (i in list) macro[list[i]] = 1 } \
 	    $$1 == "UNITS" && $$2 == "DISTANCE" { unit = $$4 } \

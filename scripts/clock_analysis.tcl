@@ -5,10 +5,10 @@ foreach name {ANALYSIS_DEF ANALYSIS_SPEF ANALYSIS_SDC ANALYSIS_CONFIG} {
     if {![file readable $::env($name)]} { puts "FAIL setup: $::env($name) cannot be read"; exit 1 }
 }
 set started [clock seconds]
-set failures 0
+set failures {}
 proc fail {item detail} {
     puts "FAIL $item: $detail"
-    incr ::failures
+    lappend ::failures "$item: $detail"
 }
 
 # LAYOUT AND TIMING
@@ -870,6 +870,117 @@ if {[llength $pads]} {
 }
 puts "clock pads: [llength $pads] pads, $pads_near with a net over a macro or in its halo"
 
+# CLOCK LAYERS
+# Every clock net above the leaves takes the clock layer range, which starts above Metal2, and
+# only the leaves take the signal range. The port's own net reaches the frozen clk pin on
+# Metal2 and is left out. The router lands on a Metal1 pin with a short Metal2 piece before it
+# climbs, so Metal2 counts only outside a box round each pin of the net. On the first three
+# layouts routed with the clock range, 83 to 87% of the Metal2 pieces that start at such a pin
+# end within 0.9 um of its box (via 1 on the pin, via 2 on a near Metal3 track), hardly any end
+# between 0.9 and 1.1 um, and the rest run on in steps of Metal3 tracks up to 49 um. The box is
+# grown by 1 um, in that gap.
+set access_margin 1.0   ;# um
+proc net_class {net} {
+    if {$net eq $::port_net} { return port }
+    set loads [input_loads $net]
+    if {[llength [lmap iterm $loads { if {[is_sink $iterm]} { set iterm } else continue }]]} { return leaf }
+    set kind [base_class [dict get $::driver $net]]
+    if {$kind in $::top_classes} { return top }
+    if {[llength [lmap iterm $loads { if {[base_class [$iterm getInst]] eq "tap"} { set iterm } else continue }]]} { return "tap input" }
+    if {$kind eq "pad"} { return pad }
+    if {$kind in {"clock gate" "gate buffer"} || [string match "gate tree*" $kind]} { return "gate root" }
+    return "builder upper"
+}
+proc access_boxes {net} {
+    set margin [expr {round($::access_margin * $::dbu)}]
+    lmap iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+    }
+}
+set die [$block getDieArea]
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set class_order {top "tap input" "gate root" pad "builder upper" leaf port}
+set class_wire [dict create]
+foreach name $class_order { dict set class_wire $name [dict create nets 0 beyond 0 sinks 0 layers [dict create]] }
+set layer_names {}
+set beyond_rows {}
+set beyond_total 0
+foreach net $tree_nets {
+    set name [net_class $net]
+    set tally [dict get $class_wire $name]
+    dict incr tally nets
+    set layers [dict get $tally layers]
+    foreach {layer length} [wire_layers $net] {
+        dict incr layers $layer $length
+        if {$layer ni $layer_names} { lappend layer_names $layer }
+    }
+    dict set tally layers $layers
+    if {$name eq "leaf"} {
+        dict incr tally sinks [llength [lmap iterm [input_loads $net] { if {[is_sink $iterm]} { set iterm } else continue }]]
+    }
+    set beyond 0
+    if {[dict exists [wire_layers $net] Metal2]} {
+        set outside [length_inside $net $die_box [access_boxes $net]]
+        if {[dict exists $outside Metal2]} { set beyond [dict get $outside Metal2] }
+    }
+    dict incr tally beyond $beyond
+    dict set class_wire $name $tally
+    if {$beyond > 0 && $name ni {leaf port}} {
+        set beyond_total [expr {$beyond_total + $beyond}]
+        set source [dict get $driver $net]
+        lappend beyond_rows [list [plain [$net getName]] $name [plain [$source getName]] \
+            [format %.1f [um [dict get [wire_layers $net] Metal2]]] [format %.1f [um $beyond]]]
+    }
+}
+set layer_names [lsort -dictionary $layer_names]
+
+heading "Clock wire by layer and class" -
+set rows {}
+set all_wire 0
+set all_metal2 0
+foreach name $class_order {
+    set tally [dict get $class_wire $name]
+    if {![dict get $tally nets]} continue
+    set layers [dict get $tally layers]
+    set total [tcl::mathop::+ 0 {*}[dict values $layers]]
+    set metal2 [expr {[dict exists $layers Metal2] ? [dict get $layers Metal2] : 0}]
+    set all_wire [expr {$all_wire + $total}]
+    set all_metal2 [expr {$all_metal2 + $metal2}]
+    set row [list [expr {$name eq "port" ? "clk port" : $name}] [dict get $tally nets]]
+    foreach layer $layer_names { lappend row [format %.0f [um [expr {[dict exists $layers $layer] ? [dict get $layers $layer] : 0}]]] }
+    lappend row [format %.0f [um $total]] [format %.1f [expr {100.0 * $metal2 / max($total, 1)}]] [format %.1f [um [dict get $tally beyond]]]
+    lappend rows $row
+}
+set leaf [dict get $class_wire leaf]
+set leaf_layers [dict get $leaf layers]
+set leaf_metal2 [expr {[dict exists $leaf_layers Metal2] ? [um [dict get $leaf_layers Metal2]] : 0.0}]
+set leaf_sinks [dict get $leaf sinks]
+set per_sink [expr {$leaf_sinks ? $leaf_metal2 / $leaf_sinks : 0.0}]
+set metal2_share [expr {100.0 * $all_metal2 / max($all_wire, 1)}]
+para "Every clock net is classed once. A leaf drives at least one sink. Of the others, a top net\
+      is driven by the cell at the pin, the root or a trunk, branch or node buffer, a tap input\
+      feeds a tap, a pad net is driven by a pad, a gate root net by a clock gate or its own tree,\
+      and the tree builder's upper levels are the rest. The port's net runs from the clk pin to\
+      the first cell and is not judged. Lengths are routed centrelines in um. Metal2 beyond the\
+      pins is the Metal2 wire outside a box $access_margin um round each pin of the net."
+table [concat {Class Nets} [lmap layer $layer_names { string map {TopMetal TM Metal M} $layer }] {Total {M2 share (%)} {M2 beyond pins (um)}}] $rows
+para [format "Metal2 carries %.1f%% of the clock wire. The leaves carry %.0f um of it for %d sinks, %.2f um a sink,\
+      which is reported and not judged." $metal2_share $leaf_metal2 $leaf_sinks $per_sink]
+if {[llength $beyond_rows]} {
+    set beyond_rows [lsort -real -decreasing -index 4 $beyond_rows]
+    para "[llength $beyond_rows] clock nets above the leaves carry [format %.0f [um $beyond_total]] um of Metal2 beyond\
+          their pins, where none may lie:"
+    table {Net Class Driver {Metal2 (um)} {Beyond pins (um)}} [lmap row $beyond_rows { lreplace $row 0 0 [lit [lindex $row 0]] }]
+    fail layers "Metal2 beyond $access_margin um of the pins on [llength $beyond_rows] clock nets above the leaves\
+        ([format %.1f [um $beyond_total]] um): [join [lmap row [lrange $beyond_rows 0 4] { format "%s %s um" [lindex $row 0] [lindex $row 4] }] {, }]"
+} else {
+    para "No clock net above the leaves has Metal2 wire beyond its pins."
+}
+puts [format "clock layers: %d nets above the leaves with %.1f um of Metal2 beyond %.1f um of their pins (none allowed);\
+      leaves %.0f um of Metal2, %.2f um a sink; Metal2 %.1f%% of the clock wire" \
+      [llength $beyond_rows] [um $beyond_total] $access_margin $leaf_metal2 $per_sink $metal2_share]
+
 # WEST STRIP
 # Release 1.4's only routing overflow lay in the strip between the die's west edge and the
 # sample banks, where a clock net ran round a bank. The strip spans both banks' height, and a
@@ -957,15 +1068,23 @@ if {[info exists ::env(ANALYSIS_SINKS)] && [llength $::env(ANALYSIS_SINKS)]} {
 }
 
 # VERDICT
-if {$failures} {
-    puts "CLOCK ANALYSIS FAILED: $failures items, no report written"
-    file delete -force $::env(ANALYSIS_REPORT)
-    exit 1
-}
+# A failed analysis still writes its report, under another name, so that the tables show what
+# failed and no reader takes the failed report for a passing one.
 para "Written in [expr {[clock seconds] - $started}] s."
-file mkdir [file dirname $::env(ANALYSIS_REPORT)]
-set file [open $::env(ANALYSIS_REPORT) w]
+set written $::env(ANALYSIS_REPORT)
+file delete -force $written [file rootname $written]_failed.rst
+if {[llength $failures]} {
+    set written [file rootname $written]_failed.rst
+    set report [linsert $report 3 "This analysis failed on [llength $failures] items:" "" \
+        {*}[lmap line $failures { string cat "- " [string map {`` ""} $line] }] ""]
+}
+file mkdir [file dirname $written]
+set file [open $written w]
 puts $file [join $report \n]
 close $file
-puts "clock analysis written to $::env(ANALYSIS_REPORT)"
+if {[llength $failures]} {
+    puts "CLOCK ANALYSIS FAILED: [llength $failures] items, report written to $written"
+    exit 1
+}
+puts "clock analysis written to $written"
 exit 0
