@@ -34,11 +34,11 @@ clock-analysis:
 # The analysis must fail on a sink name that the layout does not hold, and on a layout whose
 # trunk net has lost its routing. The untouched layout must then pass, so that each edit below
 # is what fails. A copy whose first trunk net is given a 20 um Metal2 wire 10 um above its
-# buffer must fail the layer verdict on that net alone. A copy of the layout whose first trunk
-# net is given two more wires must show them: a Metal5 wire 20 um inside the first SRAM in the
-# DEF, which the top table must name as over it, and a Metal4 wire 5 um from the die's west
-# edge from the channel up beside the upper sample bank, which must appear in the strip and as
-# a net round that bank. The untouched layout must read clear of both first.
+# buffer must fail the layer verdict on that net alone. A copy whose first trunk net is given
+# a Metal5 wire 20 um inside the first SRAM in the DEF and a Metal4 wire 5 um from the die's
+# west edge from the channel up beside the upper sample bank must fail the halo verdict alone,
+# with the net over that SRAM, and its report must show the Metal4 wire in the strip and as a
+# net round that bank.
 CLOCK_ANALYSIS_FAULT := $(CLOCK_ANALYSIS_DIR)/fault
 CLOCK_FAULT_NET      := clk_trunk_0_net
 CLOCK_FAULT_CELL     := clk_trunk_0
@@ -100,16 +100,14 @@ clock-analysis-fault:
 	    { print } \
 	    END { if (!done || sram == "" || bank_y == "" || !unit) { print "no " net ", SRAM or " bank " to edit" > "/dev/stderr"; exit 1 } print sram > names }' \
 	    $(CLOCK_ANALYSIS_DEF) > $(CLOCK_ANALYSIS_FAULT)/added_wire.def
-	$(call clock_analysis,$(CLOCK_ANALYSIS_FAULT)/added_wire.def,$(CLOCK_ANALYSIS_SPEF),$(CLOCK_ANALYSIS_FAULT)/added_wire,added wires on $(CLOCK_ANALYSIS_LAYOUT),)
-	@sram=$$(cat $(CLOCK_ANALYSIS_FAULT)/added.txt); \
-	for run in clean added_wire; do \
+	$(call clock_analysis_fails,added_wire,halos,top net $(CLOCK_FAULT_NET) over $$(sed 's/[.]/[.]/g' $(CLOCK_ANALYSIS_FAULT)/added.txt) .M5)
+	@for run in clean added_wire; do \
 	    report=$(CLOCK_ANALYSIS_FAULT)/$$run/clock_analysis.rst; \
-	    sed -n '/^Top of the tree$$/,/^Taps$$/p' $$report | grep -q "^\`\`$(CLOCK_FAULT_NET)\`\`.* over \`\`$$sram\`\`" && over=1 || over=0; \
+	    test $$run = clean || report=$(CLOCK_ANALYSIS_FAULT)/$$run/clock_analysis_failed.rst; \
 	    sed -n '/^West strip and sample banks$$/,/^Latest sink below each gate$$/p' $$report > $(CLOCK_ANALYSIS_FAULT)/$$run/strip.txt; \
 	    grep -q "^\`\`$(CLOCK_FAULT_NET)\`\`  *\`\`[^ ]*\`\`  *[0-9.]*  *M4" $(CLOCK_ANALYSIS_FAULT)/$$run/strip.txt && strip=1 || strip=0; \
 	    grep -q "^\`\`$(CLOCK_FAULT_NET)\`\`.*\`\`$(CLOCK_FAULT_BANK)\`\`  *M4" $(CLOCK_ANALYSIS_FAULT)/$$run/strip.txt && round=1 || round=0; \
-	    echo "$$run: over $$sram $$over, in the west strip $$strip, round $(CLOCK_FAULT_BANK) $$round"; \
-	    expected=$$(test $$run = clean && echo 000 || echo 111); \
-	    test "$$over$$strip$$round" = $$expected || { echo "the $$run layout should read $$expected for $(CLOCK_FAULT_NET)"; exit 1; }; \
+	    echo "$$run: in the west strip $$strip, round $(CLOCK_FAULT_BANK) $$round"; \
+	    expected=$$(test $$run = clean && echo 00 || echo 11); \
+	    test "$$strip$$round" = $$expected || { echo "the $$run layout should read $$expected for $(CLOCK_FAULT_NET)"; exit 1; }; \
 	done
-	@rm $(CLOCK_ANALYSIS_FAULT)/added_wire.def

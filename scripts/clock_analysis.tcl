@@ -981,6 +981,82 @@ puts [format "clock layers: %d nets above the leaves with %.1f um of Metal2 beyo
       leaves %.0f um of Metal2, %.2f um a sink; Metal2 %.1f%% of the clock wire" \
       [llength $beyond_rows] [um $beyond_total] $access_margin $leaf_metal2 $per_sink $metal2_share]
 
+# HALOS
+# No top net or tap input net may have wire over a macro or inside its halo, and no cell of the
+# top or tap may stand in one. A gap between two macros no wider than both halos lies wholly
+# inside them, so the halo test covers it, and the gap's own wire is given apart.
+heading Halos -
+set gaps {}
+foreach first $macros {
+    foreach second $macros {
+        lassign $first first_inst first_box
+        lassign $second second_inst second_box
+        if {[string compare [$first_inst getName] [$second_inst getName]] >= 0} continue
+        lassign $first_box ax0 ay0 ax1 ay1
+        lassign $second_box bx0 by0 bx1 by1
+        set box ""
+        if {min($ay1, $by1) > max($ay0, $by0)} {
+            set low [expr {min($ax1, $bx1)}]
+            set high [expr {max($ax0, $bx0)}]
+            if {$high > $low} { set box [list $low [expr {max($ay0, $by0)}] $high [expr {min($ay1, $by1)}]] }
+        } elseif {min($ax1, $bx1) > max($ax0, $bx0)} {
+            set low [expr {min($ay1, $by1)}]
+            set high [expr {max($ay0, $by0)}]
+            if {$high > $low} { set box [list [expr {max($ax0, $bx0)}] $low [expr {min($ax1, $bx1)}] $high] }
+        }
+        if {$box ne "" && $high - $low <= 2 * $halo} {
+            lappend gaps [list [plain [$first_inst getName]] [plain [$second_inst getName]] $box [expr {$high - $low}]]
+        }
+    }
+}
+set halo_nets {}
+foreach net $top_nets { lappend halo_nets [list $net "top net"] }
+foreach tap $taps {
+    set net [input_net $tap]
+    if {$net ni $top_nets && $net ni [lmap pair $halo_nets { lindex $pair 0 }]} { lappend halo_nets [list $net "tap input net"] }
+}
+set halo_cells [concat [lmap net $top_nets { dict get $driver $net }] $taps]
+set halo_rows {}
+set halo_counts [dict create "top net" 0 "tap input net" 0 cell 0]
+set gap_nets {}
+foreach pair $halo_nets {
+    lassign $pair net kind
+    set found [macro_verdict $net]
+    set in_gaps {}
+    foreach gap $gaps {
+        set inside [length_inside $net [lindex $gap 2]]
+        if {[dict size $inside]} { lappend in_gaps "[lit [lindex $gap 0]] and [lit [lindex $gap 1]] ([inside_text $inside])" }
+    }
+    if {[llength $in_gaps]} { lappend gap_nets [plain [$net getName]] }
+    if {$found eq ""} continue
+    dict incr halo_counts $kind
+    lappend halo_rows [list [lit [plain [$net getName]]] $kind $found [expr {[llength $in_gaps] ? [join $in_gaps "; "] : "no"}]]
+    fail halos "$kind [plain [$net getName]] [string map {`` ""} $found]"
+}
+foreach inst $halo_cells {
+    set found [cell_verdict $inst]
+    if {$found eq ""} continue
+    dict incr halo_counts cell
+    lappend halo_rows [list [lit [plain [$inst getName]]] "[base_class $inst] cell" $found -]
+    fail halos "[base_class $inst] [plain [$inst getName]] [string map {`` ""} $found]"
+}
+set gap_text [join [lmap gap $gaps { format "%.2f um between %s and %s" [um [lindex $gap 3]] [lit [lindex $gap 0]] [lit [lindex $gap 1]] }] ", "]
+para "The [llength $top_nets] top nets, [expr {[llength $halo_nets] - [llength $top_nets]}] further tap input nets and\
+      [llength $halo_cells] cells of the top and the taps are held against every macro and its $macro_halo um halo.\
+      A net is judged on its wire's centreline, a cell on its box.\
+      [expr {[llength $gaps] ? "The gaps between macros that are no wider than two halos ($gap_text) lie wholly inside\
+      both halos, so a wire through one of them is in a halo and fails." : "No two macros are closer than two halos."}]"
+if {[llength $halo_rows]} {
+    para "[llength $halo_rows] of them lie over a macro or in its halo, where none may:"
+    table {Object Kind {Over a macro or in its halo (um)} {Through a gap between macros (um)}} $halo_rows
+} else {
+    para "None of them lies over a macro or in its halo."
+}
+puts "clock halos: [dict get $halo_counts {top net}] of [llength $top_nets] top nets,\
+      [dict get $halo_counts {tap input net}] of [expr {[llength $halo_nets] - [llength $top_nets]}] further tap input nets and\
+      [dict get $halo_counts cell] of [llength $halo_cells] cells over a macro or in its $macro_halo um halo (none allowed);\
+      [llength $gap_nets] nets through [llength $gaps] gaps between macros inside both halos[expr {[llength $gap_nets] ? ": [join $gap_nets {, }]" : ""}]"
+
 # WEST STRIP
 # Release 1.4's only routing overflow lay in the strip between the die's west edge and the
 # sample banks, where a clock net ran round a bank. The strip spans both banks' height, and a
