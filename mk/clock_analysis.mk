@@ -1,7 +1,10 @@
 # CLOCK TREE ANALYSIS
-# Stage-by-stage breakdown of a routed layout's clock tree at the slow corner. It reads the
-# layout where it stands and rebuilds nothing, so another build's final folder can be read in
-# place (CLOCK_ANALYSIS_FROM=/path/to/flow/final), or a DEF and SPEF named one by one.
+# Stage-by-stage breakdown of a routed layout's clock tree at the slow corner. It fails on
+# Metal2 wire of a clock net above the leaves beyond its pins, and on a top net, a tap input
+# or one of their cells over a macro or in its halo; a failed run writes its report as
+# clock_analysis_failed.rst. It reads the layout where it stands and rebuilds nothing, so
+# another build's final folder can be read in place (CLOCK_ANALYSIS_FROM=/path/to/flow/final),
+# or a DEF and SPEF named one by one.
 # CLOCK_ANALYSIS_SINKS adds the path of each named sink pin, and a dollar sign in a name is
 # doubled on the make command line.
 CLOCK_ANALYSIS_FROM   ?= $(FINAL_DIR)
