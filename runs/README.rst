@@ -10,6 +10,9 @@ global route. Area is the standard-cell area without the SRAMs and fill. Rows at
 sign-off stage give the sign-off command's own slacks, and -- marks a figure that was not
 kept. The cell count at each prototype length is in ``prototype_taps.rst``.
 
+The releases, each with its commit, the change it made, its sign-off run and its record, are
+listed in ``releases.rst``.
+
 ======================  ================  ========  ========  =========  ========  =====  ==========  =======================
 Run                     Stage reached     WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC    Area (um2)  Record
 ======================  ================  ========  ========  =========  ========  =====  ==========  =======================
