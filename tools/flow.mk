@@ -81,8 +81,11 @@ SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 
 # PLACE AND ROUTE STAGES
 PNR_ENV = FLOW_TOP=$(TOP) FLOW_PLATFORM=$(PLATFORM) FLOW_LIBERTY="$(SLOW_LIBS)" FLOW_SDC=$(FUNC_SDC) \
-          FLOW_TECH_LEF=$(TECH_LEF) FLOW_CELL_LEF=$(CELL_LEF) FLOW_MACRO_LEFS="$(MACRO_LEFS)" FLOW_REPORTS=$(REPORTS)
+          FLOW_TECH_LEF=$(TECH_LEF) FLOW_CELL_LEF=$(CELL_LEF) FLOW_MACRO_LEFS="$(MACRO_LEFS)" FLOW_REPORTS=$(REPORTS) \
+          FLOW_ROUTE_HOOK=$(ROUTE_HOOK)
 FLOW_COMMON := flow/config.tcl flow/setup.tcl $(FUNC_SDC)
+# The router's per-net clock layers, sourced where the routing stages set the clock layers
+ROUTE_HOOK  := tools/clock_layers.tcl
 
 # A layout stage: $(1) script in flow/, $(2) settings; $(3) and $(4) are folders for its log and
 # reports other than the flow's.
@@ -161,7 +164,7 @@ repair: $(REPAIR_DB)
 # ROUTING
 PNR_ROUTED = $(PNR_SCENES) FLOW_TREE_BUILT=1
 
-$(FLOW_DIR)/route.sha: $(REPAIR_DB) $(FLOW_SCENES) flow/route.tcl FORCE
+$(FLOW_DIR)/route.sha: $(REPAIR_DB) $(FLOW_SCENES) flow/route.tcl $(ROUTE_HOOK) FORCE
 	$(call stamp,$(PNR) $(PNR_THREADS) $(FAST_LIBS))
 
 $(ROUTE_DB): $(FLOW_DIR)/route.sha
@@ -171,7 +174,8 @@ $(ROUTE_DB): $(FLOW_DIR)/route.sha
 route: $(ROUTE_DB)
 
 # TIMING ECO ON THE ROUTED DATABASE
-$(FLOW_DIR)/timing_eco.sha: $(ROUTE_DB) $(FLOW_SCENES) flow/timing_eco.tcl FORCE
+$(FLOW_DIR)/timing_eco.sha: $(ROUTE_DB) $(FLOW_SCENES) flow/timing_eco.tcl flow/clock_balance.tcl flow/clock_top.tcl \
+                              flow/fanout_tree.tcl $(ROUTE_HOOK) FORCE
 	$(call stamp,$(PNR) $(PNR_THREADS) $(FAST_LIBS))
 
 $(ECO_DB): $(FLOW_DIR)/timing_eco.sha
