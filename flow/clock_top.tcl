@@ -13,19 +13,24 @@ proc keep_out_boxes {block margin} {
     return $boxes
 }
 
-# A point inside a keep-out box moves to the nearest edge of that box.
+# A point inside a keep-out box moves to the nearest edge of that box, until no box holds it.
 proc clear_of {point boxes} {
     lassign $point x y
-    foreach box $boxes {
-        lassign $box x0 y0 x1 y1
-        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
-        set moves [list [list [expr {$x0 - $x}] 0] [list [expr {$x1 - $x}] 0] [list 0 [expr {$y0 - $y}]] [list 0 [expr {$y1 - $y}]]]
-        set best [lindex [lsort -real -index 2 [lmap move $moves {
-            lassign $move dx dy
-            list $dx $dy [expr {abs($dx) + abs($dy)}]
-        }]] 0]
-        set x [expr {$x + [lindex $best 0]}]
-        set y [expr {$y + [lindex $best 1]}]
+    for {set pass 0} {$pass < [llength $boxes]} {incr pass} {
+        set moved 0
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+            set moves [list [list [expr {$x0 - $x}] 0] [list [expr {$x1 - $x}] 0] [list 0 [expr {$y0 - $y}]] [list 0 [expr {$y1 - $y}]]]
+            set best [lindex [lsort -real -index 2 [lmap move $moves {
+                lassign $move dx dy
+                list $dx $dy [expr {abs($dx) + abs($dy)}]
+            }]] 0]
+            set x [expr {$x + [lindex $best 0]}]
+            set y [expr {$y + [lindex $best 1]}]
+            set moved 1
+        }
+        if {!$moved} break
     }
     list $x $y
 }
@@ -129,9 +134,9 @@ proc star_length {points} {
     tcl::mathop::+ 0 {*}[lmap point $points { expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)} }]
 }
 
-# A buffer at the centre of load points, returned as a load point of its own.
-proc buffer_over {name master loads {reach ""}} {
-    set point [centre_of_points $loads]
+# A buffer at the centre of load points, or at a given point, returned as a load point of its own.
+proc buffer_over {name master loads {reach ""} {at ""}} {
+    set point [expr {$at eq "" ? [centre_of_points $loads] : $at}]
     # A branch far from the trunk stands nearer to it, so that neither of its two wires is
     # longer than the reach.
     if {$reach ne ""} {
@@ -217,4 +222,26 @@ proc remove_pad {pad head} {
     odb::dbInst_destroy $pad
     odb::dbNet_destroy $output
     foreach object $kept { $object setDoNotTouch 1 }
+}
+
+# A cell moved onto the row and site nearest its place, in the row's orientation, and kept
+# there by the legalizer, so that it stands at the same place on every layout.
+proc fix_on_site {inst} {
+    global block
+    set box [$inst getBBox]
+    set best ""
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        set gap [expr {abs([$row_box yMin] - [$box yMin])}]
+        if {[$box xMin] < [$row_box xMin] || [$box xMax] > [$row_box xMax]} continue
+        if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap $row] }
+    }
+    if {$best eq ""} { error "no row holds [$inst getName]" }
+    set row [lindex $best 1]
+    set site [[$row getSite] getWidth]
+    lassign [$row getOrigin] origin_x origin_y
+    set x [expr {$origin_x + round(([$box xMin] - $origin_x) / double($site)) * $site}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $origin_y
+    $inst setPlacementStatus FIRM
 }

@@ -139,7 +139,7 @@ set eco_tapped_loads 6
 set clock_port          clk
 set clock_gate_cell     sg13g2_slgcp_1
 set root_cell           sg13g2_buf_8
-set trunk_cell          sg13g2_buf_16
+set trunk_cell          sg13g2_buf_8
 set node_cell           sg13g2_buf_16
 set tap_cell            sg13g2_buf_8
 set branch_cell         sg13g2_buf_16
@@ -148,8 +148,10 @@ set node_regions        2       ;# second cut of each, one node buffer each
 set tap_size            160     ;# free registers below a tap, at most
 set node_span           1400.0  ;# um of star wire from a node, at most
 set branch_span         1400.0  ;# um of star wire from a branch, at most
-set trunk_count         3       ;# trunk buffers side by side at the core centre
-set trunk_spacing       12.0    ;# um between them
+# Six 8-strength trunk buffers load the root as three 16-strength ones did, and each drives one
+# or two branches, where a 16-strength one drove four over 1,100 um to a 150 ps edge.
+set trunk_count         6       ;# trunk buffers side by side at the core centre
+set trunk_spacing       6.24    ;# um between them
 set trunk_reach         650.0   ;# um from the trunk to a branch, at most
 set tap_margin          5.0     ;# um beyond a macro's halo
 set skew_aim            0.12    ;# ns, earliest sink of a branch below the latest sink that gets a pad

@@ -31,6 +31,12 @@ foreach iterm [net_loads $clock_net] {
         set weight [llength [lindex [tree_loads [[cell_output $inst] getNet]] 0]]
     }
     lassign [iterm_centre $iterm] x y
+    # An SRAM's clock pin stands on its pin edge, far from the macro's centre.
+    if {[[$inst getMaster] isBlock]} {
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
     lappend sinks [list [um $x] [um $y] $weight $iterm]
 }
 puts "clock sinks: [llength $sinks] pins, weight [weight_of $sinks]"
@@ -43,16 +49,49 @@ set even_bank [box_um [[find_macro $block [lindex $sample_banks 0]] getBBox]]
 set channel [list 0 [lindex $odd_bank 3] [expr {max([lindex $odd_bank 2], [lindex $even_bank 2]) + $macro_halo}] [lindex $even_bank 1]]
 set mouth [list [expr {[lindex $channel 2] + $tap_margin}] [expr {([lindex $channel 1] + [lindex $channel 3]) / 2}]]
 
+# PILOT RING CHANNEL
+# The gap between two pilot ring banks lies inside both banks' halos, and a net from a node
+# south of the ring reached the channel between the bank rows through it. The channel's sinks
+# are fed from its two mouths instead: the registers and SRAM clock pins of each half by a tap
+# at its mouth, and the gates of each half by a node there. The gates in the sample channel
+# get a node at its mouth too, so that no net of the designed top enters a channel.
+set pilot_boxes [lsort -real -index 1 [lmap pattern $pilot_banks { box_um [[find_macro $block $pattern] getBBox] }]]
+set pilot_x0 [tcl::mathfunc::min {*}[lmap box $pilot_boxes { lindex $box 0 }]]
+set pilot_x1 [tcl::mathfunc::max {*}[lmap box $pilot_boxes { lindex $box 2 }]]
+set pilot_y0 [lindex $pilot_boxes 0 3]
+set pilot_y1 [lindex $pilot_boxes end 1]
+set pilot_gap [expr {([lindex [lsort -real -index 0 [lrange $pilot_boxes 0 1]] 0 2] + [lindex [lsort -real -index 0 [lrange $pilot_boxes 0 1]] 1 0]) / 2}]
+set mouths [list west [list [expr {$pilot_x0 - $macro_halo - $tap_margin}] [expr {($pilot_y0 + $pilot_y1) / 2}]] \
+                       east [list [expr {$pilot_x1 + $macro_halo + $tap_margin}] [expr {($pilot_y0 + $pilot_y1) / 2}]] \
+                       sample $mouth]
+proc pilot_side {x y} {
+    if {$x <= $::pilot_x0 || $x >= $::pilot_x1 || $y <= $::pilot_y0 - $::macro_halo || $y >= $::pilot_y1 + $::macro_halo} { return "" }
+    expr {$x < $::pilot_gap ? "west" : "east"}
+}
+
 # LOAD POINTS
 # Points are {x y weight pins kind}: a free register, a gate weighted by its registers, or the
 # channel's registers as one point at the mouth.
 set points {}
 set channel_pins {}
+set mouth_points [dict create west {} east {} sample {}]
+set gate_points {}
 foreach sink $sinks {
     lassign $sink x y weight iterm
     lassign $channel x0 y0 x1 y1
+    set side [pilot_side $x $y]
     if {[[[$iterm getInst] getMaster] getName] eq $clock_gate_cell} {
-        lappend points [list $x $y $weight [list $iterm] [expr {$weight > $leaf_fanout * $leaf_fanout ? "large" : "gate"}]]
+        set point [list $x $y $weight [list $iterm] [expr {$weight > $leaf_fanout * $leaf_fanout ? "large" : "gate"}]]
+        lappend gate_points $point
+        if {$side ne ""} {
+            dict lappend mouth_points $side $point
+        } elseif {$x < $x1 && $y > $y0 && $y < $y1} {
+            dict lappend mouth_points sample $point
+        } else {
+            lappend points $point
+        }
+    } elseif {$side ne ""} {
+        dict lappend mouth_points $side [list $x $y 1 [list $iterm] free]
     } elseif {$x < $x1 && $y > $y0 && $y < $y1} {
         lappend channel_pins $iterm
     } else {
@@ -75,12 +114,40 @@ set pin_box [box_um [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBo
 set trunk_x [expr {([lindex $pin_box 0] + [lindex $pin_box 2]) / 2}]
 set trunk_y [expr {([lindex $core 1] + [lindex $core 3]) / 2}]
 set keep_out [keep_out_boxes $block [expr {$macro_halo + $tap_margin}]]
+# A buffer at the centre of loads round the sample banks or the pilot ring could land in a
+# channel, and its wires would then run along the banks' halos, so each group of banks is kept
+# out as a whole, channel included.
+set margin [expr {$macro_halo + $tap_margin}]
+foreach patterns [list $sample_banks $pilot_banks] {
+    set group [lmap pattern $patterns { box_um [[find_macro $block $pattern] getBBox] }]
+    lappend keep_out [list [expr {[tcl::mathfunc::min {*}[lmap box $group { lindex $box 0 }]] - $margin}] \
+                           [expr {[tcl::mathfunc::min {*}[lmap box $group { lindex $box 1 }]] - $margin}] \
+                           [expr {[tcl::mathfunc::max {*}[lmap box $group { lindex $box 2 }]] + $margin}] \
+                           [expr {[tcl::mathfunc::max {*}[lmap box $group { lindex $box 3 }]] + $margin}]]
+}
 set cut_boxes [keep_out_boxes $block 0]
 set taps {}
 set nodes {}
 set branches {}
+dict for {side loads} $mouth_points {
+    if {![llength $loads]} continue
+    set at [dict get $mouths $side]
+    set node_loads [of_kind $loads {gate large}]
+    set free [of_kind $loads free]
+    if {[llength $free]} {
+        set count [expr {([llength $free] + $tap_size - 1) / $tap_size}]
+        foreach piece [bisect $free $count] {
+            set tap [buffer_over clk_tap_[llength $taps] $tap_cell $piece "" [clear_of $at $keep_out]]
+            lappend taps [lindex $tap 5]
+            lappend node_loads $tap
+        }
+    }
+    set node [buffer_over clk_node_[llength $nodes] $node_cell $node_loads "" [clear_of $at $keep_out]]
+    lappend nodes [lindex $node 5]
+    lappend points [list {*}$at [weight_of $loads] [lindex $node 3] mouth [lindex $node 5]]
+}
 foreach quadrant [bisect $points $branch_regions] {
-    set branch_loads [of_kind $quadrant large]
+    set branch_loads [concat [of_kind $quadrant large] [lmap point [of_kind $quadrant mouth] { list {*}[lrange $point 0 1] 1 [lindex $point 3] buffer [lindex $point 5] }]]
     foreach region [bisect [of_kind $quadrant {free gate channel}] $node_regions] {
         set node_loads [of_kind $region gate]
         foreach point [of_kind $region channel] {
@@ -108,8 +175,8 @@ foreach quadrant [bisect $points $branch_regions] {
         lappend branches [lindex $branch 5]
     }
 }
-set gate_sinks [lmap point [of_kind $points gate] { list {*}[lrange $point 0 2] [lindex $point 3 0] }]
-set large_gates [lmap point [of_kind $points large] { list {*}[lrange $point 0 2] [lindex $point 3 0] }]
+set gate_sinks [lmap point [of_kind $gate_points gate] { list {*}[lrange $point 0 2] [lindex $point 3 0] }]
+set large_gates [lmap point [of_kind $gate_points large] { list {*}[lrange $point 0 2] [lindex $point 3 0] }]
 
 # TRUNK
 set trunks {}
@@ -142,6 +209,7 @@ lassign $saved_cells fanout_tree_cells fanout_tree_upper_cells fanout_tree_upper
 # The root buffer beside the pin is small, so that the pin shows a chip's clock driver a small
 # load, and drives the trunk straight up to the core centre.
 set root [add_buffer clk_root $root_cell [list $trunk_x [expr {[lindex $core 1] + $tap_margin}]] $clock_net [lmap trunk $trunks { cell_input $trunk }]]
+foreach inst [concat [list $root] $trunks] { fix_on_site $inst }
 set top_cells [concat [list $root] $trunks $branches $nodes $taps]
 set top_nets [concat [list $clock_net] [lmap inst [lrange $top_cells 0 end-[llength $taps]] { [cell_output $inst] getNet }]]
 foreach sink [concat $gate_sinks $large_gates] { lappend top_nets [[cell_output [[lindex $sink 3] getInst]] getNet] }
