@@ -216,6 +216,13 @@ set area_recovery_paths 100       ;# percent of the paths with slack that give i
 set revision_cells {u_pilot_ring.*}
 
 # ROUTING
+# Clock nets above the leaves keep to Metal4 and Metal5: with Metal3 as well, every bend took a
+# 20 ohm via more, and the trunk nets' far ends reached the 150 ps limit.
+set clock_route_layers Metal4-Metal5
+set clock_root_layer  Metal4          ;# the root net up the trunk
+# The clock layers by direction, blocked in the halo along each side of a macro without pins
+set vertical_layers   {Metal4}
+set horizontal_layers {Metal5}
 # Capacity held back for the detailed router, by layer. Metal2 carries most pin access and is
 # kept the freest.
 set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
