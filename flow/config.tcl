@@ -167,6 +167,11 @@ set gate_tree_upper_cells {sg13g2_buf_16 sg13g2_buf_8}
 set large_gate_tree_upper_cells {sg13g2_buf_16 sg13g2_buf_16}
 set leaf_fanout         8
 set tree_slew           0.135   ;# ns, aim inside the builder's trees
+set balance_cells       {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}   ;# leaf strengths, weakest first
+set balance_pad_cells   {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}   ;# pads ahead of a leaf, slowest first
+set balance_band        0.010   ;# ns, leaves this near the latest or earliest sink are worked on
+set balance_steps       300
+set balance_tolerance   0.003   ;# ns, the latest and earliest sinks may move by this from their best at a change
 set clock_insertion_max 1.5     ;# ns, slow corner
 set clock_skew_max      0.300   ;# ns, slow corner
 set clock_slew_max      0.150   ;# ns, every corner
