@@ -206,10 +206,12 @@ proc reset_tree_source {block flop_pattern} {
     set flops [lmap inst [$block getInsts] { if {[string match $flop_pattern [$inst getName]]} { set inst } else continue }]
     if {[llength $flops] != 1} { error "reset synchronizer pattern $flop_pattern matches [llength $flops] instances" }
     set output [[cell_output [lindex $flops 0]] getNet]
+    # A repair buffer may stand between the synchronizer and the scan mode's gate, so the gate
+    # is looked for behind repeaters too.
     set candidates [list $output]
-    foreach iterm [$output getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || [[$inst getMaster] isSequential] || [is_repeater $inst]} continue
+    foreach load [lindex [tree_loads $output] 0] {
+        set inst [[lindex $load 0] getInst]
+        if {[[$inst getMaster] isSequential] || [is_repeater $inst]} continue
         set next [cell_output $inst]
         if {$next ne "NULL" && [$next getNet] ne "NULL"} { lappend candidates [$next getNet] }
     }
