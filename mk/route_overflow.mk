@@ -12,7 +12,7 @@ ROUTE_OVERFLOW_LAYER  ?= Metal2
 ROUTE_OVERFLOW_EDGES  ?= 4
 ROUTE_OVERFLOW_TRACKS ?= 1
 # Lower left and upper right corners of the strip's gcells, um
-ROUTE_OVERFLOW_AREA   ?= 7.2 583.2 14.4 612.0
+ROUTE_OVERFLOW_AREA   ?= 0.0 583.2 14.4 612.0
 TCLSH                 ?= tclsh
 
 .PHONY: check-route-overflow check-route-overflow-fault

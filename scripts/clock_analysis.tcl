@@ -874,12 +874,12 @@ puts "clock pads: [llength $pads] pads, $pads_near with a net over a macro or in
 # Every clock net above the leaves takes the clock layer range, which starts above Metal2, and
 # only the leaves take the signal range. The port's own net reaches the frozen clk pin on
 # Metal2 and is left out. The router lands on a Metal1 pin with a short Metal2 piece before it
-# climbs, so Metal2 counts only outside a box round each pin of the net. On the first three
-# layouts routed with the clock range, 83 to 87% of the Metal2 pieces that start at such a pin
-# end within 0.9 um of its box (via 1 on the pin, via 2 on a near Metal3 track), hardly any end
-# between 0.9 and 1.1 um, and the rest run on in steps of Metal3 tracks up to 49 um. The box is
-# grown by 1 um, in that gap.
-set access_margin 1.0   ;# um
+# climbs, so Metal2 counts only outside a box round each pin of the net. With the clock range
+# set for the global router alone, 83 to 87% of the Metal2 pieces that start at such a pin ended
+# within 0.9 um of its box and the rest ran on up to 49 um. With each net held to Metal4 and
+# Metal5 in detailed routing too, the longest piece at a pin ended 1.7 um from its box on three
+# placements, where release 1.5 had runs of 20 to 300 um, so the box is grown by 2 um.
+set access_margin 2.0   ;# um
 proc net_class {net} {
     if {$net eq $::port_net} { return port }
     set loads [input_loads $net]
