@@ -510,9 +510,10 @@ signoff:
 	@$(MAKE) --no-print-directory clock-variants > $(CLOCK_VARIANTS_LOG) 2>&1 & variants=$$!; \
 	status=0; \
 	for level in $(SIGNOFF_LEVELS); do $(MAKE) --no-print-directory signoff-$$level || status=1; done; \
-	wait $$variants && result=passed || { result=failed; status=1; }; \
+	wait $$variants && { result=passed; variants=0; } || { result=failed; variants=1; }; \
 	grep "^clock variant " $(CLOCK_VARIANTS_LOG) || tail -20 $(CLOCK_VARIANTS_LOG); \
 	echo "clock variants $$result, log $(CLOCK_VARIANTS_LOG)"; \
+	$(PYTHON) scripts/check_pending.py clock_variants $$variants || status=1; \
 	exit $$status
 
 signoff-tcr: $(FINAL_GDS) $(FINAL_DEF) $(SYNTH_NETLIST)
