@@ -74,4 +74,11 @@ release-1.5 tcr         sign-off          +0.115    0.00      +0.104     4      
 release-1.5 tcr_eco     sign-off          +0.115    0.00      +0.104     --        0      874,695     ``release_1_5.rst``
 density-1.5             density rules     --        --        --         --        --     --          ``release_1_5.rst``
 drc-extra-1.5           extra DRC rules   --        --        --         --        0      --          ``release_1_5.rst``
+clock-trials-1.6        final             --        --        --         --        0      --          ``release_1_6.rst``
+rehearsal-1.6 tcr       sign-off          +0.102    0.00      +0.103     0         0      874,341     ``release_1_6.rst``
+clock-variants-1.6      final             --        --        --         5, 2      0      --          ``release_1_6.rst``
+release-1.6 tcr         sign-off          +0.102    0.00      +0.103     0         0      874,341     ``release_1_6.rst``
+release-1.6 tcr_eco     sign-off          +0.102    0.00      +0.092     --        0      874,341     ``release_1_6.rst``
+density-1.6             density rules     --        --        --         --        --     --          ``release_1_6.rst``
+drc-extra-1.6           extra DRC rules   --        --        --         --        0      --          ``release_1_6.rst``
 ======================  ================  ========  ========  =========  ========  =====  ==========  =======================

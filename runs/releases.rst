@@ -27,10 +27,15 @@ Release  Commit   Change                                               Sign-off 
 1.5      0a7acd2  a designed clock tree (latest sink 1.567 to 1.435    PASS, every own check  release-1.5  ``release_1_5.rst``
                   ns), a buf_8 at the clock pin (47 to 9.7 fF), views
                   with a driven clock, the density record
+1.6      7b39c28  the root net the same on every layout, the tree      PASS, variants'        release-1.6  ``release_1_6.rst``
+                  balanced on extracted wires (skew 178 to 125 ps),    route overflow open
+                  clock wire above the leaves off Metal2 and out of
+                  the halos, the clock variants in make signoff
 =======  =======  ===================================================  =====================  ===========  ===================
 
 "Insertion open" means that the clock tree's latest sink missed the 1.5 ns budget at the slow
-corner and stood on the open-items list (``tb/pending``), the only own check that did.
+corner and stood on the open-items list (``tb/pending``), the only own check that did until
+release 1.6, where the clock variants' global route overflow stands there.
 
 Release 1.0
   The release 1.1 record gives its power at the sustained 72 Msym/s workload, 68.9 mW, beside
@@ -50,3 +55,8 @@ Release 1.3
 Release 1.5
   Run release-1.5 started from commit 33b6d27, and its repeat from commit 0a7acd2, after the
   correction of one fault run, gave the same figures.
+
+Release 1.6
+  Run rehearsal-1.6, from commit 713a4c8, signed off both levels and stopped in the revision's
+  own checks when the build disk filled up. Commit 7b39c28 adds only the open item of the clock
+  variants' route overflow, and run release-1.6 from it gave the same layouts.
