@@ -652,7 +652,7 @@ Floorplan, clock and power
 The outline was measured on the routed block at five prototype taps (run signoff-taps5, 56.24%)
 and fixed at RTL freeze: standard cells (fill aside) and SRAMs over the core give 56%
 utilization at a core of about 2.50 mm2, and the outline check holds it at 56.0% or below. The
-figures below are from run release-1.5 (runs/release_1_5.rst). On the cell
+figures below are from run release-1.6 (runs/release_1_6.rst). On the cell
 grid (0.48 um sites, 3.78 um rows) we take 342 rows of 4,040 sites, which is 3:2 within 0.01%.
 The margins are whole rows and sites, and leave the die 3:2 within 0.02%.
 
@@ -661,9 +661,9 @@ Item              Size                              Area (um2)
 ================  ================================  ============
 die               1,962.24 x 1,307.88 um            2,566,374
 core              1,939.20 x 1,292.76 um            2,506,920
-standard cells    fill and decap left out           874,695
+standard cells    fill and decap left out           874,341
 SRAMs             seven macros                      526,422
-utilization       cells and SRAMs over the core     55.89%
+utilization       cells and SRAMs over the core     55.88%
 ================  ================================  ============
 
 The block is one level, so the flat timing of the routed block is its sign-off timing.
@@ -736,52 +736,79 @@ Chip supply
 
 Clock
   The clock pin is at the middle of the south edge. A ``buf_8`` root at the pin, which shows a
-  chip's clock driver about 10 fF, drives the 646 um trunk straight up to three ``buf_16``
-  trunk buffers side by side at the core centre. Below them the tree has a designed top, which
-  ``flow/cts.tcl`` builds from the placed sinks. A free register counts one and a gate counts
-  its registers. The load is cut into eight regions of equal weight, each with a branch buffer,
-  and each region into two with a node buffer. In a node's region the free registers are cut
-  into taps of at most 160, cut again where a tap would span an SRAM, and the tree builder
-  builds below every tap in one run from the port, with buffers only. The sample ring
-  channel's registers get one tap at the channel's east mouth, so no tree net runs round a
-  sample bank beside the sample inputs. Every buffer of the top stands at its loads' centre,
-  moved clear of the macros and their halos, a branch stands at most 650 um from the trunk,
-  and the top's nets are routed at double width and spacing.
+  chip's clock driver about 10 fF, drives the 646 um trunk straight up on Metal4 to six
+  ``buf_8`` trunk buffers side by side at the core centre. The root and trunk buffers stand on
+  the same sites on every placement, and the router holds the root net to Metal4, so the net is
+  one straight wire on every layout. Its edge at the trunk buffers' inputs is set by the net's
+  capacitance, the buffers' 48 fF among it, against the root's drive of about 540 ohm: where
+  the route jogged through Metal5 on another placement its 20 ohm vias took the edge from 133
+  to 158 ps, and one ``buf_16`` at the pin would load the chip's driver with 17.5 fF. Six
+  8-strength trunk buffers load the root as three 16-strength ones did, and each drives one or
+  two branches, where a 16-strength one drove four branches over 1,100 um of wire to a 150 ps
+  edge.
 
-  The fan-out limit of 8 sets the depth. 5,465 sinks take 684 leaves and three levels of
-  drivers above them. A node drives its taps and its region's clock gates, and each gate drives
-  a tree of its own built by location, a root buffer beside the gate and leaves of at most
-  eight registers, so a gated register is seven cells from the port (root, trunk, branch, node,
-  gate, root buffer, leaf). The 15 gates with more than 64 registers need a level of buffers
-  above their leaves and are driven from their branch instead, a level higher. A free register
-  sits eight cells from the port, since the builder roots each tap's net with a buffer of its
-  own. The tree holds no inverter. The builder balances its trees among themselves but not
-  against the gates' own trees, so the script then pads every tap, gate and SRAM clock pin
-  whose earliest sink arrives more than 0.12 ns before the latest sink, with a buffer sized for
-  the difference, in four rounds on placed estimates, and takes out a pad that would make its
-  branch the latest. The nine SRAM clock pins are leaves of the taps' trees and are padded
-  after them. The spare flops are sinks of the taps' trees like any free register, so no clock
-  gate stands between a flop that a revision takes and the port. ``scan_en`` and the
+  Below the trunk the tree has a designed top, which ``flow/cts.tcl`` builds from the placed
+  sinks. A free register counts one and a gate counts its registers. The load is cut into eight
+  regions of equal weight, each with a branch buffer, and each region into two with a node
+  buffer. In a node's region the free registers are cut into taps of at most 160, cut again
+  where a tap would span an SRAM, and the tree builder builds below every tap in one run from
+  the port, with buffers only. No net of the top enters a channel between SRAMs. The pilot
+  ring channel's registers and SRAM clock pins are fed by a tap at each of its two mouths, the
+  half on each side of the gap between the banks from its own mouth, and the channel's gates
+  by a node at the same mouth. The sample ring channel's registers get a tap at its east mouth,
+  and its gates a node there. Every other buffer of the top stands at its loads' centre, moved
+  clear of the macros, their halos and the two groups of banks with their channels, and a
+  branch stands at most 650 um from the trunk. The top's nets are routed at double width and
+  spacing.
+
+  The fan-out limit of 8 sets the depth. A node drives its taps and its region's clock gates,
+  and each gate drives a tree of its own built by location, a root buffer beside the gate and
+  leaves of at most eight registers, so a gated register is seven cells from the port (root,
+  trunk, branch, node, gate, root buffer, leaf). The 15 gates with more than 64 registers need
+  a level of buffers above their leaves and are driven from their branch instead. A free
+  register sits eight cells from the port. The tree holds no inverter. ``scan_en`` and the
   synchronized reset each have a buffer tree of their own, built by location once the clock
-  cells are legal, with at most 8 loads a cell and as few levels as that allows (five for
-  ``scan_en``, four for the reset), and kept from later repairs.
+  cells are legal, with at most 8 loads a cell, the leaves and the level above them cut at the
+  SRAMs, and kept from later repairs.
+
+  Balance. The script pads taps, gates and SRAM clock pins on placed estimates as the tree is
+  built, and the timing repair on the routed block balances the tree again on the extracted
+  wires (``flow/clock_balance.tcl``), once before its repair and once on the second pass. Every
+  sink is measured, and the spread is closed from both ends, one net of leaves at a time: the
+  leaves of the latest sinks are made stronger together (a stronger leaf loads the cell above
+  it and delays its siblings), those of the earliest weaker, or their driver gets a pad, and a
+  pad ahead of the latest sinks comes out. A change is kept where it moves its own sinks toward
+  the middle while the latest sink moves no later and the earliest no earlier (within 3 ps,
+  the timer's own spread between incremental updates), and every leaf's edge stays under
+  135 ps. A gate's tree root that loads the gate's output past that edge is made weaker first.
+  Pads are paid for in area and give no hold credit. Hold cells are counted by the class of the
+  endpoint they serve (``make hold-cells``).
+
+  Clock layers. Clock nets above the leaves are routed on Metal4 and Metal5, the root net on
+  Metal4 alone, and the leaves on the signal layers. Each macro side without pins gets a
+  routing blockage over its halo on the clock layer that runs along it (Metal4 on the west and
+  east sides, Metal5 on the south and north), so that no clock net above the leaves runs in a
+  halo, while signals keep Metal2 and Metal3 there. The gap between two pilot ring banks stays
+  open for the ring's signals.
 
   =====================================  ============  ==============
   Figure, slow corner                    Budget        Routed block
   =====================================  ============  ==============
-  insertion delay, latest sink           1.5 ns        1.435 ns
-  skew over all sinks                    300 ps        178 ps
-  slew at any tree pin, every corner     150 ps        146 ps
-  worst gate enable, setup and hold      met           +2.524 and +0.280 ns
+  insertion delay, latest sink           1.5 ns        1.439 ns
+  skew over all sinks                    300 ps        125 ps
+  slew at any tree pin, every corner     150 ps        136 ps
+  trunk buffers' inputs, every corner    140 ps        131 ps
+  worst gate enable, setup and hold      met           +2.496 and +0.270 ns
   =====================================  ============  ==============
 
-  The figures are from run release-1.5. They are read by ``make check-clock`` with derates as
+  The figures are from run release-1.6. They are read by ``make check-clock`` with derates as
   the constraints set them, on each corner's parasitics as sign-off scales them, in both modes
-  at the slow, typical and fast corners. Each clock gate stands at the centre of its registers.
-  The base aims at 1.49 ns, since a revision's frozen tree may read a little later, and laid
-  out again at placement densities 0.89 and 0.88 the same netlist keeps its latest sink under
-  1.5 ns (``make clock-variants``, ``runs/release_1_5.rst``). ``make clock-analysis`` gives the
-  tree stage by stage, its top, taps and pads against the macros, and the gate table.
+  at the slow, typical and fast corners. The base aims at 1.49 ns, since a revision's frozen
+  tree may read a little later. ``make clock-variants`` lays the same netlist out again at
+  placement densities 0.89 and 0.88 and holds both to the same clock items, skew to 300 ps,
+  and to the clock analysis and the route overflow check. ``make signoff`` runs it beside the
+  two levels. ``make clock-analysis`` gives the tree stage by stage, its wire by layer and class
+  of net, and its top, taps and pads against the macros and their halos.
 
 Timing picture
   Sign-off extracts the routed block once and times the slow corner with 12% more wire
@@ -1083,9 +1110,13 @@ synthesized as the base is, and the fan-in cones that differ from the base netli
 into the database (``scripts/eco_cones.py`` matches them and proves each match). Cells of the
 old cones that no longer drive anything are removed. New gates go onto the spare cells in the
 pilot-ring channel where one lies within reach, and otherwise onto free sites beside the ring
-banks. The new flop joins the existing clock leaf nearest the arbiter (one of the leaves kept at
-6 sinks for it) and the scan chain between its two nearest chain neighbours, so that chain
-grows by one. Only the touched nets are routed again (incremental global route, then detailed
+banks. From release 1.2 the new flop is a spare flop of the arbiter pool, already a sink of an
+ungated leaf and a member of its chain, so the revision adds no clock sink and no chain
+position. Release 1.0 kept the leaves within 100 um of the arbiter at 6 sinks, so that a new
+flop could join one; that rule is retired, since no flop joins a leaf and 40 of those 45 leaves
+carry more than 6 sinks. The clock check at ``tcr_eco`` holds what the revision needs: every
+spare flop on an ungated leaf, every leaf at 8 sinks or fewer, and the revision's clock sinks
+equal to the base's. Only the touched nets are routed again (incremental global route, then detailed
 route), and timing is repaired on that database with the ECO's cells held to 0.63 ns edges. The
 macros, the clock tree, the ports, pins and outline, and the placement away from the change are
 frozen, which the revised design's sign-off checks against the base's final DEF.
