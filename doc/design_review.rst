@@ -807,3 +807,123 @@ project, the builder's log and the release build's DEF and SPEF, with no flow ru
      - The base aims at 1.49 ns or less.
      - the clock check at both levels: 1.435 ns at both (run
        release-1.5)
+
+Review of release 1.5
+---------------------
+
+The README, the release record, the clock scripts and check, and the layout picture of release
+1.5 were read, with no flow run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - The root ``buf_8`` drives the 663 um trunk and three ``buf_16``
+       inputs: 133 ps at the trunk buffers on the release layout, 158 and
+       156 ps on the placements at 0.89 and 0.88, over 150 ps.
+     - serious
+     - The cause was the route, not the load: the variants' root net jogged
+       through Metal5 ten times, each jog two 20 ohm vias. The root and trunk
+       buffers stand on fixed sites and the router holds the root net to
+       Metal4, so it is one straight wire on every layout; six ``buf_8``
+       trunk buffers load it as three ``buf_16`` did.
+     - the clock check's ``trunk_inputs`` verdict (140 ps) at both levels and
+       on both other placements: 131 ps at both levels, 134 and 135 ps on the others; release 1.5's 158 and 156 ps fail it (runs release-1.6,
+       clock-variants-1.6)
+   * - J2
+     - Skew 178 ps on the release layout, 195 and 202 ps on the others; pads
+       chosen in rounds on placed estimates.
+     - moderate
+     - The tree is balanced again on the extracted wires in both passes of
+       the routed timing repair, leaf by leaf against the measured latest and
+       earliest sinks.
+     - the clock check's ``skew_release`` verdict (178 ps) at both levels and
+       ``skew`` (300 ps) on the other placements: 125 ps at both levels, 132 and 146 ps on the other placements (run release-1.6)
+   * - J3
+     - 26% of the clock wire on Metal2; four top nets through the gap between
+       two pilot ring banks, one in the loop-state RAM's halo.
+     - moderate
+     - Clock nets above the leaves on Metal4 and Metal5, the channels' sinks
+       fed from their mouths, the bank groups kept out of the top, and a
+       routing blockage over each pin-less macro side's halo on the clock
+       layer along it.
+     - the clock analysis's layers and halos verdicts on all three layouts:
+       no Metal2 beyond 2 um of a pin above the leaves (5,339 um in release 1.5) and no top or tap input net in a halo (five in release 1.5), run release-1.6
+   * - J4
+     - The README is 394 lines with six release sections and some thirty open
+       items.
+     - moderate
+     - A short README: design, picture, targets, commands, folders and short
+       open items; the release history in ``runs/releases.rst``.
+     - read at the release
+   * - J5
+     - The release 1.5 record gives no worst setup or hold endpoints.
+     - minor
+     - Each release record lists them from the sign-off reports of both
+       levels.
+     - ``runs/release_1_6.rst``
+
+Review of the release 1.6 plan
+------------------------------
+
+The plan's section on hand-off hardening was read against the release 1.5 project, the kit's
+Liberty and technology LEF, with no flow run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - No listed root measure meets the trunk-input edge, the pin load and
+       the insertion budget at once: the edge is set by capacitance, a
+       ``buf_16`` at the pin reads about 17.5 fF, a halfway repeater costs
+       about 50 ps.
+     - serious
+     - The variants' extra edge was found first (the route's vias, not 30 fF
+       of load), and the root net made the same on every layout. A
+       ``buf_8`` and ``buf_16`` at the pin was tried and rejected (latest
+       sink 48 ps later). The pin keeps its ``buf_8``.
+     - the clock check on three layouts and the views check's driven rows at
+       the pin's load: trunk inputs at 131, 134 and 135 ps, the pin at 9.6 fF with the driven rows within 0.72 ps (run release-1.6)
+   * - K2
+     - The new targets had no verdict in ``make signoff``.
+     - serious
+     - ``trunk_inputs`` and ``skew_release`` in the clock check, layers and
+       halos in the clock analysis, ``check-route-overflow``, and ``make
+       clock-variants`` run beside the levels in ``make signoff``, each with
+       a fault run; each fails on the release 1.5 layouts.
+     - ``make signoff`` of run release-1.6 and its fault runs
+   * - K3
+     - The global router's clock range covers only nets above the leaves, one
+       range for all, and no command keeps chosen nets out of the bank gap.
+     - moderate
+     - One range, Metal4 and Metal5, for every clock net above the leaves,
+       held in detailed routing by the router's per-net layers; leaves on the
+       signal range with their Metal2 reported per sink; the gap kept clear
+       by feeding the channels from their mouths.
+     - the clock analysis's layers table and verdict on three layouts
+   * - K4
+     - Lower skew does not pay back in hold cells.
+     - moderate
+     - Pads are paid for in area with no hold credit, the latest sink is
+       never moved later, and hold cells are counted by endpoint class.
+     - ``make hold-cells`` before and after: 671 hold cells (544 on SRAM inputs, 93 on registers, 34 on ports) against 602, and 95 pads in 2,161 um2 (run release-1.6)
+   * - K5
+     - The rule of at most 6 sinks on leaves near the arbiter is missed on 40
+       of 45 leaves and measured by nothing.
+     - minor
+     - Retired in the plan with its reason. The clock check at ``tcr_eco``
+       holds the spare flops on ungated leaves, every leaf at 8 sinks or
+       fewer, and the revision's sinks equal to the base's.
+     - the clock check at ``tcr_eco`` and its fault run
