@@ -527,9 +527,9 @@ Periods
   A period ends after the last symbol of a header or pilot block, or at an
   origin write if it holds symbols (a cut). Its mode is fixed at its first
   symbol: it waits for its closing estimate when ``PHASE_EN`` is set and that
-  symbol lies in a frame with pilots or outside any frame (before a header
-  that ``RUN`` or an origin write placed); otherwise it passes and leaves
-  unchanged. A replacement descriptor does not change the mode of the open
+  symbol lies in a frame with pilots or outside any frame (among the N
+  symbols that an origin write of N places before its header); otherwise it
+  passes and leaves unchanged. A replacement descriptor does not change the mode of the open
   period. Periods are tagged modulo 16; tags and estimates follow the grid
   also while the ring drops symbols.
 

@@ -18,7 +18,7 @@ BACK_RING    := rtl/tcr_pilot_ring.sv rtl/tcr_pilot_arbiter.sv rtl/tcr_sram_1p_2
 BACK_RTL     := $(BACK_PHASE) $(BACK_INTERP) $(BACK_RING)
 BACK_TOPS    := tcr_pilot_phase tcr_pilot_ring tcr_phase_interp tcr_symbol_out tcr_pilot_arbiter
 BACK_SEEDS   := 1 2 3
-BACK_RUNS    := sustained backpressure collide overflow origin bypass model
+BACK_RUNS    := sustained backpressure collide overflow origin bypass header model model_header
 BACK_VECTORS := $(BACK_BUILD)/vectors
 BACK_BENCH   := $(BACK_RTL) $(BACK_TESTS)/tcr_back_tb.sv
 # The revised arbitration rule of the functional change, as a stand-in for the shipped arbiter.

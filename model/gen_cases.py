@@ -219,6 +219,9 @@ def expected_output(trace, config, references):
     references = [r for r in references if r.block.start + r.block.length <= count]
     phases = tm.interpolate_phases(references, count)
     passing = [False] * count
+    if tm.first_period_passes(references):
+        first = references[0].block
+        passing[:first.start + first.length] = [True] * (first.start + first.length)
     for a, b in zip(references, references[1:]):
         if not a.block.pilots:
             for s in range(a.block.start + a.block.length, b.block.start + b.block.length):

@@ -539,12 +539,20 @@ def half_symbol_slope(delta, span):
     return magnitude if delta >= 0 else -magnitude
 
 
+def first_period_passes(references):
+    """The first period starts at a header that RUN or an origin write of 0 placed in a frame
+    without pilots, so it lies in that frame and passes like the frame's other periods."""
+    first = references[0].block if references else None
+    return first is not None and first.start == 0 and first.frame == 0 and not first.pilots
+
+
 def interpolate_phases(references, symbols):
     """Output phase (2^32 a turn) per symbol, None where no closing estimate exists."""
     phases = [None] * symbols
     first = references[0].block if references else None
+    opening = 0 if first_period_passes(references) else references[0].phase << 16 if first else None
     for s in range(min(first.start + first.length if first else symbols, symbols)):
-        phases[s] = references[0].phase << 16
+        phases[s] = opening
     for a, b in zip(references, references[1:]):
         end_a = a.block.start + a.block.length
         end_b = b.block.start + b.block.length

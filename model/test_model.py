@@ -156,6 +156,23 @@ def test_interpolation_meets_both_references():
         assert abs(tm.wrap(before + tm.wrap(after - before, 16) // 2 - reference.phase, 16)) <= 2, (reference, before, after)
 
 
+def test_first_period_follows_its_header_frame():
+    # RUN or an origin write of 0 puts a header at the first symbol: a frame without pilots
+    # passes from its first symbol, one with pilots waits for the header's estimate.
+    for pilots, expected in ((False, 0), (True, 3000 << 16)):
+        blocks = tm.grid(0, [(2, pilots), (2, True)], 600)
+        references = [tm.Reference(block, None, 3000 + 100 * n, False) for n, block in enumerate(blocks)]
+        phases = tm.interpolate_phases(references, 600)
+        assert tm.first_period_passes(references) == (not pilots)
+        assert set(phases[:90]) == {expected}, (pilots, phases[0])
+
+    # Symbols that an origin write of N places before the header lie outside any frame and wait.
+    blocks = tm.grid(40, [(2, False)], 600)
+    references = [tm.Reference(block, None, 3000, False) for block in blocks]
+    assert not tm.first_period_passes(references)
+    assert set(tm.interpolate_phases(references, 600)[:130]) == {3000 << 16}
+
+
 def test_frame_lengths():
     assert tm.frame_length(360, True) == 33282
     assert tm.frame_length(240, True) == 22194

@@ -88,10 +88,11 @@ module tcr_frame_grid (
     assign pilots_now = desc_pop ? desc_head[9] : frame_pilots;
     assign ref_symbol = (kind == HEADER) | (kind == PILOT);
     assign block_end = (kind == PILOT) ? (position == 7'd35) : (position == 7'd89);
-    // A period that begins outside a frame, before a header that an origin write or RUN
-    // placed, always waits, so that it takes the header's estimate.
+    // A period that begins outside a frame, among the symbols that an origin write places
+    // before its header, always waits, so that it takes the header's estimate. A header that
+    // RUN or an origin write of 0 places starts in its own frame and follows its pilot flag.
     assign period_first = !period_open;
-    assign outside_frame = (kind == PRE) | (kind == HEADER);
+    assign outside_frame = (kind == PRE);
     assign wait_now = period_first ? (cfg_phase_en & (pilots_now | outside_frame)) : period_wait;
 
     kind_t       kind_next;

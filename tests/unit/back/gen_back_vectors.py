@@ -196,15 +196,20 @@ def estimator(folder, code, est_min, rng):
 
 # OUTPUT VECTORS
 
-def output(folder, code, est_min, rng):
+# The main stream places frame 0 after a lead. The header stream starts with frame 0's header,
+# as RUN places it, in a frame without pilots.
+OUTPUT_PLAN = [(90, True, ()), (60, True, (2,)), (60, False, ()), (180, True, ()), (17, True, ()),
+               (45, False, ()), (240, True, (5,)), (33, True, ()), (90, True, ())]
+HEADER_PLAN = [(2, False, ()), (45, False, ()), (90, True, (2,)), (36, False, ()), (33, True, ()),
+               (60, False, ()), (90, True, ())]
+
+
+def output(folder, code, est_min, rng, prefix="out", plan=OUTPUT_PLAN, lead=300):
     frames = []
-    plan = [(90, True, ()), (60, True, (2,)), (60, False, ()), (180, True, ()), (17, True, ()),
-            (45, False, ()), (240, True, (5,)), (33, True, ()), (90, True, ())]
     for slots, pilots, blank in plan:
         f = frame(rng, slots, pilots, blank)
         f["level"] = float(rng.uniform(250, 900))
         frames.append(f)
-    lead = 300
     words, kinds, blocks, _, _ = build([(lead, frames, None)], code, rng, drift=True)
     count = len(words)
     starts = tm.scramble_starts(code)
@@ -213,6 +218,9 @@ def output(folder, code, est_min, rng):
 
     # The model derotates a period that passes by phase 0; the block leaves it unchanged.
     passing = [False] * count
+    if tm.first_period_passes(references):
+        first = references[0].block
+        passing[:first.start + first.length] = [True] * (first.start + first.length)
     for a, b in zip(references, references[1:]):
         if not a.block.pilots:
             for s in range(a.block.start + a.block.length, b.block.start + b.block.length):
@@ -226,12 +234,12 @@ def output(folder, code, est_min, rng):
 
     descriptors = descriptor_words(frames)
     params = [count, est_min, *starts, lead, 0, len(descriptors), len(expect)]
-    write_lines(os.path.join(folder, "out_params.hex"), [f"{p:08x}" for p in params])
-    write_lines(os.path.join(folder, "out_descriptors.hex"), descriptors)
-    write_lines(os.path.join(folder, "out_symbols.hex"),
+    write_lines(os.path.join(folder, f"{prefix}_params.hex"), [f"{p:08x}" for p in params])
+    write_lines(os.path.join(folder, f"{prefix}_descriptors.hex"), descriptors)
+    write_lines(os.path.join(folder, f"{prefix}_symbols.hex"),
                 [f"{int(k != gs.KIND_DATA)}{word12(i):03x}{word12(q):03x}" for (i, q), k in zip(words, kinds)])
-    write_lines(os.path.join(folder, "out_expect.hex"), expect)
-    print(f"gen_back_vectors: output stream of {count} symbols, {len(references)} references "
+    write_lines(os.path.join(folder, f"{prefix}_expect.hex"), expect)
+    print(f"gen_back_vectors: {prefix} stream of {count} symbols, {len(references)} references "
           f"({sum(1 for r in references if r.held)} held), {len(expect)} symbols with a closing estimate")
 
 
@@ -327,6 +335,7 @@ def main():
     estimator(args.out, code, est_min, rng)
     output(args.out, code, est_min, rng)
     arbiter_vectors(args.out, rng)
+    output(args.out, code, est_min, rng, prefix="hdr", plan=HEADER_PLAN, lead=0)
     print(f"gen_back_vectors: code {code}, SCRAMBLE_A {start_a:05x}, SCRAMBLE_B {start_b:05x}, EST_MIN {est_min:04x}")
 
 

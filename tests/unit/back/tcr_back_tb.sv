@@ -222,10 +222,14 @@ module tcr_back_tb;
     // overflow      an output pause longer than the ring, a flush and the restart at a header
     // origin        origin writes in mid-period, in a pilot block and past the ring, a blank pilot block
     // bypass        PHASE_EN clear and pilot-free frames: symbols leave unchanged
+    // header        RUN places the first header and origin writes of 0 place others, in frames with and without pilots
     // model         the model's symbol stream, every output against the model's interpolated phases
+    // model_header  the model's stream that starts at a header in a frame without pilots, placed by RUN
     string test;
     int    seed;
     string arbitration;      // write_first (base design), read_first (revised design) or either
+    bit    from_model;       // the symbols and expected outputs come from a model stream
+    string stream;           // file prefix of that stream
 
     // FRAMES OF THE SOURCE
     // Each frame: slots, pilots, index of a pilot block sent at zero amplitude (-1 for none).
@@ -233,6 +237,7 @@ module tcr_back_tb;
     bit frame_pilots [$];
     int frame_blank  [$];
     int lead;
+    bit origin_at_start;     // an origin write places frame 0; otherwise RUN puts its header at the first symbol
 
     task automatic add_frame(input int s, input bit p, input int blank);
         frame_slots.push_back(s);
@@ -263,7 +268,7 @@ module tcr_back_tb;
     } block_t;
 
     typedef enum int {
-        PERIOD_FIRST,        // outside a frame: the closing estimate on both sides
+        PERIOD_FIRST,        // outside a frame, or from a header in a frame with pilots: the closing estimate on both sides
         PERIOD_NORMAL,       // between two estimates, or unchanged in a frame without pilots
         PERIOD_CUT,          // closed by an origin write: the last estimate held
         PERIOD_FILL          // longer than the ring: the last estimate held
@@ -387,9 +392,10 @@ module tcr_back_tb;
                     blocks.push_back(b);
                     open_block = blocks.size() - 1;
                 end
+                // A period that starts at a header lies in that header's frame.
                 if (period_first == k) begin
-                    period_outside = (kind == 1);
-                    period_pass = !period_outside && !pilots;
+                    period_outside = (kind == 1) && pilots;
+                    period_pass = !pilots;
                 end
                 block_end = (kind == 1 && pos == 89) || (kind == 2 && rest == 1475);
                 pos++;
@@ -567,13 +573,13 @@ module tcr_back_tb;
         cfg_scramble_a = 18'(scramble[0]);
         cfg_scramble_b = 18'(scramble[1]);
         model_expected = 0;
-        if (test == "model") begin
-            $readmemh({folder, "/out_params.hex"}, model_params);
+        if (from_model) begin
+            $readmemh({folder, "/", stream, "_params.hex"}, model_params);
             if (int'(model_params[0]) > MAX_SYMBOLS || int'(model_params[6]) > 64)
                 $fatal(1, "model vectors larger than the testbench arrays");
-            $readmemh({folder, "/out_descriptors.hex"}, model_descriptors, 0, int'(model_params[6]) - 1);
-            $readmemh({folder, "/out_symbols.hex"}, model_symbols, 0, int'(model_params[0]) - 1);
-            $readmemh({folder, "/out_expect.hex"}, model_expect, 0, int'(model_params[7]) - 1);
+            $readmemh({folder, "/", stream, "_descriptors.hex"}, model_descriptors, 0, int'(model_params[6]) - 1);
+            $readmemh({folder, "/", stream, "_symbols.hex"}, model_symbols, 0, int'(model_params[0]) - 1);
+            $readmemh({folder, "/", stream, "_expect.hex"}, model_expect, 0, int'(model_params[7]) - 1);
             cfg_scramble_a = 18'(model_params[2]);
             cfg_scramble_b = 18'(model_params[3]);
             model_expected = int'(model_params[7]);
@@ -590,7 +596,7 @@ module tcr_back_tb;
             source_i[k] = 12'($urandom_range(0, 1800) - 900);
             source_q[k] = 12'($urandom_range(0, 1800) - 900);
         end
-        if (test == "model") begin
+        if (from_model) begin
             for (k = 0; k < total_symbols; k++) begin
                 source_ref[k] = model_symbols[k][24];
                 source_i[k] = model_symbols[k][23:12];
@@ -662,6 +668,8 @@ module tcr_back_tb;
             arbitration = "either";
         if (arbitration != "write_first" && arbitration != "read_first" && arbitration != "either")
             $fatal(1, "unknown arbitration %s", arbitration);
+        from_model = (test == "model") || (test == "model_header");
+        stream = (test == "model_header") ? "hdr" : "out";
         void'($urandom(seed));
     endtask
 
@@ -671,6 +679,7 @@ module tcr_back_tb;
         bursts = 0;
         ready_percent = 100;
         lead = 300;
+        origin_at_start = 1;
         theta_step = 2.0 * PI * 1.5 / 200000.0;
         cfg_phase_en = 1'b1;
         case (test)
@@ -729,11 +738,22 @@ module tcr_back_tb;
                 total_symbols = 60000;
                 ready_percent = 90;
             end
-            "model": begin
+            "header": begin
+                add_frame(2, 0, -1);
+                add_frame(36, 0, -1);
+                add_frame(20, 1, -1);
+                add_frame(45, 0, -1);
+                lead = 0;
+                origin_at_start = 0;
+                total_symbols = 40000;
+                ready_percent = 95;
+            end
+            "model", "model_header": begin
                 for (int f = 0; f < int'(model_params[6]); f++)
                     add_frame(int'(model_descriptors[f][8:0]), model_descriptors[f][9], -1);
                 total_symbols = int'(model_params[0]);
                 lead = int'(model_params[4]);
+                origin_at_start = (lead > 0);
                 ready_percent = 90;
             end
             default: begin
@@ -747,6 +767,10 @@ module tcr_back_tb;
     task automatic place_origins();
         int at;
         block_t b;
+        if (test == "header") begin
+            place_header_origins();
+            return;
+        end
         if (test != "origin")
             return;
         // First: in the middle of a data segment, to the next frame start (a short span).
@@ -784,6 +808,35 @@ module tcr_back_tb;
         end
         build_grid();
     endtask
+
+    // Origin writes of 0 in the data of a frame: the header that each places starts a frame
+    // without pilots, one with pilots, and one without after a frame with pilots.
+    task automatic place_header_origins();
+        int targets [3] = '{1, 2, 3};
+        int after [3] = '{8000, 16000, 26000};
+        for (int w = 0; w < 3; w++) begin
+            build_grid();
+            foreach (blocks[n]) begin
+                if (blocks[n].header && blocks[n].start > after[w]
+                    && frame_of_header(n) % frame_slots.size() == (targets[w] + frame_slots.size() - 1) % frame_slots.size()) begin
+                    origin_at.push_back(blocks[n].start + 150);
+                    origin_n.push_back(0);
+                    break;
+                end
+            end
+        end
+        build_grid();
+    endtask
+
+    // Frame number of the header block n, counted as the grid counts frames.
+    function automatic int frame_of_header(input int n);
+        int count;
+        count = -1;
+        for (int m = 0; m <= n; m++)
+            if (blocks[m].header)
+                count++;
+        return count;
+    endfunction
 
     // The descriptor of a frame number, as the grid after the writes counts frames.
     function automatic logic [15:0] descriptor(input int frame);
@@ -827,7 +880,7 @@ module tcr_back_tb;
         make_source();
         rst_n = 1'b0;
         cfg_run = 1'b0;
-        cfg_est_min = (test == "model") ? 16'(model_params[1]) : 16'h0100;
+        cfg_est_min = from_model ? 16'(model_params[1]) : 16'h0100;
         desc_push = 1'b0;
         desc_data = '0;
         origin_write = 1'b0;
@@ -846,16 +899,29 @@ module tcr_back_tb;
         rst_n = 1'b1;
         repeat (3) @(posedge clk);
         #0.1;
+        frames_pushed = 0;
+        // Without an origin write the first descriptors wait in the queue before RUN rises.
+        if (!origin_at_start) begin
+            for (int f = 0; f < 3; f++) begin
+                desc_push = 1'b1;
+                desc_data = descriptor(frames_pushed);
+                frames_pushed++;
+                @(posedge clk);
+                #0.1;
+            end
+            desc_push = 1'b0;
+        end
         cfg_run = 1'b1;
         @(posedge clk);
         #0.1;
         // The grid origin places frame 0 after the lead, before any symbol arrives.
-        origin_write = 1'b1;
-        origin_value = 16'(lead);
-        @(posedge clk);
-        #0.1;
-        origin_write = 1'b0;
-        frames_pushed = 0;
+        if (origin_at_start) begin
+            origin_write = 1'b1;
+            origin_value = 16'(lead);
+            @(posedge clk);
+            #0.1;
+            origin_write = 1'b0;
+        end
         next_symbol = 0;
         done_sending = 0;
         drive();
@@ -1242,7 +1308,7 @@ module tcr_back_tb;
                          exp_i, exp_q, source_ref[k], known ? "" : " (estimate unknown)");
         end
         // The model run also holds every output to the model's own interpolation.
-        if (test == "model" && k < model_expected) begin
+        if (from_model && k < model_expected) begin
             model_checked++;
             if ({sym_pilot, sym_i, sym_q} !== model_expect[k]) begin
                 errors++;
@@ -1344,7 +1410,7 @@ module tcr_back_tb;
                 if (held_release_count == 0)
                     error("no held release");
             end
-            "model": begin
+            "model", "model_header": begin
                 $display("tcr_back_tb %s: %0d outputs checked against the model", test, model_checked);
                 if (model_checked != model_expected || flushes != 0)
                     error("outputs with a model phase are missing");

@@ -234,7 +234,7 @@ module tcr_frame_grid_tb;
             end
             exp_header = (kind == 1) && !was_pre;
             if (!period_open)
-                period_wait = phase_en && (pilots || was_pre || kind == 1);
+                period_wait = phase_en && (pilots || was_pre);
             exp_wait = period_wait;
             exp_last = last;
             if (last) begin
