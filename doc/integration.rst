@@ -183,7 +183,11 @@ SRAM contents are not cleared, and no output depends on them.
   and it has no removal check, because the release is resynchronized.
 * Each instance can take a reset of its own. A reset of one does not reach
   the other.
-* In mode ``shift``, ``scan_en`` holds the synchronized reset inactive.
+* In mode ``shift``, ``scan_en`` holds the synchronized reset inactive, but
+  ``rst_n`` still clears the synchronizer's two flops directly, and both are
+  on the scan chains. ``rst_n`` must therefore be held high throughout mode
+  ``shift``. A low ``rst_n`` holds those flops at 0, and their chain then
+  shifts zeros from them onwards.
 
 Scan and memory test
 --------------------
