@@ -16,10 +16,13 @@
 EQ_RELEASE_BASE     ?= 7c76292
 # The candidate is the working tree's RTL with the files of the idle-lane change taken from the
 # commit before it (8bce45a), since holding the idle lane changes values in idle cycles and is left
-# to the testbench. The rest of the tree, every gate of the gating-only change included, is proved.
+# to the testbench. The frame grid is taken from the commit before its period-mode mend (057c199),
+# which changes function on purpose and is left to the back-end bench; that copy holds the frame
+# grid's own gating. The rest of the tree, every gate of the gating-only change included, is proved.
 EQ_RELEASE_REV      ?= rtl
 EQ_RELEASE_KEEP     ?= 8bce45a
-EQ_RELEASE_KEEP_FILES ?= rtl/tcr.sv rtl/tcr_farrow.sv rtl/tcr_sine_table.sv rtl/tcr_derotator.sv
+EQ_RELEASE_KEEP_FILES ?= rtl/tcr.sv rtl/tcr_farrow.sv rtl/tcr_sine_table.sv rtl/tcr_derotator.sv \
+                         057c199:rtl/tcr_frame_grid.sv
 EQ_RELEASE_DIR      ?= $(BUILD)/equiv_release
 EQ_RELEASE_THREADS  ?= 4
 EQ_RELEASE_WALL_S   ?= $(EQCHECK_WALL_S)

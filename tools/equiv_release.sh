@@ -18,9 +18,14 @@ if [ -d "$EQ_REV" ]; then
 else
     git archive "$EQ_REV" rtl | tar -x -C "$dir/candidate" || fail "$EQ_REV is neither a folder nor a commit"
 fi
-for file in $EQ_KEEP_FILES; do
-    git show "$EQ_KEEP_COMMIT:$file" > "$dir/candidate/$file" || fail "no $file at $EQ_KEEP_COMMIT"
-    echo "equiv-release: $file taken from $EQ_KEEP_COMMIT"
+# An entry COMMIT:FILE takes that file from its own commit.
+for entry in $EQ_KEEP_FILES; do
+    case "$entry" in
+        *:*) commit=${entry%%:*}; file=${entry#*:} ;;
+        *) commit=$EQ_KEEP_COMMIT; file=$entry ;;
+    esac
+    git show "$commit:$file" > "$dir/candidate/$file" || fail "no $file at $commit"
+    echo "equiv-release: $file taken from $commit"
 done
 if [ -n "$EQ_FAULT" ]; then
     patch -p1 -d "$dir/candidate" --forward --no-backup-if-mismatch -s < "$EQ_FAULT" \
