@@ -86,7 +86,7 @@ Write packet
 Read packet
   The header is followed by exactly one beat, which carries the count N
   (1 to 256, in bits 8:0; 0 reads 256, and 257 to 511 are errors) and
-  ``cfg_in_last``. The response is
+  ``cfg_in_last``. Bits 15:9 of the count beat are ignored. The response is
   one header beat (``cfg_out_first`` set, the request's header echoed),
   followed by N data beats from ``ADDR`` upwards; the last data beat has
   ``cfg_out_last`` set.
@@ -95,7 +95,9 @@ Rules at the packet level:
 
 * After reset the decoder drops every beat until one with ``cfg_in_first``.
 * A beat with ``cfg_in_first`` that arrives inside a packet ends that packet
-  (the beats already taken keep their effect) and starts a new one.
+  (the beats already taken keep their effect) and starts a new one. A read
+  header cut this way before its count beat is dropped without
+  ``PKT_ERROR`` and without a response.
 * A packet with an error opcode, a read packet whose second beat lacks
   ``cfg_in_last``, or a read packet of more than two beats is dropped up to
   its last beat and sets ``STATUS.PKT_ERROR``.
@@ -103,10 +105,13 @@ Rules at the packet level:
   with ``cfg_in_last`` writes nothing and is no error. Beats outside a
   packet are dropped without an error. ``PKT_ERROR`` clears only on reset.
 * Only one read is outstanding: ``cfg_in_ready`` falls in the cycle after
-  the count beat of a read and rises in the cycle after the last beat of its
-  response has been taken. While a read header waits for its count beat,
-  ``cfg_in_ready`` is high every other cycle. Writes are not held up
-  otherwise, apart from reset.
+  the count beat of a read and rises in the second cycle after the last beat
+  of its response has been taken.
+* While a read header waits for its count beat, ``cfg_in_ready`` is high in
+  alternate cycles. It is low in the cycle after each beat taken in that
+  wait, also after a beat that ends the wait without being a good count (a
+  count without ``cfg_in_last``, a count of 257 to 511, or a new first beat).
+  Writes are not held up otherwise, apart from reset.
 * Response beats are offered at most one every two cycles.
 * A response is never cut except by reset. A reset during a response loses
   the rest of it; the next response again starts with ``cfg_out_first``.
