@@ -183,6 +183,12 @@ SRAM contents are not cleared, and no output depends on them.
   and it has no removal check, because the release is resynchronized.
 * Each instance can take a reset of its own. A reset of one does not reach
   the other.
+* ``rst_n`` clears ``cfg_in_ready``, ``cfg_out_valid``, ``cfg_out_data``,
+  ``cfg_out_first``, ``cfg_out_last``, ``sym_valid`` and ``sym_pilot`` at
+  once, between clock edges, so at that moment they change outside their
+  port budgets. Logic that takes these ports and stays out of reset must be
+  reset with the block, or must not act on them while the block's ``rst_n``
+  is low.
 * In mode ``shift``, ``scan_en`` holds the synchronized reset inactive, but
   ``rst_n`` still clears the synchronizer's two flops directly, and both are
   on the scan chains. ``rst_n`` must therefore be held high throughout mode

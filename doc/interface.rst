@@ -5,7 +5,9 @@ Ajmer-TCR has one clock (``clk``, 135 MHz) and one reset (``rst_n``). Samples
 enter on the west edge, symbols leave on the east edge, and configuration and
 status travel as packets on the south edge. Every port has a register next to
 its pin, every ready is a flop output, and no path runs from an input port to
-an output port.
+an output port except the asynchronous clear of ``cfg_in_ready``,
+``cfg_out_valid``, ``cfg_out_data``, ``cfg_out_first``, ``cfg_out_last``,
+``sym_valid`` and ``sym_pilot`` by ``rst_n``.
 
 Ports
 -----
