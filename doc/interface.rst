@@ -125,6 +125,11 @@ Register map
 
 All registers are 16 bits. Fields wider than 16 bits are split into a low
 word (lower address) and a high word. Reset values are 0 unless given.
+Unused bits of the read-write registers read 0 (LAG 15:8, bits 7:5 and 15:13
+of the gains, LOCK_CFG 15:14, SCRAMBLE_A_HI and SCRAMBLE_B_HI 15:2, CONTROL
+15:7 and bits 15:12 of the coefficients), and so do the write-only ``DESC``
+and ``GRID_ORIGIN`` and the coefficient addresses above 0x010 +
+(BE_TAPS-1)/2. ``CONTROL.CAPTURE`` reads back as written.
 
 =======  ===============  ====  ===========================================================
 Address  Name             Kind  Fields
@@ -134,6 +139,7 @@ Address  Name             Kind  Fields
                                 4 PHASE_EN, 5 CLEAR_COUNTERS (reads 0), 6 FINE_FREQ
 0x002    STATUS           RO    0 RUN, 1 CAPTURE_BUSY, 2 CAPTURE_DONE, 3 LOCK,
                                 4 PKT_ERROR (sticky), 5 DESC_FULL, 6 DESC_EMPTY
+                                (reads 0x0040 after reset)
 0x003    LAG              RW    7:0 reader start lag in pairs (reset 8)
 0x004    STEP_LO          RW    timing step, bits 15:0 (unsigned 4.28 samples)
 0x005    STEP_HI          RW    timing step, bits 31:16 (reset 0x2000, step 2.0)
@@ -162,8 +168,8 @@ Address  Name             Kind  Fields
 0x03A    SYMBOLS_OUT      RO    32-bit counter of symbols taken at the output
 0x040    STEP_NOW         RO    timing step in use, 2 words
 0x042    FREQ_NOW         RO    carrier frequency word in use, 2 words
-0x044    PHASE_EST        RO    latest reference phase, 2^16 is a turn
-0x045    FRAME_COUNT      RO    frames started since RUN rose, modulo 2^16
+0x044    PHASE_EST        RO    latest reference phase, 2^16 is a turn, 0 while RUN is 0
+0x045    FRAME_COUNT      RO    frames started since RUN rose, modulo 2^16, 0 while RUN is 0
 0x400    CAPTURE          RO    512 captured samples at 0x400 to 0x7FF, two words each:
                                 word 2k is I of sample k, word 2k+1 is Q, sign-extended
 0x800    LOCK_RAM         RO    64 loop-state records at 0x800 to 0x8FF, four words each
@@ -180,8 +186,7 @@ Snapshots
 Counters
   Counters wrap at 2^32. ``CONTROL.CLEAR_COUNTERS`` clears them all when
   the write takes effect; an increment in that cycle is lost. Reset clears
-  them. ``CONTROL.CAPTURE`` reads back as written, and bits 15:12 of the
-  coefficient registers read 0.
+  them.
 
 Register writes while in use
   ``STEP``, ``FREQ``, the gains, ``FREQ_TRIM``, ``EST_MIN`` and ``LOCK_CFG``
