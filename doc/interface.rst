@@ -50,8 +50,12 @@ A pair is taken in every cycle in which ``adc_valid`` is high. The ADC runs at
 270 Msps, so in normal operation ``adc_valid`` is high in every cycle. Gaps
 are allowed and stall the loops, which resume without loss of lock. Samples
 are written into the sample ring only while the loops run (``CONTROL.RUN``) or
-a capture is open. Pairs that arrive while the ring cannot take them are
-counted in ``SAMPLE_DROPS`` (see the status table).
+a capture is open, and other pairs are dropped. ``SAMPLE_DROPS`` counts only
+the pairs that arrive after a finished capture, from the pair after its 256th
+up to the one on the pins in the cycle after the beat of the next ``CONTROL``
+write that sets ``RUN`` or ``CAPTURE`` is taken. When that write sets ``RUN``,
+this last pair is also the first that ``RUN`` stores (see Run, capture and
+loops).
 
 Symbols
 -------
@@ -204,9 +208,11 @@ Run, capture and loops
 ``CONTROL.RUN`` starts the loops. While it is 0 the NCOs, the sample-ring
 writer and reader, the filters and the pilot ring are idle, their valid bits
 are clear and the loop integrators are cleared. Setting it starts the writer
-at once; the reader starts once the writer is ``LAG`` pairs ahead. Clearing it
-stops everything in the next cycle; symbols still in the pilot ring are
-discarded.
+at once, from the pair on the ``adc_*`` pins in the cycle after the
+``CONTROL`` beat is taken (one pair later when ``RUN`` ends a capture in
+progress), and the reader starts once the writer is ``LAG`` pairs ahead.
+Clearing it stops everything in the next cycle; symbols still in the pilot
+ring are discarded.
 
 ``CONTROL.TIMING_LOOP`` and ``CONTROL.CARRIER_LOOP`` close the two loops.
 ``CONTROL.FINE_FREQ`` switches the carrier loop from the band-edge power
@@ -226,10 +232,12 @@ alone and the ring releases them without waiting for estimates.
 Capture is allowed only while the loops are stopped. Writing ``CONTROL``
 with ``CAPTURE`` set clears ``RUN`` (capture wins when both are set), sets
 ``STATUS.CAPTURE_BUSY`` and clears ``CAPTURE_DONE``. The writer then stores
-the next 256 pairs (512 samples) at ring addresses 0 to 255 and stops;
-``CAPTURE_BUSY`` falls and ``CAPTURE_DONE`` rises. Pairs that arrive after
-that, until ``RUN`` or a new capture, count in ``SAMPLE_DROPS``. Setting
-``RUN`` during a capture ends the capture at once without ``CAPTURE_DONE``.
+256 pairs (512 samples), from the one on the pins in the cycle in which the
+write takes effect, at ring addresses 0 to 255 and stops; ``CAPTURE_BUSY``
+falls and ``CAPTURE_DONE`` rises. Only ``RUN`` ends a capture early, at once
+and without ``CAPTURE_DONE``. A write with ``CAPTURE`` set during a capture
+starts it again from address 0, and other ``CONTROL`` writes leave it
+running.
 The captured samples are read at ``CAPTURE``; reads while a capture is
 busy return the words written so far and 0 or old data elsewhere (order free).
 
