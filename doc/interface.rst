@@ -250,7 +250,8 @@ every 16 slots if the frame has pilots, except after the last slot. A frame
 descriptor gives S and the pilot flag. Descriptors wait in a four-entry queue.
 At the start of each frame the grid takes the next descriptor; with the queue
 empty it repeats the last one. A push to a full queue is dropped and sets
-``STATUS.DESC_FULL`` until the next push that fits.
+``STATUS.DESC_FULL`` until the next push that fits or until ``RUN`` falls,
+which empties the queue.
 
 Each descriptor carries a frame tag, the frame number modulo 16 counted from
 the first frame after ``RUN`` (tag 0). A descriptor whose tag equals that of the
