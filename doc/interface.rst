@@ -193,14 +193,55 @@ Counters
   them.
 
 Register writes while in use
-  ``STEP``, ``FREQ``, the gains, ``FREQ_TRIM``, ``EST_MIN`` and ``LOCK_CFG``
-  may be written while the loops run and take effect in the next cycle. A
-  32-bit field takes effect word by word, so software that needs both words
+  ``STEP``, ``FREQ``, the gains, ``FREQ_TRIM``, ``EST_MIN``, ``LOCK_CFG``,
+  the coefficients and ``CONTROL`` may be written while the loops run. Let
+  cycle n be the cycle in which such a write takes effect (see Write
+  packet). Every consumer reads the new value from cycle n on, and the table
+  gives the step that uses it first. For the loops it also gives that
+  step's cycle in the plan's count, in which cycle k emits the interpolant
+  that completes a filter evaluation (plan, Loop delay).
+
+  ================  ===========================================================
+  Register          First use of the new value
+  ================  ===========================================================
+  STEP, FREQ        The NCO update of cycle n.
+  gains             The loop filter's gain stage, for an error presented to
+                    the filter in cycle n (k+11).
+  FREQ_TRIM         The detector, for a frequency error registered at the end
+                    of cycle n (k+10).
+  coefficients      The band-edge filters, for an evaluation whose products
+                    are formed in cycle n (k+6).
+  EST_MIN           The magnitude check of a reference phase or slope whose
+                    CORDIC job finishes in cycle n, and the lock detector's
+                    check of a record that its walk reads back in cycle n.
+  LOCK_CFG          ``PHASE_STEP`` in the lock detector's check of a record
+                    read back in cycle n, and ``HISTORY`` in the walk set up at
+                    a record write in cycle n.
+  TIMING_LOOP       When set, the loop filter takes errors presented from
+                    cycle n on. When cleared, its outputs read 0 from cycle
+                    n+1, so the NCO update of cycle n still uses the old ones.
+  CARRIER_LOOP      As ``TIMING_LOOP``, for the carrier loop.
+  FINE_FREQ         The carrier loop filter takes the new source's errors and
+                    gains from cycle n on. An error of the old source
+                    presented in cycle n-1 is dropped, and the proportional
+                    output reads 0 from cycle n+1 until the new source's
+                    first error has passed the filter.
+  DESC              The frame grid, which takes the push after the on-time
+                    symbol that the derotator offers in cycle n. A frame that
+                    starts in cycle n can therefore take it as a replacement,
+                    and a frame that starts in cycle n+1 from the queue.
+  GRID_ORIGIN       The frame grid, which moves after the on-time symbol that
+                    the derotator offers in cycle n, so that symbol still
+                    follows the old grid. The N symbols are counted from the
+                    next one.
+  ================  ===========================================================
+
+  A 32-bit field takes effect word by word, so software that needs both words
   at once writes them in one packet, low word first, and accepts one cycle
   with the new low and old high word. Loop integrators are not cleared by
-  such writes. A coefficient write while the loops run takes effect at the
-  next filter output; one output may use old and new coefficients mixed.
-  ``LAG`` is read only when the reader starts.
+  such writes. The coefficients are written one word per beat, so an
+  evaluation whose products are formed while a new set is being written uses
+  old and new coefficients mixed. ``LAG`` is read only when the reader starts.
 
 Run, capture and loops
 ----------------------
