@@ -166,7 +166,7 @@ Address  Name             Kind  Fields
 0x021    GRID_ORIGIN      WO    a header starts this many on-time symbols after the write
 0x030    SAMPLE_DROPS     RO    32-bit counter, low word (high word at 0x031)
 0x032    RING_OVERFLOW    RO    32-bit counter of symbols lost to a full pilot ring
-0x034    HELD_RELEASES    RO    32-bit counter of symbols released with a held estimate
+0x034    HELD_RELEASES    RO    32-bit counter of symbols released with a held estimate (see Counters)
 0x036    RING_STALLS      RO    32-bit counter of pilot-ring reads that waited for a write (0 in the revised design)
 0x038    OUTPUT_STALLS    RO    32-bit counter of cycles with sym_valid high and sym_ready low
 0x03A    SYMBOLS_OUT      RO    32-bit counter of symbols taken at the output
@@ -191,6 +191,20 @@ Counters
   Counters wrap at 2^32. ``CONTROL.CLEAR_COUNTERS`` clears them all when
   the write takes effect; an increment in that cycle is lost. Reset clears
   them.
+
+  ``HELD_RELEASES`` counts only the symbols of the periods that the Pilot
+  ring section names: a period cut by a ``GRID_ORIGIN`` write, a period
+  closed by an estimate below ``EST_MIN`` and a period released because the
+  ring filled. Whether a period counts is decided when the reader opens it,
+  and a period that leaves without waiting for its estimate (``PHASE_EN``
+  clear, or no pilots) never counts. Each symbol counts when the reader sends
+  it to the interpolator, so symbols later discarded when ``RUN`` falls count
+  too, and so do those that leave unchanged because ``PHASE_EN`` was cleared
+  after their period opened.
+
+  Symbols lost in a flush count in ``RING_OVERFLOW`` one per cycle after the
+  flush. ``CLEAR_COUNTERS`` does not cancel those still to be counted, so
+  they count after the clear.
 
 Register writes while in use
   ``STEP``, ``FREQ``, the gains, ``FREQ_TRIM``, ``EST_MIN``, ``LOCK_CFG``,
