@@ -94,12 +94,14 @@ Timing NCO
   proportional outputs add into a correction accumulator ``A`` (signed
   8.28, saturating) in the cycle in which the loop filter presents them.
   A taken pair applies ``c = clamp(A, -0.5, 0.5)``, counting an output
-  presented in the same cycle, and leaves ``A - c`` for later pairs. A
-  stall of the sample stream therefore cannot push the position out of the
-  window. The update, including the clamp, closes in one cycle: the three
-  candidate positions are formed in parallel and selected by the two
-  compares. The emitted interpolants alternate between on-time and
-  mid-symbol; the first after ``RUN`` is on-time.
+  presented in the same cycle, and leaves ``A - c`` for later pairs. When
+  a cycle does both, c is clamped from the unsaturated sum of ``A`` and the
+  output, and only ``A - c`` is saturated. A stall of the sample stream
+  therefore cannot push the position out of the window. The update,
+  including the clamp, closes in one cycle: the three candidate positions
+  are formed in parallel and selected by the two compares. The emitted
+  interpolants alternate between on-time and mid-symbol; the first after
+  ``RUN`` is on-time.
 
 Farrow interpolator
   With ``x(k) = w[m+2+k]`` for k = -1..2 and ``mu`` the 10-bit interval:
