@@ -364,8 +364,10 @@ frequency error per dB of tilt, so 0.1 dB moves the loop by about Rs/550
 (roll-off 0.2). With ``CONTROL.FINE_FREQ`` set, the carrier loop filter
 takes slope_err instead, once for every reference whose slope is valid,
 with the shifts of ``FINE_GAIN``. Setting or clearing the bit clears the
-proportional output and keeps the integrator. The timing loop stays on the
-band-edge detector.
+proportional output and keeps the integrator. Errors of the old source that
+have not reached the integrator at the switch are dropped, both the one in
+the loop filter's first stage and those still in the detector or the
+estimator. The timing loop stays on the band-edge detector.
 
 In normal operation software starts the loops with the acquisition gear,
 sets ``FINE_FREQ`` with ``FINE_GAIN`` 0x041F once the timing has settled and
