@@ -519,13 +519,16 @@ Frame grid
   frame repeats the last descriptor and the queue is left as it is. A push
   whose tag equals that of the frame in progress replaces the repeated
   descriptor while the grid is still in the frame's header or in one of its
-  first min(16, S_new) slots, judged after the symbol of the same cycle;
-  any other push is queued. S = 0 is taken as 1. Descriptors pushed while
-  ``RUN`` is clear wait for the next run, and the queue and the last
-  descriptor are cleared when ``RUN`` falls. A ``GRID_ORIGIN`` write acts
-  after the symbol that the derotator offers in the same cycle, abandons the
-  frame in progress and counts N symbols, outside any frame, to the new
-  header. Origin writes while ``RUN`` is clear are ignored.
+  first min(16, S_new) slots, judged after the symbol of the same cycle.
+  Any other push is queued, including one with the tag of a frame that took
+  its descriptor from the queue or whose repeated descriptor was already
+  replaced, because such a frame has none to replace. S = 0 is taken as 1.
+  Descriptors pushed while ``RUN`` is clear wait for the next run, and the
+  queue and the last descriptor are cleared when ``RUN`` falls. A
+  ``GRID_ORIGIN`` write acts after the symbol that the derotator offers in
+  the same cycle, abandons the frame in progress and counts N symbols,
+  outside any frame, to the new header. Origin writes while ``RUN`` is
+  clear are ignored.
 
 Periods
   A period ends after the last symbol of a header or pilot block, or at an
