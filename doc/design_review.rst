@@ -170,8 +170,8 @@ Second reading
    * - C6
      - Descriptors come from the header decoder downstream, so a frame's
        descriptor can arrive after the frame has started.
-     - Tagged descriptors replace the repeated one up to the frame's first
-       pilot position (symbol 1,530).
+     - Tagged descriptors replace the repeated one while the grid is in the
+       frame's header or its first min(16, S) slots.
      - back-end unit test of the grid
 
 Model finding

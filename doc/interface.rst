@@ -309,12 +309,19 @@ empty it repeats the last one. A push to a full queue is dropped and sets
 which empties the queue.
 
 Each descriptor carries a frame tag, the frame number modulo 16 counted from
-the first frame after ``RUN`` (tag 0). A descriptor whose tag equals that of the
-frame in progress and that arrives before the frame's first pilot position
-(symbol 1,530 of the frame) replaces the repeated descriptor of that frame.
-The header decoder must therefore deliver each descriptor within 1,530
-symbols of its frame's start. A later one is applied to the next frame whose
-tag matches.
+the first frame after ``RUN`` (tag 0). A frame whose start finds no descriptor
+of its tag at the head of the queue runs on the repeated one. A descriptor with
+the tag of the frame in progress replaces that repeated descriptor while the
+grid is still in the frame's header or in one of its first min(16, S) slots,
+with S from the new descriptor, judged after the on-time symbol of the cycle
+in which the write takes effect. The header decoder must therefore deliver
+each descriptor so that its write takes effect before on-time symbol
+90 + 90 min(16, S, S_r) of its frame, counting the first header symbol as 1,
+where S_r is the slot count of the repeated descriptor. Every other descriptor
+is queued, including one with the tag of a frame that took its descriptor
+from the queue or whose repeated descriptor was already replaced, because
+such a frame has none to replace. A queued descriptor is applied to the next
+frame whose tag matches, and the descriptors behind it wait until then.
 
 ``GRID_ORIGIN`` places the grid: the on-time symbol N symbols after the write
 starts a header. The write closes the open period at once (see Pilot ring).
