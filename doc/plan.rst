@@ -532,7 +532,7 @@ Frame grid
 
 Periods
   A period ends after the last symbol of a header or pilot block, or at an
-  origin write if it holds symbols (a cut). Its mode is fixed at its first
+  origin write if it holds symbols (a cut). Its mode is set at its first
   symbol: it waits for its closing estimate when ``PHASE_EN`` is set and that
   symbol lies in a frame with pilots or outside any frame (among the N
   symbols that an origin write of N places before its header); otherwise it
@@ -579,14 +579,19 @@ Reader
   closed period, four at most), or on the open period. It opens a period as
   follows:
 
-  * pass mode, or ``PHASE_EN`` clear: the symbols leave unchanged, also from
-    an open period as they are written;
+  * pass mode, or ``PHASE_EN`` clear when the reader opens the period: the
+    period passes, also from an open period as its symbols are written;
   * a cut period: the last estimate taken is held on both sides;
   * its estimate at the queue head: interpolated between the left estimate
     and this one, or with this estimate on both sides if it is held or if
     the period is the first after ``RUN``, a flush or a cut;
   * waiting, and the ring holds 2,016 symbols or more: the last estimate
     taken is held on both sides, and the open period streams as it fills.
+
+  ``PHASE_EN`` also acts on each symbol as it enters the interpolator. With
+  it clear the symbol leaves unchanged, and once it is set again the rest
+  of the period leaves turned with the period's parameters, as if it had
+  stayed set. A period that passes leaves unchanged throughout.
 
   Held releases count the symbols of cut periods, of periods closed by a
   held estimate and of periods released by the fill rule. For an
