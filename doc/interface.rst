@@ -336,12 +336,16 @@ the estimate that closes its period is known, so that its phase can be
 interpolated between the reference estimates on both sides. The estimates
 wait in a four-entry queue.
 
-* A write of ``GRID_ORIGIN`` closes the open period at once; its symbols are
-  released with the latest estimate held on both sides and counted in
-  ``HELD_RELEASES``. The ring stores symbols in pairs, so when the period was
-  cut after an odd number of symbols its last symbol waits in the word
-  register and leaves behind the next on-time symbol. With no further
-  sample traffic it is not released.
+* A write of ``GRID_ORIGIN`` closes the open period at once. Its symbols are
+  released with one estimate held on both sides and counted in
+  ``HELD_RELEASES``. That estimate is the one that the reader took last from
+  the queue before it opened the period (phase 0 if it took none since
+  ``RUN``, and after a flush the last one taken before the flush). A header
+  cut after its first 26 symbols still gives an estimate, which the reader
+  takes from the queue without using it for the cut period. The ring stores
+  symbols in pairs, so when the period was cut after an odd number of
+  symbols its last symbol waits in the word register and leaves behind the
+  next on-time symbol. With no further sample traffic it is not released.
 * An estimate whose magnitude is below ``EST_MIN`` (a missing or corrupted
   reference) is replaced by the previous estimate, and the period's symbols
   count in ``HELD_RELEASES``.

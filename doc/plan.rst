@@ -581,7 +581,11 @@ Reader
 
   * pass mode, or ``PHASE_EN`` clear when the reader opens the period: the
     period passes, also from an open period as its symbols are written;
-  * a cut period: the last estimate taken is held on both sides;
+  * a cut period, a cut restart period included: the estimate that the
+    reader took last before it opens the period is held on both sides
+    (phase 0 if it took none since ``RUN``, and after a flush the last one
+    taken before the flush). The period's own SOF estimate, which a cut in
+    the rest of its header leaves standing, is taken off unused;
   * its estimate at the queue head: interpolated between the left estimate
     and this one, or with this estimate on both sides if it is held or if
     the period is the first after ``RUN``, a flush or a cut;
@@ -608,10 +612,10 @@ Overflow
   not read), when a fifth record is due or when the estimate queue
   overflows. The symbols stored and not yet sent, and the one arriving, are
   lost, the queue is emptied, and writing restarts with the first symbol of
-  the next header; every on-time symbol in between is lost too. The
-  restart period holds its header's estimate on both sides. Symbols already
-  sent to the interpolator, and the one offered at the port, still leave.
-  Lost symbols are counted one a cycle from a pending count.
+  the next header, which opens the restart period. Every on-time symbol in
+  between is lost too. Symbols already sent to the interpolator, and the
+  one offered at the port, still leave. Lost symbols are counted one a
+  cycle from a pending count.
 
 Ring memory
   A word holds symbol 2w in bits 23:0 and symbol 2w+1 in bits 47:24, each as
