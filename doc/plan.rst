@@ -288,34 +288,134 @@ Loop gains and the band-edge frequency loop
   meets neither bound, for the reason below, so it only pulls the carrier
   in and the phase slope holds it.
 
-  The frequency detector's self-noise sets how close the loop gets. The
-  model measures a low-frequency density of about 0.22 Rs per square root
-  of a symbol (roll-off 0.2, 7 taps, noise-free QPSK; 0.19 at roll-off
-  0.35). At the test signals' level (a unit symbol is 256 ADC LSBs) the
-  detector gain is about 7,400 LSBs per Rs, so the integral gain per symbol
-  is ``G = 0.225 x 2^-KI_SHIFT`` and the loop's frequency jitter is
-  ``0.22 sqrt(G/2) Rs``. Three standard deviations inside the bound need
-  ``G`` below 3e-8, that is KI_SHIFT of at least 23, a time constant of
-  3.7e7 symbols. N symbols of averaging leave about ``0.22 Rs / sqrt(N)``,
-  so the band-edge loop alone brings the residual inside the bound only
-  after about 6e7 symbols (0.9 s at 72 Msym/s). It holds a residual that
-  is inside the bound, and the acquisition gear pulls in a large offset to
-  within its own jitter.
+  Both detector gains grow with the prototype length. Every prototype is
+  scaled to 2047 at its centre, so a longer one sums more of the band edge,
+  and the detector's products grow with the square of that sum. The same
+  shifts would therefore give a wider loop at 9 and 11 taps, so the gains
+  are set per BE_TAPS. At the test signals' level (a unit symbol is 256 ADC
+  LSBs), roll-off 0.2 and noise-free QPSK the model gives:
 
-  ============================  ============  ==========================
-  Register setting              Value         Use
-  ============================  ============  ==========================
-  TIMING_GAIN                   0x0B01        KP 1, KI 11, every rate
-  CARRIER_GAIN, acquisition     0x090C        KP 12, KI 9, time constant
-                                              about 2,300 symbols
-  CARRIER_GAIN, tracking        0x1710        KP 16, KI 23
-  ============================  ============  ==========================
+  =======  ==================  ==================  ========================
+  BE_TAPS  Timing gain Kt      Frequency gain Kf   Frequency error density
+           (LSBs per symbol)   (LSBs per Rs)       d (Rs per square root
+                                                   of a symbol)
+  =======  ==================  ==================  ========================
+  5        880                 4,270               0.26
+  7        1,520               7,330               0.22
+  9        2,280               11,030              0.195
+  11       3,130               15,190              0.175
+  =======  ==================  ==================  ========================
 
-  The timing loop settles from 0.45 symbol and 30 ppm within about 200
-  symbols at 72 Msym/s and 1,100 at 10 Msym/s, and its step then wanders
-  by about 36 ppm (72 Msym/s) and 4 ppm (10 Msym/s) rms. The acquisition
-  gear leaves a frequency jitter of about 100 kHz rms at 72 Msym/s. The
-  closed-loop figures are in ``model/README.rst``.
+  Kf is the difference between the mean frequency errors of
+  ``model/run_loops.py --taps N --timing-gain KP KI --carrier-open
+  --offset=360e3 --symbols 20000 --settle 2000`` (timing gains of the table
+  below) and of the same run with ``--offset=-360e3``, over 0.01 Rs.
+  Kt and d come from the model's front end with both loops open: Kt from
+  the mean timing error at timing offsets of plus and minus 0.02 symbol over
+  20,000 symbols, and d from 1,024-symbol means over 300,000 symbols. Both
+  gains scale alike, by 0.58, 1.50 and 2.06 to 2.07 at 5, 9 and 11 taps
+  against 7, while d falls.
+
+  The proportional path sets the timing loop's margin. Its gain a symbol is
+  ``K = Kt 2^-(12 + KP_SHIFT) / sps``, with sps the samples per symbol (3.75
+  at 72 Msym/s). At 72 Msym/s and roll-off 0.2 the loop oscillates near
+  K = 0.10, with a period of about 58 symbols. KP_SHIFT is therefore chosen
+  per BE_TAPS so that K stays at or below the 7-tap value of 0.05, and
+  KI_SHIFT is KP_SHIFT + 10, so that the integral keeps its ratio to the
+  proportional path. At 11 taps 0x0C02 gives the 7-tap loop within 3%. At
+  10 Msym/s K is 7.2 times lower and the loop delay is shorter in symbols,
+  so the same setting serves every rate. Roll-off 0.2 is the hardest case:
+  at 0.35 Kt is 1.4 times higher, but the timing error is smaller (0.012
+  against 0.019 symbol rms at 7 taps).
+
+  The frequency detector's self-noise sets how close the band-edge loop
+  gets. Its integral gain a symbol is ``G = Kf 2^-(15 + KI_SHIFT)``, and
+  the loop's frequency jitter is ``d sqrt(G/2) Rs``. Three standard
+  deviations inside Rs/12,240 need KI_SHIFT 23 at 5 and 7 taps and 24 at 9
+  and 11 taps (23 would give Rs/12,100 and Rs/11,500 there), a time
+  constant ``1/G`` of 3.6e7 to 6.4e7 symbols. N symbols of averaging leave
+  about ``d Rs / sqrt(N)``, so the band-edge loop alone brings the residual
+  that far inside only after 4e7 to 9e7 symbols (0.6 to 1.3 s at
+  72 Msym/s). It holds a residual that is inside the bound, and the
+  acquisition gear pulls in a large offset to within its own jitter. The
+  tracking gear is too slow for a closed-loop run of the model, so its
+  setting rests on Kf and d. The acquisition gear holds at every length:
+  its time constant falls from 3,900 symbols at 5 taps to 1,100 at 11, and
+  its jitter rises only from about 210 to 270 kHz rms at 72 Msym/s, because
+  d falls as Kf grows. Both leave the residual far inside the slope's range
+  of 2.0 MHz, where ``FINE_FREQ`` takes over.
+
+  ==========================  ==========  ==========  ==========  ==========
+  Register setting            5 taps      7 taps      9 taps      11 taps
+  ==========================  ==========  ==========  ==========  ==========
+  TIMING_GAIN                 0x0B01      0x0B01      0x0C02      0x0C02
+  CARRIER_GAIN, acquisition   0x090C      0x090C      0x090C      0x090C
+  CARRIER_GAIN, tracking      0x1710      0x1710      0x1810      0x1810
+  FINE_GAIN, pull-in          0x041F      0x041F      0x041F      0x041F
+  FINE_GAIN, tracking         0x061F      0x061F      0x061F      0x061F
+  ==========================  ==========  ==========  ==========  ==========
+
+  0x0C02 is KP_SHIFT 2 and KI_SHIFT 12, and 0x1810 is KP_SHIFT 16 and
+  KI_SHIFT 24. ``FINE_GAIN`` acts on the reference slope, whose gain does
+  not depend on the prototype, and with these timing gains its noise is the
+  same at every length (Fine frequency, Gain). The settings give:
+
+  ========================================  ==============  ==============  ==============  ==============
+  Figure                                    5 taps          7 taps          9 taps          11 taps
+  ========================================  ==============  ==============  ==============  ==============
+  timing K at 72 Msym/s                     0.029           0.049           0.037           0.051
+  acquisition time constant (symbols)       3,900           2,300           1,500           1,100
+  acquisition jitter, 72 Msym/s (kHz rms)   170 to 240      220 to 260      250 to 270      270 to 280
+  tracking jitter, 3 sigma                  Rs/14,600       Rs/13,100       Rs/17,100       Rs/16,200
+  timing settled, 72 Msym/s (symbols)       198 to 212      159 to 162      178 to 191      161
+  timing settled, 10 Msym/s (symbols)       1,756 to 1,778  1,139 to 1,249  1,503 to 1,507  1,124 to 1,229
+  step wander, 72 Msym/s (ppm rms)          22              35 to 36        24              33 to 34
+  step wander, 10 Msym/s (ppm rms)          2.8             4.0 to 4.1      2.8 to 2.9      3.7 to 3.8
+  span residual, 72 Msym/s (kHz)            10.8            11.9            10.0            11.6
+  span residual, 10 Msym/s (kHz)            1.0             1.0             1.1             1.0
+  largest phase step (degrees)              99              101             83              93
+  decision errors                           0               0               0               0
+  ========================================  ==============  ==============  ==============  ==============
+
+  Each measured figure covers seeds 1 and 2 (``--seed``) of these runs of
+  ``model/run_loops.py --taps N --timing-gain KP KI``, noise-free, from
+  0.45 symbol and 30 ppm:
+
+  * ``--offset 300e3 --symbols 30000 --fine 1500 --track 4800 --settle 6000``,
+    which gives the settling and the step wander at 72 Msym/s, and the same
+    with ``--rolloff 0.25``, ``--rolloff 0.35`` and ``--modulation 8psk``;
+  * ``--offset 300e3 --symbols 60000 --fine 1500 --track 4800 --settle 10000``,
+    and the same with ``--tilt 0.1``;
+  * ``--offset 3e6 --symbols 30000 --fine 9000 --track 12200 --settle 15000``;
+  * ``--rate 10e6 --offset 300e3 --symbols 40000 --fine 8000 --track 11300
+    --settle 14000``, for the 10 Msym/s rows;
+  * ``--offset 300e3 --symbols 200000 --settle 20000`` (band-edge only), for
+    the acquisition jitter row alone, as the residual's standard deviation
+    over symbols 100,000 to 200,000.
+
+  The step wander is the step in use at each on-time strobe against the
+  true step, after the ``--settle`` symbol, read from the run's trace
+  (``run_loops.py`` does not print it). The time constants and the
+  tracking jitter are computed from Kf and d. The span residual is the
+  largest 1,535-symbol mean residual after the ``--settle`` symbol, and the
+  phase step the largest between consecutive references. The residuals stay
+  at about half of the bound at 72 Msym/s (23.5 kHz) and a third of it at
+  10 Msym/s (3.26 kHz).
+
+  With 0x0B01 at 11 taps K is 0.10 and the timing loop oscillates. In the
+  first run the step then wanders by 110 to 118 ppm rms (up to 985 ppm),
+  and at roll-off 0.2 and 0.25 the 100-symbol means of the timing error
+  still leave 0.05 symbol after symbol 23,000. 10 of the 14 runs at
+  72 Msym/s end with decision errors (1,265 in all), and the 3 MHz run
+  with seed 2 leaves a residual of 28.0 kHz, above the bound, with 1,139
+  of them. At 9 taps 0x0B01 gives K = 0.074. Those runs hold with no
+  decision error, but the step wanders by 57 to 58 ppm rms in the first
+  run, the span residual reaches 17.8 kHz (0.38 turn) and a phase step
+  166 degrees, against the limit of 180.
+
+  The detector gains grow with the square of the signal level. A signal at
+  the ADC's full scale (peaks at 511 rather than 440) raises K by 1.35, to
+  0.067 at 7 taps and 0.069 at 11, which is still below that 0.074.
 
 Loop delay
 ----------
