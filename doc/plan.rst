@@ -458,23 +458,26 @@ Fine frequency
 
 The band-edge detector pulls the carrier in from large offsets, but it
 cannot hold the residual inside the reference unwrap. Its self-noise leaves
-about 100 kHz rms at 72 Msym/s with the acquisition gear, and a tilt of the
-spectrum between the band edges biases it: the model finds 130 LSBs of
-frequency error per dB of tilt, so 0.1 dB moves the loop by about Rs/550
-(roll-off 0.2). With ``CONTROL.FINE_FREQ`` set, the carrier loop filter
-takes slope_err instead, once for every reference whose slope is valid,
-with the shifts of ``FINE_GAIN``. Setting or clearing the bit clears the
-proportional output and keeps the integrator. Errors of the old source that
-have not reached the integrator at the switch are dropped, both the one in
-the loop filter's first stage and those still in the detector or the
-estimator. The timing loop stays on the band-edge detector.
+about 210 to 270 kHz rms at 72 Msym/s with the acquisition gear (5 to 11
+taps), and a tilt of the spectrum between the band edges biases it: the
+model finds 130 LSBs of frequency error per dB of tilt, so 0.1 dB moves the
+loop by about Rs/550 (roll-off 0.2, 7 taps). With ``CONTROL.FINE_FREQ``
+set, the carrier loop filter takes slope_err instead, once for every
+reference whose slope is valid, with the shifts of ``FINE_GAIN``. Setting
+or clearing the bit clears the proportional output and keeps the
+integrator. Errors of the old source that have not reached the integrator
+at the switch are dropped, both the one in the loop filter's first stage
+and those still in the detector or the estimator. The timing loop stays on
+the band-edge detector.
 
-In normal operation software starts the loops with the acquisition gear,
-sets ``FINE_FREQ`` with ``FINE_GAIN`` 0x041F once the timing has settled and
+In normal operation software starts the loops with the acquisition gear
+and the timing gain of the prototype length (Loop gains), sets
+``FINE_FREQ`` with ``FINE_GAIN`` 0x041F once the timing has settled and
 the band-edge loop holds the residual well inside the slope's range, and
 writes the tracking gain after two more references. At 72 Msym/s from
 300 kHz the switch can come after 1,500 symbols; from 3 MHz, or from 300 kHz
 at 10 Msym/s, the band-edge loop needs 8,000 to 9,000 symbols first.
+These switch points hold at every BE_TAPS.
 
 Slope range
   The centres of A1 and A2 lie m symbols apart, so the angle of P is
@@ -507,7 +510,11 @@ Gain
   update the residual's jitter is ``sigma_e sqrt(g / (2 - g))``. The model
   measures sigma_e of about 70 LSBs on the noise-free test signals, from
   the pulse's ISI because the block has no matched filter, and 980 LSBs at
-  an Es/N0 of 1 dB (1.7 times that on a SOF).
+  an Es/N0 of 1 dB (1.7 times that on a SOF). The ISI moves with the timing
+  error, so sigma_e depends on the timing loop and not on the prototype:
+  with the timing gains of the Loop gains table its runs at 72 Msym/s give
+  53 to 84 LSBs at every BE_TAPS, and the same runs at 11 taps with 0x0B01
+  give 80 to 191 LSBs. ``FINE_GAIN`` is therefore the same at every length.
 
   =========  =====  ========================================================
   FINE_GAIN  g      Use and residual jitter
