@@ -319,7 +319,7 @@ Loop gains and the band-edge frequency loop
   The proportional path sets the timing loop's margin. Its gain a symbol is
   ``K = Kt 2^-(12 + KP_SHIFT) / sps``, with sps the samples per symbol (3.75
   at 72 Msym/s). At 72 Msym/s and roll-off 0.2 the loop oscillates near
-  K = 0.10, with a period of about 58 symbols. KP_SHIFT is therefore chosen
+  K = 0.10 (11 taps with 0x0B01, below). KP_SHIFT is therefore chosen
   per BE_TAPS so that K stays at or below the 7-tap value of 0.05, and
   KI_SHIFT is KP_SHIFT + 10, so that the integral keeps its ratio to the
   proportional path. At 11 taps 0x0C02 gives the 7-tap loop within 3%. At
