@@ -156,6 +156,59 @@ proc buffer_over {name master loads {reach ""} {at ""}} {
 
 proc centre_of_points {points} { weighted_centre [lmap point $points { lreplace $point 2 2 1 }] }
 
+# Wire from a source point to a group of load points, as the half perimeter of the box round
+# them all, which is the rectilinear Steiner length for up to three points.
+proc box_wire {source points} {
+    set xs [concat [lindex $source 0] [lmap point $points { lindex $point 0 }]]
+    set ys [concat [lindex $source 1] [lmap point $points { lindex $point 1 }]]
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+# Count groups of load points for drivers at one source, none larger than an even share of the
+# points, which bounds each driver's pin load. Of all such groupings the one whose longest
+# wire from the source is shortest is taken, then the one with the least wire in all, so that
+# loads in one direction share a driver and no driver gets two opposite wires.
+proc wire_groups {source points count} {
+    set ::wire_groups_best ""
+    set most [expr {([llength $points] + $count - 1) / $count}]
+    wire_groups_search $source $points $count $most {} 0 0.0
+    if {$::wire_groups_best eq ""} { error "wire_groups: no grouping of [llength $points] points in $count groups" }
+    lindex $::wire_groups_best 2
+}
+
+# Points are placed one by one into a group that has room or a new one, and a branch stops as
+# soon as its longest wire passes the best found.
+proc wire_groups_search {source points count most groups longest total} {
+    if {![llength $points]} {
+        if {[llength $groups] != $count} return
+        set best $::wire_groups_best
+        if {$best eq "" || $longest < [lindex $best 0] || ($longest == [lindex $best 0] && $total < [lindex $best 1])} {
+            set ::wire_groups_best [list $longest $total $groups]
+        }
+        return
+    }
+    if {[llength $points] < $count - [llength $groups]} return
+    set rest [lassign $points point]
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+        set group [lindex $groups $index]
+        if {[llength $group] >= $most} continue
+        set joined [concat $group [list $point]]
+        set old [box_wire $source $group]
+        set wire [box_wire $source $joined]
+        set next_longest [expr {max($longest, $wire)}]
+        if {$::wire_groups_best ne "" && $next_longest > [lindex $::wire_groups_best 0]} continue
+        wire_groups_search $source $rest $count $most [lreplace $groups $index $index $joined] \
+            $next_longest [expr {$total - $old + $wire}]
+    }
+    if {[llength $groups] < $count} {
+        set wire [box_wire $source [list $point]]
+        set next_longest [expr {max($longest, $wire)}]
+        if {$::wire_groups_best eq "" || $next_longest <= [lindex $::wire_groups_best 0]} {
+            wire_groups_search $source $rest $count $most [concat $groups [list [list $point]]] $next_longest [expr {$total + $wire}]
+        }
+    }
+}
+
 # Groups of at most fanout loads, cut in two along the longer span until the star from each
 # centre is at most span um, which bounds the edge at the far loads.
 proc fanout_groups {points fanout span} {

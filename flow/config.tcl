@@ -198,6 +198,7 @@ set fanout_tree_wire_factor 2.0
 # three times their half-perimeter.
 set fanout_tree_upper_wire_factor 3.0
 set fanout_tree_local_span  500.0   ;# um, half-perimeter up to which a net above the leaves is sized
+set fanout_tree_root_reach  700.0   ;# um from the root to a top cell of the scan enable and reset trees, at most
 set fanout_tree_wire_cap    [expr {1.73072e-4 * 1.12}]   ;# pF per um
 set scan_tree_fanout    8
 set reset_sync_output   {*reset_sync*stage2*}   ;# the synchronizer's last flop, kept as it is

@@ -179,9 +179,11 @@ set gate_sinks [lmap point [of_kind $gate_points gate] { list {*}[lrange $point 
 set large_gates [lmap point [of_kind $gate_points large] { list {*}[lrange $point 0 2] [lindex $point 3 0] }]
 
 # TRUNK
+# The branches are shared out by the wire that each trunk buffer then drives, not by place
+# alone: a cut by place can give one buffer two branches on opposite sides of the core centre.
 set trunks {}
 set branch_points [lmap branch $branches { list {*}[lmap value [iterm_centre [cell_input $branch]] { um $value }] 1 [cell_input $branch] }]
-foreach group [bisect $branch_points $trunk_count] {
+foreach group [wire_groups [list $trunk_x $trunk_y] $branch_points $trunk_count] {
     set offset [expr {([llength $trunks] - ($trunk_count - 1) / 2.0) * $trunk_spacing}]
     lappend trunks [add_buffer clk_trunk_[llength $trunks] $trunk_cell [list [expr {$trunk_x + $offset}] $trunk_y] $clock_net \
         [lmap member $group { lindex $member 3 }]]
@@ -329,7 +331,8 @@ detailed_placement
 # kept from later repairs: they would shrink its untimed buffers and chain them again. It is
 # built once the clock tree's cells are legal, which otherwise moved its buffers from their
 # loads' centres and broke the transition limit on six of its pins.
-set scan_tree [build_fanout_tree $block [[$block findBTerm $scan_enable] getNet] $scan_enable $fanout_tree_cells $scan_tree_fanout]
+set scan_tree [build_fanout_tree $block [[$block findBTerm $scan_enable] getNet] $scan_enable $fanout_tree_cells $scan_tree_fanout \
+    $fanout_tree_root_reach]
 
 # RESET TREE
 # The synchronized reset is released at a clock edge and timed for recovery and removal, yet
@@ -338,7 +341,7 @@ set scan_tree [build_fanout_tree $block [[$block findBTerm $scan_enable] getNet]
 # corner and adds removal slack at the fast one.
 set reset_source [reset_tree_source $block $reset_sync_output]
 if {$reset_source eq "NULL"} { error "no loads on the synchronized reset after $reset_sync_output" }
-set reset_tree [build_fanout_tree $block $reset_source rst_n_sync $fanout_tree_cells $reset_tree_fanout]
+set reset_tree [build_fanout_tree $block $reset_source rst_n_sync $fanout_tree_cells $reset_tree_fanout $fanout_tree_root_reach]
 
 global_connect
 detailed_placement

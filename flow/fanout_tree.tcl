@@ -226,7 +226,7 @@ proc reset_tree_source {block flop_pattern} {
 
 # Rebuilds the whole tree behind a source net, with one buffer beside its pin or driver that
 # drives the root. New cells and nets are named after the tree; their names are returned.
-proc build_fanout_tree {block source name cells fanout} {
+proc build_fanout_tree {block source name cells fanout {reach 0}} {
     set db [ord::get_db]
     lassign [tree_loads $source] loads repeaters
 
@@ -291,6 +291,19 @@ proc build_fanout_tree {block source name cells fanout} {
         }
         set points $next
         incr level
+    }
+    # Given a reach, a top-level cell farther than that from the root stands nearer to it, with
+    # the strong cell, so that the root net spans less of the core. That net drives every top
+    # cell from one buffer and is kept from repair, so its far ends slow with its length.
+    set dbu [$block getDbUnitsPerMicron]
+    foreach point $points {
+        lassign $point x y load
+        set distance [expr {(abs($x - $source_x) + abs($y - $source_y)) / double($dbu)}]
+        if {$reach > 0 && $distance > $reach && ![string match *dbITerm* $load]} {
+            set share [expr {$reach / $distance}]
+            $load setLocation [expr {round($source_x + ($x - $source_x) * $share)}] [expr {round($source_y + ($y - $source_y) * $share)}]
+            $load swapMaster [$db findMaster [lindex $::fanout_tree_upper_cells end]]
+        }
     }
     foreach point $points {
         set load [lindex $point 2]
