@@ -334,7 +334,13 @@ On-time symbols, derotated by the carrier NCO, are written into the pilot ring
 (header or pilot block) to the end of the next. A symbol is read out only once
 the estimate that closes its period is known, so that its phase can be
 interpolated between the reference estimates on both sides. The estimates
-wait in a four-entry queue.
+wait in a four-entry queue. This holds for a period whose first symbol lies in
+a frame with pilots or outside any frame, among the N symbols that a
+``GRID_ORIGIN`` write of N places before its header. A period whose first
+symbol lies in a frame without pilots passes: its symbols leave as soon as
+they are stored, with the carrier NCO's derotation alone. A header that
+``RUN`` or a ``GRID_ORIGIN`` write of 0 places lies in its own frame, so it
+passes when that frame has no pilots (plan, Periods).
 
 * A write of ``GRID_ORIGIN`` closes the open period at once. Its symbols are
   released with one estimate held on both sides and counted in

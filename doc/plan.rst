@@ -868,7 +868,10 @@ Clock
   to 158 ps, and one ``buf_16`` at the pin would load the chip's driver with 17.5 fF. Six
   8-strength trunk buffers load the root as three 16-strength ones did, and each drives one or
   two branches, where a 16-strength one drove four branches over 1,100 um of wire to a 150 ps
-  edge.
+  edge. The branches are shared out so that the longest wire of any trunk buffer, taken as the
+  box round the trunk and its branches, is the shortest possible with at most an even share of
+  the branches on a buffer (two of the ten). A cut by place alone gave one buffer a branch on each side of the core centre,
+  1,081 um of wire and a 176 ps edge.
 
   Below the trunk the tree has a designed top, which ``flow/cts.tcl`` builds from the placed
   sinks. A free register counts one and a gate counts its registers. The load is cut into eight
@@ -1183,7 +1186,11 @@ Scan enable and reset trees
   load: the pins' capacitance and twice the half-perimeter of its net at the slow corner's wire
   capacitance. A leaf whose loads lie on both sides of an SRAM is split there. Nets above the
   leaves are sized the same way while they span less than 500 um; the longer ones keep 8- and
-  16-strength cells, since their far ends slow with the wire alone. The clock check measures
+  16-strength cells, since their far ends slow with the wire alone. The root buffer stands at
+  the source, the ``scan_en`` pin or the synchronizer, and drives the top cells over one kept
+  net, so a top cell farther than 700 um from it stands nearer, with a 16-strength cell. A top
+  cell of the reset tree at its loads' centre in the pilot ring channel, 1,294 um from the
+  root, gave the root net 2,650 um and that cell a 0.51 ns edge. The clock check measures
   every pin of both trees against the 0.5 ns data transition limit at each corner.
 
 Placement density
