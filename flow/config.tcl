@@ -18,6 +18,8 @@ set east_strip     200.0
 set sample_banks   {*u_sample_ring*u_bank_even* *u_sample_ring*u_bank_odd*}
 # Sample pin registers, whose only loads are the banks' write data, kept between the banks
 set sample_channel_cells {u_sample_ring.port_*}
+set sample_port_reach    150.0   ;# um from the west core edge to a pin register, at most
+set port_buffer_reach    30.0    ;# um from an input pin to its first cell, at most
 set pilot_banks    {*u_pilot_ring*u_bank0* *u_pilot_ring*u_bank1* *u_pilot_ring*u_bank2* *u_pilot_ring*u_bank3*}
 set state_ram      {*u_lock_detect*u_state_ram*}
 set macro_orients  {R0 MX}
@@ -229,6 +231,7 @@ set clock_root_layer  Metal4          ;# the root net up the trunk
 # The clock layers by direction, blocked in the halo along each side of a macro without pins
 set vertical_layers   {Metal4}
 set horizontal_layers {Metal5}
+set halo_corner_open  14.4   ;# um of a halo strip left open beside a side with pins, two gcells
 # Capacity held back for the detailed router, by layer. Metal2 carries most pin access and is
 # kept the freest.
 set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}

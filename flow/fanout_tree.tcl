@@ -263,13 +263,14 @@ proc build_fanout_tree {block source name cells fanout {reach 0}} {
     while {[llength $points] > $fanout - [llength $inverted]} {
         set next {}
         set index 0
-        # Leaves are sized for their loads, and neither they nor the level above them span an
-        # SRAM: a first-level net of the scan enable tree with leaves on both sides of a pilot
-        # ring bank ran 1,536 um round it and gave its leaves 0.58 ns edges. Above them a net is
-        # sized for its load while it stays local; one that spans more of the core keeps a strong
-        # cell, since its far ends slow with the wire alone.
+        # Leaves are sized for their loads, and no net spans an SRAM: a first-level net of the
+        # scan enable tree with leaves on both sides of a pilot ring bank ran 1,536 um round it
+        # and gave its leaves 0.58 ns edges, and a second-level one round the sample banks ran
+        # 3,300 um to 0.51 ns. Above the leaves a net is sized for its load while it stays
+        # local; one that spans more of the core keeps a strong cell, since its far ends slow
+        # with the wire alone.
         set groups [split_points $points $fanout]
-        if {$level <= 1} { set groups [concat {*}[lmap cluster $groups { split_at_macros $cluster }]] }
+        set groups [concat {*}[lmap cluster $groups { split_at_macros $cluster }]]
         foreach group $groups {
             lassign [centre_of $group] x y
             if {$level == 0 || [point_span $x $y $group] < $::fanout_tree_local_span} {

@@ -10,7 +10,10 @@ global_placement -timing_driven -density $place_density
 # see the way round a 700 um macro. Left free, some input registers of the even bank landed north
 # of it, and their nets ran 1.4 mm round its east end. Those registers are moved back into the
 # channel before legalization. A region would do it too, but keeps every other cell out of the
-# channel, which then overflowed at its mouth.
+# channel, which then overflowed at its mouth. The same pull drew the register of adc_valid,
+# whose loads sit at the mouth, 700 um from its pin, and the pin then carried that wire, which a
+# Liberty view lumps into one capacitance. So the pin registers also stand within reach of the
+# west edge, where their pins are.
 lassign $sample_banks even_pattern odd_pattern
 set even_box [[find_macro $block $even_pattern] getBBox]
 set odd_box [[find_macro $block $odd_pattern] getBBox]
@@ -19,6 +22,7 @@ set halo [expr {round($macro_halo * $dbu)}]
 set channel_low [expr {[$odd_box yMax] + $halo}]
 set channel_high [expr {[$even_box yMin] - $halo}]
 set channel_east [expr {[$even_box xMax] + $halo}]
+set register_east [expr {min($channel_east, [[$block getCoreArea] xMin] + round($sample_port_reach * $dbu))}]
 set moved 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { continue }
@@ -27,7 +31,7 @@ foreach inst [$block getInsts] {
         lassign [$inst getLocation] x y
         set height [[$inst getMaster] getHeight]
         set inside_y [expr {min(max($y, $channel_low), $channel_high - $height)}]
-        set inside_x [expr {min($x, $channel_east)}]
+        set inside_x [expr {min($x, $register_east)}]
         if {$inside_x != $x || $inside_y != $y} {
             $inst setLocation $inside_x $inside_y
             incr moved
@@ -219,5 +223,31 @@ split_tapped_nets design
 # between a cone and its register, so that the clock tree starts from a placement that meets.
 repair_timing -setup -setup_margin $setup_margin_placed
 split_tapped_nets timing
+
+# PORT BUFFERS
+# The setup repair can rebuffer a port's net and leave its first cell far from the pin: the
+# buffer of adc_valid went 417 um into the sample channel, and a Liberty view, which lumps the
+# pin's wire into one capacitance, then read its setup and hold 4 to 6 ps optimistic. The first
+# cell behind every input pin with one load moves back beside the pin.
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} continue
+    set inst [[lindex [$net getITerms] 0] getInst]
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set master [$inst getMaster]
+    set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    lassign [$inst getLocation] old_x old_y
+    if {abs($old_x - $x) + abs($old_y - $y) <= round($port_buffer_reach * $dbu)} continue
+    $inst setLocation $x $y
+    incr moved
+}
+puts "port buffers: $moved moved back beside their pins"
 
 write_db $::env(FLOW_DB_OUT)

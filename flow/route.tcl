@@ -34,6 +34,16 @@ foreach macro $macro_boxes {
     foreach {side strip layers} $strips {
         if {[dict exists $pin_sides $side]} continue
         lassign $strip sx0 sy0 sx1 sy1
+        # Nets to the pins on a side turn round the corner beside it, so a strip stops short of
+        # a side with pins: at the sample channel's east mouth the blocked Metal4 tracks beside
+        # the odd bank's north-east corner left one gcell edge over capacity.
+        if {$side in {west east}} {
+            if {[dict exists $pin_sides north]} { set sy1 [expr {$y1 - $halo_corner_open}] }
+            if {[dict exists $pin_sides south]} { set sy0 [expr {$y0 + $halo_corner_open}] }
+        } else {
+            if {[dict exists $pin_sides east]} { set sx1 [expr {$x1 - $halo_corner_open}] }
+            if {[dict exists $pin_sides west]} { set sx0 [expr {$x0 + $halo_corner_open}] }
+        }
         set sx0 [expr {max($sx0, [lindex $die 0])}]
         set sy0 [expr {max($sy0, [lindex $die 1])}]
         set sx1 [expr {min($sx1, [lindex $die 2])}]
