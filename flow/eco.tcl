@@ -514,16 +514,23 @@ proc clone_loads {driver net} {
     }
     return $clones
 }
+# A clone also loads its driver's input nets, which may then need clones of their own, so the
+# pass repeats until it clones nothing.
 set buffered 0
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [llength [net_loads $net]] <= $fanout_limit} continue
-    set driver [net_driver $net]
-    if {$driver eq "NULL" || $driver ni [dict values $mapped] || [[$driver getMaster] isSequential]} continue
-    set loads [llength [net_loads $net]]
-    set clone_from [centre_of_inst $driver]
-    set clones [clone_loads $driver $net]
-    puts "eco: $name had $loads loads; [join [lmap clone $clones { plain [$clone getName] }] {, }] cloned [plain [$driver getName]]"
+set cloned 1
+while {$cloned} {
+    set cloned 0
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {$net eq "NULL" || [llength [net_loads $net]] <= $fanout_limit} continue
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || $driver ni [dict values $mapped] || [[$driver getMaster] isSequential]} continue
+        set loads [llength [net_loads $net]]
+        set clone_from [centre_of_inst $driver]
+        set clones [clone_loads $driver $net]
+        puts "eco: $name had $loads loads; [join [lmap clone $clones { plain [$clone getName] }] {, }] cloned [plain [$driver getName]]"
+        incr cloned
+    }
 }
 
 # A base net that the ECO's taps take past the limit gives those taps a spare buffer of their
