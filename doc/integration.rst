@@ -8,7 +8,8 @@ places two instances of it, one per tuner, both from the same GDS. The block
 has one clock (``clk``), one reset (``rst_n``), two supplies (``VDD``,
 ``VSS``) and no analog pins. Its ports and registers are specified in the
 Ajmer-TCR interface document. Figures below name the run that made them
-(see the run table in ``runs/``), mostly run release-1.6.
+(see the run table in ``runs/``), mostly run release-1.7, which laid out
+the base alone (the revision's ECO has no layout in release 1.7).
 
 Placement and orientation
 -------------------------
@@ -78,19 +79,18 @@ and each crossing needs its TopVia2 array.
   the block's drop and the chip's add up.
 * We hold the block to 0.5% per rail. The chip may then drop up to 2.5% per
   rail down to the crossings.
-* Run release-1.6 measured 0.113% on VDD (1.36 mV) and 0.109% on VSS
-  (1.31 mV) at the sustained workload, 57.7 mW a block in the sign-off power
-  check (57.8 mW for ``tcr_eco``, 0.113% and 0.109%). The worst VDD point is
-  the trunk buffer ``clk_trunk_3`` at (984.4, 653.5) um, at the core centre,
-  and the worst VSS point a cell at (726.2, 590.0) um, beside the sample ring
-  channel's mouth. Release 1.5 dropped 0.139% and 0.108%.
+* Run release-1.7 measured 0.131% on VDD (1.57 mV) and 0.144% on VSS
+  (1.72 mV) at the sustained workload, 58.1 mW a block in the sign-off power
+  check. The worst VDD point is an output buffer at (1,949.7, 1,001.5) um,
+  beside the ``sym_`` pins on the east edge, and the worst VSS point a clock
+  leaf at (1,132.3, 15.4) um, on the south edge west of the loop-state RAM.
+  Release 1.6 dropped 0.113% and 0.109%.
 * In the chip assembly trial (below) tuner 0, placed N, meets the chip's
   straps at the block's own offsets, and tuner 1, placed FS 21.00 um above
   it, at others: VDD at block y 186.76 um + k x 200 um (150 points) and VSS
   at 86.76 um + k x 200 um (182 points). Measured by the sign-off command's
-  own IR check with each instance's feed points, run release-1.6 gave
-  tuner 0 0.113% on VDD and 0.109% on VSS, and tuner 1 0.123% and 0.116%
-  (0.123% and 0.116% at ``tcr_eco``).
+  own IR check with each instance's feed points, run release-1.7 gave
+  tuner 0 0.131% on VDD and 0.144% on VSS, and tuner 1 0.126% and 0.128%.
   Both stay under our 0.5% share. Another arrangement should be measured
   the same way (``make check-assembly-ir``).
 
@@ -138,22 +138,22 @@ Our own clock check, with that driver and the constraints' derates, reads:
 ==========  ===================  ==========  ========================
 Corner      Insertion, latest    Skew        Run
 ==========  ===================  ==========  ========================
-slow        1.439 ns             125 ps      release-1.6
-typical     0.929 ns             92 ps       release-1.6
-fast        0.645 ns             79 ps       release-1.6
+slow        1.432 ns             139 ps      release-1.7
+typical     0.928 ns             108 ps      release-1.7
+fast        0.642 ns             95 ps       release-1.7
 ==========  ===================  ==========  ========================
 
 The Liberty views carry the latency as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` on ``clk``, without derates, so the chip's own
 derates apply on top. At an edge of 0.097 ns on ``clk``, in the base views
-of run release-1.6, written on each corner's scaled parasitics (see Views):
+of run release-1.7, written on each corner's scaled parasitics (see Views):
 
 ==========  ==========  ==========
 Corner      Earliest    Latest
 ==========  ==========  ==========
-slow        1.271 ns    1.390 ns
-typical     0.825 ns    0.913 ns
-fast        0.565 ns    0.641 ns
+slow        1.251 ns    1.383 ns
+typical     0.808 ns    0.911 ns
+fast        0.547 ns    0.638 ns
 ==========  ==========  ==========
 
 The views that run release-1.2 shipped were written on the nominal
@@ -162,7 +162,7 @@ parasitics of that layout and gave 1.212 and 1.365 ns at the slow corner,
 and 1.397 ns, 0.565 and 0.640 ns.
 
 The port budgets count from the mean clock arrival at the block's registers
-(1.305 ns at the slow corner in run release-1.6), not from the pin.
+(1.304 ns at the slow corner in run release-1.7), not from the pin.
 The chip's tree should therefore reach the block's ``clk`` pin early by about
 this latency against the chip registers that drive and sample the block's
 ports.
@@ -199,10 +199,10 @@ Scan and memory test
 --------------------
 
 Every flop is a scan flop, stitched by location into 8 chains, from
-``scan_in[k]`` to ``scan_out[k]``. In run release-1.6 the base has 5,456
-flops, 682 a chain, of which 63 are spare flops that hold 0. The revision
-takes one spare flop for its new register, so both revisions have the same
-chains. The chains shift at 50 MHz with ``scan_en`` at 1, which
+``scan_in[k]`` to ``scan_out[k]``. In run release-1.7 the base has 5,461
+flops, 682 or 683 a chain, of which 68 are spare flops that hold 0. The
+revision takes one spare flop for its new register, so both revisions have
+the same chains. The chains shift at 50 MHz with ``scan_en`` at 1, which
 also makes every clock gate pass the clock. ``scan_en`` must be 0 in mode
 ``func``. There is one clock, so the chains hold no lockup latch. The RTL
 ties ``scan_out`` low, so a chip simulation of the chains needs the netlist
@@ -270,7 +270,8 @@ They differ in two places only:
 From release 1.2 the revision is a metal-only change of the base. Its logic
 takes spare cells that the base already holds, and it adds, removes, moves
 and resizes no cell. The two GDS files differ only in Metal2 to Metal5 and
-Via1 to Via4 (``make check-masks``, run release-1.6), so both revisions share
+Via1 to Via4 (``make check-masks``, run release-1.6, the last with a revised
+layout), so both revisions share
 every base layer up to Metal1, and the choice between them is a set of eight
 metal masks.
 
@@ -366,14 +367,14 @@ late at them. So each corner's session also times the flat block at loads in
 rebuilds each output's clock-to-output tables on the fewest points that stay
 within 0.3 ps of it (4 to 13 loads an output). The 1 ps bound covers that
 error with the derates and the Liberty's rounding. The largest differences
-in run release-1.6, the same at both revisions:
+in run release-1.7, at the base:
 
 ==========  ====================  ==========================
 Corner      Ideal clock edges     ``sg13g2_buf_4`` on ``clk``
 ==========  ====================  ==========================
-slow        0.40 ps               0.72 ps
-typical     0.45 ps               0.53 ps
-fast        0.39 ps               0.40 ps
+slow        0.39 ps               0.71 ps
+typical     0.49 ps               0.82 ps
+fast        0.39 ps               0.48 ps
 ==========  ====================  ==========================
 
 Each cell gives the largest difference either way over every port, load,
@@ -397,8 +398,8 @@ edge and quantity.
   driven. On the release 1.4 layouts, whose pin was an ``sg13g2_inv_16``
   (47.00 fF rising at the slow corner), the driven conditions read 3.4 to
   4.8 ps later through the views and failed the 1 ps optimistic bound. With
-  the ``buf_8`` at the pin the driven conditions read within 0.72 ps either
-  way at every port and corner (run release-1.6), and the chip can time
+  the ``buf_8`` at the pin the driven conditions read within 0.82 ps either
+  way at every port and corner (run release-1.7), and the chip can time
   the views with its real clock driver.
 * The check fails on the fast view in place of the slow one, on a slow view
   written from the nominal parasitics, on a view whose early
@@ -441,8 +442,7 @@ settings are in ``tests/cases/assembly/arrangement.tcl``.
   The kit's DRC deck, main rules without the density and extra rules, on a
   copy in which the SRAMs keep only Metal2 to Metal4 (their pins and supply
   stripes), as the block's own sign-off leaves their interiors out: no
-  marker from 590 rules in 884 s (run release-1.6, base; 884 s for the
-  revision).
+  marker from 590 rules in 1,193 s (run release-1.7, base).
 * Abstract: the LEF agrees with the GDS in outline, in every pin's layer,
   shape and label, and its obstructions cover every other shape on Metal1 to
   TopMetal1. The obstructions cover the whole outline on each of those
@@ -453,28 +453,28 @@ settings are in ``tests/cases/assembly/arrangement.tcl``.
   that clock, is timed at three corners, once with each instance as its
   Liberty view and once as its netlist with its SPEF read for its instance
   path, with the chip's routes extracted in both. Every chip port agreed
-  within the views check's bounds; the largest difference was 0.28 ps (run
-  release-1.6), with ideal edges at the chip clock ports and with the
+  within the views check's bounds; the largest difference was 0.31 ps (run
+  release-1.7), with ideal edges at the chip clock ports and with the
   driver on them. The driven condition puts the constraints'
   ``sg13g2_buf_4`` on ``t0_clk`` and ``t1_clk``, under the same bounds. On
   the release 1.4 assembly the views
   read every chip port 2.8 to 4.1 ps later than the netlists there, because
   a Liberty pin is one lumped capacitance where the netlist sees the clock
   wire's resistance, and failed the 1 ps optimistic bound. With the small
-  first cell of release 1.5 they meet it (runs release-1.5 and release-1.6).
+  first cell of release 1.5 they meet it (runs release-1.5 to release-1.7).
 * Static drop: see Power.
 
 What the chip must still do, and what the trial did not check:
 
 * Density is the chip's fill to complete. The block carries no fill, and
-  ``make density`` records the kit's density deck on both revisions (run
-  density-1.6, SRAMs black-boxed as in the block's DRC). No maximum rule
-  has a marker: Activ covers 33.9% of the die with the SRAMs' interiors
-  (at most 55%) and 38.3% of its densest 800 um window (at most 65%), and
-  Metal1 32.8% of its densest window (at most 75%). The minimum rules are
+  ``make density`` records the kit's density deck on each revision (run
+  density-1.7, the base, SRAMs black-boxed as in the block's DRC). No maximum
+  rule has a marker: Activ covers 33.9% of the die with the SRAMs' interiors
+  (at most 55%) and 38.7% of its densest 800 um window (at most 65%), and
+  Metal1 33.7% of its densest window (at most 75%). The minimum rules are
   the chip's: Activ 33.9% globally against 35%, Metal1 to Metal5 26.6%,
-  12.8%, 16.6%, 13.5% and 9.4% against 35%, windows of Metal2 to Metal5 down
-  to 6.5% against 25%, TopMetal1 5.65% (the block's supply straps) and
+  12.7%, 16.1%, 13.6% and 9.7% against 35%, windows of Metal2 to Metal5 down
+  to 6.9% against 25%, TopMetal1 5.65% (the block's supply straps) and
   TopMetal2 0% against 25%.
 * The SRAMs' interiors were not checked, as in the block's own DRC.
 * The trial holds only N and FS, the two orientations that we allow, and

@@ -775,7 +775,7 @@ Floorplan, clock and power
 The outline was measured on the routed block at five prototype taps (run signoff-taps5, 56.24%)
 and fixed at RTL freeze: standard cells (fill aside) and SRAMs over the core give 56%
 utilization at a core of about 2.50 mm2, and the outline check holds it at 56.0% or below. The
-figures below are from run release-1.6 (runs/release_1_6.rst). On the cell
+figures below are from run release-1.7 (runs/release_1_7.rst). On the cell
 grid (0.48 um sites, 3.78 um rows) we take 342 rows of 4,040 sites, which is 3:2 within 0.01%.
 The margins are whole rows and sites, and leave the die 3:2 within 0.02%.
 
@@ -784,9 +784,9 @@ Item              Size                              Area (um2)
 ================  ================================  ============
 die               1,962.24 x 1,307.88 um            2,566,374
 core              1,939.20 x 1,292.76 um            2,506,920
-standard cells    fill and decap left out           874,341
+standard cells    fill and decap left out           877,206
 SRAMs             seven macros                      526,422
-utilization       cells and SRAMs over the core     55.88%
+utilization       cells and SRAMs over the core     55.99%
 ================  ================================  ============
 
 The block is one level, so the flat timing of the routed block is its sign-off timing.
@@ -920,14 +920,14 @@ Clock
   =====================================  ============  ==============
   Figure, slow corner                    Budget        Routed block
   =====================================  ============  ==============
-  insertion delay, latest sink           1.5 ns        1.439 ns
-  skew over all sinks                    300 ps        125 ps
-  slew at any tree pin, every corner     150 ps        136 ps
-  trunk buffers' inputs, every corner    140 ps        131 ps
-  worst gate enable, setup and hold      met           +2.496 and +0.270 ns
+  insertion delay, latest sink           1.5 ns        1.432 ns
+  skew over all sinks                    300 ps        139 ps
+  slew at any tree pin, every corner     150 ps        142 ps
+  trunk buffers' inputs, every corner    140 ps        136 ps
+  worst gate enable, setup and hold      met           +1.805 and +0.296 ns
   =====================================  ============  ==============
 
-  The figures are from run release-1.6. They are read by ``make check-clock`` with derates as
+  The figures are from run release-1.7. They are read by ``make check-clock`` with derates as
   the constraints set them, on each corner's parasitics as sign-off scales them, in both modes
   at the slow, typical and fast corners. The base aims at 1.49 ns, since a revision's frozen
   tree may read a little later. ``make clock-variants`` lays the same netlist out again at

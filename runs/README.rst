@@ -81,4 +81,13 @@ release-1.6 tcr         sign-off          +0.102    0.00      +0.103     0      
 release-1.6 tcr_eco     sign-off          +0.102    0.00      +0.092     --        0      874,341     ``release_1_6.rst``
 density-1.6             density rules     --        --        --         --        --     --          ``release_1_6.rst``
 drc-extra-1.6           extra DRC rules   --        --        --         --        0      --          ``release_1_6.rst``
+relayout-1.7 tcr        sign-off          +0.101    0.00      +0.108     --        0      877,007     ``release_1_7.rst``
+relayout-1.7b tcr       sign-off          +0.093    0.00      +0.104     3         0      877,320     ``release_1_7.rst``
+tree-trials-1.7         final             +0.109    0.00      +0.098     1         0      --          ``release_1_7.rst``
+eco-trials-1.7          ECO timing        -0.617    --        +0.067     --        --     --          ``release_1_7.rst``
+release-1.7 tcr         sign-off          +0.109    0.00      +0.098     1         0      877,206     ``release_1_7.rst``
+release-1.7 tcr_eco     ECO timing        -0.617    --        +0.067     --        --     --          ``release_1_7.rst``
+clock-variants-1.7      final             --        --        --         0, 3      0      --          ``release_1_7.rst``
+density-1.7             density rules     --        --        --         --        --     --          ``release_1_7.rst``
+drc-extra-1.7           extra DRC rules   --        --        --         --        0      --          ``release_1_7.rst``
 ======================  ================  ========  ========  =========  ========  =====  ==========  =======================

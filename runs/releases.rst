@@ -31,6 +31,10 @@ Release  Commit   Change                                               Sign-off 
                   balanced on extracted wires (skew 178 to 125 ps),    route overflow open
                   clock wire above the leaves off Metal2 and out of
                   the halos, the clock variants in make signoff
+1.7      3f8b800  the frame grid's period mode at a header placed by   base PASS, revision    release-1.7  ``release_1_7.rst``
+                  RUN or an origin write of 0, the base laid out       not laid out (ECO
+                  again, trunk and tree tops shared by wire, port      timing -0.617 ns)
+                  cells beside their pins
 =======  =======  ===================================================  =====================  ===========  ===================
 
 "Insertion open" means that the clock tree's latest sink missed the 1.5 ns budget at the slow
@@ -60,3 +64,9 @@ Release 1.6
   Run rehearsal-1.6, from commit 713a4c8, signed off both levels and stopped in the revision's
   own checks when the build disk filled up. Commit 7b39c28 adds only the open item of the clock
   variants' route overflow, and run release-1.6 from it gave the same layouts.
+
+Release 1.7
+  Runs relayout-1.7 (commit 4989945) and relayout-1.7b (commit 0def493) laid the mended netlist
+  out with the flow of release 1.6 and of a first mend of the clock top, and were stopped once
+  their own checks had failed. The revision has no layout in release 1.7, so its GDS and views
+  are not handed over, and release 1.6 remains the last release signed off at both levels.
