@@ -215,3 +215,5 @@ What failed or went unchecked
   run's, and the 0.89 trial read four report edges against none in the log where the release
   run's 0.89 placement read none.
 * The balance and the clock analysis read the slow corner in mode ``func`` only.
+* The record of run release-1.7 in ``runs/signoff.csv`` holds the base's figures; its
+  ``tcr_eco`` rows are still those of run release-1.6, since the revision had no sign-off.

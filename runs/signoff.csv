@@ -3,19 +3,19 @@ tcr,bench_cycles,44581
 tcr,bench_lock_cycles,25749
 tcr,bench_ring_read_stalls,1427
 tcr,bench_symbols_per_kcycle,533.33
-tcr,cell_area_um2,874341
+tcr,cell_area_um2,877206
 tcr,core_area_um2,2.50692e+06
 tcr,die_area_um2,2.56637e+06
 tcr,excepted_endpoints,8
 tcr,exceptions,6
-tcr,hold_slack_ns,0.102841
+tcr,hold_slack_ns,0.098401
 tcr,max_delays_ns,3
 tcr,period_ns,7.41
-tcr,power_mw,57.6517
-tcr,setup_slack_ns,0.10249
-tcr,synth_cells,54097
-tcr,timed_endpoints,24115
-tcr,wire_length_um,2.4832e+06
+tcr,power_mw,58.0654
+tcr,setup_slack_ns,0.108903
+tcr,synth_cells,53983
+tcr,timed_endpoints,24130
+tcr,wire_length_um,2.47009e+06
 tcr_eco,bench_cycles,44489
 tcr_eco,bench_lock_cycles,25749
 tcr_eco,bench_ring_read_stalls,0
