@@ -87,6 +87,7 @@ tree-trials-1.7         final             +0.109    0.00      +0.098     1      
 eco-trials-1.7          ECO timing        -0.617    --        +0.067     --        --     --          ``release_1_7.rst``
 release-1.7 tcr         sign-off          +0.109    0.00      +0.098     1         0      877,206     ``release_1_7.rst``
 release-1.7 tcr_eco     ECO timing        -0.617    --        +0.067     --        --     --          ``release_1_7.rst``
+ci-1.7                  RTL sign-off      --        --        --         --        --     --          ``release_1_7.rst``
 clock-variants-1.7      final             --        --        --         0, 3      0      --          ``release_1_7.rst``
 density-1.7             density rules     --        --        --         --        --     --          ``release_1_7.rst``
 drc-extra-1.7           extra DRC rules   --        --        --         --        0      --          ``release_1_7.rst``

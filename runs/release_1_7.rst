@@ -204,8 +204,9 @@ What failed or went unchecked
 -----------------------------
 
 * The revision is not laid out, so it has no database, GDS, views, sign-off or hand-off in
-  release 1.7 (open item ``eco_layout``). Its RTL passes the locked testbench, with no ring read
-  stall, in the CI run.
+  release 1.7 (open item ``eco_layout``). Its RTL passes the locked testbench with no ring read
+  stall, 26 of 30 mutants and 98.3% of lines in run ci-1.7 (``.ci/run`` on a clean clone of
+  commit a52ba3e, 963 s), as the base's does.
 * On the other placements three top clock nets run in a sample bank's halo and global route
   overflows at 0.88 (open item ``clock_variants``).
 * The base is 247 um2 under the 56.0% limit.
