@@ -1266,4 +1266,7 @@ ring read stalls, workload run         0               0
 The figures are from run release-1.0, whose ECO placed new cells. From release 1.2 the ECO
 maps the same patch onto spare cells instead (section Spare cells and metal-only changes): in
 run release-1.2 it took 40 spare gates and a pool flop, added, removed and moved no cell, tied 38
-dead gates off in place, and changed the wiring of 147 nets in Metal2 to Metal5 alone.
+dead gates off in place, and changed the wiring of 147 nets in Metal2 to Metal5 alone. On the
+base of release 1.7, laid out again from the netlist with the frame grid's mend, the patch took
+73 gates and a pool flop, and after the ECO's repair with 32 spare buffers it missed setup by
+0.617 ns, so that release has no revised layout (``runs/release_1_7.rst``).
