@@ -128,8 +128,11 @@ release-1.7) gave SIGNOFF PASS at ``tcr`` (29 checks), and every own check of th
 every fault run passed. ``make clock-variants`` beside it passed every clock timing item on both
 other placements and failed the clock analysis's halo verdict on both and the route overflow
 check at 0.88, which stand under the open item ``clock_variants``. The revision's ECO stopped in
-its timing stage at -0.617 ns, so ``tcr_eco`` has no layout and no sign-off, and its own checks
-failed for want of one (open item ``eco_layout``). ``make drc-extra-tcr`` found no marker with the
+its timing stage at -0.617 ns, so ``tcr_eco`` has no layout and no sign-off (open item
+``eco_layout``). Of the revision's own checks those on its RTL passed (its unit benches, loop
+delay 14 and 14 cycles, the fault runs), and those that read its layout or sign-off report
+(equivalence, assembly, abstract pins, views, masks, throughput) failed for want of one. The run
+took 6,738 s and ended with exit status 2. ``make drc-extra-tcr`` found no marker with the
 kit's extra rules (1,294 s, run drc-extra-1.7), and ``make density-tcr`` no marker of a maximum
 rule (478 s, run density-1.7), with 70 minimum-rule markers on 14 rules for the chip's fill.
 
