@@ -23,6 +23,12 @@ proc centre_of_inst {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
+# A pin's own shapes, so that an SRAM pin stands on the SRAM's edge and not at its centre.
+proc pin_point {iterm} {
+    set box [$iterm getBBox]
+    if {[$box dx] == 0 && [$box dy] == 0} { return [centre_of_inst [$iterm getInst]] }
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
 proc find_net {name} {
     set net [$::block findNet $name]
     if {$net eq "NULL"} { error "no net $name" }
@@ -144,7 +150,7 @@ foreach item $eco_pins {
 set net_points [dict create]
 foreach item $eco_moves {
     lassign $item name pin from to
-    dict lappend net_points $to [centre_of_inst [find_inst $name]]
+    dict lappend net_points $to [pin_point [[find_inst $name] findITerm $pin]]
 }
 proc base_point {net_name} {
     if {$net_name in {const0 const1} || $net_name in $::eco_nets} { return {} }
@@ -206,10 +212,133 @@ proc split_cell {name master} {
 }
 set reach [expr {round($eco_spare_reach * $dbu)}]
 
+# WIRE LENGTH
+# A wire between the two sides of an SRAM runs round the SRAM's nearer end, so the length that
+# the mapping weighs adds that detour to the Manhattan distance.
+set obstacles {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc wire_distance {a b} {
+    lassign $a ax ay
+    lassign $b bx by
+    set low_x [expr {min($ax, $bx)}]
+    set high_x [expr {max($ax, $bx)}]
+    set low_y [expr {min($ay, $by)}]
+    set high_y [expr {max($ay, $by)}]
+    set gap [expr {$high_x - $low_x + $high_y - $low_y}]
+    foreach box $::obstacles {
+        lassign $box x0 y0 x1 y1
+        if {$low_y < $y0 && $high_y > $y1 && $low_x > $x0 && $high_x < $x1} {
+            incr gap [expr {2 * min($low_x - $x0, $x1 - $high_x)}]
+        }
+        if {$low_x < $x0 && $high_x > $x1 && $low_y > $y0 && $high_y < $y1} {
+            incr gap [expr {2 * min($low_y - $y0, $y1 - $high_y)}]
+        }
+    }
+    return $gap
+}
+
+# BUFFER TREES
+# A base net reaches its loads through buffers and inverters, and every net of that tree behind
+# an even number of inverters carries its value. A new cell reads the copy nearest to it. The
+# walk stops at hold delay cells, at dead gates and at repeaters whose input the patch moves,
+# since those no longer carry the base net's value.
+set moved_pins [dict create]
+foreach item $eco_moves { dict set moved_pins [plain [lindex $item 0]]/[lindex $item 1] 1 }
+set dead_cells [dict create]
+foreach name $eco_dead { dict set dead_cells [plain $name] 1 }
+proc live_loads {net} {
+    lmap iterm [net_loads $net] {
+        set name [plain [[$iterm getInst] getName]]
+        if {[dict exists $::dead_cells $name] || [dict exists $::moved_pins $name/[[$iterm getMTerm] getName]]} continue
+        set iterm
+    }
+}
+set tree_cache [dict create]
+proc tree_nets {net} {
+    set key [$net getName]
+    if {[dict exists $::tree_cache $key]} { return [dict get $::tree_cache $key] }
+    set seen [dict create $key 0]
+    set nets [list $net]
+    set todo [list [list $net 0]]
+    while {[llength $todo]} {
+        set todo [lassign $todo item]
+        lassign $item current parity
+        foreach iterm [live_loads $current] {
+            set inst [$iterm getInst]
+            if {![is_repeater $inst] || [string match $::spare_cells_pattern [plain [$inst getName]]]} continue
+            set next [[cell_output $inst] getNet]
+            if {$next eq "NULL" || [llength [$next getBTerms]] || [dict exists $seen [$next getName]]} continue
+            set next_parity [expr {$parity ^ [is_inverter $inst]}]
+            dict set seen [$next getName] $next_parity
+            if {!$next_parity} { lappend nets $next }
+            lappend todo [list $next $next_parity]
+        }
+    }
+    dict set ::tree_cache $key $nets
+    return $nets
+}
+# The places where a tree net can be tapped: its driver or port, and its live loads.
+proc net_places {net} {
+    set points [lmap iterm [live_loads $net] { pin_point $iterm }]
+    set driver [net_driver $net]
+    if {$driver ne "NULL"} { lappend points [centre_of_inst $driver] }
+    foreach port [$net getBTerms] {
+        set box [$port getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return $points
+}
+proc tree_places {net_name} {
+    if {[dict exists $::tree_place_cache $net_name]} { return [dict get $::tree_place_cache $net_name] }
+    set points {}
+    foreach net [tree_nets [find_net $net_name]] { lappend points {*}[net_places $net] }
+    dict set ::tree_place_cache $net_name $points
+    return $points
+}
+set tree_place_cache [dict create]
+
+# A cell's pull: for each base net it reads, the places of that net's tree, of which the
+# nearest counts; for each net of the patch, every moved pin on it and every other new cell
+# already mapped, each of which counts.
+proc cell_terms {name} {
+    set terms {}
+    foreach item [dict get $::cell_pins $name] {
+        set net_name [lindex $item 1]
+        if {$net_name in {const0 const1}} continue
+        if {$net_name ni $::eco_nets} {
+            set places [tree_places $net_name]
+            if {[llength $places]} { lappend terms $places }
+            continue
+        }
+        if {[dict exists $::net_points $net_name]} {
+            foreach point [dict get $::net_points $net_name] { lappend terms [list $point] }
+        }
+        foreach other [dict get $::net_cells $net_name] {
+            if {$other ne $name && [dict exists $::place_of $other]} { lappend terms [list [dict get $::place_of $other]] }
+        }
+    }
+    return $terms
+}
+proc cost_at {point terms} {
+    set cost 0
+    foreach places $terms {
+        incr cost [tcl::mathfunc::min {*}[lmap place $places { wire_distance $point $place }]]
+    }
+    return $cost
+}
+proc cheapest {candidates terms} {
+    lindex [lsort -integer -index 0 [lmap inst $candidates { list [cost_at [centre_of_inst $inst] $terms] $inst }]] 0
+}
+
 # MAPPING
 # The new cell with the most known neighbours goes first, onto the free spare of its own cell
-# nearest to the median of those neighbours; its spare's place is then known to the cells that
-# share its nets. Nothing is edited until every cell has a spare, so a pool that runs out of a
+# with the shortest wires to its pull; its spare's place is then known to the cells that share
+# its nets. The median of the neighbours decides only whether a gate is split into its
+# equivalent, and places a cell with no neighbour known. Nothing is edited until every cell has a spare, so a pool that runs out of a
 # kind stops the ECO on an untouched database.
 set mapped [dict create]
 set place_of [dict create]
@@ -271,7 +400,12 @@ while {[llength $pending]} {
         set stock [expr {$held ? "all $held of the base taken" : "the base holds none"}]
         error "eco: no free $kind left for $name ($stock); the ECO would have to add a cell"
     }
-    set spare [lindex [lsort -integer -index 0 [lmap inst $candidates { list [distance [centre_of_inst $inst] $target] $inst }]] 0 1]
+    set terms [cell_terms $name]
+    if {[llength $terms]} {
+        set spare [lindex [cheapest $candidates $terms] 1]
+    } else {
+        set spare [lindex [lsort -integer -index 0 [lmap inst $candidates { list [distance [centre_of_inst $inst] $target] $inst }]] 0 1]
+    }
     if {$name in $registers} {
         set free_flops [lsearch -all -inline -not -exact $free_flops $spare]
     } else {
@@ -281,6 +415,40 @@ while {[llength $pending]} {
     dict set place_of $name [centre_of_inst $spare]
     set pending [lsearch -all -inline -not -exact $pending $name]
     puts "eco: $name ($master) on [plain [$spare getName]], [um [distance [centre_of_inst $spare] $target]] um from its pull"
+}
+
+# REFINEMENT
+# Each cell in turn moves to the free spare of its kind that shortens its wires the most, now
+# that every other cell has a place, until no cell moves.
+for {set pass 1} {$pass <= $eco_refine_passes} {incr pass} {
+    set moves 0
+    foreach name [lsort [dict keys $mapped]] {
+        set spare [dict get $mapped $name]
+        set master [[$spare getMaster] getName]
+        set terms [cell_terms $name]
+        if {![llength $terms]} continue
+        set now [cost_at [centre_of_inst $spare] $terms]
+        if {$name in $registers} {
+            set candidates [lmap inst $free_flops { if {[[$inst getMaster] getName] eq $master} { set inst } else continue }]
+        } else {
+            set candidates [expr {[dict exists $free_gates $master] ? [dict get $free_gates $master] : {}}]
+        }
+        if {![llength $candidates]} continue
+        lassign [cheapest $candidates $terms] cost better
+        if {$cost >= $now} continue
+        if {$name in $registers} {
+            set free_flops [lsearch -all -inline -not -exact $free_flops $better]
+            lappend free_flops $spare
+        } else {
+            dict set free_gates $master [lsearch -all -inline -not -exact [dict get $free_gates $master] $better]
+            dict lappend free_gates $master $spare
+        }
+        dict set mapped $name $better
+        dict set place_of $name [centre_of_inst $better]
+        incr moves
+        puts "eco: pass $pass, $name from [plain [$spare getName]] to [plain [$better getName]], [um [expr {$now - $cost}]] um shorter"
+    }
+    if {!$moves} break
 }
 
 # REGISTERS ON POOL FLOPS
@@ -348,7 +516,19 @@ proc tie_net {value point} {
 }
 proc net_for {name point} {
     if {$name in {const0 const1}} { return [tie_net [string index $name end] $point] }
-    find_net $name
+    set net [find_net $name]
+    if {$name in $::eco_nets} { return $net }
+    # A base net is read from the net of its tree nearest to the new pin, among those with room
+    # for one more load if any has.
+    set best {}
+    foreach copy [tree_nets $net] {
+        set full [expr {[llength [net_loads $copy]] >= $::fanout_limit}]
+        set gap [tcl::mathfunc::min {*}[lmap place [net_places $copy] { wire_distance $point $place }]]
+        if {![llength $best] || $full < [lindex $best 0] || ($full == [lindex $best 0] && $gap < [lindex $best 1])} {
+            set best [list $full $gap $copy]
+        }
+    }
+    lindex $best 2
 }
 
 # Loads that the ECO adds to each base net, for the fan-out check.

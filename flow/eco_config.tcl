@@ -17,6 +17,7 @@ set antenna_rounds          3       ;# reroutes of nets that break an antenna ru
 # or none is left, and the spare groups nearby hold the kinds of an equivalent, the gate is
 # split into that equivalent. Pins name the gate's own nets; @N is a net between the parts.
 set eco_spare_reach         150.0   ;# um
+set eco_refine_passes       6       ;# passes that move mapped cells to shorter wires
 set spare_equivalents {
     sg13g2_and2_1   {{sg13g2_nand2_1 {A A B B Y @1}} {sg13g2_inv_1 {A @1 Y X}}}
     sg13g2_or2_1    {{sg13g2_nor2_1 {A A B B Y @1}} {sg13g2_inv_1 {A @1 Y X}}}
@@ -26,6 +27,7 @@ set spare_equivalents {
     sg13g2_nor2b_1  {{sg13g2_inv_1 {A B_N Y @1}} {sg13g2_nor2_1 {A A B @1 Y Y}}}
     sg13g2_nand3_1  {{sg13g2_nand2_1 {A A B B Y @1}} {sg13g2_inv_1 {A @1 Y @2}} {sg13g2_nand2_1 {A @2 B C Y Y}}}
     sg13g2_nor3_1   {{sg13g2_nor2_1 {A A B B Y @1}} {sg13g2_inv_1 {A @1 Y @2}} {sg13g2_nor2_1 {A @2 B C Y Y}}}
+    sg13g2_nand3b_1 {{sg13g2_inv_1 {A A_N Y @1}} {sg13g2_nand3_1 {A @1 B B C C Y Y}}}
     sg13g2_and3_1   {{sg13g2_nand3_1 {A A B B C C Y @1}} {sg13g2_inv_1 {A @1 Y X}}}
     sg13g2_or3_1    {{sg13g2_nor3_1 {A A B B C C Y @1}} {sg13g2_inv_1 {A @1 Y X}}}
 }
