@@ -36,12 +36,15 @@ set spare_equivalents {
 # Judged on the sign-off corners' parasitics. Repair may only route again, take a spare buffer
 # into a net (setup) or a spare delay cell ahead of a pin (hold), never add or resize a cell.
 set eco_buffer_cells        {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
-set eco_buffer_reach        60.0    ;# um, spare buffer to the driver whose loads it takes
-set eco_electrical_reach    120.0   ;# um, the same for a net over the slew or capacitance limit
+set eco_buffer_reach        60.0    ;# um, a clone's spare to the loads it takes over
+set eco_buffer_far_reach    200.0   ;# um, spare buffer to the driver of a failing path's slowest stage
+set eco_electrical_reach    250.0   ;# um, spare buffer to the driver of a net over the slew or capacitance limit
+set eco_buffer_behind       20.0    ;# um that such a buffer may stand farther from the loads than the driver
+set eco_buffer_allowance    {sg13g2_buf_4 0.0 sg13g2_buf_2 60.0 sg13g2_buf_1 400.0}  ;# um added to a weaker kind's distance
 set eco_delay_cells         {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set eco_repair_rounds       5
 set eco_repair_paths        20
-set eco_load_weight         20.0    ;# um of reach that one more load pin counts as
+set eco_stage_min           0.35    ;# ns, the shortest stage that setup repair buffers
 
 # The leaves near the arbiter were kept at arbiter_leaf_fanout sinks, so the revision holds
 # them to the tree's own fan-out limit. The own checks read this file too.

@@ -17,7 +17,7 @@ proc net_loads {net} {
 # One extraction, timed with the corner scales of sign-off.
 extract_scene_parasitics $::env(FLOW_RC_RULES) $::env(FLOW_SPEF_OUT)
 report_scenes $reports/eco_timing_before.txt
-file delete {*}[glob -nocomplain $reports/eco_timing_round*.txt]
+file delete {*}[glob -nocomplain $reports/eco_timing_*round*.txt]
 
 # NETS OF THE ECO
 set touched [dict create]
@@ -30,14 +30,28 @@ foreach name [split [string trim [read $file]] \n] {
 close $file
 
 # FREE SPARES
+# A spare whose output drives nothing, or a gate that the ECO left dead: its output open and
+# every input on a tie net. Dead buffers stand where the base's own repair put them, along the
+# routes of the nets that the patch replaced.
+proc is_tied_off {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} return 0
+        set driver NULL
+        foreach pin [$net getITerms] { if {[$pin isOutputSignal]} { set driver [$pin getInst] } }
+        if {$driver eq "NULL" || [[$driver getMaster] getName] ni [list $::tie_low_cell $::tie_high_cell]} { return 0 }
+    }
+    return 1
+}
 proc free_spares {kinds} {
     set found {}
     foreach inst [$::block getInsts] {
-        if {![string match $::spare_cells_pattern [plain [$inst getName]]]} continue
         if {[[$inst getMaster] getName] ni $kinds} continue
         set output [cell_output $inst]
         set net [$output getNet]
-        if {$net ne "NULL" && [llength [net_loads $net]]} continue
+        if {$net ne "NULL" && ([llength [net_loads $net]] || [llength [$net getBTerms]])} continue
+        if {![string match $::spare_cells_pattern [plain [$inst getName]]] && ![is_tied_off $inst]} continue
         lappend found $inst
     }
     return $found
@@ -193,85 +207,125 @@ proc repair_hold {} {
 
 # REPAIR
 # Only on the ECO's own nets. Hold: a spare delay cell ahead of the failing pin, nearest to it.
-# Setup: on each failing path, the ECO net with the most load (pins and reach) gets a spare
-# buffer, nearest its driver, that takes over all its loads. Each round routes the changed nets
-# again and extracts anew.
+# Setup: on each failing path, the slowest stage that an ECO net drives, its driver's delay and
+# its wire's together, gets the spare buffer near the driver that scores best, and that buffer
+# takes over all its loads. Each round routes the changed nets again and extracts anew.
+# A round that makes the worst setup slack worse is taken back and its nets are not tried again.
 set repairs {}
 set taken {}
 set repaired [dict create]
 set delayed {}
 set buffer_reach [expr {round($eco_buffer_reach * $dbu)}]
 set worst [sta::worst_slack -max]
-for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
-    set changed {}
-    set edits {}
-    set repairs_before $repairs
-    set taken_before $taken
-    repair_hold
-    foreach end [failing_ends max [scenes_of slow]] {
-        set heaviest {}
-        foreach pin [[$end path] pins] {
-            set iterm [iterm_of_pin $pin]
-            if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
-            set net [$iterm getNet]
-            if {$net eq "NULL" || ![dict exists $touched [plain [$net getName]]] || [dict exists $repaired [plain [$net getName]]]} continue
-            set driver [$iterm getInst]
-            set from [centre_of_inst $driver]
-            set loads [net_loads $net]
-            set reach 0
-            foreach load $loads { set reach [expr {max($reach, [distance $from [centre_of_inst [$load getInst]]])}] }
-            if {[llength $loads] < 3 && $reach < $buffer_reach * 2} continue
-            set weight [expr {$reach / double($dbu) + $eco_load_weight * [llength $loads]}]
-            if {![llength $heaviest] || $weight > [lindex $heaviest 0]} { set heaviest [list $weight $net $driver $loads] }
-        }
-        if {![llength $heaviest]} continue
-        lassign $heaviest weight net driver loads
-        dict set repaired [plain [$net getName]] 1
 
-        # Without a spare buffer beside the driver, a free spare of the driver's own cell near
-        # the farther half of the loads takes that half, as a clone on the same inputs.
-        set from [centre_of_inst $driver]
-        set spare [nearest [free_spares $eco_buffer_cells] $from]
-        if {$spare eq "NULL" || [distance [centre_of_inst $spare] $from] > $buffer_reach} {
-            set clone [clone_for $driver $loads]
-            if {$clone eq ""} continue
-            lassign $clone spare half
-            set output [clone_gate $spare $driver $net $half]
-            dict set repaired [plain [$output getName]] 1
-            lappend changed $net
-            lappend repairs "setup [format %.3f [expr {[$end slack] * 1e9}]] at [get_full_name [[$end vertex] pin]]: [plain [$spare getName]] clones [plain [$driver getName]] for [llength $half] of its [llength $loads] loads"
-            lappend taken [list $spare "setup on [plain [$net getName]], a clone of [plain [$driver getName]]"]
+# The pins of a path from its start, each with its latest arrival.
+proc path_steps {path} {
+    lmap pin [lreverse [$path pins]] { list $pin [get_property $pin arrival_max] }
+}
+proc slowest_stage {path} {
+    set steps [path_steps $path]
+    set best {}
+    for {set index 1} {$index < [llength $steps] - 1} {incr index} {
+        set iterm [iterm_of_pin [lindex $steps $index 0]]
+        if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![dict exists $::touched [plain [$net getName]]] || [dict exists $::repaired [plain [$net getName]]]} continue
+        set delay [expr {[lindex $steps $index+1 1] - [lindex $steps $index-1 1]}]
+        if {![llength $best] || $delay > [lindex $best 0]} { set best [list $delay $net [$iterm getInst]] }
+    }
+    return $best
+}
+# The free spare buffer within the reach of a driver that scores best, its distance plus the
+# allowance of its kind, so that a stronger kind a little farther off wins over a weak one.
+# For an edge or load over its limit the buffer must also stand no farther from the loads'
+# centre than the driver does, since one behind the driver leaves the long wire as it was.
+proc pin_point {iterm} {
+    set box [$iterm getBBox]
+    if {[$box dx] == 0 && [$box dy] == 0} { return [centre_of_inst [$iterm getInst]] }
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc strong_spare {from loads reach ahead} {
+    set centre [centre_of [lmap iterm $loads { pin_point $iterm }]]
+    set behind [expr {[distance $from $centre] + $::eco_buffer_behind * $::dbu}]
+    set best {}
+    foreach cell $::eco_buffer_cells {
+        set allowance [expr {[dict get $::eco_buffer_allowance $cell] * $::dbu}]
+        foreach inst [free_spares [list $cell]] {
+            set place [centre_of_inst $inst]
+            set out [distance $place $from]
+            if {$out > $reach || ($ahead && [distance $place $centre] > $behind)} continue
+            set score [expr {$out + $allowance}]
+            if {![llength $best] || $score < [lindex $best 0]} { set best [list $score $inst] }
+        }
+    }
+    expr {[llength $best] ? [lindex $best 1] : "NULL"}
+}
+proc refresh {} {
+    route_nets [dict keys $::touched]
+    extract_scene_parasitics $::env(FLOW_RC_RULES) $::env(FLOW_SPEF_OUT)
+}
+proc setup_rounds {label} {
+    for {set round 1} {$round <= $::eco_repair_rounds} {incr round} {
+        set ::changed {}
+        set ::edits {}
+        set repairs_before $::repairs
+        set taken_before $::taken
+        repair_hold
+        foreach end [failing_ends max [scenes_of slow]] {
+            set stage [slowest_stage [$end path]]
+            if {![llength $stage]} continue
+            lassign $stage delay net driver
+            if {$delay < $::eco_stage_min} continue
+            dict set ::repaired [plain [$net getName]] 1
+            set loads [net_loads $net]
+            set from [centre_of_inst $driver]
+            set slack [format %.3f [expr {[$end slack] * 1e9}]]
+            set at [get_full_name [[$end vertex] pin]]
+            set spare [strong_spare $from $loads [expr {$::eco_buffer_far_reach * $::dbu}] 0]
+            # Without a spare buffer within reach, a free spare of the driver's own cell near
+            # the farther half of the loads takes that half, as a clone on the same inputs.
+            if {$spare eq "NULL"} {
+                set clone [clone_for $driver $loads]
+                if {$clone eq ""} continue
+                lassign $clone spare half
+                set output [clone_gate $spare $driver $net $half]
+                dict set ::repaired [plain [$output getName]] 1
+                lappend ::changed $net
+                lappend ::repairs "setup $slack at $at: [plain [$spare getName]] clones [plain [$driver getName]] for [llength $half] of its [llength $loads] loads"
+                lappend ::taken [list $spare "setup on [plain [$net getName]], a clone of [plain [$driver getName]]"]
+                continue
+            }
+            set output [insert_spare $spare $net $loads]
+            dict set ::repaired [plain [$output getName]] 1
+            lappend ::changed $net
+            lappend ::repairs "setup $slack at $at: [plain [$spare getName]] drives the [llength $loads] loads of [plain [$net getName]], a stage of [format %.3f $delay] ns"
+            lappend ::taken [list $spare "setup on [plain [$net getName]]"]
+        }
+        if {![llength $::changed]} break
+        puts "eco timing: $label round $round, [llength $::changed] nets repaired"
+        refresh
+        report_scenes $::reports/eco_timing_${label}_round$round.txt
+        set now [sta::worst_slack -max]
+        puts "eco timing: $label round $round, worst setup [format %.3f $now] ns"
+        if {$now <= $::worst} {
+            puts "eco timing: $label round $round taken back"
+            undo_edits $::edits
+            set ::repairs $repairs_before
+            set ::taken $taken_before
+            refresh
             continue
         }
-        set output [insert_spare $spare $net $loads]
-        dict set repaired [plain [$output getName]] 1
-        lappend changed $net
-        lappend repairs "setup [format %.3f [expr {[$end slack] * 1e9}]] at [get_full_name [[$end vertex] pin]]: [plain [$spare getName]] drives the [llength $loads] loads of [plain [$net getName]]"
-        lappend taken [list $spare "setup on [plain [$net getName]]"]
+        set ::worst $now
     }
-    if {![llength $changed]} break
-    puts "eco timing: round $round, [llength $changed] nets repaired"
-    route_nets [dict keys $touched]
-    extract_scene_parasitics $::env(FLOW_RC_RULES) $::env(FLOW_SPEF_OUT)
-    report_scenes $reports/eco_timing_round$round.txt
-    set now [sta::worst_slack -max]
-    puts "eco timing: round $round, worst setup [format %.3f $now] ns"
-    if {$now <= $worst} {
-        puts "eco timing: round $round taken back"
-        undo_edits $edits
-        set repairs $repairs_before
-        set taken $taken_before
-        route_nets [dict keys $touched]
-        extract_scene_parasitics $::env(FLOW_RC_RULES) $::env(FLOW_SPEF_OUT)
-        break
-    }
-    set worst $now
 }
+setup_rounds setup
 
 # ELECTRICAL
 # A net of the ECO whose edges or load pass a limit hands its far loads, or else all its loads,
-# to the nearest free spare buffer beside its driver, the strongest kind first. Mapped gates are of the smallest size and
-# some of their nets cross the pilot ring channel.
+# to the free spare buffer that scores best, on the side of the driver towards those loads.
+# Mapped gates are of the smallest size and some of their nets cross the pilot ring channel.
+# Each net is buffered once, since a second buffer on the same wire only moves the edge: a
+# net of 7 loads passed down four spare buf_1 in turn and kept a 0.85 ns edge.
 proc violating_nets {} {
     set file [file join $::reports eco_timing_violators.txt]
     report_check_types -max_slew -max_capacitance -violators > $file
@@ -290,33 +344,29 @@ proc violating_nets {} {
     close $in
     dict values $nets
 }
+set electrical_done [dict create]
 for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
     set changed {}
     set edits {}
     foreach net [violating_nets] {
+        if {[dict exists $electrical_done [plain [$net getName]]]} continue
+        dict set electrical_done [plain [$net getName]] 1
         set driver NULL
         foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
         if {$driver eq "NULL"} continue
         set from [centre_of_inst $driver]
 
-        # Loads beyond the reach of the driver go to a spare buffer beside the driver, which then
-        # drives the long wire alone; the near loads stay on the driver. A net of 8 loads across
+        # Loads beyond half the reach of the driver go to a spare buffer, which then drives the
+        # long wire alone; the near loads stay on the driver. A net of 8 loads across
         # 210 um of the channel kept 0.52 ns edges with all its loads behind the one spare buffer
         # beside its driver, a buf_1.
         set far [lmap load [net_loads $net] {
             if {[distance $from [centre_of_inst [$load getInst]]] > $eco_electrical_reach * $dbu / 2} { set load } else continue
         }]
         if {[llength $far] && [llength $far] < [llength [net_loads $net]]} {
-            set spare NULL
-            foreach cell $eco_buffer_cells {
-                set candidate [nearest [free_spares [list $cell]] $from]
-                if {$candidate ne "NULL" && [distance [centre_of_inst $candidate] $from] <= $eco_electrical_reach * $dbu} {
-                    set spare $candidate
-                    break
-                }
-            }
+            set spare [strong_spare $from $far [expr {$eco_electrical_reach * $dbu}] 1]
             if {$spare ne "NULL"} {
-                insert_spare $spare $net $far
+                dict set electrical_done [plain [[insert_spare $spare $net $far] getName]] 1
                 lappend changed $net
                 lappend repairs "electrical on [plain [$net getName]]: [plain [$spare getName]] drives its [llength $far] far loads"
                 lappend taken [list $spare "electrical on [plain [$net getName]]"]
@@ -336,16 +386,10 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
             }
         }
 
-        set spare NULL
-        foreach cell $eco_buffer_cells {
-            set candidate [nearest [free_spares [list $cell]] $from]
-            if {$candidate ne "NULL" && [distance [centre_of_inst $candidate] $from] <= $eco_electrical_reach * $dbu} {
-                set spare $candidate
-                break
-            }
-        }
+        set spare [strong_spare $from [net_loads $net] [expr {$eco_electrical_reach * $dbu}] 1]
         if {$spare eq "NULL"} continue
         set output [insert_spare $spare $net [net_loads $net]]
+        dict set electrical_done [plain [$output getName]] 1
         lappend changed $net
         lappend repairs "electrical on [plain [$net getName]]: [plain [$spare getName]] drives its [llength [net_loads $output]] loads"
         lappend taken [list $spare "electrical on [plain [$net getName]]"]
@@ -355,6 +399,10 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
     route_nets [dict keys $touched]
     extract_scene_parasitics $::env(FLOW_RC_RULES) $::env(FLOW_SPEF_OUT)
 }
+
+# Setup again, since the buffers of the electrical rounds lengthen some paths.
+set worst [sta::worst_slack -max]
+setup_rounds late
 
 # A last pass for hold, since the rounds stop on setup. A pin delayed before may be again, as
 # a setup buffer may since have taken its delay cell's net.
