@@ -806,6 +806,8 @@ check_antennas -report_file $reports/eco_route_antenna.txt
 set out [open $reports/eco_route.txt w]
 puts $out "cells_added $added\ncells_removed $removed\ncells_moved $moved\ncells_resized $resized"
 puts $out "nets_rerouted $rerouted\nspares_taken [expr {[dict size $mapped] + [llength $extra_taken]}]\ndead_gates_tied [llength $dead]"
+# This script takes spares alone; the timing stage may take dead gates again.
+puts $out "dead_taken 0"
 foreach line $taken_report { puts $out "taken $line" }
 foreach name $registers { puts $out "register $name [plain [[dict get $mapped $name] getName]]" }
 dict for {name spare} $mapped { puts $out "taken_spare [plain [$spare getName]] [[$spare getMaster] getName] for $name" }

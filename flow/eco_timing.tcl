@@ -430,10 +430,18 @@ foreach scene [sta::scenes] {
 }
 puts $out "spares_inserted $inserted"
 foreach line $repairs { puts $out "repair $line" }
-puts $out "spares_taken [llength $taken]"
-foreach item $taken {
+# Spares and the dead gates taken again are listed apart, each with its count.
+set spares_list [lmap item $taken { if {[string match $spare_cells_pattern [plain [[lindex $item 0] getName]]]} { set item } else continue }]
+set dead_list [lmap item $taken { if {[string match $spare_cells_pattern [plain [[lindex $item 0] getName]]]} continue else { set item } }]
+puts $out "spares_taken [llength $spares_list]"
+foreach item $spares_list {
     lassign $item spare what
     puts $out "taken_spare [plain [$spare getName]] [[$spare getMaster] getName] for $what"
+}
+puts $out "dead_taken [llength $dead_list]"
+foreach item $dead_list {
+    lassign $item cell what
+    puts $out "taken_dead [plain [$cell getName]] [[$cell getMaster] getName] for $what"
 }
 close $out
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_timing_electrical.txt

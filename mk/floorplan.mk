@@ -67,9 +67,10 @@ eco-check-floorplan: $(ECO_FINAL_DEF)
 	@$(call floorplan_run,$(ECO_FINAL_DEF),$(ECO_CONFIG),$(ECO_FLOORPLAN_DIR)/check.log,CHECK_TAKEN="$(ECO_TAKEN_REPORTS)"); \
 	grep -E "^(PASS|FAIL|NOTE)|CHECK" $(ECO_FLOORPLAN_DIR)/check.log; exit $$status
 
-# Besides the bad layouts, two bad lists of taken spares must fail: the ECO's reports with their
+# Besides the bad layouts, three bad lists of taken cells must fail: the ECO's reports with their
 # first taken spare left out (and their count one lower), which must fail the spare state of the
-# untaken spares, and with a free spare gate of the group g00 added, which must fail the list.
+# untaken spares; with a free spare gate of the group g00 added, which must fail the list; and
+# with a dead gate of the patch that no repair took added as taken again, which must fail too.
 ECO_FLOORPLAN_FAULTS = $(ECO_FLOORPLAN_DIR)/fault
 
 eco-check-floorplan-fault: $(ECO_FINAL_DEF)
@@ -95,4 +96,16 @@ eco-check-floorplan-fault: $(ECO_FINAL_DEF)
 	if [ $$status = 0 ]; then cat $(ECO_FLOORPLAN_FAULTS)/free_listed.log; echo "FAIL $@: the check passed a list with the free spare $${free% *}"; exit 1; fi; \
 	grep "^FAIL spare_taken: .*$${free% *} listed as taken, still a free spare" $(ECO_FLOORPLAN_FAULTS)/free_listed.log \
 	    || { grep -E "^(FAIL|CHECK)" $(ECO_FLOORPLAN_FAULTS)/free_listed.log; echo "FAIL $@: the check failed, but not on $${free% *}"; exit 1; }
-	@echo "PASS $@: the check fails on the revision with a rotated macro, a missing spare group, a gated spare flop, a taken spare left out of the list and a free spare listed"
+	@dead=$$(sed -n '/^set eco_dead {/,/^}/p' $(ECO_PATCH) | tr -d '{}' | awk 'NF == 1 { print $$1 }' | grep -E '^[A-Za-z0-9_]+$$' \
+	    | grep -v -x -F -f <(sed -n 's/^taken_dead \([^ ]*\) .*/\1/p' $(ECO_TAKEN_REPORTS)) | head -1); \
+	[ -n "$$dead" ] || { echo "FAIL $@: $(ECO_PATCH) leaves no dead gate outside the list"; exit 1; }; \
+	kind=$$(awk -v name="$$dead" '/^COMPONENTS/ { on = 1 } /^END COMPONENTS/ { on = 0 } on && $$1 == "-" && $$2 == name { print $$3; exit }' $(ECO_FINAL_DEF)); \
+	[ -n "$$kind" ] || { echo "FAIL $@: the dead gate $$dead is not in $(ECO_FINAL_DEF)"; exit 1; }; \
+	echo "dead gate added to the list: $$dead"; \
+	awk -v name="$$dead" -v kind="$$kind" '/^dead_taken / { $$2 = $$2 + 1; print; print "taken_dead " name " " kind " for a fault run"; next } { print }' \
+	    $(ECO_REPORTS)/eco_timing.txt > $(ECO_FLOORPLAN_FAULTS)/dead_listed_timing.txt; \
+	$(call floorplan_run,$(ECO_FINAL_DEF),$(ECO_CONFIG),$(ECO_FLOORPLAN_FAULTS)/dead_listed.log,CHECK_TAKEN="$(ECO_REPORTS)/eco_route.txt $(ECO_FLOORPLAN_FAULTS)/dead_listed_timing.txt"); \
+	if [ $$status = 0 ]; then cat $(ECO_FLOORPLAN_FAULTS)/dead_listed.log; echo "FAIL $@: the check passed a list with the tied-off dead gate $$dead"; exit 1; fi; \
+	grep "^FAIL dead_taken: .*$$dead listed as taken, still tied off" $(ECO_FLOORPLAN_FAULTS)/dead_listed.log \
+	    || { grep -E "^(FAIL|CHECK)" $(ECO_FLOORPLAN_FAULTS)/dead_listed.log; echo "FAIL $@: the check failed, but not on $$dead"; exit 1; }
+	@echo "PASS $@: the check fails on the revision with a rotated macro, a missing spare group, a gated spare flop, a taken spare left out of the list, a free spare listed and a tied-off dead gate listed"

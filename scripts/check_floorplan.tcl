@@ -1,7 +1,8 @@
 # Holds a placed or routed DEF and the flow's settings to the floorplan and scan targets of the plan.
 # Run in openroad with CHECK_DEF, CHECK_LEFS and CHECK_CONFIG set; exits 1 on any failure. On the
 # revision CHECK_TAKEN names the ECO's reports, and the spares that they list as taken are held to
-# that list instead of to the spare state.
+# that list instead of to the spare state, and the dead gates that they list as taken again must
+# be in use.
 
 foreach name {CHECK_DEF CHECK_LEFS CHECK_CONFIG} {
     if {![info exists ::env($name)]} { puts "FAIL setup: $name is not set"; exit 1 }
@@ -26,11 +27,13 @@ proc near {a b {tolerance 0.5}} { expr {abs($a - $b) <= $tolerance} }
 proc is_fill {master} { expr {[$master isFiller] || [string match *decap* [$master getName]]} }
 
 # SPARES TAKEN BY THE ECO
-# Every report must give its count of taken spares and one line for each, so that a report
-# written before the list existed stops the check instead of reading as an ECO that took none.
+# Every report must give its count of taken spares and of dead gates taken again, and one line
+# for each, so that a report written before a list existed stops the check instead of reading as
+# an ECO that took none.
 set revision [info exists ::env(CHECK_TAKEN)]
 set taken [dict create]
 set taken_faults {}
+set dead_taken [dict create]
 if {$revision} {
     if {![llength $::env(CHECK_TAKEN)]} { puts "FAIL setup: CHECK_TAKEN names no report"; exit 1 }
     if {![info exists fanout_limit]} { puts "FAIL setup: $::env(CHECK_CONFIG) sets no fanout_limit"; exit 1 }
@@ -41,7 +44,17 @@ if {$revision} {
         close $file
         set count ""
         set listed 0
+        set dead_count ""
+        set dead_listed 0
         foreach line $lines {
+            if {[regexp {^dead_taken (\d+)$} $line -> dead_count]} continue
+            if {[string match taken_dead* $line]} {
+                if {![regexp {^taken_dead (\S+) (\S+) for .+$} $line -> name kind]} { puts "FAIL setup: $report: unparsed line: $line"; exit 1 }
+                incr dead_listed
+                if {[dict exists $dead_taken $name]} { lappend taken_faults "$name listed twice" }
+                dict set dead_taken $name $kind
+                continue
+            }
             if {[regexp {^spares_taken (\d+)$} $line -> count] || ![string match taken_spare* $line]} continue
             if {![regexp {^taken_spare (\S+) (\S+) for .+$} $line -> name kind]} { puts "FAIL setup: $report: unparsed line: $line"; exit 1 }
             incr listed
@@ -49,6 +62,7 @@ if {$revision} {
             dict set taken $name $kind
         }
         if {$count ne $listed} { puts "FAIL setup: $report lists $listed taken spares, its count says [expr {$count eq "" ? "nothing" : $count}]"; exit 1 }
+        if {$dead_count ne $dead_listed} { puts "FAIL setup: $report lists $dead_listed dead gates taken again, its count says [expr {$dead_count eq "" ? "nothing" : $dead_count}]"; exit 1 }
     }
 }
 
@@ -490,6 +504,24 @@ if {$revision} {
     }
     verdict [expr {![llength $taken_faults]}] spare_taken \
         "[dict size $taken] spares listed as taken by the ECO's reports, each in use: [lrange $taken_faults 0 4]"
+
+    # A gate that the ECO left dead and its repair took again is a base cell, no spare, of the
+    # listed kind, and in use: no input on a tie net and its output loaded.
+    set dead_faults {}
+    dict for {name kind} $dead_taken {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { lappend dead_faults "$name is no cell"; continue }
+        if {[string match spare_* $name]} { lappend dead_faults "$name is a spare"; continue }
+        if {[[$inst getMaster] getName] ne $kind} { lappend dead_faults "$name listed as $kind, is [[$inst getMaster] getName]" }
+        set used 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [tie_driven $iterm]} { set used 0 }
+            if {[$iterm isOutputSignal] && ([$iterm getNet] eq "NULL" || [[$iterm getNet] getITermCount] < 2)} { set used 0 }
+        }
+        if {!$used} { lappend dead_faults "$name listed as taken, still tied off" }
+    }
+    verdict [expr {![llength $dead_faults]}] dead_taken \
+        "[dict size $dead_taken] dead gates listed as taken again by the ECO's repair, each in use: [lrange $dead_faults 0 4]"
 }
 
 # Every point of the spare grid outside the macro halos, and the middle of each macro channel and
