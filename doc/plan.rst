@@ -1151,18 +1151,27 @@ Metal-only revision
   ``scripts/eco_cones.py`` works out the patch as before (the changed cones, the pins that
   move, the cells left dead), and ``flow/eco.tcl`` then assigns every new gate to a free
   spare of its own cell, gate by gate from the one with the most placed neighbours, taking
-  the spare nearest the median of those neighbours. Where no spare of the kind lies within
-  150 um, the gate is built from spare kinds (``xnor2`` as ``xor2`` and ``inv``, ``nand3`` as
-  two ``nand2`` and an ``inv``, a stronger size as its ``_1``). The new register takes the
-  nearest free pool flop, whose clock and reset must come from the same sources as the
-  revised register's, and only its D is wired. Constants go to tie nets with room, and dead
-  gates stay in place with their inputs on tie nets. The script stops before any edit when
-  it would need a cell that the base lacks. Only the touched nets are routed again.
+  the spare with the shortest wires to those neighbours, to the pins that move onto its
+  output and to the nearest copy of each base net that it reads. A base net's copies are the
+  nets of its buffer and inverter tree behind an even number of inverters, and a new pin
+  reads the nearest one with room under the fan-out limit. A wire between the two sides of
+  an SRAM counts the detour round the SRAM's nearer end. A refinement pass then moves each
+  gate to a free spare with shorter wires until none moves. Where no spare of the kind lies
+  within 150 um of the median of the neighbours, the gate is built from spare kinds
+  (``xnor2`` as ``xor2`` and ``inv``, ``nand3`` as two ``nand2`` and an ``inv``, ``nand3b``
+  as ``inv`` and ``nand3``, a stronger size as its ``_1``). The new register takes a free
+  pool flop, whose clock and reset must come from the same sources as the revised
+  register's, and only its D is wired. Constants go to tie nets with room, and dead gates
+  stay in place with their inputs on tie nets. The script stops before any edit when it would
+  need a cell that the base lacks. Only the touched nets are routed again.
 
-  The ECO's timing is read on the sign-off corners' parasitics and repaired only with spares:
-  a spare buffer or clone takes part of a net's loads, and a spare delay cell pads a hold
-  pin. A revision that still misses stops, so that no missing revision reaches sign-off as
-  a finished one.
+  The ECO's timing is read on the sign-off corners' parasitics and repaired only with spares
+  and with the buffers that the ECO left dead: on each failing path the slowest stage that an
+  ECO net drives gets a buffer near its driver, a stronger kind favoured over a nearer weak
+  one, or where none is in reach a clone takes the far half of its loads; a net over the slew
+  or load limit gets one buffer on the side of its loads; and a spare delay cell pads a hold
+  pin. A round that makes setup worse is taken back. A revision that still misses stops, so
+  that no missing revision reaches sign-off as a finished one.
 
 Area recovery
 -------------
