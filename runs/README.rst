@@ -91,4 +91,11 @@ ci-1.7                  RTL sign-off      --        --        --         --     
 clock-variants-1.7      final             --        --        --         0, 3      0      --          ``release_1_7.rst``
 density-1.7             density rules     --        --        --         --        --     --          ``release_1_7.rst``
 drc-extra-1.7           extra DRC rules   --        --        --         --        0      --          ``release_1_7.rst``
+eco-trials-1.8          ECO timing        +0.109    --        +0.098     --        --     --          ``release_1_8.rst``
+release-1.8 tcr         sign-off          +0.109    0.00      +0.098     1         0      877,206     ``release_1_8.rst``
+release-1.8 tcr_eco     sign-off          +0.109    0.00      +0.098     --        0      877,206     ``release_1_8.rst``
+ci-1.8                  RTL sign-off      --        --        --         --        --     --          ``release_1_8.rst``
+clock-variants-1.8      final             --        --        --         0, 3      0      --          ``release_1_8.rst``
+density-1.8             density rules     --        --        --         --        --     --          ``release_1_8.rst``
+drc-extra-1.8           extra DRC rules   --        --        --         --        0      --          ``release_1_8.rst``
 ======================  ================  ========  ========  =========  ========  =====  ==========  =======================

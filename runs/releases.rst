@@ -35,6 +35,11 @@ Release  Commit   Change                                               Sign-off 
                   RUN or an origin write of 0, the base laid out       not laid out (ECO
                   again, trunk and tree tops shared by wire, port      timing -0.617 ns)
                   cells beside their pins
+1.8      f59d1a1  the revision laid out again on the release 1.7       PASS, variants'        release-1.8  ``release_1_8.rst``
+                  base: new gates on the nearest copy of a base        halo and route
+                  net, spares by detour-aware wire length, repair      overflow open
+                  of each failing path's slowest stage, dead
+                  buffers reused
 =======  =======  ===================================================  =====================  ===========  ===================
 
 "Insertion open" means that the clock tree's latest sink missed the 1.5 ns budget at the slow

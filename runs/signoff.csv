@@ -20,16 +20,16 @@ tcr_eco,bench_cycles,44489
 tcr_eco,bench_lock_cycles,25749
 tcr_eco,bench_ring_read_stalls,0
 tcr_eco,bench_symbols_per_kcycle,533.33
-tcr_eco,cell_area_um2,874341
+tcr_eco,cell_area_um2,877206
 tcr_eco,core_area_um2,2.50692e+06
 tcr_eco,die_area_um2,2.56637e+06
 tcr_eco,excepted_endpoints,8
 tcr_eco,exceptions,6
-tcr_eco,hold_slack_ns,0.091508
+tcr_eco,hold_slack_ns,0.098294
 tcr_eco,max_delays_ns,3
 tcr_eco,period_ns,7.41
-tcr_eco,power_mw,57.7538
-tcr_eco,setup_slack_ns,0.10249
-tcr_eco,synth_cells,54130
-tcr_eco,timed_endpoints,24117
-tcr_eco,wire_length_um,2.48804e+06
+tcr_eco,power_mw,58.1903
+tcr_eco,setup_slack_ns,0.109297
+tcr_eco,synth_cells,54013
+tcr_eco,timed_endpoints,24132
+tcr_eco,wire_length_um,2.48196e+06
