@@ -9,7 +9,8 @@ has one clock (``clk``), one reset (``rst_n``), two supplies (``VDD``,
 ``VSS``) and no analog pins. Its ports and registers are specified in the
 Ajmer-TCR interface document. Figures below name the run that made them
 (see the run table in ``runs/``), mostly run release-1.7, which laid out
-the base alone (the revision's ECO has no layout in release 1.7).
+the base; run release-1.8 built the same base to the byte and laid out the
+revision on it.
 
 Placement and orientation
 -------------------------
@@ -270,8 +271,7 @@ They differ in two places only:
 From release 1.2 the revision is a metal-only change of the base. Its logic
 takes spare cells that the base already holds, and it adds, removes, moves
 and resizes no cell. The two GDS files differ only in Metal2 to Metal5 and
-Via1 to Via4 (``make check-masks``, run release-1.6, the last with a revised
-layout), so both revisions share
+Via1 to Via4 (``make check-masks``, run release-1.8), so both revisions share
 every base layer up to Metal1, and the choice between them is a set of eight
 metal masks.
 
@@ -468,9 +468,10 @@ What the chip must still do, and what the trial did not check:
 
 * Density is the chip's fill to complete. The block carries no fill, and
   ``make density`` records the kit's density deck on each revision (run
-  density-1.7, the base, SRAMs black-boxed as in the block's DRC). No maximum
-  rule has a marker: Activ covers 33.9% of the die with the SRAMs' interiors
-  (at most 55%) and 38.7% of its densest 800 um window (at most 65%), and
+  density-1.7, the base, and density-1.8, the revision, SRAMs black-boxed as
+  in the block's DRC). No maximum rule has a marker at either level. At the
+  base Activ covers 33.9% of the die with the SRAMs' interiors (at most 55%)
+  and 38.7% of its densest 800 um window (at most 65%), and
   Metal1 33.7% of its densest window (at most 75%). The minimum rules are
   the chip's: Activ 33.9% globally against 35%, Metal1 to Metal5 26.6%,
   12.7%, 16.1%, 13.6% and 9.7% against 35%, windows of Metal2 to Metal5 down

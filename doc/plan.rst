@@ -1278,4 +1278,7 @@ run release-1.2 it took 40 spare gates and a pool flop, added, removed and moved
 dead gates off in place, and changed the wiring of 147 nets in Metal2 to Metal5 alone. On the
 base of release 1.7, laid out again from the netlist with the frame grid's mend, the patch took
 73 gates and a pool flop, and after the ECO's repair with 32 spare buffers it missed setup by
-0.617 ns, so that release has no revised layout (``runs/release_1_7.rst``).
+0.617 ns, so that release has no revised layout (``runs/release_1_7.rst``). In release 1.8 the
+ECO, reworked as section Spare cells and metal-only changes describes, took 80 spares for the
+patch and its clones and 21 cells in its repair, 2 of them buffers that the patch had left
+dead, and met every sign-off limit on that base (run release-1.8, ``runs/release_1_8.rst``).
