@@ -73,8 +73,8 @@ failed the clock analysis's halo verdict on both and the route overflow check at
 stand under the open item ``clock_variants``. The base's final DEF and netlist are those of run
 release-1.7 to the byte, so its extra DRC and density records stand (runs drc-extra-1.7 and
 density-1.7). The revision's were made on the last trial's GDS, whose DEF is that of run
-release-1.8 to the byte and whose GDS holds the same shapes (the files differ in the header's
-date only): ``make drc-extra-tcr_eco`` found no marker with the kit's extra rules (1,325 s, run
+release-1.8 to the byte and whose GDS holds the same shapes by KLayout's layout comparison
+(the two files differ from their header on): ``make drc-extra-tcr_eco`` found no marker with the kit's extra rules (1,325 s, run
 drc-extra-1.8), and ``make density-tcr_eco`` no marker of a maximum rule (503 s, run
 density-1.8), with 70 minimum-rule markers on 14 rules for the chip's fill.
 ``.ci/run`` passed on a clean clone of the same commit with ``CI=true`` and an empty home
@@ -133,6 +133,7 @@ What failed or went unchecked
   at the slow corner against the 0.5 ns limit, is at a pool ``a21o_1`` beside bank 0.
 * The trial figures come from the ECO's own timing report on a copy of the routed base of run
   release-1.7, not from the sign-off command, but for the last trial's ``make eco-signoff``.
-* The extra DRC and density records of the revision were made on the trial's GDS, compared with
-  the release run's by shape, not on the release run's own file.
+* The extra DRC and density records of the revision were made on the trial's GDS, not on the
+  release run's own file; the two were compared by shape with KLayout's layout comparison in a
+  one-off script outside the repository, and their DEF files byte by byte.
 * The base is 247 um2 under the 56.0% limit.
