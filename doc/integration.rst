@@ -265,10 +265,10 @@ They differ in two places only:
   one bank waits a cycle. In ``tcr_eco`` the read wins and the write waits in
   its word register, so symbols leave at a steadier rate.
 * The ring read stall counter ``RING_STALLS``. It counts in ``tcr`` (1,427 in
-  the sustained workload run of release-1.0) and stays at 0 in ``tcr_eco``
-  (0 in the same run).
+  the sustained workload run, run release-1.8) and stays at 0 in
+  ``tcr_eco`` (0 in the same run).
 
-From release 1.2 the revision is a metal-only change of the base. Its logic
+The revision is a metal-only change of the base. Its logic
 takes spare cells that the base already holds, and it adds, removes, moves
 and resizes no cell. The two GDS files differ only in Metal2 to Metal5 and
 Via1 to Via4 (``make check-masks``, run release-1.8), so both revisions share

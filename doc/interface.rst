@@ -114,7 +114,8 @@ Rules at the packet level:
   the count beat of a read and rises in the second cycle after the last beat
   of its response has been taken.
 * While a read header waits for its count beat, ``cfg_in_ready`` is high in
-  alternate cycles. It is low in the cycle after each beat taken in that
+  the cycle after the header beat is taken and in every second cycle from
+  then on. It is low in the cycle after each beat taken in that
   wait, also after a beat that ends the wait without being a good count (a
   count without ``cfg_in_last``, a count of 257 to 511, or a new first beat).
   Writes are not held up otherwise, apart from reset.
@@ -353,8 +354,9 @@ passes when that frame has no pilots (plan, Periods).
   symbols its last symbol waits in the word register and leaves behind the
   next on-time symbol. With no further sample traffic it is not released.
 * An estimate whose magnitude is below ``EST_MIN`` (a missing or corrupted
-  reference) is replaced by the previous estimate, and the period's symbols
-  count in ``HELD_RELEASES``.
+  reference) is replaced by the previous estimate (the first after ``RUN``
+  keeps its own phase), and the period's symbols count in
+  ``HELD_RELEASES``.
 * If the ring fills before the closing estimate is known, the oldest period is
   released with the latest estimate held and counted in ``HELD_RELEASES``.
 * If the ring is full because the output is stalled, a new symbol cannot be

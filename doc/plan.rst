@@ -1068,8 +1068,8 @@ Spare cells and metal-only changes
 
 Both revisions ship from one set of base layers, so that a change that comes after the base
 masks have gone out is made in metal alone. The base therefore carries spare cells across the
-core and a larger pool beside the pilot ring arbiter, and release 1.2 makes the revised
-arbitration rule a metal-only change of the base.
+core and a larger pool beside the pilot ring arbiter, and the revised arbitration rule is a
+metal-only change of the base (section Functional ECO).
 
 Spare groups
   A group holds the kinds that a small fix maps to, one scan flop and the tie cells for all
@@ -1146,10 +1146,9 @@ Size
   figure, and the outline check reports the routed figure against it.
 
 Metal-only revision
-  From release 1.2 the revision adds, removes, moves and resizes no cell, and its sign-off
-  holds the base layers frozen with the ports, tree, pins, pin order and outline.
-  ``scripts/eco_cones.py`` works out the patch as before (the changed cones, the pins that
-  move, the cells left dead), and ``flow/eco.tcl`` then assigns every new gate to a free
+  The revision adds, removes, moves and resizes no cell, and its sign-off holds the base
+  layers frozen with the ports, tree, pins, pin order and outline. From the patch that
+  ``scripts/eco_cones.py`` works out, ``flow/eco.tcl`` assigns every new gate to a free
   spare of its own cell, gate by gate from the one with the most placed neighbours, taking
   the spare with the shortest wires to those neighbours, to the pins that move onto its
   output and to the nearest copy of each base net that it reads. A base net's copies are the
@@ -1239,46 +1238,41 @@ is a patch in ``eco/`` (``tcr_pilot_arbiter``, and a testbench line that require
 which ``make eco-sources`` applies to a copy of the sources under the build folder.
 
 The patched arbiter gains one flop, ``write_held``, set by a meeting and read in the next cycle.
-The cones that the patch changes, the bank enables and addresses among them, come to 36 gates
-and two tie cells in the revised netlist. The ring's word register already holds each word for two cycles, so it
-needs no change. The stall output becomes a constant 0. Its counter in ``tcr_cfg`` stays in the
-layout with the increment tied low, which keeps it at 0 and equal to the patched RTL.
+The ring's word register already holds each word for two cycles, so it needs no change. The
+stall output becomes a constant 0. Its counter in ``tcr_cfg`` stays in the layout with the
+increment tied low, which keeps it at 0 and equal to the patched RTL.
 
-``flow/eco.tcl`` applies the change to the base's routed database. The patched RTL is
-synthesized as the base is, and the fan-in cones that differ from the base netlist are copied
-into the database (``scripts/eco_cones.py`` matches them and proves each match). Cells of the
-old cones that no longer drive anything are removed. New gates go onto the spare cells in the
-pilot-ring channel where one lies within reach, and otherwise onto free sites beside the ring
-banks. From release 1.2 the new flop is a spare flop of the arbiter pool, already a sink of an
-ungated leaf and a member of its chain, so the revision adds no clock sink and no chain
-position. Release 1.0 kept the leaves within 100 um of the arbiter at 6 sinks, so that a new
-flop could join one; that rule is retired, since no flop joins a leaf and 40 of those 45 leaves
-carry more than 6 sinks. The clock check at ``tcr_eco`` holds what the revision needs: every
-spare flop on an ungated leaf, every leaf at 8 sinks or fewer, and the revision's clock sinks
-equal to the base's. Only the touched nets are routed again (incremental global route, then detailed
-route), and timing is repaired on that database with the ECO's cells held to 0.63 ns edges. The
-macros, the clock tree, the ports, pins and outline, and the placement away from the change are
-frozen, which the revised design's sign-off checks against the base's final DEF.
+``flow/eco.tcl`` makes the change on the base's routed database in metal alone. The patched RTL
+is synthesized as the base is, and ``scripts/eco_cones.py`` matches the fan-in cones that differ
+from the base netlist, proves each match, and lists the new cells, the base pins that move onto
+them and the base cells left dead. Every new gate takes a free spare of its own cell or of the
+kinds of an equivalent, and ``write_held`` takes a free flop of the arbiter pool, which is
+already a sink of an ungated leaf and a member of its scan chain, so the revision adds no clock
+sink and no chain position. Dead gates stay in place with their inputs tied. Only the touched
+nets are routed again, and timing is repaired with spares alone (section Spare cells and
+metal-only changes). The revised design's sign-off checks the ports, pins and pin order, the
+outline, the clock tree and the base layers against the base's final DEF, and counts the cells
+added and moved. Its clock check holds every spare flop on an ungated leaf, every leaf at 8 sinks or fewer,
+and the revision's clock sinks equal to the base's.
 
-=====================================  ==============  ==========================
-Item                                   Limit           Revised design
-=====================================  ==============  ==========================
-cells added, patch and repair          150             73
-cells moved                            300             4
-cells removed (dead cones)             --              39
-nets routed again                      --              176
-new flops                              two expected    1, on a 5-sink leaf
-gates on spares                        --              1 of 40
-ring read stalls, workload run         0               0
-=====================================  ==============  ==========================
+The revision that ships has these figures in run release-1.8 (``runs/release_1_8.rst``):
 
-The figures are from run release-1.0, whose ECO placed new cells. From release 1.2 the ECO
-maps the same patch onto spare cells instead (section Spare cells and metal-only changes): in
-run release-1.2 it took 40 spare gates and a pool flop, added, removed and moved no cell, tied 38
-dead gates off in place, and changed the wiring of 147 nets in Metal2 to Metal5 alone. On the
-base of release 1.7, laid out again from the netlist with the frame grid's mend, the patch took
-73 gates and a pool flop, and after the ECO's repair with 32 spare buffers it missed setup by
-0.617 ns, so that release has no revised layout (``runs/release_1_7.rst``). In release 1.8 the
-ECO, reworked as section Spare cells and metal-only changes describes, took 80 spares for the
-patch and its clones and 21 cells in its repair, 2 of them buffers that the patch had left
-dead, and met every sign-off limit on that base (run release-1.8, ``runs/release_1_8.rst``).
+=====================================  =============================  ===============================
+Item                                   Limit                          Revised design
+=====================================  =============================  ===============================
+cells added                            150                            0
+cells moved                            300                            0
+cells removed                          --                             0, 78 dead gates tied off
+new cells of the patch                 --                             60, on 74 spares
+spares for clones                      --                             6
+cells of the timing repair             --                             21, 2 of them dead base buffers
+base pins moved                        --                             79
+nets routed again                      --                             305 (sign-off's count)
+new flops                              on existing leaves and chains  1, a pool flop
+masks of the revision                  metal and via only             Metal2 to 5, Via1 to 4
+ring read stalls, sustained run        0                              0
+=====================================  =============================  ===============================
+
+Of the 60 new cells, 14 gates are built from two spare kinds each and 2 ``nor2b_2`` take a
+``nor2b_1``. The clones split loads under the fan-out limit. The timing repair took 15 buffers
+for setup, 5 for edges and 1 delay cell for hold.
