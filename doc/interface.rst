@@ -114,8 +114,9 @@ Rules at the packet level:
   the count beat of a read and rises in the second cycle after the last beat
   of its response has been taken.
 * While a read header waits for its count beat, ``cfg_in_ready`` is high in
-  the cycle after the header beat is taken and in every second cycle from
-  then on. It is low in the cycle after each beat taken in that
+  the cycle after the header beat is taken (in the second cycle after it,
+  where that header ends an earlier read's wait) and in every second cycle
+  from then on. It is low in the cycle after each beat taken in that
   wait, also after a beat that ends the wait without being a good count (a
   count without ``cfg_in_last``, a count of 257 to 511, or a new first beat).
   Writes are not held up otherwise, apart from reset.
